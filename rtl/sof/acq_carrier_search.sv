@@ -10,6 +10,10 @@ module acq_carrier_search
   input  logic               rst,
   input  logic               epoch_restart,
 
+  // clock fault
+  input  logic               fault_drain,
+  output logic               buffers_free,
+
   // channel stream
   input  logic               chan_valid,
   input  logic [8:0]         chan_i,
@@ -70,6 +74,16 @@ module acq_carrier_search
   assign restart = epoch_restart || (enabled && !enable);
   assign clear   = rst || restart || !enable;
 
+  // No sample of the old epoch follows a fault, so any that came would be
+  // dropped until the restart.
+  logic faulted;
+
+  always_ff @(posedge clk)
+    if (clear)
+      faulted <= 1'b0;
+    else if (fault_drain)
+      faulted <= 1'b1;
+
   // --------------------------------------------------------------------------
   // Sample schedule
   // --------------------------------------------------------------------------
@@ -77,10 +91,17 @@ module acq_carrier_search
   logic [TOKEN_LAST:0] token;
   logic [TOKEN_LAST:1] token_delayed;
 
-  assign token = {token_delayed, chan_valid && !clear};
+  assign token = {token_delayed, chan_valid && !clear && !faulted};
 
   always_ff @(posedge clk)
     token_delayed <= clear ? '0 : token[TOKEN_LAST-1:0];
+
+  // A sample in the schedule holds off the fault rules. Registered, it
+  // still covers the record's write into the queue.
+  logic sample_busy;
+
+  always_ff @(posedge clk)
+    sample_busy <= |token;
 
   // --------------------------------------------------------------------------
   // Newest sample, held for cycles 1 to 8
@@ -211,6 +232,9 @@ module acq_carrier_search
     .restart          (restart),
     .rate             (rate),
     .epoch            (epoch),
+    .fault_drain      (fault_drain),
+    .sample_busy      (sample_busy),
+    .buffers_free     (buffers_free),
     .record_valid     (record_valid),
     .record           (record),
     .live_valid       (live_valid),
@@ -283,6 +307,8 @@ module acq_carrier_search
     if (!clear) begin
       assert (!(token[0] && |token[7:1]))
         else $error("channel samples closer than eight cycles");
+      assert (!(faulted && chan_valid))
+        else $error("channel sample after the fault drain");
 
       // Sample s is overwritten by sample s + 2048, three cycles after it
       // arrives, so a copy read must be within 2,048 of the next arrival.

@@ -12,6 +12,11 @@ module acq_window_control
   input  logic [1:0]               rate,
   input  logic [7:0]               epoch,
 
+  // clock fault
+  input  logic                     fault_drain,
+  input  logic                     sample_busy,
+  output logic                     buffers_free,
+
   // one record per channel sample
   input  logic                     record_valid,
   input  sample_record_t           record,
@@ -217,6 +222,27 @@ module acq_window_control
 
   always_ff @(posedge clk)
     few_free <= ones6(~alive) <= 3'(RESERVED_BUFFERS + 1);
+
+  // --------------------------------------------------------------------------
+  // Clock fault
+  // --------------------------------------------------------------------------
+
+  // The fault rules wait until the last sample of the old epoch has left the
+  // detector, the record queue and the sequencer. Filling windows are then
+  // dropped and complete ones become orphans, freed by their results alone.
+  logic drain_pending;
+  logic drain_now;
+
+  assign drain_now = drain_pending && !sample_busy && step == STEP_IDLE && fifo_fill == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || drain_now)
+      drain_pending <= 1'b0;
+    else if (fault_drain)
+      drain_pending <= 1'b1;
+
+    buffers_free <= !(|alive) && !drain_pending;
+  end
 
   // --------------------------------------------------------------------------
   // Record of the buffer in view
@@ -625,10 +651,16 @@ module acq_window_control
   always_ff @(posedge clk) begin
     for (int b = 0; b < BUFFERS; b++) begin
       // results are kept until the window's effect count
-      if (result_valid && result_buffer == 3'(b) && alive[b] && !filling[b] && !decided[b]) begin
+      if (result_valid && result_buffer == 3'(b) && alive[b] && !filling[b] && !decided[b])
         decided[b] <= 1'b1;
-        lock[b]    <= result_lock;
-        span[b]    <= frame_samples(result_code);
+
+      // Lock and span take every result of their buffer, so that their
+      // enables hang on one LUT after the header test's commit. They are
+      // read only while decided is set, and a buffer gets one result per
+      // window, never after its release.
+      if (result_valid && result_buffer == 3'(b)) begin
+        lock[b] <= result_lock;
+        span[b] <= frame_samples(result_code);
       end
 
       if (step == STEP_FILL && alive[b] && filling[b]) begin
@@ -661,9 +693,9 @@ module acq_window_control
         fill[b]    <= received[10:0];
       end
 
-      // A restart drops filling windows. Complete windows are kept until
-      // their decision returns, then released with no prediction.
-      if (restart && alive[b]) begin
+      // A restart or a fault drops filling windows. Complete windows are
+      // kept until their decision returns, then released with no prediction.
+      if ((restart || drain_now) && alive[b]) begin
         if (filling[b])
           alive[b] <= 1'b0;
         else
@@ -680,7 +712,7 @@ module acq_window_control
       theta_wait <= 1'b0;
     end
 
-    if (rst || restart)
+    if (rst || restart || drain_now)
       theta_wait <= 1'b0;
     if (rst) begin
       alive  <= '0;
@@ -743,7 +775,7 @@ module acq_window_control
           predict_rank[p] <= predict_rank[p] - 2'd1;
       end
     end
-    if (rst || restart)
+    if (rst || restart || drain_now)
       predicted <= '0;
   end
 
@@ -763,12 +795,13 @@ module acq_window_control
     copy_count     <= received[10:0];
     copy_protected <= open_protect;
     copy_first     <= key_position - POSITION_BITS'(WINDOW_SAMPLES / 2 - 2);
-    copy_cancel    <= cancel_now;
+    copy_cancel    <= cancel_now | (drain_now ? alive & filling : '0);
     if (open_now)
       copy_cancel[open_buffer] <= 1'b1;
 
     done_valid     <= step == STEP_COMPLETE;
-    done_buffer    <= look;
+    if (step == STEP_COMPLETE)
+      done_buffer  <= look;
     done_tag_last  <= current.tag;
     done_first     <= current.tag - 48'(first_offset(rate));
     done_theta     <= look_theta;
@@ -779,9 +812,13 @@ module acq_window_control
     done_protected <= protect[look];
     done_epoch     <= epoch;
 
+    // buffer and late flag held between releases, to keep them apart from
+    // the scan's copy of the same index
     release_valid  <= release_now;
-    release_buffer <= look;
-    release_late   <= !decided[look] && !orphan_release;
+    if (release_now) begin
+      release_buffer <= look;
+      release_late   <= !decided[look] && !orphan_release;
+    end
 
     if (rst || restart) begin
       live_valid   <= 1'b0;
@@ -847,6 +884,9 @@ module acq_window_control
       if (step == STEP_CANDIDATE_RULES)
         assert (!near_any)
           else $error("candidate at %0d within 2 samples of an open window", key_position);
+      if (drain_now)
+        assert (!record_valid)
+          else $error("fault rules applied with a sample record arriving");
       if (open_now)
         assert (received <= POSITION_BITS'(LAST_SAMPLE))
           else $error("window at %0d opened on sample %0d, past its last sample", key_position, index);

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/sof/ooc
+out=$(cd "$root" && mkdir -p "${BUILD:-build}" && cd "${BUILD:-build}" && pwd)/sof/ooc
 mkdir -p "$out"
 export TMPDIR=/tmp
 seeds=("${@:-1}")
@@ -47,5 +47,5 @@ wait
 for seed in "${seeds[@]}"; do
   echo "=== seed $seed"
   grep -E "Max frequency for clock|Device utilisation" -A0 "$out/nextpnr$seed.log" | tail -3
-  python3 "$root/flow/pnr_report.py" "$out/report$seed.json" --paths 1 || true
+  python3 "$root/flow/pnr_report.py" "$out/report$seed.json" --log "$out/nextpnr$seed.log" --paths 1 || true
 done

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/sof/tb
+build=$(cd "$root" && mkdir -p "${BUILD:-build}" && cd "${BUILD:-build}" && pwd)/sof/tb
 mkdir -p "$build"
 
 # -----------------------------------------------------------------------------
@@ -82,10 +82,29 @@ lines[0] = " ".join(fields)
 open(sys.argv[2], "w").write("\n".join(lines))
 PY
 
-for fault in "events" "spacing" "copy" "stall"; do
+# a complete window at the fault missing from fault.txt
+fault_dir=
+for dir in "${cases[@]}"; do
+  [ "$(basename "$dir")" = search_fault_fill ] && fault_dir=$dir
+done
+bad_fault=$build/bad_fault
+rm -rf "$bad_fault"
+if [ -n "$fault_dir" ]; then
+  cp -r "$fault_dir" "$bad_fault"
+  grep -v '^held' "$fault_dir/fault.txt" > "$bad_fault/fault.txt"
+fi
+
+for fault in "events" "fault" "spacing" "copy" "stall"; do
   log="$build/fault_$fault.log"
   if [ "$fault" = events ]; then
     "$build/obj/tb_acq_carrier_search" +case="$bad" +delay=2000 +gaps=1 +seed=1 > "$log" 2>&1 || true
+  elif [ "$fault" = fault ]; then
+    if [ -z "$fault_dir" ]; then
+      echo "FAIL planted fault 'fault': search_fault_fill is not among the cases"
+      status=1
+      continue
+    fi
+    "$build/obj/tb_acq_carrier_search" +case="$bad_fault" +delay=2000 +gaps=1 +seed=1 > "$log" 2>&1 || true
   else
     "$build/obj/tb_acq_carrier_search" +case="$dir" +delay=2000 +gaps=0 +seed=1 +inject=$fault > "$log" 2>&1 || true
   fi

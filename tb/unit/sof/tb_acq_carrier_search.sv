@@ -20,6 +20,10 @@ module tb_acq_carrier_search;
   // +inject=NAME    planted fault that a check must catch: spacing (samples
   //                 seven cycles apart), copy (ring copies never start),
   //                 stall (the window rules take no more samples)
+  //
+  // A case with a fault.txt ends in a clock fault. Its last pass is followed
+  // by fault_drain, then by epoch_restart and the whole case once more, which
+  // ends in the fault again.
 
   string case_dir;
   string inject;
@@ -45,6 +49,8 @@ module tb_acq_carrier_search;
   logic             clk = 1'b0;
   logic             rst = 1'b1;
   logic             epoch_restart = 1'b0;
+  logic             fault_drain = 1'b0;
+  logic             buffers_free;
   logic             chan_valid = 1'b0;
   logic [8:0]       chan_i = '0;
   logic [8:0]       chan_q = '0;
@@ -120,6 +126,19 @@ module tb_acq_carrier_search;
   string       counter_name [$];
   longint      counter_value [$];
   int          config_value [string];
+
+  typedef struct {
+    logic [2:0]  buffer;
+    logic [47:0] tag_last;
+    int          delay;             // ADC sample periods from the fault to the result
+    logic        held;
+  } fault_window_t;
+
+  logic          fault_case = 1'b0;
+  logic [47:0]   fault_count;
+  int            fault_pending = -1;
+  logic [5:0]    fault_discard = '0;
+  fault_window_t fault_windows [$];
 
   function automatic int open_file(string name);
     int handle = $fopen({case_dir, "/", name}, "r");
@@ -217,6 +236,35 @@ module tb_acq_carrier_search;
 
     if (sample_tag.size() == 0)
       $fatal(1, "%s: no channel samples", case_dir);
+
+    // count, pending predictions, discarded buffers, then the complete
+    // windows freed at the fault or held until their results
+    handle = $fopen({case_dir, "/fault.txt"}, "r");
+    if (handle != 0) begin
+      fault_case = 1'b1;
+      while ($fgets(line, handle)) begin
+        fault_window_t window;
+        logic [2:0] buffer;
+        if (line.len() <= 1)
+          continue;
+        if ($sscanf(line, "count %h", fault_count) == 1)
+          continue;
+        if ($sscanf(line, "pending %h", fault_pending) == 1)
+          continue;
+        if ($sscanf(line, "discard %h", buffer) == 1) begin
+          fault_discard[buffer] = 1'b1;
+          continue;
+        end
+        if ($sscanf(line, "%s %h %h %h", key, window.buffer, window.tag_last, window.delay) != 4
+            || !(key == "freed" || key == "held"))
+          $fatal(1, "fault.txt: unparsed line '%s'", line);
+        window.held = key == "held";
+        fault_windows.push_back(window);
+      end
+      $fclose(handle);
+      if (sample_tag[sample_tag.size() - 1] >= fault_count)
+        $fatal(1, "chan_in.txt holds a sample at or after the fault count %h", fault_count);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -246,6 +294,11 @@ module tb_acq_carrier_search;
 
   int            event_count = 0;
   scheduled_t    pending_results [$];
+  logic          fault_armed = 1'b0;
+  logic          fault_on = 1'b0;
+  scheduled_t    held_results [int];
+  longint        done_cycle [6];
+  longint        result_cycle [6] = '{default: -1};
   window_check_t pending_windows [$];
   logic [5:0]    released_late_expected = '0;
 
@@ -256,8 +309,12 @@ module tb_acq_carrier_search;
       scheduled_t scheduled;
       int         last;
 
+      done_cycle[done_buffer] = cycle;
       if (between) begin
         $error("buffer %0d completed after the reset", done_buffer);
+        errors++;
+      end else if (fault_on) begin
+        $error("buffer %0d completed after the fault drain", done_buffer);
         errors++;
       end else if (event_count >= expected.size()) begin
         $error("event %0d: buffer %0d tag_last %h not in events.txt", event_count, done_buffer,
@@ -290,7 +347,10 @@ module tb_acq_carrier_search;
           errors++;
         end
         withheld[done_buffer] = !result.given;
-        if (result.given) begin
+        if (result.given && fault_armed && held_index(done_buffer, done_tag_last) >= 0) begin
+          held_results[held_index(done_buffer, done_tag_last)] =
+            '{due: 0, buffer: done_buffer, lock: result.lock, code: result.code};
+        end else if (result.given) begin
           scheduled.due    = cycle + ((result_delay > 0) ? result_delay
                                                          : 1 + $urandom_range(RESULT_DELAY_MAX - 1));
           scheduled.buffer = done_buffer;
@@ -312,6 +372,14 @@ module tb_acq_carrier_search;
     end
   end
 
+  function automatic int held_index(logic [2:0] buffer, logic [47:0] tag_last);
+    foreach (fault_windows[n])
+      if (fault_windows[n].held && fault_windows[n].buffer == buffer
+          && fault_windows[n].tag_last == tag_last)
+        return n;
+    return -1;
+  endfunction
+
   // one result per cycle, earliest due first
   always @(posedge clk) begin
     int pick;
@@ -325,6 +393,7 @@ module tb_acq_carrier_search;
       result_buffer <= pending_results[pick].buffer;
       result_lock   <= pending_results[pick].lock;
       result_code   <= pending_results[pick].code;
+      result_cycle[pending_results[pick].buffer] = cycle + 1;
       pending_results.delete(pick);
     end
   end
@@ -415,9 +484,53 @@ module tb_acq_carrier_search;
     if (int'(dut.control.fifo_fill) > queue_most)
       queue_most = int'(dut.control.fifo_fill);
 
-  // The release leaves while the releasing sample is still the one in work.
+  // After the fault drain only the complete windows of fault.txt are
+  // released, each once, never late and never before its result. A result
+  // that came before the drain frees its buffer within DRAIN_CYCLES of the
+  // pulse, a later one within RELEASE_CYCLES of itself.
+  localparam int DRAIN_CYCLES   = 600;
+  localparam int RELEASE_CYCLES = 16;
+
+  bit     fault_released [int];
+  longint fault_cycle;
+  longint drain_cycles_most = 0;
+
   always @(posedge clk) begin
-    if (release_valid && between) begin
+    if (release_valid && fault_on) begin
+      int     found;
+      longint limit;
+      found = -1;
+      foreach (fault_windows[n])
+        if (found < 0 && fault_windows[n].buffer == release_buffer && !fault_released.exists(n))
+          found = n;
+      if (found < 0) begin
+        $error("buffer %0d released after the fault drain, but it held no complete window",
+               release_buffer);
+        errors++;
+      end else begin
+        fault_released[found] = 1'b1;
+        limit = fault_cycle + DRAIN_CYCLES;
+        if (result_cycle[release_buffer] > limit - RELEASE_CYCLES)
+          limit = result_cycle[release_buffer] + RELEASE_CYCLES;
+        if (release_late !== 1'b0) begin
+          $error("buffer %0d released late after the fault drain", release_buffer);
+          errors++;
+        end
+        if (result_cycle[release_buffer] <= done_cycle[release_buffer]) begin
+          $error("buffer %0d released after the fault drain before its result", release_buffer);
+          errors++;
+        end else if (cycle > limit) begin
+          $error("buffer %0d released %0d cycles after its result", release_buffer,
+                 cycle - result_cycle[release_buffer]);
+          errors++;
+        end
+      end
+      foreach (pending_windows[n])
+        if (pending_windows[n].buffer == release_buffer) begin
+          $error("buffer %0d released before its contents were read", release_buffer);
+          errors++;
+        end
+    end else if (release_valid && between) begin
       orphans_released++;
       if (replay == "reset" || release_late !== 1'b0) begin
         $error("release of buffer %0d (late %0d) after the reset", release_buffer, release_late);
@@ -498,7 +611,14 @@ module tb_acq_carrier_search;
       disturb();
       pass = 2;
     end
+    fault_armed = fault_case;
     feed(sample_tag.size());
+    if (fault_case) begin
+      clock_fault();
+      new_epoch();
+      feed(sample_tag.size());
+      clock_fault();
+    end
     repeat (200) @(posedge clk);
     finish_case();
   end
@@ -593,10 +713,128 @@ module tb_acq_carrier_search;
   endtask
 
   // --------------------------------------------------------------------------
+  // Clock fault
+  // --------------------------------------------------------------------------
+
+  // The pulse comes one to four cycles after the wait that follows the last
+  // strobe, while that sample is still in the schedule. Held results come
+  // their delay in ADC sample periods (two cycles each) after it.
+  task automatic clock_fault();
+    longint     deadline;
+    int         drain_cycles;
+    logic [5:0] complete_mask;
+
+    repeat (gap_mode != 0 ? $urandom_range(1, 4) : 1) @(posedge clk);
+    fault_drain <= 1'b1;
+    fault_on    <= 1'b1;
+    fault_cycle  = cycle;
+    fault_released.delete();
+    @(posedge clk);
+    fault_drain <= 1'b0;
+
+    deadline = cycle + DRAIN_CYCLES;
+    foreach (fault_windows[n]) begin
+      if (!fault_windows[n].held)
+        continue;
+      if (!held_results.exists(n)) begin
+        $error("held window of buffer %0d, tag_last %h, never completed", fault_windows[n].buffer,
+               fault_windows[n].tag_last);
+        errors++;
+        continue;
+      end
+      held_results[n].due = fault_cycle + 2 * fault_windows[n].delay;
+      pending_results.push_back(held_results[n]);
+      if (held_results[n].due + RELEASE_CYCLES > deadline)
+        deadline = held_results[n].due + RELEASE_CYCLES;
+    end
+    held_results.delete();
+
+    drain_cycles = 0;
+    while (dut.control.drain_pending !== 1'b0 || drain_cycles == 0) begin
+      @(posedge clk);
+      drain_cycles++;
+    end
+    if (drain_cycles > drain_cycles_most)
+      drain_cycles_most = drain_cycles;
+
+    // the model's state at the fault
+    complete_mask = '0;
+    foreach (fault_windows[n])
+      complete_mask[fault_windows[n].buffer] = 1'b1;
+    if (drain_filling !== fault_discard || drain_complete !== complete_mask
+        || drain_predictions != fault_pending) begin
+      $error("at the fault drain: filling %b, complete %b, %0d predictions; model %b, %b, %0d",
+             drain_filling, drain_complete, drain_predictions, fault_discard, complete_mask,
+             fault_pending);
+      errors++;
+    end
+
+    while (fault_released.size() < fault_windows.size() && cycle <= deadline + 8)
+      @(posedge clk);
+    repeat (8) @(posedge clk);
+    if (fault_released.size() != fault_windows.size()) begin
+      $error("%0d of %0d complete windows released after the fault drain", fault_released.size(),
+             fault_windows.size());
+      errors++;
+    end
+    if (dut.control.predicted !== '0 || dut.control.alive !== '0) begin
+      $error("after the fault: predictions %b, buffers %b", dut.control.predicted, dut.control.alive);
+      errors++;
+    end
+    repeat (100) begin
+      if (buffers_free !== 1'b1) begin
+        $error("buffers_free low with every buffer released");
+        errors++;
+        break;
+      end
+      @(posedge clk);
+    end
+    check_counts();
+  endtask
+
+  logic [5:0] drain_filling;
+  logic [5:0] drain_complete;
+  int         drain_predictions;
+
+  always @(posedge clk)
+    if (dut.control.drain_now) begin
+      drain_filling     = dut.control.alive & dut.control.filling;
+      drain_complete    = dut.control.alive & ~dut.control.filling;
+      drain_predictions = $countones(dut.control.predicted);
+    end
+
+  // Until the last release buffers_free stays low, from two cycles after
+  // the pulse.
+  always @(posedge clk)
+    if (fault_on && cycle > fault_cycle + 2 && fault_released.size() < fault_windows.size()
+        && buffers_free !== 1'b0) begin
+      $error("buffers_free with %0d complete windows still held",
+             fault_windows.size() - fault_released.size());
+      errors++;
+    end
+
+  // New epoch: every buffer is free, so the restart starts the carrier as
+  // at enable, and the case runs again with the counters going on.
+  task automatic new_epoch();
+    epoch_restart <= 1'b1;
+    @(posedge clk);
+    epoch_restart <= 1'b0;
+    fault_on      <= 1'b0;
+    event_count = 0;
+    releases    = 0;
+    counter_base["CANDIDATES"] = count_candidates;
+    counter_base["DROPS"]      = count_drops;
+    counter_base["MERGES"]     = count_merges;
+    counter_base["OVERLAPS"]   = count_overlaps;
+    counter_base["LATE"]       = count_late;
+    pass++;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Counters and verdict
   // --------------------------------------------------------------------------
 
-  task automatic finish_case();
+  task automatic check_counts();
     longint value;
     while (pending_windows.size() != 0)
       @(posedge clk);
@@ -637,6 +875,10 @@ module tb_acq_carrier_search;
         errors++;
       end
     end
+  endtask
+
+  task automatic finish_case();
+    check_counts();
 
     $display("%s: %0d samples, %0d events, %0d windows read, %0d releases (%0d late), candidates %0d drops %0d merges %0d overlaps %0d late %0d, record queue at most %0d",
              case_dir, sample_tag.size(), event_count, windows_checked, releases, releases_late,
@@ -644,6 +886,9 @@ module tb_acq_carrier_search;
     if (replay != "")
       $display("replay after %s at sample %0d: %0d complete windows released after it",
                replay, replay_at, orphans_released);
+    if (fault_case)
+      $display("clock fault at count %h: %0d filling windows dropped, %0d complete windows freed, rules applied at most %0d cycles after the pulse",
+               fault_count, $countones(fault_discard), fault_windows.size(), drain_cycles_most);
     if (errors == 0)
       $display("PASS %s", case_dir);
     else

@@ -17,18 +17,47 @@ that the window is released late.
 Samples are sent at the rate's minimum spacing (8, 16 or 32 cycles), with or
 without random extra gaps, and the results must not depend on the gaps.
 
+A case with a `fault.txt` ends in a clock fault. Its channel stream holds
+only the samples tagged below the fault count, and `fault_drain` is pulsed
+one to four cycles after the wait that follows the last strobe, while that
+sample is still in the pipeline. When the rules are applied, the filling
+buffers, the complete buffers and the number of pending predictions must
+match the model's. Results of the windows marked held are kept back until
+their delay after the pulse (two cycles per ADC sample period). After the
+pulse no window may complete, and only the complete windows are released,
+each once, with the late flag clear, never before its result, and within
+600 cycles of the pulse or 16 cycles of a later result. `buffers_free` must
+stay low until the last of these releases and be high 8 cycles after it,
+with no prediction and no buffer left. The counters must match the model's
+at the fault. `epoch_restart` then starts a new epoch, and the whole case
+runs again and ends in the fault again, with the counters going on.
+
+Table 1 lists `fault.txt`, one item per line in this order.
+
+| Line                              | Meaning                                           |
+|-----------------------------------|---------------------------------------------------|
+| `count F`                         | fault count (12 digits)                           |
+| `pending N`                       | pending predictions discarded at the fault        |
+| `discard B`                       | buffer B was filling and is dropped               |
+| `freed B TAG 0`                   | complete window, result before the fault          |
+| `held B TAG DELAY`                | complete window, result DELAY ADC sample periods after the fault |
+
+TAG is the window's tag_last. Held windows are listed in the order of their
+results.
+
 ## 2. Running
 
 One command builds the testbench with Verilator and runs every
-`tests/cases/search_*` case in the six ways of Table 1, then the planted
-faults of Table 2. Build products and logs go to `build/sof/tb/`.
+`tests/cases/search_*` case in the six ways of Table 2, then the planted
+faults of Table 3. Build products and logs go to `$BUILD/sof/tb/`, with
+`BUILD` taken from the environment and `build` by default.
 
 ```
 tb/unit/sof/run.sh                 # every search case
 tb/unit/sof/run.sh DIR ...         # the named case folders
 ```
 
-Table 1 lists the runs made for each case.
+Table 2 lists the runs made for each case.
 
 | Result delay      | Sample spacing     | Reset in mid-traffic                              |
 |-------------------|--------------------|---------------------------------------------------|
@@ -46,11 +75,12 @@ window may complete. The reset is then applied again and the first sample of
 the replay comes in the first cycle after it. The replay must match the
 vectors again, its counters counted from the start of the replay.
 
-Table 2 lists the planted faults. Each run must fail.
+Table 3 lists the planted faults. Each run must fail.
 
 | Fault                                   | Check that catches it                 |
 |-----------------------------------------|---------------------------------------|
 | metric of the first event one higher    | event comparison                      |
+| held lines dropped from `fault_fill`    | complete buffers at the fault drain   |
 | samples seven cycles apart              | sample spacing assertion              |
 | ring copies never start                 | window complete before its copy       |
 | the window rules stop taking samples    | record queue overflow                 |
