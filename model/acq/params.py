@@ -174,3 +174,19 @@ def dump_shift(dump_log2):
 def bin_offset(index, spacing):
     """Offsets -3/2, -1/2, +1/2, +3/2 of the spacing, floor-halved."""
     return ((2 * index - 3) * spacing) >> 1
+
+
+# -----------------------------------------------------------------------------
+# Symbol path
+# -----------------------------------------------------------------------------
+
+PILOT_SPACING = 1476            # payload symbols before each pilot block
+PILOT_SYMBOLS = 36
+PILOT_PERIOD = PILOT_SPACING + PILOT_SYMBOLS
+SYMBOL_DELAY = 12288            # channel samples, 6 x 1,024 symbols
+SYMBOL_BITS = 12
+PHASE_FRACTION = 8              # bits of phi and f below the omega LSB
+PHASE_BITS = FREQ_BITS + PHASE_FRACTION
+PACKET_SYMBOLS = 64
+PENDING_LOCKS = 8               # lock queue of a carrier
+START_SYMBOLS = 64              # header symbols of the feed-forward phase

@@ -52,6 +52,31 @@ def constellation(name):
     return points / np.sqrt(np.mean(np.abs(points) ** 2))
 
 
+def has_pilots(code):
+    rows = tables.load_modcod()
+    return rows[code]["pilots"] if code < len(rows) else rows[-1]["pilots"]
+
+
+def pilot_blocks(code):
+    """Pilot blocks of a frame, one after every 1,476 payload symbols that fit."""
+    if not has_pilots(code):
+        return 0
+    return (frame_lengths()[code] - params.HEADER_SYMBOLS) // params.PILOT_PERIOD
+
+
+def pilot_start(block):
+    """Frame symbol index of the first symbol of a pilot block."""
+    return params.HEADER_SYMBOLS + block * params.PILOT_PERIOD + params.PILOT_SPACING
+
+
+def pilot_mask(code):
+    """True at the frame symbols that are pilots."""
+    mask = np.zeros(frame_lengths()[code], dtype=bool)
+    for block in range(pilot_blocks(code)):
+        mask[pilot_start(block):pilot_start(block) + params.PILOT_SYMBOLS] = True
+    return mask
+
+
 def payload_symbols(rng, name, count, start):
     """Random payload of unit power; pilot fields are not inserted."""
     points = constellation(name)
@@ -131,7 +156,11 @@ def build_symbols(rng, carrier):
             header[:params.SOF_SYMBOLS] = payload_symbols(rng, "QPSK", params.SOF_SYMBOLS, 0)
         parts.append(header)
         count = lengths[code] - params.HEADER_SYMBOLS
-        parts.append(payload_symbols(rng, modulation_of(code), count, position + params.HEADER_SYMBOLS))
+        payload = payload_symbols(rng, modulation_of(code), count, position + params.HEADER_SYMBOLS)
+
+        # Pilots overwrite payload drawn in full, so the later draws do not move
+        payload[pilot_mask(code)[params.HEADER_SYMBOLS:]] = 1.0
+        parts.append(payload)
         position += lengths[code]
     parts.append(payload_symbols(rng, "QPSK", 4 * SPAN_SYMBOLS, position))
     symbols = np.concatenate(parts)

@@ -4,7 +4,7 @@
 
 from dataclasses import dataclass, field
 
-from . import channelizer, header, params, search
+from . import channelizer, derotator, header, params, search
 
 CARRIERS = 4
 
@@ -106,18 +106,20 @@ class CarrierResult:
     stream: object = None
     search: object = None
     decided: list = field(default_factory=list)
+    symbols: object = None              # derotator result
 
     @property
     def words(self):
         return [item.word for item in self.decided if item.word is not None]
 
 
-def run(x_i, x_q, writes, epoch=0):
+def run(x_i, x_q, writes, epoch=0, symbols=False):
     """Per-carrier results; every register write is applied before ADC sample 0.
 
     Every window is taken as decided before its effect count, which the
     latency bound of the header test guarantees, so the carriers do not
     interact and each carrier's words come out in the order of tag_last.
+    With symbols, each carrier's locks then drive its derotator.
     """
     registers = apply_writes(writes)
     test = header.HeaderTest(header_config(registers))
@@ -138,7 +140,19 @@ def run(x_i, x_q, writes, epoch=0):
         result.search = search.CarrierSearch(result.stream, config.rate, config.sof_threshold,
                                              epoch=epoch, decide=decide)
         result.search.run()
+    if symbols:
+        symbol_path(results, epoch)
     return results
+
+
+def symbol_path(results, epoch):
+    """Derotator of every enabled carrier, after its decisions are known."""
+    for carrier, result in enumerate(results):
+        if result.stream is None:
+            continue
+        unit = derotator.Derotator(result.stream, result.config.rate, derotator.locks_of(result),
+                                   carrier, epoch)
+        result.symbols = unit.run()
 
 
 # -----------------------------------------------------------------------------
@@ -217,7 +231,7 @@ def epoch_results(x_i, x_q, registers, test, epoch, fault_count=None):
     return results
 
 
-def run_fault(x_i, x_q, writes, fault_count, back_i, back_q, gap=0, epoch=0):
+def run_fault(x_i, x_q, writes, fault_count, back_i, back_q, gap=0, epoch=0, symbols=False):
     """One epoch ended by a clock fault at fault_count, then the next epoch.
 
     x_i, x_q hold the samples of the first epoch from count 0, of which those
@@ -245,7 +259,12 @@ def run_fault(x_i, x_q, writes, fault_count, back_i, back_q, gap=0, epoch=0):
 
     # The new epoch starts after validation and the last release
     start = max(params.VALIDATION_COUNTS, last_release - gap)
-    after = epoch_results(back_i[start:], back_q[start:], registers, test,
-                          (epoch + 1) & ((1 << params.EPOCH_BITS) - 1))
+    after_epoch = (epoch + 1) & ((1 << params.EPOCH_BITS) - 1)
+    after = epoch_results(back_i[start:], back_q[start:], registers, test, after_epoch)
+
+    # Only samples written before the fault leave the delay
+    if symbols:
+        symbol_path(before, epoch)
+        symbol_path(after, after_epoch)
     return FaultRun(before=before, after=after, fault_count=fault_count, last_release=last_release,
                     start=start)

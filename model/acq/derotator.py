@@ -1,0 +1,410 @@
+# =============================================================================
+# derotator.py : Symbol delay, derotator, phase loop and symbol packets
+# =============================================================================
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import channelizer, header, params, signal, sof
+
+PHASE_MASK = (1 << params.PHASE_BITS) - 1
+COUNT_MASK = (1 << params.COUNT_BITS) - 1
+FREQ_MASK = (1 << params.FREQ_BITS) - 1
+MIX_COS = np.array(params.MIX_COS, dtype=np.int64)
+MIX_SIN = np.array(params.MIX_SIN, dtype=np.int64)
+INDEX_SHIFT = params.PHASE_BITS - params.MIX_TABLE_BITS
+FRAME_LENGTHS = signal.frame_lengths()
+
+# Gears as (phase shift, frequency shift), both left shifts of the phase
+# error. The header of a re-initialising lock runs in stages from the frame
+# symbol given, the pilots of that frame in their own gear, and every other
+# known symbol in the tracking gear.
+ACQUISITION = [(0, 18, 8), (128, 17, 9), (384, 16, 7), (768, 15, 6)]
+ACQUISITION_PILOTS = (17, 3)
+TRACKING = (15, 1)
+
+# lock outcomes
+APPLIED_RESTART = "restart"
+APPLIED_TRACK = "track"
+IGNORED_INSIDE = "inside frame"
+IGNORED_STALE = "stale"
+IGNORED_FULL = "queue full"
+IGNORED_EPOCH = "epoch"
+
+
+@dataclass
+class Lock:
+    tag_first: int              # tag of window sample 0, symbol 0 of the frame
+    omega: int                  # omega0 plus bin offset, turns * 2^24 per symbol
+    code: int
+    protected: int = 0
+    epoch: int = 0
+    arrival: int = None         # tag of the channel sample at which the lock is queued
+
+
+@dataclass
+class Symbols:
+    """Every output symbol of one carrier in order."""
+    sample: np.ndarray          # channel sample index
+    count: np.ndarray           # tag less the channel delay
+    y_i: np.ndarray
+    y_q: np.ndarray
+    phase: np.ndarray           # phi applied to the symbol, 32 bits
+    frequency: np.ndarray       # f after the symbol's own step, signed
+    error: np.ndarray           # phase detector output, 0 when not updated
+    known: np.ndarray           # 0 none, 1 header, 2 pilot (updates the loop)
+    frame_symbol: np.ndarray    # n in the frame of the last applied lock
+    gear: np.ndarray            # gear of a known symbol, -1 otherwise
+
+
+@dataclass
+class Packet:
+    carrier: int
+    epoch: int
+    count: int
+    symbols: list               # (I, Q) pairs
+
+    def bytes(self):
+        data = [0xA0 + self.carrier, self.epoch & 0xFF]
+        data += list((self.count & COUNT_MASK).to_bytes(6, "big"))
+        for y_i, y_q in self.symbols:
+            word = ((y_i & 0xFFF) << 12) | (y_q & 0xFFF)
+            data += [word >> 16, (word >> 8) & 0xFF, word & 0xFF]
+        return data
+
+
+@dataclass
+class Outcome:
+    lock: Lock
+    sample: int                 # channel sample of symbol 0, -1 if not found
+    action: str
+    start_phase: int = 0        # feed-forward phi of a re-initialising lock
+
+
+@dataclass
+class Result:
+    symbols: Symbols
+    packets: list
+    outcomes: list = field(default_factory=list)
+    locks_ignored: int = 0
+    queue_peak: int = 0
+
+    @property
+    def applied(self):
+        return [item for item in self.outcomes if item.action in (APPLIED_RESTART, APPLIED_TRACK)]
+
+
+# -----------------------------------------------------------------------------
+# Frame layout
+# -----------------------------------------------------------------------------
+
+_KNOWN = {}
+
+
+def known_symbols(code):
+    """Per frame symbol: kind (0 payload, 1 header, 2 pilot) and known symbol b j^turn."""
+    if code not in _KNOWN:
+        length = FRAME_LENGTHS[code]
+        kind = np.zeros(length, dtype=np.int64)
+        bits = np.ones(length, dtype=np.int64)
+        turn = np.zeros(length, dtype=np.int64)
+        kind[:params.HEADER_SYMBOLS] = 1
+        bits[:params.HEADER_SYMBOLS] = header.code_bits()[code]
+        turn[:params.HEADER_SYMBOLS] = np.arange(params.HEADER_SYMBOLS) % 4
+        kind[signal.pilot_mask(code)] = 2
+        _KNOWN[code] = (kind, bits, turn)
+    return _KNOWN[code]
+
+
+def gear_of(acquiring, n, kind, acquisition=ACQUISITION):
+    """Header stages 0 .. S-1, S for the acquisition pilots, S+1 for tracking."""
+    if not acquiring:
+        return len(acquisition) + 1
+    if kind == 2:
+        return len(acquisition)
+    return max(index for index, stage in enumerate(acquisition) if stage[0] <= n)
+
+
+# -----------------------------------------------------------------------------
+# Arithmetic
+# -----------------------------------------------------------------------------
+
+def derotate(v_i, v_q, phase):
+    """y = v exp(-j 2 pi phi / 2^32), 12 bits, table index rounded from phi."""
+    index = ((np.asarray(phase, dtype=np.int64) + (1 << (INDEX_SHIFT - 1))) >> INDEX_SHIFT) & 1023
+    cos = MIX_COS[index]
+    sin = MIX_SIN[index]
+    shift = params.MIX_SHIFT
+    y_i = np.clip((v_i * cos + v_q * sin + (1 << (shift - 1))) >> shift, -2048, 2047)
+    y_q = np.clip((v_q * cos - v_i * sin + (1 << (shift - 1))) >> shift, -2048, 2047)
+    return y_i, y_q
+
+
+def derotate_one(v_i, v_q, phase):
+    """derotate() of one sample in plain integers."""
+    index = ((phase + (1 << (INDEX_SHIFT - 1))) >> INDEX_SHIFT) & 1023
+    cos = params.MIX_COS[index]
+    sin = params.MIX_SIN[index]
+    shift = params.MIX_SHIFT
+    y_i = params.sat(params.rnd(v_i * cos + v_q * sin, shift), params.SYMBOL_BITS)
+    y_q = params.sat(params.rnd(v_q * cos - v_i * sin, shift), params.SYMBOL_BITS)
+    return y_i, y_q
+
+
+def error_one(y_i, y_q, turn, bit):
+    """Im(y conj(b j^turn)) of one symbol."""
+    return bit * (y_q, -y_i, -y_q, y_i)[turn]
+
+
+def correlate(y_i, y_q, turn, bit):
+    """y conj(b j^turn), by sign changes and swaps only."""
+    turn = np.asarray(turn) % 4
+    real = np.select([turn == 0, turn == 1, turn == 2], [y_i, y_q, -y_i], -y_q)
+    imag = np.select([turn == 0, turn == 1, turn == 2], [y_q, -y_i, -y_q], y_i)
+    if real.ndim == 0:
+        return bit * int(real), bit * int(imag)
+    return bit * real, bit * imag
+
+
+def start_phase(v_i, v_q, s0, lock):
+    """Feed-forward phi of symbol 0 from header symbols 0 .. 63."""
+    n = np.arange(params.START_SYMBOLS, dtype=np.int64)
+    samples = s0 + 2 * n
+    phase = ((n * lock.omega) & FREQ_MASK) << params.PHASE_FRACTION
+    y_i, y_q = derotate(v_i[samples], v_q[samples], phase)
+    bits = header.code_bits()[lock.code][:params.START_SYMBOLS]
+    real, imag = correlate(y_i, y_q, n, bits)
+    angle = sof.cordic(int(real.sum()), int(imag.sum()))
+    theta = ((angle + (1 << 3)) >> 4) & 0xFFFF
+    return theta << (params.PHASE_BITS - params.ANGLE_BITS)
+
+
+def wrap(value):
+    return value & PHASE_MASK
+
+
+def signed(value, bits=params.PHASE_BITS):
+    value = np.asarray(value, dtype=np.int64)
+    return np.where(value >> (bits - 1), value - (1 << bits), value)
+
+
+# -----------------------------------------------------------------------------
+# Derotator of one carrier
+# -----------------------------------------------------------------------------
+
+class Derotator:
+    """One carrier's lock queue, symbol grid, loop and packer."""
+
+    def __init__(self, stream, rate, locks, carrier=0, epoch=0, acquisition=None, pilots=None,
+                 tracking=None):
+        self.tag = np.asarray(stream.tag, dtype=np.int64)
+        self.v_i = np.asarray(stream.v_i, dtype=np.int64)
+        self.v_q = np.asarray(stream.v_q, dtype=np.int64)
+        self.decimation = params.DECIMATION[rate]
+        self.delay = channelizer.CHANNEL_DELAY[rate]
+        self.locks = list(locks)
+        self.carrier = carrier
+        self.epoch = epoch
+        self.acquisition = list(ACQUISITION if acquisition is None else acquisition)
+        self.shifts = [stage[1:] for stage in self.acquisition]
+        self.shifts.append(ACQUISITION_PILOTS if pilots is None else pilots)
+        self.shifts.append(TRACKING if tracking is None else tracking)
+
+    # -------------------------------------------------------------------------
+    # Lock queue
+    # -------------------------------------------------------------------------
+
+    def arrival(self, lock):
+        if lock.arrival is not None:
+            return lock.arrival
+        return lock.tag_first + (2 * params.HEADER_SYMBOLS - 1) * self.decimation
+
+    def queue(self, leave, result):
+        """Locks that reach the head of the queue, in order, with their symbol-0 sample."""
+        index = {int(tag): position for position, tag in enumerate(self.tag.tolist())}
+        waiting = []
+        out = []
+        for arrival, lock in sorted(((self.arrival(lock), lock) for lock in self.locks),
+                                    key=lambda item: item[0]):
+            sample = index.get(lock.tag_first, -1)
+
+            # Departures happen when symbol 0 leaves the delay
+            exit_tag = lock.tag_first + params.SYMBOL_DELAY * self.decimation
+            waiting = [tag for tag in waiting if tag > arrival]
+            if lock.epoch != self.epoch:
+                result.outcomes.append(Outcome(lock, sample, IGNORED_EPOCH))
+                continue
+            if len(waiting) >= params.PENDING_LOCKS:
+                result.outcomes.append(Outcome(lock, sample, IGNORED_FULL))
+                result.locks_ignored += 1
+                continue
+            waiting.append(exit_tag)
+            result.queue_peak = max(result.queue_peak, len(waiting))
+            if sample < 0 and lock.tag_first < int(self.tag[0]):
+                result.outcomes.append(Outcome(lock, sample, IGNORED_STALE))
+                result.locks_ignored += 1
+                continue
+            if sample < 0 or sample >= leave:
+                continue
+            out.append((sample, lock))
+        return out
+
+    # -------------------------------------------------------------------------
+    # Symbols
+    # -------------------------------------------------------------------------
+
+    def run(self, end=None):
+        """Symbols of every channel sample that has left the delay before sample end."""
+        count = len(self.tag) if end is None else end
+        leave = max(0, count - params.SYMBOL_DELAY)
+        result = Result(symbols=None, packets=[])
+        self.columns = {name: [] for name in Symbols.__dataclass_fields__}
+
+        self.frame = None           # (s0, code, acquiring)
+        self.next_sample = None
+        self.in_packet = 0
+        self.phase = self.frequency = 0
+        self.pending = (0, 0)
+        last = -1
+        for sample, lock in self.queue(leave, result):
+            if sample <= last:
+                result.outcomes.append(Outcome(lock, sample, IGNORED_STALE))
+                result.locks_ignored += 1
+                continue
+            self.advance(sample)
+            action = self.classify(sample, lock)
+            outcome = Outcome(lock, sample, action)
+            result.outcomes.append(outcome)
+            last = sample
+            if action == IGNORED_INSIDE:
+                result.locks_ignored += 1
+                continue
+            if action == APPLIED_RESTART:
+                outcome.start_phase = start_phase(self.v_i, self.v_q, sample, lock)
+                if self.next_sample is None:
+                    self.next_sample = sample
+                n_next = (self.next_sample - sample + 1) >> 1
+                omega = (lock.omega << params.PHASE_FRACTION) & PHASE_MASK
+                self.phase = wrap(outcome.start_phase + n_next * omega)
+                self.frequency = omega
+                self.pending = (0, 0)
+            self.frame = (sample, lock.code, action == APPLIED_RESTART)
+        if self.frame is not None:
+            self.advance(leave)
+
+        arrays = {name: np.concatenate(values) if values else np.zeros(0, dtype=np.int64)
+                  for name, values in self.columns.items()}
+        result.symbols = Symbols(**arrays)
+        result.packets = packets(result.symbols, self.carrier, self.epoch)
+        return result
+
+    def classify(self, sample, lock):
+        if self.frame is None:
+            return APPLIED_RESTART
+        start, code, _ = self.frame
+        end = start + 2 * FRAME_LENGTHS[code]
+        if lock.protected or abs(sample - end) <= params.MERGE_SAMPLES:
+            return APPLIED_TRACK
+        if sample < end:
+            return IGNORED_INSIDE
+        return APPLIED_RESTART
+
+    def advance(self, stop):
+        """Output every grid symbol on samples below stop."""
+        if self.frame is None:
+            return
+        start, code, acquiring = self.frame
+        kind, bits, turn = known_symbols(code)
+        length = len(kind)
+        rows = []
+        single = []
+        s = self.next_sample
+        while s < stop:
+            # Grid move at a packet boundary
+            if self.in_packet == 0 and (s - start) % 2 == 1 and s > start:
+                s += 1
+                if s >= stop:
+                    break
+            n = (s - start + 1) >> 1
+            on_grid = (s - start) % 2 == 0
+            update = on_grid and n < length and kind[n]
+
+            # Payload in bulk once the grid and the pipeline allow it
+            if not update and self.pending == (0, 0) and on_grid:
+                upto = n + 1
+                limit = (stop - start + 1) >> 1
+                while upto < limit and not (upto < length and kind[upto]):
+                    upto += 1
+                if single:
+                    rows.append(tuple(np.array(column, dtype=np.int64) for column in zip(*single)))
+                    single = []
+                steps = np.arange(upto - n, dtype=np.int64)
+                samples = start + 2 * (n + steps)
+                run_phase = (self.phase + steps * self.frequency) & PHASE_MASK
+                y_i, y_q = derotate(self.v_i[samples], self.v_q[samples], run_phase)
+                rows.append((samples, y_i, y_q, run_phase, np.full(len(steps), int(signed(self.frequency))),
+                             np.zeros(len(steps), dtype=np.int64), np.zeros(len(steps), dtype=np.int64),
+                             n + steps, np.full(len(steps), -1, dtype=np.int64)))
+                self.phase = wrap(self.phase + (upto - n) * self.frequency)
+                self.in_packet = (self.in_packet + upto - n) % params.PACKET_SYMBOLS
+                s = start + 2 * upto
+                continue
+
+            # One symbol
+            a, b = derotate_one(int(self.v_i[s]), int(self.v_q[s]), self.phase)
+            correction = (0, 0)
+            error = 0
+            gear = -1
+            if update:
+                gear = gear_of(acquiring, n, kind[n], self.acquisition)
+                error = error_one(a, b, int(turn[n]), int(bits[n]))
+                shift_p, shift_f = self.shifts[gear]
+                correction = (error << shift_p, error << shift_f)
+            used = self.phase
+            self.phase = wrap(self.phase + self.frequency + self.pending[0])
+            self.frequency = wrap(self.frequency + self.pending[1])
+            self.pending = correction
+            frequency = self.frequency - (1 << params.PHASE_BITS) if self.frequency >> 31 else self.frequency
+            single.append((s, a, b, used, frequency, error, int(kind[n]) if update else 0, n, gear))
+            self.in_packet = (self.in_packet + 1) % params.PACKET_SYMBOLS
+            s += 2
+        self.next_sample = s
+        if single:
+            rows.append(tuple(np.array(column, dtype=np.int64) for column in zip(*single)))
+        if rows:
+            names = ["sample", "y_i", "y_q", "phase", "frequency", "error", "known", "frame_symbol", "gear"]
+            for position, name in enumerate(names):
+                self.columns[name].append(np.concatenate([np.asarray(row[position], dtype=np.int64)
+                                                          for row in rows]))
+            samples = self.columns["sample"][-1]
+            self.columns["count"].append((self.tag[samples] - self.delay) & COUNT_MASK)
+
+
+# -----------------------------------------------------------------------------
+# Packets
+# -----------------------------------------------------------------------------
+
+def packets(symbols, carrier, epoch):
+    """Complete packets of 64 consecutive output symbols."""
+    out = []
+    total = len(symbols.sample) // params.PACKET_SYMBOLS * params.PACKET_SYMBOLS
+    for start in range(0, total, params.PACKET_SYMBOLS):
+        span = slice(start, start + params.PACKET_SYMBOLS)
+        out.append(Packet(carrier=carrier, epoch=epoch, count=int(symbols.count[start]),
+                          symbols=list(zip(symbols.y_i[span].tolist(), symbols.y_q[span].tolist()))))
+    return out
+
+
+# -----------------------------------------------------------------------------
+# Chip
+# -----------------------------------------------------------------------------
+
+def locks_of(result):
+    """Locks of one carrier from the system model, in first-symbol order."""
+    delay = channelizer.CHANNEL_DELAY[result.config.rate]
+    locks = [Lock(tag_first=(item.event.first + delay) & COUNT_MASK, omega=item.decision.omega,
+                  code=item.decision.code, protected=item.event.protected, epoch=item.event.epoch,
+                  arrival=item.event.tag_last)
+             for item in result.decided if item.decision.lock]
+    return sorted(locks, key=lambda lock: lock.tag_first)
