@@ -14,11 +14,11 @@ command -v gcc   >/dev/null || { echo "gcc not found"; exit 1; }
 status=0
 for model in "$root"/formal/*.m; do
   name=$(basename "$model" .m)
-  rumur --deadlock-detection stuck "$model" --output "$out/$name.c"
+  rumur --threads 4 --deadlock-detection stuck "$model" --output "$out/$name.c"
   gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
   if timeout 300 "$out/$name" > "$out/$name.log" 2>&1 \
      && grep -q "No error found" "$out/$name.log"; then
-    echo "$name: no error found ($(grep -o '[0-9]* states' "$out/$name.log" | head -1))"
+    echo "$name: no error found ($(grep -o '[0-9]* states,' "$out/$name.log" | tail -1 | tr -d ,))"
   else
     echo "$name: FAILED or timed out, see $out/$name.log"
     status=1
@@ -30,12 +30,12 @@ for model in "$root"/formal/*.m; do
     if cmp -s "$model" "$out/$name.negative.m"; then
       echo "$name: negative edit '$edit' matched nothing"; status=1; continue
     fi
-    rumur --deadlock-detection stuck "$out/$name.negative.m" --output "$out/$name.negative.c"
+    rumur --threads 4 --deadlock-detection stuck "$out/$name.negative.m" --output "$out/$name.negative.c"
     gcc -O2 -mcx16 -o "$out/$name.negative" "$out/$name.negative.c" -lpthread
     if timeout 300 "$out/$name.negative" > "$out/$name.negative.log" 2>&1; then
       echo "$name: negative edit '$edit' was not caught"; status=1
     else
-      echo "$name: negative edit caught ($(grep -m1 -E 'failed|deadlock' "$out/$name.negative.log" | sed 's/^[[:space:]]*//'))"
+      echo "$name: negative edit caught ($(grep -m1 -A2 'error trace for the error' "$out/$name.negative.log" | grep -v 'error trace' | grep -m1 . | sed 's/^[[:space:]]*//'))"
     fi
   done < <(sed -n 's/^-- negative: //p' "$model")
 done

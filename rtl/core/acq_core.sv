@@ -37,15 +37,11 @@ module acq_core
   localparam int CARRIERS = 4;
 
   // --------------------------------------------------------------------------
-  // Clock monitor stand-in
+  // Clock fault handshake with the carriers
   // --------------------------------------------------------------------------
 
-  // The clock monitor is not built yet, so nothing holds the ADC path and no
-  // clock fault is raised.
-  logic clock_fault;
-
-  assign adc_hold    = 1'b0;
-  assign clock_fault = 1'b0;
+  logic                  fault_drain;
+  logic [CARRIERS-1:0]   buffers_free;
 
   // --------------------------------------------------------------------------
   // ADC samples into clk_dp
@@ -66,7 +62,7 @@ module acq_core
     .adc_q         (adc_q),
     .clk           (clk_dp),
     .rst           (rst_dp),
-    .hold          (1'b0),
+    .hold          (adc_hold),
     .sample_valid  (sample_valid),
     .sample_i      (sample_i),
     .sample_q      (sample_q),
@@ -75,6 +71,43 @@ module acq_core
     .epoch_restart (epoch_restart),
     .slip          (slip)
   );
+
+  // --------------------------------------------------------------------------
+  // Clock monitor
+  // --------------------------------------------------------------------------
+
+  logic                   clock_fault;
+  logic                   clock_fault_event;
+  logic                   slip_seen;
+  logic                   status_valid;
+  logic                   status_ready;
+  logic [7:0]             status_flags;
+  logic [EPOCH_BITS-1:0]  status_epoch;
+  logic [COUNT_BITS-1:0]  status_count;
+
+  acq_clock_monitor #(.CARRIERS(CARRIERS)) clock_monitor (
+    .clk_adc       (clk_adc),
+    .rst_adc       (rst_adc),
+    .clk           (clk_dp),
+    .rst           (rst_dp),
+    .slip          (slip),
+    .sample_valid  (sample_valid),
+    .sample_count  (sample_count),
+    .epoch         (epoch),
+    .epoch_restart (epoch_restart),
+    .buffers_free  (buffers_free),
+    .hold          (adc_hold),
+    .fault_event   (clock_fault_event),
+    .fault_drain   (fault_drain),
+    .slip_seen     (slip_seen),
+    .status_valid  (status_valid),
+    .status_ready  (status_ready),
+    .status_flags  (status_flags),
+    .status_epoch  (status_epoch),
+    .status_count  (status_count)
+  );
+
+  assign clock_fault = adc_hold;
 
   // --------------------------------------------------------------------------
   // SDRAM data pins for board checks
@@ -178,10 +211,10 @@ module acq_core
     .epoch                (epoch),
     .epoch_restart        (epoch_restart),
     .clock_fault          (clock_fault),
-    .slip                 (slip),
+    .slip                 (slip_seen),
     .link_reset           (link_reset),
     .link_test_active     (link_test_active),
-    .event_clock_fault    (1'b0),
+    .event_clock_fault    (clock_fault_event),
     .event_epoch_start    (epoch_restart),
     .sdram_dq             (sdram_dq_sync),
     .irq                  (irq),
@@ -256,6 +289,8 @@ module acq_core
       .chan_i           (chan_i[carrier]),
       .chan_q           (chan_q[carrier]),
       .chan_tag         (chan_tag[carrier]),
+      .fault_drain      (fault_drain),
+      .buffers_free     (buffers_free[carrier]),
       .enable           (carrier_enable[carrier]),
       .rate             (carrier_rate[carrier]),
       .sof_threshold    (sof_threshold[carrier]),
@@ -352,50 +387,36 @@ module acq_core
     end
 
   // --------------------------------------------------------------------------
-  // Status word at each epoch start
-  // --------------------------------------------------------------------------
-
-  // Flag [4] tells the far end that a new epoch starts, so it forgets the
-  // last decision sequence numbers, which restart after a clk_dp reset.
-  logic                  status_valid;
-  logic                  status_ready;
-  logic [EPOCH_BITS-1:0] status_epoch;
-
-  always_ff @(posedge clk_dp)
-    if (rst_dp)
-      status_valid <= 1'b0;
-    else if (epoch_restart)
-      status_valid <= 1'b1;
-    else if (status_ready)
-      status_valid <= 1'b0;
-
-  always_ff @(posedge clk_dp)
-    if (epoch_restart)
-      status_epoch <= epoch;
-
-  // --------------------------------------------------------------------------
   // Link
   // --------------------------------------------------------------------------
 
   acq_link link (
-    .clk          (clk_dp),
-    .rst          (rst_dp),
-    .word_valid   (word_valid),
-    .word_ready   (word_ready),
-    .word_bytes   (word_bytes),
-    .status_valid (status_valid),
-    .status_ready (status_ready),
-    .status_flags (8'h10),
-    .status_epoch (status_epoch),
-    .status_count ('0),
-    .test_mode    (link_test),
-    .link_reset   (link_reset),
-    .test_active  (link_test_active),
-    .link_drops   (link_drops),
-    .clk_link     (clk_link),
-    .rst_link     (rst_link),
-    .link_data    (link_data),
-    .link_fs      (link_fs)
+    .clk            (clk_dp),
+    .rst            (rst_dp),
+    .word_valid     (word_valid),
+    .word_ready     (word_ready),
+    .word_bytes     (word_bytes),
+    .status_valid   (status_valid),
+    .status_ready   (status_ready),
+    .status_flags   (status_flags),
+    .status_epoch   (status_epoch),
+    .status_count   (status_count),
+    .carrier_enable (carrier_enable),
+    .epoch_restart  (epoch_restart),
+    .symbol_valid   ('0),
+    .symbol_first   ('0),
+    .symbol_i       ('0),
+    .symbol_q       ('0),
+    .symbol_count   ('0),
+    .symbol_epoch   ('0),
+    .test_mode      (link_test),
+    .link_reset     (link_reset),
+    .test_active    (link_test_active),
+    .link_drops     (link_drops),
+    .clk_link       (clk_link),
+    .rst_link       (rst_link),
+    .link_data      (link_data),
+    .link_fs        (link_fs)
   );
 
 endmodule

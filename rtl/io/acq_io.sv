@@ -241,10 +241,12 @@ module acq_io #(
   // Decoder link
   // --------------------------------------------------------------------------
 
+  // The output registers are never reset, so the abort marker that the
+  // packer holds during a link reset reaches the pins.
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : link_lane
     ODDRX1F link_ddr (
       .SCLK (clk_link),
-      .RST  (rst_link),
+      .RST  (1'b0),
       .D0   (core_link_data[bit_index]),
       .D1   (core_link_data[bit_index]),
       .Q    (link_data[bit_index])
@@ -253,7 +255,7 @@ module acq_io #(
 
   ODDRX1F link_fs_ddr (
     .SCLK (clk_link),
-    .RST  (rst_link),
+    .RST  (1'b0),
     .D0   (core_link_fs),
     .D1   (core_link_fs),
     .Q    (link_fs)

@@ -16,7 +16,7 @@ mkdir -p "$BUILD"
 
 PACKAGE=$RTL/generated/acq_pkg.sv
 INFRA=""
-for file in acq_crc8 acq_async_fifo acq_adc_input acq_spi acq_regs acq_link; do
+for file in acq_crc8 acq_async_fifo acq_adc_input acq_clock_monitor acq_spi acq_regs acq_link_symbols acq_link; do
   INFRA="$INFRA $RTL/infra/$file.sv"
 done
 
@@ -38,7 +38,9 @@ sources() {
     fifo) echo "$2/acq_async_fifo.sv $TB/tb_acq_async_fifo.sv" ;;
     adc)  echo "$PACKAGE $2/acq_async_fifo.sv $2/acq_adc_input.sv $TB/tb_acq_adc_input.sv" ;;
     spi)  echo "$PACKAGE $RING $2/acq_spi.sv $2/acq_regs.sv $TB/tb_acq_spi_regs.sv" ;;
-    link) echo "$PACKAGE $2/acq_crc8.sv $2/acq_link.sv $TB/tb_acq_link.sv" ;;
+    link) echo "$PACKAGE $2/acq_crc8.sv $2/acq_link_symbols.sv $2/acq_link.sv $TB/tb_acq_link.sv" ;;
+    clock) echo "$PACKAGE $2/acq_async_fifo.sv $2/acq_adc_input.sv $2/acq_clock_monitor.sv $2/acq_regs.sv
+                 $RTL/io/acq_reset_sync.sv $TB/tb_acq_clock_monitor.sv" ;;
   esac
 }
 
@@ -48,6 +50,7 @@ top() {
     adc)  echo tb_acq_adc_input ;;
     spi)  echo tb_acq_spi_regs ;;
     link) echo tb_acq_link ;;
+    clock) echo tb_acq_clock_monitor ;;
   esac
 }
 
@@ -80,7 +83,7 @@ simulate() {
 
 run_lint() {
   echo "lint"
-  for module in acq_crc8 acq_async_fifo acq_adc_input acq_spi acq_regs acq_link; do
+  for module in acq_crc8 acq_async_fifo acq_adc_input acq_clock_monitor acq_spi acq_regs acq_link; do
     if verilator --lint-only -Wall "$TB/lint.vlt" $PACKAGE $INFRA --top-module $module \
          > "$BUILD/lint_$module.log" 2>&1; then
       echo "  $module clean"
@@ -93,7 +96,7 @@ run_lint() {
 
 run_synth() {
   echo "synth"
-  for module in acq_async_fifo acq_adc_input acq_spi acq_regs acq_link; do
+  for module in acq_async_fifo acq_adc_input acq_clock_monitor acq_spi acq_regs acq_link; do
     log=$BUILD/synth_$module.log
     if yosys -q -l "$log" -p "read_slang $PACKAGE $INFRA --top $module; synth_ecp5 -top $module; stat" \
          > /dev/null 2>&1; then
@@ -102,9 +105,14 @@ run_synth() {
       flops=$(awk '/Printing statistics/{f=1} f && /TRELLIS_FF/{print $1; exit}' "$log")
       echo "  $module: ${luts:-0} LUT4, ${flops:-0} flops, ${rams:-0} DP16KD"
       case $module in
-        acq_async_fifo|acq_adc_input|acq_link)
+        acq_async_fifo|acq_adc_input)
           if [ "${rams:-0}" != 1 ]; then
             echo "  $module should hold its RAM in one DP16KD"
+            FAILED="$FAILED synth_$module"
+          fi ;;
+        acq_link)
+          if [ "${rams:-0}" != 5 ]; then
+            echo "  $module should hold its word queue and four packet buffers in five DP16KD"
             FAILED="$FAILED synth_$module"
           fi ;;
       esac
@@ -134,7 +142,29 @@ adc@acq_adc_input.sv@!restart_due && !read_last;@!restart_due;
 spi@acq_spi.sv@      toggle_seen   <= toggle_sync;@      toggle_seen   <= toggle_seen;
 spi@acq_regs.sv@(irq_status & ~irq_clear) | irq_events@(irq_status | irq_events) & ~irq_clear
 spi@acq_spi.sv@(negedge spi_sclk or posedge spi_cs_n)\n    if (spi_cs_n) begin@(posedge spi_sclk or posedge spi_cs_n)\n    if (spi_cs_n) begin
-link@acq_link.sv@first ? 8'"'"'h00 : crc@crc
+link@acq_link.sv@byte_beat.first ? 8'"'"'h00 : crc@crc
+link@acq_link_symbols.sv@      send_slot <= read_slot;@      send_slot <= send_slot;
+link@acq_link.sv@      retiring <= settled;@      retiring <= sent;
+link@acq_link_symbols.sv@(2**SLOT_BITS - 1)@(2**SLOT_BITS)
+link@acq_link.sv@    if (!word_pending)\n@    if (1'"'"'b1)\n
+link@acq_link.sv@clear_sync && drained && !testing@clear_sync && !testing
+link@acq_link.sv@STARTUP_CYCLES = 4@STARTUP_CYCLES = 2
+link@acq_link_symbols.sv@      drop       <= 1'"'"'b0;\n    end else begin@      drop       <= 1'"'"'b0;\n      write_slot <= '"'"'0;\n    end else begin
+link@acq_link_symbols.sv@symbol_bytes[8*(bytes_left - 1'"'"'b1) +: 8]@symbol_bytes[8*(4'"'"'d3 - bytes_left) +: 8]
+link@acq_link.sv@3'"'"'($countones(drop))@3'"'"'($countones(drop[2:0]))
+clock@acq_clock_monitor.sv@STOP_LIMIT     = 80;@STOP_LIMIT     = 90;
+clock@acq_clock_monitor.sv@START_LIMIT    = 80_000;@START_LIMIT    = 8_000;
+clock@acq_clock_monitor.sv@SPAN_LOW       = 638;@SPAN_LOW       = 630;
+clock@acq_clock_monitor.sv@SPAN_HIGH      = 642;@SPAN_HIGH      = 660;
+clock@acq_clock_monitor.sv@WINDOW_LOW     = 79_995;@WINDOW_LOW     = 79_998;
+clock@acq_clock_monitor.sv@WINDOW_HIGH    = 80_005;@WINDOW_HIGH    = 80_010;
+clock@acq_clock_monitor.sv@DRAIN_CYCLES   = 128;@DRAIN_CYCLES   = 64;
+clock@acq_clock_monitor.sv@stopped || frequency || slip || path_reset@stopped || frequency || path_reset
+clock@acq_clock_monitor.sv@reset_sync && !hold && !releasing@reset_sync && !hold
+clock@acq_clock_monitor.sv@    if (rst || indication)\n      window_open <= 1'"'"'b0;@    if (rst)\n      window_open <= 1'"'"'b0;
+clock@acq_clock_monitor.sv@!drain_pending && &buffers_free@!drain_pending
+clock@acq_clock_monitor.sv@    divider <= divider + 1'"'"'b1;@    divider <= rst_adc ? 4'"'"'d0 : divider + 1'"'"'b1;
+clock@acq_clock_monitor.sv@causes        <= {slip, frequency, stopped};@causes        <= {slip, stopped, frequency};
 '
 
 run_mutants() {
@@ -190,13 +220,13 @@ for tool in verilator yosys python3; do
   fi
 done
 
-TARGETS=${*:-lint synth fifo adc spi link mutants}
+TARGETS=${*:-lint synth fifo adc spi link clock mutants}
 
 for target in $TARGETS; do
   case $target in
     lint)               run_lint ;;
     synth)              run_synth ;;
-    fifo|adc|spi|link)  run_test "$target" ;;
+    fifo|adc|spi|link|clock) run_test "$target" ;;
     mutants)            run_mutants ;;
     *) echo "unknown target $target"; FAILED="$FAILED $target" ;;
   esac
