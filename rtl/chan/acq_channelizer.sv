@@ -2,7 +2,10 @@
 // acq_channelizer.sv : Carrier NCO, mixer, decimators, matched filter, AGC
 // ============================================================================
 
-module acq_channelizer
+// The image builds the channelizer with its replay input. The unit testbench
+// builds it without, as acq_channelizer at the end of this file.
+/* verilator lint_off DECLFILENAME */
+module acq_channelizer_replay
   import acq_pkg::*;
 (
   input  logic               clk,
@@ -25,7 +28,22 @@ module acq_channelizer
   output logic signed [8:0]  chan_q,
   output logic [47:0]        chan_tag,
   output logic signed [15:0] chan_wide_i,
-  output logic signed [15:0] chan_wide_q
+  output logic signed [15:0] chan_wide_q,
+
+  // live matched-filter stream, for capture
+  output logic               live_valid,
+  output logic               live_first,
+  output logic [47:0]        live_tag,
+  output logic signed [15:0] live_i,
+  output logic signed [15:0] live_q,
+
+  // replayed stream, taken by the AGC in place of the live one
+  input  logic               replay_active,
+  input  logic               replay_valid,
+  input  logic               replay_first,
+  input  logic [47:0]        replay_tag,
+  input  logic signed [15:0] replay_i,
+  input  logic signed [15:0] replay_q
 );
 
   logic flush;
@@ -285,6 +303,37 @@ module acq_channelizer
     .out_q     (rrc_q)
   );
 
+  assign live_valid = rrc_valid;
+  assign live_first = rrc_first;
+  assign live_tag   = rrc_count;
+  assign live_i     = rrc_i;
+  assign live_q     = rrc_q;
+
+  // --------------------------------------------------------------------------
+  // Replay input
+  // --------------------------------------------------------------------------
+
+  // Live samples are dropped while a replay holds the AGC, and the first live
+  // sample after it restarts the AGC as at enable.
+  logic               live_resume;
+  logic               agc_valid, agc_first;
+  logic [47:0]        agc_count;
+  logic signed [15:0] agc_i, agc_q;
+
+  always_ff @(posedge clk)
+    if (rst)
+      live_resume <= 1'b0;
+    else if (replay_active)
+      live_resume <= 1'b1;
+    else if (rrc_valid)
+      live_resume <= 1'b0;
+
+  assign agc_valid = replay_active ? replay_valid : rrc_valid;
+  assign agc_first = replay_active ? replay_first : rrc_first || live_resume;
+  assign agc_count = replay_active ? replay_tag   : rrc_count;
+  assign agc_i     = replay_active ? replay_i     : rrc_i;
+  assign agc_q     = replay_active ? replay_q     : rrc_q;
+
   // --------------------------------------------------------------------------
   // AGC
   // --------------------------------------------------------------------------
@@ -294,11 +343,11 @@ module acq_channelizer
     .flush       (flush),
     .agc_target  (agc_target),
     .agc_gain    (agc_gain),
-    .in_valid    (rrc_valid),
-    .in_first    (rrc_first),
-    .in_count    (rrc_count),
-    .in_i        (rrc_i),
-    .in_q        (rrc_q),
+    .in_valid    (agc_valid),
+    .in_first    (agc_first),
+    .in_count    (agc_count),
+    .in_i        (agc_i),
+    .in_q        (agc_q),
     .chan_valid  (chan_valid),
     .chan_i      (chan_i),
     .chan_q      (chan_q),
@@ -320,5 +369,71 @@ module acq_channelizer
       $error("%m: sample strobes on two cycles in a row");
   end
 `endif
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Channelizer without the replay input
+// ----------------------------------------------------------------------------
+
+module acq_channelizer
+  import acq_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               epoch_restart,
+
+  input  logic               sample_valid,
+  input  logic signed [11:0] sample_i,
+  input  logic signed [11:0] sample_q,
+  input  logic [47:0]        sample_count,
+
+  input  logic               enable,
+  input  logic [1:0]         rate,
+  input  logic [31:0]        ftw,
+  input  logic [15:0]        agc_target,
+  input  logic [15:0]        agc_gain,
+
+  output logic               chan_valid,
+  output logic signed [8:0]  chan_i,
+  output logic signed [8:0]  chan_q,
+  output logic [47:0]        chan_tag,
+  output logic signed [15:0] chan_wide_i,
+  output logic signed [15:0] chan_wide_q
+);
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  acq_channelizer_replay channelizer (
+    .clk           (clk),
+    .rst           (rst),
+    .epoch_restart (epoch_restart),
+    .sample_valid  (sample_valid),
+    .sample_i      (sample_i),
+    .sample_q      (sample_q),
+    .sample_count  (sample_count),
+    .enable        (enable),
+    .rate          (rate),
+    .ftw           (ftw),
+    .agc_target    (agc_target),
+    .agc_gain      (agc_gain),
+    .chan_valid    (chan_valid),
+    .chan_i        (chan_i),
+    .chan_q        (chan_q),
+    .chan_tag      (chan_tag),
+    .chan_wide_i   (chan_wide_i),
+    .chan_wide_q   (chan_wide_q),
+    .live_valid    (),
+    .live_first    (),
+    .live_tag      (),
+    .live_i        (),
+    .live_q        (),
+    .replay_active (1'b0),
+    .replay_valid  (1'b0),
+    .replay_first  (1'b0),
+    .replay_tag    (48'd0),
+    .replay_i      (16'sd0),
+    .replay_q      (16'sd0)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

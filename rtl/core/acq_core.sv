@@ -22,7 +22,19 @@ module acq_core
   output logic [7:0]           link_data,
   output logic                 link_fs,
 
-  // SDRAM data pins from their I/O registers in clk_sdram
+  // SDRAM domain and pins, through their I/O registers in clk_sdram
+  input  logic                 clk_sdram,
+  input  logic                 rst_sdram,
+  output logic                 sdram_cke,
+  output logic                 sdram_cs_n,
+  output logic                 sdram_ras_n,
+  output logic                 sdram_cas_n,
+  output logic                 sdram_we_n,
+  output logic [12:0]          sdram_a,
+  output logic [1:0]           sdram_ba,
+  output logic [1:0]           sdram_dqm,
+  output logic [15:0]          sdram_dq_out,
+  output logic                 sdram_dq_oe,
   input  logic [15:0]          sdram_dq_in,
 
   // host
@@ -217,8 +229,128 @@ module acq_core
     .event_clock_fault    (clock_fault_event),
     .event_epoch_start    (epoch_restart),
     .sdram_dq             (sdram_dq_sync),
+    .capture_enable       (capture_enable),
+    .capture_carrier      (capture_carrier),
+    .replay_start         (replay_start),
+    .replay_stop          (replay_stop),
+    .replay_start_page    (replay_start_page),
+    .host_go              (host_go),
+    .host_write           (host_write),
+    .host_address         (host_address),
+    .host_wdata           (host_wdata),
+    .seam_latch           (seam_latch),
+    .seam_index           (seam_index),
+    .sdram_status         (sdram_status),
+    .capture_front        (capture_front),
+    .capture_overruns     (capture_overruns),
+    .seam_head            (seam_head),
+    .seam_drops           (seam_drops),
+    .replay_status        (replay_status),
+    .replay_page          (replay_page),
+    .replay_seams         (replay_seams),
+    .replay_done          (replay_done),
+    .host_busy            (host_busy),
+    .host_aborted         (host_aborted),
+    .host_rdata           (host_rdata),
+    .seam_count           (seam_count),
+    .seam_start           (seam_start),
+    .seam_end             (seam_end),
+    .seam_info            (seam_info),
     .irq                  (irq),
     .irq_pending          (irq_pending)
+  );
+
+  // --------------------------------------------------------------------------
+  // SDRAM capture and replay
+  // --------------------------------------------------------------------------
+
+  logic                            capture_enable, replay_start, replay_stop, replay_done;
+  logic [1:0]                      capture_carrier;
+  logic [31:0]                     replay_start_page, capture_front, capture_overruns;
+  logic [31:0]                     seam_head, seam_drops, replay_page, replay_seams;
+  logic                            host_go, host_write, host_busy, host_aborted, seam_latch;
+  logic [23:0]                     host_address;
+  logic [15:0]                     host_wdata, host_rdata;
+  logic [6:0]                      seam_index;
+  logic [4:0]                      sdram_status;
+  logic [5:0]                      replay_status;
+  logic [47:0]                     seam_count;
+  logic [31:0]                     seam_start, seam_end, seam_info;
+
+  logic [CARRIERS-1:0]             live_valid, live_first;
+  logic [CARRIERS-1:0][47:0]       live_tag;
+  logic [CARRIERS-1:0][15:0]       live_i, live_q;
+  logic [CARRIERS-1:0]             replay_active, replay_stream, replay_drain, replay_restart;
+  logic                            replay_valid, replay_first;
+  logic [47:0]                     replay_tag;
+  logic [15:0]                     replay_i, replay_q;
+  logic [EPOCH_BITS-1:0]           replay_epoch;
+
+  acq_sdram_replay #(.CARRIERS(CARRIERS)) sdram_replay (
+    .clk_dp            (clk_dp),
+    .rst_dp            (rst_dp),
+    .clk_sdram         (clk_sdram),
+    .rst_sdram         (rst_sdram),
+    .capture_enable    (capture_enable),
+    .capture_carrier   (capture_carrier),
+    .replay_start      (replay_start),
+    .replay_stop       (replay_stop),
+    .replay_start_page (replay_start_page),
+    .host_go           (host_go),
+    .host_write        (host_write),
+    .host_address      (host_address),
+    .host_wdata        (host_wdata),
+    .seam_latch        (seam_latch),
+    .seam_index        (seam_index),
+    .sdram_status      (sdram_status),
+    .capture_front     (capture_front),
+    .capture_overruns  (capture_overruns),
+    .seam_head         (seam_head),
+    .seam_drops        (seam_drops),
+    .replay_status     (replay_status),
+    .replay_page       (replay_page),
+    .replay_seams      (replay_seams),
+    .replay_done       (replay_done),
+    .host_busy         (host_busy),
+    .host_aborted      (host_aborted),
+    .host_rdata        (host_rdata),
+    .seam_count        (seam_count),
+    .seam_start        (seam_start),
+    .seam_end          (seam_end),
+    .seam_info         (seam_info),
+    .carrier_enable    (carrier_enable),
+    .carrier_rate      (carrier_rate),
+    .epoch             (epoch),
+    .epoch_restart     (epoch_restart),
+    .fault_drain       (fault_drain),
+    .clock_fault       (clock_fault),
+    .buffers_free      (buffers_free),
+    .live_valid        (live_valid),
+    .live_first        (live_first),
+    .live_tag          (live_tag),
+    .live_i            (live_i),
+    .live_q            (live_q),
+    .replay_active     (replay_active),
+    .replay_stream     (replay_stream),
+    .replay_drain      (replay_drain),
+    .replay_restart    (replay_restart),
+    .replay_valid      (replay_valid),
+    .replay_first      (replay_first),
+    .replay_tag        (replay_tag),
+    .replay_i          (replay_i),
+    .replay_q          (replay_q),
+    .replay_epoch      (replay_epoch),
+    .sdram_cke         (sdram_cke),
+    .sdram_cs_n        (sdram_cs_n),
+    .sdram_ras_n       (sdram_ras_n),
+    .sdram_cas_n       (sdram_cas_n),
+    .sdram_we_n        (sdram_we_n),
+    .sdram_a           (sdram_a),
+    .sdram_ba          (sdram_ba),
+    .sdram_dqm         (sdram_dqm),
+    .sdram_dq_out      (sdram_dq_out),
+    .sdram_dq_oe       (sdram_dq_oe),
+    .sdram_dq_in       (sdram_dq_in)
   );
 
   // --------------------------------------------------------------------------
@@ -260,7 +392,7 @@ module acq_core
     logic signed [15:0] wide_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    acq_channelizer channelizer (
+    acq_channelizer_replay channelizer (
       .clk           (clk_dp),
       .rst           (rst_dp),
       .epoch_restart (epoch_restart),
@@ -278,23 +410,34 @@ module acq_core
       .chan_q        (chan_q[carrier]),
       .chan_tag      (chan_tag[carrier]),
       .chan_wide_i   (wide_i),
-      .chan_wide_q   (wide_q)
+      .chan_wide_q   (wide_q),
+      .live_valid    (live_valid[carrier]),
+      .live_first    (live_first[carrier]),
+      .live_tag      (live_tag[carrier]),
+      .live_i        (live_i[carrier]),
+      .live_q        (live_q[carrier]),
+      .replay_active (replay_active[carrier]),
+      .replay_valid  (replay_valid),
+      .replay_first  (replay_first),
+      .replay_tag    (replay_tag),
+      .replay_i      (replay_i),
+      .replay_q      (replay_q)
     );
 
     acq_carrier_search search (
       .clk              (clk_dp),
       .rst              (rst_dp),
-      .epoch_restart    (epoch_restart),
+      .epoch_restart    (epoch_restart || replay_restart[carrier]),
       .chan_valid       (chan_valid[carrier]),
       .chan_i           (chan_i[carrier]),
       .chan_q           (chan_q[carrier]),
       .chan_tag         (chan_tag[carrier]),
-      .fault_drain      (fault_drain),
+      .fault_drain      (fault_drain || replay_drain[carrier]),
       .buffers_free     (buffers_free[carrier]),
       .enable           (carrier_enable[carrier]),
       .rate             (carrier_rate[carrier]),
       .sof_threshold    (sof_threshold[carrier]),
-      .epoch            (epoch),
+      .epoch            (replay_stream[carrier] ? replay_epoch : epoch),
       .done_valid       (done_valid[carrier]),
       .done_buffer      (done_buffer[carrier]),
       .done_tag_last    (done_tag_last[carrier]),

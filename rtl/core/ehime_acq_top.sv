@@ -48,13 +48,17 @@ module ehime_acq_top (
   logic        core_spi_sclk, core_spi_cs_n, core_spi_mosi, core_spi_miso;
   logic        core_irq;
 
-  // SDRAM controller not built yet: idle command, bus released
   logic [15:0] sdram_dq_in;
+  logic        core_sdram_cke, core_sdram_cs_n, core_sdram_ras_n, core_sdram_cas_n, core_sdram_we_n;
+  logic [12:0] core_sdram_a;
+  logic [1:0]  core_sdram_ba, core_sdram_dqm;
+  logic [15:0] core_sdram_dq_out;
+  logic        core_sdram_dq_oe;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        unused_clocks;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign unused_clocks = clk_sdram ^ rst_sdram ^ pll_a_locked ^ pll_b_locked;
+  assign unused_clocks = pll_a_locked ^ pll_b_locked;
 
   acq_io io (
     .adc_clk           (adc_clk),
@@ -100,16 +104,16 @@ module ehime_acq_top (
     .core_spi_mosi     (core_spi_mosi),
     .core_spi_miso     (core_spi_miso),
     .core_irq          (core_irq),
-    .core_sdram_cke    (1'b0),
-    .core_sdram_cs_n   (1'b1),
-    .core_sdram_ras_n  (1'b1),
-    .core_sdram_cas_n  (1'b1),
-    .core_sdram_we_n   (1'b1),
-    .core_sdram_a      (13'd0),
-    .core_sdram_ba     (2'd0),
-    .core_sdram_dqm    (2'b11),
-    .core_sdram_dq_out (16'd0),
-    .core_sdram_dq_oe  (1'b0),
+    .core_sdram_cke    (core_sdram_cke),
+    .core_sdram_cs_n   (core_sdram_cs_n),
+    .core_sdram_ras_n  (core_sdram_ras_n),
+    .core_sdram_cas_n  (core_sdram_cas_n),
+    .core_sdram_we_n   (core_sdram_we_n),
+    .core_sdram_a      (core_sdram_a),
+    .core_sdram_ba     (core_sdram_ba),
+    .core_sdram_dqm    (core_sdram_dqm),
+    .core_sdram_dq_out (core_sdram_dq_out),
+    .core_sdram_dq_oe  (core_sdram_dq_oe),
     .core_sdram_dq_in  (sdram_dq_in)
   );
 
@@ -129,6 +133,18 @@ module ehime_acq_top (
     .rst_link    (rst_link),
     .link_data   (core_link_data),
     .link_fs     (core_link_fs),
+    .clk_sdram    (clk_sdram),
+    .rst_sdram    (rst_sdram),
+    .sdram_cke    (core_sdram_cke),
+    .sdram_cs_n   (core_sdram_cs_n),
+    .sdram_ras_n  (core_sdram_ras_n),
+    .sdram_cas_n  (core_sdram_cas_n),
+    .sdram_we_n   (core_sdram_we_n),
+    .sdram_a      (core_sdram_a),
+    .sdram_ba     (core_sdram_ba),
+    .sdram_dqm    (core_sdram_dqm),
+    .sdram_dq_out (core_sdram_dq_out),
+    .sdram_dq_oe  (core_sdram_dq_oe),
     .sdram_dq_in (sdram_dq_in),
     .rst_chip    (rst_chip),
     .spi_sclk    (core_spi_sclk),

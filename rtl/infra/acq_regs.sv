@@ -56,6 +56,35 @@ module acq_regs
   input  logic                          event_epoch_start,
   input  logic [15:0]                   sdram_dq,
 
+  // SDRAM capture and replay
+  output logic                          capture_enable,
+  output logic [1:0]                    capture_carrier,
+  output logic                          replay_start,
+  output logic                          replay_stop,
+  output logic [31:0]                   replay_start_page,
+  output logic                          host_go,
+  output logic                          host_write,
+  output logic [23:0]                   host_address,
+  output logic [15:0]                   host_wdata,
+  output logic                          seam_latch,
+  output logic [6:0]                    seam_index,
+  input  logic [4:0]                    sdram_status,
+  input  logic [31:0]                   capture_front,
+  input  logic [31:0]                   capture_overruns,
+  input  logic [31:0]                   seam_head,
+  input  logic [31:0]                   seam_drops,
+  input  logic [5:0]                    replay_status,
+  input  logic [31:0]                   replay_page,
+  input  logic [31:0]                   replay_seams,
+  input  logic                          replay_done,
+  input  logic                          host_busy,
+  input  logic                          host_aborted,
+  input  logic [15:0]                   host_rdata,
+  input  logic [47:0]                   seam_count,
+  input  logic [31:0]                   seam_start,
+  input  logic [31:0]                   seam_end,
+  input  logic [31:0]                   seam_info,
+
   output logic                          irq,
   output logic                          irq_pending
 );
@@ -83,6 +112,27 @@ module acq_regs
   localparam logic [14:0] ADDR_LATE_DECISIONS = 15'h015;
   localparam logic [14:0] ADDR_LINK_DROPS     = 15'h016;
   localparam logic [14:0] ADDR_SDRAM_DQ       = 15'h100;
+  localparam logic [14:0] ADDR_SDRAM_STATUS   = 15'h101;
+  localparam logic [14:0] ADDR_CAPTURE_CTRL   = 15'h102;
+  localparam logic [14:0] ADDR_CAPTURE_FRONT  = 15'h103;
+  localparam logic [14:0] ADDR_OVERRUNS       = 15'h104;
+  localparam logic [14:0] ADDR_SEAM_HEAD      = 15'h105;
+  localparam logic [14:0] ADDR_SEAM_DROPS     = 15'h106;
+  localparam logic [14:0] ADDR_REPLAY_CTRL    = 15'h108;
+  localparam logic [14:0] ADDR_REPLAY_START   = 15'h109;
+  localparam logic [14:0] ADDR_REPLAY_STATUS  = 15'h10A;
+  localparam logic [14:0] ADDR_REPLAY_PAGE    = 15'h10B;
+  localparam logic [14:0] ADDR_REPLAY_SEAMS   = 15'h10C;
+  localparam logic [14:0] ADDR_HOST_ADDR      = 15'h110;
+  localparam logic [14:0] ADDR_HOST_WDATA     = 15'h111;
+  localparam logic [14:0] ADDR_HOST_CTRL      = 15'h112;
+  localparam logic [14:0] ADDR_HOST_RDATA     = 15'h113;
+  localparam logic [14:0] ADDR_SEAM_INDEX     = 15'h120;
+  localparam logic [14:0] ADDR_SEAM_COUNT_LO  = 15'h121;
+  localparam logic [14:0] ADDR_SEAM_COUNT_HI  = 15'h122;
+  localparam logic [14:0] ADDR_SEAM_START     = 15'h123;
+  localparam logic [14:0] ADDR_SEAM_END       = 15'h124;
+  localparam logic [14:0] ADDR_SEAM_INFO      = 15'h125;
 
   localparam logic [3:0] OFFSET_CTRL          = 4'h0;
   localparam logic [3:0] OFFSET_FTW           = 4'h1;
@@ -216,6 +266,110 @@ module acq_regs
     end
 
   // --------------------------------------------------------------------------
+  // SDRAM capture and replay
+  // --------------------------------------------------------------------------
+
+  // A host access holds its registers while BUSY, and a start is ignored
+  // while the last replay is still stopping.
+  logic replay_enable;
+  logic host_ignored;
+  logic host_aborted_seen;
+  logic sdram_write;
+
+  assign sdram_write = request_write && request_address[14:8] == 7'h01;
+
+  always_ff @(posedge clk) begin
+    replay_start <= 1'b0;
+    replay_stop  <= 1'b0;
+    host_go      <= 1'b0;
+    seam_latch   <= 1'b0;
+
+    if (rst) begin
+      capture_enable    <= 1'b0;
+      capture_carrier   <= '0;
+      replay_enable     <= 1'b0;
+      replay_start_page <= '0;
+      host_address      <= '0;
+      host_wdata        <= '0;
+      host_write        <= 1'b0;
+      host_ignored      <= 1'b0;
+      host_aborted_seen <= 1'b0;
+      seam_index        <= '0;
+    end else begin
+      if (replay_done)
+        replay_enable <= 1'b0;
+      if (host_aborted)
+        host_aborted_seen <= 1'b1;
+
+      if (sdram_write)
+        case (request_address)
+          ADDR_CAPTURE_CTRL: begin
+            capture_enable <= request_data[0];
+            if (!capture_enable)
+              capture_carrier <= request_data[2:1];
+          end
+          ADDR_REPLAY_CTRL:
+            if (request_data[0] && !replay_enable && !replay_status[5]) begin
+              replay_enable <= 1'b1;
+              replay_start  <= 1'b1;
+            end else if (!request_data[0] && replay_enable) begin
+              replay_enable <= 1'b0;
+              replay_stop   <= 1'b1;
+            end
+          ADDR_REPLAY_START: replay_start_page <= request_data;
+          ADDR_HOST_ADDR:
+            if (host_busy) host_ignored <= 1'b1;
+            else           host_address <= request_data[23:0];
+          ADDR_HOST_WDATA:
+            if (host_busy) host_ignored <= 1'b1;
+            else           host_wdata   <= request_data[15:0];
+          ADDR_HOST_CTRL:
+            if (host_busy) begin
+              host_ignored <= 1'b1;
+            end else if (request_data[0]) begin
+              host_go           <= 1'b1;
+              host_write        <= request_data[1];
+              host_ignored      <= 1'b0;
+              host_aborted_seen <= 1'b0;
+            end
+          ADDR_SEAM_INDEX: begin
+            seam_index <= request_data[6:0];
+            seam_latch <= 1'b1;
+          end
+          default: ;
+        endcase
+    end
+  end
+
+  logic [31:0] sdram_word;
+
+  always_comb
+    case (request_address)
+      ADDR_SDRAM_STATUS:  sdram_word = 32'(sdram_status);
+      ADDR_CAPTURE_CTRL:  sdram_word = {29'b0, capture_carrier, capture_enable};
+      ADDR_CAPTURE_FRONT: sdram_word = capture_front;
+      ADDR_OVERRUNS:      sdram_word = capture_overruns;
+      ADDR_SEAM_HEAD:     sdram_word = seam_head;
+      ADDR_SEAM_DROPS:    sdram_word = seam_drops;
+      ADDR_REPLAY_CTRL:   sdram_word = {31'b0, replay_enable};
+      ADDR_REPLAY_START:  sdram_word = replay_start_page;
+      ADDR_REPLAY_STATUS: sdram_word = 32'(replay_status);
+      ADDR_REPLAY_PAGE:   sdram_word = replay_page;
+      ADDR_REPLAY_SEAMS:  sdram_word = replay_seams;
+      ADDR_HOST_ADDR:     sdram_word = 32'(host_address);
+      ADDR_HOST_WDATA:    sdram_word = 32'(host_wdata);
+      ADDR_HOST_CTRL:     sdram_word = {28'b0, host_write, host_aborted_seen, host_ignored, host_busy};
+      ADDR_HOST_RDATA:    sdram_word = 32'(host_rdata);
+      ADDR_SEAM_INDEX:    sdram_word = 32'(seam_index);
+      ADDR_SEAM_COUNT_LO: sdram_word = seam_count[31:0];
+      ADDR_SEAM_COUNT_HI: sdram_word = 32'(seam_count[47:32]);
+      ADDR_SEAM_START:    sdram_word = seam_start;
+      ADDR_SEAM_END:      sdram_word = seam_end;
+      ADDR_SEAM_INFO:     sdram_word = seam_info;
+      default:            sdram_word = '0;
+    endcase
+
+  // --------------------------------------------------------------------------
   // Reads, one cycle after the request
   // --------------------------------------------------------------------------
 
@@ -239,7 +393,7 @@ module acq_regs
       ADDR_LATE_DECISIONS: global_word = count_late_decisions;
       ADDR_LINK_DROPS:     global_word = count_link_drops;
       ADDR_SDRAM_DQ:       global_word = 32'(sdram_dq);
-      default:             global_word = '0;
+      default:             global_word = sdram_word;
     endcase
 
   logic [31:0] carrier_table [64];
