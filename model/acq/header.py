@@ -10,6 +10,10 @@ from . import params, tables
 
 FREQ_MASK = (1 << params.FREQ_BITS) - 1
 METRIC_MAX = (1 << params.METRIC_BITS) - 1
+EIGHTHS = 8
+FLOOR_SHIFT = 4                 # every eighth must hold E / 16
+LINE_BLOCK = 32                 # symbols per block of the line sum
+LINE_SHIFT = 2                  # a window on a line needs 4 x HDR_THRESHOLD
 PHASOR_COS = np.array(params.PHASOR_COS, dtype=np.int64)
 PHASOR_SIN = np.array(params.PHASOR_SIN, dtype=np.int64)
 
@@ -43,6 +47,8 @@ class Decision:
     metric: int             # m_best
     omega: int
     metrics: np.ndarray     # m for every code word and bin, K x 4
+    floor: int = 0          # least energy of the window's eighths
+    line: int = 0           # line sum C
 
 
 def unpack_words(words):
@@ -53,6 +59,26 @@ def unpack_words(words):
     u_i = np.where(u_i >= 256, u_i - 512, u_i)
     u_q = np.where(u_q >= 256, u_q - 512, u_q)
     return u_i, u_q
+
+
+def energy_floor(u_i, u_q):
+    """Least on-time energy of the eight 128-symbol eighths of the window."""
+    power = u_i * u_i + u_q * u_q
+    return int(power.reshape(EIGHTHS, -1).sum(axis=1).min())
+
+
+def line_sum(u_i, u_q):
+    """Sum over 32-symbol blocks of |sum of u(n)^2 (-1)^n|, L1 norm per block.
+
+    pi/2-BPSK symbols squared lose their data and rotation, so a window of
+    such symbols well above the noise gives a sum near E.
+    """
+    sign = 1 - 2 * (np.arange(len(u_i), dtype=np.int64) % 2)
+    v_i = (u_i * u_i - u_q * u_q) * sign
+    v_q = 2 * u_i * u_q * sign
+    b_i = v_i.reshape(-1, LINE_BLOCK).sum(axis=1)
+    b_q = v_q.reshape(-1, LINE_BLOCK).sum(axis=1)
+    return int(np.sum(np.abs(b_i) + np.abs(b_q)))
 
 
 def bin_omega(omega0, index, spacing):
@@ -102,9 +128,20 @@ def header_test(words, omega0, energy, config):
     code, index = divmod(best, params.BINS)
     metric = int(flat[best])
     scale = 16 * 4 ** params.dump_shift(config.dump_log2)
-    lock = int(energy > 0 and scale * metric >= config.hdr_threshold * int(energy))
+    floor = energy_floor(u_i, u_q)
+    line = line_sum(u_i, u_q)
+
+    # A power step inside the window leaves few dumps to carry the metric, so
+    # such a window never locks. A window on a line is pi/2-BPSK well above
+    # the noise, where payload reaches the threshold by chance and a header
+    # would pass it many times over.
+    need = config.hdr_threshold * int(energy)
+    if 2 * line >= int(energy):
+        need <<= LINE_SHIFT
+    lock = int(energy > 0 and scale * metric >= need and (floor << FLOOR_SHIFT) >= int(energy))
     return Decision(lock=lock, code=code, bin=index, metric=metric,
-                    omega=bin_omega(omega0, index, config.bin_spacing), metrics=metrics)
+                    omega=bin_omega(omega0, index, config.bin_spacing), metrics=metrics,
+                    floor=floor, line=line)
 
 
 # -----------------------------------------------------------------------------

@@ -401,6 +401,9 @@ def verdicts(summary):
     noise = summary.get("noise")
     if noise:
         out["false_lock"] = noise["upper_95"] < FALSE_LOCK_TARGET
+    high = summary.get("high")
+    if high:
+        out["payload_lock"] = high["payload_upper_95"] < FALSE_LOCK_TARGET
     reacquisition = summary.get("reacquisition")
     if reacquisition:
         out["reacquisition"] = reacquisition["over_50ms"] == 0
@@ -435,6 +438,17 @@ def report(summary):
             "%d:%.4f" % (n, s) for n, s in enumerate(frames["occupancy"])))
         lines.append("  other windows holding a buffer when a header is decided: %s" % " ".join(
             "%d:%d" % (n, c) for n, c in enumerate(frames["held_at_header"])))
+    high = summary.get("high")
+    if high:
+        lines.append("")
+        lines.append("Highest operating point, Es/N0 %.1f dB: %d of %d frames correct (%s), "
+                     "payload windows %d, locks %d, rate %.2e, 95 %% upper bound %.2e" % (
+                         summary["high_esn0_db"], high["all"]["correct"], high["all"]["frames"],
+                         percent(high["all"]["rate"]), high["stray_windows"], high["stray_locks"],
+                         high["payload_rate"], high["payload_upper_95"]))
+        lines.append("  payload best metric %s" % compact(high["stray_best"]))
+        lines.append("  candidates %.3f per ms, drops %d, late %d" % (
+            high["candidates_per_ms"]["per_ms"], high["drops"], high["late"]))
     noise = summary.get("noise")
     if noise:
         lines.append("")
@@ -562,6 +576,10 @@ def main(argv=None):
     parser.add_argument("--span", type=float, default=0.049,
                         help="seconds of the new epoch observed, after the 1 ms validation")
     parser.add_argument("--esn0", type=float, default=stimulus.ESN0_DB, help="Es/N0 of the frames, dB")
+    parser.add_argument("--high-frames", type=int, default=2400,
+                        help="frames at the highest operating point, for the payload lock rate")
+    parser.add_argument("--high-esn0", type=float, default=stimulus.HIGH_ESN0_DB,
+                        help="Es/N0 of the highest operating point, dB")
     parser.add_argument("--sof-threshold", type=int, default=params.SOF_THRESHOLD_DEFAULT)
     parser.add_argument("--hdr-threshold", type=int, default=params.HEADER_THRESHOLD_DEFAULT)
     parser.add_argument("--dump-log2", type=int, default=params.DUMP_LOG2_DEFAULT)
@@ -581,6 +599,7 @@ def main(argv=None):
         failures = smoke_checks()
         args.frames, args.per_stream, args.shares = 8, 2, "0:1"
         args.cold, args.noise_ms, args.reacquisition = 0, 100.0, 0
+        args.high_frames = 0
 
     seed = args.seed * 100_000
     tasks, seed = frame_tasks(args.frames, args.per_stream, parse_shares(args.shares), seed, settings,
@@ -597,11 +616,19 @@ def main(argv=None):
                       "span": args.span, "settings": settings})
         seed += 1
 
+    # Streams at the highest operating point take the seeds after the others,
+    # so the streams above stay the same with or without them.
+    high, seed = frame_tasks(args.high_frames, args.per_stream, parse_shares(args.shares), seed, settings,
+                             label="high", esn0_db=args.high_esn0)
+    tasks += high
+
     # Long tasks first keep the workers busy to the end.
     weight = {"reacquisition": 3, "frames": 2, "noise": 1}
     tasks.sort(key=lambda task: -weight[task["kind"]])
-    collected = {"frames": [], "cold": [], "noise": [], "reacquisition": []}
-    with multiprocessing.Pool(args.jobs) as pool:
+    collected = {"frames": [], "cold": [], "noise": [], "reacquisition": [], "high": []}
+    # Workers are replaced every 20 tasks, because a worker's memory grows to
+    # several GB over the long streams and eight of them can exhaust the host.
+    with multiprocessing.Pool(args.jobs, maxtasksperchild=20) as pool:
         for number, (task, result) in enumerate(zip(tasks, pool.imap(run_task, tasks))):
             collected[task["label"]].append(result)
             if not args.smoke and (number + 1) % 25 == 0:
@@ -609,6 +636,7 @@ def main(argv=None):
                       flush=True)
 
     summary = {"settings": settings, "provenance": origin, "jobs": args.jobs, "esn0_db": args.esn0,
+               "high_esn0_db": args.high_esn0,
                "command": " ".join(["python3", "-m", "perf.campaign"] + (argv or sys.argv[1:]))}
     raw = {}
     if collected["frames"]:
@@ -623,6 +651,17 @@ def main(argv=None):
         counters = [c for r in collected["cold"] for c in r["counters"]]
         summary["cold"] = summarize_frames(frames, windows, counters, settings)
         raw["cold_frames"] = frames
+    if collected["high"]:
+        frames = [f for r in collected["high"] for f in r["frames"]]
+        windows = [w for r in collected["high"] for w in r["windows"]]
+        counters = [c for r in collected["high"] for c in r["counters"]]
+        high = summarize_frames(frames, windows, counters, settings)
+        count, locks = high["stray_windows"], high["stray_locks"]
+        high["payload_rate"] = locks / count if count else math.nan
+        high["payload_upper_95"] = score.binomial_upper(locks, count)
+        summary["high"] = high
+        raw["high_frames"] = frames
+        raw["high_windows"] = [w for w in windows if w["frame"] is None]
     if collected["noise"]:
         windows = [w for r in collected["noise"] for w in r["windows"]]
         counters = [c for r in collected["noise"] for c in r["counters"]]

@@ -13,6 +13,7 @@ from acq import params, signal
 
 CENTRES = [-15.0e6, -5.0e6, 5.0e6, 15.0e6]
 ESN0_DB = -10.0
+HIGH_ESN0_DB = 20.0                     # highest operating point
 FREQUENCY_RANGE = 0.002                 # fraction of the symbol rate
 CLOCK_PPM = 5.0
 LEAD_MIN = 520                          # symbols, first SOF peak at t >= 2048

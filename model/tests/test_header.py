@@ -105,13 +105,56 @@ def test_ties_and_empty_window():
 
 
 def test_threshold_boundary():
-    words, energy = noisy_header(5, 0.0)
+    # The strong window lies on a line and needs four times the threshold.
+    for amplitude, noise, on_line in ((40, 30, True), (12, 40, False)):
+        words, energy = noisy_header(5, 0.0, snr_amplitude=amplitude, noise=noise)
+        config = header.HeaderConfig()
+        decision = header.header_test(words, 0, energy, config)
+        assert (2 * decision.line >= energy) == on_line
+        scaled = 16 * decision.metric * 4 ** params.dump_shift(config.dump_log2)
+        exact = scaled // (energy * (4 if on_line else 1))
+        assert header.header_test(words, 0, energy, header.HeaderConfig(hdr_threshold=exact)).lock == 1
+        assert header.header_test(words, 0, energy, header.HeaderConfig(hdr_threshold=exact + 1)).lock == 0
+
+
+def test_line_boundary():
+    words, _ = noisy_header(5, 0.0, snr_amplitude=40, noise=30)
     config = header.HeaderConfig()
-    decision = header.header_test(words, 0, energy, config)
+    decision = header.header_test(words, 0, 1, config)
     scaled = 16 * decision.metric * 4 ** params.dump_shift(config.dump_log2)
-    exact = scaled // energy
-    assert header.header_test(words, 0, energy, header.HeaderConfig(hdr_threshold=exact)).lock == 1
-    assert header.header_test(words, 0, energy, header.HeaderConfig(hdr_threshold=exact + 1)).lock == 0
+    energy = 2 * decision.line
+    threshold = scaled // (energy + 1)
+    assert 4 * threshold * energy > scaled and 16 * decision.floor >= energy + 1
+    assert header.header_test(words, 0, energy + 1, header.HeaderConfig(hdr_threshold=threshold)).lock == 1
+    assert header.header_test(words, 0, energy, header.HeaderConfig(hdr_threshold=threshold)).lock == 0
+
+
+def test_line_sum_by_blocks():
+    words, _ = noisy_header(17, 0.0013, noise=50, seed=9)
+    u_i, u_q = header.unpack_words(words)
+    total = 0
+    for block in range(32):
+        part = [complex(int(u_i[n]), int(u_q[n])) ** 2 * (-1) ** n for n in range(32 * block, 32 * block + 32)]
+        value = sum(part)
+        total += abs(int(value.real)) + abs(int(value.imag))
+    assert header.line_sum(u_i, u_q) == total
+
+
+def test_energy_floor():
+    words, energy = noisy_header(12, 0.0, snr_amplitude=10, noise=40)
+    u_i, u_q = header.unpack_words(words)
+    eighths = [int(np.sum(u_i[n:n + 128] ** 2 + u_q[n:n + 128] ** 2)) for n in range(0, 1024, 128)]
+    floor = header.energy_floor(u_i, u_q)
+    assert floor == min(eighths)
+    config = header.HeaderConfig(hdr_threshold=0)
+    assert header.header_test(words, 0, 16 * floor, config).lock == 1
+    assert header.header_test(words, 0, 16 * floor + 1, config).lock == 0
+
+    # a window whose last eighth is empty never locks
+    u = (u_i + 1j * u_q).astype(complex)
+    u[896:] = 0
+    words, energy = window_of(u)
+    assert header.header_test(words, 0, energy, config).lock == 0
 
 
 def test_crc_check_value():

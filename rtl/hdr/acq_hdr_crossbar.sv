@@ -12,6 +12,7 @@ module acq_hdr_crossbar
   input  logic [1:0][1:0]             port_carrier,
   input  logic [LANES-1:0]            lane_port,
 
+  output logic [1:0][17:0]            port_sample,
   output logic [LANES-1:0][17:0]      sample
 );
 
@@ -48,6 +49,8 @@ module acq_hdr_crossbar
     for (int port = 0; port < PORTS; port++)
       port_word[port] <= picked[port][port_carrier[port]];
   end
+
+  assign port_sample = port_word;
 
   // --------------------------------------------------------------------------
   // Lane select

@@ -20,6 +20,8 @@ module acq_hdr_decision
   input  logic [15:0]         request_theta,
   input  logic [31:0]         request_metric,
   input  logic [26:0]         request_energy,
+  input  logic [24:0]         request_floor,
+  input  logic [27:0]         request_line,
   input  logic                request_protected,
   input  logic [7:0]          request_epoch,
   input  logic [3:0]          request_dump_log2,
@@ -68,6 +70,8 @@ module acq_hdr_decision
   logic [15:0] theta;
   logic [31:0] metric;
   logic [26:0] energy;
+  logic [24:0] floor;
+  logic [27:0] line;
   logic        protected_window;
   logic [7:0]  epoch;
   logic [15:0] threshold;
@@ -87,12 +91,16 @@ module acq_hdr_decision
   // --------------------------------------------------------------------------
 
   // HDR_THRESHOLD * E is formed by shift and add over 16 cycles, because a
-  // decision is rare and the multipliers belong to the lanes.
+  // decision is rare and the multipliers belong to the lanes. Every eighth of
+  // the window must also hold at least E / 16, and a window on a line
+  // (2 line >= E) must pass four times the threshold.
 
   logic [3:0]  product_bit;
   logic [42:0] product;
   logic [63:0] scaled;
   logic [4:0]  scale_shift;
+  logic        flat;
+  logic        on_line;
   logic        lock;
 
   assign scale_shift = (request_dump_log2 > 4'd4) ?
@@ -106,10 +114,13 @@ module acq_hdr_decision
     end else if (state == DECIDE_PRODUCT) begin
       product     <= (product << 1) + (threshold[product_bit] ? 43'(energy) : 43'd0);
       product_bit <= product_bit - 4'd1;
+      flat        <= {floor, 4'b0000} >= 29'(energy);
+      on_line     <= {line, 1'b0} >= 29'(energy);
     end
 
     if (state == DECIDE_TEST)
-      lock <= (energy != 27'd0) && (scaled >= 64'(product));
+      lock <= (energy != 27'd0) && flat &&
+              (scaled >= (on_line ? 64'({product, 2'b00}) : 64'(product)));
   end
 
   // --------------------------------------------------------------------------
@@ -160,6 +171,8 @@ module acq_hdr_decision
             theta            <= request_theta;
             metric           <= request_metric;
             energy           <= request_energy;
+            floor            <= request_floor;
+            line             <= request_line;
             protected_window <= request_protected;
             epoch            <= request_epoch;
             threshold        <= request_threshold;

@@ -312,6 +312,9 @@ module acq_header_test
   logic             scan_check_available;
   logic             found;
   logic [47:0]      found_tag;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0]      tag_lead;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic             found_gone;
   logic             found_released;
   logic             rescan;
@@ -353,6 +356,7 @@ module acq_header_test
   logic [LANES-1:0] job_live;
   logic [LANES-1:0] job_port;
   logic [4:0]       pass_port_window [2];
+  logic [1:0]       pass_port_live;
   logic [4:0]       job_window     [LANES];
   logic [1:0]       job_generation [LANES];
   logic [1:0]       job_bin        [LANES];
@@ -371,6 +375,10 @@ module acq_header_test
   end
 
   assign scan_address = scan_index[4:0];
+
+  // Tags are compared modulo 2^48, so a carrier's windows keep their order
+  // across the wrap of the sample count.
+  assign tag_lead = tag_read - found_tag;
   assign assign_job   = (plan_state == PLAN_ASSIGN) && (plan_count != 4'(LANES)) &&
                         (assign_next != assign_jobs) && !found_gone;
 
@@ -463,7 +471,7 @@ module acq_header_test
         PLAN_SCAN: begin
           if (!scan_index[5])
             scan_index <= scan_index + 6'd1;
-          if (scan_check && scan_check_available && (!found || tag_read < found_tag)) begin
+          if (scan_check && scan_check_available && (!found || tag_lead[47])) begin
             found        <= 1'b1;
             found_window <= scan_check_window;
             found_tag    <= tag_read;
@@ -608,6 +616,7 @@ module acq_header_test
     if (commit) begin
       job_port         <= slot_port;
       pass_port_window <= plan_port_window;
+      pass_port_live   <= {plan_ports == 2'd2, plan_ports != 2'd0};
       for (int lane = 0; lane < LANES; lane++) begin
         job_window[lane]     <= slot_window[lane];
         job_generation[lane] <= slot_generation[lane];
@@ -624,14 +633,14 @@ module acq_header_test
   // Read pipeline control
   // --------------------------------------------------------------------------
 
-  logic [6:1]  ctrl_valid;
-  logic [9:0]  ctrl_symbol [1:6];
+  logic [11:1] ctrl_valid;
+  logic [9:0]  ctrl_symbol [1:11];
   logic [3:1]  ctrl_first;
 
   always_ff @(posedge clk) begin
     ctrl_valid[1]  <= running;
     ctrl_symbol[1] <= read_symbol;
-    for (int s = 2; s <= 6; s++) begin
+    for (int s = 2; s <= 11; s++) begin
       ctrl_valid[s]  <= ctrl_valid[s-1];
       ctrl_symbol[s] <= ctrl_symbol[s-1];
     end
@@ -654,6 +663,7 @@ module acq_header_test
   logic [1:0][2:0]        port_buffer;
   logic [1:0][1:0]        port_carrier;
   logic [LANES-1:0]       lane_port;
+  logic [1:0][17:0]       port_sample;
   logic [LANES-1:0][17:0] lane_sample;
   logic [35:0]            code_word;
   logic [35:0]            code_bits;
@@ -675,6 +685,7 @@ module acq_header_test
     .port_buffer  (port_buffer),
     .port_carrier (port_carrier),
     .lane_port    (lane_port),
+    .port_sample  (port_sample),
     .sample       (lane_sample)
   );
 
@@ -689,6 +700,111 @@ module acq_header_test
 
   always_ff @(posedge clk)
     code_bits <= code_word;
+
+  // --------------------------------------------------------------------------
+  // Window statistics
+  // --------------------------------------------------------------------------
+
+  // Each port takes two sums over its window for the decision: the least
+  // energy of the eight 128-symbol eighths (floor), and over 32-symbol
+  // blocks the L1 norm of the block sum of u(n)^2 (-1)^n (line). Every pass
+  // of a window writes the same values, port 1 a cycle after port 0 because
+  // the table has one write port. The window of a port is taken in stage
+  // 11, where the pass's last writes still see it.
+
+  logic [1:0][4:0]  statistic_window;
+  logic [1:0]       statistic_live;
+  logic [1:0][16:0] square_i;
+  logic [1:0][16:0] square_q;
+  logic [1:0][17:0] product_iq;
+  logic [1:0][17:0] power;
+  logic [1:0][24:0] eighth;
+  logic [1:0][24:0] floor;
+  logic [1:0][17:0] turned_i;
+  logic [1:0][18:0] turned_q;
+  logic [1:0][23:0] block_i;
+  logic [1:0][23:0] block_q;
+  logic [1:0][22:0] magnitude_i;
+  logic [1:0][22:0] magnitude_q;
+  logic [1:0][23:0] magnitude;
+  logic [1:0][27:0] line;
+  logic             statistic_write;
+  logic [4:0]       statistic_write_window;
+  logic [52:0]      statistic_write_data;
+  logic [52:0]      statistic_read;
+
+  (* ram_style = "distributed" *) logic [52:0] statistic_table [WINDOWS];
+
+  function automatic logic [16:0] square(input logic signed [8:0] value);
+    logic signed [17:0] wide;
+    wide = 18'(value);
+    return 17'(wide * wide);
+  endfunction
+
+  function automatic logic [17:0] multiply(input logic signed [8:0] left, input logic signed [8:0] right);
+    logic signed [17:0] wide_left;
+    logic signed [17:0] wide_right;
+    wide_left  = 18'(left);
+    wide_right = 18'(right);
+    return 18'(wide_left * wide_right);
+  endfunction
+
+  function automatic logic [22:0] magnitude_of(input logic signed [23:0] value);
+    return value[23] ? 23'(-value) : 23'(value);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (ctrl_valid[11] && ctrl_symbol[11] == 10'd0) begin
+        statistic_window[port] <= pass_port_window[port];
+        statistic_live[port]   <= pass_port_live[port];
+      end
+
+      // stage 5
+      square_i[port]   <= square(port_sample[port][17:9]);
+      square_q[port]   <= square(port_sample[port][8:0]);
+      product_iq[port] <= multiply(port_sample[port][17:9], port_sample[port][8:0]);
+
+      // stage 6
+      power[port]    <= 18'(square_i[port]) + 18'(square_q[port]);
+      turned_i[port] <= ctrl_symbol[5][0] ? 18'(square_q[port]) - 18'(square_i[port])
+                                          : 18'(square_i[port]) - 18'(square_q[port]);
+      turned_q[port] <= ctrl_symbol[5][0] ? -{product_iq[port], 1'b0} : {product_iq[port], 1'b0};
+
+      // stage 7
+      if (ctrl_valid[6]) begin
+        eighth[port]  <= ((ctrl_symbol[6][6:0] == 7'd0) ? 25'd0 : eighth[port]) + 25'(power[port]);
+        block_i[port] <= ((ctrl_symbol[6][4:0] == 5'd0) ? 24'd0 : block_i[port]) +
+                         24'(signed'(turned_i[port]));
+        block_q[port] <= ((ctrl_symbol[6][4:0] == 5'd0) ? 24'd0 : block_q[port]) +
+                         24'(signed'(turned_q[port]));
+      end
+
+      // stages 8 to 10
+      if (ctrl_valid[7] && ctrl_symbol[7][6:0] == 7'd127 &&
+          (ctrl_symbol[7][9:7] == 3'd0 || eighth[port] < floor[port]))
+        floor[port] <= eighth[port];
+
+      if (ctrl_valid[7] && ctrl_symbol[7][4:0] == 5'd31) begin
+        magnitude_i[port] <= magnitude_of(block_i[port]);
+        magnitude_q[port] <= magnitude_of(block_q[port]);
+      end
+      if (ctrl_valid[8] && ctrl_symbol[8][4:0] == 5'd31)
+        magnitude[port] <= 24'(magnitude_i[port]) + 24'(magnitude_q[port]);
+      if (ctrl_valid[9] && ctrl_symbol[9][4:0] == 5'd31)
+        line[port] <= ((ctrl_symbol[9][9:5] == 5'd0) ? 28'd0 : line[port]) + 28'(magnitude[port]);
+    end
+
+    // stage 11 and 12
+    statistic_write        <= (ctrl_valid[10] && ctrl_symbol[10] == 10'd1023 && statistic_live[0]) ||
+                              (ctrl_valid[11] && ctrl_symbol[11] == 10'd1023 && statistic_live[1]);
+    statistic_write_window <= (ctrl_symbol[10] == 10'd1023) ? statistic_window[0] : statistic_window[1];
+    statistic_write_data   <= (ctrl_symbol[10] == 10'd1023) ? {line[0], floor[0]} : {line[1], floor[1]};
+
+    if (statistic_write)
+      statistic_table[statistic_write_window] <= statistic_write_data;
+    statistic_read <= statistic_table[launch_window];
+  end
 
   // --------------------------------------------------------------------------
   // Lanes
@@ -942,6 +1058,8 @@ module acq_header_test
     .request_theta     (launch_theta),
     .request_metric    (launch_metric),
     .request_energy    (launch_energy),
+    .request_floor     (statistic_read[24:0]),
+    .request_line      (statistic_read[52:25]),
     .request_protected (launch_protected),
     .request_epoch     (launch_epoch),
     .release_valid     (release_valid),
@@ -964,6 +1082,16 @@ module acq_header_test
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // A window's floor and line sums are written by a pass after its events
+  logic statistic_fresh [WINDOWS];
+
+  always_ff @(posedge clk) begin
+    if (statistic_write)
+      statistic_fresh[statistic_write_window] <= 1'b1;
+    if (ingest)
+      statistic_fresh[ingest_window] <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int c = 0; c < 4; c++) begin
@@ -994,8 +1122,13 @@ module acq_header_test
         assert (plan_count[1:0] == 2'd0)
           else $error("pass starts with %0d jobs", plan_count);
       end
+      if (request_valid) begin
+        assert (statistic_fresh[launch_window])
+          else $error("window %0d decided before a pass wrote its floor and line sums", launch_window);
+      end
     end
   end
+
 `endif
 
 endmodule

@@ -11,10 +11,11 @@ import sys
 # Every case runs plain; spread over all 24 buffers at once for the drain
 # time; with decision-word back-pressure and epoch restarts; with one window
 # released while queued, one while its jobs run and one while its jobs are
-# placed in a plan; in reverse tag order so
-# that new windows overtake running ones; with the settings changed while
-# windows are queued; and with a reset in mid-traffic followed by a window
-# event in the first cycle after it.
+# placed in a plan; in reverse tag order so that new windows overtake running
+# ones; with tags across the wrap of the sample count; at a threshold raised
+# by a quarter, the locks found again by the testbench; with the settings
+# changed while windows are queued; and with a reset in mid-traffic followed
+# by a window event in the first cycle after it.
 VARIANTS = [
     ("plain",   []),
     ("drain",   ["+drain"]),
@@ -23,6 +24,8 @@ VARIANTS = [
     ("running", ["+kill_first", "+kill_delay=1500"]),
     ("placing", ["+place_kill"]),
     ("reverse", ["+reverse", "+gap=1500"]),
+    ("wrap",    ["+wrap"]),
+    ("line",    ["+threshold_percent=125"]),
     ("settings", ["+scramble", "+reverse", "+gap=2500", "+seed=5"]),
     ("reset",   ["+reset_at=6000", "+stall=30", "+seed=3"]),
 ]

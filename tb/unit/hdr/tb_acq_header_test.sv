@@ -21,6 +21,9 @@ module tb_acq_header_test;
   bit    drain;
   bit    reverse;
   bit    sequence_by_order;
+  bit    wrap;
+  int    threshold_percent;
+  int    line_rejects;
   int    gap;
   int    reset_at;
   int    resets_done;
@@ -200,6 +203,62 @@ module tb_acq_header_test;
   endtask
 
   // --------------------------------------------------------------------------
+  // Decision rule at another threshold
+  // --------------------------------------------------------------------------
+
+  // With +threshold_percent the case's HDR_THRESHOLD is scaled and every
+  // window's lock is found again from the case's metrics, with the floor and
+  // line sums taken here from the window's own samples. Only locks that turn
+  // into rejects can be checked, because the case holds no word for others.
+
+  task automatic rescale_threshold();
+    automatic int          scaled    = (int'(hdr_threshold) * threshold_percent) / 100;
+    automatic logic [15:0] threshold = 16'((scaled > 65535) ? 65535 : scaled);
+    automatic int          shift     = (log2_dump > 4) ? 2 * (log2_dump - 4) : 0;
+    for (int w = 0; w < windows; w++) begin
+      automatic longint      energy = longint'(window_energy[w]);
+      automatic longint      best   = 0;
+      automatic longint      floor  = -1;
+      automatic longint      line   = 0;
+      automatic bit          base, lock;
+      for (int k = 0; k < codewords; k++)
+        for (int n = 0; n < 4; n++)
+          if (longint'(expect_metric[w][k][n]) > best)
+            best = longint'(expect_metric[w][k][n]);
+      for (int e = 0; e < 8; e++) begin
+        automatic longint sum = 0;
+        for (int n = 128 * e; n < 128 * e + 128; n++) begin
+          automatic longint u_i = longint'(signed'(window_samples[w][2 * n][17:9]));
+          automatic longint u_q = longint'(signed'(window_samples[w][2 * n][8:0]));
+          sum += u_i * u_i + u_q * u_q;
+        end
+        if (floor < 0 || sum < floor)
+          floor = sum;
+      end
+      for (int b = 0; b < 32; b++) begin
+        automatic longint v_i = 0;
+        automatic longint v_q = 0;
+        for (int n = 32 * b; n < 32 * b + 32; n++) begin
+          automatic longint u_i  = longint'(signed'(window_samples[w][2 * n][17:9]));
+          automatic longint u_q  = longint'(signed'(window_samples[w][2 * n][8:0]));
+          automatic longint sign = (n % 2 == 0) ? 1 : -1;
+          v_i += sign * (u_i * u_i - u_q * u_q);
+          v_q += sign * 2 * u_i * u_q;
+        end
+        line += ((v_i < 0) ? -v_i : v_i) + ((v_q < 0) ? -v_q : v_q);
+      end
+      base = energy > 0 && 16 * (best << shift) >= longint'(threshold) * energy && 16 * floor >= energy;
+      lock = base && (2 * line < energy || 16 * (best << shift) >= 4 * longint'(threshold) * energy);
+      if (base && !lock)
+        line_rejects++;
+      if (lock && !expect_lock[w])
+        $fatal(1, "window %0d locks at threshold %0d, which the case cannot check", w, threshold);
+      expect_lock[w] = lock;
+    end
+    hdr_threshold = threshold;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Drain: every buffer of every carrier complete at once
   // --------------------------------------------------------------------------
 
@@ -258,6 +317,9 @@ module tb_acq_header_test;
   int  metrics_checked;
   int  results_checked;
   int  words_checked;
+  int  event_number    [MAX_WINDOWS];
+  int  events_done;
+  bit  worded          [MAX_WINDOWS];
   longint cycle;
   longint first_done_cycle;
   longint last_done_cycle;
@@ -268,6 +330,25 @@ module tb_acq_header_test;
     errors++;
     if (errors <= 20)
       $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  // Words of one carrier must leave in the order of their windows' tags,
+  // compared modulo 2^48, for every two windows whose events came in that
+  // order too.
+  function automatic bit tag_before(logic [47:0] earlier, logic [47:0] later);
+    logic [47:0] step;
+    step = earlier - later;
+    return step[47];
+  endfunction
+
+  task automatic check_order(int w);
+    for (int v = 0; v < windows; v++)
+      if (v != w && window_carrier[v] == window_carrier[w] && event_number[v] >= 0 &&
+          event_number[v] < event_number[w] && tag_before(window_tag[v], window_tag[w]) &&
+          !killed[v] && expect_lock[v] && !worded[v])
+        fail($sformatf("carrier %0d word of window %0d left before the word of window %0d",
+                       window_carrier[w], w, v));
+    worded[w] = 1'b1;
   endtask
 
   int  rollbacks;
@@ -453,6 +534,7 @@ module tb_acq_header_test;
         end else begin
           automatic int w = word_queue.pop_front();
           automatic logic [247:0] expected = expect_word[w];
+          check_order(w);
           if (sequence_by_order)
             expected[7:0] = 8'(words_sent[window_carrier[w]]);
           words_sent[window_carrier[w]]++;
@@ -489,6 +571,8 @@ module tb_acq_header_test;
     for (int i = 0; i < 2048; i++)
       buffer_memory[c][b][i] = window_samples[w][i];
     occupant[c][b]       = w;
+    event_number[w]      = events_done;
+    events_done++;
     done_valid[c]       <= 1'b1;
     done_buffer[c]      <= 3'(b);
     done_tag_last[c]    <= window_tag[w];
@@ -542,6 +626,7 @@ module tb_acq_header_test;
   task automatic clear_scoreboard();
     word_queue.delete();
     released_count = 0;
+    events_done    = 0;
     for (int c = 0; c < 4; c++) begin
       expect_locks[c]   = 0;
       expect_rejects[c] = 0;
@@ -553,8 +638,10 @@ module tb_acq_header_test;
       end
     end
     for (int w = 0; w < windows; w++) begin
-      decided[w] = 1'b0;
-      killed[w]  = 1'b0;
+      decided[w]      = 1'b0;
+      killed[w]       = 1'b0;
+      worded[w]       = 1'b0;
+      event_number[w] = -1;
       for (int k = 0; k < CODE_WORDS_MAX; k++)
         for (int n = 0; n < 4; n++)
           seen_metric[w][k][n] = 1'b0;
@@ -607,6 +694,25 @@ module tb_acq_header_test;
     drain = $test$plusargs("drain");
     if (drain)
       spread_over_buffers();
+
+    line_rejects = 0;
+    if (!$value$plusargs("threshold_percent=%d", threshold_percent))
+      threshold_percent = 0;
+    if (threshold_percent > 0) begin
+      rescale_threshold();
+      case_threshold    = hdr_threshold;
+      sequence_by_order = 1'b1;
+      $display("HDR_THRESHOLD %0d, %0d windows rejected by the line rule alone", hdr_threshold, line_rejects);
+    end
+
+    // With +wrap the tags run across the wrap of the 48-bit sample count,
+    // the middle window's tag becoming 0.
+    wrap = $test$plusargs("wrap");
+    if (wrap) begin
+      automatic logic [47:0] shift = -window_tag[windows / 2];
+      for (int w = 0; w < windows; w++)
+        window_tag[w] = window_tag[w] + shift;
+    end
 
     // the window of lowest (tag, carrier) runs first, so its release hits running jobs
     if (kill_window == -2) begin
