@@ -5,7 +5,7 @@
 import os
 import sys
 
-from . import params, tables
+from . import derotator, params, signal, tables
 
 RULE = "// " + "=" * 76
 
@@ -118,10 +118,40 @@ def mixer_rom_values():
     return [((params.MIX_COS[k] & 0xFFFF) << 16) | (params.MIX_SIN[k] & 0xFFFF) for k in range(1024)]
 
 
+def sym_package_text():
+    stages = derotator.ACQUISITION
+    shifts = [stage[1:] for stage in stages] + [derotator.ACQUISITION_PILOTS, derotator.TRACKING]
+    blocks = [signal.pilot_blocks(k) for k in range(params.CODE_WORDS_MAX)]
+    text = banner("acq_sym_pkg.sv", "Symbol path sizes, gears and pilot blocks")
+    text += "package acq_sym_pkg;\n\n"
+    scalars = [
+        ("SYMBOL_DELAY", params.SYMBOL_DELAY), ("PENDING_LOCKS", params.PENDING_LOCKS),
+        ("START_SYMBOLS", params.START_SYMBOLS), ("PACKET_SYMBOLS", params.PACKET_SYMBOLS),
+        ("PILOT_SPACING", params.PILOT_SPACING), ("PILOT_SYMBOLS", params.PILOT_SYMBOLS),
+        ("PILOT_PERIOD", params.PILOT_PERIOD), ("PHASE_FRACTION", params.PHASE_FRACTION),
+        ("SYMBOL_BITS", params.SYMBOL_BITS), ("ANGLE_BITS", params.ANGLE_BITS),
+        ("GEARS", len(shifts)),
+    ]
+    for name, value in scalars:
+        text += "  localparam int %-26s = %d;\n" % (name, value)
+    text += "\n  localparam int GEAR_START [%d] = '{%s};\n" % (
+        len(stages), ", ".join(str(stage[0]) for stage in stages))
+    text += "  localparam int GEAR_PHASE_SHIFT [%d] = '{%s};\n" % (
+        len(shifts), ", ".join(str(shift[0]) for shift in shifts))
+    text += "  localparam int GEAR_FREQUENCY_SHIFT [%d] = '{%s};\n" % (
+        len(shifts), ", ".join(str(shift[1]) for shift in shifts))
+    text += "  localparam int PILOT_BLOCKS [%d] = '{%s};\n" % (
+        len(blocks), ", ".join(str(value) for value in blocks))
+    text += "\nendpackage\n"
+    return text
+
+
 def write_all(directory):
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "acq_pkg.sv"), "w") as handle:
         handle.write(package_text())
+    with open(os.path.join(directory, "acq_sym_pkg.sv"), "w") as handle:
+        handle.write(sym_package_text())
     with open(os.path.join(directory, "acq_code_rom.sv"), "w") as handle:
         handle.write(rom_text("acq_code_rom", "Header code bits, one bit per code word", 36, 1024,
                               code_rom_values()))

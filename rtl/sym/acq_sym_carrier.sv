@@ -1,0 +1,563 @@
+// ============================================================================
+// acq_sym_carrier.sv : Lock queue, symbol grid and loop state of a carrier
+// ============================================================================
+
+module acq_sym_carrier
+  import acq_pkg::*;
+  import acq_sym_pkg::*;
+#(
+  parameter int OUTPUT_LATENCY = 24
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   clear,
+  input  logic [1:0]             rate,
+  input  logic [5:0]             now,
+
+  // locks of the current epoch
+  input  logic                   lock_valid,
+  input  logic [COUNT_BITS-1:0]  lock_tag_first,
+  input  logic [23:0]            lock_omega,
+  input  logic [5:0]             lock_code,
+  input  logic                   lock_protected,
+
+  // samples leaving the delay
+  input  logic                   leave_valid,
+  input  logic [17:0]            leave_sample,
+  input  logic [COUNT_BITS-1:0]  leave_tag,
+
+  // feed-forward estimates
+  output logic                   job_available,
+  output logic [3:0]             job_number,
+  output logic [COUNT_BITS-1:0]  job_tag_first,
+  output logic [23:0]            job_omega,
+  input  logic                   job_claim,
+  input  logic                   estimate_valid,
+  input  logic [3:0]             estimate_number,
+  input  logic [15:0]            estimate_theta,
+  input  logic                   estimate_usable,
+
+  // shared engine
+  output logic                   request_valid,
+  input  logic                   request_ready,
+  output logic [2:0]             request_tag,
+  output logic [17:0]            request_sample,
+  output logic [31:0]            request_phase,
+  output logic [9:0]             request_index,
+  output logic [5:0]             request_code,
+  output logic                   request_update,
+  output logic                   request_pilot,
+  output logic [2:0]             request_gear,
+  input  logic                   result_valid,
+  input  logic [2:0]             result_tag,
+  input  logic [11:0]            result_y_i,
+  input  logic [11:0]            result_y_q,
+  input  logic [31:0]            result_phase_step,
+  input  logic [31:0]            result_frequency_step,
+
+  // symbols
+  output logic                   symbol_valid,
+  output logic [11:0]            symbol_i,
+  output logic [11:0]            symbol_q,
+  output logic [COUNT_BITS-1:0]  symbol_count,
+  output logic                   symbol_first,
+
+  output logic [31:0]            locks_ignored
+);
+
+  // ==========================================================================
+  // Lock queue
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [COUNT_BITS-1:0] tag_first;
+    logic [23:0]           omega;
+    logic [5:0]            code;
+    logic                  protected_lock;
+  } lock_t;
+
+  lock_t       entries [PENDING_LOCKS];
+  logic [15:0] thetas  [PENDING_LOCKS];
+  logic [PENDING_LOCKS-1:0] estimated;
+  logic [PENDING_LOCKS-1:0] usable;
+
+  // Counts run modulo 16 and are never cleared by a flush, so an estimate
+  // that finishes after its lock has left is recognised and dropped.
+  logic [3:0]  head, tail, claim;
+  logic [3:0]  occupancy;
+  logic        empty;
+  logic        accept;
+  logic        pop;
+  logic        stale_pop;
+  logic        full_drop;
+  logic        inside_drop;
+  logic        head_changed;
+  lock_t       head_lock;
+  lock_t       arriving;
+
+  assign occupancy    = tail - head;
+  assign empty        = occupancy == 4'd0;
+  assign full_drop    = lock_valid && !clear && occupancy == 4'(PENDING_LOCKS) && !pop;
+  assign accept       = lock_valid && !clear && !full_drop;
+  assign head_changed = pop || (lock_valid && !clear && empty);
+  assign arriving     = '{tag_first: lock_tag_first, omega: lock_omega, code: lock_code,
+                          protected_lock: lock_protected};
+
+  assign job_available = claim != tail;
+  assign job_number    = claim;
+  assign job_tag_first = entries[claim[2:0]].tag_first;
+  assign job_omega     = entries[claim[2:0]].omega;
+
+  logic [3:0] estimate_offset;
+  assign estimate_offset = estimate_number - head;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entries[tail[2:0]]   <= arriving;
+      estimated[tail[2:0]] <= 1'b0;
+    end
+    if (estimate_valid && estimate_offset < occupancy) begin
+      thetas[estimate_number[2:0]]    <= estimate_theta;
+      estimated[estimate_number[2:0]] <= 1'b1;
+      usable[estimate_number[2:0]]    <= estimate_usable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head  <= '0;
+      tail  <= '0;
+      claim <= '0;
+    end else if (clear) begin
+      head  <= tail;
+      claim <= tail;
+    end else begin
+      if (pop)
+        head <= head + 4'd1;
+      if (accept)
+        tail <= tail + 4'd1;
+      if ((job_claim && job_available) || (pop && claim == head))
+        claim <= claim + 4'd1;
+    end
+  end
+
+  // The head lock is kept in flops, loaded from the entry behind it at a pop
+  // or from the arriving lock when it becomes the head. A full queue never
+  // meets the second condition, so it needs no full check.
+  always_ff @(posedge clk) begin
+    if (lock_valid && tail == head + 4'(pop))
+      head_lock <= arriving;
+    else if (pop)
+      head_lock <= entries[3'(head + 4'd1)];
+  end
+
+  // ==========================================================================
+  // Head of the queue against the leaving samples
+  // ==========================================================================
+
+  // A leaving sample first pops every head lock older than itself, then
+  // applies a head lock of its own tag. Between samples the heads below the
+  // next sample's tag are popped, so the wait at a sample is short. Every
+  // comparison is registered, so a step takes two cycles: one to compare
+  // and one to act, and a head that changed is compared again.
+
+  logic                   event_compare;
+  logic                   event_act;
+  logic [17:0]            event_sample;
+  logic [COUNT_BITS-1:0]  event_tag;
+  logic [5:0]             event_due;
+  logic [COUNT_BITS-1:0]  next_tag;
+  logic                   next_known;
+  logic [COUNT_BITS-1:0]  head_distance;
+  logic [COUNT_BITS-1:0]  idle_distance;
+  logic                   fresh;
+  logic                   head_older;
+  logic                   head_match;
+  logic                   idle_older;
+  logic                   head_estimated;
+  logic                   head_usable;
+  logic                   apply;
+  logic                   event_done;
+
+  assign head_distance = event_tag - head_lock.tag_first;
+  assign idle_distance = next_tag - head_lock.tag_first;
+
+  always_ff @(posedge clk) begin
+    fresh          <= !head_changed;
+    head_older     <= !empty && !head_distance[COUNT_BITS-1] && head_distance != '0;
+    head_match     <= !empty && head_distance == '0;
+    idle_older     <= !empty && next_known && !idle_distance[COUNT_BITS-1] && idle_distance != '0;
+    head_estimated <= estimated[head[2:0]];
+    head_usable    <= usable[head[2:0]];
+  end
+
+  assign event_done = event_act && fresh && !head_older;
+  assign apply      = event_done && head_match;
+  assign stale_pop  = fresh && (event_act ? head_older : !event_compare && idle_older);
+  assign pop        = !clear && (stale_pop || apply);
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      event_compare <= 1'b0;
+      event_act     <= 1'b0;
+    end else begin
+      event_compare <= leave_valid || (event_act && !event_done);
+      event_act     <= event_compare;
+    end
+
+    if (leave_valid) begin
+      event_sample <= leave_sample;
+      event_tag    <= leave_tag;
+      event_due    <= now + 6'(OUTPUT_LATENCY);
+    end
+  end
+
+  // ==========================================================================
+  // Lock rules
+  // ==========================================================================
+
+  logic                   grid_active;
+  logic                   due;
+  logic [5:0]             in_packet;
+  logic [15:0]            offset;
+  logic                   offset_odd;
+  logic [5:0]             frame_code;
+  logic [14:0]            frame_length;
+  logic [15:0]            frame_end;
+  logic [3:0]             frame_blocks;
+  logic                   acquiring;
+
+  logic                   track;
+  logic                   restart;
+  logic                   before_end;
+  logic [31:0]            start_frequency;
+  logic [31:0]            start_phase;
+
+  // n1 is 1 when the applied sample is not the next symbol of the grid
+  always_ff @(posedge clk) begin
+    track           <= grid_active && (head_lock.protected_lock ||
+                       (17'(offset) + 17'd2 >= 17'(frame_end) && 17'(offset) <= 17'(frame_end) + 17'd2));
+    before_end      <= 17'(offset) + 17'd2 < 17'(frame_end);
+    start_frequency <= {head_lock.omega, 8'd0};
+    start_phase     <= {thetas[head[2:0]], 16'd0} - (grid_active && !due ? 32'd0 : {head_lock.omega, 8'd0});
+  end
+
+  assign restart     = !grid_active || (!track && !before_end);
+  assign inside_drop = apply && grid_active && !track && before_end;
+
+  // ==========================================================================
+  // Grid
+  // ==========================================================================
+
+  logic                   grid_pending;
+  logic [17:0]            grid_sample;
+  logic [COUNT_BITS-1:0]  grid_tag;
+  logic [5:0]             grid_due;
+
+  logic                   move;
+  logic                   emit;
+  logic [15:0]            frame_index;
+  logic                   header;
+  logic [10:0]            period_position, period_next;
+  logic [3:0]             block, block_next;
+  logic                   pilot;
+  logic                   update;
+  logic [2:0]             gear;
+
+  assign move        = due && in_packet == 6'd0 && offset_odd;
+  assign emit        = grid_active && due && !move;
+  assign frame_index = 16'((17'(offset) + 17'd1) >> 1);
+  assign header      = frame_index < 16'(HEADER_SYMBOLS);
+
+  always_comb begin
+    if (frame_index == 16'(HEADER_SYMBOLS)) begin
+      period_next = '0;
+      block_next  = '0;
+    end else if (period_position == 11'(PILOT_PERIOD - 1)) begin
+      period_next = '0;
+      block_next  = block + 4'd1;
+    end else begin
+      period_next = period_position + 11'd1;
+      block_next  = block;
+    end
+  end
+
+  assign pilot  = !header && period_next >= 11'(PILOT_SPACING) && block_next < frame_blocks;
+  assign update = !offset_odd && frame_index < 16'(frame_length) && (header || pilot);
+
+  always_comb begin
+    if (!acquiring)
+      gear = 3'd5;
+    else if (!header)
+      gear = 3'd4;
+    else if (frame_index < 16'(GEAR_START[1]))
+      gear = 3'd0;
+    else if (frame_index < 16'(GEAR_START[2]))
+      gear = 3'd1;
+    else if (frame_index < 16'(GEAR_START[3]))
+      gear = 3'd2;
+    else
+      gear = 3'd3;
+  end
+
+  function automatic logic [14:0] length_of(input logic [5:0] code);
+    for (int k = 0; k < CODE_WORDS_MAX; k++)
+      if (code == 6'(k))
+        return 15'(FRAME_SYMBOLS[k]);
+    return 15'(FRAME_SYMBOLS[CODE_WORDS_MAX-1]);
+  endfunction
+
+  function automatic logic [3:0] blocks_of(input logic [5:0] code);
+    for (int k = 0; k < CODE_WORDS_MAX; k++)
+      if (code == 6'(k))
+        return 4'(PILOT_BLOCKS[k]);
+    return '0;
+  endfunction
+
+  logic [COUNT_BITS-1:0] channel_delay;
+  logic [COUNT_BITS-1:0] decimation;
+
+  always_comb
+    case (rate)
+      2'd1:    begin channel_delay = COUNT_BITS'(CHANNEL_DELAY[1]); decimation = COUNT_BITS'(DECIMATION[1]); end
+      2'd2:    begin channel_delay = COUNT_BITS'(CHANNEL_DELAY[2]); decimation = COUNT_BITS'(DECIMATION[2]); end
+      default: begin channel_delay = COUNT_BITS'(CHANNEL_DELAY[0]); decimation = COUNT_BITS'(DECIMATION[0]); end
+    endcase
+
+  // ==========================================================================
+  // Loop state
+  // ==========================================================================
+
+  // Symbol n is derotated by phi(n) = phi(n-1) + f(n-1) + P(n-2), with
+  // f(n) = f(n-1) + I(n-2), so the correction of a symbol has two symbol
+  // spacings to come back. Corrections sit in two slots by symbol parity.
+
+  logic [31:0]            phase_last;
+  logic [31:0]            frequency_last;
+  logic [1:0][31:0]       slot_phase;
+  logic [1:0][31:0]       slot_frequency;
+  logic [1:0]             slot_busy;
+  logic                   parity;
+  logic [1:0]             generation;
+
+  // symbol handed from the grid to the loop
+  logic                   loop_first;
+  logic                   loop_second;
+  logic [17:0]            loop_sample;
+  logic [COUNT_BITS-1:0]  loop_count;
+  logic                   loop_packet_start;
+  logic [9:0]             loop_index;
+  logic [5:0]             loop_code;
+  logic                   loop_update;
+  logic                   loop_pilot;
+  logic [2:0]             loop_gear;
+  logic [5:0]             loop_due;
+  logic [31:0]            loop_phase_sum;
+  logic [31:0]            loop_frequency_sum;
+  logic [31:0]            loop_correction;
+
+  // symbol in the engine
+  logic                   flight;
+  logic [COUNT_BITS-1:0]  flight_count;
+  logic                   flight_packet_start;
+  logic [5:0]             flight_due;
+
+  // symbol waiting for its output cycle
+  logic                   out_ready;
+  logic [11:0]            out_i, out_q;
+  logic [COUNT_BITS-1:0]  out_count;
+  logic                   out_packet_start;
+  logic [5:0]             out_due;
+
+  logic                   result_current;
+  logic                   result_symbol;
+  assign result_current = result_valid && result_tag[2:1] == generation;
+  assign result_symbol  = result_valid && flight;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      grid_active   <= 1'b0;
+      grid_pending  <= 1'b0;
+      loop_first    <= 1'b0;
+      loop_second   <= 1'b0;
+      request_valid <= 1'b0;
+      flight        <= 1'b0;
+      out_ready     <= 1'b0;
+      slot_busy     <= '0;
+      next_known    <= 1'b0;
+      parity        <= 1'b0;
+      generation    <= rst ? 2'd0 : generation + 2'd1;
+    end else begin
+
+      // lock rules at the head
+      grid_pending <= event_done;
+      if (event_done) begin
+        grid_sample <= event_sample;
+        grid_tag    <= event_tag;
+        grid_due    <= event_due;
+      end
+
+      if (apply && !inside_drop) begin
+        if (restart) begin
+          phase_last     <= start_phase;
+          frequency_last <= start_frequency;
+          slot_phase     <= '0;
+          slot_frequency <= '0;
+          slot_busy      <= '0;
+          generation     <= generation + 2'd1;
+          if (!grid_active) begin
+            grid_active <= 1'b1;
+            due         <= 1'b1;
+            in_packet   <= '0;
+          end
+        end
+        frame_code   <= head_lock.code;
+        frame_length <= length_of(head_lock.code);
+        frame_end    <= {length_of(head_lock.code), 1'b0};
+        frame_blocks <= blocks_of(head_lock.code);
+        acquiring    <= restart;
+        offset       <= '0;
+        offset_odd   <= 1'b0;
+      end
+
+      // grid
+      loop_first <= 1'b0;
+      if (grid_pending) begin
+        next_tag   <= grid_tag + decimation;
+        next_known <= 1'b1;
+        offset     <= offset == 16'hffff ? offset : offset + 16'd1;
+        offset_odd <= !offset_odd;
+        if (grid_active) begin
+          due <= !due || move;
+          if (emit) begin
+            in_packet         <= in_packet + 6'd1;
+            period_position   <= period_next;
+            block             <= block_next;
+            loop_first        <= 1'b1;
+            loop_sample       <= grid_sample;
+            loop_count        <= grid_tag - channel_delay;
+            loop_packet_start <= in_packet == 6'd0;
+            loop_index        <= frame_index[9:0];
+            loop_code         <= frame_code;
+            loop_update       <= update;
+            loop_pilot        <= !header;
+            loop_gear         <= gear;
+            loop_due          <= grid_due;
+          end
+        end
+      end
+
+      // loop, first cycle
+      loop_second <= loop_first;
+      if (loop_first) begin
+        loop_phase_sum     <= phase_last + frequency_last;
+        loop_frequency_sum <= frequency_last + slot_frequency[parity];
+        loop_correction    <= slot_phase[parity];
+      end
+
+      // loop, second cycle and the engine request
+      if (loop_second) begin
+        phase_last             <= loop_phase_sum + loop_correction;
+        frequency_last         <= loop_frequency_sum;
+        slot_phase[parity]     <= '0;
+        slot_frequency[parity] <= '0;
+        slot_busy[parity]      <= 1'b1;
+        parity                 <= !parity;
+        request_valid          <= 1'b1;
+        request_tag            <= {generation, parity};
+        request_sample         <= loop_sample;
+        request_phase          <= loop_phase_sum + loop_correction;
+        request_index          <= loop_index;
+        request_code           <= loop_code;
+        request_update         <= loop_update;
+        request_pilot          <= loop_pilot;
+        request_gear           <= loop_gear;
+        flight                 <= 1'b1;
+        flight_count           <= loop_count;
+        flight_packet_start    <= loop_packet_start;
+        flight_due             <= loop_due;
+      end else if (request_ready) begin
+        request_valid <= 1'b0;
+      end
+
+      // A restart discards the corrections still in the engine, not the
+      // symbols, which were derotated before it.
+      if (result_current) begin
+        slot_phase[result_tag[0]]     <= result_phase_step;
+        slot_frequency[result_tag[0]] <= result_frequency_step;
+        slot_busy[result_tag[0]]      <= 1'b0;
+      end
+
+      if (result_symbol) begin
+        flight           <= 1'b0;
+        out_ready        <= 1'b1;
+        out_i            <= result_y_i;
+        out_q            <= result_y_q;
+        out_count        <= flight_count;
+        out_packet_start <= flight_packet_start;
+        out_due          <= flight_due;
+      end
+
+      if (out_ready && now == out_due && !result_symbol)
+        out_ready <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Output at a fixed delay from the leaving sample
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    symbol_valid <= !rst && !clear && out_ready && now == out_due;
+    symbol_i     <= out_i;
+    symbol_q     <= out_q;
+    symbol_count <= out_count;
+    symbol_first <= out_packet_start;
+  end
+
+  // ==========================================================================
+  // LOCKS_IGNORED
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      locks_ignored <= '0;
+    else
+      locks_ignored <= locks_ignored + 32'(full_drop) + 32'(!clear && (stale_pop || inside_drop));
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && !clear) begin
+      if (leave_valid)
+        assert (!event_compare && !event_act)
+          else $error("sample left the delay while the previous one waits at the head");
+      if (apply && restart)
+        assert (head_estimated)
+          else $error("lock applied before its feed-forward estimate is ready");
+      if (apply && restart && head_estimated)
+        assert (head_usable)
+          else $error("feed-forward estimate was formed while symbols 0 to 63 were not all in the delay");
+      if (apply && restart)
+        assert (!loop_first && !loop_second)
+          else $error("lock restarts the loop during a symbol update");
+      if (loop_first)
+        assert (!slot_busy[parity])
+          else $error("symbol update starts before the correction of two symbols earlier");
+      if (loop_second)
+        assert (!request_valid && !flight)
+          else $error("symbol request while the previous one is in the engine");
+      if (result_symbol)
+        assert (!out_ready || now == out_due)
+          else $error("symbol result before the previous symbol left");
+      if (flight && now == flight_due)
+        $error("symbol result not back within the output delay");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,200 @@
+// ============================================================================
+// acq_sym_engine.sv : Shared derotator, phase detector and loop gains
+// ============================================================================
+
+module acq_sym_engine
+  import acq_pkg::*;
+  import acq_sym_pkg::*;
+(
+  input  logic                clk,
+
+  input  logic                request_valid,
+  input  logic                request_estimate,
+  input  logic [1:0]          request_carrier,
+  input  logic [2:0]          request_tag,
+  input  logic [17:0]         request_sample,
+  input  logic [31:0]         request_phase,
+  input  logic [9:0]          request_index,
+  input  logic [5:0]          request_code,
+  input  logic                request_update,
+  input  logic                request_pilot,
+  input  logic [2:0]          request_gear,
+
+  output logic                result_valid,
+  output logic                result_estimate,
+  output logic [1:0]          result_carrier,
+  output logic [2:0]          result_tag,
+  output logic [11:0]         result_y_i,
+  output logic [11:0]         result_y_q,
+  output logic [12:0]         result_real,
+  output logic [12:0]         result_imag,
+  output logic [31:0]         result_phase_step,
+  output logic [31:0]         result_frequency_step
+);
+
+  localparam int LATENCY = 8;
+
+  // --------------------------------------------------------------------------
+  // Request fields along the pipeline
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic       estimate;
+    logic [1:0] carrier;
+    logic [2:0] tag;
+    logic [1:0] turn;
+    logic [5:0] code;
+    logic       update;
+    logic       pilot;
+    logic [2:0] gear;
+  } info_t;
+
+  logic [LATENCY-1:0] valid;
+  info_t              info [LATENCY];
+
+  always_ff @(posedge clk) begin
+    valid   <= {valid[LATENCY-2:0], request_valid};
+    info[0] <= '{estimate: request_estimate, carrier: request_carrier, tag: request_tag,
+                 turn: request_index[1:0], code: request_code, update: request_update,
+                 pilot: request_pilot, gear: request_gear};
+    for (int s = 1; s < LATENCY; s++)
+      info[s] <= info[s-1];
+  end
+
+  // --------------------------------------------------------------------------
+  // Tables
+  // --------------------------------------------------------------------------
+
+  // k = rnd(phi, 22) mod 1024
+  logic [9:0]         mix_address;
+  logic [9:0]         code_address;
+  logic signed [8:0]  a_i, a_q, b_i, b_q;
+  logic [31:0]        mix_word;
+  logic [35:0]        code_word;
+
+  always_ff @(posedge clk) begin
+    mix_address  <= request_phase[31:22] + 10'(request_phase[21]);
+    code_address <= request_index;
+    a_i          <= request_sample[17:9];
+    a_q          <= request_sample[8:0];
+    b_i          <= a_i;
+    b_q          <= a_q;
+  end
+
+  acq_mix_rom mix_rom (
+    .clk  (clk),
+    .addr (mix_address),
+    .data (mix_word)
+  );
+
+  acq_code_rom code_rom (
+    .clk  (clk),
+    .addr (code_address),
+    .data (code_word)
+  );
+
+  // --------------------------------------------------------------------------
+  // Derotation
+  // --------------------------------------------------------------------------
+
+  logic signed [8:0]  m_i, m_q;
+  logic signed [15:0] m_cos, m_sin;
+  logic               negative;
+  logic [35:0]        code_held;
+  logic [5:0]         code_index;
+  logic               code_pilot;
+  logic signed [24:0] p_ic, p_qs, p_qc, p_is;
+  logic signed [25:0] sum_i, sum_q;
+  logic signed [11:0] y_i, y_q;
+
+  function automatic logic signed [11:0] sat12(input logic signed [25:0] value);
+    logic signed [25:0] shifted;
+    shifted = value >>> MIX_SHIFT;
+    if (shifted > 26'sd2047)
+      return 12'sh7ff;
+    else if (shifted < -26'sd2048)
+      return 12'sh800;
+    else
+      return shifted[11:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    m_i      <= b_i;
+    m_q      <= b_q;
+    m_cos    <= mix_word[31:16];
+    m_sin    <= mix_word[15:0];
+    code_held  <= code_word;
+    code_index <= info[1].code;
+    code_pilot <= info[1].pilot;
+    negative   <= code_pilot ? 1'b0 : code_held[code_index];
+
+    p_ic <= m_i * m_cos;
+    p_qs <= m_q * m_sin;
+    p_qc <= m_q * m_cos;
+    p_is <= m_i * m_sin;
+
+    sum_i <= 26'(p_ic) + 26'(p_qs) + 26'sd4096;
+    sum_q <= 26'(p_qc) - 26'(p_is) + 26'sd4096;
+
+    y_i <= sat12(sum_i);
+    y_q <= sat12(sum_q);
+  end
+
+  // --------------------------------------------------------------------------
+  // Correlation with the known symbol b j^turn
+  // --------------------------------------------------------------------------
+
+  logic        negative_d, negative_e;
+  logic [12:0] c_real, c_imag;
+  logic [11:0] hold_i, hold_q;
+
+  always_ff @(posedge clk) begin
+    negative_d <= negative;
+    negative_e <= negative_d;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [12:0] wide_i, wide_q, real_part, imag_part;
+    wide_i = 13'(y_i);
+    wide_q = 13'(y_q);
+    case (info[5].pilot ? 2'd0 : info[5].turn)
+      2'd0:    begin real_part =  wide_i; imag_part =  wide_q; end
+      2'd1:    begin real_part =  wide_q; imag_part = -wide_i; end
+      2'd2:    begin real_part = -wide_i; imag_part = -wide_q; end
+      default: begin real_part = -wide_q; imag_part =  wide_i; end
+    endcase
+    c_real <= negative_e ? -real_part : real_part;
+    c_imag <= negative_e ? -imag_part : imag_part;
+    hold_i <= y_i;
+    hold_q <= y_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Gains
+  // --------------------------------------------------------------------------
+
+  logic signed [31:0] error;
+
+  assign error = info[6].update ? 32'(signed'(c_imag)) : '0;
+
+  always_ff @(posedge clk) begin
+    case (info[6].gear)
+      3'd0:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[0]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[0]; end
+      3'd1:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[1]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[1]; end
+      3'd2:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[2]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[2]; end
+      3'd3:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[3]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[3]; end
+      3'd4:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[4]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[4]; end
+      default: begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[5]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[5]; end
+    endcase
+    result_real <= c_real;
+    result_imag <= c_imag;
+    result_y_i  <= hold_i;
+    result_y_q  <= hold_q;
+  end
+
+  assign result_valid    = valid[LATENCY-1];
+  assign result_estimate = info[LATENCY-1].estimate;
+  assign result_carrier  = info[LATENCY-1].carrier;
+  assign result_tag      = info[LATENCY-1].tag;
+
+endmodule

@@ -1,0 +1,62 @@
+# Symbol Path Unit Testbench
+
+## 1. Design
+
+The testbench drives one `acq_symbol_path` with the channel streams of a sym
+case and compares every output symbol (I, Q, count, epoch and
+`symbol_first`) bit for bit with `symbols_c<k>.txt`, in order, carrier by
+carrier. `symbol_first` is expected on every 64th symbol of a pass. At the
+end of a pass the number of symbols must equal the vectors' and every
+carrier's `count_locks_ignored` must have risen by the value in
+`counters.txt`.
+
+ADC sample n is read at cycle 2n plus a random shift of -1, 0 or +1 cycles,
+and every channel sample is presented in the cycle of the ADC sample that
+completed it, so carriers with equal tags present in the same cycle. Two
+symbols of a carrier at 5 Msym/s can therefore be 14 cycles apart. Random
+extra gaps between ADC samples can be added. The data and tag of a carrier
+are random while its `chan_valid` is low.
+
+Each lock of `locks.txt` is turned into a decision word when the carrier's
+sample with the lock's arrival tag is presented. Words are offered one at a
+time on `word_valid`/`word_bytes` in arrival order, each held 0 to
+`ready_max` cycles and followed by at least one low cycle. The fields that
+the symbol path does not use (bin, theta, metric, energy, sequence number)
+are filled with random values, and so are the bytes while `word_valid` is low.
+
+## 2. Independent checks
+
+Two checks do not depend on the vectors. The spacing check fails when two
+symbols of one carrier are fewer than 14 cycles apart. The latency check
+measures, for every symbol, the cycles from the write of the channel sample
+that pushes the symbol's own sample out of the delay (12,288 samples later)
+to the symbol, and fails above 64 cycles. A count step other than 2 D, or a
+step of 3 D on a symbol without `symbol_first`, is also an error.
+
+## 3. Scenarios
+
+A scenario other than `plain` runs the case up to a cut (a percentage of its
+last tag), applies an event and runs the whole case once more, where it must
+match the vectors again.
+
+| Scenario  | Event and second pass                                                        |
+|-----------|------------------------------------------------------------------------------|
+| `disable` | every carrier disabled for 2 to 40 cycles after the cut pass has drained; the second pass runs at tags moved above the first, and a lock of the first pass arrives with its 21st sample and must be counted once in LOCKS_IGNORED |
+| `fault`   | no samples for 20,000 cycles while up to four later locks of the held epoch are offered, then `epoch_restart` with the next epoch; one lock of the old epoch, one sample off the first lock, follows and must be dropped without being counted; the second pass runs in the new epoch |
+| `reset`   | `rst` 0 to 40 cycles after the last sample, with symbols in flight; the symbols of the cut pass need only match a prefix, and the second pass must match whole from its first symbol |
+
+## 4. Runs
+
+`run.sh` builds the testbench with the image's source list (or with another
+`rtl/sym` folder given as its argument) and runs the table below, then four
+planted faults that must each fail: one symbol value and one counter of the
+vectors off by one, the latency limit one cycle below the longest latency
+measured, and the spacing limit one cycle above the closest spacing measured.
+
+| Case        | Contents                                                               | Scenarios               |
+|-------------|------------------------------------------------------------------------|-------------------------|
+| `sym_short` | four 5,120-symbol frames at 5 Msym/s, acquired then tracked            | plain (twice), disable, reset |
+| `sym_rules` | stale lock, frame without a lock, off-grid re-acquisition, lock inside the frame, protected lock, other epoch | plain, disable, fault |
+| `sym_rates` | every rate, a pilot carrier and a full queue at 1.25 Msym/s            | plain, reset            |
+| `sym_four`  | four carriers at 5 Msym/s on the same tags                             | plain (twice), fault    |
+| `sym_queue` | a full queue that decides whether a protected lock is applied          | plain                   |
