@@ -48,7 +48,8 @@ define check_sources
 	@grep -qs '^\s*module\s\+$(TOP)\b' $(RTL) || { echo "$(1): no module $(TOP) in flow/sources.f, so the top level is not built yet"; exit 1; }
 endef
 
-.PHONY: test lint model-test unit tb tb-build synth pack mutation pnr model-perf model coverage status clean
+.PHONY: test lint model-test unit tb tb-build synth pack mutation pnr hold-demo model-perf model coverage netlist-smoke \
+        four-state status clean
 
 test: lint model-test unit tb synth pack mutation
 
@@ -83,11 +84,13 @@ $(MODEL_OK):
 	@echo "model-test: $$(tail -n 1 $(@D)/pytest.log)"
 	@touch $@
 
-# Acquisition figures of the model, about 36 minutes on 8 cores, outside CI
+# Acquisition figures of the model, about 36 minutes on 8 cores, and the
+# phase-tracking loop figures, outside CI
 model-perf:
 	cd model && python3 -m perf.campaign --jobs 8 --out $(abspath $(BUILD))/model-perf
+	cd model && python3 -m perf.symbol_loop --jobs 6 --out $(abspath $(BUILD))/model-perf
 
-# Murphi models of the link queue protocol, outside CI
+# Murphi models of the link and SDRAM replay protocols, outside CI
 model:
 	formal/run.sh $(abspath $(BUILD))/formal
 
@@ -149,8 +152,10 @@ $(BUILD)/unit/%.ok:
 
 # Each run names its case under tests/cases and its plusargs. Every model
 # case runs whole, the latency cases included, and the variants reuse the
-# coinciding-header case, which is the shortest with every carrier busy.
-TOP_RUNS := smoke coincide latency latency-k35 low-snr high-snr tracking full-load drift stall spi-length reset-dp reset-link reset-spi link-test
+# coinciding-header case, which is the shortest with every carrier busy. The
+# clock events near the start of the edge-fault case share that case.
+TOP_RUNS := smoke coincide latency latency-k35 low-snr high-snr tracking full-load drift stall spi-length reset-dp reset-link reset-spi link-test \
+            clock-stop clock-slow clock-fast reset-adc reacq
 
 TOP_CASE_smoke        := top_smoke
 TOP_CASE_coincide     := top_coincide
@@ -162,8 +167,8 @@ TOP_CASE_tracking     := top_tracking
 TOP_CASE_full-load    := top_full_load
 TOP_CASE_drift        := top_coincide
 TOP_ARGS_drift        := +adc_wander_ps=25000 +adc_wander_us=300 +adc_jitter_ps=400 +seed=11
-TOP_CASE_stall        := top_coincide
-TOP_ARGS_stall        := +adc_stall_cycles=4 +adc_stall_us=150 +seed=12
+TOP_CASE_stall        := top_fault_edge
+TOP_ARGS_stall        := +clock_event=stall +adc_stall_cycles=4 +seed=12
 TOP_CASE_spi-length   := top_coincide
 TOP_ARGS_spi-length   := +spi_bad_length +seed=13
 TOP_CASE_reset-dp     := top_coincide
@@ -174,6 +179,16 @@ TOP_CASE_reset-spi    := top_coincide
 TOP_ARGS_reset-spi    := +reset_domain=spi +seed=16
 TOP_CASE_link-test    := top_coincide
 TOP_ARGS_link-test    := +link_test +seed=17
+TOP_CASE_clock-stop   := top_fault_stop
+TOP_ARGS_clock-stop   := +clock_event=stop +clock_event_us=20 +seed=18
+TOP_CASE_clock-slow   := top_fault_edge
+TOP_ARGS_clock-slow   := +clock_event=error +clock_error=-0.01 +clock_event_us=5000 +seed=19
+TOP_CASE_clock-fast   := top_fault_edge
+TOP_ARGS_clock-fast   := +clock_event=error +clock_error=0.005 +clock_event_us=2000 +seed=20
+TOP_CASE_reset-adc    := top_fault_edge
+TOP_ARGS_reset-adc    := +reset_domain=adc +seed=21
+TOP_CASE_reacq        := top_reacq
+TOP_ARGS_reacq        := +clock_event=stop +clock_event_us=20 +seed=22
 
 TB_CMD   := $(VERILATOR) $(SIM_FLAGS) --top-module tb_top -Itb/top $(MODELS) $(RTL) $(TB_TOP)
 TB_KEY   := $(call digest,flow/sources.f $(RTL) $(MODELS) $(TB_SRC),$(TB_CMD))
@@ -196,6 +211,20 @@ $(TB_SIM):
 	@start=$$(date +%s); \
 	$(TB_CMD) -j $(JOBS) -Mdir $(TB_DIR)/obj -o tb_top > $(TB_DIR)/build.log 2>&1 || { cat $(TB_DIR)/build.log; exit 1; }; \
 	echo "tb-build: $$(( $$(date +%s) - start )) s"
+
+# Reacquisition at 1.25 Msym/s with the longest waits, 49 ms of the new
+# epoch, outside CI. The case is written to the build folder.
+REACQ_DIR := $(BUILD)/reacq/$(TB_KEY)
+
+tb-reacq-full: $(TB_SIM)
+	@mkdir -p $(REACQ_DIR)
+	cd model && python3 -c 'from acq import cases; cases.reacq_full_case("$(abspath $(REACQ_DIR))")'
+	@start=$$(date +%s); \
+	$(TB_SIM) $(SIM_RUN) +case=$(REACQ_DIR)/top_reacq_full +clock_event=stop +clock_event_us=20 +seed=23 \
+	  > $(REACQ_DIR)/reacq-full.log 2>&1 || \
+	  { grep -v ' pass ' $(REACQ_DIR)/reacq-full.log | tail -n 40; echo "tb reacq-full FAILED, log $(REACQ_DIR)/reacq-full.log"; exit 1; }; \
+	grep -E 'clock event|first decision word|^[0-9]+ passed' $(REACQ_DIR)/reacq-full.log; \
+	echo "tb reacq-full: $$(( $$(date +%s) - start )) s, log $(REACQ_DIR)/reacq-full.log"
 
 $(TB_DIR)/%.ok: $(TB_SIM)
 	$(eval run := $(firstword $(subst ., ,$*)))
@@ -278,13 +307,19 @@ $(MUTATION_OK): $(foreach check,$(MUTATION_CHECKS),$(call check_ok,$(check)))
 # ----------------------------------------------------------------------------
 
 # The first seed is the committed one; the release needs it and at least one
-# of the other three to meet every clock. Seed 2 is committed since run 03.
+# of the other three to pass: every clock met, no hold violation, every
+# crossing within budget, all within the time limit of flow/pnr.sh. Seed 2 is
+# committed since run 03.
 PNR_SEEDS ?= 2 1 3 4
 PNR_DIR   := $(BUILD)/pnr/$(SYNTH_KEY)
 
 pnr: $(SYNTH_JSON)
 	@test -f $(LPF) || { echo "pnr: $(LPF) is missing"; exit 1; }
 	flow/pnr.sh $(PNR_DIR) $(SYNTH_JSON) $(PNR_SEEDS)
+
+# A small design whose hold violation the place-and-route check must report.
+hold-demo:
+	flow/hold_demo/run.sh $(BUILD)/hold_demo
 
 # ----------------------------------------------------------------------------
 # Line coverage of the RTL by the top-level runs, outside CI
@@ -300,6 +335,78 @@ coverage:
 	@for run in $(TOP_RUNS); do grep -qE '^[0-9]+ passed, 0 failed$$' $(COV_DIR)/$$run.log || { echo "coverage: run $$run failed, log $(COV_DIR)/$$run.log"; exit 1; }; done
 	verilator_coverage --write $(COV_DIR)/merged.dat $(addprefix $(COV_DIR)/,$(addsuffix .dat,$(TOP_RUNS)))
 	python3 flow/coverage.py $(COV_DIR)/merged.dat flow/sources.f --require 90
+
+# ----------------------------------------------------------------------------
+# Smoke run on the synthesized netlist, outside CI
+# ----------------------------------------------------------------------------
+
+# The synth stage's netlist runs the smoke case of the top-level testbench
+# with yosys's ECP5 models. The PLL, clock buffer and DDR registers, which
+# yosys does not model, take the project's models as in the RTL runs. The
+# models of tb/netlist come first and replace yosys's block RAM black box and
+# its pad, which Verilator rejects, so exactly those two are declared twice.
+NETLIST_MODELS := tb/models/ecp5_sim_pkg.sv tb/models/EHXPLLL.sv tb/models/DCCA.sv tb/models/IDDRX1F.sv \
+                  tb/models/ODDRX1F.sv $(sort $(wildcard tb/netlist/*.sv))
+NETLIST_CMD    := $(VERILATOR) $(SIM_FLAGS) -Wno-fatal --top-module tb_top -Itb/top -I$(YOSYS_LIB) \
+                  $(NETLIST_MODELS) $(YOSYS_LIB)/cells_sim_ecp5.v
+NETLIST_KEY    := $(call digest,$(NETLIST_MODELS) $(TB_SRC) $(wildcard tests/cases/top_smoke/*),$(NETLIST_CMD) $(SYNTH_KEY) $(SIM_RUN) $(TOP_ARGS_smoke))
+NETLIST_DIR    := $(BUILD)/netlist/$(NETLIST_KEY)
+
+netlist-smoke: $(NETLIST_DIR)/smoke.ok
+
+$(NETLIST_DIR)/smoke.ok: $(SYNTH_JSON)
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/netlist.log -p "read_json $(SYNTH_JSON); rename $(TOP) $(TOP)_netlist; write_verilog -noattr $(@D)/netlist.v" \
+	  > /dev/null 2>&1 || { tail -n 30 $(@D)/netlist.log; exit 1; }
+	@start=$$(date +%s); \
+	$(NETLIST_CMD) $(@D)/netlist.v $(TB_TOP) -j $(JOBS) -Mdir $(@D)/obj -o tb_top > $(@D)/build.log 2>&1 \
+	  || { grep -A 4 '%Error' $(@D)/build.log | head -n 40; exit 1; }; \
+	echo "netlist-smoke build: $$(( $$(date +%s) - start )) s"
+	@twice=$$(grep -o "Duplicate declaration of module: '[A-Za-z0-9_]*'" $(@D)/build.log | sed "s/.*: //" | tr -d "'" | sort -u | tr '\n' ' '); \
+	test "$$twice" = "DP16KD TRELLIS_IO " || { echo "netlist-smoke: modules declared twice: $$twice(DP16KD and TRELLIS_IO expected)"; exit 1; }
+	@start=$$(date +%s); \
+	$(@D)/obj/tb_top $(SIM_RUN) +case=tests/cases/top_smoke $(TOP_ARGS_smoke) > $(@D)/smoke.log 2>&1 || \
+	  { grep -v ' pass ' $(@D)/smoke.log | tail -n 40; echo "netlist-smoke FAILED ($$(( $$(date +%s) - start )) s), log $(@D)/smoke.log"; exit 1; }; \
+	echo "netlist-smoke: $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(@D)/smoke.log) ($$(( $$(date +%s) - start )) s)"
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Four-state run in Icarus, outside CI
+# ----------------------------------------------------------------------------
+
+# Icarus 13 cannot read the RTL's SystemVerilog, so yosys's front end
+# elaborates the design without optimization and writes it as Verilog, in
+# which every flop starts unknown. The primitives take the models of
+# tb/models, the PLL one of its own that Icarus can run.
+FOURSTATE_CASE    := top_smoke
+FOURSTATE_SAMPLES := 800
+FOURSTATE_MODELS  := $(filter-out tb/models/ecp5_sim_pkg.sv tb/models/EHXPLLL.sv tb/models/sdram_model.sv,$(MODELS)) \
+                     $(sort $(wildcard tb/fourstate/*.sv))
+FOURSTATE_ELAB    := read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
+                     read_slang -v $(YOSYS_LIB)/cells_bb_ecp5.v $(RTL) --top $(TOP); \
+                     hierarchy -top $(TOP); proc; bwmuxmap; opt_clean
+FOURSTATE_RUN     := +case=tests/cases/$(FOURSTATE_CASE) +samples=$(FOURSTATE_SAMPLES)
+FOURSTATE_KEY     := $(call digest,flow/sources.f $(RTL) $(FOURSTATE_MODELS) $(wildcard tests/cases/$(FOURSTATE_CASE)/*),$(FOURSTATE_ELAB) $(FOURSTATE_RUN))
+FOURSTATE_DIR     := $(BUILD)/fourstate/$(FOURSTATE_KEY)
+
+four-state: $(FOURSTATE_DIR)/four-state.ok
+
+$(FOURSTATE_DIR)/four-state.ok:
+	$(call check_sources,four-state)
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	TMPDIR=/tmp yosys -q -l $(@D)/elaborate.log -p "$(FOURSTATE_ELAB); write_verilog -noattr $(@D)/design.v" \
+	  > /dev/null 2>&1 || { tail -n 30 $(@D)/elaborate.log; exit 1; }; \
+	printf '+timescale+1ns/1ps\n' > $(@D)/timescale.f; \
+	iverilog -g2012 -c $(@D)/timescale.f -s tb_fourstate -o $(@D)/tb_fourstate.vvp $(FOURSTATE_MODELS) $(@D)/design.v \
+	  > $(@D)/build.log 2>&1 || { head -n 40 $(@D)/build.log; exit 1; }; \
+	echo "four-state build: $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	vvp -n $(@D)/tb_fourstate.vvp $(FOURSTATE_RUN) > $(@D)/run.log 2>&1 || \
+	  { tail -n 40 $(@D)/run.log; echo "four-state FAILED ($$(( $$(date +%s) - start )) s), log $(@D)/run.log"; exit 1; }; \
+	grep -qE '^[0-9]+ passed, 0 failed$$' $(@D)/run.log || { tail -n 40 $(@D)/run.log; echo "four-state: no passing tally, log $(@D)/run.log"; exit 1; }; \
+	echo "four-state: $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(@D)/run.log) ($$(( $$(date +%s) - start )) s)"
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # Stage summary

@@ -154,8 +154,8 @@ that unit must do.
    Reset      Sources                         Effect of this reset alone
    =========  ==============================  ====================================================================
    rst_adc    reset pin, clock-loss hold      The ADC FIFO is held on both sides and no sample reaches clk_dp.
-                                              The datapath treats the gap as the specification's clock fault
-                                              (Section 6). Not built yet, apart from the reset itself.
+                                              The clock monitor treats a clk_adc reset that it did not cause as
+                                              the specification's clock fault (Section 6).
    rst_dp     reset pin, PLL A lock           Clears the sample count, the epoch, every carrier and the ADC FIFO
                                               on both sides, and holds the SDRAM and link FIFOs on both sides.
                                               irq_n is held high by its I/O register. SPI transactions return a
@@ -248,7 +248,8 @@ implemented as stated. At release each one is bounded in the routed delays.
    clk_dp        clk_link           decision, status words    built       queue of 32-byte slots in one DP16KD, Gray slot pointers through two flops, slots never reset
    spi_sclk      clk_dp             register request          built       toggle request through two flops, data held stable
    clk_dp        spi_sclk           read data, acknowledge    built       toggle acknowledge, data held stable for the one-byte turnaround
-   clk_adc       clk_dp             divided ADC clock         not built   one signal through two flops, edges timed in clk_dp (clock monitor)
+   clk_adc       clk_dp             divided ADC clock         built       one signal through two flops, edges timed in clk_dp (clock monitor)
+   clk_adc       clk_dp             rst_adc                   built       two flops, read by the clock monitor as a fault indication
    clk_dp        clk_adc            clock-loss hold           built       asynchronous assertion of rst_adc, synchronous release
    clk_ref       all but spi_sclk   sampled reset pin         built       asynchronous assertion of each domain reset, synchronous release
    PLL A lock    clk_dp, clk_sdram  pll_a_locked              built       asynchronous assertion, synchronous release
@@ -265,80 +266,120 @@ acknowledge, so only the one-bit toggles are synchronized.
 Clock-loss monitor
 ==================
 
-The clock monitor is not built yet. This section fixes its figures. The
-synthesizer relocks at each beam handover, so a lost ADC clock must be
-flagged within 10 us, and every carrier must be reacquired within 50 ms of
-the clock's return without host action.
+The clock monitor (``acq_clock_monitor``) watches the ADC clock from clk_dp,
+holds the ADC path when the clock fails and releases it once the clock has
+been validated. The synthesizer relocks at each beam handover, so a lost ADC
+clock must be flagged within 10 us, and every carrier must be reacquired
+within 50 ms of the clock's return without host action.
 
 Divider
 -------
 
 A 4-bit counter in clk_adc divides the ADC clock by 16. Its top bit is the
 divided clock, 2.5 MHz with a transition every 8 ADC cycles (200 ns). The
-counter is outside every reset except configuration, so it keeps running
-while the ADC domain is held after a fault. The divided clock crosses into
-clk_dp through two flops, and a free-running clk_dp counter timestamps its
-rising edges.
+counter has no reset other than configuration, so it keeps running while the
+ADC domain is held after a fault. The divided clock crosses into clk_dp
+through two flops, a third flop marks its transitions and rising edges, and
+a free-running 12-bit clk_dp counter stamps each rising edge.
 
 Checks
 ------
 
-The monitor runs the checks below in clk_dp. Both clocks are locked to the
-same reference, so a correct ADC clock gives exact nominal counts, less the
-quantization of at most one clk_dp cycle in each measured interval.
+Both clocks are locked to the same reference, so a correct ADC clock gives
+exact nominal counts, less the quantization of at most one clk_dp cycle in
+each measured interval. The monitor runs the checks below in clk_dp.
 
 .. table:: Table 5. Clock-monitor checks
 
-   ================  ==========================================  ===============================  ==========================
-   Check             Measure                                     Fault when                       Detection
-   ================  ==========================================  ===============================  ==========================
-   Stopped clock     clk_dp cycles since the last transition     80 cycles (1.0 us)               within 1.04 us of the last
-                     of the synchronized divided clock                                            ADC edge
-   Frequency         clk_dp cycles spanned by the last 20        outside 638 to 642 (nominal      within 8.1 us of the error
-                     divided periods                             640)                             starting
-   Long-term         clk_dp cycles in each 1 ms window of        outside 79,995 to 80,005         at the end of the window
-                     2,500 divided periods                       (nominal 80,000)
-   FIFO slip         ADC FIFO overflow or underflow              any                              at once
-   ================  ==========================================  ===============================  ==========================
+   ================  ==========================================  ===============================  ===============================
+   Check             Measure                                     Fault when                       Flagged
+   ================  ==========================================  ===============================  ===============================
+   Stopped clock     clk_dp cycles since the last transition     80 cycles (1.0 us)               at most 83 cycles (1.04 us)
+                     of the divided clock                                                         after the last ADC edge
+   Edge timing       clk_dp cycles spanned by the last 20        outside 638 to 642 (nominal      within 21 divided periods and
+                     divided periods, at each rising edge        640)                             3 cycles of the error starting
+   Long-term         clk_dp cycles in each window of 2,500       outside 79,995 to 80,005         at the window's last edge,
+                     divided periods (1 ms)                      (nominal 80,000)                 within 2 ms of the error
+   FIFO slip         a sample written to the full ADC FIFO       any                              within 4 cycles
+   ADC path reset    rst_adc through two flops, while the        any                              within 4 cycles
+                     monitor neither holds nor releases the
+                     path
+   ================  ==========================================  ===============================  ===============================
 
 The stopped-clock limit of 80 cycles is five times the 16 cycles between
-transitions of a correct clock. With two synchronizer cycles and one
-sampling cycle the flag rises at most 80 + 3 = 83 cycles, 1.04 us, after the
-last ADC edge, inside the 1.1 us allowed for a stopped clock.
+transitions of a correct clock. The synchronizer adds up to three cycles, so
+the hold rises at most 83 cycles, 1.04 us, after the last ADC edge, inside
+the specification's 1.1 us. Until the first transition after a clk_dp reset
+the limit is 80,000 cycles (1 ms), so an ADC clock that starts late after
+power-up is not a fault, while one that has not started 1 ms after the reset
+is.
 
-The frequency check compares the span of the last 20 divided periods, 8 us
-or 640 clk_dp cycles, at every divided edge, and flags a slow clock as soon
-as the span in progress passes 642 cycles. A clock in error by e measures
-640 (1 + e) plus or minus 1 cycle, so every error beyond 3 / 640 = 0.47 % is
-flagged and a correct clock (639 to 641) never is. An error beyond 0.5 % is
-therefore flagged at most 20 divided periods (8.04 us at -0.5 %) plus the
-three synchronizer and sampling cycles after it starts, within 10 us.
+A clock in error by e spans 640 (1 + e) cycles over 20 divided periods,
+measured to within one cycle, so every slow or fast error beyond 0.47 %
+(3 / 640) is flagged and a correct clock (639 to 641) never is. An error of
+0.5 % is flagged within 21 divided periods of its start plus the
+synchronizer, 8.5 us at 0.5 % slow, inside the specification's 10 us. Spans
+are checked at rising edges only, so a clock that stops is reported by the
+stop check and flagged as stopped. Below the stop limit, 20 periods span at
+most 3,200 cycles, so the 12-bit stamps never wrap.
 
-The long-term window of 1 ms counts 80,000 clk_dp cycles for a correct clock.
-Its limit of plus or minus 5 cycles accepts every clock within 50 ppm (4
-cycles plus 1 of quantization) and rejects every clock beyond 75 ppm
-(6 / 80,000). The windows follow each other without a gap, and a failed
-window is a clock fault. If the FIFO runs half full, a clock in error by e fills or drains the 256
-entries on either side in 256 / (e x 40 MHz), 85 ms at 75 ppm,
-so an error slow enough to pass the frequency check is caught by a window
-long before it can slip the FIFO. A slip therefore means a phase jump or a
-lost clock edge, and is a fault in its own right.
+A window lasts 80,000 clk_dp cycles for a correct clock. Its limit of plus or
+minus 5 cycles accepts every clock within 50 ppm (4 cycles plus 1 of
+quantization) and rejects every clock beyond 75 ppm (6 / 80,000). The
+windows follow each other without a gap, and the cycle count saturates, so a
+slow clock fails at the window's last edge instead of wrapping.
+
+The read side of the ADC FIFO takes at most one sample every second clk_dp
+cycle, 40 Msps, so the FIFO runs nearly empty. A clock fast by e fills its
+512 entries in about 512 / (e x 40 MHz), 170 ms at 75 ppm, long after a
+window has flagged it, and a slow clock never slips the FIFO. A slip
+therefore means a phase jump or a burst of extra edges, and is a fault in
+its own right. A clk_adc reset that the monitor did not cause is also
+handled as a clock fault, because it leaves a gap in the samples.
+
+Tolerated wander
+----------------
+
+Wander and jitter of the ADC clock against the reference never raise a fault
+while the clock's phase, jitter included, moves by at most 25 ns (2 clk_dp
+cycles) over any 20 divided periods (8 us) and by at most 50 ns (4 cycles)
+over any 2,500 (1 ms). A sine wander of amplitude A and period P moves the
+phase by at most 2A abs(sin(pi T / P)) over a time T. The top-level drift run
+(A = 25 ns, P = 300 us, jitter of plus or minus 0.4 ns) therefore moves it by
+at most 5.0 ns over 8 us and 44.1 ns over 1 ms, inside both limits.
 
 Fault and release
 -----------------
 
-A fault sets a status bit, asserts irq_n and sends a status word on the link.
-The monitor asserts adc_hold, which holds rst_adc and the ADC FIFO on both
-sides, while the divider and the monitor keep running. The datapath handles
-the fault as the specification states: filling windows are discarded,
-complete windows are decided under the old epoch and their buffers are freed
-without prediction.
+A check that fires while the ADC path runs flags a clock fault. In the same
+cycle the monitor asserts adc_hold, which asserts rst_adc and holds both
+sides of the ADC FIFO at once, so no sample is written and none is read
+from the next cycle on. The flag sets STATUS.CLOCK_FAULT and
+IRQ_STATUS.CLOCK_FAULT, and the next cycle queues a status word with the
+causes, the epoch and F, the number of samples read in the epoch. The
+divider and the monitor keep running.
 
-The hold is released after one complete long-term window passes with no
-stopped-clock, frequency or slip fault. The window restarts at every fault
-indication, so a returning clock starts a window at its first divided edge,
-within 0.4 us. On release the sample count restarts at 0 in a new epoch, and
-every enabled carrier returns to acquisition without host action.
+fault_drain is pulsed to every carrier search 128 cycles after the flag. The
+last sample of the epoch reaches the channelizers in the flag cycle, its
+channel sample leaves at most 73 cycles later at any rate (measured with the
+channelizer alone), and the search's sample schedule ends 25 cycles after
+that, which leaves 30 cycles of margin.
+
+Every indication of a check restarts validation. The window in progress is
+dropped, the next rising edge of the divided clock opens a new one and the
+span check rearms after 20 new periods. An indication while the path is held
+flags no new fault, sends no word and raises no interrupt. Validation passes
+when a whole window meets the long-term limits with no indication, 1.0 ms
+after the returning clock's first divided edge, which comes within 0.4 us.
+The hold is released in the first cycle in which validation has passed,
+fault_drain has been sent and every carrier reports buffers_free, so every
+decision word of the old epoch is queued before the new epoch's status
+word. The ADC domain then leaves reset, the FIFO's read side follows, and
+the next sample read is count 0 of a new epoch, which raises
+IRQ_STATUS.EPOCH_START and queues the new-epoch status word.
+
+Two status words can wait for the link queue. A third event in that time
+sends no word, which needs the queue stalled for a whole validation.
 
 Reacquisition
 -------------

@@ -27,9 +27,11 @@ in the README.
    R2    Fifteen complex products per position need    serious   p(t) is formed once per position and stored,  Carrier-search unit cases at rate 0 with  Passes: bit-exact; 121 MHz against
          45 to 60 real multiplies in 8 cycles at 5               and the 15 stored products are summed under   samples 8 cycles apart, bit-exact; out-   107 MHz.
          Msym/s.                                                 the cover signs.                              of-context timing.
-   R3    The clock monitor's divided clock was held    serious   The divider is outside the clock-loss reset.  ADC clock stopped and restarted,          Not built (clock monitor).
-         in the ADC reset after a loss, so no carrier                                                          carriers reacquired within 50 ms.
-         was ever reacquired.
+   R3    The clock monitor's divided clock was held    serious   The divider is outside the clock-loss reset.  Top-level clock-stop and reacq runs: ADC  Passes: released 1.0003 ms after
+         in the ADC reset after a loss, so no carrier                                                          clock stopped and restarted, every        the clock returns, first words
+         was ever reacquired.                                                                                  carrier reacquired in the new epoch;      1.37 to 2.41 ms after it; 15.6 to
+                                                                                                               make tb-reacq-full with the longest       16.2 ms with the longest waits at
+                                                                                                               waits, outside CI.                        1.25 Msym/s (outside CI).
    R4    SPI reset release on SCLK lost command bits;  serious   Shift logic reset while chip select is high,  SPI unit test with the real I/O ring      Passes.
          reads could not be served; a write during a             one-byte read turnaround, status byte first,  (first transaction after each reset,
          clk_dp reset executed after release.                    pending request discarded at clk_dp reset     write during clk_dp reset); top-level
@@ -37,9 +39,10 @@ in the README.
    R5    Decisions took effect at a cycle while the    serious   Every decision takes effect at the header's   Top-level drift and stall runs, bit-      Passes for buffer release and
          model counts samples, so stalls moved the               last sample count plus 40,000 in the RTL and  exact per carrier; search unit cases      prediction; the derotator is not
          derotator update.                                       the model.                                    with random result delays.                built.
-   R6    A 0.5 % fast ADC clock slipped a 32-entry     serious   512-entry FIFO, slip is a clock fault,        ADC clock 0.5 % fast then correct.        FIFO and sticky slip flag built
-         FIFO forever.                                           release needs +-50 ppm over 1 ms with no                                                and unit-tested; clock fault not
-                                                                 slip.                                                                                   built.
+   R6    A 0.5 % fast ADC clock slipped a 32-entry     serious   512-entry FIFO, slip is a clock fault,        Top-level clock-fast run: the ADC clock   Passes: flagged 6.1 us after the
+         FIFO forever.                                           release needs +-50 ppm over 1 ms with no      fast by 0.5 % for 2 ms, then correct.     error starts, released 0.996 ms
+                                                                 slip.                                                                                   after it ends, no slip, words
+                                                                                                                                                         bit-exact in both epochs.
    R7    FIFOs straddling two independently reset      serious   One reset per ADC FIFO on both sides; the     Each domain reset alone in mid-traffic    Passes.
          domains sent stale bytes and replayed                   link's word queue keeps its slot pointers     with an access right after (FIFO, ADC,
          samples.                                                through a link reset and resends a cut word   SPI and link unit tests; top-level
@@ -60,11 +63,11 @@ in the README.
    R13   A short frame's payload left before its       serious   Each carrier's symbols are delayed in block   Derotator test with the shortest frame    Not built (derotator); the rule is
          decision took effect, so the derotator used             RAM by 1 ms plus one header, and the state    at 5 Msym/s.                              in the specification.
          the previous frame's state.                             applies at the frame's first symbol.
-   R14   Clock loss stopped the count that pending     serious   Filling windows are discarded, complete       Model tests of a fault between a header   Model passes; RTL not built (clock
-         decisions and busy buffers wait for.                    windows are decided under the old epoch and   and its effect count and with three       monitor).
-                                                                 freed by their results without prediction,    windows filling; RTL clock-fault run.
-                                                                 then the new epoch starts once every buffer
-                                                                 is free.
+   R14   Clock loss stopped the count that pending     serious   Filling windows are discarded, complete       Model tests of a fault between a header   Passes: filling window discarded,
+         decisions and busy buffers wait for.                    windows are decided under the old epoch and   and its effect count and with three       queued windows decided in the old
+                                                                 freed by their results without prediction,    windows filling; top-level clock-stop     epoch, no late decision, LOCKS and
+                                                                 then the new epoch starts once every buffer   run with a header window filling and      REJECTS equal the model's.
+                                                                 is free.                                      three headers queued.
    R15   Six false candidates could hold every buffer  serious   One buffer is reserved for predicted windows  Search unit reserve case; model campaign  Passes: 0.30 false candidates per
          for 1 ms and a real header was dropped.                 and the SOF threshold doubles while two or    on noise at -10 dB.                       ms at the default threshold.
                                                                  fewer buffers are free; a false-candidate
@@ -73,9 +76,9 @@ in the README.
          could lock a second window of the same frame            overlapping rival's M is rejected, or         search unit cases with overlaps.          -10 dB, 4 side-peak locks in
          at high SNR.                                            cancels a weaker filling rival.                                                         12,880 headers remain (README,
                                                                                                                                                          Known issues).
-   R17   A synthesizer 1 % off frequency was not       serious   The divided clock's edges are timed in 80     Clock 1 % slow flagged within 10 us.      Not built (clock monitor).
-         flagged within 10 us.                                   MHz cycles with a 0.5 % limit, and the +-50
-                                                                 ppm check runs continuously.
+   R17   A synthesizer 1 % off frequency was not       serious   The divided clock's edges are timed in 80     Top-level clock-slow run: the ADC clock   Passes: flagged 3.4 us after the
+         flagged within 10 us.                                   MHz cycles with a 0.5 % limit, and the +-50   slow by 1 % for 5 ms, then correct.       error starts, released 1.0014 ms
+                                                                 ppm check runs continuously.                                                            after it ends.
    R18   A link reset just after a decision word       moderate  Slot queue kept through link resets, abort    Murphi model of the queue (fails without  Passes.
          could cut it or repeat it, and a cut packet             marker while the link is in reset, repeats    each fix); top-level reset-link run.
          padded with idle bytes passes CRC-8 one time            dropped by sequence number, status word at

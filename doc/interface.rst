@@ -122,13 +122,17 @@ gives what each reset does at the ports.
                request pending when clk_dp leaves reset is discarded and
                reported. On the link, the packet in progress, or one that starts
                within 3 clk_link cycles of the reset, is completed, the words
-               still queued are discarded and the link then idles.
-   clk_link    link_data goes to 0xFF and link_fs high at once, the abort
-               marker, which can cut a packet short. Decision and status words wait in their queue. After the
-               release the link idles for at least one cycle, then sends any word
-               that was cut short again from its first byte, then the rest of
-               the queue. Symbol packets that fall due during the reset are
-               dropped whole and counted in LINK_DROPS.
+               and symbol packets still queued are discarded and the link then
+               idles.
+   clk_link    link_data goes to 0xFF with link_fs high from the first clk_link
+               edge after the reset is asserted, the abort marker, which can
+               cut a packet short. Decision and status
+               words wait in their queue and symbol packets in their buffers.
+               A symbol packet that completes while seven packets of its
+               carrier wait is dropped whole and counted in LINK_DROPS. After
+               the release the link waits 4 cycles, then sends any packet that
+               was cut short again from its first byte, then the rest, words
+               first.
    clk_adc     No ADC sample is written to the ADC FIFO and the FIFO is cleared
                on both sides. The ADC path is reset alone only by the clock
                monitor after a clock fault, and its release starts a new epoch
@@ -261,6 +265,63 @@ reported by the next status byte. A request executed in the last cycle before
 a clk_dp reset is acknowledged, and its effect is then cleared by the reset.
 Two transactions are executed in the order in which they end.
 
+SPI pin timing
+--------------
+
+MOSI is sampled by the input register of its I/O cell on the rising SCLK edge
+and MISO leaves the output register of its I/O cell on the falling edge. Both
+registers are clocked by SCLK from the PCLK pin A12 through one primary clock
+buffer (DCCA), with no delay cell. The SCLK insertion delay therefore moves
+the MOSI sampling point and the MISO launch later by the same amount. A bit
+has at least the SCLK low time of Table 6 from the falling edge that launches
+it to the rising edge that samples it, and the high time from that rising
+edge to the next falling edge.
+
+The figures of the host and the board are assumptions of this design. The
+I/O register and buffer figures come from the Project Trellis timing database
+for speed grade 8, whose three corners give the ranges shown. The routing
+figures are those of nextpnr-ecp5 0.11.1 for the I/O ring routed alone.
+nextpnr gives the primary clock network no delay and the database holds no
+figure for it, so its delay from the DCCA to an I/O cell is taken as 0.5 to
+3.0 ns, its duty-cycle error as 0.2 ns and its skew between the I/O cells of
+one bank as 0.3 ns. These are typical figures for a primary clock network of
+this class of device, not figures of the data sheet, and are marked part
+class. The same sources apply to the link and ADC budgets (Sections 6.7 and
+7.1). The budget is given in the following table.
+
+.. table:: Table 7. SPI pin budget at 25 MHz (ns)
+
+   ============================================================  ==========  =========  ==========  =========  ==============
+   Term                                                          MOSI setup  MOSI hold  MISO setup  MISO hold  Source
+   ============================================================  ==========  =========  ==========  =========  ==============
+   SCLK low or high time                                              18.00      18.00       18.00      18.00  Table 6
+   Host MOSI output after the falling edge, 10 max, 0 min            -10.00       0.00                         (A) host
+   Host MISO setup and hold                                                                  -5.00      -5.00  (A) host
+   Board, SCLK to MOSI mismatch 0.2, each trace 0.3 to 1.0            -0.20      -0.20       -2.00      +0.60  (A) board
+   LVCMOS33 input buffers, 0.921 to 0.970                             -0.05      -0.05       -0.97      +0.92  Trellis
+   Routing, SCLK pad to DCCA 0.25, register 0.05 in, 0.10 out         +0.20      -0.20       -0.35      +0.35  nextpnr
+   Primary clock network, 0.5 to 3.0                                  +0.50      -3.00       -3.00      +0.50  (A) part class
+   Input register setup and hold, output register clock to out        -0.32      -0.26       -1.02      +1.02  Trellis
+   LVCMOS33 output buffer, 1.819 to 2.193                                                    -2.19      +1.82  Trellis
+   Default slew into the host's load, 0 to 1.0                                               -1.00       0.00  (A) board
+   Margin                                                              8.13      14.29        2.47      18.21
+   ============================================================  ==========  =========  ==========  =========  ==============
+
+MISO setup at the host has the smallest margin. It gains 2 ns at a 50 %
+SCLK duty cycle, and stays positive for a primary clock delay up to 5.4 ns.
+The first bit of a transaction leaves no register. It is driven when spi_cs_n
+enables the MISO buffer, through the chip select input buffer (0.97 ns),
+0.84 ns of fabric routing in the I/O ring routed alone, and the buffer's
+output enable (2.54 ns, Trellis). With the board and host figures above it
+meets the host's setup with 7.65 ns to spare at the 20 ns from spi_cs_n low
+to the first rising edge that Table 6 requires. The routing of the full image
+can lengthen the fabric path. The handshake with clk_dp behind these pins is
+budgeted in Section 4.3.
+
+The I/O check of the Pin and Bank Plan fails when either register is not
+clocked from A12 through one primary clock buffer or uses a delay cell, and
+when the MISO buffer is not enabled by the spi_cs_n pad directly.
+
 Registers
 =========
 
@@ -272,7 +333,7 @@ and so do the bits not listed. Writes to read-only registers are ignored.
 Defaults apply after every clk_dp reset and come from the design's parameter
 package. The global registers are listed first.
 
-.. table:: Table 7. Global registers
+.. table:: Table 8. Global registers
 
    =======  ==============  ======  ===========  ============================================
    Address  Name            Access  Default      Contents
@@ -280,8 +341,8 @@ package. The global registers are listed first.
    0x000    ID              RO      0x45414351   ASCII "EACQ"
    0x001    VERSION         RO      0x00010000   [31:16] major, [15:0] minor
    0x002    CONTROL         RW      0x00000000   [0] LINK_TEST, [1] IRQ_ENABLE
-   0x003    STATUS          RO                   see Table 9
-   0x004    IRQ_STATUS      W1C     0x00000000   see Table 10
+   0x003    STATUS          RO                   see Table 10
+   0x004    IRQ_STATUS      W1C     0x00000000   see Table 11
    0x005    EPOCH           RO      0x00000000   [7:0] current epoch
    0x006    COUNT_LO        RO      0x00000000   [31:0] sample count, latches COUNT_HI
    0x007    COUNT_HI        RO      0x00000000   [15:0] sample count [47:32], as latched
@@ -298,7 +359,7 @@ package. The global registers are listed first.
 Each carrier c (0 to 3) has a block of registers at 0x020 + 0x10 x c, listed
 below by offset.
 
-.. table:: Table 8. Carrier registers, offset from 0x020 + 0x10 x c
+.. table:: Table 9. Carrier registers, offset from 0x020 + 0x10 x c
 
    ======  ==============  ======  ===========  ============================================
    Offset  Name            Access  Default      Contents
@@ -327,13 +388,14 @@ Status and interrupt registers
 
 STATUS shows levels that are present now. Its bits are listed below.
 
-.. table:: Table 9. STATUS
+.. table:: Table 10. STATUS
 
    ======  ==============  ==============================================================
    Bit     Name            Meaning
    ======  ==============  ==============================================================
-   0       CLOCK_FAULT     an ADC clock fault is flagged and the ADC path is held in reset
-   1       SLIP            the ADC FIFO lost a sample since the ADC path left reset
+   0       CLOCK_FAULT     an ADC clock fault is flagged and the ADC path is held in reset,
+                           until the release after validation
+   1       SLIP            the ADC FIFO lost a sample in the current epoch
    2       LINK_RESET      clk_link is in reset
    3       LINK_TEST       the link is sending the test counter
    ======  ==============  ==============================================================
@@ -341,14 +403,14 @@ STATUS shows levels that are present now. Its bits are listed below.
 IRQ_STATUS holds events. A bit is set by its event and cleared by writing 1 to
 it, and writing 0 leaves it unchanged. The bits are listed below.
 
-.. table:: Table 10. IRQ_STATUS
+.. table:: Table 11. IRQ_STATUS
 
    ======  ==============  ==============================================================
    Bit     Name            Set when
    ======  ==============  ==============================================================
-   0       CLOCK_FAULT     a clock fault is flagged
-   1       EPOCH_START     the ADC path is released after a clock fault and a new epoch
-                           starts
+   0       CLOCK_FAULT     a clock fault is flagged, once per fault
+   1       EPOCH_START     an epoch starts, after a clk_dp reset or after the release from
+                           a clock fault
    2       LATE_DECISION   LATE_DECISIONS increments
    3       LINK_DROP       LINK_DROPS increments
    ======  ==============  ==============================================================
@@ -376,7 +438,7 @@ minimum (NUM_CODEWORDS 40 is stored as 36, DUMP_LOG2 0 as 3, RATE 3 as 2).
 Reads return the stored value. The table below gives the outcome wherever a
 write can meet the logic that uses the register, or another request.
 
-.. table:: Table 11. Outcome of concurrent requests
+.. table:: Table 12. Outcome of concurrent requests
 
    ==========================================  ==========================================================
    Case                                        Outcome
@@ -425,26 +487,37 @@ reflection and no final inversion (the check value of the ASCII string
 specification's Link section, type 0xD0 + carrier, with its CRC over bytes 0
 to 30. The status word reports clock events and is defined below.
 
-.. table:: Table 12. Status word (16 bytes)
+.. table:: Table 13. Status word (16 bytes)
 
    ======  =============================================================
    Byte    Field
    ======  =============================================================
    0       0xE0
-   1       flags: [0] clock fault flagged, [1] clock stopped, [2] clock
-           frequency out of range, [3] ADC FIFO slip, [4] new epoch
-           started
+   1       flags: [0] clock fault flagged, [1] clock stopped, [2] edge
+           timing or 1 ms window out of range, [3] ADC FIFO slip, [4] new
+           epoch started
    2       epoch that the count belongs to
-   3-8     sample count at the event (0 for a new epoch)
+   3-8     sample count at the event: samples read in the epoch when
+           the fault is flagged, 0 for a new epoch
    9-13    0x00
    14      status word sequence number, modulo 256
    15      CRC-8 over bytes 0 to 14
    ======  =============================================================
 
-A symbol packet carries 64 derotated symbols of one carrier. This revision of
-the image does not send symbol packets.
+A fault word is queued one clk_dp cycle after the fault is flagged, and a
+fault flagged by two checks in the same cycle sets both flags. A clk_adc
+reset that the clock monitor did not cause is reported as a fault with flag
+[0] alone. A new-epoch word follows every decision word of the previous
+epoch. Two status words can wait for the queue, and a third event in that
+time sends no word, although its STATUS and IRQ_STATUS bits are set.
 
-.. table:: Table 13. Symbol packet (200 bytes)
+A symbol packet carries 64 consecutive derotated symbols of one carrier, and
+the carrier's packets follow its symbol grid without gaps. The count is that
+of the packet's first symbol. A symbol packet has no CRC. The link packs
+symbol packets, but the derotator that feeds it is not built yet, so this
+revision of the image sends none.
+
+.. table:: Table 14. Symbol packet (200 bytes)
 
    ==========  =========================================================
    Byte        Field
@@ -462,11 +535,40 @@ Order and priority
 
 Decision and status words share one queue of 16 words in clk_dp, and leave in
 the order in which they enter it (a status word enters first when both are
-offered in the same cycle). At each packet boundary a queued word is sent
-before any symbol packet. The order of packets of different carriers is free.
-A decision word leaves as soon as it is made, and its place among the symbol
+offered in the same cycle). Each carrier has a buffer of 8 slots of 256 bytes
+in one block RAM. A packet is written into its slot symbol by symbol as the
+derotator presents it and enters the buffer with its last symbol, so the
+buffer holds seven complete packets and the one being filled. A partial
+packet is discarded, and not counted, when its carrier is disabled, at an
+epoch start and at a clk_dp reset.
+
+At each packet boundary a queued word is sent before any symbol packet, and
+otherwise the carriers' packets are sent in turn, starting from the carrier
+after the one sent last. The choice is registered, so a word that reaches
+clk_link in the last two cycles before a boundary waits for the next one. A
+decision word leaves as soon as it is made, and its place among the symbol
 packets is free. When the queue is full, later decision words wait in the
 header test.
+
+Load and gaps
+-------------
+
+Packets leave back to back while another packet waits, with no idle byte
+between them. An idle link sends the first byte of a packet nine clk_link
+cycles after the packet's last byte is written in clk_dp. Two are for the
+pointer synchronizer, two for the request and the registered choice, one to
+start the packet, and four for the block RAM, its output register, the source
+select and the output register.
+Four carriers at 5 Msym/s load the link with 62.5 MB/s of symbol packets,
+83.3 % of its 75 MB/s, and decision and status words add about 0.125 MB/s.
+
+A carrier at 5 Msym/s completes a packet every 12.8 us, and the link sends
+four packets in 10.7 us, so each carrier's buffer holds at most a few
+packets. In the unit testbench, four carriers at 5 Msym/s with a burst of 16
+decision words every 100 us kept the link busy 90.0 % of the time over 2 ms,
+859 of 962 packets followed the previous one without a gap, and no carrier
+had more than 2 packets waiting. Seven waiting packets hold 89.6 us of
+symbols at 5 Msym/s, and a burst of 24 decision words takes 10.2 us.
 
 Test mode
 ---------
@@ -485,14 +587,70 @@ A clk_link reset can cut a packet short, and the link restarts after it on a
 packet boundary. While clk_link is in reset the link shows the abort marker,
 link_fs high with link_data 0xFF, which is never a packet type. The far end
 discards a packet in progress when link_fs rises inside it, and a packet whose
-CRC fails. A decision or status word that was cut short is sent again
-from its first byte. A reset up to two clk_link cycles after the last byte of
-a word has left the packer can also repeat the word. The repeat carries the
-same sequence number, so the receiver can discard it. A clk_dp reset never
-cuts a packet short. Sequence numbers restart at 0 after a clk_dp reset, and
-a status word with flag [4] (new epoch) precedes the first decision word of
-every epoch, so the receiver forgets the last sequence number it accepted when
-it sees that flag.
+CRC fails. The queue and the buffers keep their packets through the reset.
+After the release the link waits 4 cycles, then sends the packet that was cut
+short again from its first byte, then the rest in the usual order. A packet
+is retired three clk_link cycles after its last byte has left the packer,
+once that byte has been at the pin for a whole cycle, and a reset before then
+sends the packet twice. A repeated word carries the same sequence number and
+a repeated symbol packet the same count, so the receiver discards a decision
+word whose sequence number equals the last one it accepted for the carrier,
+and a symbol packet whose count is not above the last one it accepted for the
+carrier in the same epoch.
+
+A symbol packet that completes while seven packets of its carrier wait is
+dropped whole and counted in LINK_DROPS, which raises IRQ_STATUS.LINK_DROP.
+The buffers fill only while the link is held in reset, for longer than 89.6
+us at 5 Msym/s, and a packet can still be dropped within one packet time
+after the release, until the link has sent one packet of that carrier. The
+link then drains the backlog with the 16.7 % of its rate that the nominal
+load leaves free.
+
+A clk_dp reset never cuts a packet short. It empties the queue and the
+buffers by a handshake with clk_link once the packet in progress has been
+retired, and no packet completes into a buffer until the handshake has
+ended. Sequence numbers restart at 0 after a clk_dp reset, and a status word
+with flag [4] (new epoch) precedes the first decision word and the first
+symbol packet of every epoch, so the receiver forgets the last sequence
+number and count it accepted when it sees that flag.
+
+Link timing
+-----------
+
+Data, frame strobe and the forwarded clock leave ten ODDRX1F cells of bank 3,
+all clocked by one clk_link net on its rising edge, with no delay cell. Data
+and strobe change at the start of each bit and link_clk rises half a bit
+later, so the receiver has half a bit, 6.67 ns, of setup and of hold at the
+FPGA pins, less the skews between the ten outputs. The clock-to-output delay
+of the cells and the clk_link insertion delay are common to all ten outputs
+and cancel, and the phase of PLL B does not enter. The receiver and board
+figures are assumptions of this design, and the FPGA figures have the sources
+given in Section 4.5. The budget is given in the following table.
+
+.. table:: Table 15. Link budget at 75 MHz (ns)
+
+   ==================================================================  ======  ======  ==============
+   Term                                                                 Setup    Hold  Source
+   ==================================================================  ======  ======  ==============
+   Half bit                                                              6.67    6.67  clk_link
+   Duty-cycle error of clk_link at the I/O cells                        -0.20   -0.20  (A) part class
+   Clock skew between the I/O cells of bank 3                           -0.30   -0.30  (A) part class
+   Spread of ODDRX1F 0.739 to 0.743 and LVDS buffer 0.957 to 0.959      -0.01   -0.01  Trellis
+   Board mismatch, link_clk pair to each data pair                      -0.15   -0.15  (A) board
+   Receiver setup and hold                                              -2.00   -2.00  (A) receiver
+   Margin                                                                4.01    4.01
+   ==================================================================  ======  ======  ==============
+
+Setup and hold have the same margin because the rising edge sits in the
+middle of the bit. A duty-cycle error moves that edge, taking from one side
+what it gives to the other, and the table counts it against both. With the
+other figures unchanged, the link works with a receiver that needs up to
+6.0 ns of setup and of hold.
+
+The I/O check of the Pin and Bank Plan fails when a link output uses a delay
+cell, an inverted clock or a second clock net, when link_clk is not driven
+with D0 = 0 and D1 = 1, and when a data or strobe cell has different D0 and
+D1.
 
 ADC Input
 =========
@@ -517,12 +675,349 @@ If the ADC FIFO is full when a sample is written, the sample is lost, and the
 slip sets STATUS.SLIP and is handled as a clock fault. The FIFO holds 512
 samples.
 
+ADC timing
+----------
+
+Each data pair is captured by an IDDRX1F in its I/O cell, with no delay cell,
+clocked by adc_clk from the PCLK pin H3 through one primary clock buffer. The
+ADC is assumed to place its clock edges in the middle of the bits (A), so at
+80 Mb/s per pair each bit offers 6.25 ns on either side of the edge at the
+pins. The LVDS input buffers of clock and data have the same delay, but the
+clock reaches the IDDRX1F cells later than the data, by the primary clock
+network delay and 0.20 ns of routing, which adds to setup and takes from hold.
+The falling edge, which samples Q, also carries the duty-cycle error of
+adc_clk and is the worse of the two edges. The ADC and board figures are
+assumptions of this design, and the FPGA figures have the sources given in
+Section 4.5. The budget is given in the following table.
+
+.. table:: Table 16. ADC capture budget at the falling edge (ns)
+
+   ==================================================================  ======  ======  ==============
+   Term                                                                 Setup    Hold  Source
+   ==================================================================  ======  ======  ==============
+   Half bit at 80 Mb/s                                                   6.25    6.25  adc_clk
+   ADC clock edge offset from the middle of the bit                     -0.60   -0.60  (A) ADC
+   Board mismatch, adc_clk pair to each data pair                       -0.15   -0.15  (A) board
+   Duty-cycle error of adc_clk at the falling edge                      -0.20   -0.20  (A) ADC
+   Routing, PCLK pad to DCCA 0.25 less pad to IDDRX1F 0.05              +0.20   -0.20  nextpnr
+   Primary clock network, 0.5 to 3.0                                    +0.50   -3.00  (A) part class
+   IDDRX1F setup and hold                                               -0.31   -0.20  Trellis
+   Margin                                                                5.69    1.90
+   ==================================================================  ======  ======  ==============
+
+The rising edge, which samples I, has 0.20 ns more on each side. Nothing
+compensates the clock insertion delay, so the window sits late and the hold
+margin at the falling edge is the smallest. It stays positive for a primary
+clock delay below 4.9 ns, and with the other figures unchanged it reaches
+zero at a bit time of 8.7 ns, 115 Mb/s per pair or a 57.5 MHz ADC clock. The
+budget holds only for an ADC that centres its clock in the bit. An ADC that
+changes its data at the clock edge would leave a setup margin of -0.56 ns at
+the low end of the delay range.
+
+Two changes would centre the window. A DELAYG in each data I/O cell that
+delays the data by about 1.9 ns balances setup and hold at about 3.8 ns each,
+and its setting must be derived from the delay step given in the data sheet.
+Alternatively one of the two free PLLs, fed by adc_clk, can clock the
+IDDRX1F cells with its output phase set to cancel the insertion delay. The
+PLL then loses lock whenever the ADC clock fails, so the clock monitor would
+have to watch the pin clock in its place (Clock and Reset Plan, Clock-loss
+monitor).
+
+The I/O check of the Pin and Bank Plan fails when a data input uses a delay
+cell or its IDDRX1F is not clocked from H3 through one primary clock buffer,
+so either change must update the check along with this budget.
+
 SDRAM
 =====
 
 The SDRAM ports follow the SDR SDRAM command protocol at 100 MHz, with
-sdram_clk forwarded from clk_sdram. Capture and replay, and their registers at
-0x101 to 0x1FF, are not part of this revision of the image. The ports are then
+sdram_clk forwarded from clk_sdram. The capture and replay units are not built
+yet, and until they are, their registers (0x101 to 0x1FF, Capture and replay
+registers below) read as 0 and ignore writes. The ports are then
 held idle, with sdram_cke low and sdram_cs_n high, and sdram_dq at high
 impedance. SDRAM_DQ (0x100) shows the levels on sdram_dq as sampled by their
 input registers.
+
+SDRAM timing
+------------
+
+The SDRAM controller runs in clk_sdram (10 ns) and keeps every bank closed
+between commands. Each command of the native port opens its row with ACTIVE,
+moves 1 to 512 words of that row in one full-page burst, stops the burst after
+the last word and precharges the bank. Refresh therefore needs no extra
+precharge, and the timing of a command never depends on the one before. The
+figures of the part are assumptions typical of 256 Mbit SDR SDRAM of the -7E
+and -6A speed bins, not taken from one vendor's data sheet, and each is marked
+(A). The controller and the testbench's SDRAM model use the same figures.
+The controller is built and tested on its own, and the image does not
+instantiate it yet, so the pins stay idle as described above.
+
+.. table:: Table 17. Assumed SDRAM figures and controller cycles at 100 MHz
+
+   ======================================  ===========================  ======  ====================================
+   Figure                                  Value                        Cycles  Controller
+   ======================================  ===========================  ======  ====================================
+   Power-up wait with stable clock         100 us (A)                   20,000  waits 200 us, CKE high, no command
+   ACTIVE to READ or WRITE, tRCD           18 ns (A)                    2
+   PRECHARGE to ACTIVE or REFRESH, tRP     18 ns (A)                    2
+   ACTIVE to PRECHARGE, tRAS               42 ns (A)                    5       a short burst is stopped by BURST
+                                                                                TERMINATE and precharged at tRAS
+   ACTIVE to ACTIVE, same bank, tRC        66 ns (A)                    7       met by tRAS and tRP, 5 + 2 cycles
+   REFRESH to any command, tRFC            66 ns (A)                    7
+   Last write word to PRECHARGE, tWR       15 ns (A)                    2
+   Mode register set to command, tMRD      2 cycles (A)                 2
+   CAS latency, CL                         3                            3       mode register 0x037: full page,
+                                                                                sequential, CL 3, burst writes
+   Access time from clock at CL 3, tAC     5.4 ns max (A)
+   Output hold from clock, tOH             2.7 ns min (A)
+   Output low-Z and high-Z from clock      1.0 ns min, 5.4 ns max (A)
+   Input setup and hold, tIS and tIH       1.5 ns, 0.8 ns (A)
+   Refresh                                 8,192 per 64 ms (A)          781     one refresh due every 7.81 us
+   ======================================  ===========================  ======  ====================================
+
+Initialization starts when rst_sdram is released. The controller raises CKE,
+deselects the part for 200 us, issues PRECHARGE ALL, two AUTO REFRESH commands
+tRFC apart and LOAD MODE REGISTER, and asserts init_done two cycles later.
+From then on one refresh falls due every 781 cycles. Refreshes that are owed
+are issued before the next command is taken, and a command lasts at most 517
+cycles, so at most one refresh is ever owed and each is issued within 5.2 us of
+falling due. Any 64 ms then holds at least 8,192 refreshes.
+
+The following table gives the command sequence of one burst of n words. Cycle
+0 is the cycle in which the command is taken, and each figure is the clk_sdram
+cycle in which the command is issued to the I/O registers. A read burst is
+stopped by its PRECHARGE CL - 1 cycles before its last word leaves the part,
+and a write burst by BURST TERMINATE in the cycle after its last word.
+
+.. table:: Table 18. Command sequence of one burst
+
+   ===========  ======  =============  ========  ===============  =========  ============
+   Burst        ACTIVE  READ or WRITE  Words     BURST TERMINATE  PRECHARGE  Next command
+   ===========  ======  =============  ========  ===============  =========  ============
+   read n > 2   0       2              2 to n+1                   n+2        n+4
+   read n < 3   0       2              2 to n+1  n+2              5          7
+   write n > 1  0       2              2 to n+1  n+2              n+3        n+5
+   write n = 1  0       2              2         3                5          7
+   REFRESH                                                                   7
+   ===========  ======  =============  ========  ===============  =========  ============
+
+A full-page write therefore takes 517 cycles and a full-page read 516, and a
+refresh costs 7 cycles every 781. Alternating full-page writes and reads move
+1,024 words in 1,033 cycles, 198 MB/s before refresh and 196.5 MB/s with it,
+against the 80 MB/s of capture and replay.
+
+Controller port
+~~~~~~~~~~~~~~~
+
+The controller's native port is synchronous to clk_sdram. Its signals are
+given in the following table.
+
+.. table:: Table 19. Native port of the SDRAM controller
+
+   ====================  =====  =====  ======================================================
+   Signal                Dir.   Width  Meaning
+   ====================  =====  =====  ======================================================
+   init_done             out    1      initialization complete, high until rst_sdram
+   command_valid         in     1      a command is presented
+   command_ready         out    1      a command is taken in a cycle with both high. It
+                                       does not depend on command_valid
+   command_write         in     1      1 write, 0 read
+   command_address       in     24     word address: [23:22] bank, [21:9] row, [8:0] column
+   command_length        in     10     1 to 512 words, never past the end of the row
+   write_ready           out    1      takes write_data in this cycle
+   write_data            in     16     the next write word, valid whenever write_ready is high
+   read_valid            out    1      read_data holds the next read word
+   read_data             out    16     read word, in order, with no back-pressure
+   ====================  =====  =====  ======================================================
+
+write_ready is high for exactly command_length consecutive cycles, starting 2
+cycles after the write is taken, and write_data must be valid in each of them
+with no wait, because the burst cannot pause. A user therefore issues a write
+only when its buffer holds the whole burst, and reads it as a show-ahead FIFO
+with write_ready as the read enable. read_valid is high for exactly
+command_length consecutive cycles, starting 9 cycles after the read is taken
+(CL + 6). Commands are executed in the order taken, so a read returns the data
+of every earlier write.
+
+Pin timing
+~~~~~~~~~~
+
+Every SDRAM pin is registered in its I/O cell in clk_sdram (Pin and Bank Plan,
+SDRAM). The controller's own output registers feed those cells, so commands,
+write data and the DQ output enable reach the pins together, two cycles after
+the controller decides them. sdram_clk is clk_sdram inverted by its ODDRX1F,
+so its rising edge falls half a period after the other pins change, as seen
+through the same kind of I/O cell in the same bank. A copy in phase with
+clk_sdram would leave no hold time at the part, because the commands leave
+their registers on the same edge. The read data is captured by the DQ input
+registers on the fourth rising clk_sdram edge after the edge that puts the
+READ on the pins (CL + 1). The budget uses the FPGA and board figures below,
+which are also assumptions.
+
+.. table:: Table 20. Assumed FPGA and board figures
+
+   =============================================================  ==================
+   Figure                                                         Value
+   =============================================================  ==================
+   I/O register clock to pad, PLL clock, LVCMOS33 fast slew       3.0 to 5.0 ns (A)
+   Skew between the SDRAM outputs of bank 1                       0.4 ns (A)
+   clk_sdram duty-cycle error                                     0.25 ns (A)
+   Trace, FPGA to SDRAM, each way                                 0.4 to 0.6 ns (A)
+   Trace mismatch, clock to other SDRAM pins                      0.1 ns (A)
+   Input register setup and hold at the pad, PLL clock            0.7 ns, 0.8 ns (A)
+   =============================================================  ==================
+
+Commands and write data arrive half a period, 5 ns, ahead of the sdram_clk
+edge that samples them, less the output skew, the duty-cycle error and the
+trace mismatch. For the read, the round trip R is the clock-to-pad delay of
+sdram_clk plus both traces, 3.8 to 6.2 ns. The first word leaves the part
+tAC after the sdram_clk edge CL - 1 cycles after the READ and is held until
+tOH after the next edge. The capture edge comes 4 periods after the FPGA edge
+that launched the READ and the part's edge half a period plus R after that
+launch, so the capture needs R at most 3T/2 - tAC - setup - duty error and
+at least T/2 - tOH + hold + duty error.
+
+.. table:: Table 21. SDRAM interface budget
+
+   ============================  ====================================  ==========  =======  =====
+   Path                          Available                             Required    Margin   Limit
+   ============================  ====================================  ==========  =======  =====
+   Command and write data setup  5.0 - 0.4 - 0.25 - 0.1 = 4.25 ns      1.5 ns      2.75 ns  tIS
+   Command and write data hold   5.0 - 0.4 - 0.25 - 0.1 = 4.25 ns      0.8 ns      3.45 ns  tIH
+   Read capture, setup           R <= 15 - 5.4 - 0.7 - 0.25 = 8.65 ns  R = 6.2 ns  2.45 ns  tAC
+   Read capture, hold            R >= 5 - 2.7 + 0.8 + 0.25 = 3.35 ns   R = 3.8 ns  0.45 ns  tOH
+   Read to write turnaround      write data at the part 40 - 5.75      DQ off      8.85 ns  tHZ
+                                 = 34.25 ns after PRECHARGE            20 + 5.4
+                                                                       = 25.4 ns
+   ============================  ====================================  ==========  =======  =====
+
+The hold of the read capture has the smallest margin, 0.45 ns, and rests on
+the assumed minimum clock-to-pad delay of sdram_clk. If the device's figures
+or the board leave less, a DELAYG in the DQ input path of the same I/O cell
+moves the window later, or sdram_clk can come from a separate PLL A output
+with its own phase.
+
+The testbench applies R as an output delay and a return delay between the I/O
+ring and the SDRAM model, with ideal FPGA input registers and no duty-cycle
+error, so the read window there is 2.3 ns < R < 9.6 ns. Every test passes
+with R at 3.8 ns and at 6.2 ns, and fails with wrong read data at 2.2 ns and
+at 9.7 ns.
+
+Capture and replay registers
+----------------------------
+
+Capture, the seam table, replay and the host's word access to the buffer
+are reached through the registers below. Their rules are given in the
+specification (SDRAM capture and replay). Page numbers are the 32-bit page
+count of the specification, and word addresses are linear in the buffer
+(page index in [23:9], word in [8:0]).
+
+.. table:: Table 22. SDRAM registers
+
+   =======  ================  ======  ===========  ============================================
+   Address  Name              Access  Default      Contents
+   =======  ================  ======  ===========  ============================================
+   0x101    SDRAM_STATUS      RO      0x00000000   [0] INIT_DONE, [1] SDRAM_RESET (clk_sdram in
+                                                   reset), [2] CAPTURING (a segment is open),
+                                                   [3] REPLAYING, [4] STOPPING
+   0x102    CAPTURE_CTRL      RW      0x00000000   [0] ENABLE, [2:1] CARRIER
+   0x103    CAPTURE_FRONT     RO      0x00000000   page being filled, or the next page when none
+                                                   is
+   0x104    CAPTURE_OVERRUNS  RO      0            segments ended by a full capture FIFO
+   0x105    SEAM_HEAD         RO      0            segments started since the last reset
+   0x106    SEAM_DROPS        RO      0            seam entries lost to a full table
+   0x108    REPLAY_CTRL       RW      0x00000000   [0] ENABLE
+   0x109    REPLAY_START      RW      0x00000000   page count of the first page to replay
+   0x10A    REPLAY_STATUS     RO      0x00000000   [3:0] CAUSE of the last stop or refusal
+                                                   (Table 23), [4] REPLAYING, [5] STOPPING
+   0x10B    REPLAY_PAGE       RO      0x00000000   page being presented
+   0x10C    REPLAY_SEAMS      RO      0            seams passed since the replay started
+   0x110    HOST_ADDR         RW      0x00000000   [23:0] word address
+   0x111    HOST_WDATA        RW      0x00000000   [15:0] word to write
+   0x112    HOST_CTRL         RW      0x00000000   write: [0] GO, [1] WRITE (1 write, 0 read).
+                                                   read: [0] BUSY, [1] IGNORED, [2] ABORTED,
+                                                   [3] WRITE as last issued
+   0x113    HOST_RDATA        RO      0x00000000   [15:0] word of the last completed read
+   0x120    SEAM_INDEX        RW      0x00000000   [6:0] entry to read, latches it into 0x121
+                                                   to 0x125
+   0x121    SEAM_COUNT_LO     RO      0x00000000   COUNT[31:0] of the latched entry
+   0x122    SEAM_COUNT_HI     RO      0x00000000   [15:0] COUNT[47:32]
+   0x123    SEAM_START        RO      0x00000000   START
+   0x124    SEAM_END          RO      0x00000000   END, valid when CLOSED is set
+   0x125    SEAM_INFO         RO      0x00000000   [7:0] EPOCH, [9:8] RATE, [11:10] CARRIER,
+                                                   [20:12] LAST, [30] CLOSED, [31] VALID
+   =======  ================  ======  ===========  ============================================
+
+CAPTURE_CTRL.CARRIER can change only while ENABLE is 0 before the write, as
+the carrier's RATE can. Writing SEAM_INDEX copies entry [6:0] into 0x121 to
+0x125 in one cycle, so the five reads give one consistent entry even while
+capture closes it. VALID is 0 for an index that holds no entry since the
+last reset. A host access is posted. The host writes HOST_ADDR and, for a
+write, HOST_WDATA, then writes HOST_CTRL with GO set. BUSY is set at once
+and cleared within 6 us, when the word has been written or HOST_RDATA
+loaded. A write to HOST_ADDR, HOST_WDATA or HOST_CTRL while BUSY is 1 is
+ignored and sets IGNORED, and GO clears IGNORED and ABORTED.
+
+The causes in REPLAY_STATUS are listed below. CAUSE keeps its value until the
+next start, and a refused start leaves REPLAYING at 0.
+
+.. table:: Table 23. Replay stop and refusal causes
+
+   =====  ==================  ===============================================================
+   CAUSE  Name                Reason
+   =====  ==================  ===============================================================
+   0      NONE                no replay has stopped or been refused since the last reset
+   1      HOST                REPLAY_CTRL.ENABLE cleared
+   2      END                 end of the recorded data, or a next segment of another carrier
+                              or rate
+   3      OVERWRITTEN         capture reached a page that the replay had not yet read
+   4      SEAM_LOST           the next segment's entry was dropped from a full table
+   5      NOT_FOUND           start refused, the page is not covered by an entry or is more
+                              than 32,767 pages behind the capture front
+   6      CARRIER             start refused, or replay stopped, because the entry's carrier is
+                              disabled or runs at another rate
+   7      CLOCK_FAULT         a clock fault was flagged
+   8      SDRAM_RESET         clk_sdram was reset
+   =====  ==================  ===============================================================
+
+Collisions
+----------
+
+The table below gives the outcome wherever two requests can meet on the
+buffer, the seam table or the controller.
+
+.. table:: Table 24. Outcome of collisions on the SDRAM
+
+   ============================================  ===============================================================
+   Case                                          Outcome
+   ============================================  ===============================================================
+   Replay reaches the page that capture is       replay waits and presents each page once its write has
+   filling                                       completed, so it follows capture one to two pages behind, with
+                                                 correct counts
+   Capture reaches a page that replay has not    the replay stops with OVERWRITTEN before the page is written,
+   read                                          and no sample of the newer lap is presented
+   Replay started on a page that capture         the start is refused with NOT_FOUND, or, if the front moves
+   overwrites as the start is made               on before clk_sdram takes the start, the replay stops at once
+                                                 with OVERWRITTEN
+   Replay reaches a segment whose seam entry     the replay stops with SEAM_LOST, and SEAM_DROPS has counted
+   was dropped                                   the entry
+   Seam table full when a segment starts         the oldest entry is overwritten and counted in SEAM_DROPS, and
+                                                 its pages can no longer be replayed
+   Host reads a seam entry that capture is       the entry latched by the SEAM_INDEX write is read whole, and
+   closing                                       the new END and LAST appear at the next SEAM_INDEX write
+   REPLAY_CTRL.ENABLE set while STOPPING is 1    ignored, so the host waits for STOPPING to clear
+   ENABLE cleared as the replay stops by itself  CAUSE shows the stop that came first, HOST if the clear came
+                                                 first
+   Host word access and a burst                  the access runs between two bursts, never inside one, and
+                                                 after an owed refresh. Its order against a capture or replay
+                                                 burst of the same page is free
+   Host reads a word that capture writes         the old or the new sample, never a mix
+   Host writes a word in the capture range       the word holds the host's value until capture next writes
+                                                 its page, and a replay that reads the page before that
+                                                 presents it
+   HOST_ADDR, HOST_WDATA or HOST_CTRL written    ignored, IGNORED is set, and the access in flight uses the
+   while BUSY                                    values written before its GO
+   HOST_RDATA read while BUSY                    the word of the previous read
+   Host access pending at a clk_sdram reset      dropped, BUSY clears and ABORTED is set
+   Host access pending at a clk_dp reset         dropped with BUSY, and the registers return to their defaults
+   ============================================  ===============================================================

@@ -137,13 +137,49 @@ applies it at the window's effect count (Specification, Windows).
    result_buffer   3      buffer
    result_lock     1      lock
    result_code     6      code word index
-   release_valid   1      buffer released at its effect count (carrier out)
+   release_valid   1      buffer released (carrier out)
    release_buffer  3      buffer
    release_late    1      released before it was decided
    ==============  =====  ==================================================
 
-The scheduler removes a released buffer's jobs if they are still queued and
-never reads a buffer after its release.
+A buffer is released at its window's effect count, or after a clock fault
+when the window's result arrives. The scheduler removes a released buffer's
+jobs if they are still queued and never reads a buffer after its release.
+
+Clock fault
+-----------
+
+The clock monitor holds the ADC path at a clock fault and pulses
+``fault_drain`` once every channel sample of the old epoch has been
+presented. The carrier search takes no channel sample from then until the
+restart. It applies the Specification's clock-fault rules as soon as the
+last sample has left its schedule, its record queue and its rule sequencer.
+That wait depends on the queue and is made inside the search, so the pulse
+needs no margin for the search pipeline.
+
+At that point every filling window is dropped and its ring copy cancelled,
+and pending predictions are cleared. Candidates not yet decided need samples
+that never come, and the restart clears them. Every complete window becomes
+an orphan. It stays queued in the header test, is decided under its own
+epoch and is released, never late and with no prediction, when its result
+arrives, or at once if the result came before the fault. Since a result is
+sent only after every job of its window has been collected, the release
+always follows the last read of the buffer, and the header test handles it
+as any other release. Nothing is counted at the fault.
+
+.. table:: Table 7. Clock fault ports (clk_dp), per carrier
+
+   ==============  =====  ==================================================
+   Signal          Width  Meaning
+   ==============  =====  ==================================================
+   fault_drain     1      pulse, every channel sample of the epoch presented
+   buffers_free    1      no buffer busy and no fault rules waiting
+   ==============  =====  ==================================================
+
+``epoch_restart`` then starts the search as at enable. The release from the
+fault, and with it the restart, waits until every carrier reports
+``buffers_free``, so no orphan crosses into the new epoch. A restart that comes earlier, or a cleared
+``enable``, keeps the orphans in the same way.
 
 Header test
 ===========
@@ -154,7 +190,7 @@ the configuration ``num_codewords[5:0]``, ``dump_log2[3:0]``,
 returns and decision words. A decision word leaves as the 31 bytes of the
 Specification's decision word without the CRC, byte 0 in bits [247:240].
 
-.. table:: Table 7. Decision word stream (clk_dp)
+.. table:: Table 8. Decision word stream (clk_dp)
 
    ==============  =====  ==================================================
    Signal          Width  Meaning
@@ -192,3 +228,286 @@ Registers
 ``request_data[31:0]``, and returns ``read_data[31:0]`` within the one-byte
 turnaround. ``acq_regs`` decodes the register map of the interface document
 and drives every configuration port.
+
+SDRAM capture and replay
+========================
+
+``acq_sdram_replay`` implements the Specification's SDRAM capture and replay
+section. It holds capture, the seam table, the presenter and the host side of
+the word access in clk_dp, and the burst scheduler and the SDRAM controller in
+clk_sdram. Each step of the Murphi model of that section is one register
+update of one domain here, in the same order, and the eleven rules that the
+Specification's table of removed rules names are the ones the unit testbench
+removes one at a time.
+
+Capture and seam table
+----------------------
+
+``acq_sdram_capture`` takes the live matched-filter stream of the carrier
+that CAPTURE_CTRL selects. The stream leaves each channelizer ahead of its
+replay multiplexer (``live_*`` of ``acq_channelizer_replay``), so capture goes
+on while the carrier replays. A segment opens at the first sample taken while
+CAPTURE_CTRL.ENABLE, the carrier's ENABLE and INIT_DONE are set, and it closes
+when either enable is cleared, at ``fault_drain``, at ``epoch_restart``, at a
+sample that starts a new run of the channelizer, and when the capture FIFO is
+full. Segments are therefore never empty. Samples enter the capture FIFO as
+{I, Q}. Every whole page, and a segment's last page once its close is in the
+table, enters a page queue of 16 entries as {page count, samples}. Capture
+treats the FIFO as full while the page queue holds 13 entries.
+
+The seam table is one DP16KD of 512 x 36, entry n mod 128 at words
+4 (n mod 128) to 4 (n mod 128) + 3, laid out as in the table below.
+
+.. table:: Table 9. Seam table words
+
+   ====  ======================================================================
+   Word  Bits
+   ====  ======================================================================
+   0     [35:0] COUNT[35:0]
+   1     [35:24] COUNT[47:36], [23:0] START[23:0]
+   2     [35:28] START[31:24], [27:20] EPOCH, [19:18] RATE, [17:16] CARRIER,
+         [15] CLOSED, [14:6] LAST
+   3     [31:0] END
+   ====  ======================================================================
+
+A sequencer moves the four words of one entry per operation, writes first,
+so a read never returns an entry half written. An entry is written when its
+segment opens, with CLOSED 0, and again when it closes. The close updates the
+presenter's copy of the entry in the cycle of its last word, and the last
+page is queued in the next cycle. VALID of SEAM_INFO is 1 when SEAM_HEAD is
+above the index or at least 128.
+
+Presenter
+---------
+
+``acq_sdram_presenter`` runs the replay of the host. A start first compares
+the page with CAPTURE_FRONT and then reads the entries from the newest down,
+until one starts at or before the page. Each entry is judged against the
+capture state of the cycle in which it arrives, so a segment that opens or
+closes during the search needs no restart. An accepted start sends the page
+to clk_sdram and takes the carrier through its drain. The first replayed tag
+is ``COUNT + ((P - START) << (10 + RATE))``, and each sample adds
+``4 << RATE``. One sample is presented every ``8 << RATE`` cycles, and the
+unused samples of a short last page are read out of the FIFO at one per
+cycle and dropped.
+
+The carrier is taken through the same drain on entry, at every seam and on
+exit. The presenter holds the carrier's AGC input from live samples (entry)
+or stops presenting (seam, exit), waits 16 cycles, pulses ``replay_drain``,
+waits 4 cycles and then for ``buffers_free``, and pulses ``replay_restart``
+before the next stream. The AGC takes 7 cycles from its input to
+``chan_valid``, and the search itself waits for its own pipeline after the
+pulse (Carrier search, Clock fault), so 16 cycles leave 9 cycles of margin.
+``buffers_free`` is read from 4 cycles after the pulse, because the search
+registers the drain twice before it clears that flag. The first sample of
+each stream restarts the AGC as at enable. At a clock fault the presenter
+stops and leaves the drain to ``fault_drain``, and the carrier returns to
+live samples at ``epoch_restart``. A disabled carrier returns to them at once,
+since its search is held clear.
+
+.. table:: Table 10. Replay ports (clk_dp)
+
+   ==================  =====  =====================================================
+   Signal              Width  Meaning
+   ==================  =====  =====================================================
+   replay_active       4      carrier's AGC takes the replayed stream, live dropped
+   replay_stream       4      search runs on replayed samples, from its restart
+   replay_drain        4      pulse, ORed into the carrier's ``fault_drain``
+   replay_restart      4      pulse, ORed into the search's ``epoch_restart``
+   replay_valid        1      one replayed sample r
+   replay_first        1      first sample of a stream, restarts the AGC
+   replay_tag          48     count of the sample
+   replay_i, replay_q  16     signed r
+   replay_epoch        8      epoch of the stream, for the search while
+                              ``replay_stream`` is set
+   live_*              --     per carrier: valid, first, tag, 16-bit I and Q of r
+   ==================  =====  =====================================================
+
+Scheduler
+---------
+
+``acq_sdram_scheduler`` presents one command to the controller whenever the
+controller is ready, so every command is taken in the cycle it is offered and
+refresh keeps its priority inside the controller. A pending host access goes
+first, and capture and replay bursts alternate when both are ready. A capture
+burst is ready when the page queue's head and its samples are in the capture
+FIFO. A replay burst is ready when the reader runs, its page is below the
+completed count and the replay FIFO has room for a page beyond the reads in
+flight. The burst conditions are registered, so they are one cycle old when a
+command is taken. Commands are at least seven cycles apart, and no command is
+taken in the two cycles after a start or stop is handled, so they always
+describe the last command and the reader. The overwrite check of each capture
+burst and the check of the start against the highest page whose write has
+begun are those of the Specification. The stop and overwrite notices leave
+only when the data of every read in flight is in the replay FIFO.
+
+Crossings and resets
+--------------------
+
+The crossings are listed below.
+
+.. table:: Table 11. Capture and replay crossings
+
+   =================  ======================  ===================================================
+   Direction          Signal                  Method
+   =================  ======================  ===================================================
+   clk_dp to sdram    samples                 ``acq_async_fifo``, 512 x 32, one DP16KD
+   clk_dp to sdram    page queue              ``acq_async_fifo``, 16 x 41
+   clk_dp to sdram    start and stop          request and acknowledge, 33 bits held
+   clk_dp to sdram    host word access        request and acknowledge, 41 bits held, 16 returned
+   sdram to clk_dp    replay samples          ``acq_async_fifo``, 512 x 32, one DP16KD
+   sdram to clk_dp    stopped or overwritten  request and acknowledge, 1 bit held
+   sdram to clk_dp    INIT_DONE               two flops
+   sdram to clk_dp    SDRAM_RESET             ``acq_reset_sync`` set by rst_sdram
+   =================  ======================  ===================================================
+
+Every FIFO and handshake of the unit is reset by the link reset, the OR of
+rst_dp and a clk_sdram flag that rst_sdram sets and that clears only once
+clk_dp's copy of the link reset is back in clk_sdram. Each domain takes the
+link reset through its own ``acq_reset_sync``, so both sides are held
+together and clk_dp sees every clk_sdram reset for at least two cycles. The
+replay FIFO is also reset by clk_dp when a stop is acknowledged. The burst
+engine of the scheduler is reset by rst_sdram alone, so a burst in progress
+at a clk_dp reset runs to its end with its read data dropped. The controller
+has no mask input, so the words of a write burst that the FIFO no longer
+supplies are written as zero instead of with DQM high. No replay can reach
+them, since the seam table is cleared by the same reset.
+
+Registers
+---------
+
+The SDRAM registers of the interface document (0x101 to 0x125) are held in
+``acq_regs``. REPLAY_CTRL.ENABLE is set by a write of 1 while it is 0 and
+STOPPING is 0, and is cleared by the host or when the replay stops or is
+refused for any other cause. STOPPING stays set until the stop is
+acknowledged and the carrier is back on live samples.
+
+Verification
+------------
+
+``tb/unit/replay/run.sh`` builds the unit with ``acq_regs``, the controller and
+the SDRAM model through registered pins, and runs 14 directed runs, three of
+them with the buffer shortened to 8 pages. A scoreboard groups the samples
+that capture takes by page and compares every replayed sample with the
+captured one, count, epoch and value. The model loses its contents at a
+clk_sdram reset. The runs are listed below. The same script plants 13 faults
+one at a time: the rules of cases S1 to S4 and S6 to S11 removed, the wait
+for ``buffers_free``, a wrong tag step and a lost ABORTED. Each must fail its
+run with its own message.
+
+.. table:: Table 12. Runs of the capture and replay testbench
+
+   ==========  ===================================================================
+   Run         Shows
+   ==========  ===================================================================
+   basic       replay from page 3 while capture goes on, stopped by the host
+   host        40 word accesses among capture bursts and refreshes, read back
+   seams       segments across capture toggles and a clock loss, CAUSE END
+   s1 to s11   the Specification's cases S1 to S4 and S6 to S11, S5 by the
+               model's refresh check in every run
+   dp_reset    clk_dp reset in a write burst, first access and capture after it
+   ==========  ===================================================================
+
+Symbol path
+===========
+
+``acq_symbol_path`` implements the Specification's Symbol output section for
+the four carriers. Each carrier has its own symbol delay, lock queue, grid
+and loop state (``acq_sym_delay``, ``acq_sym_carrier``). One engine
+(``acq_sym_engine``) derotates every symbol, forms the phase error and
+applies the gear shifts, and one estimator (``acq_sym_estimate``) forms the
+feed-forward phase of every queued lock. The unit uses 52 DP16KD (48 for
+the delays, 2 for its copy of the MIX table, 2 for the header bits of the
+36 code words from ``acq_code_rom``) and 4 MULT18X18D.
+
+.. table:: Table 13. Symbol path ports (clk_dp)
+
+   ====================  ======  ===================================================
+   Signal                Width   Meaning
+   ====================  ======  ===================================================
+   epoch_restart         1       clears every carrier's delay, queue, grid and loop
+   chan_valid            4       channel sample of carrier c (Table 3)
+   chan_i, chan_q        4x9     signed v
+   chan_tag              4x48    tag of the sample
+   carrier_enable        4       carrier enabled, cleared state while low
+   carrier_rate          4x2     rate code of the carrier
+   word_valid            1       decision word offered, a lock on its rising edge
+   word_bytes            248     decision word, byte 0 in [247:240] (Table 8)
+   epoch                 8       current epoch
+   symbol_valid          4       one symbol of carrier c
+   symbol_i, symbol_q    4x12    signed y
+   symbol_count          4x48    tag of the symbol's sample less the channel delay
+   symbol_epoch          4x8     epoch
+   symbol_first          4       first symbol of a 64-symbol packet
+   count_locks_ignored   4x32    LOCKS_IGNORED of carrier c
+   ====================  ======  ===================================================
+
+Locks
+-----
+
+A lock is taken from the decision word when ``word_valid`` rises. Its
+window-sample-0 tag is the word's first-symbol count plus the channel delay
+of the carrier's current rate. A lock of another epoch, of a disabled
+carrier or taken in the cycle of ``epoch_restart`` is dropped and not
+counted. The queue of each carrier holds 8 locks in distributed RAM, with
+the head lock copied into flops. Its read and write counts run modulo 16
+and a flush moves the read count to the write count, so an estimate that
+returns for a lock that has left is recognised by its count and dropped.
+
+Each leaving sample is compared with the head lock in one cycle and acted
+on in the next. A head lock older than the sample is popped and counted,
+and the comparison is made again. A head lock of the sample's own tag is
+applied by the rules of the Specification. Between samples, head locks
+below the next sample's tag are popped in the same way, so a leaving sample
+normally finds at most its own lock at the head.
+
+Delay
+-----
+
+The delay is 12 block RAMs of 1,024 x 18 (I in [17:9]), addressed 0 to
+12,287. The leaving sample is read at the write address in the cycle of
+``chan_valid`` and the new sample is written there one cycle later. The
+block RAM outputs are slow, so the bank select is made in two registered
+stages (4:1, then 3:1), and the leaving sample and its tag (the written tag
+less 12,288 D) are ready three cycles after ``chan_valid``. The estimator
+reads the same port in every cycle without ``chan_valid``.
+
+Loop
+----
+
+The loop runs in the form phi(n) = phi(n-1) + f(n-1) + P(n-2) and
+f(n) = f(n-1) + I(n-2), which gives the same phases as the Specification's
+recursion. The corrections of a carrier sit in two slots chosen by the
+parity of the carrier's symbol number. A symbol reads and clears its slot
+four cycles after its sample leaves the delay, and its own correction is
+written to the same slot when the engine returns it. A re-initialising lock
+sets phi(n-1) = theta << 16 - (1 - n1) f and f(n-1) = omega << 8, clears
+both slots and advances a two-bit generation, and corrections of the older
+generation still in the engine are dropped while their symbols are output.
+
+.. table:: Table 14. Symbol timing of one carrier (clk_dp cycles)
+
+   ==============================================  =======
+   Step                                            Cycle
+   ==============================================  =======
+   sample leaves the delay (``chan_valid`` + 3)    0
+   head compared, lock applied                     1, 2
+   grid step                                       3
+   loop sums, engine request                       4 to 6
+   engine grant, behind up to three carriers       6 to 9
+   engine result (8-cycle pipeline)                14 to 17
+   ``symbol_valid``                                25
+   ==============================================  =======
+
+The output is held to the fixed delay of the table, so the symbols of a
+carrier keep the spacing of their samples (at least 14 cycles) however the
+engine was shared. The estimator takes about 5 cycles per header symbol and
+about 350 cycles per lock, and the header test decides at most two windows
+per 1,024-cycle pass, so estimates never queue behind each other for long.
+
+Simulation assertions check, on the actual sample spacing, that a symbol's
+slot holds no correction still in the engine when the symbol reads it, that
+every result returns before its output cycle, that a sample never leaves
+while the previous one is still at the head, that a re-initialising lock
+finds its estimate ready and formed while its header symbols 0 to 63 were
+all in the delay, and that the feed-forward sums fit 18 bits.

@@ -14,8 +14,10 @@ SOF_THRESHOLD. Each candidate that finds a filling slot and a free buffer
 becomes a 1,024-symbol window, which the header test correlates with every
 code word at four frequency bins around the coarse estimate, in coherent
 dumps of S = 2^DUMP_LOG2 symbols. The window locks when its best metric
-passes HDR_THRESHOLD. The defaults below meet every acquisition target of
-the requirements at Es/N0 = -10 dB.
+passes HDR_THRESHOLD and its energy floor and line sum pass their fixed
+tests (specification, Header test). The defaults below meet every
+acquisition target of the requirements at Es/N0 = -10 dB, and the payload
+lock bar at +20 dB, the highest operating point.
 
 .. table:: Table 1. Acquisition register defaults
 
@@ -75,7 +77,12 @@ Clopper-Pearson bounds at 95 %.
 Results
 =======
 
-The campaign ran at the defaults of Table 1 with the counts below.
+The campaign ran at the defaults of Table 1 with the counts below. The
+cold-start, reacquisition and 120,000-carrier-ms noise figures come from the
+full campaign before the floor and line tests of the decision. With the
+tests, the -10 dB frames and 12,000 carrier-ms of noise were run again and
+gave the frame counts below and no lock in 3,152 noise windows (bound
+9.5e-4), and the +20 dB row is from that run.
 
 .. table:: Table 3. Acquisition targets
 
@@ -87,6 +94,7 @@ The campaign ran at the defaults of Table 1 with the counts below.
    Same, 2.5 Msym/s                      100 %           1,008 of 1,008       >= 99.70 %
    Same, 1.25 Msym/s                     99.90 %         1,007 of 1,008       >= 99.53 %
    False locks per noise-only window     0               0 of 30,368          <= 9.9e-5
+   Locks per payload window, +20 dB      0               0 of 5,229           <= 5.7e-4
    True position among the candidates    100 %           2,800 of 2,800       >= 99.89 %
    Cold-start first frame correct        99.89 %         2,797 of 2,800       >= 99.72 %
    Carriers reacquired within 50 ms      100 %           1,600 of 1,600       >= 99.81 %
@@ -264,12 +272,47 @@ the measured header loss of 6e-4 (8 of 12,880).
 Above the Lowest Operating Point
 ================================
 
-From +20 dB upward, windows cut in the payload at chance SOF matches reach
-HDR_THRESHOLD, because the noise no longer dilutes their metric. With the
-defaults, 1 of 240 frames at +20 dB and 2 of 240 at +30 dB gained a false
-lock, and none at -8 to +12 dB. Raising that carrier's SOF_THRESHOLD to 4000
-removed them in the same streams. The host must raise SOF_THRESHOLD on
-carriers known to run above +12 dB.
+The highest operating point is Es/N0 = +20 dB, 7 dB above what 16APSK 8/9
+frames need. The campaign runs 2,400 frames there with the rates and
+MODCODs of the -10 dB frames, and every window that is not within one
+symbol of a header counts as a payload window. That includes the SOF
+sidelobe windows of headers and the windows at the end of a carrier, where
+the generated stream stops 96 symbols after the last frame. The bar is the
+one for noise windows: a 95 % upper bound under one lock per 1,000 windows.
+
+The table compares the +20 dB part run alone (seed 1) without and with the
+floor and line tests. A window that holds the end of a carrier has its energy in its first
+few dumps, so the metric, normalized by the energy of the whole window, has
+the degrees of freedom of one or two dumps and passes the threshold by
+chance. Payload in pi/2-BPSK at high Es/N0 lies on a line once the pi/2
+rotation is removed, and the SOF search's coarse frequency (from the
+differential product, which any pi/2-BPSK signal yields) aligns the bins
+with it. Its metric then has half the degrees of freedom of noise and a
+heavier tail. QPSK, 8PSK and 16APSK payload stayed below 17,300.
+
+.. table:: Table 9. Payload windows and locks at +20 dB, 2,400 frames
+
+   ===================================  ==================  ==================
+   Windows                              Before the tests    With the tests
+   ===================================  ==================  ==================
+   Holding the end of a carrier         10 of 605           0 of 599
+   Within 1,100 symbols of a header     1 of 548            0 of 547
+   Other payload                        1 of 4,329          0 of 4,328
+   All payload windows, 95 % bound      <= 3.5e-3           <= 5.5e-4
+   Frames correct                       2,390 of 2,400      2,400 of 2,400
+   ===================================  ==================  ==================
+
+The floor test needs every 128-symbol eighth to hold E/16. Headers at
+-10 dB had at least 0.65 of the mean eighth (10,000 headers), and the 52
+end windows that had locked in trace runs at +20 and +30 dB at most 0.09. The line sum C was at most 0.38 E in
+1,600 header windows at -10 dB and at least 0.89 E in 1,600 at +20 dB, and
+every payload window at +3 dB to +20 dB whose metric reached 18,000 had
+C >= 0.71 E. Headers with 2 C >= E had metrics of 245,000 or more (+3 dB),
+eleven times the threshold, so the fourfold threshold costs them nothing.
+
+The candidate rate at +20 dB is 14.8 per ms, fifty times the rate on noise,
+because pi/2-BPSK payload passes the SOF threshold often. In the 2,400
+frames 10,527 candidates found no buffer, and no header was lost.
 
 Limitations
 ===========
@@ -285,6 +328,124 @@ Running the Campaign
 ====================
 
 ``make model-perf`` runs the campaign from ``model/`` on eight processes and
-exits with an error when a target is missed. It takes about 36 min on a
-loaded 15-core machine (17,000 CPU-s). ``--smoke`` runs checks of the harness
-itself and a short run at the register defaults in under a minute.
+exits with an error when a target is missed, the payload lock bar at +20 dB
+included. It takes about 36 min on a loaded 15-core machine (17,000 CPU-s),
+of which the +20 dB frames take about 800 CPU-s. ``--smoke`` runs checks of
+the harness itself and a short run at the register defaults in under a
+minute.
+
+Phase-Tracking Loop
+===================
+
+The derotator's loop updates only on known symbols and coasts on payload
+data, so its payload phase error grows with the distance from the last
+header or pilot block and with the frequency error left by the loop. The
+figures below give that error as the decoder will see it. No target is set
+for them, because the decoder refines the phase on the payload.
+
+Conditions of the loop runs
+---------------------------
+
+Each run generates one carrier at 5 MHz with the model's generator (table
+shaper), the channelizer and the derotator of the specification, with the
+gears of its Loop gears table. The locks do not come from the search. Each
+header gets a lock on the channel sample nearest to its symbol 0, with
+omega equal to the true frequency error plus a chosen handover error, and
+every lock after the first is protected. Timing, clock offset, carrier phase
+and frequency error are drawn as in Table 2. The residual phase error of a
+symbol is the true carrier phase at its sample less the phi applied to it.
+
+The largest handover error is half a bin spacing (2,048) plus the carrier
+offset that a 5 ppm error of the ADC clock gives to a carrier at the band
+edge (20 MHz x 5e-6 = 100 Hz). In omega units that is 100 Hz / Rs x 2^24:
+336 at 5 Msym/s, 672 at 2.5 Msym/s and 1,343 at 1.25 Msym/s, so the
+handover errors are 2,384, 2,720 and 3,391.
+
+.. table:: Table 9. Loop runs per Es/N0
+
+   ========================  ==================================================
+   Run                       Content
+   ========================  ==================================================
+   Tracking                  24 carriers of 24 frames (pilot and plain MODCODs
+                             in alternate carriers), handover error 0
+   Worst handover            120 acquisitions, handover error of +- the largest
+                             value at each rate, one frame measured
+   Hang-up                   10,000 headers at symbol level, carrier phase
+                             pi - 0.01, handover error +-2,384, -10 dB
+   ========================  ==================================================
+
+A frame counts as steady state from the eighth frame after a
+re-initialisation. A slip is a change of the unwrapped phase error by a
+whole turn within a frame.
+
+Loop results
+------------
+
+The payload phase error, RMS over the payload symbols of the frames named,
+was the following.
+
+.. table:: Table 10. Payload phase error RMS, degrees
+
+   ===================================  =========  =========  =========  =========
+   Frames                               -10 dB     -10 dB     +15 dB     +15 dB
+                                        pilots     plain      pilots     plain
+   ===================================  =========  =========  =========  =========
+   First frame, handover error 0        42.5       43.7       2.3        9.3
+   First frame, largest handover        40.2       68.7       6.0        25.3
+   Steady state                         6.5        7.0        0.8        1.4
+   Worst steady-state frame             22.9       21.6       2.1        4.5
+   ===================================  =========  =========  =========  =========
+
+The first-frame rows hold 12 and 60 frames per column, the steady-state rows
+192 frames. In steady state the error of plain frames grows along the
+payload and that of pilot frames stays flat, as the next table shows by
+1,024-symbol stretch of the payload (every second stretch shown).
+
+.. table:: Table 11. Phase error RMS at -10 dB by payload symbol, degrees
+
+   ==============================  =====  =====  =====  =====  =====  =====  =====  =====
+   Stretch start (x 1,024)         0      2      4      6      8      10     12     14
+   ==============================  =====  =====  =====  =====  =====  =====  =====  =====
+   Steady state, pilots            5.9    6.4    6.6    6.9    6.5    6.2    6.4    5.7
+   Steady state, plain             5.8    6.5    7.1    8.3    8.5    9.2    9.9    10.6
+   First frame, plain              11.1   30.0   50.1   86.8
+   ==============================  =====  =====  =====  =====  =====  =====  =====  =====
+
+The figures of the acquisition header and of the hang-up run were these.
+
+.. table:: Table 12. Pull-in and hang-up
+
+   ==============================================  ================  ================
+   Figure                                          -10 dB            +15 dB
+   ==============================================  ================  ================
+   Phase error at symbols 896-1,023, RMS           9.2 deg           1.3 deg
+   Frequency error after the header, RMS           802               286
+   Header ending more than 20 deg off (64-symbol   5 of 120          0 of 120
+   mean)
+   Symbol from which the 64-symbol mean stays      192 / 846         63 / 63
+   within 20 deg, median / max
+   Slips in the acquisition frame                  15 (in 120)       0
+   Slips in tracking frames                        9 in 4.73 M sym   0 in 4.84 M sym
+   Hang-up, more than 0.5 rad off at symbol 1,023  7 of 10,000
+   Feed-forward start more than 0.5 rad off        900 of 10,000
+   ==============================================  ================  ================
+
+The frequency left after the acquisition header is the main limit of the
+first frame. At -10 dB it is 1.3 times the Cramer-Rao bound of 631 omega
+units for 1,024 symbols, and at +15 dB it is the slow integral path, which
+removes about 90 % of the handover error within the header. The pilots then
+pull the phase back every 1,512 symbols. A plain frame cannot, so its first
+frame at -10 dB is close to a random phase after 6,000 payload symbols. All
+9 tracking slips at -10 dB came from one carrier, in the frame after an
+acquisition whose frequency error was large. The hang-up run shows that the
+feed-forward start removes the hang-up at pi: the 7 headers still off at
+symbol 1,023 started far off by noise.
+
+The shifts are fixed, so every loop gain scales with the detector gain,
+3.3 times from -10 dB to +15 dB and 2 times for a 4 times larger
+AGC_TARGET. The loop was not run at other AGC_TARGET values, with phase
+noise or with locks from the search.
+
+``cd model && python3 -m perf.symbol_loop --jobs 6 --out <folder>`` runs these
+figures in about 3 min on six processes, and ``make model-perf`` runs it
+after the acquisition campaign.

@@ -27,10 +27,12 @@ SPI host               mode 0 at 25 MHz, at the host timing limits of the
                        checked on every transaction
 ADC source             40 MHz adc_clk, I bits around the rising edge and Q bits
                        around the falling edge, data changed half way between
-                       edges so that they follow the clock
+                       edges so that they follow the clock through wander,
+                       stalls, stops and frequency errors
 Link receiver          samples link_data and link_fs on the rising edge of
                        link_clk, splits packets by type, checks every CRC-8,
-                       compares decision words per carrier and in order
+                       compares decision words per carrier and in order, and
+                       status words against the clock events
 Far-end checker        follows the test counter and counts every wrong byte
 PLL hook               holds the lock of one PLL low while its clocks run on
 =====================  ============================================================
@@ -44,18 +46,19 @@ Configuration and comparison
 After the reset the testbench reads ID (0x45414351), writes every line of the
 case's ``config.txt`` in order, and reads every written register back. It
 then starts adc_clk, so that the first line of ``adc.txt`` is sample 0, and
-stops the clock after the last line. Each received decision word must equal
-the next expected word of its carrier. A word that differs, a word beyond the
-expected list, a word with a bad CRC and an expected word that has not
-arrived 1.2 ms after the last sample each count as a failed check. The order
-between carriers is free. A status word is expected only with the new-epoch
-flag, at each epoch start, and it makes the receiver forget the last decision
-word of every carrier, as the far end must. Any other status word and any
-symbol packet is a failure in these runs, because no clock event is raised
-and this revision sends no symbol packets. The abort marker of a link reset
-(link_fs high with 0xFF) discards a packet in progress, and a decision word
-equal to the last one accepted for its carrier is dropped as a repeat only
-when a link reset came just before it.
+stops the clock after the last line, which is a clock fault (Runs, Clock
+faults). Each received decision word must equal the next expected word of its
+carrier. A word that differs, a word beyond the expected list, a word with a
+bad CRC and an expected word that has not arrived 1.2 ms after the last
+sample each count as a failed check. The order between carriers is free.
+Status words are compared in order with the clock events that the testbench
+causes (Runs, Clock faults), and a status word without such an event is a
+failure. A new-epoch word makes the receiver forget the last decision word of
+every carrier, as the far end must. A symbol packet is a failure in these
+runs, because this revision sends no symbol packets. The abort marker of a
+link reset (link_fs high with 0xFF) discards a packet in progress, and a
+decision word equal to the last one accepted for its carrier is dropped as a
+repeat only when a link reset came just before it.
 
 Sample 0
 --------
@@ -70,10 +73,13 @@ FIFO's write side after the fourth, and the first write at the fifth takes
 the pins of the third. Sample 0 is therefore driven at rising edge 3 of
 adc_clk (``+adc_first_edge=3``).
 
-After a clk_dp reset alone with adc_clk stopped, only the FIFO's own
-two-edge release remains, and sample 0 is driven at rising edge 1
-(``+adc_first_edge_dp=1``). The Interface document does not state this case,
-so this figure rests on the RTL of the ADC FIFO.
+The reset-dp run stops adc_clk before its second clk_dp reset. That stop is
+a clock fault, which holds the clk_adc reset until the clock runs again, so
+the clk_adc reset is again released last and sample 0 is driven at rising
+edge 3 (``+adc_first_edge_dp=3``). After a release from a clock fault the
+testbench takes the releasing edge from the design's clk_adc reset and
+drives count 0 of the new epoch at the next rising edge, whose sample the
+FIFO writes at the third edge after the release (Runs, Clock faults).
 
 Initial state
 -------------
@@ -100,9 +106,10 @@ latency above 1 ms is a failed check, and the worst latency is printed.
 Runs
 ====
 
-Every run below is part of ``make test`` and so of CI, 15 runs in all. The model cases run
-whole, and the variants use the coinciding-header case, which is the
-shortest with every carrier busy.
+Every run below is part of ``make test`` and so of CI, 20 runs in all. The
+model cases run whole, and the variants use the coinciding-header case,
+which is the shortest with every carrier busy. The clock events near the
+start of a short vector share the edge-fault case.
 
 .. table:: Table 1. Top-level runs
 
@@ -125,8 +132,9 @@ shortest with every carrier busy.
                                    carriers holding every buffer the reserve allows
    drift         top_coincide      adc_clk phase wander of 25 ns peak over 300 us and    R5, R6
                                    400 ps jitter, bit-exact
-   stall         top_coincide      adc_clk held for 4 cycles every 150 us and pulled     R5
-                                   back 2 % per cycle, bit-exact
+   stall         top_fault_edge    adc_clk held once for 4 cycles and pulled back 2 %    R5
+                                   per cycle, an edge-timing fault, then validation,
+                                   the new epoch and reacquisition, bit-exact
    spi-length    top_coincide      writes cut at 1 to 47 bits and reads cut at 8 to 55   R4, Interface
                                    bits are dropped and reported once, long ones are     (Host Interface)
                                    executed with 0x00 past the format, an empty
@@ -144,6 +152,15 @@ shortest with every carrier busy.
                                    whole case again after a clk_dp reset
    link-test     top_coincide      LINK_TEST set for 40 us, far-end counter check with   Interface (Test
                                    zero errors, STATUS.LINK_TEST, words still exact      mode)
+   clock-stop    top_fault_stop    adc_clk stopped for 20 us while a header window       R3, R14
+                                   fills and others wait for the lanes (Table 3)
+   clock-slow    top_fault_edge    adc_clk 1 % slow for 5 ms, then correct               R17
+   clock-fast    top_fault_edge    adc_clk 0.5 % fast for 2 ms, then correct             R6
+   reset-adc     top_fault_edge    clk_adc reset alone in mid-traffic, count 0 checked   R7, Interface
+                                                                                         (Reset of one
+                                                                                         domain)
+   reacq         top_reacq         four 1.25 Msym/s carriers reacquired after a stop,    R3
+                                   measured at the pins
    ============  ================  ====================================================  ===================
 
 Load of the latency cases
@@ -158,16 +175,15 @@ ahead of the slow carrier's second header and one ahead of its first (from
 ADC clock variants
 ------------------
 
-The ADC clock is frequency-locked to the reference, so neither variant
-changes its long-term rate. The wander is a sine of 25 ns peak, which keeps
-the planned clock monitor's 1 ms windows (Clock and Reset Plan, Clock-loss
-monitor) within their limit of 5 clk_dp cycles. A stall holds the clock for
-whole cycles and is paid back at 2 % per cycle, 200 cycles for a 4-cycle
-stall. Because the datapath reads at most one sample every second clk_dp
-cycle, which is the nominal ADC rate, each stall leaves the FIFO a few
-samples fuller, and the level settles near the stall length. The clock
-monitor is not built yet. Once it is, any stall exceeds its frequency check,
-and the stall run must then expect a clock fault instead of exact words.
+The ADC clock is frequency-locked to the reference. The drift run's wander
+is a sine of 25 ns peak over 300 us with 400 ps of jitter, which moves the
+clock's phase by at most 5.0 ns over 8 us and 44.1 ns over 1 ms, inside the
+clock monitor's tolerance (Clock and Reset Plan, Tolerated wander). The run
+must therefore raise no fault before its vector ends. A stall holds the
+clock for whole cycles and is paid back at 2 % per cycle, 200 cycles for a
+4-cycle stall. The 100 ns step exceeds the edge-timing check, so the stall
+run has a single stall and expects the clock fault. Further stalls less
+than 1.1 ms apart would keep restarting validation.
 
 Resets of one domain
 --------------------
@@ -185,8 +201,10 @@ testbench reaches each reset.
                also resets clk_sdram as in the device
    clk_link    holds PLL B's lock low through the same hook
    SPI         raises spi_cs_n in mid-transaction
-   clk_adc     only through a clock fault, which needs the clock monitor
-               (not built yet, Section 8)
+   clk_adc     forces the state of the I/O ring's clk_adc reset synchronizer
+               high for 200 ns, as a pulse on its asynchronous input would,
+               and releases it. The clock monitor then holds the path as at a
+               fault, so the synchronizer stays set until the release.
    ==========  ==============================================================
 
 The first cycle after a clk_dp reset cannot be seen at the pins, so the
@@ -197,6 +215,121 @@ The sweep must contain both outcomes, which shows that it straddles the
 release. On the link side the first cycle after a clk_link reset is the
 resent word, and on the SPI side it is the first SCLK edge after chip select
 falls.
+
+Clock faults
+------------
+
+Every vector ends with adc_clk stopped, and that stop is a clock fault
+(Specification, Clock fault). The bits of the last two rising edges stay in
+the capture registers (Clock and Reset Plan, Clocks), so a vector of n
+samples writes n - 2 to the ADC FIFO. The testbench expects exactly one
+fault status word with flags 0x03 (fault, clock stopped), the vector's epoch
+and the count n - 2, and it confirms that count against the FIFO's writes in
+the design. After configuration it clears the epoch-start event and sets
+CONTROL.IRQ_ENABLE, so irq_n falls at each later event. At the stop irq_n
+must fall within 1.1 us of the last rising edge of adc_clk. At the end
+IRQ_STATUS must equal the events that the testbench has not cleared,
+STATUS.CLOCK_FAULT must be set, EPOCH must be the last epoch and COUNT must
+read n - 2.
+
+Status words are compared in order with the list of words that the
+testbench's clock events call for. Each entry gives the flags, the epoch and
+the count or a range of counts. Sequence numbers must step by one, and bytes
+9 to 13 must be zero. A decision word must carry the epoch of the last
+new-epoch status word, and when a new-epoch word arrives, no decision word
+of an older epoch may still be expected. Every word of the old epoch must
+therefore come before the new epoch's status word, and none after it.
+
+The clock-fault cases are written by the model's ``run_fault``. The
+testbench and the model follow the convention below.
+
+1. ``adc.txt`` holds the first epoch from count 0. The clock event starts at
+   the rising edge that carries sample ``event`` of ``fault.txt``. A stop
+   follows the edge of sample ``event`` + 1, so ``event`` samples are
+   written.
+2. The testbench goes on sending ``adc.txt``, one sample per rising edge
+   whatever the clock's rate, and zeros past its end, until the ADC path is
+   released. Samples sent while the path is held are never written.
+3. The clk_adc reset is released at a rising edge of adc_clk, and the next
+   rising edge carries sample 0 of ``adc_after.txt``, which is count 0 of
+   the new epoch (Interface, ADC Input). The testbench takes that edge from
+   the design's clk_adc reset and checks that the first two samples read in
+   the new epoch carry counts 0 and 1, the new epoch and the data sent.
+4. The model runs ``run_fault(x, x, writes, F, back, back, gap=0)``, where
+   ``back`` is 40,000 zero samples followed by ``adc_after.txt`` less its
+   last two samples. Count 0 of the new epoch is then the first sample of
+   ``adc_after.txt``. The generator asserts that the last held window is
+   released within the 40,000 samples, as the specification derives.
+5. A frequency error, a stall or a clk_adc reset is flagged at a count F
+   that the case cannot know exactly. Its ``fault.txt`` gives ``fault_low``
+   and ``fault_high``, and the generator checks that the model's words,
+   decisions, windows, releases and counters are the same at both ends, so
+   every F in the range gives the expected words. The fault word's count
+   must lie in the range.
+
+The ADC path must be released 1.0 to 1.1 ms after the clock's return: the
+first rising edge after a stop, the end of a stall's phase recovery, the
+start of a clk_adc reset or the end of a frequency error. The span check
+rearms 20 divided periods after each indication (Clock and Reset Plan,
+Fault and release), so validation can start up to 8 us before a frequency
+error ends, and the lower bound is 8 us less for those runs. LOCKS and
+REJECTS of every carrier must equal the model's decisions over both epochs.
+The runs are listed below.
+
+.. table:: Table 3. Clock-fault runs
+
+   ==========  =============================  ====================================================
+   Run         Event                          Shows
+   ==========  =============================  ====================================================
+   clock-stop  adc_clk stopped for 20 us,     carrier 3's header window filling at the fault is
+               count 20,600                   discarded, the headers of carriers 0 to 2 complete
+                                              and wait for the lanes, every complete window is
+                                              decided under epoch 0 with no late decision, and
+                                              every carrier's next header is decided in epoch 1
+   clock-slow  1 % slow for 5 ms from count   the edge-timing fault within 10 us, validation
+               24,000                         restarted for the whole error, release after 1 ms
+                                              of correct clock, reacquisition
+   clock-fast  0.5 % fast for 2 ms from       the same for the smallest error beyond the limit
+               count 24,000
+   stall       held for 4 cycles at count     a phase step flagged as an edge-timing fault, one
+               24,000                         validation, reacquisition
+   reset-adc   clk_adc reset for 200 ns at    fault flag 0x01 alone, count within 3 of the samples
+               count 24,000                   written, release after 1 ms, count 0 of the new
+                                              epoch read first
+   reacq       adc_clk stopped for 20 us,     time from the clock's return to each carrier's
+               count 4,000                    first decision word, four 1.25 Msym/s carriers whose
+                                              headers start 17,000 to 22,100 samples after count 0
+   ==========  =============================  ====================================================
+
+``make tb-reacq-full`` runs the same measurement outside CI with the longest
+waits: four 1.25 Msym/s carriers with frames of 17,408 symbols whose headers
+start 5,600 and 0 samples before count 0, and 8,000 and 15,500 samples after
+it. A header whose SOF peak falls before channel sample 2,048 is never found
+(Specification, Threshold and peak), so each carrier waits one longest frame
+for its next header. The case of 2 million samples is written to the build
+folder, and the run takes about 12 minutes. Its record is
+``runs/reacq/record.md``.
+
+The figures below were measured at the pins. The fault latency runs from
+the last rising edge of adc_clk (stop), the first changed edge (frequency
+error, stall) or the start of the reset to the fall of irq_n. Every stop at
+the end of a vector gave irq_n 0.948 to 0.998 us after the last edge.
+
+.. table:: Table 4. Clock-fault figures at the pins
+
+   ===========  ========  ======  ===========  ============================
+   Run          irq_n     F       Release      First decision word, carrier
+                                               0 to 3
+   ===========  ========  ======  ===========  ============================
+   clock-stop   0.943 us  20,600  1,000.3 us   1.373, 1.399, 1.425, 1.458 ms
+   clock-slow   3.408 us  24,131  1,001.4 us   1.388, 1.362, 1.439, 1.413 ms
+   clock-fast   6.133 us  24,241  995.8 us     1.382, 1.356, 1.433, 1.408 ms
+   stall        0.271 us  24,003  1,004.0 us   1.390, 1.365, 1.441, 1.416 ms
+   reset-adc    0.064 us  23,997  1,000.2 us   1.386, 1.361, 1.438, 1.412 ms
+   reacq        0.946 us  4,000   1,000.5 us   2.282, 2.325, 2.368, 2.411 ms
+   reacq-full   0.946 us  4,000   1,000.5 us   15.644, 15.784, 15.984,
+                                               16.171 ms
+   ===========  ========  ======  ===========  ============================
 
 Options
 -------
@@ -209,14 +342,16 @@ Plusarg                    Effect
 ``+case=DIR``              case folder, required
 ``+seed=N``                seed of the jitter and of Verilator's random initial values
 ``+adc_first_edge=N``      rising edge of sample 0 after power-up, default 3
-``+adc_first_edge_dp=N``   rising edge of sample 0 after a clk_dp reset, default 1
+``+adc_first_edge_dp=N``   rising edge of sample 0 after a clk_dp reset, default 3
 ``+adc_wander_ps=P``       peak phase wander of adc_clk
 ``+adc_wander_us=T``       period of the wander
 ``+adc_jitter_ps=J``       uniform jitter of every edge, within +-J
-``+adc_stall_cycles=N``    cycles of each stall
-``+adc_stall_us=T``        time between stalls
+``+adc_stall_cycles=N``    cycles of the stall of ``+clock_event=stall``
+``+clock_event=E``         stop, error, stall or adc_reset at the case's event sample
+``+clock_event_us=T``      length of a stop or of a frequency error, default 20
+``+clock_error=E``         frequency error of ``+clock_event=error``, -0.01 for 1 % slow
 ``+spi_bad_length``        transactions of the wrong length
-``+reset_domain=D``        dp, link, spi or adc
+``+reset_domain=D``        dp, link, spi or adc (adc is ``+clock_event=adc_reset``)
 ``+link_test``             link test mode with the far-end check
 ``+latency_limit_us=L``    latency limit, 1,000 by default
 ``+corrupt_byte=N``        flips bit 4 of the N-th non-idle link byte as received
@@ -232,7 +367,7 @@ folder of its own with ``make -k -j 10``. Each stage leaves a stamp named by a
 digest of its inputs, so it runs again only when the content of an input
 changes. The stages are listed below.
 
-.. table:: Table 3. Stages of make test
+.. table:: Table 5. Stages of make test
 
    ============  ==================================================================
    Stage         Commands
@@ -255,7 +390,7 @@ The whole run took 529 s. The mutation stage did not run, because the
 checks that its rows name did not pass on the unmutated design, and one RTL
 mutant takes about 2 minutes (a top-level build of 60 s plus its check).
 
-.. table:: Table 4. Stage times
+.. table:: Table 6. Stage times
 
    ==================  ========
    Stage               Time
@@ -329,16 +464,11 @@ Not built yet
 The tests below wait for units that are not built. They are listed here and
 are not run.
 
-.. table:: Table 5. Tests waiting for units
+.. table:: Table 7. Tests waiting for units
 
    ==========================================  ==================  ===============
    Test                                        Waits for           Covers
    ==========================================  ==================  ===============
-   clk_adc reset alone, by a stopped clock,    clock monitor       R3, R14
-   and every carrier reacquired within 50 ms
-   ADC clock 0.5 % fast, then correct          clock monitor       R6
-   ADC clock 1 % slow flagged within 10 us     clock monitor       R17
-   status words on the link                    clock monitor       Interface
    capture across a clock loss, replay         SDRAM capture and   R8, R11
    across the seam, replay from a nonzero      replay
    page
@@ -352,10 +482,12 @@ Checks of the checks
 Each check of the testbench was seen to fail once on a bad input. The
 comparison, CRC, latency, far-end counter and missing-word checks were shown
 on a harness of the I/O ring and the register, SPI, ADC input and link units
-that replays the expected words. The table below lists the bad input that
-made each check fail.
+that replays the expected words. The clock-fault checks were shown on the
+whole design, each with one fault planted in a copy of the RTL or of the
+expectations. The table below lists the bad input that made each check
+fail.
 
-.. table:: Table 6. Bad inputs that failed the checks
+.. table:: Table 8. Bad inputs that failed the checks
 
    ==============================  ======================================================
    Check                           Bad input
@@ -370,8 +502,88 @@ made each check fail.
    packet type                     receiver knew it
    status word                     the new-epoch status word, before the receiver
                                    expected it
+   fault word count                the clock monitor's count one high (clock-stop and
+                                   coincide runs), four high (reset-adc)
+   status word sequence number,    sequence number one high and a bit of byte 13 set
+   bytes 9 to 13                   in the link (coincide)
+   stop flagged within 1.1 us      stop limit of 90 clk_dp cycles, irq_n 1.118 us after
+                                   the last edge (coincide)
+   edge timing flagged within      span limit of 636 cycles, 0.5 % fast not flagged
+   10 us, fault count range        within 42 us, count out of range (clock-fast)
+   release 1.0 to 1.1 ms after     1 ms window of 2,400 divided periods, never released
+   the clock's return              (clock-stop)
+   count 0 of the new epoch        ADC input restarting its count at 1, samples read as
+                                   counts 1 and 2 (reset-adc)
+   old-epoch words before the      release without validation or the buffer condition,
+   new-epoch word                  new-epoch word ahead of three old-epoch words
+                                   (clock-stop)
+   IRQ_STATUS and irq_n            fault event not passed to the register file
+                                   (coincide)
+   LOCKS and REJECTS against the   ``rejects_c0`` of ``fault.txt`` one higher
+   model                           (clock-stop)
+   reacquisition limit             limit of 2 ms instead of 50 ms (reacq)
+   no fault during a vector        drift run with ``+adc_jitter_ps=14000``, an
+                                   edge-timing fault word at 464 us
    ==============================  ======================================================
 
 The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the
 tree.
+
+SDRAM capture and replay
+========================
+
+Tests from the model check
+--------------------------
+
+The Murphi model of capture and replay (Specification, SDRAM capture and
+replay) fails in eleven ways when one of its rules is removed. Each
+counterexample becomes a directed run of the top-level testbench, listed
+below by its case name in the specification's table of removed rules. The
+runs wait for the capture and replay units and are not run yet. Every run
+compares the replayed decision words, with their epochs and counts, against
+the model, and reads REPLAY_STATUS, SEAM_HEAD and SEAM_DROPS at its end.
+The buffer is 32,768 pages, so the runs that lap it need a testbench
+parameter that shortens the buffer, and the SDRAM model must lose its
+contents at a clk_sdram reset.
+
+.. table:: Table 9. SDRAM capture and replay tests
+
+   ====  ===============================================================  ==========================
+   Case  Run                                                              Shows
+   ====  ===============================================================  ==========================
+   S1    replay from the oldest page while capture laps the buffer onto   OVERWRITTEN before the
+         it                                                               page is written, no
+                                                                          newer sample presented
+   S2    replay started on the oldest page in the cycle range in which    OVERWRITTEN at once,
+         capture begins the burst to that page's next lap, swept over     never a newer sample
+         the start's crossing
+   S3    capture, clk_sdram reset (PLL hook on the clk_sdram reset        start refused with
+         alone), capture again, replay from page 0 and from a page        NOT_FOUND or replay of
+         recorded only before the reset                                   the new data only, table
+                                                                          empty after the reset
+   S4    replay started in the open segment, then capture disabled after  the short last page is
+         one sample of a page                                             cut at LAST, END
+   S5    back-to-back capture and replay bursts with refresh falling due  refresh interval at the
+         in mid-burst, checked by the SDRAM model                         pins at most 5.2 us late,
+                                                                          8,192 in every 64 ms
+   S6    HOST_ADDR and HOST_WDATA written after GO, during BUSY           IGNORED set, the access
+                                                                          uses the first address
+   S7    REPLAY_CTRL.ENABLE set again at once after it is cleared         second start ignored
+                                                                          while STOPPING
+   S8    host clears REPLAY_CTRL.ENABLE in the cycle range in which       CAUSE HOST or
+         capture overwrites the replay's next page                        OVERWRITTEN, STOPPING
+                                                                          clears, next start works
+   S9    replay from the page that capture is filling                     replay waits, then
+                                                                          presents it with correct
+                                                                          counts
+   S10   replay of an early segment while more than 128 segments start    SEAM_LOST at the seam,
+         (capture and carrier enable toggled)                             SEAM_DROPS counted
+   S11   replay stopped with pages in the replay FIFO, then restarted     first sample of the new
+         from another page                                                replay is from its start
+                                                                          page
+   ====  ===============================================================  ==========================
+
+The design review's R8 (capture across a clock loss, replay across the seam)
+and R11 (replay from a nonzero page) are run in the same way, and S9 starts
+from a nonzero page.

@@ -269,6 +269,79 @@ def expected_problems(cell, modes, edges):
 
 
 # -----------------------------------------------------------------------------
+# Cells assumed by the interface timing budgets
+# -----------------------------------------------------------------------------
+
+def pad_clock(packed, iologic_name):
+    """Pad cell whose input reaches the I/O cell clock through one DCCA alone."""
+    driver = packed.drivers.get(packed.net(iologic_name, "CLK"))
+    if driver is None or packed.cells[driver[0]]["type"] != "DCCA":
+        return None
+    source = packed.drivers.get(packed.net(driver[0], "CLKI"))
+    if source is None or packed.cells[source[0]]["type"] != "TRELLIS_IO" or source[1] != "O":
+        return None
+    return source[0]
+
+
+def delay_problems(name, params, what):
+    value = str(params.get("DELAY.DEL_VALUE", "0")).strip() or "0"
+    value = int(value, 2) if set(value) <= {"0", "1"} else value
+    outdel = str(params.get("DELAY.OUTDEL", "DISABLED")).strip()
+    if value != 0 or outdel != "DISABLED":
+        return [f"{name}: delay cell in use (DEL_VALUE {value}, OUTDEL {outdel}), the {what} assumes none"]
+    return []
+
+
+def budget_problems(packed, cells_of, pad_cell):
+    """ADC timing, Link timing and SPI pin timing of the Interface document."""
+    problems = []
+    constants = {packed.module.get("netnames", {}).get(name, {}).get("bits", [None])[0]: level
+                 for name, level in (("$PACKER_GND_NET", 0), ("$PACKER_VCC_NET", 1))}
+
+    def params(name):
+        return packed.cells[cells_of[name]].get("parameters", {})
+
+    def members(*prefixes):
+        return sorted((name for name in cells_of if cells_of[name] is not None
+                       and any(name == p or name.startswith(p + "[") for p in prefixes)),
+                      key=pins.natural_key)
+
+    # ADC capture
+    for name in members("adc_data"):
+        problems += delay_problems(name, params(name), "ADC timing budget")
+        if pad_cell.get("adc_clk") is None or pad_clock(packed, cells_of[name]) != pad_cell["adc_clk"]:
+            problems.append(f"{name}: IDDRX1F not clocked from the adc_clk pin through one primary "
+                            f"clock buffer, as the ADC timing budget assumes")
+
+    # Link outputs
+    link = members("link_data", "link_fs", "link_clk")
+    if len({packed.net(cells_of[name], "CLK") for name in link}) > 1:
+        problems.append("link outputs: ODDRX1F cells on more than one clock net")
+    for name in link:
+        problems += delay_problems(name, params(name), "link timing budget")
+        if str(params(name).get("CLKOMUX", "")).strip() != "CLK":
+            problems.append(f"{name}: ODDRX1F clock is '{params(name).get('CLKOMUX')}', expected not inverted")
+        first, second = (packed.net(cells_of[name], port) for port in ("TXDATA0", "TXDATA1"))
+        if name == "link_clk" and (constants.get(first), constants.get(second)) != (0, 1):
+            problems.append("link_clk: ODDRX1F not D0 = 0 and D1 = 1, so the rising edge is not mid-bit")
+        elif name != "link_clk" and (first is None or first != second):
+            problems.append(f"{name}: ODDRX1F D0 and D1 differ, so the bit changes inside its period")
+
+    # SPI registers and MISO enable
+    for name in members("spi_mosi", "spi_miso"):
+        problems += delay_problems(name, params(name), "SPI pin timing")
+        if pad_cell.get("spi_sclk") is None or pad_clock(packed, cells_of[name]) != pad_cell["spi_sclk"]:
+            problems.append(f"{name}: I/O register not clocked from the spi_sclk pin through one "
+                            f"primary clock buffer")
+    miso = pad_cell.get("spi_miso")
+    if miso is not None:
+        enable = packed.drivers.get(packed.net(miso, "T"))
+        if enable is None or enable != (pad_cell.get("spi_cs_n"), "O"):
+            problems.append("spi_miso: output enable not driven by the spi_cs_n pad directly")
+    return problems
+
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -361,6 +434,7 @@ def check(args):
     frequencies = {name: entry[2] for name, entry in lpf.frequency.items()}
 
     rows = []
+    cells_of = {}
     for name in sorted(ports, key=pins.natural_key):
         if name not in packed_ports:
             problems.append(f"{name}: not a port of the packed design")
@@ -385,6 +459,7 @@ def check(args):
         iologic_name = (iologic_by_bel.get(f"{match[1]}/IOLOGIC{match[2]}")
                         or iologic_by_bel.get(f"{match[1]}/SIOLOGIC{match[2]}"))
         modes, edges = cell_modes(packed, pio_name, iologic_name)
+        cells_of[name] = iologic_name
         shown = {mode + ("/fall" if edges.get("in" if mode in ("ireg", "iddr") else "out") == "INV" else "")
                  for mode in modes}
 
@@ -409,6 +484,8 @@ def check(args):
             if name not in lpf.frequency:
                 problems.append(f"{name}: clock input without a FREQUENCY constraint in the LPF")
         rows.append((name, lpf.locate.get(name, ("?",))[0], entry.cell, shown))
+
+    problems += budget_problems(packed, cells_of, {port: pio for pio, port in pad_names.items()})
 
     if args.report:
         report = load_json(args.report, "nextpnr report")
@@ -473,7 +550,8 @@ def main():
         for problem in problems:
             print(f"  {problem}")
         return 1
-    print(f"\ncheck_io: PASS, {len(rows)} ports, every port placed, typed and in its planned I/O cell")
+    print(f"\ncheck_io: PASS, {len(rows)} ports, every port placed, typed and in its planned I/O cell, "
+          f"I/O cells as the timing budgets assume")
     return 0
 
 

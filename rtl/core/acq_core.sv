@@ -137,6 +137,32 @@ module acq_core
   end
 
   // --------------------------------------------------------------------------
+  // SDRAM capture and replay signals
+  // --------------------------------------------------------------------------
+
+  logic                            capture_enable, replay_start, replay_stop, replay_done;
+  logic [1:0]                      capture_carrier;
+  logic [31:0]                     replay_start_page, capture_front, capture_overruns;
+  logic [31:0]                     seam_head, seam_drops, replay_page, replay_seams;
+  logic                            host_go, host_write, host_busy, host_aborted, seam_latch;
+  logic [23:0]                     host_address;
+  logic [15:0]                     host_wdata, host_rdata;
+  logic [6:0]                      seam_index;
+  logic [4:0]                      sdram_status;
+  logic [5:0]                      replay_status;
+  logic [47:0]                     seam_count;
+  logic [31:0]                     seam_start, seam_end, seam_info;
+
+  logic [CARRIERS-1:0]             live_valid, live_first;
+  logic [CARRIERS-1:0][47:0]       live_tag;
+  logic [CARRIERS-1:0][15:0]       live_i, live_q;
+  logic [CARRIERS-1:0]             replay_active, replay_stream, replay_drain, replay_restart;
+  logic                            replay_valid, replay_first;
+  logic [47:0]                     replay_tag;
+  logic [15:0]                     replay_i, replay_q;
+  logic [EPOCH_BITS-1:0]           replay_epoch;
+
+  // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
 
@@ -166,6 +192,7 @@ module acq_core
   logic [CARRIERS-1:0][31:0]     count_locks;
   logic [CARRIERS-1:0][31:0]     count_rejects;
   logic [CARRIERS-1:0][31:0]     count_late;
+  logic [CARRIERS-1:0][31:0]     count_locks_ignored;
   logic [31:0]                   count_decisions;
   logic [31:0]                   count_late_decisions;
   logic [31:0]                   link_drops;
@@ -215,6 +242,7 @@ module acq_core
     .count_locks          (count_locks),
     .count_rejects        (count_rejects),
     .count_late           (count_late),
+    .count_locks_ignored  (count_locks_ignored),
     .count_decisions      (count_decisions),
     .count_late_decisions (count_late_decisions),
     .count_link_drops     (link_drops),
@@ -263,28 +291,6 @@ module acq_core
   // --------------------------------------------------------------------------
   // SDRAM capture and replay
   // --------------------------------------------------------------------------
-
-  logic                            capture_enable, replay_start, replay_stop, replay_done;
-  logic [1:0]                      capture_carrier;
-  logic [31:0]                     replay_start_page, capture_front, capture_overruns;
-  logic [31:0]                     seam_head, seam_drops, replay_page, replay_seams;
-  logic                            host_go, host_write, host_busy, host_aborted, seam_latch;
-  logic [23:0]                     host_address;
-  logic [15:0]                     host_wdata, host_rdata;
-  logic [6:0]                      seam_index;
-  logic [4:0]                      sdram_status;
-  logic [5:0]                      replay_status;
-  logic [47:0]                     seam_count;
-  logic [31:0]                     seam_start, seam_end, seam_info;
-
-  logic [CARRIERS-1:0]             live_valid, live_first;
-  logic [CARRIERS-1:0][47:0]       live_tag;
-  logic [CARRIERS-1:0][15:0]       live_i, live_q;
-  logic [CARRIERS-1:0]             replay_active, replay_stream, replay_drain, replay_restart;
-  logic                            replay_valid, replay_first;
-  logic [47:0]                     replay_tag;
-  logic [15:0]                     replay_i, replay_q;
-  logic [EPOCH_BITS-1:0]           replay_epoch;
 
   acq_sdram_replay #(.CARRIERS(CARRIERS)) sdram_replay (
     .clk_dp            (clk_dp),
@@ -530,6 +536,41 @@ module acq_core
     end
 
   // --------------------------------------------------------------------------
+  // Symbol path
+  // --------------------------------------------------------------------------
+
+  // A carrier under replay is held disabled here, because replayed frames
+  // send decision words but no symbols.
+  logic [CARRIERS-1:0]                   symbol_valid;
+  logic [CARRIERS-1:0]                   symbol_first;
+  logic [CARRIERS-1:0][11:0]             symbol_i;
+  logic [CARRIERS-1:0][11:0]             symbol_q;
+  logic [CARRIERS-1:0][COUNT_BITS-1:0]   symbol_count;
+  logic [CARRIERS-1:0][EPOCH_BITS-1:0]   symbol_epoch;
+
+  acq_symbol_path symbol_path (
+    .clk                 (clk_dp),
+    .rst                 (rst_dp),
+    .epoch_restart       (epoch_restart),
+    .chan_valid          (chan_valid),
+    .chan_i              (chan_i),
+    .chan_q              (chan_q),
+    .chan_tag            (chan_tag),
+    .carrier_enable      (carrier_enable & ~replay_active),
+    .carrier_rate        (carrier_rate),
+    .word_valid          (word_valid),
+    .word_bytes          (word_bytes),
+    .epoch               (epoch),
+    .symbol_valid        (symbol_valid),
+    .symbol_i            (symbol_i),
+    .symbol_q            (symbol_q),
+    .symbol_count        (symbol_count),
+    .symbol_epoch        (symbol_epoch),
+    .symbol_first        (symbol_first),
+    .count_locks_ignored (count_locks_ignored)
+  );
+
+  // --------------------------------------------------------------------------
   // Link
   // --------------------------------------------------------------------------
 
@@ -546,12 +587,12 @@ module acq_core
     .status_count   (status_count),
     .carrier_enable (carrier_enable),
     .epoch_restart  (epoch_restart),
-    .symbol_valid   ('0),
-    .symbol_first   ('0),
-    .symbol_i       ('0),
-    .symbol_q       ('0),
-    .symbol_count   ('0),
-    .symbol_epoch   ('0),
+    .symbol_valid   (symbol_valid),
+    .symbol_first   (symbol_first),
+    .symbol_i       (symbol_i),
+    .symbol_q       (symbol_q),
+    .symbol_count   (symbol_count),
+    .symbol_epoch   (symbol_epoch),
     .test_mode      (link_test),
     .link_reset     (link_reset),
     .test_active    (link_test_active),

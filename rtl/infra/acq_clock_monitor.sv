@@ -137,8 +137,10 @@ module acq_clock_monitor
         stamps[i] <= stamps[i-1];
     end
 
+  // The history is kept through a frequency error, so the clock is checked at
+  // every edge after it. Only a stop leaves spans that mean nothing.
   always_ff @(posedge clk)
-    if (rst || indication)
+    if (rst || stopped)
       stamps_held <= '0;
     else if (rising && stamps_held != 5'(SPAN_PERIODS))
       stamps_held <= stamps_held + 1'b1;
@@ -159,8 +161,10 @@ module acq_clock_monitor
   assign window_long  = window_end && window_cycles > 17'(WINDOW_HIGH);
   assign window_pass  = window_end && !indication;
 
+  // A window opens only while spans are checked, so every period of a
+  // validation window has passed the edge-timing check.
   always_ff @(posedge clk)
-    if (rst || indication)
+    if (rst || indication || stamps_held != 5'(SPAN_PERIODS))
       window_open <= 1'b0;
     else if (rising)
       window_open <= 1'b1;

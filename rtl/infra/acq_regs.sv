@@ -39,6 +39,7 @@ module acq_regs
   input  logic [CARRIERS-1:0][31:0]     count_locks,
   input  logic [CARRIERS-1:0][31:0]     count_rejects,
   input  logic [CARRIERS-1:0][31:0]     count_late,
+  input  logic [CARRIERS-1:0][31:0]     count_locks_ignored,
   input  logic [31:0]                   count_decisions,
   input  logic [31:0]                   count_late_decisions,
   input  logic [31:0]                   count_link_drops,
@@ -145,6 +146,7 @@ module acq_regs
   localparam logic [3:0] OFFSET_LOCKS         = 4'h8;
   localparam logic [3:0] OFFSET_REJECTS       = 4'h9;
   localparam logic [3:0] OFFSET_LATE          = 4'hA;
+  localparam logic [3:0] OFFSET_LOCKS_IGNORED = 4'hB;
 
   localparam int DUMP_LOG2_MIN = 3;
   localparam int DUMP_LOG2_MAX = 10;
@@ -413,6 +415,7 @@ module acq_regs
       carrier_table[{2'(c), OFFSET_LOCKS}]         = count_locks[c];
       carrier_table[{2'(c), OFFSET_REJECTS}]       = count_rejects[c];
       carrier_table[{2'(c), OFFSET_LATE}]          = count_late[c];
+      carrier_table[{2'(c), OFFSET_LOCKS_IGNORED}] = count_locks_ignored[c];
     end
   end
 

@@ -99,7 +99,9 @@ module tb_top;
   real         wander_us;
   real         jitter_ps;
   int          stall_cycles;
-  real         stall_us;
+  string       clock_event;
+  real         clock_event_us;
+  real         clock_error;
   bit          spi_bad_length;
   string       reset_domain;
   bit          link_test;
@@ -112,12 +114,14 @@ module tb_top;
   // --------------------------------------------------------------------------
 
   logic [23:0]  adc_words [];
+  logic [23:0]  adc_after [];
+  longint       fault_info [string];
   int unsigned  config_address [$];
   int unsigned  config_value [$];
   logic [255:0] expected [4][$];
   int           carrier_rate [4];
 
-  task automatic read_adc(string path);
+  task automatic read_adc(string path, output logic [23:0] samples []);
     int          fd;
     int          fields;
     logic [23:0] word;
@@ -133,9 +137,32 @@ module tb_top;
         $fatal(1, "%s: unparsed line after %0d samples", path, words.size());
     end
     $fclose(fd);
-    adc_words = new [words.size()];
+    samples = new [words.size()];
     foreach (words[index])
-      adc_words[index] = words[index];
+      samples[index] = words[index];
+  endtask
+
+  // key and hexadecimal value per line
+  task automatic read_fault(string path);
+    int     fd;
+    int     fields;
+    string  key;
+    longint value;
+    string  fault_keys [3] = '{"event", "fault_low", "fault_high"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      $fatal(1, "cannot open %s", path);
+    while (!$feof(fd)) begin
+      fields = $fscanf(fd, "%s %h\n", key, value);
+      if (fields == 2)
+        fault_info[key] = value;
+      else if (!$feof(fd))
+        $fatal(1, "%s: unparsed line after %0d keys", path, fault_info.num());
+    end
+    $fclose(fd);
+    foreach (fault_keys[index])
+      if (!fault_info.exists(fault_keys[index]))
+        $fatal(1, "%s: no %s", path, fault_keys[index]);
   endtask
 
   task automatic read_config(string path);
@@ -197,26 +224,42 @@ module tb_top;
   // ADC source
   // --------------------------------------------------------------------------
 
-  // Rising edge n of adc_clk (counted from 1 after each start) carries the I
-  // bits of sample n - first_edge and the falling edge after it the Q bits.
-  // The data change half way between edges, so they follow the clock through
-  // its wander, jitter and stalls as a source-synchronous ADC does.
+  // Rising edge n of adc_clk (counted from 1 when the vector starts, across
+  // clock stops) carries the I bits of sample n - adc_edge_offset and the
+  // falling edge after it the Q bits. The data change half way between
+  // edges, so they follow the clock through its wander, jitter, stalls and
+  // frequency errors as a source-synchronous ADC does. After a release from
+  // a clock fault the samples come from adc_after.txt, from count 0 on.
   bit          adc_run;
   bit          adc_active;
+  bit          adc_after_on;
+  longint      adc_edges;
   longint      adc_edge_offset;
-  longint      adc_rising;
   realtime     sample_time [];
+  realtime     after_time [];
   longint      samples_sent;
+  longint      stop_index;
+  longint      event_edge;
+  real         period_scale;
   bit          stall_pending;
   bit          adc_abort;
   int          stalls;
   real         stall_offset;
   real         widest_offset;
+  realtime     last_edge_time;
 
-  function automatic logic [23:0] adc_word(longint index);
+  function automatic logic [23:0] adc_word(longint edge_number);
+    longint index;
+    index = edge_number - adc_edge_offset;
+    if (adc_after_on)
+      return (index < 0 || index >= longint'(adc_after.size())) ? '0 : adc_after[index];
     if (index < 0 || index >= longint'(adc_words.size()))
       return '0;
     return adc_words[index];
+  endfunction
+
+  function automatic longint source_size();
+    return adc_after_on ? longint'(adc_after.size()) : longint'(adc_words.size());
   endfunction
 
   // The wander is a sine, so the clock never gains or loses cycles over a
@@ -242,29 +285,37 @@ module tb_top;
     adc_clk       = 1'b0;
     adc_data      = '0;
     adc_active    = 1'b0;
+    adc_after_on  = 1'b0;
+    adc_edges     = 0;
     samples_sent  = 0;
+    stop_index    = -1;
+    event_edge    = -1;
+    period_scale  = 1.0;
+    stall_pending = 1'b0;
     stall_offset  = 0.0;
     stalls        = 0;
     widest_offset = 0.0;
     forever begin
-      realtime start;
       realtime nominal;
+      realtime next_nominal;
       realtime rise_time;
       realtime fall_time;
       realtime next_rise;
       real     recovery;
+      longint  index;
 
       wait (adc_run);
       adc_active = 1'b1;
-      adc_rising = 0;
-      start      = $realtime + ADC_PERIOD;
-      adc_data   = adc_word(-adc_edge_offset + 1)[23:12];
-      next_rise  = start;
+      nominal    = $realtime + ADC_PERIOD;
+      adc_data   = adc_word(adc_edges + 1)[23:12];
+      next_rise  = nominal;
 
       while (adc_run) begin
-        rise_time = next_rise;
-        nominal   = start + real'(adc_rising) * ADC_PERIOD;
-        fall_time = nominal + ADC_PERIOD / 2.0 + wander_at(nominal) + stall_offset + jitter_sample();
+        if (adc_edges + 1 == event_edge)
+          start_clock_event();
+        rise_time    = next_rise;
+        next_nominal = nominal + ADC_PERIOD * period_scale;
+        fall_time    = (nominal + next_nominal) / 2.0 + wander_at(nominal) + stall_offset + jitter_sample();
 
         // hold the clock for whole cycles, then recover the phase 2 % per cycle
         if (stall_pending) begin
@@ -275,12 +326,12 @@ module tb_top;
         end
         recovery     = (stall_offset > 0.02 * ADC_PERIOD) ? 0.02 * ADC_PERIOD : stall_offset;
         stall_offset = stall_offset - recovery;
-        next_rise    = nominal + ADC_PERIOD + wander_at(nominal + ADC_PERIOD) + stall_offset + jitter_sample();
+        next_rise    = next_nominal + wander_at(next_nominal) + stall_offset + jitter_sample();
 
-        if (fall_time - nominal - ADC_PERIOD / 2.0 > widest_offset)
-          widest_offset = fall_time - nominal - ADC_PERIOD / 2.0;
-        if (nominal + ADC_PERIOD / 2.0 - fall_time > widest_offset)
-          widest_offset = nominal + ADC_PERIOD / 2.0 - fall_time;
+        if (fall_time - (nominal + next_nominal) / 2.0 > widest_offset)
+          widest_offset = fall_time - (nominal + next_nominal) / 2.0;
+        if ((nominal + next_nominal) / 2.0 - fall_time > widest_offset)
+          widest_offset = (nominal + next_nominal) / 2.0 - fall_time;
 
         if (fall_time <= rise_time + 1000.0)
           fall_time = rise_time + 1000.0;
@@ -289,20 +340,28 @@ module tb_top;
 
         wait_until(rise_time);
         adc_clk = 1'b1;
-        adc_rising++;
+        adc_edges++;
+        last_edge_time = $realtime;
 
         wait_until((rise_time + fall_time) / 2.0);
-        adc_data = adc_word(adc_rising - adc_edge_offset)[11:0];
+        adc_data = adc_word(adc_edges)[11:0];
 
         wait_until(fall_time);
         adc_clk = 1'b0;
-        if (adc_rising - adc_edge_offset >= 0 && adc_rising - adc_edge_offset < longint'(adc_words.size())) begin
-          sample_time[adc_rising - adc_edge_offset] = $realtime;
-          samples_sent = adc_rising - adc_edge_offset + 1;
+        index   = adc_edges - adc_edge_offset;
+        if (index >= 0 && index < source_size()) begin
+          if (adc_after_on)
+            after_time[index] = $realtime;
+          else
+            sample_time[index] = $realtime;
+          samples_sent = index + 1;
         end
+        if (!adc_after_on && stop_index >= 0 && index == stop_index)
+          adc_run = 1'b0;
 
         wait_until((fall_time + next_rise) / 2.0);
-        adc_data = adc_word(adc_rising + 1 - adc_edge_offset)[23:12];
+        adc_data = adc_word(adc_edges + 1)[23:12];
+        nominal  = next_nominal;
       end
 
       adc_data   = '0;
@@ -310,9 +369,12 @@ module tb_top;
     end
   end
 
-  // Stops the clock after the last sample of the vector.
+  // Stops the clock after the last sample of the vector, which is a clock
+  // fault.
   task automatic send_vector(int edge_offset);
     adc_edge_offset = longint'(edge_offset);
+    adc_edges       = 0;
+    adc_after_on    = 1'b0;
     samples_sent    = 0;
     foreach (sample_time[index])
       sample_time[index] = 0.0;
@@ -321,18 +383,51 @@ module tb_top;
     wait (samples_sent == longint'(adc_words.size()) || adc_abort);
     adc_run = 1'b0;
     wait (!adc_active);
+    expect_stop(!adc_abort);
   endtask
 
-  initial begin
-    stall_pending = 1'b0;
-    wait (adc_run);
-    if (stall_cycles > 0 && stall_us > 0.0)
-      forever begin
-        #(stall_us * 1.0e6);
-        if (adc_run)
-          stall_pending = 1'b1;
-      end
-  end
+  // --------------------------------------------------------------------------
+  // ADC FIFO writes and the first samples of an epoch
+  // --------------------------------------------------------------------------
+
+  // Writes since the write side last left reset, for the count of a fault
+  // word. At a stop the count is also derived from the pins.
+  longint fifo_writes;
+
+  always @(posedge dut.clk_adc or posedge dut.core.adc_input.fifo.wr_in_reset)
+    if (dut.core.adc_input.fifo.wr_in_reset)
+      fifo_writes = 0;
+    else if (dut.core.adc_input.fifo.write_accept)
+      fifo_writes++;
+
+  // The interface document defines count 0 from the edge that releases the
+  // clk_adc reset, so the source takes adc_after.txt from the next edge on,
+  // and the first two samples read in the new epoch are checked.
+  bit      rebase_armed;
+  realtime release_time;
+  int      first_checks;
+  int      new_epoch;
+
+  always @(negedge dut.rst_adc)
+    if (rebase_armed) begin
+      rebase_armed    = 1'b0;
+      adc_after_on    = 1'b1;
+      adc_edge_offset = adc_edges + 1;
+      samples_sent    = 0;
+      release_time    = $realtime;
+      first_checks    = 2;
+    end
+
+  always @(posedge dut.clk_dp)
+    if (first_checks > 0 && dut.core.adc_input.sample_valid) begin
+      check(dut.core.adc_input.sample_count == 48'(2 - first_checks)
+            && {dut.core.adc_input.sample_i, dut.core.adc_input.sample_q} == adc_after[2 - first_checks]
+            && int'(dut.core.adc_input.epoch) == new_epoch,
+            $sformatf("sample %0d of the new epoch read as count %0d, epoch %0d, 0x%03x%03x, sent 0x%06x",
+                      2 - first_checks, dut.core.adc_input.sample_count, dut.core.adc_input.epoch,
+                      dut.core.adc_input.sample_i, dut.core.adc_input.sample_q, adc_after[2 - first_checks]));
+      first_checks--;
+    end
 
   // --------------------------------------------------------------------------
   // SPI host
@@ -459,6 +554,8 @@ module tb_top;
   event         word_midway;
   event         word_ended;
 
+  `include "tb_top_symbols.svh"
+
   function automatic int length_of(logic [7:0] kind);
     if (kind[7:4] == 4'hD && kind[3:2] == 2'b00) return DECISION_BYTES;
     if (kind == 8'hE0)                           return STATUS_BYTES;
@@ -474,7 +571,9 @@ module tb_top;
     int           carrier;
     logic [255:0] word;
     logic [47:0]  first_count;
+    logic [47:0]  first_step;
     longint       last_count;
+    realtime      header_end;
     realtime      latency;
 
     carrier = int'(bytes[0][1:0]);
@@ -492,8 +591,23 @@ module tb_top;
         check(1'b0, $sformatf("carrier %0d word repeated with no link reset", carrier));
       return;
     end
+
+    // words of one carrier and epoch in the order of their first-symbol
+    // counts, compared modulo 2^48
+    first_step = word[223 -: 48] - last_word[carrier][223 -: 48];
+    if (last_word_end[carrier] > 0.0)
+      check(first_step != '0 && !first_step[47],
+            $sformatf("carrier %0d decision word for first symbol %0d after the one for %0d", carrier,
+                      word[223 -: 48], last_word[carrier][223 -: 48]));
+
     last_word[carrier]     = word;
     last_word_end[carrier] = $realtime;
+
+    // every word of an epoch comes after that epoch's status word
+    check(int'(bytes[3]) == link_epoch, $sformatf("carrier %0d decision word of epoch %0d after the status word of epoch %0d",
+                                                  carrier, bytes[3], link_epoch));
+    if (after_epoch >= 0 && int'(bytes[3]) == after_epoch && first_word_time[carrier] == 0.0)
+      first_word_time[carrier] = $realtime;
 
     if (words_close >= 0.0 && packet_start > words_close) begin
       check(1'b0, $sformatf("carrier %0d decision word %s after its queue was cleared", carrier,
@@ -515,15 +629,90 @@ module tb_top;
     first_count = {bytes[4], bytes[5], bytes[6], bytes[7], bytes[8], bytes[9]};
     last_count  = longint'(first_count) + longint'(CHANNEL_DELAY[carrier_rate[carrier]])
                   + longint'(WINDOW_LAST * DECIMATION[carrier_rate[carrier]]);
-    if (last_count >= longint'(sample_time.size()) || sample_time[last_count] == 0.0) begin
+    if (after_epoch >= 0 && int'(bytes[3]) == after_epoch)
+      header_end = (last_count < longint'(after_time.size())) ? after_time[last_count] : 0.0;
+    else
+      header_end = (last_count < longint'(sample_time.size())) ? sample_time[last_count] : 0.0;
+    if (header_end == 0.0) begin
       check(1'b0, $sformatf("carrier %0d decision word before its header's last sample %0d was sent", carrier, last_count));
       return;
     end
-    latency = $realtime - sample_time[last_count];
+    latency = $realtime - header_end;
     if (latency > worst_latency)
       worst_latency = latency;
     check(latency <= latency_limit,
           $sformatf("carrier %0d decision latency %.1f us from sample %0d", carrier, latency / 1.0e6, last_count));
+  endtask
+
+  // Status words against the clock events that the testbench caused, in
+  // order. A fault word's count must lie in the expected range.
+  typedef struct {
+    logic [7:0] flags;
+    int         epoch;
+    longint     count_low;
+    longint     count_high;
+  } status_expect_t;
+
+  status_expect_t status_expected [$];
+  int             status_sequence;
+  int             link_epoch;
+  int             after_epoch;
+  realtime        first_word_time [4];
+  longint         fault_count;
+  int             fault_words;
+  int             current_epoch;
+  logic [31:0]    irq_expected;
+  bit             irq_enabled;
+  longint         stop_count;
+
+  function automatic void expect_status(logic [7:0] flags, int epoch, longint count_low, longint count_high);
+    status_expect_t item;
+    item.flags      = flags;
+    item.epoch      = epoch;
+    item.count_low  = count_low;
+    item.count_high = count_high;
+    status_expected.push_back(item);
+  endfunction
+
+  task automatic finish_status(logic [7:0] bytes []);
+    status_expect_t item;
+    logic [47:0]    count;
+    string          text;
+
+    text  = hex_bytes(bytes, STATUS_BYTES);
+    count = {bytes[3], bytes[4], bytes[5], bytes[6], bytes[7], bytes[8]};
+    check({bytes[9], bytes[10], bytes[11], bytes[12], bytes[13]} == '0, $sformatf("status word %s, bytes 9 to 13 zero", text));
+    check(int'(bytes[14]) == status_sequence, $sformatf("status word %s, sequence number %0d", text, status_sequence));
+    status_sequence = (int'(bytes[14]) + 1) % 256;
+    if (status_expected.size() == 0) begin
+      check(1'b0, $sformatf("status word %s with no clock event", text));
+      return;
+    end
+    item = status_expected.pop_front();
+    check(bytes[1] == item.flags && int'(bytes[2]) == item.epoch
+          && longint'(count) >= item.count_low && longint'(count) <= item.count_high,
+          $sformatf("status word %s, expected flags 0x%02x, epoch %0d, count %0d to %0d", text, item.flags,
+                    item.epoch, item.count_low, item.count_high));
+    if (bytes[1][0]) begin
+      fault_words++;
+      fault_count = longint'(count);
+      note($sformatf("fault status word, flags 0x%02x, epoch %0d, count %0d", bytes[1], bytes[2], count));
+    end
+
+    // A new epoch restarts the sequence numbers, so the far end forgets the
+    // last word of every carrier. Every word of the old epoch is sent first.
+    if (bytes[1][4]) begin
+      epoch_words++;
+      link_epoch = int'(bytes[2]);
+      foreach (last_word[carrier]) begin
+        last_word[carrier]     = '0;
+        last_word_end[carrier] = 0.0;
+        if (expected[carrier].size() != 0)
+          check(int'(expected[carrier][0][231:224]) >= link_epoch,
+                $sformatf("status word of epoch %0d before carrier %0d's decision word of epoch %0d", link_epoch,
+                          carrier, expected[carrier][0][231:224]));
+      end
+    end
   endtask
 
   task automatic finish_packet();
@@ -555,19 +744,13 @@ module tb_top;
       STATUS_BYTES: begin
         check(crc == bytes[length - 1], $sformatf("status word CRC 0x%02x, computed 0x%02x, word %s",
                                                   bytes[length - 1], crc, hex_bytes(bytes, length)));
-        // a new epoch restarts the sequence numbers, so the far end forgets
-        // the last word of every carrier
-        if (bytes[1] == 8'h10) begin
-          epoch_words++;
-          foreach (last_word[carrier]) begin
-            last_word[carrier]     = '0;
-            last_word_end[carrier] = 0.0;
-          end
-        end else
-          check(1'b0, $sformatf("status word %s with no clock event", hex_bytes(bytes, length)));
+        if (crc == bytes[length - 1])
+          finish_status(bytes);
       end
+      SYMBOL_BYTES:
+        finish_symbol_packet(bytes);
       default:
-        check(1'b0, $sformatf("symbol packet type 0x%02x, which this revision does not send", bytes[0]));
+        check(1'b0, $sformatf("packet type 0x%02x of %0d bytes", bytes[0], length));
     endcase
   endtask
 
@@ -657,7 +840,7 @@ module tb_top;
   task automatic wait_words(realtime limit);
     realtime deadline;
     deadline = $realtime + limit;
-    while (words_outstanding() != 0 && $realtime < deadline)
+    while ((words_outstanding() != 0 || symbols_outstanding() != 0) && $realtime < deadline)
       #(1.0e6);
   endtask
 
@@ -689,33 +872,46 @@ module tb_top;
       $fatal(1, "no +case=<directory>");
     if (!$value$plusargs("seed=%d", seed))            seed = 1;
     if (!$value$plusargs("adc_first_edge=%d", first_edge))       first_edge = 3;
-    if (!$value$plusargs("adc_first_edge_dp=%d", first_edge_dp)) first_edge_dp = 1;
+    if (!$value$plusargs("adc_first_edge_dp=%d", first_edge_dp)) first_edge_dp = 3;
     if (!$value$plusargs("adc_wander_ps=%f", wander_ps))         wander_ps = 0.0;
     if (!$value$plusargs("adc_wander_us=%f", wander_us))         wander_us = 0.0;
     if (!$value$plusargs("adc_jitter_ps=%f", jitter_ps))         jitter_ps = 0.0;
     if (!$value$plusargs("adc_stall_cycles=%d", stall_cycles))   stall_cycles = 0;
-    if (!$value$plusargs("adc_stall_us=%f", stall_us))           stall_us = 0.0;
+    if (!$value$plusargs("clock_event=%s", clock_event))         clock_event = "";
+    if (!$value$plusargs("clock_event_us=%f", clock_event_us))   clock_event_us = 20.0;
+    if (!$value$plusargs("clock_error=%f", clock_error))         clock_error = 0.0;
     if (!$value$plusargs("reset_domain=%s", reset_domain))       reset_domain = "";
     if (!$value$plusargs("corrupt_byte=%d", corrupt_byte))       corrupt_byte = 0;
     if (!$value$plusargs("latency_limit_us=%f", latency_limit))  latency_limit = LATENCY_MAX / 1.0e6;
     if (!$value$plusargs("tail_us=%f", tail_us))                 tail_us = 1200.0;
     latency_limit  = latency_limit * 1.0e6;
+    if (reset_domain == "adc")
+      clock_event = "adc_reset";
     spi_bad_length = $test$plusargs("spi_bad_length");
     link_test      = $test$plusargs("link_test");
     void'($urandom(seed));
 
-    read_adc({case_dir, "/adc.txt"});
+    read_adc({case_dir, "/adc.txt"}, adc_words);
+    if (clock_event != "") begin
+      read_adc({case_dir, "/adc_after.txt"}, adc_after);
+      read_fault({case_dir, "/fault.txt"});
+    end
     read_config({case_dir, "/config.txt"});
-    for (int carrier = 0; carrier < 4; carrier++)
+    for (int carrier = 0; carrier < 4; carrier++) begin
       read_expected(carrier, $sformatf("%s/expected_c%0d.txt", case_dir, carrier));
+      read_expected_symbols(carrier, $sformatf("%s/expected_sym_c%0d.txt", case_dir, carrier));
+    end
     find_rates();
     sample_time = new [adc_words.size()];
+    after_time  = new [adc_after.size()];
     note($sformatf("case %s: %0d samples, %0d config writes, words %0d %0d %0d %0d", case_dir,
                    adc_words.size(), config_address.size(), expected[0].size(), expected[1].size(),
                    expected[2].size(), expected[3].size()));
 
     // watchdog over the whole run
     timeout = real'(adc_words.size()) * ADC_PERIOD * (reset_domain == "dp" ? 2.2 : 1.1) + 6.0e9;
+    if (clock_event != "")
+      timeout += real'(adc_after.size()) * ADC_PERIOD * 1.1 + clock_event_us * 1.0e6 + 3.0e9;
     fork
       begin
         #(timeout);
@@ -736,6 +932,12 @@ module tb_top;
     cut_end       = -1.0;
     words_close   = -1.0;
     worst_latency = 0.0;
+    link_epoch      = 0;
+    after_epoch     = -1;
+    status_sequence = 0;
+    current_epoch   = 0;
+    irq_expected    = 0;
+    expect_status(FLAG_EPOCH, 0, 0, 0);
 
     // Power-up. The pins start from the opposite level so that the first
     // asynchronous resets see an edge in simulation, as they see a level in
@@ -749,6 +951,7 @@ module tb_top;
     #(20.0e6);
 
     configure("after chip reset");
+    arm_irq("after chip reset");
     if (reset_domain == "dp") begin
       scenario_dp_reset();
     end else begin
@@ -756,13 +959,17 @@ module tb_top;
       fork
         scenario_traffic();
       join_none
-      send_vector(first_edge);
+      if (clock_event != "")
+        send_fault_vector();
+      else
+        send_vector(first_edge);
       note($sformatf("vector sent, %0d samples", samples_sent));
       wait_words(tail_us * 1.0e6);
       wait (!scenario_busy);
     end
+    wait_status(2.0e9);
     report_missing("at the end");
-    check(irq_n == 1'b1, "irq_n released at the end, no event was raised");
+    report_missing_symbols("at the end");
     check_counters();
     finish_run();
   end
@@ -801,15 +1008,33 @@ module tb_top;
     spi_read(REG_LATE, value, "at the end");
     check(value == 0, $sformatf("LATE_DECISIONS %0d", value));
     spi_read(REG_LINK_DROPS, value, "at the end");
-    check(value == 0, $sformatf("LINK_DROPS %0d, no symbol packet is sent", value));
+    check(value == symbol_drops_seen(),
+          $sformatf("LINK_DROPS %0d, %0d symbol packets missing at the far end", value, symbol_drops_seen()));
+    if (symbols_expected_total > 0)
+      check(symbols_received[0] + symbols_received[1] + symbols_received[2] + symbols_received[3] > 0,
+            "symbol packets received");
     spi_read(REG_VERSION, value, "at the end");
     check(value == VERSION_VALUE, $sformatf("VERSION 0x%08x", value));
     spi_read(REG_IRQ_STATUS, value, "at the end");
-    check((value & IRQ_EPOCH_START) != 0, $sformatf("IRQ_STATUS 0x%08x without the epoch-start event", value));
+    check(value == irq_expected, $sformatf("IRQ_STATUS 0x%08x, expected 0x%08x", value, irq_expected));
+    check(irq_n == !(irq_enabled && irq_expected != 0), $sformatf("irq_n %b at the end", irq_n));
+    spi_read(REG_STATUS, value, "at the end");
+    check((value & (STATUS_CLOCK_FAULT | STATUS_SLIP)) == STATUS_CLOCK_FAULT,
+          $sformatf("STATUS 0x%08x shows the clock fault of the stopped clock and no slip", value));
+    spi_read(REG_EPOCH, value, "at the end");
+    check(int'(value) == current_epoch, $sformatf("EPOCH %0d, expected %0d", value, current_epoch));
     spi_read(REG_COUNT_LO, value, "at the end");
-    check(longint'(value) >= samples_sent - 64, $sformatf("COUNT_LO %0d after %0d samples", value, samples_sent));
+    check(longint'(value) == stop_count, $sformatf("COUNT_LO %0d, %0d samples written before the stop", value, stop_count));
     spi_read(REG_COUNT_HI, value, "at the end");
     check(value == 0, $sformatf("COUNT_HI 0x%08x", value));
+    if (fault_info.exists("locks_c0"))
+      for (int carrier = 0; carrier < 4; carrier++) begin
+        spi_read(REG_CARRIER + 32'h10 * carrier + CARRIER_REJECTS, value, "at the end");
+        check(longint'(value) == fault_info[$sformatf("rejects_c%0d", carrier)] &&
+              longint'(locks[carrier]) == fault_info[$sformatf("locks_c%0d", carrier)],
+              $sformatf("carrier %0d LOCKS %0d and REJECTS %0d, the model has %0d and %0d", carrier, locks[carrier],
+                        value, fault_info[$sformatf("locks_c%0d", carrier)], fault_info[$sformatf("rejects_c%0d", carrier)]));
+      end
     spi_read(REG_BIN_SPACING, value, "at the end");
     spi_read(REG_SDRAM_DQ, value, "at the end");
   endtask
@@ -823,6 +1048,7 @@ module tb_top;
       note($sformatf("link resets: %0d packets cut, %0d repeated words discarded", cut_packets, repeats));
     if (test_enabled || test_bytes > 0)
       note($sformatf("link test: %0d bytes, %0d errors", test_bytes, test_errors));
+    report_clock();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0)
       $fatal(1, "top-level testbench failed");

@@ -17,6 +17,13 @@ package tb_top_pkg;
   localparam realtime CS_HIGH_MIN = 40000.0;
   localparam realtime LATENCY_MAX = 1.0e9;
 
+  // clock-fault limits at the pins
+  localparam realtime STOP_FLAG_MAX  = 1.1e6;
+  localparam realtime EDGE_FLAG_MAX  = 10.0e6;
+  localparam realtime RELEASE_MIN    = 1.0e9;
+  localparam realtime RELEASE_MAX    = 1.1e9;
+  localparam realtime REACQUIRE_MAX  = 50.0e9;
+
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
@@ -40,12 +47,15 @@ package tb_top_pkg;
   localparam int unsigned CARRIER_LOCKS     = 32'h8;
   localparam int unsigned CARRIER_REJECTS   = 32'h9;
   localparam int unsigned VERSION_VALUE     = 32'h00010000;
+  localparam int unsigned IRQ_CLOCK_FAULT   = 32'h1;
   localparam int unsigned IRQ_EPOCH_START   = 32'h2;
   localparam int unsigned REG_LINK_DROPS    = 32'h016;
   localparam int unsigned REG_CARRIER       = 32'h020;
 
   localparam int unsigned CONTROL_LINK_TEST  = 32'h1;
   localparam int unsigned CONTROL_IRQ_ENABLE = 32'h2;
+  localparam int unsigned STATUS_CLOCK_FAULT = 32'h1;
+  localparam int unsigned STATUS_SLIP        = 32'h2;
   localparam int unsigned STATUS_LINK_RESET  = 32'h4;
   localparam int unsigned STATUS_LINK_TEST   = 32'h8;
 
@@ -62,6 +72,16 @@ package tb_top_pkg;
   localparam int DECISION_BYTES = 32;
   localparam int STATUS_BYTES   = 16;
   localparam int SYMBOL_BYTES   = 200;
+
+  // status word flags
+  localparam logic [7:0] FLAG_FAULT   = 8'h01;
+  localparam logic [7:0] FLAG_STOPPED = 8'h02;
+  localparam logic [7:0] FLAG_TIMING  = 8'h04;
+  localparam logic [7:0] FLAG_EPOCH   = 8'h10;
+
+  // The samples of the last two edges stay in the capture registers when
+  // adc_clk stops, so they are never written to the ADC FIFO.
+  localparam longint STOP_UNWRITTEN = 2;
 
   // rate code to ADC samples per channel sample and channelizer delay
   localparam int DECIMATION    [3] = '{4, 8, 16};

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_top_scenarios.svh : Host traffic, resets and link test of tb_top
+// tb_top_scenarios.svh : Host traffic, resets, clock events and link test
 // ============================================================================
 
   localparam int PLL_A_KHZ = 80000;
@@ -51,7 +51,7 @@
       "", "dp":  ;
       "spi":     spi_reset_checks();
       "link":    link_reset_checks();
-      "adc":     check(1'b0, "clk_adc reset alone is reached only through the clock monitor, which is not built");
+      "adc":     ;
       default:   $fatal(1, "unknown +reset_domain=%s", reset_domain);
     endcase
     if (spi_bad_length)
@@ -349,14 +349,25 @@
         midway_seen = 1'b1;
       end
     join_none
-    while (!midway_seen && !traffic_over())
+    while (!(midway_seen && (!symbols_checked || symbols_received[0] + symbols_received[1]
+                                                  + symbols_received[2] + symbols_received[3] > 0))
+           && !traffic_over())
       #(100000.0);
     check(midway_seen, "a decision word was on the link at the clk_dp reset");
+    if (symbols_checked)
+      check(symbols_received[0] + symbols_received[1] + symbols_received[2] + symbols_received[3] > 0,
+            "symbol packets were flowing at the clk_dp reset");
 
     note("clk_dp reset through PLL A in mid-traffic");
     reset_time  = $realtime;
     words_close = reset_time + 250000.0;
     hold_pll(PLL_A_KHZ, 1'b1);
+
+    // The ADC clock runs on, so the first epoch after the reset starts at
+    // its release, with irq_n disabled by the register defaults.
+    status_sequence = 0;
+    irq_enabled     = 1'b0;
+    expect_status(FLAG_EPOCH, 0, 0, 0);
     #(500000.0);
     spi_read(REG_ID, value, "during the clk_dp reset");
     check(last_status[STATUS_DP_RESET], $sformatf("status 0x%02x shows DP_RESET", last_status));
@@ -375,6 +386,9 @@
 
     adc_abort = 1'b1;
     wait (!adc_active);
+    while (fault_words == 0 && $realtime < reset_time + 100.0e6)
+      #(1.0e6);
+    check(fault_words == 1, "fault status word of the stop after the clk_dp reset");
 
     // requests around the release, write and read
     executed = 0;
@@ -392,20 +406,265 @@
     check(executed > 0 && dropped > 0,
           $sformatf("read sweep straddles the release: %0d executed, %0d dropped", executed, dropped));
 
-    // phase 2, a clk_dp reset with the ADC clock stopped, then the whole case
+    // Phase 2, a clk_dp reset with the ADC clock stopped, then the whole
+    // case. The stop held clk_adc in reset, and that reset is released last,
+    // so sample 0 is at edge 3 as after power-up.
     hold_pll(PLL_A_KHZ, 1'b1);
     #(2.0e6);
     hold_pll(PLL_A_KHZ, 1'b0);
     #(3.0e6);
+    status_sequence = 0;
+    irq_enabled     = 1'b0;
+    expect_status(FLAG_EPOCH, 0, 0, 0);
     words_close = -1.0;
     for (int carrier = 0; carrier < 4; carrier++) begin
       read_expected(carrier, $sformatf("%s/expected_c%0d.txt", case_dir, carrier));
       words_received[carrier] = 0;
       last_word[carrier]      = '0;
       last_word_end[carrier]  = 0.0;
+      symbol_expected[carrier].delete();
+      last_symbol_packet[carrier].delete();
+      read_expected_symbols(carrier, $sformatf("%s/expected_sym_c%0d.txt", case_dir, carrier));
     end
     configure("after the clk_dp reset");
+    arm_irq("after the clk_dp reset");
     send_vector(first_edge_dp);
     note($sformatf("vector sent again, %0d samples", samples_sent));
     wait_words(tail_us * 1.0e6);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Interrupts
+  // --------------------------------------------------------------------------
+
+  realtime irq_fall_time;
+  int      epochs_armed;
+
+  always @(negedge irq_n)
+    irq_fall_time = $realtime;
+
+  // The epoch-start event of the first epoch is cleared once it is seen, so
+  // irq_n falls again at the next event.
+  task automatic arm_irq(string what);
+    logic [31:0] value;
+    spi_read(REG_IRQ_STATUS, value, what);
+    check((value & ~IRQ_EPOCH_START) == 0, $sformatf("IRQ_STATUS 0x%08x %s", value, what));
+    irq_expected = value;
+    spi_read(REG_CONTROL, value, what);
+    spi_write(REG_CONTROL, value | CONTROL_IRQ_ENABLE, what);
+    irq_enabled   = 1'b1;
+    epochs_armed  = epoch_words;
+    fork
+      begin
+        wait (epoch_words > epochs_armed);
+        irq_expected |= IRQ_EPOCH_START;
+        #(1.0e6);
+        clear_irq(IRQ_EPOCH_START, "after the first epoch start");
+      end
+    join_none
+  endtask
+
+  task automatic clear_irq(logic [31:0] bits, string what);
+    spi_write(REG_IRQ_STATUS, bits, what);
+    irq_expected &= ~bits;
+    #(100000.0);
+    check(irq_n == !(irq_enabled && irq_expected != 0), $sformatf("irq_n %b %s", irq_n, what));
+  endtask
+
+  // Waits for irq_n to fall after cause and checks the delay against limit.
+  task automatic wait_irq(realtime cause, realtime limit, string what, output realtime latency);
+    realtime deadline;
+    latency  = -1.0;
+    deadline = cause + 4.0 * limit + 2.0e6;
+    while (irq_n && $realtime < deadline)
+      #(20000.0);
+    if (irq_n) begin
+      check(1'b0, $sformatf("irq_n still high %.2f us after the %s", (deadline - cause) / 1.0e6, what));
+      return;
+    end
+    latency = irq_fall_time - cause;
+    check(latency > 0.0 && latency <= limit,
+          $sformatf("irq_n falls %.3f us after the %s, limit %.3f us", latency / 1.0e6, what, limit / 1.0e6));
+  endtask
+
+  task automatic wait_status(realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (status_expected.size() != 0 && $realtime < deadline)
+      #(1.0e6);
+    while (status_expected.size() != 0) begin
+      check(1'b0, $sformatf("status word missing: flags 0x%02x, epoch %0d, count %0d to %0d", status_expected[0].flags,
+                            status_expected[0].epoch, status_expected[0].count_low, status_expected[0].count_high));
+      void'(status_expected.pop_front());
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clock events
+  // --------------------------------------------------------------------------
+
+  realtime stop_latency;
+  realtime event_latency;
+  realtime epoch_latency;
+  realtime return_time;
+  realtime release_delay;
+
+  // The clock stop at the end of each vector is a fault whose count is the
+  // samples written in the epoch. Without irq_n the word itself is awaited,
+  // because a clk_dp reset would discard it from the queue.
+  task automatic expect_stop(bit from_count_zero);
+    realtime latency;
+    stop_count = fifo_writes;
+    if (from_count_zero)
+      check(fifo_writes == samples_sent - STOP_UNWRITTEN,
+            $sformatf("%0d samples written before the stop, %0d sent", fifo_writes, samples_sent));
+    check(irq_n || !irq_enabled, "irq_n high until the clock stops");
+    expect_status(FLAG_FAULT | FLAG_STOPPED, current_epoch, stop_count, stop_count);
+    irq_expected |= IRQ_CLOCK_FAULT;
+    if (irq_enabled) begin
+      wait_irq(last_edge_time, STOP_FLAG_MAX, "last adc_clk edge", latency);
+      if (latency > stop_latency)
+        stop_latency = latency;
+    end else
+      wait_status(50.0e6);
+  endtask
+
+  function automatic void start_clock_event();
+    case (clock_event)
+      "error": period_scale = 1.0 / (1.0 + clock_error);
+      "stall": stall_pending = 1'b1;
+      default: ;
+    endcase
+  endfunction
+
+  // The event starts at the edge of the case's event sample. The testbench
+  // goes on sending adc.txt (then zeros) while the path is held, and
+  // adc_after.txt from count 0 of the new epoch.
+  task automatic send_fault_vector();
+    logic [31:0] value;
+    realtime     cause;
+    longint      edges;
+    longint      writes;
+    int          faults_before;
+
+    adc_edge_offset = longint'(first_edge);
+    adc_edges       = 0;
+    adc_after_on    = 1'b0;
+    samples_sent    = 0;
+    adc_abort       = 1'b0;
+    event_edge      = fault_info["event"] + longint'(first_edge);
+    stop_index      = (clock_event == "stop") ? fault_info["event"] + STOP_UNWRITTEN - 1 : -1;
+    new_epoch       = current_epoch + 1;
+    faults_before   = fault_words;
+    if (clock_event != "stop")
+      expect_status(FLAG_FAULT | (clock_event == "adc_reset" ? 8'h00 : FLAG_TIMING), current_epoch,
+                    fault_info["fault_low"], fault_info["fault_high"]);
+    adc_run = 1'b1;
+
+    case (clock_event)
+      "stop": begin
+        wait (!adc_run);
+        wait (!adc_active);
+        cause        = last_edge_time;
+        rebase_armed = 1'b1;
+        note($sformatf("adc_clk stopped for %.1f us after sample %0d", clock_event_us, samples_sent - 1));
+        check(fifo_writes == samples_sent - STOP_UNWRITTEN && fifo_writes == fault_info["event"],
+              $sformatf("%0d samples written before the stop, %0d sent", fifo_writes, samples_sent));
+        expect_status(FLAG_FAULT | FLAG_STOPPED, current_epoch, fault_info["fault_low"], fault_info["fault_high"]);
+        irq_expected |= IRQ_CLOCK_FAULT;
+        wait_irq(cause, STOP_FLAG_MAX, "last adc_clk edge", event_latency);
+        wait_until(cause + clock_event_us * 1.0e6);
+        edges   = adc_edges;
+        adc_run = 1'b1;
+        wait (adc_edges > edges);
+        return_time = last_edge_time;
+      end
+      "error", "stall": begin
+        wait (adc_edges >= event_edge);
+        cause        = last_edge_time;
+        rebase_armed = 1'b1;
+        note($sformatf("adc_clk %s from sample %0d", clock_event == "stall" ?
+                       $sformatf("held for %0d cycles", stall_cycles) :
+                       $sformatf("off by %.2f %% for %.0f us", 100.0 * clock_error, clock_event_us), fault_info["event"]));
+        irq_expected |= IRQ_CLOCK_FAULT;
+        wait_irq(cause, EDGE_FLAG_MAX, "start of the clock error", event_latency);
+        if (clock_event == "stall") begin
+          while (stall_offset > 0.0)
+            #(100000.0);
+        end else begin
+          wait_until(cause + clock_event_us * 1.0e6);
+          period_scale = 1.0;
+        end
+        return_time = $realtime;
+      end
+      "adc_reset": begin
+        wait (adc_edges >= event_edge);
+        #(ADC_PERIOD / 4.0);
+        cause        = $realtime;
+        writes       = fifo_writes;
+        rebase_armed = 1'b1;
+        note($sformatf("clk_adc reset alone after sample %0d", samples_sent - 1));
+        force dut.io.adc_reset.chain = '1;
+        #(200000.0);
+        release dut.io.adc_reset.chain;
+        return_time = cause;
+        irq_expected |= IRQ_CLOCK_FAULT;
+        wait_irq(cause, STOP_FLAG_MAX, "clk_adc reset", event_latency);
+        wait (fault_words > faults_before || status_expected.size() == 0);
+        check(fault_count <= writes && fault_count >= writes - 3,
+              $sformatf("fault count %0d, %0d samples written before the reset", fault_count, writes));
+      end
+      default:
+        $fatal(1, "unknown +clock_event=%s", clock_event);
+    endcase
+
+    // held until validation has passed
+    expect_status(FLAG_EPOCH, current_epoch + 1, 0, 0);
+    current_epoch++;
+    after_epoch = current_epoch;
+    spi_read(REG_STATUS, value, "while the ADC path is held");
+    check((value & STATUS_CLOCK_FAULT) != 0, $sformatf("STATUS 0x%08x shows the clock fault while held", value));
+    clear_irq(IRQ_CLOCK_FAULT, "after the clock fault event is cleared");
+
+    while (!adc_after_on && $realtime < return_time + 2.0 * RELEASE_MAX)
+      #(1.0e6);
+    check(adc_after_on, $sformatf("ADC path released within %.0f us of the clock's return", 2.0 * RELEASE_MAX / 1.0e6));
+    if (!adc_after_on)
+      return;
+    // The span check rearms 20 divided periods (8 us) after each indication,
+    // so validation can start that long before a frequency error ends.
+    release_delay = release_time - return_time;
+    check(release_delay >= RELEASE_MIN - (clock_event == "error" ? 8.0e6 : 0.0) && release_delay <= RELEASE_MAX,
+          $sformatf("ADC path released %.1f us after the clock's return", release_delay / 1.0e6));
+    irq_expected |= IRQ_EPOCH_START;
+    wait_irq(release_time, 1.0e6, "release of the clk_adc reset", epoch_latency);
+    spi_read(REG_STATUS, value, "after the release");
+    check((value & STATUS_CLOCK_FAULT) == 0, $sformatf("STATUS 0x%08x shows the clock fault cleared", value));
+    spi_read(REG_EPOCH, value, "after the release");
+    check(int'(value) == current_epoch, $sformatf("EPOCH %0d after the release, expected %0d", value, current_epoch));
+    clear_irq(IRQ_EPOCH_START, "after the epoch-start event is cleared");
+
+    // the new epoch to the end of adc_after.txt
+    wait (samples_sent == longint'(adc_after.size()));
+    adc_run = 1'b0;
+    wait (!adc_active);
+    expect_stop(1'b1);
+  endtask
+
+  task automatic report_clock();
+    if (stop_latency > 0.0)
+      note($sformatf("clock stop: irq_n %.3f us after the last adc_clk edge", stop_latency / 1.0e6));
+    if (clock_event == "")
+      return;
+    check(first_checks == 0, $sformatf("%0d of the first two samples of the new epoch read", 2 - first_checks));
+    note($sformatf("clock event %s: irq_n %.3f us after its start, release %.1f us after the clock's return",
+                   clock_event, event_latency / 1.0e6, release_delay / 1.0e6));
+    note($sformatf("epoch start: irq_n %.3f us after the release of the clk_adc reset", epoch_latency / 1.0e6));
+    for (int carrier = 0; carrier < 4; carrier++)
+      if (first_word_time[carrier] > 0.0) begin
+        note($sformatf("carrier %0d: first decision word of the new epoch %.3f ms after the clock's return", carrier,
+                       (first_word_time[carrier] - return_time) / 1.0e9));
+        check(first_word_time[carrier] - return_time <= REACQUIRE_MAX,
+              $sformatf("carrier %0d reacquired within %.0f ms of the clock's return", carrier, REACQUIRE_MAX / 1.0e9));
+      end
   endtask

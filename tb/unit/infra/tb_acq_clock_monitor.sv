@@ -17,6 +17,8 @@ module tb_acq_clock_monitor;
   localparam realtime EDGE_LIMIT    = 10000.0;
   localparam realtime WINDOW_MIN    = 999900.0;
   localparam realtime RELEASE_SLACK = 1000.0;
+  // 20 divided periods of edge timing before a validation window may open
+  localparam realtime SPAN_REARM    = 8000.0;
 
   logic                        clk_adc = 1'b0, clk = 1'b0;
   logic                        rst = 1'b1, rst_pin = 1'b1, adc_reset_extra = 1'b0;
@@ -454,7 +456,7 @@ module tb_acq_clock_monitor;
     adc_scale = 1.0;
     if (!adc_enable) start_clock();
     back = $realtime;
-    expect_release(back, back + WINDOW_MIN, back + 1.0e6 + RELEASE_SLACK, what);
+    expect_release(back, back + WINDOW_MIN, back + 1.0e6 + SPAN_REARM + RELEASE_SLACK, what);
   endtask
 
   // The checks must have run meanwhile, every span and every window
@@ -601,7 +603,7 @@ module tb_acq_clock_monitor;
     since = $realtime;
     if (releases != released)
       fail("released during a broken validation");
-    expect_release(since, since + WINDOW_MIN, since + 1.0e6 + RELEASE_SLACK, "validation broken, from the slip");
+    expect_release(since, since + WINDOW_MIN, since + 1.0e6 + SPAN_REARM + RELEASE_SLACK, "validation broken, from the slip");
 
     // clk_adc reset alone
     run_for(300000.0);

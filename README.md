@@ -24,7 +24,7 @@ Full-size runs are make targets outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | place and route on seeds 1 (committed), 2, 3 and 4, figures, placement picture and bitstream |
+| `make pnr` | place and route on seeds 2 (committed), 1, 3 and 4, figures, placement picture and bitstream |
 | `make model-perf` | the model's acquisition campaign (about 36 minutes on 8 cores) |
 | `make model` | the Murphi model of the link's decision-word queue (needs the Debian package rumur) |
 | `make coverage` | the top-level runs with line coverage, 90 % of the RTL's line points required |

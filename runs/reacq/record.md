@@ -1,0 +1,65 @@
+# Reacquisition at 1.25 Msym/s with the longest waits
+
+`make tb-reacq-full` on the working tree of 2026-12-21 over commit 9a1fb6c,
+outside CI. The target writes the case `top_reacq_full` to the build folder
+with `cases.reacq_full_case` of the model and runs the top-level testbench
+on it with `+clock_event=stop +clock_event_us=20 +seed=23`. The whole
+target took 12 minutes, of which the simulation took 255 s, on a machine
+shared with other runs.
+
+## Case
+
+Four carriers at 1.25 Msym/s, 3 dB Es/N0, centres -15, -5, 5 and 15 MHz,
+every frame of 17,408 symbols (MODCOD 4), SOF threshold 1,000 and the
+default header-test settings. adc_clk stops for 20 us after count 4,000 of
+the first epoch, which holds no header. The new epoch carries 1,960,000
+samples (49 ms). The header of each carrier starts at the offset below from
+count 0, so none is found: a header under way at count 0 is incomplete, and
+one whose SOF peak comes before channel sample 2,048 is never a candidate.
+Each carrier then waits one frame, 557,056 samples (13.93 ms), for its next
+header.
+
+| Carrier | First header from count 0 | Found | Next header from count 0 |
+|---|---|---|---|
+| 0 | -5,600 samples | no | 551,458 |
+| 1 | 3 | no | 557,058 |
+| 2 | 8,006 | no | 565,063 |
+| 3 | 15,497 | no | 572,551 |
+
+## Result
+
+    clock event stop: irq_n 0.946 us after its start, release 1000.5 us after the clock's return
+    epoch start: irq_n 0.070 us after the release of the clk_adc reset
+    carrier 0: first decision word of the new epoch 15.644 ms after the clock's return
+    carrier 1: first decision word of the new epoch 15.784 ms after the clock's return
+    carrier 2: first decision word of the new epoch 15.984 ms after the clock's return
+    carrier 3: first decision word of the new epoch 16.171 ms after the clock's return
+    205 passed, 0 failed
+
+Every carrier locked its first header received whole, and its two later
+headers, 12 decision words in all, bit-exact against the model. The worst
+time from the clock's return to a decision word is 16.17 ms against the
+requirement's 50 ms. The return is the first rising edge of adc_clk after
+the stop, and the time runs to the last byte of the word at the link pins.
+
+| Step, carrier 3 | Planned (Clock and Reset Plan, Table 6) | Measured |
+|---|---|---|
+| return to count 0 | 1.10 ms | 1.00 ms |
+| count 0 to the header's last sample | 14.75 ms | 15.13 ms |
+| header's last sample to the word | 0.83 ms | 0.03 ms |
+| total | 16.68 ms | 16.17 ms |
+
+The plan counts a header under way at count 0 as the longest wait. A
+header that starts up to 1,024 channel samples (16,384 ADC samples,
+0.41 ms) after count 0 is also missed, because a candidate needs position
+2,048 or later (Specification, Threshold and peak), so the wait can be
+0.41 ms longer than the plan's 14.75 ms. Carrier 3 shows it: its missed
+header started 15,497 samples after count 0. Three attempts then end by
+about 45.0 ms instead of 44.5 ms, still inside 50 ms.
+
+## Not checked
+
+The run has one carrier frame length and one Es/N0, so every first attempt
+locked. A run in which the first or second attempt fails was not made. The
+symbol packets of the case were not compared, because the testbench does
+not check symbol packets yet.
