@@ -155,7 +155,9 @@ $(BUILD)/unit/%.ok:
 # coinciding-header case, which is the shortest with every carrier busy. The
 # clock events near the start of the edge-fault case share that case.
 TOP_RUNS := smoke coincide latency latency-k35 low-snr high-snr tracking full-load drift stall spi-length reset-dp reset-link reset-spi link-test \
-            clock-stop clock-slow clock-fast reset-adc reacq
+            clock-stop clock-slow clock-fast reset-adc reacq \
+            sdram-replay sdram-seam sdram-page sdram-host \
+            short-frames link-load queue-load link-resets link-errors
 
 TOP_CASE_smoke        := top_smoke
 TOP_CASE_coincide     := top_coincide
@@ -189,6 +191,25 @@ TOP_CASE_reset-adc    := top_fault_edge
 TOP_ARGS_reset-adc    := +reset_domain=adc +seed=21
 TOP_CASE_reacq        := top_reacq
 TOP_ARGS_reacq        := +clock_event=stop +clock_event_us=20 +seed=22
+TOP_CASE_sdram-replay := top_sdram_replay
+TOP_ARGS_sdram-replay := +sdram=replay +sdram_output_delay=3.4 +sdram_return_delay=0.4 +seed=24
+TOP_CASE_sdram-seam   := top_sdram_seam
+TOP_ARGS_sdram-seam   := +sdram=replay +clock_event=stop +clock_event_us=20 +sdram_output_delay=5.6 \
+                         +sdram_return_delay=0.6 +seed=25
+TOP_CASE_sdram-page   := top_sdram_page
+TOP_ARGS_sdram-page   := +sdram=replay +seed=26
+TOP_CASE_sdram-host   := top_sdram_replay
+TOP_ARGS_sdram-host   := +sdram=host +seed=32
+TOP_CASE_short-frames := top_short_frames
+TOP_ARGS_short-frames := +symbol_grid +seed=27
+TOP_CASE_link-load    := top_link_load
+TOP_ARGS_link-load    := +symbol_grid +link_occupancy_min=0.83 +seed=28
+TOP_CASE_queue-load   := top_queue_load
+TOP_ARGS_queue-load   := +seed=29
+TOP_CASE_link-resets  := top_link_load
+TOP_ARGS_link-resets  := +reset_domain=link_packets +seed=30
+TOP_CASE_link-errors  := top_coincide
+TOP_ARGS_link-errors  := +link_test +link_errors=4 +seed=31
 
 TB_CMD   := $(VERILATOR) $(SIM_FLAGS) --top-module tb_top -Itb/top $(MODELS) $(RTL) $(TB_TOP)
 TB_KEY   := $(call digest,flow/sources.f $(RTL) $(MODELS) $(TB_SRC),$(TB_CMD))
@@ -242,8 +263,15 @@ $(TB_DIR)/%.ok: $(TB_SIM)
 # The ECP5 cell library is read first, so that the primitives of the I/O ring
 # elaborate with their parameters.
 YOSYS_LIB  := $(shell yosys-config --datdir 2>/dev/null)/lattice
+# The reset copies and the lanes' control registers are kept apart, so that
+# no merged control net reaches thousands of flops across the die.
+SYNTH_KEEP := w:core.rst_channelizer %ci1 w:core.rst_search %ci1 w:core.rst_header_test %ci1 \
+              w:core.rst_symbol_path %ci1 w:core.header_test.g_lane*.rst_lane %ci1 \
+              w:core.header_test.g_lane*.lane_unit.stage_valid %ci1 \
+              w:core.header_test.g_lane*.lane_unit.dump %ci1
 SYNTH_CMD  := read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
               read_slang -v $(YOSYS_LIB)/cells_bb_ecp5.v $(RTL) --top $(TOP); \
+              setattr -set keep 1 $(SYNTH_KEEP); \
               synth_ecp5 -top $(TOP)
 SYNTH_KEY  := $(call digest,flow/sources.f $(RTL),$(SYNTH_CMD))
 SYNTH_DIR  := $(BUILD)/synth/$(SYNTH_KEY)
@@ -346,7 +374,7 @@ coverage:
 # models of tb/netlist come first and replace yosys's block RAM black box and
 # its pad, which Verilator rejects, so exactly those two are declared twice.
 NETLIST_MODELS := tb/models/ecp5_sim_pkg.sv tb/models/EHXPLLL.sv tb/models/DCCA.sv tb/models/IDDRX1F.sv \
-                  tb/models/ODDRX1F.sv $(sort $(wildcard tb/netlist/*.sv))
+                  tb/models/ODDRX1F.sv tb/models/sdram_model.sv $(sort $(wildcard tb/netlist/*.sv))
 NETLIST_CMD    := $(VERILATOR) $(SIM_FLAGS) -Wno-fatal --top-module tb_top -Itb/top -I$(YOSYS_LIB) \
                   $(NETLIST_MODELS) $(YOSYS_LIB)/cells_sim_ecp5.v
 NETLIST_KEY    := $(call digest,$(NETLIST_MODELS) $(TB_SRC) $(wildcard tests/cases/top_smoke/*),$(NETLIST_CMD) $(SYNTH_KEY) $(SIM_RUN) $(TOP_ARGS_smoke))

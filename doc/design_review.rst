@@ -9,8 +9,9 @@ Findings
 
 The architecture plan was reviewed against the requirements before design
 work started, by working concrete cases through it and recomputing its
-budgets. A second review of the plan added R13 to R17, and the model check
-of the link protocol added R18. Each row gives the failing case, its
+budgets. A second review of the plan added R13 to R17, the model check
+of the link protocol added R18, and the review of the symbol path plan,
+with the same method, added R19 to R29. Each row gives the failing case, its
 severity, the fix now in the design and the test or run that covers it. The
 status column says whether that test exists and passes at the commit named
 in the README.
@@ -20,10 +21,11 @@ in the README.
    ====  ============================================  ========  ============================================  ========================================  ==================================
    ID    Failing case                                  Severity  Fix                                           Test or run                               Status
    ====  ============================================  ========  ============================================  ========================================  ==================================
-   R1    A window filled from the SOF delay line       serious   Header samples already received are copied    Top-level latency, latency-k35 and full-  Passes: worst 162 us at the pins
-         completed 512 symbols after its header, so a            from a 2,048-sample ring, the rest is         load runs, measured at the pins; header-  (full load, 16 of 24 buffers
-         1.25 Msym/s carrier behind 24 windows at K =            written live, and the queue is ordered by     test unit drain of 24 windows.            busy); 24 windows drain in 769 us
-         35 was decided after 1,223 us.                          the header's last sample.                                                               at K = 35.
+   R1    A window filled from the SOF delay line       serious   Header samples already received are copied    Top-level latency, latency-k35,           Passes: worst 502 us at the pins
+         completed 512 symbols after its header, so a            from a 2,048-sample ring, the rest is         full-load and queue-load runs, measured   (queue-load, 19 of 24 buffers
+         1.25 Msym/s carrier behind 24 windows at K =            written live, and the queue is ordered by     at the pins; header-test unit drain of    holding complete windows, 15
+         35 was decided after 1,223 us.                          the header's last sample.                     24 windows.                               queued ahead of the slow one); 24
+                                                                                                                                                         windows drain in 769 us at K = 35.
    R2    Fifteen complex products per position need    serious   p(t) is formed once per position and stored,  Carrier-search unit cases at rate 0 with  Passes: bit-exact; 121 MHz against
          45 to 60 real multiplies in 8 cycles at 5               and the 15 stored products are summed under   samples 8 cycles apart, bit-exact; out-   107 MHz.
          Msym/s.                                                 the cover signs.                              of-context timing.
@@ -43,26 +45,33 @@ in the README.
          FIFO forever.                                           release needs +-50 ppm over 1 ms with no      fast by 0.5 % for 2 ms, then correct.     error starts, released 0.996 ms
                                                                  slip.                                                                                   after it ends, no slip, words
                                                                                                                                                          bit-exact in both epochs.
-   R7    FIFOs straddling two independently reset      serious   One reset per ADC FIFO on both sides; the     Each domain reset alone in mid-traffic    Passes.
-         domains sent stale bytes and replayed                   link's word queue keeps its slot pointers     with an access right after (FIFO, ADC,
-         samples.                                                through a link reset and resends a cut word   SPI and link unit tests; top-level
-                                                                 whole.                                        reset-dp, reset-link, reset-spi).
-   R8    Replay across a capture gap had wrong         serious   Seam table with address, epoch, count and     Capture across a clock loss and replay    Not built (SDRAM).
-         counts.                                                 rate; replay flushes acquisition at each      across the seam.
-                                                                 seam.
+   R7    FIFOs straddling two independently reset      serious   One reset per ADC FIFO on both sides; the     Each domain reset alone in mid-traffic    Passes. After a link reset the cut
+         domains sent stale bytes and replayed                   link's word queue keeps its slot pointers     with an access right after (FIFO, ADC,    symbol packet can follow waiting
+         samples.                                                through a link reset and resends a cut word   SPI and link unit tests; top-level        words and other carriers' packets,
+                                                                 whole.                                        reset-dp, reset-link, link-resets,        which the Interface document does
+                                                                                                               reset-spi).                               not allow (open).
+   R8    Replay across a capture gap had wrong         serious   Seam table with address, epoch, count and     Top-level sdram-seam run: a clock stop    Passes: a header of each epoch
+         counts.                                                 rate; replay flushes acquisition at each      ends segment 0, epoch 1 starts segment    replayed bit-exact in epoch and
+                                                                 seam.                                         1, the replay from page 0 passes the      count, REPLAY_SEAMS 1, both seam
+                                                                                                               seam.                                     entries as the model. The replayed
+                                                                                                                                                         flag is not set by the image and
+                                                                                                                                                         not checked.
    R9    A predicted window and a detection of the     moderate  A detection near a pending prediction is      Top-level tracking run, 20 frames with    Passes: one decision word per
          same header opened two windows.                         merged into a protected window; no window     merges.                                   frame.
                                                                  can lie within 2 samples of a candidate.
    R10   Dumps every 4 symbols overran the two         moderate  S is a power of two from 8 to 1,024.          Header-test unit case at S = 8, lane      Passes; the assertion fires at S =
          squaring multipliers.                                                                                 assertion.                                4.
-   R11   A full-page read from column 300 wrapped      moderate  Replay starts are page-aligned.               Replay from a nonzero page.               Not built (SDRAM).
-         inside the row.
+   R11   A full-page read from column 300 wrapped      moderate  Replay starts are page-aligned.               Top-level sdram-page run: replay from     Passes: the replayed word bit-
+         inside the row.                                                                                       page 3, tags C + 768 D, AGC restarted     exact, the replayed flag not
+                                                                                                               at the page; sdram-replay from page 0.    checked.
    R12   The ring and the product history need four    moderate  Four DP16KD per carrier for the search,       Utilization of the full place and route.  Passes: 4 per carrier (see the run
          RAMs per carrier and the history port load              history split by segment parity.                                                        records).
          was at its limit.
-   R13   A short frame's payload left before its       serious   Each carrier's symbols are delayed in block   Derotator test with the shortest frame    Not built (derotator); the rule is
-         decision took effect, so the derotator used             RAM by 1 ms plus one header, and the state    at 5 Msym/s.                              in the specification.
-         the previous frame's state.                             applies at the frame's first symbol.
+   R13   A short frame's payload left before its       serious   Each carrier's symbols are delayed in block   Top-level short-frames run: frames of     Passes: 527 packets on their
+         decision took effect, so the derotator used             RAM by 1 ms plus one header, and the state    5,120 symbols at 5 Msym/s acquired and    frame's grid, one grid move, every
+         the previous frame's state.                             applies at the frame's first symbol.          tracked, packets bit-exact, on their      frame's symbol 1,024 sent.
+                                                                                                               frame's grid, symbol 1,024 of every
+                                                                                                               frame sent.
    R14   Clock loss stopped the count that pending     serious   Filling windows are discarded, complete       Model tests of a fault between a header   Passes: filling window discarded,
          decisions and busy buffers wait for.                    windows are decided under the old epoch and   and its effect count and with three       queued windows decided in the old
                                                                  freed by their results without prediction,    windows filling; top-level clock-stop     epoch, no late decision, LOCKS and
@@ -83,4 +92,44 @@ in the README.
          could cut it or repeat it, and a cut packet             marker while the link is in reset, repeats    each fix); top-level reset-link run.
          padded with idle bytes passes CRC-8 one time            dropped by sequence number, status word at
          in 256.                                                 each epoch start.
+   R19   Coasting over a payload at -10 dB cannot      serious   The loop tracks header and pilot symbols      Model symbol-loop campaign at -10 and     Measured: 6.5 and 7.0 degrees RMS
+         hold the phase: even a header estimate at               only and coasts on payload data; the decoder  +15 dB, pilot and plain frames.           in steady state at -10 dB, 40 to
+         the Cramer-Rao bound drifts 4.0 rad RMS over            refines the phase after despreading, as the                                             69 degrees in a first frame.
+         16,384 symbols.                                         specification states.
+   R20   A loop started at phi = 0 hangs up near pi:   moderate  A re-initialising lock starts from a feed-    Model run of 10,000 headers started at    Passes bit-exact; 7 of 10,000
+         2 to 15 % of headers still more than 0.5 rad            forward phase over header symbols 0 to 63,    pi - 0.01; symbol unit cases.             headers still more than 0.5 rad
+         off at symbol 1,023.                                    read from the symbol delay.                                                             off.
+   R21   The +-5 ppm symbol clock moves a tracked      serious   A lock of the other sample parity moves the   Symbol unit case sym_rules (grid move);   Passes. Fractional timing is left
+         header one sample every 100,000 symbols, and            grid at the next packet boundary; a           top-level tracking run.                   to the decoder (0.99 dB at -10
+         the plan treated that as a re-acquisition.              protected lock keeps the loop, and nothing                                              dB).
+                                                                 is discarded.
+   R22   A false lock in the middle of a tracked       moderate  An unprotected lock before the end of the     Symbol unit cases sym_rules and           Passes.
+         frame reset the loop and moved the grid.                current frame is ignored and counted in       sym_queue.
+                                                                 LOCKS_IGNORED.
+   R23   A lock left over from before a disable never  serious   The queue is flushed at disable and epoch     Symbol unit bench, disable and clock-     Passes.
+         matched a delayed sample and blocked the                start, a stale head is dropped and counted,   fault runs.
+         lock queue.                                             and a lock arriving at a full queue of 8 is
+                                                                 counted.
+   R24   The symbol path needs 56 block RAMs, not the  moderate  The budget is stated in the specification:    Utilization of the full place and route.  See the README for the latest run.
+         plan's 24, near a crossbar that is already              48 for the delays, 4 packet buffers, 4 for
+         tight.                                                  tables.
+   R25   The packet buffer's reset and resend rules    moderate  Pointers are never reset, a clk_dp reset      Murphi model of the link packets; link    Passes; eight rules removed in
+         were undefined; a link reset just after a               empties the buffers by handshake, a cut       unit bench; top-level reset-link run.     turn each fail the model.
+         packet could repeat it.                                 packet is resent whole, and the far end
+                                                                 drops a packet whose count is not above the
+                                                                 last.
+   R26   The plan's pilot blocks were not in the       moderate  The frozen MODCOD table's pilot field and     Model tests of the generator against the  Passes.
+         frozen frame definition.                                frame lengths count 36 pilots per 1,476       table.
+                                                                 payload symbols; the layout is stated in the
+                                                                 specification and the generator inserts
+                                                                 them.
+   R27   The 16-cycle loop interlock assumed a fixed   minor     The specification states the 14-cycle         Symbol unit bench with +-1-cycle jitter   Passes; closest spacing 14 cycles.
+         cadence; FIFO read jitter brings two symbols            minimum and a two-symbol update latency; the  and four carriers aligned.
+         of one carrier 14 cycles apart.                         RTL asserts the interlock.
+   R28   At a clock fault the symbols in the delay     minor     Stated in the specification; the far end      Symbol unit bench clock-fault run; top-   Passes.
+         are never sent while their decision words               discards pending old-epoch decisions at the   level clock-stop run.
+         are.                                                    new-epoch status word.
+   R29   The phase detector's gain scales with         minor     Fixed shifts tuned for the default            Model symbol-loop campaign at -10 and     Measured at -10 and +15 dB; not
+         AGC_TARGET and with Es/N0, 3.2 times over               AGC_TARGET, with the dependency stated.       +15 dB.                                   run at +20 dB.
+         the operating range.
    ====  ============================================  ========  ============================================  ========================================  ==================================

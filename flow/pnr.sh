@@ -19,14 +19,26 @@ cd "$root"
 # Place and route, one process per seed
 # -----------------------------------------------------------------------------
 
+# A seed still running at the limit is stopped and counts as failed. The
+# seeds that finished in run 03 took 1,612 and 1,638 s on a loaded machine.
+time_limit=3600
+
+# router1 stays although it does not converge on some placements, where it
+# keeps re-routing the trees of the clk_dp reset (about 4,500 sinks) and of
+# the lanes' shared clock enable (about 3,000). router2 routes every seed but
+# leaves clk_dp at 66 to 75 MHz, against 92 MHz from router1 (run 04).
+router=router1
+
 for seed in "${seeds[@]}"; do
   (
     dir="$out/seed$seed"
     mkdir -p "$dir"
+    rm -f "$dir/report.json" "$dir/routed.json" "$dir/ehime_acq.config"
     begin=$(date +%s)
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    timeout --kill-after=60 $time_limit \
+      nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
       --json "$netlist" --lpf constraints/ehime_acq.lpf \
-      --placer static --seed "$seed" \
+      --placer static --router $router --seed "$seed" \
       --report "$dir/report.json" --write "$dir/routed.json" \
       --textcfg "$dir/ehime_acq.config" --log "$dir/nextpnr.log" > /dev/null 2>&1
     echo $? > "$dir/exit"
@@ -36,27 +48,41 @@ done
 wait
 
 # -----------------------------------------------------------------------------
-# Figures of every seed
+# Figures and verdict of every seed
 # -----------------------------------------------------------------------------
 
-met=()
+passed=()
 for seed in "${seeds[@]}"; do
   dir="$out/seed$seed"
-  echo "=== seed $seed: nextpnr exit $(cat "$dir/exit"), $(cat "$dir/seconds") s"
-  if [ ! -f "$dir/report.json" ]; then
-    echo "no report; last lines of the log:"
+  status=$(cat "$dir/exit")
+  reasons=()
+  echo "=== seed $seed: nextpnr exit $status, $(cat "$dir/seconds") s"
+
+  case $status in
+    0) ;;
+    124|137) reasons+=("stopped at the time limit of $time_limit s") ;;
+    *) reasons+=("nextpnr exit $status") ;;
+  esac
+
+  if [ -f "$dir/report.json" ]; then
+    python3 flow/pnr_report.py "$dir/report.json" --log "$dir/nextpnr.log" --require-met \
+      > "$dir/summary.txt" 2>&1 || reasons+=("$(tail -n 1 "$dir/summary.txt")")
+    cat "$dir/summary.txt"
+    python3 flow/crossings.py "$dir/nextpnr.log" > "$dir/crossings.txt" 2>&1 \
+      || reasons+=("$(tail -n 1 "$dir/crossings.txt")")
+    cat "$dir/crossings.txt"
+  else
+    reasons+=("no timing report")
+    echo "last lines of the log:"
     tail -n 5 "$dir/nextpnr.log"
-    continue
   fi
-  if python3 flow/pnr_report.py "$dir/report.json" --require-met > "$dir/summary.txt" 2>&1 \
-     && [ "$(cat "$dir/exit")" = 0 ]; then
-    met+=("$seed")
+
+  if [ ${#reasons[@]} -eq 0 ]; then
+    passed+=("$seed")
+    echo "seed $seed: PASS"
+  else
+    printf 'seed %s: FAILED (%s)\n' "$seed" "$(IFS=';'; echo "${reasons[*]}" | sed 's/;/; /g')"
   fi
-  cat "$dir/summary.txt"
-  if ! python3 flow/crossings.py "$dir/nextpnr.log" > "$dir/crossings.txt" 2>&1; then
-    met=("${met[@]/$seed}")
-  fi
-  cat "$dir/crossings.txt"
 done
 
 # -----------------------------------------------------------------------------
@@ -71,10 +97,11 @@ if [ -f "$first/ehime_acq.config" ]; then
   ecppack --compress "$first/ehime_acq.config" "$out/ehime_acq.bit" && echo "bitstream packed"
 fi
 
-echo "seeds meeting every clock: ${met[*]:-none}"
-committed_met=0
-others_met=0
-for seed in "${met[@]}"; do
-  if [ "$seed" = "${seeds[0]}" ]; then committed_met=1; else others_met=1; fi
+# The release needs the committed seed and at least one other to pass.
+echo "seeds passing: ${passed[*]:-none} of ${seeds[*]}"
+committed_passed=0
+others_passed=0
+for seed in "${passed[@]}"; do
+  if [ "$seed" = "${seeds[0]}" ]; then committed_passed=1; else others_passed=1; fi
 done
-[ $committed_met -eq 1 ] && [ $others_met -eq 1 ]
+[ $committed_passed -eq 1 ] && [ $others_passed -eq 1 ]

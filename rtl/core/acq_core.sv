@@ -49,6 +49,26 @@ module acq_core
   localparam int CARRIERS = 4;
 
   // --------------------------------------------------------------------------
+  // Reset copies
+  // --------------------------------------------------------------------------
+
+  // The large datapath units take registered copies of rst_dp, one each, so
+  // that no single reset net spans the die. They leave reset one cycle after
+  // the units on rst_dp, which send them nothing in that cycle. The flow marks
+  // the copies keep, because synthesis would otherwise merge them.
+  logic [CARRIERS-1:0] rst_channelizer;
+  logic [CARRIERS-1:0] rst_search;
+  logic                rst_header_test;
+  logic                rst_symbol_path;
+
+  always_ff @(posedge clk_dp) begin
+    rst_channelizer <= {CARRIERS{rst_dp}};
+    rst_search      <= {CARRIERS{rst_dp}};
+    rst_header_test <= rst_dp;
+    rst_symbol_path <= rst_dp;
+  end
+
+  // --------------------------------------------------------------------------
   // Clock fault handshake with the carriers
   // --------------------------------------------------------------------------
 
@@ -378,6 +398,7 @@ module acq_core
   logic [CARRIERS-1:0][26:0]       done_energy;
   logic [CARRIERS-1:0]             done_protected;
   logic [CARRIERS-1:0][7:0]        done_epoch;
+  logic [CARRIERS-1:0]             done_replayed;
 
   logic [9:0]                      read_symbol;
   logic [CARRIERS-1:0][5:0][17:0]  window_data;
@@ -400,7 +421,7 @@ module acq_core
 
     acq_channelizer_replay channelizer (
       .clk           (clk_dp),
-      .rst           (rst_dp),
+      .rst           (rst_channelizer[carrier]),
       .epoch_restart (epoch_restart),
       .sample_valid  (sample_valid),
       .sample_i      (sample_i),
@@ -432,7 +453,7 @@ module acq_core
 
     acq_carrier_search search (
       .clk              (clk_dp),
-      .rst              (rst_dp),
+      .rst              (rst_search[carrier]),
       .epoch_restart    (epoch_restart || replay_restart[carrier]),
       .chan_valid       (chan_valid[carrier]),
       .chan_i           (chan_i[carrier]),
@@ -444,6 +465,7 @@ module acq_core
       .rate             (carrier_rate[carrier]),
       .sof_threshold    (sof_threshold[carrier]),
       .epoch            (replay_stream[carrier] ? replay_epoch : epoch),
+      .replayed         (replay_stream[carrier]),
       .done_valid       (done_valid[carrier]),
       .done_buffer      (done_buffer[carrier]),
       .done_tag_last    (done_tag_last[carrier]),
@@ -454,6 +476,7 @@ module acq_core
       .done_energy      (done_energy[carrier]),
       .done_protected   (done_protected[carrier]),
       .done_epoch       (done_epoch[carrier]),
+      .done_replayed    (done_replayed[carrier]),
       .read_symbol      (read_symbol),
       .read_data        (window_data[carrier]),
       .result_valid     (result_valid[carrier]),
@@ -481,7 +504,7 @@ module acq_core
 
   acq_header_test header_test (
     .clk            (clk_dp),
-    .rst            (rst_dp),
+    .rst            (rst_header_test),
     .epoch_restart  (epoch_restart),
     .done_valid     (done_valid),
     .done_buffer    (done_buffer),
@@ -493,6 +516,7 @@ module acq_core
     .done_energy    (done_energy),
     .done_protected (done_protected),
     .done_epoch     (done_epoch),
+    .done_replayed  (done_replayed),
     .release_valid  (release_valid),
     .release_buffer (release_buffer),
     .release_late   (release_late),
@@ -550,7 +574,7 @@ module acq_core
 
   acq_symbol_path symbol_path (
     .clk                 (clk_dp),
-    .rst                 (rst_dp),
+    .rst                 (rst_symbol_path),
     .epoch_restart       (epoch_restart),
     .chan_valid          (chan_valid),
     .chan_i              (chan_i),

@@ -23,6 +23,7 @@ module acq_hdr_decision
   input  logic [24:0]         request_floor,
   input  logic [27:0]         request_line,
   input  logic                request_protected,
+  input  logic                request_replayed,
   input  logic [7:0]          request_epoch,
   input  logic [3:0]          request_dump_log2,
   input  logic [15:0]         request_threshold,
@@ -73,6 +74,7 @@ module acq_hdr_decision
   logic [24:0] floor;
   logic [27:0] line;
   logic        protected_window;
+  logic        replayed_window;
   logic [7:0]  epoch;
   logic [15:0] threshold;
   logic [23:0] spacing;
@@ -174,6 +176,7 @@ module acq_hdr_decision
             floor            <= request_floor;
             line             <= request_line;
             protected_window <= request_protected;
+            replayed_window  <= request_replayed;
             epoch            <= request_epoch;
             threshold        <= request_threshold;
             spacing          <= request_spacing;
@@ -249,7 +252,7 @@ module acq_hdr_decision
                     best,
                     5'b00000, energy,
                     metric,
-                    7'b0000000, protected_window,
+                    6'b000000, replayed_window, protected_window,
                     sequence_number[carrier]};
 
     if (state == DECIDE_COMMIT && !word_valid)

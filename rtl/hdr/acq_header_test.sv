@@ -20,6 +20,7 @@ module acq_header_test
   input  logic [3:0][26:0]      done_energy,
   input  logic [3:0]            done_protected,
   input  logic [3:0][7:0]       done_epoch,
+  input  logic [3:0]            done_replayed,
 
   // buffer release
   input  logic [3:0]            release_valid,
@@ -105,6 +106,7 @@ module acq_header_test
   logic [3:0][26:0]  held_energy;
   logic [3:0]        held_protected;
   logic [3:0][7:0]   held_epoch;
+  logic [3:0]        held_replayed;
 
   logic [1:0]        pick_carrier;
   logic              ingest;
@@ -130,6 +132,7 @@ module acq_header_test
         held_energy[c]    <= done_energy[c];
         held_protected[c] <= done_protected[c];
         held_epoch[c]     <= done_epoch[c];
+        held_replayed[c]  <= done_replayed[c];
       end
     end
 
@@ -161,7 +164,7 @@ module acq_header_test
 
   logic [47:0]  tag_read;
   logic [23:0]  omega_read;
-  logic [155:0] record_read;
+  logic [156:0] record_read;
   logic [55:0]  best_read;
 
   logic         best_write;
@@ -170,7 +173,7 @@ module acq_header_test
 
   (* ram_style = "distributed" *) logic [47:0]  tag_table    [WINDOWS];
   (* ram_style = "distributed" *) logic [23:0]  omega_table  [WINDOWS];
-  (* ram_style = "block" *)       logic [155:0] record_table [WINDOWS];
+  (* ram_style = "block" *)       logic [156:0] record_table [WINDOWS];
   (* ram_style = "distributed" *) logic [55:0]  best_table   [WINDOWS];
 
   always_ff @(posedge clk) begin
@@ -183,6 +186,7 @@ module acq_header_test
                                       held_metric[ingest_carrier],
                                       held_energy[ingest_carrier],
                                       held_protected[ingest_carrier],
+                                      held_replayed[ingest_carrier],
                                       held_epoch[ingest_carrier]};
     end
     tag_read    <= tag_table[scan_address];
@@ -825,11 +829,18 @@ module acq_header_test
   logic [LANES-1:0][47:0]          lane_best_metric;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // Each lane takes its own registered reset, which the flow keeps apart
+    // from the other lanes' copies. No job is issued in the cycle it adds.
+    logic rst_lane;
+
+    always_ff @(posedge clk)
+      rst_lane <= rst;
+
     acq_hdr_lane #(
       .TAG_BITS (TAG_BITS)
     ) lane_unit (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (rst_lane),
       .issue_valid   (running),
       .issue_symbol  (read_symbol),
       .job_omega     (job_omega[lane]),
@@ -994,13 +1005,14 @@ module acq_header_test
   logic [31:0]   launch_metric;
   logic [26:0]   launch_energy;
   logic          launch_protected;
+  logic          launch_replayed;
   logic [7:0]    launch_epoch;
 
   assign best_address = (collect_state == COLLECT_IDLE) ? launch_window : collect_window;
 
   assign {launch_best, launch_code, launch_bin} = best_read;
   assign {launch_first, launch_omega, launch_theta, launch_metric,
-          launch_energy, launch_protected, launch_epoch} = record_read;
+          launch_energy, launch_protected, launch_replayed, launch_epoch} = record_read;
 
   logic launch_alive;
   logic launch_released;
@@ -1061,6 +1073,7 @@ module acq_header_test
     .request_floor     (statistic_read[24:0]),
     .request_line      (statistic_read[52:25]),
     .request_protected (launch_protected),
+    .request_replayed  (launch_replayed),
     .request_epoch     (launch_epoch),
     .release_valid     (release_valid),
     .release_buffer    (release_buffer),

@@ -25,6 +25,7 @@ module acq_carrier_search
   input  logic [1:0]         rate,
   input  logic [15:0]        sof_threshold,
   input  logic [7:0]         epoch,
+  input  logic               replayed,
 
   // window complete event
   output logic               done_valid,
@@ -37,6 +38,7 @@ module acq_carrier_search
   output logic [26:0]        done_energy,
   output logic               done_protected,
   output logic [7:0]         done_epoch,
+  output logic               done_replayed,
 
   // lane read port
   input  logic [9:0]         read_symbol,
@@ -232,6 +234,7 @@ module acq_carrier_search
     .restart          (restart),
     .rate             (rate),
     .epoch            (epoch),
+    .replayed         (replayed),
     .fault_drain      (fault_drain),
     .sample_busy      (sample_busy),
     .buffers_free     (buffers_free),
@@ -259,6 +262,7 @@ module acq_carrier_search
     .done_energy      (done_energy),
     .done_protected   (done_protected),
     .done_epoch       (done_epoch),
+    .done_replayed    (done_replayed),
     .result_valid     (result_valid),
     .result_buffer    (result_buffer),
     .result_lock      (result_lock),

@@ -11,6 +11,7 @@ module acq_window_control
   input  logic                     restart,
   input  logic [1:0]               rate,
   input  logic [7:0]               epoch,
+  input  logic                     replayed,
 
   // clock fault
   input  logic                     fault_drain,
@@ -46,6 +47,7 @@ module acq_window_control
   output logic [26:0]              done_energy,
   output logic                     done_protected,
   output logic [7:0]               done_epoch,
+  output logic                     done_replayed,
 
   // decision return
   input  logic                     result_valid,
@@ -811,6 +813,7 @@ module acq_window_control
                                                                      : energy_window);
     done_protected <= protect[look];
     done_epoch     <= epoch;
+    done_replayed  <= replayed;
 
     // buffer and late flag held between releases, to keep them apart from
     // the scan's copy of the same index

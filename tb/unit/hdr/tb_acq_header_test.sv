@@ -50,6 +50,7 @@ module tb_acq_header_test;
   logic [3:0][26:0]      done_energy;
   logic [3:0]            done_protected;
   logic [3:0][7:0]       done_epoch;
+  logic [3:0]            done_replayed = '0;
   logic [3:0]            release_valid;
   logic [3:0][2:0]       release_buffer;
   logic [3:0]            release_late;

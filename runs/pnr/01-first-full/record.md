@@ -47,3 +47,13 @@ feed the SDRAM_DQ register.
 
 Not checked in this run: hold (nextpnr-ecp5 0.11.1 prints no hold
 analysis), the other seeds, and the bitstream.
+
+## Note of 2026-12-21: hold
+
+The statement above that nextpnr-ecp5 0.11.1 prints no hold analysis is
+wrong. nextpnr analyses hold in its routed timing report, but prints the
+count line and the violating paths only when there is at least one
+violation, so a clean log has no hold line at all. The log of this run,
+read again with the hold check now in `flow/pnr_report.py`, reaches the
+routed timing report and holds no hold violation. The scope of nextpnr's
+hold analysis is given in the record of run 04.

@@ -48,3 +48,14 @@ Not checked: hold. nextpnr-ecp5 0.11.1 prints no hold analysis at all, so
 no hold figure exists for this run. The routed delays of the clock crossings were printed by nextpnr
 (for example clk_dp to adc_clk 4.21 ns in run 01) but are not yet bounded
 against a budget.
+
+## Note of 2026-12-21: hold
+
+The statement above that nextpnr-ecp5 0.11.1 prints no hold analysis is
+wrong. nextpnr analyses hold in its routed timing report, but prints the
+count line and the violating paths only when there is at least one
+violation, so a clean log has no hold line at all. The logs of all four
+seeds of this run, read again with the hold check now in
+`flow/pnr_report.py`, reach the routed timing report and hold no hold
+violation. The scope of nextpnr's hold analysis is given in the record of
+run 04.

@@ -63,3 +63,14 @@ search's release logic and the matched-filter sequencing, the two worst paths
 above.
 
 Not checked: hold (nextpnr-ecp5 0.11.1 prints no hold analysis).
+
+## Note of 2026-12-21: hold
+
+The statement above that nextpnr-ecp5 0.11.1 prints no hold analysis is
+wrong. nextpnr analyses hold in its routed timing report, but prints the
+count line and the violating paths only when there is at least one
+violation, so a clean log has no hold line at all. The logs of seeds 2 and
+3, read again with the hold check now in `flow/pnr_report.py`, reach the
+routed timing report and hold no hold violation. Seeds 1 and 4 never
+reached it, so they have no hold result. The scope of nextpnr's hold
+analysis is given in the record of run 04.
