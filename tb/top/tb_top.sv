@@ -555,6 +555,7 @@ module tb_top;
   event         word_ended;
 
   `include "tb_top_symbols.svh"
+  `include "tb_top_sdram.svh"
 
   function automatic int length_of(logic [7:0] kind);
     if (kind[7:4] == 4'hD && kind[3:2] == 2'b00) return DECISION_BYTES;
@@ -572,6 +573,7 @@ module tb_top;
     logic [255:0] word;
     logic [47:0]  first_count;
     logic [47:0]  first_step;
+    bit           replayed;
     longint       last_count;
     realtime      header_end;
     realtime      latency;
@@ -580,6 +582,7 @@ module tb_top;
     word    = '0;
     for (int index = 0; index < DECISION_BYTES; index++)
       word[255 - 8 * index -: 8] = bytes[index];
+    replayed = expected[carrier].size() != 0 && sdram_replayed(expected[carrier][0]);
 
     // A link reset just after a word's last byte may send it again with the
     // same sequence number, and the receiver discards the copy.
@@ -595,18 +598,21 @@ module tb_top;
     // words of one carrier and epoch in the order of their first-symbol
     // counts, compared modulo 2^48
     first_step = word[223 -: 48] - last_word[carrier][223 -: 48];
-    if (last_word_end[carrier] > 0.0)
+    if (last_word_end[carrier] > 0.0 && !replayed && !sdram_last_replayed[carrier])
       check(first_step != '0 && !first_step[47],
             $sformatf("carrier %0d decision word for first symbol %0d after the one for %0d", carrier,
                       word[223 -: 48], last_word[carrier][223 -: 48]));
 
-    last_word[carrier]     = word;
-    last_word_end[carrier] = $realtime;
+    last_word[carrier]           = word;
+    last_word_end[carrier]       = $realtime;
+    sdram_last_replayed[carrier] = replayed;
+    if (!replayed)
+      note_decision_symbols(carrier, word[223 -: 48]);
 
     // every word of an epoch comes after that epoch's status word
-    check(int'(bytes[3]) == link_epoch, $sformatf("carrier %0d decision word of epoch %0d after the status word of epoch %0d",
+    check(int'(bytes[3]) == link_epoch || replayed, $sformatf("carrier %0d decision word of epoch %0d after the status word of epoch %0d",
                                                   carrier, bytes[3], link_epoch));
-    if (after_epoch >= 0 && int'(bytes[3]) == after_epoch && first_word_time[carrier] == 0.0)
+    if (after_epoch >= 0 && int'(bytes[3]) == after_epoch && first_word_time[carrier] == 0.0 && !replayed)
       first_word_time[carrier] = $realtime;
 
     if (words_close >= 0.0 && packet_start > words_close) begin
@@ -620,10 +626,13 @@ module tb_top;
       check(1'b0, $sformatf("carrier %0d extra decision word %s", carrier, hex_bytes(bytes, DECISION_BYTES)));
       return;
     end
+    expected[carrier][0] = sdram_expected_word(word, expected[carrier][0]);
     check(word == expected[carrier][0],
           $sformatf("carrier %0d decision word %0d\n    got      %064x\n    expected %064x",
                     carrier, words_received[carrier] - 1, word, expected[carrier][0]));
     void'(expected[carrier].pop_front());
+    if (replayed)
+      return;
 
     // latency from the header's last sample at the ADC pins
     first_count = {bytes[4], bytes[5], bytes[6], bytes[7], bytes[8], bytes[9]};
@@ -707,7 +716,7 @@ module tb_top;
       foreach (last_word[carrier]) begin
         last_word[carrier]     = '0;
         last_word_end[carrier] = 0.0;
-        if (expected[carrier].size() != 0)
+        if (expected[carrier].size() != 0 && !sdram_replayed(expected[carrier][0]))
           check(int'(expected[carrier][0][231:224]) >= link_epoch,
                 $sformatf("status word of epoch %0d before carrier %0d's decision word of epoch %0d", link_epoch,
                           carrier, expected[carrier][0][231:224]));
@@ -731,6 +740,7 @@ module tb_top;
       note($sformatf("packet %s cut by the link reset", hex_bytes(bytes, length)));
       return;
     end
+    link_packet_done(bytes);
 
     case (length)
       DECISION_BYTES: begin
@@ -774,6 +784,7 @@ module tb_top;
       byte_index++;
     if (corrupt_byte > 0 && byte_index == corrupt_byte && (frame || data != 8'h00))
       data = data ^ 8'h10;
+    data = link_error_flip(data);
 
     // test counter, entered on a strobe with byte 0x00 and left after 0xFF
     if (in_test) begin
@@ -801,6 +812,8 @@ module tb_top;
         packet.push_back(data);
         if (packet_length == DECISION_BYTES && packet.size() == 10)
           -> word_midway;
+        if (packet_length == SYMBOL_BYTES && packet.size() == SYMBOL_BYTES / 2)
+          -> symbol_midway;
         if (packet.size() == packet_length) begin
           finish_packet();
           packet.delete();
@@ -955,9 +968,12 @@ module tb_top;
     if (reset_domain == "dp") begin
       scenario_dp_reset();
     end else begin
+      sdram_prepare();
       scenario_busy = 1'b1;
+      sdram_busy    = 1'b1;
       fork
         scenario_traffic();
+        sdram_traffic();
       join_none
       if (clock_event != "")
         send_fault_vector();
@@ -965,12 +981,14 @@ module tb_top;
         send_vector(first_edge);
       note($sformatf("vector sent, %0d samples", samples_sent));
       wait_words(tail_us * 1.0e6);
-      wait (!scenario_busy);
+      wait (!scenario_busy && !sdram_busy);
     end
     wait_status(2.0e9);
     report_missing("at the end");
     report_missing_symbols("at the end");
+    check_payload_symbols();
     check_counters();
+    sdram_final_checks();
     finish_run();
   end
 
@@ -1049,6 +1067,7 @@ module tb_top;
     if (test_enabled || test_bytes > 0)
       note($sformatf("link test: %0d bytes, %0d errors", test_bytes, test_errors));
     report_clock();
+    report_link_load();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0)
       $fatal(1, "top-level testbench failed");

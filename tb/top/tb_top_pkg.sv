@@ -52,6 +52,25 @@ package tb_top_pkg;
   localparam int unsigned REG_LINK_DROPS    = 32'h016;
   localparam int unsigned REG_CARRIER       = 32'h020;
 
+  // SDRAM capture and replay
+  localparam int unsigned REG_SDRAM_STATUS     = 32'h101;
+  localparam int unsigned REG_CAPTURE_CTRL     = 32'h102;
+  localparam int unsigned REG_CAPTURE_FRONT    = 32'h103;
+  localparam int unsigned REG_CAPTURE_OVERRUNS = 32'h104;
+  localparam int unsigned REG_SEAM_HEAD        = 32'h105;
+  localparam int unsigned REG_SEAM_DROPS       = 32'h106;
+  localparam int unsigned REG_REPLAY_CTRL      = 32'h108;
+  localparam int unsigned REG_REPLAY_START     = 32'h109;
+  localparam int unsigned REG_REPLAY_STATUS    = 32'h10A;
+  localparam int unsigned REG_REPLAY_PAGE      = 32'h10B;
+  localparam int unsigned REG_REPLAY_SEAMS     = 32'h10C;
+  localparam int unsigned REG_HOST_ADDR        = 32'h110;
+  localparam int unsigned REG_HOST_WDATA       = 32'h111;
+  localparam int unsigned REG_HOST_CTRL        = 32'h112;
+  localparam int unsigned REG_HOST_RDATA       = 32'h113;
+  localparam int unsigned REG_SEAM_INDEX       = 32'h120;
+  localparam int unsigned REG_SEAM_COUNT_LO    = 32'h121;
+
   localparam int unsigned CONTROL_LINK_TEST  = 32'h1;
   localparam int unsigned CONTROL_IRQ_ENABLE = 32'h2;
   localparam int unsigned STATUS_CLOCK_FAULT = 32'h1;

@@ -51,6 +51,7 @@
       "", "dp":  ;
       "spi":     spi_reset_checks();
       "link":    link_reset_checks();
+      "link_packets": link_packet_reset_checks();
       "adc":     ;
       default:   $fatal(1, "unknown +reset_domain=%s", reset_domain);
     endcase
@@ -221,6 +222,121 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // clk_link resets in a symbol packet and in a burst of decision words
+  // --------------------------------------------------------------------------
+
+  // Decision words that enter the link's queue in clk_dp, for the words that
+  // must leave ahead of the symbol packets after a release.
+  int words_queued;
+  bit cut_first;
+
+  localparam logic [31:0] IRQ_LINK_DROP = 32'h8;
+
+  always @(posedge dut.core.link.clk)
+    if (dut.core.link.word_valid && dut.core.link.word_ready)
+      words_queued++;
+
+  // Holds the link in reset from the current byte, and returns once the cut
+  // packet has come again whole. No packet of its own source may come ahead
+  // of it, and with +cut_first no packet at all.
+  task automatic cut_packet(realtime length, string what, output int words_waiting);
+    int      done_before;
+    realtime deadline;
+
+    cut_bytes = new [packet.size()];
+    foreach (cut_bytes[index])
+      cut_bytes[index] = packet[index];
+    done_before           = words_done;
+    cut_resent            = 1'b0;
+    ahead_of_cut          = 0;
+    words_ahead_of_cut    = 0;
+    source_ahead_of_cut   = 0;
+    words_before_symbols  = 0;
+    symbols_after_release = 1'b0;
+    note($sformatf("link reset for %.1f us in %s after %0d bytes", length / 1.0e6, what, cut_bytes.size()));
+    cut_link(length, 1'b0);
+    words_waiting = words_queued - done_before;
+    release_at    = $realtime;
+    release_watch = 1'b1;
+
+    deadline = $realtime + 100.0e6;
+    while (!cut_resent && $realtime < deadline)
+      #(100000.0);
+    check(cut_bytes.size() != 0 && cut_resent, $sformatf("packet cut in %s sent again whole after the release", what));
+    check(source_ahead_of_cut == 0 && (!cut_first || ahead_of_cut == 0),
+          $sformatf("after the link reset in %s, %0d packets ahead of the cut one (%0d words), %0d of its own source",
+                    what, ahead_of_cut, words_ahead_of_cut, source_ahead_of_cut));
+    if (ahead_of_cut > 0)
+      note($sformatf("%0d packets (%0d words) left ahead of the packet cut in %s", ahead_of_cut, words_ahead_of_cut, what));
+  endtask
+
+  task automatic link_packet_reset_checks();
+    logic [31:0] value;
+    int          cut_carrier;
+    real         symbol_cut_us;
+    bit          seen;
+    int          waiting;
+    realtime     deadline;
+
+    // every carrier streaming, then the middle byte of a symbol packet
+    deadline = $realtime + real'(adc_words.size()) * ADC_PERIOD;
+    while (!every_carrier_streams() && $realtime < deadline)
+      #(1.0e6);
+    if (!$value$plusargs("cut_carrier=%d", cut_carrier))
+      cut_carrier = -1;
+    if (!$value$plusargs("symbol_cut_us=%f", symbol_cut_us))
+      symbol_cut_us = 2.0;
+    cut_first = $test$plusargs("cut_first");
+    seen = 1'b0;
+    fork
+      forever begin
+        @(symbol_midway);
+        if (cut_carrier < 0 || packet[0] == 8'hA0 + 8'(cut_carrier)) begin
+          seen = 1'b1;
+          break;
+        end
+      end
+    join_none
+    while (!seen && !traffic_over())
+      #(10000.0);
+    check(seen, "a symbol packet was on the link to cut");
+    if (!seen)
+      return;
+    cut_packet(symbol_cut_us * 1.0e6, "the middle of a symbol packet", waiting);
+
+    // A decision word of a burst, held long enough that the carriers' buffers
+    // fill and the rest of the burst waits in the queue.
+    seen = 1'b0;
+    fork
+      begin
+        @(word_midway);
+        seen = 1'b1;
+      end
+    join_none
+    while (!seen && !traffic_over())
+      #(10000.0);
+    check(seen, "a decision word was on the link to cut during the symbol load");
+    if (!seen)
+      return;
+    cut_packet(150.0e6, "a burst of decision words", waiting);
+    while (!symbols_after_release && $realtime < release_at + 100.0e6)
+      #(100000.0);
+    note($sformatf("%0d decision words waited at the release, %0d left ahead of the first symbol packet", waiting,
+                   words_before_symbols));
+    check(waiting >= 2 && words_before_symbols >= waiting,
+          $sformatf("%0d decision words waiting at the release leave before any symbol packet, %0d did", waiting,
+                    words_before_symbols));
+    release_watch = 1'b0;
+
+    spi_read(REG_LINK_DROPS, value, "after the long link reset");
+    note($sformatf("LINK_DROPS %0d after the long link reset", value));
+    check(value > 0, $sformatf("LINK_DROPS %0d, packets dropped while the link was held for 150 us", value));
+    irq_expected |= IRQ_LINK_DROP;
+    check(!irq_n, "irq_n low after the link drops");
+    clear_irq(IRQ_LINK_DROP, "after the link drop event is cleared");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Link test mode with the far-end counter check
   // --------------------------------------------------------------------------
 
@@ -246,8 +362,28 @@
     check(!in_test, "test counter stopped after LINK_TEST cleared");
     test_enabled = 1'b0;
     check(test_bytes - bytes_before >= 2800, $sformatf("link test counter ran for %0d bytes", test_bytes - bytes_before));
-    check(test_errors == 0, $sformatf("far-end counter check: %0d errors in %0d bytes", test_errors, test_bytes));
+    check(test_errors == link_errors, $sformatf("far-end counter check: %0d errors in %0d bytes, %0d planted", test_errors,
+                                                test_bytes, link_errors));
   endtask
+
+  // With +link_errors=N the testbench flips one bit of each of N counter
+  // bytes between the pins and the far-end check, never on the 0x00 byte
+  // that carries the strobe.
+  int link_errors;
+  int errors_planted;
+
+  initial
+    if (!$value$plusargs("link_errors=%d", link_errors))
+      link_errors = 0;
+
+  function automatic logic [7:0] link_error_flip(logic [7:0] data);
+    if (!in_test || test_expect == 8'h00 || errors_planted >= link_errors)
+      return data;
+    if (test_bytes % 613 != 97)
+      return data;
+    errors_planted++;
+    return data ^ (8'h01 << (errors_planted % 8));
+  endfunction
 
   // --------------------------------------------------------------------------
   // clk_dp reset through PLL A
@@ -412,6 +548,8 @@
     hold_pll(PLL_A_KHZ, 1'b1);
     #(2.0e6);
     hold_pll(PLL_A_KHZ, 1'b0);
+    epoch_words_at_reset = epoch_words;
+    symbols_after_reset  = symbols_checked;
     #(3.0e6);
     status_sequence = 0;
     irq_enabled     = 1'b0;
@@ -424,13 +562,36 @@
       last_word_end[carrier]  = 0.0;
       symbol_expected[carrier].delete();
       last_symbol_packet[carrier].delete();
+      decision_firsts[carrier].delete();
+      packet_firsts[carrier].delete();
       read_expected_symbols(carrier, $sformatf("%s/expected_sym_c%0d.txt", case_dir, carrier));
     end
     configure("after the clk_dp reset");
     arm_irq("after the clk_dp reset");
+    if (symbols_checked)
+      fork
+        first_symbols_after_reset();
+      join_none
     send_vector(first_edge_dp);
     note($sformatf("vector sent again, %0d samples", samples_sent));
     wait_words(tail_us * 1.0e6);
+  endtask
+
+  // The host reads the link counters as soon as the first symbol packet of
+  // the new epoch has arrived.
+  task automatic first_symbols_after_reset();
+    logic [31:0] value;
+    realtime     deadline;
+    deadline = $realtime + real'(adc_words.size()) * ADC_PERIOD + tail_us * 1.0e6;
+    while (symbols_after_reset && $realtime < deadline)
+      #(50000.0);
+    check(!symbols_after_reset, "a symbol packet after the clk_dp reset");
+    if (symbols_after_reset)
+      return;
+    note($sformatf("first symbol packet after the clk_dp reset at count %0d", first_after_reset));
+    spi_read(REG_LINK_DROPS, value, "after the first symbol packet of the new epoch");
+    check(value == 0 && !last_status[STATUS_DROPPED] && !last_status[STATUS_DP_RESET],
+          $sformatf("first access after the first symbol packet: LINK_DROPS %0d, status 0x%02x", value, last_status));
   endtask
 
   // --------------------------------------------------------------------------

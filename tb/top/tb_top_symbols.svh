@@ -15,6 +15,13 @@
   int          symbols_repeated;
   logic [7:0]  last_symbol_packet [4][];
   realtime     last_symbol_end [4];
+  int          epoch_words_at_reset;
+  bit          symbols_after_reset;
+  logic [47:0] first_after_reset;
+
+  localparam int      PACKET_SYMBOLS = 64;
+  localparam int      HEADER_SYMBOLS = 1024;
+  localparam realtime LINK_PERIOD    = 1.0e9 / 75.0e6 * 1.0e3;
 
   task automatic read_expected_symbols(int carrier, string path);
     int          fd;
@@ -39,6 +46,7 @@
       symbols_expected_total++;
     end
     $fclose(fd);
+    note_expected_end(carrier);
   endtask
 
   function automatic logic [47:0] packet_count(logic [7:0] bytes []);
@@ -84,6 +92,21 @@
     last_symbol_packet[carrier] = bytes;
     last_symbol_end[carrier]    = $realtime;
 
+    // none after a clk_dp reset has emptied the buffers, and the first one
+    // of the new epoch after its status word
+    if (words_close >= 0.0 && packet_start > words_close) begin
+      check(1'b0, $sformatf("carrier %0d symbol packet at count %0d after its buffer was cleared", carrier, count));
+      return;
+    end
+    if (symbols_after_reset) begin
+      symbols_after_reset = 1'b0;
+      first_after_reset   = count;
+      check(epoch_words > epoch_words_at_reset && int'(bytes[1]) == link_epoch,
+            $sformatf("carrier %0d first symbol packet after the clk_dp reset, epoch %0d, after the new-epoch status word",
+                      carrier, bytes[1]));
+    end
+    check_packet_grid(carrier, count);
+
     // skip the packets that a link reset dropped
     while (symbol_expected[carrier].size() != 0
            && packet_count(symbol_expected[carrier][0]) != count
@@ -128,3 +151,198 @@
       total += symbols_skipped[carrier];
     return total;
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Symbol grid of the decided frames
+  // --------------------------------------------------------------------------
+
+  // With +symbol_grid every packet must lie on the grid of the last decision
+  // word of its carrier whose first symbol precedes the packet, and symbol
+  // 1,024 of every decided frame must be in a received packet. Use it only in
+  // cases where every lock is a frame that the derotator applies.
+  bit          symbol_grid;
+  longint      decision_firsts [4][$];
+  longint      packet_firsts [4][$];
+  longint      expected_end [4];
+  int          grid_checks;
+
+  function automatic longint symbol_step(int carrier);
+    return longint'(2 * DECIMATION[carrier_rate[carrier]]);
+  endfunction
+
+  function automatic void note_decision_symbols(int carrier, logic [47:0] first);
+    decision_firsts[carrier].push_back(longint'(first));
+  endfunction
+
+  function automatic void note_expected_end(int carrier);
+    if (symbol_expected[carrier].size() != 0)
+      expected_end[carrier] = longint'(packet_count(symbol_expected[carrier][symbol_expected[carrier].size() - 1]))
+                              + (longint'(PACKET_SYMBOLS) - 1) * symbol_step(carrier);
+  endfunction
+
+  function automatic void check_packet_grid(int carrier, logic [47:0] count);
+    longint first;
+    longint owner;
+    if (!symbol_grid)
+      return;
+    first = longint'(count);
+    packet_firsts[carrier].push_back(first);
+    owner = -1;
+    foreach (decision_firsts[carrier][index])
+      if (decision_firsts[carrier][index] < first)
+        owner = decision_firsts[carrier][index];
+    if (owner < 0)
+      return;
+    grid_checks++;
+    check((first - owner) % symbol_step(carrier) == 0,
+          $sformatf("carrier %0d symbol packet at count %0d off the grid of the frame at count %0d", carrier, first, owner));
+  endfunction
+
+  task automatic check_payload_symbols();
+    longint target;
+    bit     found;
+    int     pending;
+    if (!symbol_grid)
+      return;
+    pending = 0;
+    foreach (decision_firsts[carrier])
+      foreach (decision_firsts[carrier][index]) begin
+        target = decision_firsts[carrier][index] + longint'(HEADER_SYMBOLS) * symbol_step(carrier);
+        if (target > expected_end[carrier]) begin
+          pending++;
+          continue;
+        end
+        found = 1'b0;
+        foreach (packet_firsts[carrier][packet_index])
+          if (target >= packet_firsts[carrier][packet_index]
+              && target <= packet_firsts[carrier][packet_index] + (longint'(PACKET_SYMBOLS) - 1) * symbol_step(carrier)
+              && (target - packet_firsts[carrier][packet_index]) % symbol_step(carrier) == 0)
+            found = 1'b1;
+        check(found, $sformatf("carrier %0d symbol 1024 of the frame at count %0d, count %0d, in a packet", carrier,
+                               decision_firsts[carrier][index], target));
+      end
+    note($sformatf("symbol grid: %0d packets on their frame's grid, %0d frames whose symbol 1024 leaves after the vector",
+                   grid_checks, pending));
+    check(grid_checks > 0, "symbol grid: packets checked against a decided frame");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link load at the pins
+  // --------------------------------------------------------------------------
+
+  // The load is measured from the time every carrier that expects symbols
+  // has sent its first packet until the last ADC sample, over the packets
+  // that start in that span. +link_occupancy_min=F makes it a check.
+  real         occupancy_min;
+  bit          load_open;
+  bit          load_done;
+  realtime     load_start;
+  realtime     load_end;
+  longint      load_cycles;
+  longint      load_bytes;
+  int          load_words;
+  int          load_packets;
+  int          load_adjacent;
+  realtime     previous_end;
+
+  function automatic bit every_carrier_streams();
+    foreach (symbol_expected[carrier])
+      if (symbols_received[carrier] == 0 && (symbol_expected[carrier].size() != 0 || symbols_skipped[carrier] != 0))
+        return 1'b0;
+    return symbols_checked;
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (!load_open && !load_done && adc_run && every_carrier_streams()) begin
+      load_open  = 1'b1;
+      load_start = $realtime;
+    end else if (load_open && (!adc_run || samples_sent == longint'(adc_words.size()))) begin
+      load_open = 1'b0;
+      load_done = 1'b1;
+      load_end  = $realtime;
+    end
+    if (load_open)
+      load_cycles++;
+  end
+
+  task automatic report_link_load();
+    real occupancy;
+    if (load_cycles == 0)
+      return;
+    occupancy = real'(load_bytes) / real'(load_cycles);
+    note($sformatf("link load from %.1f to %.1f us: %.2f %% of the clk_link cycles, %0d packets (%0d decision words), %0d of them back to back",
+                   load_start / 1.0e6, load_end / 1.0e6, 100.0 * occupancy, load_packets, load_words, load_adjacent));
+    if (occupancy_min > 0.0)
+      check(occupancy >= occupancy_min, $sformatf("link load %.2f %%, at least %.2f %%", 100.0 * occupancy, 100.0 * occupancy_min));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Packets as they complete
+  // --------------------------------------------------------------------------
+
+  // Called for every packet received whole. After a link reset the packets
+  // are followed until the cut one comes again, and the words that leave
+  // before the first symbol packet are counted.
+  event        symbol_midway;
+  int          packets_done;
+  int          words_done;
+  bit          release_watch;
+  realtime     release_at;
+  logic [7:0]  cut_bytes [];
+  bit          cut_resent;
+  int          ahead_of_cut;
+  int          words_ahead_of_cut;
+  int          source_ahead_of_cut;
+  int          words_before_symbols;
+  bit          symbols_after_release;
+
+  function automatic bit starts_with(logic [7:0] bytes [], logic [7:0] prefix []);
+    if (bytes.size() < prefix.size())
+      return 1'b0;
+    foreach (prefix[index])
+      if (bytes[index] !== prefix[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void link_packet_done(logic [7:0] bytes []);
+    int length;
+    length = bytes.size();
+    packets_done++;
+    if (length == DECISION_BYTES)
+      words_done++;
+
+    if (release_watch && packet_start > release_at) begin
+      if (!cut_resent && cut_bytes.size() != 0) begin
+        if (starts_with(bytes, cut_bytes) && length == length_of(cut_bytes[0])) begin
+          cut_resent = 1'b1;
+        end else begin
+          ahead_of_cut++;
+          if (length != SYMBOL_BYTES)
+            words_ahead_of_cut++;
+          if (bytes[0] == cut_bytes[0])
+            source_ahead_of_cut++;
+        end
+      end
+      if (length == SYMBOL_BYTES)
+        symbols_after_release = 1'b1;
+      else if (length == DECISION_BYTES && !symbols_after_release)
+        words_before_symbols++;
+    end
+
+    if (load_open && packet_start >= load_start) begin
+      load_bytes += longint'(length);
+      load_packets++;
+      if (length == DECISION_BYTES)
+        load_words++;
+      if (packet_start - previous_end < 1.5 * LINK_PERIOD)
+        load_adjacent++;
+    end
+    previous_end = $realtime;
+  endfunction
+
+  initial begin
+    symbol_grid = $test$plusargs("symbol_grid");
+    if (!$value$plusargs("link_occupancy_min=%f", occupancy_min))
+      occupancy_min = 0.0;
+  end

@@ -1,0 +1,495 @@
+// ============================================================================
+// tb_top_sdram.svh : SDRAM model on the pins, capture and replay runs
+// ============================================================================
+
+  // --------------------------------------------------------------------------
+  // Board and SDRAM model
+  // --------------------------------------------------------------------------
+
+  // Every output reaches the part sdram_output_delay after it leaves the pad
+  // register, and read data returns sdram_return_delay after the part drives
+  // it. Their sum is the round trip R of the interface's read budget.
+  real         sdram_output_delay = 4.0;
+  real         sdram_return_delay = 0.5;
+
+  // CKE low deselects the part until the first command.
+  bit          ram_clk, ram_cke, ram_cs_n, ram_ras_n, ram_cas_n, ram_we_n;
+  bit   [12:0] ram_a;
+  bit   [1:0]  ram_ba, ram_dqm;
+  wire  [15:0] ram_dq;
+  logic        fpga_drive, ram_drive;
+  logic        ram_host_drive, fpga_ram_drive;
+  logic [15:0] ram_host_value, fpga_ram_value;
+
+  // Transport delays, one process per change. A delayed nonblocking
+  // assignment would take its right-hand side when it matures in Verilator.
+  initial forever begin
+    @(sdram_clk);
+    fork
+      begin
+        automatic logic level = sdram_clk;
+        #(sdram_output_delay * 1000.0) ram_clk = level;
+      end
+    join_none
+  end
+
+  initial forever begin
+    @(sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_a or sdram_ba
+      or sdram_dqm);
+    fork
+      begin
+        automatic logic [21:0] pins = {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                                       sdram_a, sdram_ba, sdram_dqm};
+        #(sdram_output_delay * 1000.0) {ram_cke, ram_cs_n, ram_ras_n, ram_cas_n, ram_we_n, ram_a, ram_ba,
+                                        ram_dqm} = pins;
+      end
+    join_none
+  end
+
+  assign fpga_drive = !dut.io.sdram_data[0].tristate_q;
+  assign ram_drive  = ram.drive_on;
+
+  initial forever begin
+    @(fpga_drive or sdram_dq);
+    fork
+      begin
+        automatic logic [16:0] bus = {fpga_drive, fpga_drive ? sdram_dq : 16'h0000};
+        #(sdram_output_delay * 1000.0) {ram_host_drive, ram_host_value} = bus;
+      end
+    join_none
+  end
+
+  initial forever begin
+    @(ram_drive or ram_dq);
+    fork
+      begin
+        automatic logic [16:0] bus = {ram_drive, ram_drive ? ram_dq : 16'h0000};
+        #(sdram_return_delay * 1000.0) {fpga_ram_drive, fpga_ram_value} = bus;
+      end
+    join_none
+  end
+
+  assign ram_dq   = ram_host_drive ? ram_host_value : 16'hzzzz;
+  assign sdram_dq = fpga_ram_drive ? fpga_ram_value : 16'hzzzz;
+
+  // The controller never owes more than one refresh, so the model allows one
+  sdram_model #(.REFRESH_POSTPONE(1)) ram (
+    .clk        (ram_clk),
+    .cke        (ram_cke),
+    .cs_n       (ram_cs_n),
+    .ras_n      (ram_ras_n),
+    .cas_n      (ram_cas_n),
+    .we_n       (ram_we_n),
+    .ba         (ram_ba),
+    .a          (ram_a),
+    .dqm        (ram_dqm),
+    .dq         (ram_dq),
+    .host_drive (ram_host_drive)
+  );
+
+  // The part's own port variables still see an initial edge at time 0
+  // (--x-initial-edge), clock and pins together. Its setup check is held
+  // off for that instant only.
+  initial begin
+    force ram.last_input_change = -1.0e9;
+    #(1.0);
+    release ram.last_input_change;
+  end
+
+  // A clk_sdram reset stops refresh, so the part loses its contents and is
+  // powered up again by the controller.
+  int sdram_resets;
+
+  always @(posedge dut.rst_sdram)
+    if ($realtime > 0.0) begin
+      ram.memory.delete();
+      ram.init_state     = ram.init_state.first();
+      ram.first_edge     = -1.0e9;
+      ram.init_refreshes = 0;
+      ram.refresh_count  = 0;
+      ram.last_refresh   = -1.0e9;
+      ram.burst_on       = 1'b0;
+      for (int b = 0; b < 4; b++) ram.bank_open[b] = 1'b0;
+      sdram_resets++;
+    end
+
+  // --------------------------------------------------------------------------
+  // Case
+  // --------------------------------------------------------------------------
+
+  string       sdram_scenario;
+  longint      sdram_info [string];
+  bit          sdram_busy;
+  bit          replay_flag_missing;
+  int          flag_missing_words;
+  bit          sdram_last_replayed [4];
+
+  initial begin
+    if (!$value$plusargs("sdram=%s", sdram_scenario))               sdram_scenario = "";
+    void'($value$plusargs("sdram_output_delay=%f", sdram_output_delay));
+    void'($value$plusargs("sdram_return_delay=%f", sdram_return_delay));
+    replay_flag_missing = $test$plusargs("replay_flag_missing");
+  end
+
+  task automatic read_sdram_case(string path);
+    int     fd;
+    int     fields;
+    string  key;
+    longint value;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      $fatal(1, "cannot open %s", path);
+    while (!$feof(fd)) begin
+      fields = $fscanf(fd, "%s %h\n", key, value);
+      if (fields == 2)
+        sdram_info[key] = value;
+      else if (!$feof(fd))
+        $fatal(1, "%s: unparsed line after %0d keys", path, sdram_info.num());
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic longint sdram_key(string key);
+    if (!sdram_info.exists(key))
+      $fatal(1, "%s/sdram.txt: no %s", case_dir, key);
+    return sdram_info[key];
+  endfunction
+
+  // A replayed word carries the flag in byte 29, bit 1, which the model sets.
+  function automatic bit sdram_replayed(logic [255:0] word);
+    return word[17];
+  endfunction
+
+  function automatic logic [255:0] without_flag(logic [255:0] word);
+    logic [7:0] bytes [];
+    bytes = new [DECISION_BYTES];
+    for (int index = 0; index < DECISION_BYTES; index++)
+      bytes[index] = word[255 - 8 * index -: 8];
+    bytes[29][1] = 1'b0;
+    bytes[31]    = crc8(bytes, DECISION_BYTES - 1);
+    for (int index = 0; index < DECISION_BYTES; index++)
+      word[255 - 8 * index -: 8] = bytes[index];
+    return word;
+  endfunction
+
+  // With +replay_flag_missing, a replayed word that differs from the model's
+  // only in the flag, and so in its CRC, is taken as the model's word and
+  // counted, because the image does not set the flag yet.
+  function automatic logic [255:0] sdram_expected_word(logic [255:0] received, logic [255:0] word);
+    if (replay_flag_missing && sdram_replayed(word) && received == without_flag(word)) begin
+      flag_missing_words++;
+      return received;
+    end
+    return word;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Host access to the buffer
+  // --------------------------------------------------------------------------
+
+  task automatic wait_sdram_init(string what);
+    logic [31:0] value;
+    realtime     deadline;
+    deadline = $realtime + 400.0e6;
+    do begin
+      spi_read(REG_SDRAM_STATUS, value, what);
+      if (!value[0])
+        #(10.0e6);
+    end while (!value[0] && $realtime < deadline);
+    check(value[0] == 1'b1, $sformatf("SDRAM_STATUS 0x%08x shows INIT_DONE %s", value, what));
+  endtask
+
+  // BUSY is timed on the level that HOST_CTRL reads, because a poll over SPI
+  // takes 2.3 us. It must clear within 6 us of GO.
+  realtime busy_rise;
+  realtime busy_longest;
+  int      busy_count;
+
+  always @(posedge dut.clk_dp)
+    if (!dut.rst_dp) begin
+      if (dut.core.host_busy && busy_rise < 0.0)
+        busy_rise = $realtime;
+      if (!dut.core.host_busy && busy_rise >= 0.0) begin
+        busy_count++;
+        if ($realtime - busy_rise > busy_longest)
+          busy_longest = $realtime - busy_rise;
+        check($realtime - busy_rise <= 6.0e6, $sformatf("host access BUSY for %.2f us", ($realtime - busy_rise) / 1.0e6));
+        busy_rise = -1.0;
+      end
+    end
+
+  initial busy_rise = -1.0;
+
+  // Posted access, polled until BUSY clears
+  task automatic host_access(bit write, int unsigned address, logic [15:0] data, output logic [15:0] word,
+                             output logic [31:0] control, input string what);
+    logic [31:0] value;
+    realtime     start;
+    spi_write(REG_HOST_ADDR, address, what);
+    if (write)
+      spi_write(REG_HOST_WDATA, 32'(data), what);
+    spi_write(REG_HOST_CTRL, write ? 32'h3 : 32'h1, what);
+    start = $realtime;
+    do spi_read(REG_HOST_CTRL, control, what);
+    while (control[0] && $realtime - start < 20.0e6);
+    check(!control[0], $sformatf("host %s of word 0x%06x: BUSY clear %s", write ? "write" : "read", address, what));
+    spi_read(REG_HOST_RDATA, value, what);
+    word = value[15:0];
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Before the vector
+  // --------------------------------------------------------------------------
+
+  // Capture starts with channel sample 0, so the SDRAM must be ready first.
+  task automatic sdram_prepare();
+    if (sdram_scenario == "")
+      return;
+    read_sdram_case({case_dir, "/sdram.txt"});
+    wait_sdram_init("before the vector");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic during the vector
+  // --------------------------------------------------------------------------
+
+  task automatic sdram_traffic();
+    case (sdram_scenario)
+      "":       ;
+      "replay": sdram_replay_run();
+      "host":   begin
+        sdram_host_run();
+        sdram_replay_run();
+      end
+      default:  $fatal(1, "unknown +sdram=%s", sdram_scenario);
+    endcase
+    sdram_busy = 1'b0;
+  endtask
+
+  realtime replay_start_time;
+  realtime replay_stop_time;
+
+  // The replay starts once replay_at samples of the last epoch are sent, and
+  // the host stops it when REPLAY_PAGE reaches stop_page.
+  task automatic sdram_replay_run();
+    logic [31:0] value;
+    realtime     deadline;
+    bit          last_epoch;
+
+    last_epoch = !fault_info.exists("event");
+    while (!(samples_sent >= sdram_key("replay_at") && (last_epoch || adc_after_on)))
+      #(1.0e6);
+    note($sformatf("replay from page %0d at sample %0d", sdram_key("start_page"), samples_sent));
+    spi_write(REG_REPLAY_START, 32'(sdram_key("start_page")), "to start the replay");
+    spi_write(REG_REPLAY_CTRL, 32'h1, "to start the replay");
+    replay_start_time = $realtime;
+    spi_read(REG_REPLAY_STATUS, value, "after the start");
+    check(value[4] && value[3:0] == 4'd0, $sformatf("REPLAY_STATUS 0x%08x shows REPLAYING after the start", value));
+
+    deadline = $realtime + 20.0e9;
+    do spi_read(REG_REPLAY_PAGE, value, "while replaying");
+    while (value < 32'(sdram_key("stop_page")) && $realtime < deadline);
+    check(value >= 32'(sdram_key("stop_page")), $sformatf("REPLAY_PAGE %0d reached %0d", value, sdram_key("stop_page")));
+    spi_write(REG_REPLAY_CTRL, 32'h0, "to stop the replay");
+    replay_stop_time = $realtime;
+    spi_read(REG_REPLAY_PAGE, value, "after the stop");
+    note($sformatf("replay stopped by the host at page %0d, %.1f us after its start", value,
+                   (replay_stop_time - replay_start_time) / 1.0e6));
+    check(value <= 32'(sdram_key("stop_page") + 2),
+          $sformatf("REPLAY_PAGE %0d at the stop, the model allows %0d to %0d", value, sdram_key("stop_page"),
+                    sdram_key("stop_page") + 2));
+
+    deadline = $realtime + 2.0e9;
+    do spi_read(REG_REPLAY_STATUS, value, "after the stop");
+    while ((value[4] || value[5]) && $realtime < deadline);
+    check(!value[4] && !value[5] && value[3:0] == 4'(sdram_key("cause")),
+          $sformatf("REPLAY_STATUS 0x%08x after the stop, CAUSE %0d expected", value, sdram_key("cause")));
+    spi_read(REG_REPLAY_SEAMS, value, "after the stop");
+    check(value == 32'(sdram_key("seams")), $sformatf("REPLAY_SEAMS %0d, %0d expected", value, sdram_key("seams")));
+    spi_read(REG_REPLAY_CTRL, value, "after the stop");
+    check(value == 0, $sformatf("REPLAY_CTRL 0x%08x after the stop", value));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Host accesses during capture
+  // --------------------------------------------------------------------------
+
+  // Segment 0 as the model captured it, one sample (two words) per line
+  logic [31:0] captured [$];
+
+  task automatic read_capture(string path);
+    int          fd;
+    int          fields;
+    logic [15:0] word_i, word_q;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      $fatal(1, "cannot open %s", path);
+    while (!$feof(fd)) begin
+      fields = $fscanf(fd, "%h %h\n", word_i, word_q);
+      if (fields == 2)
+        captured.push_back({word_i, word_q});
+      else if (!$feof(fd))
+        $fatal(1, "%s: unparsed line after %0d samples", path, captured.size());
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic logic [15:0] captured_word(int unsigned address);
+    int unsigned sample;
+    sample = 256 * (address >> 9) + ((address & 511) >> 1);
+    if (sample >= captured.size())
+      return 16'hxxxx;
+    return address[0] ? captured[sample][15:0] : captured[sample][31:16];
+  endfunction
+
+  // A request meets a burst or an owed refresh when it reaches clk_sdram
+  // while the part runs a burst or a refresh waits for its end.
+  int host_requests;
+  int host_met_burst;
+  int host_met_refresh;
+
+  always @(posedge dut.core.sdram_replay.sd_host_pending) begin
+    host_requests++;
+    if (ram.burst_on || ram.bank_open[0] || ram.bank_open[1] || ram.bank_open[2] || ram.bank_open[3])
+      host_met_burst++;
+    if (dut.core.sdram_replay.controller.refresh_debt != '0)
+      host_met_refresh++;
+  end
+
+  // HOST_ADDR writes, and whether BUSY was set when each took effect
+  int  address_writes;
+  int  address_ignored;
+  bit  address_busy;
+
+  always @(posedge dut.clk_dp)
+    if (!dut.rst_dp && dut.core.request_write && dut.core.request_address == 15'(REG_HOST_ADDR)) begin
+      address_writes++;
+      address_busy = dut.core.host_busy;
+      if (address_busy)
+        address_ignored++;
+    end
+
+  // Reads behind the capture front and writes ahead of it, in the bank that
+  // capture writes, until the replay is due. Reads return the captured word
+  // and writes read back before capture reaches their page, so the replay
+  // still presents captured data. A HOST_ADDR write that meets BUSY is
+  // ignored, which the GO issued as a capture burst starts brings about.
+  task automatic sdram_host_run();
+    logic [31:0] value;
+    logic [31:0] control;
+    logic [15:0] word;
+    logic [15:0] data;
+    int unsigned front;
+    int unsigned address;
+    int          accesses;
+
+    read_capture({case_dir, "/capture.txt"});
+    do spi_read(REG_CAPTURE_FRONT, value, "before the host accesses");
+    while (value < 8);
+    note($sformatf("host accesses from capture page %0d", value));
+
+    accesses = 0;
+    while (samples_sent < sdram_key("replay_at") - 2000) begin
+      spi_read(REG_CAPTURE_FRONT, value, "during the host accesses");
+      front = value;
+      if (accesses % 4 == 3) begin
+        address = ((front + 8) << 9) | ((accesses * 37) & 511);
+        data    = 16'h5a00 ^ 16'(accesses);
+        host_access(1'b1, address, data, word, control, "during capture");
+        host_access(1'b0, address, '0, word, control, "during capture");
+        spi_read(REG_CAPTURE_FRONT, value, "during the host accesses");
+        check(word == data && value < front + 8,
+              $sformatf("host word 0x%06x reads 0x%04x after the host wrote 0x%04x, front %0d", address, word, data, value));
+      end else if (accesses % 4 == 1) begin
+        address = ((front - 4) << 9) | ((accesses * 37) & 511);
+        spi_write(REG_HOST_ADDR, address, "during capture");
+        @(posedge ram.burst_on);
+        spi_write(REG_HOST_CTRL, 32'h1, "during capture");
+        spi_write(REG_HOST_ADDR, address ^ 32'h200, "during BUSY");
+        do spi_read(REG_HOST_CTRL, control, "during capture");
+        while (control[0]);
+        spi_read(REG_HOST_RDATA, value, "during capture");
+        check(control[1] == address_busy && !control[2] && value[15:0] === captured_word(address),
+              $sformatf("HOST_ADDR written %s BUSY: HOST_CTRL 0x%x, word 0x%06x reads 0x%04x, captured 0x%04x",
+                        address_busy ? "during" : "after", control, address, value[15:0], captured_word(address)));
+        spi_read(REG_HOST_ADDR, value, "after BUSY");
+        check(value == (address_busy ? address : address ^ 32'h200),
+              $sformatf("HOST_ADDR 0x%06x, 0x%06x written before GO", value, address));
+      end else begin
+        address = ((front - 4) << 9) | ((accesses * 37) & 511);
+        host_access(1'b0, address, '0, word, control, "during capture");
+        check(word === captured_word(address) && control[3:1] == 3'b000,
+              $sformatf("host read of word 0x%06x: 0x%04x, HOST_CTRL 0x%x, captured 0x%04x", address, word, control,
+                        captured_word(address)));
+      end
+      accesses++;
+    end
+    note($sformatf("%0d host accesses, %0d requests met a burst, %0d an owed refresh, %0d of %0d HOST_ADDR writes met BUSY",
+                   accesses, host_met_burst, host_met_refresh, address_ignored, address_writes));
+    note($sformatf("BUSY %0d times, %.2f us at most", busy_count, busy_longest / 1.0e6));
+    check(accesses >= 20 && host_met_burst > 0 && host_met_refresh > 0 && address_ignored > 0,
+          $sformatf("host accesses met capture bursts, owed refreshes and BUSY: %0d accesses, %0d, %0d, %0d", accesses,
+                    host_met_burst, host_met_refresh, address_ignored));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // After the vector
+  // --------------------------------------------------------------------------
+
+  // The stop at the end of the vector closes the last segment, so every
+  // entry and the words listed by the model are final.
+  task automatic sdram_final_checks();
+    logic [31:0] value;
+    logic [31:0] control;
+    logic [15:0] word;
+    logic [31:0] fields [5];
+    string       names [5] = '{"COUNT_LO", "COUNT_HI", "START", "END", "INFO"};
+    longint      expected_fields [5];
+
+    check(ram.max_refresh_gap <= 7812.5 + 5200.0,
+          $sformatf("refresh interval at the SDRAM pins at most %.1f ns, limit 13,012.5 ns", ram.max_refresh_gap));
+    note($sformatf("SDRAM: %0d refreshes, interval %.1f ns at most, lag %.1f ns at most", ram.refresh_count,
+                   ram.max_refresh_gap, ram.max_refresh_lag));
+    if (sdram_scenario == "")
+      return;
+    if (flag_missing_words > 0)
+      note($sformatf("%0d replayed words without the replayed flag in byte 29, accepted by +replay_flag_missing",
+                     flag_missing_words));
+
+    spi_read(REG_SDRAM_STATUS, value, "at the end");
+    check(value[4:0] == 5'b00001, $sformatf("SDRAM_STATUS 0x%08x at the end, INIT_DONE alone", value));
+    spi_read(REG_SEAM_HEAD, value, "at the end");
+    check(value == 32'(sdram_key("seam_head")), $sformatf("SEAM_HEAD %0d, %0d expected", value, sdram_key("seam_head")));
+    spi_read(REG_SEAM_DROPS, value, "at the end");
+    check(value == 0, $sformatf("SEAM_DROPS %0d", value));
+    spi_read(REG_CAPTURE_OVERRUNS, value, "at the end");
+    check(value == 0, $sformatf("CAPTURE_OVERRUNS %0d", value));
+
+    for (int index = 0; index < int'(sdram_key("seam_head")); index++) begin
+      spi_write(REG_SEAM_INDEX, 32'(index), "at the end");
+      expected_fields[0] = sdram_key($sformatf("seam%0d_count", index)) & 64'hFFFF_FFFF;
+      expected_fields[1] = sdram_key($sformatf("seam%0d_count", index)) >> 32;
+      expected_fields[2] = sdram_key($sformatf("seam%0d_start", index));
+      expected_fields[3] = sdram_key($sformatf("seam%0d_end", index));
+      expected_fields[4] = sdram_key($sformatf("seam%0d_info", index));
+      for (int field_index = 0; field_index < 5; field_index++) begin
+        spi_read(REG_SEAM_COUNT_LO + field_index, fields[field_index], "at the end");
+        check(longint'(fields[field_index]) == expected_fields[field_index],
+              $sformatf("seam entry %0d %s 0x%08x, expected 0x%08x", index, names[field_index], fields[field_index],
+                        expected_fields[field_index]));
+      end
+      if (index == int'(sdram_key("seam_head")) - 1) begin
+        spi_read(REG_CAPTURE_FRONT, value, "at the end");
+        check(value == fields[3], $sformatf("CAPTURE_FRONT %0d, last entry ends at %0d", value, fields[3]));
+      end
+    end
+
+    // captured words at the pins of the part, through the host port
+    for (int index = 0; index < int'(sdram_key("reads")); index++) begin
+      host_access(1'b0, int'(sdram_key($sformatf("read%0d_address", index))), '0, word, control, "at the end");
+      check(longint'(word) == sdram_key($sformatf("read%0d_value", index)) && control[3:1] == 3'b000,
+            $sformatf("captured word 0x%06x reads 0x%04x, HOST_CTRL 0x%x, model 0x%04x",
+                      sdram_key($sformatf("read%0d_address", index)), word, control,
+                      sdram_key($sformatf("read%0d_value", index))));
+    end
+  endtask
