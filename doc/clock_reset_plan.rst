@@ -232,9 +232,9 @@ handshake of Section 5.
 Clock crossings
 ===============
 
-Every crossing of the image is listed below. Those marked built exist in
-``acq_io``. The others belong to units that are not built yet and must be
-implemented as stated. At release each one is bounded in the routed delays.
+Every crossing of the image is listed below. Those marked built exist in the
+RTL. The one not built must be implemented as stated. At release each one is
+bounded in the routed delays.
 
 .. table:: Table 4. Clock crossings
 
@@ -242,8 +242,8 @@ implemented as stated. At release each one is bounded in the routed delays.
    From          To                 Signal                    Status      Method
    ============  =================  ========================  ==========  ==========================================================================================================
    clk_adc       clk_dp             ADC samples               built       asynchronous FIFO, 512 entries in one DP16KD, Gray pointers, two-flop synchronizers, slip flagged
-   clk_dp        clk_sdram          capture samples, control  not built   asynchronous FIFO for capture data, request and acknowledge handshake for control and word access
-   clk_sdram     clk_dp             replay samples, status    not built   asynchronous FIFO for replay data, handshake for status
+   clk_dp        clk_sdram          capture samples, control  built       asynchronous FIFO of 512 x 36 in one DP16KD, one reset for both sides, request and acknowledge handshakes with held data for control and word access
+   clk_sdram     clk_dp             replay samples, status    built       asynchronous FIFO of 512 x 36 in one DP16KD, one reset for both sides, handshakes with held data for status
    clk_sdram     clk_dp             SDRAM DQ pins             built       two flops per bit into the SDRAM_DQ board-check register, not coherent
    clk_dp        clk_link           decision, status words    built       queue of 32-byte slots in one DP16KD, Gray slot pointers through two flops, slots never reset
    spi_sclk      clk_dp             register request          built       toggle request through two flops, data held stable

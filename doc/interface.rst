@@ -130,9 +130,10 @@ gives what each reset does at the ports.
                words wait in their queue and symbol packets in their buffers.
                A symbol packet that completes while seven packets of its
                carrier wait is dropped whole and counted in LINK_DROPS. After
-               the release the link waits 4 cycles, then sends any packet that
-               was cut short again from its first byte, then the rest, words
-               first.
+               the release the link waits 4 cycles, then sends the waiting
+               words first and then the symbol packets, each carrier's cut
+               packet again from its first byte ahead of that carrier's later
+               packets.
    clk_adc     No ADC sample is written to the ADC FIFO and the FIFO is cleared
                on both sides. The ADC path is reset alone only by the clock
                monitor after a clock fault, and its release starts a new epoch
@@ -514,8 +515,7 @@ time sends no word, although its STATUS and IRQ_STATUS bits are set.
 A symbol packet carries 64 consecutive derotated symbols of one carrier, and
 the carrier's packets follow its symbol grid without gaps. The count is that
 of the packet's first symbol. A symbol packet has no CRC. The link packs
-symbol packets, but the derotator that feeds it is not built yet, so this
-revision of the image sends none.
+symbol packets as the specification's Symbol output section states.
 
 .. table:: Table 14. Symbol packet (200 bytes)
 
@@ -588,8 +588,10 @@ packet boundary. While clk_link is in reset the link shows the abort marker,
 link_fs high with link_data 0xFF, which is never a packet type. The far end
 discards a packet in progress when link_fs rises inside it, and a packet whose
 CRC fails. The queue and the buffers keep their packets through the reset.
-After the release the link waits 4 cycles, then sends the packet that was cut
-short again from its first byte, then the rest in the usual order. A packet
+After the release the link waits 4 cycles and then serves its sources in the
+usual order, words first, so waiting words can leave before a symbol packet
+that the reset cut. A cut packet is sent again from its first byte, ahead of
+every later packet of its carrier. A packet
 is retired three clk_link cycles after its last byte has left the packer,
 once that byte has been at the pin for a whole cycle, and a reset before then
 sends the packet twice. A repeated word carries the same sequence number and
@@ -731,12 +733,10 @@ SDRAM
 =====
 
 The SDRAM ports follow the SDR SDRAM command protocol at 100 MHz, with
-sdram_clk forwarded from clk_sdram. The capture and replay units are not built
-yet, and until they are, their registers (0x101 to 0x1FF, Capture and replay
-registers below) read as 0 and ignore writes. The ports are then
-held idle, with sdram_cke low and sdram_cs_n high, and sdram_dq at high
-impedance. SDRAM_DQ (0x100) shows the levels on sdram_dq as sampled by their
-input registers.
+sdram_clk forwarded from clk_sdram. Capture and replay, their registers
+(0x101 to 0x125) and the rules that apply where accesses meet are given below
+and in the specification's SDRAM capture and replay section. SDRAM_DQ (0x100)
+shows the levels on sdram_dq as sampled by their input registers.
 
 SDRAM timing
 ------------

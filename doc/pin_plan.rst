@@ -274,11 +274,9 @@ change on the clock edge shown, a clock-to-output delay after it.
    core_sdram_dq_in       out    16     clk_sdram, rising  DQ sampled on the rising edge, registered
    =====================  =====  =====  =================  ========================================================
 
-The SDRAM controller is not built yet. Until it is, the top level ties the
-controller-side inputs to the idle command (CKE low, CS_N, RAS_N, CAS_N and
-WE_N high, DQM high, address 0, DQ not driven). The pins still come from real
-I/O registers, and core_sdram_dq_in must have a load, or synthesis removes
-the DQ input registers and the check of Section 8 fails.
+The SDRAM controller drives these ports. While clk_sdram is in reset the
+output registers hold the idle command (CKE low, CS_N, RAS_N, CAS_N and WE_N
+high, DQM high, DQ not driven).
 
 ADC capture
 ===========

@@ -688,22 +688,6 @@ BB, OBZ,       bidirectional, tristate output, output and input pad buffers
 OB, IB
 =============  ================================================================
 
-Not built yet
-=============
-
-The tests below wait for units that are not built. They are listed here and
-are not run.
-
-.. table:: Table 9. Tests waiting for units
-
-   ==========================================  ==================  ===============
-   Test                                        Waits for           Covers
-   ==========================================  ==================  ===============
-   capture across a clock loss, replay         SDRAM capture and   R8, R11
-   across the seam, replay from a nonzero      replay
-   page
-   ==========================================  ==================  ===============
-
 Checks of the checks
 ====================
 
@@ -715,7 +699,7 @@ whole design, each with one fault planted in a copy of the RTL or of the
 expectations. The table below lists the bad input that made each check
 fail.
 
-.. table:: Table 10. Bad inputs that failed the checks
+.. table:: Table 9. Bad inputs that failed the checks
 
    ==============================  ======================================================
    Check                           Bad input
@@ -808,7 +792,7 @@ SDRAM_STATUS.INIT_DONE before it starts adc_clk. The case's ``sdram.txt``
 gives the sample at which the host starts the replay, the start page, the
 page at which the host stops it and the outcome the model expects.
 
-.. table:: Table 11. SDRAM top-level runs
+.. table:: Table 10. SDRAM top-level runs
 
    ============  ================  ===================================================  ==========
    Run           Case              Shows                                                Covers
@@ -870,7 +854,7 @@ met an owed refresh and 10 HOST_ADDR writes during BUSY, and BUSY lasted
 The figures below were measured in one run of each, with the refresh
 interval at the part.
 
-.. table:: Table 12. SDRAM run figures
+.. table:: Table 11. SDRAM run figures
 
    ============  ===============  =================  ====================
    Run           Replayed words   Refresh interval   Run time, 4 in
@@ -893,7 +877,7 @@ the rule of the case, and S1, S2 and S8 run there with the buffer shortened
 to 8 pages. No top-level run laps the 32,768-page buffer, which would take
 0.84 s of capture.
 
-.. table:: Table 13. SDRAM capture and replay tests
+.. table:: Table 12. SDRAM capture and replay tests
 
    ====  ===============================================================  =====================  ==========================
    Case  Run                                                              Where                  Shows
@@ -942,7 +926,7 @@ Checks of the SDRAM runs
 Each new check was seen to fail once on a bad input, in a copy of the case
 or of the RTL in a build folder. The table lists the bad inputs.
 
-.. table:: Table 14. Bad inputs that failed the SDRAM checks
+.. table:: Table 13. Bad inputs that failed the SDRAM checks
 
    ================================  ===========================================================
    Check                             Bad input
