@@ -64,3 +64,31 @@ two cycles per symbol, and a symbol's correction has two symbol spacings
 (28 cycles less up to 3 of engine queueing) to return, against 17 used.
 Both routed logs reach the timing report and print no hold violation.
 Placement with the rest of the image was not run.
+
+## Units built or changed in the second stage
+
+Each unit below was placed and routed alone at 107 MHz for clk_dp (133 MHz
+for clk_sdram, 100 MHz for clk_link) on two or more seeds with the unit's
+own script, on the RTL of the commit named. The header test and the carrier
+search are the units of the first table, after their changes.
+
+| Unit | Command | RTL | Seed 1 | Seed 2 | More seeds |
+|---|---|---|---|---|---|
+| Carrier search with the clock-fault rules | `tb/unit/sof/ooc.sh 1 2 3 4` | 47c28cd | 117.56 MHz | 119.36 MHz | 118.62, 128.22 MHz |
+| Header test with the floor and line tests | `make -C tb/unit/hdr ooc` | 729ab37 | 124.5 MHz | 128.4 MHz | |
+| Link with four packet buffers, clk_dp / clk_link | by hand, no committed script | 160eafd | 162.4 / 196.9 MHz | 157.3 / 194.4 MHz | |
+| Clock monitor | by hand, no committed script | ffff59e | 146.8 MHz | 142.3 MHz | 152.4 MHz |
+| SDRAM controller, clk_sdram | `tb/unit/sdram/ooc.sh` | 1d1c5a6 | 213.6 MHz | 216.0 MHz | |
+| SDRAM capture and replay with the controller, clk_dp / clk_sdram | `tb/unit/replay/ooc.sh` | 9a1fb6c | 127.2 / 134.0 MHz | 129.4 / 139.4 MHz | |
+
+The header test's seed 1 figure of the first table (104.30 MHz) is replaced
+by 124.5 MHz, so every unit now meets 107 MHz on every seed run. The
+carrier search lost about 3 MHz on average against its first version, within
+its spread between seeds; its worst paths are in the prediction scan, not
+in the new fault logic. The reset copies and the replayed flag of 35e8d32
+were not run out of context. The cross-clock paths of the link and of the
+SDRAM units are not timed by nextpnr; they are bounded by the crossing
+check of the full place and route.
+The link and clock-monitor runs were made by hand with the pattern of
+`flow/ooc_chan.sh`; no script for them is committed, so those two figures
+cannot be rebuilt by one command.
