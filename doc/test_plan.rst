@@ -531,9 +531,20 @@ A stage whose input is missing fails with a message that names it, for
 example a file under ``rtl/`` that is not listed in ``flow/sources.f``, a
 missing top level, LPF or I/O check, or a missing case. ``make status``
 prints each stage as passed or failed and closes with ``N passed, M
-failed``. ``make pnr`` runs the full place and route and packs the
-bitstream, outside CI. ``make model-perf`` calls the model's performance
-runs, outside CI.
+failed``. ``make model-perf`` calls the model's performance runs, outside
+CI.
+
+``make pnr`` runs the full place and route on four seeds side by side and
+packs the bitstream of the committed seed, outside CI. Each seed runs under a
+time limit of 3,600 s and counts as failed when stopped by it.
+``flow/pnr_report.py`` reads the timing report and the log of each seed and
+fails the seed when a clock misses its target, when the log reports a hold
+violation (nextpnr prints the line "N Hold/min time violations" only when N is
+above zero), or when it cannot decide: no finished routing, no routed timing
+report, no normal end of the program, or a hold line it cannot parse.
+nextpnr checks hold only between flops of one clock, with the clock network's
+delay to each flop. ``make hold-demo`` places a shift register whose launch
+clock passes through a chain of LUTs, on which the check must fail.
 
 Netlist smoke run
 -----------------

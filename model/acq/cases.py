@@ -643,6 +643,7 @@ def top_cases(out):
              "arbitrary code word" % count, annotate=slow_header_load)
 
     top_fault_cases(out)
+    top_sdram_cases(out)
 
 
 def symbol_grid(results, truth, windows):
@@ -664,7 +665,6 @@ def symbol_grid(results, truth, windows):
                          "payload_symbol_present": [first + params.HEADER_SYMBOLS * step in present
                                                     for first in firsts]})
     return {"symbol_grid": carriers}
-    top_sdram_cases(out)
 
 
 # -----------------------------------------------------------------------------

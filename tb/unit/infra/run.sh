@@ -161,7 +161,7 @@ clock@acq_clock_monitor.sv@WINDOW_HIGH    = 80_005;@WINDOW_HIGH    = 80_010;
 clock@acq_clock_monitor.sv@DRAIN_CYCLES   = 128;@DRAIN_CYCLES   = 64;
 clock@acq_clock_monitor.sv@stopped || frequency || slip || path_reset@stopped || frequency || path_reset
 clock@acq_clock_monitor.sv@reset_sync && !hold && !releasing@reset_sync && !hold
-clock@acq_clock_monitor.sv@    if (rst || indication)\n      window_open <= 1'"'"'b0;@    if (rst)\n      window_open <= 1'"'"'b0;
+clock@acq_clock_monitor.sv@    if (rst || indication || stamps_held != 5'"'"'(SPAN_PERIODS))\n      window_open <= 1'"'"'b0;@    if (rst || stamps_held != 5'"'"'(SPAN_PERIODS))\n      window_open <= 1'"'"'b0;
 clock@acq_clock_monitor.sv@!drain_pending && &buffers_free@!drain_pending
 clock@acq_clock_monitor.sv@    divider <= divider + 1'"'"'b1;@    divider <= rst_adc ? 4'"'"'d0 : divider + 1'"'"'b1;
 clock@acq_clock_monitor.sv@causes        <= {slip, frequency, stopped};@causes        <= {slip, stopped, frequency};

@@ -33,13 +33,30 @@ module tb_acq_spi_regs;
   logic [23:0]                  bin_spacing;
   logic [15:0]                  hdr_threshold;
   logic [CARRIERS-1:0][31:0]    count_candidates, count_drops, count_merges, count_overlaps,
-                                count_locks, count_rejects, count_late;
+                                count_locks, count_rejects, count_late, count_locks_ignored;
   logic [31:0]                  count_decisions, count_late_decisions, count_link_drops;
   logic                         sample_valid = 1'b0, epoch_restart = 1'b0;
   logic [47:0]                  sample_count = '0;
   logic [7:0]                   epoch = 8'd5;
   logic                         slip = 1'b0, link_reset = 1'b0, link_test_active = 1'b0;
   logic                         event_clock_fault = 1'b0, event_epoch_start = 1'b0;
+
+  // SDRAM capture and replay, idle
+  logic                         capture_enable, replay_start, replay_stop, host_go, host_write;
+  logic                         seam_latch;
+  logic [1:0]                   capture_carrier;
+  logic [31:0]                  replay_start_page;
+  logic [23:0]                  host_address;
+  logic [15:0]                  host_wdata;
+  logic [6:0]                   seam_index;
+  logic [4:0]                   sdram_status = '0;
+  logic [31:0]                  capture_front = '0, capture_overruns = '0, seam_head = '0, seam_drops = '0;
+  logic [5:0]                   replay_status = '0;
+  logic [31:0]                  replay_page = '0, replay_seams = '0;
+  logic                         replay_done = 1'b0, host_busy = 1'b0, host_aborted = 1'b0;
+  logic [15:0]                  host_rdata = '0;
+  logic [47:0]                  seam_count = '0;
+  logic [31:0]                  seam_start = '0, seam_end = '0, seam_info = '0;
 
   // The pins pass through the I/O ring as on the board: MOSI through the
   // rising-edge input register, MISO from the SPI unit's own register through
@@ -144,6 +161,7 @@ module tb_acq_spi_regs;
       count_locks[c]      = 32'h1000_0008 + 32'(c) * 16;
       count_rejects[c]    = 32'h1000_0009 + 32'(c) * 16;
       count_late[c]       = (c == 3) ? running : 32'h1000_000A + 32'(c) * 16;
+      count_locks_ignored[c] = 32'h1000_000B + 32'(c) * 16;
     end
 
   assign count_decisions      = 32'h2000_0014;
@@ -273,6 +291,7 @@ module tb_acq_spi_regs;
       for (int offset = 4; offset <= 9; offset++)
         expected[carrier_address(c, offset)] = 32'h1000_0000 + 32'(c) * 16 + 32'(offset);
       if (c != 3) expected[carrier_address(c, 10)] = 32'h1000_000A + 32'(c) * 16;
+      expected[carrier_address(c, 11)] = 32'h1000_000B + 32'(c) * 16;
     end
   endtask
 
@@ -357,7 +376,7 @@ module tb_acq_spi_regs;
     check_all_registers();
     expect_register(15'h008, 0);
     expect_register(15'h017, 0);
-    expect_register(15'h02B, 0);
+    expect_register(15'h02C, 0);
     expect_register(15'h060, 0);
     expect_register(15'h7FFF, 0);
     write_register(15'h000, 32'hFFFF_FFFF);
