@@ -49,7 +49,10 @@ in the README.
          domains sent stale bytes and replayed                   link's word queue keeps its slot pointers     with an access right after (FIFO, ADC,    symbol packet can follow waiting
          samples.                                                through a link reset and resends a cut word   SPI and link unit tests; top-level        words and other carriers' packets,
                                                                  whole.                                        reset-dp, reset-link, link-resets,        which the Interface document does
-                                                                                                               reset-spi).                               not allow (open).
+                                                                                                               reset-spi, sdram-resets).                 not allow (open). At a clk_dp
+                                                                                                                                                         reset the cut capture burst writes
+                                                                                                                                                         zeros where the specification asks
+                                                                                                                                                         for DQM high (open).
    R8    Replay across a capture gap had wrong         serious   Seam table with address, epoch, count and     Top-level sdram-seam run: a clock stop    Passes: a header of each epoch
          counts.                                                 rate; replay flushes acquisition at each      ends segment 0, epoch 1 starts segment    replayed bit-exact in epoch and
                                                                  seam.                                         1, the replay from page 0 passes the      count, REPLAY_SEAMS 1, both seam
@@ -110,9 +113,9 @@ in the README.
          matched a delayed sample and blocked the                start, a stale head is dropped and counted,   fault runs.
          lock queue.                                             and a lock arriving at a full queue of 8 is
                                                                  counted.
-   R24   The symbol path needs 56 block RAMs, not the  moderate  The budget is stated in the specification:    Utilization of the full place and route.  See the README for the latest run.
-         plan's 24, near a crossbar that is already              48 for the delays, 4 packet buffers, 4 for
-         tight.                                                  tables.
+   R24   The symbol path needs 56 block RAMs, not the  moderate  The budget is stated in the specification:    Utilization of the full place and route.  116 of 208 DP16KD in run 05, which
+         plan's 24, near a crossbar that is already              48 for the delays, 4 packet buffers, 4 for                                              did not place (84.5 % of the COMB
+         tight.                                                  tables.                                                                                 cells used).
    R25   The packet buffer's reset and resend rules    moderate  Pointers are never reset, a clk_dp reset      Murphi model of the link packets; link    Passes; eight rules removed in
          were undefined; a link reset just after a               empties the buffers by handshake, a cut       unit bench; top-level reset-link run.     turn each fail the model.
          packet could repeat it.                                 packet is resent whole, and the far end

@@ -823,6 +823,10 @@ page at which the host stops it and the outcome the model expects.
                                    front and writes ahead of it in the bank that
                                    capture writes, HOST_ADDR written during BUSY,
                                    then the replay of sdram-replay
+   sdram-resets  top_sdram_replay  a clk_sdram reset in a capture burst with a host     S3
+                                   read waiting, a clk_dp reset in a later burst, a
+                                   host access after each, then the run of
+                                   sdram-replay from a PLL A reset
    ============  ================  ===================================================  ==========
 
 The model learns replay in ``model/acq/replay.py``. A captured segment holds
@@ -862,6 +866,39 @@ must clear within 6 us. One run gave 19 requests that met a burst, 6 that
 met an owed refresh and 10 HOST_ADDR writes during BUSY, and BUSY lasted
 3.42 us at most.
 
+PLL A resets clk_dp and clk_sdram together, and neither domain can be reset
+alone from the pins. In sdram-resets each reset is therefore reached alone by
+forcing the output register of its reset synchronizer in the I/O ring. The
+clk_sdram reset is asserted at word 217 of a capture burst, while a host read
+issued as that burst started waits for its end, and is held for one SPI read
+of SDRAM_STATUS (2.3 us). The pins must go to the idle command with CKE low
+and DQ released at once, the burst must end without BURST TERMINATE, and
+SDRAM_STATUS must show SDRAM_RESET. After the release HOST_CTRL must show
+ABORTED with BUSY clear, and SEAM_HEAD, CAPTURE_FRONT and entry 0's VALID must
+be 0. Once INIT_DONE is set again, the first host access writes a word and
+reads it back, a replay from a page recorded only before the reset is refused
+with NOT_FOUND, and capture opens entry 0 again at page 0. The lost contents
+themselves come from the SDRAM model, which drops them at the reset, so the
+run shows only that a page from before the reset can no longer be replayed.
+
+The clk_dp reset is held for 2 us from word 100 of a later capture burst. The
+burst must reach its 512th word and BURST TERMINATE, with captured data
+(nonzero words with DQM low) before word 108 and none from word 108 on. The
+first host access after the reset reads back a word written before it, since
+clk_sdram kept the SDRAM's contents. The registers must then hold their
+defaults, with SDRAM_STATUS at INIT_DONE alone and CAPTURE_CTRL, CAPTURE_FRONT,
+SEAM_HEAD, entry 0's VALID and REPLAY_STATUS at 0. The SDRAM model must have
+found no timing or protocol error through both resets. The vector is then
+stopped, PLL A is held for 2 us and the case runs whole, with every check of
+sdram-replay.
+
+The specification asks for DQM high on the words of that burst that the
+capture FIFO no longer supplies. The image writes them as zero with DQM low
+instead (Microarchitecture, SDRAM capture and replay), so the run accepts a
+word that is either masked or zero. In the run all 404 words after word 108
+were zero with DQM low, and none was masked. DQM high at a clk_dp reset is
+therefore not met by the image and not checked.
+
 The figures below were measured in one run of each, with the refresh
 interval at the part.
 
@@ -875,6 +912,7 @@ interval at the part.
    sdram-page    1                12.73 us           25 s
    sdram-seam    2 (one a seam)   12.73 us           46 s
    sdram-host    1                12.73 us           17 s
+   sdram-resets  1                12.72 us           29 s
    ============  ===============  =================  ====================
 
 Tests from the model check
@@ -899,10 +937,10 @@ to 8 pages. No top-level run laps the 32,768-page buffer, which would take
    S2    replay started on the oldest page in the cycle range in which    unit s2                OVERWRITTEN at once,
          capture begins the burst to that page's next lap, swept over                            never a newer sample
          the start's crossing
-   S3    capture, clk_sdram reset (PLL hook on the clk_sdram reset        unit s3                start refused with
-         alone), capture again, replay from page 0 and from a page                               NOT_FOUND or replay of
-         recorded only before the reset                                                          the new data only, table
-                                                                                                 empty after the reset
+   S3    capture, clk_sdram reset (PLL hook on the clk_sdram reset        unit s3, top-level     start refused with
+         alone), capture again, replay from page 0 and from a page        sdram-resets without   NOT_FOUND or replay of
+         recorded only before the reset                                   the replay from page   the new data only, table
+                                                                          0                      empty after the reset
    S4    replay started in the open segment, then capture disabled after  unit s4                the short last page is
          one sample of a page                                                                    cut at LAST, END
    S5    back-to-back capture and replay bursts with refresh falling due  unit basic, and every  refresh interval at the
@@ -928,8 +966,8 @@ to 8 pages. No top-level run laps the 32,768-page buffer, which would take
 
 The 8,192 refreshes in every 64 ms are not measured at the top level, whose
 runs last a few milliseconds. A clk_dp reset and a clk_sdram reset in
-mid-burst, with the first access after each, run only in the unit bench
-(dp_reset and s3), not at the top level.
+mid-burst, with the first access after each, run in the unit bench
+(dp_reset and s3) and in the top-level sdram-resets run.
 
 Checks of the SDRAM runs
 ------------------------
@@ -954,4 +992,8 @@ or of the RTL in a build folder. The table lists the bad inputs.
    host reads during capture         ``capture.txt`` all zero (sdram-host)
    BUSY within 6 us                  limit of 2 us (sdram-host)
    refresh interval at the part      limit of 11.8 us (sdram-host)
+   ABORTED at a clk_sdram reset      ABORTED never set at the link reset, in a copy of the RTL
+                                     (sdram-resets)
+   no data after a clk_dp reset      captured words written from the reset FIFO instead of
+                                     zero, in a copy of the RTL (sdram-resets)
    ================================  ===========================================================

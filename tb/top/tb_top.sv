@@ -922,7 +922,7 @@ module tb_top;
                    expected[2].size(), expected[3].size()));
 
     // watchdog over the whole run
-    timeout = real'(adc_words.size()) * ADC_PERIOD * (reset_domain == "dp" ? 2.2 : 1.1) + 6.0e9;
+    timeout = real'(adc_words.size()) * ADC_PERIOD * (reset_domain == "dp" || $test$plusargs("sdram=resets") ? 2.2 : 1.1) + 6.0e9;
     if (clock_event != "")
       timeout += real'(adc_after.size()) * ADC_PERIOD * 1.1 + clock_event_us * 1.0e6 + 3.0e9;
     fork

@@ -110,8 +110,52 @@
       ram.last_refresh   = -1.0e9;
       ram.burst_on       = 1'b0;
       for (int b = 0; b < 4; b++) ram.bank_open[b] = 1'b0;
+      burst_watch = 1'b0;
       sdram_resets++;
     end
+
+  // Write bursts as the part sees them. A burst that a clk_sdram reset cuts
+  // never reaches BURST TERMINATE or PRECHARGE, so burst_ended stays 0.
+  // Words that carry data (DQM low, nonzero) are counted before and after
+  // data_split.
+  bit burst_watch;
+  bit burst_ended;
+  int burst_number;
+  int burst_words;
+  int burst_masked;
+  int data_split;
+  int data_before;
+  int data_after;
+
+  always @(posedge ram_clk) begin
+    logic [3:0] command;
+    command = {ram_cs_n, ram_ras_n, ram_cas_n, ram_we_n};
+    if (ram_cke && burst_watch && (command == 4'b0110 || command == 4'b0010)) begin
+      burst_watch = 1'b0;
+      burst_ended = 1'b1;
+    end
+    if (ram_cke && command == 4'b0100) begin
+      burst_number++;
+      burst_words         = 0;
+      burst_masked        = 0;
+      burst_ended         = 1'b0;
+      burst_watch         = 1'b1;
+      data_split          = 512;
+      data_before         = 0;
+      data_after          = 0;
+    end
+    if (burst_watch) begin
+      if (ram_dqm != 2'b11 && ram_host_drive && ram_host_value != 16'h0000) begin
+        if (burst_words < data_split)
+          data_before++;
+        else
+          data_after++;
+      end
+      burst_words++;
+      if (ram_dqm == 2'b11)
+        burst_masked++;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Case
@@ -247,6 +291,172 @@
       return;
     read_sdram_case({case_dir, "/sdram.txt"});
     wait_sdram_init("before the vector");
+    if (sdram_scenario == "resets") begin
+      sdram_reset_run();
+      wait_sdram_init("after the resets");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // clk_sdram and clk_dp resets in mid-burst
+  // --------------------------------------------------------------------------
+
+  // PLL A resets clk_dp and clk_sdram together, so each reset is reached
+  // alone by forcing its synchronizer. The case's vector runs until both are
+  // done, and the run then starts again from a PLL A reset, as reset-dp does.
+  task automatic sdram_reset_run();
+    logic [31:0] value;
+    logic [31:0] control;
+    logic [15:0] word;
+    int unsigned front;
+    int          burst;
+    int          words_at_reset;
+    int          faults_before;
+    realtime     deadline;
+
+    faults_before = fault_words;
+    fork
+      send_vector(first_edge);
+    join_none
+
+    // clk_sdram reset with a capture burst at the part and a host read waiting
+    do spi_read(REG_CAPTURE_FRONT, front, "before the clk_sdram reset");
+    while (front < 8);
+    spi_write(REG_HOST_ADDR, 32'h000400, "before the clk_sdram reset");
+    @(posedge burst_watch);
+    spi_write(REG_HOST_CTRL, 32'h1, "before the clk_sdram reset");
+    #(200000.0);
+    burst          = burst_number;
+    words_at_reset = burst_words;
+    check(dut.core.host_busy && burst_watch,
+          $sformatf("host read BUSY and capture burst %0d at word %0d as clk_sdram is reset", burst, words_at_reset));
+    note($sformatf("clk_sdram reset alone at word %0d of a capture burst, front %0d", words_at_reset, front));
+    force dut.io.sdram_reset.chain = '1;
+    #(1000.0);
+    check({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm} == 7'b0111111 && !fpga_drive,
+          "sdram pins idle, CKE low and DQ released in the clk_sdram reset");
+    #(20000.0);
+    check(!burst_ended && burst_number == burst && words_at_reset < 512,
+          $sformatf("capture burst %0d cut after %0d words, no BURST TERMINATE", burst, burst_words));
+    spi_read(REG_SDRAM_STATUS, value, "during the clk_sdram reset");
+    check(value[1:0] == 2'b10, $sformatf("SDRAM_STATUS 0x%08x shows SDRAM_RESET during the reset", value));
+    release dut.io.sdram_reset.chain;
+
+    spi_read(REG_HOST_CTRL, control, "after the clk_sdram reset");
+    check(!control[0] && control[2], $sformatf("HOST_CTRL 0x%x after the clk_sdram reset, ABORTED expected", control));
+    spi_read(REG_SEAM_HEAD, value, "after the clk_sdram reset");
+    check(value == 0, $sformatf("SEAM_HEAD %0d after the clk_sdram reset", value));
+    spi_read(REG_CAPTURE_FRONT, value, "after the clk_sdram reset");
+    check(value == 0, $sformatf("CAPTURE_FRONT %0d after the clk_sdram reset", value));
+    spi_write(REG_SEAM_INDEX, 32'h0, "after the clk_sdram reset");
+    spi_read(REG_SEAM_COUNT_LO + 4, value, "after the clk_sdram reset");
+    check(!value[31], $sformatf("seam entry 0 INFO 0x%08x, VALID clear after the clk_sdram reset", value));
+    wait_sdram_init("after the clk_sdram reset");
+
+    // first access, then a page written only before the reset
+    host_access(1'b1, 32'h025855, 16'ha5c3, word, control, "after the clk_sdram reset");
+    host_access(1'b0, 32'h025855, '0, word, control, "after the clk_sdram reset");
+    check(word == 16'ha5c3 && control[3:1] == 3'b000,
+          $sformatf("first host access after the clk_sdram reset: wrote 0xa5c3, read 0x%04x, HOST_CTRL 0x%x", word, control));
+    spi_write(REG_REPLAY_START, front - 1, "after the clk_sdram reset");
+    spi_write(REG_REPLAY_CTRL, 32'h1, "after the clk_sdram reset");
+    deadline = $realtime + 100.0e6;
+    do spi_read(REG_REPLAY_STATUS, value, "after the clk_sdram reset");
+    while ((value[4] || value[5]) && $realtime < deadline);
+    check(!value[4] && !value[5] && value[3:0] == 4'd5,
+          $sformatf("replay from page %0d, recorded before the reset: REPLAY_STATUS 0x%08x, NOT_FOUND expected", front - 1,
+                    value));
+    spi_write(REG_REPLAY_CTRL, 32'h0, "after the refused start");
+
+    // capture starts again at page 0
+    do spi_read(REG_CAPTURE_FRONT, value, "after the clk_sdram reset");
+    while (value < 3);
+    spi_read(REG_SEAM_HEAD, value, "after the clk_sdram reset");
+    check(value == 1, $sformatf("SEAM_HEAD %0d once capture runs again", value));
+    spi_write(REG_SEAM_INDEX, 32'h0, "after the clk_sdram reset");
+    spi_read(REG_SEAM_COUNT_LO + 2, value, "after the clk_sdram reset");
+    check(value == 0, $sformatf("seam entry 0 START %0d after the clk_sdram reset", value));
+    spi_read(REG_SEAM_COUNT_LO + 4, value, "after the clk_sdram reset");
+    check(value[31:30] == 2'b10 && value[11:10] == 2'd0,
+          $sformatf("seam entry 0 INFO 0x%08x, open segment of carrier 0", value));
+
+    // clk_dp reset alone in a capture burst, with a word written ahead of it
+    host_access(1'b1, 32'h032021, 16'hc0de, word, control, "before the clk_dp reset");
+    @(posedge burst_watch);
+    #(1.0e6);
+    burst          = burst_number;
+    words_at_reset = burst_words;
+    note($sformatf("clk_dp reset alone at word %0d of a capture burst", words_at_reset));
+    force dut.io.dp_reset.chain = '1;
+    data_split      = words_at_reset + 8;
+    words_close     = $realtime + 250000.0;
+    status_sequence = 0;
+    irq_enabled     = 1'b0;
+    expect_status(FLAG_EPOCH, 0, 0, 0);
+    #(2.0e6);
+    release dut.io.dp_reset.chain;
+    deadline = $realtime + 10.0e6;
+    while (burst_watch && $realtime < deadline)
+      #(10000.0);
+    note($sformatf("capture burst %0d: %0d words, %0d with DQM high, %0d data words before the reset, %0d after",
+                   burst, burst_words, burst_masked, data_before, data_after));
+    check(burst_ended && burst_number == burst && burst_words == 512 && data_before > 0 && data_after == 0,
+          $sformatf("capture burst %0d ran to its end, no data written after the clk_dp reset: ended %b, %0d words, %0d data words before word %0d, %0d after",
+                    burst, burst_ended, burst_words, data_before, data_split, data_after));
+    #(3.0e6);
+
+    host_access(1'b0, 32'h032021, '0, word, control, "after the clk_dp reset");
+    check(word == 16'hc0de && control[3:1] == 3'b000,
+          $sformatf("first host access after the clk_dp reset read 0x%04x, HOST_CTRL 0x%x, 0xc0de written before", word,
+                    control));
+    check_defaults("after the clk_dp reset alone");
+    spi_read(REG_SDRAM_STATUS, value, "after the clk_dp reset");
+    check(value == 32'h1, $sformatf("SDRAM_STATUS 0x%08x after the clk_dp reset, INIT_DONE alone", value));
+    spi_read(REG_CAPTURE_CTRL, value, "after the clk_dp reset");
+    check(value == 0, $sformatf("CAPTURE_CTRL 0x%08x after the clk_dp reset", value));
+    spi_read(REG_CAPTURE_FRONT, value, "after the clk_dp reset");
+    check(value == 0, $sformatf("CAPTURE_FRONT %0d after the clk_dp reset", value));
+    spi_read(REG_SEAM_HEAD, value, "after the clk_dp reset");
+    check(value == 0, $sformatf("SEAM_HEAD %0d after the clk_dp reset", value));
+    spi_write(REG_SEAM_INDEX, 32'h0, "after the clk_dp reset");
+    spi_read(REG_SEAM_COUNT_LO + 4, value, "after the clk_dp reset");
+    check(!value[31], $sformatf("seam entry 0 INFO 0x%08x, VALID clear after the clk_dp reset", value));
+    spi_read(REG_REPLAY_STATUS, value, "after the clk_dp reset");
+    check(value == 0, $sformatf("REPLAY_STATUS 0x%08x after the clk_dp reset", value));
+    check(ram.errors == 0, $sformatf("SDRAM model: %0d timing or protocol errors through both resets", ram.errors));
+
+    // stop the vector, then the whole case from a PLL A reset
+    foreach (expected[carrier])
+      expected[carrier].delete();
+    adc_abort = 1'b1;
+    wait (!adc_active);
+    deadline = $realtime + 100.0e6;
+    while (fault_words == faults_before && $realtime < deadline)
+      #(1.0e6);
+    check(fault_words == faults_before + 1, "fault status word of the stop after the SDRAM resets");
+    hold_pll(PLL_A_KHZ, 1'b1);
+    #(2.0e6);
+    hold_pll(PLL_A_KHZ, 1'b0);
+    epoch_words_at_reset = epoch_words;
+    symbols_after_reset  = symbols_checked;
+    #(3.0e6);
+    status_sequence = 0;
+    irq_enabled     = 1'b0;
+    expect_status(FLAG_EPOCH, 0, 0, 0);
+    words_close = -1.0;
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      read_expected(carrier, $sformatf("%s/expected_c%0d.txt", case_dir, carrier));
+      words_received[carrier] = 0;
+      last_word[carrier]      = '0;
+      last_word_end[carrier]  = 0.0;
+      symbol_expected[carrier].delete();
+      last_symbol_packet[carrier].delete();
+      decision_firsts[carrier].delete();
+      packet_firsts[carrier].delete();
+      read_expected_symbols(carrier, $sformatf("%s/expected_sym_c%0d.txt", case_dir, carrier));
+    end
+    configure("after the SDRAM resets");
+    arm_irq("after the SDRAM resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -256,7 +466,7 @@
   task automatic sdram_traffic();
     case (sdram_scenario)
       "":       ;
-      "replay": sdram_replay_run();
+      "replay", "resets": sdram_replay_run();
       "host":   begin
         sdram_host_run();
         sdram_replay_run();

@@ -3,10 +3,15 @@
 Four-carrier frame-acquisition image for a very-low-SNR satellite terminal
 board, in SystemVerilog, on an LFE5U-85F-8BG554C (speed grade 8). Each of four
 carriers (5, 2.5 or 1.25 Msym/s) is channelized from one 40 Msps complex ADC
-stream, its frame headers are found by a start-of-frame search, tested against
-every code word of the MODCOD table at four frequency bins, and each lock leaves
-as a decision word on the LVDS decoder link. The Python model in `model/` is the
-reference for every arithmetic step, and the RTL matches it bit for bit.
+stream, its frame headers are found by a start-of-frame search and tested
+against every code word of the MODCOD table at four frequency bins. Each lock
+leaves as a decision word on the LVDS decoder link, and the carrier's symbols,
+delayed by 1 ms plus one header and derotated with their own frame's decision
+by a phase-tracking loop, leave in symbol packets. A clock monitor holds the
+ADC path on a lost or off-frequency ADC clock and starts a new epoch after it
+returns, and an SDR SDRAM records one carrier for replay into its acquisition
+path. The Python model in `model/` is the reference for every arithmetic step,
+and the RTL matches it bit for bit.
 
 ## Test command
 
@@ -16,29 +21,34 @@ bash .ci/run
 
 This is what CI runs. It checks the tools, installs pytest and numpy, and runs
 `make test`: Verilator lint of the whole RTL, the model's pytest suite, the unit
-testbenches, the self-checking top-level testbench (15 runs), yosys synthesis of
-the whole design, nextpnr-ecp5 packing for the device with the I/O check, and the
-planted-bug check. It closes with a line `N passed, M failed`.
+testbenches (with their own planted faults), the self-checking top-level
+testbench (29 runs), yosys synthesis of the whole design, nextpnr-ecp5 packing
+for the device with the I/O check, and the planted-bug check. It closes with a
+line `N passed, M failed`.
 
 Full-size runs are make targets outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | place and route on seeds 2 (committed), 1, 3 and 4, figures, placement picture and bitstream |
-| `make model-perf` | the model's acquisition campaign (about 36 minutes on 8 cores) |
-| `make model` | the Murphi model of the link's decision-word queue (needs the Debian package rumur) |
+| `make pnr` | place and route (router1) on seeds 2 (committed), 1, 3 and 4, at most 3,600 s per seed; clocks, hold, crossings, placement picture and bitstream |
+| `make hold-demo` | a shift register with a skewed clock, on which the hold check of `make pnr` must fail |
+| `make model-perf` | the model's acquisition campaign and the symbol-loop campaign (about 40 minutes on 8 cores) |
+| `make model` | the Murphi models of the link's word queue, the link's symbol packets and SDRAM capture and replay (needs the Debian package rumur) |
 | `make coverage` | the top-level runs with line coverage, 90 % of the RTL's line points required |
+| `make tb-reacq-full` | reacquisition of four 1.25 Msym/s carriers after a clock stop, full length |
+| `make netlist-smoke` | the smoke run on the synthesized netlist (about an hour to build) |
+| `make four-state` | an Icarus run of the elaborated RTL with every flop unknown at start, checking the control outputs after reset |
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | frame, arithmetic of every unit, candidate rules, decision, link, clock loss |
-| `doc/interface.rst` | ports, SPI transactions, register map, link packets, resets |
+| `doc/specification.rst` | frame, arithmetic of every unit, candidate rules, decision, link, SDRAM capture and replay, symbol output, clock loss |
+| `doc/interface.rst` | ports, SPI transactions, register map, link packets, SDRAM, resets, interface timing budgets |
 | `doc/microarchitecture.rst` | units and the ports between them |
 | `doc/pin_plan.rst` | pins and banks, derived from the Trellis database |
-| `doc/clock_reset_plan.rst` | PLLs, domains, crossings, resets, clock-loss timing |
-| `doc/performance.rst` | the model's acquisition figures |
+| `doc/clock_reset_plan.rst` | PLLs, domains, crossings, resets, clock monitor |
+| `doc/performance.rst` | the model's acquisition and phase-tracking figures |
 | `doc/test_plan.rst` | what each test shows and where it runs |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 
@@ -46,52 +56,53 @@ Run records are in `runs/`.
 
 ## Status
 
-Figures below name the run and commit that made them. The RTL, the source
-list and the LPF have not changed since ea4f244, so the place-and-route
-figures of that commit hold for this one.
+Figures below name the run and commit that made them.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| At least 99 % correct MODCOD decisions over 10,000 frames at -10 dB | 99.95 % (10,075 of 10,080), 95 % lower bound 99.90 % | `runs/model-perf/05-full.md`: model of 4f2156a with the register defaults of cee4161 |
+| At least 99 % correct MODCOD decisions over 10,000 frames at -10 dB | 99.95 % (10,075 of 10,080), 95 % lower bound 99.90 % | `runs/model-perf/09-full.md`, d4c0fe3 |
 | Under one false lock per 1,000 noise-only windows | 0 in 30,368 windows, 95 % upper bound 9.9e-5 | same |
-| True position among the three candidates, cold start | 2,800 of 2,800 | same |
+| Under one lock per 1,000 payload windows at the highest operating Es/N0 (+20 dB) | 0 in 5,221 windows, 95 % upper bound 5.7e-4 | same |
 | Cold-start first-frame success | 99.89 % (2,797 of 2,800) | same |
-| Reacquisition within 50 ms after a clock return at 1.25 Msym/s (model, 1 ms validation assumed) | largest 17.1 ms of 1,600 carriers | same |
-| False candidates below 0.5 per ms per carrier at 5 Msym/s on noise | 0.30 per ms | same |
-| RTL bit-exact to the model | every decision word of the 15 top-level runs, every unit case | `.ci/run` at c737edf |
-| Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 162 us (full-load case, K = 35, 16 of 24 buffers busy); 24 windows drain in 769 us at K = 35 in the header-test unit | top-level testbench at 1d4b91f, header-test unit at a22cd4c |
-| Every port on its pin and I/O standard, registered in its I/O cell | 69 ports pass `flow/check_io.py` after packing | `.ci/run` at c737edf |
-| Planted bugs caught | 4 of 4 (one in the LPF) | `.ci/run` at c737edf |
-| Out-of-context timing a third above 80 MHz (107 MHz) | channelizer 150.6 / 149.7 MHz, carrier search 121.0 / 121.3 MHz (seeds 1 / 2) | `runs/ooc/record.md`, a22cd4c |
-| CI time | 569 s for `.ci/run` on a clean clone | c737edf |
-| Testbench line coverage of the RTL at least 90 % | 91.0 % of Verilator line points (465 of 511) | `runs/coverage/record.md`, 40cea5c |
-| Every clock met on the committed seed and on one other | clk_dp 92.20 MHz on seed 2 (committed) and 92.75 MHz on seed 3; clk_link, clk_sdram, adc_clk and spi_sclk with wide margins | `runs/pnr/03-closed/record.md`, ea4f244 |
-| Clock crossings bounded in the routed delays | every crossing within one period of its receiving clock, largest 3.90 ns | same |
-| Utilization of the full image | 54,600 LUT (65.3 %), 49,057 FF, 57 DP16KD, 80 MULT18X18D | same |
+| Reacquisition within 50 ms after a clock return at 1.25 Msym/s | model: largest 17.1 ms of 1,600 carriers; RTL at the pins: 16.2 ms worst of four carriers | same; `runs/reacq/record.md` |
+| RTL bit-exact to the model | every decision word and symbol packet of the 29 top-level runs, every unit case | top-level testbench at 7b1372e |
+| Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 502 us (the R1 load at K = 35: every buffer the reserve allows holds a complete window when the 1.25 Msym/s header ends) | same (queue-load run) |
+| Stopped ADC clock flagged within 10 us | 0.94 us from the last edge to irq_n | same (clock-stop run) |
+| Clock 0.5 % or more off frequency flagged within 10 us | 1 % slow in 3.4 us, 0.5 % fast in 6.1 us, at irq_n | same (clock-slow, clock-fast) |
+| Symbol packets of four carriers at 5 Msym/s with coinciding headers | every packet bit-exact, link 83.4 % busy at the pins, worst decision 106 us | same (link-load run) |
+| No symbol packet dropped outside a link reset; drops counted | LINK_DROPS equal to the packets missing at the far end in the link-reset runs, 0 elsewhere | same |
+| Far-end counter of the link test counts planted errors | exactly 4 of 4 planted on the pins | same (link-errors run) |
+| Out-of-context timing a third above the clock (107 MHz) | every unit on every seed run: channelizer 150.6 / 149.7, carrier search 117.6 / 119.4, header test 124.5 / 128.4, symbol path 129.4 / 132.7 MHz | `runs/ooc/record.md` |
+| Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model` at 9a1fb6c |
+| External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
+| Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
 
 ### Open
 
 | Target | Best figure | Run |
 |---|---|---|
-| Every seed routes and meets 80 MHz | seeds 1 and 4 did not finish routing (about 130,000 and 156,000 arcs left after 1,600 s, placement estimates 63.9 and 54.1 MHz) | `runs/pnr/03-closed/record.md`, ea4f244 |
-| Header test out of context at 107 MHz on both seeds | 104.30 MHz on seed 1, 115.46 MHz on seed 2 | `runs/ooc/record.md`, a22cd4c (before the symbol-address fix) |
-| Hold timing | not analysed: nextpnr-ecp5 0.11.1 prints no hold analysis | |
+| Every clock met on the committed seed and one other, hold too, and every seed routes | the full image does not place: 70,695 of 83,640 COMB cells (84.5 %), so the static placer cannot reach its 70 % target density and stops converging, and the heap placer needs 1,219 s for its first iteration. Before the symbol, SDRAM and clock-monitor units, run 03 met 80 MHz on seeds 2 and 3 (92.2 / 92.8 MHz) | `runs/pnr/05-full-image/record.md`, 7b1372e; `runs/pnr/03-closed/record.md`, ea4f244 |
+| No hold violation after routing | no seed of the full image routed; run 04 (router2, ea4f244) had none on all four seeds | `runs/pnr/04-control-nets/record.md` |
+| Clock crossings bounded in the routed delays | not measured on the full image; largest 3.90 ns in run 03 and 4.18 ns in run 04 on the smaller image | same |
+| Smoke test on the synthesized netlist | passed on the netlist of the morning's tree (163 checks), not on the final image | `make netlist-smoke`, working tree before d4c0fe3 |
+| Short four-state run shows no unknown control output after reset | see Known issues | `make four-state` |
 
 ## Known issues
 
 | Item | State and reason |
 |---|---|
-| Hold timing | not checked: nextpnr-ecp5 0.11.1 prints no hold analysis |
-| External interface timing budgets (ADC, link, SDRAM, SPI pins) | not written; the SPI turnaround is derived in the interface document, the others need the parts' data sheets |
-| Per-carrier order of decision words | the header test sends words in decision order; a window opened late from the ring that completes after a later window of the same carrier is decided would send its word second, while the model orders by the header's last sample. No case has shown it |
-| Derotator and symbol packets | not built; the rule that each frame is derotated with its own decision from its first symbol (1 ms plus one header of delay in block RAM) is in the specification |
-| Clock monitor (stopped clock within 1.1 us, 0.5 % error within 10 us, continuous +-50 ppm check, FIFO slip as a fault) | not built; the timing is in the clock and reset plan and the clock-fault rule is in the specification and the model. The ADC path is never held and no status word reports a clock event |
-| SDRAM capture and replay | not built; its pins are real and registered in their I/O cells, the DQ inputs are readable through the SDRAM_DQ register. Its replay protocol is to be model-checked before its RTL |
-| Icarus four-state run | not run: Icarus 13 does not accept the unpacked array parameters of the generated package |
-| Netlist smoke test, release runs from a clean checkout | not run yet |
+| Hold across clocks | nextpnr-ecp5 0.11.1 checks hold only within one clock, so the crossings rely on their synchronizers and the crossing budget; a clock made in LUTs would be related with the wrong sign (`make hold-demo`) |
+| First frame after acquisition at -10 dB | the loop starts from the header test's bin and a 64-symbol phase estimate, so the first frame's payload phase error is 40 to 69 degrees RMS; steady state is 6.5 to 7 degrees. The decoder refines the phase and does fine timing, as the specification states |
+| Fractional symbol timing | not corrected: the on-time sample can be a quarter symbol off, 0.99 dB of SINR at -10 dB |
+| Symbol loop at +20 dB | the loop campaign stops at +15 dB; its gains scale with Es/N0 |
+| Link reset and cut packet order | after a link reset, waiting words leave before a symbol packet that the reset cut; the interface document states this order, each carrier's packets stay in order and nothing is lost |
+| clk_dp and clk_sdram resets in mid-burst | shown in the replay unit bench only, not at the top level |
+| Release race at an effect count | a decision arriving in the cycle of its buffer's release is counted late by the carrier while the word is still sent; only reachable when the header test is overloaded |
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
-| Side-peak locks at -10 dB | 4 in 12,880 headers in the campaign: an SOF side peak one segment from the header, at 0.26 to 0.31 of the header's M, survives the overlap rule's quarter test |
-| Locks on payload above +20 dB | 1 to 2 in 240 frames in the model at +20 and +30 dB with the default SOF threshold |
-| Area against the customer's estimates | channelizer about 2,800 LUT4 and 12 multipliers per carrier (estimate 2,200 and 10), carrier search about 5,200 per carrier; the window buffers use 24 DP16KD, not 48, because only on-time samples are kept |
+| Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
+| PLL lock status register | not built; the PLL locks reset their domains but are not readable |
+| Out-of-context scripts | the link and clock-monitor figures were run by hand and have no committed script |
+| Area against the customer's estimates | 70,695 COMB cells (84.5 %), 60,228 FF, 116 DP16KD and 90 MULT18X18D in run 05, against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The channelizers, carrier searches and header test are each well over their estimates, and the symbol path needs 56 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols. This is what keeps the image from placing |
+| SDRAM words after a clk_dp reset in mid-burst | the rest of the burst is written as zeros, not masked with DQM as the specification states, because the controller has no mask input; no replay reaches those words (sdram-resets run) |
