@@ -49,6 +49,7 @@ LUTs, 64 %.
 
 The fix is less logic, not placer settings: the units over their estimates
 are the channelizers, the carrier searches and the header test (see the
-out-of-context record). A synthesis without wide-LUT muxes (`-nowidelut`)
-was started at the end of this run to see whether it frees COMB cells; its
-figures are in the README when they exist.
+out-of-context record). A synthesis of the same RTL without wide-LUT muxes
+(`synth_ecp5 -nowidelut`, key e5af928e1b94c96b) gave 38,800 LUT4 and 10,623
+CCU2C against 38,609 and 10,620, so it frees nothing and the flow keeps the
+default mapping. It was not placed.
