@@ -77,6 +77,7 @@ Figures below name the run and commit that made them.
 | Out-of-context timing a third above the clock (107 MHz) | every unit on every seed run: channelizer 150.6 / 149.7, carrier search 117.6 / 119.4, header test 124.5 / 128.4, symbol path 129.4 / 132.7 MHz | `runs/ooc/record.md` |
 | Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model` at 9a1fb6c |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
+| Testbench line coverage of the RTL at least 90 % | 91.8 % of Verilator line points (808 of 880), 30 runs | `runs/coverage/record.md`, 0718148 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
 
 ### Open

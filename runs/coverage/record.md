@@ -49,3 +49,63 @@ The lowest file is the SOF correlator, whose unreached points are constant
 functions that Verilator evaluates at elaboration, not logic. The unreached
 points of the lanes (80.6 %) and of the channelizer (80.0 %) were not
 examined one by one; rate 1 (2.5 Msym/s) appears in no top-level case.
+
+## Second stage, 30 runs
+
+`make coverage` at commit 0718148 (RTL of 7b1372e), with the 30 top-level
+runs of that commit, the build given `-Wno-UNOPTFLAT` because the coverage
+instrumentation makes Verilator report the SDRAM scheduler's command
+handshake as a combinational loop (a simulation-speed warning; the normal
+build does not report it). Every run passed.
+
+    RTL total: 808 of 880 line points, 91.8 %   (target 90 %)
+
+Per file:
+
+    file                                      points     hit  percent
+    rtl/generated/acq_pkg.sv                       -       -  package
+    rtl/generated/acq_sym_pkg.sv                   -       -  package
+    rtl/sof/acq_sof_pkg.sv                         -       -  package
+    rtl/sdram/acq_sdram_pkg.sv                     -       -  package
+    rtl/generated/acq_code_rom.sv                  2       2   100.0%
+    rtl/generated/acq_mix_rom.sv                   2       2   100.0%
+    rtl/chan/acq_chan_agc.sv                      28      25    89.3%
+    rtl/chan/acq_chan_halfband.sv                 20      17    85.0%
+    rtl/chan/acq_chan_matched.sv                  29      26    89.7%
+    rtl/chan/acq_channelizer.sv                   18      15    83.3%
+    rtl/hdr/acq_hdr_crossbar.sv                   13      13   100.0%
+    rtl/hdr/acq_hdr_decision.sv                   17      17   100.0%
+    rtl/hdr/acq_hdr_lane.sv                       36      29    80.6%
+    rtl/hdr/acq_header_test.sv                    83      82    98.8%
+    rtl/infra/acq_adc_input.sv                     5       5   100.0%
+    rtl/infra/acq_async_fifo.sv                   13      13   100.0%
+    rtl/infra/acq_clock_monitor.sv                24      24   100.0%
+    rtl/infra/acq_crc8.sv                          2       2   100.0%
+    rtl/infra/acq_link.sv                         40      40   100.0%
+    rtl/infra/acq_link_symbols.sv                 22      22   100.0%
+    rtl/infra/acq_regs.sv                         76      72    94.7%
+    rtl/infra/acq_spi.sv                          21      20    95.2%
+    rtl/io/acq_io.sv                               0       0     none
+    rtl/io/acq_reset_sync.sv                       2       2   100.0%
+    rtl/sdram/acq_sdram_ctrl.sv                   34      31    91.2%
+    rtl/sdram/acq_sdram_handshake.sv               7       7   100.0%
+    rtl/sdram/acq_sdram_capture.sv                21      21   100.0%
+    rtl/sdram/acq_sdram_presenter.sv              65      49    75.4%
+    rtl/sdram/acq_sdram_scheduler.sv              32      30    93.8%
+    rtl/sdram/acq_sdram_replay.sv                  8       8   100.0%
+    rtl/sof/acq_carrier_search.sv                  9       9   100.0%
+    rtl/sof/acq_sof_cordic.sv                      3       3   100.0%
+    rtl/sof/acq_sof_correlator.sv                 16       6    37.5%
+    rtl/sof/acq_sof_detector.sv                   46      44    95.7%
+    rtl/sof/acq_sof_ram_sdp.sv                     1       1   100.0%
+    rtl/sof/acq_sof_ram_tdp.sv                     2       2   100.0%
+    rtl/sof/acq_sof_ring.sv                        1       1   100.0%
+    rtl/sof/acq_window_control.sv                 68      62    91.2%
+    rtl/sof/acq_window_store.sv                   12      11    91.7%
+    rtl/sym/acq_sym_delay.sv                       9       8    88.9%
+    rtl/sym/acq_sym_engine.sv                     21      18    85.7%
+    rtl/sym/acq_sym_carrier.sv                    42      41    97.6%
+    rtl/sym/acq_sym_estimate.sv                   17      16    94.1%
+    rtl/sym/acq_symbol_path.sv                    10       9    90.0%
+    rtl/core/acq_core.sv                           3       3   100.0%
+    rtl/core/ehime_acq_top.sv                      0       0     none
