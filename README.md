@@ -22,7 +22,7 @@ bash .ci/run
 This is what CI runs. It checks the tools, installs pytest and numpy, and runs
 `make test`: Verilator lint of the whole RTL, the model's pytest suite, the unit
 testbenches (with their own planted faults), the self-checking top-level
-testbench (29 runs), yosys synthesis of the whole design, nextpnr-ecp5 packing
+testbench (30 runs), yosys synthesis of the whole design, nextpnr-ecp5 packing
 for the device with the I/O check, and the planted-bug check. It closes with a
 line `N passed, M failed`.
 
@@ -67,7 +67,7 @@ Figures below name the run and commit that made them.
 | Under one lock per 1,000 payload windows at the highest operating Es/N0 (+20 dB) | 0 in 5,221 windows, 95 % upper bound 5.7e-4 | same |
 | Cold-start first-frame success | 99.89 % (2,797 of 2,800) | same |
 | Reacquisition within 50 ms after a clock return at 1.25 Msym/s | model: largest 17.1 ms of 1,600 carriers; RTL at the pins: 16.2 ms worst of four carriers | same; `runs/reacq/record.md` |
-| RTL bit-exact to the model | every decision word and symbol packet of the 29 top-level runs, every unit case | top-level testbench at 7b1372e |
+| RTL bit-exact to the model | every decision word and symbol packet of the 30 top-level runs, every unit case | top-level testbench at 0718148 |
 | Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 502 us (the R1 load at K = 35: every buffer the reserve allows holds a complete window when the 1.25 Msym/s header ends) | same (queue-load run) |
 | Stopped ADC clock flagged within 10 us | 0.94 us from the last edge to irq_n | same (clock-stop run) |
 | Clock 0.5 % or more off frequency flagged within 10 us | 1 % slow in 3.4 us, 0.5 % fast in 6.1 us, at irq_n | same (clock-slow, clock-fast) |
