@@ -156,7 +156,7 @@ $(BUILD)/unit/%.ok:
 # clock events near the start of the edge-fault case share that case.
 TOP_RUNS := smoke coincide latency latency-k35 low-snr high-snr tracking full-load drift stall spi-length reset-dp reset-link reset-spi link-test \
             clock-stop clock-slow clock-fast reset-adc reacq \
-            sdram-replay sdram-seam sdram-page sdram-host \
+            sdram-replay sdram-seam sdram-page sdram-host sdram-resets \
             short-frames link-load queue-load link-resets link-errors
 
 TOP_CASE_smoke        := top_smoke
@@ -200,6 +200,8 @@ TOP_CASE_sdram-page   := top_sdram_page
 TOP_ARGS_sdram-page   := +sdram=replay +seed=26
 TOP_CASE_sdram-host   := top_sdram_replay
 TOP_ARGS_sdram-host   := +sdram=host +seed=32
+TOP_CASE_sdram-resets := top_sdram_replay
+TOP_ARGS_sdram-resets := +sdram=resets +seed=33
 TOP_CASE_short-frames := top_short_frames
 TOP_ARGS_short-frames := +symbol_grid +seed=27
 TOP_CASE_link-load    := top_link_load
@@ -358,7 +360,7 @@ COV_DIR := $(BUILD)/coverage/$(TB_KEY)
 coverage:
 	$(call check_sources,coverage)
 	@mkdir -p $(COV_DIR)
-	$(TB_CMD) --coverage-line -j $(JOBS) -Mdir $(COV_DIR)/obj -o tb_top > $(COV_DIR)/build.log 2>&1 || { cat $(COV_DIR)/build.log; exit 1; }
+	$(TB_CMD) --coverage-line -Wno-UNOPTFLAT -j $(JOBS) -Mdir $(COV_DIR)/obj -o tb_top > $(COV_DIR)/build.log 2>&1 || { cat $(COV_DIR)/build.log; exit 1; }
 	@$(foreach run,$(TOP_RUNS),$(COV_DIR)/obj/tb_top $(SIM_RUN) +case=tests/cases/$(TOP_CASE_$(run)) $(TOP_ARGS_$(run)) +verilator+coverage+file+$(COV_DIR)/$(run).dat > $(COV_DIR)/$(run).log 2>&1 & ) wait
 	@for run in $(TOP_RUNS); do grep -qE '^[0-9]+ passed, 0 failed$$' $(COV_DIR)/$$run.log || { echo "coverage: run $$run failed, log $(COV_DIR)/$$run.log"; exit 1; }; done
 	verilator_coverage --write $(COV_DIR)/merged.dat $(addprefix $(COV_DIR)/,$(addsuffix .dat,$(TOP_RUNS)))
