@@ -370,34 +370,46 @@ coverage:
 # Smoke run on the synthesized netlist, outside CI
 # ----------------------------------------------------------------------------
 
-# The synth stage's netlist runs the smoke case of the top-level testbench
-# with yosys's ECP5 models. The PLL, clock buffer and DDR registers, which
-# yosys does not model, take the project's models as in the RTL runs. The
-# models of tb/netlist come first and replace yosys's block RAM black box and
-# its pad, which Verilator rejects, so exactly those two are declared twice.
+# The synth stage's netlist, or the one that NETLIST_JSON names, runs the
+# smoke case of the top-level testbench with yosys's ECP5 models. The PLL,
+# clock buffer and DDR registers, which yosys does not model, take the
+# project's models as in the RTL runs. The models of tb/netlist come first and
+# replace yosys's block RAM black box and its pad, which Verilator rejects, so
+# exactly those two are declared twice in different places. Verilator 5.046
+# reads yosys's cells_ff.vh and cells_io.vh twice through -I, which declares
+# their modules twice at one place, and those are not counted. The wrapper that gives the netlist the
+# top level's name and the nets that the testbench reads is generated from
+# the testbench and the netlist.
+NETLIST_JSON   ?= $(SYNTH_JSON)
+NETLIST_SYNTH  := $(notdir $(patsubst %/,%,$(dir $(NETLIST_JSON))))
 NETLIST_MODELS := tb/models/ecp5_sim_pkg.sv tb/models/EHXPLLL.sv tb/models/DCCA.sv tb/models/IDDRX1F.sv \
                   tb/models/ODDRX1F.sv tb/models/sdram_model.sv $(sort $(wildcard tb/netlist/*.sv))
 NETLIST_CMD    := $(VERILATOR) $(SIM_FLAGS) -Wno-fatal --top-module tb_top -Itb/top -I$(YOSYS_LIB) \
                   $(NETLIST_MODELS) $(YOSYS_LIB)/cells_sim_ecp5.v
-NETLIST_KEY    := $(call digest,$(NETLIST_MODELS) $(TB_SRC) $(wildcard tests/cases/top_smoke/*),$(NETLIST_CMD) $(SYNTH_KEY) $(SIM_RUN) $(TOP_ARGS_smoke))
-NETLIST_DIR    := $(BUILD)/netlist/$(NETLIST_KEY)
+NETLIST_KEY    := $(call digest,$(NETLIST_MODELS) tb/netlist/wrapper.py $(TB_SRC) $(wildcard tests/cases/top_smoke/*),$(NETLIST_CMD) $(NETLIST_SYNTH) $(SIM_RUN) $(TOP_ARGS_smoke))
+NETLIST_DIR    := $(BUILD)/netlist/$(NETLIST_SYNTH)/$(NETLIST_KEY)
 
 netlist-smoke: $(NETLIST_DIR)/smoke.ok
 
-$(NETLIST_DIR)/smoke.ok: $(SYNTH_JSON)
+$(NETLIST_DIR)/smoke.ok: $(NETLIST_JSON)
+	@test -f $(NETLIST_JSON) || { echo "netlist-smoke: $(NETLIST_JSON) is missing"; exit 1; }
 	@mkdir -p $(@D)
-	TMPDIR=/tmp yosys -q -l $(@D)/netlist.log -p "read_json $(SYNTH_JSON); rename $(TOP) $(TOP)_netlist; write_verilog -noattr $(@D)/netlist.v" \
+	python3 tb/netlist/wrapper.py --netlist $(NETLIST_JSON) --top $(TOP) --out $(@D)/$(TOP).sv $(TB_SRC)
+	TMPDIR=/tmp yosys -q -l $(@D)/netlist.log -p "read_json $(NETLIST_JSON); rename $(TOP) $(TOP)_netlist; write_verilog -noattr $(@D)/netlist.v" \
 	  > /dev/null 2>&1 || { tail -n 30 $(@D)/netlist.log; exit 1; }
 	@start=$$(date +%s); \
-	$(NETLIST_CMD) $(@D)/netlist.v $(TB_TOP) -j $(JOBS) -Mdir $(@D)/obj -o tb_top > $(@D)/build.log 2>&1 \
+	$(NETLIST_CMD) $(@D)/netlist.v $(@D)/$(TOP).sv $(TB_TOP) -j $(JOBS) -Mdir $(@D)/obj -o tb_top > $(@D)/build.log 2>&1 \
 	  || { grep -A 4 '%Error' $(@D)/build.log | head -n 40; exit 1; }; \
 	echo "netlist-smoke build: $$(( $$(date +%s) - start )) s"
-	@twice=$$(grep -o "Duplicate declaration of module: '[A-Za-z0-9_]*'" $(@D)/build.log | sed "s/.*: //" | tr -d "'" | sort -u | tr '\n' ' '); \
+	@twice=$$(awk '/%Warning-MODDUP:/ { match($$0, /module: .[A-Za-z0-9_]+/); name = substr($$0, RSTART + 9, RLENGTH - 9); \
+	  split($$2, at, ":"); duplicate = at[1] ":" at[2] } \
+	  /Location of original declaration/ && name != "" { split($$1, at, ":"); if (at[1] ":" at[2] != duplicate) print name; name = "" }' \
+	  $(@D)/build.log | sort -u | tr '\n' ' '); \
 	test "$$twice" = "DP16KD TRELLIS_IO " || { echo "netlist-smoke: modules declared twice: $$twice(DP16KD and TRELLIS_IO expected)"; exit 1; }
 	@start=$$(date +%s); \
 	$(@D)/obj/tb_top $(SIM_RUN) +case=tests/cases/top_smoke $(TOP_ARGS_smoke) > $(@D)/smoke.log 2>&1 || \
 	  { grep -v ' pass ' $(@D)/smoke.log | tail -n 40; echo "netlist-smoke FAILED ($$(( $$(date +%s) - start )) s), log $(@D)/smoke.log"; exit 1; }; \
-	echo "netlist-smoke: $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(@D)/smoke.log) ($$(( $$(date +%s) - start )) s)"
+	echo "netlist-smoke on netlist $(NETLIST_SYNTH): $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(@D)/smoke.log) ($$(( $$(date +%s) - start )) s)"
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -407,7 +419,11 @@ $(NETLIST_DIR)/smoke.ok: $(SYNTH_JSON)
 # Icarus 13 cannot read the RTL's SystemVerilog, so yosys's front end
 # elaborates the design without optimization and writes it as Verilog, in
 # which every flop starts unknown. The primitives take the models of
-# tb/models, the PLL one of its own that Icarus can run.
+# tb/models, the PLL one of its own that Icarus can run. Icarus gives a
+# declaration's initial value no event at time 0, so an asynchronous reset
+# that is high from configuration would reach its flops only once their clock
+# runs. The initial values are therefore assigned after a #0 delay, when every
+# process waits, and the reset sees an edge as with --x-initial-edge.
 FOURSTATE_CASE    := top_smoke
 FOURSTATE_SAMPLES := 800
 FOURSTATE_MODELS  := $(filter-out tb/models/ecp5_sim_pkg.sv tb/models/EHXPLLL.sv tb/models/sdram_model.sv,$(MODELS)) \
@@ -415,8 +431,9 @@ FOURSTATE_MODELS  := $(filter-out tb/models/ecp5_sim_pkg.sv tb/models/EHXPLLL.sv
 FOURSTATE_ELAB    := read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
                      read_slang -v $(YOSYS_LIB)/cells_bb_ecp5.v $(RTL) --top $(TOP); \
                      hierarchy -top $(TOP); proc; bwmuxmap; opt_clean
+FOURSTATE_INIT    := s/^(\s*reg (\[[0-9]+:[0-9]+\] )?)(\\[^ ]+ |[A-Za-z_][A-Za-z0-9_$$]*) = ([0-9]+.[hb][0-9a-fA-FxXzZ]+);$$/\1\3;\n  initial \#0 \3 = \4;/
 FOURSTATE_RUN     := +case=tests/cases/$(FOURSTATE_CASE) +samples=$(FOURSTATE_SAMPLES)
-FOURSTATE_KEY     := $(call digest,flow/sources.f $(RTL) $(FOURSTATE_MODELS) $(wildcard tests/cases/$(FOURSTATE_CASE)/*),$(FOURSTATE_ELAB) $(FOURSTATE_RUN))
+FOURSTATE_KEY     := $(call digest,flow/sources.f $(RTL) $(FOURSTATE_MODELS) $(wildcard tests/cases/$(FOURSTATE_CASE)/*),$(FOURSTATE_ELAB) $(FOURSTATE_INIT) $(FOURSTATE_RUN))
 FOURSTATE_DIR     := $(BUILD)/fourstate/$(FOURSTATE_KEY)
 
 four-state: $(FOURSTATE_DIR)/four-state.ok
@@ -427,6 +444,9 @@ $(FOURSTATE_DIR)/four-state.ok:
 	@start=$$(date +%s); \
 	TMPDIR=/tmp yosys -q -l $(@D)/elaborate.log -p "$(FOURSTATE_ELAB); write_verilog -noattr $(@D)/design.v" \
 	  > /dev/null 2>&1 || { tail -n 30 $(@D)/elaborate.log; exit 1; }; \
+	sed -E -i '$(FOURSTATE_INIT)' $(@D)/design.v; \
+	! grep -E '^\s*reg\b[^;]*=' $(@D)/design.v || { echo "four-state: initial values above not moved to time 0"; exit 1; }; \
+	echo "four-state: $$(grep -c '^  initial #0 ' $(@D)/design.v) initial values at time 0"; \
 	printf '+timescale+1ns/1ps\n' > $(@D)/timescale.f; \
 	iverilog -g2012 -c $(@D)/timescale.f -s tb_fourstate -o $(@D)/tb_fourstate.vvp $(FOURSTATE_MODELS) $(@D)/design.v \
 	  > $(@D)/build.log 2>&1 || { head -n 40 $(@D)/build.log; exit 1; }; \

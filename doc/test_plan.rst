@@ -550,15 +550,36 @@ Netlist smoke run
 -----------------
 
 ``make netlist-smoke`` runs the smoke run of Table 1 on the netlist of the
-synth stage, outside CI. Yosys writes the JSON netlist as Verilog
-(``write_verilog -noattr``) with the top level renamed, and a wrapper in
-``tb/netlist`` gives it the name ``ehime_acq_top``. The testbench reads a few
-nets of the RTL by hierarchical name (clk_adc, clk_dp, rst_adc, the ADC FIFO's
-write strobe and reset). Synthesis keeps these names in the flattened
-netlist, so the wrapper takes each one from the netlist's net of the same
-name. It cannot force a net of the netlist, so the clk_adc reset run does
-not work on it. The build and the checks are those of the RTL run, and the
-run must close with ``N passed, 0 failed``.
+synth stage, or on the JSON netlist that ``NETLIST_JSON`` names, outside CI.
+Yosys writes the netlist as Verilog (``write_verilog -noattr``) with the top
+level renamed, and ``tb/netlist/wrapper.py`` writes a wrapper named
+``ehime_acq_top`` into the build folder, which is named by the netlist's
+synthesis key. The wrapper collects every hierarchical reference
+(``dut.core.link.word_valid``) in the testbench sources and declares each
+one in generate blocks of the same names, driven from the netlist's net of
+that name, because synthesis keeps the names in the flattened netlist. The
+few nets that synthesis folds into LUTs keep no name, so the wrapper rebuilds
+them from kept registers with the RTL's expression, as listed below. A
+reference that is neither in the netlist nor in that list stops the target
+before the build. The wrapper cannot force a net of the netlist, so the
+clk_adc reset run does not work on it. The build and the checks are those of
+the RTL run, and the run must close with ``N passed, 0 failed``.
+
+The rebuilt nets are given in the table below. Their expressions copy the
+RTL, so a change of those lines must be carried into ``wrapper.py``.
+
+===================================  ==============================================
+Net                                  Rebuilt from
+===================================  ==============================================
+core.link.word_ready                 ``filling && fill_index == 30 && !fill_status
+                                     && !rst`` of the link
+core.host_busy                       ``host_pending_dp`` of the SDRAM replay unit,
+                                     or any of ``launch``, ``request``,
+                                     ``acknowledge_sync`` and ``acknowledge_last`` of
+                                     its host crossing
+core.sdram_replay.sd_host_pending    ``request_sync && !acknowledge`` of the host
+                                     crossing
+===================================  ==============================================
 
 The cells of the netlist are simulated with the models below. The I/O
 registers that the RTL instantiates (IFS1P3DX, OFS1P3BX, OFS1P3DX) are mapped
@@ -583,14 +604,21 @@ TRELLIS_IO                       ``tb/netlist``      Verilator rejects yosys's t
 
 The models of ``tb/netlist`` are read before ``cells_sim_ecp5.v``, and
 Verilator keeps the first declaration of a module. The target fails unless
-exactly DP16KD and TRELLIS_IO are declared twice, and a DP16KD or MULT18X18D
+exactly DP16KD and TRELLIS_IO are declared twice in different files. The
+modules of yosys's ``cells_ff.vh`` and ``cells_io.vh``, which Verilator 5.046
+reads twice through ``-I``, are declared twice at one place and are not
+counted. A DP16KD or MULT18X18D
 configuration that the models do not cover stops the run.
 
 The whole smoke case runs on the whole netlist, so no shorter vector is
 needed. The figures below come from one run on a shared machine (load about
-25), with the netlist of the synth stage and the testbench of the same day,
-before the testbench read the SDRAM and link nets that the wrapper does not
-yet pass on.
+25) with an earlier netlist and a hand-written wrapper, before the testbench
+read the SDRAM and link nets. On the netlist of synthesis key
+``4486241b4925e94a`` (38,609 LUT4, 60,302 TRELLIS_FF, 116 DP16KD, 90
+MULT18X18D) the generated wrapper resolved 22 references, three of them
+rebuilt, and Verilator elaborated the netlist without error. Its C++ build
+had not finished after 90 minutes at a load of about 18, so that netlist has
+no smoke result yet.
 
 =====================================  ==================================
 Step                                   Result
@@ -618,6 +646,16 @@ value starts unknown. In that form a condition that is unknown gives an
 unknown wherever its two branches differ, where an RTL simulator takes the
 else branch, so the run can show an unknown that RTL simulation would hide.
 
+A declared initial value, which the device loads at configuration, reaches
+the Verilog as an initializer (``reg [1:0] \adc_reset.chain = 2'h3``).
+Icarus applies an initializer without an event, so a reset synchronizer that
+starts asserted would reach the asynchronous resets behind it only at an edge
+of their own clock, and clk_adc runs only once the vector starts. The target
+therefore turns every initializer into an assignment after a ``#0`` delay,
+when every process waits on its event, so the reset sees an edge at time 0
+as it does with ``--x-initial-edge`` in the Verilator runs. It fails if an
+initializer is left over. The present design has 34.
+
 The testbench ``tb/fourstate/tb_fourstate.sv`` holds rst_n low for 1 us. The
 reset sequence ends when the clk_dp, clk_sdram and clk_link resets are
 released, within 20 us. From then on each of link_fs, link_data, link_clk,
@@ -632,26 +670,46 @@ associative arrays and Verilator timing. It keeps the output periods and the
 64-cycle lock delay.
 
 The elaboration and the Icarus build take about 11 minutes and the run about
-3 minutes, so the run stays outside CI. It fails on the present RTL with the
-unknowns below. In a copy of the
-I/O ring whose irq_n register was fed from an undriven net it also reported
-irq_n, which is clean in the unaltered design.
+3 minutes, so the run stays outside CI. Before the initial values were moved
+to time 0, the run failed with unknown outputs from a single cause in the
+flow. The ADC FIFO's slip flag is cleared by the FIFO's write-side reset, which is
+asserted from configuration. Without an edge at time 0 the flag stayed
+unknown until clk_adc ran, and through the clock monitor it made the hold,
+clock_fault, irq_pending and the status word unknown from 2.68 us. These gave
+the unknown status bits on spi_miso, and the status word made the word
+queue's write pointer unknown from 2.82 us, from which ``word_pending``,
+``next_valid``, ``go`` and ``active`` followed. No reset was missing in the
+RTL. The table below gives the run before and after the correction.
 
-============  ==========  ============  =============================================
-Output        Unknown     First         Trace
-============  ==========  ============  =============================================
-link_fs,      40,091 of   2.95 us       the decision queue's ``word_pending`` turns
-link_data     40,183                    unknown at 2.87 us, then ``next_valid``, ``go``
-                                        and ``active``, which holds its unknown
-                                        because its update depends on itself
-spi_miso      817 of      21.28 us      status bit times of the first transaction,
-              21,439                    not traced further
-others        0           none          none
-============  ==========  ============  =============================================
+============  ============================  ==========================
+Output        Before                        After
+============  ============================  ==========================
+link_fs,      40,091 of 40,183 examined,    0 of 40,183
+link_data     first at 2.95 us
+spi_miso      817 of 21,439, first at       0 of 21,439
+              21.28 us, status bit times
+others        0                             0
+tally         ``72 passed, 3 failed``       ``75 passed, 0 failed``
+============  ============================  ==========================
 
-Before the clear handshake the link's carrier queues also read an unknown
-``send_slot``, which is not reset, and their ``pending`` is unknown for
-about 70 ns.
+The read pointers of the word queue and of the symbol buffers, which are
+never reset, take ``clear`` and ``retire`` at the first clk_link edge
+(0.22 us), before the synchronous reset has reached the startup counter and
+the retirement register that these strobes come from. In the run they take
+an unknown there, which the send pointers copy during the reset, and the
+carriers' ``pending`` is unknown for 67 ns after the release. The startup
+hold keeps the packer idle meanwhile, and the clear handshake that follows
+every clk_dp reset loads the pointers from the write pointers at 2.71 us. In
+the device both registers start at 0. The run is clean without a change, and
+equally clean with an initial value of 0 declared on both registers, so the
+RTL is left as it is.
+
+In a copy of the Verilog that Icarus runs, without the initial value of the
+clock monitor's divider, which is never reset, the run reported link_fs,
+link_data and spi_miso unknown as often as in the first column above, with
+``72 passed, 3 failed``. In a copy of the I/O ring whose irq_n register was
+fed from an undriven net it reported irq_n, which is clean in the unaltered
+design.
 
 Planted bugs
 ============
