@@ -37,7 +37,7 @@ Full-size runs are make targets outside CI:
 | `make coverage` | the top-level runs with line coverage, 90 % of the RTL's line points required |
 | `make tb-reacq-full` | reacquisition of four 1.25 Msym/s carriers after a clock stop, full length |
 | `make netlist-smoke` | the smoke run on the synthesized netlist (about an hour to build) |
-| `make four-state` | an Icarus run of the elaborated RTL with every flop unknown at start, checking the control outputs after reset |
+| `make four-state` | an Icarus run of the elaborated RTL with every flop without an initial value unknown at start, checking the control outputs after reset |
 
 ## Documents
 
@@ -77,6 +77,7 @@ Figures below name the run and commit that made them.
 | Out-of-context timing a third above the clock (107 MHz) | every unit on every seed run: channelizer 150.6 / 149.7, carrier search 117.6 / 119.4, header test 124.5 / 128.4, symbol path 129.4 / 132.7 MHz | `runs/ooc/record.md` |
 | Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model` at 9a1fb6c |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
+| Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state` at 4fd4adf |
 | Testbench line coverage of the RTL at least 90 % | 91.8 % of Verilator line points (808 of 880), 30 runs | `runs/coverage/record.md`, 0718148 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
 
@@ -88,7 +89,6 @@ Figures below name the run and commit that made them.
 | No hold violation after routing | no seed of the full image routed; run 04 (router2, ea4f244) had none on all four seeds | `runs/pnr/04-control-nets/record.md` |
 | Clock crossings bounded in the routed delays | not measured on the full image; largest 3.90 ns in run 03 and 4.18 ns in run 04 on the smaller image | same |
 | Smoke test on the synthesized netlist | passed on the netlist of the morning's tree (163 checks), not on the final image | `make netlist-smoke`, working tree before d4c0fe3 |
-| Short four-state run shows no unknown control output after reset | see Known issues | `make four-state` |
 
 ## Known issues
 
