@@ -507,24 +507,27 @@ changes. The stages are listed below.
    mutation      the planted bugs of Section 6
    ============  ==================================================================
 
-The stage times below were measured on a clean copy of the tree with
-``CI_JOBS=3`` and ``CI_VERILATOR_JOBS=2``, which is less parallel than CI.
-The whole run took 529 s. The mutation stage did not run, because the
-checks that its rows name did not pass on the unmutated design, and one RTL
-mutant takes about 2 minutes (a top-level build of 60 s plus its check).
+The stage times below were measured by ``.ci/run`` on a clean clone of
+commit 65ad454, with the default ``make -k -j 10``, on a machine that was
+also building a netlist simulation. The whole run took 1,134 s, and synthesis
+sets it: the planted-bug stage waits for its netlist and the packing.
 
 .. table:: Table 8. Stage times
 
    ==================  ========
    Stage               Time
    ==================  ========
-   lint                6 s
-   model-test          35 s
-   unit chan           56 s
-   unit sof            83 s
-   tb build            86 s
-   one tb run          5-15 s
-   synth               346 s
+   model-test          127 s
+   unit chan           62 s
+   unit sym            122 s
+   unit sof            137 s
+   unit hdr            163 s
+   unit sdram          466 s
+   unit replay         535 s
+   unit infra          826 s
+   tb build            153 s
+   one tb run          17-116 s
+   synth               893 s
    ==================  ========
 
 A stage whose input is missing fails with a message that names it, for

@@ -78,6 +78,9 @@ Figures below name the run and commit that made them.
 | Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model` at 9a1fb6c |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
 | Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state` at 4fd4adf |
+| CI within 20 minutes | 1,134 s for `.ci/run` on a clean clone, 42 stages passed, on a machine also running a netlist build | `.ci/run` at 65ad454 |
+| Planted bugs caught | 4 of 4 (one in the LPF), and each unit bench's own planted faults | same |
+| Every port on its pin and I/O standard, registered in its I/O cell, in the cells the timing budgets assume | 69 ports pass `flow/check_io.py` after packing | same |
 | Testbench line coverage of the RTL at least 90 % | 91.8 % of Verilator line points (808 of 880), 30 runs | `runs/coverage/record.md`, 0718148 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
 
