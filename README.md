@@ -75,7 +75,7 @@ Figures below name the run and commit that made them.
 | No symbol packet dropped outside a link reset; drops counted | LINK_DROPS equal to the packets missing at the far end in the link-reset runs, 0 elsewhere | same |
 | Far-end counter of the link test counts planted errors | exactly 4 of 4 planted on the pins | same (link-errors run) |
 | Out-of-context timing a third above the clock (107 MHz) | every unit on every seed run: channelizer 150.6 / 149.7, carrier search 117.6 / 119.4, header test 124.5 / 128.4, symbol path 129.4 / 132.7 MHz | `runs/ooc/record.md` |
-| Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model` at 9a1fb6c |
+| Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model`, models of 160eafd |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
 | Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state` at 4fd4adf |
 | CI within 20 minutes | 1,134 s for `.ci/run` on a clean clone, 42 stages passed, on a machine also running a netlist build | `.ci/run` at 65ad454 |
@@ -102,7 +102,6 @@ Figures below name the run and commit that made them.
 | Fractional symbol timing | not corrected: the on-time sample can be a quarter symbol off, 0.99 dB of SINR at -10 dB |
 | Symbol loop at +20 dB | the loop campaign stops at +15 dB; its gains scale with Es/N0 |
 | Link reset and cut packet order | after a link reset, waiting words leave before a symbol packet that the reset cut; the interface document states this order, each carrier's packets stay in order and nothing is lost |
-| clk_dp and clk_sdram resets in mid-burst | shown in the replay unit bench only, not at the top level |
 | Release race at an effect count | a decision arriving in the cycle of its buffer's release is counted late by the carrier while the word is still sent; only reachable when the header test is overloaded |
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
