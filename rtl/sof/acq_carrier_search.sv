@@ -161,6 +161,7 @@ module acq_carrier_search
   logic [10:0]    ring_sample_index;
   logic [17:0]    ring_sample_write_data;
   logic [17:0]    ring_sample_read_data;
+  logic           record_write;
   logic           record_valid;
   sample_record_t record;
 
@@ -182,6 +183,7 @@ module acq_carrier_search
     .ring_index      (ring_sample_index),
     .ring_write_data (ring_sample_write_data),
     .ring_read_data  (ring_sample_read_data),
+    .record_write    (record_write),
     .record_valid    (record_valid),
     .record          (record)
   );
@@ -238,6 +240,7 @@ module acq_carrier_search
     .fault_drain      (fault_drain),
     .sample_busy      (sample_busy),
     .buffers_free     (buffers_free),
+    .record_write     (record_write),
     .record_valid     (record_valid),
     .record           (record),
     .live_valid       (live_valid),

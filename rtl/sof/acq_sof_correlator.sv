@@ -63,8 +63,9 @@ module acq_sof_correlator
     return table_bits;
   endfunction
 
-  localparam logic signed [14:0] START_I = 15'(ones_i());
-  localparam logic signed [14:0] START_Q = 15'(ones_q());
+  // The starting values also hold the rounding half of the final shift.
+  localparam logic signed [14:0] START_I = 15'(ones_i() + 2);
+  localparam logic signed [14:0] START_Q = 15'(ones_q() + 2);
   localparam logic [31:0]        FLIP_I  = flips_i();
   localparam logic [31:0]        FLIP_Q  = flips_q();
 
@@ -170,8 +171,8 @@ module acq_sof_correlator
 
   always_ff @(posedge clk) begin
     if (token[10]) begin
-      cr_i <= 13'((acc_i + 15'sd2) >>> 2);
-      cr_q <= 13'((acc_q + 15'sd2) >>> 2);
+      cr_i <= 13'(acc_i >>> 2);
+      cr_q <= 13'(acc_q >>> 2);
     end
   end
 

@@ -30,7 +30,9 @@ module acq_sof_detector
   output logic [17:0]                ring_write_data,
   input  logic [17:0]                ring_read_data,
 
-  // one record per sample, decided two samples back
+  // one record per sample, decided two samples back, held on the write
+  // cycle only
+  output logic                       record_write,
   output logic                       record_valid,
   output sample_record_t             record
 );
@@ -60,8 +62,20 @@ module acq_sof_detector
     return count;
   endfunction
 
+  // Unsigned value >= limit, decided by the highest bit that differs, so
+  // that a constant limit takes a few LUTs and no carry chain
+  function automatic logic at_least(logic [AGE_BITS-1:0] value, logic [AGE_BITS-1:0] limit);
+    logic result = 1'b1;
+    for (int n = 0; n < AGE_BITS; n++)
+      if (value[n] != limit[n])
+        result = value[n];
+    return result;
+  endfunction
+
+  // The stored sum also starts with the rounding half of the sum's final
+  // shift by two.
   localparam logic NEWEST_NEGATE = sum_negate(15);
-  localparam int   SUM_START     = sum_start();
+  localparam int   SUM_START     = sum_start() + 2;
 
   // --------------------------------------------------------------------------
   // Ring accesses, cycles 1 to 3
@@ -122,13 +136,23 @@ module acq_sof_detector
   assign energy_step   = token[3] || token[4] || token[5] || token[6];
   assign energy_remove = token[5] || token[6];
   assign square_wide   = ENERGY_BITS'(unsigned'(square));
-  assign power_next    = power + (square_wide ^ {ENERGY_BITS{power_remove}}) + ENERGY_BITS'(power_remove);
   assign energy_now    = energy[in_index[0]];
-  assign energy_next   = energy_now + (square_wide ^ {ENERGY_BITS{energy_remove}}) + ENERGY_BITS'(energy_remove);
+
+  // removal by inversion, its carry in as a low bit of both operands
+  logic [ENERGY_BITS:0] power_sum;
+  logic [ENERGY_BITS:0] energy_sum;
+
+  assign power_sum   = {power, 1'b1} + {square_wide ^ {ENERGY_BITS{power_remove}}, power_remove};
+  assign energy_sum  = {energy_now, 1'b1} + {square_wide ^ {ENERGY_BITS{energy_remove}}, energy_remove};
+  assign power_next  = power_sum[ENERGY_BITS:1];
+  assign energy_next = energy_sum[ENERGY_BITS:1];
+
+  // The power register carries the rounding half of the level's shift by
+  // ten, 512, from its reset on.
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      power     <= '0;
+      power     <= ENERGY_BITS'(512);
       energy[0] <= '0;
       energy[1] <= '0;
     end else begin
@@ -158,7 +182,7 @@ module acq_sof_detector
       for (int n = 0; n < 3; n++)
         level[n] <= '0;
     end else if (token[9]) begin
-      level[0] <= 18'((power + ENERGY_BITS'(512)) >> 10);
+      level[0] <= 18'(power >> 10);
       level[1] <= level[0];
       level[2] <= level[1];
     end
@@ -169,13 +193,14 @@ module acq_sof_detector
       eta_double <= {sof_threshold, 1'b0};
     end
 
-    unique case (1'b1)
-      token[11]: {threshold_x, threshold_y} <= {level_now, 1'b0, eta_single};
-      token[12]: {threshold_x, threshold_y} <= {level_now, 1'b0, eta_double};
-      token[13],
-      token[14]: {threshold_x, threshold_y} <= {level_now, 18'((threshold_product + 36'd524288) >> 20)};
-      default:   {threshold_x, threshold_y} <= {threshold_x, threshold_y};
-    endcase
+    // One sample at a time is in cycles 11 to 14, so each operand takes an
+    // enable and a plain select.
+    if (token[11])
+      threshold_x <= level_now;
+    if (token[11] || token[12])
+      threshold_y <= {1'b0, token[11] ? eta_single : eta_double};
+    else if (token[13] || token[14])
+      threshold_y <= 18'((threshold_product + 36'd524288) >> 20);
     threshold_product <= threshold_x * threshold_y;
 
     if (token[15])
@@ -270,7 +295,6 @@ module acq_sof_detector
   logic               capturing;
   logic [35:0]        even_word;
   logic [35:0]        odd_word;
-  logic [2:0]         sum_step;
   logic               summing;
   logic signed [21:0] stored_i;
   logic signed [21:0] stored_q;
@@ -310,8 +334,7 @@ module acq_sof_detector
       odd_word  <= history_read_data[!read_segment[0]] ^ {36{odd_flip}};
     end
 
-    sum_step <= capture_step;
-    summing  <= capturing;
+    summing <= capturing;
   end
 
   // Negation by inversion, with the missing ones in the starting value.
@@ -322,10 +345,16 @@ module acq_sof_detector
   assign pair_i = 19'(signed'(even_word[35:18])) + 19'(signed'(odd_word[35:18]));
   assign pair_q = 19'(signed'(even_word[17:0]))  + 19'(signed'(odd_word[17:0]));
 
+  // The sum restarts from its starting value as it is handed on, on cycle
+  // 13, which is before the next sample's first pair on its cycle 6. The
+  // restart maps to the register's own set and reset.
   always_ff @(posedge clk) begin
-    if (summing) begin
-      stored_i <= ((sum_step == 3'd0) ? 22'(SUM_START) : stored_i) + 22'(pair_i);
-      stored_q <= ((sum_step == 3'd0) ? 22'(SUM_START) : stored_q) + 22'(pair_q);
+    if (clear || token[13]) begin
+      stored_i <= 22'(SUM_START);
+      stored_q <= 22'(SUM_START);
+    end else if (summing) begin
+      stored_i <= stored_i + 22'(pair_i);
+      stored_q <= stored_q + 22'(pair_q);
     end
 
     if (token[13]) begin
@@ -361,13 +390,11 @@ module acq_sof_detector
       write_offset  <= read_offset;
     end
 
-    unique case (1'b1)
-      token[12]: {product_x, product_y} <= {new_i, prev_i};
-      token[13]: {product_x, product_y} <= {new_q, prev_q};
-      token[14]: {product_x, product_y} <= {new_q, prev_i};
-      token[15]: {product_x, product_y} <= {new_i, prev_q};
-      default:   {product_x, product_y} <= {product_x, product_y};
-    endcase
+    // new_i prev_i, new_q prev_q, new_q prev_i, new_i prev_q
+    if (|token[15:12]) begin
+      product_x <= (token[13] || token[14]) ? new_q : new_i;
+      product_y <= (token[13] || token[15]) ? prev_q : prev_i;
+    end
     product <= product_x * product_y;
 
     if (token[14] || token[16])
@@ -409,9 +436,10 @@ module acq_sof_detector
   logic [METRIC_BITS-1:0]     metric_partial;
   logic [METRIC_BITS-1:0]     metric;
 
+  // the total already holds the rounding half
   function automatic logic signed [SUM_BITS-1:0] round_saturate(logic signed [21:0] value);
     logic signed [21:0] rounded;
-    rounded = (value + 22'sd2) >>> 2;
+    rounded = value >>> 2;
     if (rounded[21:17] != {5{rounded[21]}})
       return rounded[21] ? -18'sd131072 : 18'sd131071;
     return 18'(rounded);
@@ -428,11 +456,8 @@ module acq_sof_detector
       sum_q <= round_saturate(total_q);
     end
 
-    unique case (1'b1)
-      token[20]: metric_x <= sum_i;
-      token[21]: metric_x <= sum_q;
-      default:   metric_x <= metric_x;
-    endcase
+    if (token[20] || token[21])
+      metric_x <= token[21] ? sum_q : sum_i;
     metric_square <= metric_x * metric_x;
 
     if (token[22])
@@ -455,7 +480,7 @@ module acq_sof_detector
       carry_sample[0] <= {in_i, in_q};
       carry_tag[0]    <= in_tag;
       carry_energy[0] <= energy[in_index[0]];
-      carry_ready[0]  <= in_age >= AGE_BITS'(CANDIDATE_START + 2);
+      carry_ready[0]  <= at_least(in_age, AGE_BITS'(CANDIDATE_START + 2));
     end
     if (token[16]) begin
       carry_sample[1] <= carry_sample[0];
@@ -508,19 +533,23 @@ module acq_sof_detector
       sum_history_q[1]  <= sum_history_q[0];
     end
 
-    if (token[24]) begin
-      record.sample       <= carry_sample[1];
-      record.tag          <= carry_tag[1];
-      record.energy       <= carry_energy[1];
-      record.peak         <= carry_ready[1] && beats[1] == 2'b11 && !beats[0][0] && !beats_before;
-      record.above_single <= above_single;
-      record.above_double <= above_double;
-      record.metric       <= metric_history[1];
-      record.sum_i        <= sum_history_i[1];
-      record.sum_q        <= sum_history_q[1];
-    end
   end
 
+  // The record goes straight into the queue RAM on cycle 24, and counts as
+  // queued from cycle 25.
+  always_comb begin
+    record.sample       = carry_sample[1];
+    record.tag          = carry_tag[1];
+    record.energy       = carry_energy[1];
+    record.peak         = carry_ready[1] && beats[1] == 2'b11 && !beats[0][0] && !beats_before;
+    record.above_single = above_single;
+    record.above_double = above_double;
+    record.metric       = metric_history[1];
+    record.sum_i        = sum_history_i[1];
+    record.sum_q        = sum_history_q[1];
+  end
+
+  assign record_write = token[RECORD_CYCLE - 1];
   assign record_valid = token[RECORD_CYCLE];
 
 endmodule

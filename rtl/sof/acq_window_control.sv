@@ -18,7 +18,8 @@ module acq_window_control
   input  logic                     sample_busy,
   output logic                     buffers_free,
 
-  // one record per channel sample
+  // one record per channel sample, written a cycle ahead of its valid
+  input  logic                     record_write,
   input  logic                     record_valid,
   input  sample_record_t           record,
 
@@ -98,14 +99,32 @@ module acq_window_control
     return 2'd0;
   endfunction
 
-  // Twice the frame length of a decided code word, in samples
-  function automatic logic [15:0] frame_samples(logic [5:0] word);
-    logic [15:0] value = '0;
+  // Unsigned value <= limit, decided by the highest bit that differs. With
+  // a constant limit this maps to a few LUTs instead of a carry chain.
+  function automatic logic at_most(logic [POSITION_BITS-1:0] value, logic [POSITION_BITS-1:0] limit);
+    logic result = 1'b1;
+    for (int n = 0; n < POSITION_BITS; n++)
+      if (value[n] != limit[n])
+        result = limit[n];
+    return result;
+  endfunction
+
+  // Signed offset within -limit to +limit
+  function automatic logic in_range(logic [POSITION_BITS-1:0] offset, int limit);
+    return offset[POSITION_BITS-1] ? !at_most(offset, ~POSITION_BITS'(limit))
+                                   : at_most(offset, POSITION_BITS'(limit));
+  endfunction
+
+  // Twice the frame length of each code word, in samples, zero past the
+  // last code word
+  function automatic logic [63:0][15:0] frame_table();
+    logic [63:0][15:0] value = '0;
     for (int k = 0; k < CODE_WORDS_MAX; k++)
-      if (word == 6'(k))
-        value = 16'(2 * FRAME_SYMBOLS[k]);
+      value[k] = 16'(2 * FRAME_SYMBOLS[k]);
     return value;
   endfunction
+
+  localparam logic [63:0][15:0] FRAME_SAMPLES = frame_table();
 
   // Window sample 2047 less sample 0, plus the channel delay, in ADC counts
   function automatic logic [15:0] first_offset(logic [1:0] rate_code);
@@ -124,19 +143,27 @@ module acq_window_control
   // sample with a release, a candidate and a due prediction. The queue
   // absorbs that, and its lag keeps well inside the ring.
 
-  sample_record_t fifo [FIFO_DEPTH];
-  logic [3:0]     fifo_write;
-  logic [3:0]     fifo_read;
+  // The queue is a block RAM read every cycle at the head. The record is
+  // written one cycle before record_valid, so a record popped at once from
+  // an empty queue is already in the head word. The pointers run over 32
+  // words, so the head is never the word being written while the queue
+  // holds a record.
+  (* ram_style = "block", no_rw_check *)
+  sample_record_t fifo [2 * FIFO_DEPTH];
+  logic [4:0]     fifo_write;
+  logic [4:0]     fifo_read;
   logic [4:0]     fifo_fill;
   logic           fifo_pop;
   logic           fifo_overflow;
+  sample_record_t fifo_head;
   sample_record_t current;
 
   always_ff @(posedge clk) begin
-    if (record_valid)
+    if (record_write)
       fifo[fifo_write] <= record;
+    fifo_head <= fifo[fifo_read];
     if (fifo_pop)
-      current <= fifo[fifo_read];
+      current <= fifo_head;
   end
 
   always_ff @(posedge clk) begin
@@ -147,9 +174,9 @@ module acq_window_control
       fifo_overflow <= 1'b0;
     end else begin
       if (record_valid)
-        fifo_write <= fifo_write + 4'd1;
+        fifo_write <= fifo_write + 5'd1;
       if (fifo_pop)
-        fifo_read <= fifo_read + 4'd1;
+        fifo_read <= fifo_read + 5'd1;
       fifo_fill     <= fifo_fill + 5'(record_valid) - 5'(fifo_pop);
       fifo_overflow <= record_valid && !fifo_pop && fifo_fill == 5'(FIFO_DEPTH);
     end
@@ -197,7 +224,6 @@ module acq_window_control
   logic [PREDICTIONS-1:0] predicted;
   logic [1:0]             predict_rank     [PREDICTIONS];
   position_t              predict_position [PREDICTIONS];
-  logic [METRIC_BITS-1:0] predict_metric   [PREDICTIONS];
   logic [15:0]            predict_theta    [PREDICTIONS];
   position_t              predict_due      [PREDICTIONS];
   logic [PREDICTIONS-1:0] due_now;
@@ -271,6 +297,13 @@ module acq_window_control
   position_t              key_position;
   logic [METRIC_BITS-1:0] key_metric;
 
+  // The due scan and the buffer scan never run together, and the scan
+  // count follows the buffer in view during the buffer scan, so the
+  // pending positions need one read port.
+  position_t slot_position;
+
+  assign slot_position = predict_position[scan[1:0]];
+
   logic                   view_valid;
   logic [2:0]             view_buffer;
   position_t              view_position;
@@ -291,7 +324,7 @@ module acq_window_control
     view_weak          <= alive[look] && filling[look] && !protect[look];
     view_slot_valid    <= step == STEP_SCAN && scan_candidate && look < 3'd4 && predicted[look[1:0]];
     view_slot          <= look[1:0];
-    view_slot_position <= predict_position[look[1:0]];
+    view_slot_position <= slot_position;
     view_slot_rank     <= predict_rank[look[1:0]];
   end
 
@@ -301,10 +334,8 @@ module acq_window_control
   logic signed [POSITION_BITS-1:0] slot_offset;
 
   assign window_offset = signed'(key_position - view_position);
-  assign window_near   = view_comparable && window_offset >= -POSITION_BITS'(MERGE_SAMPLES)
-                                         && window_offset <=  POSITION_BITS'(MERGE_SAMPLES);
-  assign window_rival  = view_comparable && window_offset >= -POSITION_BITS'(OVERLAP_SAMPLES)
-                                         && window_offset <=  POSITION_BITS'(OVERLAP_SAMPLES);
+  assign window_near   = view_comparable && in_range(window_offset, MERGE_SAMPLES);
+  assign window_rival  = view_comparable && in_range(window_offset, OVERLAP_SAMPLES);
   assign slot_offset   = signed'(key_position - view_slot_position);
 
   logic                   near_any;
@@ -326,8 +357,8 @@ module acq_window_control
                    || view_slot_position == chosen_position && view_slot_rank < chosen_rank;
 
   logic due_ahead;
-  assign due_ahead = !chosen_valid || signed'(predict_position[scan[1:0]] - chosen_position) < 0
-                  || predict_position[scan[1:0]] == chosen_position
+  assign due_ahead = !chosen_valid || signed'(slot_position - chosen_position) < 0
+                  || slot_position == chosen_position
                      && predict_rank[scan[1:0]] < chosen_rank;
 
   always_ff @(posedge clk) begin
@@ -343,8 +374,7 @@ module acq_window_control
         weakest        <= view_buffer;
         weakest_metric <= view_metric;
       end
-      if (view_slot_valid && slot_offset >= -POSITION_BITS'(MERGE_SAMPLES)
-          && slot_offset <= POSITION_BITS'(MERGE_SAMPLES) && slot_ahead) begin
+      if (view_slot_valid && in_range(slot_offset, MERGE_SAMPLES) && slot_ahead) begin
         chosen_valid    <= 1'b1;
         chosen_slot     <= view_slot;
         chosen_position <= view_slot_position;
@@ -356,9 +386,8 @@ module acq_window_control
     if (step == STEP_DUE_SCAN && due_now[scan[1:0]] && due_ahead) begin
       chosen_valid    <= 1'b1;
       chosen_slot     <= scan[1:0];
-      chosen_position <= predict_position[scan[1:0]];
+      chosen_position <= slot_position;
       chosen_rank     <= predict_rank[scan[1:0]];
-      chosen_metric   <= predict_metric[scan[1:0]];
       chosen_theta    <= predict_theta[scan[1:0]];
     end
 
@@ -613,6 +642,7 @@ module acq_window_control
 
       STEP_SCAN: begin
         look <= look + 3'd1;
+        scan <= scan + 3'd1;
         if (look == 3'(BUFFERS - 1))
           step <= STEP_SCAN_LAST;
       end
@@ -634,7 +664,7 @@ module acq_window_control
 
     // the key of a due prediction is the one the scan chose
     if (step == STEP_DUE_SCAN && scan == 3'd3)
-      key_position <= (due_now[3] && due_ahead) ? predict_position[3] : chosen_position;
+      key_position <= (due_now[3] && due_ahead) ? slot_position : chosen_position;
 
     if (rst || restart)
       step <= STEP_IDLE;
@@ -662,7 +692,7 @@ module acq_window_control
       // window, never after its release.
       if (result_valid && result_buffer == 3'(b)) begin
         lock[b] <= result_lock;
-        span[b] <= frame_samples(result_code);
+        span[b] <= FRAME_SAMPLES[result_code];
       end
 
       if (step == STEP_FILL && alive[b] && filling[b]) begin
@@ -758,10 +788,22 @@ module acq_window_control
   assign remove_now    = step == STEP_PREDICT_RULES || consume_now;
   assign remove_slot   = chosen_slot;
 
+  // The metric of the chosen prediction is read only by the predicted
+  // open, eight or more cycles after the due scan, and neither the chosen
+  // slot nor its entry changes in between. It is read from a block RAM at
+  // the chosen slot on every cycle.
+  (* ram_style = "block", no_rw_check *)
+  logic [METRIC_BITS-1:0] predict_metric [PREDICTIONS];
+
+  always_ff @(posedge clk) begin
+    if (predict_now && !predict_full)
+      predict_metric[predict_entry] <= look_metric;
+    chosen_metric <= predict_metric[chosen_slot];
+  end
+
   always_ff @(posedge clk) begin
     if (predict_now && !predict_full) begin
       predict_position[predict_entry] <= ahead;
-      predict_metric[predict_entry]   <= look_metric;
       predict_theta[predict_entry]    <= look_theta;
     end
     for (int p = 0; p < PREDICTIONS; p++) begin
@@ -809,8 +851,7 @@ module acq_window_control
     done_theta     <= look_theta;
     done_omega     <= {{5{look_theta[15]}}, look_theta, 3'b000};
     done_metric    <= look_metric;
-    done_energy    <= 27'((energy_window > ENERGY_BITS'(ENERGY_MAX)) ? ENERGY_BITS'(ENERGY_MAX)
-                                                                     : energy_window);
+    done_energy    <= energy_window[ENERGY_BITS-1] ? 27'(ENERGY_MAX) : 27'(energy_window);
     done_protected <= protect[look];
     done_epoch     <= epoch;
     done_replayed  <= replayed;
@@ -874,6 +915,13 @@ module acq_window_control
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // metric of the due slot as the due scan saw it
+  logic [METRIC_BITS-1:0] due_metric;
+
+  always_ff @(posedge clk)
+    if (step == STEP_DUE_SCAN && due_now[scan[1:0]] && due_ahead)
+      due_metric <= predict_metric[scan[1:0]];
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!fifo_overflow)
@@ -881,12 +929,18 @@ module acq_window_control
       if (step == STEP_COMPLETE)
         assert (!copy_busy[look])
           else $error("buffer %0d complete before its ring copy", look);
+      if (step == STEP_SCAN)
+        assert (scan == look)
+          else $error("scan count %0d apart from buffer %0d in view", scan, look);
       if (step == STEP_FILL)
         assert ((release_reached & (release_reached - 6'd1)) == '0)
           else $error("two buffers released on one sample");
       if (step == STEP_CANDIDATE_RULES)
         assert (!near_any)
           else $error("candidate at %0d within 2 samples of an open window", key_position);
+      if (step == STEP_PREDICT_RULES)
+        assert (predicted[chosen_slot] && chosen_metric == due_metric)
+          else $error("predicted open from slot %0d with a metric other than at its due scan", chosen_slot);
       if (drain_now)
         assert (!record_valid)
           else $error("fault rules applied with a sample record arriving");

@@ -50,14 +50,12 @@ module acq_window_store
 
   logic [10:0] request_start [6];
   logic [10:0] request_count [6];
-  position_t   request_first [6];
   logic [5:0]  request_urgent;
 
   always_ff @(posedge clk) begin
     if (copy_request) begin
       request_start[copy_buffer]  <= copy_start;
       request_count[copy_buffer]  <= copy_count;
-      request_first[copy_buffer]  <= copy_first;
       request_urgent[copy_buffer] <= copy_protected;
     end
   end
@@ -157,9 +155,22 @@ module acq_window_store
   // start's parity, and sample 2n + 1 is in the other bank.
 
   assign ring_enable       = state == COPY_RUN;
-  assign copy_sample       = request_first[target] + POSITION_BITS'({pair, 1'b0});
   assign ring_address_even = swap ? pointer_next[10:1] : pointer[10:1];
   assign ring_address_odd  = swap ? pointer[10:1]      : pointer_next[10:1];
+
+  // The copied sample's position serves the ring check in simulation only,
+  // so synthesis keeps no table of first positions.
+`ifndef SYNTHESIS
+  position_t request_first [6];
+
+  always_ff @(posedge clk)
+    if (copy_request)
+      request_first[copy_buffer] <= copy_first;
+
+  assign copy_sample = request_first[target] + POSITION_BITS'({pair, 1'b0});
+`else
+  assign copy_sample = '0;
+`endif
 
   // --------------------------------------------------------------------------
   // Buffer writes, two cycles behind the reads
