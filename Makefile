@@ -48,7 +48,7 @@ define check_sources
 	@grep -qs '^\s*module\s\+$(TOP)\b' $(RTL) || { echo "$(1): no module $(TOP) in flow/sources.f, so the top level is not built yet"; exit 1; }
 endef
 
-.PHONY: test lint model-test unit tb tb-build synth pack mutation pnr hold-demo model-perf model coverage netlist-smoke \
+.PHONY: test lint model-test unit tb tb-build synth pack mutation pnr hold-demo ooc model-perf model coverage netlist-smoke \
         four-state status clean
 
 test: lint model-test unit tb synth pack mutation
@@ -350,6 +350,29 @@ pnr: $(SYNTH_JSON)
 # A small design whose hold violation the place-and-route check must report.
 hold-demo:
 	flow/hold_demo/run.sh $(BUILD)/hold_demo
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing of one unit, outside CI
+# ----------------------------------------------------------------------------
+
+# Each unit names its top and its clocks, a third above their frequency in
+# the image: make ooc-link, or make ooc for every unit.
+OOC_channelizer    := acq_channelizer clk=107
+OOC_carrier-search := acq_carrier_search clk=107
+OOC_header-test    := acq_header_test_ooc clk=107
+OOC_symbol-path    := acq_symbol_path clk=107
+OOC_link           := acq_link clk=107 clk_link=100
+OOC_clock-monitor  := acq_clock_monitor clk=107 clk_adc=53
+OOC_sdram-ctrl     := acq_sdram_ctrl clk=133
+OOC_sdram-replay   := acq_sdram_replay clk_dp=107 clk_sdram=133
+OOC_UNITS          := channelizer carrier-search header-test symbol-path link clock-monitor sdram-ctrl sdram-replay
+
+ooc: $(addprefix ooc-,$(OOC_UNITS))
+
+ooc-%:
+	@test -n "$(OOC_$*)" || { echo "ooc: no unit $*, units: $(OOC_UNITS)"; exit 1; }
+	EXTRA_SOURCES="$(if $(filter header-test,$*),tb/unit/hdr/acq_header_test_ooc.sv)" \
+	  flow/ooc.sh $(OOC_$*) $(BUILD)/ooc/$*
 
 # ----------------------------------------------------------------------------
 # Line coverage of the RTL by the top-level runs, outside CI
