@@ -6,7 +6,7 @@
 set -e
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-BUILD=$ROOT/build/chan/ooc
+BUILD=${BUILD:-$ROOT/build/chan/ooc}
 SEEDS=${SEEDS:-"1 2 3"}
 SYNTH_OPTIONS=${SYNTH_OPTIONS:-}
 

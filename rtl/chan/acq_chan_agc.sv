@@ -40,7 +40,6 @@ module acq_chan_agc
   logic signed [15:0]    sample_i;
   logic signed [15:0]    sample_q;
   logic [47:0]           sample_count;
-  logic                  sample_start;
   logic                  sample_end;
 
   assign current = in_first ? '0 : position;
@@ -68,7 +67,6 @@ module acq_chan_agc
       sample_i     <= in_i;
       sample_q     <= in_q;
       sample_count <= in_count;
-      sample_start <= (current == '0);
       sample_end   <= (current == '1);
     end
   end
@@ -121,14 +119,17 @@ module acq_chan_agc
 
   assign power_sum = power + 42'(s2_prod);
 
+  // The sum is cleared when its block is handed to the divider or a run
+  // starts, at least two cycles before the first square of the next block
+  // arrives, so the adder needs no start operand.
   always_ff @(posedge clk) begin
     divide_start <= 1'b0;
-    if (s2_valid && s2_step == 2'd0)
-      power <= sample_start ? 42'(s2_prod) : power_sum;
-    if (s2_valid && s2_step == 2'd1) begin
-      power        <= power_sum;
+    if (flush || divide_start || (in_valid && in_first))
+      power <= '0;
+    else if (s2_valid && !s2_step[1])
+      power <= power_sum;
+    if (s2_valid && s2_step == 2'd1)
       divide_start <= sample_end && !flush;
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -165,7 +166,9 @@ module acq_chan_agc
 
   // Long division of T * 2^38 by P from quotient bit 32 down. Bit 32 is set
   // exactly when the quotient reaches 2^32, and so the gain its 65535 limit,
-  // which covers P = 0 as well. The root of the low 32 bits follows.
+  // which covers P = 0 as well. The root of the low 32 bits follows, two
+  // bits a step. Odd and even quotient bits go to two registers, the bit
+  // index being the step count, so both states only shift them by one.
 
   typedef enum logic [1:0] {IDLE, DIVIDE, ROOT} gain_state_t;
 
@@ -173,7 +176,8 @@ module acq_chan_agc
   logic [41:0]  divisor;
   logic [42:0]  remainder;
   logic [43:0]  difference;
-  logic [31:0]  quotient;
+  logic [15:0]  quotient_odd;
+  logic [15:0]  quotient_even;
   logic [5:0]   count;
   logic [17:0]  root_rem;
   logic [19:0]  root_try;
@@ -184,7 +188,7 @@ module acq_chan_agc
   logic [15:0]  root_next;
 
   assign difference = {remainder, 1'b0} - {2'b00, divisor};
-  assign root_try   = {root_rem, quotient[31:30]};
+  assign root_try   = {root_rem, quotient_odd[15], quotient_even[15]};
   assign root_diff  = {1'b0, root_try} - {3'b000, root, 2'b01};
   assign root_next  = {root[14:0], !root_diff[20]};
 
@@ -204,7 +208,10 @@ module acq_chan_agc
 
         DIVIDE: begin
           remainder <= difference[43] ? {remainder[41:0], 1'b0} : difference[42:0];
-          quotient  <= {quotient[30:0], !difference[43]};
+          if (count[0])
+            quotient_odd  <= {quotient_odd[14:0], !difference[43]};
+          else
+            quotient_even <= {quotient_even[14:0], !difference[43]};
           count     <= count - 1'b1;
           if (count == 6'd32 && !difference[43]) begin
             gain_next <= 16'hffff;
@@ -220,7 +227,8 @@ module acq_chan_agc
         default: begin
           root_rem <= root_diff[20] ? root_try[17:0] : root_diff[17:0];
           root     <= root_next;
-          quotient <= {quotient[29:0], 2'b00};
+          quotient_odd  <= {quotient_odd[14:0], !difference[43]};
+          quotient_even <= {quotient_even[14:0], !difference[43]};
           count    <= count - 1'b1;
           if (count == '0) begin
             gain_next <= (root_next == '0) ? 16'd1 : root_next;

@@ -46,16 +46,14 @@ module acq_chan_halfband
   end
 
   // --------------------------------------------------------------------------
-  // Polyphase delay lines
+  // Polyphase write side
   // --------------------------------------------------------------------------
 
-  // Odd inputs feed the tap pairs from a 16-word distributed RAM, and even
-  // inputs only the centre tap from a short register line. A restart does not
-  // clear the RAM; words older than the restart are masked at the read.
+  // Odd inputs feed the tap pairs and even inputs only the centre tap from a
+  // short register line.
 
   localparam int DEPTH_BITS = $clog2(LENGTH + 1);
 
-  logic [31:0]           odd_ram [16];
   logic [3:0]            odd_newest;
   logic [DEPTH_BITS-1:0] odd_count;
   logic signed [15:0]    even_i [PAIRS];
@@ -68,9 +66,6 @@ module acq_chan_halfband
   assign trigger = in_valid && !in_first && odd_next;
 
   always_ff @(posedge clk) begin
-    if (trigger)
-      odd_ram[odd_newest + 4'd1] <= {in_i, in_q};
-
     if (in_valid && (in_first || !odd_next)) begin
       even_i[0] <= in_i;
       even_q[0] <= in_q;
@@ -165,8 +160,6 @@ module acq_chan_halfband
   logic [3:0]         far_addr;
   logic               near_ok;
   logic               far_ok;
-  logic [31:0]        near_word;
-  logic [31:0]        far_word;
 
   logic               s0_valid, s0_start, s0_last, s0_rail;
   logic [31:0]        s0_near, s0_far;
@@ -176,8 +169,113 @@ module acq_chan_halfband
   assign far_addr  = job_newest - 4'(LENGTH - 1) + 4'(pair);
   assign near_ok   = DEPTH_BITS'(pair) < job_depth;
   assign far_ok    = DEPTH_BITS'(LENGTH - 1 - int'(pair)) < job_depth;
-  assign near_word = odd_ram[near_addr];
-  assign far_word  = odd_ram[far_addr];
+
+  if (PAIRS == 3) begin : g_register_line
+    // Six odd words in two register chains, each read at its head so that
+    // no read multiplexer is needed. The near ring holds the three newest
+    // words and a spare, and turns once a step, so it is back in place with
+    // the spare at the head after a job and the next word replaces it. The
+    // far chain holds the three oldest and shifts once a step, taking in its
+    // own middle word and at the last step the head of the near ring, so it
+    // ends each job holding the far words of the next. The first odd word of
+    // a run clears both in place of the depth mask.
+    logic [31:0] near_ring [PAIRS+1];
+    logic [31:0] far_chain [PAIRS];
+    logic        clear_pending;
+
+    always_ff @(posedge clk) begin
+      if (flush || (in_valid && in_first))
+        clear_pending <= 1'b1;
+      else if (trigger)
+        clear_pending <= 1'b0;
+
+      if (trigger) begin
+        near_ring[0] <= {in_i, in_q};
+        if (clear_pending) begin
+          for (int k = 1; k <= PAIRS; k++)
+            near_ring[k] <= '0;
+        end
+      end else if (running) begin
+        for (int k = 0; k < PAIRS; k++)
+          near_ring[k] <= near_ring[k+1];
+        near_ring[PAIRS] <= near_ring[0];
+      end
+
+      if (trigger && clear_pending) begin
+        for (int k = 0; k < PAIRS; k++)
+          far_chain[k] <= '0;
+      end else if (running) begin
+        far_chain[0] <= far_chain[1];
+        far_chain[1] <= far_chain[2];
+        far_chain[2] <= pair_last ? near_ring[0] : far_chain[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      s0_near <= near_ring[0];
+      s0_far  <= far_chain[0];
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused;
+    assign unused = ^{near_addr, far_addr, near_ok, far_ok};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+  end else if (SHARED) begin : g_rail_ram
+    // One rail per word, I at even and Q at odd addresses, so each port of
+    // the block RAM reads one 16-bit operand. Both ports write at a trigger,
+    // when no job reads.
+    (* ram_style = "block", no_rw_check *)
+    logic [15:0] rail_ram [32];
+    logic [4:0]  port_a_addr;
+    logic [4:0]  port_b_addr;
+
+    assign port_a_addr = trigger ? {odd_newest + 4'd1, 1'b0} : {near_addr, rail};
+    assign port_b_addr = trigger ? {odd_newest + 4'd1, 1'b1} : {far_addr, rail};
+
+    always_ff @(posedge clk) begin
+      if (trigger) begin
+        rail_ram[port_a_addr] <= in_i;
+        rail_ram[port_b_addr] <= in_q;
+      end
+    end
+
+    // Words older than the restart read as zero through the output reset.
+    // The reset stays off while a port writes because it would block the
+    // write, and the operand of that cycle is not used.
+    always_ff @(posedge clk) begin
+      if (!near_ok && !trigger)
+        s0_near <= '0;
+      else
+        s0_near <= {rail_ram[port_a_addr], 16'd0};
+      if (!far_ok && !trigger)
+        s0_far <= '0;
+      else
+        s0_far <= {rail_ram[port_b_addr], 16'd0};
+    end
+
+  end else begin : g_block_line
+    // Two read ports, so two block RAMs holding the same words
+    (* ram_style = "block", no_rw_check *)
+    logic [31:0] odd_ram [16];
+
+    always_ff @(posedge clk) begin
+      if (trigger)
+        odd_ram[odd_newest + 4'd1] <= {in_i, in_q};
+    end
+
+    // words older than the restart read as zero through the output reset
+    always_ff @(posedge clk) begin
+      if (!near_ok)
+        s0_near <= '0;
+      else
+        s0_near <= odd_ram[near_addr];
+      if (!far_ok)
+        s0_far <= '0;
+      else
+        s0_far <= odd_ram[far_addr];
+    end
+  end
 
   logic                 tail_first;
   logic                 tail_run;
@@ -190,8 +288,6 @@ module acq_chan_halfband
     s0_last  <= pair_last && (!SHARED || rail);
     s0_rail  <= rail;
     s0_coef  <= taps[pair];
-    s0_near  <= near_ok ? near_word : '0;
-    s0_far   <= far_ok  ? far_word  : '0;
 
     if (s0_valid && s0_last) begin
       tail_first <= job_first;
@@ -212,7 +308,7 @@ module acq_chan_halfband
   logic signed [33:0]   s2_prod_a, s2_prod_b;
   logic                 s3_done;
   logic signed [33:0]   acc_i, acc_q;
-  logic signed [33:0]   init_i, init_q;
+  logic signed [15:0]   sum_centre_i, sum_centre_q;
 
   always_ff @(posedge clk) begin
     s1_valid <= s0_valid && !flush;
@@ -220,10 +316,7 @@ module acq_chan_halfband
     s1_last  <= s0_last;
     s1_rail  <= s0_rail;
     s1_coef  <= s0_coef;
-    if (SHARED && s0_rail)
-      s1_pre_a <= 17'($signed(s0_near[15:0])) + 17'($signed(s0_far[15:0]));
-    else
-      s1_pre_a <= 17'($signed(s0_near[31:16])) + 17'($signed(s0_far[31:16]));
+    s1_pre_a <= 17'($signed(s0_near[31:16])) + 17'($signed(s0_far[31:16]));
     s1_pre_b <= 17'($signed(s0_near[15:0])) + 17'($signed(s0_far[15:0]));
   end
 
@@ -236,22 +329,27 @@ module acq_chan_halfband
     s2_prod_b <= s1_pre_b * s1_coef;
   end
 
-  // The start value {centre, 16'hffff} plus the carry-in of the first step
-  // gives centre * 2^16 + 2^16, the centre tap and the rounding of rnd(., 17)
-  assign init_i = {{2{centre_i[15]}}, centre_i, 16'hffff};
-  assign init_q = {{2{centre_q[15]}}, centre_q, 16'hffff};
-
+  // The accumulators restart from 2^16, the rounding of rnd(., 17), in the
+  // cycle the result is taken. Jobs never overlap, so that cycle falls
+  // before the first product of the next job.
   always_ff @(posedge clk) begin
     s3_done <= s2_valid && s2_last && !flush;
-    if (s2_valid) begin
+    if (s2_valid && s2_start) begin
+      sum_centre_i <= centre_i;
+      sum_centre_q <= centre_q;
+    end
+    if (flush || s3_done) begin
+      acc_i <= 34'sh1_0000;
+      acc_q <= 34'sh1_0000;
+    end else if (s2_valid) begin
       if (SHARED) begin
         if (s2_rail)
-          acc_q <= (s2_start ? init_q : acc_q) + s2_prod_a + 34'(s2_start);
+          acc_q <= acc_q + s2_prod_a;
         else
-          acc_i <= (s2_start ? init_i : acc_i) + s2_prod_a + 34'(s2_start);
+          acc_i <= acc_i + s2_prod_a;
       end else begin
-        acc_i <= (s2_start ? init_i : acc_i) + s2_prod_a + 34'(s2_start);
-        acc_q <= (s2_start ? init_q : acc_q) + s2_prod_b + 34'(s2_start);
+        acc_i <= acc_i + s2_prod_a;
+        acc_q <= acc_q + s2_prod_b;
       end
     end
   end
@@ -260,22 +358,25 @@ module acq_chan_halfband
   // Output
   // --------------------------------------------------------------------------
 
-  function automatic logic signed [15:0] sat16(input logic signed [33:0] value);
+  // The centre tap, weight 2^16, joins the sum above bit 16. The sum stays
+  // within 2^32 for both tap sets, so 18 bits hold the total.
+  function automatic logic signed [15:0] sat16(input logic signed [33:0] sum,
+                                               input logic signed [15:0] centre);
+    logic signed [17:0] total;
     logic signed [16:0] shifted;
-    shifted = 17'(value >>> 17);
-    if (shifted > 17'sd32767)
-      return 16'sh7fff;
-    else if (shifted < -17'sd32768)
-      return 16'sh8000;
-    else
+    total   = 18'(sum >>> 16) + 18'(centre);
+    shifted = 17'(total >>> 1);
+    if (shifted[16] == shifted[15])
       return shifted[15:0];
+    else
+      return shifted[16] ? 16'sh8000 : 16'sh7fff;
   endfunction
 
   always_ff @(posedge clk) begin
     out_valid <= s3_done && !flush;
     if (s3_done) begin
-      out_i <= sat16(acc_i);
-      out_q <= sat16(acc_q);
+      out_i <= sat16(acc_i, sum_centre_i);
+      out_q <= sat16(acc_q, sum_centre_q);
     end
   end
 
@@ -293,6 +394,8 @@ module acq_chan_halfband
   always_ff @(posedge clk) begin
     if (!flush && trigger && running)
       $error("%m: half-band job started before the previous one ended");
+    if (!flush && s3_done && s2_valid)
+      $error("%m: product arrived while the accumulators restart");
   end
 `endif
 

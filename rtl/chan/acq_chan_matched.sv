@@ -26,7 +26,6 @@ module acq_chan_matched
   localparam int HB_PAIRS   = 6;
   localparam int HB_LENGTH  = 12;
   localparam int RRC_LENGTH = 25;
-  localparam int FRONT      = 13;
 
   // --------------------------------------------------------------------------
   // Input acceptance
@@ -53,10 +52,9 @@ module acq_chan_matched
   end
 
   // --------------------------------------------------------------------------
-  // Last half-band delay lines
+  // Last half-band write side
   // --------------------------------------------------------------------------
 
-  logic [31:0]        odd_ram [16];
   logic [3:0]         odd_newest;
   logic [3:0]         odd_count;
   logic signed [15:0] even_i [HB_PAIRS];
@@ -69,9 +67,6 @@ module acq_chan_matched
   assign trigger_hb4 = take_hb4 && !in_first && odd_next;
 
   always_ff @(posedge clk) begin
-    if (trigger_hb4)
-      odd_ram[odd_newest + 4'd1] <= {in_i, in_q};
-
     if (take_hb4 && (in_first || !odd_next)) begin
       even_i[0] <= in_i;
       even_q[0] <= in_q;
@@ -103,57 +98,27 @@ module acq_chan_matched
   end
 
   // --------------------------------------------------------------------------
-  // Matched filter delay line
+  // Matched filter write side
   // --------------------------------------------------------------------------
-
-  // Samples 0 to 12 of the line sit in the front RAM and 13 to 24 in the
-  // back RAM. Step 0 of the job that follows each write moves the new sample
-  // 13 across through port B near, which has no tap pair in that step.
 
   logic               hb4_done;
   logic signed [15:0] hb4_i;
   logic signed [15:0] hb4_q;
   logic               line_write;
   logic               line_first;
-  logic [31:0]        line_word;
-
-  logic [31:0]        front_ram [16];
-  logic [31:0]        back_ram  [16];
-  logic [3:0]         front_newest;
-  logic [3:0]         back_newest;
+  logic [4:0]         line_newest;
   logic [4:0]         line_count;
-
   logic               job_first;
-  logic               running;
-  logic               phase_hb4;
-  logic [2:0]         step;
-  logic               step_last;
-  logic               job_id;
-  logic               move;
-  logic [3:0]         a_near_addr, b_near_addr, a_far_addr, b_far_addr;
-  logic [31:0]        b_near_word;
 
   assign line_write = take_direct || (hb4_done && !trigger_hb4);
   assign line_first = take_direct ? in_first : job_first;
-  assign line_word  = take_direct ? {in_i, in_q} : {hb4_i, hb4_q};
-
-  assign move = running && !phase_hb4 && step == '0;
-
-  always_ff @(posedge clk) begin
-    if (line_write)
-      front_ram[front_newest + 4'd1] <= line_word;
-    if (move)
-      back_ram[back_newest] <= b_near_word;
-  end
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      front_newest <= '0;
-      back_newest  <= '0;
-      line_count   <= '0;
+      line_newest <= '0;
+      line_count  <= '0;
     end else if (line_write) begin
-      front_newest <= front_newest + 4'd1;
-      back_newest  <= back_newest + 4'd1;
+      line_newest <= line_newest + 5'd1;
       if (line_first)
         line_count <= 5'd1;
       else if (line_count != 5'(RRC_LENGTH))
@@ -194,6 +159,12 @@ module acq_chan_matched
   // number, and a half-band result of an older job is dropped, so a job
   // cut short by an abort leaves nothing behind.
 
+  logic               running;
+  logic               phase_hb4;
+  logic [2:0]         step;
+  logic               step_last;
+  logic               job_id;
+
   assign step_last = (step == (phase_hb4 ? 3'd5 : 3'd6));
 
   always_ff @(posedge clk) begin
@@ -219,59 +190,87 @@ module acq_chan_matched
   end
 
   // --------------------------------------------------------------------------
+  // Delay line RAM
+  // --------------------------------------------------------------------------
+
+  // The matched filter line is a 32-word ring at addresses 0 to 31 and the
+  // half-band odd line a 16-word ring at 32 to 47. Four read ports make four
+  // block RAMs holding the same words, one per operand register. The two
+  // writes never fall in one cycle, and no job reads while either is written.
+
+  (* ram_style = "block", no_rw_check *)
+  logic [31:0] line_ram [64];
+  logic [5:0]  write_addr;
+  logic [31:0] write_word;
+
+  assign write_addr = trigger_hb4 ? {2'b10, odd_newest + 4'd1} : {1'b0, line_newest + 5'd1};
+  assign write_word = (trigger_hb4 || take_direct) ? {in_i, in_q} : {hb4_i, hb4_q};
+
+  always_ff @(posedge clk) begin
+    if (trigger_hb4 || line_write)
+      line_ram[write_addr] <= write_word;
+  end
+
+  // --------------------------------------------------------------------------
   // Tap pair read
   // --------------------------------------------------------------------------
 
-  logic [31:0] hb4_near_word, hb4_far_word;
-  logic [31:0] a_near_word, a_far_word, b_far_word;
-  logic        a_near_ok, a_far_ok, b_near_ok, b_far_ok;
-  logic        hb4_near_ok, hb4_far_ok;
+  // Port a takes pairs 0 to 6 and port b pairs 7 to 11 and the centre tap
+  // from step 1 on. Taps outside the line read as zero through the output
+  // reset of each RAM.
 
-  // Port B takes pair 6 + step from step 1 on
-  assign a_near_addr = front_newest - 4'(step);
-  assign b_near_addr = front_newest - (move ? 4'd13 : 4'd6 + 4'(step));
-  assign a_far_addr  = back_newest - 4'(RRC_LENGTH - 1 - FRONT) + 4'(step);
-  assign b_far_addr  = back_newest - 4'(18 - FRONT) + 4'(step);
+  logic [5:0] a_near_addr, a_far_addr, b_near_addr, b_far_addr;
+  logic       a_near_ok, a_far_ok, b_near_ok, b_far_ok;
 
-  assign a_near_word   = front_ram[a_near_addr];
-  assign b_near_word   = front_ram[b_near_addr];
-  assign a_far_word    = back_ram[a_far_addr];
-  assign b_far_word    = back_ram[b_far_addr];
-  assign hb4_near_word = odd_ram[job_newest - 4'(step)];
-  assign hb4_far_word  = odd_ram[job_newest - 4'(HB_LENGTH - 1) + 4'(step)];
+  assign a_near_addr = phase_hb4 ? {2'b10, job_newest - 4'(step)}
+                                 : {1'b0, line_newest - 5'(step)};
+  assign a_far_addr  = phase_hb4 ? {2'b10, job_newest - 4'(HB_LENGTH - 1) + 4'(step)}
+                                 : {1'b0, line_newest - 5'(RRC_LENGTH - 1) + 5'(step)};
+  assign b_near_addr = {1'b0, line_newest - 5'd6 - 5'(step)};
+  assign b_far_addr  = {1'b0, line_newest - 5'd18 + 5'(step)};
 
-  assign a_near_ok   = 5'(step) < line_count;
-  assign a_far_ok    = 5'(RRC_LENGTH - 1) - 5'(step) < line_count;
-  assign b_near_ok   = step != 3'd0 && 5'd6 + 5'(step) < line_count;
-  assign b_far_ok    = step != 3'd0 && step <= 3'd5 && 5'd18 - 5'(step) < line_count;
-  assign hb4_near_ok = 4'(step) < job_depth;
-  assign hb4_far_ok  = 4'(HB_LENGTH - 1) - 4'(step) < job_depth;
+  assign a_near_ok = phase_hb4 ? 4'(step) < job_depth
+                               : 5'(step) < line_count;
+  assign a_far_ok  = phase_hb4 ? 4'(HB_LENGTH - 1) - 4'(step) < job_depth
+                               : 5'(RRC_LENGTH - 1) - 5'(step) < line_count;
+  assign b_near_ok = !phase_hb4 && step != 3'd0 && 5'd6 + 5'(step) < line_count;
+  assign b_far_ok  = !phase_hb4 && step != 3'd0 && step <= 3'd5 && 5'd18 - 5'(step) < line_count;
 
-  logic               s0_valid, s0_start, s0_last, s0_hb4, s0_id;
+  logic               s0_valid, s0_last, s0_hb4, s0_id;
   logic [31:0]        s0_a_near, s0_a_far, s0_b_near, s0_b_far;
   logic signed [17:0] s0_coef_a, s0_coef_b;
   logic [47:0]        tail_count;
   logic               tail_first;
 
   always_ff @(posedge clk) begin
+    if (!a_near_ok)
+      s0_a_near <= '0;
+    else
+      s0_a_near <= line_ram[a_near_addr];
+    if (!a_far_ok)
+      s0_a_far <= '0;
+    else
+      s0_a_far <= line_ram[a_far_addr];
+    if (!b_near_ok)
+      s0_b_near <= '0;
+    else
+      s0_b_near <= line_ram[b_near_addr];
+    if (!b_far_ok)
+      s0_b_far <= '0;
+    else
+      s0_b_far <= line_ram[b_far_addr];
+  end
+
+  always_ff @(posedge clk) begin
     s0_valid <= running && !flush;
-    s0_start <= (step == '0);
     s0_last  <= step_last;
     s0_hb4   <= phase_hb4;
     s0_id    <= job_id;
 
     if (phase_hb4) begin
-      s0_a_near <= hb4_near_ok ? hb4_near_word : '0;
-      s0_a_far  <= hb4_far_ok  ? hb4_far_word  : '0;
-      s0_b_near <= '0;
-      s0_b_far  <= '0;
       s0_coef_a <= HB2_TAPS[step];
-      s0_coef_b <= '0;
+      s0_coef_b <= (step == 3'd0) ? 18'sd65536 : 18'sd0;
     end else begin
-      s0_a_near <= a_near_ok ? a_near_word : '0;
-      s0_a_far  <= a_far_ok  ? a_far_word  : '0;
-      s0_b_near <= b_near_ok ? b_near_word : '0;
-      s0_b_far  <= b_far_ok  ? b_far_word  : '0;
       s0_coef_a <= RRC_TAPS_HALF[4'(step)];
       s0_coef_b <= (step == 3'd0) ? '0 : RRC_TAPS_HALF[4'd6 + 4'(step)];
     end
@@ -286,7 +285,7 @@ module acq_chan_matched
   // Pre-add, multiply, accumulate
   // --------------------------------------------------------------------------
 
-  logic               s1_valid, s1_start, s1_last, s1_hb4, s1_id;
+  logic               s1_valid, s1_last, s1_hb4, s1_id;
   logic signed [16:0] s1_pre_ai, s1_pre_bi, s1_pre_aq, s1_pre_bq;
   logic signed [17:0] s1_coef_a, s1_coef_b;
 
@@ -296,29 +295,32 @@ module acq_chan_matched
 
   always_ff @(posedge clk) begin
     s1_valid  <= s0_valid && !flush;
-    s1_start  <= s0_start;
     s1_last   <= s0_last;
     s1_hb4    <= s0_hb4;
     s1_id     <= s0_id;
     s1_pre_ai <= pre_add(s0_a_near[31:16], s0_a_far[31:16]);
     s1_pre_aq <= pre_add(s0_a_near[15:0],  s0_a_far[15:0]);
-    s1_pre_bi <= pre_add(s0_b_near[31:16], s0_b_far[31:16]);
-    s1_pre_bq <= pre_add(s0_b_near[15:0],  s0_b_far[15:0]);
+    // port b is idle in the half-band, which takes its centre tap there
+    if (s0_hb4) begin
+      s1_pre_bi <= 17'(centre_i);
+      s1_pre_bq <= 17'(centre_q);
+    end else begin
+      s1_pre_bi <= pre_add(s0_b_near[31:16], s0_b_far[31:16]);
+      s1_pre_bq <= pre_add(s0_b_near[15:0],  s0_b_far[15:0]);
+    end
     s1_coef_a <= s0_coef_a;
     s1_coef_b <= s0_coef_b;
   end
 
-  logic               s2_valid, s2_start, s2_last, s2_hb4, s2_id;
+  logic               s2_valid, s2_last, s2_hb4, s2_id;
   logic signed [33:0] s2_prod_ai, s2_prod_bi, s2_prod_aq, s2_prod_bq;
-  logic               s3_valid, s3_start, s3_last, s3_hb4, s3_id;
+  logic               s3_valid, s3_last, s3_hb4, s3_id;
   logic signed [33:0] s3_sum_i, s3_sum_q;
   logic               s4_done, s4_hb4, s4_id;
   logic signed [33:0] acc_i, acc_q;
-  logic signed [33:0] init_i, init_q;
 
   always_ff @(posedge clk) begin
     s2_valid   <= s1_valid && !flush;
-    s2_start   <= s1_start;
     s2_last    <= s1_last;
     s2_hb4     <= s1_hb4;
     s2_id      <= s1_id;
@@ -330,7 +332,6 @@ module acq_chan_matched
 
   always_ff @(posedge clk) begin
     s3_valid <= s2_valid && !flush;
-    s3_start <= s2_start;
     s3_last  <= s2_last;
     s3_hb4   <= s2_hb4;
     s3_id    <= s2_id;
@@ -338,18 +339,20 @@ module acq_chan_matched
     s3_sum_q <= s2_prod_aq + s2_prod_bq;
   end
 
-  // The start value {centre, 16'hffff} plus the carry-in of the first step
-  // gives centre * 2^16 + 2^16, the centre tap and the rounding of rnd(., 17)
-  assign init_i = {s3_hb4 ? {{2{centre_i[15]}}, centre_i} : 18'd0, 16'hffff};
-  assign init_q = {s3_hb4 ? {{2{centre_q[15]}}, centre_q} : 18'd0, 16'hffff};
-
+  // The accumulators restart from 2^16, the rounding of rnd(., 17), in the
+  // cycle the result is taken. Jobs never overlap, so that cycle falls
+  // before the first product of the next job.
   always_ff @(posedge clk) begin
     s4_done <= s3_valid && s3_last && !flush;
     s4_hb4  <= s3_hb4;
     s4_id   <= s3_id;
-    if (s3_valid) begin
-      acc_i <= (s3_start ? init_i : acc_i) + s3_sum_i + 34'(s3_start);
-      acc_q <= (s3_start ? init_q : acc_q) + s3_sum_q + 34'(s3_start);
+
+    if (flush || s4_done) begin
+      acc_i <= 34'sh1_0000;
+      acc_q <= 34'sh1_0000;
+    end else if (s3_valid) begin
+      acc_i <= acc_i + s3_sum_i;
+      acc_q <= acc_q + s3_sum_q;
     end
   end
 
@@ -360,12 +363,10 @@ module acq_chan_matched
   function automatic logic signed [15:0] sat16(input logic signed [33:0] value);
     logic signed [16:0] shifted;
     shifted = 17'(value >>> 17);
-    if (shifted > 17'sd32767)
-      return 16'sh7fff;
-    else if (shifted < -17'sd32768)
-      return 16'sh8000;
-    else
+    if (shifted[16] == shifted[15])
       return shifted[15:0];
+    else
+      return shifted[16] ? 16'sh8000 : 16'sh7fff;
   endfunction
 
   assign hb4_done = s4_done && s4_hb4 && s4_id == job_id;
@@ -375,8 +376,8 @@ module acq_chan_matched
   always_ff @(posedge clk) begin
     out_valid <= s4_done && !s4_hb4 && !flush;
     if (s4_done && !s4_hb4) begin
-      out_i <= sat16(acc_i);
-      out_q <= sat16(acc_q);
+      out_i <= hb4_i;
+      out_q <= hb4_q;
     end
   end
 
@@ -400,6 +401,8 @@ module acq_chan_matched
       $error("%m: matched filter job started before the previous one ended");
     if (!flush && (trigger_hb4 || take_direct) && hb4_in_flight)
       $error("%m: input arrived while a half-band result was in flight");
+    if (!flush && s4_done && s3_valid)
+      $error("%m: product arrived while the accumulators restart");
   end
 `endif
 

@@ -162,8 +162,8 @@ module acq_channelizer_replay
     prod_1 <= mul_a1 * mul_b1;
     prod_2 <= mul_a2 * mul_b2;
 
-    sum_i <= 29'(prod_1) + 29'(prod_2) + 29'sd4096;
-    sum_q <= 29'(prod_1) - 29'(prod_2) + 29'sd4096;
+    sum_i <= 29'(prod_1) + 29'(prod_2);
+    sum_q <= 29'(prod_1) - 29'(prod_2);
 
     if (mix_stage[2]) begin
       c2_count <= x_count;
@@ -188,12 +188,14 @@ module acq_channelizer_replay
     mix_valid <= mix_stage[5] && !flush;
   end
 
+  // rnd(v, 13) as ((v >>> 12) + 1) >>> 1 keeps the rounding constant out of
+  // the product sum, which would otherwise take a third adder input
   function automatic logic signed [15:0] sat16(input logic signed [28:0] value);
-    logic signed [28:0] shifted;
-    shifted = value >>> MIX_SHIFT;
-    if (shifted > 29'sd32767)
+    logic signed [17:0] shifted;
+    shifted = (18'(value >>> (MIX_SHIFT - 1)) + 18'sd1) >>> 1;
+    if (shifted > 18'sd32767)
       return 16'sh7fff;
-    else if (shifted < -29'sd32768)
+    else if (shifted < -18'sd32768)
       return 16'sh8000;
     else
       return shifted[15:0];
