@@ -34,7 +34,9 @@ module acq_sdram_capture
   // capture FIFO and page queue, write sides
   output logic                          sample_write,
   output logic [31:0]                   sample_data,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]                    sample_level,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                          page_write,
   output logic [40:0]                   page_data,
   input  logic [4:0]                    page_level,
@@ -44,6 +46,7 @@ module acq_sdram_capture
   output logic [31:0]                   front,
   output logic                          front_filling,
   output logic [31:0]                   seam_head,
+  output logic [31:0]                   seam_last,
   output logic [31:0]                   seam_drops,
   output logic [31:0]                   overruns,
 
@@ -65,9 +68,6 @@ module acq_sdram_capture
   output seam_entry_t                   latched,
   output logic                          latched_valid
 );
-
-  localparam int PAGE_LEVEL_LIMIT   = 12;
-  localparam int SAMPLE_LEVEL_LIMIT = 508;
 
   // --------------------------------------------------------------------------
   // Selected stream
@@ -99,8 +99,6 @@ module acq_sdram_capture
   logic        close_now, open_now, take_sample, overrun;
   logic        close_pending, open_pending, tail_pending;
   logic [31:0] close_number;
-  logic [31:0] tail_page;
-  logic [8:0]  tail_count;
   logic [31:0] page_after_close;
   logic [31:0] page_plus_one;
   logic [8:0]  fill_now;
@@ -109,9 +107,11 @@ module acq_sdram_capture
   logic        writer_done;
 
   // The FIFO levels are registered, so the limits leave room for the write
-  // of the cycle before.
+  // of the cycle before. The limits are 508 samples and 12 pages, tested
+  // bitwise.
   always_ff @(posedge clk)
-    room <= sample_level < 10'(SAMPLE_LEVEL_LIMIT) && page_level < 5'(PAGE_LEVEL_LIMIT);
+    room <= !(sample_level[9] || sample_level[8:2] == 7'h7f)
+            && !(page_level[4] || page_level[3:2] == 2'b11);
 
   always_comb begin
     close_now   = 1'b0;
@@ -143,30 +143,21 @@ module acq_sdram_capture
   assign page_after_close = (close_now && fill != '0) ? page_plus_one : page;
   assign fill_now         = open_now ? 9'd0 : fill;
 
-  always_ff @(posedge clk) begin
-    if (rst || link_lost) begin
-      capturing     <= 1'b0;
-      fill          <= '0;
-      page          <= '0;
-      seam_head     <= '0;
-      seam_drops    <= '0;
-      close_pending <= 1'b0;
-      open_pending  <= 1'b0;
-      tail_pending  <= 1'b0;
-    end else begin
+  // The page steps on a close with a part page and on every whole page.
+  always_ff @(posedge clk)
+    if (rst || link_lost)
+      page <= '0;
+    else if ((close_now && fill != '0) || (take_sample && fill_now == 9'(PAGE_SAMPLES - 1)))
+      page <= page_plus_one;
+
+  always_ff @(posedge clk)
+    if (!rst && !link_lost) begin
       if (close_now) begin
         close_entry        <= open_entry;
         close_entry.closed <= 1'b1;
         close_entry.finish <= page_after_close;
         close_entry.last   <= fill != '0 ? fill : 9'(PAGE_SAMPLES);
-        close_number       <= seam_head - 1'b1;
-        close_pending      <= 1'b1;
-        tail_pending       <= fill != '0;
-        tail_page          <= page;
-        tail_count         <= fill;
-        capturing          <= 1'b0;
-        fill               <= '0;
-        page               <= page_after_close;
+        close_number       <= seam_last;
       end
 
       if (open_now) begin
@@ -178,11 +169,34 @@ module acq_sdram_capture
         open_entry.rate    <= carrier_rate[capture_carrier];
         open_entry.carrier <= capture_carrier;
         open_entry.closed  <= 1'b0;
-        capturing          <= 1'b1;
-        seam_head          <= seam_head + 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (rst || link_lost) begin
+      capturing     <= 1'b0;
+      fill          <= '0;
+      seam_head     <= '0;
+      seam_last     <= '1;
+      seam_drops    <= '0;
+      close_pending <= 1'b0;
+      open_pending  <= 1'b0;
+      tail_pending  <= 1'b0;
+    end else begin
+      if (close_now) begin
+        close_pending <= 1'b1;
+        tail_pending  <= fill != '0;
+        capturing     <= 1'b0;
+        fill          <= '0;
+      end
+
+      if (open_now) begin
+        capturing    <= 1'b1;
+        seam_head    <= seam_head + 1'b1;
+        seam_last    <= seam_head;
         if (seam_head >= 32'(SEAM_ENTRIES))
           seam_drops <= seam_drops + 1'b1;
-        open_pending       <= 1'b1;
+        open_pending <= 1'b1;
       end else if (close_now) begin
         open_pending <= 1'b0;
       end
@@ -190,7 +204,6 @@ module acq_sdram_capture
       if (take_sample) begin
         if (fill_now == 9'(PAGE_SAMPLES - 1)) begin
           fill <= '0;
-          page <= page_plus_one;
         end else begin
           fill <= fill_now + 1'b1;
         end
@@ -219,7 +232,9 @@ module acq_sdram_capture
   // --------------------------------------------------------------------------
 
   // A segment's last page is queued only after its entry is closed in the
-  // table, so that a replay never reads it as a whole page.
+  // table, so that a replay never reads it as a whole page. It waits in
+  // page_data from the close, as the next whole page is at least a page of
+  // samples away and the close write takes a few cycles (checked below).
   logic full_page;
 
   assign full_page = take_sample && fill_now == 9'(PAGE_SAMPLES - 1);
@@ -234,8 +249,9 @@ module acq_sdram_capture
         page_data  <= {page, 9'(PAGE_SAMPLES)};
       end else if (writer_done && writer_close && tail_pending) begin
         page_write <= 1'b1;
-        page_data  <= {tail_page, tail_count};
       end
+      if (close_now && fill != '0)
+        page_data <= {page, fill};
     end
   end
 
@@ -311,7 +327,7 @@ module acq_sdram_capture
           if (close_pending || open_pending) begin
             table_state     <= TABLE_WRITE;
             writer_close    <= close_pending;
-            operation_index <= close_pending ? close_number[6:0] : 7'(seam_head - 1'b1);
+            operation_index <= close_pending ? close_number[6:0] : seam_last[6:0];
           end else if (entry_pending && !entry_request) begin
             table_state     <= TABLE_READ;
             read_for_host   <= 1'b0;
@@ -346,7 +362,7 @@ module acq_sdram_capture
             table_state <= TABLE_IDLE;
             if (read_for_host) begin
               latched       <= entry_from_words({ram_read_data, read_words[2:0]});
-              latched_valid <= seam_head > 32'(operation_index) || seam_head >= 32'(SEAM_ENTRIES);
+              latched_valid <= seam_head[31:7] != '0 || seam_head[6:0] > operation_index;
             end else begin
               entry_done <= 1'b1;
               entry      <= entry_from_words({ram_read_data, read_words[2:0]});
@@ -366,8 +382,8 @@ module acq_sdram_capture
     if (!rst && !link_lost) begin
       if (close_now && close_pending)
         $error("%m: segment closed while the previous close is not yet in the table");
-      if (full_page && writer_done && writer_close && tail_pending)
-        $error("%m: a whole page and a last page queued in one cycle");
+      if (full_page && tail_pending)
+        $error("%m: a whole page while a last page waits in the queue register");
       if (page_write && page_level >= 5'd16)
         $error("%m: page queue overflow");
     end

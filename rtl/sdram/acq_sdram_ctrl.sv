@@ -69,9 +69,13 @@ module acq_sdram_ctrl #(
   localparam int T_OPEN    = larger(cycles(T_RAS_PS), cycles(T_RC_PS) - T_RP);
   localparam int REFRESH   = REFRESH_PS / CLOCK_PERIOD_PS;
 
-  localparam int TIMER_BITS   = $clog2(POWER_UP + 1);
-  localparam int OPEN_BITS    = $clog2(T_OPEN + 1);
-  localparam int REFRESH_BITS = $clog2(REFRESH);
+  // The power-up wait has its own counter, so the command timer is only as
+  // wide as the longest command spacing and its zero test stays short.
+  localparam int POWER_UP_BITS = $clog2(POWER_UP + 1);
+  localparam int TIMER_BITS    = $clog2(larger(larger(T_RP, T_RFC),
+                                                larger(larger(T_RCD, T_WR), T_MRD_CYCLES)) + 1);
+  localparam int OPEN_BITS     = $clog2(T_OPEN + 1);
+  localparam int REFRESH_BITS  = $clog2(REFRESH);
 
   // burst length full page, sequential, CL, programmed burst writes
   localparam logic [12:0] MODE_WORD = {6'b000000, 3'(CAS_LATENCY), 1'b0, 3'b111};
@@ -97,26 +101,32 @@ module acq_sdram_ctrl #(
     ROW_CLOSE
   } state_t;
 
-  state_t                  state;
-  logic [TIMER_BITS-1:0]   timer;
-  logic [OPEN_BITS-1:0]    open_timer;
-  logic                    init_refresh_last;
-  logic                    burst_write;
-  logic [1:0]              burst_bank;
-  logic [8:0]              burst_column;
-  logic [9:0]              words_left;
-  logic                    timer_done, open_done;
+  state_t                   state;
+  logic [POWER_UP_BITS-1:0] power_up_timer;
+  logic [TIMER_BITS-1:0]    timer;
+  logic [OPEN_BITS-1:0]     open_timer;
+  logic                     init_refresh_last;
+  logic                     burst_write;
+  logic [1:0]               burst_bank;
+  logic [8:0]               burst_column;
+  logic [9:0]               words_left;
+  logic                     power_up_done, timer_done, open_done;
 
-  logic [REFRESH_BITS-1:0] refresh_timer;
-  logic [2:0]              refresh_debt;
+  logic [REFRESH_BITS-1:0]  refresh_timer;
+  logic [2:0]               refresh_debt;
 
-  logic [3:0]              command;
-  logic [12:0]             address;
-  logic [1:0]              bank;
-  logic                    read_issue;
+  logic [3:0]               command;
+  logic [12:0]              address;
+  logic [1:0]               bank;
+  logic                     read_issue;
 
-  assign timer_done = timer == '0;
-  assign open_done  = open_timer == '0;
+  assign power_up_done = power_up_timer == '0;
+  assign timer_done    = timer == '0;
+  assign open_done     = open_timer == '0;
+
+  always_ff @(posedge clk)
+    if (rst)                 power_up_timer <= POWER_UP_BITS'(POWER_UP);
+    else if (!power_up_done) power_up_timer <= power_up_timer - 1'b1;
 
   // --------------------------------------------------------------------------
   // Refresh schedule
@@ -160,7 +170,7 @@ module acq_sdram_ctrl #(
 
     case (state)
       POWER_UP_WAIT:
-        if (timer_done) begin
+        if (power_up_done) begin
           command     = COMMAND_PRECHARGE;
           address[10] = 1'b1;
         end
@@ -223,7 +233,7 @@ module acq_sdram_ctrl #(
   always_ff @(posedge clk) begin
     if (rst) begin
       state             <= POWER_UP_WAIT;
-      timer             <= TIMER_BITS'(POWER_UP);
+      timer             <= '0;
       open_timer        <= '0;
       init_refresh_last <= 1'b0;
       init_done         <= 1'b0;
@@ -239,7 +249,7 @@ module acq_sdram_ctrl #(
 
       case (state)
         POWER_UP_WAIT:
-          if (timer_done) begin
+          if (power_up_done) begin
             timer <= TIMER_BITS'(T_RP - 1);
             state <= INIT_REFRESH;
           end

@@ -30,6 +30,7 @@ module acq_sdram_presenter
   input  logic [31:0]                   front,
   input  logic                          front_filling,
   input  logic [31:0]                   seam_head,
+  input  logic [31:0]                   seam_last,
   output logic                          entry_request,
   output logic [6:0]                    entry_index,
   input  logic                          entry_done,
@@ -103,10 +104,11 @@ module acq_sdram_presenter
   logic [TIMER_BITS-1:0] timer;
 
   seam_entry_t     copy;
+  // The segment of the copy, also the candidate of the search. The copy is
+  // loaded whole from each candidate's entry before it is used.
   logic [31:0]     copy_segment;
   logic [31:0]     target_page;
-  logic [31:0]     candidate;
-  logic [31:0]     lowest;
+  logic [6:0]      remaining;
   logic            judge_dropped, judge_start, judge_covered, judge_carrier;
   logic [47:0]     start_offset;
 
@@ -124,35 +126,65 @@ module acq_sdram_presenter
   logic        carrier_lost;
   logic        page_boundary;
   logic        segment_over;
-  logic [8:0]  valid_samples;
   logic        take, present;
+  logic        starting, seam_start, stop_start;
   logic        covered;
   logic        next_exists, next_kept;
   logic [31:0] following;
+  logic [31:0] head_distance;
   logic        settled;
   logic        last_page;
+  logic        beyond_last;
+  logic        front_behind;
+  logic [31:0] front_span;
+  logic        start_after;
+  logic [31:0] page_offset;
+  logic [3:0]  rate_factor;
+  logic [20:0] offset_low;
+  logic [16:0] offset_high;
+  logic        open_covered;
 
   assign active        = session == SESSION_RUN || session == SESSION_SEAM_WAIT;
   assign carrier_lost  = !carrier_enable[carrier] || carrier_rate[carrier] != copy.rate;
   assign page_boundary = sample_index == '0;
-  assign valid_samples = last_page ? copy.last : 9'(PAGE_SAMPLES);
-  assign following     = copy_segment + 1'b1;
+  // one step down while judging, one up otherwise
+  assign following     = copy_segment + (session == SESSION_JUDGE ? '1 : 32'd1);
+  assign head_distance = seam_head - copy_segment;
 
   // A cycle old. A segment that starts meanwhile is met at the next seam.
+  // Head minus following within SEAM_ENTRIES is head minus the copy from 1
+  // to 129, tested bitwise as a constant compare would take a carry chain.
   always_ff @(posedge clk) begin
     next_exists <= following < seam_head;
-    next_kept   <= seam_head - following <= 32'(SEAM_ENTRIES);
+    next_kept   <= head_distance != '0 && head_distance[31:8] == '0
+                   && (!head_distance[7] || head_distance[6:1] == '0);
   end
 
-  // the latest entry starting at or before the page holds it if the page is
-  // below its end, or below the front for the open segment
-  assign covered = entry.closed ? target_page < entry.finish
-                                : target_page < front + 32'(front_filling);
+  // Front and entry start, each one subtraction that also gives the order
+  assign {front_behind, front_span} = {1'b0, front} - {1'b0, target_page};
+  assign {start_after, page_offset} = {1'b0, target_page} - {1'b0, entry.start};
+
+  // The rate shift of the offset is two small multiplies, which map to
+  // multiplier blocks instead of a barrel shifter in LUTs. The low product
+  // ends below the bit where the high one starts, so OR joins them.
+  assign rate_factor = 4'd1 << entry.rate;
+  assign offset_low  = page_offset[17:0] * rate_factor;
+  assign offset_high = page_offset[31:18] * rate_factor;
+
+  // The latest entry starting at or before the page holds it if the page is
+  // below its end, or below the front for the open segment. Below front plus
+  // the filling page comes from the front subtraction, and the wrap of front
+  // plus one is kept.
+  assign open_covered = !front_behind && (front_filling ? front != '1 : front_span != '0);
+  assign covered      = entry.closed ? target_page < entry.finish : open_covered;
+
+  // sample_index never reaches a whole page, so only the last page limits it
+  assign beyond_last = last_page && 9'(sample_index) >= copy.last;
 
   assign take    = session == SESSION_RUN && carrier_state == CARRIER_STREAM && hold_valid
                    && settled && !(page_boundary && segment_over)
-                   && (9'(sample_index) >= valid_samples || pace == '0);
-  assign present = take && 9'(sample_index) < valid_samples;
+                   && (beyond_last || pace == '0);
+  assign present = take && !beyond_last;
 
   assign fifo_read = fifo_valid && (!hold_valid || take) && !fifo_flush;
 
@@ -190,9 +222,6 @@ module acq_sdram_presenter
     if (rst) begin
       session      <= SESSION_IDLE;
       cause        <= CAUSE_NONE;
-      replay_seams <= '0;
-      copy         <= '0;
-      copy_segment <= '0;
     end else if (link_lost) begin
       if (session != SESSION_IDLE) begin
         if (session != SESSION_STOP_SEND && session != SESSION_STOP_WAIT)
@@ -201,13 +230,6 @@ module acq_sdram_presenter
       end
       session <= SESSION_IDLE;
     end else begin
-      // the copy follows its segment's close
-      if (close_valid && close_segment == copy_segment && session != SESSION_IDLE) begin
-        copy.closed <= 1'b1;
-        copy.finish <= close_finish;
-        copy.last   <= close_last;
-      end
-
       case (session)
         // a start met while the last replay still stops is ignored
         SESSION_IDLE:
@@ -220,8 +242,6 @@ module acq_sdram_presenter
           end
 
         SESSION_LOOKUP: begin
-          candidate    <= seam_head - 1'b1;
-          lowest       <= seam_head > 32'(SEAM_ENTRIES) ? seam_head - 32'(SEAM_ENTRIES) : '0;
           if (host_stop) begin
             cause       <= CAUSE_HOST;
             replay_done <= 1'b1;
@@ -230,14 +250,13 @@ module acq_sdram_presenter
             cause       <= CAUSE_CLOCK_FAULT;
             replay_done <= 1'b1;
             session     <= SESSION_IDLE;
-          end else if (seam_head == '0 || target_page > front
-                       || front - target_page > 32'(PAGES - 1)) begin
+          end else if (seam_head == '0 || front_behind || front_span > 32'(PAGES - 1)) begin
             cause       <= CAUSE_NOT_FOUND;
             replay_done <= 1'b1;
             session     <= SESSION_IDLE;
           end else begin
             entry_request <= 1'b1;
-            entry_index   <= 7'(seam_head - 1'b1);
+            entry_index   <= seam_last[6:0];
             session       <= SESSION_LOOKUP_WAIT;
           end
         end
@@ -251,13 +270,12 @@ module acq_sdram_presenter
             replay_done <= 1'b1;
             session     <= SESSION_IDLE;
           end else if (entry_done) begin
-            copy          <= entry;
-            copy_segment  <= candidate;
-            judge_dropped <= seam_head - candidate > 32'(SEAM_ENTRIES);
-            judge_start   <= entry.start <= target_page;
+            judge_dropped <= head_distance[31:8] != '0
+                             || (head_distance[7] && head_distance[6:0] != '0);
+            judge_start   <= !start_after;
             judge_covered <= covered;
             judge_carrier <= carrier_enable[entry.carrier] && carrier_rate[entry.carrier] == entry.rate;
-            start_offset  <= 48'(target_page - entry.start) << (4'd10 + 4'(entry.rate));
+            start_offset  <= 48'({offset_high, 18'd0} | 35'(offset_low)) << 10;
             session       <= SESSION_JUDGE;
           end
 
@@ -278,19 +296,17 @@ module acq_sdram_presenter
             end else begin
               session <= SESSION_ACCEPT;
             end
-          end else if (candidate == lowest) begin
+          end else if (remaining == '0) begin
               cause       <= CAUSE_NOT_FOUND;
               replay_done <= 1'b1;
               session     <= SESSION_IDLE;
           end else begin
-            candidate     <= candidate - 1'b1;
             entry_request <= 1'b1;
-            entry_index   <= 7'(candidate - 1'b1);
+            entry_index   <= 7'(following);
             session       <= SESSION_LOOKUP_WAIT;
           end
 
         SESSION_ACCEPT: begin
-          replay_seams <= '0;
           control_send <= 1'b1;
           control_data <= {1'b0, target_page};
           session      <= SESSION_RUN;
@@ -332,9 +348,6 @@ module acq_sdram_presenter
               replay_done <= 1'b1;
               session     <= SESSION_STOP_SEND;
             end else begin
-              copy         <= entry;
-              copy_segment <= following;
-              replay_seams <= replay_seams + 1'b1;
               session      <= SESSION_RUN;
             end
           end
@@ -362,10 +375,57 @@ module acq_sdram_presenter
   assign notice_accept = notice_pending;
 
   // --------------------------------------------------------------------------
-  // Carrier sequence
+  // Search and copy
   // --------------------------------------------------------------------------
 
-  logic starting, seam_start, stop_start;
+  // seams passed in this replay
+  always_ff @(posedge clk)
+    if (rst || (session == SESSION_ACCEPT && !link_lost)) replay_seams <= '0;
+    else if (seam_start && !link_lost)                    replay_seams <= replay_seams + 1'b1;
+
+  // The search counts down from the newest entry to the oldest kept.
+  logic judge_next;
+
+  assign judge_next = session == SESSION_JUDGE && !judge_dropped && !judge_start && remaining != '0;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      copy_segment <= '0;
+    end else if (!link_lost) begin
+      if (session == SESSION_LOOKUP) begin
+        copy_segment <= seam_last;
+        remaining    <= seam_head[31:7] != '0 ? 7'(SEAM_ENTRIES - 1) : seam_last[6:0];
+      end else if (judge_next) begin
+        copy_segment <= following;
+        remaining    <= remaining - 1'b1;
+      end else if (seam_start) begin
+        copy_segment <= following;
+      end
+    end
+
+  // Loaded whole from each entry the session takes, and it follows its
+  // segment's close. A load wins over a close in the same cycle.
+  logic copy_load, copy_close;
+
+  assign copy_load  = (session == SESSION_LOOKUP_WAIT && entry_done && !host_stop) || seam_start;
+  assign copy_close = close_valid && close_segment == copy_segment && session != SESSION_IDLE;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      copy <= '0;
+    end else if (!link_lost) begin
+      if (copy_load) begin
+        copy <= entry;
+      end else if (copy_close) begin
+        copy.closed <= 1'b1;
+        copy.finish <= close_finish;
+        copy.last   <= close_last;
+      end
+    end
+
+  // --------------------------------------------------------------------------
+  // Carrier sequence
+  // --------------------------------------------------------------------------
 
   assign starting   = session == SESSION_ACCEPT;
   assign seam_start = session == SESSION_SEAM_WAIT && entry_done && next_kept && !stop_now
@@ -463,10 +523,17 @@ module acq_sdram_presenter
   // --------------------------------------------------------------------------
 
   // The end of the segment is registered, and no sample is taken in the
-  // cycle after the page or the copy changes.
+  // cycle after the page or the copy changes. One subtraction of the page
+  // from the end gives both flags, and a difference of one matches end minus
+  // one modulo 2^32.
+  logic        finish_reached;
+  logic [31:0] finish_distance;
+
+  assign {finish_reached, finish_distance} = {1'b0, copy.finish} - {1'b0, next_page};
+
   always_ff @(posedge clk) begin
-    segment_over <= copy.closed && next_page >= copy.finish;
-    last_page    <= copy.closed && next_page == copy.finish - 1'b1;
+    segment_over <= copy.closed && (finish_reached || finish_distance == '0);
+    last_page    <= copy.closed && finish_distance == 32'd1;
     settled      <= !(starting || seam_start || close_valid || (take && sample_index == 8'hff));
   end
 
@@ -487,9 +554,6 @@ module acq_sdram_presenter
       next_page    <= target_page;
       sample_index <= '0;
       pace         <= '0;
-      replay_tag   <= copy.count + start_offset;
-    end else if (seam_start) begin
-      replay_tag <= entry.count;
     end else if (take) begin
       sample_index <= sample_index + 1'b1;
       if (sample_index == 8'hff)
@@ -502,11 +566,13 @@ module acq_sdram_presenter
         pace         <= 6'((8 << copy.rate) - 1);
       end
     end
-
-    // the tag advances after the sample is presented
-    if (replay_valid && !seam_start && session != SESSION_ACCEPT)
-      replay_tag <= replay_tag + (48'd4 << copy.rate);
   end
+
+  // the tag advances after the sample is presented
+  always_ff @(posedge clk)
+    if (session == SESSION_ACCEPT) replay_tag <= copy.count + start_offset;
+    else if (seam_start)           replay_tag <= entry.count;
+    else if (replay_valid)         replay_tag <= replay_tag + (48'd4 << copy.rate);
 
   assign replaying   = active || session == SESSION_ACCEPT;
   assign stopping    = session == SESSION_STOP_SEND || session == SESSION_STOP_WAIT

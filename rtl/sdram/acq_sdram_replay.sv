@@ -139,6 +139,7 @@ module acq_sdram_replay
   logic [40:0] page_data;
   logic [4:0]  page_level;
   logic        capturing, front_filling;
+  logic [31:0] seam_last;
   logic        entry_request, entry_done;
   logic [6:0]  entry_index;
   seam_entry_t entry, latched;
@@ -174,6 +175,7 @@ module acq_sdram_replay
     .front           (capture_front),
     .front_filling   (front_filling),
     .seam_head       (seam_head),
+    .seam_last       (seam_last),
     .seam_drops      (seam_drops),
     .overruns        (capture_overruns),
     .entry_request   (entry_request),
@@ -224,6 +226,7 @@ module acq_sdram_replay
     .front          (capture_front),
     .front_filling  (front_filling),
     .seam_head      (seam_head),
+    .seam_last      (seam_last),
     .entry_request  (entry_request),
     .entry_index    (entry_index),
     .entry_done     (entry_done),

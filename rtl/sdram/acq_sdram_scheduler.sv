@@ -116,8 +116,19 @@ module acq_sdram_scheduler
   logic [31:0] written_high_held;
   logic [1:0]  taken_recent;
   logic [9:0]  replay_level_held;
+  logic [10:0] replay_load;
+  logic        completed_any;
+  logic [31:0] completed_high;
 
-  assign written_high = writing ? writing_page : (completed == '0 ? '0 : completed - 1'b1);
+  // The last page written whole is held, so that no decrement is needed.
+  // The count is rebuilt from it, and a count that wrapped to zero has none.
+  assign completed    = completed_any ? completed_high + 1'b1 : '0;
+  assign written_high = writing ? writing_page : (completed_any ? completed_high : '0);
+
+  // Room for a page: level plus reads in flight plus one page within two
+  // pages. The sum keeps its 11-bit wrap, so with pages of 256 samples the
+  // bounds on level plus reads are 256 and 1792.
+  assign replay_load  = 11'(replay_level_held) + 11'(inflight);
   assign control_stop = control_data[32];
   assign control_page = control_data[31:0];
 
@@ -148,9 +159,10 @@ module acq_sdram_scheduler
       control_last  <= 1'b0;
     end else begin
       capture_ready <= page_loaded && !take_capture && sample_level >= 10'(queued_count);
-      replay_ready  <= reader_active && !take_replay && !control_now && reader_page < completed
-                       && 11'(replay_level_held) + 11'(inflight) + 11'(PAGE_SAMPLES)
-                          <= 11'(2 * PAGE_SAMPLES);
+      replay_ready  <= reader_active && !take_replay && !control_now
+                       && completed_any && reader_page <= completed_high
+                       && (replay_load[10:8] == 3'b000 || replay_load == 11'(PAGE_SAMPLES)
+                           || replay_load[10:8] == 3'b111);
       overwrite_due <= queued_page >= reader_page + 32'(PAGES);
       control_last  <= control_now;
     end
@@ -272,15 +284,15 @@ module acq_sdram_scheduler
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_kind <= WRITE_NONE;
-      writing    <= 1'b0;
-      completed  <= '0;
-      write_lost <= 1'b0;
+      write_kind    <= WRITE_NONE;
+      writing       <= 1'b0;
+      completed_any <= 1'b0;
+      write_lost    <= 1'b0;
     end else begin
       if (link_rst) begin
-        completed  <= '0;
-        writing    <= 1'b0;
-        write_lost <= 1'b1;
+        completed_any <= 1'b0;
+        writing       <= 1'b0;
+        write_lost    <= 1'b1;
       end
 
       if (take_capture) begin
@@ -302,8 +314,10 @@ module acq_sdram_scheduler
         if (last_word) begin
           write_kind <= WRITE_NONE;
           writing    <= 1'b0;
-          if (!write_lost && !link_rst)
-            completed <= writing_page + 1'b1;
+          if (!write_lost && !link_rst) begin
+            completed_any  <= writing_page != '1;
+            completed_high <= writing_page;
+          end
         end
       end
       if (write_ready && write_kind == WRITE_HOST)

@@ -75,8 +75,8 @@ S4@replayed sample|END@full@s4@sdram/acq_sdram_presenter.sv@        copy.closed 
 S6@HOST_ADDR|IGNORED@full@s6@infra/acq_regs.sv@            if (host_busy) host_ignored <= 1'"'"'b1;\n            else           host_address <= request_data[23:0];@            host_address <= request_data[23:0];
 S7@ENABLE set while STOPPING@full@s7@infra/acq_regs.sv@request_data[0] \&\& !replay_enable \&\& !replay_status[5]@request_data[0] \&\& !replay_enable
 S8@no replay running@short@s8@sdram/acq_sdram_presenter.sv@          if (notice_pending \&\& !notice_data[0]) begin\n            fifo_flush <= 1'"'"'b1;@          if (notice_pending) begin\n            fifo_flush <= 1'"'"'b1;
-S9@replayed sample@full@s9@sdram/acq_sdram_scheduler.sv@reader_active \&\& !take_replay \&\& !control_now \&\& reader_page < completed@reader_active \&\& !take_replay \&\& !control_now \&\& reader_page <= completed
-S10@replayed sample|seam entry|CAUSE@full@s10@sdram/acq_sdram_presenter.sv@    next_kept   <= seam_head - following <= 32'"'"'(SEAM_ENTRIES);@    next_kept   <= 1'"'"'b1;
+S9@replayed sample@full@s9@sdram/acq_sdram_scheduler.sv@completed_any \&\& reader_page <= completed_high@(completed_any ? reader_page <= completed_high + 1'"'"'b1 : reader_page == '"'"'0)
+S10@replayed sample|seam entry|CAUSE@full@s10@sdram/acq_sdram_presenter.sv@    next_kept   <= head_distance != '"'"'0 \&\& head_distance[31:8] == '"'"'0\n                   \&\& (!head_distance[7] || head_distance[6:1] == '"'"'0);@    next_kept   <= 1'"'"'b1;
 S11@first replayed count|replayed sample@full@s11@sdram/acq_sdram_presenter.sv@          if (notice_pending \&\& !notice_data[0]) begin\n            fifo_flush <= 1'"'"'b1;@          if (notice_pending \&\& !notice_data[0]) begin
 drain@restarted with a buffer busy@full@basic@sdram/acq_sdram_presenter.sv@if (timer == '"'"'0 \&\& buffers_free[carrier]) begin@if (timer == '"'"'0) begin
 count@replayed sample@full@basic@sdram/acq_sdram_presenter.sv@replay_tag <= replay_tag + (48'"'"'d4 << copy.rate);@replay_tag <= replay_tag + (48'"'"'d8 << copy.rate);
