@@ -8,33 +8,33 @@ module acq_hdr_crossbar
   input  logic                        clk,
 
   input  logic [3:0][5:0][17:0]       read_data,
-  input  logic [1:0][2:0]             port_buffer,
-  input  logic [1:0][1:0]             port_carrier,
-  input  logic [LANES-1:0]            lane_port,
+  input  logic [1:0][5:0]             port_buffer,
+  input  logic [1:0][3:0]             port_carrier,
+  input  logic                        upper_port,
 
   output logic [1:0][17:0]            port_sample,
   output logic [LANES-1:0][17:0]      sample
 );
 
-  // --------------------------------------------------------------------------
-  // Buffer select, one 6:1 per port and carrier
-  // --------------------------------------------------------------------------
-
   localparam int PORTS = 2;
+
+  // The buffer and carrier selects come in one-hot, so each stage is an
+  // AND-OR of few inputs. A case on a coded select maps to far more LUTs.
+
+  // --------------------------------------------------------------------------
+  // Buffer select, one per port and carrier
+  // --------------------------------------------------------------------------
 
   logic [PORTS-1:0][3:0][17:0] picked;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
       for (int carrier = 0; carrier < 4; carrier++) begin
-        case (port_buffer[port])
-          3'd1:    picked[port][carrier] <= read_data[carrier][1];
-          3'd2:    picked[port][carrier] <= read_data[carrier][2];
-          3'd3:    picked[port][carrier] <= read_data[carrier][3];
-          3'd4:    picked[port][carrier] <= read_data[carrier][4];
-          3'd5:    picked[port][carrier] <= read_data[carrier][5];
-          default: picked[port][carrier] <= read_data[carrier][0];
-        endcase
+        logic [17:0] word;
+        word = '0;
+        for (int buffer = 0; buffer < 6; buffer++)
+          word |= read_data[carrier][buffer] & {18{port_buffer[port][buffer]}};
+        picked[port][carrier] <= word;
       end
     end
   end
@@ -46,8 +46,13 @@ module acq_hdr_crossbar
   logic [PORTS-1:0][17:0] port_word;
 
   always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++)
-      port_word[port] <= picked[port][port_carrier[port]];
+    for (int port = 0; port < PORTS; port++) begin
+      logic [17:0] word;
+      word = '0;
+      for (int carrier = 0; carrier < 4; carrier++)
+        word |= picked[port][carrier] & {18{port_carrier[port][carrier]}};
+      port_word[port] <= word;
+    end
   end
 
   assign port_sample = port_word;
@@ -56,9 +61,12 @@ module acq_hdr_crossbar
   // Lane select
   // --------------------------------------------------------------------------
 
+  // A pass places its jobs in whole groups of four lanes, the first window's
+  // from lane 0 on port 0, so only the upper group can take port 1.
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
-      sample[lane] <= port_word[lane_port[lane]];
+      sample[lane] <= (lane >= LANES / 2) ? port_word[upper_port] : port_word[0];
   end
 
 endmodule

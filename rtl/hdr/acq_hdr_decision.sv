@@ -100,20 +100,26 @@ module acq_hdr_decision
   logic [3:0]  product_bit;
   logic [42:0] product;
   logic [63:0] scaled;
-  logic [4:0]  scale_shift;
+  logic [2:0]  scale_steps;
   logic        flat;
   logic        on_line;
   logic        lock;
 
-  assign scale_shift = (request_dump_log2 > 4'd4) ?
-                       {request_dump_log2 - 4'd4, 1'b0} + 5'd4 : 5'd4;
-
+  // The best metric is scaled by 2^(4 + 2 (DUMP_LOG2 - 4)) in the product
+  // cycles, four bits at the first and two at each of the next
+  // DUMP_LOG2 - 4, which replaces a barrel shifter.
   always_ff @(posedge clk) begin
     if (state == DECIDE_IDLE) begin
       product     <= '0;
       product_bit <= 4'd15;
-      scaled      <= 64'(request_best) << scale_shift;
+      scale_steps <= (request_dump_log2 > 4'd4) ? 3'(request_dump_log2 - 4'd4) : 3'd0;
     end else if (state == DECIDE_PRODUCT) begin
+      if (product_bit == 4'd15) begin
+        scaled <= 64'(best) << 4;
+      end else if (scale_steps != 3'd0) begin
+        scaled      <= scaled << 2;
+        scale_steps <= scale_steps - 3'd1;
+      end
       product     <= (product << 1) + (threshold[product_bit] ? 43'(energy) : 43'd0);
       product_bit <= product_bit - 4'd1;
       flat        <= {floor, 4'b0000} >= 29'(energy);

@@ -12,6 +12,8 @@ module acq_hdr_lane
 
   input  logic                  issue_valid,
   input  logic [9:0]            issue_symbol,
+  input  logic                  issue_first,
+  input  logic                  issue_last,
 
   input  logic [23:0]           job_omega,
   input  logic [2:0]            job_group,
@@ -34,6 +36,10 @@ module acq_hdr_lane
 );
 
   localparam int STAGES = 9;
+
+  // A job holds at most 128 dumps of at most 2^35 each, so its metrics fit
+  // in 43 bits. The ports keep 48.
+  localparam int METRIC_BITS = 43;
 
   // --------------------------------------------------------------------------
   // Phasor table
@@ -69,25 +75,33 @@ module acq_hdr_lane
   // Symbol pipeline control
   // --------------------------------------------------------------------------
 
+  // Symbols 0 and 1023 are decoded once for all lanes and travel as flags.
+
   logic [STAGES:1] stage_valid;
-  logic [9:0]      stage_symbol [1:STAGES];
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]      stage_symbol [1:STAGES];
+  logic [STAGES:1] stage_zero;
+  logic [STAGES:1] stage_end;
   logic [STAGES:1] stage_first;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     stage_valid[1]  <= issue_valid;
     stage_symbol[1] <= issue_symbol;
+    stage_zero[1]   <= issue_first;
+    stage_end[1]    <= issue_last;
     for (int s = 2; s <= STAGES; s++) begin
       stage_valid[s]  <= stage_valid[s-1];
       stage_symbol[s] <= stage_symbol[s-1];
+      stage_zero[s]   <= stage_zero[s-1];
+      stage_end[s]    <= stage_end[s-1];
     end
     if (rst)
       stage_valid <= '0;
   end
 
   for (genvar s = 1; s <= STAGES; s++) begin : g_first
-    assign stage_first[s] = stage_valid[s] && (stage_symbol[s] == 10'd0);
+    assign stage_first[s] = stage_valid[s] && stage_zero[s];
   end
 
   // --------------------------------------------------------------------------
@@ -239,7 +253,7 @@ module acq_hdr_lane
 
   always_ff @(posedge clk) begin
     dump      <= stage_valid[8] && ((stage_symbol[8] & dump_mask) == dump_mask) && !rst;
-    dump_last <= stage_valid[8] && (stage_symbol[8] == 10'd1023) && !rst;
+    dump_last <= stage_valid[8] && stage_end[8] && !rst;
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_acc
@@ -370,10 +384,14 @@ module acq_hdr_lane
   // Word k of the job is at the head of the ring when its square arrives. The
   // job's last dump pushes zeros, so the next job starts from a clear ring.
 
-  logic [47:0] ring [8];
-  logic [47:0] metric_next;
+  logic [METRIC_BITS-1:0] ring [8];
+  logic [METRIC_BITS-1:0] metric_next;
+  logic [METRIC_BITS-1:0] word_value;
+  logic [METRIC_BITS-1:0] best_value;
 
-  assign metric_next = ring[0] + 48'(total);
+  assign metric_next = ring[0] + METRIC_BITS'(total);
+  assign word_metric = 48'(word_value);
+  assign best_metric = 48'(best_value);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -387,7 +405,7 @@ module acq_hdr_lane
 
     word_valid  <= total_valid && total_last && !rst;
     word_index  <= total_word;
-    word_metric <= metric_next;
+    word_value  <= metric_next;
   end
 
   // --------------------------------------------------------------------------
@@ -402,8 +420,8 @@ module acq_hdr_lane
     best_valid <= word_valid && (word_index == 3'd7) && !rst;
 
     if (word_valid && word_eligible &&
-        (word_index == 3'd0 || !best_found || word_metric > best_metric)) begin
-      best_metric <= word_metric;
+        (word_index == 3'd0 || !best_found || word_value > best_value)) begin
+      best_value  <= word_value;
       best_index  <= word_index;
     end
 
@@ -416,6 +434,14 @@ module acq_hdr_lane
     if (!rst && stage_valid[8]) begin
       assert (dump_log2 >= 4'd3 && dump_log2 <= 4'd10)
         else $error("dump_log2 %0d outside 3..10", dump_log2);
+    end
+    if (!rst && stage_valid[1]) begin
+      assert (stage_zero[1] == (stage_symbol[1] == 10'd0) && stage_end[1] == (stage_symbol[1] == 10'd1023))
+        else $error("symbol flags disagree with symbol %0d", stage_symbol[1]);
+    end
+    if (!rst && total_valid) begin
+      assert (metric_next >= ring[0])
+        else $error("word metric overflows %0d bits", METRIC_BITS);
     end
     if (!rst && dump && serial_run) begin
       assert (serial_word == 3'd7)

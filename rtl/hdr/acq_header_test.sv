@@ -53,8 +53,10 @@ module acq_header_test
   output logic [3:0][31:0]      rejects
 );
 
-  localparam int WINDOWS  = 32;
-  localparam int TAG_BITS = 13;
+  localparam int WINDOWS     = 32;
+  localparam int TAG_BITS    = 13;
+  localparam int METRIC_BITS = 43;
+  localparam int BEST_BITS   = METRIC_BITS + 8;
 
   // A complete window is decided under its own epoch and a released window
   // is dropped whether or not it was late, so neither input needs action.
@@ -163,18 +165,26 @@ module acq_header_test
   logic [4:0]   launch_window;
 
   logic [47:0]  tag_read;
+  logic [4:0]   tag_address;
+  logic [47:0]  tag_early;
+  logic         tag_bypass;
+  logic [47:0]  tag_bypass_data;
   logic [23:0]  omega_read;
   logic [156:0] record_read;
-  logic [55:0]  best_read;
+  logic [BEST_BITS-1:0] best_read;
 
   logic         best_write;
   logic [4:0]   best_write_window;
-  logic [55:0]  best_write_data;
+  logic [BEST_BITS-1:0] best_write_data;
 
-  (* ram_style = "distributed" *) logic [47:0]  tag_table    [WINDOWS];
-  (* ram_style = "distributed" *) logic [23:0]  omega_table  [WINDOWS];
-  (* ram_style = "block" *)       logic [156:0] record_table [WINDOWS];
-  (* ram_style = "distributed" *) logic [55:0]  best_table   [WINDOWS];
+  // A read that meets a write to its own entry returns an undefined word on
+  // the block RAMs. Every such read is discarded, which the checks at the end
+  // of the file confirm for each table, so the tables skip the bypass logic.
+
+  (* ram_style = "block", no_rw_check *) logic [47:0]  tag_table    [WINDOWS];
+  (* ram_style = "block", no_rw_check *) logic [23:0]  omega_table  [WINDOWS];
+  (* ram_style = "block", no_rw_check *) logic [156:0] record_table [WINDOWS];
+  (* ram_style = "block", no_rw_check *) logic [BEST_BITS-1:0] best_table [WINDOWS];
 
   always_ff @(posedge clk) begin
     if (ingest) begin
@@ -189,7 +199,7 @@ module acq_header_test
                                       held_replayed[ingest_carrier],
                                       held_epoch[ingest_carrier]};
     end
-    tag_read    <= tag_table[scan_address];
+    tag_early   <= tag_table[tag_address];
     omega_read  <= omega_table[found_window];
     record_read <= record_table[launch_window];
   end
@@ -212,11 +222,14 @@ module acq_header_test
   logic [1:0]    generation   [WINDOWS];
   logic          has_best     [WINDOWS];
   logic          available    [WINDOWS];
+  logic          has_jobs     [WINDOWS];
+  logic          issue_free   [WINDOWS];
   logic [4:0]    window_jobs  [WINDOWS];
   logic          config_write;
   logic [4:0]    config_jobs;
 
   logic          assign_job;
+  logic          assign_more;
   logic [4:0]    assign_next;
   logic          collect_job;
   logic [4:0]    collect_window;
@@ -238,8 +251,23 @@ module acq_header_test
             released = 1'b1;
       end
 
-      assign available[w] = (window_state[w] == WINDOW_QUEUED) &&
-                            (issued[w] == 5'd0 || issued[w] != window_jobs[w]);
+      // Whether jobs are left is kept as a flag beside the counts, which keeps
+      // the compare off the planner's pick path. A job placed on the window
+      // leaves jobs exactly when the planner's shared compare says so, and a
+      // new window or its first pick leaves no job issued.
+      always_ff @(posedge clk) begin
+        if (ingest && ingest_window == 5'(w)) begin
+          has_jobs[w]   <= 1'b1;
+          issue_free[w] <= 1'b1;
+        end else if (assign_job && found_window == 5'(w)) begin
+          has_jobs[w]   <= assign_more;
+          issue_free[w] <= 1'b0;
+        end else if (config_write && found_window == 5'(w)) begin
+          has_jobs[w]   <= 1'b1;
+        end
+      end
+
+      assign available[w] = (window_state[w] == WINDOW_QUEUED) && has_jobs[w];
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -282,6 +310,8 @@ module acq_header_test
       assign generation[w]   = '0;
       assign has_best[w]     = 1'b0;
       assign available[w]    = 1'b0;
+      assign has_jobs[w]     = 1'b0;
+      assign issue_free[w]   = 1'b1;
       assign window_jobs[w]  = '0;
     end
   end
@@ -342,11 +372,6 @@ module acq_header_test
   logic [5:0]       slot_codewords  [LANES];
 
   logic             assign_first;
-  header_config_t   pick_config;
-  header_config_t   config_read;
-  /* verilator lint_off UNUSEDSIGNAL */
-  header_config_t   window_config;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]       assign_jobs;
   logic [3:0]       assign_dump_log2;
   logic [5:0]       assign_codewords;
@@ -380,40 +405,88 @@ module acq_header_test
 
   assign scan_address = scan_index[4:0];
 
+  // The tag table is read a cycle ahead of the scan and its output
+  // registered, because the tag compare is too long for the block RAM
+  // clock-to-output. The scan address after the current one is known: the
+  // next in a running scan, else 0, where every scan starts. A tag written in
+  // the cycle of its read is taken from the write instead.
+  assign tag_address = (plan_state == PLAN_SCAN && !commit && !rst) ? scan_address + 5'd1 : 5'd0;
+
+  always_ff @(posedge clk) begin
+    tag_bypass      <= ingest && ingest_window == tag_address;
+    tag_bypass_data <= held_tag_last[ingest_carrier];
+    tag_read        <= tag_bypass ? tag_bypass_data : tag_early;
+  end
+
   // Tags are compared modulo 2^48, so a carrier's windows keep their order
   // across the wrap of the sample count.
   assign tag_lead = tag_read - found_tag;
   assign assign_job   = (plan_state == PLAN_ASSIGN) && (plan_count != 4'(LANES)) &&
                         (assign_next != assign_jobs) && !found_gone;
+  assign assign_more  = (assign_next + 5'd1 != assign_jobs);
 
   // --------------------------------------------------------------------------
   // Window settings
   // --------------------------------------------------------------------------
 
-  (* ram_style = "distributed" *) header_config_t config_table [WINDOWS];
+  // The planner and the launcher each read their own copy. The planner's
+  // copy also holds three times the spacing, which keeps the offsets to one
+  // carry chain after the block RAM output.
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  header_config_t launch_config;
-  /* verilator lint_on UNUSEDSIGNAL */
+  typedef struct packed {
+    logic [5:0]  codewords;
+    logic [3:0]  dump_log2;
+    logic [23:0] spacing;
+    logic [25:0] spacing_3;
+  } plan_config_t;
+
+  typedef struct packed {
+    logic [3:0]  dump_log2;
+    logic [23:0] spacing;
+    logic [15:0] threshold;
+  } decide_config_t;
+
+  (* ram_style = "block", no_rw_check *) plan_config_t   plan_config_table   [WINDOWS];
+  (* ram_style = "block", no_rw_check *) decide_config_t decide_config_table [WINDOWS];
+
+  logic [25:0]    live_spacing_3;
+  plan_config_t   live_plan_config;
+  plan_config_t   pick_config;
+  logic [15:0]    pick_threshold;
+  logic           config_store;
+  plan_config_t   config_read;
+  plan_config_t   window_config;
+  decide_config_t launch_config;
 
   assign config_write  = (plan_state == PLAN_PICK) && found && available[found_window] &&
-                         (issued[found_window] == 5'd0);
+                         issue_free[found_window];
   assign config_jobs   = {3'((live_config.codewords + 6'd7) >> 3), 2'b00};
-  assign window_config = assign_first ? pick_config : config_read;
-  assign spacing_1     = 27'(window_config.spacing);
-  assign spacing_3     = spacing_1 + (spacing_1 <<< 1);
+  assign live_spacing_3   = 26'(live_config.spacing) + {live_config.spacing, 1'b0};
+  assign live_plan_config = '{live_config.codewords, live_config.dump_log2,
+                              live_config.spacing, live_spacing_3};
+  assign window_config    = assign_first ? pick_config : config_read;
+  assign spacing_1        = 27'(window_config.spacing);
+  assign spacing_3        = 27'(window_config.spacing_3);
 
+  // The tables are written a cycle after the pick, from the settings taken
+  // there, to keep the window state decode off the block RAM write enables.
+  // The found window holds until the next scan.
   always_ff @(posedge clk) begin
-    if (config_write)
-      config_table[found_window] <= live_config;
-    config_read   <= config_table[found_window];
-    launch_config <= config_table[launch_window];
+    config_store <= config_write && !rst;
+    if (config_store) begin
+      plan_config_table[found_window]   <= pick_config;
+      decide_config_table[found_window] <= '{pick_config.dump_log2, pick_config.spacing,
+                                             pick_threshold};
+    end
+    config_read   <= plan_config_table[found_window];
+    launch_config <= decide_config_table[launch_window];
   end
 
   always_ff @(posedge clk) begin
     if (plan_state == PLAN_PICK) begin
-      assign_first <= (issued[found_window] == 5'd0);
-      pick_config  <= live_config;
+      assign_first   <= issue_free[found_window];
+      pick_config    <= live_plan_config;
+      pick_threshold <= live_config.threshold;
     end
     if (plan_state == PLAN_PREPARE) begin
       assign_jobs      <= {3'((window_config.codewords + 6'd7) >> 3), 2'b00};
@@ -664,23 +737,26 @@ module acq_header_test
   // meets its code bits in stage 8. Each select changes when symbol 0 of a
   // pass reaches its stage.
 
-  logic [1:0][2:0]        port_buffer;
-  logic [1:0][1:0]        port_carrier;
-  logic [LANES-1:0]       lane_port;
+  logic [1:0][5:0]        port_buffer;
+  logic [1:0][3:0]        port_carrier;
+  logic                   upper_port;
   logic [1:0][17:0]       port_sample;
   logic [LANES-1:0][17:0] lane_sample;
   logic [35:0]            code_word;
   logic [35:0]            code_bits;
 
+  // The selects are one-hot, and buffers 6 and 7 read buffer 0 as before.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       if (ctrl_first[1])
-        port_buffer[port] <= pass_port_window[port][2:0];
+        for (int buffer = 0; buffer < 6; buffer++)
+          port_buffer[port][buffer] <= (pass_port_window[port][2:0] == 3'(buffer)) ||
+                                       (buffer == 0 && pass_port_window[port][2:1] == 2'b11);
       if (ctrl_first[2])
-        port_carrier[port] <= pass_port_window[port][4:3];
+        port_carrier[port] <= 4'(1) << pass_port_window[port][4:3];
     end
     if (ctrl_first[3])
-      lane_port <= job_port;
+      upper_port <= job_port[LANES / 2];
   end
 
   acq_hdr_crossbar crossbar (
@@ -688,7 +764,7 @@ module acq_header_test
     .read_data    (read_data),
     .port_buffer  (port_buffer),
     .port_carrier (port_carrier),
-    .lane_port    (lane_port),
+    .upper_port   (upper_port),
     .port_sample  (port_sample),
     .sample       (lane_sample)
   );
@@ -737,7 +813,7 @@ module acq_header_test
   logic [52:0]      statistic_write_data;
   logic [52:0]      statistic_read;
 
-  (* ram_style = "distributed" *) logic [52:0] statistic_table [WINDOWS];
+  (* ram_style = "block", no_rw_check *) logic [52:0] statistic_table [WINDOWS];
 
   function automatic logic [16:0] square(input logic signed [8:0] value);
     logic signed [17:0] wide;
@@ -822,11 +898,11 @@ module acq_header_test
   logic [LANES-1:0][2:0]           lane_word_index;
   logic [LANES-1:0][47:0]          lane_word_metric;
   logic [LANES-1:0]                lane_best_valid;
+  logic [LANES-1:0][47:0]          lane_best_metric;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0][TAG_BITS-1:0]  lane_tag;
   logic [LANES-1:0]                lane_best_found;
   logic [LANES-1:0][2:0]           lane_best_index;
-  logic [LANES-1:0][47:0]          lane_best_metric;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     // Each lane takes its own registered reset, which the flow keeps apart
@@ -843,6 +919,8 @@ module acq_header_test
       .rst           (rst_lane),
       .issue_valid   (running),
       .issue_symbol  (read_symbol),
+      .issue_first   (read_symbol == 10'd0),
+      .issue_last    (read_symbol == 10'd1023),
       .job_omega     (job_omega[lane]),
       .job_group     (job_group[lane]),
       .job_dump_log2 (job_dump_log2[lane]),
@@ -884,20 +962,25 @@ module acq_header_test
 
   logic                candidate_live;
   logic                candidate_found;
-  logic [47:0]         candidate_metric;
+  logic [METRIC_BITS-1:0] candidate_metric;
   logic [5:0]          candidate_code;
   logic [1:0]          candidate_bin;
   logic [1:0]          candidate_generation;
   logic                candidate_current;
   logic                candidate_has_best;
   logic                candidate_better;
-  logic [47:0]         stored_metric;
+  logic [METRIC_BITS-1:0] stored_metric;
   logic [5:0]          stored_code;
   logic [1:0]          stored_bin;
 
   assign collect_tag = lane_tag[collect_lane];
 
-  assign {stored_metric, stored_code, stored_bin} = best_read;
+  // The best entry is read in the select cycle and registered, so the merge
+  // compare starts from a flip-flop instead of the block RAM output. Writes
+  // come only in merge cycles, so the earlier read returns the same entry.
+  always_ff @(posedge clk)
+    if (collect_state == COLLECT_READ)
+      {stored_metric, stored_code, stored_bin} <= best_read;
 
   assign candidate_better  = candidate_found &&
                              (!candidate_has_best ||
@@ -921,7 +1004,7 @@ module acq_header_test
       candidate_bin        <= collect_tag[4:3];
       candidate_code       <= {collect_tag[2:0], lane_best_index[collect_lane]};
       candidate_found      <= lane_best_found[collect_lane];
-      candidate_metric     <= lane_best_metric[collect_lane];
+      candidate_metric     <= lane_best_metric[collect_lane][METRIC_BITS-1:0];
     end
 
     candidate_current  <= candidate_live &&
@@ -957,13 +1040,29 @@ module acq_header_test
   // Decision queue
   // --------------------------------------------------------------------------
 
-  logic [4:0] decide_queue [WINDOWS];
+  (* ram_style = "block", no_rw_check *) logic [4:0] decide_queue [WINDOWS];
   logic [5:0] decide_head;
   logic [5:0] decide_tail;
   logic       decide_pop;
   logic       decide_empty;
+  logic [4:0] queue_early;
+  logic       queue_bypass;
+  logic [4:0] queue_bypass_window;
+  logic [4:0] queue_head;
 
   assign decide_empty = (decide_head == decide_tail);
+
+  // The head entry is read every cycle, so a pop takes it from a register.
+  // Pops are at least three cycles apart, so the head address is steady in
+  // the cycle before a pop. A window queued into an empty queue in that
+  // cycle is taken from the write instead.
+  always_ff @(posedge clk) begin
+    queue_early         <= decide_queue[decide_head[4:0]];
+    queue_bypass        <= collect_job && collect_complete && decide_tail[4:0] == decide_head[4:0];
+    queue_bypass_window <= collect_window;
+  end
+
+  assign queue_head = queue_bypass ? queue_bypass_window : queue_early;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -996,7 +1095,7 @@ module acq_header_test
   launch_state_t launch_state;
   logic          request_valid;
   logic          request_ready;
-  logic [47:0]   launch_best;
+  logic [METRIC_BITS-1:0] launch_best;
   logic [5:0]    launch_code;
   logic [1:0]    launch_bin;
   logic [47:0]   launch_first;
@@ -1008,7 +1107,13 @@ module acq_header_test
   logic          launch_replayed;
   logic [7:0]    launch_epoch;
 
-  assign best_address = (collect_state == COLLECT_IDLE) ? launch_window : collect_window;
+  always_comb begin
+    case (collect_state)
+      COLLECT_IDLE:   best_address = launch_window;
+      COLLECT_SELECT: best_address = collect_tag[11:7];
+      default:        best_address = collect_window;
+    endcase
+  end
 
   assign {launch_best, launch_code, launch_bin} = best_read;
   assign {launch_first, launch_omega, launch_theta, launch_metric,
@@ -1034,7 +1139,7 @@ module acq_header_test
       case (launch_state)
         LAUNCH_IDLE: begin
           if (decide_pop) begin
-            launch_window <= decide_queue[decide_head[4:0]];
+            launch_window <= queue_head;
             launch_state  <= LAUNCH_READ;
           end
         end
@@ -1062,7 +1167,7 @@ module acq_header_test
     .request_ready     (request_ready),
     .request_carrier   (launch_window[4:3]),
     .request_buffer    (launch_window[2:0]),
-    .request_best      (launch_best),
+    .request_best      (48'(launch_best)),
     .request_code      (launch_code),
     .request_bin       (launch_bin),
     .request_omega     (launch_omega),
@@ -1095,6 +1200,58 @@ module acq_header_test
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Table reads that meet a write to the same entry
+  logic [47:0] tag_reference;
+  logic omega_collide;
+  logic plan_config_collide;
+  logic launch_collide;
+  logic best_collide;
+
+  always_ff @(posedge clk) begin
+    tag_reference       <= tag_table[scan_address];
+    omega_collide       <= ingest && ingest_window == found_window;
+    plan_config_collide <= config_store;
+    launch_collide      <= (ingest && ingest_window == launch_window) ||
+                           (config_store && found_window == launch_window) ||
+                           (statistic_write && statistic_write_window == launch_window);
+    best_collide        <= best_write && best_write_window == best_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (w % 8 < 6 && window_state[w] == WINDOW_QUEUED)
+          assert (has_jobs[w] == (issued[w] == 5'd0 || issued[w] != window_jobs[w]) &&
+                  issue_free[w] == (issued[w] == 5'd0))
+            else $error("window %0d job flags disagree with its counts", w);
+      end
+      if (assign_job)
+        assert (assign_jobs == window_jobs[found_window])
+          else $error("window %0d plans %0d jobs, its count is %0d", found_window, assign_jobs,
+                      window_jobs[found_window]);
+      if (scan_check && scan_check_available)
+        assert (tag_read == tag_reference)
+          else $error("tag of window %0d read ahead as %h, table holds %h", scan_check_window,
+                      tag_read, tag_reference);
+      if (omega_collide)
+        assert (!assign_job)
+          else $error("omega read of window %0d met its write and was used", found_window);
+      if (plan_config_collide)
+        assert (!(plan_state == PLAN_PREPARE && !assign_first))
+          else $error("settings read of window %0d met its write and were used", found_window);
+      if (launch_collide)
+        assert (!request_valid)
+          else $error("launch reads of window %0d met a write and were used", launch_window);
+      if (best_collide)
+        assert (!request_valid && collect_state != COLLECT_READ)
+          else $error("best entry read met its write and was used");
+      if (decide_pop)
+        assert (queue_head == decide_queue[decide_head[4:0]])
+          else $error("decision queue head read ahead as %0d, queue holds %0d", queue_head,
+                      decide_queue[decide_head[4:0]]);
+    end
+  end
+
   // A window's floor and line sums are written by a pass after its events
   logic statistic_fresh [WINDOWS];
 
@@ -1134,6 +1291,11 @@ module acq_header_test
       if (commit) begin
         assert (plan_count[1:0] == 2'd0)
           else $error("pass starts with %0d jobs", plan_count);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if ((4'(lane) < plan_count) && slot_live[lane] && !slot_released[lane])
+            assert (slot_port[lane] == ((lane < LANES / 2) ? 1'b0 : slot_port[LANES / 2]))
+              else $error("lane %0d takes port %0d outside its group", lane, slot_port[lane]);
+        end
       end
       if (request_valid) begin
         assert (statistic_fresh[launch_window])
