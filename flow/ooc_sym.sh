@@ -18,7 +18,7 @@ cd "$ROOT"
 # ----------------------------------------------------------------------------
 
 SOURCES="rtl/generated/acq_pkg.sv rtl/generated/acq_sym_pkg.sv rtl/generated/acq_mix_rom.sv
-  rtl/generated/acq_code_rom.sv rtl/sof/acq_sof_ram_sdp.sv rtl/sof/acq_sof_cordic.sv
+  rtl/generated/acq_code_rom.sv rtl/sof/acq_sof_cordic.sv
   rtl/sym/acq_sym_delay.sv rtl/sym/acq_sym_engine.sv rtl/sym/acq_sym_carrier.sv
   rtl/sym/acq_sym_estimate.sv rtl/sym/acq_symbol_path.sv"
 

@@ -343,80 +343,85 @@ module acq_regs
     end
   end
 
-  logic [31:0] sdram_word;
-
-  always_comb
-    case (request_address)
-      ADDR_SDRAM_STATUS:  sdram_word = 32'(sdram_status);
-      ADDR_CAPTURE_CTRL:  sdram_word = {29'b0, capture_carrier, capture_enable};
-      ADDR_CAPTURE_FRONT: sdram_word = capture_front;
-      ADDR_OVERRUNS:      sdram_word = capture_overruns;
-      ADDR_SEAM_HEAD:     sdram_word = seam_head;
-      ADDR_SEAM_DROPS:    sdram_word = seam_drops;
-      ADDR_REPLAY_CTRL:   sdram_word = {31'b0, replay_enable};
-      ADDR_REPLAY_START:  sdram_word = replay_start_page;
-      ADDR_REPLAY_STATUS: sdram_word = 32'(replay_status);
-      ADDR_REPLAY_PAGE:   sdram_word = replay_page;
-      ADDR_REPLAY_SEAMS:  sdram_word = replay_seams;
-      ADDR_HOST_ADDR:     sdram_word = 32'(host_address);
-      ADDR_HOST_WDATA:    sdram_word = 32'(host_wdata);
-      ADDR_HOST_CTRL:     sdram_word = {28'b0, host_write, host_aborted_seen, host_ignored, host_busy};
-      ADDR_HOST_RDATA:    sdram_word = 32'(host_rdata);
-      ADDR_SEAM_INDEX:    sdram_word = 32'(seam_index);
-      ADDR_SEAM_COUNT_LO: sdram_word = seam_count[31:0];
-      ADDR_SEAM_COUNT_HI: sdram_word = 32'(seam_count[47:32]);
-      ADDR_SEAM_START:    sdram_word = seam_start;
-      ADDR_SEAM_END:      sdram_word = seam_end;
-      ADDR_SEAM_INFO:     sdram_word = seam_info;
-      default:            sdram_word = '0;
-    endcase
-
   // --------------------------------------------------------------------------
   // Reads, one cycle after the request
   // --------------------------------------------------------------------------
 
-  logic [31:0]                   global_word;
+  // Each region is a table on the low address bits, and the upper bits only
+  // pick the region, so an address outside the map still reads zero.
+  logic          global_hit;
+  logic          sdram_hit;
+  logic [1:0]    read_carrier;
+  logic [31:0]   global_table  [32];
+  logic [31:0]   sdram_table   [64];
+  logic [31:0]   carrier_table [16];
 
-  always_comb
-    case (request_address)
-      ADDR_ID:             global_word = ID_VALUE;
-      ADDR_VERSION:        global_word = VERSION_VALUE;
-      ADDR_CONTROL:        global_word = {30'b0, irq_enable, link_test};
-      ADDR_STATUS:         global_word = {28'b0, link_test_active, link_reset, slip, clock_fault};
-      ADDR_IRQ_STATUS:     global_word = {28'b0, irq_status};
-      ADDR_EPOCH:          global_word = 32'(epoch);
-      ADDR_COUNT_LO:       global_word = count_total[31:0];
-      ADDR_COUNT_HI:       global_word = 32'(count_high_latched);
-      ADDR_NUM_CODEWORDS:  global_word = 32'(num_codewords);
-      ADDR_DUMP_LOG2:      global_word = 32'(dump_log2);
-      ADDR_BIN_SPACING:    global_word = 32'(bin_spacing);
-      ADDR_HDR_THRESHOLD:  global_word = 32'(hdr_threshold);
-      ADDR_DECISIONS:      global_word = count_decisions;
-      ADDR_LATE_DECISIONS: global_word = count_late_decisions;
-      ADDR_LINK_DROPS:     global_word = count_link_drops;
-      ADDR_SDRAM_DQ:       global_word = 32'(sdram_dq);
-      default:             global_word = sdram_word;
-    endcase
+  assign global_hit   = request_address[14:5] == '0;
+  assign sdram_hit    = request_address[14:6] == 9'h004;
+  assign read_carrier = {request_address[6], request_address[4]};
 
-  logic [31:0] carrier_table [64];
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      global_table[i] = '0;
+    global_table[ADDR_ID[4:0]]              = ID_VALUE;
+    global_table[ADDR_VERSION[4:0]]         = VERSION_VALUE;
+    global_table[ADDR_CONTROL[4:0]]         = 32'({irq_enable, link_test});
+    global_table[ADDR_STATUS[4:0]]          = 32'({link_test_active, link_reset, slip, clock_fault});
+    global_table[ADDR_IRQ_STATUS[4:0]]      = 32'(irq_status);
+    global_table[ADDR_EPOCH[4:0]]           = 32'(epoch);
+    global_table[ADDR_COUNT_LO[4:0]]        = count_total[31:0];
+    global_table[ADDR_COUNT_HI[4:0]]        = 32'(count_high_latched);
+    global_table[ADDR_NUM_CODEWORDS[4:0]]   = 32'(num_codewords);
+    global_table[ADDR_DUMP_LOG2[4:0]]       = 32'(dump_log2);
+    global_table[ADDR_BIN_SPACING[4:0]]     = 32'(bin_spacing);
+    global_table[ADDR_HDR_THRESHOLD[4:0]]   = 32'(hdr_threshold);
+    global_table[ADDR_DECISIONS[4:0]]       = count_decisions;
+    global_table[ADDR_LATE_DECISIONS[4:0]]  = count_late_decisions;
+    global_table[ADDR_LINK_DROPS[4:0]]      = count_link_drops;
+  end
 
   always_comb begin
     for (int i = 0; i < 64; i++)
+      sdram_table[i] = '0;
+    sdram_table[ADDR_SDRAM_DQ[5:0]]        = 32'(sdram_dq);
+    sdram_table[ADDR_SDRAM_STATUS[5:0]]    = 32'(sdram_status);
+    sdram_table[ADDR_CAPTURE_CTRL[5:0]]    = 32'({capture_carrier, capture_enable});
+    sdram_table[ADDR_CAPTURE_FRONT[5:0]]   = capture_front;
+    sdram_table[ADDR_OVERRUNS[5:0]]        = capture_overruns;
+    sdram_table[ADDR_SEAM_HEAD[5:0]]       = seam_head;
+    sdram_table[ADDR_SEAM_DROPS[5:0]]      = seam_drops;
+    sdram_table[ADDR_REPLAY_CTRL[5:0]]     = 32'(replay_enable);
+    sdram_table[ADDR_REPLAY_START[5:0]]    = replay_start_page;
+    sdram_table[ADDR_REPLAY_STATUS[5:0]]   = 32'(replay_status);
+    sdram_table[ADDR_REPLAY_PAGE[5:0]]     = replay_page;
+    sdram_table[ADDR_REPLAY_SEAMS[5:0]]    = replay_seams;
+    sdram_table[ADDR_HOST_ADDR[5:0]]       = 32'(host_address);
+    sdram_table[ADDR_HOST_WDATA[5:0]]      = 32'(host_wdata);
+    sdram_table[ADDR_HOST_CTRL[5:0]]       = 32'({host_write, host_aborted_seen, host_ignored, host_busy});
+    sdram_table[ADDR_HOST_RDATA[5:0]]      = 32'(host_rdata);
+    sdram_table[ADDR_SEAM_INDEX[5:0]]      = 32'(seam_index);
+    sdram_table[ADDR_SEAM_COUNT_LO[5:0]]   = seam_count[31:0];
+    sdram_table[ADDR_SEAM_COUNT_HI[5:0]]   = 32'(seam_count[47:32]);
+    sdram_table[ADDR_SEAM_START[5:0]]      = seam_start;
+    sdram_table[ADDR_SEAM_END[5:0]]        = seam_end;
+    sdram_table[ADDR_SEAM_INFO[5:0]]       = seam_info;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++)
       carrier_table[i] = '0;
-    for (int c = 0; c < CARRIERS; c++) begin
-      carrier_table[{2'(c), OFFSET_CTRL}]          = {29'b0, carrier_rate[c], carrier_enable[c]};
-      carrier_table[{2'(c), OFFSET_FTW}]           = carrier_ftw[c];
-      carrier_table[{2'(c), OFFSET_AGC}]           = {agc_gain[c], agc_target[c]};
-      carrier_table[{2'(c), OFFSET_SOF_THRESHOLD}] = 32'(sof_threshold[c]);
-      carrier_table[{2'(c), OFFSET_CANDIDATES}]    = count_candidates[c];
-      carrier_table[{2'(c), OFFSET_DROPS}]         = count_drops[c];
-      carrier_table[{2'(c), OFFSET_MERGES}]        = count_merges[c];
-      carrier_table[{2'(c), OFFSET_OVERLAPS}]      = count_overlaps[c];
-      carrier_table[{2'(c), OFFSET_LOCKS}]         = count_locks[c];
-      carrier_table[{2'(c), OFFSET_REJECTS}]       = count_rejects[c];
-      carrier_table[{2'(c), OFFSET_LATE}]          = count_late[c];
-      carrier_table[{2'(c), OFFSET_LOCKS_IGNORED}] = count_locks_ignored[c];
-    end
+    carrier_table[OFFSET_CTRL]          = 32'({carrier_rate[read_carrier], carrier_enable[read_carrier]});
+    carrier_table[OFFSET_FTW]           = carrier_ftw[read_carrier];
+    carrier_table[OFFSET_AGC]           = {agc_gain[read_carrier], agc_target[read_carrier]};
+    carrier_table[OFFSET_SOF_THRESHOLD] = 32'(sof_threshold[read_carrier]);
+    carrier_table[OFFSET_CANDIDATES]    = count_candidates[read_carrier];
+    carrier_table[OFFSET_DROPS]         = count_drops[read_carrier];
+    carrier_table[OFFSET_MERGES]        = count_merges[read_carrier];
+    carrier_table[OFFSET_OVERLAPS]      = count_overlaps[read_carrier];
+    carrier_table[OFFSET_LOCKS]         = count_locks[read_carrier];
+    carrier_table[OFFSET_REJECTS]       = count_rejects[read_carrier];
+    carrier_table[OFFSET_LATE]          = count_late[read_carrier];
+    carrier_table[OFFSET_LOCKS_IGNORED] = count_locks_ignored[read_carrier];
   end
 
   always_ff @(posedge clk)
@@ -427,6 +432,8 @@ module acq_regs
 
   always_ff @(posedge clk)
     if (request_read)
-      read_data <= carrier_hit ? carrier_table[{carrier_index, carrier_offset}] : global_word;
+      read_data <= global_hit  ? global_table[request_address[4:0]] :
+                   carrier_hit ? carrier_table[carrier_offset]       :
+                   sdram_hit   ? sdram_table[request_address[5:0]]   : '0;
 
 endmodule

@@ -26,11 +26,13 @@ module acq_sym_carrier
   input  logic [17:0]            leave_sample,
   input  logic [COUNT_BITS-1:0]  leave_tag,
 
+  // lock store write, shared by the carriers
+  output logic                   store_valid,
+  output logic [2:0]             store_slot,
+
   // feed-forward estimates
   output logic                   job_available,
   output logic [3:0]             job_number,
-  output logic [COUNT_BITS-1:0]  job_tag_first,
-  output logic [23:0]            job_omega,
   input  logic                   job_claim,
   input  logic                   estimate_valid,
   input  logic [3:0]             estimate_number,
@@ -105,8 +107,8 @@ module acq_sym_carrier
 
   assign job_available = claim != tail;
   assign job_number    = claim;
-  assign job_tag_first = entries[claim[2:0]].tag_first;
-  assign job_omega     = entries[claim[2:0]].omega;
+  assign store_valid   = accept;
+  assign store_slot    = tail[2:0];
 
   logic [3:0] estimate_offset;
   assign estimate_offset = estimate_number - head;
@@ -234,10 +236,13 @@ module acq_sym_carrier
   logic [31:0]            start_phase;
 
   // n1 is 1 when the applied sample is not the next symbol of the grid
+  logic                   near_end;
+  assign near_end = 17'(offset) + 17'd2 >= 17'(frame_end);
+
   always_ff @(posedge clk) begin
     track           <= grid_active && (head_lock.protected_lock ||
-                       (17'(offset) + 17'd2 >= 17'(frame_end) && 17'(offset) <= 17'(frame_end) + 17'd2));
-    before_end      <= 17'(offset) + 17'd2 < 17'(frame_end);
+                       (near_end && 17'(offset) <= 17'(frame_end) + 17'd2));
+    before_end      <= !near_end;
     start_frequency <= {head_lock.omega, 8'd0};
     start_phase     <= {thetas[head[2:0]], 16'd0} - (grid_active && !due ? 32'd0 : {head_lock.omega, 8'd0});
   end
@@ -314,14 +319,13 @@ module acq_sym_carrier
     return '0;
   endfunction
 
-  logic [COUNT_BITS-1:0] channel_delay;
   logic [COUNT_BITS-1:0] decimation;
 
   always_comb
     case (rate)
-      2'd1:    begin channel_delay = COUNT_BITS'(CHANNEL_DELAY[1]); decimation = COUNT_BITS'(DECIMATION[1]); end
-      2'd2:    begin channel_delay = COUNT_BITS'(CHANNEL_DELAY[2]); decimation = COUNT_BITS'(DECIMATION[2]); end
-      default: begin channel_delay = COUNT_BITS'(CHANNEL_DELAY[0]); decimation = COUNT_BITS'(DECIMATION[0]); end
+      2'd1:    decimation = COUNT_BITS'(DECIMATION[1]);
+      2'd2:    decimation = COUNT_BITS'(DECIMATION[2]);
+      default: decimation = COUNT_BITS'(DECIMATION[0]);
     endcase
 
   // ==========================================================================
@@ -435,7 +439,7 @@ module acq_sym_carrier
             block             <= block_next;
             loop_first        <= 1'b1;
             loop_sample       <= grid_sample;
-            loop_count        <= grid_tag - channel_delay;
+            loop_count        <= grid_tag;
             loop_packet_start <= in_packet == 6'd0;
             loop_index        <= frame_index[9:0];
             loop_code         <= frame_code;
@@ -523,7 +527,7 @@ module acq_sym_carrier
     if (rst)
       locks_ignored <= '0;
     else
-      locks_ignored <= locks_ignored + 32'(full_drop) + 32'(!clear && (stale_pop || inside_drop));
+      locks_ignored <= locks_ignored + 32'(2'(full_drop) + 2'(!clear && (stale_pop || inside_drop)));
   end
 
   // ==========================================================================

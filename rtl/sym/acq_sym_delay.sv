@@ -45,11 +45,13 @@ module acq_sym_delay
   logic [COUNT_BITS-1:0]  store_leave_tag;
   logic [COUNT_BITS-1:0]  span;
 
+  // The leaving tag is also taken back by the channel delay, which makes it
+  // the count of the sample, so the lock queue needs no adders.
   always_comb
     case (rate)
-      2'd1:    span = COUNT_BITS'(SYMBOL_DELAY * DECIMATION[1]);
-      2'd2:    span = COUNT_BITS'(SYMBOL_DELAY * DECIMATION[2]);
-      default: span = COUNT_BITS'(SYMBOL_DELAY * DECIMATION[0]);
+      2'd1:    span = COUNT_BITS'(SYMBOL_DELAY * DECIMATION[1] + CHANNEL_DELAY[1]);
+      2'd2:    span = COUNT_BITS'(SYMBOL_DELAY * DECIMATION[2] + CHANNEL_DELAY[2]);
+      default: span = COUNT_BITS'(SYMBOL_DELAY * DECIMATION[0] + CHANNEL_DELAY[0]);
     endcase
 
   always_ff @(posedge clk) begin
@@ -87,34 +89,43 @@ module acq_sym_delay
   // --------------------------------------------------------------------------
 
   logic [13:0]      read_address;
-  logic [3:0]       read_bank;
-  logic [1:0]       read_group;
-  logic [17:0]      bank_data [BANKS];
+  logic [BANKS-1:0][17:0] bank_data;
   logic [17:0]      group_data [BANKS/4];
 
   assign fetch_accept = fetch_enable && !write_valid;
   assign read_address = write_valid ? write_address : fetch_address;
 
+  // Every bank but the addressed one resets its output latch, so the bank
+  // select is an OR of the outputs. Reads never meet a write to the same
+  // word, so collisions are don't-care.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    acq_sof_ram_sdp #(.WIDTH(18), .DEPTH(1024)) bank (
-      .clk           (clk),
-      .write_enable  (store && store_address[13:10] == 4'(b)),
-      .write_address (store_address[9:0]),
-      .write_data    (store_sample),
-      .read_enable   (1'b1),
-      .read_address  (read_address[9:0]),
-      .read_data     (bank_data[b])
-    );
+    (* ram_style = "block", no_rw_check *)
+    logic [17:0] memory [1024];
+
+    always_ff @(posedge clk) begin
+      if (store && store_address[13:10] == 4'(b))
+        memory[store_address[9:0]] <= store_sample;
+      if (read_address[13:10] != 4'(b))
+        bank_data[b] <= '0;
+      else
+        bank_data[b] <= memory[read_address[9:0]];
+    end
   end
 
-  // The block RAM outputs are slow, so the bank select is split over two
-  // registered stages of 4:1 and 3:1.
-  always_ff @(posedge clk) begin
-    read_bank  <= read_address[13:10];
-    read_group <= read_bank[3:2];
+  // The block RAM outputs are slow, so the OR is split over two registered
+  // stages of four banks and of three groups.
+  logic [17:0]      group_any;
+
+  always_comb begin
+    group_any = '0;
     for (int g = 0; g < BANKS / 4; g++)
-      group_data[g] <= bank_data[4*g + int'(read_bank[1:0])];
-    fetch_sample <= read_group < 2'(BANKS / 4) ? group_data[read_group] : '0;
+      group_any |= group_data[g];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < BANKS / 4; g++)
+      group_data[g] <= bank_data[4*g] | bank_data[4*g+1] | bank_data[4*g+2] | bank_data[4*g+3];
+    fetch_sample <= group_any;
   end
 
   // --------------------------------------------------------------------------

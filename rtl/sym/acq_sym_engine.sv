@@ -153,18 +153,19 @@ module acq_sym_engine
     negative_e <= negative_d;
   end
 
+  // The rotation by j^turn and the code sign share one negation per part,
+  // which is exact because a 12-bit value never overflows 13 bits.
   always_ff @(posedge clk) begin
-    logic signed [12:0] wide_i, wide_q, real_part, imag_part;
-    wide_i = 13'(y_i);
-    wide_q = 13'(y_q);
+    logic signed [12:0] real_part, imag_part;
+    logic               real_flip, imag_flip;
     case (info[5].pilot ? 2'd0 : info[5].turn)
-      2'd0:    begin real_part =  wide_i; imag_part =  wide_q; end
-      2'd1:    begin real_part =  wide_q; imag_part = -wide_i; end
-      2'd2:    begin real_part = -wide_i; imag_part = -wide_q; end
-      default: begin real_part = -wide_q; imag_part =  wide_i; end
+      2'd0:    begin real_part = 13'(y_i); imag_part = 13'(y_q); real_flip = 1'b0; imag_flip = 1'b0; end
+      2'd1:    begin real_part = 13'(y_q); imag_part = 13'(y_i); real_flip = 1'b0; imag_flip = 1'b1; end
+      2'd2:    begin real_part = 13'(y_i); imag_part = 13'(y_q); real_flip = 1'b1; imag_flip = 1'b1; end
+      default: begin real_part = 13'(y_q); imag_part = 13'(y_i); real_flip = 1'b1; imag_flip = 1'b0; end
     endcase
-    c_real <= negative_e ? -real_part : real_part;
-    c_imag <= negative_e ? -imag_part : imag_part;
+    c_real <= (real_flip ^ negative_e) ? -real_part : real_part;
+    c_imag <= (imag_flip ^ negative_e) ? -imag_part : imag_part;
     hold_i <= y_i;
     hold_q <= y_q;
   end

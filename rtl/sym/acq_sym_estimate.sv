@@ -12,9 +12,10 @@ module acq_sym_estimate
   // queued locks
   input  logic [3:0]                       job_available,
   input  logic [3:0][3:0]                  job_number,
-  input  logic [3:0][COUNT_BITS-1:0]       job_tag_first,
-  input  logic [3:0][23:0]                 job_omega,
   output logic [3:0]                       job_claim,
+  output logic [4:0]                       job_address,
+  input  logic [COUNT_BITS-1:0]            job_tag_first,
+  input  logic [23:0]                      job_omega,
   input  logic [3:0][1:0]                  rate,
 
   // delay read ports
@@ -43,8 +44,8 @@ module acq_sym_estimate
   output logic                             estimate_usable
 );
 
-  typedef enum logic [2:0] {
-    ESTIMATE_IDLE, ESTIMATE_DISTANCE, ESTIMATE_ADDRESS, ESTIMATE_FETCH, ESTIMATE_WAIT,
+  typedef enum logic [3:0] {
+    ESTIMATE_IDLE, ESTIMATE_READ, ESTIMATE_DISTANCE, ESTIMATE_ADDRESS, ESTIMATE_FETCH, ESTIMATE_WAIT,
     ESTIMATE_OFFER, ESTIMATE_SUM, ESTIMATE_ANGLE
   } estimate_state_t;
 
@@ -78,7 +79,15 @@ module acq_sym_estimate
         pick = 2'(c);
   end
 
-  logic        in_delay;
+  logic                   in_delay;
+  logic [COUNT_BITS-1:0]  channel_delay;
+
+  always_comb
+    case (job_rate)
+      2'd1:    channel_delay = COUNT_BITS'(CHANNEL_DELAY[1]);
+      2'd2:    channel_delay = COUNT_BITS'(CHANNEL_DELAY[2]);
+      default: channel_delay = COUNT_BITS'(CHANNEL_DELAY[0]);
+    endcase
 
   always_comb
     case (job_rate)
@@ -90,6 +99,7 @@ module acq_sym_estimate
   assign start_address = 15'(base_address) - 15'(steps);
 
   assign job_claim      = (state == ESTIMATE_IDLE && |job_available) ? 4'(1) << pick : '0;
+  assign job_address    = {pick, job_number[pick][2:0]};
   assign fetch_address  = address;
   assign fetch_enable   = (state == ESTIMATE_FETCH) ? 4'(1) << carrier : '0;
   assign request_valid  = state == ESTIMATE_OFFER;
@@ -107,13 +117,20 @@ module acq_sym_estimate
           if (|job_available) begin
             carrier         <= pick;
             estimate_number <= job_number[pick];
-            tag_first       <= job_tag_first[pick];
-            omega           <= job_omega[pick];
             job_rate        <= rate[pick];
             base_address    <= newest_address[pick];
             base_tag        <= newest_tag[pick];
-            state           <= ESTIMATE_DISTANCE;
+            state           <= ESTIMATE_READ;
           end
+        end
+
+        // The lock store is block RAM, so its output is registered first.
+        // The first count of a lock lies one channel delay behind its tag.
+        ESTIMATE_READ: begin
+          tag_first <= job_tag_first;
+          omega     <= job_omega;
+          base_tag  <= base_tag - channel_delay;
+          state     <= ESTIMATE_DISTANCE;
         end
 
         ESTIMATE_DISTANCE: begin

@@ -58,7 +58,6 @@ module acq_symbol_path
   logic [23:0]            tap_omega;
   logic                   tap_protected;
 
-  logic [COUNT_BITS-1:0]  tap_delay;
   logic                   lock_valid;
   logic [1:0]             lock_carrier;
   logic [COUNT_BITS-1:0]  lock_tag_first;
@@ -79,19 +78,14 @@ module acq_symbol_path
     end
   end
 
-  always_comb
-    case (carrier_rate[tap_carrier])
-      2'd1:    tap_delay = COUNT_BITS'(CHANNEL_DELAY[1]);
-      2'd2:    tap_delay = COUNT_BITS'(CHANNEL_DELAY[2]);
-      default: tap_delay = COUNT_BITS'(CHANNEL_DELAY[0]);
-    endcase
-
   // Only locks of the current epoch and of an enabled carrier are queued.
+  // Their first counts meet the leaving tags of the delays, which are taken
+  // back by the channel delay.
   always_ff @(posedge clk) begin
     lock_valid     <= !rst && !epoch_restart && tap_valid && tap_epoch == epoch &&
                       carrier_enable[tap_carrier];
     lock_carrier   <= tap_carrier;
-    lock_tag_first <= tap_first + tap_delay;
+    lock_tag_first <= tap_first;
     lock_omega     <= tap_omega;
     lock_code      <= tap_code;
     lock_protected <= tap_protected;
@@ -113,11 +107,14 @@ module acq_symbol_path
   logic [3:0]                  fetch_accept;
   logic [3:0][17:0]            fetch_sample;
 
+  logic [3:0]                  store_valid;
+  logic [3:0][2:0]             store_slot;
   logic [3:0]                  job_available;
   logic [3:0][3:0]             job_number;
-  logic [3:0][COUNT_BITS-1:0]  job_tag_first;
-  logic [3:0][23:0]            job_omega;
   logic [3:0]                  job_claim;
+  logic [4:0]                  job_address;
+  logic [COUNT_BITS-1:0]       job_tag_first;
+  logic [23:0]                 job_omega;
   logic                        estimate_valid;
   logic [1:0]                  estimate_carrier;
   logic [3:0]                  estimate_number;
@@ -182,10 +179,10 @@ module acq_symbol_path
       .leave_valid           (leave_valid[c]),
       .leave_sample          (leave_sample[c]),
       .leave_tag             (leave_tag[c]),
+      .store_valid           (store_valid[c]),
+      .store_slot            (store_slot[c]),
       .job_available         (job_available[c]),
       .job_number            (job_number[c]),
-      .job_tag_first         (job_tag_first[c]),
-      .job_omega             (job_omega[c]),
       .job_claim             (job_claim[c]),
       .estimate_valid        (estimate_valid && estimate_carrier == 2'(c)),
       .estimate_number       (estimate_number),
@@ -220,6 +217,23 @@ module acq_symbol_path
   end
 
   // ==========================================================================
+  // Lock store
+  // ==========================================================================
+
+  // The estimate reads the first count and omega of its job here rather than
+  // from the queue of the carrier. Locks reach one carrier at a time, so one
+  // write port serves all four. A read meets a write to the same entry only
+  // when a full queue pops the unclaimed head, and that estimate is dropped.
+  (* ram_style = "block", no_rw_check *)
+  logic [COUNT_BITS+23:0] lock_store [4 * PENDING_LOCKS];
+
+  always_ff @(posedge clk) begin
+    if (|store_valid)
+      lock_store[{lock_carrier, store_slot[lock_carrier]}] <= {lock_tag_first, lock_omega};
+    {job_tag_first, job_omega} <= lock_store[job_address];
+  end
+
+  // ==========================================================================
   // Feed-forward estimates
   // ==========================================================================
 
@@ -234,9 +248,10 @@ module acq_symbol_path
     .rst              (rst),
     .job_available    (job_available),
     .job_number       (job_number),
+    .job_claim        (job_claim),
+    .job_address      (job_address),
     .job_tag_first    (job_tag_first),
     .job_omega        (job_omega),
-    .job_claim        (job_claim),
     .rate             (carrier_rate),
     .newest_address   (newest_address),
     .newest_tag       (newest_tag),
