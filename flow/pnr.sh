@@ -20,8 +20,9 @@ cd "$root"
 # -----------------------------------------------------------------------------
 
 # A seed still running at the limit is stopped and counts as failed. The
-# seeds that finished in run 03 took 1,612 and 1,638 s on a loaded machine.
-time_limit=3600
+# seeds that finished in run 03 took 1,612 and 1,638 s on a loaded machine,
+# and placement alone took about 1,400 s at 77 % COMB.
+time_limit=5400
 
 # router1 stays although it does not converge on some placements, where it
 # keeps re-routing the trees of the clk_dp reset (about 4,500 sinks) and of
