@@ -372,7 +372,7 @@ ooc: $(addprefix ooc-,$(OOC_UNITS))
 ooc-%:
 	@test -n "$(OOC_$*)" || { echo "ooc: no unit $*, units: $(OOC_UNITS)"; exit 1; }
 	EXTRA_SOURCES="$(if $(filter header-test,$*),tb/unit/hdr/acq_header_test_ooc.sv)" \
-	  flow/ooc.sh $(OOC_$*) $(BUILD)/ooc/$*
+	  flow/ooc.sh $(firstword $(OOC_$*)) $(BUILD)/ooc/$* $(wordlist 2,9,$(OOC_$*))
 
 # ----------------------------------------------------------------------------
 # Line coverage of the RTL by the top-level runs, outside CI
