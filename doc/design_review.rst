@@ -50,9 +50,9 @@ in the README.
          samples.                                                through a link reset and resends a cut word   SPI and link unit tests; top-level        words and other carriers' packets,
                                                                  whole.                                        reset-dp, reset-link, link-resets,        which the Interface document does
                                                                                                                reset-spi, sdram-resets).                 not allow (open). At a clk_dp
-                                                                                                                                                         reset the cut capture burst writes
-                                                                                                                                                         zeros where the specification asks
-                                                                                                                                                         for DQM high (open).
+                                                                                                                                                         reset the cut capture burst has
+                                                                                                                                                         DQM high from the first word the
+                                                                                                                                                         capture FIFO no longer supplies.
    R8    Replay across a capture gap had wrong         serious   Seam table with address, epoch, count and     Top-level sdram-seam run: a clock stop    Passes: a header of each epoch
          counts.                                                 rate; replay flushes acquisition at each      ends segment 0, epoch 1 starts segment    replayed bit-exact in epoch and
                                                                  seam.                                         1, the replay from page 0 passes the      count, REPLAY_SEAMS 1, both seam

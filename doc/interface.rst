@@ -826,6 +826,8 @@ given in the following table.
    command_length        in     10     1 to 512 words, never past the end of the row
    write_ready           out    1      takes write_data in this cycle
    write_data            in     16     the next write word, valid whenever write_ready is high
+   write_mask            in     1      with write_data: the word is not written (DQM high on
+                                       its DQ cycle)
    read_valid            out    1      read_data holds the next read word
    read_data             out    16     read word, in order, with no back-pressure
    ====================  =====  =====  ======================================================

@@ -368,10 +368,13 @@ link reset through its own ``acq_reset_sync``, so both sides are held
 together and clk_dp sees every clk_sdram reset for at least two cycles. The
 replay FIFO is also reset by clk_dp when a stop is acknowledged. The burst
 engine of the scheduler is reset by rst_sdram alone, so a burst in progress
-at a clk_dp reset runs to its end with its read data dropped. The controller
-has no mask input, so the words of a write burst that the FIFO no longer
-supplies are written as zero instead of with DQM high. No replay can reach
-them, since the seam table is cleared by the same reset.
+at a clk_dp reset runs to its end with its read data dropped. A write burst
+keeps the words of every sample read from the capture FIFO before the reset,
+and the scheduler marks both words of each later sample with the
+controller's write mask. The controller drives DQM high in the cycle such a
+word is on DQ, as the write DQM latency is 0, so those columns keep their
+old contents. No replay can reach them, since the seam table is cleared by
+the same reset.
 
 Registers
 ---------

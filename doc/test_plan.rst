@@ -943,22 +943,21 @@ themselves come from the SDRAM model, which drops them at the reset, so the
 run shows only that a page from before the reset can no longer be replayed.
 
 The clk_dp reset is held for 2 us from word 100 of a later capture burst. The
-burst must reach its 512th word and BURST TERMINATE, with captured data
-(nonzero words with DQM low) before word 108 and none from word 108 on. The
-first host access after the reset reads back a word written before it, since
-clk_sdram kept the SDRAM's contents. The registers must then hold their
-defaults, with SDRAM_STATUS at INIT_DONE alone and CAPTURE_CTRL, CAPTURE_FRONT,
-SEAM_HEAD, entry 0's VALID and REPLAY_STATUS at 0. The SDRAM model must have
-found no timing or protocol error through both resets. The vector is then
-stopped, PLL A is held for 2 us and the case runs whole, with every check of
-sdram-replay.
+burst must reach its 512th word and BURST TERMINATE. Every word that the
+capture FIFO supplied to the burst, as the testbench sees the scheduler read
+it, must be on DQ in order with DQM low, and every later word must have DQM
+high. The first host access after the reset reads back a word written before
+it, since clk_sdram kept the SDRAM's contents. The registers must then hold
+their defaults, with SDRAM_STATUS at INIT_DONE alone and CAPTURE_CTRL,
+CAPTURE_FRONT, SEAM_HEAD, entry 0's VALID and REPLAY_STATUS at 0. The SDRAM
+model must have found no timing or protocol error through both resets. The
+vector is then stopped, PLL A is held for 2 us and the case runs whole, with
+every check of sdram-replay.
 
-The specification asks for DQM high on the words of that burst that the
-capture FIFO no longer supplies. The image writes them as zero with DQM low
-instead (Microarchitecture, SDRAM capture and replay), so the run accepts a
-word that is either masked or zero. In the run all 404 words after word 108
-were zero with DQM low, and none was masked. DQM high at a clk_dp reset is
-therefore not met by the image and not checked.
+In the run the FIFO had supplied 104 words of that burst. Words 0 to 103
+carried them with DQM low, and the 408 words from word 104 to the end had
+DQM high. Every top-level run also checks that no other write word has DQM
+high.
 
 The figures below were measured in one run of each, with the refresh
 interval at the part.

@@ -30,9 +30,10 @@ module acq_sdram_ctrl #(
   input  logic [23:0] command_address,
   input  logic [9:0]  command_length,
 
-  // Write data, taken in every cycle with write_ready high
+  // Write data and mask, taken in every cycle with write_ready high
   output logic        write_ready,
   input  logic [15:0] write_data,
+  input  logic        write_mask,
 
   // Read data
   output logic        read_valid,
@@ -316,7 +317,8 @@ module acq_sdram_ctrl #(
   // --------------------------------------------------------------------------
 
   // These feed the I/O cell registers, so every pin moves one cycle later,
-  // data and command alike.
+  // data and command alike. DQM moves with its word, as the write DQM
+  // latency is 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       sdram_cke    <= 1'b0;
@@ -331,7 +333,7 @@ module acq_sdram_ctrl #(
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
       sdram_a      <= address;
       sdram_ba     <= bank;
-      sdram_dqm    <= {2{!init_done}};
+      sdram_dqm    <= {2{!init_done || (write_ready && write_mask)}};
       sdram_dq_out <= write_data;
       sdram_dq_oe  <= write_ready;
     end

@@ -435,6 +435,7 @@ module acq_sdram_replay
   logic [9:0]  command_length;
   logic        write_ready, read_valid;
   logic [15:0] write_data, read_data;
+  logic        write_mask;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] completed;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -451,6 +452,7 @@ module acq_sdram_replay
     .command_length  (command_length),
     .write_ready     (write_ready),
     .write_data      (write_data),
+    .write_mask      (write_mask),
     .read_valid      (read_valid),
     .read_data       (read_data),
     .sample_valid    (sd_sample_valid),
@@ -487,6 +489,7 @@ module acq_sdram_replay
     .command_length  (command_length),
     .write_ready     (write_ready),
     .write_data      (write_data),
+    .write_mask      (write_mask),
     .read_valid      (read_valid),
     .read_data       (read_data),
     .sdram_cke       (sdram_cke),

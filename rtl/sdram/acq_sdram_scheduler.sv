@@ -20,6 +20,7 @@ module acq_sdram_scheduler
   output logic [9:0]               command_length,
   input  logic                     write_ready,
   output logic [15:0]              write_data,
+  output logic                     write_mask,
   input  logic                     read_valid,
   input  logic [15:0]              read_data,
 
@@ -260,13 +261,15 @@ module acq_sdram_scheduler
 
   // The first sample is read when the command is taken, two cycles before
   // the controller asks for its first word. A link reset during the burst
-  // leaves the rest of it without data, and zeros are written.
+  // stops the sample reads, and both words of every sample that the FIFO
+  // no longer supplies are masked.
   typedef enum logic [1:0] {WRITE_NONE, WRITE_CAPTURE, WRITE_HOST} write_kind_t;
 
   write_kind_t  write_kind;
   logic [8:0]   samples_left;
   logic         word_odd;
   logic         write_lost;
+  logic         sample_held;
   logic [15:0]  host_data_held;
   logic         last_word;
 
@@ -275,9 +278,11 @@ module acq_sdram_scheduler
                        || (write_ready && write_kind == WRITE_CAPTURE && word_odd
                            && samples_left != '0 && !write_lost));
 
+  assign write_mask = write_kind == WRITE_CAPTURE && !sample_held;
+
   always_comb
     case (write_kind)
-      WRITE_CAPTURE: write_data = write_lost ? 16'd0 : (word_odd ? sample_data[15:0] : sample_data[31:16]);
+      WRITE_CAPTURE: write_data = word_odd ? sample_data[15:0] : sample_data[31:16];
       WRITE_HOST:    write_data = host_data_held;
       default:       write_data = 16'd0;
     endcase
@@ -288,6 +293,7 @@ module acq_sdram_scheduler
       writing       <= 1'b0;
       completed_any <= 1'b0;
       write_lost    <= 1'b0;
+      sample_held   <= 1'b0;
     end else begin
       if (link_rst) begin
         completed_any <= 1'b0;
@@ -300,6 +306,7 @@ module acq_sdram_scheduler
         samples_left <= queued_count - 1'b1;
         word_odd     <= 1'b0;
         write_lost   <= 1'b0;
+        sample_held  <= sample_read && sample_valid;
         writing      <= 1'b1;
         writing_page <= queued_page;
       end else if (take_host && host_write) begin
@@ -309,8 +316,10 @@ module acq_sdram_scheduler
 
       if (write_ready && write_kind == WRITE_CAPTURE) begin
         word_odd <= !word_odd;
-        if (word_odd && samples_left != '0)
+        if (word_odd && samples_left != '0) begin
           samples_left <= samples_left - 1'b1;
+          sample_held  <= sample_read && sample_valid;
+        end
         if (last_word) begin
           write_kind <= WRITE_NONE;
           writing    <= 1'b0;

@@ -114,18 +114,37 @@
       sdram_resets++;
     end
 
+  // Words of the capture burst being taken, in order, as the capture FIFO
+  // supplies them to the scheduler. The list is kept until the next capture
+  // burst is taken, which comes only after the pins have shown this one.
+  logic [15:0] supplied_words [$];
+  bit          supplied_fetch;
+
+  always @(posedge dut.core.sdram_replay.clk_sdram) begin
+    if (supplied_fetch) begin
+      supplied_words.push_back(dut.core.sdram_replay.capture_fifo.rd_data[31:16]);
+      supplied_words.push_back(dut.core.sdram_replay.capture_fifo.rd_data[15:0]);
+    end
+    if (dut.core.sdram_replay.scheduler.take_capture)
+      supplied_words.delete();
+    supplied_fetch = dut.core.sdram_replay.capture_fifo.read_accept;
+  end
+
   // Write bursts as the part sees them. A burst that a clk_sdram reset cuts
   // never reaches BURST TERMINATE or PRECHARGE, so burst_ended stays 0.
-  // Words that carry data (DQM low, nonzero) are counted before and after
-  // data_split.
+  // Words before the burst's first DQM-high word are data words when DQ is
+  // driven with the word the capture FIFO supplied. DQM-high words outside
+  // the burst named by masked_burst are counted as stray.
   bit burst_watch;
   bit burst_ended;
   int burst_number;
   int burst_words;
   int burst_masked;
-  int data_split;
+  int first_masked;
   int data_before;
-  int data_after;
+  int unmasked_after;
+  int masked_burst = -1;
+  int stray_masked;
 
   always @(posedge ram_clk) begin
     logic [3:0] command;
@@ -136,24 +155,28 @@
     end
     if (ram_cke && command == 4'b0100) begin
       burst_number++;
-      burst_words         = 0;
-      burst_masked        = 0;
-      burst_ended         = 1'b0;
-      burst_watch         = 1'b1;
-      data_split          = 512;
-      data_before         = 0;
-      data_after          = 0;
+      burst_words    = 0;
+      burst_masked   = 0;
+      first_masked   = -1;
+      burst_ended    = 1'b0;
+      burst_watch    = 1'b1;
+      data_before    = 0;
+      unmasked_after = 0;
     end
     if (burst_watch) begin
-      if (ram_dqm != 2'b11 && ram_host_drive && ram_host_value != 16'h0000) begin
-        if (burst_words < data_split)
-          data_before++;
-        else
-          data_after++;
+      if (ram_dqm == 2'b11) begin
+        if (first_masked < 0)
+          first_masked = burst_words;
+        burst_masked++;
+        if (burst_number != masked_burst)
+          stray_masked++;
+      end else if (first_masked >= 0) begin
+        unmasked_after++;
+      end else if (ram_dqm == 2'b00 && ram_host_drive && burst_words < supplied_words.size()
+                   && ram_host_value === supplied_words[burst_words]) begin
+        data_before++;
       end
       burst_words++;
-      if (ram_dqm == 2'b11)
-        burst_masked++;
     end
   end
 
@@ -311,6 +334,7 @@
     int unsigned front;
     int          burst;
     int          words_at_reset;
+    int          supplied;
     int          faults_before;
     realtime     deadline;
 
@@ -388,7 +412,7 @@
     words_at_reset = burst_words;
     note($sformatf("clk_dp reset alone at word %0d of a capture burst", words_at_reset));
     force dut.io.dp_reset.chain = '1;
-    data_split      = words_at_reset + 8;
+    masked_burst    = burst;
     words_close     = $realtime + 250000.0;
     status_sequence = 0;
     irq_enabled     = 1'b0;
@@ -398,11 +422,13 @@
     deadline = $realtime + 10.0e6;
     while (burst_watch && $realtime < deadline)
       #(10000.0);
-    note($sformatf("capture burst %0d: %0d words, %0d with DQM high, %0d data words before the reset, %0d after",
-                   burst, burst_words, burst_masked, data_before, data_after));
-    check(burst_ended && burst_number == burst && burst_words == 512 && data_before > 0 && data_after == 0,
-          $sformatf("capture burst %0d ran to its end, no data written after the clk_dp reset: ended %b, %0d words, %0d data words before word %0d, %0d after",
-                    burst, burst_ended, burst_words, data_before, data_split, data_after));
+    supplied = supplied_words.size();
+    note($sformatf("capture burst %0d: %0d words, %0d supplied by the capture FIFO, %0d data words with DQM low, %0d with DQM high from word %0d, %0d with DQM low after it",
+                   burst, burst_words, supplied, data_before, burst_masked, first_masked, unmasked_after));
+    check(burst_ended && burst_number == burst && burst_words == 512 && supplied > words_at_reset && supplied < 512
+          && data_before == supplied && first_masked == supplied && burst_masked == 512 - supplied && unmasked_after == 0,
+          $sformatf("capture burst %0d ran to its end with data words up to the FIFO's last and DQM high after: ended %b, %0d words, %0d supplied, %0d data words, first DQM high at word %0d, %0d with DQM high, %0d with DQM low after it",
+                    burst, burst_ended, burst_words, supplied, data_before, first_masked, burst_masked, unmasked_after));
     #(3.0e6);
 
     host_access(1'b0, 32'h032021, '0, word, control, "after the clk_dp reset");
@@ -660,6 +686,8 @@
           $sformatf("refresh interval at the SDRAM pins at most %.1f ns, limit 13,012.5 ns", ram.max_refresh_gap));
     note($sformatf("SDRAM: %0d refreshes, interval %.1f ns at most, lag %.1f ns at most", ram.refresh_count,
                    ram.max_refresh_gap, ram.max_refresh_lag));
+    check(stray_masked == 0,
+          $sformatf("%0d write words with DQM high outside a burst cut by a clk_dp reset", stray_masked));
     if (sdram_scenario == "")
       return;
     if (flag_missing_words > 0)

@@ -81,6 +81,7 @@ S11@first replayed count|replayed sample@full@s11@sdram/acq_sdram_presenter.sv@ 
 drain@restarted with a buffer busy@full@basic@sdram/acq_sdram_presenter.sv@if (timer == '"'"'0 \&\& buffers_free[carrier]) begin@if (timer == '"'"'0) begin
 count@replayed sample@full@basic@sdram/acq_sdram_presenter.sv@replay_tag <= replay_tag + (48'"'"'d4 << copy.rate);@replay_tag <= replay_tag + (48'"'"'d8 << copy.rate);
 abort@ABORTED@full@s3@sdram/acq_sdram_replay.sv@host_aborted    <= host_pending_dp;@host_aborted    <= 1'"'"'b0;
+mask@DQM in the burst@full@dp_reset@sdram/acq_sdram_scheduler.sv@assign write_mask = write_kind == WRITE_CAPTURE \&\& !sample_held;@assign write_mask = 1'"'"'b0;
 '
 
 run_mutants() {

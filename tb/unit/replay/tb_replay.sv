@@ -411,6 +411,54 @@ module tb_replay #(
 
   int sdram_resets;
 
+  // Write bursts at the part. fifo_words counts the words that the capture
+  // FIFO supplied to the last capture burst taken.
+  bit burst_watch;
+  bit burst_ended;
+  int burst_words;
+  int burst_masked;
+  int first_masked;
+  int data_words;
+  int unmasked_after;
+  int fifo_words;
+
+  always @(posedge clk_sdram) begin
+    if (dut.scheduler.take_capture)
+      fifo_words = 0;
+    if (dut.capture_fifo.read_accept)
+      fifo_words += 2;
+  end
+
+  always @(posedge ram_clk) begin
+    logic [3:0] command;
+    command = {ram_cs_n, ram_ras_n, ram_cas_n, ram_we_n};
+    if (ram_cke && burst_watch && (command == 4'b0110 || command == 4'b0010)) begin
+      burst_watch = 1'b0;
+      burst_ended = 1'b1;
+    end
+    if (ram_cke && command == 4'b0100) begin
+      burst_watch    = 1'b1;
+      burst_ended    = 1'b0;
+      burst_words    = 0;
+      burst_masked   = 0;
+      first_masked   = -1;
+      data_words     = 0;
+      unmasked_after = 0;
+    end
+    if (burst_watch) begin
+      if (ram_dqm == 2'b11) begin
+        if (first_masked < 0)
+          first_masked = burst_words;
+        burst_masked++;
+      end else if (first_masked >= 0) begin
+        unmasked_after++;
+      end else if (ram_dqm == 2'b00 && ram_host_drive) begin
+        data_words++;
+      end
+      burst_words++;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Scoreboard
   // --------------------------------------------------------------------------

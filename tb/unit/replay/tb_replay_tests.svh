@@ -345,6 +345,13 @@
     while (!dut.scheduler.writing) @(posedge clk_sdram);
     repeat (200) @(posedge clk_sdram);
     pulse_dp_reset();
+    while (burst_watch) @(posedge clk_sdram);
+    if (!burst_ended || fifo_words >= burst_words || data_words != fifo_words || first_masked != fifo_words
+        || burst_masked != burst_words - fifo_words || unmasked_after != 0)
+      fail($sformatf("DQM in the burst cut by the clk_dp reset: %0d words, %0d supplied, %0d data words, first DQM high at word %0d, %0d with DQM high, %0d with DQM low after it",
+                     burst_words, fifo_words, data_words, first_masked, burst_masked, unmasked_after));
+    $display("check dp_reset: %0d of %0d burst words supplied with DQM low, %0d with DQM high",
+             data_words, burst_words, burst_masked);
     wait_dp(50);
     read_register(15'h102, value);
     if (value != 0) fail("CAPTURE_CTRL not cleared by the clk_dp reset");

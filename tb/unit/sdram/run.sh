@@ -98,7 +98,7 @@ run_test() {
   for corner in $CORNERS; do
     echo " corner $corner ns"
     if run "$dir" "$corner"; then
-      grep -E "^(init|bursts|back|throughput|refresh)" "$dir/sim_${corner%/*}.log" | sed 's/^/  /'
+      grep -E "^(init|bursts|masked|back|throughput|refresh)" "$dir/sim_${corner%/*}.log" | sed 's/^/  /'
     else
       FAILED="$FAILED test_$corner"
     fi
@@ -130,6 +130,8 @@ bank state violated@3.4/0.4@acq_sdram_ctrl.sv@          address     = {4'"'"'b00
 DQ not driven@3.4/0.4@acq_sdram_ctrl.sv@        end else begin\n          command = COMMAND_STOP;@        end else begin\n          command = COMMAND_NOP;
 tI[SH] violated@3.4/0.4@acq_io.sv@    .D0   (1'"'"'b0),\n    .D1   (1'"'"'b1),\n    .Q    (sdram_clk)@    .D0   (1'"'"'b1),\n    .D1   (1'"'"'b0),\n    .Q    (sdram_clk)
 DQ driven by the controller@3.4/0.4@acq_sdram_ctrl.sv@      sdram_dq_oe  <= write_ready;@      sdram_dq_oe  <= 1'"'"'b1;
+masked word written@3.4/0.4@acq_sdram_ctrl.sv@{2{!init_done || (write_ready \&\& write_mask)}}@{2{!init_done}}
+DQM high at@3.4/0.4@acq_sdram_ctrl.sv@{2{!init_done || (write_ready \&\& write_mask)}}@{2{!init_done || write_mask}}
 read word@3.4/0.4@acq_sdram_ctrl.sv@CAPTURE_DELAY   = CAS_LATENCY + 3@CAPTURE_DELAY   = CAS_LATENCY + 2
 read word@2.0/0.2@-@-@-
 read word@9.0/0.7@-@-@-

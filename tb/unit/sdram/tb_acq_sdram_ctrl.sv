@@ -100,6 +100,7 @@ module tb_acq_sdram_ctrl;
   logic [9:0]  command_length;
   logic        write_ready;
   logic [15:0] write_data;
+  logic        write_mask;
   logic        read_valid;
   logic [15:0] read_data;
 
@@ -114,6 +115,7 @@ module tb_acq_sdram_ctrl;
     .command_length  (command_length),
     .write_ready     (write_ready),
     .write_data      (write_data),
+    .write_mask      (write_mask),
     .read_valid      (read_valid),
     .read_data       (read_data),
     .sdram_cke       (core_cke),
@@ -219,13 +221,20 @@ module tb_acq_sdram_ctrl;
   // --------------------------------------------------------------------------
 
   logic [15:0] reference [bit [23:0]];
+  bit          masked_last [bit [23:0]];
   logic [15:0] write_buffer [8192];
+  bit          mask_buffer [8192];
   int          write_head, write_tail;
   logic [15:0] expected [$];
+  bit          expected_masked [$];
   int          errors;
   longint      words_written, words_read;
+  longint      masked_written, masked_read;
 
+  // The mask is high whenever no word waits, so a DQM that ignores
+  // write_ready shows at the pins.
   assign write_data = write_buffer[write_head % 8192];
+  assign write_mask = write_head == write_tail || mask_buffer[write_head % 8192];
 
   always @(posedge clk_sdram) begin
     if (write_ready) begin
@@ -235,6 +244,8 @@ module tb_acq_sdram_ctrl;
       end
       write_head    <= write_head + 1;
       words_written <= words_written + 1;
+      if (write_mask)
+        masked_written <= masked_written + 1;
     end
     if (read_valid) begin
       if (expected.size() == 0) begin
@@ -243,18 +254,37 @@ module tb_acq_sdram_ctrl;
       end else begin
         if (read_data !== expected[0]) begin
           if (errors < 10)
-            $display("ERROR read word %h, expected %h", read_data, expected[0]);
+            $display("ERROR %s %h, expected %h", expected_masked[0] ? "masked word written, read" : "read word",
+                     read_data, expected[0]);
           errors++;
+        end else if (expected_masked[0]) begin
+          masked_read <= masked_read + 1;
         end
         void'(expected.pop_front());
+        void'(expected_masked.pop_front());
       end
       words_read <= words_read + 1;
     end
   end
 
-  // Presents one command and returns in the cycle after it is taken
+  // DQM at the part, from the first command after initialization
+  bit     dqm_watch;
+  longint dqm_high;
+
+  always @(posedge ram_clk)
+    if (dqm_watch && ram_dqm != 2'b00)
+      dqm_high++;
+
+  initial begin
+    wait (init_done);
+    repeat (4) @(posedge ram_clk);
+    dqm_watch = 1'b1;
+  end
+
+  // Presents one command and returns in the cycle after it is taken. A
+  // masked write masks words at random and every word from mask_from on.
   task automatic issue(input bit write, input int bank, input int row, input int column,
-                       input int length);
+                       input int length, input bit masked = 1'b0, input int mask_from = 0);
     logic [23:0] address;
     address = {2'(bank), 13'(row), 9'(column)};
     @(negedge clk_sdram);
@@ -267,11 +297,17 @@ module tb_acq_sdram_ctrl;
       logic [23:0] key;
       key = address + 24'(i);
       if (write) begin
-        reference[key] = 16'($urandom);
-        write_buffer[write_tail % 8192] = reference[key];
+        bit mask;
+        mask = masked && (i >= mask_from || $urandom_range(0, 3) == 0);
+        write_buffer[write_tail % 8192] = 16'($urandom);
+        mask_buffer[write_tail % 8192]  = mask;
+        if (!mask)
+          reference[key] = write_buffer[write_tail % 8192];
+        masked_last[key] = mask;
         write_tail++;
       end else begin
         expected.push_back(reference.exists(key) ? reference[key] : 16'hxxxx);
+        expected_masked.push_back(masked_last.exists(key) && masked_last[key]);
       end
     end
     @(negedge clk_sdram);
@@ -322,6 +358,26 @@ module tb_acq_sdram_ctrl;
         drain();
       end
     $display("bursts of 1, 7 and 512 on every bank: %0d words read back", words_read);
+
+    // Masked writes over written rows, full pages cut at a random word and
+    // short bursts, each read back
+    for (int bank = 0; bank < 4; bank++)
+      foreach (lengths[l]) begin
+        int row, column;
+        row    = $urandom_range(0, 8191);
+        column = lengths[l] == WORDS_PER_ROW ? 0 : $urandom_range(0, WORDS_PER_ROW - lengths[l]);
+        issue(1'b1, bank, row, column, lengths[l]);
+        issue(1'b1, bank, row, column, lengths[l], 1'b1, $urandom_range(1, lengths[l]));
+        issue(1'b0, bank, row, column, lengths[l]);
+        drain();
+      end
+    $display("masked: %0d words with DQM high, %0d read back unchanged, DQM high at %0d clock edges",
+             masked_written, masked_read, dqm_high);
+    if (masked_written == 0 || masked_read != masked_written || dqm_high != masked_written) begin
+      $display("ERROR DQM high at %0d clock edges, %0d masked words written, %0d read back unchanged",
+               dqm_high, masked_written, masked_read);
+      errors++;
+    end
 
     // Back-to-back, alternating read and write on different banks
     for (int i = 0; i < 4; i++)

@@ -108,4 +108,3 @@ Figures below name the run and commit that made them.
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
 | Out-of-context scripts | the link and clock-monitor figures were run by hand and have no committed script, and the scripts of the channelizer, symbol path and SDRAM units repeat the same synthesis and nextpnr steps; one script taking the unit as a parameter would serve all of them |
 | Area against the customer's estimates | 70,695 COMB cells (84.5 %), 60,228 FF, 116 DP16KD and 90 MULT18X18D in run 05, against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The channelizers, carrier searches and header test are each well over their estimates, and the symbol path needs 56 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols. This is what keeps the image from placing |
-| SDRAM words after a clk_dp reset in mid-burst | the rest of the burst is written as zeros, not masked with DQM as the specification states, because the controller has no mask input; no replay reaches those words (sdram-resets run) |
