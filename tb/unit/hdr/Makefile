@@ -18,7 +18,7 @@ SOURCES := $(ROOT)/rtl/generated/acq_pkg.sv \
 
 TB_BIN := $(UNIT_BUILD)/obj/tb_acq_header_test
 
-.PHONY: test lint ooc clean
+.PHONY: test lint clean
 
 test: $(TB_BIN)
 	@python3 run_cases.py --binary $(TB_BIN) --log $(UNIT_BUILD)/log $(CASES)
@@ -28,30 +28,6 @@ $(TB_BIN): $(SOURCES) tb_acq_header_test.sv
 	verilator --binary -j 2 --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_acq_header_test --Mdir $(UNIT_BUILD)/obj -o tb_acq_header_test \
 	  $(SOURCES) tb_acq_header_test.sv > $(UNIT_BUILD)/verilator.log 2>&1 || (tail -40 $(UNIT_BUILD)/verilator.log; exit 1)
-
-# Out-of-context place and route of the header test with 24 stand-in window
-# RAMs, at 80 MHz plus a third (107 MHz), on one or two seeds at once.
-
-OOC   := $(UNIT_BUILD)/ooc
-SEEDS ?= 1 2
-
-$(OOC)/hdr_ooc.json: $(SOURCES) acq_header_test_ooc.sv
-	mkdir -p $(OOC)
-	TMPDIR=/tmp yosys -q -l $(OOC)/synth.log -p "read_slang -D SYNTHESIS $(SOURCES) \
-	  acq_header_test_ooc.sv --top acq_header_test_ooc; \
-	  synth_ecp5 -top acq_header_test_ooc -json $@; stat"
-
-ooc: $(OOC)/hdr_ooc.json
-	for seed in $(SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-	    --freq 107 --seed $$seed --json $< --report $(OOC)/report_$$seed.json \
-	    --log $(OOC)/pnr_$$seed.log > /dev/null 2>&1 & \
-	done; wait
-	@status=0; for seed in $(SEEDS); do \
-	  line=$$(grep 'Max frequency' $(OOC)/pnr_$$seed.log | tail -1); \
-	  echo "seed $$seed: $${line:-no timing result}"; \
-	  case "$$line" in *PASS*) ;; *) status=1 ;; esac; \
-	done; exit $$status
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module acq_header_test $(SOURCES)

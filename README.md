@@ -30,7 +30,8 @@ Full-size runs are make targets outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | place and route (router1) on seeds 2 (committed), 1, 3 and 4, at most 3,600 s per seed; clocks, hold, crossings, placement picture and bitstream |
+| `make pnr` | place and route (router1) on seeds 2 (committed), 1, 3 and 4, at most 5,400 s per seed; clocks, hold, crossings, placement picture and bitstream |
+| `make ooc` | each unit placed and routed alone on two seeds at a third above its clocks (`make ooc-<unit>` for one) |
 | `make hold-demo` | a shift register with a skewed clock, on which the hold check of `make pnr` must fail |
 | `make model-perf` | the model's acquisition campaign and the symbol-loop campaign (about 40 minutes on 8 cores) |
 | `make model` | the Murphi models of the link's word queue, the link's symbol packets and SDRAM capture and replay (needs the Debian package rumur) |
@@ -74,7 +75,7 @@ Figures below name the run and commit that made them.
 | Symbol packets of four carriers at 5 Msym/s with coinciding headers | every packet bit-exact, link 83.4 % busy at the pins, worst decision 106 us | same (link-load run) |
 | No symbol packet dropped outside a link reset; drops counted | LINK_DROPS equal to the packets missing at the far end in the link-reset runs, 0 elsewhere | same |
 | Far-end counter of the link test counts planted errors | exactly 4 of 4 planted on the pins | same (link-errors run) |
-| Out-of-context timing a third above the clock (107 MHz) | every unit on every seed run: channelizer 150.6 / 149.7, carrier search 117.6 / 119.4, header test 124.5 / 128.4, symbol path 129.4 / 132.7 MHz | `runs/ooc/record.md` |
+| Out-of-context timing a third above each clock (107 MHz for clk_dp) | every unit on both seeds: channelizer 136.1 / 136.7, carrier search 124.6 / 130.1, header test 108.9 / 127.0, symbol path 134.1 / 133.3, link 162.4 / 157.3, clock monitor 155.8 / 156.4, SDRAM capture and replay 119.1 / 118.0 MHz; clk_sdram 134.7 / 141.7 MHz, clk_link 196.9 / 194.4 MHz | `make ooc`, `runs/ooc/record.md`, RTL of 3b9ca2f |
 | Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model`, models of 160eafd |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
 | Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state` at 4fd4adf |
@@ -106,5 +107,4 @@ Figures below name the run and commit that made them.
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Out-of-context scripts | the link and clock-monitor figures were run by hand and have no committed script, and the scripts of the channelizer, symbol path and SDRAM units repeat the same synthesis and nextpnr steps; one script taking the unit as a parameter would serve all of them |
 | Area against the customer's estimates | 70,695 COMB cells (84.5 %), 60,228 FF, 116 DP16KD and 90 MULT18X18D in run 05, against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The channelizers, carrier searches and header test are each well over their estimates, and the symbol path needs 56 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols. This is what keeps the image from placing |

@@ -90,5 +90,67 @@ were not run out of context. The cross-clock paths of the link and of the
 SDRAM units are not timed by nextpnr; they are bounded by the crossing
 check of the full place and route.
 The link and clock-monitor runs were made by hand with the pattern of
-`flow/ooc_chan.sh`; no script for them is committed, so those two figures
-cannot be rebuilt by one command.
+`flow/ooc_chan.sh`. They are repeated below with `make ooc`.
+
+## Area stage
+
+The whole image did not place at 84.5 % COMB (run 05 of the place and route
+records), so each unit was made smaller without a change at its ports: wide
+synchronous-read memories and the channelizer's delay lines moved from
+distributed RAM to block RAM, constant compares became bit tests, and
+duplicated arithmetic was shared. Every unit's own testbench and the 30
+top-level runs passed after each change. The table gives each unit from a
+hierarchical synthesis (`synth_ecp5 -noflatten`), before at e838c23 and
+after at 3b9ca2f, with COMB counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4,
+since each distributed RAM of 16 x 4 bits takes four COMB bels.
+
+| Unit | COMB before | COMB after | DPR16X4 | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| Header test | 21,210 | 19,632 | 136 -> 0 | 7 -> 19 | 22 |
+| Carrier searches, four | 19,872 | 17,219 | 464 -> 196 | 40 -> 64 | 16 |
+| Channelizers, four | 11,032 | 7,796 | 384 -> 0 | 8 -> 36 | 48 |
+| Symbol path | 8,999 | 7,560 | 172 -> 96 | 52 -> 54 | 4 |
+| SDRAM capture and replay | 3,798 | 3,087 | 11 | 3 | 0 -> 2 |
+| Registers, SPI, clock monitor | 3,561 | 3,321 | 0 | 0 | 0 |
+| Link | 1,824 | 1,817 | 0 | 5 | 0 |
+| I/O, ADC input, core | 360 | 360 | 0 | 1 | 0 |
+| Total | 70,656 | 60,792 | 1,167 -> 303 | 116 -> 182 | 90 -> 92 |
+
+After packing, nextpnr counts 60,851 TRELLIS_COMB (72.8 %) and 303
+TRELLIS_RAMW against 70,695 and 1,119 before.
+
+Every unit was then placed and routed alone with `make ooc` (one script,
+`flow/ooc.sh`, taking the unit's top and clocks) on the RTL of 3b9ca2f,
+seeds 1 and 2, at a third above each clock. It replaces the unit scripts
+named in the tables above, which ran the same yosys and nextpnr commands
+and are no longer in the tree.
+
+| Unit | Clock, target | Seed 1 | Seed 2 | Before the area stage |
+|---|---|---|---|---|
+| Channelizer, one | clk_dp 107 MHz | 136.13 | 136.72 | 150.56 / 149.72 |
+| Carrier search, one | clk_dp 107 MHz | 124.63 | 130.11 | 117.56 / 119.36 |
+| Header test | clk_dp 107 MHz | 108.92 | 126.95 | 124.5 / 128.4 |
+| Symbol path | clk_dp 107 MHz | 134.12 | 133.32 | 129.43 / 132.70 |
+| Link | clk_dp 107 MHz | 162.39 | 157.33 | 162.4 / 157.3 |
+| Link | clk_link 100 MHz | 196.85 | 194.36 | 196.9 / 194.4 |
+| Clock monitor | clk_dp 107 MHz | 155.84 | 156.37 | 146.8 / 142.3 |
+| Clock monitor | clk_adc 53 MHz | 736.38 | 711.24 | |
+| SDRAM controller | clk_sdram 133 MHz | 241.25 | 239.75 | 213.6 / 216.0 |
+| SDRAM capture and replay | clk_dp 107 MHz | 119.08 | 118.01 | 127.2 / 129.4 |
+| SDRAM capture and replay | clk_sdram 133 MHz | 134.66 | 141.74 | 134.0 / 139.4 |
+
+Every unit meets its target on both seeds. The header test's seed 1 is
+1.9 MHz above it, and its worst paths are in the planner's pick and assign
+logic, about 70 % routing. The channelizer lost about 14 MHz: its worst path
+now starts at a block RAM output (4.26 ns clock to output) into the matched
+filter's pre-adder. The SDRAM unit's clk_dp path runs from the start-page
+subtraction through a multiplier to the start offset, 8.4 ns. The SDRAM
+write mask of c9457d4 came after these runs: at that commit the controller
+gave 235.0 / 264.4 MHz and the capture and replay unit 118.5 / 119.2 MHz
+(clk_dp) and 145.2 / 151.8 MHz (clk_sdram), with the same script.
+
+Weaknesses of this stage: several of the moves rest on simulation
+assertions, not proofs (block RAM read-write collisions in the header test's
+tables, non-overlapping jobs in the channelizer's filters); a read-write
+collision in the symbol path's shared lock store is argued to be harmless
+(the colliding estimate is dropped) but not asserted.
