@@ -67,9 +67,10 @@ in the README.
    R11   A full-page read from column 300 wrapped      moderate  Replay starts are page-aligned.               Top-level sdram-page run: replay from     Passes: the replayed word bit-
          inside the row.                                                                                       page 3, tags C + 768 D, AGC restarted     exact, the replayed flag not
                                                                                                                at the page; sdram-replay from page 0.    checked.
-   R12   The ring and the product history need four    moderate  Four DP16KD per carrier for the search,       Utilization of the full place and route.  Passes: 4 per carrier (see the run
-         RAMs per carrier and the history port load              history split by segment parity.                                                        records).
-         was at its limit.
+   R12   The ring and the product history need four    moderate  Four DP16KD per carrier for the search,       Utilization of the full place and route.  Passes: 4 per carrier for the ring
+         RAMs per carrier and the history port load              history split by segment parity.                                                        and history. The record queue and
+         was at its limit.                                                                                                                               pending metrics take 6 more per
+                                                                                                                                                         carrier since 0cae9d5.
    R13   A short frame's payload left before its       serious   Each carrier's symbols are delayed in block   Top-level short-frames run: frames of     Passes: 527 packets on their
          decision took effect, so the derotator used             RAM by 1 ms plus one header, and the state    5,120 symbols at 5 Msym/s acquired and    frame's grid, one grid move, every
          the previous frame's state.                             applies at the frame's first symbol.          tracked, packets bit-exact, on their      frame's symbol 1,024 sent.
@@ -113,9 +114,11 @@ in the README.
          matched a delayed sample and blocked the                start, a stale head is dropped and counted,   fault runs.
          lock queue.                                             and a lock arriving at a full queue of 8 is
                                                                  counted.
-   R24   The symbol path needs 56 block RAMs, not the  moderate  The budget is stated in the specification:    Utilization of the full place and route.  116 of 208 DP16KD in run 05, which
-         plan's 24, near a crossbar that is already              48 for the delays, 4 packet buffers, 4 for                                              did not place (84.5 % of the COMB
-         tight.                                                  tables.                                                                                 cells used).
+   R24   The symbol path needs 56 block RAMs, not the  moderate  The budget is stated in the specification:    Utilization of the full place and route.  58 DP16KD (54 in the symbol path,
+         plan's 24, near a crossbar that is already              48 for the delays, 4 packet buffers, 4 for                                              4 link packet buffers) of the
+         tight.                                                  tables.                                                                                 image's 182 of 208 at 3b9ca2f,
+                                                                                                                                                         after the area stage in the out-
+                                                                                                                                                         of-context record.
    R25   The packet buffer's reset and resend rules    moderate  Pointers are never reset, a clk_dp reset      Murphi model of the link packets; link    Passes; eight rules removed in
          were undefined; a link reset just after a               empties the buffers by handshake, a cut       unit bench; top-level reset-link run.     turn each fail the model.
          packet could repeat it.                                 packet is resent whole, and the far end
