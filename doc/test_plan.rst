@@ -623,6 +623,13 @@ rebuilt, and Verilator elaborated the netlist without error. Its C++ build
 had not finished after 90 minutes at a load of about 18, so that netlist has
 no smoke result yet.
 
+On the netlist of synthesis key ``1283cdc293d226d4`` (RTL of 3b9ca2f,
+34,627 LUT4, 58,484 TRELLIS_FF, 182 DP16KD, 92 MULT18X18D) the wrapper
+resolved 24 references, three of them rebuilt. The Verilator build with
+``-j 4`` took 3,391 s beside four place-and-route seeds, and the smoke run
+gave ``609 passed, 0 failed`` in 362 s. That testbench predates the SDRAM
+write-mask check of c9457d4, which adds one check to the smoke run.
+
 =====================================  ==================================
 Step                                   Result
 =====================================  ==================================

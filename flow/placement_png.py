@@ -19,6 +19,8 @@ UNITS = [
     ("link",        r"link",              (213,  94,   0)),
     ("registers",   r"regs|spi",          (204, 121, 167)),
     ("ADC input",   r"adc_input|adc",     (120, 120, 120)),
+    ("symbol path", r"symbol_path",       (240, 228,  66)),
+    ("SDRAM",       r"sdram",             (150,  60,  30)),
 ]
 OTHER = (40, 40, 40)
 SCALE = 4

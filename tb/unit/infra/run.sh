@@ -6,13 +6,15 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/infra
+BUILD=$(cd "$ROOT" && mkdir -p "${BUILD:-build}" && cd "${BUILD:-build}" && pwd)/infra
 RTL=$ROOT/rtl
 TB=$ROOT/tb/unit/infra
 JOBS=2
 export TMPDIR=/tmp
 
 mkdir -p "$BUILD"
+# a list left by an interrupted run would fail this one
+rm -f "$BUILD/mutants_failed"
 
 PACKAGE=$RTL/generated/acq_pkg.sv
 INFRA=""

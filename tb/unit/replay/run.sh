@@ -6,7 +6,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${REPLAY_BUILD:-$ROOT/build/replay}
+BUILD=${REPLAY_BUILD:-$(cd "$ROOT" && mkdir -p "${BUILD:-build}" && cd "${BUILD:-build}" && pwd)/replay}
 TB=$ROOT/tb/unit/replay
 JOBS=${JOBS:-4}
 export TMPDIR=/tmp

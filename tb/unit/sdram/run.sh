@@ -6,13 +6,15 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${SDRAM_BUILD:-$ROOT/build/sdram}
+BUILD=${SDRAM_BUILD:-$(cd "$ROOT" && mkdir -p "${BUILD:-build}" && cd "${BUILD:-build}" && pwd)/sdram}
 RTL=$ROOT/rtl
 TB=$ROOT/tb/unit/sdram
 JOBS=${JOBS:-4}
 export TMPDIR=/tmp
 
 mkdir -p "$BUILD"
+# a list left by an interrupted run would fail this one
+rm -f "$BUILD/mutants_failed"
 
 CONTROLLER=$RTL/sdram/acq_sdram_ctrl.sv
 

@@ -67,9 +67,9 @@ Figures below name the run and commit that made them.
 | Under one false lock per 1,000 noise-only windows | 0 in 30,368 windows, 95 % upper bound 9.9e-5 | same |
 | Under one lock per 1,000 payload windows at the highest operating Es/N0 (+20 dB) | 0 in 5,221 windows, 95 % upper bound 5.7e-4 | same |
 | Cold-start first-frame success | 99.89 % (2,797 of 2,800) | same |
-| Reacquisition within 50 ms after a clock return at 1.25 Msym/s | model: largest 17.1 ms of 1,600 carriers; RTL at the pins: 16.2 ms worst of four carriers | same; `runs/reacq/record.md` |
-| RTL bit-exact to the model | every decision word and symbol packet of the 30 top-level runs, every unit case | top-level testbench at 0718148 |
-| Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 502 us (the R1 load at K = 35: every buffer the reserve allows holds a complete window when the 1.25 Msym/s header ends) | same (queue-load run) |
+| Reacquisition within 50 ms after a clock return at 1.25 Msym/s | model: largest 17.1 ms of 1,600 carriers; RTL at the pins: 16.18 ms worst of four carriers | `runs/model-perf/09-full.md`, d4c0fe3; `runs/reacq/record.md`, a70a7b0 |
+| RTL bit-exact to the model | every decision word and symbol packet of the 30 top-level runs, every unit case | `make test` at c9457d4 |
+| Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 502 us (the R1 load at K = 35: every buffer the reserve allows holds a complete window when the 1.25 Msym/s header ends) | `make test` at c9457d4 (queue-load run) |
 | Stopped ADC clock flagged within 10 us | 0.94 us from the last edge to irq_n | same (clock-stop run) |
 | Clock 0.5 % or more off frequency flagged within 10 us | 1 % slow in 3.4 us, 0.5 % fast in 6.1 us, at irq_n | same (clock-slow, clock-fast) |
 | Symbol packets of four carriers at 5 Msym/s with coinciding headers | every packet bit-exact, link 83.4 % busy at the pins, worst decision 106 us | same (link-load run) |
@@ -78,21 +78,21 @@ Figures below name the run and commit that made them.
 | Out-of-context timing a third above each clock (107 MHz for clk_dp) | every unit on both seeds: channelizer 136.1 / 136.7, carrier search 124.6 / 130.1, header test 108.9 / 127.0, symbol path 134.1 / 133.3, link 162.4 / 157.3, clock monitor 155.8 / 156.4, SDRAM capture and replay 119.1 / 118.0 MHz; clk_sdram 134.7 / 141.7 MHz, clk_link 196.9 / 194.4 MHz | `make ooc`, `runs/ooc/record.md`, RTL of 3b9ca2f |
 | Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model`, models of 160eafd |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
-| Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state` at 4fd4adf |
+| Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state` at a70a7b0 |
 | CI within 20 minutes | 1,134 s for `.ci/run` on a clean clone, 42 stages passed, on a machine also running a netlist build | `.ci/run` at 65ad454 |
 | Planted bugs caught | 4 of 4 (one in the LPF), and each unit bench's own planted faults | same |
 | Every port on its pin and I/O standard, registered in its I/O cell, in the cells the timing budgets assume | 69 ports pass `flow/check_io.py` after packing | same |
-| Testbench line coverage of the RTL at least 90 % | 91.8 % of Verilator line points (808 of 880), 30 runs | `runs/coverage/record.md`, 0718148 |
+| Testbench line coverage of the RTL at least 90 % | 92.4 % of Verilator line points (829 of 897), 30 runs | `runs/coverage/record.md`, a70a7b0 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
+| Smoke test on the synthesized netlist | 609 passed, 0 failed on the netlist of the image placed in run 07 | `make netlist-smoke`, synthesis 1283cdc293d226d4 (RTL of 3b9ca2f) |
+| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock; largest clk_sdram to clk_dp 7.85 ns (budget 12.50 ns), on seed 2, the one routed seed | `runs/pnr/07-area-stage/record.md`, 3b9ca2f |
 
 ### Open
 
 | Target | Best figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, hold too, and every seed routes | the full image does not place: 70,695 of 83,640 COMB cells (84.5 %), so the static placer cannot reach its 70 % target density and stops converging, and the heap placer needs 1,219 s for its first iteration. Before the symbol, SDRAM and clock-monitor units, run 03 met 80 MHz on seeds 2 and 3 (92.2 / 92.8 MHz) | `runs/pnr/05-full-image/record.md`, 7b1372e; `runs/pnr/03-closed/record.md`, ea4f244 |
-| No hold violation after routing | no seed of the full image routed; run 04 (router2, ea4f244) had none on all four seeds | `runs/pnr/04-control-nets/record.md` |
-| Clock crossings bounded in the routed delays | not measured on the full image; largest 3.90 ns in run 03 and 4.18 ns in run 04 on the smaller image | same |
-| Smoke test on the synthesized netlist | passed on the netlist of the morning's tree (163 checks), not on the final image | `make netlist-smoke`, working tree before d4c0fe3 |
+| Every clock met on the committed seed and one other, hold too, and every seed routes | every seed places. Seed 2 routes in 4,732 s with clk_dp at 63.78 MHz (80 MHz needed) and every other clock met; seeds 1, 3 and 4 reach the flow's limit of 5,400 s with 42,000 to 69,000 of 294,000 arcs unrouted. The worst path is an unregistered control path from the SDRAM presenter through the channelizer's replay_active into the symbol path, 14.2 of 15.7 ns routing. Before the symbol, SDRAM and clock-monitor units, run 03 met 80 MHz on seeds 2 and 3 (92.2 / 92.8 MHz) | `runs/pnr/07-area-stage/record.md`, 3b9ca2f; `runs/pnr/03-closed/record.md`, ea4f244 |
+| No hold violation after routing, committed seed and one other | none on seed 2, the one routed seed of the full image; run 04 (router2, ea4f244) had none on all four seeds of the smaller image | `runs/pnr/07-area-stage/record.md`, `runs/pnr/04-control-nets/record.md` |
 
 ## Known issues
 
@@ -107,4 +107,7 @@ Figures below name the run and commit that made them.
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Area against the customer's estimates | 70,695 COMB cells (84.5 %), 60,228 FF, 116 DP16KD and 90 MULT18X18D in run 05, against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The channelizers, carrier searches and header test are each well over their estimates, and the symbol path needs 56 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols. This is what keeps the image from placing |
+| Full-image routing time | router1 needs about an hour or more per seed at 72.8 % COMB, so three of four seeds stop at the flow's limit; the symbol path's logic is spread across the die with its delay RAMs (run 07) |
+| Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee; the first two rest on simulation assertions that such a read is never used, the lock store on the argument that the colliding estimate is dropped, with no assertion and no proof |
+| Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
+| Area against the customer's estimates | 60,851 COMB cells (72.8 %), 58,410 FF, 182 DP16KD (87.5 %) and 92 MULT18X18D in run 07, against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The area stage moved most distributed RAM into block RAM (1,119 RAMW down to 303) and took about 9,900 COMB cells out; the carrier searches and the header test are still over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols |

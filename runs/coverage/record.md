@@ -109,3 +109,35 @@ Per file:
     rtl/sym/acq_symbol_path.sv                    10       9    90.0%
     rtl/core/acq_core.sv                           3       3   100.0%
     rtl/core/ehime_acq_top.sv                      0       0     none
+
+## After the area stage
+
+`make coverage` at a70a7b0 (RTL of c9457d4), the same 30 runs and build,
+on a machine also running place and route. Every run passed.
+
+    RTL total: 829 of 897 line points, 92.4 %   (target 90 %)
+
+Per file, where the count changed from the second stage:
+
+    file                                      points     hit  percent   second stage
+    rtl/chan/acq_chan_agc.sv                      29      26    89.7%   25 of 28
+    rtl/chan/acq_chan_halfband.sv                 31      31   100.0%   17 of 20
+    rtl/chan/acq_chan_matched.sv                  29      29   100.0%   26 of 29
+    rtl/hdr/acq_hdr_crossbar.sv                    9       9   100.0%   13 of 13
+    rtl/hdr/acq_hdr_decision.sv                   18      18   100.0%   17 of 17
+    rtl/hdr/acq_hdr_lane.sv                       38      31    81.6%   29 of 36
+    rtl/hdr/acq_header_test.sv                   105     104    99.0%   82 of 83
+    rtl/infra/acq_regs.sv                         38      34    89.5%   72 of 76
+    rtl/sdram/acq_sdram_ctrl.sv                   36      33    91.7%   31 of 34
+    rtl/sdram/acq_sdram_capture.sv                24      24   100.0%   21 of 21
+    rtl/sdram/acq_sdram_presenter.sv              76      60    78.9%   49 of 65
+    rtl/sof/acq_sof_cordic.sv                      5       5   100.0%   3 of 3
+    rtl/sof/acq_sof_detector.sv                   39      37    94.9%   44 of 46
+    rtl/sof/acq_window_control.sv                 73      65    89.0%   62 of 68
+    rtl/sof/acq_window_store.sv                   13      12    92.3%   11 of 12
+    rtl/sym/acq_sym_delay.sv                      12      11    91.7%   8 of 9
+    rtl/sym/acq_sym_estimate.sv                   22      20    90.9%   16 of 17
+    rtl/sym/acq_symbol_path.sv                     7       7   100.0%   9 of 10
+
+The carrier search's correlator is unchanged at 6 of 16 points (37.5 %);
+its uncovered points were not looked at in this run.

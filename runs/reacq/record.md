@@ -63,3 +63,21 @@ The run has one carrier frame length and one Es/N0, so every first attempt
 locked. A run in which the first or second attempt fails was not made. The
 symbol packets of the case were not compared, because the testbench does
 not check symbol packets yet.
+
+## Rerun after the area stage
+
+The same target at a70a7b0 (RTL of c9457d4, after the area stage and the
+SDRAM write mask), on a machine also running four place-and-route seeds.
+The simulation took 461 s.
+
+    clock event stop: irq_n 0.946 us after its start, release 1008.5 us after the clock's return
+    carrier 0: first decision word of the new epoch 15.652 ms after the clock's return
+    carrier 1: first decision word of the new epoch 15.792 ms after the clock's return
+    carrier 2: first decision word of the new epoch 15.992 ms after the clock's return
+    carrier 3: first decision word of the new epoch 16.179 ms after the clock's return
+    2552 passed, 0 failed
+
+Every time is within 8 us of the first run, and the worst is 16.18 ms. The
+release comes 8 us later than before and the words follow it. The check
+count grew with the symbol-packet checks that the testbench gained since
+9a1fb6c.
