@@ -81,9 +81,11 @@ the enables derived from it into the symbol path and the channelizers, and
 the other control nets that leave one unit for another) and keep each
 carrier's symbol-path logic near its own delay RAMs, then rerun. A shorter
 route of the symbol path's logic should also shorten routing. The same
-placements with router2 (seeds 3 and 4, run by hand beside this run) were
-still at about 22,000 to 33,000 overused wires after 12 to 14 of its
-iterations when this record was written.
+placements with router2 (seeds 3 and 4, run by hand beside this run) do
+not help: after about 42 minutes of routing, seed 4 was at 22,591 overused
+wires in its iteration 14 (100,385 in iteration 1, and no lower than 18,523
+since iteration 11), and seed 3 at 35,990 in iteration 13, up from 27,016 in
+iteration 9. Both were stopped there.
 
 Not run: the bitstream of seed 2 was packed by the flow but the image does
 not meet timing; no full-image result exists for the SDRAM write mask of
