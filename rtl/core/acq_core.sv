@@ -564,7 +564,23 @@ module acq_core
   // --------------------------------------------------------------------------
 
   // A carrier under replay is held disabled here, because replayed frames
-  // send decision words but no symbols.
+  // send decision words but no symbols. The enable is registered because
+  // it comes from the register file and the SDRAM presenter and reaches
+  // every carrier of the symbol path, which the placer spreads over the
+  // device. It acts one cycle late, in a cycle that never carries a
+  // channel sample (asserted below).
+  logic [CARRIERS-1:0]                   symbol_enable;
+
+  always_ff @(posedge clk_dp)
+    symbol_enable <= carrier_enable & ~replay_active;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_dp)
+    if (!rst_symbol_path)
+      assert ((chan_valid & (symbol_enable ^ (carrier_enable & ~replay_active))) == '0)
+        else $error("channel sample in the cycle the symbol path's enable is late: %b", chan_valid);
+`endif
+
   logic [CARRIERS-1:0]                   symbol_valid;
   logic [CARRIERS-1:0]                   symbol_first;
   logic [CARRIERS-1:0][11:0]             symbol_i;
@@ -580,7 +596,7 @@ module acq_core
     .chan_i              (chan_i),
     .chan_q              (chan_q),
     .chan_tag            (chan_tag),
-    .carrier_enable      (carrier_enable & ~replay_active),
+    .carrier_enable      (symbol_enable),
     .carrier_rate        (carrier_rate),
     .word_valid          (word_valid),
     .word_bytes          (word_bytes),
