@@ -79,7 +79,7 @@ Figures below name the run and commit that made them.
 | Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model`, models of 160eafd |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
 | Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state` at a70a7b0 |
-| CI within 20 minutes | 1,134 s for `.ci/run` on a clean clone, 42 stages passed, on a machine also running a netlist build | `.ci/run` at 65ad454 |
+| CI within 20 minutes | 1,042 s for `.ci/run` on a clean clone with an empty HOME, 42 stages passed, on a machine also running two place-and-route seeds | `.ci/run` at afa23fd |
 | Planted bugs caught | 4 of 4 (one in the LPF), and each unit bench's own planted faults | same |
 | Every port on its pin and I/O standard, registered in its I/O cell, in the cells the timing budgets assume | 69 ports pass `flow/check_io.py` after packing | same |
 | Testbench line coverage of the RTL at least 90 % | 92.4 % of Verilator line points (829 of 897), 30 runs | `runs/coverage/record.md`, a70a7b0 |
@@ -91,7 +91,7 @@ Figures below name the run and commit that made them.
 
 | Target | Best figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, hold too, and every seed routes | every seed places. Seed 2 routes in 4,732 s with clk_dp at 63.78 MHz (80 MHz needed) and every other clock met; seeds 1, 3 and 4 reach the flow's limit of 5,400 s with 42,000 to 69,000 of 294,000 arcs unrouted. The worst path is an unregistered control path from the SDRAM presenter through the channelizer's replay_active into the symbol path, 14.2 of 15.7 ns routing. Before the symbol, SDRAM and clock-monitor units, run 03 met 80 MHz on seeds 2 and 3 (92.2 / 92.8 MHz) | `runs/pnr/07-area-stage/record.md`, 3b9ca2f; `runs/pnr/03-closed/record.md`, ea4f244 |
+| Every clock met on the committed seed and one other, hold too, and every seed routes | every seed places. Seed 2 routes in 4,732 s with clk_dp at 63.78 MHz (80 MHz needed) and every other clock met; seeds 1, 3 and 4 reach the flow's limit of 5,400 s with 42,000 to 69,000 of 294,000 arcs unrouted. The worst path is an unregistered control path from the SDRAM presenter through the channelizer's replay_active into the symbol path, 14.2 of 15.7 ns routing. Before the symbol, SDRAM and clock-monitor units, run 03 met 80 MHz on seeds 2 and 3 (92.2 / 92.8 MHz). The symbol path's enable has been registered since (afa23fd) | `runs/pnr/07-area-stage/record.md`, 3b9ca2f; `runs/pnr/03-closed/record.md`, ea4f244 |
 | No hold violation after routing, committed seed and one other | none on seed 2, the one routed seed of the full image; run 04 (router2, ea4f244) had none on all four seeds of the smaller image | `runs/pnr/07-area-stage/record.md`, `runs/pnr/04-control-nets/record.md` |
 
 ## Known issues
