@@ -85,14 +85,14 @@ Figures below name the run and commit that made them.
 | Testbench line coverage of the RTL at least 90 % | 92.4 % of Verilator line points (829 of 897), 30 runs | `runs/coverage/record.md`, a70a7b0 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
 | Smoke test on the synthesized netlist | 609 passed, 0 failed on the netlist of the image placed in run 07 | `make netlist-smoke`, synthesis 1283cdc293d226d4 (RTL of 3b9ca2f) |
-| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock; largest clk_sdram to clk_dp 7.85 ns (budget 12.50 ns), on seed 2, the one routed seed | `runs/pnr/07-area-stage/record.md`, 3b9ca2f |
+| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock; largest clk_dp to clk_sdram 7.05 ns (budget 10.00 ns) on seed 2 of run 08, and clk_sdram to clk_dp 7.85 ns (budget 12.50 ns) on seed 2 of run 07, the routed seeds | `runs/pnr/08-symbol-enable/record.md`, afa23fd; `runs/pnr/07-area-stage/record.md`, 3b9ca2f |
 
 ### Open
 
 | Target | Best figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, hold too, and every seed routes | every seed places. Seed 2 routes in 4,732 s with clk_dp at 63.78 MHz (80 MHz needed) and every other clock met; seeds 1, 3 and 4 reach the flow's limit of 5,400 s with 42,000 to 69,000 of 294,000 arcs unrouted. The worst path is an unregistered control path from the SDRAM presenter through the channelizer's replay_active into the symbol path, 14.2 of 15.7 ns routing. Before the symbol, SDRAM and clock-monitor units, run 03 met 80 MHz on seeds 2 and 3 (92.2 / 92.8 MHz). The symbol path's enable has been registered since (afa23fd) | `runs/pnr/07-area-stage/record.md`, 3b9ca2f; `runs/pnr/03-closed/record.md`, ea4f244 |
-| No hold violation after routing, committed seed and one other | none on seed 2, the one routed seed of the full image; run 04 (router2, ea4f244) had none on all four seeds of the smaller image | `runs/pnr/07-area-stage/record.md`, `runs/pnr/04-control-nets/record.md` |
+| Every clock met on the committed seed and one other, hold too, and every seed routes | seed 2 routes with clk_dp at 76.89 MHz (80 MHz needed, worst slack about -0.5 ns) and every other clock met, after the symbol path's enable was registered; seed 3 does not route within the flow's limit. In run 07 (3b9ca2f) every seed placed, seed 2 routed at 63.78 MHz and seeds 1, 3 and 4 reached the 5,400 s limit. The worst path now runs from one carrier search's release to another's decision flag through the header test, 10.9 of 13.0 ns routing. Before the symbol, SDRAM and clock-monitor units, run 03 met 80 MHz on seeds 2 and 3 (92.2 / 92.8 MHz) | `runs/pnr/08-symbol-enable/record.md`, afa23fd; `runs/pnr/07-area-stage/record.md`, 3b9ca2f; `runs/pnr/03-closed/record.md`, ea4f244 |
+| No hold violation after routing, committed seed and one other | none on seed 2 in runs 07 and 08, the one routed seed of the full image; run 04 (router2, ea4f244) had none on all four seeds of the smaller image | `runs/pnr/08-symbol-enable/record.md`, `runs/pnr/07-area-stage/record.md`, `runs/pnr/04-control-nets/record.md` |
 
 ## Known issues
 
@@ -107,7 +107,7 @@ Figures below name the run and commit that made them.
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Full-image routing time | router1 needs about an hour or more per seed at 72.8 % COMB, so three of four seeds stop at the flow's limit; the symbol path's logic is spread across the die with its delay RAMs (run 07) |
+| Full-image routing time | router1 needs 3,200 to 3,500 s on seed 2 and more on the other seeds at 72.6 % COMB, so only seed 2 has routed within the flow's limit of 5,400 s; the symbol path's logic is spread across the die with its delay RAMs (runs 07 and 08) |
 | Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee; the first two rest on simulation assertions that such a read is never used, the lock store on the argument that the colliding estimate is dropped, with no assertion and no proof |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
 | Area against the customer's estimates | 60,851 COMB cells (72.8 %), 58,410 FF, 182 DP16KD (87.5 %) and 92 MULT18X18D in run 07, against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The area stage moved most distributed RAM into block RAM (1,119 RAMW down to 303) and took about 9,900 COMB cells out; the carrier searches and the header test are still over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols |
