@@ -68,8 +68,8 @@ Figures below name the run and commit that made them.
 | Under one lock per 1,000 payload windows at the highest operating Es/N0 (+20 dB) | 0 in 5,221 windows, 95 % upper bound 5.7e-4 | same |
 | Cold-start first-frame success | 99.89 % (2,797 of 2,800) | same |
 | Reacquisition within 50 ms after a clock return at 1.25 Msym/s | model: largest 17.1 ms of 1,600 carriers; RTL at the pins: 16.18 ms worst of four carriers | `runs/model-perf/09-full.md`, d4c0fe3; `runs/reacq/record.md`, a70a7b0 |
-| RTL bit-exact to the model | every decision word and symbol packet of the 30 top-level runs, every unit case | `make test` at c9457d4 |
-| Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 502 us (the R1 load at K = 35: every buffer the reserve allows holds a complete window when the 1.25 Msym/s header ends) | `make test` at c9457d4 (queue-load run) |
+| RTL bit-exact to the model | every decision word and symbol packet of the 30 top-level runs, every unit case | `.ci/run` at afa23fd |
+| Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 502 us (the R1 load at K = 35: every buffer the reserve allows holds a complete window when the 1.25 Msym/s header ends) | same (queue-load run) |
 | Stopped ADC clock flagged within 10 us | 0.94 us from the last edge to irq_n | same (clock-stop run) |
 | Clock 0.5 % or more off frequency flagged within 10 us | 1 % slow in 3.4 us, 0.5 % fast in 6.1 us, at irq_n | same (clock-slow, clock-fast) |
 | Symbol packets of four carriers at 5 Msym/s with coinciding headers | every packet bit-exact, link 83.4 % busy at the pins, worst decision 106 us | same (link-load run) |
