@@ -26,8 +26,9 @@ pass bit-exact with it. `placement.png` is seed 2, coloured as in run 07.
 Seed 2 placed (SA refinement 746 s) and routed (router1 3,200 s), 4,412 s in
 all. Hold: no violation in its routed report. Crossings: every one within
 budget, the largest clk_dp to clk_sdram at 7.05 ns against 10.00 ns. Seed 3
-placed with an estimate of 52.60 MHz for clk_dp and still had 40,835 arcs to
-route after 3,489 s of routing, on its way to the flow's limit.
+placed with an estimate of 52.60 MHz for clk_dp and was stopped at the
+flow's limit of 5,400 s with 30,929 arcs still to route after 4,138 s of
+routing; `flow/pnr.sh` reports both seeds as failed.
 
     13.01 ns (routing 10.92, 10 logic) clk_dp
         from core.carriers[3].search.control.release_valid_TRELLIS_FF_Q
