@@ -12,6 +12,16 @@ and the core units listed below. Every unit in clk_dp takes an active-high
 synchronous reset ``rst`` and a one-cycle ``epoch_restart`` pulse that clears
 its datapath state at the start of an epoch. Widths come from ``acq_pkg``.
 
+The core gives the large units their own registered copies of ``rst_dp`` and
+of ``epoch_restart``, so that no single control register drives logic spread
+over the die. A reset copy leaves reset one cycle after ``rst_dp``. A restart
+copy is loaded from ``epoch_restart_next``, the next value of the ADC input's
+own register, so every copy pulses in the same cycle as ``epoch_restart``,
+which an assertion in the core checks. Each channelizer, each carrier search,
+each carrier of the symbol path, the symbol path's lock queue and the SDRAM
+replay take one restart copy. Synthesis would merge the copies, so the flow
+marks them keep.
+
 .. table:: Table 1. Units and their owners' files
 
    ========================  ================================  ===========
@@ -145,6 +155,15 @@ applies it at the window's effect count (Specification, Windows).
 A buffer is released at its window's effect count, or after a clock fault
 when the window's result arrives. The scheduler removes a released buffer's
 jobs if they are still queued and never reads a buffer after its release.
+
+The header test decodes the release against all its windows, its lanes and
+its decision in the cycle it arrives. It therefore takes a second copy of
+``release_valid`` and ``release_buffer`` (``release_copy_valid``,
+``release_copy_buffer``), loaded from the same values in the carrier's window
+control and kept apart by the flow, so that the copy is placed by the header
+test and the long route from the carrier ends at a register. The carrier's
+own pair feeds the core's late-decision counter. An assertion in the window
+control checks that the two pairs never differ.
 
 Clock fault
 -----------

@@ -19,10 +19,11 @@ cd "$root"
 # Place and route, one process per seed
 # -----------------------------------------------------------------------------
 
-# A seed still running at the limit is stopped and counts as failed. The
-# seeds that finished in run 03 took 1,612 and 1,638 s on a loaded machine,
-# and placement alone took about 1,400 s at 77 % COMB.
-time_limit=5400
+# A seed still running at the limit is stopped and counts as failed. At
+# 72.6 % COMB the static placer takes about 1,200 s and router1 3,200 s on
+# seed 2 (run 08), while seed 3 still had 30,929 arcs to route at the old
+# limit of 5,400 s and was clearing about 10,000 arcs each 500 s.
+time_limit=9000
 
 # router1 stays although it does not converge on some placements, where it
 # keeps re-routing the trees of the clk_dp reset (about 4,500 sinks) and of
@@ -40,7 +41,7 @@ for seed in "${seeds[@]}"; do
       nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
       --json "$netlist" --lpf constraints/ehime_acq.lpf \
       --placer static --router $router --seed "$seed" \
-      --report "$dir/report.json" --write "$dir/routed.json" \
+      --report "$dir/report.json" --detailed-timing-report --write "$dir/routed.json" \
       --textcfg "$dir/ehime_acq.config" --log "$dir/nextpnr.log" > /dev/null 2>&1
     echo $? > "$dir/exit"
     echo $(( $(date +%s) - begin )) > "$dir/seconds"

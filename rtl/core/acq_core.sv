@@ -55,15 +55,22 @@ module acq_core
   // The large datapath units take registered copies of rst_dp, one each, so
   // that no single reset net spans the die. They leave reset one cycle after
   // the units on rst_dp, which send them nothing in that cycle. The flow marks
-  // the copies keep, because synthesis would otherwise merge them.
+  // the copies keep, because synthesis would otherwise merge them, and each
+  // carrier's copy has a process of its own, because synthesis folds the
+  // equal bits of one register into one flip-flop even when it is kept.
   logic [CARRIERS-1:0] rst_channelizer;
   logic [CARRIERS-1:0] rst_search;
   logic                rst_header_test;
   logic                rst_symbol_path;
 
+  for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : reset_copies
+    always_ff @(posedge clk_dp) begin
+      rst_channelizer[carrier] <= rst_dp;
+      rst_search[carrier]      <= rst_dp;
+    end
+  end
+
   always_ff @(posedge clk_dp) begin
-    rst_channelizer <= {CARRIERS{rst_dp}};
-    rst_search      <= {CARRIERS{rst_dp}};
     rst_header_test <= rst_dp;
     rst_symbol_path <= rst_dp;
   end
@@ -85,24 +92,59 @@ module acq_core
   logic [COUNT_BITS-1:0]        sample_count;
   logic [EPOCH_BITS-1:0]        epoch;
   logic                         epoch_restart;
+  logic                         epoch_restart_next;
   logic                         slip;
 
   acq_adc_input adc_input (
-    .clk_adc       (clk_adc),
-    .rst_adc       (rst_adc),
-    .adc_i         (adc_i),
-    .adc_q         (adc_q),
-    .clk           (clk_dp),
-    .rst           (rst_dp),
-    .hold          (adc_hold),
-    .sample_valid  (sample_valid),
-    .sample_i      (sample_i),
-    .sample_q      (sample_q),
-    .sample_count  (sample_count),
-    .epoch         (epoch),
-    .epoch_restart (epoch_restart),
-    .slip          (slip)
+    .clk_adc            (clk_adc),
+    .rst_adc            (rst_adc),
+    .adc_i              (adc_i),
+    .adc_q              (adc_q),
+    .clk                (clk_dp),
+    .rst                (rst_dp),
+    .hold               (adc_hold),
+    .sample_valid       (sample_valid),
+    .sample_i           (sample_i),
+    .sample_q           (sample_q),
+    .sample_count       (sample_count),
+    .epoch              (epoch),
+    .epoch_restart      (epoch_restart),
+    .epoch_restart_next (epoch_restart_next),
+    .slip               (slip)
   );
+
+  // --------------------------------------------------------------------------
+  // Epoch restart copies
+  // --------------------------------------------------------------------------
+
+  // The units that spread over the die take their own copies of
+  // epoch_restart, loaded from its next value, so they act in the same cycle
+  // and each copy is placed by its loads. They are kept as the reset copies.
+  logic [CARRIERS-1:0] restart_channelizer;
+  logic [CARRIERS-1:0] restart_search;
+  logic [CARRIERS-1:0] restart_symbols;
+  logic                restart_lock_queue;
+  logic                restart_replay;
+
+  for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : restart_copies
+    always_ff @(posedge clk_dp) begin
+      restart_channelizer[carrier] <= epoch_restart_next;
+      restart_search[carrier]      <= epoch_restart_next;
+      restart_symbols[carrier]     <= epoch_restart_next;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    restart_lock_queue <= epoch_restart_next;
+    restart_replay     <= epoch_restart_next;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_dp)
+    assert ({restart_channelizer, restart_search, restart_symbols, restart_lock_queue, restart_replay}
+            == {(3 * CARRIERS + 2){epoch_restart}})
+      else $error("epoch restart copies apart from epoch_restart");
+`endif
 
   // --------------------------------------------------------------------------
   // Clock monitor
@@ -347,7 +389,7 @@ module acq_core
     .carrier_enable    (carrier_enable),
     .carrier_rate      (carrier_rate),
     .epoch             (epoch),
-    .epoch_restart     (epoch_restart),
+    .epoch_restart     (restart_replay),
     .fault_drain       (fault_drain),
     .clock_fault       (clock_fault),
     .buffers_free      (buffers_free),
@@ -410,6 +452,8 @@ module acq_core
   logic [CARRIERS-1:0]             release_valid;
   logic [CARRIERS-1:0][2:0]        release_buffer;
   logic [CARRIERS-1:0]             release_late;
+  logic [CARRIERS-1:0]             release_copy_valid;
+  logic [CARRIERS-1:0][2:0]        release_copy_buffer;
 
   for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : carriers
 
@@ -422,7 +466,7 @@ module acq_core
     acq_channelizer_replay channelizer (
       .clk           (clk_dp),
       .rst           (rst_channelizer[carrier]),
-      .epoch_restart (epoch_restart),
+      .epoch_restart (restart_channelizer[carrier]),
       .sample_valid  (sample_valid),
       .sample_i      (sample_i),
       .sample_q      (sample_q),
@@ -454,7 +498,7 @@ module acq_core
     acq_carrier_search search (
       .clk              (clk_dp),
       .rst              (rst_search[carrier]),
-      .epoch_restart    (epoch_restart || replay_restart[carrier]),
+      .epoch_restart    (restart_search[carrier] || replay_restart[carrier]),
       .chan_valid       (chan_valid[carrier]),
       .chan_i           (chan_i[carrier]),
       .chan_q           (chan_q[carrier]),
@@ -486,6 +530,8 @@ module acq_core
       .release_valid    (release_valid[carrier]),
       .release_buffer   (release_buffer[carrier]),
       .release_late     (release_late[carrier]),
+      .release_copy_valid  (release_copy_valid[carrier]),
+      .release_copy_buffer (release_copy_buffer[carrier]),
       .count_candidates (count_candidates[carrier]),
       .count_drops      (count_drops[carrier]),
       .count_merges     (count_merges[carrier]),
@@ -517,8 +563,8 @@ module acq_core
     .done_protected (done_protected),
     .done_epoch     (done_epoch),
     .done_replayed  (done_replayed),
-    .release_valid  (release_valid),
-    .release_buffer (release_buffer),
+    .release_valid  (release_copy_valid),
+    .release_buffer (release_copy_buffer),
     .release_late   (release_late),
     .read_symbol    (read_symbol),
     .read_data      (window_data),
@@ -591,7 +637,8 @@ module acq_core
   acq_symbol_path symbol_path (
     .clk                 (clk_dp),
     .rst                 (rst_symbol_path),
-    .epoch_restart       (epoch_restart),
+    .epoch_restart       (restart_lock_queue),
+    .carrier_restart     (restart_symbols),
     .chan_valid          (chan_valid),
     .chan_i              (chan_i),
     .chan_q              (chan_q),

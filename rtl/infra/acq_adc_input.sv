@@ -20,6 +20,7 @@ module acq_adc_input
   output logic [COUNT_BITS-1:0]        sample_count,
   output logic [EPOCH_BITS-1:0]        epoch,
   output logic                         epoch_restart,
+  output logic                         epoch_restart_next,
   output logic                         slip
 );
 
@@ -90,6 +91,9 @@ module acq_adc_input
 
   assign path_held = rd_in_reset || hold;
   assign rd_en     = rd_valid && !path_held && !restart_due && !read_last;
+
+  // next value of epoch_restart, for the core's copies of it
+  assign epoch_restart_next = !rst && restart_due && !path_held;
 
   always_ff @(posedge clk)
     if (rst) begin

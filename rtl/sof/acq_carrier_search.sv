@@ -52,6 +52,8 @@ module acq_carrier_search
   output logic               release_valid,
   output logic [2:0]         release_buffer,
   output logic               release_late,
+  output logic               release_copy_valid,
+  output logic [2:0]         release_copy_buffer,
 
   // counters
   output logic [31:0]        count_candidates,
@@ -273,6 +275,8 @@ module acq_carrier_search
     .release_valid    (release_valid),
     .release_buffer   (release_buffer),
     .release_late     (release_late),
+    .release_copy_valid  (release_copy_valid),
+    .release_copy_buffer (release_copy_buffer),
     .count_candidates (count_candidates),
     .count_drops      (count_drops),
     .count_merges     (count_merges),

@@ -58,6 +58,8 @@ module acq_window_control
   output logic                     release_valid,
   output logic [2:0]               release_buffer,
   output logic                     release_late,
+  output logic                     release_copy_valid,
+  output logic [2:0]               release_copy_buffer,
 
   // counters
   output logic [31:0]              count_candidates,
@@ -864,14 +866,24 @@ module acq_window_control
       release_late   <= !decided[look] && !orphan_release;
     end
 
+    // A second copy of the release for the header test, which decodes it
+    // against all its windows, lanes and its decision in the same cycle. The
+    // copy is placed by those loads, so the crossing of the die comes before
+    // the register and not after it. The flow keeps it apart from the first.
+    release_copy_valid <= release_now;
+    if (release_now)
+      release_copy_buffer <= look;
+
     if (rst || restart) begin
       live_valid   <= 1'b0;
       copy_request <= 1'b0;
       copy_cancel  <= '1;
       done_valid   <= 1'b0;
     end
-    if (rst)
-      release_valid <= 1'b0;
+    if (rst) begin
+      release_valid      <= 1'b0;
+      release_copy_valid <= 1'b0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -947,6 +959,8 @@ module acq_window_control
       if (open_now)
         assert (received <= POSITION_BITS'(LAST_SAMPLE))
           else $error("window at %0d opened on sample %0d, past its last sample", key_position, index);
+      assert (release_copy_valid == release_valid && (!release_valid || release_copy_buffer == release_buffer))
+        else $error("header test's copy of the release apart from the release");
     end
   end
 `endif

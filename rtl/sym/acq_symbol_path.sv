@@ -9,6 +9,7 @@ module acq_symbol_path
   input  logic                             clk,
   input  logic                             rst,
   input  logic                             epoch_restart,
+  input  logic [3:0]                       carrier_restart,
 
   // channel samples
   input  logic [3:0]                       chan_valid,
@@ -145,7 +146,8 @@ module acq_symbol_path
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
 
-    assign clear[c] = rst || epoch_restart || !carrier_enable[c];
+    // Each carrier takes its own copy of the restart, placed by its delay.
+    assign clear[c] = rst || carrier_restart[c] || !carrier_enable[c];
 
     acq_sym_delay delay (
       .clk            (clk),
@@ -314,5 +316,11 @@ module acq_symbol_path
     .result_phase_step     (result_phase_step),
     .result_frequency_step (result_frequency_step)
   );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    assert (carrier_restart == {CARRIERS{epoch_restart}})
+      else $error("carrier restart copies %b apart from the epoch restart", carrier_restart);
+`endif
 
 endmodule

@@ -15,7 +15,7 @@ module tb_acq_adc_input;
   logic                         clk_adc = 1'b0, clk = 1'b0;
   logic                         rst_adc = 1'b0, rst = 1'b0, hold = 1'b0;
   logic [ADC_BITS-1:0]          adc_i = '0, adc_q = '0;
-  logic                         sample_valid, epoch_restart, slip;
+  logic                         sample_valid, epoch_restart, epoch_restart_next, slip;
   logic signed [ADC_BITS-1:0]   sample_i, sample_q;
   logic [COUNT_BITS-1:0]        sample_count;
   logic [EPOCH_BITS-1:0]        epoch;
@@ -89,6 +89,15 @@ module tb_acq_adc_input;
     errors++;
     if (errors < 20) $display("%0t ERROR %s", $time, text);
   endtask
+
+  // the core's copies of the restart load epoch_restart_next
+  logic    restart_next_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (epoch_restart !== restart_next_last)
+      fail($sformatf("epoch_restart %b after epoch_restart_next %b", epoch_restart, restart_next_last));
+    restart_next_last <= epoch_restart_next;
+  end
 
   always @(posedge clk) begin
     if (epoch_restart) begin

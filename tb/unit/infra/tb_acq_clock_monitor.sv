@@ -49,20 +49,21 @@ module tb_acq_clock_monitor;
   );
 
   acq_adc_input adc (
-    .clk_adc       (clk_adc),
-    .rst_adc       (rst_adc),
-    .adc_i         (adc_i),
-    .adc_q         (adc_q),
-    .clk           (clk),
-    .rst           (rst),
-    .hold          (hold),
-    .sample_valid  (sample_valid),
-    .sample_i      (sample_i),
-    .sample_q      (sample_q),
-    .sample_count  (sample_count),
-    .epoch         (epoch),
-    .epoch_restart (epoch_restart),
-    .slip          (adc_slip)
+    .clk_adc            (clk_adc),
+    .rst_adc            (rst_adc),
+    .adc_i              (adc_i),
+    .adc_q              (adc_q),
+    .clk                (clk),
+    .rst                (rst),
+    .hold               (hold),
+    .sample_valid       (sample_valid),
+    .sample_i           (sample_i),
+    .sample_q           (sample_q),
+    .sample_count       (sample_count),
+    .epoch              (epoch),
+    .epoch_restart      (epoch_restart),
+    .epoch_restart_next (),
+    .slip               (adc_slip)
   );
 
   acq_clock_monitor #(.CARRIERS(CARRIERS)) monitor (

@@ -80,6 +80,11 @@ module tb_acq_carrier_search;
   logic             release_valid;
   logic [2:0]       release_buffer;
   logic             release_late;
+  // the header test's copy, checked against the release inside the unit
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             release_copy_valid;
+  logic [2:0]       release_copy_buffer;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]      count_candidates;
   logic [31:0]      count_drops;
   logic [31:0]      count_merges;

@@ -51,6 +51,7 @@ module tb_acq_symbol_path;
   logic              clk = 1'b0;
   logic              rst = 1'b1;
   logic              epoch_restart = 1'b0;
+  logic [3:0]        carrier_restart;
   logic [3:0]        chan_valid = '0;
   logic [3:0][8:0]   chan_i = '0;
   logic [3:0][8:0]   chan_q = '0;
@@ -69,6 +70,8 @@ module tb_acq_symbol_path;
   logic [3:0][31:0]  count_locks_ignored;
 
   always #6.25 clk = ~clk;
+
+  assign carrier_restart = {4{epoch_restart}};
 
   acq_symbol_path dut (.*);
 
