@@ -235,6 +235,50 @@ module acq_symbol_path
     {job_tag_first, job_omega} <= lock_store[job_address];
   end
 
+`ifndef SYNTHESIS
+  // The estimate keeps the read of its claim cycle only. A claimed read that
+  // met a write must come back as an estimate its carrier drops, which holds
+  // while at most 8 locks reach that carrier from the claim to the estimate.
+  logic        store_collide;
+  logic        estimate_collide;
+  logic [31:0] estimate_accepts;
+  int unsigned store_collisions = 0;
+  int unsigned claim_collisions = 0;
+  int unsigned accepts_most     = 0;
+
+  assign store_collide = |store_valid && {lock_carrier, store_slot[lock_carrier]} == job_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      estimate_collide <= 1'b0;
+    end else if (|job_claim) begin
+      estimate_collide <= store_collide;
+      estimate_accepts <= 32'(|(store_valid & job_claim));
+    end else begin
+      estimate_accepts <= estimate_accepts + 32'(store_valid[estimate_carrier]);
+    end
+
+    if (!rst) begin
+      store_collisions <= store_collisions + 32'(store_collide);
+      claim_collisions <= claim_collisions + 32'(store_collide && |job_claim);
+      if (estimate_valid && estimate_accepts > accepts_most)
+        accepts_most <= estimate_accepts;
+    end
+  end
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_collision_check
+    always_ff @(posedge clk)
+      if (!rst && estimate_valid && estimate_carrier == 2'(c) && estimate_collide)
+        assert (g_carrier[c].carrier.estimate_offset >= g_carrier[c].carrier.occupancy)
+          else $error("estimate %0d of carrier %0d came from a lock store read that met its write, and was kept",
+                      estimate_number, c);
+  end
+
+  final
+    $display("%m: %0d lock store reads met a write, %0d of them claimed, at most %0d locks queued during an estimate",
+             store_collisions, claim_collisions, accepts_most);
+`endif
+
   // ==========================================================================
   // Feed-forward estimates
   // ==========================================================================

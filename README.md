@@ -108,7 +108,7 @@ Figures below name the run and commit that made them.
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
 | Full-image routing time | router1 needs 3,200 to 3,500 s on seed 2 and more on the other seeds at 72.6 % COMB, so only seed 2 has routed within the flow's limit of 5,400 s; the symbol path's logic is spread across the die with its delay RAMs (runs 07 and 08) |
-| Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee; the first two rest on simulation assertions that such a read is never used, the lock store on the argument that the colliding estimate is dropped, with no assertion and no proof |
+| Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee, and all three rest on simulation assertions that such a read is never used. No bench has yet produced a lock-store read that meets its write in an estimate's claim cycle (the unit and top-level runs see 0 to 13 unclaimed ones), so the lock-store assertion has failed only on a planted fault. Dropping such an estimate also needs at most 8 locks queued on its carrier while the estimate runs; at most 2 have been seen |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
 | SDRAM write-mask checks | the top-level sdram-resets check takes the words the capture FIFO supplied from the FIFO's own read port, not from an independent model, and the replay unit's mask check counts masked words without comparing data |
 | Area against the customer's estimates | 60,851 COMB cells (72.8 %), 58,410 FF, 182 DP16KD (87.5 %) and 92 MULT18X18D in run 07, against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The area stage moved most distributed RAM into block RAM (1,119 RAMW down to 303) and took about 9,900 COMB cells out; the carrier searches and the header test are still over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols |
