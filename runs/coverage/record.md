@@ -141,3 +141,16 @@ Per file, where the count changed from the second stage:
 
 The carrier search's correlator is unchanged at 6 of 16 points (37.5 %);
 its uncovered points were not looked at in this run.
+
+## Rerun after the release and restart copies
+
+`make coverage` on the RTL of 5261164 (the kept release and restart copies
+of bb7ee09 and the lock-store assertion), the same 30 runs, on a machine
+also running four place-and-route seeds. Every run passed.
+
+    RTL total: 845 of 913 line points, 92.6 %   (target 90 %)
+
+The 16 new line points are in the core (9 against 3, its copy processes
+and their check) and the symbol path (17 against 7, mostly its new
+simulation-only checks), and every one is hit. Every other file has the
+figures of the previous rerun.

@@ -81,3 +81,10 @@ Every time is within 8 us of the first run, and the worst is 16.18 ms. The
 release comes 8 us later than before and the words follow it. The check
 count grew with the symbol-packet checks that the testbench gained since
 9a1fb6c.
+
+## Rerun after the release and restart copies
+
+The same target on the RTL of 5261164, on a machine also running four
+place-and-route seeds. The four times, the release at 1008.5 us and the
+2,552 checks are exactly those of the rerun above, as expected of copies
+that pulse in the same cycle as the registers they copy.
