@@ -154,3 +154,17 @@ assertions, not proofs (block RAM read-write collisions in the header test's
 tables, non-overlapping jobs in the channelizer's filters); a read-write
 collision in the symbol path's shared lock store is argued to be harmless
 (the colliding estimate is dropped) but not asserted.
+
+The two units changed by the release and restart copies of bb7ee09 were
+placed and routed again with `make ooc-carrier-search ooc-symbol-path` on
+the RTL of 5261164, on a machine also running four place-and-route seeds
+of the whole image.
+
+| Unit | Clock, target | Seed 1 | Seed 2 | RTL of 3b9ca2f |
+|---|---|---|---|---|
+| Carrier search, one | clk_dp 107 MHz | 121.58 | 128.53 | 124.63 / 130.11 |
+| Symbol path | clk_dp 107 MHz | 122.56 | 128.97 | 134.12 / 133.32 |
+
+Both still meet their target on both seeds. Out of context the copies have
+nothing to be placed near, so these runs show only that the units did not
+lose their margin; the gain is expected in the whole image.
