@@ -156,6 +156,12 @@ A buffer is released at its window's effect count, or after a clock fault
 when the window's result arrives. The scheduler removes a released buffer's
 jobs if they are still queued and never reads a buffer after its release.
 
+The carrier search registers the result on arrival and applies it one
+cycle after the header test's commit, because the header test sends it from
+across the die in the commit cycle itself. A buffer released in the commit
+cycle is no longer alive when the result is applied and ignores it, and the
+header test commits no result after the cycle in which it sees the release.
+
 The header test decodes the release against all its windows, its lanes and
 its decision in the cycle it arrives. It therefore takes a second copy of
 ``release_valid`` and ``release_buffer`` (``release_copy_valid``,

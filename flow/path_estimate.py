@@ -819,7 +819,6 @@ def main():
     parser.add_argument("--log", required=True, help="nextpnr log with its critical path reports")
     parser.add_argument("--clock", default="clk_dp")
     parser.add_argument("--top", type=int, default=60)
-    parser.add_argument("--detailed", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("--depth", type=int, default=4, help="hierarchy levels in the unit-pair summary")
     parser.add_argument("--thresholds", default="10,11,12")
     options = parser.parse_args()
@@ -835,22 +834,8 @@ def main():
     return 0
 
 
-def detailed_delays(path):
-    with open(path) as handle:
-        data = json.load(handle)
-    nets = data.get("detailed_net_timings")
-    if not nets:
-        raise EstimateError(f"{path} has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
-    routed = {}
-    for net in nets:
-        driver = (net["driver"], net["port"])
-        for endpoint in net["endpoints"]:
-            routed[(driver, (endpoint["cell"], endpoint["port"]))] = float(endpoint["delay"])
-    return routed
-
-
 def report(options):
-    for path in (options.routed, options.log) + ((options.detailed,) if options.detailed else ()):
+    for path in (options.routed, options.log):
         if not os.path.isfile(path):
             raise EstimateError(f"no such file: {path}")
     thresholds = [float(value) for value in options.thresholds.split(",")]
@@ -872,20 +857,7 @@ def report(options):
         source = f"median of the log's logic, clk-to-q and setup segments ({len(classified)} segments)"
 
     fit = RoutingFit(samples)
-    if options.detailed:
-        routed = detailed_delays(options.detailed)
-        missing = []
-
-        def route_delay_for(driver, sink, dx, dy, port):
-            key = (netlist.pin_names[driver], netlist.pin_names[sink])
-            if key in routed:
-                return routed[key]
-            missing.append(key)
-            return fit.predict(dx, dy, port)
-        routing_source = f"routed per-sink delays from {options.detailed}"
-    else:
-        route_delay_for = None
-        routing_source = "placement estimate (fit below)"
+    routing_source = "placement estimate (fit below)"
 
     # cell figures against the log
     mismatch = [(arc_class, delay, delays.get(arc_class)) for arc_class, delay in classified
@@ -902,10 +874,7 @@ def report(options):
         estimate = replay(block, delays, lambda dx, dy, port: RoutingFit.predict_with(coefficients, dx, dy, port))
         held_out.append(estimate)
 
-    if route_delay_for is None:
-        timer = Timer(netlist, delays, fit.predict)
-    else:
-        timer = TimerWithDetail(netlist, delays, fit.predict, route_delay_for)
+    timer = Timer(netlist, delays, fit.predict)
     mixed = []
     paths = []
     for edge in sorted(netlist.edges_seen):
@@ -1005,18 +974,6 @@ def report(options):
     total = [sum(row[index] for row in counts.values()) for index in range(len(thresholds))]
     out.append(f"  {' '.join(f'{count:6d}' for count in total)}          all")
     print("\n".join(out))
-
-
-class TimerWithDetail(Timer):
-    def __init__(self, netlist, delays, fallback, route_delay_for):
-        self.route_delay_for = route_delay_for
-        super().__init__(netlist, delays, fallback)
-
-    def link(self, source, sink, delay, kind):
-        if kind == "net" and delay > 0.0:
-            (x1, y1), (x2, y2) = self.netlist.location[source], self.netlist.location[sink]
-            delay = self.route_delay_for(source, sink, x2 - x1, y2 - y1, self.netlist.pin_names[sink][1])
-        super().link(source, sink, delay, kind)
 
 
 if __name__ == "__main__":

@@ -73,6 +73,9 @@ for seed in "${seeds[@]}"; do
     python3 flow/crossings.py "$dir/nextpnr.log" > "$dir/crossings.txt" 2>&1 \
       || reasons+=("$(tail -n 1 "$dir/crossings.txt")")
     cat "$dir/crossings.txt"
+    python3 flow/arrivals.py "$dir/report.json" > "$dir/arrivals.txt" 2>&1 \
+      || reasons+=("$(tail -n 1 "$dir/arrivals.txt")")
+    tail -n 5 "$dir/arrivals.txt"
   else
     reasons+=("no timing report")
     echo "last lines of the log:"

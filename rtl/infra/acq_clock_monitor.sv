@@ -117,14 +117,24 @@ module acq_clock_monitor
   logic [11:0] stamp_now;
   logic [11:0] stamps [SPAN_PERIODS];
   logic [4:0]  stamps_held;
-  logic [11:0] span;
+  logic [11:0] span_ahead;
   logic        span_check;
+  logic        span_high, span_low;
   logic        span_slow, span_fast;
 
-  assign span       = stamp_now - stamps[SPAN_PERIODS-1];
+  // The span is compared a cycle ahead, from the next stamp, because the
+  // compare and the fault logic behind it do not fit one cycle across the
+  // die. The oldest stamp cannot move in the cycle before a rising edge, and
+  // a reset in that cycle clears stamps_held, so the result is exact.
+  assign span_ahead = stamp_now + 12'd1 - stamps[SPAN_PERIODS-1];
   assign span_check = rising && stamps_held == 5'(SPAN_PERIODS);
-  assign span_slow  = span_check && span > 12'(SPAN_HIGH);
-  assign span_fast  = span_check && span < 12'(SPAN_LOW);
+  assign span_slow  = span_check && span_high;
+  assign span_fast  = span_check && span_low;
+
+  always_ff @(posedge clk) begin
+    span_high <= span_ahead > 12'(SPAN_HIGH);
+    span_low  <= span_ahead < 12'(SPAN_LOW);
+  end
 
   always_ff @(posedge clk)
     if (rst) stamp_now <= '0;
@@ -331,5 +341,17 @@ module acq_clock_monitor
   assign status_flags = {3'b000, head.flags};
   assign status_epoch = head.epoch;
   assign status_count = head.count;
+
+`ifndef SYNTHESIS
+  // the early compare against the span of the edge itself
+  logic [11:0] span;
+
+  assign span = stamp_now - stamps[SPAN_PERIODS-1];
+
+  always_ff @(posedge clk)
+    if (!rst && span_check)
+      assert (span_high == (span > 12'(SPAN_HIGH)) && span_low == (span < 12'(SPAN_LOW)))
+        else $error("early span compare apart from the span %0d", span);
+`endif
 
 endmodule

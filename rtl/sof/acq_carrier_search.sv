@@ -89,6 +89,27 @@ module acq_carrier_search
       faulted <= 1'b1;
 
   // --------------------------------------------------------------------------
+  // Decision return
+  // --------------------------------------------------------------------------
+
+  // The header test sends a result from across the die in its commit cycle,
+  // so the result is registered here and reaches the window records one
+  // cycle later. A buffer released in the commit cycle is no longer alive
+  // then and ignores it, and no result follows a release that the header
+  // test has seen.
+  logic       returned_valid;
+  logic [2:0] returned_buffer;
+  logic       returned_lock;
+  logic [5:0] returned_code;
+
+  always_ff @(posedge clk) begin
+    returned_valid  <= result_valid && !rst;
+    returned_buffer <= result_buffer;
+    returned_lock   <= result_lock;
+    returned_code   <= result_code;
+  end
+
+  // --------------------------------------------------------------------------
   // Sample schedule
   // --------------------------------------------------------------------------
 
@@ -268,10 +289,10 @@ module acq_carrier_search
     .done_protected   (done_protected),
     .done_epoch       (done_epoch),
     .done_replayed    (done_replayed),
-    .result_valid     (result_valid),
-    .result_buffer    (result_buffer),
-    .result_lock      (result_lock),
-    .result_code      (result_code),
+    .result_valid     (returned_valid),
+    .result_buffer    (returned_buffer),
+    .result_lock      (returned_lock),
+    .result_code      (returned_code),
     .release_valid    (release_valid),
     .release_buffer   (release_buffer),
     .release_late     (release_late),
