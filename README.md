@@ -30,7 +30,7 @@ Full-size runs are make targets outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | place and route (router1) on seeds 2 (committed), 1, 3 and 4, at most 5,400 s per seed; clocks, hold, crossings, placement picture and bitstream |
+| `make pnr` | place and route (router1) on seeds 2 (committed), 1, 3 and 4, at most 9,000 s per seed; clocks, hold, crossings, latest arrivals per pin, placement picture and bitstream |
 | `make ooc` | each unit placed and routed alone on two seeds at a third above its clocks (`make ooc-<unit>` for one) |
 | `make hold-demo` | a shift register with a skewed clock, on which the hold check of `make pnr` must fail |
 | `make model-perf` | the model's acquisition campaign and the symbol-loop campaign (about 40 minutes on 8 cores) |
@@ -67,32 +67,32 @@ Figures below name the run and commit that made them.
 | Under one false lock per 1,000 noise-only windows | 0 in 30,368 windows, 95 % upper bound 9.9e-5 | same |
 | Under one lock per 1,000 payload windows at the highest operating Es/N0 (+20 dB) | 0 in 5,221 windows, 95 % upper bound 5.7e-4 | same |
 | Cold-start first-frame success | 99.89 % (2,797 of 2,800) | same |
-| Reacquisition within 50 ms after a clock return at 1.25 Msym/s | model: largest 17.1 ms of 1,600 carriers; RTL at the pins: 16.18 ms worst of four carriers | `runs/model-perf/09-full.md`, d4c0fe3; `runs/reacq/record.md`, a70a7b0 |
-| RTL bit-exact to the model | every decision word and symbol packet of the 30 top-level runs, every unit case | `.ci/run` at afa23fd |
+| Reacquisition within 50 ms after a clock return at 1.25 Msym/s | model: largest 17.1 ms of 1,600 carriers; RTL at the pins: 16.18 ms worst of four carriers | `runs/model-perf/09-full.md`, d4c0fe3; `runs/reacq/record.md`, RTL of 5261164 |
+| RTL bit-exact to the model | every decision word and symbol packet of the 30 top-level runs, every unit case | `.ci/run` at c6863a2 |
 | Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 502 us (the R1 load at K = 35: every buffer the reserve allows holds a complete window when the 1.25 Msym/s header ends) | same (queue-load run) |
 | Stopped ADC clock flagged within 10 us | 0.94 us from the last edge to irq_n | same (clock-stop run) |
 | Clock 0.5 % or more off frequency flagged within 10 us | 1 % slow in 3.4 us, 0.5 % fast in 6.1 us, at irq_n | same (clock-slow, clock-fast) |
 | Symbol packets of four carriers at 5 Msym/s with coinciding headers | every packet bit-exact, link 83.4 % busy at the pins, worst decision 106 us | same (link-load run) |
 | No symbol packet dropped outside a link reset; drops counted | LINK_DROPS equal to the packets missing at the far end in the link-reset runs, 0 elsewhere | same |
 | Far-end counter of the link test counts planted errors | exactly 4 of 4 planted on the pins | same (link-errors run) |
-| Out-of-context timing a third above each clock (107 MHz for clk_dp) | every unit on both seeds: channelizer 136.1 / 136.7, carrier search 124.6 / 130.1, header test 108.9 / 127.0, symbol path 134.1 / 133.3, link 162.4 / 157.3, clock monitor 155.8 / 156.4, SDRAM capture and replay 119.1 / 118.0 MHz; clk_sdram 134.7 / 141.7 MHz, clk_link 196.9 / 194.4 MHz | `make ooc`, `runs/ooc/record.md`, RTL of 3b9ca2f |
+| Out-of-context timing a third above each clock (107 MHz for clk_dp) | every unit on both seeds: channelizer 136.1 / 136.7, carrier search 121.6 / 128.5, header test 108.9 / 127.0, symbol path 122.6 / 129.0, link 162.4 / 157.3, clock monitor 155.8 / 156.4, SDRAM capture and replay 119.1 / 118.0 MHz; clk_sdram 134.7 / 141.7 MHz, clk_link 196.9 / 194.4 MHz | `make ooc`, `runs/ooc/record.md`, RTL of 3b9ca2f (carrier search and symbol path 5261164) |
 | Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model`, models of 160eafd |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
-| Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state` at a70a7b0 |
-| CI within 20 minutes | 1,042 s for `.ci/run` on a clean clone with an empty HOME, 42 stages passed, on a machine also running two place-and-route seeds | `.ci/run` at afa23fd |
+| Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state`, RTL of 5261164 |
+| CI within 20 minutes | 1,049 s for `.ci/run` on a clean clone with an empty HOME, 42 stages passed, on a machine also running five place-and-route seeds | `.ci/run` at c6863a2 |
 | Planted bugs caught | 4 of 4 (one in the LPF), and each unit bench's own planted faults | same |
 | Every port on its pin and I/O standard, registered in its I/O cell, in the cells the timing budgets assume | 69 ports pass `flow/check_io.py` after packing | same |
-| Testbench line coverage of the RTL at least 90 % | 92.4 % of Verilator line points (829 of 897), 30 runs | `runs/coverage/record.md`, a70a7b0 |
+| Testbench line coverage of the RTL at least 90 % | 92.6 % of Verilator line points (845 of 913), 30 runs | `runs/coverage/record.md`, RTL of 5261164 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
-| Smoke test on the synthesized netlist | 609 passed, 0 failed on the netlist of the image placed in run 07 | `make netlist-smoke`, synthesis 1283cdc293d226d4 (RTL of 3b9ca2f) |
-| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock; largest clk_dp to clk_sdram 7.05 ns (budget 10.00 ns) on seed 2 of run 08, and clk_sdram to clk_dp 7.85 ns (budget 12.50 ns) on seed 2 of run 07, the routed seeds | `runs/pnr/08-symbol-enable/record.md`, afa23fd; `runs/pnr/07-area-stage/record.md`, 3b9ca2f |
+| Smoke test on the synthesized netlist | 610 passed, 0 failed on the netlist of the RTL placed in run 09 (that RTL plus a simulation-only assertion) | `make netlist-smoke`, synthesis 33693e01c5dee15a (RTL of 5261164) |
+| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on seeds 1, 2 and 4 of run 09; largest clk_sdram to clk_dp 6.16 ns (budget 12.50 ns) and clk_dp to clk_sdram 5.20 ns (budget 10.00 ns), both on seed 1 | `runs/pnr/09-copies/record.md`, RTL of bb7ee09 |
+| No hold violation after routing, committed seed and one other | none on seeds 1, 2 and 4 of run 09, the routed seeds; seed 3 has no routed report | `runs/pnr/09-copies/record.md`, RTL of bb7ee09 |
 
 ### Open
 
 | Target | Best figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, hold too, and every seed routes | seed 2 routes with clk_dp at 76.89 MHz (80 MHz needed, worst slack about -0.5 ns) and every other clock met, after the symbol path's enable was registered; seed 3 does not route within the flow's limit. In run 07 (3b9ca2f) every seed placed, seed 2 routed at 63.78 MHz and seeds 1, 3 and 4 reached the 5,400 s limit. The worst path now runs from one carrier search's release to another's decision flag through the header test, 10.9 of 13.0 ns routing. Before the symbol, SDRAM and clock-monitor units, run 03 met 80 MHz on seeds 2 and 3 (92.2 / 92.8 MHz) | `runs/pnr/08-symbol-enable/record.md`, afa23fd; `runs/pnr/07-area-stage/record.md`, 3b9ca2f; `runs/pnr/03-closed/record.md`, ea4f244 |
-| No hold violation after routing, committed seed and one other | none on seed 2 in runs 07 and 08, the one routed seed of the full image; run 04 (router2, ea4f244) had none on all four seeds of the smaller image | `runs/pnr/08-symbol-enable/record.md`, `runs/pnr/07-area-stage/record.md`, `runs/pnr/04-control-nets/record.md` |
+| Every clock met on the committed seed and one other, hold too, and every seed routes | run 09: seed 1 meets every clock (clk_dp 90.89 MHz) with no hold violation; seeds 2 and 4 miss clk_dp at 74.99 and 74.76 MHz on one path in the clock monitor's span compare, every other clock met; seed 3 stopped at the flow's limit of 9,000 s with 49,179 arcs unrouted. The compare and the carriers' result input were then registered (c6863a2) | `runs/pnr/09-copies/record.md`, RTL of bb7ee09 |
 
 ## Known issues
 
@@ -103,11 +103,11 @@ Figures below name the run and commit that made them.
 | Fractional symbol timing | not corrected: the on-time sample can be a quarter symbol off, 0.99 dB of SINR at -10 dB |
 | Symbol loop at +20 dB | the loop campaign stops at +15 dB; its gains scale with Es/N0 |
 | Link reset and cut packet order | after a link reset, waiting words leave before a symbol packet that the reset cut; the interface document states this order, each carrier's packets stay in order and nothing is lost |
-| Release race at an effect count | a decision arriving in the cycle of its buffer's release is counted late by the carrier while the word is still sent; only reachable when the header test is overloaded |
+| Release race at an effect count | the carrier registers a result and applies it one cycle after the header test's commit, and reads a buffer's span one cycle before its release. A decision committed two cycles before its buffer's release is applied in time, but its prediction takes the span of the buffer's previous window; one committed in the cycle before the release or in the release cycle is counted late while its word is still sent. Only reachable when the header test is overloaded |
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Full-image routing time | router1 needs 3,200 to 3,500 s on seed 2 and more on the other seeds at 72.6 % COMB, so only seed 2 has routed within the flow's limit of 5,400 s; the symbol path's logic is spread across the die with its delay RAMs (runs 07 and 08) |
+| Full-image routing time | at 72.8 % COMB router1 needs 2,975 to 3,828 s on seeds 1, 2 and 4 of run 09 (4,291 to 5,256 s in all), and seed 3 did not finish within the flow's limit of 9,000 s (49,179 arcs left); its placement routes more slowly from the start, and its congestion was not mapped |
 | Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee, and all three rest on simulation assertions that such a read is never used. No bench has yet produced a lock-store read that meets its write in an estimate's claim cycle (the unit and top-level runs see 0 to 13 unclaimed ones), so the lock-store assertion has failed only on a planted fault. Dropping such an estimate also needs at most 8 locks queued on its carrier while the estimate runs; at most 2 have been seen |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
 | SDRAM write-mask checks | the top-level sdram-resets check takes the words the capture FIFO supplied from the FIFO's own read port, not from an independent model, and the replay unit's mask check counts masked words without comparing data |
