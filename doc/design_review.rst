@@ -39,8 +39,8 @@ in the README.
          clk_dp reset executed after release.                    pending request discarded at clk_dp reset     write during clk_dp reset); top-level
                                                                  release.                                      reset-spi and reset-dp runs.
    R5    Decisions took effect at a cycle while the    serious   Every decision takes effect at the header's   Top-level drift and stall runs, bit-      Passes for buffer release and
-         model counts samples, so stalls moved the               last sample count plus 40,000 in the RTL and  exact per carrier; search unit cases      prediction; the derotator is not
-         derotator update.                                       the model.                                    with random result delays.                built.
+         model counts samples, so stalls moved the               last sample count plus 40,000 in the RTL and  exact per carrier; search unit cases      prediction and the symbol path,
+         derotator update.                                       the model.                                    with random result delays.                whose packets these runs compare.
    R6    A 0.5 % fast ADC clock slipped a 32-entry     serious   512-entry FIFO, slip is a clock fault,        Top-level clock-fast run: the ADC clock   Passes: flagged 6.1 us after the
          FIFO forever.                                           release needs +-50 ppm over 1 ms with no      fast by 0.5 % for 2 ms, then correct.     error starts, released 0.996 ms
                                                                  slip.                                                                                   after it ends, no slip, words

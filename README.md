@@ -92,7 +92,7 @@ Figures below name the run and commit that made them.
 
 | Target | Best figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, hold too, and every seed routes | run 09: seed 1 meets every clock (clk_dp 90.89 MHz) with no hold violation; seeds 2 and 4 miss clk_dp at 74.99 and 74.76 MHz on one path in the clock monitor's span compare, every other clock met; seed 3 stopped at the flow's limit of 9,000 s with 49,179 arcs unrouted. The compare and the carriers' result input were then registered (c6863a2) | `runs/pnr/09-copies/record.md`, RTL of bb7ee09 |
+| Every clock met on the committed seed and one other, hold too, and every seed routes | run 09 (RTL of bb7ee09): seed 1 meets every clock (clk_dp 90.89 MHz) with no hold violation; seeds 2 and 4 miss clk_dp at 74.99 and 74.76 MHz on one path in the clock monitor's span compare, every other clock met; seed 3 stopped at the flow's limit of 9,000 s with 49,179 arcs unrouted. Run 10 (c6863a2), with that compare made a cycle ahead and the carriers' result input registered, routed no seed within 9,000 s (31,087 to 88,532 arcs left): its placements came out 3 to 10 % longer in wirelength than run 09's two fastest, and routing time follows the placed wirelength | `runs/pnr/09-copies/record.md`, bb7ee09; `runs/pnr/10-result-register/record.md`, c6863a2 |
 
 ## Known issues
 
@@ -107,7 +107,7 @@ Figures below name the run and commit that made them.
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Full-image routing time | at 72.8 % COMB router1 needs 2,975 to 3,828 s on seeds 1, 2 and 4 of run 09 (4,291 to 5,256 s in all), and seed 3 did not finish within the flow's limit of 9,000 s (49,179 arcs left); its placement routes more slowly from the start, and its congestion was not mapped |
+| Full-image routing time | at 72.8 % COMB router1 finishes in about 3,000 s when the static placer's wirelength ends near 640,000 (run 09, seeds 1 and 2), takes 3,828 s at 672,000 (seed 4) and does not finish within the flow's limit of 9,000 s at 660,000 to 699,000 (run 09 seed 3, all four seeds of run 10). The spread between seeds and netlists is the placer's own; no congestion map was made. Keeping the wirelength low on every seed (less logic, or placement constraints) is the open remedy |
 | Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee, and all three rest on simulation assertions that such a read is never used. No bench has yet produced a lock-store read that meets its write in an estimate's claim cycle (the unit and top-level runs see 0 to 13 unclaimed ones), so the lock-store assertion has failed only on a planted fault. Dropping such an estimate also needs at most 8 locks queued on its carrier while the estimate runs; at most 2 have been seen |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
 | SDRAM write-mask checks | the top-level sdram-resets check takes the words the capture FIFO supplied from the FIFO's own read port, not from an independent model, and the replay unit's mask check counts masked words without comparing data |
