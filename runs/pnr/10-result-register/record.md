@@ -64,9 +64,9 @@ stretch, to look for a placement that routes. Seeds 5 and 6 placed at
 718,324 and 702,731 and were stopped by hand early in routing, since no
 placement that long has routed within the limit. Seed 7 placed at 646,693,
 with a clk_dp estimate of 60.38 MHz. It was stopped by hand at the end of
-the session with 21,417 arcs left after 3,373 s of router1, at a pace that
-would have finished it well within the limit, so it gives no timing figure
-either.
+the session with 21,417 arcs left after 3,373 s of router1. At the pace of
+its last 1,000 s it would probably have finished within the flow's limit,
+but it gives no timing figure.
 
 ## Not checked
 
