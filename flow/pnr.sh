@@ -3,6 +3,8 @@
 # pnr.sh : Place and route of the whole image on four seeds
 # =============================================================================
 # usage: flow/pnr.sh OUT_DIR NETLIST_JSON COMMITTED_SEED [SEED ...]
+# FLOORPLAN (default constraints/hard_blocks.txt) fixes the sites of the block
+# RAMs and multipliers; FLOORPLAN=none places them freely.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,6 +16,22 @@ seeds=("$@")
 [ -f "$netlist" ] || { echo "pnr: netlist $netlist is missing"; exit 1; }
 mkdir -p "$out"
 cd "$root"
+
+# -----------------------------------------------------------------------------
+# Floorplan of the block RAMs and multipliers
+# -----------------------------------------------------------------------------
+
+# Placed freely, the static placer spreads the block RAMs over the die and
+# then moves them onto the four block RAM rows in one legalisation step, which
+# adds 53 to 78 % to the wirelength (eight seeds of the netlist of run 10) and
+# leaves the final wirelength, and with it router1's time, to the seed. The
+# floorplan fixes them instead (flow/floorplan.sh, record of run 11).
+floorplan=${FLOORPLAN:-constraints/hard_blocks.txt}
+if [ "$floorplan" != none ]; then
+  python3 flow/floorplan.py apply "$netlist" "$floorplan" --out "$out/netlist_floorplan.json" \
+    || { echo "pnr: the floorplan $floorplan does not fit the netlist"; exit 1; }
+  netlist="$out/netlist_floorplan.json"
+fi
 
 # -----------------------------------------------------------------------------
 # Place and route, one process per seed
@@ -35,7 +53,7 @@ for seed in "${seeds[@]}"; do
   (
     dir="$out/seed$seed"
     mkdir -p "$dir"
-    rm -f "$dir/report.json" "$dir/routed.json" "$dir/ehime_acq.config"
+    rm -f "$dir/report.json" "$dir/routed.json" "$dir/ehime_acq.config" "$dir/exit" "$dir/seconds"
     begin=$(date +%s)
     timeout --kill-after=60 $time_limit \
       nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
