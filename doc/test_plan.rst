@@ -503,7 +503,10 @@ changes. The stages are listed below.
    tb            the runs of Table 1
    synth         yosys ``read_slang`` and ``synth_ecp5`` of the whole design
    pack          ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only``
-                 with the LPF, then ``flow/check_io.py``
+                 with the LPF, then ``flow/check_io.py``, then
+                 ``flow/floorplan.py apply``: every block RAM and multiplier
+                 of the netlist has a site in ``constraints/hard_blocks.txt``
+                 and a copy lacking one site must fail
    mutation      the planted bugs of Section 6
    ============  ==================================================================
 
@@ -538,8 +541,10 @@ failed``. ``make model-perf`` calls the model's performance runs, outside
 CI.
 
 ``make pnr`` runs the full place and route on four seeds side by side and
-packs the bitstream of the committed seed, outside CI. Each seed runs under a
-time limit of 3,600 s and counts as failed when stopped by it.
+packs the bitstream of the committed seed, outside CI. The block RAMs and
+multipliers sit on the fixed sites of ``constraints/hard_blocks.txt``, which
+``make floorplan`` regenerates. Each seed runs under the time limit written
+in ``flow/pnr.sh`` (9,000 s) and counts as failed when stopped by it.
 ``flow/pnr_report.py`` reads the timing report and the log of each seed and
 fails the seed when a clock misses its target, when the log reports a hold
 violation (nextpnr prints the line "N Hold/min time violations" only when N is

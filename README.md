@@ -23,14 +23,16 @@ This is what CI runs. It checks the tools, installs pytest and numpy, and runs
 `make test`: Verilator lint of the whole RTL, the model's pytest suite, the unit
 testbenches (with their own planted faults), the self-checking top-level
 testbench (30 runs), yosys synthesis of the whole design, nextpnr-ecp5 packing
-for the device with the I/O check, and the planted-bug check. It closes with a
+for the device with the I/O check and the floorplan check, and the planted-bug
+check. It closes with a
 line `N passed, M failed`.
 
 Full-size runs are make targets outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | place and route (router1) on seeds 2 (committed), 1, 3 and 4, at most 9,000 s per seed; clocks, hold, crossings, latest arrivals per pin, placement picture and bitstream |
+| `make pnr` | place and route (router1) on seeds 2 (committed), 1, 3 and 4 with the block RAMs and multipliers on the fixed sites of `constraints/hard_blocks.txt`, at most 9,000 s per seed; clocks, hold, crossings, latest arrivals per pin, placement picture and bitstream |
+| `make floorplan` | regenerates `constraints/hard_blocks.txt` from the synthesized netlist: eight free placements, then two rounds of four placements and a minimum-cost site assignment (about 75 minutes on 8 cores) |
 | `make ooc` | each unit placed and routed alone on two seeds at a third above its clocks (`make ooc-<unit>` for one) |
 | `make hold-demo` | a shift register with a skewed clock, on which the hold check of `make pnr` must fail |
 | `make model-perf` | the model's acquisition campaign and the symbol-loop campaign (about 40 minutes on 8 cores) |
