@@ -277,8 +277,15 @@ SYNTH_KEEP := w:core.rst_channelizer %ci1 w:core.rst_search %ci1 w:core.rst_head
 SYNTH_CMD  := read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
               read_slang -v $(YOSYS_LIB)/cells_bb_ecp5.v $(RTL) --top $(TOP); \
               setattr -set keep 1 $(SYNTH_KEEP); \
-              synth_ecp5 -top $(TOP)
-SYNTH_KEY  := $(call digest,flow/sources.f $(RTL),$(SYNTH_CMD))
+              synth_ecp5 -top $(TOP) -run begin:map_ffs; opt_clean; \
+              select $(TOP); write_rtlil -selected
+# Synthesis stops before flop mapping so that flow/srst_singletons.py can mark
+# the flops whose synchronous reset drives no other flop; their resets become
+# logic, so that no flop needs a logic tile of its own (record of run 12).
+SYNTH_CMD2 := hierarchy -top $(TOP); \
+              dffunmap -srst-only a:srst_singleton; \
+              synth_ecp5 -top $(TOP) -run map_ffs:
+SYNTH_KEY  := $(call digest,flow/sources.f flow/srst_singletons.py $(RTL),$(SYNTH_CMD) $(SYNTH_CMD2))
 SYNTH_DIR  := $(BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON := $(SYNTH_DIR)/$(TOP).json
 
@@ -286,11 +293,17 @@ synth: $(SYNTH_JSON)
 
 $(SYNTH_JSON):
 	$(call check_sources,synth)
+	@test -f flow/srst_singletons.py || { echo "synth: flow/srst_singletons.py is missing"; exit 1; }
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p "$(SYNTH_CMD) -json $@.partial; tee -q -o $(@D)/stat.txt stat" \
+	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p "$(SYNTH_CMD) $(@D)/flops.il" \
 	  > /dev/null 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }; \
-	echo "synth: $$(( $$(date +%s) - start )) s"
+	python3 flow/srst_singletons.py $(@D)/flops.il $(@D)/marked.il > $(@D)/srst.log 2>&1 \
+	  || { cat $(@D)/srst.log; exit 1; }; \
+	TMPDIR=/tmp yosys -q -l $(@D)/synth2.log -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; read_rtlil $(@D)/marked.il; $(SYNTH_CMD2); write_json $@.partial; tee -q -o $(@D)/stat.txt stat" \
+	  > /dev/null 2>&1 || { tail -n 30 $(@D)/synth2.log; exit 1; }; \
+	rm -f $(@D)/flops.il $(@D)/marked.il; \
+	echo "synth: $$(( $$(date +%s) - start )) s; $$(cat $(@D)/srst.log)"
 	@grep -E 'LUT4|TRELLIS_FF|DP16KD|MULT18X18D' $(@D)/stat.txt | tail -n 4
 	mv $@.partial $@
 
@@ -355,7 +368,7 @@ $(MUTATION_OK): $(foreach check,$(MUTATION_CHECKS),$(call check_ok,$(check)))
 # crossing within budget, all within the time limit of flow/pnr.sh. Seed 2 is
 # committed since run 03.
 PNR_SEEDS ?= 2 1 3 4
-PNR_KEY   := $(call digest,$(FLOORPLAN) flow/pnr.sh,$(SYNTH_KEY))
+PNR_KEY   := $(call digest,$(FLOORPLAN) flow/pnr.sh flow/floorplan.py,$(SYNTH_KEY))
 PNR_DIR   := $(BUILD)/pnr/$(PNR_KEY)
 
 pnr: $(SYNTH_JSON)

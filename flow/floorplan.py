@@ -16,7 +16,8 @@
 #          BEL attribute from the floorplan, which the placer takes as fixed.
 #          Fails when a block RAM or multiplier has no site, when a site names
 #          a cell that the netlist lacks or of another type, or when a site is
-#          given twice.
+#          given twice. A multiplier that synthesis named after another bit of
+#          its product register keeps its site (stable_name).
 
 import argparse
 import json
@@ -198,6 +199,15 @@ def read_floorplan(path):
     return sites
 
 
+def stable_name(name):
+    """A cell's name without the register bit that synthesis names it after.
+
+    yosys names a multiplier whose product is registered after one bit of
+    that register ("square_TRELLIS_FF_Q_6_DI_MULT18X18D_P9"), and which bit
+    it takes can change when unrelated logic changes."""
+    return re.sub(r"_TRELLIS_FF_Q(_\d+)?_DI_", "_TRELLIS_FF_Q_DI_", name)
+
+
 def apply(args):
     sites = read_floorplan(args.floorplan)
     with open(args.netlist) as handle:
@@ -205,20 +215,40 @@ def apply(args):
     cells = top_module(design)["cells"]
     problems = []
     placed = 0
+    # Cells whose names differ from the floorplan's only in the register bit
+    # of stable_name() take the sites of those names, group by group, when a
+    # group has as many cells left in the netlist as in the floorplan.
+    left_cells = {}
+    for name, cell in cells.items():
+        if cell["type"] in HARD_BLOCKS and name not in sites:
+            left_cells.setdefault((cell["type"], stable_name(name)), []).append(name)
+    left_sites = {}
+    for name, (kind, _) in sites.items():
+        if name not in cells:
+            left_sites.setdefault((kind, stable_name(name)), []).append(name)
+    renamed = {}
+    for key, names in left_cells.items():
+        old = left_sites.get(key, [])
+        if len(old) == len(names):
+            for new_name, old_name in zip(sorted(names), sorted(old)):
+                renamed[new_name] = old_name
+                print("floorplan: %s takes the site of %s (renamed by synthesis)" % (new_name, old_name))
     for name, cell in cells.items():
         if cell["type"] not in HARD_BLOCKS:
             continue
-        if name not in sites:
+        site_name = renamed.get(name, name)
+        if site_name not in sites:
             problems.append("%s %s has no site" % (cell["type"], name))
             continue
-        kind, bel = sites[name]
+        kind, bel = sites[site_name]
         if kind != cell["type"]:
             problems.append("%s is a %s in the netlist and a %s in the floorplan" % (name, cell["type"], kind))
             continue
         cell.setdefault("attributes", {})["BEL"] = bel
         placed += 1
+    taken = set(renamed.values())
     for name in sites:
-        if name not in cells:
+        if name not in cells and name not in taken:
             problems.append("site for %s, which the netlist lacks" % name)
     if problems:
         for problem in problems[:20]:

@@ -170,13 +170,14 @@ module acq_carrier_search
   logic signed [12:0] cr_q;
 
   acq_sof_correlator correlator (
-    .clk      (clk),
-    .token    (token),
-    .in_i     (chan_i),
-    .in_q     (chan_q),
-    .in_index (next_index[5:0]),
-    .cr_i     (cr_i),
-    .cr_q     (cr_q)
+    .clk          (clk),
+    .token        (token),
+    .sample_valid (chan_valid),
+    .in_i         (chan_i),
+    .in_q         (chan_q),
+    .in_index     (next_index[5:0]),
+    .cr_i         (cr_i),
+    .cr_q         (cr_q)
   );
 
   logic           ring_sample_enable;

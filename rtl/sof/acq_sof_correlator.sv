@@ -8,6 +8,8 @@ module acq_sof_correlator
 (
   input  logic                 clk,
   input  logic [TOKEN_LAST:0]  token,
+  // every incoming sample, also one that the search drops (see the memory)
+  input  logic                 sample_valid,
 
   // incoming sample and its index
   input  logic signed [8:0]    in_i,
@@ -79,6 +81,14 @@ module acq_sof_correlator
   // served by bank (b + r) mod 4 with r = ((t - 62) >> 1) mod 4 for the
   // whole sample. Words from before the start are not cleared, because the
   // correlations they enter, t < 62, reach no metric that is tested.
+  //
+  // The memory takes every incoming sample, not only those of the schedule,
+  // so that its write enable does not wait for the search's clear. A sample
+  // that the search drops comes while it clears or after a fault, which
+  // only a restart ends, and is written at the next sample's index: before
+  // the start, or one past the newest sample, t + 1 = t - 63 mod 64, which
+  // no tap of sample t reads. Every word that a tested metric reads is
+  // therefore written by the schedule's own sample, as before.
 
   logic [2:0]  base_word [4];
   logic [1:0]  bank_lane [4];
@@ -120,7 +130,7 @@ module acq_sof_correlator
     (* keep *) logic flip_q;
 
     always_ff @(posedge clk)
-      if (token[0] && in_index[2:1] == 2'(j))
+      if (sample_valid && in_index[2:1] == 2'(j))
         memory[{in_index[5:3], in_index[0]}] <= {in_i, in_q};
 
     assign word   = {base_word[j] + step, parity};
