@@ -22,7 +22,7 @@ bash .ci/run
 This is what CI runs. It checks the tools, installs pytest and numpy, and runs
 `make test`: Verilator lint of the whole RTL, the model's pytest suite, the unit
 testbenches (with their own planted faults), the self-checking top-level
-testbench (30 runs), yosys synthesis of the whole design, nextpnr-ecp5 packing
+testbench (30 runs), yosys synthesis of the whole design (flops whose synchronous reset drives no other flop get that reset as logic), nextpnr-ecp5 packing
 for the device with the I/O check and the floorplan check, and the planted-bug
 check. It closes with a
 line `N passed, M failed`.
@@ -87,14 +87,14 @@ Figures below name the run and commit that made them.
 | Testbench line coverage of the RTL at least 90 % | 92.6 % of Verilator line points (845 of 913), 30 runs | `runs/coverage/record.md`, RTL of 5261164 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
 | Smoke test on the synthesized netlist | 610 passed, 0 failed on the netlist of the RTL placed in run 09 (that RTL plus a simulation-only assertion) | `make netlist-smoke`, synthesis 33693e01c5dee15a (RTL of 5261164) |
-| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on seeds 1, 2 and 4 of run 09; largest clk_sdram to clk_dp 6.16 ns (budget 12.50 ns) and clk_dp to clk_sdram 5.20 ns (budget 10.00 ns), both on seed 1 | `runs/pnr/09-copies/record.md`, RTL of bb7ee09 |
-| No hold violation after routing, committed seed and one other | none on seeds 1, 2 and 4 of run 09, the routed seeds; seed 3 has no routed report | `runs/pnr/09-copies/record.md`, RTL of bb7ee09 |
+| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on all four seeds of run 12; largest clk_sdram to clk_dp 8.04 ns (budget 12.50 ns) and clk_dp to clk_sdram 6.84 ns (budget 10.00 ns), both on seed 4 | `runs/pnr/12-floorplan-routed/record.md`, RTL of 665e7d9 |
+| No hold violation after routing, committed seed and one other | none on any of the four seeds of run 12 (no "Hold/min time violations" line in any log) | `runs/pnr/12-floorplan-routed/record.md`, RTL of 665e7d9 |
 
 ### Open
 
 | Target | Best figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, hold too, and every seed routes | run 09 (RTL of bb7ee09): seed 1 meets every clock (clk_dp 90.89 MHz) with no hold violation; seeds 2 and 4 miss clk_dp at 74.99 and 74.76 MHz on one path in the clock monitor's span compare, every other clock met; seed 3 stopped at the flow's limit of 9,000 s with 49,179 arcs unrouted. Run 10 (c6863a2), with that compare made a cycle ahead and the carriers' result input registered, routed no seed within 9,000 s (31,087 to 88,532 arcs left): its placements came out 3 to 10 % longer in wirelength than run 09's two fastest, and routing time follows the placed wirelength | `runs/pnr/09-copies/record.md`, bb7ee09; `runs/pnr/10-result-register/record.md`, c6863a2 |
+| Every clock met on the committed seed and one other, hold too, and every seed routes | run 12 (RTL of 665e7d9, committed floorplan): every seed routed (5,338 to 6,296 s, limit 9,000 s) with no hold violation; clk_sdram missed on all four (73.69, 90.06, 75.13 and 72.93 MHz on seeds 2, 1, 3 and 4) through flops alone in their LSR group placed far from their logic; clk_dp met on seeds 2 (81.15 MHz) and 4 (80.31 MHz), missed on seeds 1 (75.51) and 3 (78.67) on the capture's carrier selection. The synthesis step that unmaps those flops' resets (bed925c) has not been placed and routed yet | `runs/pnr/12-floorplan-routed/record.md`, 665e7d9 |
 
 ## Known issues
 
@@ -109,7 +109,8 @@ Figures below name the run and commit that made them.
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Full-image routing time | at 72.8 % COMB router1 finishes in about 3,000 s when the static placer's wirelength ends near 640,000 (run 09, seeds 1 and 2), takes 3,828 s at 672,000 (seed 4) and does not finish within the flow's limit of 9,000 s at 660,000 to 699,000 (run 09 seed 3, all four seeds of run 10). The spread between seeds and netlists is the placer's own; no congestion map was made. Keeping the wirelength low on every seed (less logic, or placement constraints) is the open remedy |
+| Full-image routing time | cause found in run 11: the static placer spread the block RAMs freely and their legalisation added 53 to 78 % to the wirelength. With the committed floorplan of block RAM and multiplier sites every seed of run 12 routed, router1 in 4,195 to 5,113 s, flow 5,338 to 6,296 s against the limit of 9,000 s (`runs/pnr/11-floorplan/record.md`, `runs/pnr/12-floorplan-routed/record.md`, 665e7d9). A netlist change can move cells whose names the floorplan lists; the pack stage fails when a site no longer fits |
+| Capture carrier selection | the capture's selection of one carrier's stream sits between the four carriers and costs clk_dp 13.24 ns on seed 1 of run 12. A register stage before the capture passed every top-level run but made the SDRAM replay unit miss its planted presenter fault S8, so it was not kept |
 | Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee, and all three rest on simulation assertions that such a read is never used. No bench has yet produced a lock-store read that meets its write in an estimate's claim cycle (the unit and top-level runs see 0 to 13 unclaimed ones), so the lock-store assertion has failed only on a planted fault. Dropping such an estimate also needs at most 8 locks queued on its carrier while the estimate runs; at most 2 have been seen |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
 | SDRAM write-mask checks | the top-level sdram-resets check takes the words the capture FIFO supplied from the FIFO's own read port, not from an independent model, and the replay unit's mask check counts masked words without comparing data |
