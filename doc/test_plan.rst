@@ -1024,8 +1024,10 @@ to 8 pages. No top-level run laps the 32,768-page buffer, which would take
    S7    REPLAY_CTRL.ENABLE set again at once after it is cleared         unit s7                second start ignored
                                                                                                  while STOPPING
    S8    host clears REPLAY_CTRL.ENABLE in the cycle range in which       unit s8                CAUSE HOST or
-         capture overwrites the replay's next page                                               OVERWRITTEN, STOPPING
-                                                                                                 clears, next start works
+         capture overwrites the replay's next page, then three stops                             OVERWRITTEN, STOPPING
+         held at the clk_sdram side of their crossing until the                                  clears, next start works,
+         overwrite report reaches the presenter, which awaits the stop                           the report met the held
+         acknowledge                                                                             stop
    S9    replay from the page that capture is filling                     unit s9                replay waits, then
                                                                                                  presents it with correct
                                                                                                  counts
@@ -1068,4 +1070,6 @@ or of the RTL in a build folder. The table lists the bad inputs.
                                      (sdram-resets)
    no data after a clk_dp reset      captured words written from the reset FIFO instead of
                                      zero, in a copy of the RTL (sdram-resets)
+   overwrite report met a held stop  the stop not held at the crossing, in a copy of the bench
+                                     (unit s8): the check failed on each of its three stops
    ================================  ===========================================================

@@ -78,15 +78,29 @@ module acq_sdram_capture
   logic [31:0] stream_sample;
   logic        armed, room;
   logic        end_event;
+  logic        selected_enable, selected_carrier_enable, selected_restart, selected_drain;
+  logic [1:0]  selected_carrier, selected_rate;
+  logic [7:0]  selected_epoch;
 
-  assign stream_valid  = live_valid[capture_carrier];
-  assign stream_first  = live_first[capture_carrier];
-  assign stream_tag    = live_tag[capture_carrier];
-  assign stream_sample = {live_i[capture_carrier], live_q[capture_carrier]};
+  // The selection of one carrier's stream is registered, with every input
+  // that orders it, to keep the four-way multiplexer off the segment logic.
+  always_ff @(posedge clk) begin
+    stream_valid            <= live_valid[capture_carrier] && !rst;
+    stream_first            <= live_first[capture_carrier];
+    stream_tag              <= live_tag[capture_carrier];
+    stream_sample           <= {live_i[capture_carrier], live_q[capture_carrier]};
+    selected_enable         <= capture_enable;
+    selected_carrier_enable <= carrier_enable[capture_carrier];
+    selected_restart        <= epoch_restart;
+    selected_drain          <= fault_drain;
+    selected_carrier        <= capture_carrier;
+    selected_rate           <= carrier_rate[capture_carrier];
+    selected_epoch          <= epoch;
+  end
 
-  assign armed     = capture_enable && carrier_enable[capture_carrier] && link_ready;
-  assign end_event = !capture_enable || !carrier_enable[capture_carrier] || fault_drain
-                     || epoch_restart || !link_ready;
+  assign armed     = selected_enable && selected_carrier_enable && link_ready;
+  assign end_event = !selected_enable || !selected_carrier_enable || selected_drain
+                     || selected_restart || !link_ready;
 
   // --------------------------------------------------------------------------
   // Segments
@@ -165,9 +179,9 @@ module acq_sdram_capture
         open_entry.start   <= page_after_close;
         open_entry.finish  <= '0;
         open_entry.last    <= '0;
-        open_entry.epoch   <= epoch;
-        open_entry.rate    <= carrier_rate[capture_carrier];
-        open_entry.carrier <= capture_carrier;
+        open_entry.epoch   <= selected_epoch;
+        open_entry.rate    <= selected_rate;
+        open_entry.carrier <= selected_carrier;
         open_entry.closed  <= 1'b0;
       end
     end

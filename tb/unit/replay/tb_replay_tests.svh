@@ -242,7 +242,8 @@
   // S8 (short buffer): host stop swept over the overwrite of the next page
   task automatic test_s8();
     logic [31:0] front, status;
-    int          host, overwritten;
+    int          host, overwritten, held;
+    bit          met, stopping;
     carrier_on(0, 0);
     capture_on(0);
     wait_front(10);
@@ -263,12 +264,45 @@
       drain_busy = 0;
       wait_dp(400);
     end
+    if (host == 0 || overwritten == 0) fail($sformatf("sweep met %0d host and %0d overwrite stops", host, overwritten));
+
+    // The window in which the overwrite report meets the stop is a few
+    // cycles wide, narrower than the sweep's step, so the stop is also held
+    // at the clk_sdram side of its crossing until the overwrite is reported.
+    for (int k = 0; k < 3; k++) begin
+      drain_busy = 40_000;
+      front      = capture_front;
+      start_replay(front - 7);
+      wait_dp(200);
+      wait_front(front + 2);
+      force dut.sd_control_pending = 1'b0;
+      stop_replay();
+      met      = 0;
+      stopping = 0;
+      for (int wait_cycles = 0; wait_cycles < 200_000 && !met; wait_cycles++) begin
+        @(posedge clk_dp);
+        if (dut.notice_pending && dut.notice_data[0]) begin
+          met      = 1;
+          stopping = dut.presenter.session.name() == "SESSION_STOP_WAIT";
+        end
+      end
+      if (!met || !stopping) fail("the overwrite report did not meet a held stop");
+      wait_dp(20 * k);
+      release dut.sd_control_pending;
+      wait_stopped(3000);
+      read_register(15'h10A, status);
+      if (status[3:0] == CAUSE_HOST) held += met && stopping;
+      else fail($sformatf("CAUSE %0d after an overwrite met a held stop", status[3:0]));
+      drain_busy = 0;
+      wait_dp(400);
+    end
+
     start_replay(capture_front - 3);
     wait_presented(300, 2000);
     stop_replay();
     wait_stopped(100);
-    if (host == 0 || overwritten == 0) fail($sformatf("sweep met %0d host and %0d overwrite stops", host, overwritten));
-    $display("check s8: %0d stopped by the host, %0d overwritten, the next start runs", host, overwritten);
+    $display("check s8: %0d stopped by the host, %0d overwritten, %0d overwrites met a held stop, the next start runs",
+             host, overwritten, held);
   endtask
 
   // S10: more than 128 segments start while segment 0 is replayed

@@ -110,7 +110,7 @@ Figures below name the run and commit that made them.
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
 | Full-image routing time | cause found in run 11: the static placer spread the block RAMs freely and their legalisation added 53 to 78 % to the wirelength. With the committed floorplan of block RAM and multiplier sites every seed of run 12 routed, router1 in 4,195 to 5,113 s, flow 5,338 to 6,296 s against the limit of 9,000 s (`runs/pnr/11-floorplan/record.md`, `runs/pnr/12-floorplan-routed/record.md`, 665e7d9). A netlist change can move cells whose names the floorplan lists; the pack stage fails when a site no longer fits |
-| Capture carrier selection | the capture's selection of one carrier's stream sits between the four carriers and costs clk_dp 13.24 ns on seed 1 of run 12. A register stage before the capture passed every top-level run but made the SDRAM replay unit miss its planted presenter fault S8, so it was not kept |
+| Capture carrier selection | the capture now registers the selected carrier's stream and every input that orders it (one cycle of latency, not yet placed and routed). The replay unit's planted fault S8 had been caught only because one step of its stop sweep fell, by chance, in the few-cycle window in which an overwrite report meets a stop, and this register stage moved that window. The s8 run now also holds three stops at the clk_sdram side of their crossing until the overwrite is reported, and fault S8 is caught there |
 | Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee, and all three rest on simulation assertions that such a read is never used. No bench has yet produced a lock-store read that meets its write in an estimate's claim cycle (the unit and top-level runs see 0 to 13 unclaimed ones), so the lock-store assertion has failed only on a planted fault. Dropping such an estimate also needs at most 8 locks queued on its carrier while the estimate runs; at most 2 have been seen |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
 | SDRAM write-mask checks | the top-level sdram-resets check takes the words the capture FIFO supplied from the FIFO's own read port, not from an independent model, and the replay unit's mask check counts masked words without comparing data |
