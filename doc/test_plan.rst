@@ -1043,6 +1043,12 @@ runs last a few milliseconds. A clk_dp reset and a clk_sdram reset in
 mid-burst, with the first access after each, run in the unit bench
 (dp_reset and s3) and in the top-level sdram-resets run.
 
+The unit's carrier run replays carrier 1 at 2.5 Msym/s. A rate written while
+the carrier is enabled is ignored, and that replay ends at the end of its
+data. The carrier is disabled during a second replay, which must stop with
+CAUSE CARRIER. Its planted fault removes the presenter's carrier-loss check,
+and the replay then never stops.
+
 Checks of the SDRAM runs
 ------------------------
 

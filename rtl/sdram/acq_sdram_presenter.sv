@@ -145,11 +145,16 @@ module acq_sdram_presenter
   logic        open_covered;
 
   assign active        = session == SESSION_RUN || session == SESSION_SEAM_WAIT;
-  assign carrier_lost  = !carrier_enable[carrier] || carrier_rate[carrier] != copy.rate;
   assign page_boundary = sample_index == '0;
   // one step down while judging, one up otherwise
   assign following     = copy_segment + (session == SESSION_JUDGE ? '1 : 32'd1);
   assign head_distance = seam_head - copy_segment;
+
+  // Registered from the copy, whose carrier and rate are loaded two cycles
+  // before the session runs and never change within it. A host change of
+  // the carrier's enable or rate stops the replay one cycle later.
+  always_ff @(posedge clk)
+    carrier_lost <= !carrier_enable[copy.carrier] || carrier_rate[copy.carrier] != copy.rate;
 
   // A cycle old. A segment that starts meanwhile is met at the next seam.
   // Head minus following within SEAM_ENTRIES is head minus the copy from 1
@@ -586,6 +591,8 @@ module acq_sdram_presenter
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst && !link_lost) begin
+      if (active && carrier != copy.carrier)
+        $error("%m: replay runs on carrier %0d, its copy names carrier %0d", carrier, copy.carrier);
       if (notice_pending && session == SESSION_IDLE)
         $error("%m: notice from clk_sdram with no replay running");
       if (notice_pending && !notice_data[0] && session != SESSION_STOP_WAIT)

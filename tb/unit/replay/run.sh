@@ -21,7 +21,7 @@ SOURCES="$ROOT/rtl/generated/acq_pkg.sv $ROOT/rtl/sdram/acq_sdram_pkg.sv
   $ROOT/tb/models/sdram_model.sv $TB/tb_replay.sv"
 
 # Runs of the full buffer, then of the buffer shortened to 8 pages
-RUNS_FULL="basic host seams s4 s9 s11 s6 s7 s10 s3 dp_reset"
+RUNS_FULL="basic host seams s4 s9 s11 s6 s7 s10 s3 dp_reset carrier"
 RUNS_SHORT="s1 s2 s8"
 
 FAILED=""
@@ -81,6 +81,7 @@ S11@first replayed count|replayed sample@full@s11@sdram/acq_sdram_presenter.sv@ 
 drain@restarted with a buffer busy@full@basic@sdram/acq_sdram_presenter.sv@if (timer == '"'"'0 \&\& buffers_free[carrier]) begin@if (timer == '"'"'0) begin
 count@replayed sample@full@basic@sdram/acq_sdram_presenter.sv@replay_tag <= replay_tag + (48'"'"'d4 << copy.rate);@replay_tag <= replay_tag + (48'"'"'d8 << copy.rate);
 abort@ABORTED@full@s3@sdram/acq_sdram_replay.sv@host_aborted    <= host_pending_dp;@host_aborted    <= 1'"'"'b0;
+carrier@carrier disabled during the replay|did not stop@full@carrier@sdram/acq_sdram_presenter.sv@carrier_lost <= !carrier_enable[copy.carrier] || carrier_rate[copy.carrier] != copy.rate;@carrier_lost <= 1'"'"'b0;
 mask@DQM in the burst@full@dp_reset@sdram/acq_sdram_scheduler.sv@assign write_mask = write_kind == WRITE_CAPTURE \&\& !sample_held;@assign write_mask = 1'"'"'b0;
 '
 

@@ -402,6 +402,32 @@
     $display("check dp_reset: capture and replay run again after the reset");
   endtask
 
+  // replays of carrier 1: a rate write while it is enabled is ignored, and
+  // its disable stops the replay
+  task automatic test_carrier();
+    logic [31:0] front;
+    carrier_on(1, 1);
+    capture_on(1);
+    wait_front(8);
+    capture_off();
+    start_replay(2);
+    wait_presented(256, 2000);
+    carrier_on(1, 2);
+    wait_stopped(4000);
+    expect_cause(CAUSE_END, "rate written during the replay");
+    front = capture_front + 1;
+    capture_on(1);
+    wait_front(front + 4);
+    start_replay(front + 1);
+    wait_dp(1000);
+    if (!dut.presenter.active) fail("second replay of carrier 1 not running");
+    wait_presented(256, 2000);
+    carrier_off(1);
+    wait_stopped(2000);
+    expect_cause(CAUSE_CARRIER, "carrier disabled during the replay");
+    $display("check carrier: replays of carrier 1, %0d samples", presented_total);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "basic":    test_basic();
@@ -418,6 +444,7 @@
       "s10":      test_s10();
       "s3":       test_s3();
       "dp_reset": test_dp_reset();
+      "carrier":  test_carrier();
       default:    fail($sformatf("unknown test %s", name));
     endcase
   endtask
