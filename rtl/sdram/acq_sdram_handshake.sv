@@ -71,27 +71,31 @@ module acq_sdram_handshake #(
   // Destination
   // --------------------------------------------------------------------------
 
-  logic request_meta, request_sync;
+  // The acknowledge crosses from a copy one cycle later, so the flop that
+  // the destination's own logic reads is not drawn towards the source side.
+  logic request_meta, request_sync, acknowledge_local;
 
   always_ff @(posedge target_clk)
     if (target_rst) begin
-      request_meta <= 1'b0;
-      request_sync <= 1'b0;
-      acknowledge  <= 1'b0;
+      request_meta      <= 1'b0;
+      request_sync      <= 1'b0;
+      acknowledge_local <= 1'b0;
+      acknowledge       <= 1'b0;
     end else begin
       request_meta <= request;
       request_sync <= request_meta;
+      acknowledge  <= acknowledge_local;
       if (accept && pending)
-        acknowledge <= 1'b1;
+        acknowledge_local <= 1'b1;
       else if (!request_sync)
-        acknowledge <= 1'b0;
+        acknowledge_local <= 1'b0;
     end
 
   always_ff @(posedge target_clk)
     if (accept && pending)
       held_return <= accept_data;
 
-  assign pending      = request_sync && !acknowledge;
+  assign pending      = request_sync && !acknowledge_local;
   assign request_data = held_request;
 
 endmodule
