@@ -87,14 +87,15 @@ Figures below name the run and commit that made them.
 | Testbench line coverage of the RTL at least 90 % | 92.6 % of Verilator line points (845 of 913), 30 runs | `runs/coverage/record.md`, RTL of 5261164 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
 | Smoke test on the synthesized netlist | 610 passed, 0 failed on the netlist of the RTL placed in run 09 (that RTL plus a simulation-only assertion) | `make netlist-smoke`, synthesis 33693e01c5dee15a (RTL of 5261164) |
-| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on all four seeds of run 12; largest clk_sdram to clk_dp 8.04 ns (budget 12.50 ns) and clk_dp to clk_sdram 6.84 ns (budget 10.00 ns), both on seed 4 | `runs/pnr/12-floorplan-routed/record.md`, RTL of 665e7d9 |
-| No hold violation after routing, committed seed and one other | none on any of the four seeds of run 12 (no "Hold/min time violations" line in any log) | `runs/pnr/12-floorplan-routed/record.md`, RTL of 665e7d9 |
+| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on all four seeds of run 13; largest clk_sdram to clk_dp 5.65 ns (budget 12.50 ns, seed 4) and clk_dp to clk_sdram 5.54 ns (budget 10.00 ns, seed 1) | `runs/pnr/13-lone-lsr-unmapped/record.md`, RTL of bed925c |
+| No hold violation after routing, committed seed and one other | none on any of the four seeds of run 13 (no "Hold/min time violations" line in any log) | `runs/pnr/13-lone-lsr-unmapped/record.md`, RTL of bed925c |
+| Every clock met on the committed seed and one other, and every seed routes | seed 2 (committed): clk_dp 86.40 MHz, clk_sdram 102.92 MHz; seed 1: clk_dp 80.19 MHz, clk_sdram 119.13 MHz; every other clock met on both. All four seeds routed in 6,275 to 6,831 s (limit 9,000 s). Seeds 3 (clk_dp 79.26 MHz) and 4 (clk_sdram 93.79 MHz) miss | `runs/pnr/13-lone-lsr-unmapped/record.md`, RTL of bed925c |
 
 ### Open
 
 | Target | Best figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, hold too, and every seed routes | run 12 (RTL of 665e7d9, committed floorplan): every seed routed (5,338 to 6,296 s, limit 9,000 s) with no hold violation; clk_sdram missed on all four (73.69, 90.06, 75.13 and 72.93 MHz on seeds 2, 1, 3 and 4) through flops alone in their LSR group placed far from their logic; clk_dp met on seeds 2 (81.15 MHz) and 4 (80.31 MHz), missed on seeds 1 (75.51) and 3 (78.67) on the capture's carrier selection. The synthesis step that unmaps those flops' resets (bed925c) has not been placed and routed yet | `runs/pnr/12-floorplan-routed/record.md`, 665e7d9 |
+| Timing of the current RTL | the changes after run 13 (capture register stage 7388ff4, presenter carrier-loss flag a82b9bc, handshake acknowledge copy 810e920) have not been placed and routed; run 13's figures are of the RTL of bed925c | `runs/pnr/13-lone-lsr-unmapped/record.md` |
 
 ## Known issues
 
@@ -109,8 +110,8 @@ Figures below name the run and commit that made them.
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Full-image routing time | cause found in run 11: the static placer spread the block RAMs freely and their legalisation added 53 to 78 % to the wirelength. With the committed floorplan of block RAM and multiplier sites every seed of run 12 routed, router1 in 4,195 to 5,113 s, flow 5,338 to 6,296 s against the limit of 9,000 s (`runs/pnr/11-floorplan/record.md`, `runs/pnr/12-floorplan-routed/record.md`, 665e7d9). A netlist change can move cells whose names the floorplan lists; the pack stage fails when a site no longer fits |
-| Capture carrier selection | the capture now registers the selected carrier's stream and every input that orders it (one cycle of latency, not yet placed and routed). The replay unit's planted fault S8 had been caught only because one step of its stop sweep fell, by chance, in the few-cycle window in which an overwrite report meets a stop, and this register stage moved that window. The s8 run now also holds three stops at the clk_sdram side of their crossing until the overwrite is reported, and fault S8 is caught there |
+| Full-image routing time | cause found in run 11: the static placer spread the block RAMs freely and their legalisation added 53 to 78 % to the wirelength. With the committed floorplan of block RAM and multiplier sites every seed of runs 12 and 13 routed, router1 in 4,889 to 5,364 s and the flow in 6,275 to 6,831 s in run 13 against the limit of 9,000 s (`runs/pnr/11-floorplan/record.md`, `runs/pnr/13-lone-lsr-unmapped/record.md`, bed925c). A netlist change can move cells whose names the floorplan lists; the pack stage fails when a site no longer fits |
+| Timing margins of run 13 | seed 1 meets clk_dp by 0.03 ns on carrier 0's channelizer (half-band rate flop through the matched filter's job trigger, cells spread around the filter's fixed block RAM), which has no fix yet. Seed 2 meets clk_sdram by 0.28 ns through the control crossing's acknowledge flop, placed 20 to 68 rows above the scheduler, and seed 4 misses clk_sdram on the same flop. Seed 3 misses clk_dp on the capture carrier selection, which has a register stage since 7388ff4. The replay unit's planted fault S8 had been caught only because one step of its stop sweep fell in the few-cycle window in which an overwrite report meets a stop; the s8 run now holds three stops at the crossing until the report meets them |
 | Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee, and all three rest on simulation assertions that such a read is never used. No bench has yet produced a lock-store read that meets its write in an estimate's claim cycle (the unit and top-level runs see 0 to 13 unclaimed ones), so the lock-store assertion has failed only on a planted fault. Dropping such an estimate also needs at most 8 locks queued on its carrier while the estimate runs; at most 2 have been seen |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
 | SDRAM write-mask checks | the top-level sdram-resets check takes the words the capture FIFO supplied from the FIFO's own read port, not from an independent model, and the replay unit's mask check counts masked words without comparing data |
