@@ -87,15 +87,15 @@ Figures below name the run and commit that made them.
 | Testbench line coverage of the RTL at least 90 % | 92.6 % of Verilator line points (845 of 913), 30 runs | `runs/coverage/record.md`, RTL of 5261164 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
 | Smoke test on the synthesized netlist | 610 passed, 0 failed on the netlist of the RTL placed in run 09 (that RTL plus a simulation-only assertion) | `make netlist-smoke`, synthesis 33693e01c5dee15a (RTL of 5261164) |
-| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on all four seeds of run 13; largest clk_sdram to clk_dp 5.65 ns (budget 12.50 ns, seed 4) and clk_dp to clk_sdram 5.54 ns (budget 10.00 ns, seed 1) | `runs/pnr/13-lone-lsr-unmapped/record.md`, RTL of bed925c |
-| No hold violation after routing, committed seed and one other | none on any of the four seeds of run 13 (no "Hold/min time violations" line in any log) | `runs/pnr/13-lone-lsr-unmapped/record.md`, RTL of bed925c |
-| Every clock met on the committed seed and one other, and every seed routes | seed 2 (committed): clk_dp 86.40 MHz, clk_sdram 102.92 MHz; seed 1: clk_dp 80.19 MHz, clk_sdram 119.13 MHz; every other clock met on both. All four seeds routed in 6,275 to 6,831 s (limit 9,000 s). Seeds 3 (clk_dp 79.26 MHz) and 4 (clk_sdram 93.79 MHz) miss | `runs/pnr/13-lone-lsr-unmapped/record.md`, RTL of bed925c |
+| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on all four seeds of run 14; largest clk_sdram to clk_dp 7.19 ns (budget 12.50 ns) and clk_dp to clk_sdram 5.59 ns (budget 10.00 ns), both on seed 3 | `runs/pnr/14-all-seeds-met/record.md`, RTL of a82b9bc |
+| No hold violation after routing, committed seed and one other | none on any of the four seeds of runs 13 and 14 (no "Hold/min time violations" line in any log) | `runs/pnr/14-all-seeds-met/record.md`, RTL of a82b9bc; run 13 on bed925c |
+| Every clock met on the committed seed and one other, and every seed routes | every clock met on all four seeds of run 14: clk_dp 88.72, 81.27, 84.22 and 86.85 MHz and clk_sdram 113.20, 118.86, 127.21 and 135.15 MHz on seeds 2 (committed), 1, 3 and 4; flow 6,564 to 7,146 s (limit 9,000 s). Run 13 (bed925c) met every clock on seeds 2 and 1 | `runs/pnr/14-all-seeds-met/record.md`, RTL of a82b9bc |
 
 ### Open
 
 | Target | Best figure | Run |
 |---|---|---|
-| Timing of the current RTL | the changes after run 13 (capture register stage 7388ff4, presenter carrier-loss flag a82b9bc, handshake acknowledge copy 810e920) have not been placed and routed; run 13's figures are of the RTL of bed925c | `runs/pnr/13-lone-lsr-unmapped/record.md` |
+| Timing of the current RTL | the handshake change of 810e920 (acknowledge crossing from a copy) came after the RTL of run 14 and has not been placed and routed | `runs/pnr/14-all-seeds-met/record.md` |
 
 ## Known issues
 
@@ -110,8 +110,8 @@ Figures below name the run and commit that made them.
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Full-image routing time | cause found in run 11: the static placer spread the block RAMs freely and their legalisation added 53 to 78 % to the wirelength. With the committed floorplan of block RAM and multiplier sites every seed of runs 12 and 13 routed, router1 in 4,889 to 5,364 s and the flow in 6,275 to 6,831 s in run 13 against the limit of 9,000 s (`runs/pnr/11-floorplan/record.md`, `runs/pnr/13-lone-lsr-unmapped/record.md`, bed925c). A netlist change can move cells whose names the floorplan lists; the pack stage fails when a site no longer fits |
-| Timing margins of run 13 | seed 1 meets clk_dp by 0.03 ns on carrier 0's channelizer (half-band rate flop through the matched filter's job trigger, cells spread around the filter's fixed block RAM), which has no fix yet. Seed 2 meets clk_sdram by 0.28 ns through the control crossing's acknowledge flop, placed 20 to 68 rows above the scheduler, and seed 4 misses clk_sdram on the same flop. Seed 3 misses clk_dp on the capture carrier selection, which has a register stage since 7388ff4. The replay unit's planted fault S8 had been caught only because one step of its stop sweep fell in the few-cycle window in which an overwrite report meets a stop; the s8 run now holds three stops at the crossing until the report meets them |
+| Full-image routing time | cause found in run 11: the static placer spread the block RAMs freely and their legalisation added 53 to 78 % to the wirelength. With the committed floorplan of block RAM and multiplier sites every seed of runs 12 to 14 routed, router1 in 5,181 to 5,968 s and the flow in 6,564 to 7,146 s in run 14 against the limit of 9,000 s (`runs/pnr/11-floorplan/record.md`, `runs/pnr/14-all-seeds-met/record.md`, a82b9bc). A netlist change can move cells whose names the floorplan lists; the pack stage fails when a site no longer fits |
+| Timing margins | seed 1 of run 14 meets clk_dp by 0.20 ns on carrier 0's channelizer (the second half-band's first flag through the matched filter's input decode to its job-count clock enable, cells spread around the filter's fixed block RAM), which has no fix yet; the other seeds' worst clk_dp paths (11.27 to 11.87 ns) are in the carrier searches' window control. The replay unit's planted fault S8 had been caught only because one step of its stop sweep fell in the few-cycle window in which an overwrite report meets a stop; the s8 run now holds three stops at the crossing until the report meets them |
 | Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee, and all three rest on simulation assertions that such a read is never used. No bench has yet produced a lock-store read that meets its write in an estimate's claim cycle (the unit and top-level runs see 0 to 13 unclaimed ones), so the lock-store assertion has failed only on a planted fault. Dropping such an estimate also needs at most 8 locks queued on its carrier while the estimate runs; at most 2 have been seen |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
 | SDRAM write-mask checks | the top-level sdram-resets check takes the words the capture FIFO supplied from the FIFO's own read port, not from an independent model, and the replay unit's mask check counts masked words without comparing data |
