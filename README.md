@@ -87,15 +87,15 @@ Figures below name the run and commit that made them.
 | Testbench line coverage of the RTL at least 90 % | 92.6 % of Verilator line points (845 of 913), 30 runs | `runs/coverage/record.md`, RTL of 5261164 |
 | Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
 | Smoke test on the synthesized netlist | 610 passed, 0 failed on the netlist of the RTL placed in run 09 (that RTL plus a simulation-only assertion) | `make netlist-smoke`, synthesis 33693e01c5dee15a (RTL of 5261164) |
-| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on all four seeds of run 14; largest clk_sdram to clk_dp 7.19 ns (budget 12.50 ns) and clk_dp to clk_sdram 5.59 ns (budget 10.00 ns), both on seed 3 | `runs/pnr/14-all-seeds-met/record.md`, RTL of a82b9bc |
-| No hold violation after routing, committed seed and one other | none on any of the four seeds of runs 13 and 14 (no "Hold/min time violations" line in any log) | `runs/pnr/14-all-seeds-met/record.md`, RTL of a82b9bc; run 13 on bed925c |
-| Every clock met on the committed seed and one other, and every seed routes | every clock met on all four seeds of run 14: clk_dp 88.72, 81.27, 84.22 and 86.85 MHz and clk_sdram 113.20, 118.86, 127.21 and 135.15 MHz on seeds 2 (committed), 1, 3 and 4; flow 6,564 to 7,146 s (limit 9,000 s). Run 13 (bed925c) met every clock on seeds 2 and 1 | `runs/pnr/14-all-seeds-met/record.md`, RTL of a82b9bc |
+| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on all four seeds of run 15; largest clk_sdram to clk_dp 6.94 ns (budget 12.50 ns, seed 1) and clk_dp to clk_sdram 5.44 ns (budget 10.00 ns, seed 3) | `runs/pnr/15-handshake-copy/record.md`, RTL of 810e920 |
+| No hold violation after routing, committed seed and one other | none on any of the four seeds of runs 13, 14 and 15 (no "Hold/min time violations" line in any log) | `runs/pnr/15-handshake-copy/record.md`, RTL of 810e920; runs 13 and 14 on bed925c and a82b9bc |
+| Every clock met on the committed seed and one other, and every seed routes | every clock met on all four seeds of run 15: clk_dp 84.37, 82.05, 84.03 and 87.09 MHz and clk_sdram 138.68, 124.91, 124.92 and 127.08 MHz on seeds 2 (committed), 1, 3 and 4; flow 5,883 to 8,423 s (limit 9,000 s). Run 14 (a82b9bc) also met every clock on all four seeds | `runs/pnr/15-handshake-copy/record.md`, RTL of 810e920 |
 
 ### Open
 
 | Target | Best figure | Run |
 |---|---|---|
-| Timing of the current RTL | the handshake change of 810e920 (acknowledge crossing from a copy) came after the RTL of run 14 and has not been placed and routed | `runs/pnr/14-all-seeds-met/record.md` |
+| Out-of-context timing of the units changed since the out-of-context record | the capture, presenter, handshake and correlator changes (bed925c to 810e920) were placed and routed only in the full image (runs 13 to 15); `make ooc` was not rerun on them | `runs/ooc/record.md`, RTL of 3b9ca2f |
 
 ## Known issues
 
@@ -110,8 +110,8 @@ Figures below name the run and commit that made them.
 | SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Full-image routing time | cause found in run 11: the static placer spread the block RAMs freely and their legalisation added 53 to 78 % to the wirelength. With the committed floorplan of block RAM and multiplier sites every seed of runs 12 to 14 routed, router1 in 5,181 to 5,968 s and the flow in 6,564 to 7,146 s in run 14 against the limit of 9,000 s (`runs/pnr/11-floorplan/record.md`, `runs/pnr/14-all-seeds-met/record.md`, a82b9bc). A netlist change can move cells whose names the floorplan lists; the pack stage fails when a site no longer fits |
-| Timing margins | seed 1 of run 14 meets clk_dp by 0.20 ns on carrier 0's channelizer (the second half-band's first flag through the matched filter's input decode to its job-count clock enable, cells spread around the filter's fixed block RAM), which has no fix yet; the other seeds' worst clk_dp paths (11.27 to 11.87 ns) are in the carrier searches' window control. The replay unit's planted fault S8 had been caught only because one step of its stop sweep fell in the few-cycle window in which an overwrite report meets a stop; the s8 run now holds three stops at the crossing until the report meets them |
+| Full-image routing time | cause found in run 11: the static placer spread the block RAMs freely and their legalisation added 53 to 78 % to the wirelength. With the committed floorplan of block RAM and multiplier sites every seed of runs 12 to 15 routed. In run 15 router1 took 4,342 to 6,828 s and the flow 5,883 to 8,423 s against the limit of 9,000 s; seed 4 finished 577 s inside it, with router1 1,472 s slower than on the same seed in run 14 at a similar wirelength (`runs/pnr/11-floorplan/record.md`, `runs/pnr/15-handshake-copy/record.md`, 810e920). A netlist change can move cells whose names the floorplan lists; the pack stage fails when a site no longer fits |
+| Timing margins | the worst clk_dp paths of run 15 (11.48 to 12.19 ns, 0.31 ns of slack at worst on seed 1) are in the carrier searches' window control on seeds 2, 1 and 3 and in the register block's read data on seed 4. Carrier 0's channelizer, seed 1's worst path in run 14 (0.20 ns of slack), has no fix and keeps up to three pins above 11.0 ns. The replay unit's planted fault S8 had been caught only because one step of its stop sweep fell in the few-cycle window in which an overwrite report meets a stop; the s8 run now holds three stops at the crossing until the report meets them |
 | Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee, and all three rest on simulation assertions that such a read is never used. No bench has yet produced a lock-store read that meets its write in an estimate's claim cycle (the unit and top-level runs see 0 to 13 unclaimed ones), so the lock-store assertion has failed only on a planted fault. Dropping such an estimate also needs at most 8 locks queued on its carrier while the estimate runs; at most 2 have been seen |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
 | SDRAM write-mask checks | the top-level sdram-resets check takes the words the capture FIFO supplied from the FIFO's own read port, not from an independent model, and the replay unit's mask check counts masked words without comparing data |
