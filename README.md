@@ -81,7 +81,7 @@ Figures below name the run and commit that made them.
 | Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model`, models of 160eafd |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
 | Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state`, RTL of 5261164 |
-| CI within 20 minutes | 1,049 s for `.ci/run` on a clean clone with an empty HOME, 42 stages passed, on a machine also running five place-and-route seeds | `.ci/run` at c6863a2 |
+| CI within 20 minutes | 1,174 s for `.ci/run` on a clean clone with an empty HOME, 42 stages passed, on a machine also routing four place-and-route seeds | `.ci/run` at a7f8679 |
 | Planted bugs caught | 4 of 4 (one in the LPF), and each unit bench's own planted faults | same |
 | Every port on its pin and I/O standard, registered in its I/O cell, in the cells the timing budgets assume | 69 ports pass `flow/check_io.py` after packing | same |
 | Testbench line coverage of the RTL at least 90 % | 92.6 % of Verilator line points (845 of 913), 30 runs | `runs/coverage/record.md`, RTL of 5261164 |
