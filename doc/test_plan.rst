@@ -505,8 +505,9 @@ changes. The stages are listed below.
    pack          ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only``
                  with the LPF, then ``flow/check_io.py``, then
                  ``flow/floorplan.py apply``: every block RAM and multiplier
-                 of the netlist has a site in ``constraints/hard_blocks.txt``
-                 and a copy lacking one site must fail
+                 of the netlist has a site in ``constraints/hard_blocks.txt``,
+                 a renamed multiplier keeps its own site, and a copy lacking
+                 one site and a unit with one multiplier more must fail
    mutation      the planted bugs of Section 6
    ============  ==================================================================
 
