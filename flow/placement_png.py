@@ -5,10 +5,14 @@
 
 import argparse
 import json
+import os
 import re
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import utilization  # noqa: E402
 
 # unit colours, matched against the hierarchical cell name in this order
 UNITS = [
@@ -46,6 +50,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed_json")
     parser.add_argument("png")
+    parser.add_argument("--regions", action="store_true",
+                        help="also list the tiles that hold the middle 80 %% of each unit's cells")
     args = parser.parse_args()
 
     with open(args.routed_json) as handle:
@@ -60,6 +66,7 @@ def main():
     counts = {name: 0 for name, _, _ in UNITS}
     counts["other"] = 0
     unplaced = 0
+    points = {}
 
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -76,6 +83,7 @@ def main():
                 colour, unit = unit_colour, unit_name
                 break
         counts[unit] += 1
+        points.setdefault(utilization.unit_of(name), []).append((x, y))
         for dy in range(SCALE - 1):
             for dx in range(SCALE - 1):
                 px, py = x * SCALE + dx, y * SCALE + dy
@@ -86,8 +94,21 @@ def main():
     write_png(args.png, width, height, pixels)
     for unit, count in counts.items():
         print("%-12s %7d cells" % (unit, count))
+    if args.regions:
+        print_regions(points)
     if unplaced:
         sys.exit("%d cells have no placement" % unplaced)
+
+
+def print_regions(points):
+    print("%-30s %7s  %-9s  %-9s  %s" % ("Unit", "Cells", "X", "Y", "Centre"))
+    for unit in sorted(points, key=utilization.sort_key):
+        xs = sorted(x for x, _ in points[unit])
+        ys = sorted(y for _, y in points[unit])
+        count = len(xs)
+        low, high = count // 10, max(count // 10, (9 * count) // 10 - 1)
+        print("%-30s %7d  %3d to %3d  %3d to %3d  X%d/Y%d" % (
+            unit, count, xs[low], xs[high], ys[low], ys[high], xs[count // 2], ys[count // 2]))
 
 
 if __name__ == "__main__":

@@ -87,17 +87,15 @@ def main():
         print(rule)
         print(format_row(header, widths))
         print(rule)
-        for row in rows[:-1]:
+        for row in rows:
             print(format_row(row, widths))
-        print(rule)
-        print(format_row(rows[-1], widths))
         print(rule)
     else:
         print(format_row(header, widths))
         for row in rows:
             print(format_row(row, widths))
     if args.stat:
-        print("utilization: totals agree with %s" % args.stat)
+        print("utilization: totals agree with %s" % args.stat, file=sys.stderr)
 
 
 def sort_key(unit):

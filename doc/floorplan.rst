@@ -1,0 +1,352 @@
+=========================================================
+ehime-acq Four-Carrier Frame Acquisition: Floorplan
+=========================================================
+
+.. sectnum::
+
+Design
+======
+
+The image is placed by the static placer of nextpnr-ecp5 with every block
+RAM and multiplier on a fixed site and all other logic free. The
+LFE5U-85F has 208 DP16KD sites in four rows (Y 22, 46, 70 and 82) and 156
+MULT18X18D sites in three rows (Y 10, 34 and 58), 52 in each row. The image
+uses 182 block RAMs (87.5 %) and 92 multipliers (59.0 %). Placed freely,
+the placer spreads the block RAMs over the die and then moves them onto
+their rows in one legalisation step, which added 53 to 78 % to the
+wirelength and stalled the router (record of run 11). The fixed sites make
+the placement repeatable from seed to seed, and every seed of runs 12 to 15
+routed within the flow's time limit.
+
+The placement below is that of seed 2, the committed seed, in run 15, the
+last full run, on the RTL of 810e920 (synthesis key f3f61ceb19b06d35). Each dot is one
+placed cell, coloured by unit, with X to the right and Y downwards. The ADC
+pins are on the left edge, the link pins on the right edge, and the SDRAM
+and host pins on the top edge.
+
+.. figure:: ../runs/pnr/15-handshake-copy/placement.png
+
+   Figure 1. Placement of run 15, seed 2
+
+The colours of Figure 1 are assigned by ``flow/placement_png.py`` as
+follows.
+
+.. table:: Table 1. Colours of the placement picture
+
+   ===========  ==============  =====================================
+   Colour       Unit            Cells in run 15
+   ===========  ==============  =====================================
+   orange       channelizers    22,301
+   light blue   carrier search  29,865
+   green        lanes           27,791
+   dark blue    header test     10,165, not counting the lanes
+   yellow       symbol path     14,138
+   vermilion    link            3,506
+   pink         registers, SPI  1,325
+   grey         ADC input       398
+   brown        SDRAM           5,366
+   black        other           5,147
+   ===========  ==============  =====================================
+
+Placement by Unit
+=================
+
+Each unit is placed as listed below. X and Y give the tiles that hold the
+middle 80 % of the unit's cells in run 15, seed 2, and the rows give the
+number of the unit's block RAMs and multipliers on each row of sites.
+
+.. table:: Table 2. Placement and fixed sites by unit
+
+   =============================  ======  =========  ========  ==================================  ==============================
+   Unit                            Cells  X          Y         Block RAM rows (blocks)             Multiplier rows (blocks)
+   =============================  ======  =========  ========  ==================================  ==============================
+   core.adc_input                    370  5 to 92    64 to 71  Y70 (1)
+   core.carriers[0].channelizer    5,534  7 to 80    7 to 64   Y22 (7), Y70 (2)                    Y10 (5), Y34 (4), Y58 (3)
+   core.carriers[1].channelizer    5,571  25 to 71   3 to 44   Y22 (9)                             Y10 (10), Y34 (2)
+   core.carriers[2].channelizer    5,571  21 to 57   5 to 44   Y22 (9)                             Y10 (5), Y34 (7)
+   core.carriers[3].channelizer    5,625  5 to 65    3 to 52   Y22 (8), Y46 (1)                    Y10 (10), Y34 (2)
+   core.carriers[0].search         7,457  16 to 99   23 to 65  Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
+   core.carriers[1].search         7,475  19 to 63   69 to 92  Y70 (7), Y82 (9)                    Y58 (4)
+   core.carriers[2].search         7,475  9 to 74    47 to 68  Y46 (11), Y70 (4), Y82 (1)          Y58 (4)
+   core.carriers[3].search         7,454  13 to 69   9 to 66   Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
+   core.header_test               10,156  35 to 119  45 to 77  Y22 (1), Y46 (3), Y70 (15)          Y58 (6)
+   core.header_test.g_lane[0]      3,450  94 to 123  16 to 44                                      Y34 (2)
+   core.header_test.g_lane[1]      3,431  33 to 110  25 to 40                                      Y34 (2)
+   core.header_test.g_lane[2]      3,433  84 to 118  4 to 37                                       Y34 (2)
+   core.header_test.g_lane[3]      3,522  80 to 115  42 to 59                                      Y58 (2)
+   core.header_test.g_lane[4]      3,454  19 to 113  52 to 64                                      Y58 (2)
+   core.header_test.g_lane[5]      3,433  22 to 102  42 to 78                                      Y58 (2)
+   core.header_test.g_lane[6]      3,435  3 to 110   59 to 91                                      Y58 (2)
+   core.header_test.g_lane[7]      3,625  2 to 90    24 to 56                                      Y34 (2)
+   core.symbol_path                2,618  84 to 123  61 to 91  Y82 (6)                             Y58 (4)
+   core.symbol_path.g_carrier[0]   2,880  64 to 118  69 to 91  Y22 (2), Y46 (6), Y70 (4)
+   core.symbol_path.g_carrier[1]   2,840  72 to 107  83 to 93  Y82 (12)
+   core.symbol_path.g_carrier[2]   2,902  51 to 113  78 to 92  Y82 (12)
+   core.symbol_path.g_carrier[3]   2,897  58 to 117  70 to 93  Y46 (3), Y70 (9)
+   core.link                       3,413  69 to 122  19 to 81  Y70 (4), Y82 (1)
+   core.sdram_replay               5,258  95 to 119  3 to 24   Y22 (3)                             Y10 (2)
+   core.regs                       1,062  66 to 103  7 to 51
+   core.spi                          306  93 to 99   5 to 17
+   core.clock_monitor                904  3 to 99    54 to 68
+   core                              244  90 to 113  9 to 66
+   io                                 76  69 to 116  0 to 8
+   =============================  ======  =========  ========  ==================================  ==============================
+
+The channelizers fill the upper left, mostly above the block RAM row at
+Y 46, with most of their multipliers on the row at Y 10. The carrier
+searches take the middle band, and three of them have 11 of their 16 block
+RAMs on the row at Y 46. Carrier 1's search sits in the lower left instead.
+The header test's tables hold 15 block RAMs of the row at Y 70, and the
+lanes are spread over the middle of the die with their multipliers on the
+rows at Y 34 and Y 58. The symbol path fills the lower right, with the
+delay banks of carriers 1 and 2 on the bottom row at Y 82. The SDRAM unit
+sits in the top right corner beside the bank 1 pins, and the link along the
+right edge beside bank 3.
+
+The rows are used as follows.
+
+.. table:: Table 3. Use of the rows of block RAM and multiplier sites
+
+   ======  ==========  =====  =====
+   Row     Type        Used   Sites
+   ======  ==========  =====  =====
+   Y 22    DP16KD      45     52
+   Y 46    DP16KD      46     52
+   Y 70    DP16KD      50     52
+   Y 82    DP16KD      41     52
+   Y 10    MULT18X18D  32     52
+   Y 34    MULT18X18D  27     52
+   Y 58    MULT18X18D  33     52
+   ======  ==========  =====  =====
+
+Block RAM and Multiplier Sites
+==============================
+
+Derivation
+----------
+
+The sites are committed in ``constraints/hard_blocks.txt`` and made by
+``make floorplan`` from the synthesized netlist in three steps.
+
+1. Seeds 1 to 8 are placed without routing and without fixed sites. The
+   sites of the seed with the shortest final wirelength are the first
+   floorplan.
+2. Seeds 1 to 4 are placed with the current floorplan.
+3. ``flow/floorplan.py optimize`` gives each block RAM and multiplier the
+   site of its type with the least summed distance to the cells that it
+   connects to over those four placements, counting only nets of at most 20
+   pins. The assignment is a minimum-cost matching of blocks to free sites
+   (Hungarian method), made separately for each type.
+
+Steps 2 and 3 are made twice. Placement is deterministic for one netlist,
+floorplan and seed, so the same netlist gives the same floorplan. Each of
+the three placement steps takes about 25 minutes on 8 free cores, about 75
+minutes in all. The committed floorplan was made from the netlist of run 10
+(synthesis key 3f264c1dc2e6f599) and is used unchanged since run 12.
+
+File format
+-----------
+
+Each line of the floorplan gives one block its site. The columns are listed
+below.
+
+.. table:: Table 4. Columns of the floorplan file
+
+   ========  ====================================================================
+   Column    Contents
+   ========  ====================================================================
+   type      DP16KD or MULT18X18D
+   site      BEL name (X89/Y46/EBR1, X69/Y58/MULT18_0)
+   instance  hierarchical path of the instance that holds the block
+   rank      position of the block among the blocks of its type in its instance,
+             in the order of their names when the floorplan was made
+   cell      name of the block within its instance when the floorplan was made
+   ========  ====================================================================
+
+A block RAM is named after its memory and its slice (memory.0.0), which the
+RTL fixes. A multiplier is named after a net of its own instance, which
+yosys picks (threshold_y_MULT18X18D_B9), and that name can change when the
+logic around the multiplier changes.
+
+Netlist Changes
+===============
+
+``flow/floorplan.py apply`` gives each block of a netlist its site before
+placement, and the pack stage runs it on every synthesized netlist. The
+blocks are matched unit by unit, where a unit is one of the instances of
+Table 2.
+
+1. Each unit must hold as many block RAMs and as many multipliers as the
+   floorplan gives it. Otherwise the apply fails, naming the unit and both
+   counts, and the floorplan must be regenerated.
+2. A block whose instance and name are listed takes the listed site.
+3. Where an instance has as many blocks left as sites, its blocks take those
+   sites in the order of their ranks, the blocks being ordered by name as
+   the ranks were. Each such block is reported with the site and the name
+   that it replaces.
+4. Blocks still left take the remaining sites of their unit in the same
+   way, which covers a multiplier that synthesis named after a net of a
+   neighbouring instance.
+
+A change to the RTL that renames block RAMs or multipliers therefore keeps
+the floorplan, and a change that adds or removes one needs ``make
+floorplan`` (about 75 minutes on 8 cores) before ``make pnr``. A netlist in
+which the threshold multipliers of all four carrier searches carry a new
+name fails the apply of c9f10c5 with 8 problems, and the current apply puts
+each of the four on its previous site.
+
+The pack stage checks the apply as follows.
+
+.. table:: Table 5. Floorplan checks of the pack stage
+
+   =====================================================  ==================================
+   Input                                                  Required result
+   =====================================================  ==================================
+   the synthesized netlist and the committed floorplan    every block on its site
+   the committed floorplan without its first site         fails
+   one multiplier renamed so that its name sorts first    passes, with that multiplier on
+   in its instance (``--inject rename``)                  its own previous site
+   one multiplier added to a unit (``--inject extra``)    fails on the unit's count
+   =====================================================  ==================================
+
+Utilization by Unit
+===================
+
+The synthesized netlist of the RTL of c9f10c5 (synthesis key
+f3f61ceb19b06d35, the netlist of run 15) holds the cells below.
+``flow/utilization.py`` counts them by the unit that their name gives, and
+its totals must agree with the yosys statistics of the same netlist. Cells
+are named after a net that they drive or read, so a few cells at the edge
+of a unit are counted in its neighbour. The lanes and the symbol path's
+carriers are listed apart from the rest of their unit.
+
+.. table:: Table 6. Cells by unit
+
+   =============================  ======  ======  ======  ======  ==========
+   Unit                             LUT4   CCU2C   Flops  DP16KD  MULT18X18D
+   =============================  ======  ======  ======  ======  ==========
+   core                               55      35     119       0           0
+   core.adc_input                     98      38     195       1           0
+   core.carriers[0].channelizer      952     484   3,593       9          12
+   core.carriers[1].channelizer      953     502   3,593       9          12
+   core.carriers[2].channelizer      953     502   3,593       9          12
+   core.carriers[3].channelizer      953     493   3,665       9          12
+   core.carriers[0].search         2,292     727   3,348      16           4
+   core.carriers[1].search         2,310     727   3,348      16           4
+   core.carriers[2].search         2,310     727   3,348      16           4
+   core.carriers[3].search         2,285     727   3,352      16           4
+   core.header_test                4,236     552   4,791      19           6
+   core.header_test.g_lane[0]        992     333   1,790       0           2
+   core.header_test.g_lane[1]        974     333   1,789       0           2
+   core.header_test.g_lane[2]        976     333   1,789       0           2
+   core.header_test.g_lane[3]        985     348   1,839       0           2
+   core.header_test.g_lane[4]        997     333   1,789       0           2
+   core.header_test.g_lane[5]        976     333   1,789       0           2
+   core.header_test.g_lane[6]        978     333   1,789       0           2
+   core.header_test.g_lane[7]        986     348   1,941       0           2
+   core.symbol_path                1,190     199   1,020       6           4
+   core.symbol_path.g_carrier[0]     785     272   1,371      12           0
+   core.symbol_path.g_carrier[1]     785     252   1,371      12           0
+   core.symbol_path.g_carrier[2]     799     276   1,371      12           0
+   core.symbol_path.g_carrier[3]     794     276   1,371      12           0
+   core.link                       2,492      60     796       5           0
+   core.sdram_replay               1,811     460   2,445       3           2
+   core.regs                         259      83     637       0           0
+   core.spi                           82       3     219       0           0
+   core.clock_monitor                296      75     458       0           0
+   io                                 20       0      92       0           0
+   Total                          34,574  10,164  58,611     182          92
+   =============================  ======  ======  ======  ======  ==========
+
+A CCU2C holds two LUTs and their carry logic. After packing, run 15 uses
+60,746 of the 83,640 logic cells (72.6 %) and 58,537 flops (70.0 %).
+
+Worst Paths by Unit
+===================
+
+The latest arrival at any flop or block input of each unit, on the four
+seeds of run 15, is listed below for clk_dp, whose period is 12.50 ns.
+Arrivals are measured from the launching clock edge and exclude the setup
+time of the input. The last column names the input of the latest arrival
+over the four seeds.
+
+.. table:: Table 7. Latest clk_dp arrival by unit in run 15 (ns)
+
+   =============================  ======  ======  ======  ======  ================================================================
+   Unit                           Seed 2  Seed 1  Seed 3  Seed 4  Latest input
+   =============================  ======  ======  ======  ======  ================================================================
+   core.carriers[0].search         11.85   12.19   11.90   10.92  seed 1, control.index_TRELLIS_FF_Q_6.CE
+   core.carriers[3].search         11.26   11.80   11.46   11.29  seed 1, control.current_TRELLIS_FF_Q_154.CE
+   core.regs                       11.10   11.31   11.63   11.48  seed 3, read_data_TRELLIS_FF_Q_16.DI
+   core.carriers[2].channelizer    10.43   11.62   10.74   10.94  seed 1, u_agc.gain_TRELLIS_FF_Q_5.CE
+   core.carriers[1].search         11.28   10.76   11.20   10.71  seed 2, next_age_TRELLIS_FF_Q_1.CE
+   core.carriers[0].channelizer    11.03   10.67   10.77   11.20  seed 4, u_matched.step_TRELLIS_FF_Q.LSR
+   core.carriers[1].channelizer    10.38   10.86   11.11   10.28  seed 3, u_matched.job_count_TRELLIS_FF_Q_5.CE
+   core.carriers[2].search         10.87   11.05   10.44   10.40  seed 1, held_tag_TRELLIS_FF_Q_38.CE
+   core.carriers[3].channelizer    10.53   10.84   10.74   10.90  seed 4, u_agc.gain_TRELLIS_FF_Q_8.CE
+   core.symbol_path.g_carrier[3]   10.85    9.90    9.94   10.37  seed 2, carrier.locks_ignored_TRELLIS_FF_Q_1.DI
+   core.header_test                10.85   10.08   10.70   10.48  seed 2, plan_port_window_TRELLIS_FF_Q_9.CE
+   core.sdram_replay                9.80   10.76    9.71   10.29  seed 1, presenter.replay_restart_TRELLIS_FF_Q_1.LSR
+   core.symbol_path.g_carrier[1]   10.43   10.07   10.20    9.57  seed 2, carrier.locks_ignored_TRELLIS_FF_Q_30.DI
+   core.header_test.g_lane[6]       9.93   10.19    9.65   10.02  seed 1, lane_unit.square_i_TRELLIS_FF_Q_5.M
+   core.clock_monitor               8.83   10.19    9.28    9.55  seed 1, causes_TRELLIS_FF_Q_2.CE
+   core.symbol_path.g_carrier[0]    9.83    8.99    9.51   10.16  seed 4, carrier.locks_ignored_TRELLIS_FF_Q_31.DI
+   core.header_test.g_lane[0]      10.08    9.76    9.09    9.95  seed 2, lane_unit.acc_q[0]_TRELLIS_FF_Q_48.M
+   core.symbol_path.g_carrier[2]   10.01    9.63    9.84    9.98  seed 2, carrier.locks_ignored_TRELLIS_FF_Q_31.DI
+   core.link                        9.22    9.01    9.60    9.15  seed 3, queue.0.0.DIA7
+   core.header_test.g_lane[1]       9.57    9.23    9.02    8.92  seed 2, lane_unit.square_q_TRELLIS_FF_Q_7.M
+   core.header_test.g_lane[7]       9.30    9.37    8.92    9.00  seed 1, lane_unit.square_i_TRELLIS_FF_Q_7.M
+   core.adc_input                   9.32    9.27    8.80    9.32  seed 2, fifo.rd_gray_TRELLIS_FF_Q_9.CE
+   core.header_test.g_lane[5]       9.05    9.21    8.75    8.52  seed 1, lane_unit.square_q_TRELLIS_FF_Q_3.M
+   core                             9.10    8.70    8.77    8.30  seed 2, restart_search_TRELLIS_FF_Q_3.M
+   core.header_test.g_lane[4]       9.00    8.22    8.09    8.72  seed 2, lane_unit.best_value_TRELLIS_FF_Q_42.CE
+   core.symbol_path                 8.89    8.68    8.85    8.73  seed 2, estimate.base_address_TRELLIS_FF_Q_1.M
+   core.header_test.g_lane[2]       8.15    7.77    7.92    8.41  seed 4, lane_unit.ring[1]_TRELLIS_FF_Q_46.CE
+   core.header_test.g_lane[3]       8.19    7.88    8.08    7.61  seed 2, lane_unit.best_value_TRELLIS_FF_Q_29.CE
+   core.spi                         4.20    3.12    3.37    4.34  seed 4, acknowledge_TRELLIS_FF_Q.LSR
+   =============================  ======  ======  ======  ======  ================================================================
+
+The window control of the carrier searches sets clk_dp on three seeds, from
+its current or few_free flop to the clock enables of its index register,
+and carrier 0's is the only unit above 12.00 ns on any seed. Next come
+carrier 3's window control (11.80 ns), the register block's read data
+(11.63 ns) and carrier 2's AGC gain (11.62 ns). The lanes stay below
+10.2 ns on every seed.
+
+The logic of each other clock lies in one unit. The latest arrivals over
+the four seeds are listed below by launching clock edge.
+
+.. table:: Table 8. Latest arrival of the other clocks in run 15 (ns)
+
+   ==================  =================  =======  ===================================================
+   Launching edge      Unit               Arrival  Input (seed)
+   ==================  =================  =======  ===================================================
+   clk_sdram, rising   core.sdram_replay  7.77     scheduler.host_data_held_TRELLIS_FF_Q_2.CE (3)
+   clk_link, rising    core.link          6.40     carrier[3].packets.base_TRELLIS_FF_Q.CE (3)
+   spi_sclk, falling   core.spi           6.86     request_toggle_TRELLIS_FF_Q.CE (1)
+   clk_adc, rising     core.adc_input     5.45     fifo.wr_in_reset_TRELLIS_FF_Q.LSR (4)
+   ==================  =================  =======  ===================================================
+
+Figures
+=======
+
+The tables of this document are made by the commands below, so that a new
+run changes only the figures and the picture. NETLIST is the synthesized
+netlist of ``make synth``, RUN the folder of a ``make pnr`` run with one
+folder per seed.
+
+.. table:: Table 9. Commands of the figures
+
+   ========  =====================================================================================
+   Table     Command
+   ========  =====================================================================================
+   1, 2      ``flow/placement_png.py RUN/seed2/routed.json placement.png --regions``
+   2, 3      ``flow/floorplan.py summary constraints/hard_blocks.txt``
+   6         ``flow/utilization.py NETLIST --stat stat.txt --rst``
+   7         ``flow/arrivals.py --by-unit RUN/seed{2,1,3,4}/report.json``
+   8         the same with ``--event 'posedge $glbnet$clk_sdram'`` and the other clock edges
+   ========  =====================================================================================
+
+The placement figures of Table 2 count every cell that carries a unit's
+name after packing. Cells that nextpnr inserts into carry chains carry no
+unit name (4,131 in run 15) and are left out.
