@@ -48,10 +48,10 @@ define check_sources
 	@grep -qs '^\s*module\s\+$(TOP)\b' $(RTL) || { echo "$(1): no module $(TOP) in flow/sources.f, so the top level is not built yet"; exit 1; }
 endef
 
-.PHONY: test lint model-test unit tb tb-build synth pack mutation pnr floorplan hold-demo ooc model-perf model coverage netlist-smoke \
-        four-state status clean
+.PHONY: test lint doc-check model-test unit tb tb-build synth pack mutation pnr floorplan hold-demo ooc model-perf model coverage \
+        netlist-smoke four-state status clean
 
-test: lint model-test unit tb synth pack mutation
+test: lint doc-check model-test unit tb synth pack mutation
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -67,6 +67,29 @@ $(LINT_OK):
 	@mkdir -p $(@D)
 	$(LINT_CMD) > $(@D)/lint.log 2>&1 || { cat $(@D)/lint.log; exit 1; }
 	@echo "lint: $(words $(RTL)) files clean"
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Hand-off documents
+# ----------------------------------------------------------------------------
+
+# The pin plan and the register tables are compared with the LPF, the device
+# database and the RTL, and each planted mismatch must fail.
+DOC_INPUTS := doc/pin_plan.rst doc/interface.rst $(LPF) flow/check_docs.py flow/pins.py flow/check_io.py \
+              rtl/core/ehime_acq_top.sv rtl/io/acq_io.sv rtl/infra/acq_regs.sv rtl/generated/acq_pkg.sv
+DOC_OK     := $(BUILD)/doc/$(call digest,$(DOC_INPUTS),check_docs pin default address).ok
+
+doc-check: $(DOC_OK)
+
+$(DOC_OK):
+	@mkdir -p $(@D)
+	python3 flow/check_docs.py > $(@D)/check_docs.log 2>&1 || { cat $(@D)/check_docs.log; exit 1; }
+	@for fault in pin default address; do \
+	  if python3 flow/check_docs.py --inject $$fault > $(@D)/check_docs_$$fault.log 2>&1; then \
+	    echo "doc-check: the planted $$fault mismatch passed"; exit 1; fi; \
+	  grep -q 'FAILED' $(@D)/check_docs_$$fault.log || { cat $(@D)/check_docs_$$fault.log; exit 1; }; \
+	done
+	@echo "doc-check: $$(tail -n 1 $(@D)/check_docs.log | cut -c 13-); planted pin, default and address mismatches fail"
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -529,7 +552,7 @@ $(FOURSTATE_DIR)/four-state.ok:
 # Stage summary
 # ----------------------------------------------------------------------------
 
-STAGES := lint:$(LINT_OK) model-test:$(MODEL_OK) synth:$(SYNTH_JSON) pack:$(PACK_DIR)/pack.ok \
+STAGES := lint:$(LINT_OK) doc-check:$(DOC_OK) model-test:$(MODEL_OK) synth:$(SYNTH_JSON) pack:$(PACK_DIR)/pack.ok \
           mutation:$(MUTATION_OK) $(foreach unit,$(UNITS),unit-$(unit):$(call unit_ok,$(unit))) \
           $(foreach run,$(TOP_RUNS),tb-$(run):$(call top_ok,$(run)))
 
@@ -542,4 +565,4 @@ status:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/model $(BUILD)/unit $(BUILD)/tb $(BUILD)/synth $(BUILD)/pack $(BUILD)/mutants
+	rm -rf $(BUILD)/lint $(BUILD)/doc $(BUILD)/model $(BUILD)/unit $(BUILD)/tb $(BUILD)/synth $(BUILD)/pack $(BUILD)/mutants

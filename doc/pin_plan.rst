@@ -252,6 +252,7 @@ change on the clock edge shown, a clock-to-output delay after it.
    rst_dp                 out    1      clk_dp             as rst_adc
    rst_sdram              out    1      clk_sdram          as rst_adc
    rst_link               out    1      clk_link           as rst_adc
+   rst_chip               out    1      clk_ref            reset pin as registered, active high, for the SPI unit
    adc_i                  out    12     clk_adc, rising    bits sampled on the rising edge (IDDRX1F Q0), registered
    adc_q                  out    12     clk_adc, rising    bits sampled on the following falling edge (Q1), registered
    core_link_data         in     8      clk_link, rising   byte sent in the next clk_link period
@@ -389,6 +390,10 @@ routing). It fails, with one line per problem, when:
 An unreadable input, an LPF statement it cannot parse, an unknown IOBUF
 setting or a report without its utilization section stops it with exit code
 2, which is never a pass.
+
+Tables 1, 3 and 5 of this plan are compared with the device database, the
+LPF and the ports of ``ehime_acq_top`` and ``acq_io`` by
+``flow/check_docs.py`` in ``make test``, which fails on any difference.
 
 The expected register of each port comes from the pin plan in
 ``flow/pins.py``, so a top-level port that the pin plan does not know is a

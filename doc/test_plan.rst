@@ -497,6 +497,11 @@ changes. The stages are listed below.
    ============  ==================================================================
    lint          Verilator lint of the files of ``flow/sources.f`` with the
                  primitive models, top ``ehime_acq_top``, every warning fatal
+   doc-check     ``flow/check_docs.py``: the bank, pin and core-side port
+                 tables of the Pin and Bank Plan against the device
+                 database, the LPF and the RTL ports, and the port and
+                 register tables of the Interface against the RTL. A planted
+                 wrong pin, default and address must each fail
    model-test    pytest of ``model/tests``
    unit          each ``tb/unit/NAME`` through its own ``run.sh`` or
                  ``Makefile``, or built here with its run list
