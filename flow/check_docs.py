@@ -271,10 +271,10 @@ class RegisterFile:
                 if re.fullmatch(r"\w+", name):
                     self.ranges.setdefault(name, widths)
         self.resets = {}
-        for block in re.finditer(r"if\s*\(rst\)\s*begin(.*?)\bend\b", self.text, re.S):
+        for block in re.finditer(r"if\s*\(\s*rst\w*\s*\)\s*begin(.*?)\bend\b", self.text, re.S):
             for assignment in re.finditer(r"(\w+)(\[\w+\])?\s*<=\s*([^;]+);", block.group(1)):
                 self.resets[assignment.group(1)] = self.reset_value(assignment.group(3))
-        for assignment in re.finditer(r"if\s*\(rst\b[^)]*\)\s*(\w+)\s*<=\s*([^;]+);", self.text):
+        for assignment in re.finditer(r"if\s*\(\s*rst\w*\b[^)]*\)\s*(\w+)\s*<=\s*([^;]+);", self.text):
             self.resets[assignment.group(1)] = self.reset_value(assignment.group(2))
         self.inputs = set(re.findall(r"\binput\s+logic\s*(?:\[[^\]]+\])*\s*(\w+)", self.text))
         self.written = set(re.findall(r"^\s*((?:ADDR|OFFSET)_\w+)\s*:", self.text, re.M))
