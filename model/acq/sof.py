@@ -103,7 +103,7 @@ def sof_trace(z_i, z_q):
 
 
 def threshold(level, eta):
-    return rnd(level * eta, params.THRESHOLD_SHIFT) * level
+    return rnd(level * level * eta, params.THRESHOLD_SHIFT)
 
 
 def peak_positions(metric, level, eta):

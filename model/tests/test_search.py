@@ -92,6 +92,14 @@ def test_threshold_doubling():
     assert counts(unit)[0] == 1
 
 
+def test_threshold_step_moves_candidate():
+    level = 4096
+    assert int(sof.threshold(np.int64(level), 1000)) == 16000
+    for eta, value, found in ((1000, 16000, 1), (1001, 16000, 0), (1001, 16015, 0), (1001, 16016, 1)):
+        unit = run([(3000, value)], eta=eta, level=level)
+        assert counts(unit)[0] == found
+
+
 def test_release_frees_buffer_for_same_sample():
     points = [(3000 + 2000 * k, 100) for k in range(5)]
     release = 3000 + search.WINDOW_AFTER + params.DECISION_DELAY_COUNTS // 4

@@ -80,7 +80,52 @@ def test_power_and_threshold():
     assert int(trace.power[t]) == power
     level = rnd(power, 10)
     assert int(trace.level[t]) == level
-    assert int(sof.threshold(np.int64(level), 700)) == rnd(level * 700, 20) * level
+    assert int(sof.threshold(np.int64(level), 700)) == rnd(level * level * 700, 20)
+
+
+def old_threshold(level, eta):
+    return rnd(level * eta, 20) * level
+
+
+def step_faults(threshold, levels, etas):
+    """Steps of eta that move Thr by other than floor or ceil of A^2 / 2^20."""
+    faults = []
+    for level in levels:
+        low = (level * level) >> 20
+        high = -((-level * level) >> 20)
+        for eta in etas:
+            step = int(threshold(np.int64(level), eta + 1)) - int(threshold(np.int64(level), eta))
+            if step < max(low, 1 if level >= 1024 else 0) or step > high:
+                faults.append((level, eta, step))
+    return faults
+
+
+def test_threshold_step():
+    levels = [1024, 1448, 3000, 3700, 4095, 4096, 4500, 8191, 65535, 131072]
+    etas = list(range(990, 1030)) + [1, 2, 255, 256, 65533, 65534, 131068, 131069]
+    assert step_faults(sof.threshold, levels, etas) == []
+
+    # the earlier arithmetic fails the same check
+    assert step_faults(old_threshold, levels, etas) != []
+
+    # exact at the AGC target
+    for eta in (1, 999, 1000, 1001, 65535, 131070):
+        assert int(sof.threshold(np.int64(4096), eta)) == 16 * eta
+
+
+def test_threshold_range():
+    rng = np.random.default_rng(6)
+    levels = np.concatenate([rng.integers(0, 1 << 17, size=2000), [0, 1, 22, 23, 1 << 17]])
+    etas = np.concatenate([rng.integers(0, 1 << 17, size=2000), [0, 1, 1000, 2000, 131070]])
+    got = sof.threshold(levels.astype(np.int64), etas.astype(np.int64))
+    for level, eta, value in zip(levels, etas, got):
+        assert int(value) == (int(level) ** 2 * int(eta) + (1 << 19)) >> 20
+    assert int(sof.threshold(np.int64(1 << 17), 131070)) < 1 << 32
+
+    # zero only where A^2 eta < 2^19
+    assert int(sof.threshold(np.int64(22), 1000)) == 0
+    assert int(sof.threshold(np.int64(23), 1000)) == 1
+    assert int(sof.threshold(np.int64(523), 1000)) == 261
 
 
 def cordic_error(x, y):
