@@ -169,11 +169,11 @@ module acq_sof_detector
 
   logic [17:0] level [3];
   logic [17:0] level_now;
-  logic [16:0] eta_single;
-  logic [16:0] eta_double;
+  logic [15:0] eta;
   logic [17:0] threshold_x;
   logic [17:0] threshold_y;
   logic [35:0] threshold_product;
+  logic [15:0] threshold_low;
   logic [31:0] threshold_single;
   logic [31:0] threshold_double;
 
@@ -188,25 +188,32 @@ module acq_sof_detector
     end
 
     if (token[10]) begin
-      level_now  <= level[2];
-      eta_single <= {1'b0, sof_threshold};
-      eta_double <= {sof_threshold, 1'b0};
+      level_now <= level[2];
+      eta       <= sof_threshold;
     end
 
-    // One sample at a time is in cycles 11 to 14, so each operand takes an
-    // enable and a plain select.
-    if (token[11])
+    // A^2 goes back into the multiplier in two parts split at bit 17, low
+    // part first. One sample at a time is in cycles 11 to 14, so each
+    // operand takes an enable and a plain select.
+    if (token[11]) begin
       threshold_x <= level_now;
-    if (token[11] || token[12])
-      threshold_y <= {1'b0, token[11] ? eta_single : eta_double};
-    else if (token[13] || token[14])
-      threshold_y <= 18'((threshold_product + 36'd524288) >> 20);
+      threshold_y <= level_now;
+    end else if (token[13]) begin
+      threshold_x <= {1'b0, threshold_product[16:0]};
+      threshold_y <= {2'b0, eta};
+    end else if (token[14]) begin
+      threshold_x <= threshold_product[34:17];
+    end
     threshold_product <= threshold_x * threshold_y;
 
+    // Only bits 32 to 17 of the low product are kept. Both rounding halves
+    // are multiples of 2^17, so the bits below can never reach the result.
     if (token[15])
-      threshold_single <= threshold_product[31:0];
-    if (token[16])
-      threshold_double <= threshold_product[31:0];
+      threshold_low <= threshold_product[32:17];
+    if (token[16]) begin
+      threshold_single <= 32'((threshold_product[34:0] + 35'(threshold_low) + 35'd4) >> 3);
+      threshold_double <= 32'((threshold_product[34:0] + 35'(threshold_low) + 35'd2) >> 2);
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -32,6 +32,12 @@ verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_acq_carrier_search --Mdir "$build/obj" -o tb_acq_carrier_search \
   "${sources[@]}" > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log"; exit 1; }
 
+threshold_sources=("${sources[@]:0:11}" "$root/tb/unit/sof/tb_acq_sof_threshold.sv")
+verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_acq_sof_threshold --Mdir "$build/threshold" -o tb_acq_sof_threshold \
+  "${threshold_sources[@]}" > "$build/verilator_threshold.log" 2>&1 \
+  || { cat "$build/verilator_threshold.log"; exit 1; }
+
 # -----------------------------------------------------------------------------
 # Cases: a fixed result delay with random gaps, random delays and gaps, and
 # the fixed delay at the minimum sample spacing
@@ -65,6 +71,21 @@ for dir in "${cases[@]}"; do
 done
 
 # -----------------------------------------------------------------------------
+# Threshold over the full level range
+# -----------------------------------------------------------------------------
+
+for seed in 1 2; do
+  log="$build/threshold.seed$seed.log"
+  if "$build/threshold/tb_acq_sof_threshold" +seed=$seed > "$log" 2>&1 && grep -q "^PASS" "$log"; then
+    echo "$(grep -m 1 "^PASS" "$log") (seed $seed)"
+  else
+    echo "FAIL threshold (seed $seed), see $log"
+    grep -m 5 -E "Error" "$log" || tail -5 "$log"
+    status=1
+  fi
+done
+
+# -----------------------------------------------------------------------------
 # Planted faults: each run must fail
 # -----------------------------------------------------------------------------
 
@@ -94,9 +115,11 @@ if [ -n "$fault_dir" ]; then
   grep -v '^held' "$fault_dir/fault.txt" > "$bad_fault/fault.txt"
 fi
 
-for fault in "events" "fault" "spacing" "copy" "stall"; do
+for fault in "events" "fault" "spacing" "copy" "stall" "low"; do
   log="$build/fault_$fault.log"
-  if [ "$fault" = events ]; then
+  if [ "$fault" = low ]; then
+    "$build/threshold/tb_acq_sof_threshold" +seed=1 +inject=$fault > "$log" 2>&1 || true
+  elif [ "$fault" = events ]; then
     "$build/obj/tb_acq_carrier_search" +case="$bad" +delay=2000 +gaps=1 +seed=1 > "$log" 2>&1 || true
   elif [ "$fault" = fault ]; then
     if [ -z "$fault_dir" ]; then

@@ -45,11 +45,22 @@ Table 1 lists `fault.txt`, one item per line in this order.
 TAG is the window's tag_last. Held windows are listed in the order of their
 results.
 
+A second testbench, `tb_acq_sof_threshold`, drives its own samples into
+`acq_carrier_search` and checks both SOF thresholds of every sample, single
+and doubled, against `rnd(A^2 eta, 20)` computed in the testbench from the
+samples sent (Specification, Threshold and peak). Blocks of 1,100 samples
+hold one amplitude on both rails with random signs, so that A steps from 0
+to 130,561, and eta changes with every sample, mostly at random over its
+16-bit range, with values near 0, 1000 and 65,535 mixed in. A run passes
+with at least 30,000 thresholds checked over A from 0 to 130,561. The
+corner (-256, -256) is left out, because its W of 2^27 does not fit the
+27-bit power register.
+
 ## 2. Running
 
-One command builds the testbench with Verilator and runs every
-`tests/cases/search_*` case in the six ways of Table 2, then the planted
-faults of Table 3. Build products and logs go to `$BUILD/sof/tb/`, with
+One command builds both testbenches with Verilator, runs every
+`tests/cases/search_*` case in the six ways of Table 2, the threshold
+testbench with seeds 1 and 2, and then the planted faults of Table 3. Build products and logs go to `$BUILD/sof/tb/`, with
 `BUILD` taken from the environment and `build` by default.
 
 ```
@@ -84,6 +95,7 @@ Table 3 lists the planted faults. Each run must fail.
 | samples seven cycles apart              | sample spacing assertion              |
 | ring copies never start                 | window complete before its copy       |
 | the window rules stop taking samples    | record queue overflow                 |
+| low product of A^2 eta dropped          | threshold comparison                  |
 
 ## 3. Options
 
@@ -97,7 +109,7 @@ The testbench takes these plusargs.
 | `+seed=N`        | random seed                                                   |
 | `+replay=MODE`   | `reset`, `restart` or `enable` in mid-traffic                 |
 | `+replay_at=N`   | sample at which the reset is applied, half the case by default |
-| `+inject=NAME`   | planted fault: `spacing`, `copy` or `stall`                   |
+| `+inject=NAME`   | planted fault: `spacing`, `copy` or `stall`, and `low` for the threshold testbench |
 
 ## 4. Assumptions
 
