@@ -369,7 +369,11 @@ below by offset.
                                                 1.25 Msym/s)
    0x1     FTW             RW      0x00000000   [31:0] NCO frequency word
    0x2     AGC             RW      0x10001000   [15:0] AGC target, [31:16] initial gain
-   0x3     SOF_THRESHOLD   RW      1000         [15:0] SOF threshold eta
+   0x3     SOF_THRESHOLD   RW      1000         [15:0] SOF threshold eta on the scale
+                                                M x 2^20 / A^2. One unit moves the
+                                                threshold by A^2 / 2^20 (16 at A =
+                                                4,096), see Specification, Threshold
+                                                and peak
    0x4     CANDIDATES      RO      0            SOF candidates found
    0x5     DROPS           RO      0            candidates dropped
    0x6     MERGES          RO      0            candidates merged into a window

@@ -110,9 +110,10 @@ were second locks of an SOF sidelobe window one segment (32 symbols) from
 the header, whose SOF metric was 0.26 to 0.31 of the header's, so the
 overlap rule kept it. Three headers fell below HDR_THRESHOLD (19,834 to
 21,242), one of them at 1.25 Msym/s with a frequency residual of 6.1 bin
-spacings. One header's SOF level was 1,028, below the threshold as
-quantized (Section 4). No window at a header chose a wrong code word, and
-the smallest margin of the true code word over the best wrong one was 1,929.
+spacings. One header's SOF level was 1,028, below the threshold of the
+earlier arithmetic (Section 4). No window at a header chose a wrong code
+word, and the smallest margin of the true code word over the best wrong
+one was 1,929.
 
 SOF Threshold
 =============
@@ -137,9 +138,12 @@ headers below each level (14,080 headers).
    2000           0.0005               97
    =============  ===================  ======================
 
-Note that the threshold is applied as ``rnd(A * eta, 20) * A``, and the AGC
-holds A near 4,096, so the threshold acts in steps of about 256. A register
-value of 1000 acts as 1024, and 1100 acts the same as 1000.
+The threshold is applied as ``rnd(A^2 * eta, 20)`` (Specification,
+Threshold and peak), so a register value acts on the scale of this table.
+The campaign of Table 3 ran with the earlier arithmetic,
+``rnd(A * eta, 20) * A``, which resolved the register in steps of about 256
+near A = 4,096, where 1000 acted as 1024. It has not been run again with the
+new one.
 
 Header Test
 ===========
