@@ -212,9 +212,7 @@ module tb_acq_sof_threshold;
     enable <= 1'b1;
     @(posedge clk);
 
-    // Levels from 0 to the corner (-256, 255), A = 130,561. The corner
-    // (-256, -256) is left out because W = 2^27 does not fit the power
-    // register.
+    // Levels from 0 to the corner (-256, -256), where W = 2^27 and A = 2^17
     block(0, 0, 0);
     block(3, 3, 0);
     block(4, 3, 0);
@@ -226,15 +224,16 @@ module tb_acq_sof_threshold;
     block(181, 181, 0);
     block(255, 255, 0);
     block(256, 255, 0);
+    block(256, 256, 0);
     for (int n = 0; n < 20; n++) begin
       automatic int amplitude = $urandom_range(1, 255);
       block(amplitude, amplitude, amplitude / 8);
     end
 
     repeat (40) @(posedge clk);
-    if (checks < CHECKS_MIN || level_low != 0 || level_high != 130561) begin
+    if (checks < CHECKS_MIN || level_low != 0 || level_high != 131072) begin
       errors++;
-      $error("%0d thresholds checked over A %0d to %0d, expected %0d over 0 to 130561",
+      $error("%0d thresholds checked over A %0d to %0d, expected %0d over 0 to 131072",
              checks, level_low, level_high, CHECKS_MIN);
     end
     if (errors == 0)

@@ -50,11 +50,11 @@ A second testbench, `tb_acq_sof_threshold`, drives its own samples into
 and doubled, against `rnd(A^2 eta, 20)` computed in the testbench from the
 samples sent (Specification, Threshold and peak). Blocks of 1,100 samples
 hold one amplitude on both rails with random signs, so that A steps from 0
-to 130,561, and eta changes with every sample, mostly at random over its
+to 131,072, and eta changes with every sample, mostly at random over its
 16-bit range, with values near 0, 1000 and 65,535 mixed in. A run passes
-with at least 30,000 thresholds checked over A from 0 to 130,561. The
-corner (-256, -256) is left out, because its W of 2^27 does not fit the
-27-bit power register.
+with at least 30,000 thresholds checked over A from 0 to 131,072. The last
+block holds the corner (-256, -256) on every sample, where W reaches 2^27
+and A its largest value, 2^17.
 
 ## 2. Running
 
