@@ -381,6 +381,8 @@ below by offset.
    0x8     LOCKS           RO      0            windows locked
    0x9     REJECTS         RO      0            windows decided without lock
    0xA     LATE            RO      0            decisions discarded as late
+   0xB     LOCKS_IGNORED   RO      0            locks discarded by the symbol path, see
+                                                Specification, Locks
    ======  ==============  ======  ===========  ============================================
 
 Counters count the events that the specification's candidate, buffer and
@@ -459,7 +461,11 @@ write can meet the logic that uses the register, or another request.
                                                presented after the register changes
    AGC written while the carrier runs          the target applies from the next AGC block, and the initial
                                                gain at the next enable
-   SOF_THRESHOLD written while running         applies from the next channel sample
+   SOF_THRESHOLD written while running         applies to each channel sample whose threshold is formed
+                                               after the register changes. The threshold is formed 10
+                                               clk_dp cycles after the sample enters the search, so a
+                                               sample that entered up to 10 cycles before the change can
+                                               take the new value
    Header test registers written while         a window uses the values present when its first job is
    windows are queued                          scheduled, for all its jobs and its decision
    Counter read while it increments            the value before or after the increment, never a mix
