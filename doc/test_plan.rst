@@ -954,22 +954,31 @@ with NOT_FOUND, and capture opens entry 0 again at page 0. The lost contents
 themselves come from the SDRAM model, which drops them at the reset, so the
 run shows only that a page from before the reset can no longer be replayed.
 
-The clk_dp reset is held for 2 us from word 100 of a later capture burst. The
-burst must reach its 512th word and BURST TERMINATE. Every word that the
-capture FIFO supplied to the burst, as the testbench sees the scheduler read
-it, must be on DQ in order with DQM low, and every later word must have DQM
-high. The first host access after the reset reads back a word written before
-it, since clk_sdram kept the SDRAM's contents. The registers must then hold
+Before the clk_dp reset the testbench reads the first tag of entry 0 and
+fills the pages ahead of the capture front that hold no word yet with a
+known pattern, directly in the SDRAM model. The clk_dp reset is then held
+for 2 us from word 100 of the next capture burst. The burst must reach its
+512th word and BURST TERMINATE, with DQM low on a whole number of samples,
+more than those on the pins at the reset, and high on every later word. The
+page that the burst wrote, taken from its ACTIVE and WRITE commands, is then
+read from the SDRAM model. Each word before the first DQM-high word must
+equal the model's matched-filter output for its sample, taken from the
+case's ``capture.txt`` at the entry's first tag plus D times the sample's
+place in the segment, and every later word must still hold the pattern. The
+capture FIFO's read port is not used. The first host access after the reset
+reads back a word written before it, since clk_sdram kept the SDRAM's
+contents. The registers must then hold
 their defaults, with SDRAM_STATUS at INIT_DONE alone and CAPTURE_CTRL,
 CAPTURE_FRONT, SEAM_HEAD, entry 0's VALID and REPLAY_STATUS at 0. The SDRAM
 model must have found no timing or protocol error through both resets. The
 vector is then stopped, PLL A is held for 2 us and the case runs whole, with
 every check of sdram-replay.
 
-In the run the FIFO had supplied 104 words of that burst. Words 0 to 103
-carried them with DQM low, and the 408 words from word 104 to the end had
-DQM high. Every top-level run also checks that no other write word has DQM
-high.
+In the run the burst wrote page 4 of the new segment. Words 0 to 103 had
+DQM low and matched samples 5,376 to 5,427 of ``capture.txt``, none of them
+zero, and the 408 words from word 104 to the end had DQM high and left the
+pattern in place. Every top-level run also checks that no other write word
+has DQM high.
 
 The figures below were measured in one run of each, with the refresh
 interval at the part.
@@ -1041,7 +1050,12 @@ to 8 pages. No top-level run laps the 32,768-page buffer, which would take
 The 8,192 refreshes in every 64 ms are not measured at the top level, whose
 runs last a few milliseconds. A clk_dp reset and a clk_sdram reset in
 mid-burst, with the first access after each, run in the unit bench
-(dp_reset and s3) and in the top-level sdram-resets run.
+(dp_reset and s3) and in the top-level sdram-resets run. In the unit's
+dp_reset run the page of the cut burst is filled with the pattern first and
+then compared word by word. The words before the first DQM-high word must be
+the live samples of that page, computed from the bench's own stream, the
+first tag of entry 0 and the page's place in the segment, and the rest must
+still hold the pattern.
 
 The unit's carrier run replays carrier 1 at 2.5 Msym/s. A rate written while
 the carrier is enabled is ignored, and that replay ends at the end of its
@@ -1076,6 +1090,14 @@ or of the RTL in a build folder. The table lists the bad inputs.
                                      (sdram-resets)
    no data after a clk_dp reset      captured words written from the reset FIFO instead of
                                      zero, in a copy of the RTL (sdram-resets)
+   SDRAM page after a clk_dp reset   I and Q swapped where capture takes the carrier's
+                                     sample, in a copy of the RTL (sdram-resets): all 104
+                                     data words differed
+   DQM in the burst cut by a clk_dp  write mask held at 0 in a copy of the RTL (sdram-resets
+   reset                             and unit dp_reset)
+   data in the burst cut by a        the two words of each sample swapped on DQ, in a copy
+   clk_dp reset (unit)               of the RTL (unit dp_reset, planted fault ``order`` of
+                                     ``tb/unit/replay/run.sh``)
    overwrite report met a held stop  the stop not held at the crossing, in a copy of the bench
                                      (unit s8): the check failed on each of its three stops
    ================================  ===========================================================

@@ -114,53 +114,39 @@
       sdram_resets++;
     end
 
-  // Words of the capture burst being taken, in order, as the capture FIFO
-  // supplies them to the scheduler. The list is kept until the next capture
-  // burst is taken, which comes only after the pins have shown this one.
-  logic [15:0] supplied_words [$];
-  bit          supplied_fetch;
-
-  always @(posedge dut.core.sdram_replay.clk_sdram) begin
-    if (supplied_fetch) begin
-      supplied_words.push_back(dut.core.sdram_replay.capture_fifo.rd_data[31:16]);
-      supplied_words.push_back(dut.core.sdram_replay.capture_fifo.rd_data[15:0]);
-    end
-    if (dut.core.sdram_replay.scheduler.take_capture)
-      supplied_words.delete();
-    supplied_fetch = dut.core.sdram_replay.capture_fifo.read_accept;
-  end
-
-  // Write bursts as the part sees them. A burst that a clk_sdram reset cuts
-  // never reaches BURST TERMINATE or PRECHARGE, so burst_ended stays 0.
-  // Words before the burst's first DQM-high word are data words when DQ is
-  // driven with the word the capture FIFO supplied. DQM-high words outside
-  // the burst named by masked_burst are counted as stray.
-  bit burst_watch;
-  bit burst_ended;
-  int burst_number;
-  int burst_words;
-  int burst_masked;
-  int first_masked;
-  int data_before;
-  int unmasked_after;
-  int masked_burst = -1;
-  int stray_masked;
+  // Write bursts as the part sees them, with the page that each one writes.
+  // A burst that a clk_sdram reset cuts never reaches BURST TERMINATE or
+  // PRECHARGE, so burst_ended stays 0. DQM-high words outside the burst
+  // named by masked_burst are counted as stray.
+  bit          burst_watch;
+  bit          burst_ended;
+  int          burst_number;
+  int unsigned burst_page;
+  int          burst_words;
+  int          burst_masked;
+  int          first_masked;
+  int          unmasked_after;
+  int          masked_burst = -1;
+  int          stray_masked;
+  logic [12:0] open_row [4];
 
   always @(posedge ram_clk) begin
     logic [3:0] command;
     command = {ram_cs_n, ram_ras_n, ram_cas_n, ram_we_n};
+    if (ram_cke && command == 4'b0011)
+      open_row[ram_ba] = ram_a;
     if (ram_cke && burst_watch && (command == 4'b0110 || command == 4'b0010)) begin
       burst_watch = 1'b0;
       burst_ended = 1'b1;
     end
     if (ram_cke && command == 4'b0100) begin
       burst_number++;
+      burst_page     = 32'({open_row[ram_ba], ram_ba});
       burst_words    = 0;
       burst_masked   = 0;
       first_masked   = -1;
       burst_ended    = 1'b0;
       burst_watch    = 1'b1;
-      data_before    = 0;
       unmasked_after = 0;
     end
     if (burst_watch) begin
@@ -172,13 +158,38 @@
           stray_masked++;
       end else if (first_masked >= 0) begin
         unmasked_after++;
-      end else if (ram_dqm == 2'b00 && ram_host_drive && burst_words < supplied_words.size()
-                   && ram_host_value === supplied_words[burst_words]) begin
-        data_before++;
       end
       burst_words++;
     end
   end
+
+  // Page P sits in bank P[1:0], row P[14:2], one word per column
+  function automatic logic [23:0] buffer_key(int unsigned page, int column);
+    return {2'(page), 13'(page >> 2), 9'(column)};
+  endfunction
+
+  // A word that a masked burst word must leave in place
+  function automatic logic [15:0] filler_word(int column);
+    return 16'hd00f ^ 16'(column * 16'h0101);
+  endfunction
+
+  // Fills the pages that hold no word yet, so that a masked word can be
+  // told from one written with zeros
+  bit filled_pages [int unsigned];
+
+  task automatic fill_pages(int unsigned first, int count);
+    for (int unsigned page = first; page < first + count; page++) begin
+      bit used;
+      used = 1'b0;
+      for (int column = 0; column < 512; column++)
+        used |= ram.memory.exists(buffer_key(page, column));
+      if (!used) begin
+        for (int column = 0; column < 512; column++)
+          ram.memory[buffer_key(page, column)] = filler_word(column);
+        filled_pages[page] = 1'b1;
+      end
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Case
@@ -324,6 +335,58 @@
   // clk_sdram and clk_dp resets in mid-burst
   // --------------------------------------------------------------------------
 
+  // Page of a capture burst cut by a clk_dp reset, as the part holds it.
+  // The words before the first DQM-high word must be the model's samples
+  // of that page, found from the segment's first tag and the case's capture,
+  // and the rest must keep the filler.
+  task automatic sdram_cut_page(int unsigned page, logic [47:0] segment_tag, int data_words);
+    longint      first_tag;
+    longint      step;
+    longint      offset;
+    logic [15:0] word;
+    logic [15:0] expected;
+    int          sample;
+    int          data_errors;
+    int          kept_errors;
+    int          nonzero;
+
+    if (captured.size() == 0)
+      read_capture({case_dir, "/capture.txt"});
+    first_tag = sdram_key("seam0_count");
+    step      = 4 << sdram_key("seam0_info")[9:8];
+    offset    = (longint'(segment_tag) - first_tag) / step + 256 * longint'(page);
+    if (!filled_pages.exists(page) || longint'(segment_tag) < first_tag || (longint'(segment_tag) - first_tag) % step != 0
+        || data_words < 0 || offset + longint'(data_words) / 2 > longint'(captured.size())) begin
+      check(1'b0, $sformatf("page %0d of the cut burst not compared: filled %0d, segment tag %0d, capture from tag %0d every %0d, %0d samples, %0d data words",
+                            page, filled_pages.exists(page), segment_tag, first_tag, step, captured.size(), data_words));
+      return;
+    end
+
+    for (int column = 0; column < 512; column++) begin
+      word   = ram.memory.exists(buffer_key(page, column)) ? ram.memory[buffer_key(page, column)] : 16'hxxxx;
+      sample = int'(offset) + column / 2;
+      if (column < data_words) begin
+        expected = column % 2 == 0 ? captured[sample][31:16] : captured[sample][15:0];
+        if (expected != 0)
+          nonzero++;
+        if (word !== expected) begin
+          data_errors++;
+          if (data_errors <= 4)
+            note($sformatf("page %0d word %0d holds 0x%04x, model sample %0d gives 0x%04x", page, column, word, sample,
+                           expected));
+        end
+      end else if (word !== filler_word(column)) begin
+        kept_errors++;
+        if (kept_errors <= 4)
+          note($sformatf("page %0d word %0d holds 0x%04x after DQM high, 0x%04x before the burst", page, column, word,
+                         filler_word(column)));
+      end
+    end
+    check(data_errors == 0 && kept_errors == 0 && nonzero > 0,
+          $sformatf("SDRAM page %0d after the clk_dp reset: %0d words against the model's samples from %0d, %0d differ, %0d nonzero, %0d masked words, %0d changed",
+                    page, data_words, offset, data_errors, nonzero, 512 - data_words, kept_errors));
+  endtask
+
   // PLL A resets clk_dp and clk_sdram together, so each reset is reached
   // alone by forcing its synchronizer. The case's vector runs until both are
   // done, and the run then starts again from a PLL A reset, as reset-dp does.
@@ -334,7 +397,9 @@
     int unsigned front;
     int          burst;
     int          words_at_reset;
-    int          supplied;
+    logic [31:0] count_low;
+    logic [31:0] count_high;
+    logic [47:0] segment_tag;
     int          faults_before;
     realtime     deadline;
 
@@ -404,13 +469,21 @@
     check(value[31:30] == 2'b10 && value[11:10] == 2'd0,
           $sformatf("seam entry 0 INFO 0x%08x, open segment of carrier 0", value));
 
+    // Tag of the new segment's first sample, and pages ahead of capture
+    spi_write(REG_SEAM_INDEX, 32'h0, "before the clk_dp reset");
+    spi_read(REG_SEAM_COUNT_LO, count_low, "before the clk_dp reset");
+    spi_read(REG_SEAM_COUNT_LO + 1, count_high, "before the clk_dp reset");
+    segment_tag = {count_high[15:0], count_low};
+    spi_read(REG_CAPTURE_FRONT, front, "before the clk_dp reset");
+    fill_pages(front, 3);
+
     // clk_dp reset alone in a capture burst, with a word written ahead of it
     host_access(1'b1, 32'h032021, 16'hc0de, word, control, "before the clk_dp reset");
     @(posedge burst_watch);
     #(1.0e6);
     burst          = burst_number;
     words_at_reset = burst_words;
-    note($sformatf("clk_dp reset alone at word %0d of a capture burst", words_at_reset));
+    note($sformatf("clk_dp reset alone at word %0d of the capture burst to page %0d", words_at_reset, burst_page));
     force dut.io.dp_reset.chain = '1;
     masked_burst    = burst;
     words_close     = $realtime + 250000.0;
@@ -422,13 +495,13 @@
     deadline = $realtime + 10.0e6;
     while (burst_watch && $realtime < deadline)
       #(10000.0);
-    supplied = supplied_words.size();
-    note($sformatf("capture burst %0d: %0d words, %0d supplied by the capture FIFO, %0d data words with DQM low, %0d with DQM high from word %0d, %0d with DQM low after it",
-                   burst, burst_words, supplied, data_before, burst_masked, first_masked, unmasked_after));
-    check(burst_ended && burst_number == burst && burst_words == 512 && supplied > words_at_reset && supplied < 512
-          && data_before == supplied && first_masked == supplied && burst_masked == 512 - supplied && unmasked_after == 0,
-          $sformatf("capture burst %0d ran to its end with data words up to the FIFO's last and DQM high after: ended %b, %0d words, %0d supplied, %0d data words, first DQM high at word %0d, %0d with DQM high, %0d with DQM low after it",
-                    burst, burst_ended, burst_words, supplied, data_before, first_masked, burst_masked, unmasked_after));
+    note($sformatf("capture burst %0d: %0d words, DQM low to word %0d, %0d with DQM high, %0d with DQM low after them",
+                   burst, burst_words, first_masked, burst_masked, unmasked_after));
+    check(burst_ended && burst_number == burst && burst_words == 512 && first_masked > words_at_reset
+          && first_masked < 512 && first_masked % 2 == 0 && burst_masked == 512 - first_masked && unmasked_after == 0,
+          $sformatf("capture burst %0d ran to its end with whole samples before DQM high: ended %b, %0d words, first DQM high at word %0d, %0d words at the reset, %0d with DQM high, %0d with DQM low after them",
+                    burst, burst_ended, burst_words, first_masked, words_at_reset, burst_masked, unmasked_after));
+    sdram_cut_page(burst_page, segment_tag, first_masked);
     #(3.0e6);
 
     host_access(1'b0, 32'h032021, '0, word, control, "after the clk_dp reset");

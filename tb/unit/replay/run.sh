@@ -83,6 +83,7 @@ count@replayed sample@full@basic@sdram/acq_sdram_presenter.sv@replay_tag <= repl
 abort@ABORTED@full@s3@sdram/acq_sdram_replay.sv@host_aborted    <= host_pending_dp;@host_aborted    <= 1'"'"'b0;
 carrier@carrier disabled during the replay|did not stop@full@carrier@sdram/acq_sdram_presenter.sv@carrier_lost <= !carrier_enable[copy.carrier] || carrier_rate[copy.carrier] != copy.rate;@carrier_lost <= 1'"'"'b0;
 mask@DQM in the burst@full@dp_reset@sdram/acq_sdram_scheduler.sv@assign write_mask = write_kind == WRITE_CAPTURE \&\& !sample_held;@assign write_mask = 1'"'"'b0;
+order@data in the burst cut@full@dp_reset@sdram/acq_sdram_scheduler.sv@WRITE_CAPTURE: write_data = word_odd ? sample_data[15:0] : sample_data[31:16];@WRITE_CAPTURE: write_data = word_odd ? sample_data[31:16] : sample_data[15:0];
 '
 
 run_mutants() {

@@ -411,16 +411,19 @@ module tb_replay #(
 
   int sdram_resets;
 
-  // Write bursts at the part. fifo_words counts the words that the capture
-  // FIFO supplied to the last capture burst taken.
-  bit burst_watch;
-  bit burst_ended;
-  int burst_words;
-  int burst_masked;
-  int first_masked;
-  int data_words;
-  int unmasked_after;
-  int fifo_words;
+  // Write bursts at the part, with the page that each one writes. fifo_words
+  // counts the words that the capture FIFO supplied to the last capture
+  // burst taken.
+  bit          burst_watch;
+  bit          burst_ended;
+  int          burst_words;
+  int          burst_masked;
+  int          first_masked;
+  int          data_words;
+  int          unmasked_after;
+  int          fifo_words;
+  int unsigned burst_page;
+  logic [12:0] open_row [4];
 
   always @(posedge clk_sdram) begin
     if (dut.scheduler.take_capture)
@@ -432,11 +435,14 @@ module tb_replay #(
   always @(posedge ram_clk) begin
     logic [3:0] command;
     command = {ram_cs_n, ram_ras_n, ram_cas_n, ram_we_n};
+    if (ram_cke && command == 4'b0011)
+      open_row[ram_ba] = ram_a;
     if (ram_cke && burst_watch && (command == 4'b0110 || command == 4'b0010)) begin
       burst_watch = 1'b0;
       burst_ended = 1'b1;
     end
     if (ram_cke && command == 4'b0100) begin
+      burst_page     = {open_row[ram_ba], ram_ba};
       burst_watch    = 1'b1;
       burst_ended    = 1'b0;
       burst_words    = 0;
@@ -458,6 +464,38 @@ module tb_replay #(
       burst_words++;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Buffer contents
+  // --------------------------------------------------------------------------
+
+  // Page P sits in bank P[1:0], row P[14:2], one word per column
+  function automatic logic [23:0] buffer_key(input int unsigned page, input int column);
+    return {2'(page), 13'(page >> 2), 9'(column)};
+  endfunction
+
+  // A word that a masked burst word must leave in place
+  function automatic logic [15:0] filler_word(input int column);
+    return 16'hd00f ^ 16'(column * 16'h0101);
+  endfunction
+
+  // Fills the pages that hold no word yet, so that a masked word can be
+  // told from one written with zeros
+  bit filled_pages [int unsigned];
+
+  task automatic fill_pages(input int unsigned first, input int count);
+    for (int unsigned page = first; page < first + count; page++) begin
+      bit used;
+      used = 1'b0;
+      for (int column = 0; column < 512; column++)
+        used |= ram.memory.exists(buffer_key(page, column));
+      if (!used) begin
+        for (int column = 0; column < 512; column++)
+          ram.memory[buffer_key(page, column)] = filler_word(column);
+        filled_pages[page] = 1'b1;
+      end
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Scoreboard

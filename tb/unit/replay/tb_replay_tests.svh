@@ -370,14 +370,25 @@
   // clk_dp reset in mid-burst, then the first access and a new capture
   task automatic test_dp_reset();
     logic [31:0] value;
+    logic [31:0] entry [6];
     logic [15:0] word;
+    logic [15:0] expected;
+    logic [47:0] tag;
+    int          step;
+    int          words_at_reset;
+    int          data_errors;
+    int          kept_errors;
     carrier_on(0, 0);
     capture_on(0);
     wait_front(6);
     start_replay(1);
     wait_presented(50, 1000);
+    read_entry(0, entry);
+    step = 4 << entry[4][9:8];
+    fill_pages(capture_front, 3);
     while (!dut.scheduler.writing) @(posedge clk_sdram);
     repeat (200) @(posedge clk_sdram);
+    words_at_reset = burst_words;
     pulse_dp_reset();
     while (burst_watch) @(posedge clk_sdram);
     if (!burst_ended || fifo_words >= burst_words || data_words != fifo_words || first_masked != fifo_words
@@ -386,6 +397,35 @@
                      burst_words, fifo_words, data_words, first_masked, burst_masked, unmasked_after));
     $display("check dp_reset: %0d of %0d burst words supplied with DQM low, %0d with DQM high",
              data_words, burst_words, burst_masked);
+
+    // Page contents after the cut burst. Words before the first DQM-high
+    // word hold the live samples of the page, from the stream and the seam
+    // entry alone, and the rest keep the filler.
+    if (!filled_pages.exists(burst_page) || first_masked < words_at_reset || first_masked % 2 != 0) begin
+      fail($sformatf("data in the burst cut by the clk_dp reset not checked: page %0d filled %0d, first DQM high at word %0d, %0d words at the reset",
+                     burst_page, filled_pages.exists(burst_page), first_masked, words_at_reset));
+    end else begin
+      for (int column = 0; column < 512; column++) begin
+        word = ram.memory.exists(buffer_key(burst_page, column)) ? ram.memory[buffer_key(burst_page, column)] : 16'hxxxx;
+        if (column < first_masked) begin
+          tag      = {entry[1][15:0], entry[0]} + 48'(step) * 48'(256 * (burst_page - entry[2]) + column / 2);
+          value    = sample_value(0, entry[4][7:0], tag);
+          expected = column % 2 == 0 ? value[31:16] : value[15:0];
+          if (word !== expected) data_errors++;
+          if (word !== expected && data_errors <= 4)
+            fail($sformatf("data in the burst cut by the clk_dp reset: page %0d word %0d holds %h, sample of tag %0d gives %h",
+                           burst_page, column, word, tag, expected));
+        end else if (word !== filler_word(column)) begin
+          kept_errors++;
+          if (kept_errors <= 4)
+            fail($sformatf("masked word in the burst cut by the clk_dp reset: page %0d word %0d holds %h, %h before the burst",
+                           burst_page, column, word, filler_word(column)));
+        end
+      end
+      $display("check dp_reset: page %0d holds %0d captured words and %0d words kept, %0d and %0d differ",
+               burst_page, first_masked, 512 - first_masked, data_errors, kept_errors);
+    end
+
     wait_dp(50);
     read_register(15'h102, value);
     if (value != 0) fail("CAPTURE_CTRL not cleared by the clk_dp reset");
