@@ -1101,3 +1101,43 @@ or of the RTL in a build folder. The table lists the bad inputs.
    overwrite report met a held stop  the stop not held at the crossing, in a copy of the bench
                                      (unit s8): the check failed on each of its three stops
    ================================  ===========================================================
+
+SOF threshold step
+==================
+
+The Specification (SOF search, Threshold and peak) makes every unit of
+SOF_THRESHOLD move the threshold by A^2 / 2^20 wherever A >= 1,024. The test
+of that rule puts one header peak between two adjacent register values. The
+case generator (``threshold_step_stream`` in ``model/acq/cases.py``) places a
+header of 1,024 symbols on the even channel samples in noise, with its peak
+t at an even sample. M(t) uses only the even samples up to t, while W(t)
+uses every sample of the last 1,024, so the generator rewrites the odd
+samples of that span to set A(t) to a level at which Thr(eta) <= M(t) <
+Thr(eta + 1). The peak test at t is checked again on the rewritten stream.
+
+The tests below are derived from the Specification's formula
+``Thr = rnd(A^2 eta, 20)``, written out in the test itself, not from the
+model's code.
+
+.. table:: Table 14. SOF threshold step tests
+
+   ==========================  ==================  ====================================================
+   Test                        Where               Shows
+   ==========================  ==================  ====================================================
+   one step moves the          model-test,         at eta 700, 1000, 4000 and 16,000 the peak passes
+   decision                    ``test_threshold_   the peak test and opens a window at eta and does
+                               step.py``           neither at eta + 1, with one candidate fewer
+   search_step                 unit sof            SOF_THRESHOLD 1000, M(t) = 73,541 and A(t) = 8,778
+                                                   (Thr 73,484): one candidate, its window and
+                                                   record match the model
+   search_step_next            unit sof            the same stream at 1001 (Thr 73,557): no
+                                                   candidate and no window, as the model has it
+   ==========================  ==================  ====================================================
+
+Both checks were seen to fail on the earlier arithmetic ``rnd(A eta, 20) A``,
+which gives the same threshold (70,224) at 1000 and 1001 for this A. The
+pytest failed at all four values of eta against the model before its
+change, because the peak still passed at eta + 1. The unit sof cases were
+run against a copy of the RTL with the earlier SOF detector, where
+search_step passed and search_step_next failed in all six runs with
+"event 0: buffer 0 tag_last 00000000470f not in events.txt".
