@@ -105,8 +105,8 @@ PY
 
 # a complete window at the fault missing from fault.txt
 fault_dir=
-for dir in "${cases[@]}"; do
-  [ "$(basename "$dir")" = search_fault_fill ] && fault_dir=$dir
+for case_path in "${cases[@]}"; do
+  [ "$(basename "$case_path")" = search_fault_fill ] && fault_dir=$case_path
 done
 bad_fault=$build/bad_fault
 rm -rf "$bad_fault"
