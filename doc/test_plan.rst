@@ -1141,3 +1141,37 @@ change, because the peak still passed at eta + 1. The unit sof cases were
 run against a copy of the RTL with the earlier SOF detector, where
 search_step passed and search_step_next failed in all six runs with
 "event 0: buffer 0 tag_last 00000000470f not in events.txt".
+
+Lock store collisions
+=====================
+
+The symbol path's lock store has no read-during-write guarantee. A read
+meets a write to its entry only when a carrier's queue of 8 locks is full
+with its head unclaimed, the head leaves and a new lock arrives in the same
+cycle, and the estimator claims that head in that cycle. The estimate read
+there must then be dropped, which an assertion in the symbol path checks.
+The run below reaches the case in the symbol path unit testbench.
+
+.. table:: Table 15. Lock store collision run
+
+   ===========  ============================  =============================================
+   Case         Run                           Shows
+   ===========  ============================  =============================================
+   sym_collide  unit sym, seed 3,             820 lock store reads met their write, 4 of
+                ``ready_max=0``,              them in a claim cycle, every such estimate
+                ``claims_min=1``              dropped, symbols and LOCKS_IGNORED as the
+                                              model has them
+   ===========  ============================  =============================================
+
+The case presents 12,000 false locks inside one frame, one per channel
+sample, so that the queue stays full and the estimator never idles. That
+is about 3,000 times the highest lock rate of the header test, which opens
+at most three windows per carrier in 40,000 / D samples. An estimate took
+about 40 channel samples in the run (320 cycles at 5 Msym/s), so twelve
+jobs, three windows of every carrier at once, keep the estimator busy for
+about 500 samples. Eight locks of one carrier need at least three rounds of
+its windows, 20,000 samples at D = 4, so within the specification's lock
+rate 8 unclaimed locks cannot wait on one carrier, and a read that meets its
+write in a claim cycle is not expected in any image run. The run fails when
+it reaches fewer claimed collisions than ``claims_min``, which seed 4 (none
+reached) was seen to do.

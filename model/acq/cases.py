@@ -182,7 +182,8 @@ def threshold_step_stream(eta, threshold, seed=8, amplitude=20, noise=60):
     z_i = np.clip(np.round(z.real), -256, 255).astype(np.int64)
     z_q = np.clip(np.round(z.imag), -256, 255).astype(np.int64)
 
-    metric = int(sof.sof_trace(z_i, z_q).metric[position])
+    before = sof.sof_trace(z_i, z_q)
+    metric = int(before.metric[position])
     odd = np.arange(position - 1023, position, 2)
     even = np.arange(position - 1022, position + 1, 2)
     even_power = int(np.sum(z_i[even] ** 2 + z_q[even] ** 2))
@@ -193,7 +194,7 @@ def threshold_step_stream(eta, threshold, seed=8, amplitude=20, noise=60):
     if not fits.any():
         raise ValueError("no level A puts M(%d) = %d between the thresholds of eta %d and %d"
                          % (position, metric, eta, eta + 1))
-    natural = int(sof.sof_trace(z_i, z_q).level[position])
+    natural = int(before.level[position])
     level = int(levels[fits][np.argmin(np.abs(levels[fits] - natural))])
 
     # Odd samples of equal size and random phase, then unit steps to the level
@@ -1292,6 +1293,31 @@ def sym_cases(out):
                    "a first lock, six false locks inside its frame, a protected lock off the "
                    "grid that takes the last queue entry, a false lock that finds the queue "
                    "full, and a protected lock of the next frame")
+
+    # False locks inside one long frame, one per channel sample, arriving in
+    # groups of four as the lock eight places earlier leaves the delay. The
+    # queue stays full with a pop and an arrival in many cycles, and the
+    # estimator, never idle, claims the head in some of them. This is far
+    # above the lock rate that the header test can produce.
+    carrier = signal.Carrier(rate=0, centre=10.0e6, esn0_db=3.0, codes=[4], lead_symbols=650,
+                             timing=0.15, frequency_error=0.0009, clock_ppm=2.0, phase=3.0)
+    stream, truth = sym_stream(carrier, sym_samples(carrier, lengths[4] + 400), 615)
+    frames = [item for item in truth if not item.decoy]
+    omega = true_omega(carrier, handover)
+    first = header_sample(stream, 0, frames[0])
+    exit_delay = params.SYMBOL_DELAY * params.DECIMATION[0]
+    falses = []
+    for number in range(12000):
+        lock = sym_lock(stream, 0, first + 401 + number, 31, omega + 700 * (number % 5))
+        leaving = 4 * (number // 4) - params.PENDING_LOCKS
+        if leaving >= 0:
+            lock.arrival = falses[leaving].tag_first + exit_delay
+        falses.append(lock)
+    locks = [(0, sym_lock(stream, 0, first, 4, omega))] + [(0, lock) for lock in falses]
+    write_sym_case(out, "collide", [0], {0: stream}, locks,
+                   "12,000 false locks inside a 17,408-symbol frame, one per channel sample, "
+                   "each group of four arriving as the lock eight places earlier leaves the "
+                   "delay, so that lock store writes meet the estimator's claims")
 
 
 # -----------------------------------------------------------------------------

@@ -49,6 +49,7 @@ runs=(
   "sym_four plain seed=5"
   "sym_four plain seed=6 jitter=0 ready_max=0"
   "sym_queue plain seed=13"
+  "sym_collide plain seed=3 ready_max=0 claims_min=1"
   "sym_rules disable seed=7"
   "sym_short disable seed=8 cut=70"
   "sym_rules fault seed=9"
@@ -118,6 +119,7 @@ faults=(
   "counter $bad/counter seed=3"
   "latency $cases/sym_four seed=5 latency_max=$((latency - 1))"
   "spacing $cases/sym_four seed=5 spacing_min=$((spacing + 1))"
+  "claims $cases/sym_collide seed=4 ready_max=0 claims_min=1"
 )
 for fault in "${faults[@]}"; do
   set -- $fault

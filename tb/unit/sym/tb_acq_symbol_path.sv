@@ -23,6 +23,8 @@ module tb_acq_symbol_path;
   // +latency_max=N    cycles allowed from the write that pushes a sample out
   //                   of the delay to the symbol of that sample
   // +spacing_min=N    cycles allowed between two symbols of one carrier
+  // +claims_min=N     lock store reads that met their write in an estimate's
+  //                   claim cycle, needed by the end of the run
 
   localparam int DELAY_SAMPLES = 12_288;
   localparam int DRAIN_CYCLES  = 2_000;
@@ -40,6 +42,7 @@ module tb_acq_symbol_path;
   int     cut_percent;
   int     latency_max;
   int     spacing_min;
+  int     claims_min;
   int     errors = 0;
   longint last_tag;
   longint cut_tag;
@@ -529,6 +532,7 @@ module tb_acq_symbol_path;
     if (!$value$plusargs("cut=%d", cut_percent))        cut_percent = 50;
     if (!$value$plusargs("latency_max=%d", latency_max)) latency_max = 64;
     if (!$value$plusargs("spacing_min=%d", spacing_min)) spacing_min = 14;
+    if (!$value$plusargs("claims_min=%d", claims_min))   claims_min = 0;
     void'($urandom(seed));
     $display("case %s, scenario %s, seed %0d, jitter %0d, gaps %0d, ready_max %0d", case_dir,
              scenario, seed, jitter, gaps, ready_max);
@@ -628,6 +632,11 @@ module tb_acq_symbol_path;
              spacing_seen, latency_seen);
     if (symbols_seen == 0)
       fail("no symbol was output");
+    $display("%0d lock store reads met their write, %0d in a claim cycle", dut.store_collisions,
+             dut.claim_collisions);
+    if (dut.claim_collisions < claims_min)
+      fail($sformatf("%0d lock store reads met their write in a claim cycle, %0d needed", dut.claim_collisions,
+                     claims_min));
     if (errors == 0)
       $display("PASS %s %s", case_dir, scenario);
     else

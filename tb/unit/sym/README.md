@@ -48,10 +48,12 @@ match the vectors again.
 ## 4. Runs
 
 `run.sh` builds the testbench with the image's source list (or with another
-`rtl/sym` folder given as its argument) and runs the table below, then four
+`rtl/sym` folder given as its argument) and runs the table below, then five
 planted faults that must each fail: one symbol value and one counter of the
 vectors off by one, the latency limit one cycle below the longest latency
-measured, and the spacing limit one cycle above the closest spacing measured.
+measured, the spacing limit one cycle above the closest spacing measured,
+and `sym_collide` with seed 4, which reaches no lock store collision in a
+claim cycle, with `+claims_min=1`.
 
 | Case        | Contents                                                               | Scenarios               |
 |-------------|------------------------------------------------------------------------|-------------------------|
@@ -60,3 +62,19 @@ measured, and the spacing limit one cycle above the closest spacing measured.
 | `sym_rates` | every rate, a pilot carrier and a full queue at 1.25 Msym/s            | plain, reset            |
 | `sym_four`  | four carriers at 5 Msym/s on the same tags                             | plain (twice), fault    |
 | `sym_queue` | a full queue that decides whether a protected lock is applied          | plain                   |
+| `sym_collide` | 12,000 false locks, one per sample, that keep the queue full while the estimator claims its head | plain, with `ready_max=0` and `claims_min=1` |
+
+`sym_collide` exists to reach the lock store's read-during-write case. A
+lock store read meets a write to the same entry only when a carrier's queue
+is full, its head is unclaimed, the head leaves and a new lock arrives in
+the same cycle, and the estimator claims that head in that cycle too. The
+case presents a lock at every channel sample, grouped by four and timed to
+the departures, so that the queue stays full and the estimator never idles.
+Seed 3 gives 820 store collisions and 4 in a claim cycle, and the
+estimate of each is dropped as the collision assertion requires. The lock
+rate is about 3,000 times the highest that the header test can produce
+(three windows per 40,000 / D samples and carrier), and up to 39 locks reach
+the carrier during one estimate, against the 8 that the claim counts
+resolve. With the default `ready_max` of 200 the words fall behind the
+locks and the run stops on the assertion that a sample left the delay while
+the previous one waited at the head, so the case runs with `ready_max=0`.
