@@ -967,9 +967,9 @@ case's ``capture.txt`` at the entry's first tag plus D times the sample's
 place in the segment, and every later word must still hold the pattern. The
 capture FIFO's read port is not used. The first host access after the reset
 reads back a word written before it, since clk_sdram kept the SDRAM's
-contents. The registers must then hold
-their defaults, with SDRAM_STATUS at INIT_DONE alone and CAPTURE_CTRL,
-CAPTURE_FRONT, SEAM_HEAD, entry 0's VALID and REPLAY_STATUS at 0. The SDRAM
+contents. The registers must then hold their defaults, with SDRAM_STATUS at
+INIT_DONE alone and CAPTURE_CTRL, CAPTURE_FRONT, SEAM_HEAD, entry 0's VALID
+and REPLAY_STATUS at 0. The SDRAM
 model must have found no timing or protocol error through both resets. The
 vector is then stopped, PLL A is held for 2 us and the case runs whole, with
 every check of sdram-replay.
