@@ -382,7 +382,10 @@ below by offset.
 Counters count the events that the specification's candidate, buffer and
 decision rules name. They are cleared only by a clk_dp reset and wrap modulo
 2^32. A carrier's LOCKS and REJECTS add up to its share of DECISIONS, and the
-LATE counters add up to LATE_DECISIONS.
+LATE counters add up to LATE_DECISIONS. A window whose buffer is released
+counts once, in LOCKS or REJECTS if its decision was made before the release
+and in LATE if it was not. A late decision sends no decision word. The
+specification's buffer release rules give the cycle that separates the two.
 
 Status and interrupt registers
 ------------------------------
@@ -459,6 +462,11 @@ write can meet the logic that uses the register, or another request.
    Header test registers written while         a window uses the values present when its first job is
    windows are queued                          scheduled, for all its jobs and its decision
    Counter read while it increments            the value before or after the increment, never a mix
+   Decision made as its buffer is released     a decision committed before the cycle of the release is
+                                               applied with the span of its own code word, sends its
+                                               decision word if it locks and counts in LOCKS or REJECTS.
+                                               One due in the release cycle or later is discarded,
+                                               sends no word and counts in LATE and LATE_DECISIONS
    COUNT_HI read without COUNT_LO              the value latched by the last COUNT_LO read
    IRQ_STATUS bit cleared as its event occurs  the bit stays set, so no event is lost
    CONTROL.LINK_TEST changed                   takes effect at the next packet boundary of the link
