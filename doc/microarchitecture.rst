@@ -149,7 +149,9 @@ applies it at the window's effect count (Specification, Windows).
    result_code     6      code word index
    release_valid   1      buffer released (carrier out)
    release_buffer  3      buffer
-   release_late    1      released before it was decided
+   verdict_valid   1      verdict on a released buffer (carrier out)
+   verdict_buffer  3      buffer
+   verdict_late    1      released before it was decided
    ==============  =====  ==================================================
 
 A buffer is released at its window's effect count, or after a clock fault
@@ -158,9 +160,20 @@ jobs if they are still queued and never reads a buffer after its release.
 
 The carrier search registers the result on arrival and applies it one
 cycle after the header test's commit, because the header test sends it from
-across the die in the commit cycle itself. A buffer released in the commit
-cycle is no longer alive when the result is applied and ignores it, and the
-header test commits no result after the cycle in which it sees the release.
+across the die in the commit cycle itself. The header test commits no result
+in or after the cycle in which it sees the release. The window control
+therefore sends the release in the cycle after it chooses the buffer, frees
+the buffer one cycle later, and reads the span and the decided flag in the
+two cycles after that. Every result committed before the release has then
+reached the window records, and none can follow. The verdict leaves three
+cycles after the release (Specification, Buffer release and prediction).
+The release takes four steps of the window control's sequencer instead of
+three, which the record queue absorbs.
+
+Once the release has gone out, a restart does not stop the sequence. The
+header test has dropped the window by then, so an orphan would never be
+freed. The verdict is given and counted as usual, and no prediction is
+made.
 
 The header test decodes the release against all its windows, its lanes and
 its decision in the cycle it arrives. It therefore takes a second copy of
@@ -168,8 +181,10 @@ its decision in the cycle it arrives. It therefore takes a second copy of
 ``release_copy_buffer``), loaded from the same values in the carrier's window
 control and kept apart by the flow, so that the copy is placed by the header
 test and the long route from the carrier ends at a register. The carrier's
-own pair feeds the core's late-decision counter. An assertion in the window
-control checks that the two pairs never differ.
+own pair is left for the testbenches, and the verdict feeds the core's
+late-decision counter. Assertions in the window control check that the two
+pairs never differ and that each release has its verdict three cycles later,
+or in the same cycle for an orphan.
 
 Clock fault
 -----------

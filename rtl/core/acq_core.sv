@@ -449,11 +449,18 @@ module acq_core
   logic [CARRIERS-1:0][2:0]        result_buffer;
   logic [CARRIERS-1:0]             result_lock;
   logic [CARRIERS-1:0][5:0]        result_code;
-  logic [CARRIERS-1:0]             release_valid;
-  logic [CARRIERS-1:0][2:0]        release_buffer;
-  logic [CARRIERS-1:0]             release_late;
   logic [CARRIERS-1:0]             release_copy_valid;
   logic [CARRIERS-1:0][2:0]        release_copy_buffer;
+  logic [CARRIERS-1:0]             verdict_valid;
+  logic [CARRIERS-1:0]             verdict_late;
+
+  // Only the header test's copy of the release and the late flag of the
+  // verdict are used here. The rest is watched by the top-level testbench.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CARRIERS-1:0]             release_valid;
+  logic [CARRIERS-1:0][2:0]        release_buffer;
+  logic [CARRIERS-1:0][2:0]        verdict_buffer;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : carriers
 
@@ -529,9 +536,11 @@ module acq_core
       .result_code      (result_code[carrier]),
       .release_valid    (release_valid[carrier]),
       .release_buffer   (release_buffer[carrier]),
-      .release_late     (release_late[carrier]),
       .release_copy_valid  (release_copy_valid[carrier]),
       .release_copy_buffer (release_copy_buffer[carrier]),
+      .verdict_valid    (verdict_valid[carrier]),
+      .verdict_buffer   (verdict_buffer[carrier]),
+      .verdict_late     (verdict_late[carrier]),
       .count_candidates (count_candidates[carrier]),
       .count_drops      (count_drops[carrier]),
       .count_merges     (count_merges[carrier]),
@@ -565,7 +574,6 @@ module acq_core
     .done_replayed  (done_replayed),
     .release_valid  (release_copy_valid),
     .release_buffer (release_copy_buffer),
-    .release_late   (release_late),
     .read_symbol    (read_symbol),
     .read_data      (window_data),
     .result_valid   (result_valid),
@@ -600,7 +608,7 @@ module acq_core
       count_late_decisions <= '0;
     end else begin
       decided_step         <= 3'($countones(result_valid));
-      late_step            <= 3'($countones(release_valid & release_late));
+      late_step            <= 3'($countones(verdict_valid & verdict_late));
       count_decisions      <= count_decisions + 32'(decided_step);
       count_late_decisions <= count_late_decisions + 32'(late_step);
     end

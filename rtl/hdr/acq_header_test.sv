@@ -25,7 +25,6 @@ module acq_header_test
   // buffer release
   input  logic [3:0]            release_valid,
   input  logic [3:0][2:0]       release_buffer,
-  input  logic [3:0]            release_late,
 
   // lane read port
   output logic [9:0]            read_symbol,
@@ -58,11 +57,11 @@ module acq_header_test
   localparam int METRIC_BITS = 43;
   localparam int BEST_BITS   = METRIC_BITS + 8;
 
-  // A complete window is decided under its own epoch and a released window
-  // is dropped whether or not it was late, so neither input needs action.
+  // A complete window is decided under its own epoch, so the restart needs
+  // no action.
   logic unused_inputs;
 
-  assign unused_inputs = epoch_restart ^ (|release_late);
+  assign unused_inputs = epoch_restart;
 
   typedef enum logic [1:0] {
     WINDOW_FREE,

@@ -51,9 +51,11 @@ module acq_carrier_search
   input  logic [5:0]         result_code,
   output logic               release_valid,
   output logic [2:0]         release_buffer,
-  output logic               release_late,
   output logic               release_copy_valid,
   output logic [2:0]         release_copy_buffer,
+  output logic               verdict_valid,
+  output logic [2:0]         verdict_buffer,
+  output logic               verdict_late,
 
   // counters
   output logic [31:0]        count_candidates,
@@ -94,9 +96,8 @@ module acq_carrier_search
 
   // The header test sends a result from across the die in its commit cycle,
   // so the result is registered here and reaches the window records one
-  // cycle later. A buffer released in the commit cycle is no longer alive
-  // then and ignores it, and no result follows a release that the header
-  // test has seen.
+  // cycle later. The window control waits for that cycle before it reads
+  // the verdict of a release.
   logic       returned_valid;
   logic [2:0] returned_buffer;
   logic       returned_lock;
@@ -296,9 +297,11 @@ module acq_carrier_search
     .result_code      (returned_code),
     .release_valid    (release_valid),
     .release_buffer   (release_buffer),
-    .release_late     (release_late),
     .release_copy_valid  (release_copy_valid),
     .release_copy_buffer (release_copy_buffer),
+    .verdict_valid    (verdict_valid),
+    .verdict_buffer   (verdict_buffer),
+    .verdict_late     (verdict_late),
     .count_candidates (count_candidates),
     .count_drops      (count_drops),
     .count_merges     (count_merges),

@@ -57,9 +57,11 @@ module acq_window_control
   input  logic [5:0]               result_code,
   output logic                     release_valid,
   output logic [2:0]               release_buffer,
-  output logic                     release_late,
   output logic                     release_copy_valid,
   output logic [2:0]               release_copy_buffer,
+  output logic                     verdict_valid,
+  output logic [2:0]               verdict_buffer,
+  output logic                     verdict_late,
 
   // counters
   output logic [31:0]              count_candidates,
@@ -194,6 +196,7 @@ module acq_window_control
     STEP_FILL,
     STEP_COMPLETE,
     STEP_RELEASE,
+    STEP_RELEASE_WAIT,
     STEP_RELEASE_READ,
     STEP_RELEASE_APPLY,
     STEP_CANDIDATE,
@@ -242,6 +245,7 @@ module acq_window_control
   logic [2:0]             theta_target;
   logic                   scan_clear;
   logic                   chosen_clear;
+  logic                   release_halted;
 
   // --------------------------------------------------------------------------
   // Counts
@@ -558,6 +562,21 @@ module acq_window_control
   // Sequencer
   // --------------------------------------------------------------------------
 
+  // The release goes out as the buffer is chosen, and the verdict is taken
+  // three cycles after the header test sees it. A result committed before
+  // that cycle reaches decided and span in time, and none is committed later.
+  logic release_now;
+  logic release_sent;
+  logic release_free;
+  logic verdict_now;
+  logic orphan_release;
+
+  assign orphan_release = step == STEP_ORPHAN;
+  assign release_now    = step == STEP_RELEASE && |release_due && !restart || orphan_release;
+  assign release_sent   = step == STEP_RELEASE_WAIT || step == STEP_RELEASE_READ;
+  assign release_free   = step == STEP_RELEASE_WAIT || orphan_release;
+  assign verdict_now    = step == STEP_RELEASE_APPLY || orphan_release;
+
   // The next sample is taken straight from the last step of this one, so
   // a sample without events takes two cycles.
   logic sample_done;
@@ -609,14 +628,15 @@ module acq_window_control
         if (|release_due) begin
           look                              <= lowest6(release_due);
           release_due[lowest6(release_due)] <= 1'b0;
-          step                              <= STEP_RELEASE_READ;
+          step                              <= STEP_RELEASE_WAIT;
         end else begin
           step <= after_release;
         end
       end
 
+      STEP_RELEASE_WAIT:  step <= STEP_RELEASE_READ;
       STEP_RELEASE_READ:  step <= STEP_RELEASE_APPLY;
-      STEP_RELEASE_APPLY: step <= STEP_RELEASE;
+      STEP_RELEASE_APPLY: step <= release_halted ? STEP_IDLE : STEP_RELEASE;
 
       STEP_DUE_SCAN: begin
         scan <= scan + 3'd1;
@@ -668,19 +688,21 @@ module acq_window_control
     if (step == STEP_DUE_SCAN && scan == 3'd3)
       key_position <= (due_now[3] && due_ahead) ? slot_position : chosen_position;
 
-    if (rst || restart)
+    // A release already sent to the header test runs on to its verdict
+    // through a restart, because the header test has dropped the window and
+    // its buffer would otherwise never be freed.
+    if (rst || restart && !release_sent)
       step <= STEP_IDLE;
+
+    if (rst || step == STEP_RELEASE_APPLY)
+      release_halted <= 1'b0;
+    else if (restart && release_sent)
+      release_halted <= 1'b1;
   end
 
   // --------------------------------------------------------------------------
   // Window records
   // --------------------------------------------------------------------------
-
-  logic release_now;
-  logic orphan_release;
-
-  assign orphan_release = step == STEP_ORPHAN;
-  assign release_now    = step == STEP_RELEASE_APPLY || orphan_release;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BUFFERS; b++) begin
@@ -690,8 +712,8 @@ module acq_window_control
 
       // Lock and span take every result of their buffer, so that their
       // enables hang on one LUT after the header test's commit. They are
-      // read only while decided is set, and a buffer gets one result per
-      // window, never after its release.
+      // read only while decided is set, which ignores a result that comes
+      // after the buffer is freed.
       if (result_valid && result_buffer == 3'(b)) begin
         lock[b] <= result_lock;
         span[b] <= FRAME_SAMPLES[result_code];
@@ -709,7 +731,7 @@ module acq_window_control
       if (theta_wait && cordic_ready && theta_target == 3'(b))
         theta[b] <= cordic_theta;
 
-      if (release_now && look == 3'(b)) begin
+      if (release_free && look == 3'(b)) begin
         alive[b]  <= 1'b0;
         orphan[b] <= 1'b0;
       end
@@ -784,7 +806,7 @@ module acq_window_control
     end
   end
 
-  assign predict_now   = step == STEP_RELEASE_APPLY && decided[look] && lock[look];
+  assign predict_now   = step == STEP_RELEASE_APPLY && decided[look] && lock[look] && !release_halted;
   assign predict_full  = ones6({2'b00, predicted}) >= 3'(PREDICTIONS);
   assign predict_entry = lowest4(~predicted);
   assign remove_now    = step == STEP_PREDICT_RULES || consume_now;
@@ -858,12 +880,16 @@ module acq_window_control
     done_epoch     <= epoch;
     done_replayed  <= replayed;
 
-    // buffer and late flag held between releases, to keep them apart from
-    // the scan's copy of the same index
+    // buffers held between strobes, to keep them apart from the scan's
+    // copy of the same index
     release_valid  <= release_now;
-    if (release_now) begin
-      release_buffer <= look;
-      release_late   <= !decided[look] && !orphan_release;
+    if (release_now)
+      release_buffer <= orphan_release ? look : lowest6(release_due);
+
+    verdict_valid  <= verdict_now;
+    if (verdict_now) begin
+      verdict_buffer <= look;
+      verdict_late   <= !decided[look] && !orphan_release;
     end
 
     // A second copy of the release for the header test, which decodes it
@@ -872,7 +898,7 @@ module acq_window_control
     // the register and not after it. The flow keeps it apart from the first.
     release_copy_valid <= release_now;
     if (release_now)
-      release_copy_buffer <= look;
+      release_copy_buffer <= orphan_release ? look : lowest6(release_due);
 
     if (rst || restart) begin
       live_valid   <= 1'b0;
@@ -883,6 +909,7 @@ module acq_window_control
     if (rst) begin
       release_valid      <= 1'b0;
       release_copy_valid <= 1'b0;
+      verdict_valid      <= 1'b0;
     end
   end
 
@@ -934,8 +961,27 @@ module acq_window_control
     if (step == STEP_DUE_SCAN && due_now[scan[1:0]] && due_ahead)
       due_metric <= predict_metric[scan[1:0]];
 
+  // releases sent to the header test, by cycles since
+  logic [2:0] sent_valid;
+  logic [2:0] sent_buffer [3];
+
+  always_ff @(posedge clk) begin
+    sent_valid     <= {sent_valid[1:0], release_valid && !verdict_valid};
+    sent_buffer[0] <= release_buffer;
+    sent_buffer[1] <= sent_buffer[0];
+    sent_buffer[2] <= sent_buffer[1];
+    if (rst)
+      sent_valid <= '0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      if (sent_valid[2])
+        assert (verdict_valid && verdict_buffer == sent_buffer[2])
+          else $error("no verdict for buffer %0d three cycles after its release", sent_buffer[2]);
+      if (verdict_valid && !sent_valid[2])
+        assert (release_valid && release_buffer == verdict_buffer)
+          else $error("verdict for buffer %0d without its release", verdict_buffer);
       assert (!fifo_overflow)
         else $error("record queue overflow: the window rules fell behind the samples");
       if (step == STEP_COMPLETE)

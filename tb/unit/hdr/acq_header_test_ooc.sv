@@ -31,7 +31,6 @@ module acq_header_test_ooc
   input  logic [3:0]            done_replayed,
   input  logic [3:0]            release_valid,
   input  logic [3:0][2:0]       release_buffer,
-  input  logic [3:0]            release_late,
 
   output logic [3:0]            result_valid,
   output logic [3:0][2:0]       result_buffer,
@@ -92,7 +91,6 @@ module acq_header_test_ooc
     .done_replayed  (done_replayed),
     .release_valid  (release_valid),
     .release_buffer (release_buffer),
-    .release_late   (release_late),
     .read_symbol    (read_symbol),
     .read_data      (read_data),
     .result_valid   (result_valid),

@@ -53,7 +53,6 @@ module tb_acq_header_test;
   logic [3:0]            done_replayed = '0;
   logic [3:0]            release_valid;
   logic [3:0][2:0]       release_buffer;
-  logic [3:0]            release_late;
   logic [9:0]            read_symbol;
   logic [3:0][5:0][17:0] read_data;
   logic [3:0]            result_valid;
@@ -470,7 +469,6 @@ module tb_acq_header_test;
 
   always @(posedge clk) begin
     release_valid <= '0;
-    release_late  <= '0;
     if (!rst) begin
       for (int c = 0; c < 4; c++) begin
         if (result_valid[c]) begin
@@ -507,7 +505,6 @@ module tb_acq_header_test;
               killed[occupant[c][b]] = 1'b1;
               release_valid[c]  <= 1'b1;
               release_buffer[c] <= 3'(b);
-              release_late[c]   <= 1'b1;
               occupant[c][b]    = -1;
               released_count++;
               sent = 1'b1;
@@ -520,7 +517,6 @@ module tb_acq_header_test;
             if (release_wait[c][b] == 0) begin
               release_valid[c]  <= 1'b1;
               release_buffer[c] <= 3'(b);
-              release_late[c]   <= 1'b0;
               occupant[c][b]    = -1;
               released_count++;
               sent = 1'b1;
@@ -669,7 +665,6 @@ module tb_acq_header_test;
 
     done_valid        = '0;
     release_valid     = '0;
-    release_late      = '0;
     errors            = 0;
     metrics_checked   = 0;
     results_checked   = 0;

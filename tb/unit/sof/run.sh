@@ -94,7 +94,7 @@ if [ -n "$fault_dir" ]; then
   grep -v '^held' "$fault_dir/fault.txt" > "$bad_fault/fault.txt"
 fi
 
-for fault in "events" "fault" "spacing" "copy" "stall"; do
+for fault in "events" "fault" "spacing" "copy" "stall" "verdict" "late"; do
   log="$build/fault_$fault.log"
   if [ "$fault" = events ]; then
     "$build/obj/tb_acq_carrier_search" +case="$bad" +delay=2000 +gaps=1 +seed=1 > "$log" 2>&1 || true

@@ -19,7 +19,8 @@ module tb_acq_carrier_search;
   //                 it must match the vectors once more
   // +inject=NAME    planted fault that a check must catch: spacing (samples
   //                 seven cycles apart), copy (ring copies never start),
-  //                 stall (the window rules take no more samples)
+  //                 stall (the window rules take no more samples), verdict
+  //                 (no verdict follows a release), late (every verdict late)
   //
   // A case with a fault.txt ends in a clock fault. Its last pass is followed
   // by fault_drain, then by epoch_restart and the whole case once more, which
@@ -79,7 +80,9 @@ module tb_acq_carrier_search;
   logic [5:0]       result_code = '0;
   logic             release_valid;
   logic [2:0]       release_buffer;
-  logic             release_late;
+  logic             verdict_valid;
+  logic [2:0]       verdict_buffer;
+  logic             verdict_late;
   // the header test's copy, checked against the release inside the unit
   /* verilator lint_off UNUSEDSIGNAL */
   logic             release_copy_valid;
@@ -498,6 +501,16 @@ module tb_acq_carrier_search;
   localparam int DRAIN_CYCLES   = 600;
   localparam int RELEASE_CYCLES = 16;
 
+  // Each release gets one verdict, in order, with the late flag of the
+  // model's release or 0 after a fault or a reset. An orphan's verdict is
+  // in its release cycle, so both are checked in one process.
+  typedef struct {
+    logic [2:0] buffer;
+    logic       late;
+  } verdict_t;
+
+  verdict_t verdicts_expected [$];
+
   bit     fault_released [int];
   longint fault_cycle;
   longint drain_cycles_most = 0;
@@ -519,10 +532,7 @@ module tb_acq_carrier_search;
         limit = fault_cycle + DRAIN_CYCLES;
         if (result_cycle[release_buffer] > limit - RELEASE_CYCLES)
           limit = result_cycle[release_buffer] + RELEASE_CYCLES;
-        if (release_late !== 1'b0) begin
-          $error("buffer %0d released late after the fault drain", release_buffer);
-          errors++;
-        end
+        verdicts_expected.push_back('{buffer: release_buffer, late: 1'b0});
         if (result_cycle[release_buffer] <= done_cycle[release_buffer]) begin
           $error("buffer %0d released after the fault drain before its result", release_buffer);
           errors++;
@@ -539,8 +549,9 @@ module tb_acq_carrier_search;
         end
     end else if (release_valid && between) begin
       orphans_released++;
-      if (replay == "reset" || release_late !== 1'b0) begin
-        $error("release of buffer %0d (late %0d) after the reset", release_buffer, release_late);
+      verdicts_expected.push_back('{buffer: release_buffer, late: 1'b0});
+      if (replay == "reset") begin
+        $error("release of buffer %0d after the reset", release_buffer);
         errors++;
       end
     end else if (release_valid) begin
@@ -548,22 +559,40 @@ module tb_acq_carrier_search;
       if (releases >= expected_releases.size()) begin
         $error("release %0d of buffer %0d not in releases.txt", releases, release_buffer);
         errors++;
-      end else if (dut.control.current.tag !== expected_releases[releases].tag
-                   || release_buffer !== expected_releases[releases].buffer
-                   || release_late !== expected_releases[releases].late) begin
-        $error("release %0d differs: rtl %h %0d %0d, model %h %0d %0d", releases,
-               dut.control.current.tag, release_buffer, release_late,
-               expected_releases[releases].tag, expected_releases[releases].buffer,
-               expected_releases[releases].late);
-        errors++;
+      end else begin
+        verdicts_expected.push_back('{buffer: release_buffer, late: expected_releases[releases].late});
+        if (dut.control.current.tag !== expected_releases[releases].tag
+            || release_buffer !== expected_releases[releases].buffer) begin
+          $error("release %0d differs: rtl %h %0d, model %h %0d", releases,
+                 dut.control.current.tag, release_buffer,
+                 expected_releases[releases].tag, expected_releases[releases].buffer);
+          errors++;
+        end
       end
       releases++;
-      releases_late += int'(release_late);
       foreach (pending_windows[n])
         if (pending_windows[n].buffer == release_buffer) begin
           $error("buffer %0d released before its contents were read", release_buffer);
           errors++;
         end
+    end
+
+    if (rst) begin
+      verdicts_expected.delete();
+    end else if (verdict_valid) begin
+      if (verdicts_expected.size() == 0) begin
+        $error("verdict for buffer %0d without a release", verdict_buffer);
+        errors++;
+      end else begin
+        verdict_t expect_verdict;
+        expect_verdict = verdicts_expected.pop_front();
+        if (verdict_buffer !== expect_verdict.buffer || verdict_late !== expect_verdict.late) begin
+          $error("verdict differs: rtl buffer %0d late %0d, expected buffer %0d late %0d",
+                 verdict_buffer, verdict_late, expect_verdict.buffer, expect_verdict.late);
+          errors++;
+        end
+      end
+      releases_late += int'(verdict_late);
     end
   end
 
@@ -603,6 +632,10 @@ module tb_acq_carrier_search;
 
     if (inject == "copy")
       force dut.store.copy_pending = '0;
+    if (inject == "verdict")
+      force dut.control.verdict_valid = 1'b0;
+    if (inject == "late")
+      force dut.control.verdict_late = 1'b1;
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
@@ -849,6 +882,10 @@ module tb_acq_carrier_search;
 
     if (releases != expected_releases.size()) begin
       $error("%0d releases, releases.txt has %0d", releases, expected_releases.size());
+      errors++;
+    end
+    if (verdicts_expected.size() != 0) begin
+      $error("%0d releases without a verdict", verdicts_expected.size());
       errors++;
     end
     if (event_count != expected.size()) begin
