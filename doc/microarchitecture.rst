@@ -162,13 +162,14 @@ The carrier search registers the result on arrival and applies it one
 cycle after the header test's commit, because the header test sends it from
 across the die in the commit cycle itself. The header test commits no result
 in or after the cycle in which it sees the release. The window control
-therefore sends the release in the cycle after it chooses the buffer, frees
-the buffer one cycle later, and reads the span and the decided flag in the
-two cycles after that. Every result committed before the release has then
-reached the window records, and none can follow. The verdict leaves three
-cycles after the release (Specification, Buffer release and prediction).
-The release takes four steps of the window control's sequencer instead of
-three, which the record queue absorbs.
+therefore loads the release in the step that chooses the buffer, so that
+``release_valid`` is high in the next cycle (R). It frees the buffer at the
+end of cycle R, reads the span in cycle R + 1 and the decided flag in cycle
+R + 2. Every result committed before cycle R has then reached the window
+records, and none can follow. The verdict leaves in cycle R + 3
+(Specification, Buffer release and prediction).
+A release takes four steps of the window control's sequencer, and the
+record queue absorbs them.
 
 Once the release has gone out, a restart does not stop the sequence. The
 header test has dropped the window by then, so an orphan would never be
