@@ -562,9 +562,9 @@ module acq_window_control
   // Sequencer
   // --------------------------------------------------------------------------
 
-  // The release goes out as the buffer is chosen, and the verdict is taken
-  // three cycles after the header test sees it. A result committed before
-  // that cycle reaches decided and span in time, and none is committed later.
+  // The release is loaded in the step that chooses the buffer, and span and
+  // decided are read one and two cycles after the header test sees it. Every
+  // result committed before that cycle has then landed, and none comes later.
   logic release_now;
   logic release_sent;
   logic release_free;

@@ -5,8 +5,8 @@
 The testbench drives one `acq_carrier_search` with the channel stream of a
 search case and compares the unit's behaviour with the model's vectors. Every
 window-complete event is checked field by field against `events.txt`, every
-release against `releases.txt` (tag of the releasing sample, buffer, late
-flag), and the five counters against `counters.txt` at the end. Each complete
+release against `releases.txt` (tag of the releasing sample and buffer, and
+the late flag at the release's verdict), and the five counters against `counters.txt` at the end. Each complete
 window is then read back through the lane read port and compared, sample by
 sample, with the channel stream, the odd samples directly from their bank.
 
@@ -25,7 +25,7 @@ buffers, the complete buffers and the number of pending predictions must
 match the model's. Results of the windows marked held are kept back until
 their delay after the pulse (two cycles per ADC sample period). After the
 pulse no window may complete, and only the complete windows are released,
-each once, with the late flag clear, never before its result, and within
+each once, with a verdict that is not late, never before its result, and within
 600 cycles of the pulse or 16 cycles of a later result. `buffers_free` must
 stay low until the last of these releases and be high 8 cycles after it,
 with no prediction and no buffer left. The counters must match the model's
@@ -70,8 +70,8 @@ Table 2 lists the runs made for each case.
 
 In the reset runs the case is stopped half way and the reset applied. After a
 restart or a disable, every complete window that was not yet released must be
-released once its result arrives, with the late flag clear, and no filling
-window may complete. The reset is then applied again and the first sample of
+released once its result arrives, with a verdict that is not late, and no
+filling window may complete. The reset is then applied again and the first sample of
 the replay comes in the first cycle after it. The replay must match the
 vectors again, its counters counted from the start of the replay.
 
@@ -84,6 +84,8 @@ Table 3 lists the planted faults. Each run must fail.
 | samples seven cycles apart              | sample spacing assertion              |
 | ring copies never start                 | window complete before its copy       |
 | the window rules stop taking samples    | record queue overflow                 |
+| no verdict follows a release            | verdict three cycles after a release  |
+| every verdict late                      | verdict comparison                    |
 
 ## 3. Options
 
@@ -97,7 +99,7 @@ The testbench takes these plusargs.
 | `+seed=N`        | random seed                                                   |
 | `+replay=MODE`   | `reset`, `restart` or `enable` in mid-traffic                 |
 | `+replay_at=N`   | sample at which the reset is applied, half the case by default |
-| `+inject=NAME`   | planted fault: `spacing`, `copy` or `stall`                   |
+| `+inject=NAME`   | planted fault: `spacing`, `copy`, `stall`, `verdict` or `late` |
 
 ## 4. Assumptions
 
