@@ -149,7 +149,9 @@ applies it at the window's effect count (Specification, Windows).
    result_code     6      code word index
    release_valid   1      buffer released (carrier out)
    release_buffer  3      buffer
-   release_late    1      released before it was decided
+   verdict_valid   1      verdict on a released buffer (carrier out)
+   verdict_buffer  3      buffer
+   verdict_late    1      released before it was decided
    ==============  =====  ==================================================
 
 A buffer is released at its window's effect count, or after a clock fault
@@ -158,9 +160,21 @@ jobs if they are still queued and never reads a buffer after its release.
 
 The carrier search registers the result on arrival and applies it one
 cycle after the header test's commit, because the header test sends it from
-across the die in the commit cycle itself. A buffer released in the commit
-cycle is no longer alive when the result is applied and ignores it, and the
-header test commits no result after the cycle in which it sees the release.
+across the die in the commit cycle itself. The header test commits no result
+in or after the cycle in which it sees the release. The window control
+therefore loads the release in the step that chooses the buffer, so that
+``release_valid`` is high in the next cycle (R). It frees the buffer at the
+end of cycle R, reads the span in cycle R + 1 and the decided flag in cycle
+R + 2. Every result committed before cycle R has then reached the window
+records, and none can follow. The verdict leaves in cycle R + 3
+(Specification, Buffer release and prediction).
+A release takes four steps of the window control's sequencer, and the
+record queue absorbs them.
+
+Once the release has gone out, a restart does not stop the sequence. The
+header test has dropped the window by then, so an orphan would never be
+freed. The verdict is given and counted as usual, and no prediction is
+made.
 
 The header test decodes the release against all its windows, its lanes and
 its decision in the cycle it arrives. It therefore takes a second copy of
@@ -168,8 +182,10 @@ its decision in the cycle it arrives. It therefore takes a second copy of
 ``release_copy_buffer``), loaded from the same values in the carrier's window
 control and kept apart by the flow, so that the copy is placed by the header
 test and the long route from the carrier ends at a register. The carrier's
-own pair feeds the core's late-decision counter. An assertion in the window
-control checks that the two pairs never differ.
+own pair is left for the testbenches, and the verdict feeds the core's
+late-decision counter. Assertions in the window control check that the two
+pairs never differ and that each release has its verdict three cycles later,
+or in the same cycle for an orphan.
 
 Clock fault
 -----------

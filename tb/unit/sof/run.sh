@@ -115,7 +115,7 @@ if [ -n "$fault_dir" ]; then
   grep -v '^held' "$fault_dir/fault.txt" > "$bad_fault/fault.txt"
 fi
 
-for fault in "events" "fault" "spacing" "copy" "stall" "low"; do
+for fault in "events" "fault" "spacing" "copy" "stall" "verdict" "late" "low"; do
   log="$build/fault_$fault.log"
   if [ "$fault" = low ]; then
     "$build/threshold/tb_acq_sof_threshold" +seed=1 +inject=$fault > "$log" 2>&1 || true
