@@ -115,8 +115,8 @@ gives what each reset does at the ports.
    ==========  ==================================================================
    Domain      Effect at the ports
    ==========  ==================================================================
-   clk_dp      Every register returns to its default, so every carrier is
-               disabled and irq_n is released. The sample count and the epoch
+   clk_dp      Every register except PLL_LOSS returns to its default, so every
+               carrier is disabled and irq_n is released. The sample count and the epoch
                return to 0 and the ADC FIFO is cleared on both sides. An SPI
                request that finds clk_dp in reset is dropped and reported, and a
                request pending when clk_dp leaves reset is discarded and
@@ -332,7 +332,9 @@ Register map
 All registers are 32 bits. Addresses not listed read as 0 and ignore writes,
 and so do the bits not listed. Writes to read-only registers are ignored.
 Defaults apply after every clk_dp reset and come from the design's parameter
-package. The global registers are listed first.
+package. PLL_LOSS is the one exception. It is cleared by the chip reset
+(rst_n) and by the host, and keeps its value through a clk_dp reset. The
+global registers are listed first.
 
 .. table:: Table 8. Global registers
 
@@ -340,13 +342,15 @@ package. The global registers are listed first.
    Address  Name            Access  Default      Contents
    =======  ==============  ======  ===========  ============================================
    0x000    ID              RO      0x45414351   ASCII "EACQ"
-   0x001    VERSION         RO      0x00010000   [31:16] major, [15:0] minor
+   0x001    VERSION         RO      0x00010001   [31:16] major, [15:0] minor
    0x002    CONTROL         RW      0x00000000   [0] LINK_TEST, [1] IRQ_ENABLE
    0x003    STATUS          RO                   see Table 10
    0x004    IRQ_STATUS      W1C     0x00000000   see Table 11
    0x005    EPOCH           RO      0x00000000   [7:0] current epoch
    0x006    COUNT_LO        RO      0x00000000   [31:0] sample count, latches COUNT_HI
    0x007    COUNT_HI        RO      0x00000000   [15:0] sample count [47:32], as latched
+   0x008    PLL_LOSS        W1C     0x00000000   [0] PLL_A, [1] PLL_B, see Section 5.5.
+                                                 Not changed by a clk_dp reset
    0x010    NUM_CODEWORDS   RW      32           [5:0] code words tested, 32 to 36
    0x011    DUMP_LOG2       RW      7            [3:0] log2 of the dump length, 3 to 10
    0x012    BIN_SPACING     RW      4096         [23:0] bin spacing, turns x 2^24 per symbol
@@ -399,6 +403,8 @@ STATUS shows levels that are present now. Its bits are listed below.
    1       SLIP            the ADC FIFO lost a sample in the current epoch
    2       LINK_RESET      clk_link is in reset
    3       LINK_TEST       the link is sending the test counter
+   4       PLL_A_LOCKED    PLL A is locked
+   5       PLL_B_LOCKED    PLL B is locked
    ======  ==============  ==============================================================
 
 IRQ_STATUS holds events. A bit is set by its event and cleared by writing 1 to
@@ -414,6 +420,8 @@ it, and writing 0 leaves it unchanged. The bits are listed below.
                            a clock fault
    2       LATE_DECISION   LATE_DECISIONS increments
    3       LINK_DROP       LINK_DROPS increments
+   4       PLL_A_LOSS      PLL_LOSS.PLL_A rises, or a clk_dp reset ends while it is 1
+   5       PLL_B_LOSS      PLL_LOSS.PLL_B rises, or a clk_dp reset ends while it is 1
    ======  ==============  ==============================================================
 
 irq_n is driven low while CONTROL.IRQ_ENABLE is 1 and any bit of IRQ_STATUS is
@@ -461,10 +469,51 @@ write can meet the logic that uses the register, or another request.
    Counter read while it increments            the value before or after the increment, never a mix
    COUNT_HI read without COUNT_LO              the value latched by the last COUNT_LO read
    IRQ_STATUS bit cleared as its event occurs  the bit stays set, so no event is lost
+   PLL_LOSS bit cleared as a new loss of its   the bit stays set, so the new loss is kept
+   PLL is recorded
+   PLL_LOSS bit cleared while its PLL is       the bit clears and stays clear until the next fall of LOCK,
+   still unlocked                              and STATUS gives the level
+   PLL A loses lock                            clk_dp is reset. PLL_LOSS.PLL_A is set during the reset and
+                                               kept, and IRQ_STATUS.PLL_A_LOSS is set in the first cycle
+                                               after it
+   PLL B loses lock during a clk_dp reset      PLL_LOSS.PLL_B is set during the reset, and
+                                               IRQ_STATUS.PLL_B_LOSS is set in the first cycle after it
+   Either PLL loses lock while rst_n is low    not recorded, PLL_LOSS is held at 0 by the chip reset
+   Read during a loss of lock of PLL A         dropped and reported in the next status byte
+   Read of STATUS or PLL_LOSS during a loss    STATUS shows PLL_B_LOCKED 0 and LINK_RESET 1, and PLL_LOSS
+   of lock of PLL B                            shows PLL_B once 4 cycles have passed since LOCK fell
+   Both PLLs lose lock together                both PLL_LOSS bits are set
    CONTROL.LINK_TEST changed                   takes effect at the next packet boundary of the link
    Two transactions back to back               executed in order, each complete before the next starts
    Request during a clk_dp reset               dropped and reported in the next status byte
    ==========================================  ==========================================================
+
+PLL lock
+--------
+
+The LOCK output of each PLL is synchronized into clk_dp by two flops and shown
+as STATUS.PLL_A_LOCKED and STATUS.PLL_B_LOCKED. Each fall of a synchronized
+lock sets its bit of PLL_LOSS. The bit stays set until the host writes 1 to
+it or rst_n is asserted, and writing 0 leaves it unchanged. A PLL_LOSS bit is
+set at most 4 clk_dp cycles after LOCK falls, and a lock loss shorter than
+two clk_dp cycles can be missed.
+
+A loss of lock of PLL A resets clk_dp (Section 3.3), so no request is
+executed during it, and a read made then is dropped and reported in the next
+status byte. PLL_LOSS.PLL_A is set while clk_dp is held in reset and survives
+that reset. STATUS.PLL_A_LOCKED therefore reads 1 in every executed read, and
+the loss is seen afterwards in PLL_LOSS.PLL_A and in IRQ_STATUS.PLL_A_LOSS,
+which is set in the first clk_dp cycle after the reset ends. Because the
+reset also clears CONTROL.IRQ_ENABLE, irq_n stays high until the host enables
+the interrupt again. The status byte shows the pending bit in IRQ_PENDING.
+
+A loss of lock of PLL B resets clk_link only. During the loss STATUS shows
+PLL_B_LOCKED at 0 and LINK_RESET at 1, and PLL_LOSS.PLL_B and
+IRQ_STATUS.PLL_B_LOSS are set, the latter one cycle after the former.
+
+A rise of LOCK sets nothing. A fall of LOCK while rst_n is low is not
+recorded, and neither is the initial lock after configuration or after the
+chip reset.
 
 Decoder Link
 ============
