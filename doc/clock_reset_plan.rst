@@ -123,8 +123,36 @@ Lock
 ----
 
 The LOCK outputs leave ``acq_io`` unsynchronized as pll_a_locked and
-pll_b_locked. They feed the domain resets (Section 3). A lock read as status
-must pass through a synchronizer in the reading domain.
+pll_b_locked. They feed the domain resets (Section 3) and, through the core,
+the register unit (``acq_regs``), which shows them to the host as the lock
+levels, the sticky loss bits (PLL_LOSS) and two interrupt sources of the
+Interface document (Registers, PLL lock).
+
+In the register unit each lock passes two flops in clk_dp and a third flop
+holds its previous value, so a fall sets the loss bit in the third clk_dp
+cycle after LOCK falls, or the fourth when the first flop resolves late. A
+loss shorter than two clk_dp periods can fall between two edges and is then
+missed, although the domain resets still see it.
+
+A loss of lock of PLL A resets clk_dp, and the registers take their defaults
+at every clk_dp reset, so the loss record cannot live in a flop that rst_dp
+clears. The synchronizer, the previous-value flop and PLL_LOSS therefore take
+no rst_dp. PLL_LOSS and the previous-value flop are cleared asynchronously by
+the sampled reset pin (rst_chip) alone, as the SPI acknowledge is. The
+interrupt side is reset with clk_dp: its copy of PLL_LOSS restarts at 0, so
+the first cycle after every clk_dp reset raises IRQ_STATUS.PLL_A_LOSS or
+PLL_B_LOSS for each loss bit still set. This depends on clk_dp running while
+PLL A is unlocked, which the testbench's PLL model does and the ECP5 PLL is
+expected to do while it relocks. That behaviour has not been confirmed on
+the device. If clk_dp stops for the whole loss, the fall of LOCK is never
+sampled and PLL_LOSS.PLL_A stays clear, although clk_dp is still reset.
+
+rst_chip is released without a synchronizer into clk_dp. At its release the
+previous-value flop may load the lock late, which is harmless while the
+synchronized lock is high, and PLL_LOSS can change only if a lock falls in
+that same cycle, when either outcome is a correct record. A fall of LOCK
+while rst_chip is asserted is not recorded, because the previous-value flop
+is held at 0.
 
 Resets
 ======
@@ -256,7 +284,8 @@ bounded in the routed delays.
    PLL B lock    clk_link           pll_b_locked              built       asynchronous assertion, synchronous release
    spi_cs_n pin  spi_sclk           chip select               built       asynchronous reset of the shift logic and set of the MISO register (SPI unit), MISO enable
    clk_dp        spi_sclk           reset and drop flags      built       two flops in spi_sclk, settled before the status bits are shifted out
-   PLL locks     clk_dp             lock status               not built   two-flop synchronizer in the register unit
+   PLL locks     clk_dp             lock status, PLL_LOSS     built       two flops and a previous-value flop per lock in the register unit, none of them reset by rst_dp (Section 2.3)
+   clk_ref       clk_dp             rst_chip                  built       asynchronous clear of the SPI acknowledge and of PLL_LOSS, released without a synchronizer (Section 2.3)
    ============  =================  ========================  ==========  ==========================================================================================================
 
 Each asynchronous FIFO is reset as one unit (Section 3). Multi-bit values

@@ -37,6 +37,10 @@ module acq_core
   output logic                 sdram_dq_oe,
   input  logic [15:0]          sdram_dq_in,
 
+  // PLL lock, asynchronous
+  input  logic                 pll_a_locked,
+  input  logic                 pll_b_locked,
+
   // host
   input  logic                 rst_chip,
   input  logic                 spi_sclk,
@@ -281,6 +285,7 @@ module acq_core
   acq_regs #(.CARRIERS(CARRIERS)) regs (
     .clk                  (clk_dp),
     .rst                  (rst_dp),
+    .rst_chip             (rst_chip),
     .request_write        (request_write),
     .request_read         (request_read),
     .request_address      (request_address),
@@ -319,6 +324,8 @@ module acq_core
     .event_clock_fault    (clock_fault_event),
     .event_epoch_start    (epoch_restart),
     .sdram_dq             (sdram_dq_sync),
+    .pll_a_locked         (pll_a_locked),
+    .pll_b_locked         (pll_b_locked),
     .capture_enable       (capture_enable),
     .capture_carrier      (capture_carrier),
     .replay_start         (replay_start),

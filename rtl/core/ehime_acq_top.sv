@@ -54,11 +54,6 @@ module ehime_acq_top (
   logic [1:0]  core_sdram_ba, core_sdram_dqm;
   logic [15:0] core_sdram_dq_out;
   logic        core_sdram_dq_oe;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        unused_clocks;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign unused_clocks = pll_a_locked ^ pll_b_locked;
 
   acq_io io (
     .adc_clk           (adc_clk),
@@ -147,6 +142,8 @@ module ehime_acq_top (
     .sdram_dq_oe  (core_sdram_dq_oe),
     .sdram_dq_in (sdram_dq_in),
     .rst_chip    (rst_chip),
+    .pll_a_locked (pll_a_locked),
+    .pll_b_locked (pll_b_locked),
     .spi_sclk    (core_spi_sclk),
     .spi_cs_n    (core_spi_cs_n),
     .spi_mosi    (core_spi_mosi),

@@ -13,6 +13,7 @@ module acq_regs
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          rst_chip,
 
   input  logic                          request_write,
   input  logic                          request_read,
@@ -57,6 +58,10 @@ module acq_regs
   input  logic                          event_epoch_start,
   input  logic [15:0]                   sdram_dq,
 
+  // PLL lock, asynchronous
+  input  logic                          pll_a_locked,
+  input  logic                          pll_b_locked,
+
   // SDRAM capture and replay
   output logic                          capture_enable,
   output logic [1:0]                    capture_carrier,
@@ -95,7 +100,7 @@ module acq_regs
   // --------------------------------------------------------------------------
 
   localparam logic [31:0] ID_VALUE      = 32'h4541_4351;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   localparam logic [14:0] ADDR_ID             = 15'h000;
   localparam logic [14:0] ADDR_VERSION        = 15'h001;
@@ -105,6 +110,7 @@ module acq_regs
   localparam logic [14:0] ADDR_EPOCH          = 15'h005;
   localparam logic [14:0] ADDR_COUNT_LO       = 15'h006;
   localparam logic [14:0] ADDR_COUNT_HI       = 15'h007;
+  localparam logic [14:0] ADDR_PLL_LOSS       = 15'h008;
   localparam logic [14:0] ADDR_NUM_CODEWORDS  = 15'h010;
   localparam logic [14:0] ADDR_DUMP_LOG2      = 15'h011;
   localparam logic [14:0] ADDR_BIN_SPACING    = 15'h012;
@@ -173,22 +179,58 @@ module acq_regs
     else if (sample_valid)    count_total <= sample_count + 1'b1;
 
   // --------------------------------------------------------------------------
+  // PLL lock
+  // --------------------------------------------------------------------------
+
+  // Bit 0 is PLL A and bit 1 PLL B. None of these flops takes rst, because a
+  // loss of PLL A resets this domain and the loss must outlast that reset.
+  logic [1:0]    lock_meta;
+  logic [1:0]    lock_sync;
+  logic [1:0]    lock_previous;
+  logic [1:0]    pll_loss;
+  logic [1:0]    pll_loss_clear;
+
+  always_ff @(posedge clk) begin
+    lock_meta <= {pll_b_locked, pll_a_locked};
+    lock_sync <= lock_meta;
+  end
+
+  assign pll_loss_clear = (request_write && request_address == ADDR_PLL_LOSS)
+                          ? request_data[1:0] : 2'b0;
+
+  // rst_chip is released without a synchronizer. A late lock_previous is
+  // harmless while the lock is high, and pll_loss can change at the release
+  // only if a lock falls in that cycle, when either outcome is correct.
+  always_ff @(posedge clk or posedge rst_chip)
+    if (rst_chip) begin
+      lock_previous <= '0;
+      pll_loss      <= '0;
+    end else begin
+      lock_previous <= lock_sync;
+      pll_loss      <= (pll_loss & ~pll_loss_clear) | (lock_previous & ~lock_sync);
+    end
+
+  // --------------------------------------------------------------------------
   // Events
   // --------------------------------------------------------------------------
 
   logic [31:0]   late_previous, drops_previous;
-  logic [3:0]    irq_status;
-  logic [3:0]    irq_events;
-  logic [3:0]    irq_clear;
+  logic [1:0]    pll_loss_seen;
+  logic [5:0]    irq_status;
+  logic [5:0]    irq_events;
+  logic [5:0]    irq_clear;
   logic          irq_enable;
 
-  assign irq_events = {count_link_drops != drops_previous,
+  // pll_loss_seen restarts at 0 with this domain, so a loss still recorded at
+  // the end of a clk_dp reset raises its interrupt again.
+  assign irq_events = {pll_loss & ~pll_loss_seen,
+                       count_link_drops != drops_previous,
                        count_late_decisions != late_previous,
                        event_epoch_start,
                        event_clock_fault};
 
   assign irq_clear = (request_write && request_address == ADDR_IRQ_STATUS)
-                     ? request_data[3:0] : 4'b0;
+                     ? request_data[5:0] : 6'b0;
 
   // The previous values follow the counters through reset, so a counter that
   // is not cleared with this block raises no event at the release.
@@ -196,12 +238,14 @@ module acq_regs
     if (rst) begin
       late_previous  <= count_late_decisions;
       drops_previous <= count_link_drops;
+      pll_loss_seen  <= '0;
       irq_status     <= '0;
       irq            <= 1'b0;
       irq_pending    <= 1'b0;
     end else begin
       late_previous  <= count_late_decisions;
       drops_previous <= count_link_drops;
+      pll_loss_seen  <= pll_loss;
       irq_status     <= (irq_status & ~irq_clear) | irq_events;
       irq            <= irq_enable && |irq_status;
       irq_pending    <= |irq_status;
@@ -366,11 +410,12 @@ module acq_regs
     global_table[ADDR_ID[4:0]]              = ID_VALUE;
     global_table[ADDR_VERSION[4:0]]         = VERSION_VALUE;
     global_table[ADDR_CONTROL[4:0]]         = 32'({irq_enable, link_test});
-    global_table[ADDR_STATUS[4:0]]          = 32'({link_test_active, link_reset, slip, clock_fault});
+    global_table[ADDR_STATUS[4:0]]          = 32'({lock_sync, link_test_active, link_reset, slip, clock_fault});
     global_table[ADDR_IRQ_STATUS[4:0]]      = 32'(irq_status);
     global_table[ADDR_EPOCH[4:0]]           = 32'(epoch);
     global_table[ADDR_COUNT_LO[4:0]]        = count_total[31:0];
     global_table[ADDR_COUNT_HI[4:0]]        = 32'(count_high_latched);
+    global_table[ADDR_PLL_LOSS[4:0]]        = 32'(pll_loss);
     global_table[ADDR_NUM_CODEWORDS[4:0]]   = 32'(num_codewords);
     global_table[ADDR_DUMP_LOG2[4:0]]       = 32'(dump_log2);
     global_table[ADDR_BIN_SPACING[4:0]]     = 32'(bin_spacing);

@@ -46,9 +46,12 @@ package tb_top_pkg;
   localparam int unsigned REG_SDRAM_DQ      = 32'h100;
   localparam int unsigned CARRIER_LOCKS     = 32'h8;
   localparam int unsigned CARRIER_REJECTS   = 32'h9;
-  localparam int unsigned VERSION_VALUE     = 32'h00010000;
+  localparam int unsigned VERSION_VALUE     = 32'h00010001;
   localparam int unsigned IRQ_CLOCK_FAULT   = 32'h1;
   localparam int unsigned IRQ_EPOCH_START   = 32'h2;
+  localparam int unsigned IRQ_PLL_A_LOSS    = 32'h10;
+  localparam int unsigned IRQ_PLL_B_LOSS    = 32'h20;
+  localparam int unsigned REG_PLL_LOSS      = 32'h008;
   localparam int unsigned REG_LINK_DROPS    = 32'h016;
   localparam int unsigned REG_CARRIER       = 32'h020;
 

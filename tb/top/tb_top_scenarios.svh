@@ -5,7 +5,8 @@
   localparam int PLL_A_KHZ = 80000;
   localparam int PLL_B_KHZ = 75000;
 
-  bit scenario_busy;
+  bit       scenario_busy;
+  bit [1:0] pll_losses;
 
   // Polls, because the conditions mix several processes' variables.
   task automatic wait_samples(real fraction);
@@ -17,8 +18,25 @@
     return samples_sent == longint'(adc_words.size()) && !adc_run && words_outstanding() == 0;
   endfunction
 
+  // Every hold is a loss of lock that PLL_LOSS records. A loss of PLL A
+  // clears IRQ_STATUS with clk_dp, and its bit is checked by arm_irq.
   task automatic hold_pll(int khz, bit hold);
     ecp5_sim_pkg::pll_hold_unlocked(khz, hold);
+    if (hold && khz == PLL_A_KHZ)
+      pll_losses[0] = 1'b1;
+    if (hold && khz == PLL_B_KHZ) begin
+      pll_losses[1] = 1'b1;
+      irq_expected |= IRQ_PLL_B_LOSS;
+    end
+  endtask
+
+  task automatic clear_pll_loss(string what);
+    logic [31:0] value;
+    spi_read(REG_PLL_LOSS, value, what);
+    check(value == 32'(pll_losses), $sformatf("PLL_LOSS 0x%08x %s, expected 0x%08x", value, what, pll_losses));
+    spi_write(REG_PLL_LOSS, 32'(pll_losses), what);
+    clear_irq(32'(pll_losses) << 4, what);
+    pll_losses = '0;
   endtask
 
   function automatic void write_bytes(output logic [7:0] tx [], input int unsigned address,
@@ -219,6 +237,7 @@
     while (!end_reset_done && !traffic_over() && $realtime < deadline)
       #(1.0e6);
     check(end_reset_done, "a second decision word came to reset the link after its last byte");
+    clear_pll_loss("after the link resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -334,6 +353,7 @@
     irq_expected |= IRQ_LINK_DROP;
     check(!irq_n, "irq_n low after the link drops");
     clear_irq(IRQ_LINK_DROP, "after the link drop event is cleared");
+    clear_pll_loss("after the link resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -608,6 +628,8 @@
   // irq_n falls again at the next event.
   task automatic arm_irq(string what);
     logic [31:0] value;
+    if (pll_losses != 0)
+      clear_pll_loss(what);
     spi_read(REG_IRQ_STATUS, value, what);
     check((value & ~IRQ_EPOCH_START) == 0, $sformatf("IRQ_STATUS 0x%08x %s", value, what));
     irq_expected = value;

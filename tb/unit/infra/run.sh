@@ -143,6 +143,10 @@ fifo@acq_async_fifo.sv@      rd_binary <= '"'"'0;\n      rd_gray   <= '"'"'0;@  
 adc@acq_adc_input.sv@!restart_due && !read_last;@!restart_due;
 spi@acq_spi.sv@      toggle_seen   <= toggle_sync;@      toggle_seen   <= toggle_seen;
 spi@acq_regs.sv@(irq_status & ~irq_clear) | irq_events@(irq_status | irq_events) & ~irq_clear
+spi@acq_regs.sv@(pll_loss & ~pll_loss_clear) | (lock_previous & ~lock_sync)@(pll_loss | (lock_previous & ~lock_sync)) & ~pll_loss_clear
+spi@acq_regs.sv@    if (rst_chip) begin\n      lock_previous@    if (rst_chip || rst) begin\n      lock_previous
+spi@acq_regs.sv@      pll_loss_seen  <= '"'"'0;@      pll_loss_seen  <= pll_loss;
+spi@acq_regs.sv@{lock_sync, link_test_active@{lock_sync[0], lock_sync[1], link_test_active
 spi@acq_spi.sv@(negedge spi_sclk or posedge spi_cs_n)\n    if (spi_cs_n) begin@(posedge spi_sclk or posedge spi_cs_n)\n    if (spi_cs_n) begin
 link@acq_link.sv@byte_beat.first ? 8'"'"'h00 : crc@crc
 link@acq_link_symbols.sv@      send_slot <= read_slot;@      send_slot <= send_slot;

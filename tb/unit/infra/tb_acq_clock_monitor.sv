@@ -98,6 +98,7 @@ module tb_acq_clock_monitor;
   acq_regs #(.CARRIERS(CARRIERS)) regs (
     .clk                  (clk),
     .rst                  (rst),
+    .rst_chip             (rst),
     .request_write        (request_write),
     .request_read         (request_read),
     .request_address      (request_address),
@@ -135,6 +136,8 @@ module tb_acq_clock_monitor;
     .event_clock_fault    (fault_event),
     .event_epoch_start    (epoch_restart),
     .sdram_dq             ('0),
+    .pll_a_locked         (1'b1),
+    .pll_b_locked         (1'b1),
     .irq                  (irq),
     .irq_pending          (irq_pending)
   );

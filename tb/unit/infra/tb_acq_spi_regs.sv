@@ -40,6 +40,7 @@ module tb_acq_spi_regs;
   logic [7:0]                   epoch = 8'd5;
   logic                         slip = 1'b0, link_reset = 1'b0, link_test_active = 1'b0;
   logic                         event_clock_fault = 1'b0, event_epoch_start = 1'b0;
+  logic                         pll_a_locked = 1'b0, pll_b_locked = 1'b0;
 
   // SDRAM capture and replay, idle
   logic                         capture_enable, replay_start, replay_stop, host_go, host_write;
@@ -271,7 +272,7 @@ module tb_acq_spi_regs;
   task automatic model_defaults;
     expected.delete();
     expected[15'h000] = 32'h4541_4351;
-    expected[15'h001] = 32'h0001_0000;
+    expected[15'h001] = 32'h0001_0001;
     expected[15'h002] = 0;
     expected[15'h004] = 0;
     expected[15'h005] = 32'(epoch);
@@ -350,6 +351,186 @@ module tb_acq_spi_regs;
   endtask
 
   // --------------------------------------------------------------------------
+  // PLL lock
+  // --------------------------------------------------------------------------
+
+  // clk_dp cycles, with the loss input and the clear of PLL_LOSS as each edge
+  // samples them
+  int cycle = 0;
+  int loss_cycle [2];
+  int clear_cycle [2];
+
+  always @(posedge clk) begin
+    cycle++;
+    for (int pll = 0; pll < 2; pll++) begin
+      if (regs.lock_previous[pll] && !regs.lock_sync[pll]) loss_cycle[pll] = cycle;
+      if (regs.pll_loss_clear[pll])                        clear_cycle[pll] = cycle;
+    end
+  end
+
+  task automatic set_lock(input int pll, input logic level);
+    if (pll == 0) pll_a_locked = level;
+    else          pll_b_locked = level;
+  endtask
+
+  // Drops a lock while clk_dp runs and checks the latency of the loss bit and
+  // of its interrupt bit
+  task automatic drop_lock(input int pll, input real length);
+    int start;
+    set_lock(pll, 1'b0);
+    start = cycle;
+    fork
+      #(length) set_lock(pll, 1'b1);
+      begin
+        wait (regs.pll_loss[pll]);
+        if (cycle - start > 4) fail($sformatf("PLL %0d loss bit %0d cycles after LOCK fell", pll, cycle - start));
+        @(posedge clk);
+        #1;
+        if (!regs.irq_status[4 + pll]) fail($sformatf("PLL %0d IRQ bit not set one cycle after the loss bit", pll));
+      end
+    join
+  endtask
+
+  task automatic pll_lock_checks;
+    int coincided, kept, cleared;
+    logic [31:0] value;
+
+    // Levels and a loss of PLL B with the interrupt enabled
+    write_register(15'h002, 32'h2);
+    model_write(15'h002, 32'h2);
+    expect_register(15'h008, 0);
+    set_lock(1, 1'b0);
+    #100;
+    expect_register(15'h003, 32'h10);
+    expect_register(15'h008, 32'h2);
+    expect_register(15'h004, 32'h20);
+    if (!irq) fail("irq not asserted for a PLL B loss");
+    set_lock(1, 1'b1);
+    #100;
+    expect_register(15'h003, 32'h30);
+    expect_register(15'h008, 32'h2);
+    write_register(15'h008, 32'h0);
+    expect_register(15'h008, 32'h2);
+    write_register(15'h008, 32'h2);
+    expect_register(15'h008, 0);
+    write_register(15'h004, 32'h20);
+    #30;
+    if (irq) fail("irq not released after the PLL B loss is cleared");
+
+    // Latency, and losses of two cycles at every phase of the clock
+    for (int trial = 0; trial < 16; trial++) begin
+      #(3.1 * trial);
+      drop_lock(1, 25.5);
+      #100;
+      expect_register(15'h008, 32'h2);
+      write_register(15'h008, 32'h2);
+      write_register(15'h004, 32'h20);
+    end
+    expect_register(15'h008, 0);
+    expect_register(15'h004, 0);
+
+    // Clear while the PLL is still unlocked
+    set_lock(1, 1'b0);
+    #100;
+    write_register(15'h008, 32'h2);
+    expect_register(15'h008, 0);
+    set_lock(1, 1'b1);
+    #100;
+    expect_register(15'h008, 0);
+    write_register(15'h004, 32'h20);
+    expect_register(15'h004, 0);
+
+    // Clear that meets a new loss. The loss must be kept when it reaches the
+    // bit in the clear cycle or later, and cleared only when it came earlier.
+    coincided = 0;
+    kept      = 0;
+    cleared   = 0;
+    for (int trial = 0; trial < 100; trial++) begin
+      loss_cycle[1]  = -1;
+      clear_cycle[1] = -1;
+      fork
+        write_register(15'h008, 32'h2);
+        begin
+          #(1850.0 + 2.5 * trial);
+          set_lock(1, 1'b0);
+        end
+      join
+      #100;
+      read_register(15'h008, value);
+      if (loss_cycle[1] < 0 || clear_cycle[1] < 0)
+        fail($sformatf("clear sweep trial %0d: loss cycle %0d, clear cycle %0d", trial, loss_cycle[1], clear_cycle[1]));
+      else if (value !== (loss_cycle[1] >= clear_cycle[1] ? 32'h2 : 32'h0))
+        fail($sformatf("clear sweep trial %0d: PLL_LOSS %08h with the loss at cycle %0d and the clear at %0d",
+                       trial, value, loss_cycle[1], clear_cycle[1]));
+      if (loss_cycle[1] == clear_cycle[1]) coincided++;
+      if (value == 32'h2) kept++;
+      else                cleared++;
+      set_lock(1, 1'b1);
+      #100;
+      write_register(15'h008, 32'h2);
+      write_register(15'h004, 32'h20);
+    end
+    $display("clear against a new loss: %0d in the same cycle, %0d kept, %0d cleared", coincided, kept, cleared);
+    if (coincided == 0 || cleared == 0) fail("clear sweep missed the same-cycle case or the earlier loss");
+
+    // A loss of PLL A resets clk_dp, here with a loss of PLL B inside it
+    write_register(15'h002, 32'h2);
+    model_write(15'h002, 32'h2);
+    set_lock(0, 1'b0);
+    assert_dp_reset();
+    #100;
+    set_lock(1, 1'b0);
+    read_register(15'h008, value);
+    if (!last_status[0] || value !== 0) fail($sformatf("read during the PLL A loss: status %02h, %08h", last_status, value));
+    set_lock(0, 1'b1);
+    set_lock(1, 1'b1);
+    #100;
+    if (regs.pll_loss !== 2'b11) fail($sformatf("loss bits %b at the end of the clk_dp reset", regs.pll_loss));
+    release_dp_reset();
+    @(posedge clk);
+    #1;
+    if (regs.irq_status[5:4] !== 2'b11) fail("PLL IRQ bits not set in the first cycle after the clk_dp reset");
+    expect_register(15'h008, 32'h3);
+    if (!last_status[1]) fail("read during the PLL A loss not reported");
+    if (!last_status[3]) fail("status IRQ_PENDING not set after the PLL A loss");
+    expect_register(15'h004, 32'h30);
+    expect_register(15'h003, 32'h30);
+    if (irq) fail("irq asserted with IRQ_ENABLE at its default");
+
+    // A clk_dp reset alone raises a loss that is still recorded
+    write_register(15'h004, 32'h30);
+    expect_register(15'h004, 0);
+    assert_dp_reset();
+    #100;
+    release_dp_reset();
+    expect_register(15'h004, 32'h30);
+    write_register(15'h008, 32'h3);
+    write_register(15'h004, 32'h30);
+    assert_dp_reset();
+    #100;
+    release_dp_reset();
+    expect_register(15'h008, 0);
+    expect_register(15'h004, 0);
+
+    // The chip reset clears the loss bits and records no loss inside it
+    drop_lock(1, 30.0);
+    expect_register(15'h008, 32'h2);
+    rst_n = 1'b0;
+    assert_dp_reset();
+    #100;
+    set_lock(1, 1'b0);
+    #100;
+    rst_n = 1'b1;
+    #100;
+    release_dp_reset();
+    expect_register(15'h008, 0);
+    set_lock(1, 1'b1);
+    #100;
+    expect_register(15'h008, 0);
+    expect_register(15'h004, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -363,6 +544,9 @@ module tb_acq_spi_regs;
     rst      = 1'b1;
     #100;
     rst_n    = 1'b1;
+    #100;
+    pll_a_locked = 1'b1;
+    pll_b_locked = 1'b1;
     #100;
     release_dp_reset();
     #50;
@@ -401,6 +585,7 @@ module tb_acq_spi_regs;
 
     write_register(15'h010, 40);       model_write(15'h010, 40);
     write_register(15'h011, 0);        model_write(15'h011, 0);
+    write_register(15'h020, 32'h0);    model_write(15'h020, 32'h0);
     write_register(15'h020, 32'h7);    model_write(15'h020, 32'h7);
     write_register(15'h020, 32'h3);    model_write(15'h020, 32'h3);
     expect_register(15'h010, 36);
@@ -477,11 +662,13 @@ module tb_acq_spi_regs;
     expect_register(15'h004, 0);
     clock_fault = 1'b1;
     slip        = 1'b1;
-    expect_register(15'h003, 32'h3);
+    expect_register(15'h003, 32'h33);
     if (last_status[2] !== 1'b1) fail("status CLOCK_FAULT not set");
     clock_fault = 1'b0;
     slip        = 1'b0;
-    expect_register(15'h003, 0);
+    expect_register(15'h003, 32'h30);
+
+    pll_lock_checks();
 
     // SCLK pulses while another device is selected, ending at the shortest
     // time from a falling edge to chip select

@@ -59,6 +59,7 @@ module tb_replay #(
   acq_regs #(.CARRIERS(CARRIERS)) regs (
     .clk                  (clk_dp),
     .rst                  (rst_dp),
+    .rst_chip             (rst_dp),
     .request_write        (request_write),
     .request_read         (request_read),
     .request_address      (request_address),
@@ -96,6 +97,8 @@ module tb_replay #(
     .event_clock_fault    (1'b0),
     .event_epoch_start    (1'b0),
     .sdram_dq             ('0),
+    .pll_a_locked         (1'b1),
+    .pll_b_locked         (1'b1),
     .capture_enable       (capture_enable),
     .capture_carrier      (capture_carrier),
     .replay_start         (replay_start),
