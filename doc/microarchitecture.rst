@@ -254,6 +254,12 @@ Registers
 turnaround. ``acq_regs`` decodes the register map of the interface document
 and drives every configuration port.
 
+``acq_regs`` also takes the two PLL lock outputs (``pll_a_locked``,
+``pll_b_locked``) unsynchronized from the I/O ring through the core, and the
+sampled reset pin (``rst_chip``), which alone clears PLL_LOSS. The
+synchronizers and the reasons for that reset are given in the Clock and
+Reset Plan (PLLs, Lock).
+
 SDRAM capture and replay
 ========================
 
@@ -444,9 +450,9 @@ the four carriers. Each carrier has its own symbol delay, lock queue, grid
 and loop state (``acq_sym_delay``, ``acq_sym_carrier``). One engine
 (``acq_sym_engine``) derotates every symbol, forms the phase error and
 applies the gear shifts, and one estimator (``acq_sym_estimate``) forms the
-feed-forward phase of every queued lock. The unit uses 52 DP16KD (48 for
-the delays, 2 for its copy of the MIX table, 2 for the header bits of the
-36 code words from ``acq_code_rom``) and 4 MULT18X18D.
+feed-forward phase of every queued lock. The unit uses 54 DP16KD (48 for
+the delays, 2 for the lock store, 2 for its copy of the MIX table, 2 for the
+header bits of the 36 code words from ``acq_code_rom``) and 4 MULT18X18D.
 
 .. table:: Table 13. Symbol path ports (clk_dp)
 
@@ -481,6 +487,17 @@ counted. The queue of each carrier holds 8 locks in distributed RAM, with
 the head lock copied into flops. Its read and write counts run modulo 16
 and a flush moves the read count to the write count, so an estimate that
 returns for a lock that has left is recognised by its count and dropped.
+
+The estimator takes the first count and omega of a lock from the lock store
+(32 x 72 bits, entry {carrier, slot}), which one write port fills as locks
+are queued, since locks reach one carrier at a time. The estimator claims a
+lock and presents its entry's address in the same cycle, and takes the read
+one cycle later. The block RAM has no defined read when a write reaches the
+same entry in that cycle, so the address match and the written data are
+registered beside it and replace the read in the next cycle. A simulation
+assertion compares every claimed read with a shadow copy of the store, and a
+second one checks that a claim which met a write comes back as an estimate
+that its carrier drops.
 
 Each leaving sample is compared with the head lock in one cycle and acted
 on in the next. A head lock older than the sample is popped and counted,

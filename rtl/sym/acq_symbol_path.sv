@@ -224,30 +224,63 @@ module acq_symbol_path
 
   // The estimate reads the first count and omega of its job here rather than
   // from the queue of the carrier. Locks reach one carrier at a time, so one
-  // write port serves all four. A read meets a write to the same entry only
-  // when a full queue pops the unclaimed head, and that estimate is dropped.
+  // write port serves all four.
   (* ram_style = "block", no_rw_check *)
   logic [COUNT_BITS+23:0] lock_store [4 * PENDING_LOCKS];
 
+  logic                   store_write;
+  logic [4:0]             store_address;
+  logic [COUNT_BITS+23:0] store_data;
+  logic                   store_collide;
+  logic [COUNT_BITS+23:0] store_read;
+  logic                   forward_valid;
+  logic [COUNT_BITS+23:0] forward_data;
+
+  assign store_write   = |store_valid;
+  assign store_address = {lock_carrier, store_slot[lock_carrier]};
+  assign store_data    = {lock_tag_first, lock_omega};
+  assign store_collide = store_write && store_address == job_address;
+
+  // A read meets a write to the same entry when a full queue pops its
+  // unclaimed head as a lock arrives. The block RAM gives no defined value
+  // then, so the written data is registered beside it and replaces the read.
   always_ff @(posedge clk) begin
-    if (|store_valid)
-      lock_store[{lock_carrier, store_slot[lock_carrier]}] <= {lock_tag_first, lock_omega};
-    {job_tag_first, job_omega} <= lock_store[job_address];
+    if (store_write)
+      lock_store[store_address] <= store_data;
+    store_read    <= lock_store[job_address];
+    forward_valid <= store_collide;
+    forward_data  <= store_data;
   end
 
+  assign {job_tag_first, job_omega} = forward_valid ? forward_data : store_read;
+
 `ifndef SYNTHESIS
-  // The estimate keeps the read of its claim cycle only. A claimed read that
-  // met a write must come back as an estimate its carrier drops, which holds
-  // while at most 8 locks reach that carrier from the claim to the estimate.
-  logic        store_collide;
-  logic        estimate_collide;
-  logic [31:0] estimate_accepts;
-  int unsigned store_collisions = 0;
-  int unsigned claim_collisions = 0;
-  int unsigned accepts_most     = 0;
+  // Lock store checks
+  logic [COUNT_BITS+23:0] store_shadow [4 * PENDING_LOCKS];
+  logic [COUNT_BITS+23:0] claim_expected;
+  logic                   claim_check;
+  logic                   estimate_collide;
+  logic [31:0]            estimate_accepts;
+  int unsigned            store_collisions = 0;
+  int unsigned            claim_collisions = 0;
+  int unsigned            accepts_most     = 0;
 
-  assign store_collide = |store_valid && {lock_carrier, store_slot[lock_carrier]} == job_address;
+  // Every claim must read the entry's latest write, a write in the claim
+  // cycle included.
+  always_ff @(posedge clk) begin
+    if (store_write)
+      store_shadow[store_address] <= store_data;
+    claim_check    <= !rst && |job_claim;
+    claim_expected <= store_collide ? store_data : store_shadow[job_address];
+    if (claim_check)
+      assert ({job_tag_first, job_omega} == claim_expected)
+        else $error("estimate %0d read %h from the lock store, the entry's latest write is %h",
+                    estimate_number, {job_tag_first, job_omega}, claim_expected);
+  end
 
+  // A claim that met a write belongs to the head just popped, so its
+  // estimate must come back to a carrier that drops it. That holds while at
+  // most 8 locks reach the carrier from the claim to the estimate.
   always_ff @(posedge clk) begin
     if (rst) begin
       estimate_collide <= 1'b0;
