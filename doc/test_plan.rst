@@ -847,6 +847,20 @@ The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the
 tree.
 
+The SPI register testbench of the infrastructure unit drops each PLL lock
+and checks STATUS, PLL_LOSS and IRQ_STATUS against the Interface document
+(Registers, PLL lock). It measures the cycles from the fall of LOCK to the
+loss bit and to its interrupt bit, drops the lock for two clk_dp cycles at
+16 phases of the clock, clears the bit while the PLL is still unlocked, and
+sweeps 100 clears against a new loss in 2.5 ns steps. The sweep must contain
+a clear and a loss in the same cycle, which must keep the bit, and a loss
+before the clear. It also drops the lock of PLL A with clk_dp held in reset
+and a loss of PLL B inside that reset, and a lock during the chip reset.
+Four planted faults in the unit's ``run.sh`` each make it fail: the clear
+winning over a loss in the same cycle, PLL_LOSS cleared by rst_dp, the
+interrupt copy of PLL_LOSS kept through a clk_dp reset, and the two lock
+bits of STATUS swapped.
+
 SDRAM capture and replay
 ========================
 
