@@ -832,6 +832,8 @@ fail.
    packets after the release
    irq_n for LINK_DROP             LINK_DROP event not expected, before the run
                                    expected it (link-resets)
+   PLL_LOSS after the PLL holds    losses of PLL B not recorded by the register file
+                                   (reset-link)
    first symbol packet after a     new-epoch word count one high at the reset
    clk_dp reset                    (reset-dp)
    access after that packet        LINK_DROPS read one high (reset-dp)
@@ -841,7 +843,8 @@ fail.
 
 The rows from the packet grid on were shown on the whole design, each with
 the bad input planted in a copy of the testbench, except the cut-first row,
-which fails on the unaltered RTL.
+which fails on the unaltered RTL, and the PLL_LOSS row, planted in a copy of
+the RTL.
 
 The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the

@@ -168,3 +168,30 @@ of the whole image.
 Both still meet their target on both seeds. Out of context the copies have
 nothing to be placed near, so these runs show only that the units did not
 lose their margin; the gain is expected in the whole image.
+
+## Lock store forwarding
+
+A lock written to the lock store in the cycle that the estimator claims the
+same entry gave no defined block RAM read. The symbol path now registers
+the address match and the written data beside the block RAM and selects
+them for that read, which adds a 2:1 select of 72 bits after the RAM
+output. The unit was placed and routed with `make ooc-symbol-path` on the
+RTL of 2835a82, and the RTL of c9f10c5 was run again with `flow/ooc.sh
+acq_symbol_path <folder> clk=107` for the comparison, both on a machine
+with a load average of about 30.
+
+| RTL | LUT4 | FF | DP16KD | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| c9f10c5, before | 7,187 | 6,506 | 54 | 4 | 122.56 MHz | 128.97 MHz |
+| 2835a82, forwarding | 7,420 | 6,549 | 54 | 4 | 136.93 MHz | 129.57 MHz |
+
+The worst path is the same loop path on both commits and both seeds, and
+the select is not on it:
+
+    c9f10c5     seed 1  8.16 ns (routing 5.34)  carrier offset -> loop_update
+    2835a82     seed 1  7.30 ns (routing 4.63)  carrier offset -> loop_update
+    2835a82     seed 2  7.72 ns (routing 5.04)  carrier offset -> loop_update
+
+The gain on seed 1 is placement noise, not an effect of the change. The
+slack of the paths through the new select was not extracted, and the unit
+was not placed with the rest of the image.
