@@ -838,6 +838,8 @@ fail.
    packets after the release
    irq_n for LINK_DROP             LINK_DROP event not expected, before the run
                                    expected it (link-resets)
+   PLL_LOSS after the PLL holds    losses of PLL B not recorded by the register file
+                                   (reset-link)
    first symbol packet after a     new-epoch word count one high at the reset
    clk_dp reset                    (reset-dp)
    access after that packet        LINK_DROPS read one high (reset-dp)
@@ -847,11 +849,26 @@ fail.
 
 The rows from the packet grid on were shown on the whole design, each with
 the bad input planted in a copy of the testbench, except the cut-first row,
-which fails on the unaltered RTL.
+which fails on the unaltered RTL, and the PLL_LOSS row, planted in a copy of
+the RTL.
 
 The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the
 tree.
+
+The SPI register testbench of the infrastructure unit drops each PLL lock
+and checks STATUS, PLL_LOSS and IRQ_STATUS against the Interface document
+(Registers, PLL lock). It measures the cycles from the fall of LOCK to the
+loss bit and to its interrupt bit, drops the lock for two clk_dp cycles at
+16 phases of the clock, clears the bit while the PLL is still unlocked, and
+sweeps 100 clears against a new loss in 2.5 ns steps. The sweep must contain
+a clear and a loss in the same cycle, which must keep the bit, and a loss
+before the clear. It also drops the lock of PLL A with clk_dp held in reset
+and a loss of PLL B inside that reset, and a lock during the chip reset.
+Four planted faults in the unit's ``run.sh`` each make it fail: the clear
+winning over a loss in the same cycle, PLL_LOSS cleared by rst_dp, the
+interrupt copy of PLL_LOSS kept through a clk_dp reset, and the two lock
+bits of STATUS swapped.
 
 SDRAM capture and replay
 ========================
