@@ -286,6 +286,7 @@ bounded in the routed delays.
    clk_dp        spi_sclk           reset and drop flags      built       two flops in spi_sclk, settled before the status bits are shifted out
    PLL locks     clk_dp             lock status, PLL_LOSS     built       two flops and a previous-value flop per lock in the register unit, none of them reset by rst_dp (Section 2.3)
    clk_ref       clk_dp             rst_chip                  built       asynchronous clear of the SPI acknowledge and of PLL_LOSS, released without a synchronizer (Section 2.3)
+   clk_ref       spi_sclk           rst_chip                  built       asynchronous clear of the request toggle and the open-transaction flag, released while spi_sclk is stopped because spi_cs_n is held high
    ============  =================  ========================  ==========  ==========================================================================================================
 
 Each asynchronous FIFO is reset as one unit (Section 3). Multi-bit values
