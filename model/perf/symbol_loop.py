@@ -29,6 +29,8 @@ SETTLE_FRAMES = 8                       # frames after a re-initialisation befor
 BIN_SYMBOLS = 1024
 BINS = 16
 PLAIN_CODES = [code for code in range(params.CODE_WORDS) if not signal.has_pilots(code)]
+RMS_MARGIN = 1.10                       # rise allowed to an RMS figure at a higher Es/N0
+INJECTED_TRACKING = (18, 4)             # --inject gain, tracking gear above +15 dB
 
 
 def ppm_omega(rate, ppm=CLOCK_PPM, edge=EDGE_HZ):
@@ -148,18 +150,18 @@ def degrees(mean_square):
 
 def steady_job(args):
     """Frames of one carrier handed over with the true frequency."""
-    seed, codes, esn0_db = args
-    carrier, result, error = run_carrier(seed, codes, esn0_db, 0)
+    seed, codes, esn0_db, tracking = args
+    carrier, result, error = run_carrier(seed, codes, esn0_db, 0, tracking=tracking)
     return frame_figures(result, error)
 
 
 def pull_in_job(args):
     """Acquisition with the largest handed-over frequency error of the rate."""
-    seed, code, esn0_db, sign, rate = args
+    seed, code, esn0_db, sign, rate, tracking = args
     rng = np.random.default_rng(seed)
     handover = sign * worst_handover(rate)
     carrier, result, error = run_carrier(seed, [code, int(rng.choice(PLAIN_CODES))], esn0_db,
-                                         handover, rate=rate)
+                                         handover, rate=rate, tracking=tracking)
     symbols = result.symbols
     frequency = symbols.frequency / 2.0 ** params.PHASE_FRACTION
     true_omega = carrier.frequency_error * (1 << params.FREQ_BITS)
@@ -256,15 +258,37 @@ def summary(steady, pulls, settle_frames=SETTLE_FRAMES):
     return out
 
 
+def degradations(figures, points):
+    """Figures that are worse at an Es/N0 than at the next lower one."""
+    found = []
+    keys = ["%+g dB" % esn0_db for esn0_db in sorted(points)]
+    for lower, higher in zip(keys, keys[1:]):
+        low, high = figures[lower], figures[higher]
+        checks = [("%s steady_rms_deg" % name, low[name]["steady_rms_deg"], high[name]["steady_rms_deg"],
+                   RMS_MARGIN) for name in ("pilots", "plain")]
+        checks += [("tracking_slips", low["tracking_slips"], high["tracking_slips"], 1.0),
+                   ("pull_in slips", low["pull_in"]["slips"], high["pull_in"]["slips"], 1.0),
+                   ("pull_in not_settled", low["pull_in"]["not_settled"], high["pull_in"]["not_settled"], 1.0)]
+        for name, before, after, margin in checks:
+            if before is None or after is None:
+                found.append("%s missing at %s or %s" % (name, lower, higher))
+            elif after > before * margin:
+                found.append("%s rises from %s at %s to %s at %s" % (name, round(before, 2), lower,
+                                                                      round(after, 2), higher))
+    return found
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Phase-tracking loop figures")
     parser.add_argument("--jobs", type=int, default=6)
-    parser.add_argument("--esn0", type=float, nargs="+", default=[-10.0, 15.0])
+    parser.add_argument("--esn0", type=float, nargs="+", default=[-10.0, 15.0, 20.0])
     parser.add_argument("--steady-runs", type=int, default=24)
     parser.add_argument("--frames", type=int, default=24)
     parser.add_argument("--pull-runs", type=int, default=120)
     parser.add_argument("--headers", type=int, default=10000)
     parser.add_argument("--out", default=None)
+    parser.add_argument("--inject", choices=["gain"], default=None,
+                        help="planted fault that the degradation check must catch")
     args = parser.parse_args(argv)
     started = time.time()
     rng = np.random.default_rng(7)
@@ -272,15 +296,20 @@ def main(argv=None):
                "gears": {"acquisition": derotator.ACQUISITION, "pilots": derotator.ACQUISITION_PILOTS,
                          "tracking": derotator.TRACKING}}
     runs = {}
+
+    # Every Es/N0 runs the same carriers and MODCODs, so that the points compare frame for frame.
+    steady_draws = []
+    for run in range(args.steady_runs):
+        codes = [int(code) for code in rng.choice(PILOT_CODES if run % 2 == 0 else PLAIN_CODES, args.frames)]
+        steady_draws.append((1000 + run, codes))
+    pull_draws = [(5000 + run, int(rng.choice(PILOT_CODES if run % 2 == 0 else PLAIN_CODES)),
+                   1 if run % 4 < 2 else -1, run % 3) for run in range(args.pull_runs)]
+
     with multiprocessing.Pool(args.jobs) as pool:
         for esn0_db in args.esn0:
-            steady_args = []
-            for run in range(args.steady_runs):
-                codes = [int(code) for code in rng.choice(PILOT_CODES if run % 2 == 0 else PLAIN_CODES,
-                                                          args.frames)]
-                steady_args.append((1000 + run, codes, esn0_db))
-            pull_args = [(5000 + run, int(rng.choice(PILOT_CODES if run % 2 == 0 else PLAIN_CODES)),
-                          esn0_db, 1 if run % 4 < 2 else -1, run % 3) for run in range(args.pull_runs)]
+            tracking = INJECTED_TRACKING if args.inject == "gain" and esn0_db > 15.0 else None
+            steady_args = [(seed, codes, esn0_db, tracking) for seed, codes in steady_draws]
+            pull_args = [(seed, code, esn0_db, sign, rate, tracking) for seed, code, sign, rate in pull_draws]
             steady = pool.map(steady_job, steady_args)
             pulls = pool.map(pull_in_job, pull_args)
             figures["%+g dB" % esn0_db] = summary(steady, pulls)
@@ -295,6 +324,8 @@ def main(argv=None):
                               "start_off": sum(h[1] for h in hangs),
                               "definition": "phase error above 0.5 rad at header symbol 1023, "
                                             "carrier phase pi - 0.01, handover error 2,384"}
+    figures["inject"] = args.inject
+    figures["degradations"] = degradations(figures, args.esn0)
     figures["seconds"] = round(time.time() - started, 1)
     text = json.dumps(figures, indent=1)
     print(text)
@@ -305,6 +336,10 @@ def main(argv=None):
         with open(os.path.join(args.out, "symbol_loop_runs.json"), "w") as handle:
             json.dump(runs, handle)
             handle.write("\n")
+    for item in figures["degradations"]:
+        print("DEGRADED: %s" % item)
+    if figures["degradations"]:
+        raise SystemExit("symbol loop worse at a higher Es/N0 in %d figures" % len(figures["degradations"]))
 
 
 if __name__ == "__main__":
