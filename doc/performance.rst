@@ -354,6 +354,8 @@ omega equal to the true frequency error plus a chosen handover error, and
 every lock after the first is protected. Timing, clock offset, carrier phase
 and frequency error are drawn as in Table 2. The residual phase error of a
 symbol is the true carrier phase at its sample less the phi applied to it.
+Every Es/N0 runs the same carriers, MODCODs and seeds, so the columns of the
+tables below differ only in the noise.
 
 The largest handover error is half a bin spacing (2,048) plus the carrier
 offset that a 5 ppm error of the ADC clock gives to a carrier at the band
@@ -361,7 +363,9 @@ edge (20 MHz x 5e-6 = 100 Hz). In omega units that is 100 Hz / Rs x 2^24:
 336 at 5 Msym/s, 672 at 2.5 Msym/s and 1,343 at 1.25 Msym/s, so the
 handover errors are 2,384, 2,720 and 3,391.
 
-.. table:: Table 9. Loop runs per Es/N0
+The runs below are made at -10, +15 and +20 dB.
+
+.. table:: Table 10. Loop runs per Es/N0
 
    ========================  ==================================================
    Run                       Content
@@ -371,12 +375,15 @@ handover errors are 2,384, 2,720 and 3,391.
    Worst handover            120 acquisitions, handover error of +- the largest
                              value at each rate, one frame measured
    Hang-up                   10,000 headers at symbol level, carrier phase
-                             pi - 0.01, handover error +-2,384, -10 dB
+                             pi - 0.01, handover error +-2,384, -10 dB only
    ========================  ==================================================
 
 A frame counts as steady state from the eighth frame after a
 re-initialisation. A slip is a change of the unwrapped phase error by a
-whole turn within a frame.
+whole turn within a frame. The run fails when, from one Es/N0 to the next
+higher one, the steady-state RMS error of pilot or plain frames rises by
+more than 10 %, or the count of tracking slips, acquisition-frame slips or
+headers not settled rises.
 
 Loop results
 ------------
@@ -384,24 +391,24 @@ Loop results
 The payload phase error, RMS over the payload symbols of the frames named,
 was the following.
 
-.. table:: Table 10. Payload phase error RMS, degrees
+.. table:: Table 11. Payload phase error RMS, degrees
 
-   ===================================  =========  =========  =========  =========
-   Frames                               -10 dB     -10 dB     +15 dB     +15 dB
-                                        pilots     plain      pilots     plain
-   ===================================  =========  =========  =========  =========
-   First frame, handover error 0        42.5       43.7       2.3        9.3
-   First frame, largest handover        40.2       68.7       6.0        25.3
-   Steady state                         6.5        7.0        0.8        1.4
-   Worst steady-state frame             22.9       21.6       2.1        4.5
-   ===================================  =========  =========  =========  =========
+   ===============================  =======  =======  =======  =======  =======  =======
+   Frames                           -10 dB   -10 dB   +15 dB   +15 dB   +20 dB   +20 dB
+                                    pilots   plain    pilots   plain    pilots   plain
+   ===============================  =======  =======  =======  =======  =======  =======
+   First frame, handover error 0    42.5     43.7     1.7      10.6     1.3      8.7
+   First frame, largest handover    40.2     68.7     5.6      28.1     5.3      26.8
+   Steady state                     6.5      7.0      0.8      1.4      0.6      1.3
+   Worst steady-state frame         22.9     21.6     2.6      5.5      2.0      5.2
+   ===============================  =======  =======  =======  =======  =======  =======
 
 The first-frame rows hold 12 and 60 frames per column, the steady-state rows
 192 frames. In steady state the error of plain frames grows along the
 payload and that of pilot frames stays flat, as the next table shows by
 1,024-symbol stretch of the payload (every second stretch shown).
 
-.. table:: Table 11. Phase error RMS at -10 dB by payload symbol, degrees
+.. table:: Table 12. Phase error RMS at -10 dB by payload symbol, degrees
 
    ==============================  =====  =====  =====  =====  =====  =====  =====  =====
    Stretch start (x 1,024)         0      2      4      6      8      10     12     14
@@ -413,39 +420,86 @@ payload and that of pilot frames stays flat, as the next table shows by
 
 The figures of the acquisition header and of the hang-up run were these.
 
-.. table:: Table 12. Pull-in and hang-up
+.. table:: Table 13. Pull-in and hang-up
 
-   ==============================================  ================  ================
-   Figure                                          -10 dB            +15 dB
-   ==============================================  ================  ================
-   Phase error at symbols 896-1,023, RMS           9.2 deg           1.3 deg
-   Frequency error after the header, RMS           802               286
-   Header ending more than 20 deg off (64-symbol   5 of 120          0 of 120
+   ==============================================  ===============  ===============  ===============
+   Figure                                          -10 dB           +15 dB           +20 dB
+   ==============================================  ===============  ===============  ===============
+   Phase error at symbols 896-1,023, RMS           9.2 deg          1.4 deg          1.3 deg
+   Frequency error after the header, RMS           802              280              274
+   Header ending more than 20 deg off (64-symbol   5 of 120         0 of 120         0 of 120
    mean)
-   Symbol from which the 64-symbol mean stays      192 / 846         63 / 63
+   Symbol from which the 64-symbol mean stays      192 / 846        63 / 63          63 / 63
    within 20 deg, median / max
-   Slips in the acquisition frame                  15 (in 120)       0
-   Slips in tracking frames                        9 in 4.73 M sym   0 in 4.84 M sym
+   Slips in the acquisition frame                  15 (in 120)      0                0
+   Slips in tracking frames                        9 in 4.73 M sym  0 in 4.73 M sym  0 in 4.73 M sym
    Hang-up, more than 0.5 rad off at symbol 1,023  7 of 10,000
    Feed-forward start more than 0.5 rad off        900 of 10,000
-   ==============================================  ================  ================
+   ==============================================  ===============  ===============  ===============
 
 The frequency left after the acquisition header is the main limit of the
 first frame. At -10 dB it is 1.3 times the Cramer-Rao bound of 631 omega
-units for 1,024 symbols, and at +15 dB it is the slow integral path, which
-removes about 90 % of the handover error within the header. The pilots then
-pull the phase back every 1,512 symbols. A plain frame cannot, so its first
-frame at -10 dB is close to a random phase after 6,000 payload symbols. All
-9 tracking slips at -10 dB came from one carrier, in the frame after an
-acquisition whose frequency error was large. The hang-up run shows that the
-feed-forward start removes the hang-up at pi: the 7 headers still off at
-symbol 1,023 started far off by noise.
+units for 1,024 symbols. At +15 and +20 dB it is set by the slow integral
+path, which removes about 90 % of the handover error within the header,
+and not by the noise. The pilots then pull the phase back every 1,512
+symbols. A plain frame cannot, so its first frame at -10 dB is close to a
+random phase after 6,000 payload symbols. All 9 tracking slips at -10 dB
+came from one carrier, in the frame after an acquisition whose frequency
+error was large. The hang-up run shows that the feed-forward start removes
+the hang-up at pi: the 7 headers still off at symbol 1,023 started far off
+by noise.
 
 The shifts are fixed, so every loop gain scales with the detector gain,
-3.3 times from -10 dB to +15 dB and 2 times for a 4 times larger
-AGC_TARGET. The loop was not run at other AGC_TARGET values, with phase
-noise or with locks from the search.
+3.3 times from -10 dB to +15 dB, 1 % more from +15 to +20 dB, and 2 times
+for a 4 times larger AGC_TARGET. The AGC holds the total power, so the
+signal amplitude goes as sqrt(rho / (1 + rho)) and hardly changes above
++15 dB.
 
-``cd model && python3 -m perf.symbol_loop --jobs 6 --out <folder>`` runs these
-figures in about 3 min on six processes, and ``make model-perf`` runs it
-after the acquisition campaign.
+Timing floor
+------------
+
+From +15 to +20 dB the noise falls by 5 dB, which alone would lower the
+steady-state error by 44 %. Pilot frames gained 22 % and plain frames 9 %.
+Above +15 dB the error is set by the offset of the on-time sample from the
+symbol centre, which the nearest-sample lock leaves within +-0.25 symbol
+and the clock offset moves across that range between grid moves. The next
+table gives the steady-state error of 12 carriers of 16 frames (48 frames
+per column) at fixed draws, with the timing and clock offsets drawn or set.
+
+.. table:: Table 14. Steady-state phase error RMS against timing, degrees
+
+   ======  ===========  ============  ======  ======  ==================
+   Es/N0   Timing       Clock offset  Pilots  Plain   Worst plain frame
+   ======  ===========  ============  ======  ======  ==================
+   +15 dB  drawn        drawn         0.89    1.83    7.03
+   +20 dB  drawn        drawn         0.69    1.69    6.48
+   +60 dB  drawn        drawn         0.56    1.60    5.77
+   +15 dB  0            0             0.64    0.62    1.52
+   +20 dB  0            0             0.36    0.35    0.84
+   +60 dB  0            0             0.02    0.04    0.14
+   +60 dB  0.05 symbol  0             0.24    0.52    1.47
+   +60 dB  0.25 symbol  0             1.19    2.55    7.31
+   +60 dB  0            drawn         0.78    1.79    6.25
+   ======  ===========  ============  ======  ======  ==================
+
+The floor grows in proportion to the timing offset. The cause is thought to
+be intersymbol interference on the pi/2-BPSK header. Off the symbol centre
+each neighbouring symbol adds a term turned by 90 deg, whose sum depends on
+the fixed header bits, and the detector reads it as a phase error. A plain
+frame keeps the bias left at the end of its header over the whole payload.
+Pilot blocks of +1 carry no such term through the real pulse and pull the
+phase back, so the error of pilot frames at +20 dB falls from 0.9 deg after
+the header to 0.4 deg at the end of the payload. This was not isolated
+further, for example with a header of constant symbols. The floor stays
+below 1.3 deg RMS in steady state, and fine timing is left to the decoder,
+so the loop is unchanged.
+
+The loop was not run at other AGC_TARGET values, with phase noise or with
+locks from the search.
+
+``cd model && python3 -m perf.symbol_loop --jobs 6 --out <folder>`` runs
+Tables 11 to 13 in about 5 min on six processes and exits with an error when
+a figure gets worse at a higher Es/N0. ``--inject gain`` plants a tracking
+gear of (18, 4) above +15 dB, which the check must catch. ``make
+model-perf`` runs it after the acquisition campaign. ``python3 -m
+perf.loop_floor --jobs 6`` gives Table 14 in about 2 min.
