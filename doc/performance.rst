@@ -77,12 +77,8 @@ Clopper-Pearson bounds at 95 %.
 Results
 =======
 
-The campaign ran at the defaults of Table 1 with the counts below. The
-cold-start, reacquisition and 120,000-carrier-ms noise figures come from the
-full campaign before the floor and line tests of the decision. With the
-tests, the -10 dB frames and 12,000 carrier-ms of noise were run again and
-gave the frame counts below and no lock in 3,152 noise windows (bound
-9.5e-4), and the +20 dB row is from that run.
+The campaign ran at the defaults of Table 1, with the SOF threshold applied
+as ``rnd(A^2 * eta, 20)``, and gave the counts below.
 
 .. table:: Table 3. Acquisition targets
 
@@ -93,8 +89,8 @@ gave the frame counts below and no lock in 3,152 noise windows (bound
    Same, 5 Msym/s                        99.95 %         8,060 of 8,064       >= 99.89 %
    Same, 2.5 Msym/s                      100 %           1,008 of 1,008       >= 99.70 %
    Same, 1.25 Msym/s                     99.90 %         1,007 of 1,008       >= 99.53 %
-   False locks per noise-only window     0               0 of 30,368          <= 9.9e-5
-   Locks per payload window, +20 dB      0               0 of 5,229           <= 5.7e-4
+   False locks per noise-only window     0               0 of 32,744          <= 9.2e-5
+   Locks per payload window, +20 dB      0               0 of 5,543           <= 5.4e-4
    True position among the candidates    100 %           2,800 of 2,800       >= 99.89 %
    Cold-start first frame correct        99.89 %         2,797 of 2,800       >= 99.72 %
    Carriers reacquired within 50 ms      100 %           1,600 of 1,600       >= 99.81 %
@@ -105,15 +101,15 @@ The frame counts include the first frame of every stream (588 cold starts).
 The candidate figure is the rate of SOF peaks at the threshold on one
 carrier, and Section 6 gives the limit that it must meet.
 
-The eight failures among all 12,880 scored headers have three causes. Four
+The eight failures among all 12,880 scored headers have two causes. Four
 were second locks of an SOF sidelobe window one segment (32 symbols) from
 the header, whose SOF metric was 0.26 to 0.31 of the header's, so the
-overlap rule kept it. Three headers fell below HDR_THRESHOLD (19,834 to
-21,242), one of them at 1.25 Msym/s with a frequency residual of 6.1 bin
-spacings. One header's SOF level was 1,028, below the threshold of the
-earlier arithmetic (Section 4). No window at a header chose a wrong code
-word, and the smallest margin of the true code word over the best wrong
-one was 1,929.
+overlap rule kept it. Four headers fell below HDR_THRESHOLD (19,834 to
+21,196), one of them at 1.25 Msym/s with a frequency residual of 6.3 bin
+spacings. One of these has an SOF level of 1,028, which opened no window
+under the earlier arithmetic and now opens one whose metric is 20,056. No
+window at a header chose a wrong code word, and the smallest margin of the
+true code word over the best wrong one was 1,926.
 
 SOF Threshold
 =============
@@ -140,10 +136,10 @@ headers below each level (14,080 headers).
 
 The threshold is applied as ``rnd(A^2 * eta, 20)`` (Specification,
 Threshold and peak), so a register value acts on the scale of this table.
-The campaign of Table 3 ran with the earlier arithmetic,
-``rnd(A * eta, 20) * A``, which resolved the register in steps of about 256
-near A = 4,096, where 1000 acted as 1024. It has not been run again with the
-new one.
+The earlier arithmetic, ``rnd(A * eta, 20) * A``, resolved the register in
+steps of 2^20 / A, so 1000 acted as 857 to 1143 over the range of A. With
+the new one the false candidates on noise rose from 0.275 to 0.296 per ms,
+as this table predicts for 1000.
 
 Header Test
 ===========
@@ -245,7 +241,7 @@ because their noise peaks per ms fall with the channel rate faster than the
 hold time grows. A higher noise floor within the ADC band does not change r,
 because the SOF metric is normalized by the input power.
 
-The runs confirm the model. On noise, four buffers were busy 0.07 % of the
+The runs confirm the model. On noise, four buffers were busy 0.09 % of the
 time and five never. In the -10 dB streams, five were busy 0.02 % of the
 time and six never, 51 of 10,080 headers met the doubled threshold, and no
 header was lost to the pool.
@@ -314,9 +310,9 @@ every payload window at +3 dB to +20 dB whose metric reached 18,000 had
 C >= 0.71 E. Headers with 2 C >= E had metrics of 245,000 or more (+3 dB),
 eleven times the threshold, so the fourfold threshold costs them nothing.
 
-The candidate rate at +20 dB is 14.8 per ms, fifty times the rate on noise,
+The candidate rate at +20 dB is 12.7 per ms, forty times the rate on noise,
 because pi/2-BPSK payload passes the SOF threshold often. In the 2,400
-frames 10,527 candidates found no buffer, and no header was lost.
+frames 10,564 candidates found no buffer, and no header was lost.
 
 Limitations
 ===========
