@@ -556,6 +556,7 @@ module tb_top;
 
   `include "tb_top_symbols.svh"
   `include "tb_top_sdram.svh"
+  `include "tb_top_race.svh"
 
   function automatic int length_of(logic [7:0] kind);
     if (kind[7:4] == 4'hD && kind[3:2] == 2'b00) return DECISION_BYTES;
@@ -945,11 +946,12 @@ module tb_top;
     cut_end       = -1.0;
     words_close   = -1.0;
     worst_latency = 0.0;
-    link_epoch      = 0;
-    after_epoch     = -1;
-    status_sequence = 0;
-    current_epoch   = 0;
-    irq_expected    = 0;
+    link_epoch        = 0;
+    after_epoch       = -1;
+    status_sequence   = 0;
+    current_epoch     = 0;
+    irq_expected      = 0;
+    pll_loss_expected = 0;
     expect_status(FLAG_EPOCH, 0, 0, 0);
 
     // Power-up. The pins start from the opposite level so that the first
@@ -1025,6 +1027,9 @@ module tb_top;
                       words_received[carrier]));
     spi_read(REG_LATE, value, "at the end");
     check(value == 0, $sformatf("LATE_DECISIONS %0d", value));
+    check(race_verdicts > 0 && race_late == 0 && race_owed.size() == 0,
+          $sformatf("%0d release verdicts, %0d late, %0d decision words still owed", race_verdicts, race_late,
+                    race_owed.size()));
     spi_read(REG_LINK_DROPS, value, "at the end");
     check(value == symbol_drops_seen(),
           $sformatf("LINK_DROPS %0d, %0d symbol packets missing at the far end", value, symbol_drops_seen()));
@@ -1039,6 +1044,10 @@ module tb_top;
     spi_read(REG_STATUS, value, "at the end");
     check((value & (STATUS_CLOCK_FAULT | STATUS_SLIP)) == STATUS_CLOCK_FAULT,
           $sformatf("STATUS 0x%08x shows the clock fault of the stopped clock and no slip", value));
+    check((value & (STATUS_PLL_A_LOCKED | STATUS_PLL_B_LOCKED)) == (STATUS_PLL_A_LOCKED | STATUS_PLL_B_LOCKED),
+          $sformatf("STATUS 0x%08x shows both PLLs locked at the end", value));
+    spi_read(REG_PLL_LOSS, value, "at the end");
+    check(value == pll_loss_expected, $sformatf("PLL_LOSS 0x%08x at the end, expected 0x%08x", value, pll_loss_expected));
     spi_read(REG_EPOCH, value, "at the end");
     check(int'(value) == current_epoch, $sformatf("EPOCH %0d, expected %0d", value, current_epoch));
     spi_read(REG_COUNT_LO, value, "at the end");

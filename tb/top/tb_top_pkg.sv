@@ -38,6 +38,7 @@ package tb_top_pkg;
   localparam int unsigned REG_EPOCH         = 32'h005;
   localparam int unsigned REG_COUNT_LO      = 32'h006;
   localparam int unsigned REG_COUNT_HI      = 32'h007;
+  localparam int unsigned REG_PLL_LOSS      = 32'h008;
   localparam int unsigned REG_NUM_CODEWORDS = 32'h010;
   localparam int unsigned REG_VERSION       = 32'h001;
   localparam int unsigned REG_BIN_SPACING   = 32'h012;
@@ -46,9 +47,13 @@ package tb_top_pkg;
   localparam int unsigned REG_SDRAM_DQ      = 32'h100;
   localparam int unsigned CARRIER_LOCKS     = 32'h8;
   localparam int unsigned CARRIER_REJECTS   = 32'h9;
-  localparam int unsigned VERSION_VALUE     = 32'h00010000;
+  localparam int unsigned VERSION_VALUE     = 32'h00010001;
   localparam int unsigned IRQ_CLOCK_FAULT   = 32'h1;
   localparam int unsigned IRQ_EPOCH_START   = 32'h2;
+  localparam int unsigned IRQ_PLL_A_LOSS    = 32'h10;
+  localparam int unsigned IRQ_PLL_B_LOSS    = 32'h20;
+  localparam int unsigned PLL_LOSS_A        = 32'h1;
+  localparam int unsigned PLL_LOSS_B        = 32'h2;
   localparam int unsigned REG_LINK_DROPS    = 32'h016;
   localparam int unsigned REG_CARRIER       = 32'h020;
 
@@ -77,12 +82,15 @@ package tb_top_pkg;
   localparam int unsigned STATUS_SLIP        = 32'h2;
   localparam int unsigned STATUS_LINK_RESET  = 32'h4;
   localparam int unsigned STATUS_LINK_TEST   = 32'h8;
+  localparam int unsigned STATUS_PLL_A_LOCKED = 32'h10;
+  localparam int unsigned STATUS_PLL_B_LOCKED = 32'h20;
 
   localparam int unsigned NUM_CODEWORDS_DEFAULT = 32;
 
   // status byte bits
-  localparam int STATUS_DROPPED  = 1;
-  localparam int STATUS_DP_RESET = 0;
+  localparam int STATUS_DROPPED     = 1;
+  localparam int STATUS_DP_RESET    = 0;
+  localparam int STATUS_IRQ_PENDING = 3;
 
   // --------------------------------------------------------------------------
   // Link packets

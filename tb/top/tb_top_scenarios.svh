@@ -17,8 +17,54 @@
     return samples_sent == longint'(adc_words.size()) && !adc_run && words_outstanding() == 0;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // PLL lock
+  // --------------------------------------------------------------------------
+
+  // Every fall of a lock is recorded in PLL_LOSS. A PLL B loss raises its
+  // interrupt at once, a PLL A loss only when the clk_dp reset that it
+  // causes ends.
+  logic [31:0] pll_loss_expected;
+
   task automatic hold_pll(int khz, bit hold);
+    if (hold && khz == PLL_B_KHZ) begin
+      pll_loss_expected |= PLL_LOSS_B;
+      irq_expected      |= IRQ_PLL_B_LOSS;
+    end
+    if (hold && khz == PLL_A_KHZ)
+      pll_loss_expected |= PLL_LOSS_A;
     ecp5_sim_pkg::pll_hold_unlocked(khz, hold);
+  endtask
+
+  function automatic logic [31:0] pll_irq_bits(logic [31:0] loss);
+    return ((loss & PLL_LOSS_A) != 0 ? IRQ_PLL_A_LOSS : 0) | ((loss & PLL_LOSS_B) != 0 ? IRQ_PLL_B_LOSS : 0);
+  endfunction
+
+  task automatic check_pll_locked(string what);
+    logic [31:0] value;
+    spi_read(REG_STATUS, value, what);
+    check((value & (STATUS_PLL_A_LOCKED | STATUS_PLL_B_LOCKED)) == (STATUS_PLL_A_LOCKED | STATUS_PLL_B_LOCKED),
+          $sformatf("STATUS 0x%08x shows both PLLs locked %s", value, what));
+  endtask
+
+  // The host reads PLL_LOSS, clears what it read and then the interrupt
+  // bits of the losses.
+  task automatic acknowledge_pll_loss(string what);
+    logic [31:0] value;
+    logic [31:0] irq_bits;
+    spi_read(REG_PLL_LOSS, value, what);
+    check(value == pll_loss_expected, $sformatf("PLL_LOSS 0x%08x, expected 0x%08x %s", value, pll_loss_expected, what));
+    if (value == 0 && pll_loss_expected == 0)
+      return;
+    spi_read(REG_IRQ_STATUS, irq_bits, what);
+    check((irq_bits & (IRQ_PLL_A_LOSS | IRQ_PLL_B_LOSS)) == pll_irq_bits(pll_loss_expected),
+          $sformatf("IRQ_STATUS 0x%08x holds the loss bits of PLL_LOSS 0x%08x %s", irq_bits, pll_loss_expected, what));
+    spi_write(REG_PLL_LOSS, pll_loss_expected, what);
+    spi_read(REG_PLL_LOSS, value, what);
+    check(value == 0, $sformatf("PLL_LOSS 0x%08x after its write-1-to-clear %s", value, what));
+    irq_bits          = pll_irq_bits(pll_loss_expected);
+    pll_loss_expected = 0;
+    clear_irq(irq_bits, what);
   endtask
 
   function automatic void write_bytes(output logic [7:0] tx [], input int unsigned address,
@@ -173,12 +219,33 @@
     hold_pll(PLL_B_KHZ, 1'b1);
     if (check_status) begin
       #(300000.0);
+      check(dut.rst_link && !dut.rst_dp, $sformatf("PLL B loss resets clk_link alone: rst_link %b, rst_dp %b",
+                                                   dut.rst_link, dut.rst_dp));
       spi_read(REG_STATUS, value, "during a link reset");
       check((value & STATUS_LINK_RESET) != 0, $sformatf("STATUS 0x%08x shows LINK_RESET during the reset", value));
+      check((value & (STATUS_PLL_A_LOCKED | STATUS_PLL_B_LOCKED)) == STATUS_PLL_A_LOCKED,
+            $sformatf("STATUS 0x%08x shows PLL B unlocked during its loss", value));
+      spi_read(REG_PLL_LOSS, value, "during a PLL B loss");
+      check(value == pll_loss_expected, $sformatf("PLL_LOSS 0x%08x during a PLL B loss, expected 0x%08x", value,
+                                                  pll_loss_expected));
+      check(irq_n == !irq_enabled, $sformatf("irq_n %b during a PLL B loss", irq_n));
     end
     wait_until(cut_start + length);
     hold_pll(PLL_B_KHZ, 1'b0);
     cut_end = $realtime + 400000.0;
+
+    // A cut timed against a packet must return at once, so its host
+    // acknowledges the loss in the background.
+    if (check_status) begin
+      #(2.0e6);
+      spi_read(REG_STATUS, value, "after a link reset");
+      check((value & STATUS_LINK_RESET) == 0, $sformatf("STATUS 0x%08x shows LINK_RESET clear after the reset", value));
+      check_pll_locked("after a PLL B loss");
+      acknowledge_pll_loss("after a PLL B loss");
+    end else
+      fork
+        acknowledge_pll_loss("after a PLL B loss");
+      join_none
   endtask
 
   task automatic link_reset_checks();
@@ -201,9 +268,6 @@
       return;
     note("link reset in the middle of a decision word");
     cut_link(4.0e6, 1'b1);
-    #(2.0e6);
-    spi_read(REG_STATUS, value, "after a link reset");
-    check((value & STATUS_LINK_RESET) == 0, $sformatf("STATUS 0x%08x shows LINK_RESET clear after the reset", value));
 
     // just after the last byte of a later word, which may send it twice
     end_reset_done = 1'b0;
@@ -505,6 +569,9 @@
     irq_enabled     = 1'b0;
     expect_status(FLAG_EPOCH, 0, 0, 0);
     #(500000.0);
+    check(dut.rst_dp && dut.rst_sdram && !dut.rst_link,
+          $sformatf("PLL A loss resets clk_dp and clk_sdram: rst_dp %b, rst_sdram %b, rst_link %b", dut.rst_dp,
+                    dut.rst_sdram, dut.rst_link));
     spi_read(REG_ID, value, "during the clk_dp reset");
     check(last_status[STATUS_DP_RESET], $sformatf("status 0x%02x shows DP_RESET", last_status));
     check(value == 0, $sformatf("read during the clk_dp reset returns 0x%08x", value));
@@ -514,6 +581,16 @@
     spi_read(REG_ID, value, "after the clk_dp reset");
     check(last_status[STATUS_DROPPED], $sformatf("read during the reset reported dropped, status 0x%02x", last_status));
     check_defaults("after the clk_dp reset");
+
+    // the loss outlives the reset that it caused, with irq_n disabled
+    check_pll_locked("after a PLL A loss");
+    spi_read(REG_PLL_LOSS, value, "after a PLL A loss");
+    check(value == pll_loss_expected, $sformatf("PLL_LOSS 0x%08x after a PLL A loss, expected 0x%08x", value,
+                                                pll_loss_expected));
+    spi_read(REG_IRQ_STATUS, value, "after a PLL A loss");
+    check((value & (IRQ_PLL_A_LOSS | IRQ_PLL_B_LOSS)) == pll_irq_bits(pll_loss_expected)
+          && last_status[STATUS_IRQ_PENDING] && irq_n,
+          $sformatf("IRQ_STATUS 0x%08x, status 0x%02x, irq_n %b after a PLL A loss", value, last_status, irq_n));
 
     discarded = words_outstanding();
     foreach (expected[carrier])
@@ -608,9 +685,11 @@
   // irq_n falls again at the next event.
   task automatic arm_irq(string what);
     logic [31:0] value;
+    check_pll_locked(what);
     spi_read(REG_IRQ_STATUS, value, what);
-    check((value & ~IRQ_EPOCH_START) == 0, $sformatf("IRQ_STATUS 0x%08x %s", value, what));
+    check((value & ~IRQ_EPOCH_START) == pll_irq_bits(pll_loss_expected), $sformatf("IRQ_STATUS 0x%08x %s", value, what));
     irq_expected = value;
+    acknowledge_pll_loss(what);
     spi_read(REG_CONTROL, value, what);
     spi_write(REG_CONTROL, value | CONTROL_IRQ_ENABLE, what);
     irq_enabled   = 1'b1;
