@@ -53,7 +53,6 @@ module tb_acq_release_race;
 
   logic             release_valid;
   logic [2:0]       release_buffer;
-  logic             release_late;
   logic             release_copy_valid;
   logic [2:0]       release_copy_buffer;
   logic             verdict_valid;
@@ -112,7 +111,6 @@ module tb_acq_release_race;
     .result_code         (inject == "span" ? 6'd1 : result_code[0]),
     .release_valid       (release_valid),
     .release_buffer      (release_buffer),
-    .release_late        (release_late),
     .release_copy_valid  (release_copy_valid),
     .release_copy_buffer (release_copy_buffer),
     .verdict_valid       (verdict_valid),
@@ -398,7 +396,9 @@ module tb_acq_release_race;
   always @(posedge clk) begin
     if (running) begin
       bit after_target;
-      after_target = target_done >= 0 && cycle > target_done;
+
+      // from the raced window's complete event to its verdict
+      after_target = target_done >= 0 && cycle > target_done && seen_verdict < 0;
 
       if (after_target && result_valid[0] && result_buffer[0] == target_buffer && seen_commit < 0)
         seen_commit = cycle;
