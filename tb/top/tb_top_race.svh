@@ -8,7 +8,7 @@
   // one a commit and, for a lock, its word gone or owed. Verdicts follow
   // the releases in order, three cycles later, or in the release cycle
   // itself for an orphan.
-  localparam int VERDICT_DELAY = 3;
+  localparam longint VERDICT_DELAY = 3;
 
   typedef struct {
     bit committed;
@@ -102,7 +102,7 @@
                   $sformatf("carrier %0d buffer %0d counted late, but %s", carrier, buffer,
                             window.word_left ? "its decision word left" : "its decision was committed"));
           end else
-            check(window.committed && (!window.locked || window.word_left || owed_word(carrier, buffer)),
+            check(window.committed && (!window.locked || window.word_left || owed_word(carrier, int'(buffer))),
                   $sformatf("carrier %0d buffer %0d in time, but %s", carrier, buffer,
                             window.committed ? "its lock sent no decision word" : "no decision was committed"));
           race_windows[carrier][buffer] = '{default: 1'b0};
