@@ -48,8 +48,9 @@
   endtask
 
   // The host reads PLL_LOSS, clears what it read and then the interrupt
-  // bits of the losses.
-  task automatic acknowledge_pll_loss(string what);
+  // bits of the losses. In the background irq_n is not checked, because
+  // other events of the run may be pending that the host has not yet read.
+  task automatic acknowledge_pll_loss(string what, bit check_irq = 1'b1);
     logic [31:0] value;
     logic [31:0] irq_bits;
     spi_read(REG_PLL_LOSS, value, what);
@@ -64,7 +65,12 @@
     check(value == 0, $sformatf("PLL_LOSS 0x%08x after its write-1-to-clear %s", value, what));
     irq_bits          = pll_irq_bits(pll_loss_expected);
     pll_loss_expected = 0;
-    clear_irq(irq_bits, what);
+    if (check_irq)
+      clear_irq(irq_bits, what);
+    else begin
+      spi_write(REG_IRQ_STATUS, irq_bits, what);
+      irq_expected &= ~irq_bits;
+    end
   endtask
 
   function automatic void write_bytes(output logic [7:0] tx [], input int unsigned address,
@@ -244,7 +250,7 @@
       acknowledge_pll_loss("after a PLL B loss");
     end else
       fork
-        acknowledge_pll_loss("after a PLL B loss");
+        acknowledge_pll_loss("after a PLL B loss", 1'b0);
       join_none
   endtask
 
