@@ -1143,7 +1143,8 @@ its clocks run on through the hold. The top level does not check the bound
 of 4 clk_dp cycles from the fall of LOCK to PLL_LOSS, that
 IRQ_STATUS.PLL_A_LOSS is set in the first cycle after the clk_dp reset, a
 clear during a loss or as a new loss is recorded, both PLLs at once, or a
-loss while rst_n is low.
+loss while rst_n is low. The SPI register testbench of the infrastructure
+unit drops the locks for those cases (Checks of the checks).
 
 Release race
 ------------
@@ -1158,6 +1159,7 @@ code word 16 (9,396 symbols), so a prediction from the previous window's
 span would land 8,552 samples early. A first pass withholds its decision to
 find R and the decision unit's latency. Every later pass runs the case again
 from reset with the decision due in cycle R + offset, for offsets -3 to +1.
+The unit stage takes about 70 s, build included.
 
 The outcome required at each offset is given below.
 
