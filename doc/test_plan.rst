@@ -1207,5 +1207,7 @@ Each check above was seen to fail on a bad input. The table lists them.
                                      tag_last + 2 x 5,120 x D, offsets -2 and -1 counted late
                                      with their words sent. ``+inject=blind`` and
                                      ``+inject=span`` on the current RTL
-   verdict against the word          VERDICT_LATE_PLACEHOLDER
+   verdict against the word          verdict_late inverted in a copy of the window control
+                                     (smoke): 8 verdicts late with their words sent,
+                                     LATE_DECISIONS 8
    ================================  ===========================================================

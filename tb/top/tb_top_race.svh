@@ -99,12 +99,12 @@
           if (race_verdict_late[carrier]) begin
             race_late++;
             check(!window.committed && !window.word_left,
-                  $sformatf("carrier %0d buffer %0d counted late, but %s", carrier, buffer,
-                            window.word_left ? "its decision word left" : "its decision was committed"));
+                  {$sformatf("carrier %0d buffer %0d counted late, but ", carrier, buffer),
+                   window.word_left ? string'("its decision word left") : string'("its decision was committed")});
           end else
             check(window.committed && (!window.locked || window.word_left || owed_word(carrier, int'(buffer))),
-                  $sformatf("carrier %0d buffer %0d in time, but %s", carrier, buffer,
-                            window.committed ? "its lock sent no decision word" : "no decision was committed"));
+                  {$sformatf("carrier %0d buffer %0d in time, but ", carrier, buffer),
+                   window.committed ? string'("its lock sent no decision word") : string'("no decision was committed")});
           race_windows[carrier][buffer] = '{default: 1'b0};
         end
         if (race_releases[carrier].size() != 0 && race_cycle - race_releases[carrier][0].cycle > VERDICT_DELAY) begin

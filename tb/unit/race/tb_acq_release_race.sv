@@ -483,6 +483,7 @@ module tb_acq_release_race;
     bit          applied;
     bit          in_time;
     string       where;
+    string       outcome;
 
     where   = $sformatf("offset %0d", pass_offset);
     own_tag = target_tag_last + 48'(2 * FRAME_SYMBOLS[TARGET_CODE] * DECIMATION[rate]);
@@ -511,11 +512,12 @@ module tb_acq_release_race;
                        where, seen_commit, late_before, late_after, late_decisions, target_words, protected_after));
     end
     if (applied != in_time)
-      fail($sformatf("%s: %s, the decision is due %s the release cycle", where, applied ? "in time" : "late",
-                     in_time ? "before" : "in or after"));
+      fail({where, applied ? string'(": in time") : string'(": late"), ", the decision is due ",
+            in_time ? string'("before the release cycle") : string'("in or after the release cycle")});
 
+    outcome = applied ? string'("in time") : string'("late");
     $display("%s: decision ends in cycle %0d, release in %0d, verdict in %0d, %s, words %0d, LATE %0d, predicted window %h",
-             where, seen_finish, seen_release, seen_verdict, applied ? "in time" : "late", target_words, count_late,
+             where, seen_finish, seen_release, seen_verdict, outcome, target_words, count_late,
              protected_after == 0 ? 48'd0 : protected_tag);
   endtask
 
