@@ -869,7 +869,8 @@ def seam_info(segment, closed=1):
             | closed << 30 | 1 << 31)
 
 
-def top_sdram_case(out, name, carrier, epochs, eta, header_registers, plan, notes):
+def top_sdram_case(out, name, carrier, epochs, eta, header_registers, plan, notes, symbols=False,
+                   read_pages=None):
     """Carrier 0 captured from count 0, then replayed once in place of its live samples.
 
     epochs holds one (x_i, x_q) per epoch. With two, the first ends with a
@@ -877,7 +878,11 @@ def top_sdram_case(out, name, carrier, epochs, eta, header_registers, plan, note
     validation. The replay starts when the testbench has sent plan["replay_at"]
     samples of the last epoch, from plan["start_page"], and the host stops it
     once REPLAY_PAGE reaches plan["stop_page"]. The live stream of carrier 0
-    must be zero by then, so no live window is open at either drain.
+    must be zero by then, so no live window is open at either drain. With
+    symbols, the packets of every epoch but the last are expected, as far as
+    that epoch's samples take them out of the symbol delay. read_pages gives
+    the pages read back at the end from the capture, by default the first,
+    the middle and the last.
     """
     writes = register_writes([carrier, None, None, None], [eta] * 4, header_registers)
     writes.append((CAPTURE_CTRL, 1))
@@ -897,6 +902,7 @@ def top_sdram_case(out, name, carrier, epochs, eta, header_registers, plan, note
         test = header.HeaderTest(system.header_config(registers))
         capture = replay.Capture()
         live = []
+        packets = []
 
         for index, stream in enumerate(streams):
             last = index == len(streams) - 1
@@ -916,17 +922,21 @@ def top_sdram_case(out, name, carrier, epochs, eta, header_registers, plan, note
             # The symbol path of a carrier under replay is held, so no live
             # symbol may have left the delay by the drain.
             unit = derotator.Derotator(stream, rate, derotator.locks_of(result), 0, index)
-            assert not unit.run(int(np.searchsorted(stream.tag, end, side="left"))).packets, name
+            left = unit.run(int(np.searchsorted(stream.tag, end, side="left"))).packets
+            if symbols and not last:
+                packets += left
+            else:
+                assert not left, name
         segment = capture.segments[capture.locate(plan["stop_page"])]
         stop = (capture.segments.index(segment),
                 segment.tag(replay.PAGE_SAMPLES * (plan["stop_page"] - segment.start)) + stop_offset)
         session = replay.replay(capture, plan["start_page"], config, test, 0, stop=stop)
-        return live, session, capture
+        return live, session, capture, packets
 
     page_counts = params.DECIMATION[rate] * replay.PAGE_SAMPLES
     runs = [run_at(plan["replay_at"] + drain, stop)
             for drain in (0, DRAIN_SPAN) for stop in (0, STOP_SPAN_PAGES * page_counts)]
-    live, session, capture = runs[0]
+    live, session, capture, packets = runs[0]
     for other in runs[1:]:
         assert [w for _, w in other[0]] == [w for _, w in live], name
         assert replay.signature(other[1]) == replay.signature(session), name
@@ -948,7 +958,7 @@ def top_sdram_case(out, name, carrier, epochs, eta, header_registers, plan, note
         with open(os.path.join(path, "expected_c%d.txt" % index), "w") as handle:
             handle.write("".join("".join("%02x" % b for b in word) + "\n"
                                  for word in (words if index == 0 else [])))
-        write_packets(os.path.join(path, "expected_sym_c%d.txt" % index), [])
+        write_packets(os.path.join(path, "expected_sym_c%d.txt" % index), packets if index == 0 else [])
 
     # seam entries as the end of the last epoch closes them, and a few words of the buffer
     items = [("replay_at", plan["replay_at"]), ("start_page", plan["start_page"]),
@@ -958,12 +968,13 @@ def top_sdram_case(out, name, carrier, epochs, eta, header_registers, plan, note
         items += [("seam%d_count" % index, segment.count), ("seam%d_start" % index, segment.start),
                   ("seam%d_end" % index, segment.finish), ("seam%d_info" % index, seam_info(segment))]
     reads = []
-    for page in (0, capture.front // 2, capture.front - 1):
+    pages = (0, capture.front // 2, capture.front - 1) if read_pages is None else read_pages(capture)
+    for page in pages:
         words_of_page = capture.page_words(page)
         used = [w for w in (0, 1, 2 * replay.PAGE_SAMPLES - 1) if words_of_page[w] is not None]
         last = max(i for i, w in enumerate(words_of_page) if w is not None)
         for word in sorted(set(used + [last])):
-            reads.append((replay.PAGE_SAMPLES * 2 * page + word, words_of_page[word]))
+            reads.append((replay.PAGE_SAMPLES * 2 * (page % replay.BUFFER_PAGES) + word, words_of_page[word]))
     items.append(("reads", len(reads)))
     for index, (address, value) in enumerate(reads):
         items += [("read%d_address" % index, address), ("read%d_value" % index, value)]
@@ -1033,6 +1044,116 @@ def top_sdram_cases(out):
                    "carrier 0 captured across a clock stop at count 24,000 of epoch 0, with one "
                    "header in each epoch. The replay starts at count 32,000 of epoch 1 from page 0, "
                    "passes the seam into epoch 1's segment, and the host stops it at page 54")
+
+
+# -----------------------------------------------------------------------------
+# Full-length cases, written to the build folder
+# -----------------------------------------------------------------------------
+
+LONG_CODES = [4, 5, 6, 7]               # frames of 17,408 symbols
+LOW_CODES = [0, 3, 4, 1, 6, 2, 7, 5]    # the spread codes that operate at -10 dB
+
+
+def full_rate_case(out):
+    """Four 5 Msym/s carriers, longest frames, headers ending within three symbols."""
+    length = signal.frame_lengths()[LONG_CODES[0]]
+    frames = 11
+    lead = 1500
+    carriers = []
+    for index in range(4):
+        carriers.append(signal.Carrier(rate=0, centre=CENTRES[index], esn0_db=3.0,
+                                       codes=[LONG_CODES[(index + k) % 4] for k in range(frames)],
+                                       lead_symbols=lead + index, timing=0.1 * index,
+                                       frequency_error=[-0.0015, 0.0009, 0.0, 0.0017][index],
+                                       clock_ppm=[-3.0, 2.0, 0.0, 5.0][index], phase=2 * index))
+    samples = (lead + (frames - 1) * length + 2 * params.HEADER_SYMBOLS) * 2 * params.DECIMATION[0]
+    return top_case(out, "full_rate", carriers, samples, 531, [1000] * 4, HEADER_DEFAULT,
+                    "four carriers at 5 Msym/s and 3 dB, %d frames of %d symbols each, whose "
+                    "headers end within three symbols of each other" % (frames, length),
+                    annotate=symbol_grid)
+
+
+def full_mixed_case(out, capture_carrier=0, samples=2040000):
+    """Carriers at 5, 2.5, 1.25 and 5 Msym/s and -10 dB, 51 ms unless shortened.
+
+    The testbench starts capture of one carrier once the SDRAM is ready, so
+    channel.txt holds that carrier's matched-filter output from its first
+    channel sample, and full.txt its first tag and step.
+    """
+    rates = [0, 1, 2, 0]
+    shortest = min(signal.frame_lengths()[code] for code in LOW_CODES)
+    carriers = []
+    for index, rate in enumerate(rates):
+        frames = samples // (shortest * 2 * params.DECIMATION[rate]) + 2
+        carriers.append(signal.Carrier(rate=rate, centre=CENTRES[index], esn0_db=-10.0,
+                                       codes=[LOW_CODES[(3 * index + k) % len(LOW_CODES)]
+                                              for k in range(frames)],
+                                       lead_symbols=[1100, 700, 400, 1700][index],
+                                       timing=[-0.1, 0.2, 0.05, -0.3][index],
+                                       frequency_error=[0.0019, -0.0012, 0.0007, -0.0016][index],
+                                       clock_ppm=[5.0, -3.0, 1.0, -5.0][index], phase=1.5 * index))
+    results, truth, meta = top_case(out, "full_mixed", carriers, samples, 532, [1000] * 4,
+                                    HEADER_DEFAULT,
+                                    "carriers at 5, 2.5, 1.25 and 5 Msym/s and -10 dB for %.1f ms, "
+                                    "carrier %d captured to the SDRAM from the first channel "
+                                    "sample after the SDRAM is ready"
+                                    % (samples / params.ADC_RATE * 1e3, capture_carrier),
+                                    annotate=symbol_grid)
+    stream = results[capture_carrier].stream
+    path = os.path.join(out, "top_full_mixed")
+    with open(os.path.join(path, "channel.txt"), "w") as handle:
+        handle.write("".join("%04x %04x\n" % (i & 0xFFFF, q & 0xFFFF)
+                             for i, q in zip(stream.r_i.tolist(), stream.r_q.tolist())))
+    vectors.write_config(os.path.join(path, "full.txt"),
+                         [("capture_carrier", capture_carrier), ("first_tag", int(stream.tag[0])),
+                          ("step", params.DECIMATION[rates[capture_carrier]]),
+                          ("samples", len(stream.r_i))])
+    return results, truth, meta
+
+
+def full_sdram_case(out):
+    """One 5 Msym/s carrier captured for more than one lap, then replayed across a seam and the wrap.
+
+    A clock stop ends segment 0 near page 32,752, so segment 1 of the new epoch
+    reaches page 32,768, the first page of the second lap, 16 pages after its
+    start. The replay starts from page 32,700, whose samples were captured
+    about 0.84 s before, passes a header of segment 0, the seam, and the
+    header of segment 1 that straddles the wrap, and is stopped at page 32,790.
+    """
+    rate = 0
+    page_counts = params.DECIMATION[rate] * replay.PAGE_SAMPLES
+    fault = 32752 * page_counts
+    length = signal.frame_lengths()[LONG_CODES[0]]
+    period = length * 2 * params.DECIMATION[rate]
+    frames = fault // period + 2
+    lead = 10200
+    first = signal.Carrier(rate=rate, centre=CENTRES[0], esn0_db=3.0,
+                           codes=[LONG_CODES[k % 4] for k in range(frames)], lead_symbols=lead,
+                           timing=0.1, frequency_error=0.0012, clock_ppm=2.0, phase=0.4)
+    second = signal.Carrier(rate=rate, centre=CENTRES[0], esn0_db=3.0, codes=[31, 29],
+                            lead_symbols=1250, timing=-0.2, frequency_error=-0.0008, clock_ppm=-3.0,
+                            phase=1.3)
+    before = quiet_signal(first, fault + STOP_UNWRITTEN, 541, fault + STOP_UNWRITTEN)
+    after = quiet_signal(second, 140000, 542, 20000)
+
+    # a header of segment 0 between the start page and the seam, and the
+    # header of segment 1 across the wrap
+    replayed = [h for h in before[2] if 32700 * page_counts < h.first_time and h.last_count < fault]
+    assert replayed, "no header of segment 0 is replayed"
+    plan = {"fault": fault, "replay_at": 32000, "start_page": 32700, "stop_page": 32790,
+            "quiet_from": 20000}
+    live, session, capture = top_sdram_case(
+        out, "full_sdram", first, [before[:2], after[:2]], 1000, HEADER_DEFAULT, plan,
+        "carrier 0 captured for more than one lap of the buffer, with a clock stop at count "
+        "%d of epoch 0 that ends segment 0, and one header in epoch 1 at count 10,000. The "
+        "replay starts at count 32,000 of epoch 1 from page 32,700, crosses the seam and the "
+        "wrap at page 32,768, and the host stops it at page 32,790" % fault, symbols=True,
+        read_pages=lambda capture: (capture.front - replay.BUFFER_PAGES + 100, capture.segments[1].start - 1,
+                                    replay.BUFFER_PAGES, capture.front - 1))
+    seam = capture.segments[1].start
+    assert capture.front > replay.BUFFER_PAGES and seam < replay.BUFFER_PAGES < plan["stop_page"], seam
+    assert session.seams == 1 and len(session.passes[1].words) > 0, "no word of segment 1 is replayed"
+    return live, session, capture
 
 
 # -----------------------------------------------------------------------------

@@ -34,10 +34,11 @@ def adc_words(x_i, x_q):
     return (x_i << 12) | x_q
 
 
-def write_adc(path, x_i, x_q):
+def write_adc(path, x_i, x_q, chunk=1 << 20):
     words = adc_words(x_i, x_q)
     with open(path, "w") as handle:
-        handle.write("".join("%06x\n" % w for w in words.tolist()))
+        for first in range(0, len(words), chunk):
+            handle.write("".join("%06x\n" % w for w in words[first:first + chunk].tolist()))
 
 
 def read_adc(path):
