@@ -49,7 +49,7 @@ define check_sources
 endef
 
 .PHONY: test lint model-test unit tb tb-build synth pack mutation pnr floorplan hold-demo ooc model-perf model coverage netlist-smoke \
-        four-state status clean
+        four-state status clean tb-full-rate tb-full-mixed tb-full-sdram
 
 test: lint model-test unit tb synth pack mutation
 
@@ -248,6 +248,30 @@ tb-reacq-full: $(TB_SIM)
 	  { grep -v ' pass ' $(REACQ_DIR)/reacq-full.log | tail -n 40; echo "tb reacq-full FAILED, log $(REACQ_DIR)/reacq-full.log"; exit 1; }; \
 	grep -E 'clock event|first decision word|^[0-9]+ passed' $(REACQ_DIR)/reacq-full.log; \
 	echo "tb reacq-full: $$(( $$(date +%s) - start )) s, log $(REACQ_DIR)/reacq-full.log"
+
+# Full-length runs at the stated rates, outside CI. Each writes its case to
+# the build folder with the model and runs it with the buffer, link and SDRAM
+# monitors of the testbench (+watermarks).
+FULL_DIR        := $(BUILD)/full/$(TB_KEY)
+FULL_CASE_rate  := full_rate_case
+FULL_ARGS_rate  := +symbol_grid +link_occupancy_min=0.83 +watermarks +seed=34
+FULL_CASE_mixed := full_mixed_case
+FULL_ARGS_mixed := +watermarks +capture_carrier=0 +capture_mbps=40 +seed=35
+FULL_CASE_sdram := full_sdram_case
+FULL_ARGS_sdram := +sdram=replay +clock_event=stop +clock_event_us=20 +watermarks +capture_mbps=40 +seed=36
+
+tb-full-rate tb-full-mixed tb-full-sdram: tb-full-%: $(TB_SIM)
+	@mkdir -p $(FULL_DIR)
+	@start=$$(date +%s); \
+	cd model && python3 -c 'from acq import cases; cases.$(FULL_CASE_$*)("$(abspath $(FULL_DIR))")' || exit 1; \
+	echo "tb full-$*: case written in $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	$(TB_SIM) $(SIM_RUN) +case=$(FULL_DIR)/top_full_$* $(FULL_ARGS_$*) > $(FULL_DIR)/full-$*.log 2>&1 || \
+	  { grep -v ' pass ' $(FULL_DIR)/full-$*.log | tail -n 60; \
+	    echo "tb full-$* FAILED ($$(( $$(date +%s) - start )) s), log $(FULL_DIR)/full-$*.log"; exit 1; }; \
+	grep -E 'worst decision|link load|at the pins|SDRAM|capture|replay|symbol grid|^high-water|^  |^[0-9]+ passed' \
+	  $(FULL_DIR)/full-$*.log; \
+	echo "tb full-$*: $$(( $$(date +%s) - start )) s, log $(FULL_DIR)/full-$*.log"
 
 $(TB_DIR)/%.ok: $(TB_SIM)
 	$(eval run := $(firstword $(subst ., ,$*)))

@@ -1079,3 +1079,122 @@ or of the RTL in a build folder. The table lists the bad inputs.
    overwrite report met a held stop  the stop not held at the crossing, in a copy of the bench
                                      (unit s8): the check failed on each of its three stops
    ================================  ===========================================================
+
+Full-length runs
+================
+
+Three make targets outside CI run the whole image at the stated rates for the
+full length of their case. Each target writes its case to the build folder
+with the model (``cases.full_rate_case``, ``full_mixed_case`` and
+``full_sdram_case``) and runs the top-level testbench on it with
+``+watermarks``. Every decision word and symbol packet is compared by the
+link receiver's own checks (Normal operation, Configuration and comparison),
+the latency of every decision word against 1 ms as in Normal operation,
+Latency, and LINK_DROPS, LOCKS, REJECTS and the slip flag by the counter
+checks at the end of the run. The runs are listed below.
+
+.. table:: Table 14. Full-length runs
+
+   =================  =====================================================  =============================================
+   Target             Case                                                   Checked in addition
+   =================  =====================================================  =============================================
+   tb-full-rate       four carriers at 5 Msym/s and 3 dB, 11 frames of       link load of at least 83 % of the clk_link
+                      17,408 symbols each, headers ending within three       cycles while every carrier streams, symbol
+                      symbols of each other, 1,421,024 samples (35.5 ms)     grid, every high-water mark below its limit
+   tb-full-mixed      carriers at 5, 2.5, 1.25 and 5 Msym/s and -10 dB,      capture of carrier 0 from the first channel
+                      2,040,000 samples (51 ms), carrier 0 captured to the   sample after INIT_DONE: one closed segment,
+                      SDRAM                                                  no overrun, 12 words read back through the
+                                                                             host port against the model, write rate at
+                                                                             the SDRAM pins 40 MB/s within 1 %
+   tb-full-sdram      carrier 0 at 5 Msym/s captured from count 0 with a     the SDRAM checks of the sdram-seam run (seam
+                      clock stop at count 33,538,048 that ends segment 0 at  entries, replayed words with the flag, cause,
+                      page 32,752, then 140,000 samples of epoch 1. The      seams, words read back on both laps),
+                      replay starts from page 32,700, crosses the seam and   capture write rate 40 MB/s within 1 %, every
+                      the wrap at page 32,768 and is stopped at page         high-water mark below its limit
+                      32,790. 34.2 million samples in all (0.84 s)
+   =================  =====================================================  =============================================
+
+Every run also reports the link occupancy at the pins, in Mb/s against the
+link's 600 Mb/s, and the SDRAM data rate at the part's pins against the
+140 MB/s usable, and fails when the SDRAM rate over any 1 ms exceeds it.
+
+Buffer monitors
+---------------
+
+With ``+watermarks`` the testbench samples the level of every buffer below on
+every edge of clk_adc, clk_dp, clk_link and clk_sdram. A level is taken from
+both pointers at once, so it is the true occupancy. Reaching the limit is a
+failed check, because a buffer at its limit loses data or holds its writer.
+The window buffers and the replay FIFO are full in normal use, so their marks
+are only reported. The high-water marks are printed at the end of the run.
+
+.. table:: Table 15. Buffers watched by the full-length runs
+
+   =====================================  ======  =====  ==========================================
+   Buffer                                 Depth   Limit  At the limit
+   =====================================  ======  =====  ==========================================
+   ADC FIFO (samples)                     512     512    a write is refused and SLIP is set
+   SOF record FIFO, each carrier          16      16     records are lost
+   window buffers, each carrier           6              reported only
+   header test decision queue             32      32     overflow
+   lock store, each carrier               8       8      a lock is dropped
+   link word queue (slots)                16      16     the header test's words wait
+   symbol packet buffer, each carrier     8       8      a packet that completes now is dropped
+   capture FIFO (samples)                 512     508    capture has no room and ends its segment
+   capture page FIFO                      16      12     the same
+   replay FIFO (samples)                  512            reported only
+   =====================================  ======  =====  ==========================================
+
+The link occupancy is counted by a packet parser of its own at the link pins,
+from the first symbol packet of every carrier to the last ADC sample, with
+the peak over 100 us. The SDRAM rate counts one word on every edge of the
+part's clock from a READ or WRITE to the edge before its BURST TERMINATE or
+PRECHARGE, in MB/s of 10^6 bytes. The capture rate runs from the first
+capture word to the last before the end of the vector.
+
+The plusargs of these runs are given below.
+
+.. table:: Table 16. Plusargs of the full-length runs
+
+   ==========================  ===========================================================
+   Plusarg                     Effect
+   ==========================  ===========================================================
+   ``+watermarks``             buffer, link and SDRAM monitors
+   ``+capture_carrier=N``      capture of carrier N started by an SPI write once INIT_DONE
+                               is set, and its checks at the end (needs ``full.txt`` and
+                               ``channel.txt`` in the case)
+   ``+capture_mbps=F``         capture write rate at the SDRAM pins, F MB/s within 1 %
+   ``+inject=NAME``            planted fault: adc_stall, link_stall or capture_stall
+   ``+inject_at_us=T``         time of the planted fault after the vector starts, 1,000 us
+                               by default
+   ==========================  ===========================================================
+
+Capture in the mixed run is started by the testbench and not by
+``config.txt``, because INIT_DONE comes about 200 us after reset, after the
+vector has started, and a capture FIFO that fills before then ends its
+segment. The segment therefore starts a little after count 0, and its words
+are compared with the model's channel stream at the segment's COUNT.
+
+Checks of the full-length monitors
+----------------------------------
+
+The checks below were each seen to fail on a planted fault in a short case,
+with the run otherwise as in Table 1. The faults are listed below.
+
+.. table:: Table 17. Planted faults of the full-length monitors
+
+   =========================  ==========================  =================================================
+   Check                      Run                         Planted fault and failure
+   =========================  ==========================  =================================================
+   ADC FIFO limit             link-load, ``+watermarks``  ``+inject=adc_stall`` at 1,500 us: the FIFO is not
+                                                          read for 20 us and reaches 512
+   symbol packet buffer       link-load, ``+watermarks``  ``+inject=link_stall`` at 2,000 us: carrier 0's
+   limit                                                  packets are not started for 300 us, and its buffer
+                                                          reaches 8
+   capture FIFO limit and     sdram-replay,               ``+inject=capture_stall`` at 300 us: no capture
+   capture rate               ``+watermarks               burst for 300 us, the FIFO reaches 508 and the
+                              +capture_mbps=40``          rate falls to 35.6 MB/s
+   =========================  ==========================  =================================================
+
+The SDRAM peak over 1 ms and the mixed run's capture checks (segment, overruns
+and the words read back) have not yet been seen to fail on a planted fault.
