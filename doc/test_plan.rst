@@ -1118,6 +1118,14 @@ Every run also reports the link occupancy at the pins, in Mb/s against the
 link's 600 Mb/s, and the SDRAM data rate at the part's pins against the
 140 MB/s usable, and fails when the SDRAM rate over any 1 ms exceeds it.
 
+The simulation runs at 8 to 21 s per simulated millisecond on a shared
+machine, whatever the number of carriers enabled, because every unit of the
+image is clocked. The rate and mixed runs take 13 to 15 minutes, and the
+SDRAM run, 0.84 s of simulated time, two to three hours. A build of the same
+testbench with three Verilator threads ran the sdram-seam run six times
+slower (322 s against 53 s), so the runs are single-threaded. The records
+are in ``runs/full-length``.
+
 Buffer monitors
 ---------------
 

@@ -1,0 +1,61 @@
+# Mixed rates at -10 dB with SDRAM capture
+
+`make tb-full-mixed` at b5fbb2b, outside CI, on a machine with a load
+average of 30 to 40 on 15 cores. The model wrote the case in 142 s and the
+simulation took 877 s for 51.3 ms of simulated time.
+
+## Case
+
+`cases.full_mixed_case` writes `top_full_mixed` to the build folder.
+Carriers at 5, 2.5, 1.25 and 5 Msym/s, all at -10 dB, with the spread
+MODCODs 0 to 7 in turn, for 2,040,000 samples (51 ms). The run uses
+`+watermarks +capture_carrier=0 +capture_mbps=40`. The testbench enables
+capture of carrier 0 by SPI once INIT_DONE is set, at sample 4,594, and at
+the end reads back 12 words of the segment's first, middle and last whole
+pages through the host port against the model's channel stream.
+
+## Result
+
+    capture of carrier 0 enabled at sample 4594
+    link at the pins from 19324.1 to 51099.1 us: 344.0 Mb/s (57.34 % of 600 Mb/s), peak 354.6 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 51099.1 us: writes 39.82 MB/s, reads 0.00 MB/s, together 39.82 MB/s, peak 40.26 MB/s over 1 ms, of 140 MB/s usable
+    capture writes 40.016 MB/s from 239.7 to 51086.4 us, 1017344 words, 0.0 us of it with the ADC path held
+    capture segment from channel sample 1143, pages 0 to 1988
+    SDRAM: 6545 refreshes, interval 12970.0 ns at most, lag 5070.0 ns at most
+    worst decision latency 55.9 us
+    10751 passed, 0 failed
+
+All 58 decision words (22, 11, 4 and 21) and all 10,238 symbol packets were
+bit-exact and in order, and none was dropped. Every header decided was
+decided on its own MODCOD. Carrier 2 has five headers in the vector, but
+its first starts so early that its SOF peak comes before channel sample
+2,048, where no candidate is taken (Specification, Threshold and peak), so
+the model and the image both decide four. The worst latency was 55.9 us.
+
+Capture wrote 40.02 MB/s at the SDRAM pins, one segment of 1,988 pages with
+no overrun and no seam dropped, and the 12 words read back matched the
+model. The refresh interval stayed at or below 12.97 us against the
+controller's bound of 13.01 us.
+
+The high-water marks are given in the following table.
+
+| Buffer | Mark | Depth |
+|---|---|---|
+| ADC FIFO (samples) | 2 | 512 |
+| SOF record FIFO, carriers 0 to 3 | 2, 1, 1, 2 | 16 |
+| window buffers, carriers 0 to 3 | 4, 4, 3, 3 | 6 |
+| header test decision queue | 1 | 32 |
+| lock store, each carrier | 1 | 8 |
+| link word queue (slots) | 1 | 16 |
+| symbol packet buffer, each carrier (slots) | 2 | 8 |
+| capture FIFO (samples) | 257 | 512 (limit 508) |
+| capture page FIFO | 1 | 16 (limit 12) |
+
+## Not checked
+
+Capture starts 4,594 samples after count 0 and not with channel sample 0,
+because INIT_DONE comes about 200 us after reset and the vector starts
+before it. The words between the read-back pages were not compared. Only
+12 of the 1,017,344 captured words were read. No replay was made in this
+run. The link carried 57 % of its capacity, because carriers 1 and 2 are
+slower, and the 5 Msym/s load is shown by the rate run.

@@ -1,0 +1,52 @@
+# Four carriers at 5 Msym/s, longest frames, coinciding headers
+
+`make tb-full-rate` at b5fbb2b, outside CI, on a machine with a load
+average of 30 to 40 on 15 cores. The model wrote the case in 98 s and the
+simulation took 750 s for 35.6 ms of simulated time.
+
+## Case
+
+`cases.full_rate_case` writes `top_full_rate` to the build folder. Four
+carriers at 5 Msym/s and 3 dB, centres -15, -5, 5 and 15 MHz, each with 11
+frames of 17,408 symbols (MODCODs 4 to 7 in turn) whose headers end within
+three symbols of each other. The vector holds 1,421,024 samples (35.5 ms) at
+40 Msps. The run uses `+symbol_grid +link_occupancy_min=0.83 +watermarks`.
+
+## Result
+
+    link at the pins from 1654.3 to 35624.7 us: 500.3 Mb/s (83.38 % of 600 Mb/s), peak 518.1 Mb/s over 100 us
+    symbol grid: 10616 packets on their frame's grid, 4 frames whose symbol 1024 leaves after the vector
+    worst decision latency 105.9 us
+    link load from 1654.3 to 35624.7 us: 83.38 % of the clk_link cycles, 10655 packets (40 decision words), 8001 of them back to back
+    21607 passed, 0 failed
+
+All 44 decision words (11 per carrier, each the header's own MODCOD) and
+all 10,620 symbol packets were bit-exact and in order, and none was
+dropped (LINK_DROPS 0, no packet missing at the end). The slip flag stayed
+clear. The worst decision latency at the pins was 105.9 us against 1 ms.
+The link carried 500.3 Mb/s of its 600 Mb/s while every carrier streamed,
+which is the symbol load of four carriers (4 x 5 Msym/s x 200 bytes per 64
+symbols) plus the decision words.
+
+The high-water marks are given in the following table. No buffer came
+near its limit.
+
+| Buffer | Mark | Depth |
+|---|---|---|
+| ADC FIFO (samples) | 2 | 512 |
+| SOF record FIFO, each carrier | 1 | 16 |
+| window buffers, each carrier | 5 | 6 |
+| header test decision queue | 1 | 32 |
+| lock store, each carrier | 1 | 8 |
+| link word queue (slots) | 1 | 16 |
+| symbol packet buffer, each carrier (slots) | 2 | 8 |
+| capture, page and replay FIFOs | 0 | 512, 16, 512 |
+
+## Not checked
+
+The carriers sit at 3 dB, so every header locked and the run does not
+show the load of false candidates at -10 dB (the mixed run does). The
+decision queue held at most one window, because the coinciding headers
+reach the header test a few symbols apart. Capture was off. The window
+buffers reached 5 of 6 on every carrier, which is normal use and only
+reported.
