@@ -1172,6 +1172,7 @@ The plusargs of these runs are given below.
                                is set, and its checks at the end (needs ``full.txt`` and
                                ``channel.txt`` in the case)
    ``+capture_mbps=F``         capture write rate at the SDRAM pins, F MB/s within 1 %
+   ``+sdram_usable_mbps=F``    SDRAM budget for the peak over 1 ms, 140 MB/s by default
    ``+inject=NAME``            planted fault: adc_stall, link_stall or capture_stall
    ``+inject_at_us=T``         time of the planted fault after the vector starts, 1,000 us
                                by default
@@ -1202,7 +1203,10 @@ with the run otherwise as in Table 1. The faults are listed below.
    capture FIFO limit and     sdram-replay,               ``+inject=capture_stall`` at 300 us: no capture
    capture rate               ``+watermarks               burst for 300 us, the FIFO reaches 508 and the
                               +capture_mbps=40``          rate falls to 35.6 MB/s
+   capture segment and        a 7.5 ms copy of the mixed  ``+inject=capture_stall`` at 3,000 us: SEAM_HEAD
+   overruns                   case (300,000 samples)      2 and CAPTURE_OVERRUNS 1
+   captured words read back   the same copy               ``channel.txt`` all zero: each of the 12 words
+                                                          differs
+   SDRAM peak over 1 ms       sdram-seam, ``+watermarks`` ``+sdram_usable_mbps=60``: the replay and capture
+                                                          together reach 80.5 MB/s
    =========================  ==========================  =================================================
-
-The SDRAM peak over 1 ms and the mixed run's capture checks (segment, overruns
-and the words read back) have not yet been seen to fail on a planted fault.

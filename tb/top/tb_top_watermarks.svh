@@ -8,7 +8,8 @@
 
   // +watermarks turns the monitors on. +capture_carrier=N starts capture of
   // carrier N once the SDRAM is ready, and +capture_mbps=F checks the write
-  // rate at the SDRAM pins against F MB/s. +inject=NAME plants a fault that
+  // rate at the SDRAM pins against F MB/s. +sdram_usable_mbps=F sets the
+  // SDRAM budget, 140 MB/s by default. +inject=NAME plants a fault that
   // a check below must catch: adc_stall (the ADC FIFO is not read for 20 us),
   // link_stall (carrier 0's symbol packets are not sent for 300 us),
   // capture_stall (no capture burst for 300 us).
@@ -16,6 +17,7 @@
   string   inject;
   int      capture_carrier;
   real     capture_mbps;
+  real     usable_mbps;
   realtime inject_at;
 
   initial begin
@@ -23,6 +25,7 @@
     if (!$value$plusargs("inject=%s", inject))                 inject = "";
     if (!$value$plusargs("capture_carrier=%d", capture_carrier)) capture_carrier = -1;
     if (!$value$plusargs("capture_mbps=%f", capture_mbps))     capture_mbps = 0.0;
+    if (!$value$plusargs("sdram_usable_mbps=%f", usable_mbps)) usable_mbps = 140.0;
     if (!$value$plusargs("inject_at_us=%f", inject_at))        inject_at = 1000.0;
     inject_at = inject_at * 1.0e6;
   end
@@ -461,12 +464,13 @@
                      100.0 * real'(link_bytes) / real'(link_cycles), LINK_MBPS, 8.0 * real'(window_peak) / real'(LINK_WINDOW) * 75.0));
     check(link_cycles > 0 && link_bytes > 0, "link occupancy measured");
 
-    note($sformatf("SDRAM at the part's pins from %.1f to %.1f us: writes %.2f MB/s, reads %.2f MB/s, together %.2f MB/s, peak %.2f MB/s over 1 ms, of 140 MB/s usable",
+    note($sformatf("SDRAM at the part's pins from %.1f to %.1f us: writes %.2f MB/s, reads %.2f MB/s, together %.2f MB/s, peak %.2f MB/s over 1 ms, of %.0f MB/s usable",
                    sdram_start / 1.0e6, sdram_end / 1.0e6, mbps(sdram_write_words, sdram_end - sdram_start),
                    mbps(sdram_read_words, sdram_end - sdram_start), mbps(sdram_write_words + sdram_read_words, sdram_end - sdram_start),
-                   mbps(sdram_window_peak, real'(SDRAM_WINDOW) * 10000.0)));
-    check(mbps(sdram_window_peak, real'(SDRAM_WINDOW) * 10000.0) <= 140.0,
-          $sformatf("SDRAM peak %.2f MB/s over 1 ms within 140 MB/s", mbps(sdram_window_peak, real'(SDRAM_WINDOW) * 10000.0)));
+                   mbps(sdram_window_peak, real'(SDRAM_WINDOW) * 10000.0), usable_mbps));
+    check(mbps(sdram_window_peak, real'(SDRAM_WINDOW) * 10000.0) <= usable_mbps,
+          $sformatf("SDRAM peak %.2f MB/s over 1 ms within %.0f MB/s", mbps(sdram_window_peak, real'(SDRAM_WINDOW) * 10000.0),
+                    usable_mbps));
     if (capture_mbps > 0.0) begin
       // from the first capture word to the last, less the first word itself
       capture_rate = mbps(sdram_write_words - writes_at_first, real'(running_at_last) * 10000.0);
