@@ -1192,21 +1192,21 @@ with the run otherwise as in Table 1. The faults are listed below.
 
 .. table:: Table 17. Planted faults of the full-length monitors
 
-   =========================  ==========================  =================================================
-   Check                      Run                         Planted fault and failure
-   =========================  ==========================  =================================================
-   ADC FIFO limit             link-load, ``+watermarks``  ``+inject=adc_stall`` at 1,500 us: the FIFO is not
-                                                          read for 20 us and reaches 512
-   symbol packet buffer       link-load, ``+watermarks``  ``+inject=link_stall`` at 2,000 us: carrier 0's
-   limit                                                  packets are not started for 300 us, and its buffer
-                                                          reaches 8
-   capture FIFO limit and     sdram-replay,               ``+inject=capture_stall`` at 300 us: no capture
-   capture rate               ``+watermarks               burst for 300 us, the FIFO reaches 508 and the
-                              +capture_mbps=40``          rate falls to 35.6 MB/s
-   capture segment and        a 7.5 ms copy of the mixed  ``+inject=capture_stall`` at 3,000 us: SEAM_HEAD
-   overruns                   case (300,000 samples)      2 and CAPTURE_OVERRUNS 1
-   captured words read back   the same copy               ``channel.txt`` all zero: each of the 12 words
-                                                          differs
-   SDRAM peak over 1 ms       sdram-seam, ``+watermarks`` ``+sdram_usable_mbps=60``: the replay and capture
-                                                          together reach 80.5 MB/s
-   =========================  ==========================  =================================================
+   ===============================  ==============================  ===============================================
+   Check                            Run                             Planted fault and failure
+   ===============================  ==============================  ===============================================
+   ADC FIFO limit                   link-load with ``+watermarks``  ``+inject=adc_stall`` at 1,500 us: the FIFO is
+                                                                    not read for 20 us and reaches 512
+   symbol packet buffer limit       the same                        ``+inject=link_stall`` at 2,000 us: carrier 0's
+                                                                    packets are not started for 300 us, and its
+                                                                    buffer reaches 8
+   capture FIFO limit and rate      sdram-replay with               ``+inject=capture_stall`` at 300 us: no capture
+                                    ``+watermarks``                 burst for 300 us, the FIFO reaches 508 and the
+                                    ``+capture_mbps=40``            rate falls to 35.6 MB/s
+   capture segment and overruns     a 7.5 ms copy of the mixed      ``+inject=capture_stall`` at 3,000 us:
+                                    case (300,000 samples)          SEAM_HEAD 2 and CAPTURE_OVERRUNS 1
+   captured words read back         the same copy                   ``channel.txt`` all zero: each of the 12 words
+                                                                    differs
+   SDRAM peak over 1 ms             sdram-seam with                 ``+sdram_usable_mbps=60``: replay and capture
+                                    ``+watermarks``                 together reach 80.5 MB/s
+   ===============================  ==============================  ===============================================
