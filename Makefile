@@ -573,6 +573,16 @@ $(FOURSTATE_DIR)/four-state.ok:
 	@touch $@
 
 # ----------------------------------------------------------------------------
+# Release checks, outside CI
+# ----------------------------------------------------------------------------
+
+# Every release check on the clean checkout's commit: CI, place and route,
+# out-of-context timing, coverage, the netlist smoke run, the four-state run,
+# the Murphi models and the full-length runs, in about four hours.
+release:
+	flow/release.sh $(BUILD)
+
+# ----------------------------------------------------------------------------
 # Stage summary
 # ----------------------------------------------------------------------------
 
