@@ -692,8 +692,13 @@ def main(argv=None):
         text += "Cold start: %d of %d first frames correct (%s, >= %s), window at the header %d\n" % (
             cold["correct"], cold["frames"], percent(cold["rate"]), percent(cold["lower_95"]),
             cold["window_at_header"])
+    # A target whose part of the campaign did not run is a failure, not a pass.
+    if not args.smoke:
+        for key in ("modcod", "false_lock", "payload_lock", "reacquisition"):
+            if key not in summary["verdicts"]:
+                failures.append("target %s not run" % key)
     for failure in failures:
-        text += "SMOKE FAILURE: %s\n" % failure
+        text += ("SMOKE FAILURE: %s\n" if args.smoke else "FAILURE: %s\n") % failure
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
     with open(os.path.join(args.out, "records.json"), "w") as handle:
