@@ -465,9 +465,12 @@ write can meet the logic that uses the register, or another request.
                                                RATE can change only while ENABLE is 0 before the write,
                                                so a new rate is set by clearing ENABLE and then writing
                                                ENABLE and RATE together.
-   CTRL.ENABLE cleared                         the carrier's filters, AGC, search and windows are cleared
-                                               at once, and queued windows of the carrier are not
-                                               decided
+   CTRL.ENABLE cleared                         the carrier's filters, AGC and search are cleared at once,
+                                               and windows still filling are dropped. Complete windows
+                                               already queued are still decided, count in LOCKS or
+                                               REJECTS and send their decision words, and their buffers
+                                               are freed with no prediction and no lock for the symbol
+                                               path
    FTW written while the carrier runs          the NCO adds the new word from the first ADC sample
                                                presented after the register changes
    AGC written while the carrier runs          the target applies from the next AGC block, and the initial
