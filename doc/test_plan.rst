@@ -1114,8 +1114,9 @@ each loss the host writes the bits it read back to PLL_LOSS, must then read
 left.
 
 The losses come in the runs that already hold a lock low (Table 4), so no
-run was added for them. The table below lists what each of those runs
-checks.
+run was added for them. The extra reads lengthen a run by 7 us of simulated
+time (27 us in reset-dp), under 1 %. The table below lists what each of
+those runs checks.
 
 .. table:: Table 14. PLL lock checks
 
