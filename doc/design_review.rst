@@ -140,4 +140,34 @@ in the README.
          the operating range.                                                                                  fails when a figure gets worse at a       timing floor of about 0.6 and 1.6
                                                                                                                higher Es/N0.                             degrees limits the gain above +15
                                                                                                                                                          dB.
+   R30   PLL B loses lock again while PLL_LOSS.PLL_B   minor     Open. Raise IRQ_STATUS.PLL_A_LOSS and         Directed simulation of acq_regs, not in   Fails: with the clear in that
+         is still set from an earlier loss whose                 PLL_B_LOSS on every recorded fall of the      the tree: IRQ_ENABLE set, the first loss  cycle PLL_LOSS is 0x2 and
+         IRQ_STATUS bit the host has cleared.                    synchronized lock rather than on the rise of  cleared in IRQ_STATUS only, the clear of  IRQ_STATUS 0, with the clear 1 to
+         PLL_LOSS does not rise, so                              PLL_LOSS, keep the raise at the end of a      PLL_LOSS placed from three cycles before  3 cycles later both are 0, and
+         IRQ_STATUS.PLL_B_LOSS stays clear and irq_n             clk_dp reset, and give the interrupt outcome  to three cycles after the cycle in which  irq_n stays high in all four. A
+         stays high. A loss that reaches the bit in              of a clear that meets a loss in the           the second loss reaches the bit. The SPI  clear 1 to 3 cycles earlier lets
+         the cycle of the host's clear of PLL_LOSS is            Interface document.                           register testbench's clear sweep checks   IRQ_STATUS bit 5 rise.
+         kept with no interrupt, and one that reaches                                                          PLL_LOSS and not IRQ_STATUS.
+         it up to three cycles before that clear is
+         erased by it.
+   R31   A locked window decided in time is released   minor     Open. Gate the full-queue count in DROPS      Copy of the release race testbench, not   Fails: DROPS 9 to 10 with the
+         in cycle R with four predictions pending,               with the restart in the cycle of              in the tree: search_merge at offset -1,   restart in R + 2 and unchanged in
+         and the carrier's ENABLE is cleared so that             STEP_RELEASE_APPLY, as release_halted gates   the four prediction slots forced full in  R + 1. In R + 3 the drop is
+         the restart falls in cycle R + 2. The                   it for a restart in R or R + 1.               cycle R, ENABLE low for one cycle so      counted, as the model counts it.
+         specification makes no prediction for a                                                               that the restart is in R + 1, R + 2 or
+         restart in cycles R to R + 2, but DROPS                                                               R + 3.
+         counts one for the full prediction queue.
+         The same restart in cycle R + 1 leaves DROPS
+         unchanged.
    ====  ============================================  ========  ============================================  ========================================  ==================================
+
+The review of four later changes to the architecture added R30 and R31. The
+buffer-release verdict was worked through with commits from R - 3 to R + 1
+and restarts from R - 1 to R + 3, the PLL lock status with losses before,
+at and after a clear of PLL_LOSS, across the clk_dp reset that a loss of
+PLL A causes and at the release of rst_chip, the SOF threshold with a
+bit-level copy of its three multiplier passes against rnd(A^2 eta, 20) and
+rnd(2 A^2 eta, 20) at the range limits of A and eta and over two million
+random pairs, and the lock store with a write one cycle before, in and one
+cycle after a claim. No fault was found in the threshold arithmetic or in
+the lock store's forwarding.
