@@ -495,10 +495,10 @@ write can meet the logic that uses the register, or another request.
    PLL_LOSS bit cleared while its PLL is       the bit clears and stays clear until the next fall of LOCK,
    still unlocked                              and STATUS gives the level
    PLL A loses lock                            clk_dp is reset. PLL_LOSS.PLL_A is set during the reset and
-                                               kept, and IRQ_STATUS.PLL_A_LOSS is set in the first cycle
-                                               after it
+                                               kept, and IRQ_STATUS.PLL_A_LOSS reads 1 from the second
+                                               cycle after it
    PLL B loses lock during a clk_dp reset      PLL_LOSS.PLL_B is set during the reset, and
-                                               IRQ_STATUS.PLL_B_LOSS is set in the first cycle after it
+                                               IRQ_STATUS.PLL_B_LOSS reads 1 from the second cycle after it
    Either PLL loses lock while rst_n is low    not recorded, PLL_LOSS is held at 0 by the chip reset
    Read during a loss of lock of PLL A         dropped and reported in the next status byte
    Read of STATUS or PLL_LOSS during a loss    STATUS shows PLL_B_LOCKED 0 and LINK_RESET 1, and PLL_LOSS
@@ -524,7 +524,7 @@ executed during it, and a read made then is dropped and reported in the next
 status byte. PLL_LOSS.PLL_A is set while clk_dp is held in reset and survives
 that reset. STATUS.PLL_A_LOCKED therefore reads 1 in every executed read, and
 the loss is seen afterwards in PLL_LOSS.PLL_A and in IRQ_STATUS.PLL_A_LOSS,
-which is set in the first clk_dp cycle after the reset ends. Because the
+which reads 1 from the second clk_dp cycle after the reset ends. Because the
 reset also clears CONTROL.IRQ_ENABLE, irq_n stays high until the host enables
 the interrupt again. The status byte shows the pending bit in IRQ_PENDING.
 
