@@ -173,17 +173,16 @@ clock@acq_clock_monitor.sv@    divider <= divider + 1'"'"'b1;@    divider <= rst
 clock@acq_clock_monitor.sv@causes        <= {slip, frequency, stopped};@causes        <= {slip, stopped, frequency};
 '
 
-run_mutants() {
-  echo "planted faults"
-  index=0
-  printf '%s\n' "$MUTANTS" | while IFS='@' read -r name file original replacement; do
-    [ -z "$name" ] && continue
-    index=$((index + 1))
-    dir=$BUILD/mutant_$index
-    rm -rf "$dir"
-    mkdir -p "$dir/rtl"
-    cp "$RTL"/infra/*.sv "$dir/rtl/"
-    if ! python3 - "$dir/rtl/$file" "$original" "$replacement" <<'PYTHON'
+# Plants fault $1 and runs its testbench, printing a report of a few lines.
+run_mutant() {
+  index=$1
+  name=$2
+  file=$3
+  dir=$BUILD/mutant_$index
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp "$RTL"/infra/*.sv "$dir/rtl/"
+  if ! python3 - "$dir/rtl/$file" "$4" "$5" <<'PYTHON'
 import sys
 path, original, replacement = sys.argv[1], sys.argv[2], sys.argv[3]
 original = original.replace("\\n", "\n")
@@ -193,21 +192,39 @@ if text.count(original) != 1:
     sys.exit("planted fault text found %d times in %s" % (text.count(original), path))
 open(path, "w").write(text.replace(original, replacement))
 PYTHON
-    then
-      echo "  fault $index in $file could not be planted"
-      echo "fault_$index" >> "$BUILD/mutants_failed"
-      continue
-    fi
-    echo "  fault $index in $file, test $name"
-    simulate "$name" "$dir/rtl" "$dir/run" > "$dir/summary.log" 2>&1
-    status=$?
-    sed 's/^/  /' "$dir/summary.log" | head -3
-    if [ $status -eq 1 ]; then
-      echo "  caught"
-    else
-      echo "  NOT caught"
-      echo "fault_$index" >> "$BUILD/mutants_failed"
-    fi
+  then
+    echo "  fault $index in $file could not be planted"
+    echo "fault_$index" >> "$BUILD/mutants_failed"
+    return
+  fi
+  echo "  fault $index in $file, test $name"
+  simulate "$name" "$dir/rtl" "$dir/run" > "$dir/summary.log" 2>&1
+  status=$?
+  sed 's/^/  /' "$dir/summary.log" | head -3
+  if [ $status -eq 1 ]; then
+    echo "  caught"
+  else
+    echo "  NOT caught"
+    echo "fault_$index" >> "$BUILD/mutants_failed"
+  fi
+}
+
+# Four faults run at a time, each build on JOBS threads, to keep this unit
+# off the critical path of make test.
+run_mutants() {
+  echo "planted faults"
+  printf '%s\n' "$MUTANTS" | grep -v '^$' > "$BUILD/mutants.txt"
+  index=0
+  while IFS='@' read -r name file original replacement; do
+    index=$((index + 1))
+    run_mutant "$index" "$name" "$file" "$original" "$replacement" > "$BUILD/mutant_$index.report" 2>&1 &
+    [ $((index % 4)) -eq 0 ] && wait
+  done < "$BUILD/mutants.txt"
+  wait
+  number=1
+  while [ $number -le $index ]; do
+    cat "$BUILD/mutant_$number.report"
+    number=$((number + 1))
   done
   if [ -s "$BUILD/mutants_failed" ]; then
     FAILED="$FAILED $(tr '\n' ' ' < "$BUILD/mutants_failed")"
