@@ -195,3 +195,35 @@ the select is not on it:
 The gain on seed 1 is placement noise, not an effect of the change. The
 slack of the paths through the new select was not extracted, and the unit
 was not placed with the rest of the image.
+
+## Release 1.0
+
+`make ooc` ran every unit on the release commit ccad5b0 as a stage of
+`make release`, from a clean clone with an empty build folder, three units
+at a time, on a machine that also ran the whole image's place and route
+(four seeds), CI and the SDRAM lap. The carrier search, the header test,
+the symbol path and the SDRAM capture and replay changed since the table
+above (release verdict, SOF threshold in three multiplier passes, lock
+store forwarding, the SDRAM handshake and capture register stages). The
+figures below are the routed ones. Cells are counted from the seed 1 log.
+
+| Unit | Clock, target | LUT4 | FF | DP16KD | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| Channelizer, one | clk_dp 107 MHz | 1,863 | 3,693 | 9 | 12 | 136.13 | 136.72 |
+| Carrier search, one | clk_dp 107 MHz | 4,351 | 3,383 | 16 | 4 | 124.30 | 125.69 |
+| Header test | clk_dp 107 MHz | 19,227 | 19,979 | 43 | 22 | 113.03 | 124.56 |
+| Symbol path | clk_dp 107 MHz | 7,420 | 6,549 | 54 | 4 | 136.93 | 129.57 |
+| Link | clk_dp 107 MHz | 1,411 | 795 | 5 | 0 | 162.39 | 157.33 |
+| Link | clk_link 100 MHz | | | | | 196.85 | 194.36 |
+| Clock monitor | clk_dp 107 MHz | 478 | 506 | 0 | 0 | 163.40 | 163.37 |
+| Clock monitor | clk_adc 53 MHz | | | | | 737.46 | 702.25 |
+| SDRAM controller | clk_sdram 133 MHz | 181 | 126 | 0 | 0 | 235.02 | 264.41 |
+| SDRAM capture and replay | clk_dp 107 MHz | 2,843 | 2,457 | 3 | 2 | 124.77 | 121.29 |
+| SDRAM capture and replay | clk_sdram 133 MHz | | | | | 139.78 | 138.58 |
+
+Every unit meets its target on both seeds, and `make ooc` exited 0 after
+836 s. The header test's seed 1 is now 6.0 MHz above 107 MHz (1.9 MHz at
+3b9ca2f). The carrier search lost about 4 MHz against 5261164, within its spread
+between seeds. Its worst paths on both seeds are in the window control, as
+in the whole image. The cross-clock paths are not timed out of
+context; the full place and route bounds them.
