@@ -498,7 +498,7 @@ NETLIST_JSON   ?= $(SYNTH_JSON)
 NETLIST_SYNTH  := $(notdir $(patsubst %/,%,$(dir $(NETLIST_JSON))))
 NETLIST_MODELS := tb/models/ecp5_sim_pkg.sv tb/models/EHXPLLL.sv tb/models/DCCA.sv tb/models/IDDRX1F.sv \
                   tb/models/ODDRX1F.sv tb/models/sdram_model.sv $(sort $(wildcard tb/netlist/*.sv))
-NETLIST_CMD    := $(VERILATOR) $(SIM_FLAGS) -Wno-fatal --top-module tb_top -Itb/top -I$(YOSYS_LIB) \
+NETLIST_CMD    := $(VERILATOR) $(SIM_FLAGS) -Wno-fatal +define+NETLIST_SIM --top-module tb_top -Itb/top -I$(YOSYS_LIB) \
                   $(NETLIST_MODELS) $(YOSYS_LIB)/cells_sim_ecp5.v
 NETLIST_KEY    := $(call digest,$(NETLIST_MODELS) tb/netlist/wrapper.py $(TB_SRC) $(wildcard tests/cases/top_smoke/*),$(NETLIST_CMD) $(NETLIST_SYNTH) $(SIM_RUN) $(TOP_ARGS_smoke))
 NETLIST_DIR    := $(BUILD)/netlist/$(NETLIST_SYNTH)/$(NETLIST_KEY)

@@ -46,6 +46,7 @@ def references(sources, ports):
     for path in sources:
         with open(path) as handle:
             text = re.sub(r"//[^\n]*", "", handle.read())
+        text = re.sub(r"`ifndef NETLIST_SIM\b.*?`endif", "", text, flags=re.S)
         for match in REFERENCE.finditer(text):
             if match.group(1).split(".")[0] not in ports:
                 found.add(match.group(1))

@@ -1028,9 +1028,11 @@ module tb_top;
                       words_received[carrier]));
     spi_read(REG_LATE, value, "at the end");
     check(value == 0, $sformatf("LATE_DECISIONS %0d", value));
+`ifndef NETLIST_SIM
     check(race_verdicts > 0 && race_late == 0 && race_owed.size() == 0,
           $sformatf("%0d release verdicts, %0d late, %0d decision words still owed", race_verdicts, race_late,
                     race_owed.size()));
+`endif
     spi_read(REG_LINK_DROPS, value, "at the end");
     check(value == symbol_drops_seen(),
           $sformatf("LINK_DROPS %0d, %0d symbol packets missing at the far end", value, symbol_drops_seen()));

@@ -2,6 +2,10 @@
 // tb_top_race.svh : Decision word against the release verdict
 // ============================================================================
 
+// The netlist smoke run leaves these monitors out, because the nets they
+// watch are renamed or folded by synthesis.
+`ifndef NETLIST_SIM
+
   // A window's state runs from its complete event to its verdict. A lock
   // committed for it owes a word, which leaves the header test in commit
   // order. A late verdict must find no commit and no word, and an in-time
@@ -131,3 +135,5 @@
         return 1'b1;
     return 1'b0;
   endfunction
+
+`endif

@@ -2,6 +2,10 @@
 // tb_top_watermarks.svh : Buffer high-water marks, link and SDRAM rates
 // ============================================================================
 
+// The netlist smoke run leaves these monitors out, because the nets they
+// watch are renamed or folded by synthesis.
+`ifndef NETLIST_SIM
+
   // --------------------------------------------------------------------------
   // Options
   // --------------------------------------------------------------------------
@@ -499,3 +503,5 @@
         $display("  %-44s %5d of %4d  %s", watch_name[index], high_water[index], watch_depth[index],
                  high_water[index] == 0 ? "" : $sformatf("at %.1f us", high_time[index] / 1.0e6));
     end
+
+`endif
