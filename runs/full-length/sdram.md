@@ -1,10 +1,9 @@
 # SDRAM capture for more than one lap, replay across a seam and the wrap
 
-`make tb-full-sdram` at b5fbb2b, outside CI, started at 00:34 UTC on a
-machine with a load average of 2 to 40 on 15 cores. The model wrote the case
-in 823 s (4.3 GB at most). The simulation started at 00:48 and was still
-running at 03:20, after 2 h 31 min of wall time and 2 h 29 min of CPU time,
-at 737 MB resident. This record is written before its result.
+`make tb-full-sdram` at b5fbb2b, outside CI, on a machine with a load
+average of 2 to 40 on 15 cores. The model wrote the case in 823 s (4.3 GB at
+most), and the simulation took 9,222 s (2 h 34 min) for 843 ms of simulated
+time, at 4.3 GB at most.
 
 ## Case
 
@@ -32,21 +31,49 @@ The simulation was timed on short cases first. The sdram-seam run (4.2 ms of
 one carrier with capture and replay) took 37 s on a quiet machine and 53 s
 under load, 8.6 to 12.6 s per simulated millisecond, and four carriers do
 not run slower per millisecond, because every unit of the image is clocked
-whether its carrier is enabled or not. The lap therefore needs 2 to 3 hours, and under the load of this session it
-needs more.
+whether its carrier is enabled or not. The lap therefore needs 2 to 3 hours.
 A build of the same testbench with `--threads 3` ran sdram-seam in 322 s
 against 53 s single-threaded, so it was not used. The case was not
 shortened.
 
 ## Result
 
-None yet. The testbench prints nothing between the start of the vector and
-the replay, and its output is buffered, so the log was still empty at 03:20.
-A sample of the running process with perf showed it in the design's
-evaluation (carrier searches, header lanes, channelizer) and the timing
-scheduler, not in a testbench loop. The result, the high-water marks and the
-SDRAM rates are to be added when the run ends, and the run is to be repeated
-on the release commit.
+    adc_clk stopped for 20.0 us after sample 33538049
+    replay from page 32700 at sample 32005
+    replay stopped by the host at page 32790, 2310.4 us after its start
+    SDRAM at the part's pins from 0.0 to 843193.5 us: writes 39.94 MB/s, reads 0.11 MB/s, together 40.05 MB/s, peak 80.19 MB/s over 1 ms, of 140 MB/s usable
+    capture writes 40.001 MB/s from 240.0 to 843180.9 us, 16838656 words, 1027.7 us of it with the ADC path held
+    SDRAM: 107944 refreshes, interval 12970.0 ns at most, lag 4852.5 ns at most
+    worst decision latency 29.8 us
+    carrier 0: first decision word of the new epoch 1.494 ms after the clock's return
+    67715 passed, 0 failed
+
+All 244 decision words (242 live, and the 2 replayed words with the
+replayed flag, one from each side of the seam, the second from the header
+across the wrap) and all 65,248 symbol packets of epoch 0 were bit-exact and
+in order. Both seam entries, CAUSE HOST, REPLAY_SEAMS 1, no overrun and no
+seam dropped matched the model, and the 12 words read back at the end,
+among them page 32,768 stored at index 0, matched the capture. Capture wrote
+16,838,656 words, more than the 16,777,216 of the buffer, at 40.00 MB/s
+while the ADC path ran. The peak over 1 ms was 80.19 MB/s, capture and
+replay together, against the 140 MB/s usable. The part saw 107,944
+refreshes in 843 ms, 8,390 per 64 ms on average, with no interval above
+12.97 us.
+
+The high-water marks are given in the following table.
+
+| Buffer | Mark | Depth |
+|---|---|---|
+| ADC FIFO (samples) | 2 | 512 |
+| SOF record FIFO, carrier 0 | 1 | 16 |
+| window buffers, carrier 0 | 5 | 6 |
+| header test decision queue | 1 | 32 |
+| lock store, carrier 0 | 1 | 8 |
+| link word queue (slots) | 1 | 16 |
+| symbol packet buffer, carrier 0 (slots) | 2 | 8 |
+| capture FIFO (samples) | 257 | 512 (limit 508) |
+| capture page FIFO | 1 | 16 (limit 12) |
+| replay FIFO (samples) | 464 | 512 |
 
 ## Not checked
 
