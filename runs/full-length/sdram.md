@@ -1,0 +1,84 @@
+# SDRAM capture for more than one lap, replay across a seam and the wrap
+
+`make tb-full-sdram` at b5fbb2b, outside CI, on a machine with a load
+average of 2 to 40 on 15 cores. The model wrote the case in 823 s (4.3 GB at
+most), and the simulation took 9,222 s (2 h 34 min) for 843 ms of simulated
+time, at 4.3 GB at most.
+
+## Case
+
+`cases.full_sdram_case` writes `top_full_sdram` to the build folder. Carrier
+0 alone at 5 Msym/s and 3 dB, frames of 17,408 symbols (MODCODs 4 to 7 in
+turn), is captured from count 0. The ADC clock stops for 20 us after count
+33,538,048 (0.838 s), which ends segment 0 at page 32,752, and epoch 1 brings
+140,000 samples with one header at count 10,000, silent from count 20,000.
+Segment 1 starts at page 32,752, so the second lap begins 16 pages into it,
+inside the window of its header. At count 32,000 of epoch 1 the host starts
+a replay from page 32,700 (captured 0.838 s before), which passes a header
+of segment 0, the seam and the header of segment 1 across the wrap, and
+stops it once REPLAY_PAGE reaches 32,790. Capture ends at page 32,889, 121
+pages into the second lap. The run uses `+sdram=replay +clock_event=stop
++clock_event_us=20 +watermarks +capture_mbps=40`.
+
+The model expects 244 decision words (242 live and 2 replayed), 65,248
+symbol packets of epoch 0, two seam entries, CAUSE HOST and one seam passed,
+and 12 words read back at the end from pages 221, 32,751, 32,768 (stored at
+index 0, the second lap) and 32,888.
+
+## Speed
+
+The simulation was timed on short cases first. The sdram-seam run (4.2 ms of
+one carrier with capture and replay) took 37 s on a quiet machine and 53 s
+under load, 8.6 to 12.6 s per simulated millisecond, and four carriers do
+not run slower per millisecond, because every unit of the image is clocked
+whether its carrier is enabled or not. The lap therefore needs 2 to 3 hours.
+A build of the same testbench with `--threads 3` ran sdram-seam in 322 s
+against 53 s single-threaded, so it was not used. The case was not
+shortened.
+
+## Result
+
+    adc_clk stopped for 20.0 us after sample 33538049
+    replay from page 32700 at sample 32005
+    replay stopped by the host at page 32790, 2310.4 us after its start
+    SDRAM at the part's pins from 0.0 to 843193.5 us: writes 39.94 MB/s, reads 0.11 MB/s, together 40.05 MB/s, peak 80.19 MB/s over 1 ms, of 140 MB/s usable
+    capture writes 40.001 MB/s from 240.0 to 843180.9 us, 16838656 words, 1027.7 us of it with the ADC path held
+    SDRAM: 107944 refreshes, interval 12970.0 ns at most, lag 4852.5 ns at most
+    worst decision latency 29.8 us
+    carrier 0: first decision word of the new epoch 1.494 ms after the clock's return
+    67715 passed, 0 failed
+
+All 244 decision words (242 live, and the 2 replayed words with the
+replayed flag, one from each side of the seam, the second from the header
+across the wrap) and all 65,248 symbol packets of epoch 0 were bit-exact and
+in order. Both seam entries, CAUSE HOST, REPLAY_SEAMS 1, no overrun and no
+seam dropped matched the model, and the 12 words read back at the end,
+among them page 32,768 stored at index 0, matched the capture. Capture wrote
+16,838,656 words, more than the 16,777,216 of the buffer, at 40.00 MB/s
+while the ADC path ran. The peak over 1 ms was 80.19 MB/s, capture and
+replay together, against the 140 MB/s usable. The part saw 107,944
+refreshes in 843 ms, 8,390 per 64 ms on average, with no interval above
+12.97 us.
+
+The high-water marks are given in the following table.
+
+| Buffer | Mark | Depth |
+|---|---|---|
+| ADC FIFO (samples) | 2 | 512 |
+| SOF record FIFO, carrier 0 | 1 | 16 |
+| window buffers, carrier 0 | 5 | 6 |
+| header test decision queue | 1 | 32 |
+| lock store, carrier 0 | 1 | 8 |
+| link word queue (slots) | 1 | 16 |
+| symbol packet buffer, carrier 0 (slots) | 2 | 8 |
+| capture FIFO (samples) | 257 | 512 (limit 508) |
+| capture page FIFO | 1 | 16 (limit 12) |
+| replay FIFO (samples) | 464 | 512 |
+
+## Not checked
+
+The replay covers 90 pages around the seam and the wrap, not a whole lap.
+Only 12 of the 16.8 million captured words are read back through the host
+port, and the other captured words are checked only through the replayed
+windows. Refresh is checked by its largest interval at the part's pins and
+by the count of refreshes over the run, not in each 64 ms window.
