@@ -154,3 +154,28 @@ The 16 new line points are in the core (9 against 3, its copy processes
 and their check) and the symbol path (17 against 7, mostly its new
 simulation-only checks), and every one is hit. Every other file has the
 figures of the previous rerun.
+
+## Release 1.0
+
+`make coverage` on the release commit ccad5b0, as a stage of `make release`
+from a clean clone, the 30 runs of `make test` with line coverage, on a
+machine also running the whole image's place and route. Every run passed,
+and the stage took 399 s.
+
+    RTL total: 862 of 930 line points, 92.7 %   (target 90 %)
+
+The files under 90 % are listed below, from the stage's log.
+
+    file                                      points     hit  percent
+    rtl/chan/acq_chan_agc.sv                    29      26    89.7%
+    rtl/chan/acq_channelizer.sv                 18      15    83.3%
+    rtl/hdr/acq_hdr_lane.sv                     38      31    81.6%
+    rtl/sdram/acq_sdram_presenter.sv            78      62    79.5%
+    rtl/sof/acq_sof_correlator.sv               16       6    37.5%
+    rtl/sof/acq_window_control.sv               78      70    89.7%
+    rtl/sym/acq_sym_engine.sv                   21      18    85.7%
+
+The changes since 5261164 (release verdict, PLL lock status, threshold
+passes, lock store forwarding, SDRAM register stages) added 17 line points.
+The late verdict is not reached by any top-level run. The race unit bench
+reaches it, and unit benches are not counted here.

@@ -88,3 +88,22 @@ The same target on the RTL of 5261164, on a machine also running four
 place-and-route seeds. The four times, the release at 1008.5 us and the
 2,552 checks are exactly those of the rerun above, as expected of copies
 that pulse in the same cycle as the registers they copy.
+
+## Release 1.0
+
+`make tb-reacq-full` on the release commit ccad5b0, in the clean clone and
+build folder of `make release`, after the release's CI stage, on a machine
+also running the whole image's place and route and the SDRAM lap. The
+simulation took 554 s.
+
+    clock event stop: irq_n 0.943 us after its start, release 1008.5 us after the clock's return
+    carrier 0: first decision word of the new epoch 15.652 ms after the clock's return
+    carrier 1: first decision word of the new epoch 15.792 ms after the clock's return
+    carrier 2: first decision word of the new epoch 15.992 ms after the clock's return
+    carrier 3: first decision word of the new epoch 16.179 ms after the clock's return
+    2696 passed, 0 failed
+
+Every carrier again locked its first whole header of the new epoch, 16.18
+ms at worst after the clock's return, against the bound of 50 ms. The count
+of checks rose from 205 because the testbench now also checks every release
+verdict and every buffer level.
