@@ -22,7 +22,8 @@ bash .ci/run
 This is what CI runs. It checks the tools, installs pytest and numpy, and runs
 `make test`: Verilator lint of the whole RTL, the model's pytest suite, the unit
 testbenches (with their own planted faults), the self-checking top-level
-testbench (30 runs), yosys synthesis of the whole design (flops whose synchronous reset drives no other flop get that reset as logic), nextpnr-ecp5 packing
+testbench (30 runs), the check of the hand-off documents against the LPF,
+the device database and the RTL, yosys synthesis of the whole design (flops whose synchronous reset drives no other flop get that reset as logic), nextpnr-ecp5 packing
 for the device with the I/O check and the floorplan check, and the planted-bug
 check. It closes with a
 line `N passed, M failed`.
@@ -41,6 +42,10 @@ Full-size runs are make targets outside CI:
 | `make tb-reacq-full` | reacquisition of four 1.25 Msym/s carriers after a clock stop, full length |
 | `make netlist-smoke` | the smoke run on the synthesized netlist (about an hour to build) |
 | `make four-state` | an Icarus run of the elaborated RTL with every flop without an initial value unknown at start, checking the control outputs after reset |
+| `make tb-full-rate` | four carriers at 5 Msym/s with coinciding headers, longest frames, ten frames per carrier, with the buffer high-water marks and the link load at the pins |
+| `make tb-full-mixed` | carriers at 5, 2.5, 1.25 and 5 Msym/s at -10 dB for over 50 ms while the SDRAM captures carrier 0 |
+| `make tb-full-sdram` | SDRAM capture of one carrier at 40 MB/s for more than one lap of the 32 MB buffer, then a replay across the wrap and a seam |
+| `make release` | every release check on a clean checkout: CI, `make pnr`, `make ooc`, coverage, the netlist smoke run, the four-state run, the Murphi models and the three full-length runs, with one line per check (`flow/release.sh`) |
 
 ## Documents
 
@@ -51,6 +56,7 @@ Full-size runs are make targets outside CI:
 | `doc/microarchitecture.rst` | units and the ports between them |
 | `doc/pin_plan.rst` | pins and banks, derived from the Trellis database |
 | `doc/clock_reset_plan.rst` | PLLs, domains, crossings, resets, clock monitor |
+| `doc/floorplan.rst` | placement by unit, fixed block RAM and multiplier sites, utilization and worst paths by unit |
 | `doc/performance.rst` | the model's acquisition and phase-tracking figures |
 | `doc/test_plan.rst` | what each test shows and where it runs |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |

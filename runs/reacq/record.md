@@ -105,5 +105,5 @@ simulation took 554 s.
 
 Every carrier again locked its first whole header of the new epoch, 16.18
 ms at worst after the clock's return, against the bound of 50 ms. The count
-of checks rose from 205 because the testbench now also checks every release
-verdict and every buffer level.
+of checks rose from 205 with the checks added to the testbench since
+9a1fb6c.
