@@ -212,8 +212,8 @@ The pack stage checks the apply as follows.
 Utilization by Unit
 ===================
 
-The synthesized netlist of the RTL of c9f10c5 (synthesis key
-f3f61ceb19b06d35, the netlist of run 15) holds the cells below.
+The synthesized netlist of the release commit ccad5b0 (synthesis key
+aedb3b16cf8e0913, the netlist of run 16) holds the cells below.
 ``flow/utilization.py`` counts them by the unit that their name gives, and
 its totals must agree with the yosys statistics of the same netlist. Cells
 are named after a net that they drive or read, so a few cells at the edge
@@ -225,37 +225,37 @@ carriers are listed apart from the rest of their unit.
    =============================  ======  ======  ======  ======  ==========
    Unit                             LUT4   CCU2C   Flops  DP16KD  MULT18X18D
    =============================  ======  ======  ======  ======  ==========
-   core                               55      35     119       0           0
+   core                               42      32     119       0           0
    core.adc_input                     98      38     195       1           0
-   core.carriers[0].channelizer      952     484   3,593       9          12
-   core.carriers[1].channelizer      953     502   3,593       9          12
-   core.carriers[2].channelizer      953     502   3,593       9          12
-   core.carriers[3].channelizer      953     493   3,665       9          12
-   core.carriers[0].search         2,292     727   3,348      16           4
-   core.carriers[1].search         2,310     727   3,348      16           4
-   core.carriers[2].search         2,310     727   3,348      16           4
-   core.carriers[3].search         2,285     727   3,352      16           4
-   core.header_test                4,236     552   4,791      19           6
-   core.header_test.g_lane[0]        992     333   1,790       0           2
-   core.header_test.g_lane[1]        974     333   1,789       0           2
-   core.header_test.g_lane[2]        976     333   1,789       0           2
-   core.header_test.g_lane[3]        985     348   1,839       0           2
-   core.header_test.g_lane[4]        997     333   1,789       0           2
-   core.header_test.g_lane[5]        976     333   1,789       0           2
-   core.header_test.g_lane[6]        978     333   1,789       0           2
-   core.header_test.g_lane[7]        986     348   1,941       0           2
-   core.symbol_path                1,190     199   1,020       6           4
-   core.symbol_path.g_carrier[0]     785     272   1,371      12           0
-   core.symbol_path.g_carrier[1]     785     252   1,371      12           0
-   core.symbol_path.g_carrier[2]     799     276   1,371      12           0
-   core.symbol_path.g_carrier[3]     794     276   1,371      12           0
-   core.link                       2,492      60     796       5           0
-   core.sdram_replay               1,811     460   2,445       3           2
-   core.regs                         259      83     637       0           0
-   core.spi                           82       3     219       0           0
-   core.clock_monitor                296      75     458       0           0
-   io                                 20       0      92       0           0
-   Total                          34,574  10,164  58,611     182          92
+   core.carriers[0].channelizer      951     502   3,593       9          12
+   core.carriers[1].channelizer      952     502   3,593       9          12
+   core.carriers[2].channelizer      954     493   3,593       9          12
+   core.carriers[3].channelizer      951     484   3,665       9          12
+   core.carriers[0].search         2,352     770   3,368      16           4
+   core.carriers[1].search         2,339     770   3,368      16           4
+   core.carriers[2].search         2,342     770   3,368      16           4
+   core.carriers[3].search         2,397     770   3,372      16           4
+   core.header_test                4,268     552   4,791      19           6
+   core.header_test.g_lane[0]        980     333   1,790       0           2
+   core.header_test.g_lane[1]        977     333   1,789       0           2
+   core.header_test.g_lane[2]        978     333   1,789       0           2
+   core.header_test.g_lane[3]        989     348   1,837       0           2
+   core.header_test.g_lane[4]        998     333   1,791       0           2
+   core.header_test.g_lane[5]        977     333   1,789       0           2
+   core.header_test.g_lane[6]        979     333   1,878       0           2
+   core.header_test.g_lane[7]        987     348   1,852       0           2
+   core.symbol_path                1,141     175   1,063       6           4
+   core.symbol_path.g_carrier[0]     810     276   1,371      12           0
+   core.symbol_path.g_carrier[1]     810     276   1,371      12           0
+   core.symbol_path.g_carrier[2]     804     276   1,373      12           0
+   core.symbol_path.g_carrier[3]     812     276   1,371      12           0
+   core.link                       2,375      56     796       5           0
+   core.sdram_replay               1,904     475   2,445       3           2
+   core.regs                         253      83     649       0           0
+   core.spi                           87       3     219       0           0
+   core.clock_monitor                338      75     458       0           0
+   io                                 19       0      92       0           0
+   Total                          34,864  10,348  58,748     182          92
    =============================  ======  ======  ======  ======  ==========
 
 A CCU2C holds two LUTs and their carry logic. After packing, run 15 uses
