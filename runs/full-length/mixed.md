@@ -59,3 +59,45 @@ before it. The words between the read-back pages were not compared. Only
 12 of the 1,017,344 captured words were read. No replay was made in this
 run. The link carried 57 % of its capacity, because carriers 1 and 2 are
 slower, and the 5 Msym/s load is shown by the rate run.
+
+## Release 1.0
+
+`make tb-full-mixed` on the release commit ccad5b0, as a stage of `make release`
+from a clean clone with an empty build folder. The run's own summary lines
+and high-water marks follow.
+
+    capture of carrier 0 enabled at sample 4594
+    link at the pins from 19328.7 to 51103.8 us: 344.0 Mb/s (57.34 % of 600 Mb/s), peak 354.6 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 51103.8 us: writes 39.81 MB/s, reads 0.00 MB/s, together 39.81 MB/s, peak 40.26 MB/s over 1 ms, of 140 MB/s usable
+    capture writes 40.016 MB/s from 244.3 to 51091.0 us, 1017344 words, 0.0 us of it with the ADC path held
+    capture segment from channel sample 1143, pages 0 to 1988
+    SDRAM: 6546 refreshes, interval 12970.0 ns at most, lag 4897.5 ns at most
+    worst decision latency 55.9 us
+    link load from 19328.7 to 51103.8 us: 57.34 % of the clk_link cycles, 6864 packets (38 decision words), 1895 of them back to back
+    10959 passed, 0 failed
+
+    ADC FIFO (samples)                           2     of 512   at 103.8 us
+    SOF record FIFO, carrier 0                   2     of 16    at 1531.5 us
+    SOF record FIFO, carrier 1                   1     of 16    at 105.1 us
+    SOF record FIFO, carrier 2                   1     of 16    at 105.5 us
+    SOF record FIFO, carrier 3                   2     of 16    at 6976.2 us
+    window buffers, carrier 0                    4     of 6     at 3266.0 us
+    window buffers, carrier 1                    4     of 6     at 49104.5 us
+    window buffers, carrier 2                    3     of 6     at 40146.0 us
+    window buffers, carrier 3                    5     of 6     at 20260.2 us
+    header test decision queue                   1     of 32    at 558.1 us
+    lock store, carrier 0                        1     of 8     at 558.5 us
+    lock store, carrier 1                        1     of 8     at 825.7 us
+    lock store, carrier 2                        1     of 8     at 15206.2 us
+    lock store, carrier 3                        1     of 8     at 678.4 us
+    link word queue (slots)                      1     of 16    at 104.0 us
+    symbol packet buffer, carrier 0 (slots)      2     of 8     at 1568.2 us
+    symbol packet buffer, carrier 1 (slots)      2     of 8     at 2872.4 us
+    symbol packet buffer, carrier 2 (slots)      2     of 8     at 19326.7 us
+    symbol packet buffer, carrier 3 (slots)      2     of 8     at 1688.2 us
+    capture FIFO (samples)                       257   of 512   at 11457.1 us
+    capture page FIFO                            1     of 16    at 244.2 us
+    replay FIFO (samples)                        0     of 512
+
+The run passed with every check, the same result as the run above on the
+earlier RTL, in 726 s for the whole target.

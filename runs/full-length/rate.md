@@ -50,3 +50,43 @@ decision queue held at most one window, because the coinciding headers
 reach the header test a few symbols apart. Capture was off. The window
 buffers reached 5 of 6 on every carrier, which is normal use and only
 reported.
+
+## Release 1.0
+
+`make tb-full-rate` on the release commit ccad5b0, as a stage of `make release`
+from a clean clone with an empty build folder. The run's own summary lines
+and high-water marks follow.
+
+    link at the pins from 1658.9 to 35629.4 us: 500.3 Mb/s (83.38 % of 600 Mb/s), peak 518.1 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 35629.4 us: writes 0.00 MB/s, reads 0.00 MB/s, together 0.00 MB/s, peak 0.00 MB/s over 1 ms, of 140 MB/s usable
+    symbol grid: 10616 packets on their frame's grid, 4 frames whose symbol 1024 leaves after the vector
+    SDRAM: 4542 refreshes, interval 7910.0 ns at most, lag 27.5 ns at most
+    worst decision latency 105.9 us
+    link load from 1658.9 to 35629.4 us: 83.38 % of the clk_link cycles, 10655 packets (40 decision words), 8001 of them back to back
+    21997 passed, 0 failed
+
+    ADC FIFO (samples)                           2     of 512   at 103.8 us
+    SOF record FIFO, carrier 0                   1     of 16    at 104.8 us
+    SOF record FIFO, carrier 1                   1     of 16    at 104.8 us
+    SOF record FIFO, carrier 2                   1     of 16    at 104.8 us
+    SOF record FIFO, carrier 3                   1     of 16    at 104.8 us
+    window buffers, carrier 0                    5     of 6     at 3933.2 us
+    window buffers, carrier 1                    5     of 6     at 21328.7 us
+    window buffers, carrier 2                    5     of 6     at 3920.8 us
+    window buffers, carrier 3                    5     of 6     at 10884.3 us
+    header test decision queue                   1     of 32    at 638.1 us
+    lock store, carrier 0                        1     of 8     at 638.5 us
+    lock store, carrier 1                        1     of 8     at 664.0 us
+    lock store, carrier 2                        1     of 8     at 689.6 us
+    lock store, carrier 3                        1     of 8     at 715.2 us
+    link word queue (slots)                      1     of 16    at 104.0 us
+    symbol packet buffer, carrier 0 (slots)      2     of 8     at 1648.2 us
+    symbol packet buffer, carrier 1 (slots)      2     of 8     at 1648.5 us
+    symbol packet buffer, carrier 2 (slots)      2     of 8     at 1648.7 us
+    symbol packet buffer, carrier 3 (slots)      2     of 8     at 1649.0 us
+    capture FIFO (samples)                       0     of 512
+    capture page FIFO                            0     of 16
+    replay FIFO (samples)                        0     of 512
+
+The run passed with every check, the same result as the run above on the
+earlier RTL, in 535 s for the whole target.
