@@ -15,18 +15,22 @@ uses 182 block RAMs (87.5 %) and 92 multipliers (59.0 %). Placed freely,
 the placer spreads the block RAMs over the die and then moves them onto
 their rows in one legalisation step, which added 53 to 78 % to the
 wirelength and stalled the router (record of run 11). The fixed sites make
-the placement repeatable from seed to seed, and every seed of runs 12 to 15
+the placement repeatable from seed to seed, and every seed of runs 12 to 16
 routed within the flow's time limit.
 
-The placement below is that of seed 2, the committed seed, in run 15, the
-last full run, on the RTL of 810e920 (synthesis key f3f61ceb19b06d35). Each dot is one
-placed cell, coloured by unit, with X to the right and Y downwards. The ADC
-pins are on the left edge, the link pins on the right edge, and the SDRAM
-and host pins on the top edge.
+The placement below is that of seed 2, the committed seed, in run 16, the
+release run, on the RTL of the release commit ccad5b0 (synthesis key
+aedb3b16cf8e0913). Run 16 misses clk_dp on the committed seed (78.71 MHz
+against 80 MHz) and on seeds 1 and 4 (74.56 and 78.19 MHz), and meets it
+only on seed 3 (82.39 MHz). Every other clock is met on all four seeds,
+and no seed has a hold violation. Each dot is one placed cell, coloured by
+unit, with X to the right and Y downwards. The ADC pins are on the left
+edge, the link pins on the right edge, and the SDRAM and host pins on the
+top edge.
 
-.. figure:: ../runs/pnr/15-handshake-copy/placement.png
+.. figure:: ../runs/pnr/16-release-1.0/placement.png
 
-   Figure 1. Placement of run 15, seed 2
+   Figure 1. Placement of run 16, seed 2
 
 The colours of Figure 1 are assigned by ``flow/placement_png.py`` as
 follows.
@@ -34,25 +38,25 @@ follows.
 .. table:: Table 1. Colours of the placement picture
 
    ===========  ==============  =====================================
-   Colour       Unit            Cells in run 15
+   Colour       Unit            Cells in run 16
    ===========  ==============  =====================================
-   orange       channelizers    22,301
-   light blue   carrier search  29,865
-   green        lanes           27,791
-   dark blue    header test     10,165, not counting the lanes
-   yellow       symbol path     14,138
-   vermilion    link            3,506
-   pink         registers, SPI  1,325
+   orange       channelizers    22,298
+   light blue   carrier search  30,522
+   green        lanes           27,792
+   dark blue    header test     10,197, not counting the lanes
+   yellow       symbol path     14,215
+   vermilion    link            3,384
+   pink         registers, SPI  1,330
    grey         ADC input       398
-   brown        SDRAM           5,366
-   black        other           5,147
+   brown        SDRAM           5,491
+   black        other           5,206
    ===========  ==============  =====================================
 
 Placement by Unit
 =================
 
 Each unit is placed as listed below. X and Y give the tiles that hold the
-middle 80 % of the unit's cells in run 15, seed 2, and the rows give the
+middle 80 % of the unit's cells in run 16, seed 2, and the rows give the
 number of the unit's block RAMs and multipliers on each row of sites.
 
 .. table:: Table 2. Placement and fixed sites by unit
@@ -60,36 +64,36 @@ number of the unit's block RAMs and multipliers on each row of sites.
    =============================  ======  =========  ========  ==================================  ==============================
    Unit                            Cells  X          Y         Block RAM rows (blocks)             Multiplier rows (blocks)
    =============================  ======  =========  ========  ==================================  ==============================
-   core.adc_input                    370  5 to 92    64 to 71  Y70 (1)
-   core.carriers[0].channelizer    5,534  7 to 80    7 to 64   Y22 (7), Y70 (2)                    Y10 (5), Y34 (4), Y58 (3)
-   core.carriers[1].channelizer    5,571  25 to 71   3 to 44   Y22 (9)                             Y10 (10), Y34 (2)
-   core.carriers[2].channelizer    5,571  21 to 57   5 to 44   Y22 (9)                             Y10 (5), Y34 (7)
-   core.carriers[3].channelizer    5,625  5 to 65    3 to 52   Y22 (8), Y46 (1)                    Y10 (10), Y34 (2)
-   core.carriers[0].search         7,457  16 to 99   23 to 65  Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
-   core.carriers[1].search         7,475  19 to 63   69 to 92  Y70 (7), Y82 (9)                    Y58 (4)
-   core.carriers[2].search         7,475  9 to 74    47 to 68  Y46 (11), Y70 (4), Y82 (1)          Y58 (4)
-   core.carriers[3].search         7,454  13 to 69   9 to 66   Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
-   core.header_test               10,156  35 to 119  45 to 77  Y22 (1), Y46 (3), Y70 (15)          Y58 (6)
-   core.header_test.g_lane[0]      3,450  94 to 123  16 to 44                                      Y34 (2)
-   core.header_test.g_lane[1]      3,431  33 to 110  25 to 40                                      Y34 (2)
-   core.header_test.g_lane[2]      3,433  84 to 118  4 to 37                                       Y34 (2)
-   core.header_test.g_lane[3]      3,522  80 to 115  42 to 59                                      Y58 (2)
-   core.header_test.g_lane[4]      3,454  19 to 113  52 to 64                                      Y58 (2)
-   core.header_test.g_lane[5]      3,433  22 to 102  42 to 78                                      Y58 (2)
-   core.header_test.g_lane[6]      3,435  3 to 110   59 to 91                                      Y58 (2)
-   core.header_test.g_lane[7]      3,625  2 to 90    24 to 56                                      Y34 (2)
-   core.symbol_path                2,618  84 to 123  61 to 91  Y82 (6)                             Y58 (4)
-   core.symbol_path.g_carrier[0]   2,880  64 to 118  69 to 91  Y22 (2), Y46 (6), Y70 (4)
-   core.symbol_path.g_carrier[1]   2,840  72 to 107  83 to 93  Y82 (12)
-   core.symbol_path.g_carrier[2]   2,902  51 to 113  78 to 92  Y82 (12)
-   core.symbol_path.g_carrier[3]   2,897  58 to 117  70 to 93  Y46 (3), Y70 (9)
-   core.link                       3,413  69 to 122  19 to 81  Y70 (4), Y82 (1)
-   core.sdram_replay               5,258  95 to 119  3 to 24   Y22 (3)                             Y10 (2)
-   core.regs                       1,062  66 to 103  7 to 51
-   core.spi                          306  93 to 99   5 to 17
-   core.clock_monitor                904  3 to 99    54 to 68
-   core                              244  90 to 113  9 to 66
-   io                                 76  69 to 116  0 to 8
+   core.adc_input                    370  4 to 89    65 to 69  Y70 (1)
+   core.carriers[0].channelizer    5,569  6 to 81    7 to 66   Y22 (7), Y70 (2)                    Y10 (5), Y34 (4), Y58 (3)
+   core.carriers[1].channelizer    5,570  23 to 71   3 to 41   Y22 (9)                             Y10 (10), Y34 (2)
+   core.carriers[2].channelizer    5,554  22 to 57   6 to 43   Y22 (9)                             Y10 (5), Y34 (7)
+   core.carriers[3].channelizer    5,605  5 to 67    4 to 49   Y22 (8), Y46 (1)                    Y10 (10), Y34 (2)
+   core.carriers[0].search         7,623  15 to 99   24 to 64  Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
+   core.carriers[1].search         7,610  18 to 64   69 to 92  Y70 (7), Y82 (9)                    Y58 (4)
+   core.carriers[2].search         7,613  10 to 74   45 to 68  Y46 (11), Y70 (4), Y82 (1)          Y58 (4)
+   core.carriers[3].search         7,672  13 to 70   7 to 64   Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
+   core.header_test               10,188  35 to 118  45 to 77  Y22 (1), Y46 (3), Y70 (15)          Y58 (6)
+   core.header_test.g_lane[0]      3,438  86 to 123  16 to 39                                      Y34 (2)
+   core.header_test.g_lane[1]      3,434  35 to 113  26 to 41                                      Y34 (2)
+   core.header_test.g_lane[2]      3,435  83 to 116  5 to 36                                       Y34 (2)
+   core.header_test.g_lane[3]      3,524  78 to 120  44 to 60                                      Y58 (2)
+   core.header_test.g_lane[4]      3,457  23 to 112  51 to 64                                      Y58 (2)
+   core.header_test.g_lane[5]      3,434  28 to 101  43 to 79                                      Y58 (2)
+   core.header_test.g_lane[6]      3,525  3 to 110   59 to 91                                      Y58 (2)
+   core.header_test.g_lane[7]      3,537  2 to 101   25 to 56                                      Y34 (2)
+   core.symbol_path                2,564  83 to 122  62 to 91  Y82 (6)                             Y58 (4)
+   core.symbol_path.g_carrier[0]   2,913  56 to 118  69 to 91  Y22 (2), Y46 (6), Y70 (4)
+   core.symbol_path.g_carrier[1]   2,913  64 to 106  81 to 92  Y82 (12)
+   core.symbol_path.g_carrier[2]   2,909  60 to 114  78 to 92  Y82 (12)
+   core.symbol_path.g_carrier[3]   2,915  61 to 116  71 to 92  Y46 (3), Y70 (9)
+   core.link                       3,288  70 to 122  20 to 84  Y70 (4), Y82 (1)
+   core.sdram_replay               5,381  91 to 120  3 to 27   Y22 (3)                             Y10 (2)
+   core.regs                       1,068  66 to 102  8 to 50
+   core.spi                          311  92 to 100  4 to 19
+   core.clock_monitor                946  12 to 97   44 to 67
+   core                              225  80 to 112  11 to 66
+   io                                 75  64 to 116  0 to 7
    =============================  ======  =========  ========  ==================================  ==============================
 
 The channelizers fill the upper left, mostly above the block RAM row at
@@ -103,7 +107,7 @@ delay banks of carriers 1 and 2 on the bottom row at Y 82. The SDRAM unit
 sits in the top right corner beside the bank 1 pins, and the link along the
 right edge beside bank 3.
 
-The rows are used as follows.
+The rows are used as follows in run 16.
 
 .. table:: Table 3. Use of the rows of block RAM and multiplier sites
 
@@ -258,74 +262,82 @@ carriers are listed apart from the rest of their unit.
    Total                          34,864  10,348  58,748     182          92
    =============================  ======  ======  ======  ======  ==========
 
-A CCU2C holds two LUTs and their carry logic. After packing, run 15 uses
-60,746 of the 83,640 logic cells (72.6 %) and 58,537 flops (70.0 %).
+A CCU2C holds two LUTs and their carry logic. After packing, run 16 uses
+61,440 of the 83,640 logic cells (73.5 %) and 58,674 flops (70.2 %).
 
 Worst Paths by Unit
 ===================
 
 The latest arrival at any flop or block input of each unit, on the four
-seeds of run 15, is listed below for clk_dp, whose period is 12.50 ns.
+seeds of run 16, is listed below for clk_dp, whose period is 12.50 ns.
 Arrivals are measured from the launching clock edge and exclude the setup
 time of the input. The last column names the input of the latest arrival
 over the four seeds.
 
-.. table:: Table 7. Latest clk_dp arrival by unit in run 15 (ns)
+.. table:: Table 7. Latest clk_dp arrival by unit in run 16 (ns)
 
-   =============================  ======  ======  ======  ======  ================================================================
+   =============================  ======  ======  ======  ======  =================================================
    Unit                           Seed 2  Seed 1  Seed 3  Seed 4  Latest input
-   =============================  ======  ======  ======  ======  ================================================================
-   core.carriers[0].search         11.85   12.19   11.90   10.92  seed 1, control.index_TRELLIS_FF_Q_6.CE
-   core.carriers[3].search         11.26   11.80   11.46   11.29  seed 1, control.current_TRELLIS_FF_Q_154.CE
-   core.regs                       11.10   11.31   11.63   11.48  seed 3, read_data_TRELLIS_FF_Q_16.DI
-   core.carriers[2].channelizer    10.43   11.62   10.74   10.94  seed 1, u_agc.gain_TRELLIS_FF_Q_5.CE
-   core.carriers[1].search         11.28   10.76   11.20   10.71  seed 2, next_age_TRELLIS_FF_Q_1.CE
-   core.carriers[0].channelizer    11.03   10.67   10.77   11.20  seed 4, u_matched.step_TRELLIS_FF_Q.LSR
-   core.carriers[1].channelizer    10.38   10.86   11.11   10.28  seed 3, u_matched.job_count_TRELLIS_FF_Q_5.CE
-   core.carriers[2].search         10.87   11.05   10.44   10.40  seed 1, held_tag_TRELLIS_FF_Q_38.CE
-   core.carriers[3].channelizer    10.53   10.84   10.74   10.90  seed 4, u_agc.gain_TRELLIS_FF_Q_8.CE
-   core.symbol_path.g_carrier[3]   10.85    9.90    9.94   10.37  seed 2, carrier.locks_ignored_TRELLIS_FF_Q_1.DI
-   core.header_test                10.85   10.08   10.70   10.48  seed 2, plan_port_window_TRELLIS_FF_Q_9.CE
-   core.sdram_replay                9.80   10.76    9.71   10.29  seed 1, presenter.replay_restart_TRELLIS_FF_Q_1.LSR
-   core.symbol_path.g_carrier[1]   10.43   10.07   10.20    9.57  seed 2, carrier.locks_ignored_TRELLIS_FF_Q_30.DI
-   core.header_test.g_lane[6]       9.93   10.19    9.65   10.02  seed 1, lane_unit.square_i_TRELLIS_FF_Q_5.M
-   core.clock_monitor               8.83   10.19    9.28    9.55  seed 1, causes_TRELLIS_FF_Q_2.CE
-   core.symbol_path.g_carrier[0]    9.83    8.99    9.51   10.16  seed 4, carrier.locks_ignored_TRELLIS_FF_Q_31.DI
-   core.header_test.g_lane[0]      10.08    9.76    9.09    9.95  seed 2, lane_unit.acc_q[0]_TRELLIS_FF_Q_48.M
-   core.symbol_path.g_carrier[2]   10.01    9.63    9.84    9.98  seed 2, carrier.locks_ignored_TRELLIS_FF_Q_31.DI
-   core.link                        9.22    9.01    9.60    9.15  seed 3, queue.0.0.DIA7
-   core.header_test.g_lane[1]       9.57    9.23    9.02    8.92  seed 2, lane_unit.square_q_TRELLIS_FF_Q_7.M
-   core.header_test.g_lane[7]       9.30    9.37    8.92    9.00  seed 1, lane_unit.square_i_TRELLIS_FF_Q_7.M
-   core.adc_input                   9.32    9.27    8.80    9.32  seed 2, fifo.rd_gray_TRELLIS_FF_Q_9.CE
-   core.header_test.g_lane[5]       9.05    9.21    8.75    8.52  seed 1, lane_unit.square_q_TRELLIS_FF_Q_3.M
-   core                             9.10    8.70    8.77    8.30  seed 2, restart_search_TRELLIS_FF_Q_3.M
-   core.header_test.g_lane[4]       9.00    8.22    8.09    8.72  seed 2, lane_unit.best_value_TRELLIS_FF_Q_42.CE
-   core.symbol_path                 8.89    8.68    8.85    8.73  seed 2, estimate.base_address_TRELLIS_FF_Q_1.M
-   core.header_test.g_lane[2]       8.15    7.77    7.92    8.41  seed 4, lane_unit.ring[1]_TRELLIS_FF_Q_46.CE
-   core.header_test.g_lane[3]       8.19    7.88    8.08    7.61  seed 2, lane_unit.best_value_TRELLIS_FF_Q_29.CE
-   core.spi                         4.20    3.12    3.37    4.34  seed 4, acknowledge_TRELLIS_FF_Q.LSR
-   =============================  ======  ======  ======  ======  ================================================================
+   =============================  ======  ======  ======  ======  =================================================
+   core.carriers[0].channelizer    12.44   13.21   12.10   10.59  seed 1, u_matched.job_count_TRELLIS_FF_Q_5.CE
+   core.carriers[3].search         12.37   11.70   11.45   12.79  seed 4, control.current_TRELLIS_FF_Q_139.CE
+   core.carriers[0].search         12.70   12.28   11.35   12.10  seed 2, control.index_TRELLIS_FF_Q_2.CE
+   core.regs                       12.19   11.94   11.91   11.62  seed 2, read_data_TRELLIS_FF_Q_14.DI
+   core.carriers[3].channelizer    10.62   11.46   10.89   11.73  seed 4, u_agc.gain_TRELLIS_FF_Q_7.CE
+   core.carriers[2].channelizer    10.93   10.77   11.27   11.49  seed 4, u_agc.gain_TRELLIS_FF_Q_6.CE
+   core.header_test                11.45   11.15   10.67   10.48  seed 2, window_state_TRELLIS_FF_Q_26.M
+   core.carriers[1].search         11.01   11.31   10.62   10.68  seed 1, returned_valid_TRELLIS_FF_Q.DI
+   core.carriers[2].search         10.99   11.27   11.03   11.07  seed 1, returned_valid_TRELLIS_FF_Q.DI
+   core.carriers[1].channelizer    10.45   10.19   10.33   11.07  seed 4, u_agc.gain_TRELLIS_FF_Q_6.CE
+   core.sdram_replay               10.40    9.75    9.94   10.83  seed 4, presenter.replay_restart_TRELLIS_FF_Q.LSR
+   core.symbol_path.g_carrier[2]   10.19   10.70   10.08   10.05  seed 1, carrier.locks_ignored_TRELLIS_FF_Q_31.DI
+   core.symbol_path.g_carrier[1]   10.20   10.25   10.22   10.32  seed 4, carrier.locks_ignored_TRELLIS_FF_Q_30.DI
+   core.header_test.g_lane[3]       8.15   10.28    8.24    8.15  seed 1, lane_unit.best_value_TRELLIS_FF_Q_3.CE
+   core.symbol_path.g_carrier[3]    9.98   10.14    9.43   10.21  seed 4, carrier.locks_ignored_TRELLIS_FF_Q_1.DI
+   core.header_test.g_lane[6]       9.97   10.01    9.85    9.86  seed 1, lane_unit.square_q_TRELLIS_FF_Q_4.M
+   core.clock_monitor               9.70    9.07    9.99    9.71  seed 3, head_TRELLIS_FF_Q_42.DI
+   core.symbol_path.g_carrier[0]    9.41    9.79    9.96    9.97  seed 4, carrier.locks_ignored_TRELLIS_FF_Q_31.DI
+   core.link                        9.81    9.92    9.38    9.36  seed 1, queue.0.0.DIA2
+   core.adc_input                   9.80    9.52    9.82    9.48  seed 3, count_next_TRELLIS_FF_Q_4.CE
+   core.header_test.g_lane[0]       9.75    9.69    9.76    9.52  seed 3, lane_unit.acc_q[1]_TRELLIS_FF_Q_23.M
+   core.header_test.g_lane[7]       9.47    9.33    9.38    9.61  seed 4, lane_unit.square_i_TRELLIS_FF_Q_14.M
+   core.header_test.g_lane[1]       8.77    9.05    9.01    9.55  seed 4, lane_unit.square_q_TRELLIS_FF_Q_2.M
+   core                             8.69    8.97    8.65    9.24  seed 4, symbol_enable_TRELLIS_FF_Q_3.DI
+   core.symbol_path                 8.72    9.15    8.93    8.79  seed 1, estimate.base_address_TRELLIS_FF_Q_11.M
+   core.header_test.g_lane[2]       8.23    8.85    8.19    8.34  seed 1, lane_unit.ring[1]_TRELLIS_FF_Q_162.CE
+   core.header_test.g_lane[5]       8.68    8.44    8.70    8.63  seed 3, lane_unit.square_i_TRELLIS_FF_Q_5.M
+   core.header_test.g_lane[4]       8.27    8.36    7.97    8.50  seed 4, lane_unit.square_q_TRELLIS_FF_Q_32.M
+   core.spi                         4.04    4.53    3.88    3.99  seed 1, request_write_TRELLIS_FF_Q.LSR
+   =============================  ======  ======  ======  ======  =================================================
 
-The window control of the carrier searches sets clk_dp on three seeds, from
-its current or few_free flop to the clock enables of its index register,
-and carrier 0's is the only unit above 12.00 ns on any seed. Next come
-carrier 3's window control (11.80 ns), the register block's read data
-(11.63 ns) and carrier 2's AGC gain (11.62 ns). The lanes stay below
-10.2 ns on every seed.
+Three units pass the 12.50 ns period, and one of them sets clk_dp on each
+seed. On seeds 2 and 4 it is the window control of a carrier search
+(carrier 0 at 12.70 ns and carrier 3 at 12.79 ns). The worst paths start
+at the index flop (seed 2) and the few_free flop (seed 4), and end through
+the FIFO pop logic (fifo_pop) on the clock enables of the index and current
+registers. On seeds 1 and 3 it is carrier 0's channelizer. Its worst path
+runs from the tail_first flop of the second half-band filter (u_hb2) to
+the step register of the matched filter, and its latest inputs are the
+clock enables of the matched filter's job counter (13.21 ns on seed 1 and
+12.10 ns on seed 3). No input of seed 3 arrives later than 12.10 ns. The
+register block's read data (12.19 ns on seed 2) is the only other unit
+above 12.00 ns on any seed. The lanes stay below 10.3 ns on every seed.
 
-The logic of each other clock lies in one unit. The latest arrivals over
-the four seeds are listed below by launching clock edge.
+Apart from the I/O registers, the reset synchronizers and the clock
+monitor's divider on clk_adc, the logic of each other clock lies in one
+unit. The latest arrivals over the four seeds are listed below by
+launching clock edge.
 
-.. table:: Table 8. Latest arrival of the other clocks in run 15 (ns)
+.. table:: Table 8. Latest arrival of the other clocks in run 16 (ns)
 
-   ==================  =================  =======  ===================================================
+   ==================  =================  =======  ===========================================================================================================================
    Launching edge      Unit               Arrival  Input (seed)
-   ==================  =================  =======  ===================================================
-   clk_sdram, rising   core.sdram_replay  7.77     scheduler.host_data_held_TRELLIS_FF_Q_2.CE (3)
-   clk_link, rising    core.link          6.40     carrier[3].packets.base_TRELLIS_FF_Q.CE (3)
-   spi_sclk, falling   core.spi           6.86     request_toggle_TRELLIS_FF_Q.CE (1)
-   clk_adc, rising     core.adc_input     5.45     fifo.wr_in_reset_TRELLIS_FF_Q.LSR (4)
-   ==================  =================  =======  ===================================================
+   ==================  =================  =======  ===========================================================================================================================
+   clk_sdram, rising   core.sdram_replay  7.71     controller.words_left_TRELLIS_FF_Q.DI (1)
+   clk_link, rising    core.link          6.89     carrier[0].packets.send_slot_TRELLIS_FF_Q_3.CE (3)
+   spi_sclk, falling   core.spi           7.10     edge_number_LUT4_Z_2_C_CCU2C_S1_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S1_LUT4_B_Z_LUT4_C_Z_LUT4_D_Z_LUT4_Z_24_A_TRELLIS_FF_Q.DI (4)
+   clk_adc, rising     core.adc_input     5.39     slip_adc_TRELLIS_FF_Q.CE (3)
+   ==================  =================  =======  ===========================================================================================================================
 
 Figures
 =======
@@ -349,4 +361,4 @@ folder per seed.
 
 The placement figures of Table 2 count every cell that carries a unit's
 name after packing. Cells that nextpnr inserts into carry chains carry no
-unit name (4,131 in run 15) and are left out.
+unit name (4,167 in run 16) and are left out.
