@@ -411,7 +411,7 @@ $(MUTATION_OK): $(foreach check,$(MUTATION_CHECKS),$(call check_ok,$(check)))
 	@test -f tests/mutations.csv || { echo "mutation: tests/mutations.csv is missing"; exit 1; }
 	@mkdir -p $(@D)
 	python3 scripts/mutate.py run --table tests/mutations.csv --work $(abspath $(BUILD))/mutants \
-	  --netlist $(abspath $(SYNTH_JSON)) --jobs 3
+	  --netlist $(abspath $(SYNTH_JSON)) --jobs 4
 	@touch $@
 
 # ----------------------------------------------------------------------------
