@@ -82,3 +82,50 @@ Only 12 of the 16.8 million captured words are read back through the host
 port, and the other captured words are checked only through the replayed
 windows. Refresh is checked by its largest interval at the part's pins and
 by the count of refreshes over the run, not in each 64 ms window.
+
+## Release 1.0
+
+`make tb-full-sdram` on the release commit ccad5b0, as a stage of `make release`
+from a clean clone with an empty build folder. The run's own summary lines
+and high-water marks follow.
+
+    replay from page 32700 at sample 32005
+    replay stopped by the host at page 32790, 2310.4 us after its start
+    link at the pins from 3493.2 to 843185.8 us: 124.4 Mb/s (20.73 % of 600 Mb/s), peak 130.6 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 843185.8 us: writes 39.94 MB/s, reads 0.11 MB/s, together 40.05 MB/s, peak 79.87 MB/s over 1 ms, of 140 MB/s usable
+    capture writes 40.001 MB/s from 232.3 to 843173.2 us, 16838656 words, 1027.7 us of it with the ADC path held
+    SDRAM: 107944 refreshes, interval 12970.0 ns at most, lag 5015.0 ns at most
+    worst decision latency 29.8 us
+    link load from 3493.2 to 838657.3 us: 20.85 % of the clk_link cycles, 65487 packets (240 decision words), 240 of them back to back
+    70092 passed, 0 failed
+
+    ADC FIFO (samples)                           2     of 512   at 206.1 us
+    SOF record FIFO, carrier 0                   1     of 16    at 207.1 us
+    SOF record FIFO, carrier 1                   0     of 16
+    SOF record FIFO, carrier 2                   0     of 16
+    SOF record FIFO, carrier 3                   0     of 16
+    window buffers, carrier 0                    5     of 6     at 5775.5 us
+    window buffers, carrier 1                    0     of 6
+    window buffers, carrier 2                    0     of 6
+    window buffers, carrier 3                    0     of 6
+    header test decision queue                   1     of 32    at 863.8 us
+    lock store, carrier 0                        1     of 8     at 2480.7 us
+    lock store, carrier 1                        0     of 8
+    lock store, carrier 2                        0     of 8
+    lock store, carrier 3                        0     of 8
+    link word queue (slots)                      1     of 16    at 206.3 us
+    symbol packet buffer, carrier 0 (slots)      2     of 8     at 3490.5 us
+    symbol packet buffer, carrier 1 (slots)      0     of 8
+    symbol packet buffer, carrier 2 (slots)      0     of 8
+    symbol packet buffer, carrier 3 (slots)      0     of 8
+    capture FIFO (samples)                       257   of 512   at 5505.9 us
+    capture page FIFO                            1     of 16    at 232.2 us
+    replay FIFO (samples)                        464   of 512   at 841827.0 us
+
+The run passed with every check (70,092 passed, 0 failed), in 9,805 s for
+the whole target, case included. Capture wrote 16,838,656 words at 40.00
+MB/s, more than one lap of the 32 MB buffer, with 107,944 refreshes at
+intervals of 12.97 us at most, and the replay from page 32,700 crossed the
+wrap and the seam, bit-exact against the model. The SDRAM pins carried
+40.05 MB/s on average and 79.87 MB/s at the peak millisecond, of the 140
+MB/s usable.
