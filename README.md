@@ -65,60 +65,96 @@ Run records are in `runs/`.
 
 ## Status
 
-Figures below name the run and commit that made them.
+### Release 1.0 candidate
 
-### Met
+Release 1.0 is not reached. Its candidate commit is ccad5b0, on which
+`make release` ran every release check from a clean clone with an empty
+build folder, starting at 02:19 UTC on 2026-12-23 (`runs/release-1.0/record.md`).
+Every check passed except two, and CI took longer than 20 minutes on the
+loaded machine. The committed seed of `make pnr` missed
+clk_dp (78.71 MHz against 80 MHz), and only seed 3 of the other three met it
+(run 16, `runs/pnr/16-release-1.0/record.md`). The netlist smoke run could
+not build at ccad5b0, because two monitors new in its testbench read nets
+that synthesis renames; it was repeated on the netlist of ccad5b0 with the
+testbench of 9c1fb0c. The figures below come from the release run unless
+the row names another run and says why. The commits after ccad5b0 change
+documents, run records and test scripts only, not the RTL, the constraints
+or the flow.
+
+#### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| At least 99 % correct MODCOD decisions over 10,000 frames at -10 dB | 99.95 % (10,075 of 10,080), 95 % lower bound 99.90 % | `runs/model-perf/09-full.md`, d4c0fe3 |
-| Under one false lock per 1,000 noise-only windows | 0 in 30,368 windows, 95 % upper bound 9.9e-5 | same |
-| Under one lock per 1,000 payload windows at the highest operating Es/N0 (+20 dB) | 0 in 5,221 windows, 95 % upper bound 5.7e-4 | same |
+| At least 99 % correct MODCOD decisions over 10,000 frames at -10 dB | 99.95 % (10,075 of 10,080), 95 % lower bound 99.90 % | `runs/model-perf/11-sof-threshold.md`, model of 4e58d31, whose arithmetic (`model/acq` less the case writers) is that of ccad5b0 |
+| Under one false lock per 1,000 noise-only windows | 0 in 32,744 windows, 95 % upper bound 9.2e-5 | same |
+| Under one lock per 1,000 payload windows at the highest operating Es/N0 (+20 dB) | 0 in 5,543 windows, 95 % upper bound 5.4e-4 | same |
 | Cold-start first-frame success | 99.89 % (2,797 of 2,800) | same |
-| Reacquisition within 50 ms after a clock return at 1.25 Msym/s | model: largest 17.1 ms of 1,600 carriers; RTL at the pins: 16.18 ms worst of four carriers | `runs/model-perf/09-full.md`, d4c0fe3; `runs/reacq/record.md`, RTL of 5261164 |
-| RTL bit-exact to the model | every decision word and symbol packet of the 30 top-level runs, every unit case | `.ci/run` at c6863a2 |
-| Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 502 us (the R1 load at K = 35: every buffer the reserve allows holds a complete window when the 1.25 Msym/s header ends) | same (queue-load run) |
-| Stopped ADC clock flagged within 10 us | 0.94 us from the last edge to irq_n | same (clock-stop run) |
-| Clock 0.5 % or more off frequency flagged within 10 us | 1 % slow in 3.4 us, 0.5 % fast in 6.1 us, at irq_n | same (clock-slow, clock-fast) |
-| Symbol packets of four carriers at 5 Msym/s with coinciding headers | every packet bit-exact, link 83.4 % busy at the pins, worst decision 106 us | same (link-load run) |
-| No symbol packet dropped outside a link reset; drops counted | LINK_DROPS equal to the packets missing at the far end in the link-reset runs, 0 elsewhere | same |
-| Far-end counter of the link test counts planted errors | exactly 4 of 4 planted on the pins | same (link-errors run) |
-| Out-of-context timing a third above each clock (107 MHz for clk_dp) | every unit on both seeds: channelizer 136.1 / 136.7, carrier search 121.6 / 128.5, header test 108.9 / 127.0, symbol path 122.6 / 129.0, link 162.4 / 157.3, clock monitor 155.8 / 156.4, SDRAM capture and replay 119.1 / 118.0 MHz; clk_sdram 134.7 / 141.7 MHz, clk_link 196.9 / 194.4 MHz | `make ooc`, `runs/ooc/record.md`, RTL of 3b9ca2f (carrier search and symbol path 5261164) |
-| Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model`, models of 160eafd |
+| Reacquisition within 50 ms after a clock return at 1.25 Msym/s | model: largest 17.1 ms of 1,600 carriers; RTL at the pins: 16.18 ms worst of four carriers | model as above; `make tb-reacq-full` on ccad5b0, `runs/reacq/record.md` |
+| RTL bit-exact to the model | every decision word and symbol packet of the 30 top-level runs, the three full-length runs and every unit case | release run |
+| Decision within 1 ms, header's last ADC sample to the word's last link byte | worst 502 us in the queue-load run (R1 load at K = 35); 105.9 us worst over ten coinciding headers of four 5 Msym/s carriers of 17,408 symbols | release run (CI, `tb-full-rate`) |
+| Stopped ADC clock flagged within 10 us | 0.94 us from the last edge to irq_n | release run (clock-stop) |
+| Clock 0.5 % or more off frequency flagged within 10 us | 1 % slow in 3.4 us, 0.5 % fast in 6.5 us, at irq_n | release run (clock-slow, clock-fast) |
+| Four carriers at 5 Msym/s, longest frames, headers coinciding, ten frames each | 40 decision words, 10,655 packets bit-exact, none dropped, link 83.38 % busy at the pins (500.3 Mb/s of 600 Mb/s), ADC FIFO at most 2 of 512 | `runs/full-length/`, `tb-full-rate` in the release run |
+| Mixed rates at -10 dB for 50 ms with the SDRAM capturing | carriers at 5, 2.5, 1.25 and 5 Msym/s at -10 dB for 51 ms, every word and packet bit-exact, worst decision 55.9 us, capture of carrier 0 at 40.02 MB/s with no overrun, SDRAM 39.8 MB/s of 140 MB/s usable | `runs/full-length/`, `tb-full-mixed` in the release run |
+| SDRAM capture for more than one lap of 32 MB, then replay across the wrap and a seam | 16,838,656 words (33.7 MB) captured from carrier 0 at 40.00 MB/s over 0.84 s, 107,944 refreshes at 12.97 us at most, replay across the wrap and a seam bit-exact, SDRAM pins at 40.05 MB/s on average and 79.87 MB/s at the peak millisecond of 140 MB/s usable | `runs/full-length/`, `tb-full-sdram` in the release run |
+| No symbol packet dropped outside a link reset; drops counted | LINK_DROPS equal to the packets missing at the far end in the link-reset runs, 0 elsewhere | release run |
+| Far-end counter of the link test counts planted errors | exactly 4 of 4 planted on the pins | release run (link-errors) |
+| PLL lock status readable, with sticky loss bits and interrupts | STATUS lock levels, PLL_LOSS kept through the clk_dp reset of a PLL A loss, IRQ_STATUS bits, in the reset-dp and reset-link runs and the register unit | release run |
+| No hold violation after routing, committed seed and one other | none on any of the four seeds of run 16 (no "Hold/min time violations" line in any log) | `runs/pnr/16-release-1.0/record.md` |
+| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on all four seeds of run 16; largest clk_sdram to clk_dp 7.19 ns (budget 12.50 ns, seed 1) and clk_dp to clk_sdram 5.93 ns (budget 10.00 ns, seed 4) | same |
+| Bitstream packs | the routed seed 2 of run 16 packs with ecppack (its clk_dp missed) | same |
+| Out-of-context timing a third above each clock (107 MHz for clk_dp) | every unit on both seeds: channelizer 136.1 / 136.7, carrier search 124.3 / 125.7, header test 113.0 / 124.6, symbol path 136.9 / 129.6, link 162.4 / 157.3, clock monitor 163.4 / 163.4, SDRAM capture and replay 124.8 / 121.3 MHz; clk_sdram 139.8 / 138.6 (replay) and 235.0 / 264.4 (controller) MHz, clk_link 196.9 / 194.4 MHz | `runs/ooc/record.md`, release run |
+| Protocols model-checked before their RTL | link word queue, link symbol packets, SDRAM capture and replay: clean, and each rule removed in turn fails | `make model` in the release run |
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
-| Short four-state run shows no unknown control output after reset | 75 checks of the eleven control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | `make four-state`, RTL of 5261164 |
-| CI within 20 minutes | 1,174 s for `.ci/run` on a clean clone with an empty HOME, 42 stages passed, on a machine also routing four place-and-route seeds | `.ci/run` at a7f8679 |
-| Planted bugs caught | 4 of 4 (one in the LPF), and each unit bench's own planted faults | same |
-| Every port on its pin and I/O standard, registered in its I/O cell, in the cells the timing budgets assume | 69 ports pass `flow/check_io.py` after packing | same |
-| Testbench line coverage of the RTL at least 90 % | 92.6 % of Verilator line points (845 of 913), 30 runs | `runs/coverage/record.md`, RTL of 5261164 |
-| Phase-tracking loop figures | 6.5 degrees RMS on payload in steady state at -10 dB (pilots), pull-in of 115 of 120 worst handovers within the header | `runs/model-perf/07-symbol-loop.md`, `09-full.md` |
-| Smoke test on the synthesized netlist | 610 passed, 0 failed on the netlist of the RTL placed in run 09 (that RTL plus a simulation-only assertion) | `make netlist-smoke`, synthesis 33693e01c5dee15a (RTL of 5261164) |
-| Clock crossings listed and bounded in the routed delays | every crossing within one period of its receiving clock on all four seeds of run 15; largest clk_sdram to clk_dp 6.94 ns (budget 12.50 ns, seed 1) and clk_dp to clk_sdram 5.44 ns (budget 10.00 ns, seed 3) | `runs/pnr/15-handshake-copy/record.md`, RTL of 810e920 |
-| No hold violation after routing, committed seed and one other | none on any of the four seeds of runs 13, 14 and 15 (no "Hold/min time violations" line in any log) | `runs/pnr/15-handshake-copy/record.md`, RTL of 810e920; runs 13 and 14 on bed925c and a82b9bc |
-| Every clock met on the committed seed and one other, and every seed routes | every clock met on all four seeds of run 15: clk_dp 84.37, 82.05, 84.03 and 87.09 MHz and clk_sdram 138.68, 124.91, 124.92 and 127.08 MHz on seeds 2 (committed), 1, 3 and 4; flow 5,883 to 8,423 s (limit 9,000 s). Run 14 (a82b9bc) also met every clock on all four seeds | `runs/pnr/15-handshake-copy/record.md`, RTL of 810e920 |
+| Short four-state run shows no unknown control output after reset | 75 checks of the control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | release run |
+| Testbench line coverage of the RTL at least 90 % | 92.7 % of Verilator line points (862 of 930), 30 runs | `runs/coverage/record.md`, release run |
+| Phase-tracking loop figures up to +20 dB | steady state 0.64 degrees RMS (pilots) and 1.29 (plain) at +20 dB, no slip, no figure worse than at +15 dB; 6.5 degrees at -10 dB | `runs/model-perf/10-symbol-loop-20db.md`, loop model unchanged at ccad5b0 |
+| Every port on its pin and I/O standard, registered in its I/O cell | 69 ports pass `flow/check_io.py` after packing | release run (CI) |
+| Hand-off documents match the LPF, the device and the RTL | pin plan (69 pins), ports and 50 registers of the interface | release run (CI, doc-check) |
+| Planted bugs caught | 4 of 4 (one in the LPF), and each unit bench's own planted faults | release run (CI) |
 
-### Open
+#### Open
 
 | Target | Best figure | Run |
 |---|---|---|
-| Out-of-context timing of the units changed since the out-of-context record | the capture, presenter, handshake and correlator changes (bed925c to 810e920) were placed and routed only in the full image (runs 13 to 15); `make ooc` was not rerun on them | `runs/ooc/record.md`, RTL of 3b9ca2f |
+| Every clock met on the committed seed and one other | clk_dp 78.71 MHz on the committed seed 2, 74.56 on seed 1 and 78.19 on seed 4, all against 80 MHz; met only on seed 3 (82.39 MHz). Every other clock met on every seed, every seed routed within 7,553 s | `runs/pnr/16-release-1.0/record.md`, ccad5b0 |
+| Smoke test on the synthesized netlist | not reached: at ccad5b0 the testbench did not build on the netlist; with the testbench of 9c1fb0c on the netlist of ccad5b0 the build took 5,534 s and the smoke run had not finished when this was written, so no result is claimed. Last result: 610 passed, 0 failed on the netlist of 5261164 | release run, `make netlist-smoke` by hand |
+| CI within 20 minutes | 1,262 s for `.ci/run` on a clean clone with an empty HOME at e89aa29 (44 stages passed; synthesis 921 s, the longest chain being synthesis, packing and the planted-bug stage), and 1,245 s at ccad5b0, both on a machine also running the netlist smoke build and, for ccad5b0, place and route and the SDRAM lap. Not yet measured on an idle machine | `.ci/run` at e89aa29 and in the release run |
+| Release 1.0 figures on one commit | every check passed on ccad5b0 except place and route and the netlist smoke run, and CI ran over 20 minutes under load; place and route needs the fixes of the Timing margins item and a new release run | `runs/release-1.0/record.md` |
 
-## Known issues
+#### Known issues
 
 | Item | State and reason |
 |---|---|
+| Timing margins | clk_dp missed on seeds 2 (committed), 1 and 4 of run 16 (ccad5b0). Its worst paths are in the carrier searches' window control (12.71 ns on seed 2, 12.79 ns on seed 4), whose index and current enables take 6 to 8 logic levels since the release verdict was added, against 4 in run 15, and in carrier 0's channelizer, whose second half-band passes its output flags to the matched filter's input decode across the die (13.41 ns on seed 1; 12.14 ns on seed 3, where clk_dp is met). Proposed fixes, not yet made: a register stage at the matched filter's inputs in acq_channelizer, and the verdict decode taken off the window control's enables (`runs/pnr/16-release-1.0/record.md`). This is the first place-and-route of this RTL. The replay unit's planted fault S8 is held at the crossing until the overwrite report meets it, so it no longer depends on a race window |
+| Buffer-release verdict with a restart in its apply cycle (review R31) | a carrier whose ENABLE is cleared so that the restart falls in cycle R + 2 of a release still counts a dropped prediction in DROPS when four predictions are pending, while the same restart in R + 1 does not, and the specification treats R to R + 2 alike. Found by a probe bench with the prediction slots forced full, not by stimulus. Proposed fix: gate the full-queue count with the restart in the apply cycle. Not fixed in release 1.0, because the RTL of the release was already under its release runs |
+| Repeated PLL loss while its PLL_LOSS bit is set (review R30) | the loss interrupt is raised only when a PLL_LOSS bit rises, so a second loss of PLL B while PLL_LOSS.PLL_B is still set, after the host cleared IRQ_STATUS bit 5, raises no interrupt, and a PLL_LOSS clear in the cycle of the second loss or up to 3 cycles after it leaves no interrupt either (directed simulation of the register unit). Proposed fix: raise the interrupt on every recorded fall of the synchronized lock. Not fixed in release 1.0, for the reason above |
+| PLL A loss recorded only while clk_dp runs | PLL_LOSS.PLL_A is set by clk_dp logic while PLL A is unlocked and clk_dp is held in reset. The simulation model keeps its clocks running through a loss; what the device's PLL outputs do while unlocked has not been confirmed, and if clk_dp stops the loss is not recorded. A loss shorter than two clk_dp cycles can be missed. rst_chip is released into clk_dp and spi_sclk without a synchronizer, argued safe in the Clock and Reset Plan because every flop it clears sees its reset value at the release |
 | Hold across clocks | nextpnr-ecp5 0.11.1 checks hold only within one clock, so the crossings rely on their synchronizers and the crossing budget; a clock made in LUTs would be related with the wrong sign (`make hold-demo`) |
 | First frame after acquisition at -10 dB | the loop starts from the header test's bin and a 64-symbol phase estimate, so the first frame's payload phase error is 40 to 69 degrees RMS; steady state is 6.5 to 7 degrees. The decoder refines the phase and does fine timing, as the specification states |
-| Fractional symbol timing | not corrected: the on-time sample can be a quarter symbol off, 0.99 dB of SINR at -10 dB |
-| Symbol loop at +20 dB | the loop campaign stops at +15 dB; its gains scale with Es/N0 |
+| Fractional symbol timing | not corrected: the on-time sample can be a quarter symbol off, 0.99 dB of SINR at -10 dB. It also sets a floor under the loop's steady-state error above +15 dB, about 0.56 degrees on pilot frames and 1.6 on plain frames even at +60 dB, which grows with the timing offset (`runs/model-perf/10-symbol-loop-20db.md`); the cause given there, interference of neighbouring header symbols sampled off centre, is proposed, not isolated |
 | Link reset and cut packet order | after a link reset, waiting words leave before a symbol packet that the reset cut; the interface document states this order, each carrier's packets stay in order and nothing is lost |
-| Release race at an effect count | the carrier registers a result and applies it one cycle after the header test's commit, and reads a buffer's span one cycle before its release. A decision committed two cycles before its buffer's release is applied in time, but its prediction takes the span of the buffer's previous window; one committed in the cycle before the release or in the release cycle is counted late while its word is still sent. Only reachable when the header test is overloaded |
-| SOF threshold resolution | the threshold arithmetic rounds A times eta to about 1/256 of eta's range, so SOF_THRESHOLD acts in steps of about 256 (1000 acts as 1024) |
+| Release race reached only in its unit bench | the verdict rule (Specification, Buffer release and prediction) is checked at every commit cycle from R - 3 to R + 1 by the race unit bench, for carrier 0 and one buffer. No top-level run commits a decision near its release (LATE_DECISIONS is 0 in every run), so the top-level check that a word leaves exactly when its decision was not late never meets the boundary. A restart or cleared ENABLE in R to R + 2 and an orphan's verdict were checked by probe benches only, and the counter latencies of the specification by reading the RTL |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
-| PLL lock status register | not built; the PLL locks reset their domains but are not readable |
-| Full-image routing time | cause found in run 11: the static placer spread the block RAMs freely and their legalisation added 53 to 78 % to the wirelength. With the committed floorplan of block RAM and multiplier sites every seed of runs 12 to 15 routed. In run 15 router1 took 4,342 to 6,828 s and the flow 5,883 to 8,423 s against the limit of 9,000 s; seed 4 finished 577 s inside it, with router1 1,472 s slower than on the same seed in run 14 at a similar wirelength (`runs/pnr/11-floorplan/record.md`, `runs/pnr/15-handshake-copy/record.md`, 810e920). A netlist change can move cells whose names the floorplan lists; the pack stage fails when a site no longer fits |
-| Timing margins | the worst clk_dp paths of run 15 (11.48 to 12.19 ns, 0.31 ns of slack at worst on seed 1) are in the carrier searches' window control on seeds 2, 1 and 3 and in the register block's read data on seed 4. Carrier 0's channelizer, seed 1's worst path in run 14 (0.20 ns of slack), has no fix and keeps up to three pins above 11.0 ns. The replay unit's planted fault S8 had been caught only because one step of its stop sweep fell in the few-cycle window in which an overwrite report meets a stop; the s8 run now holds three stops at the crossing until the report meets them |
-| Block RAM read-write collisions | the header test's tables, the channelizer's filter lines and the symbol path's shared lock store have no read-during-write guarantee, and all three rest on simulation assertions that such a read is never used. No bench has yet produced a lock-store read that meets its write in an estimate's claim cycle (the unit and top-level runs see 0 to 13 unclaimed ones), so the lock-store assertion has failed only on a planted fault. Dropping such an estimate also needs at most 8 locks queued on its carrier while the estimate runs; at most 2 have been seen |
-| Header test out-of-context margin | seed 1 meets 107 MHz by 1.9 MHz, with its worst paths in the planner's pick and assign logic |
-| SDRAM write-mask checks | the top-level sdram-resets check takes the words the capture FIFO supplied from the FIFO's own read port, not from an independent model, and the replay unit's mask check counts masked words without comparing data |
-| Area against the customer's estimates | 60,851 COMB cells (72.8 %), 58,410 FF, 182 DP16KD (87.5 %) and 92 MULT18X18D in run 07, against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The area stage moved most distributed RAM into block RAM (1,119 RAMW down to 303) and took about 9,900 COMB cells out; the carrier searches and the header test are still over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols |
+| Block RAM read-write collisions | the header test's tables and the channelizer's filter lines have no read-during-write guarantee and rest on simulation assertions that such a read is never used. The symbol path's lock store now forwards a write to a read of the same entry in the same cycle; the unit case sym_collide reaches that case (4 claimed collisions) with 12,000 false locks in one frame, about 3,000 times the header test's highest lock rate, and no image run reaches it. At that rate the unit bench also showed an assertion that a sample left the delay while the previous one waited at the head (with the default ready_max of 200), and up to 39 locks reaching a carrier during one estimate against the 8 that its 4-bit claim and head counts resolve; both are outside the specification's lock rate and were not analysed further |
+| Header test out-of-context margin | seed 1 meets 107 MHz by 6.0 MHz at ccad5b0, with its worst paths in the planner's pick and assign logic |
+| Acquisition campaign verdicts | the campaign has no pass or fail verdict for cold start, whose figure was read by hand, and its MODCOD verdict tests the measured rate, not its lower bound. With the new threshold arithmetic the candidate rate at +20 dB fell from 14.8 to 12.7 per ms, which is not explained; the SOF levels of two +20 dB streams rule out the levels themselves |
+| Floorplan after a netlist change | the floorplan resolves a renamed block RAM or multiplier by instance and rank (2 of 274 at ccad5b0), so only a change of a unit's count needs `make floorplan` (about 75 minutes). Two renamed blocks of one instance can swap sites; the timing effect of such a swap is not measured |
+| Area against the customer's estimates | 61,440 COMB cells (73.5 %), 58,674 FF (70.2 %), 182 DP16KD (87.5 %) and 92 MULT18X18D in run 16 (ccad5b0), against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The carrier searches and the header test are over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols |
+| Full-length runs, what they leave out | the four-carrier rate run is at 3 dB, not -10 dB; the mixed run enables capture 4,594 samples after count 0, because the testbench waits for the SDRAM's initialisation; the SDRAM lap replays 90 pages around the seam and the wrap and reads 12 captured words per run through the host port; its bandwidth counts data words at the pins, not ACTIVE, PRECHARGE or refresh cycles, and refresh is checked by its largest interval and by the run's average, not in every 64 ms window; link occupancy is reported, and checked against a floor only in the rate run (`runs/full-length/`) |
+| Full-image routing time | with the committed floorplan of block RAM and multiplier sites every seed of runs 12 to 16 routed. In run 16 router1 took 5,674 to 5,947 s and the flow 7,286 to 7,553 s against the limit of 9,000 s (`runs/pnr/11-floorplan/record.md`, `runs/pnr/16-release-1.0/record.md`) |
+
+#### Fixed for release 1.0
+
+The known issues below were fixed in the RTL or the testbench of ccad5b0,
+each with the test that the test plan names.
+
+| Item | Fix | Test |
+|---|---|---|
+| Release race at an effect count | a decision committed before its buffer's release cycle is applied with its own span and its word sent; one due in the release cycle or later is dropped, sends no word and is counted late (Specification, Buffer release and prediction) | race unit bench at every commit cycle from R - 3 to R + 1; verdict check in every top-level run |
+| SOF threshold resolution | Thr = rnd(A^2 eta, 20), so every step of SOF_THRESHOLD moves the threshold wherever A >= 1,024 | threshold step pytest, unit sof cases search_step and search_step_next, full-range threshold bench |
+| PLL lock status register | STATUS lock levels, the sticky W1C register PLL_LOSS kept through clk_dp resets, IRQ_STATUS sources | register unit bench with four planted faults; reset-dp and reset-link runs |
+| SDRAM write-mask checks | the cut page is compared with the model's samples, and the replay unit compares data | sdram-resets run and the replay unit, each with a planted fault |
+| Lock-store read meeting its write | the write is forwarded to a read of the same entry in the same cycle, and an assertion compares every claimed read with a shadow copy | unit sym case sym_collide |
+| Symbol loop at +20 dB | the loop campaign runs to +20 dB on the same draws at every Es/N0 and fails if a figure gets worse | `runs/model-perf/10-symbol-loop-20db.md` |
+| Floorplan renames | the floorplan resolves a renamed block by instance and rank | pack stage probes: a renamed multiplier keeps its site, a missing site and an added multiplier fail |
