@@ -76,7 +76,7 @@ clk_dp (78.71 MHz against 80 MHz), and only seed 3 of the other three met it
 (run 16, `runs/pnr/16-release-1.0/record.md`). The netlist smoke run could
 not build at ccad5b0, because two monitors new in its testbench read nets
 that synthesis renames; it was repeated on the netlist of ccad5b0 with the
-testbench of 9c1fb0c. The figures below come from the release run unless
+testbench of 9c1fb0c and passed. The figures below come from the release run unless
 the row names another run and says why. The commits after ccad5b0 change
 documents, run records and test scripts only, not the RTL, the constraints
 or the flow.
@@ -108,6 +108,7 @@ or the flow.
 | External interface timing budgets, assumed figures marked | ADC, link, SPI and SDRAM budgets, every margin positive | `doc/interface.rst` |
 | Short four-state run shows no unknown control output after reset | 75 checks of the control outputs, none unknown (Icarus, every flop without a declared initial value unknown at start) | release run |
 | Testbench line coverage of the RTL at least 90 % | 92.7 % of Verilator line points (862 of 930), 30 runs | `runs/coverage/record.md`, release run |
+| Smoke test on the synthesized netlist | 617 passed, 0 failed on the netlist of ccad5b0 (synthesis aedb3b16cf8e0913) with the testbench of 9c1fb0c, which leaves the two RTL-only monitors out of the netlist build; at ccad5b0 itself the testbench did not build on the netlist | `make netlist-smoke` by hand in the release build folder, 5,534 s to build and 611 s to run |
 | Phase-tracking loop figures up to +20 dB | steady state 0.64 degrees RMS (pilots) and 1.29 (plain) at +20 dB, no slip, no figure worse than at +15 dB; 6.5 degrees at -10 dB | `runs/model-perf/10-symbol-loop-20db.md`, loop model unchanged at ccad5b0 |
 | Every port on its pin and I/O standard, registered in its I/O cell | 69 ports pass `flow/check_io.py` after packing | release run (CI) |
 | Hand-off documents match the LPF, the device and the RTL | pin plan (69 pins), ports and 50 registers of the interface | release run (CI, doc-check) |
@@ -118,9 +119,8 @@ or the flow.
 | Target | Best figure | Run |
 |---|---|---|
 | Every clock met on the committed seed and one other | clk_dp 78.71 MHz on the committed seed 2, 74.56 on seed 1 and 78.19 on seed 4, all against 80 MHz; met only on seed 3 (82.39 MHz). Every other clock met on every seed, every seed routed within 7,553 s | `runs/pnr/16-release-1.0/record.md`, ccad5b0 |
-| Smoke test on the synthesized netlist | not reached: at ccad5b0 the testbench did not build on the netlist; with the testbench of 9c1fb0c on the netlist of ccad5b0 the build took 5,534 s and the smoke run had not finished when this was written, so no result is claimed. Last result: 610 passed, 0 failed on the netlist of 5261164 | release run, `make netlist-smoke` by hand |
 | CI within 20 minutes | 1,262 s for `.ci/run` on a clean clone with an empty HOME at e89aa29 (44 stages passed; synthesis 921 s, the longest chain being synthesis, packing and the planted-bug stage), and 1,245 s at ccad5b0, both on a machine also running the netlist smoke build and, for ccad5b0, place and route and the SDRAM lap. Not yet measured on an idle machine | `.ci/run` at e89aa29 and in the release run |
-| Release 1.0 figures on one commit | every check passed on ccad5b0 except place and route and the netlist smoke run, and CI ran over 20 minutes under load; place and route needs the fixes of the Timing margins item and a new release run | `runs/release-1.0/record.md` |
+| Release 1.0 figures on one commit | every check passed on ccad5b0 except place and route and the netlist smoke run's build (repeated with a testbench fix and passed), and CI ran over 20 minutes under load; place and route needs the fixes of the Timing margins item and a new release run | `runs/release-1.0/record.md` |
 
 #### Known issues
 

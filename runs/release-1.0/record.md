@@ -22,7 +22,7 @@ first hour, so the times below are not those of an idle machine.
 | `make tb-full-mixed` | passed, 10,959 checks: worst decision 55.9 us, capture of carrier 0 at 40.02 MB/s with no overrun (`runs/full-length/mixed.md`) | 726 s |
 | `make tb-full-sdram` | passed, 70,092 checks: 16,838,656 words captured at 40.00 MB/s, replay across the wrap and the seam bit-exact, SDRAM 79.87 MB/s at the peak of 140 MB/s usable (`runs/full-length/sdram.md`) | 9,805 s |
 | `make tb-reacq-full` | 2,696 passed, worst carrier 16.18 ms (`runs/reacq/record.md`) | 554 s |
-| `make netlist-smoke` | failed at ccad5b0 before building; repeated on the netlist of ccad5b0 with the testbench of 9c1fb0c: built in 5,534 s, smoke run not finished when this record was written | 10 s, then 5,534 s to build |
+| `make netlist-smoke` | failed at ccad5b0 before building; repeated on the netlist of ccad5b0 with the testbench of 9c1fb0c: 617 passed, 0 failed | 10 s, then 5,534 s to build and 611 s to run |
 
 ## Notes
 
@@ -36,7 +36,8 @@ The netlist smoke run failed at ccad5b0 before it built: the netlist
 wrapper found testbench references to nets that synthesis renames, in the
 release-verdict and buffer-level monitors added for this release. The
 monitors are now left out of the netlist build (9c1fb0c, testbench and
-wrapper only), and the run was repeated on the netlist of ccad5b0 itself.
+wrapper only), and the run was repeated on the netlist of ccad5b0 itself, where it passed
+(617 passed, 0 failed).
 
 `make release` exited with the two failures above. The place-and-route
 failure is the only target of the release that the candidate missed, and
