@@ -119,7 +119,7 @@ or the flow.
 | Target | Best figure | Run |
 |---|---|---|
 | Every clock met on the committed seed and one other | clk_dp 78.71 MHz on the committed seed 2, 74.56 on seed 1 and 78.19 on seed 4, all against 80 MHz; met only on seed 3 (82.39 MHz). Every other clock met on every seed, every seed routed within 7,553 s | `runs/pnr/16-release-1.0/record.md`, ccad5b0 |
-| CI within 20 minutes | 1,262 s for `.ci/run` on a clean clone with an empty HOME at e89aa29 (44 stages passed; synthesis 921 s, the longest chain being synthesis, packing and the planted-bug stage), and 1,245 s at ccad5b0, both on a machine also running the netlist smoke build and, for ccad5b0, place and route and the SDRAM lap. Not yet measured on an idle machine | `.ci/run` at e89aa29 and in the release run |
+| CI within 20 minutes | 1,205 s for `.ci/run` on a clean clone with an empty HOME at 4b626dc on an otherwise idle machine, 44 stages passed, 5 s over the aim; its longest chain is synthesis (859 s), packing and the planted-bug stage. Under load: 1,262 s at e89aa29 and 1,245 s at ccad5b0 | `.ci/run` at 4b626dc, e89aa29 and in the release run |
 | Release 1.0 figures on one commit | every check passed on ccad5b0 except place and route and the netlist smoke run's build (repeated with a testbench fix and passed), and CI ran over 20 minutes under load; place and route needs the fixes of the Timing margins item and a new release run | `runs/release-1.0/record.md` |
 
 #### Known issues
