@@ -429,8 +429,10 @@ it, and writing 0 leaves it unchanged. The bits are listed below.
                            a clock fault
    2       LATE_DECISION   LATE_DECISIONS increments
    3       LINK_DROP       LINK_DROPS increments
-   4       PLL_A_LOSS      PLL_LOSS.PLL_A rises, or a clk_dp reset ends while it is 1
-   5       PLL_B_LOSS      PLL_LOSS.PLL_B rises, or a clk_dp reset ends while it is 1
+   4       PLL_A_LOSS      a fall of LOCK of PLL A is recorded in PLL_LOSS.PLL_A, also while
+                           that bit is already 1, or a clk_dp reset ends while it is 1
+   5       PLL_B_LOSS      a fall of LOCK of PLL B is recorded in PLL_LOSS.PLL_B, also while
+                           that bit is already 1, or a clk_dp reset ends while it is 1
    ======  ==============  ==============================================================
 
 irq_n is driven low while CONTROL.IRQ_ENABLE is 1 and any bit of IRQ_STATUS is
@@ -490,8 +492,10 @@ write can meet the logic that uses the register, or another request.
                                                sends no word and counts in LATE and LATE_DECISIONS
    COUNT_HI read without COUNT_LO              the value latched by the last COUNT_LO read
    IRQ_STATUS bit cleared as its event occurs  the bit stays set, so no event is lost
-   PLL_LOSS bit cleared as a new loss of its   the bit stays set, so the new loss is kept
-   PLL is recorded
+   PLL_LOSS bit cleared as a new loss of its   the bit stays set, so the new loss is kept, and its
+   PLL is recorded                             IRQ_STATUS bit is set one cycle later
+   PLL loses lock again while its PLL_LOSS     the bit stays set and its IRQ_STATUS bit is set again one
+   bit is still set                            cycle later, also when the host has cleared it meanwhile
    PLL_LOSS bit cleared while its PLL is       the bit clears and stays clear until the next fall of LOCK,
    still unlocked                              and STATUS gives the level
    PLL A loses lock                            clk_dp is reset. PLL_LOSS.PLL_A is set during the reset and

@@ -85,6 +85,11 @@ The NCO runs whatever ``enable`` is. Clearing ``enable`` clears the filter
 and AGC state. The first sample with ``enable`` set is the stage index 0 of
 every stage.
 
+The matched filter's input (sample, flags and tag) is registered in the
+channelizer, because the floorplan can put the matched filter's block RAMs
+far from the half-bands that feed it. The register adds one clk_dp cycle and
+no sample of delay.
+
 Carrier search
 ==============
 
@@ -186,6 +191,25 @@ own pair is left for the testbenches, and the verdict feeds the core's
 late-decision counter. Assertions in the window control check that the two
 pairs never differ and that each release has its verdict three cycles later,
 or in the same cycle for an orphan.
+
+Rule sequencer
+--------------
+
+The window control takes the next record from its queue in the last step of
+the current one, so a sample without events takes two cycles. The pop
+therefore decides from registered inputs only. The queue keeps a registered
+non-empty flag beside its fill count, the candidate's threshold test is
+registered from the record in work and the free-buffer count, and each
+prediction's due test is registered from its due position and the sample
+index. Each registered test is read at least one cycle after its inputs last
+changed, because the pop, the release apply step and every buffer change lie
+at least one step before the candidate, predict and due scan steps that read
+them. The pop loads only the record fields that the fill step reads, and the
+fill step loads the rest from the queue's head word, which still holds the
+popped record. Simulation assertions compare each registered test with its
+direct form in the steps that read it, the head word with the popped record
+in the fill step, and the record in work with the popped record in every
+later step.
 
 Clock fault
 -----------

@@ -286,18 +286,38 @@ module acq_channelizer_replay
   logic [47:0]        rrc_count;
   logic signed [15:0] rrc_i, rrc_q;
 
+  logic               filter_valid, filter_first, filter_run;
+  logic [1:0]         filter_rate;
+  logic [47:0]        filter_count;
+  logic signed [15:0] filter_i, filter_q;
+
   assign direct = hb2_valid && hb2_rate == 2'd0;
+
+  // The matched filter's block RAMs can be placed far from the half-bands
+  // feeding it, so its input takes a register of its own. This adds one
+  // clk_dp cycle and no sample of delay.
+  always_ff @(posedge clk) begin
+    filter_valid <= (direct || hb3_valid) && !flush;
+    if (direct || hb3_valid) begin
+      filter_first <= direct ? hb2_first : hb3_first;
+      filter_run   <= direct ? hb2_run   : hb3_run;
+      filter_rate  <= direct ? hb2_rate  : hb3_rate;
+      filter_count <= direct ? hb2_count : hb3_count;
+      filter_i     <= direct ? hb2_i     : hb3_i;
+      filter_q     <= direct ? hb2_q     : hb3_q;
+    end
+  end
 
   acq_chan_matched u_matched (
     .clk       (clk),
     .flush     (flush),
-    .in_valid  (direct || hb3_valid),
-    .in_first  (direct ? hb2_first : hb3_first),
-    .in_run    (direct ? hb2_run   : hb3_run),
-    .in_rate   (direct ? hb2_rate  : hb3_rate),
-    .in_count  (direct ? hb2_count : hb3_count),
-    .in_i      (direct ? hb2_i     : hb3_i),
-    .in_q      (direct ? hb2_q     : hb3_q),
+    .in_valid  (filter_valid),
+    .in_first  (filter_first),
+    .in_run    (filter_run),
+    .in_rate   (filter_rate),
+    .in_count  (filter_count),
+    .in_i      (filter_i),
+    .in_q      (filter_q),
     .out_valid (rrc_valid),
     .out_first (rrc_first),
     .out_count (rrc_count),

@@ -189,6 +189,7 @@ module acq_regs
   logic [1:0]    lock_previous;
   logic [1:0]    pll_loss;
   logic [1:0]    pll_loss_clear;
+  logic [1:0]    pll_fall;
 
   always_ff @(posedge clk) begin
     lock_meta <= {pll_b_locked, pll_a_locked};
@@ -205,9 +206,11 @@ module acq_regs
     if (rst_chip) begin
       lock_previous <= '0;
       pll_loss      <= '0;
+      pll_fall      <= '0;
     end else begin
       lock_previous <= lock_sync;
       pll_loss      <= (pll_loss & ~pll_loss_clear) | (lock_previous & ~lock_sync);
+      pll_fall      <= lock_previous & ~lock_sync;
     end
 
   // --------------------------------------------------------------------------
@@ -221,9 +224,10 @@ module acq_regs
   logic [5:0]    irq_clear;
   logic          irq_enable;
 
-  // pll_loss_seen restarts at 0 with this domain, so a loss still recorded at
-  // the end of a clk_dp reset raises its interrupt again.
-  assign irq_events = {pll_loss & ~pll_loss_seen,
+  // Every fall of a lock raises its interrupt, also while PLL_LOSS is still
+  // set from an earlier loss. pll_loss_seen restarts at 0 with this domain,
+  // so a loss still recorded at the end of a clk_dp reset raises it again.
+  assign irq_events = {pll_fall | pll_loss & ~pll_loss_seen,
                        count_link_drops != drops_previous,
                        count_late_decisions != late_previous,
                        event_epoch_start,

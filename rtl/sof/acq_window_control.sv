@@ -158,16 +158,35 @@ module acq_window_control
   logic [4:0]     fifo_read;
   logic [4:0]     fifo_fill;
   logic           fifo_pop;
+  logic           fifo_any;
+  logic           fill_now;
   logic           fifo_overflow;
   sample_record_t fifo_head;
   sample_record_t current;
 
+  // The head word still holds the popped record in the fill step, so only
+  // the fields that the fill step reads are loaded at the pop. This keeps the
+  // pop's fan-out small. The rest is loaded in the fill step.
   always_ff @(posedge clk) begin
     if (record_write)
       fifo[fifo_write] <= record;
     fifo_head <= fifo[fifo_read];
-    if (fifo_pop)
-      current <= fifo_head;
+
+    if (fifo_pop) begin
+      current.sample                 <= fifo_head.sample;
+      current.tag[EFFECT_BITS-1:0]   <= fifo_head.tag[EFFECT_BITS-1:0];
+      current.energy                 <= fifo_head.energy;
+      current.peak                   <= fifo_head.peak;
+      current.above_single           <= fifo_head.above_single;
+      current.above_double           <= fifo_head.above_double;
+    end
+
+    if (fill_now) begin
+      current.tag[47:EFFECT_BITS] <= fifo_head.tag[47:EFFECT_BITS];
+      current.metric              <= fifo_head.metric;
+      current.sum_i               <= fifo_head.sum_i;
+      current.sum_q               <= fifo_head.sum_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -175,6 +194,7 @@ module acq_window_control
       fifo_write    <= '0;
       fifo_read     <= '0;
       fifo_fill     <= '0;
+      fifo_any      <= 1'b0;
       fifo_overflow <= 1'b0;
     end else begin
       if (record_valid)
@@ -182,6 +202,7 @@ module acq_window_control
       if (fifo_pop)
         fifo_read <= fifo_read + 5'd1;
       fifo_fill     <= fifo_fill + 5'(record_valid) - 5'(fifo_pop);
+      fifo_any      <= record_valid || fifo_fill > 5'd1 || fifo_fill == 5'd1 && !fifo_pop;
       fifo_overflow <= record_valid && !fifo_pop && fifo_fill == 5'(FIFO_DEPTH);
     end
   end
@@ -210,6 +231,8 @@ module acq_window_control
   } step_t;
 
   step_t step;
+
+  assign fill_now = step == STEP_FILL;
 
   // window records
   logic [BUFFERS-1:0]     alive;
@@ -251,7 +274,8 @@ module acq_window_control
   // Counts
   // --------------------------------------------------------------------------
 
-  // Buffers change at least one cycle before a candidate step reads this.
+  // Buffers change at least two cycles before a candidate step reads this
+  // through candidate_above.
   logic few_free;
 
   always_ff @(posedge clk)
@@ -407,9 +431,18 @@ module acq_window_control
       chosen_valid <= 1'b0;
   end
 
+  // The due compare is registered. Its readers, the candidate, predict and
+  // due scan steps, come at least one cycle after any change of index or of
+  // predict_due, which change only at a pop and in the release apply step.
+  logic [PREDICTIONS-1:0] due_match;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < PREDICTIONS; p++)
+      due_match[p] <= predict_due[p] == index;
+
   always_comb
     for (int p = 0; p < PREDICTIONS; p++)
-      due_now[p] = predicted[p] && predict_due[p] == index;
+      due_now[p] = predicted[p] && due_match[p];
 
   assign any_due = |due_now;
 
@@ -451,9 +484,13 @@ module acq_window_control
     end
   end
 
-  // Threshold of the candidate, doubled while at most two buffers are free
+  // Threshold of the candidate, doubled while at most two buffers are free.
+  // It is registered, because the candidate step comes at least one cycle
+  // after the pop and after any change of few_free.
   logic candidate_above;
-  assign candidate_above = current.peak && (few_free ? current.above_double : current.above_single);
+
+  always_ff @(posedge clk)
+    candidate_above <= current.peak && (few_free ? current.above_double : current.above_single);
 
   // --------------------------------------------------------------------------
   // Rules
@@ -582,7 +619,7 @@ module acq_window_control
   logic sample_done;
 
   assign sample_done  = (step == STEP_CANDIDATE && !candidate_above || step == STEP_PREDICT) && !any_due;
-  assign fifo_pop     = (step == STEP_IDLE || sample_done) && fifo_fill != '0;
+  assign fifo_pop     = (step == STEP_IDLE || sample_done) && fifo_any;
   assign scan_clear   = step == STEP_CANDIDATE || step == STEP_DUE_SCAN;
   assign chosen_clear = step == STEP_FILL || step == STEP_PREDICT || step == STEP_CANDIDATE;
 
@@ -920,7 +957,7 @@ module acq_window_control
   always_ff @(posedge clk) begin
     if (step == STEP_CANDIDATE && candidate_above && !cordic_busy && !theta_wait)
       count_candidates <= count_candidates + 32'd1;
-    if (drop_now || predict_now && predict_full)
+    if (drop_now || predict_now && predict_full && !restart)
       count_drops <= count_drops + 32'd1;
     if (merge_now)
       count_merges <= count_merges + 32'd1;
@@ -954,6 +991,40 @@ module acq_window_control
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // record in work as popped, for the checks of the split load
+  sample_record_t popped;
+  logic           popped_valid;
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop)
+      popped <= fifo_head;
+    if (rst)
+      popped_valid <= 1'b0;
+    else if (fifo_pop)
+      popped_valid <= 1'b1;
+  end
+
+  // registered tests against their direct form, in the steps that read them
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (fifo_any == (fifo_fill != '0))
+        else $error("queue flag %0d apart from its fill %0d", fifo_any, fifo_fill);
+      if (step == STEP_FILL)
+        assert (fifo_head == popped)
+          else $error("head word changed before the fill step loaded the record");
+      if (popped_valid && step != STEP_IDLE && step != STEP_FILL && step != STEP_ORPHAN)
+        assert (current == popped)
+          else $error("record in work apart from the popped record in step %s", step.name());
+      if (step == STEP_CANDIDATE)
+        assert (candidate_above == (current.peak && (few_free ? current.above_double : current.above_single)))
+          else $error("registered candidate test apart from its direct form");
+      if (step == STEP_CANDIDATE || step == STEP_PREDICT || step == STEP_DUE_SCAN)
+        for (int p = 0; p < PREDICTIONS; p++)
+          assert (!predicted[p] || due_match[p] == (predict_due[p] == index))
+            else $error("registered due test of slot %0d apart from its direct form", p);
+    end
+  end
+
   // metric of the due slot as the due scan saw it
   logic [METRIC_BITS-1:0] due_metric;
 
