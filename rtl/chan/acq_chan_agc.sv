@@ -34,6 +34,7 @@ module acq_chan_agc
   logic [BLOCK_BITS-1:0] position;
   logic [BLOCK_BITS-1:0] current;
   logic                  block_done;
+  logic                  apply_due;
   logic [15:0]           gain;
   logic [15:0]           gain_next;
 
@@ -44,12 +45,17 @@ module acq_chan_agc
 
   assign current = in_first ? '0 : position;
 
+  // apply_due holds block_done && position == AGC_APPLY_LAG, kept beside the
+  // two so that the gain's enable does not wait for the position compare.
   always_ff @(posedge clk) begin
     if (flush) begin
       position   <= '0;
       block_done <= 1'b0;
+      apply_due  <= 1'b0;
     end else if (in_valid) begin
-      position <= current + 1'b1;
+      position  <= current + 1'b1;
+      apply_due <= !in_first && (block_done || current == '1)
+                   && current + 1'b1 == BLOCK_BITS'(AGC_APPLY_LAG);
       if (in_first)
         block_done <= 1'b0;
       else if (current == '1)
@@ -61,7 +67,7 @@ module acq_chan_agc
     if (in_valid) begin
       if (in_first)
         gain <= agc_gain;
-      else if (block_done && current == BLOCK_BITS'(AGC_APPLY_LAG))
+      else if (apply_due)
         gain <= gain_next;
 
       sample_i     <= in_i;
@@ -250,6 +256,8 @@ module acq_chan_agc
     if (!flush && in_valid && !in_first && block_done && current == BLOCK_BITS'(AGC_APPLY_LAG) &&
         (state != IDLE || divide_start))
       $error("%m: gain applied before the division and root finished");
+    if (apply_due != (block_done && position == BLOCK_BITS'(AGC_APPLY_LAG)))
+      $error("%m: apply flag apart from the block position");
   end
 `endif
 
