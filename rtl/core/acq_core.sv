@@ -628,8 +628,11 @@ module acq_core
   // send decision words but no symbols. The enable is registered because
   // it comes from the register file and the SDRAM presenter and reaches
   // every carrier of the symbol path, which the placer spreads over the
-  // device. It acts one cycle late, in a cycle that never carries a
-  // channel sample (asserted below).
+  // device, so it acts one cycle late. A channel sample in the cycle that
+  // the enable falls (a replay starting with live samples still in the AGC)
+  // is written and then discarded by the carrier's clear in the next cycle.
+  // No channel sample can meet a rise, because the channelizer restarts at
+  // an enable and a replay ends with its samples drained (asserted below).
   logic [CARRIERS-1:0]                   symbol_enable;
 
   always_ff @(posedge clk_dp)
@@ -638,8 +641,8 @@ module acq_core
 `ifndef SYNTHESIS
   always_ff @(posedge clk_dp)
     if (!rst_symbol_path)
-      assert ((chan_valid & (symbol_enable ^ (carrier_enable & ~replay_active))) == '0)
-        else $error("channel sample in the cycle the symbol path's enable is late: %b", chan_valid);
+      assert ((chan_valid & ~symbol_enable & carrier_enable & ~replay_active) == '0)
+        else $error("channel sample in the cycle the symbol path's enable rises: %b", chan_valid);
 `endif
 
   logic [CARRIERS-1:0]                   symbol_valid;
