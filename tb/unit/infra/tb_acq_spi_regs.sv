@@ -142,10 +142,11 @@ module tb_acq_spi_regs;
   // --------------------------------------------------------------------------
 
   real dp_half = 6.25;
+  bit  steady  = 1'b0;
 
   always #(dp_half) clk = !clk;
   always #20 ref_clk = !ref_clk;
-  always #997 dp_half = 6.25 * (1.0 + ($urandom_range(0, 200) - 100.0) / 1.0e4);
+  always #997 dp_half = steady ? 6.25 : 6.25 * (1.0 + ($urandom_range(0, 200) - 100.0) / 1.0e4);
 
   // --------------------------------------------------------------------------
   // Counter inputs, each with its own value
@@ -355,13 +356,15 @@ module tb_acq_spi_regs;
   // --------------------------------------------------------------------------
 
   // clk_dp cycles, with the loss input and the clear of PLL_LOSS as each edge
-  // samples them
+  // samples them, and the edge that set irq
   int cycle = 0;
   int loss_cycle [2];
   int clear_cycle [2];
+  int irq_cycle = -1;
 
   always @(posedge clk) begin
     cycle++;
+    if (irq && irq_cycle < 0) irq_cycle = cycle - 1;
     for (int pll = 0; pll < 2; pll++) begin
       if (regs.lock_previous[pll] && !regs.lock_sync[pll]) loss_cycle[pll] = cycle;
       if (regs.pll_loss_clear[pll])                        clear_cycle[pll] = cycle;
@@ -389,6 +392,101 @@ module tb_acq_spi_regs;
         if (!regs.irq_status[4 + pll]) fail($sformatf("PLL %0d IRQ bit not set one cycle after the loss bit", pll));
       end
     join
+  endtask
+
+  // A second loss while PLL_LOSS still holds the first, with the host's clear
+  // of PLL_LOSS placed from 3 cycles before to 3 cycles after the cycle in
+  // which the new loss reaches the bit. clk_dp runs at exactly 80 MHz here, so
+  // that a write started on a clock edge lands in a known cycle. PLL A is
+  // dropped with clk_dp running, which the image never does, to reach its bit
+  // of the same logic.
+  task automatic repeated_loss_checks(input int pll);
+    logic [31:0] loss_bit, irq_bit, value;
+    int          start, clear_latency, loss_latency, offset;
+    string       name;
+
+    loss_bit = 32'h1 << pll;
+    irq_bit  = 32'h10 << pll;
+    name     = pll == 0 ? "PLL A" : "PLL B";
+    steady   = 1'b1;
+    dp_half  = 6.25;
+    write_register(15'h002, 32'h2);
+    model_write(15'h002, 32'h2);
+
+    // Cycle of the clear from the first edge of its write
+    @(posedge clk);
+    #1;
+    start = cycle;
+    clear_cycle[pll] = -1;
+    write_register(15'h008, loss_bit);
+    clear_latency = clear_cycle[pll] - start;
+    if (clear_cycle[pll] < 0) fail($sformatf("%s repeated loss: no clear of PLL_LOSS seen", name));
+
+    for (int step = 0; step < 7; step++) begin
+      offset = step - 3;
+
+      // First loss, its interrupt cleared and PLL_LOSS left set
+      @(posedge clk);
+      #1;
+      start = cycle;
+      loss_cycle[pll] = -1;
+      set_lock(pll, 1'b0);
+      #100;
+      loss_latency = loss_cycle[pll] - start;
+      if (loss_cycle[pll] < 0) fail($sformatf("%s repeated loss: first loss not recorded", name));
+      set_lock(pll, 1'b1);
+      #100;
+      if (!irq) fail($sformatf("%s repeated loss, clear at %0d: irq not asserted for the first loss", name, offset));
+      write_register(15'h004, irq_bit);
+      #30;
+      if (irq) fail($sformatf("%s repeated loss, clear at %0d: irq held after IRQ_STATUS was cleared", name, offset));
+      read_register(15'h008, value);
+      if (value !== loss_bit)
+        fail($sformatf("%s repeated loss, clear at %0d: PLL_LOSS %08h before the second loss", name, offset, value));
+
+      // Second loss against the clear
+      @(posedge clk);
+      #1;
+      start = cycle;
+      loss_cycle[pll]  = -1;
+      clear_cycle[pll] = -1;
+      irq_cycle        = -1;
+      fork
+        write_register(15'h008, loss_bit);
+        begin
+          repeat (clear_latency - offset - loss_latency) @(posedge clk);
+          #1;
+          set_lock(pll, 1'b0);
+        end
+      join
+      #100;
+
+      if (loss_cycle[pll] < 0 || clear_cycle[pll] - loss_cycle[pll] != offset) begin
+        fail($sformatf("%s repeated loss: clear meant for %0d, loss in cycle %0d and clear in %0d",
+                       name, offset, loss_cycle[pll], clear_cycle[pll]));
+      end else begin
+        read_register(15'h008, value);
+        if (value !== (offset <= 0 ? loss_bit : 32'h0))
+          fail($sformatf("%s repeated loss, clear at %0d: PLL_LOSS %08h", name, offset, value));
+        read_register(15'h004, value);
+        if (value !== irq_bit)
+          fail($sformatf("%s repeated loss, clear at %0d: IRQ_STATUS %08h", name, offset, value));
+        if (irq_cycle != loss_cycle[pll] + 2)
+          fail($sformatf("%s repeated loss, clear at %0d: irq set in cycle %0d, loss in %0d",
+                         name, offset, irq_cycle, loss_cycle[pll]));
+      end
+
+      set_lock(pll, 1'b1);
+      #100;
+      write_register(15'h008, loss_bit);
+      write_register(15'h004, irq_bit);
+      #30;
+      if (irq) fail($sformatf("%s repeated loss, clear at %0d: irq held at the end", name, offset));
+    end
+
+    $display("%s repeated loss: clear %0d cycles after its write starts, loss %0d cycles after LOCK falls",
+             name, clear_latency, loss_latency);
+    steady = 1'b0;
   endtask
 
   task automatic pll_lock_checks;
@@ -472,6 +570,9 @@ module tb_acq_spi_regs;
     end
     $display("clear against a new loss: %0d in the same cycle, %0d kept, %0d cleared", coincided, kept, cleared);
     if (coincided == 0 || cleared == 0) fail("clear sweep missed the same-cycle case or the earlier loss");
+
+    repeated_loss_checks(1);
+    repeated_loss_checks(0);
 
     // A loss of PLL A resets clk_dp, here with a loss of PLL B inside it
     write_register(15'h002, 32'h2);

@@ -36,17 +36,18 @@ verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
 sim=$build/obj/tb_acq_release_race
 
 # -----------------------------------------------------------------------------
-# Directed case: commits from three cycles before the release to one after
+# Directed case: commits from three cycles before the release to one after,
+# then restarts one to three cycles after it with the prediction queue full
 # -----------------------------------------------------------------------------
 
 status=0
 log=$build/race.log
 if "$sim" +case="$case_dir" > "$log" 2>&1 && grep -q "^PASS" "$log"; then
-  echo "PASS release race: $(grep -c '^offset' "$log") offsets"
-  grep -E '^(calibration|offset)' "$log"
+  echo "PASS release race: $(grep -c '^offset' "$log") offsets, $(grep -c '^restart' "$log") restarts"
+  grep -E '^(calibration|offset|restart)' "$log"
 else
   echo "FAIL release race, see $log"
-  grep -E '^(calibration|offset)|Error|Fatal' "$log" | head -20 || tail -5 "$log"
+  grep -E '^(calibration|offset|restart)|Error|Fatal' "$log" | head -20 || tail -5 "$log"
   status=1
 fi
 
@@ -55,10 +56,11 @@ fi
 # -----------------------------------------------------------------------------
 
 # blind: the decision unit never sees a release; span: every result carries
-# code word 1, the frame length of the buffer's previous window
+# code word 1, the frame length of the buffer's previous window. Both fail on
+# the offsets, so these runs leave out the restart passes.
 for fault in blind span; do
   log=$build/fault_$fault.log
-  "$sim" +case="$case_dir" +inject=$fault > "$log" 2>&1 || true
+  "$sim" +case="$case_dir" +inject=$fault +restarts= > "$log" 2>&1 || true
   if grep -q "^PASS" "$log" || ! grep -q "Error" "$log"; then
     echo "FAIL planted fault '$fault' was not caught, see $log"
     status=1

@@ -24,6 +24,7 @@ module tb_acq_release_race;
   localparam logic [5:0] TARGET_CODE   = 6'd16;
   localparam int         EARLY_DELAY   = 2000;
   localparam int         VERDICT_DELAY = 3;
+  localparam int         RESTART_TAIL  = 2000;
 
   // --------------------------------------------------------------------------
   // Devices under test
@@ -59,6 +60,8 @@ module tb_acq_release_race;
   logic [2:0]       verdict_buffer;
   logic             verdict_late;
   logic [31:0]      count_late;
+  logic [31:0]      count_drops;
+  logic             enable_drop = 1'b0;
 
   logic [3:0]       result_valid;
   logic [3:0][2:0]  result_buffer;
@@ -87,7 +90,7 @@ module tb_acq_release_race;
     .chan_i              (chan_i),
     .chan_q              (chan_q),
     .chan_tag            (chan_tag),
-    .enable              (enable),
+    .enable              (enable && !enable_drop),
     .rate                (rate),
     .sof_threshold       (sof_threshold),
     .epoch               (8'd0),
@@ -117,7 +120,7 @@ module tb_acq_release_race;
     .verdict_buffer      (verdict_buffer),
     .verdict_late        (verdict_late),
     .count_candidates    (),
-    .count_drops         (),
+    .count_drops         (count_drops),
     .count_merges        (),
     .count_overlaps      (),
     .count_late          (count_late)
@@ -292,6 +295,13 @@ module tb_acq_release_race;
   logic [31:0] late_before;
   logic [31:0] late_after;
 
+  int          restart_offset;
+  longint      seen_restart;
+  logic [3:0]  slots_restart;
+  logic [3:0]  slots_after;
+  logic [31:0] drops_before;
+  logic [31:0] drops_after;
+
   typedef struct {
     longint      due;
     logic [2:0]  buffer;
@@ -426,16 +436,53 @@ module tb_acq_release_race;
 
       if (word_valid && word_bytes[215:168] == target_first && target_done >= 0)
         target_words++;
+
+      // restart, prediction slots and DROPS around it
+      if (restart_offset >= 0 && seen_release >= 0) begin
+        if (search.restart && seen_restart < 0)
+          seen_restart = cycle;
+        if (cycle == seen_release)
+          drops_before = count_drops;
+        if (cycle == seen_release + restart_offset)
+          slots_restart = search.control.predicted;
+        if (cycle == seen_release + restart_offset + 1)
+          slots_after = search.control.predicted;
+        if (cycle == seen_release + restart_offset + 4)
+          drops_after = count_drops;
+      end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Restart near the release
+  // --------------------------------------------------------------------------
+
+  // The four prediction slots are filled in the release cycle, and ENABLE is
+  // low in cycle R + restart_offset alone. The slots are written at the
+  // falling edge, away from the window control's own loads of them.
+  always @(negedge clk)
+    if (running && restart_offset >= 0 && cycle == release_cycle) begin
+      search.control.predicted = '1;
+      for (int p = 0; p < 4; p++)
+        search.control.predict_rank[p] = 2'(p);
+    end
+
+  always @(posedge clk)
+    enable_drop <= running && restart_offset >= 0 && cycle == release_cycle + restart_offset - 1;
 
   // --------------------------------------------------------------------------
   // Passes
   // --------------------------------------------------------------------------
 
-  task automatic run_pass(int offset, bit calibrate);
+  task automatic run_pass(int offset, bit calibrate, int restart = -1);
     pass_offset     = offset;
     calibrating     = calibrate;
+    restart_offset  = restart;
+    seen_restart    = -1;
+    slots_restart   = '0;
+    slots_after     = '1;
+    drops_before    = '0;
+    drops_after     = '0;
     event_count     = 0;
     target_done     = -1;
     target_buffer   = '1;
@@ -461,7 +508,10 @@ module tb_acq_release_race;
     enable  <= 1'b1;
     @(posedge clk);
 
+    // a restart pass stops soon after the restart, where its checks end
     for (int n = 0; n < sample_tag.size(); n++) begin
+      if (restart >= 0 && cycle > release_cycle + RESTART_TAIL)
+        break;
       chan_valid <= 1'b1;
       chan_i     <= sample_word[n][17:9];
       chan_q     <= sample_word[n][8:0];
@@ -521,10 +571,63 @@ module tb_acq_release_race;
              protected_after == 0 ? 48'd0 : protected_tag);
   endtask
 
+  // A decision in time at R - 1 with the prediction queue full, and a
+  // restart in R + restart_offset. A restart up to R + 2 leaves no prediction
+  // and counts no drop, and one in R + 3 comes after the prediction step,
+  // which counts the full queue in DROPS. Either way the restart empties the
+  // queue.
+  task automatic judge_restart();
+    string where;
+    int    dropped;
+
+    where   = $sformatf("restart R + %0d", restart_offset);
+    dropped = restart_offset >= 3 ? 1 : 0;
+
+    if (seen_release != release_cycle || seen_finish != commit_due || seen_restart != release_cycle + restart_offset) begin
+      fail($sformatf("%s: release in cycle %0d, decision ends in %0d, restart in %0d, the case needs %0d, %0d and %0d",
+                     where, seen_release, seen_finish, seen_restart, release_cycle, commit_due,
+                     release_cycle + restart_offset));
+      return;
+    end
+    if (seen_verdict != seen_release + VERDICT_DELAY || seen_late || seen_commit != commit_due
+        || late_decisions != 0 || count_late != 0 || target_words != 1)
+      fail($sformatf("%s: verdict in cycle %0d late %0d, commit in %0d, LATE_DECISIONS %0d, LATE %0d, words %0d",
+                     where, seen_verdict, seen_late, seen_commit, late_decisions, count_late, target_words));
+    if (slots_restart != '1 || slots_after != '0 || search.control.predicted != '0 || protected_after != 0)
+      fail($sformatf("%s: prediction slots %b in the restart cycle, %b after it, %b at the end, predicted windows %0d",
+                     where, slots_restart, slots_after, search.control.predicted, protected_after));
+    if (drops_after != drops_before + 32'(dropped))
+      fail($sformatf("%s: DROPS %0d to %0d, expected %0s", where, drops_before, drops_after,
+                     dropped != 0 ? "one more" : "unchanged"));
+
+    $display("%s: decision ends in cycle %0d, release in %0d, restart in %0d, verdict in %0d, DROPS %0d to %0d, slots %b then %b",
+             where, seen_finish, seen_release, seen_restart, seen_verdict, drops_before, drops_after,
+             slots_restart, slots_after);
+  endtask
+
+  // Comma-separated integers, an empty list allowed
+  function automatic void parse_list(string name, string text, ref int values [$]);
+    int value;
+    while (text.len() != 0) begin
+      int comma;
+      comma = -1;
+      for (int n = 0; n < text.len(); n++)
+        if (comma < 0 && text[n] == ",")
+          comma = n;
+      if (comma < 0)
+        comma = text.len();
+      if ($sscanf(text.substr(0, comma - 1), "%d", value) != 1)
+        $fatal(1, "+%s: unparsed '%s'", name, text);
+      values.push_back(value);
+      text = comma + 1 < text.len() ? text.substr(comma + 1, text.len() - 1) : "";
+    end
+  endfunction
+
   initial begin
     string offset_text;
+    string restart_text;
     int    offsets [$];
-    int    value;
+    int    restarts [$];
 
     // +inject=blind hides every release from the decision unit, and
     // +inject=span gives every result code word 1.
@@ -534,22 +637,14 @@ module tb_acq_release_race;
       inject = "";
     if (!$value$plusargs("offsets=%s", offset_text))
       offset_text = "-3,-2,-1,0,1";
+    if (!$value$plusargs("restarts=%s", restart_text))
+      restart_text = "1,2,3";
     read_case();
-
-    // offset list
-    while (offset_text.len() != 0) begin
-      int comma;
-      comma = -1;
-      for (int n = 0; n < offset_text.len(); n++)
-        if (comma < 0 && offset_text[n] == ",")
-          comma = n;
-      if (comma < 0)
-        comma = offset_text.len();
-      if ($sscanf(offset_text.substr(0, comma - 1), "%d", value) != 1)
-        $fatal(1, "+offsets: unparsed '%s'", offset_text);
-      offsets.push_back(value);
-      offset_text = comma + 1 < offset_text.len() ? offset_text.substr(comma + 1, offset_text.len() - 1) : "";
-    end
+    parse_list("offsets", offset_text, offsets);
+    parse_list("restarts", restart_text, restarts);
+    foreach (restarts[n])
+      if (restarts[n] < 0)
+        $fatal(1, "+restarts: %0d is before the release, which it would move", restarts[n]);
 
     rate          = 2'(config_value["rate"]);
     sof_threshold = 16'(config_value["sof_threshold"]);
@@ -569,9 +664,13 @@ module tb_acq_release_race;
       run_pass(offsets[n], 1'b0);
       judge();
     end
+    foreach (restarts[n]) begin
+      run_pass(-1, 1'b0, restarts[n]);
+      judge_restart();
+    end
 
     if (errors == 0)
-      $display("PASS %0d offsets", offsets.size());
+      $display("PASS %0d offsets, %0d restarts", offsets.size(), restarts.size());
     else
       $display("FAIL %0d errors", errors);
     $finish;

@@ -34,6 +34,25 @@ not end in cycle R + offset or when windows 0 and 1 differ from the model's
 events. The late verdicts are counted at the carrier search's verdict port,
 which is what feeds LATE_DECISIONS in the core.
 
+The restart passes then run the case with the decision ending in cycle R - 1
+and all four prediction slots of the window control written full in cycle R.
+ENABLE is held low for one cycle, so that the restart is in cycle R + k. The
+window control is in `STEP_RELEASE_WAIT` in cycle R, `STEP_RELEASE_READ` in
+R + 1 and `STEP_RELEASE_APPLY`, which makes the prediction, in R + 2, and the
+verdict strobe follows in R + 3. The specification makes no prediction for a
+restart in cycles R to R + 2, so DROPS counts nothing there. A restart in
+R + 3 comes after the prediction step, which counts the full queue as a drop,
+as the model does.
+
+Table 2 lists the outcome required for each restart.
+
+| Restart    | Outcome                                                                     |
+|------------|-----------------------------------------------------------------------------|
+| R to R + 2 | verdict in time at R + 3, one decision word, LATE unchanged, DROPS unchanged, the slots full in the restart cycle and empty from the next, no protected window |
+| R + 3      | as above, with DROPS one higher                                             |
+
+A restart pass stops feeding samples 2,000 cycles after R.
+
 ## 2. Running
 
 ```
@@ -43,11 +62,13 @@ tb/unit/race/run.sh DIR             # another case with the same window layout
 
 Build products and logs go to `$BUILD/race/tb/`. The run takes about a minute.
 
-Table 2 lists the planted faults. Each run must fail.
+Table 3 lists the planted faults. Each run must fail. These runs leave out
+the restart passes (`+restarts=` empty).
 
 | Fault              | Plusarg          | Check that catches it                         |
 |--------------------|------------------|-----------------------------------------------|
 | decision unit blind to releases | `+inject=blind` | word sent while late, at offset 0   |
 | every result code word 1 | `+inject=span` | next predicted window, at offset -3     |
 
-`+offsets=LIST` runs other offsets, comma separated.
+`+offsets=LIST` runs other offsets and `+restarts=LIST` other restart cycles
+from R (0 to 3), each comma separated.
