@@ -1252,6 +1252,21 @@ clear during a loss or as a new loss is recorded, both PLLs at once, or a
 loss while rst_n is low. The SPI register testbench of the infrastructure
 unit drops the locks for those cases (Checks of the checks).
 
+The same testbench drops a lock a second time while PLL_LOSS still holds the
+first loss. With IRQ_ENABLE set, the first loss is cleared in IRQ_STATUS only,
+and the host's clear of PLL_LOSS is placed in each cycle from 3 before to 3
+after the cycle in which the second loss reaches the bit. clk_dp runs at
+exactly 80 MHz for this sweep, so that a write started on a clock edge is
+executed in a known cycle, and each placement is checked against the cycles
+of the loss and the clear that the testbench records. In all seven,
+IRQ_STATUS.PLL_B_LOSS must read 1 and irq must be asserted 2 cycles after
+the loss reaches PLL_LOSS (Interface, Status and interrupt registers).
+PLL_LOSS.PLL_B must stay set when the clear comes before the loss or in its
+cycle, and read 0 when the clear comes after it (Interface, Write rules).
+The sweep is repeated for PLL A with clk_dp running through the loss. The
+image resets clk_dp at a loss of PLL A, so this reaches the logic of bit 0
+rather than a case of the image.
+
 Release race
 ------------
 
@@ -1265,9 +1280,16 @@ code word 16 (9,396 symbols), so a prediction from the previous window's
 span would land 8,552 samples early. A first pass withholds its decision to
 find R and the decision unit's latency. Every later pass runs the case again
 from reset with the decision due in cycle R + offset, for offsets -3 to +1.
-The unit stage takes about 70 s, build included.
 
-The outcome required at each offset is given below.
+Three more passes restart the carrier next to the release. The decision ends
+in cycle R - 1, the four prediction slots of the window control are written
+full in cycle R, and ENABLE is cleared for one cycle, so that the restart
+falls in cycle R + 1, R + 2 or R + 3. The window control waits for the
+release in cycle R, reads the window in R + 1 and applies the verdict and
+the prediction in R + 2. A restart pass stops 2,000 cycles after R. The unit
+stage takes about 70 s, build included.
+
+The outcome required at each offset and for each restart is given below.
 
 .. table:: Table 17. Release race unit case
 
@@ -1279,6 +1301,11 @@ The outcome required at each offset is given below.
                tag_last + 2 x 9,396 x D
    0, +1       no result_valid, verdict late at R + 3, LATE and the late
                verdicts one higher, no decision word, no protected window
+   restart     verdict in time at R + 3, one decision word, LATE and DROPS
+   R + 1,      unchanged, the prediction slots full in the restart cycle and
+   R + 2       empty from the next, no protected window
+   restart     as for R + 1, with DROPS one higher for the full queue, as the
+   R + 3       model counts it
    ==========  ===================================================================
 
 Every top-level run checks each verdict against the commits and the words
@@ -1313,6 +1340,14 @@ Each check above was seen to fail on a bad input. The table lists them.
    verdict against the word          verdict_late inverted in a copy of the window control
                                      (smoke): 8 verdicts late with their words sent,
                                      LATE_DECISIONS 8
+   repeated PLL loss, unit case      the RTL before the interrupt on every fall of LOCK
+                                     (314546d): with the clear in the cycle of the second
+                                     loss or 1 to 3 cycles after it, IRQ_STATUS read 0 and
+                                     irq was never set, for both PLLs (16 checks). PLL_LOSS
+                                     was right in all seven placements
+   restart at the release, unit      the RTL before the restart gate of DROPS (314546d):
+   case                              DROPS 9 to 10 with the restart in R + 2. R + 1 and
+                                     R + 3 passed
    ================================  ===========================================================
 
 Full-length runs
