@@ -140,25 +140,33 @@ in the README.
          the operating range.                                                                                  fails when a figure gets worse at a       timing floor of about 0.6 and 1.6
                                                                                                                higher Es/N0.                             degrees limits the gain above +15
                                                                                                                                                          dB.
-   R30   PLL B loses lock again while PLL_LOSS.PLL_B   minor     Open. Raise IRQ_STATUS.PLL_A_LOSS and         Directed simulation of acq_regs, not in   Fails: with the clear in that
-         is still set from an earlier loss whose                 PLL_B_LOSS on every recorded fall of the      the tree: IRQ_ENABLE set, the first loss  cycle PLL_LOSS is 0x2 and
-         IRQ_STATUS bit the host has cleared.                    synchronized lock rather than on the rise of  cleared in IRQ_STATUS only, the clear of  IRQ_STATUS 0, with the clear 1 to
-         PLL_LOSS does not rise, so                              PLL_LOSS, keep the raise at the end of a      PLL_LOSS placed from three cycles before  3 cycles later both are 0, and
-         IRQ_STATUS.PLL_B_LOSS stays clear and irq_n             clk_dp reset, and give the interrupt outcome  to three cycles after the cycle in which  irq_n stays high in all four. A
-         stays high. A loss that reaches the bit in              of a clear that meets a loss in the           the second loss reaches the bit. The SPI  clear 1 to 3 cycles earlier lets
-         the cycle of the host's clear of PLL_LOSS is            Interface document.                           register testbench's clear sweep checks   IRQ_STATUS bit 5 rise.
-         kept with no interrupt, and one that reaches                                                          PLL_LOSS and not IRQ_STATUS.
+   R30   PLL B loses lock again while PLL_LOSS.PLL_B   minor     IRQ_STATUS.PLL_A_LOSS and PLL_B_LOSS are      SPI register unit bench,                  Passes. On the RTL before the fix
+         is still set from an earlier loss whose                 raised on every recorded fall of the          repeated_loss_checks: IRQ_ENABLE set,     it failed with the clear in the
+         IRQ_STATUS bit the host has cleared.                    synchronized lock, and still at the end of a  the first loss cleared in IRQ_STATUS      loss cycle or 1 to 3 cycles after
+         PLL_LOSS does not rise, so                              clk_dp reset while the PLL_LOSS bit is 1.     only, the clear of PLL_LOSS placed from   it (IRQ_STATUS 0, irq never set),
+         IRQ_STATUS.PLL_B_LOSS stays clear and irq_n             The Interface document gives the outcome of   three cycles before to three cycles       for both PLLs.
+         stays high. A loss that reaches the bit in              a clear that meets a loss and of a repeated   after the cycle in which the second loss
+         the cycle of the host's clear of PLL_LOSS is            loss.                                         reaches the bit, for PLL B and PLL A.
+         kept with no interrupt, and one that reaches
          it up to three cycles before that clear is
          erased by it.
-   R31   A locked window decided in time is released   minor     Open. Gate the full-queue count in DROPS      Copy of the release race testbench, not   Fails: DROPS 9 to 10 with the
-         in cycle R with four predictions pending,               with the restart in the cycle of              in the tree: search_merge at offset -1,   restart in R + 2 and unchanged in
-         and the carrier's ENABLE is cleared so that             STEP_RELEASE_APPLY, as release_halted gates   the four prediction slots forced full in  R + 1. In R + 3 the drop is
-         the restart falls in cycle R + 2. The                   it for a restart in R or R + 1.               cycle R, ENABLE low for one cycle so      counted, as the model counts it.
-         specification makes no prediction for a                                                               that the restart is in R + 1, R + 2 or
-         restart in cycles R to R + 2, but DROPS                                                               R + 3.
+   R31   A locked window decided in time is released   minor     The full-queue count in DROPS is gated with   Release race unit bench, restart passes:  Passes: DROPS unchanged for R + 1
+         in cycle R with four predictions pending,               the restart in the release apply step (R +    decision at offset -1, the four           and R + 2, one higher for R + 3,
+         and the carrier's ENABLE is cleared so that             2), as release_halted gates it for a restart  prediction slots written full in cycle    slots empty after each restart. On
+         the restart falls in cycle R + 2. The                   in R or R + 1.                                R, ENABLE low for one cycle so that the   the RTL before the fix R + 2
+         specification makes no prediction for a                                                               restart is in R + 1, R + 2 or R + 3.      counted a drop (9 to 10).
+         restart in cycles R to R + 2, but DROPS
          counts one for the full prediction queue.
          The same restart in cycle R + 1 leaves DROPS
          unchanged.
+   R32   The symbol path's enable is registered and    minor     A sample in the cycle the enable falls is     Top-level sdram-resets run, which         Passes: sdram-resets bit-exact
+         acts one cycle late, and a check asserted               written and then discarded by the carrier's   reaches the fall, and the check in every  with the sample met at the replay
+         that no channel sample meets a change of it.            clear in the next cycle, so the symbol        top-level run.                            start; no run meets a rise.
+         A replay start is not aligned to the                    output does not change. A rise meets no
+         samples, and with the matched filter's input            sample, because the channelizer restarts at
+         register added the sdram-resets run met a               an enable and a replay ends with its samples
+         live sample leaving the AGC in the cycle the            drained. The check now fails only when a
+         replay began.                                           sample meets a rise.
    ====  ============================================  ========  ============================================  ========================================  ==================================
 
 The review of four later changes to the architecture added R30 and R31. The
@@ -171,3 +179,6 @@ rnd(2 A^2 eta, 20) at the range limits of A and eta and over two million
 random pairs, and the lock store with a write one cycle before, in and one
 cycle after a claim. No fault was found in the threshold arithmetic or in
 the lock store's forwarding.
+
+R32 was found by the top-level sdram-resets run when the matched filter's
+input register moved the channel samples by one clk_dp cycle.
