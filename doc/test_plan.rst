@@ -481,6 +481,32 @@ Plusarg                    Effect
 ``+verbose``               prints every passed check
 =========================  ===========================================================
 
+Registered tests
+================
+
+Some tests inside clk_dp are registered and read one or more cycles after
+their inputs change, to shorten the paths to wide enables. No timing
+constraint relaxes them, and each is compared with its direct form by a
+simulation assertion in the RTL, active in every unit case and top-level
+run that builds the unit. The table below lists them.
+
+.. table:: Table 7a. Registered tests and their assertions
+
+   =================================  ==========================================================
+   Registered value                   Assertion
+   =================================  ==========================================================
+   window control: queue not empty    equal to the fill count being non-zero, in every cycle
+   window control: candidate above    equal to its direct form from the record in work and the
+   threshold                          free-buffer count, in every candidate step
+   window control: prediction due     equal to the compare of each pending due position with the
+                                      sample index, in the candidate, predict and due scan steps
+   window control: record fields      the queue's head word equals the popped record in the fill
+   loaded in the fill step            step, and the record in work equals it in every later step
+   AGC: gain apply flag               equal to block_done and the block position at the apply
+                                      lag, in every cycle
+   core: symbol path enable           no channel sample in a cycle in which the enable rises
+   =================================  ==========================================================
+
 Flow and CI
 ===========
 
