@@ -58,6 +58,8 @@ stage model make --no-print-directory BUILD="$build" model &
 group+=($!)
 stage tb-full-rate make --no-print-directory BUILD="$build" JOBS=2 tb-full-rate &
 group+=($!)
+stage tb-reacq-full make --no-print-directory BUILD="$build" JOBS=2 tb-reacq-full &
+group+=($!)
 wait "${group[@]}"
 
 stage coverage make --no-print-directory BUILD="$build" JOBS=4 coverage &
