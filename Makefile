@@ -48,10 +48,12 @@ define check_sources
 	@grep -qs '^\s*module\s\+$(TOP)\b' $(RTL) || { echo "$(1): no module $(TOP) in flow/sources.f, so the top level is not built yet"; exit 1; }
 endef
 
-.PHONY: test lint doc-check model-test unit tb tb-build synth pack mutation pnr floorplan hold-demo ooc model-perf model coverage \
+.PHONY: test lint doc-check model-test unit tb tb-build synth pack mutation mutation-rtl mutation-constraint pnr floorplan hold-demo ooc model-perf model coverage \
         netlist-smoke four-state status clean tb-full-rate tb-full-mixed tb-full-sdram release
 
-test: lint doc-check model-test unit tb synth pack mutation
+# Synthesis comes first because it heads the longest chain, and make -j starts
+# the prerequisites in the order given.
+test: synth lint doc-check model-test unit mutation tb pack
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -397,21 +399,38 @@ $(PACK_DIR)/pack.ok: $(PACK_NETLIST)
 # Planted bugs
 # ----------------------------------------------------------------------------
 
-MUTATION_KEY := $(call digest,Makefile tests/mutations.csv scripts/mutate.py,$(TB_KEY) $(SYNTH_KEY) $(PACK_KEY))
-MUTATION_OK  := $(BUILD)/mutants/$(MUTATION_KEY).ok
-
-mutation: $(MUTATION_OK)
-
 # The unmutated checks that the table names must pass first, or a mutant's
 # failure proves nothing.
-MUTATION_CHECKS := $(shell python3 scripts/mutate.py checks 2>/dev/null)
-check_ok         = $(if $(filter pack,$(1)),$(PACK_DIR)/pack.ok,$(if $(filter unit-%,$(1)),$(call unit_ok,$(1:unit-%=%)),$(call top_ok,$(1:tb-%=%))))
+check_ok        = $(if $(filter pack,$(1)),$(PACK_DIR)/pack.ok,$(if $(filter unit-%,$(1)),$(call unit_ok,$(1:unit-%=%)),$(call top_ok,$(1:tb-%=%))))
+MUTATION_INPUTS := Makefile tests/mutations.csv scripts/mutate.py
+MUTATION_KEY    := $(TB_KEY) $(SYNTH_KEY) $(PACK_KEY)
 
-$(MUTATION_OK): $(foreach check,$(MUTATION_CHECKS),$(call check_ok,$(check)))
+# The RTL rows need no netlist, so they run beside synthesis at a lower
+# priority, and only the constraint rows wait for the packing.
+MUTATION_RTL_CHECKS        := $(foreach check,$(shell python3 scripts/mutate.py checks --kind rtl 2>/dev/null),$(call check_ok,$(check)))
+MUTATION_RTL_OK            := $(BUILD)/mutants/rtl.$(call digest,$(MUTATION_INPUTS),rtl $(MUTATION_KEY) $(MUTATION_RTL_CHECKS:$(BUILD)/%=%)).ok
+MUTATION_CONSTRAINT_CHECKS := $(foreach check,$(shell python3 scripts/mutate.py checks --kind constraint 2>/dev/null),$(call check_ok,$(check)))
+MUTATION_CONSTRAINT_OK     := $(BUILD)/mutants/constraint.$(call digest,$(MUTATION_INPUTS),constraint $(MUTATION_KEY) $(MUTATION_CONSTRAINT_CHECKS:$(BUILD)/%=%)).ok
+MUTATION_OK                := $(BUILD)/mutants/$(call digest,,$(notdir $(MUTATION_RTL_OK) $(MUTATION_CONSTRAINT_OK))).ok
+
+mutation: $(MUTATION_OK)
+mutation-rtl: $(MUTATION_RTL_OK)
+mutation-constraint: $(MUTATION_CONSTRAINT_OK)
+
+$(MUTATION_RTL_OK): $(MUTATION_RTL_CHECKS)
 	@test -f tests/mutations.csv || { echo "mutation: tests/mutations.csv is missing"; exit 1; }
 	@mkdir -p $(@D)
-	python3 scripts/mutate.py run --table tests/mutations.csv --work $(abspath $(BUILD))/mutants \
+	nice -n 10 python3 scripts/mutate.py run --kind rtl --table tests/mutations.csv --work $(abspath $(BUILD))/mutants --jobs 4
+	@touch $@
+
+$(MUTATION_CONSTRAINT_OK): $(MUTATION_CONSTRAINT_CHECKS)
+	@test -f tests/mutations.csv || { echo "mutation: tests/mutations.csv is missing"; exit 1; }
+	@mkdir -p $(@D)
+	python3 scripts/mutate.py run --kind constraint --table tests/mutations.csv --work $(abspath $(BUILD))/mutants \
 	  --netlist $(abspath $(SYNTH_JSON)) --jobs 4
+	@touch $@
+
+$(MUTATION_OK): $(MUTATION_RTL_OK) $(MUTATION_CONSTRAINT_OK)
 	@touch $@
 
 # ----------------------------------------------------------------------------

@@ -296,6 +296,10 @@ def run_row(row, work, netlist, jobs, build_first=True):
     return row, "caught" if result.returncode != 0 else "MISSED", time.time() - begin
 
 
+def row_kind(row):
+    return "rtl" if row["file"].startswith("rtl/") else "constraint"
+
+
 def run(args):
     rows = read_table(args.table)
     if not rows:
@@ -309,10 +313,16 @@ def run(args):
     active = [row for row in rows if row["status"] == "active"]
     if args.only:
         active = [row for row in active if row["id"] in args.only.split(",")]
-    kinds = {"rtl" if row["file"].startswith("rtl/") else "constraint" for row in active}
+    kinds = {row_kind(row) for row in active}
     if len(active) < 3 or kinds != {"rtl", "constraint"}:
         if not args.only:
             sys.exit("run: the table needs three active rows, one of them in the constraints or flow")
+
+    # The table rule above holds for the whole table, whichever kind runs.
+    if args.kind:
+        active = [row for row in active if row_kind(row) == args.kind]
+        if not active:
+            sys.exit("run: no active %s row" % args.kind)
 
     os.makedirs(args.work, exist_ok=True)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -325,7 +335,7 @@ def run(args):
         if outcome != "caught":
             failures += 1
     for row in rows:
-        if row["status"] != "active":
+        if row["status"] != "active" and (not args.kind or row_kind(row) == args.kind):
             print("%-4s %-8s %-36s %s" % (row["id"], "listed", row["file"], row["status"]))
     print("%d passed, %d failed" % (len(results) - failures, failures))
     sys.exit(1 if failures else 0)
@@ -340,7 +350,8 @@ def check(args):
 
 
 def checks(args):
-    rows = [row for row in read_table(args.table) if row["status"] == "active"]
+    rows = [row for row in read_table(args.table) if row["status"] == "active"
+            and (not args.kind or row_kind(row) == args.kind)]
     print(" ".join(sorted({row["check"] for row in rows})))
 
 
@@ -361,6 +372,7 @@ def main():
 
     parser_checks = commands.add_parser("checks", help="list the checks that the active rows name")
     parser_checks.add_argument("--table", default=os.path.join(ROOT, "tests", "mutations.csv"))
+    parser_checks.add_argument("--kind", choices=["rtl", "constraint"], default="")
     parser_checks.set_defaults(handler=checks)
 
     parser_run = commands.add_parser("run", help="apply each active row to a copy and run its check")
@@ -369,6 +381,8 @@ def main():
     parser_run.add_argument("--netlist", default="")
     parser_run.add_argument("--jobs", type=int, default=3)
     parser_run.add_argument("--only", default="")
+    parser_run.add_argument("--kind", choices=["rtl", "constraint"], default="",
+                            help="run the rows of one kind, after the rule for the whole table")
     parser_run.add_argument("--skip-build", action="store_true",
                             help="leave out the top-level build that proves an RTL row compiles")
     parser_run.set_defaults(handler=run)
