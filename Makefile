@@ -399,14 +399,16 @@ $(PACK_DIR)/pack.ok: $(PACK_NETLIST)
 # Planted bugs
 # ----------------------------------------------------------------------------
 
-# The unmutated checks that the table names must pass first, or a mutant's
+# The unmutated checks that the table names must pass as well, or a mutant's
 # failure proves nothing.
 check_ok        = $(if $(filter pack,$(1)),$(PACK_DIR)/pack.ok,$(if $(filter unit-%,$(1)),$(call unit_ok,$(1:unit-%=%)),$(call top_ok,$(1:tb-%=%))))
 MUTATION_INPUTS := Makefile tests/mutations.csv scripts/mutate.py
 MUTATION_KEY    := $(TB_KEY) $(SYNTH_KEY) $(PACK_KEY)
 
 # The RTL rows need no netlist, so they run beside synthesis at a lower
-# priority, and only the constraint rows wait for the packing.
+# priority once their checks have passed. The constraint rows start with the
+# netlist, beside the unmutated packing, and the stage is stamped only after
+# that packing has passed too.
 MUTATION_RTL_CHECKS        := $(foreach check,$(shell python3 scripts/mutate.py checks --kind rtl 2>/dev/null),$(call check_ok,$(check)))
 MUTATION_RTL_OK            := $(BUILD)/mutants/rtl.$(call digest,$(MUTATION_INPUTS),rtl $(MUTATION_KEY) $(MUTATION_RTL_CHECKS:$(BUILD)/%=%)).ok
 MUTATION_CONSTRAINT_CHECKS := $(foreach check,$(shell python3 scripts/mutate.py checks --kind constraint 2>/dev/null),$(call check_ok,$(check)))
@@ -423,14 +425,14 @@ $(MUTATION_RTL_OK): $(MUTATION_RTL_CHECKS)
 	nice -n 10 python3 scripts/mutate.py run --kind rtl --table tests/mutations.csv --work $(abspath $(BUILD))/mutants --jobs 4
 	@touch $@
 
-$(MUTATION_CONSTRAINT_OK): $(MUTATION_CONSTRAINT_CHECKS)
+$(MUTATION_CONSTRAINT_OK): $(SYNTH_JSON) $(filter-out $(PACK_DIR)/pack.ok,$(MUTATION_CONSTRAINT_CHECKS))
 	@test -f tests/mutations.csv || { echo "mutation: tests/mutations.csv is missing"; exit 1; }
 	@mkdir -p $(@D)
 	python3 scripts/mutate.py run --kind constraint --table tests/mutations.csv --work $(abspath $(BUILD))/mutants \
 	  --netlist $(abspath $(SYNTH_JSON)) --jobs 4
 	@touch $@
 
-$(MUTATION_OK): $(MUTATION_RTL_OK) $(MUTATION_CONSTRAINT_OK)
+$(MUTATION_OK): $(MUTATION_RTL_OK) $(MUTATION_CONSTRAINT_OK) $(MUTATION_CONSTRAINT_CHECKS)
 	@touch $@
 
 # ----------------------------------------------------------------------------
