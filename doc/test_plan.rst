@@ -516,28 +516,40 @@ changes. The stages are listed below.
    mutation      the planted bugs of Section 6
    ============  ==================================================================
 
+Synthesis heads the longest chain, so ``make test`` names it first and it
+takes the first job slot. The RTL rows of the planted-bug stage need only
+their unit checks, and they run beside synthesis at ``nice -n 10`` so that
+they take little from it. The constraint row packs beside the unmutated
+packing as soon as the netlist exists. The chain is therefore synthesis and
+then the packing.
+
 The stage times below were measured by ``.ci/run`` on a clean clone of
-commit 65ad454, with the default ``make -k -j 10``, on a machine that was
-also building a netlist simulation. The whole run took 1,134 s, and synthesis
-sets it: the planted-bug stage waits for its netlist and the packing.
+commit 8c91e8b, with the default ``make -k -j 10``, on a machine whose load
+average stood at 9 to 12 from other work. The whole run took 1,304 s, of which
+synthesis took 1,217 s from its start 21 s into the run. Synthesis alone took
+859 s on an idle machine at 4b626dc.
 
 .. table:: Table 8. Stage times
 
-   ==================  ========
-   Stage               Time
-   ==================  ========
-   model-test          127 s
-   unit chan           62 s
-   unit sym            122 s
-   unit sof            137 s
-   unit hdr            163 s
-   unit sdram          466 s
-   unit replay         535 s
-   unit infra          826 s
-   tb build            153 s
-   one tb run          17-116 s
-   synth               893 s
-   ==================  ========
+   =========================  ========
+   Stage                      Time
+   =========================  ========
+   model-test                 166 s
+   unit chan                  72 s
+   unit race                  108 s
+   unit sym                   171 s
+   unit hdr                   191 s
+   unit sof                   242 s
+   unit sdram                 767 s
+   unit infra                 879 s
+   unit replay                1,062 s
+   tb build                   215 s
+   one tb run                 23-182 s
+   mutation, RTL rows         703 s
+   synth                      1,217 s
+   pack                       62 s
+   mutation, constraint row   41 s
+   =========================  ========
 
 A stage whose input is missing fails with a message that names it, for
 example a file under ``rtl/`` that is not listed in ``flow/sources.f``, a
@@ -750,8 +762,11 @@ In CI, ``mutate.py run`` copies the tree for each active row, applies the
 fault in the copy, and runs the row's check there. An RTL row must still
 build, and a row that does not build is reported for removal. A constraint
 row reuses the synthesized netlist and only packs again. The stage fails
-unless every active row is caught, and it runs only after the unmutated
-checks have passed.
+unless every active row is caught and every unmutated check that the table
+names has passed. The RTL rows start once their own checks have passed, and
+the constraint rows once the netlist exists (``make mutation-rtl`` and
+``make mutation-constraint`` run one kind). Each kind still fails unless the
+whole table has three active rows, one of them in the constraints or flow.
 
 Primitive models
 ================
