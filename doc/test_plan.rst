@@ -490,7 +490,7 @@ constraint relaxes them, and each is compared with its direct form by a
 simulation assertion in the RTL, active in every unit case and top-level
 run that builds the unit. The table below lists them.
 
-.. table:: Table 7a. Registered tests and their assertions
+.. table:: Table 7. Registered tests and their assertions
 
    =================================  ==========================================================
    Registered value                   Assertion
@@ -516,7 +516,7 @@ folder of its own with ``make -k -j 10``. Each stage leaves a stamp named by a
 digest of its inputs, so it runs again only when the content of an input
 changes. The stages are listed below.
 
-.. table:: Table 7. Stages of make test
+.. table:: Table 8. Stages of make test
 
    ============  ==================================================================
    Stage         Commands
@@ -555,7 +555,7 @@ average stood at 9 to 12 from other work. The whole run took 1,304 s, of which
 synthesis took 1,217 s from its start 21 s into the run. Synthesis alone took
 859 s on an idle machine at 4b626dc.
 
-.. table:: Table 8. Stage times
+.. table:: Table 9. Stage times
 
    =========================  ========
    Stage                      Time
@@ -830,7 +830,7 @@ whole design, each with one fault planted in a copy of the RTL or of the
 expectations. The table below lists the bad input that made each check
 fail.
 
-.. table:: Table 9. Bad inputs that failed the checks
+.. table:: Table 10. Bad inputs that failed the checks
 
    ==============================  ======================================================
    Check                           Bad input
@@ -940,7 +940,7 @@ SDRAM_STATUS.INIT_DONE before it starts adc_clk. The case's ``sdram.txt``
 gives the sample at which the host starts the replay, the start page, the
 page at which the host stops it and the outcome the model expects.
 
-.. table:: Table 10. SDRAM top-level runs
+.. table:: Table 11. SDRAM top-level runs
 
    ============  ================  ===================================================  ==========
    Run           Case              Shows                                                Covers
@@ -1047,7 +1047,7 @@ has DQM high.
 The figures below were measured in one run of each, with the refresh
 interval at the part.
 
-.. table:: Table 11. SDRAM run figures
+.. table:: Table 12. SDRAM run figures
 
    ============  ===============  =================  ====================
    Run           Replayed words   Refresh interval   Run time, 4 in
@@ -1071,7 +1071,7 @@ the rule of the case, and S1, S2 and S8 run there with the buffer shortened
 to 8 pages. No top-level run laps the 32,768-page buffer, which would take
 0.84 s of capture.
 
-.. table:: Table 12. SDRAM capture and replay tests
+.. table:: Table 13. SDRAM capture and replay tests
 
    ====  ===============================================================  =====================  ==========================
    Case  Run                                                              Where                  Shows
@@ -1133,7 +1133,7 @@ Checks of the SDRAM runs
 Each new check was seen to fail once on a bad input, in a copy of the case
 or of the RTL in a build folder. The table lists the bad inputs.
 
-.. table:: Table 13. Bad inputs that failed the SDRAM checks
+.. table:: Table 14. Bad inputs that failed the SDRAM checks
 
    ================================  ===========================================================
    Check                             Bad input
@@ -1183,7 +1183,7 @@ The tests below are derived from the Specification's formula
 ``Thr = rnd(A^2 eta, 20)``, written out in the test itself, not from the
 model's code.
 
-.. table:: Table 14. SOF threshold step tests
+.. table:: Table 15. SOF threshold step tests
 
    ==========================  ==================  ====================================================
    Test                        Where               Shows
@@ -1216,7 +1216,7 @@ cycle, and the estimator claims that head in that cycle. The estimate read
 there must then be dropped, which an assertion in the symbol path checks.
 The run below reaches the case in the symbol path unit testbench.
 
-.. table:: Table 15. Lock store collision run
+.. table:: Table 16. Lock store collision run
 
    ===========  ============================  =============================================
    Case         Run                           Shows
@@ -1261,7 +1261,7 @@ run was added for them. The extra reads lengthen a run by 7 us of simulated
 time (27 us in reset-dp), under 1 %. The table below lists what each of
 those runs checks.
 
-.. table:: Table 16. PLL lock checks
+.. table:: Table 17. PLL lock checks
 
    ============  ===========================  ====================================================
    Run           Lock held low                Checks
@@ -1332,7 +1332,7 @@ stage takes about 70 s, build included.
 
 The outcome required at each offset and for each restart is given below.
 
-.. table:: Table 17. Release race unit case
+.. table:: Table 18. Release race unit case
 
    ==========  ===================================================================
    Offset      Outcome
@@ -1365,7 +1365,7 @@ Checks of the checks
 
 Each check above was seen to fail on a bad input. The table lists them.
 
-.. table:: Table 18. Bad inputs that failed the PLL and race checks
+.. table:: Table 19. Bad inputs that failed the PLL and race checks
 
    ================================  ===========================================================
    Check                             Bad input
@@ -1404,7 +1404,7 @@ the latency of every decision word against 1 ms as in Normal operation,
 Latency, and LINK_DROPS, LOCKS, REJECTS and the slip flag by the counter
 checks at the end of the run. The runs are listed below.
 
-.. table:: Table 19. Full-length runs
+.. table:: Table 20. Full-length runs
 
    =================  =====================================================  =============================================
    Target             Case                                                   Checked in addition
@@ -1447,7 +1447,7 @@ failed check, because a buffer at its limit loses data or holds its writer.
 The window buffers and the replay FIFO are full in normal use, so their marks
 are only reported. The high-water marks are printed at the end of the run.
 
-.. table:: Table 20. Buffers watched by the full-length runs
+.. table:: Table 21. Buffers watched by the full-length runs
 
    =====================================  ======  =====  ==========================================
    Buffer                                 Depth   Limit  At the limit
@@ -1473,7 +1473,7 @@ capture word to the last before the end of the vector.
 
 The plusargs of these runs are given below.
 
-.. table:: Table 21. Plusargs of the full-length runs
+.. table:: Table 22. Plusargs of the full-length runs
 
    ==========================  ===========================================================
    Plusarg                     Effect
@@ -1501,7 +1501,7 @@ Checks of the full-length monitors
 The checks below were each seen to fail on a planted fault in a short case,
 with the run otherwise as in Table 1. The faults are listed below.
 
-.. table:: Table 22. Planted faults of the full-length monitors
+.. table:: Table 23. Planted faults of the full-length monitors
 
    ===============================  ==============================  ===============================================
    Check                            Run                             Planted fault and failure
