@@ -34,21 +34,23 @@ stage() {
 }
 
 # -----------------------------------------------------------------------------
-# Longest runs first
+# SDRAM lap, and CI beside it as on a clean checkout
 # -----------------------------------------------------------------------------
 
-# Place and route takes four cores for up to 9,000 s per seed after a
-# synthesis of about 15 minutes, and the SDRAM lap one core for over an hour.
-stage pnr make --no-print-directory BUILD="$build" pnr &
-pnr=$!
+# The SDRAM lap takes one core for over two hours, the longest check.
 stage tb-full-sdram make --no-print-directory BUILD="$build" JOBS=2 tb-full-sdram &
 lap=$!
 
+stage ci env -i PATH="$PATH" HOME= bash .ci/run
+
 # -----------------------------------------------------------------------------
-# CI, then the other checks, in groups that leave the router its cores
+# Place and route, and the other checks in groups that leave the router its cores
 # -----------------------------------------------------------------------------
 
-stage ci env -i PATH="$PATH" HOME= CI_JOBS=8 CI_VERILATOR_JOBS=3 bash .ci/run
+# Place and route takes four cores for up to 9,000 s per seed after a
+# synthesis of about 15 minutes.
+stage pnr make --no-print-directory BUILD="$build" pnr &
+pnr=$!
 
 stage ooc make --no-print-directory -k -j 3 BUILD="$build" ooc &
 group=($!)
