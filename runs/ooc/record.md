@@ -227,3 +227,37 @@ Every unit meets its target on both seeds, and `make ooc` exited 0 after
 between seeds. Its worst paths on both seeds are in the window control, as
 in the whole image. The cross-clock paths are not timed out of
 context; the full place and route bounds them.
+
+## Release 1.0, second candidate
+
+`make ooc` ran every unit on the release commit 1c6cc93 as a stage of
+`make release`, from a clean clone with an empty build folder, three units
+at a time, beside the whole image's place and route (four seeds) and the
+SDRAM lap. The channelizer (matched filter input register, AGC apply flag)
+and the carrier search (window control popping on registered tests) changed
+since the section above. The other six units have the same RTL as at
+ccad5b0, and their figures are the same to the last digit. Cells are counted
+from the seed 1 log.
+
+| Unit | Clock, target | LUT4 | FF | DP16KD | MULT18X18D | Seed 1 | Seed 2 | ccad5b0, seeds 1 / 2 |
+|---|---|---|---|---|---|---|---|---|
+| Channelizer, one | clk_dp 107 MHz | 1,885 | 3,779 | 9 | 12 | 129.10 | 134.63 | 136.13 / 136.72 |
+| Carrier search, one | clk_dp 107 MHz | 4,262 | 3,389 | 16 | 4 | 140.21 | 131.68 | 124.30 / 125.69 |
+| Header test | clk_dp 107 MHz | 19,227 | 19,979 | 43 | 22 | 113.03 | 124.56 | 113.03 / 124.56 |
+| Symbol path | clk_dp 107 MHz | 7,420 | 6,549 | 54 | 4 | 136.93 | 129.57 | 136.93 / 129.57 |
+| Link | clk_dp 107 MHz | 1,411 | 795 | 5 | 0 | 162.39 | 157.33 | 162.39 / 157.33 |
+| Link | clk_link 100 MHz | | | | | 196.85 | 194.36 | 196.85 / 194.36 |
+| Clock monitor | clk_dp 107 MHz | 478 | 506 | 0 | 0 | 163.40 | 163.37 | 163.40 / 163.37 |
+| Clock monitor | clk_adc 53 MHz | | | | | 737.46 | 702.25 | 737.46 / 702.25 |
+| SDRAM controller | clk_sdram 133 MHz | 181 | 126 | 0 | 0 | 235.02 | 264.41 | 235.02 / 264.41 |
+| SDRAM capture and replay | clk_dp 107 MHz | 2,843 | 2,457 | 3 | 2 | 124.77 | 121.29 | 124.77 / 121.29 |
+| SDRAM capture and replay | clk_sdram 133 MHz | | | | | 139.78 | 138.58 | 139.78 / 138.58 |
+
+Every unit meets its target on both seeds, and `make ooc` exited 0 after
+851 s. The carrier search has 89 LUT4 fewer than at ccad5b0 and the
+channelizer 22 more, with 6 and 86 flops more. The carrier search gained
+16 and 6 MHz, because the pop of the window control's record queue now
+decides from registered tests. The channelizer lost 7 and 2 MHz out of
+context; its worst paths were not examined. Runs of the two changed units
+made by hand before the release run, on the RTL of a4cae8c, gave the same
+figures to the last digit.
