@@ -90,3 +90,23 @@ and high-water marks follow.
 
 The run passed with every check, the same result as the run above on the
 earlier RTL, in 535 s for the whole target.
+
+## Release 1.0, second candidate
+
+`make tb-full-rate` on the release commit 1c6cc93, as a stage of
+`make release` from a clean clone with an empty build folder, 563 s with the
+case written and the testbench built. The summary lines are the same as at
+ccad5b0 to the last digit.
+
+    link at the pins from 1658.9 to 35629.4 us: 500.3 Mb/s (83.38 % of 600 Mb/s), peak 518.1 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 35629.4 us: writes 0.00 MB/s, reads 0.00 MB/s, together 0.00 MB/s, peak 0.00 MB/s over 1 ms, of 140 MB/s usable
+    symbol grid: 10616 packets on their frame's grid, 4 frames whose symbol 1024 leaves after the vector
+    SDRAM: 4542 refreshes, interval 7910.0 ns at most, lag 27.5 ns at most
+    worst decision latency 105.9 us
+    link load from 1658.9 to 35629.4 us: 83.38 % of the clk_link cycles, 10655 packets (40 decision words), 8001 of them back to back
+    21997 passed, 0 failed
+
+Every high-water mark is the same as at ccad5b0. The header test's decision
+queue, the lock stores and carrier 0's symbol packet buffer reach theirs up
+to 0.1 us later, because the matched filter's input register delays each
+channel sample by one clk_dp cycle.

@@ -107,3 +107,21 @@ Every carrier again locked its first whole header of the new epoch, 16.18
 ms at worst after the clock's return, against the bound of 50 ms. The count
 of checks rose from 205 with the checks added to the testbench since
 9a1fb6c.
+
+## Release 1.0, second candidate
+
+`make tb-reacq-full` on the release commit 1c6cc93, now a stage of
+`make release`, in its clean clone and build folder, beside the whole
+image's place and route, the SDRAM lap and the out-of-context runs. The
+simulation took 661 s, 733 s with the case written.
+
+    clock event stop: irq_n 0.943 us after its start, release 1008.5 us after the clock's return
+    carrier 0: first decision word of the new epoch 15.652 ms after the clock's return
+    carrier 1: first decision word of the new epoch 15.792 ms after the clock's return
+    carrier 2: first decision word of the new epoch 15.992 ms after the clock's return
+    carrier 3: first decision word of the new epoch 16.179 ms after the clock's return
+    2696 passed, 0 failed
+
+The four times and the count of checks are those of ccad5b0, so the one
+clk_dp cycle that the matched filter's input register adds to each channel
+sample moves no decision across a sample.
