@@ -179,3 +179,27 @@ The changes since 5261164 (release verdict, PLL lock status, threshold
 passes, lock store forwarding, SDRAM register stages) added 17 line points.
 The late verdict is not reached by any top-level run. The race unit bench
 reaches it, and unit benches are not counted here.
+
+## Release 1.0, second candidate
+
+`make coverage` on the release commit 1c6cc93, as a stage of
+`make release` from a clean clone, the 30 runs of `make test` with line
+coverage, beside the whole image's place and route and the SDRAM lap. Every
+run passed, and the stage took 379 s.
+
+    RTL total: 871 of 939 line points, 92.8 %   (target 90 %)
+
+The files under 90 % are listed below, from the stage's log.
+
+    file                                      points     hit  percent
+    rtl/chan/acq_channelizer.sv                   19      16    84.2%
+    rtl/hdr/acq_hdr_lane.sv                       38      31    81.6%
+    rtl/sdram/acq_sdram_presenter.sv              78      62    79.5%
+    rtl/sof/acq_sof_correlator.sv                 16       6    37.5%
+    rtl/sym/acq_sym_engine.sv                     21      18    85.7%
+
+The changes since ccad5b0 added 9 line points and 9 hits, in the
+channelizer (1), the AGC (1) and the window control (7). The window
+control rose from 89.7 to 90.6 % and the AGC from 89.7 to 90.0 %. The PLL
+interrupt on every fall adds no line point, and the register block stays
+at 90.0 % (36 of 40). Every other file has the figures of ccad5b0.
