@@ -101,3 +101,30 @@ and high-water marks follow.
 
 The run passed with every check, the same result as the run above on the
 earlier RTL, in 726 s for the whole target.
+
+## Release 1.0, second candidate
+
+`make tb-full-mixed` on the release commit 1c6cc93, as a stage of
+`make release` from a clean clone with an empty build folder, 683 s. Every
+word and packet was bit-exact. The summary lines follow.
+
+    capture of carrier 0 enabled at sample 4594
+    link at the pins from 19328.8 to 51103.8 us: 344.0 Mb/s (57.34 % of 600 Mb/s), peak 354.6 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 51103.8 us: writes 39.81 MB/s, reads 0.00 MB/s, together 39.81 MB/s, peak 40.26 MB/s over 1 ms, of 140 MB/s usable
+    capture writes 40.016 MB/s from 244.2 to 51090.9 us, 1017344 words, 0.0 us of it with the ADC path held
+    capture segment from channel sample 1142, pages 0 to 1988
+    SDRAM: 6546 refreshes, interval 12970.0 ns at most, lag 4807.5 ns at most
+    worst decision latency 55.9 us
+    link load from 19328.8 to 51103.8 us: 57.34 % of the clk_link cycles, 6864 packets (38 decision words), 1895 of them back to back
+    10959 passed, 0 failed
+
+The capture now starts from channel sample 1142 instead of 1143. The
+capture is enabled by a register write at a fixed time, and the first live
+sample after it is taken. The matched filter's input register delays each
+live sample by one clk_dp cycle, so sample 1142 now arrives after the write.
+The capture's start, the link's first packet and the capture FIFO's peak
+move with it (the FIFO peaks at 257 samples as before, at 15604.2 us instead
+of 11457.1 us), and the largest refresh lag is 4807.5 ns instead of
+4897.5 ns. Every other summary figure and every high-water level is that
+of ccad5b0, the decision queue's and carrier 0's packet buffer's reached
+0.1 us later.
