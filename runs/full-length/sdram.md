@@ -129,3 +129,29 @@ intervals of 12.97 us at most, and the replay from page 32,700 crossed the
 wrap and the seam, bit-exact against the model. The SDRAM pins carried
 40.05 MB/s on average and 79.87 MB/s at the peak millisecond, of the 140
 MB/s usable.
+
+## Release 1.0, second candidate
+
+`make tb-full-sdram` on the release commit 1c6cc93, as the first stage of
+`make release` from a clean clone with an empty build folder, 9,270 s for
+the whole target (461 s to write the case, 240 s to build, 8,565 s of
+simulation). The run's own summary lines follow.
+
+    replay from page 32700 at sample 32005
+    replay stopped by the host at page 32790, 2310.4 us after its start
+    link at the pins from 3493.2 to 843185.8 us: 124.4 Mb/s (20.73 % of 600 Mb/s), peak 130.6 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 843185.8 us: writes 39.94 MB/s, reads 0.11 MB/s, together 40.05 MB/s, peak 79.87 MB/s over 1 ms, of 140 MB/s usable
+    capture writes 40.001 MB/s from 232.3 to 843173.2 us, 16838656 words, 1027.7 us of it with the ADC path held
+    SDRAM: 107944 refreshes, interval 12970.0 ns at most, lag 5025.0 ns at most
+    worst decision latency 29.8 us
+    link load from 3493.2 to 838657.3 us: 20.85 % of the clk_link cycles, 65487 packets (240 decision words), 240 of them back to back
+    70092 passed, 0 failed
+
+The run passed with every check, bit-exact through the wrap and the seam.
+Every summary figure and every high-water level is that of ccad5b0, except
+the largest refresh lag (5,025.0 ns against 5,015.0 ns) and the times at
+which carrier 0's window buffers and the capture FIFO reached their peaks
+(5,775.6 us against 5,775.5 us, and 5,045.1 us against 5,505.9 us for the
+same 257 samples). The matched filter's input register delays each live
+sample by one clk_dp cycle, which moves the capture writes against the
+refreshes.
