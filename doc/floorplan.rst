@@ -15,22 +15,22 @@ uses 182 block RAMs (87.5 %) and 92 multipliers (59.0 %). Placed freely,
 the placer spreads the block RAMs over the die and then moves them onto
 their rows in one legalisation step, which added 53 to 78 % to the
 wirelength and stalled the router (record of run 11). The fixed sites make
-the placement repeatable from seed to seed, and every seed of runs 12 to 16
+the placement repeatable from seed to seed, and every seed of runs 12 to 17
 routed within the flow's time limit.
 
-The placement below is that of seed 2, the committed seed, in run 16, the
-release run, on the RTL of the release commit ccad5b0 (synthesis key
-aedb3b16cf8e0913). Run 16 misses clk_dp on the committed seed (78.71 MHz
-against 80 MHz) and on seeds 1 and 4 (74.56 and 78.19 MHz), and meets it
-only on seed 3 (82.39 MHz). Every other clock is met on all four seeds,
-and no seed has a hold violation. Each dot is one placed cell, coloured by
-unit, with X to the right and Y downwards. The ADC pins are on the left
-edge, the link pins on the right edge, and the SDRAM and host pins on the
-top edge.
+The placement below is that of seed 2, the committed seed, in run 17, the
+release run, on the RTL of the release commit 1c6cc93 (synthesis key
+9f10a5d897d95983). Run 17 meets clk_dp on all four seeds, at 87.28 MHz on
+the committed seed and at 89.09, 86.85 and 83.40 MHz on seeds 1, 3 and 4.
+Every other clock is met on all four seeds, no seed has a hold violation,
+and the slowest seed took 6,369 s against the flow's limit of 9,000 s. Each
+dot is one placed cell, coloured by unit, with X to the right and Y
+downwards. The ADC pins are on the left edge, the link pins on the right
+edge, and the SDRAM and host pins on the top edge.
 
-.. figure:: ../runs/pnr/16-release-1.0/placement.png
+.. figure:: ../runs/pnr/17-release-1.0/placement.png
 
-   Figure 1. Placement of run 16, seed 2
+   Figure 1. Placement of run 17, seed 2
 
 The colours of Figure 1 are assigned by ``flow/placement_png.py`` as
 follows.
@@ -38,25 +38,25 @@ follows.
 .. table:: Table 1. Colours of the placement picture
 
    ===========  ==============  =====================================
-   Colour       Unit            Cells in run 16
+   Colour       Unit            Cells in run 17
    ===========  ==============  =====================================
-   orange       channelizers    22,298
-   light blue   carrier search  30,522
-   green        lanes           27,792
-   dark blue    header test     10,197, not counting the lanes
-   yellow       symbol path     14,215
-   vermilion    link            3,384
-   pink         registers, SPI  1,330
+   orange       channelizers    22,698
+   light blue   carrier search  30,262
+   green        lanes           27,793
+   dark blue    header test     10,122, not counting the lanes
+   yellow       symbol path     14,255
+   vermilion    link            3,314
+   pink         registers, SPI  1,430
    grey         ADC input       398
-   brown        SDRAM           5,491
-   black        other           5,206
+   brown        SDRAM           5,384
+   black        other           5,310
    ===========  ==============  =====================================
 
 Placement by Unit
 =================
 
 Each unit is placed as listed below. X and Y give the tiles that hold the
-middle 80 % of the unit's cells in run 16, seed 2, and the rows give the
+middle 80 % of the unit's cells in run 17, seed 2, and the rows give the
 number of the unit's block RAMs and multipliers on each row of sites.
 
 .. table:: Table 2. Placement and fixed sites by unit
@@ -64,50 +64,51 @@ number of the unit's block RAMs and multipliers on each row of sites.
    =============================  ======  =========  ========  ==================================  ==============================
    Unit                            Cells  X          Y         Block RAM rows (blocks)             Multiplier rows (blocks)
    =============================  ======  =========  ========  ==================================  ==============================
-   core.adc_input                    370  4 to 89    65 to 69  Y70 (1)
-   core.carriers[0].channelizer    5,569  6 to 81    7 to 66   Y22 (7), Y70 (2)                    Y10 (5), Y34 (4), Y58 (3)
-   core.carriers[1].channelizer    5,570  23 to 71   3 to 41   Y22 (9)                             Y10 (10), Y34 (2)
-   core.carriers[2].channelizer    5,554  22 to 57   6 to 43   Y22 (9)                             Y10 (5), Y34 (7)
-   core.carriers[3].channelizer    5,605  5 to 67    4 to 49   Y22 (8), Y46 (1)                    Y10 (10), Y34 (2)
-   core.carriers[0].search         7,623  15 to 99   24 to 64  Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
-   core.carriers[1].search         7,610  18 to 64   69 to 92  Y70 (7), Y82 (9)                    Y58 (4)
-   core.carriers[2].search         7,613  10 to 74   45 to 68  Y46 (11), Y70 (4), Y82 (1)          Y58 (4)
-   core.carriers[3].search         7,672  13 to 70   7 to 64   Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
-   core.header_test               10,188  35 to 118  45 to 77  Y22 (1), Y46 (3), Y70 (15)          Y58 (6)
-   core.header_test.g_lane[0]      3,438  86 to 123  16 to 39                                      Y34 (2)
-   core.header_test.g_lane[1]      3,434  35 to 113  26 to 41                                      Y34 (2)
-   core.header_test.g_lane[2]      3,435  83 to 116  5 to 36                                       Y34 (2)
-   core.header_test.g_lane[3]      3,524  78 to 120  44 to 60                                      Y58 (2)
-   core.header_test.g_lane[4]      3,457  23 to 112  51 to 64                                      Y58 (2)
-   core.header_test.g_lane[5]      3,434  28 to 101  43 to 79                                      Y58 (2)
-   core.header_test.g_lane[6]      3,525  3 to 110   59 to 91                                      Y58 (2)
-   core.header_test.g_lane[7]      3,537  2 to 101   25 to 56                                      Y34 (2)
-   core.symbol_path                2,564  83 to 122  62 to 91  Y82 (6)                             Y58 (4)
-   core.symbol_path.g_carrier[0]   2,913  56 to 118  69 to 91  Y22 (2), Y46 (6), Y70 (4)
-   core.symbol_path.g_carrier[1]   2,913  64 to 106  81 to 92  Y82 (12)
-   core.symbol_path.g_carrier[2]   2,909  60 to 114  78 to 92  Y82 (12)
-   core.symbol_path.g_carrier[3]   2,915  61 to 116  71 to 92  Y46 (3), Y70 (9)
-   core.link                       3,288  70 to 122  20 to 84  Y70 (4), Y82 (1)
-   core.sdram_replay               5,381  91 to 120  3 to 27   Y22 (3)                             Y10 (2)
-   core.regs                       1,068  66 to 102  8 to 50
-   core.spi                          311  92 to 100  4 to 19
-   core.clock_monitor                946  12 to 97   44 to 67
-   core                              225  80 to 112  11 to 66
-   io                                 75  64 to 116  0 to 7
+   core.adc_input                    370  3 to 91    65 to 71  Y70 (1)
+   core.carriers[0].channelizer    5,656  7 to 81    7 to 65   Y22 (7), Y70 (2)                    Y10 (5), Y34 (4), Y58 (3)
+   core.carriers[1].channelizer    5,657  24 to 71   4 to 53   Y22 (9)                             Y10 (10), Y34 (2)
+   core.carriers[2].channelizer    5,658  23 to 58   6 to 45   Y22 (9)                             Y10 (5), Y34 (7)
+   core.carriers[3].channelizer    5,727  5 to 66    4 to 52   Y22 (8), Y46 (1)                    Y10 (10), Y34 (2)
+   core.carriers[0].search         7,570  16 to 99   19 to 65  Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
+   core.carriers[1].search         7,562  18 to 64   68 to 92  Y70 (7), Y82 (9)                    Y58 (4)
+   core.carriers[2].search         7,558  8 to 75    45 to 68  Y46 (11), Y70 (4), Y82 (1)          Y58 (4)
+   core.carriers[3].search         7,568  14 to 69   7 to 64   Y22 (3), Y46 (11), Y70 (2)          Y34 (2), Y58 (2)
+   core.header_test               10,113  33 to 119  45 to 76  Y22 (1), Y46 (3), Y70 (15)          Y58 (6)
+   core.header_test.g_lane[0]      3,443  81 to 120  29 to 40                                      Y34 (2)
+   core.header_test.g_lane[1]      3,524  33 to 115  27 to 43                                      Y34 (2)
+   core.header_test.g_lane[2]      3,442  79 to 121  11 to 36                                      Y34 (2)
+   core.header_test.g_lane[3]      3,521  77 to 120  44 to 60                                      Y58 (2)
+   core.header_test.g_lane[4]      3,453  24 to 110  51 to 63                                      Y58 (2)
+   core.header_test.g_lane[5]      3,434  29 to 102  42 to 79                                      Y58 (2)
+   core.header_test.g_lane[6]      3,433  3 to 111   59 to 91                                      Y58 (2)
+   core.header_test.g_lane[7]      3,535  2 to 105   24 to 51                                      Y34 (2)
+   core.symbol_path                2,539  83 to 123  61 to 91  Y82 (6)                             Y58 (4)
+   core.symbol_path.g_carrier[0]   2,898  63 to 118  69 to 91  Y22 (2), Y46 (6), Y70 (4)
+   core.symbol_path.g_carrier[1]   2,923  71 to 107  83 to 92  Y82 (12)
+   core.symbol_path.g_carrier[2]   2,977  52 to 112  78 to 92  Y82 (12)
+   core.symbol_path.g_carrier[3]   2,917  59 to 117  71 to 93  Y46 (3), Y70 (9)
+   core.link                       3,277  70 to 122  16 to 81  Y70 (4), Y82 (1)
+   core.sdram_replay               5,274  87 to 121  3 to 18   Y22 (3)                             Y10 (2)
+   core.regs                       1,095  67 to 107  8 to 50
+   core.spi                          325  90 to 99   4 to 14
+   core.clock_monitor              1,019  11 to 99   41 to 68
+   core                              228  82 to 111  9 to 67
+   io                                 75  69 to 116  0 to 7
    =============================  ======  =========  ========  ==================================  ==============================
 
-The channelizers fill the upper left, mostly above the block RAM row at
-Y 46, with most of their multipliers on the row at Y 10. The carrier
-searches take the middle band, and three of them have 11 of their 16 block
-RAMs on the row at Y 46. Carrier 1's search sits in the lower left instead.
-The header test's tables hold 15 block RAMs of the row at Y 70, and the
-lanes are spread over the middle of the die with their multipliers on the
-rows at Y 34 and Y 58. The symbol path fills the lower right, with the
-delay banks of carriers 1 and 2 on the bottom row at Y 82. The SDRAM unit
-sits in the top right corner beside the bank 1 pins, and the link along the
-right edge beside bank 3.
+The channelizers fill the upper half of the die, and only carrier 0's
+reaches down to its half-band block RAMs on the row at Y 70. Of their 48
+multipliers, 30 are on the row at Y 10. The searches of carriers 0 and 3
+share the upper half with them, while carrier 2's search lies below in the
+middle left and carrier 1's in the lower left. Three searches have 11 of
+their 16 block RAMs on the row at Y 46. The header test's tables hold 15
+block RAMs of the row at Y 70, and each lane is spread along a band across
+the die, with its multipliers on the rows at Y 34 and Y 58. The symbol path
+fills the lower right, with the delay banks of carriers 1 and 2 on the
+bottom row at Y 82. The SDRAM unit sits in the top right corner beside the
+bank 1 pins, and the link along the right edge beside bank 3.
 
-The rows are used as follows in run 16.
+The rows are used as follows in run 17.
 
 .. table:: Table 3. Use of the rows of block RAM and multiplier sites
 
@@ -216,8 +217,8 @@ The pack stage checks the apply as follows.
 Utilization by Unit
 ===================
 
-The synthesized netlist of the release commit ccad5b0 (synthesis key
-aedb3b16cf8e0913, the netlist of run 16) holds the cells below.
+The synthesized netlist of the release commit 1c6cc93 (synthesis key
+9f10a5d897d95983, the netlist of run 17) holds the cells below.
 ``flow/utilization.py`` counts them by the unit that their name gives, and
 its totals must agree with the yosys statistics of the same netlist. Cells
 are named after a net that they drive or read, so a few cells at the edge
@@ -229,115 +230,124 @@ carriers are listed apart from the rest of their unit.
    =============================  ======  ======  ======  ======  ==========
    Unit                             LUT4   CCU2C   Flops  DP16KD  MULT18X18D
    =============================  ======  ======  ======  ======  ==========
-   core                               42      32     119       0           0
+   core                               45      32     119       0           0
    core.adc_input                     98      38     195       1           0
-   core.carriers[0].channelizer      951     502   3,593       9          12
-   core.carriers[1].channelizer      952     502   3,593       9          12
-   core.carriers[2].channelizer      954     493   3,593       9          12
-   core.carriers[3].channelizer      951     484   3,665       9          12
-   core.carriers[0].search         2,352     770   3,368      16           4
-   core.carriers[1].search         2,339     770   3,368      16           4
-   core.carriers[2].search         2,342     770   3,368      16           4
-   core.carriers[3].search         2,397     770   3,372      16           4
-   core.header_test                4,268     552   4,791      19           6
-   core.header_test.g_lane[0]        980     333   1,790       0           2
-   core.header_test.g_lane[1]        977     333   1,789       0           2
-   core.header_test.g_lane[2]        978     333   1,789       0           2
-   core.header_test.g_lane[3]        989     348   1,837       0           2
-   core.header_test.g_lane[4]        998     333   1,791       0           2
+   core.carriers[0].channelizer      952     502   3,679       9          12
+   core.carriers[1].channelizer      953     502   3,679       9          12
+   core.carriers[2].channelizer      954     502   3,679       9          12
+   core.carriers[3].channelizer      951     502   3,751       9          12
+   core.carriers[0].search         2,289     772   3,374      16           4
+   core.carriers[1].search         2,281     772   3,374      16           4
+   core.carriers[2].search         2,277     772   3,374      16           4
+   core.carriers[3].search         2,283     772   3,378      16           4
+   core.header_test                4,193     552   4,791      19           6
+   core.header_test.g_lane[0]        985     333   1,790       0           2
+   core.header_test.g_lane[1]        978     333   1,878       0           2
+   core.header_test.g_lane[2]        984     333   1,790       0           2
+   core.header_test.g_lane[3]        985     348   1,838       0           2
+   core.header_test.g_lane[4]        996     333   1,789       0           2
    core.header_test.g_lane[5]        977     333   1,789       0           2
-   core.header_test.g_lane[6]        979     333   1,878       0           2
-   core.header_test.g_lane[7]        987     348   1,852       0           2
-   core.symbol_path                1,141     175   1,063       6           4
-   core.symbol_path.g_carrier[0]     810     276   1,371      12           0
-   core.symbol_path.g_carrier[1]     810     276   1,371      12           0
-   core.symbol_path.g_carrier[2]     804     276   1,373      12           0
-   core.symbol_path.g_carrier[3]     812     276   1,371      12           0
-   core.link                       2,375      56     796       5           0
-   core.sdram_replay               1,904     475   2,445       3           2
-   core.regs                         253      83     649       0           0
-   core.spi                           87       3     219       0           0
-   core.clock_monitor                338      75     458       0           0
+   core.header_test.g_lane[6]        976     333   1,789       0           2
+   core.header_test.g_lane[7]        985     348   1,852       0           2
+   core.symbol_path                1,116     175   1,063       6           4
+   core.symbol_path.g_carrier[0]     795     276   1,371      12           0
+   core.symbol_path.g_carrier[1]     820     276   1,371      12           0
+   core.symbol_path.g_carrier[2]     874     276   1,371      12           0
+   core.symbol_path.g_carrier[3]     814     276   1,371      12           0
+   core.link                       2,364      56     796       5           0
+   core.sdram_replay               1,797     475   2,445       3           2
+   core.regs                         282      83     647       0           0
+   core.spi                          101       3     219       0           0
+   core.clock_monitor                407      75     462       0           0
    io                                 19       0      92       0           0
-   Total                          34,864  10,348  58,748     182          92
+   Total                          34,531  10,383  59,116     182          92
    =============================  ======  ======  ======  ======  ==========
 
-A CCU2C holds two LUTs and their carry logic. After packing, run 16 uses
-61,440 of the 83,640 logic cells (73.5 %) and 58,674 flops (70.2 %).
+A CCU2C holds two LUTs and their carry logic. After packing, run 17 uses
+61,205 of the 83,640 logic cells (73.2 %) and 59,042 flops (70.6 %).
 
 Worst Paths by Unit
 ===================
 
 The latest arrival at any flop or block input of each unit, on the four
-seeds of run 16, is listed below for clk_dp, whose period is 12.50 ns.
+seeds of run 17, is listed below for clk_dp, whose period is 12.50 ns.
 Arrivals are measured from the launching clock edge and exclude the setup
-time of the input. The last column names the input of the latest arrival
-over the four seeds.
+time of the input. The I/O registers and the unnamed carry cells are left
+out. The last column names the input of the latest arrival over the four
+seeds.
 
-.. table:: Table 7. Latest clk_dp arrival by unit in run 16 (ns)
+.. table:: Table 7. Latest clk_dp arrival by unit in run 17 (ns)
 
    =============================  ======  ======  ======  ======  =================================================
    Unit                           Seed 2  Seed 1  Seed 3  Seed 4  Latest input
    =============================  ======  ======  ======  ======  =================================================
-   core.carriers[0].channelizer    12.44   13.21   12.10   10.59  seed 1, u_matched.job_count_TRELLIS_FF_Q_5.CE
-   core.carriers[3].search         12.37   11.70   11.45   12.79  seed 4, control.current_TRELLIS_FF_Q_139.CE
-   core.carriers[0].search         12.70   12.28   11.35   12.10  seed 2, control.index_TRELLIS_FF_Q_2.CE
-   core.regs                       12.19   11.94   11.91   11.62  seed 2, read_data_TRELLIS_FF_Q_14.DI
-   core.carriers[3].channelizer    10.62   11.46   10.89   11.73  seed 4, u_agc.gain_TRELLIS_FF_Q_7.CE
-   core.carriers[2].channelizer    10.93   10.77   11.27   11.49  seed 4, u_agc.gain_TRELLIS_FF_Q_6.CE
-   core.header_test                11.45   11.15   10.67   10.48  seed 2, window_state_TRELLIS_FF_Q_26.M
-   core.carriers[1].search         11.01   11.31   10.62   10.68  seed 1, returned_valid_TRELLIS_FF_Q.DI
-   core.carriers[2].search         10.99   11.27   11.03   11.07  seed 1, returned_valid_TRELLIS_FF_Q.DI
-   core.carriers[1].channelizer    10.45   10.19   10.33   11.07  seed 4, u_agc.gain_TRELLIS_FF_Q_6.CE
-   core.sdram_replay               10.40    9.75    9.94   10.83  seed 4, presenter.replay_restart_TRELLIS_FF_Q.LSR
-   core.symbol_path.g_carrier[2]   10.19   10.70   10.08   10.05  seed 1, carrier.locks_ignored_TRELLIS_FF_Q_31.DI
-   core.symbol_path.g_carrier[1]   10.20   10.25   10.22   10.32  seed 4, carrier.locks_ignored_TRELLIS_FF_Q_30.DI
-   core.header_test.g_lane[3]       8.15   10.28    8.24    8.15  seed 1, lane_unit.best_value_TRELLIS_FF_Q_3.CE
-   core.symbol_path.g_carrier[3]    9.98   10.14    9.43   10.21  seed 4, carrier.locks_ignored_TRELLIS_FF_Q_1.DI
-   core.header_test.g_lane[6]       9.97   10.01    9.85    9.86  seed 1, lane_unit.square_q_TRELLIS_FF_Q_4.M
-   core.clock_monitor               9.70    9.07    9.99    9.71  seed 3, head_TRELLIS_FF_Q_42.DI
-   core.symbol_path.g_carrier[0]    9.41    9.79    9.96    9.97  seed 4, carrier.locks_ignored_TRELLIS_FF_Q_31.DI
-   core.link                        9.81    9.92    9.38    9.36  seed 1, queue.0.0.DIA2
-   core.adc_input                   9.80    9.52    9.82    9.48  seed 3, count_next_TRELLIS_FF_Q_4.CE
-   core.header_test.g_lane[0]       9.75    9.69    9.76    9.52  seed 3, lane_unit.acc_q[1]_TRELLIS_FF_Q_23.M
-   core.header_test.g_lane[7]       9.47    9.33    9.38    9.61  seed 4, lane_unit.square_i_TRELLIS_FF_Q_14.M
-   core.header_test.g_lane[1]       8.77    9.05    9.01    9.55  seed 4, lane_unit.square_q_TRELLIS_FF_Q_2.M
-   core                             8.69    8.97    8.65    9.24  seed 4, symbol_enable_TRELLIS_FF_Q_3.DI
-   core.symbol_path                 8.72    9.15    8.93    8.79  seed 1, estimate.base_address_TRELLIS_FF_Q_11.M
-   core.header_test.g_lane[2]       8.23    8.85    8.19    8.34  seed 1, lane_unit.ring[1]_TRELLIS_FF_Q_162.CE
-   core.header_test.g_lane[5]       8.68    8.44    8.70    8.63  seed 3, lane_unit.square_i_TRELLIS_FF_Q_5.M
-   core.header_test.g_lane[4]       8.27    8.36    7.97    8.50  seed 4, lane_unit.square_q_TRELLIS_FF_Q_32.M
-   core.spi                         4.04    4.53    3.88    3.99  seed 1, request_write_TRELLIS_FF_Q.LSR
+   core.carriers[2].search         11.46   11.22   11.51   11.99  seed 4, held_tag_TRELLIS_FF_Q_39.CE
+   core.regs                       10.79   10.66   11.26   11.82  seed 4, read_data_TRELLIS_FF_Q_6.DI
+   core.carriers[0].search         10.93   10.94   10.88   11.63  seed 4, returned_valid_TRELLIS_FF_Q.DI
+   core.carriers[3].search         10.93   11.10   10.88   11.63  seed 4, returned_valid_TRELLIS_FF_Q.DI
+   core.carriers[1].search         11.45   11.13   10.84   11.61  seed 4, returned_valid_TRELLIS_FF_Q.DI
+   core.symbol_path.g_carrier[2]   11.28   10.19   10.23    9.49  seed 2, carrier.locks_ignored_TRELLIS_FF_Q_1.DI
+   core.symbol_path.g_carrier[1]   11.04   10.18   10.06   10.03  seed 2, carrier.locks_ignored_TRELLIS_FF_Q_30.DI
+   core.sdram_replay               10.40    9.92   10.54   10.73  seed 4, presenter.replay_restart_TRELLIS_FF_Q.LSR
+   core.symbol_path.g_carrier[3]   10.72   10.37    9.98    9.92  seed 2, carrier.locks_ignored_TRELLIS_FF_Q_1.DI
+   core.header_test                10.53   10.50   10.48   10.61  seed 4, window_state_TRELLIS_FF_Q_3.DI
+   core.symbol_path                10.24   10.59    9.82    9.22  seed 1, forward_valid_TRELLIS_FF_Q.M
+   core.carriers[2].channelizer    10.42   10.27   10.05   10.59  seed 4, u_agc.apply_due_TRELLIS_FF_Q.DI
+   core.header_test.g_lane[6]      10.40    9.86   10.22   10.14  seed 2, lane_unit.square_q_TRELLIS_FF_Q_8.M
+   core.link                        9.50   10.38    9.41    9.40  seed 1, queue.0.0.DIA5
+   core.carriers[1].channelizer     9.71    9.68    9.98   10.26  seed 4, u_agc.chan_i_TRELLIS_FF_Q_3.M
+   core.carriers[3].channelizer    10.15   10.18   10.00   10.05  seed 1, u_agc.apply_due_TRELLIS_FF_Q.DI
+   core.symbol_path.g_carrier[0]   10.01    9.38    9.44   10.13  seed 4, carrier.locks_ignored_TRELLIS_FF_Q_31.DI
+   core.adc_input                  10.03   10.12    9.75    8.85  seed 1, fifo.rd_binary_TRELLIS_FF_Q_5.CE
+   core.carriers[0].channelizer     9.53   10.10    9.21    9.90  seed 1, u_matched.step_TRELLIS_FF_Q_2.LSR
+   core.header_test.g_lane[7]       9.32    9.68    9.29    9.18  seed 1, lane_unit.square_i_TRELLIS_FF_Q_4.M
+   core.header_test.g_lane[1]       9.06    8.95    9.25    9.45  seed 4, lane_unit.square_i_TRELLIS_FF_Q_17.M
+   core.clock_monitor               9.37    9.44    9.36    9.09  seed 1, head_TRELLIS_FF_Q_12.DI
+   core.header_test.g_lane[2]       8.45    8.24    8.02    9.05  seed 4, lane_unit.best_value_TRELLIS_FF_Q_42.CE
+   core                             8.80    8.33    8.06    8.85  seed 4, decided_step_TRELLIS_FF_Q.DI
+   core.header_test.g_lane[5]       8.47    8.46    8.67    8.35  seed 3, lane_unit.square_q_TRELLIS_FF_Q_3.M
+   core.header_test.g_lane[4]       8.36    8.23    8.63    8.25  seed 3, lane_unit.best_value_TRELLIS_FF_Q_9.CE
+   core.header_test.g_lane[3]       7.19    8.27    7.79    8.13  seed 1, lane_unit.dump_TRELLIS_FF_Q.DI
+   core.header_test.g_lane[0]       7.97    8.21    7.66    7.84  seed 1, lane_unit.acc_q[1]_TRELLIS_FF_Q_10.M
+   core.spi                         3.85    3.21    3.25    4.34  seed 4, request_data_TRELLIS_FF_Q_6.CE
    =============================  ======  ======  ======  ======  =================================================
 
-Three units pass the 12.50 ns period, and one of them sets clk_dp on each
-seed. On seeds 2 and 4 it is the window control of a carrier search
-(carrier 0 at 12.70 ns and carrier 3 at 12.79 ns). The worst paths start
-at the index flop (seed 2) and the few_free flop (seed 4), and end through
-the FIFO pop logic (fifo_pop) on the clock enables of the index and current
-registers. On seeds 1 and 3 it is carrier 0's channelizer. Its worst path
-runs from the tail_first flop of the second half-band filter (u_hb2) to
-the step register of the matched filter, and its latest inputs are the
-clock enables of the matched filter's job counter (13.21 ns on seed 1 and
-12.10 ns on seed 3). No input of seed 3 arrives later than 12.10 ns. The
-register block's read data (12.19 ns on seed 2) is the only other unit
-above 12.00 ns on any seed. The lanes stay below 10.3 ns on every seed.
+No unit reaches the 12.50 ns period on any seed. The latest arrival is
+11.99 ns, on seed 4, which leaves 0.51 ns of slack. On every seed clk_dp
+is set by carrier 2's search, on the same path of 4 logic levels and 10.11
+to 10.87 ns of routing. It starts at the enable flop of carrier 2's
+channelizer and runs through the search's enable decode and the window
+control's CORDIC clear to the search's clear and the first bit of the
+sample schedule (token), which is the clock enable of the held sample
+registers (held_tag). The enable flop and the decode are placed near X 77
+to 92, Y 17 to 27, the CORDIC clear and the token logic near X 32 to 46,
+Y 51 to 61, and the held_tag registers near X 96, Y 81 to 84. The two
+hops between these places take 7.1 to 7.6 ns of each path.
+
+The paths that set clk_dp in run 16 are no longer among the latest. The
+window control's latest input arrives at 11.10 ns (seed 4), the matched
+filters' at 10.10 ns (carrier 0, seed 1) and the AGC gain enables' at 8.90
+ns. Seed 4 has four further units above 11.50 ns, the register block's read
+data (11.82 ns) and the searches of carriers 0, 1 and 3, whose latest input
+is the registered header-test result (returned_valid, 11.61 to 11.63 ns).
+Carrier 2's result arrives at 11.79 ns on the same seed. The lanes stay
+below 10.5 ns on every seed.
 
 Apart from the I/O registers, the reset synchronizers and the clock
 monitor's divider on clk_adc, the logic of each other clock lies in one
-unit. The latest arrivals over the four seeds are listed below by
-launching clock edge.
+unit. The latest arrivals over the four seeds are listed below by the
+clock edge that captures them.
 
-.. table:: Table 8. Latest arrival of the other clocks in run 16 (ns)
+.. table:: Table 8. Latest arrival of the other clocks in run 17 (ns)
 
-   ==================  =================  =======  ===========================================================================================================================
-   Launching edge      Unit               Arrival  Input (seed)
-   ==================  =================  =======  ===========================================================================================================================
-   clk_sdram, rising   core.sdram_replay  7.71     controller.words_left_TRELLIS_FF_Q.DI (1)
-   clk_link, rising    core.link          6.89     carrier[0].packets.send_slot_TRELLIS_FF_Q_3.CE (3)
-   spi_sclk, falling   core.spi           7.10     edge_number_LUT4_Z_2_C_CCU2C_S1_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S1_LUT4_B_Z_LUT4_C_Z_LUT4_D_Z_LUT4_Z_24_A_TRELLIS_FF_Q.DI (4)
-   clk_adc, rising     core.adc_input     5.39     slip_adc_TRELLIS_FF_Q.CE (3)
-   ==================  =================  =======  ===========================================================================================================================
+   ==================  =================  =======  ===================================================
+   Capturing edge      Unit               Arrival  Input (seed)
+   ==================  =================  =======  ===================================================
+   clk_sdram, rising   core.sdram_replay  8.00     controller.words_left_TRELLIS_FF_Q.DI (2)
+   clk_link, rising    core.link          7.07     carrier[3].packets.base_TRELLIS_FF_Q.CE (4)
+   spi_sclk, falling   core.spi           6.37     held_address_TRELLIS_FF_Q_1.CE (4)
+   clk_adc, rising     core.adc_input     7.33     slip_adc_TRELLIS_FF_Q.CE (1)
+   ==================  =================  =======  ===================================================
 
 Figures
 =======
@@ -361,4 +371,4 @@ folder per seed.
 
 The placement figures of Table 2 count every cell that carries a unit's
 name after packing. Cells that nextpnr inserts into carry chains carry no
-unit name (4,167 in run 16) and are left out.
+unit name (4,195 in run 17) and are left out.
