@@ -553,7 +553,9 @@ The stage times below were measured by ``.ci/run`` on a clean clone of
 commit 8c91e8b, with the default ``make -k -j 10``, on a machine whose load
 average stood at 9 to 12 from other work. The whole run took 1,304 s, of which
 synthesis took 1,217 s from its start 21 s into the run. Synthesis alone took
-859 s on an idle machine at 4b626dc.
+859 s on an idle machine at 4b626dc. In the release run of 1c6cc93, beside the
+SDRAM lap and a two-seed place and route, the whole run took 1,060 s and
+synthesis 978 s.
 
 .. table:: Table 9. Stage times
 
