@@ -342,7 +342,7 @@ global registers are listed first.
    Address  Name            Access  Default      Contents
    =======  ==============  ======  ===========  ============================================
    0x000    ID              RO      0x45414351   ASCII "EACQ"
-   0x001    VERSION         RO      0x00010001   [31:16] major, [15:0] minor
+   0x001    VERSION         RO      0x00010002   [31:16] major, [15:0] minor
    0x002    CONTROL         RW      0x00000000   [0] LINK_TEST, [1] IRQ_ENABLE
    0x003    STATUS          RO                   see Table 10
    0x004    IRQ_STATUS      W1C     0x00000000   see Table 11
@@ -351,7 +351,7 @@ global registers are listed first.
    0x007    COUNT_HI        RO      0x00000000   [15:0] sample count [47:32], as latched
    0x008    PLL_LOSS        W1C     0x00000000   [0] PLL_A, [1] PLL_B, see Section 5.5.
                                                  Not changed by a clk_dp reset
-   0x010    NUM_CODEWORDS   RW      32           [5:0] code words tested, 32 to 36
+   0x010    NUM_CODEWORDS   RW      35           [5:0] code words tested, 32 to 36
    0x011    DUMP_LOG2       RW      7            [3:0] log2 of the dump length, 3 to 10
    0x012    BIN_SPACING     RW      4096         [23:0] bin spacing, turns x 2^24 per symbol
    0x013    HDR_THRESHOLD   RW      22000        [15:0] header decision threshold

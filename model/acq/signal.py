@@ -49,6 +49,10 @@ def constellation(name):
     inner = np.exp(1j * (np.pi / 4 + np.pi / 2 * np.arange(4)))
     outer = 2.7 * np.exp(1j * (np.pi / 12 + np.pi / 6 * np.arange(12)))
     points = np.concatenate([inner, outer])
+    if name == "32APSK":
+        middle = 2.84 * np.exp(1j * (np.pi / 12 + np.pi / 6 * np.arange(12)))
+        outer = 5.27 * np.exp(1j * np.pi / 8 * np.arange(16))
+        points = np.concatenate([inner, middle, outer])
     return points / np.sqrt(np.mean(np.abs(points) ** 2))
 
 

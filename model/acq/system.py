@@ -47,7 +47,7 @@ def apply_writes(writes):
     for address, value in writes:
         value &= 0xFFFFFFFF
         if address == NUM_CODEWORDS:
-            value = clip(value & 0x3F, params.CODE_WORDS, params.CODE_WORDS_MAX)
+            value = clip(value & 0x3F, params.CODE_WORDS_MIN, params.CODE_WORDS_MAX)
         elif address == DUMP_LOG2:
             value = clip(value & 0xF, params.DUMP_LOG2_MIN, params.DUMP_LOG2_MAX)
         elif address == BIN_SPACING:

@@ -93,18 +93,19 @@ def code_words(count=params.CODE_WORDS_MAX):
 # MODCOD table
 # -----------------------------------------------------------------------------
 
-MODULATIONS = ["pi/2-BPSK"] * 8 + ["QPSK"] * 10 + ["8PSK"] * 8 + ["16APSK"] * 6
+MODULATIONS = ["pi/2-BPSK"] * 8 + ["QPSK"] * 10 + ["8PSK"] * 8 + ["16APSK"] * 6 + ["32APSK"] * 3
 CODE_RATES = ["1/5", "2/9", "1/4", "1/3", "2/5", "4/9", "1/2", "3/5",
               "1/4", "1/3", "2/5", "4/9", "1/2", "3/5", "2/3", "3/4", "4/5", "5/6",
               "1/2", "3/5", "2/3", "7/10", "3/4", "4/5", "5/6", "8/9",
-              "2/3", "7/10", "3/4", "4/5", "5/6", "8/9"]
-SPREADING = [4, 4, 2, 2, 1, 1, 1, 1] + [1] * 24
+              "2/3", "7/10", "3/4", "4/5", "5/6", "8/9",
+              "3/4", "4/5", "5/6"]
+SPREADING = [4, 4, 2, 2, 1, 1, 1, 1] + [1] * 27
 
 
 def modcod_table():
     rows = []
     for k in range(params.CODE_WORDS):
-        bits_per_symbol = {"pi/2-BPSK": 1, "QPSK": 2, "8PSK": 3, "16APSK": 4}[MODULATIONS[k]]
+        bits_per_symbol = {"pi/2-BPSK": 1, "QPSK": 2, "8PSK": 3, "16APSK": 4, "32APSK": 5}[MODULATIONS[k]]
         payload = 16384 // bits_per_symbol if MODULATIONS[k] != "pi/2-BPSK" else 16384 // SPREADING[k]
         payload = max(4096, min(16384, payload))
         pilots = 1 if k % 2 == 0 else 0

@@ -241,6 +241,7 @@ module acq_core
 
   logic                          link_test;
   logic [CARRIERS-1:0]           carrier_enable;
+  logic [CARRIERS-1:0]           carrier_enable_next;
   logic [CARRIERS-1:0][1:0]      carrier_rate;
   logic [CARRIERS-1:0][31:0]     carrier_ftw;
   logic [CARRIERS-1:0][15:0]     agc_target;
@@ -293,6 +294,7 @@ module acq_core
     .read_data            (read_data),
     .link_test            (link_test),
     .carrier_enable       (carrier_enable),
+    .carrier_enable_next  (carrier_enable_next),
     .carrier_rate         (carrier_rate),
     .carrier_ftw          (carrier_ftw),
     .agc_target           (agc_target),
@@ -469,6 +471,30 @@ module acq_core
   logic [CARRIERS-1:0][2:0]        verdict_buffer;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // --------------------------------------------------------------------------
+  // Carrier enable copies
+  // --------------------------------------------------------------------------
+
+  // Each channelizer and carrier search takes its own copy of the carrier's
+  // enable, loaded from the register's next value, so the copy acts in the
+  // same cycle as the register and is placed by its loads. The flow keeps
+  // the copies apart.
+  logic [CARRIERS-1:0] enable_channelizer;
+  logic [CARRIERS-1:0] enable_search;
+
+  for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : enable_copies
+    always_ff @(posedge clk_dp) begin
+      enable_channelizer[carrier] <= carrier_enable_next[carrier];
+      enable_search[carrier]      <= carrier_enable_next[carrier];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_dp)
+    assert ({enable_channelizer, enable_search} == {2{carrier_enable}})
+      else $error("carrier enable copies apart from the register");
+`endif
+
   for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : carriers
 
     // matched-filter output is kept for the SDRAM capture, not built yet
@@ -485,7 +511,7 @@ module acq_core
       .sample_i      (sample_i),
       .sample_q      (sample_q),
       .sample_count  (sample_count),
-      .enable        (carrier_enable[carrier]),
+      .enable        (enable_channelizer[carrier]),
       .rate          (carrier_rate[carrier]),
       .ftw           (carrier_ftw[carrier]),
       .agc_target    (agc_target[carrier]),
@@ -519,7 +545,7 @@ module acq_core
       .chan_tag         (chan_tag[carrier]),
       .fault_drain      (fault_drain || replay_drain[carrier]),
       .buffers_free     (buffers_free[carrier]),
-      .enable           (carrier_enable[carrier]),
+      .enable           (enable_search[carrier]),
       .rate             (carrier_rate[carrier]),
       .sof_threshold    (sof_threshold[carrier]),
       .epoch            (replay_stream[carrier] ? replay_epoch : epoch),

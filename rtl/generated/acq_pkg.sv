@@ -19,7 +19,8 @@ package acq_pkg;
   localparam int AGC_GAIN_DEFAULT           = 4096;
   localparam int HEADER_SYMBOLS             = 1024;
   localparam int WINDOW_SAMPLES             = 2048;
-  localparam int CODE_WORDS                 = 32;
+  localparam int CODE_WORDS                 = 35;
+  localparam int CODE_WORDS_MIN             = 32;
   localparam int CODE_WORDS_MAX             = 36;
   localparam int CORR_SHIFT                 = 2;
   localparam int PRODUCT_SHIFT              = 8;
@@ -56,7 +57,7 @@ package acq_pkg;
   localparam logic signed [5:0] PHASOR_COS [32] = '{15, 15, 14, 12, 11, 8, 6, 3, 0, -3, -6, -8, -11, -12, -14, -15, -15, -15, -14, -12, -11, -8, -6, -3, 0, 3, 6, 8, 11, 12, 14, 15};
   localparam logic signed [5:0] PHASOR_SIN [32] = '{0, 3, 6, 8, 11, 12, 14, 15, 15, 15, 14, 12, 11, 8, 6, 3, 0, -3, -6, -8, -11, -12, -14, -15, -15, -15, -14, -12, -11, -8, -6, -3};
   localparam logic signed [20:0] CORDIC_ATAN [16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5};
-  localparam int FRAME_SYMBOLS [36] = '{5192, 5120, 9396, 9216, 17408, 17408, 17408, 17408, 9396, 9216, 9396, 9216, 9396, 9216, 9396, 9216, 9396, 9216, 6593, 6485, 6593, 6485, 6593, 6485, 6593, 6485, 5192, 5120, 5192, 5120, 5192, 5120, 5120, 5120, 5120, 5120};
+  localparam int FRAME_SYMBOLS [36] = '{5192, 5120, 9396, 9216, 17408, 17408, 17408, 17408, 9396, 9216, 9396, 9216, 9396, 9216, 9396, 9216, 9396, 9216, 6593, 6485, 6593, 6485, 6593, 6485, 6593, 6485, 5192, 5120, 5192, 5120, 5192, 5120, 5192, 5120, 5192, 5192};
   localparam int CHANNEL_DELAY [3] = '{75, 167, 351};
   localparam int DECIMATION [3] = '{4, 8, 16};
 

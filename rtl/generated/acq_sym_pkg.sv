@@ -20,6 +20,6 @@ package acq_sym_pkg;
   localparam int GEAR_START [4] = '{0, 128, 384, 768};
   localparam int GEAR_PHASE_SHIFT [6] = '{18, 17, 16, 15, 17, 15};
   localparam int GEAR_FREQUENCY_SHIFT [6] = '{8, 9, 7, 6, 3, 1};
-  localparam int PILOT_BLOCKS [36] = '{2, 0, 5, 0, 10, 0, 10, 0, 5, 0, 5, 0, 5, 0, 5, 0, 5, 0, 3, 0, 3, 0, 3, 0, 3, 0, 2, 0, 2, 0, 2, 0, 0, 0, 0, 0};
+  localparam int PILOT_BLOCKS [36] = '{2, 0, 5, 0, 10, 0, 10, 0, 5, 0, 5, 0, 5, 0, 5, 0, 5, 0, 3, 0, 3, 0, 3, 0, 3, 0, 2, 0, 2, 0, 2, 0, 2, 0, 2, 2};
 
 endpackage

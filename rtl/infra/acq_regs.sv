@@ -4,7 +4,7 @@
 
 module acq_regs
   import acq_pkg::COUNT_BITS, acq_pkg::EPOCH_BITS, acq_pkg::CODE_WORDS,
-         acq_pkg::CODE_WORDS_MAX, acq_pkg::DUMP_LOG2_DEFAULT,
+         acq_pkg::CODE_WORDS_MIN, acq_pkg::CODE_WORDS_MAX, acq_pkg::DUMP_LOG2_DEFAULT,
          acq_pkg::BIN_SPACING_DEFAULT, acq_pkg::HEADER_THRESHOLD_DEFAULT,
          acq_pkg::AGC_TARGET_DEFAULT, acq_pkg::AGC_GAIN_DEFAULT,
          acq_pkg::SOF_THRESHOLD_DEFAULT;
@@ -23,6 +23,7 @@ module acq_regs
 
   output logic                          link_test,
   output logic [CARRIERS-1:0]           carrier_enable,
+  output logic [CARRIERS-1:0]           carrier_enable_next,
   output logic [CARRIERS-1:0][1:0]      carrier_rate,
   output logic [CARRIERS-1:0][31:0]     carrier_ftw,
   output logic [CARRIERS-1:0][15:0]     agc_target,
@@ -100,7 +101,7 @@ module acq_regs
   // --------------------------------------------------------------------------
 
   localparam logic [31:0] ID_VALUE      = 32'h4541_4351;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
 
   localparam logic [14:0] ADDR_ID               = 15'h000;
   localparam logic [14:0] ADDR_VERSION          = 15'h001;
@@ -269,6 +270,15 @@ module acq_regs
 
   assign rate_clipped = 2'(clip(32'(request_data[2:1]), 0, RATE_MAX));
 
+  // Next carrier enable, for the copies in the core
+  always_comb begin
+    carrier_enable_next = carrier_enable;
+    if (rst)
+      carrier_enable_next = '0;
+    else if (request_write && carrier_hit && carrier_offset == OFFSET_CTRL)
+      carrier_enable_next[carrier_index] = request_data[0];
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       link_test      <= 1'b0;
@@ -291,7 +301,7 @@ module acq_regs
           link_test  <= request_data[0];
           irq_enable <= request_data[1];
         end
-        ADDR_NUM_CODEWORDS: num_codewords <= 6'(clip(request_data, CODE_WORDS, CODE_WORDS_MAX));
+        ADDR_NUM_CODEWORDS: num_codewords <= 6'(clip(request_data, CODE_WORDS_MIN, CODE_WORDS_MAX));
         ADDR_DUMP_LOG2:     dump_log2     <= 4'(clip(request_data, DUMP_LOG2_MIN, DUMP_LOG2_MAX));
         ADDR_BIN_SPACING:   bin_spacing   <= request_data[23:0];
         ADDR_HDR_THRESHOLD: hdr_threshold <= request_data[15:0];

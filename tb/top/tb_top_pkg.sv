@@ -47,7 +47,7 @@ package tb_top_pkg;
   localparam int unsigned REG_SDRAM_DQ      = 32'h100;
   localparam int unsigned CARRIER_LOCKS     = 32'h8;
   localparam int unsigned CARRIER_REJECTS   = 32'h9;
-  localparam int unsigned VERSION_VALUE     = 32'h00010001;
+  localparam int unsigned VERSION_VALUE     = 32'h00010002;
   localparam int unsigned IRQ_CLOCK_FAULT   = 32'h1;
   localparam int unsigned IRQ_EPOCH_START   = 32'h2;
   localparam int unsigned IRQ_PLL_A_LOSS    = 32'h10;
@@ -85,7 +85,7 @@ package tb_top_pkg;
   localparam int unsigned STATUS_PLL_A_LOCKED = 32'h10;
   localparam int unsigned STATUS_PLL_B_LOCKED = 32'h20;
 
-  localparam int unsigned NUM_CODEWORDS_DEFAULT = 32;
+  localparam int unsigned NUM_CODEWORDS_DEFAULT = 35;
 
   // status byte bits
   localparam int STATUS_DROPPED     = 1;
