@@ -1442,11 +1442,121 @@ def sym_cases(out):
 
 
 # -----------------------------------------------------------------------------
+# Top-level carrier disable and enable in mid-traffic
+# -----------------------------------------------------------------------------
+
+ENABLE_SPREAD = 64          # ADC counts either side of the disable target that the testbench accepts
+ENABLE_PIPELINE = 256       # ADC counts that the channelizer, search and symbol path can hold at a disable
+
+
+def top_enable_case(out, name, carriers, samples, seed, toggled, disable, enable, notes):
+    """Carrier toggled disabled at count disable and enabled again at count enable.
+
+    The other carriers run from count 0 as in top_case. The toggled carrier's
+    words and packets are those of two spans, and the first span's outputs
+    must be the same for every disable count from disable - ENABLE_SPREAD -
+    ENABLE_PIPELINE to disable + ENABLE_SPREAD. The enable count is exact.
+    """
+    x_i, x_q, truth = signal.generate(carriers, samples, seed)
+    writes = register_writes(carriers, [1000] * 4, HEADER_DEFAULT)
+    results = system.run(x_i[:-2], x_q[:-2], writes, symbols=True)
+    registers = system.apply_writes(writes)
+    config = system.carrier_config(registers, toggled)
+    end = len(x_i) - STOP_UNWRITTEN
+
+    def first_span(stop):
+        test = header.HeaderTest(system.header_config(registers))
+        span = system.run_span(x_i, x_q, config, test, toggled, 0, stop, symbols=True)
+        return test, span, span.words, [p.bytes() for p in span.symbols.packets]
+
+    # the outcome must not depend on where in the accepted range the disable lands
+    test, before, words, packets = first_span(disable + ENABLE_SPREAD)
+    _, _, early_words, early_packets = first_span(disable - ENABLE_SPREAD - ENABLE_PIPELINE)
+    assert early_words == words and early_packets == packets, name
+    after = system.run_span(x_i[:end], x_q[:end], config, test, toggled, enable, symbols=True)
+    assert packets and after.words and after.symbols.packets, name
+
+    # complete windows whose effect count the disable cuts short
+    orphans = [item for item in before.decided
+               if item.event.tag_last < disable < item.event.tag_last + params.DECISION_DELAY_COUNTS]
+
+    path = case_dir(out, "top_" + name)
+    vectors.write_adc(os.path.join(path, "adc.txt"), x_i, x_q)
+    with open(os.path.join(path, "config.txt"), "w") as handle:
+        handle.write("".join("%03x %08x\n" % (address, value) for address, value in writes))
+    for index, result in enumerate(results):
+        if index == toggled:
+            carrier_words = before.words + after.words
+            carrier_packets = before.symbols.packets + after.symbols.packets
+        else:
+            carrier_words = result.words
+            carrier_packets = [] if result.symbols is None else result.symbols.packets
+        with open(os.path.join(path, "expected_c%d.txt" % index), "w") as handle:
+            handle.write("".join("".join("%02x" % b for b in word) + "\n" for word in carrier_words))
+        write_packets(os.path.join(path, "expected_sym_c%d.txt" % index), carrier_packets)
+    ctrl = system.CARRIER_BASE + system.CARRIER_STRIDE * toggled + system.CTRL
+    vectors.write_config(os.path.join(path, "toggle.txt"),
+                         [("carrier", toggled), ("disable", disable),
+                          ("disable_low", disable - ENABLE_SPREAD), ("disable_high", disable + ENABLE_SPREAD),
+                          ("enable", enable), ("ctrl", registers[ctrl])])
+
+    def windows_of(result):
+        return [{"tag_last": item.event.tag_last, "first": item.event.first, "buffer": item.event.buffer,
+                 "protected": item.event.protected, "lock": item.decision.lock,
+                 "code": item.decision.code} for item in result.decided]
+
+    meta = {
+        "generated_by": "model/acq/cases.py",
+        "samples": int(len(x_i)),
+        "register_writes": "applied in order before ADC sample 0",
+        "notes": notes,
+        "toggled": toggled,
+        "disable": disable,
+        "disable_accepted": [disable - ENABLE_SPREAD, disable + ENABLE_SPREAD],
+        "disable_checked": [disable - ENABLE_SPREAD - ENABLE_PIPELINE, disable + ENABLE_SPREAD],
+        "enable": enable,
+        "orphans": [{"tag_last": item.event.tag_last, "lock": item.decision.lock,
+                     "effect_count": item.event.tag_last + params.DECISION_DELAY_COUNTS} for item in orphans],
+        "packets_before": len(before.symbols.packets),
+        "packets_after": len(after.symbols.packets),
+        "windows_before": windows_of(before),
+        "windows_after": windows_of(after),
+        "carriers": [{"rate": c.rate, "centre_hz": c.centre, "esn0_db": c.esn0_db, "codes": list(c.codes),
+                      "lead_symbols": c.lead_symbols, "ftw": signal.ftw_of(c.centre)} for c in carriers],
+        "headers": [{"carrier": h.carrier, "code": h.code, "first_time": round(h.first_time, 3),
+                     "last_count": h.last_count} for h in truth if not h.decoy],
+        "counters": [vars(r.search.counters) for r in results],
+    }
+    with open(os.path.join(path, "meta.json"), "w") as handle:
+        json.dump(meta, handle, indent=1)
+        handle.write("\n")
+    return before, after, meta
+
+
+def enable_cases(out):
+    # Carrier 1 disabled while its first frame's symbols stream and its second
+    # header waits for its effect count, then enabled again before its third
+    carriers = []
+    for index in range(4):
+        carriers.append(signal.Carrier(rate=0, centre=CENTRES[index], esn0_db=3.0,
+                                       codes=[[26, 31, 32, 29], [33, 27, 34, 32, 29],
+                                              [30, 33, 27, 28], [34, 29, 31, 26]][index],
+                                       lead_symbols=[1200, 1000, 1500, 1800][index], timing=0.1 * index - 0.15,
+                                       frequency_error=[0.0012, -0.0015, 0.0007, -0.0009][index],
+                                       clock_ppm=[2.0, -3.0, 4.0, -1.0][index], phase=0.6 * index))
+    top_enable_case(out, "enable", carriers, 152000, 541, 1, 70400, 76000,
+                    "four carriers at 5 Msym/s and 3 dB. Carrier 1 is disabled at count 70,400, "
+                    "while its first frame's symbols stream and its second header's window waits "
+                    "for its effect count, and enabled again at the same rate at count 76,000, "
+                    "before its third header")
+
+
+# -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
 
 FAMILIES = {"chan": chan_cases, "search": search_cases, "hdr": hdr_cases, "top": top_cases,
-            "sym": sym_cases}
+            "sym": sym_cases, "enable": enable_cases}
 
 
 FORMATS = """\

@@ -155,6 +155,33 @@ def symbol_path(results, epoch):
         result.symbols = unit.run()
 
 
+def run_span(x_i, x_q, config, test, carrier, start, stop=None, epoch=0, symbols=False):
+    """One carrier enabled at ADC count start and, with stop, disabled at count stop.
+
+    The filters, AGC, search and symbol delay start at count start, and the
+    NCO keeps the phase of the count. Channel samples tagged at or after stop
+    are never handled, so windows still filling are dropped and pending
+    predictions lost, while complete windows keep their decisions and words.
+    With symbols, the packets are those completed before stop.
+    """
+    end = len(x_i) if stop is None else stop
+    stream = channelizer.channelize(x_i[start:end], x_q[start:end], config, first_count=start)
+    result = CarrierResult(config=config, stream=stream)
+
+    def decide(event):
+        decision, word = test.decide(carrier, event)
+        result.decided.append(Decided(carrier=carrier, event=event, decision=decision, word=word))
+        return decision.lock, decision.code
+
+    result.search = search.CarrierSearch(stream, config.rate, config.sof_threshold, epoch=epoch,
+                                         decide=decide)
+    result.search.run()
+    if symbols:
+        unit = derotator.Derotator(stream, config.rate, derotator.locks_of(result), carrier, epoch)
+        result.symbols = unit.run()
+    return result
+
+
 # -----------------------------------------------------------------------------
 # Lane schedule estimate
 # -----------------------------------------------------------------------------

@@ -557,6 +557,7 @@ module tb_top;
   `include "tb_top_symbols.svh"
   `include "tb_top_sdram.svh"
   `include "tb_top_race.svh"
+  `include "tb_top_enable.svh"
 
   function automatic int length_of(logic [7:0] kind);
     if (kind[7:4] == 4'hD && kind[3:2] == 2'b00) return DECISION_BYTES;
@@ -912,6 +913,7 @@ module tb_top;
       read_fault({case_dir, "/fault.txt"});
     end
     read_config({case_dir, "/config.txt"});
+    read_toggle({case_dir, "/toggle.txt"});
     for (int carrier = 0; carrier < 4; carrier++) begin
       read_expected(carrier, $sformatf("%s/expected_c%0d.txt", case_dir, carrier));
       read_expected_symbols(carrier, $sformatf("%s/expected_sym_c%0d.txt", case_dir, carrier));

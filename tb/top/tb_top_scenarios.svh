@@ -111,6 +111,8 @@
       spi_length_checks();
     if (link_test)
       link_test_checks();
+    if (toggle_on)
+      carrier_toggle_checks();
     scenario_busy = 1'b0;
   endtask
 
