@@ -1619,6 +1619,12 @@ top_<name>: whole chip
                     n seam<n>_count, _start, _end, _info (SEAM_INFO), then reads and
                     read<n>_address, read<n>_value (buffer words read at the end)
   capture.txt       SDRAM cases: r_i, r_q (4 digits) of every sample of segment 0
+  toggle.txt        enable cases, key value: carrier, disable (count the testbench
+                    aims its disable at), disable_low and disable_high (disable counts
+                    the expected outputs hold for), enable (count of the channelizer's
+                    first sample after the enable, exact) and ctrl (CTRL written then).
+                    The other carriers run from count 0, and the toggled carrier's
+                    expected words and packets are those of both enabled spans
 
 sym_<name>: derotator and symbol packets
   config.txt    key value: carriers (bit mask of the enabled carriers), epoch,

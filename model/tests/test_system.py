@@ -5,7 +5,7 @@
 import json
 import os
 
-from acq import params, signal, system, vectors
+from acq import header, params, signal, system, vectors
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 
@@ -77,3 +77,30 @@ def test_top_case_files_agree_with_model():
         lines = [row[0] for row in vectors.data_lines(os.path.join(path, "expected_c%d.txt" % carrier))]
         assert lines == [bytes(word).hex() for word in result.words]
         assert all(len(line) == 64 for line in lines)
+
+
+def test_span_from_count_zero_is_the_whole_run():
+    x_i, x_q, _, writes = short_signal()
+    registers = system.apply_writes(writes)
+    whole = system.run(x_i, x_q, writes, symbols=True)
+    for carrier in (0, 1):
+        test = header.HeaderTest(system.header_config(registers))
+        span = system.run_span(x_i, x_q, system.carrier_config(registers, carrier), test, carrier, 0,
+                               symbols=True)
+        assert span.words == whole[carrier].words and span.words
+        assert [p.bytes() for p in span.symbols.packets] == [p.bytes() for p in whole[carrier].symbols.packets]
+
+
+def test_span_restarts_at_enable_and_stops_at_disable():
+    x_i, x_q, _, writes = short_signal()
+    registers = system.apply_writes(writes)
+    config = system.carrier_config(registers, 0)
+    test = header.HeaderTest(system.header_config(registers))
+    whole = system.run_span(x_i, x_q, config, test, 0, 0)
+    tag_last = whole.decided[0].event.tag_last
+    test = header.HeaderTest(system.header_config(registers))
+    cut = system.run_span(x_i, x_q, config, test, 0, 0, tag_last)
+    assert cut.stream.tag[-1] < tag_last and not cut.decided
+    later = system.run_span(x_i, x_q, config, test, 0, 1001)
+    assert later.stream.tag[0] == 1001 + params.DECIMATION[config.rate] - 1
+    assert later.stream.gain[0] == config.agc_gain
