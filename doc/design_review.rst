@@ -167,6 +167,13 @@ in the README.
          register added the sdram-resets run met a               an enable and a replay ends with its samples
          live sample leaving the AGC in the cycle the            drained. The check now fails only when a
          replay began.                                           sample meets a rise.
+   R33   Every seed's worst path ran from one          minor     Kept per-unit copies of the enable loaded     The new enable run, the equality          Passes: enable run bit-exact, 829
+         carrier's enable flop to the clock enables              from the register's next value.               assertion in every run, and place and     checks, disable at count 70,385
+         of its search's held sample register (11.22                                                           route.                                    and enable at 76,000 as the case
+         to 11.99 ns in run 17).                                                                                                                         assumes. The assertion held in
+                                                                                                                                                         that run and through the clk_dp
+                                                                                                                                                         resets of the reset-dp run. Place
+                                                                                                                                                         and route: to be filled.
    ====  ============================================  ========  ============================================  ========================================  ==================================
 
 The review of four later changes to the architecture added R30 and R31. The
@@ -182,3 +189,7 @@ the lock store's forwarding.
 
 R32 was found by the top-level sdram-resets run when the matched filter's
 input register moved the channel samples by one clk_dp cycle.
+
+R33 was found in the routed timing of run 17, not by a review of the plan.
+Its fix changes nothing at the ports, because each copy equals the register
+in every cycle.

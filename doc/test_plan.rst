@@ -107,7 +107,7 @@ latency above 1 ms is a failed check, and the worst latency is printed.
 Runs
 ====
 
-Every run below is part of ``make test`` and so of CI, 25 runs in all. The
+Every run below is part of ``make test`` and so of CI, 26 runs in all. The
 model cases run whole, and the variants use the coinciding-header case,
 which is the shortest with every carrier busy. The clock events near the
 start of a short vector share the edge-fault case.
@@ -178,6 +178,10 @@ start of a short vector share the edge-fault case.
                                    sent again whole, LINK_DROPS against the far end
    link-errors   top_coincide      LINK_TEST with 4 bits flipped between the pins and    Interface (Test
                                    the far-end checker, exactly 4 errors counted         mode)
+   enable        top_enable        carrier 1 disabled through SPI while three carriers   R33, Interface
+                                   stream and enabled again at exactly the count the     (Write rules)
+                                   case assumes, every word and packet bit-exact, none
+                                   of carrier 1 in between, no late decision
    ============  ================  ====================================================  ===================
 
 Load of the latency cases
@@ -287,7 +291,77 @@ The figures below were measured at the pins.
    reset-dp      first symbol packet of the second run at count 7,904 after
                  the new-epoch status word, LINK_DROPS 0
    link-errors   3,584 counter bytes, 4 errors counted
+   enable        carrier 1 disabled at count 70,385, 75 samples after the write
+                 started, and enabled at 76,000, its 4 words and 50 packets
+                 bit-exact, 829 checks passed, worst decision latency 44.2 us,
+                 68 s of simulation
    ============  ==============================================================
+
+Carrier enable in mid-traffic
+-----------------------------
+
+Each channelizer and carrier search takes its own kept copy of its
+carrier's CTRL.ENABLE. The copies are loaded from the register file's next
+value of the bit, so each copy changes in the same clk_dp cycle as the
+register, which is the cycle in which the units took the register before the
+copies were made. No unit sees the enable a cycle later, and every output
+stays bit-exact. An assertion in acq_core compares every copy with the
+register in every cycle, and it is active in every top-level run. The symbol
+path's registered enable (Registered tests), the SDRAM capture and the
+presenter take the register as before.
+
+Every other run enables its carriers before count 0. The enable run disables
+carrier 1 through SPI near count 70,400 and enables it again at the same
+rate at count 76,000, while carriers 0, 2 and 3 stream symbol packets. By
+the model, carrier 1 has then sent 25 packets of its first frame, and three
+of its windows are complete with their effect counts still ahead, one of
+them the locked window of its second header. The Interface document (Write
+rules) has these windows decided, the lock's decision word sent and their
+buffers freed with no prediction and no lock for the symbol path, and the
+symbol path clears its delay, lock queue and partial packet (Specification,
+Symbol output). Carrier 1 therefore expects two words and 25 packets before
+the disable, and after the enable the words of its third and fourth headers
+and 25 packets of its third frame. Any other packet of carrier 1 fails the
+in-order comparison. LATE_DECISIONS must stay 0, because a window cut short
+by the disable is released as an orphan once its decision is applied
+(Specification, Buffer release and prediction).
+
+The model expresses an enable at a given count with ``system.run_span``. The
+carrier's filters, AGC, search and symbol delay start at the span's first
+ADC sample, which is n0 of the Specification (Channelizer, Rate and delay),
+the NCO keeps the phase of the count, and no channel sample tagged at or
+after the disable count is handled. The count at which a write acts depends
+on the SPI-to-clk_dp crossing, which the model cannot know, so the run
+relies on the rule below.
+
+1. The disable need not be exact. The generator asserts that carrier 1's
+   words and packets are the same for a disable at count 70,080 and at
+   70,464, that is 64 counts either side of the target and 256 more below it
+   for the samples still in the channelizer, search and symbol pipelines.
+   Carrier 1's packets complete at counts 70,019 and 70,531, outside that
+   range, and no window completes in it.
+2. The testbench starts the disable write at the falling edge of adc_clk
+   that sends sample 70,310, the target less a nominal lead of 90 samples.
+   At the channelizer's ports it reads the count of the first sample
+   presented with the enable low, which must lie from 70,336 to 70,464
+   (``disable_low`` and ``disable_high`` of ``toggle.txt``). The distance
+   from the start sample is the write's lead.
+3. The enable write starts at the falling edge of sample 76,000 less that
+   lead. The run has no wander, jitter or stall, and adc_clk and clk_dp keep
+   a fixed phase, so both writes start at the same phase of both clocks and
+   take the same number of samples to act. The count of the first sample
+   that the channelizer accepts after the enable must be exactly 76,000
+   (``enable``), or the run fails.
+4. CTRL is read back after each write, and COUNT_LO must read above 76,000
+   after the enable.
+
+The testbench reads the channelizer's enable copy and the ADC input's
+sample strobe and count, and forces nothing. A start one sample off changes
+both words and every packet of carrier 1 after the enable, so a run that
+missed the assumed count could not pass on the comparison either. With the
+enable write moved one sample later and the model's outputs written for a
+start at 76,001, the design matched every word and packet, so the model's
+span also holds at the other start phase (Checks of the checks).
 
 ADC clock variants
 ------------------
@@ -888,12 +962,26 @@ fail.
    access after that packet        LINK_DROPS read one high (reset-dp)
    planted link errors             flips not stopped after N, 6 errors for 4
                                    (link-errors)
+   words and packets after a       carrier 1's expected outputs written for an enable at
+   mid-traffic enable              76,001 while the run enabled at 76,000, both words and
+                                   all 25 packets after the enable differ (enable)
+   enable at the count the case    enable write started one sample later than the
+   assumes                         measured lead allows, first sample at count 76,001.
+                                   With the outputs written for 76,001 every word and
+                                   packet matched and only this check failed (enable)
+   enable copies equal to the      the carrier searches' copies loaded from the register
+   register                        instead of its next value, the assertion in acq_core
+                                   stopped the run at 31 us, when the configuration
+                                   enabled the carriers (enable)
    ==============================  ======================================================
 
 The rows from the packet grid on were shown on the whole design, each with
 the bad input planted in a copy of the testbench, except the cut-first row,
 which fails on the unaltered RTL, and the PLL_LOSS row, planted in a copy of
 the RTL.
+The three enable rows were shown on the whole design in the enable run, with
+the bad input in a copy of the case, of the testbench and of the RTL in
+that order.
 
 The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the
