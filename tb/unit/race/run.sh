@@ -69,4 +69,41 @@ for fault in blind span; do
   fi
 done
 
+# DROPS without the restart gate: a copy of the window control counts the
+# full prediction queue at a restart in the release apply step. Only the
+# restart passes run, and the pass at R + 2 must fail on DROPS.
+fault_dir=$build/fault_drops
+rm -rf "$fault_dir"
+mkdir -p "$fault_dir"
+python3 - "$root/rtl/sof/acq_window_control.sv" "$fault_dir/acq_window_control.sv" <<'PYTHON'
+import sys
+original = "if (drop_now || predict_now && predict_full && !restart)"
+text = open(sys.argv[1]).read()
+if text.count(original) != 1:
+    sys.exit("planted fault text found %d times in %s" % (text.count(original), sys.argv[1]))
+open(sys.argv[2], "w").write(text.replace(original, "if (drop_now || predict_now && predict_full)"))
+PYTHON
+fault_sources=()
+for file in "${sources[@]}"; do
+  if [ "$file" = "$root/rtl/sof/acq_window_control.sv" ]; then
+    file=$fault_dir/acq_window_control.sv
+  fi
+  fault_sources+=("$file")
+done
+log=$fault_dir/restart.log
+if ! verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+     --top-module tb_acq_release_race --Mdir "$fault_dir/obj" -o tb_acq_release_race \
+     "${fault_sources[@]}" > "$fault_dir/verilator.log" 2>&1; then
+  echo "FAIL planted fault 'drops' does not build, see $fault_dir/verilator.log"
+  status=1
+else
+  "$fault_dir/obj/tb_acq_release_race" +case="$case_dir" +offsets= +restarts=1,2,3 > "$log" 2>&1 || true
+  if grep -q "^PASS" "$log" || ! grep -q "^Error: restart R + 2: DROPS" "$log"; then
+    echo "FAIL planted fault 'drops' was not caught at the restart in R + 2, see $log"
+    status=1
+  else
+    echo "PASS planted fault 'drops' caught: $(grep -m 1 -o 'Error: .*' "$log" | cut -c1-110)"
+  fi
+fi
+
 exit $status
