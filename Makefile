@@ -182,7 +182,7 @@ $(BUILD)/unit/%.ok:
 TOP_RUNS := smoke coincide latency latency-k35 low-snr high-snr tracking full-load drift stall spi-length reset-dp reset-link reset-spi link-test \
             clock-stop clock-slow clock-fast reset-adc reacq \
             sdram-replay sdram-seam sdram-page sdram-host sdram-resets \
-            short-frames link-load queue-load link-resets link-errors
+            short-frames link-load queue-load link-resets link-errors pll-repeat
 
 TOP_CASE_smoke        := top_smoke
 TOP_CASE_coincide     := top_coincide
@@ -237,6 +237,8 @@ TOP_CASE_link-resets  := top_link_load
 TOP_ARGS_link-resets  := +reset_domain=link_packets +seed=30
 TOP_CASE_link-errors  := top_coincide
 TOP_ARGS_link-errors  := +link_test +link_errors=4 +seed=31
+TOP_CASE_pll-repeat   := top_smoke
+TOP_ARGS_pll-repeat   := +pll_repeat +seed=37
 
 TB_CMD   := $(VERILATOR) $(SIM_FLAGS) --top-module tb_top -Itb/top $(MODELS) $(RTL) $(TB_TOP)
 TB_KEY   := $(call digest,flow/sources.f $(RTL) $(MODELS) $(TB_SRC),$(TB_CMD))
@@ -249,7 +251,7 @@ TOP_OK   := $(foreach run,$(TOP_RUNS),$(call top_ok,$(run)))
 
 tb-build: $(TB_SIM)
 
-tb: $(TOP_OK)
+tb: $(TOP_OK) $(PLL_FAULT_OK)
 
 $(foreach run,$(TOP_RUNS),$(eval tb-$(run): $(call top_ok,$(run))))
 
@@ -297,6 +299,35 @@ tb-full-rate tb-full-mixed tb-full-sdram: tb-full-%: $(TB_SIM)
 	grep -E 'worst decision|link load|at the pins|SDRAM|capture|replay|symbol grid|^high-water|^  |^[0-9]+ passed' \
 	  $(FULL_DIR)/full-$*.log; \
 	echo "tb full-$*: $$(( $$(date +%s) - start )) s, log $(FULL_DIR)/full-$*.log"
+
+# A copy of the register block raises the PLL loss interrupt only where
+# PLL_LOSS rises, as before the fix of review R30. The pll-repeat run must
+# fail on it at irq_n, and pass on the design first.
+PLL_FAULT_FROM := {pll_fall | pll_loss & ~pll_loss_seen,
+PLL_FAULT_TO   := {pll_loss & ~pll_loss_seen,
+PLL_FAULT_DIR  := $(BUILD)/tb-fault/$(call digest,$(wildcard tests/cases/$(TOP_CASE_pll-repeat)/*),$(TB_KEY) $(PLL_FAULT_FROM) $(PLL_FAULT_TO) $(TOP_ARGS_pll-repeat))
+PLL_FAULT_OK   := $(PLL_FAULT_DIR)/pll-fault.ok
+
+.PHONY: tb-pll-fault
+tb-pll-fault: $(PLL_FAULT_OK)
+
+$(PLL_FAULT_OK): $(call top_ok,pll-repeat)
+	@mkdir -p $(@D)
+	@python3 -c 'import sys; text = open(sys.argv[1]).read(); sys.exit(1) if text.count(sys.argv[2]) != 1 else \
+	  open(sys.argv[4], "w").write(text.replace(sys.argv[2], sys.argv[3]))' \
+	  rtl/infra/acq_regs.sv '$(PLL_FAULT_FROM)' '$(PLL_FAULT_TO)' $(@D)/acq_regs.sv \
+	  || { echo "tb pll-fault: the fault text is not found once in rtl/infra/acq_regs.sv"; exit 1; }
+	@start=$$(date +%s); \
+	$(subst rtl/infra/acq_regs.sv,$(@D)/acq_regs.sv,$(TB_CMD)) -j $(JOBS) -Mdir $(@D)/obj -o tb_top > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }; \
+	echo "tb pll-fault build: $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	if $(@D)/obj/tb_top $(SIM_RUN) +case=tests/cases/$(TOP_CASE_pll-repeat) $(TOP_ARGS_pll-repeat) > $(@D)/pll-repeat.log 2>&1; then \
+	  echo "tb pll-fault: the pll-repeat run passed with the interrupt on the first loss only"; exit 1; fi; \
+	grep -q 'FAIL irq_n still high .* after the fall of PLL B lock 2, PLL_LOSS still set' $(@D)/pll-repeat.log \
+	  || { tail -n 30 $(@D)/pll-repeat.log; echo "tb pll-fault: the run failed, but not on irq_n at the second PLL B loss"; exit 1; }; \
+	echo "tb pll-fault: caught, $$(grep -c ' FAIL ' $(@D)/pll-repeat.log) checks failed ($$(( $$(date +%s) - start )) s)"
+	@touch $@
 
 $(TB_DIR)/%.ok: $(TB_SIM)
 	$(eval run := $(firstword $(subst ., ,$*)))
@@ -610,7 +641,7 @@ release:
 
 STAGES := lint:$(LINT_OK) doc-check:$(DOC_OK) model-test:$(MODEL_OK) synth:$(SYNTH_JSON) pack:$(PACK_DIR)/pack.ok \
           mutation:$(MUTATION_OK) $(foreach unit,$(UNITS),unit-$(unit):$(call unit_ok,$(unit))) \
-          $(foreach run,$(TOP_RUNS),tb-$(run):$(call top_ok,$(run)))
+          $(foreach run,$(TOP_RUNS),tb-$(run):$(call top_ok,$(run))) tb-pll-fault:$(PLL_FAULT_OK)
 
 status:
 	@passed=0; failed=0; \

@@ -871,6 +871,7 @@ module tb_top;
   // --------------------------------------------------------------------------
 
   `include "tb_top_scenarios.svh"
+  `include "tb_top_pll.svh"
   `include "tb_top_watermarks.svh"
 
   // --------------------------------------------------------------------------
@@ -966,6 +967,8 @@ module tb_top;
     rst_n = 1'b1;
     #(20.0e6);
 
+    if (pll_repeat)
+      pll_repeat_checks();
     configure("after chip reset");
     arm_irq("after chip reset");
     if (reset_domain == "dp") begin
