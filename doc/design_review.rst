@@ -144,21 +144,21 @@ in the README.
          is still set from an earlier loss whose                 raised on every recorded fall of the          repeated_loss_checks: IRQ_ENABLE set,     it failed with the clear in the
          IRQ_STATUS bit the host has cleared.                    synchronized lock, and still at the end of a  the first loss cleared in IRQ_STATUS      loss cycle or 1 to 3 cycles after
          PLL_LOSS does not rise, so                              clk_dp reset while the PLL_LOSS bit is 1.     only, the clear of PLL_LOSS placed from   it (IRQ_STATUS 0, irq never set),
-         IRQ_STATUS.PLL_B_LOSS stays clear and irq_n             The Interface document gives the outcome of   three cycles before to three cycles       for both PLLs.
-         stays high. A loss that reaches the bit in              a clear that meets a loss and of a repeated   after the cycle in which the second loss
-         the cycle of the host's clear of PLL_LOSS is            loss.                                         reaches the bit, for PLL B and PLL A.
-         kept with no interrupt, and one that reaches
-         it up to three cycles before that clear is
-         erased by it.
+         IRQ_STATUS.PLL_B_LOSS stays clear and irq_n             The Interface document gives the outcome of   three cycles before to three cycles       for both PLLs. Planted fault in CI
+         stays high. A loss that reaches the bit in              a clear that meets a loss and of a repeated   after the cycle in which the second loss  (stage tb-pll-fault): the
+         the cycle of the host's clear of PLL_LOSS is            loss.                                         reaches the bit, for PLL B and PLL A.     interrupt only where PLL_LOSS
+         kept with no interrupt, and one that reaches                                                          Top-level pll-repeat run: irq_n, STATUS   rises fails pll-repeat at irq_n,
+         it up to three cycles before that clear is                                                            and PLL_LOSS at the pins for 36 losses    46 checks.
+         erased by it.                                                                                         of PLL B and 8 of PLL A.
    R31   A locked window decided in time is released   minor     The full-queue count in DROPS is gated with   Release race unit bench, restart passes:  Passes: DROPS unchanged for R + 1
          in cycle R with four predictions pending,               the restart in the release apply step (R +    decision at offset -1, the four           and R + 2, one higher for R + 3,
          and the carrier's ENABLE is cleared so that             2), as release_halted gates it for a restart  prediction slots written full in cycle    slots empty after each restart. On
          the restart falls in cycle R + 2. The                   in R or R + 1.                                R, ENABLE low for one cycle so that the   the RTL before the fix R + 2
-         specification makes no prediction for a                                                               restart is in R + 1, R + 2 or R + 3.      counted a drop (9 to 10).
-         restart in cycles R to R + 2, but DROPS
-         counts one for the full prediction queue.
-         The same restart in cycle R + 1 leaves DROPS
-         unchanged.
+         specification makes no prediction for a                                                               restart is in R + 1, R + 2 or R + 3.      counted a drop (9 to 10). Planted
+         restart in cycles R to R + 2, but DROPS                                                                                                         fault in CI (drops, race unit):
+         counts one for the full prediction queue.                                                                                                       the count without the restart gate
+         The same restart in cycle R + 1 leaves DROPS                                                                                                    fails the restart pass at R + 2
+         unchanged.                                                                                                                                      (DROPS 9 to 10).
    R32   The symbol path's enable is registered and    minor     A sample in the cycle the enable falls is     Top-level sdram-resets run, which         Passes: sdram-resets bit-exact
          acts one cycle late, and a check asserted               written and then discarded by the carrier's   reaches the fall, and the check in every  with the sample met at the replay
          that no channel sample meets a change of it.            clear in the next cycle, so the symbol        top-level run.                            start; no run meets a rise.
@@ -167,6 +167,11 @@ in the README.
          register added the sdram-resets run met a               an enable and a replay ends with its samples
          live sample leaving the AGC in the cycle the            drained. The check now fails only when a
          replay began.                                           sample meets a rise.
+   R35   The R30 and R31 checks had no planted fault   minor     A top-level run makes repeated losses of      Top-level pll-repeat run; stage           Passes: irq_n 65 to 75 ns after
+         in CI, and the repeated-loss check read the             both PLLs through the PLL model and reads     tb-pll-fault, a copy of acq_regs with     every fall of PLL B's LOCK, 1,263
+         register block's irq, not irq_n at the pins.            irq_n, STATUS and PLL_LOSS at the pins, with  the interrupt only where PLL_LOSS rises;  checks. Both planted faults
+         A return of either fault, or a fault between            PLL_LOSS cleared next to a loss. Each fix     fault drops of the race unit.             caught. The PLL A losses alone do
+         irq and the pin, would pass CI.                         gets a planted fault that runs in CI.                                                   not catch the R30 fault.
    ====  ============================================  ========  ============================================  ========================================  ==================================
 
 The review of four later changes to the architecture added R30 and R31. The
@@ -182,3 +187,8 @@ the lock store's forwarding.
 
 R32 was found by the top-level sdram-resets run when the matched filter's
 input register moved the channel samples by one clk_dp cycle.
+
+R35 concerns the tests of R30 and R31, not the design. Both fixes were in
+the RTL and their tests had failed on the RTL before them, but neither
+failure was repeated in CI, and the repeated-loss test stopped at the
+register block's irq.

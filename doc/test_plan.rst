@@ -107,7 +107,7 @@ latency above 1 ms is a failed check, and the worst latency is printed.
 Runs
 ====
 
-Every run below is part of ``make test`` and so of CI, 25 runs in all. The
+Every run below is part of ``make test`` and so of CI, 26 runs in all. The
 model cases run whole, and the variants use the coinciding-header case,
 which is the shortest with every carrier busy. The clock events near the
 start of a short vector share the edge-fault case.
@@ -178,6 +178,10 @@ start of a short vector share the edge-fault case.
                                    sent again whole, LINK_DROPS against the far end
    link-errors   top_coincide      LINK_TEST with 4 bits flipped between the pins and    Interface (Test
                                    the far-end checker, exactly 4 errors counted         mode)
+   pll-repeat    top_smoke         PLL B and PLL A each unlocked again and again         R30, R35
+                                   before the first configuration, irq_n, STATUS and
+                                   PLL_LOSS at the pins, PLL_LOSS cleared next to a
+                                   loss (Table 17), then the whole case
    ============  ================  ====================================================  ===================
 
 Load of the latency cases
@@ -578,6 +582,15 @@ synthesis 978 s.
    pack                       62 s
    mutation, constraint row   41 s
    =========================  ========
+
+The planted fault of R30 at the top level (``tb-pll-fault``) needs a second
+build of the top-level testbench. On the branch that added it, with
+``JOBS=3`` on a machine at a load average of about 27, the testbench built
+in 275 s, the pll-repeat run took 43 s, the copy with the fault built in
+319 s and its run failed after 49 s. The stage waits for the pll-repeat run,
+so its chain is about 690 s there, beside synthesis. The R31 fault adds a
+build of the race testbench and its three restart passes to the race unit,
+which took 104 s in all on the same machine.
 
 A stage whose input is missing fails with a message that names it, for
 example a file under ``rtl/`` that is not listed in ``flow/sources.f``, a
@@ -1258,8 +1271,9 @@ each loss the host writes the bits it read back to PLL_LOSS, must then read
 0, and clears the interrupt bits, and irq_n must follow the events that are
 left.
 
-The losses come in the runs that already hold a lock low (Table 4), so no
-run was added for them. The extra reads lengthen a run by 7 us of simulated
+The losses come in the runs that already hold a lock low (Table 4), and the
+pll-repeat run adds repeated losses of both PLLs (Repeated losses at the
+pins). The extra reads lengthen a run by 7 us of simulated
 time (27 us in reset-dp), under 1 %. The table below lists what each of
 those runs checks.
 
@@ -1285,14 +1299,19 @@ those runs checks.
                                               enabled, and every word of the second pass comes
    sdram-resets  PLL A before the last pass   PLL_LOSS and IRQ_STATUS.PLL_A_LOSS when the
                                               interrupt is enabled again
+   pll-repeat    PLL B for 1.5 us, 36 times,  irq_n at every loss, also while PLL_LOSS is still
+                 and PLL A for 2 us, 8        set, STATUS and PLL_LOSS during and after each
+                 times, before the first      loss, and the PLL_LOSS clear placed next to a loss
+                 configuration                (Repeated losses at the pins)
    ============  ===========================  ====================================================
 
 The PLL model's lock returns at the first reference edge after the hold, and
 its clocks run on through the hold. The top level does not check the bound
 of 4 clk_dp cycles from the fall of LOCK to PLL_LOSS, that
 IRQ_STATUS.PLL_A_LOSS is set in the first cycle after the clk_dp reset, a
-clear during a loss or as a new loss is recorded, both PLLs at once, or a
-loss while rst_n is low. The SPI register testbench of the infrastructure
+clear during a loss, both PLLs at once, or a loss while rst_n is low. A
+clear as a new loss is recorded is reached by the pll-repeat run only
+through its outcome at the pins. The SPI register testbench of the infrastructure
 unit drops the locks for those cases (Checks of the checks).
 
 The same testbench drops a lock a second time while PLL_LOSS still holds the
@@ -1309,6 +1328,77 @@ cycle, and read 0 when the clear comes after it (Interface, Write rules).
 The sweep is repeated for PLL A with clk_dp running through the loss. The
 image resets clk_dp at a loss of PLL A, so this reaches the logic of bit 0
 rather than a case of the image.
+
+Repeated losses at the pins
+---------------------------
+
+The pll-repeat run repeats the losses at the pins of the image. It runs
+before the first configuration, while adc_clk is stopped and every carrier
+is disabled, so a clk_dp reset loses no setting of the run. The testbench
+holds each lock low through the PLL model, the view of the board, and
+neither forces nor reads an RTL signal. The host clears IRQ_STATUS and sets
+IRQ_ENABLE first, and irq_n must be high before every loss.
+
+At every loss of PLL B, irq_n must fall within 7 clk_dp cycles (87.5 ns)
+of the fall of LOCK, which allows 4 cycles to PLL_LOSS (Interface, PLL lock)
+and 2 cycles and the output register to irq_n (Interface, Status and
+interrupt registers). After a loss without a clear, STATUS must show
+PLL_A_LOCKED 1, PLL_B_LOCKED 0 and LINK_RESET 1 during it and both locks
+after it, and PLL_LOSS must read 0x2. The first loss is cleared in
+IRQ_STATUS only, so the second loss finds PLL_LOSS.PLL_B still set. The
+second is cleared in both registers, and the third finds both clear.
+
+The host's clear of PLL_LOSS is then placed next to a new loss, with
+PLL_LOSS.PLL_B set from the loss before and IRQ_STATUS clear. The last SCLK
+rise of the write moves from 100 ns before to 100 ns after the fall of LOCK
+in 21 steps of 10 ns, less than a clk_dp cycle. At every placement irq_n
+must fall within the same 87.5 ns and IRQ_STATUS must read 0x20 after the
+loss. PLL_LOSS must read 0x2 for the early placements and 0 for the late
+ones (Interface, Write rules), and must change exactly once along the
+sweep. Where the bit reads 0 before the next placement, another loss sets
+it, with the same irq_n check.
+
+Every loss of PLL A resets clk_dp, which clears IRQ_ENABLE. irq_n must stay
+high 500 ns into the loss and after it, STATUS must show both locks,
+PLL_LOSS 0x1, IRQ_STATUS 0x10 and the status byte IRQ_PENDING, and irq_n
+must fall within 2.5 us of the start of the write that sets IRQ_ENABLE
+again. The three losses are made as for PLL B, and five more with the
+PLL_LOSS clear placed from 100 ns before to 100 ns after the fall of LOCK in
+50 ns steps. The clear is executed before the reset or dropped in it, and
+PLL_LOSS.PLL_A must read 0x1 after each. Note that the register block raises
+IRQ_STATUS.PLL_A_LOSS at the end of every clk_dp reset while PLL_LOSS.PLL_A
+is set, so the PLL A losses also pass on the register block before the fix
+of R30. Only the PLL B losses tell the two apart.
+
+The results of the pll-repeat run (``make tb-pll-repeat``, seed 37) on the
+branch that added it are listed below. The losses take 790 us of simulated
+time. The run took 43 s, and the smoke run of the same case 36 s, on a
+machine at a load average of about 27.
+
+.. table:: Table 18. Repeated losses at the pins
+
+   ===================================  ==============================================
+   Check                                Result
+   ===================================  ==============================================
+   losses                               36 of PLL B, 8 of PLL A
+   fall of PLL B's LOCK to irq_n        65 to 75 ns, limit 87.5 ns
+   IRQ_ENABLE write to irq_n, PLL A     2.015 to 2.025 us, limit 2.5 us
+   PLL_LOSS after the clear sweep       0x2 for the last SCLK rise up to 30 ns
+                                        before the fall of LOCK (8 placements), 0
+                                        from 20 ns before it (13 placements)
+   checks                               1,263 passed, 0 failed
+   ===================================  ==============================================
+
+The last clear that left PLL_LOSS.PLL_B set and the first that cleared it
+are 10 ns apart, so they were executed in adjacent clk_dp cycles, the later
+one after the cycle in which the loss reached the bit and the earlier one in
+that cycle or the one before. The run reads no RTL signal to tell which. The
+planted fault of R30 (Checks of the checks) tells it: on the register block
+before the fix the clear at 30 ns before the fall of LOCK failed and the one
+at 40 ns passed, and that block fails only for a clear in the cycle of the
+loss or after it (Table 20, unit case). The clear at 30 ns before the fall
+is therefore executed in the cycle in which the loss reaches PLL_LOSS, and
+the sweep spans from 5 clk_dp cycles before that cycle to 10 after it.
 
 Release race
 ------------
@@ -1334,7 +1424,7 @@ stage takes about 70 s, build included.
 
 The outcome required at each offset and for each restart is given below.
 
-.. table:: Table 18. Release race unit case
+.. table:: Table 19. Release race unit case
 
    ==========  ===================================================================
    Offset      Outcome
@@ -1367,7 +1457,7 @@ Checks of the checks
 
 Each check above was seen to fail on a bad input. The table lists them.
 
-.. table:: Table 19. Bad inputs that failed the PLL and race checks
+.. table:: Table 20. Bad inputs that failed the PLL and race checks
 
    ================================  ===========================================================
    Check                             Bad input
@@ -1390,7 +1480,18 @@ Each check above was seen to fail on a bad input. The table lists them.
                                      was right in all seven placements
    restart at the release, unit      the RTL before the restart gate of DROPS (314546d):
    case                              DROPS 9 to 10 with the restart in R + 2. R + 1 and
-                                     R + 3 passed
+                                     R + 3 passed. In CI the race unit's fault ``drops``
+                                     plants the same count in a copy of the window control
+                                     and runs the restart passes alone, which must fail on
+                                     DROPS at R + 2: DROPS 9 to 10
+   repeated PLL loss at irq_n,       a copy of the register block that raises the PLL loss
+   pll-repeat run                    interrupt only where PLL_LOSS rises, as before the fix,
+                                     built and run in CI by the stage ``tb-pll-fault``, which
+                                     must fail on irq_n at the second PLL B loss: 46 checks
+                                     failed. irq_n stayed high at PLL B loss 2 and at every
+                                     clear placed from 30 ns before the fall of LOCK on, with
+                                     IRQ_STATUS 0. The clears up to 40 ns before it and every
+                                     PLL A loss passed
    ================================  ===========================================================
 
 Full-length runs
@@ -1406,7 +1507,7 @@ the latency of every decision word against 1 ms as in Normal operation,
 Latency, and LINK_DROPS, LOCKS, REJECTS and the slip flag by the counter
 checks at the end of the run. The runs are listed below.
 
-.. table:: Table 20. Full-length runs
+.. table:: Table 21. Full-length runs
 
    =================  =====================================================  =============================================
    Target             Case                                                   Checked in addition
@@ -1449,7 +1550,7 @@ failed check, because a buffer at its limit loses data or holds its writer.
 The window buffers and the replay FIFO are full in normal use, so their marks
 are only reported. The high-water marks are printed at the end of the run.
 
-.. table:: Table 21. Buffers watched by the full-length runs
+.. table:: Table 22. Buffers watched by the full-length runs
 
    =====================================  ======  =====  ==========================================
    Buffer                                 Depth   Limit  At the limit
@@ -1475,7 +1576,7 @@ capture word to the last before the end of the vector.
 
 The plusargs of these runs are given below.
 
-.. table:: Table 22. Plusargs of the full-length runs
+.. table:: Table 23. Plusargs of the full-length runs
 
    ==========================  ===========================================================
    Plusarg                     Effect
@@ -1503,7 +1604,7 @@ Checks of the full-length monitors
 The checks below were each seen to fail on a planted fault in a short case,
 with the run otherwise as in Table 1. The faults are listed below.
 
-.. table:: Table 23. Planted faults of the full-length monitors
+.. table:: Table 24. Planted faults of the full-length monitors
 
    ===============================  ==============================  ===============================================
    Check                            Run                             Planted fault and failure
