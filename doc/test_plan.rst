@@ -1420,7 +1420,8 @@ full in cycle R, and ENABLE is cleared for one cycle, so that the restart
 falls in cycle R + 1, R + 2 or R + 3. The window control waits for the
 release in cycle R, reads the window in R + 1 and applies the verdict and
 the prediction in R + 2. A restart pass stops 2,000 cycles after R. The unit
-stage takes about 70 s, build included.
+stage, with the second build for the planted fault of R31, took 104 s on a
+machine at a load average of about 27.
 
 The outcome required at each offset and for each restart is given below.
 

@@ -60,15 +60,19 @@ tb/unit/race/run.sh                 # search_merge
 tb/unit/race/run.sh DIR             # another case with the same window layout
 ```
 
-Build products and logs go to `$BUILD/race/tb/`. The run takes about a minute.
+Build products and logs go to `$BUILD/race/tb/`, those of the `drops` fault to
+`$BUILD/race/tb/fault_drops/`. The run takes under two minutes.
 
-Table 3 lists the planted faults. Each run must fail. These runs leave out
-the restart passes (`+restarts=` empty).
+Table 3 lists the planted faults. Each run must fail. The first two leave
+out the restart passes (`+restarts=` empty). The third is planted by
+`run.sh` in a copy of the window control, which is built as a second
+testbench, and runs the restart passes alone (`+offsets=` empty).
 
 | Fault              | Plusarg          | Check that catches it                         |
 |--------------------|------------------|-----------------------------------------------|
 | decision unit blind to releases | `+inject=blind` | word sent while late, at offset 0   |
 | every result code word 1 | `+inject=span` | next predicted window, at offset -3     |
+| DROPS counts a full queue at a restart in the apply step (`drops`) | none, a copy of `acq_window_control.sv` without `&& !restart` in the count | DROPS 9 to 10 at the restart in R + 2 |
 
 `+offsets=LIST` runs other offsets and `+restarts=LIST` other restart cycles
 from R (0 to 3), each comma separated.
