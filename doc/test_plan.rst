@@ -1372,8 +1372,8 @@ of R30. Only the PLL B losses tell the two apart.
 
 The results of the pll-repeat run (``make tb-pll-repeat``, seed 37) on the
 branch that added it are listed below. The losses take 790 us of simulated
-time. The run took 43 s, and the smoke run of the same case 36 s, on a
-machine at a load average of about 27.
+time. The run took 43 s, and the smoke run of the same case 36 s and 42 s
+in two runs, on a machine at a load average of about 27.
 
 .. table:: Table 18. Repeated losses at the pins
 
