@@ -872,6 +872,7 @@ module tb_top;
   // --------------------------------------------------------------------------
 
   `include "tb_top_scenarios.svh"
+  `include "tb_top_pll.svh"
   `include "tb_top_watermarks.svh"
 
   // --------------------------------------------------------------------------
@@ -968,6 +969,8 @@ module tb_top;
     rst_n = 1'b1;
     #(20.0e6);
 
+    if (pll_repeat)
+      pll_repeat_checks();
     configure("after chip reset");
     arm_irq("after chip reset");
     if (reset_domain == "dp") begin
