@@ -1442,11 +1442,50 @@ def sym_cases(out):
 
 
 # -----------------------------------------------------------------------------
+# Release margin
+# -----------------------------------------------------------------------------
+
+def release_margin(results, truth, windows):
+    """Estimated decision of every window against its effect count, closest first."""
+    margins = sorted((w["tag_last"] + params.DECISION_DELAY_COUNTS - w["estimated_decision_count"],
+                      w["carrier"], w["buffer"], w["tag_last"]) for w in windows)
+    meta = slow_header_load(results, truth, windows)
+    meta["release_margin"] = {
+        "definition": "effect count minus the lane schedule estimate of the decision, in ADC "
+                      "counts, for the closest windows: margin, carrier, buffer, tag_last",
+        "closest": [list(entry) for entry in margins[:8]]}
+    return meta
+
+
+def race_cases(out):
+    # The queue-load construction at K = 36, the largest job count per window
+    count = 36
+    length = signal.frame_lengths()[19]
+    carriers = []
+    for index in range(3):
+        second = 7200 + 2 * index
+        carriers.append(signal.Carrier(rate=0, centre=CENTRES[index], esn0_db=10.0, codes=[19, 31],
+                                       lead_symbols=second - length, timing=0.05 * index,
+                                       frequency_error=0.0005 * index, clock_ppm=1.0, phase=index,
+                                       decoys=[second - 552, second - 542, second - 532,
+                                               second - 20, second - 10]))
+    carriers.append(signal.Carrier(rate=2, centre=CENTRES[3], esn0_db=0.0, codes=[34],
+                                   lead_symbols=1030, timing=0.3, frequency_error=-0.001,
+                                   clock_ppm=-1.0))
+    top_case(out, "release_margin", carriers, 110000, 508, [1000, 1000, 1000, 1000],
+             [(system.NUM_CODEWORDS, count)],
+             "queue-load construction at K = %d, 20 jobs per window: the slow carrier's header "
+             "ends while every buffer of the three fast carriers holds a complete window. "
+             "release_margin lists the windows whose estimated decision comes closest to "
+             "their effect count" % count, annotate=release_margin)
+
+
+# -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
 
 FAMILIES = {"chan": chan_cases, "search": search_cases, "hdr": hdr_cases, "top": top_cases,
-            "sym": sym_cases}
+            "sym": sym_cases, "race": race_cases}
 
 
 FORMATS = """\

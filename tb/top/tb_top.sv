@@ -557,6 +557,7 @@ module tb_top;
   `include "tb_top_symbols.svh"
   `include "tb_top_sdram.svh"
   `include "tb_top_race.svh"
+  `include "tb_top_margin.svh"
 
   function automatic int length_of(logic [7:0] kind);
     if (kind[7:4] == 4'hD && kind[3:2] == 2'b00) return DECISION_BYTES;
@@ -1078,6 +1079,7 @@ module tb_top;
       note($sformatf("link resets: %0d packets cut, %0d repeated words discarded", cut_packets, repeats));
     if (test_enabled || test_bytes > 0)
       note($sformatf("link test: %0d bytes, %0d errors", test_bytes, test_errors));
+    report_release_margin();
     report_clock();
     report_link_load();
     $display("%0d passed, %0d failed", passed, failed);
