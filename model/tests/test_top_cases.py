@@ -79,3 +79,13 @@ def test_full_load_holds_every_buffer():
                                                           - params.RESERVED_BUFFERS] * 3
     assert results[3].words[0][1] == 34
     assert system.apply_writes(case_writes("top_full_load"))[system.NUM_CODEWORDS] == 35
+
+
+def test_race_margin_load():
+    meta, results = run_case("top_race_margin")
+    load = meta["slow_header_load"]
+    assert [c["busy"] for c in load["carriers"][:3]] == [params.BUFFERS_PER_CARRIER] * 3
+    assert sum(c["queued"] for c in load["carriers"][:3]) == 14
+    assert meta["release_margin"]["closest"][0][1:3] == [3, 0]
+    assert all(r.search is None or r.search.counters.late == 0 for r in results)
+    assert system.apply_writes(case_writes("top_race_margin"))[system.NUM_CODEWORDS] == params.CODE_WORDS_MAX

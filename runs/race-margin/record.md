@@ -11,7 +11,7 @@ build of 209 s.
 The queue-load construction at K = 36: three 5 Msym/s carriers whose first
 header predicts the second while five SOF decoys take the other buffers, and
 a 1.25 Msym/s header with code word 34 that ends at count 66,079. The model
-puts 19 of 24 buffers busy and 15 windows queued ahead of the slow one when
+puts 19 of 24 buffers busy and 14 windows queued ahead of the slow one when
 it completes, and its lane schedule estimate gives that window the smallest
 margin, 21,232 ADC counts (42,464 cycles), before its effect count.
 
