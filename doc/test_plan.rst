@@ -107,7 +107,7 @@ latency above 1 ms is a failed check, and the worst latency is printed.
 Runs
 ====
 
-Every run below is part of ``make test`` and so of CI, 25 runs in all. The
+Every run below is part of ``make test`` and so of CI, 26 runs in all. The
 model cases run whole, and the variants use the coinciding-header case,
 which is the shortest with every carrier busy. The clock events near the
 start of a short vector share the edge-fault case.
@@ -178,6 +178,9 @@ start of a short vector share the edge-fault case.
                                    sent again whole, LINK_DROPS against the far end
    link-errors   top_coincide      LINK_TEST with 4 bits flipped between the pins and    Interface (Test
                                    the far-end checker, exactly 4 errors counted         mode)
+   race-margin   top_race_margin   the queue-load construction at K = 36, the closest    R34, Specification
+                                   commit to its buffer's release measured and bounded   (Buffer release
+                                                                                         and prediction)
    ============  ================  ====================================================  ===================
 
 Load of the latency cases
@@ -1357,17 +1360,95 @@ completed and no decision word. One in time must find a result_valid and,
 for a lock, its word either gone from the header test or queued behind
 earlier words. Verdicts must follow their releases in order, 3 cycles later
 or in the release cycle for an orphan. At the end of the run at least one
-verdict must have been seen, none late, and no word may still be owed. No
+verdict must have been seen, none late, and no word may still be owed.
+LATE_DECISIONS and the LATE register of every carrier must then read 0. No
 top-level case commits a decision within a few cycles of its release
 (LATE_DECISIONS is 0 in every run), so the cycle boundary itself is shown
 only by the unit case.
+
+Release margin at the top level
+-------------------------------
+
+No register setting within the specification's ranges brings a decision
+near its buffer's release, so the boundary cannot be reached at the pins.
+The release comes 40,000 ADC periods after the window's sample 2047 at every
+rate, because 40,000 is a multiple of D = 4, 8 and 16, so a 1.25 Msym/s
+carrier is released no sooner than a fast one. A window can only wait behind
+complete windows whose tag is not later than its own, and each of those
+holds one of the other 23 buffers until its own effect count. NUM_CODEWORDS
+is clipped to 32 to 36, and K = 33 to 36 all give the largest job count of
+20 per window. DUMP_LOG2, BIN_SPACING and HDR_THRESHOLD do not change the
+length of a pass, and the SOF thresholds and rates change only which windows
+open. A replay presents its samples at the channel-sample rate or slower and
+its pauses change no tag, and an ADC clock fast enough to matter is a clock
+fault, during which no decision is late. The worst load is therefore as
+follows.
+
+.. table:: Table 19. Worst header-test load against the release
+
+   ===========================================================  ==============
+   Item                                                         clk_dp cycles
+   ===========================================================  ==============
+   Release after the window's sample 2047, 40,000 ADC periods   80,000
+   Pass in progress when the window is queued                   1,024
+   Pass planned before it was queued, at worst half full        1,024
+   24 windows of 20 jobs in passes of 8 jobs, 60 passes         61,440
+   Commit at the latest, before the result tail                 63,488
+   Smallest distance from the commit to R, less the tail        16,512
+   ===========================================================  ==============
+
+The header-test unit drain of 24 windows at K = 35 took 769 us (Design
+Review, R1, not run again here), about 61,520 cycles against 61,440 for 60
+passes, so the tail from the last pass to the commit is of the order of 100
+cycles. The specification's own figure of 61 passes of 1,040 cycles (Clock
+fault) gives 16,560. A decision therefore commits at least about 16,400
+cycles before R, and the race at R - 3 to R + 1 stays a case of the race
+unit bench only.
+
+The model could not predict such a race anyway. The whole-chip model takes
+every window as decided before its effect count and counts no late window.
+The carrier search model can withhold a result, so that a whole window is
+released late, which the search unit cases use, and the lane schedule
+estimates decisions in passes of 520 ADC counts, which is not bit-exact. No
+part of the model resolves a commit to the clk_dp cycle.
+
+The race-margin run measures the distance instead. It uses the
+queue-load construction at K = 36. The testbench records the commit cycle of
+each buffer's decision and, at the buffer's release R, the distance R minus
+that cycle. Releases of orphans after the clock stop at the end are left
+out, because their verdict comes in the release cycle and their release
+follows the decision. The run fails when a commit comes closer than 16,000
+cycles (``+release_margin_min``), which is the bound above with room for the
+tail, or when no commit comes within 46,000 cycles (``+release_margin_max``).
+That is the measured 43,096 plus about one window of 20 jobs, so the run
+fails once two of the windows queued ahead of the slow one are lost. The
+figures below come from the run of the committed case.
+
+.. table:: Table 20. Release margin run
+
+   ==========================================  ==================================
+   Item                                        Figure
+   ==========================================  ==================================
+   Load when the slow header completes         19 of 24 buffers busy, 14 windows
+                                               queued ahead of it (model estimate)
+   Releases at the effect count after a        22, none without a commit, 9
+   commit                                      orphans at the clock stop
+   Closest commits                             carrier 3 buffer 0 at R - 43,096,
+                                               carrier 2 buffer 5 at R - 44,749,
+                                               carrier 1 buffer 5 at R - 47,788
+   Model estimate for the closest window       21,232 ADC counts (42,464 cycles),
+                                               ``release_margin`` in ``meta.json``
+   LATE_DECISIONS and every carrier's LATE     0, as the model counts
+   Worst decision latency at the pins          463.6 us
+   Run time, one core                          38 s
+   ==========================================  ==================================
 
 Checks of the checks
 --------------------
 
 Each check above was seen to fail on a bad input. The table lists them.
 
-.. table:: Table 19. Bad inputs that failed the PLL and race checks
+.. table:: Table 21. Bad inputs that failed the PLL and race checks
 
    ================================  ===========================================================
    Check                             Bad input
@@ -1391,6 +1472,12 @@ Each check above was seen to fail on a bad input. The table lists them.
    restart at the release, unit      the RTL before the restart gate of DROPS (314546d):
    case                              DROPS 9 to 10 with the restart in R + 2. R + 1 and
                                      R + 3 passed
+   release margin, reach             ``+release_margin_max=16000`` on race-margin: closest
+                                     commit R - 43,096, 1 check failed
+   release margin, header-test       ``+release_margin_min=50000`` on race-margin: closest
+   bound                             commit R - 43,096, 1 check failed. The first version of
+                                     the monitor, which counted the orphans' releases at the
+                                     clock stop, failed the committed bound with R - 4
    ================================  ===========================================================
 
 Full-length runs
@@ -1406,7 +1493,7 @@ the latency of every decision word against 1 ms as in Normal operation,
 Latency, and LINK_DROPS, LOCKS, REJECTS and the slip flag by the counter
 checks at the end of the run. The runs are listed below.
 
-.. table:: Table 20. Full-length runs
+.. table:: Table 22. Full-length runs
 
    =================  =====================================================  =============================================
    Target             Case                                                   Checked in addition
@@ -1449,7 +1536,7 @@ failed check, because a buffer at its limit loses data or holds its writer.
 The window buffers and the replay FIFO are full in normal use, so their marks
 are only reported. The high-water marks are printed at the end of the run.
 
-.. table:: Table 21. Buffers watched by the full-length runs
+.. table:: Table 23. Buffers watched by the full-length runs
 
    =====================================  ======  =====  ==========================================
    Buffer                                 Depth   Limit  At the limit
@@ -1475,7 +1562,7 @@ capture word to the last before the end of the vector.
 
 The plusargs of these runs are given below.
 
-.. table:: Table 22. Plusargs of the full-length runs
+.. table:: Table 24. Plusargs of the full-length runs
 
    ==========================  ===========================================================
    Plusarg                     Effect
@@ -1503,7 +1590,7 @@ Checks of the full-length monitors
 The checks below were each seen to fail on a planted fault in a short case,
 with the run otherwise as in Table 1. The faults are listed below.
 
-.. table:: Table 23. Planted faults of the full-length monitors
+.. table:: Table 25. Planted faults of the full-length monitors
 
    ===============================  ==============================  ===============================================
    Check                            Run                             Planted fault and failure

@@ -1029,6 +1029,10 @@ module tb_top;
                       words_received[carrier]));
     spi_read(REG_LATE, value, "at the end");
     check(value == 0, $sformatf("LATE_DECISIONS %0d", value));
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      spi_read(REG_CARRIER + 32'h10 * carrier + CARRIER_LATE, value, "at the end");
+      check(value == 0, $sformatf("carrier %0d LATE %0d", carrier, value));
+    end
 `ifndef NETLIST_SIM
     check(race_verdicts > 0 && race_late == 0 && race_owed.size() == 0,
           $sformatf("%0d release verdicts, %0d late, %0d decision words still owed", race_verdicts, race_late,

@@ -47,6 +47,7 @@ package tb_top_pkg;
   localparam int unsigned REG_SDRAM_DQ      = 32'h100;
   localparam int unsigned CARRIER_LOCKS     = 32'h8;
   localparam int unsigned CARRIER_REJECTS   = 32'h9;
+  localparam int unsigned CARRIER_LATE      = 32'hA;
   localparam int unsigned VERSION_VALUE     = 32'h00010002;
   localparam int unsigned IRQ_CLOCK_FAULT   = 32'h1;
   localparam int unsigned IRQ_EPOCH_START   = 32'h2;
