@@ -182,7 +182,7 @@ $(BUILD)/unit/%.ok:
 TOP_RUNS := smoke coincide latency latency-k35 low-snr high-snr tracking full-load drift stall spi-length reset-dp reset-link reset-spi link-test \
             clock-stop clock-slow clock-fast reset-adc reacq \
             sdram-replay sdram-seam sdram-page sdram-host sdram-resets \
-            short-frames link-load queue-load link-resets link-errors release-margin
+            short-frames link-load queue-load link-resets link-errors race-margin
 
 TOP_CASE_smoke        := top_smoke
 TOP_CASE_coincide     := top_coincide
@@ -237,8 +237,8 @@ TOP_CASE_link-resets  := top_link_load
 TOP_ARGS_link-resets  := +reset_domain=link_packets +seed=30
 TOP_CASE_link-errors  := top_coincide
 TOP_ARGS_link-errors  := +link_test +link_errors=4 +seed=31
-TOP_CASE_release-margin := top_release_margin
-TOP_ARGS_release-margin := +release_margin_min=16000 +release_margin_max=46000 +seed=37
+TOP_CASE_race-margin  := top_race_margin
+TOP_ARGS_race-margin  := +release_margin_min=16000 +release_margin_max=46000 +seed=37
 
 TB_CMD   := $(VERILATOR) $(SIM_FLAGS) --top-module tb_top -Itb/top $(MODELS) $(RTL) $(TB_TOP)
 TB_KEY   := $(call digest,flow/sources.f $(RTL) $(MODELS) $(TB_SRC),$(TB_CMD))

@@ -167,6 +167,14 @@ in the README.
          register added the sdram-resets run met a               an enable and a replay ends with its samples
          live sample leaving the AGC in the cycle the            drained. The check now fails only when a
          replay began.                                           sample meets a rise.
+   R34   No top-level run committed a decision near    minor     The race-margin run measures the distance     Top-level race-margin run, and the race   Passes: closest commit R - 43,096
+         its buffer's release. LATE_DECISIONS was 0              from each commit to R at the queue load with  unit bench for R - 3 to R + 1.            cycles, LATE 0 as the model
+         in every run, so the check of each verdict              K = 36. It fails when the closest commit is                                             counts, 44 s. The boundary stays a
+         against its decision word never met the                 under 16,000 or over 46,000 cycles before R.                                            known issue.
+         cycles R - 3 to R + 1 at the pins.                      The boundary itself is out of reach of every
+                                                                 register setting in range, because 24
+                                                                 windows of 20 jobs commit at least about
+                                                                 16,400 cycles before R.
    ====  ============================================  ========  ============================================  ========================================  ==================================
 
 The review of four later changes to the architecture added R30 and R31. The
@@ -182,3 +190,8 @@ the lock store's forwarding.
 
 R32 was found by the top-level sdram-resets run when the matched filter's
 input register moved the channel samples by one clk_dp cycle.
+
+R34 was found by working the header test's worst load against the release
+time. The closest commit that the specification's ranges allow lies about
+16,400 cycles before R, so the run bounds the distance rather than reaching
+the boundary, which only the race unit bench reaches.

@@ -1440,7 +1440,7 @@ figures below come from the run of the committed case.
                                                ``release_margin`` in ``meta.json``
    LATE_DECISIONS and every carrier's LATE     0, as the model counts
    Worst decision latency at the pins          463.6 us
-   Run time, one core                          38 s
+   Run time, one core                          44 s
    ==========================================  ==================================
 
 Checks of the checks

@@ -1472,7 +1472,7 @@ def race_cases(out):
     carriers.append(signal.Carrier(rate=2, centre=CENTRES[3], esn0_db=0.0, codes=[34],
                                    lead_symbols=1030, timing=0.3, frequency_error=-0.001,
                                    clock_ppm=-1.0))
-    top_case(out, "release_margin", carriers, 110000, 508, [1000, 1000, 1000, 1000],
+    top_case(out, "race_margin", carriers, 110000, 508, [1000, 1000, 1000, 1000],
              [(system.NUM_CODEWORDS, count)],
              "queue-load construction at K = %d, 20 jobs per window: the slow carrier's header "
              "ends while every buffer of the three fast carriers holds a complete window. "

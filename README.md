@@ -22,7 +22,7 @@ bash .ci/run
 This is what CI runs. It checks the tools, installs pytest and numpy, and runs
 `make test`: Verilator lint of the whole RTL, the model's pytest suite, the unit
 testbenches (with their own planted faults), the self-checking top-level
-testbench (30 runs), the check of the hand-off documents against the LPF,
+testbench (31 runs), the check of the hand-off documents against the LPF,
 the device database and the RTL, yosys synthesis of the whole design (flops whose synchronous reset drives no other flop get that reset as logic), nextpnr-ecp5 packing
 for the device with the I/O check and the floorplan check, and the planted-bug
 check. It closes with a
@@ -121,7 +121,7 @@ No target of release 1.0 is open.
 |---|---|
 | Timing margins | clk_dp meets 80 MHz on all four seeds of run 17 with 0.51 ns of slack at worst (seed 4). Every seed's worst path runs from carrier 2's enable flop in the core to the clock enables of its carrier search's held sample register (11.22 to 11.99 ns), because that one flop feeds the carrier's channelizer, search and symbol path. A copy registered in each carrier search would shorten it; it was not made for this release. The register block's read data (11.82 ns) and the carrier searches' result return (11.63 ns) follow (`runs/pnr/17-release-1.0/record.md`). The replay unit's planted fault S8 is held at the crossing until the overwrite report meets it, so it no longer depends on a race window |
 | CI time | 1,060 s in the release run, beside the SDRAM lap; an idle machine was not measured after the planted-bug rows moved beside synthesis. Synthesis alone takes 859 s idle and up to 1,429 s on a loaded machine, and its first pass spends about a third of its time in yosys's memory_libmap and a fifth in opt_merge on the flattened image, so CI over 20 minutes is possible on a busy machine |
-| Release race reached only in its unit bench | the verdict rule (Specification, Buffer release and prediction) is checked at every commit cycle from R - 3 to R + 1 by the race unit bench, for carrier 0 and one buffer, and a restart in R + 1 to R + 3 with the four prediction slots full by its restart passes. No top-level run commits a decision near its release (LATE_DECISIONS is 0 in every run), so the top-level check that a word leaves exactly when its decision was not late never meets the boundary. A restart in R and an orphan's verdict were checked by probe benches only, and the counter latencies of the specification by reading the RTL |
+| Release race reached only in its unit bench | the verdict rule (Specification, Buffer release and prediction) is checked at every commit cycle from R - 3 to R + 1 by the race unit bench, for carrier 0 and one buffer, and a restart in R + 1 to R + 3 with the four prediction slots full by its restart passes. No top-level run can commit a decision near its release: with every register within the specification's ranges, the worst header-test load (24 windows of 20 jobs) commits at least about 16,400 clk_dp cycles before R (Test Plan, Release margin at the top level), and the whole-chip model counts no late window, so LATE_DECISIONS is 0 in every run and the top-level check that a word leaves exactly when its decision was not late never meets the boundary. The race-margin run measures the closest approach at the pins, R - 43,096 cycles at the queue load with K = 36, and fails below R - 16,000 or above R - 46,000. A restart in R and an orphan's verdict were checked by probe benches only, and the counter latencies of the specification by reading the RTL |
 | Tests of the repeated PLL loss and the DROPS gate | the restart passes write the four prediction slots into the window control's internals instead of filling them with real predictions, and both these passes and the repeated-loss sweep reach internal signal names of the RTL. The sweep checks the register block's interrupt output, not irq_n at the pins, on a steady clk_dp. Neither check has a planted fault that runs in CI; each was seen to fail on the RTL of 314546d, before the fixes. The DROPS count for a restart in R + 3 is taken from the specification, and the model was not run on a restart case |
 | PLL A loss recorded only while clk_dp runs | PLL_LOSS.PLL_A is set by clk_dp logic while PLL A is unlocked and clk_dp is held in reset. The simulation model keeps its clocks running through a loss; what the device's PLL outputs do while unlocked has not been confirmed, and if clk_dp stops the loss is not recorded. A loss shorter than two clk_dp cycles can be missed. rst_chip is released into clk_dp and spi_sclk without a synchronizer, argued safe in the Clock and Reset Plan because every flop it clears sees its reset value at the release |
 | Hold across clocks | nextpnr-ecp5 0.11.1 checks hold only within one clock, so the crossings rely on their synchronizers and the crossing budget; a clock made in LUTs would be related with the wrong sign (`make hold-demo`) |
@@ -145,7 +145,7 @@ each with the test that the test plan names.
 
 | Item | Fix | Test |
 |---|---|---|
-| Release race at an effect count | a decision committed before its buffer's release cycle is applied with its own span and its word sent; one due in the release cycle or later is dropped, sends no word and is counted late (Specification, Buffer release and prediction) | race unit bench at every commit cycle from R - 3 to R + 1; verdict check in every top-level run |
+| Release race at an effect count | a decision committed before its buffer's release cycle is applied with its own span and its word sent; one due in the release cycle or later is dropped, sends no word and is counted late (Specification, Buffer release and prediction) | race unit bench at every commit cycle from R - 3 to R + 1; verdict check in every top-level run; commit distance to R in the race-margin run |
 | SOF threshold resolution | Thr = rnd(A^2 eta, 20), so every step of SOF_THRESHOLD moves the threshold wherever A >= 1,024 | threshold step pytest, unit sof cases search_step and search_step_next, full-range threshold bench |
 | PLL lock status register | STATUS lock levels, the sticky W1C register PLL_LOSS kept through clk_dp resets, IRQ_STATUS sources | register unit bench with four planted faults; reset-dp and reset-link runs |
 | Repeated PLL loss while PLL_LOSS is set (review R30) | IRQ_STATUS.PLL_A_LOSS and PLL_B_LOSS are raised on every recorded fall of the lock, also while the PLL_LOSS bit is still set | SPI register unit bench, repeated-loss sweep of the PLL_LOSS clear from three cycles before to three after the loss, for both PLLs |

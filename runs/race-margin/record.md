@@ -1,10 +1,10 @@
 # Commit distance to the buffer release at the queue load
 
-`make tb-race-margin` with the testbench and case of commit 0cac3ea (run
+`make tb-race-margin` with the testbench and case of commit 1f0cf03 (run
 `race-margin`, case `top_race_margin`, `+release_margin_min=16000
 +release_margin_max=46000 +seed=37`), in CI's set of top-level runs. The
-simulation took 35 s on one core of a shared machine, after a testbench
-build of 209 s.
+simulation took 44 s on one core of a shared machine, beside two other
+runs, after a testbench build of 199 s.
 
 ## Case
 
@@ -23,10 +23,10 @@ margin, 21,232 ADC counts (42,464 cycles), before its effect count.
       carrier 1 buffer 5 committed in cycle R - 47788
       carrier 0 buffer 5 committed in cycle R - 49805
     worst decision latency 463.6 us
-    567 passed, 0 failed
+    575 passed, 0 failed
 
-Every decision word and symbol packet was bit-exact, LATE_DECISIONS and each
-carrier's LATE read 0, as the model counts.
+Every decision word and symbol packet was bit-exact, and LATE_DECISIONS and
+each carrier's LATE read 0 over SPI, as the model counts.
 
 ## Cause and fix
 
@@ -43,13 +43,13 @@ each release with its verdict and leaves those out.
 | Monitor | Releases measured | Closest commit | Outcome |
 |---|---|---|---|
 | every release | 31 | R - 4 (orphan) | 1 failed |
-| releases at the effect count | 22, 9 orphans left out | R - 43,096 | 567 passed |
+| releases at the effect count | 22, 9 orphans left out | R - 43,096 | passed |
 
 ## Planted bounds
 
 `+release_margin_max=16000` failed with "the run must reach R - 16000", and
 `+release_margin_min=50000` with "the header test bound is R - 50000", one
-failed check each. The failure for a run given a bound that measures no
+failed check each, on the testbench of 0cac3ea. The failure for a run given a bound that measures no
 release at all was not exercised. The netlist build, which leaves the
 monitor out, was checked with a Verilator lint of the RTL under
 NETLIST_SIM only, not run.
