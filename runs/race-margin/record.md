@@ -1,6 +1,6 @@
 # Commit distance to the buffer release at the queue load
 
-`make tb-race-margin` with the testbench and case of commit 1f0cf03 (run
+`make tb-race-margin` with the testbench, case and Makefile of commit 1a156e9 (run
 `race-margin`, case `top_race_margin`, `+release_margin_min=16000
 +release_margin_max=46000 +seed=37`), in CI's set of top-level runs. The
 simulation took 44 s on one core of a shared machine, beside two other
