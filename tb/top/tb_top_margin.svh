@@ -4,7 +4,6 @@
 
 `ifndef NETLIST_SIM
 
-  // The carrier search taps of the race monitor are reused.
   typedef struct {
     int     carrier;
     int     buffer;
@@ -24,6 +23,7 @@
   int              margin_uncommitted;
   int              margin_orphans;
 
+  // commit and release cycles, from the race monitor taps
   always @(posedge dut.clk_dp) begin
     margin_cycle++;
     if (dut.rst_dp) begin
@@ -34,7 +34,7 @@
     end else begin
       for (int carrier = 0; carrier < 4; carrier++) begin
 
-        // release before commit, as the header test sees them in one cycle
+        // releases
         if (race_release[carrier]) begin
           int buffer;
           buffer = int'(race_release_buffer[carrier]);
