@@ -1478,6 +1478,9 @@ Each check above was seen to fail on a bad input. The table lists them.
    bound                             commit R - 43,096, 1 check failed. The first version of
                                      the monitor, which counted the orphans' releases at the
                                      clock stop, failed the committed bound with R - 4
+   release margin, no measurement    both bounds on the clock-stop case, whose windows are
+                                     all released as orphans: "no committed decision reached
+                                     its release"
    ================================  ===========================================================
 
 Full-length runs

@@ -49,7 +49,20 @@ each release with its verdict and leaves those out.
 
 `+release_margin_max=16000` failed with "the run must reach R - 16000", and
 `+release_margin_min=50000` with "the header test bound is R - 50000", one
-failed check each, on the testbench of 0cac3ea. The failure for a run given a bound that measures no
-release at all was not exercised. The netlist build, which leaves the
-monitor out, was checked with a Verilator lint of the RTL under
-NETLIST_SIM only, not run.
+failed check each, on the testbench of 0cac3ea. Both bounds given to the
+clock-stop case, whose windows are all released as orphans at the stop,
+failed with "no committed decision reached its release". The netlist build,
+which leaves the monitor out, was checked with a Verilator lint of the RTL
+under NETLIST_SIM only, not run.
+
+## Other top-level runs
+
+All 31 runs of `make tb` were run with the testbench of 1a156e9, three at a
+time, in 437 s. 29 passed. Two failed, with the same checks on a build of
+69b00d5 without this change, so neither comes from it:
+
+    clock-stop  FAIL carrier 0 LOCKS 3 and REJECTS 1, the model has 3 and 4  (and carriers 1 to 3)
+    reset-dp    FAIL write issued -120 ns from lock:     executed, reported dropped  (and -75 ns)
+
+The clock-stop case is one of those not yet written again at the default
+of K = 35.
