@@ -174,6 +174,14 @@ in the README.
                                                                                                                                                          that run and through the clk_dp
                                                                                                                                                          resets of the reset-dp run. Place
                                                                                                                                                          and route: to be filled.
+   R34   No top-level run committed a decision near    minor     The race-margin run measures the distance     Top-level race-margin run, and the race   Passes: closest commit R - 43,096
+         its buffer's release. LATE_DECISIONS was 0              from each commit to R at the queue load with  unit bench for R - 3 to R + 1.            cycles, LATE 0 as the model
+         in every run, so the check of each verdict              K = 36. It fails when the closest commit is                                             counts, 44 s. The boundary stays a
+         against its decision word never met the                 under 16,000 or over 46,000 cycles before R.                                            known issue.
+         cycles R - 3 to R + 1 at the pins.                      The boundary itself is out of reach of every
+                                                                 register setting in range, because 24
+                                                                 windows of 20 jobs commit at least about
+                                                                 16,400 cycles before R.
    R35   The R30 and R31 checks had no planted fault   minor     A top-level run makes repeated losses of      Top-level pll-repeat run; stage           Passes: irq_n 65 to 75 ns after
          in CI, and the repeated-loss check read the             both PLLs through the PLL model and reads     tb-pll-fault, a copy of acq_regs with     every fall of PLL B's LOCK, 1,263
          register block's irq, not irq_n at the pins.            irq_n, STATUS and PLL_LOSS at the pins, with  the interrupt only where PLL_LOSS rises;  checks. Both planted faults
@@ -198,6 +206,11 @@ input register moved the channel samples by one clk_dp cycle.
 R33 was found in the routed timing of run 17, not by a review of the plan.
 Its fix changes nothing at the ports, because each copy equals the register
 in every cycle.
+
+R34 was found by working the header test's worst load against the release
+time. The closest commit that the specification's ranges allow lies about
+16,400 cycles before R, so the run bounds the distance rather than reaching
+the boundary, which only the race unit bench reaches.
 
 R35 concerns the tests of R30 and R31, not the design. Both fixes were in
 the RTL and their tests had failed on the RTL before them, but neither

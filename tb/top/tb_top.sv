@@ -558,6 +558,7 @@ module tb_top;
   `include "tb_top_sdram.svh"
   `include "tb_top_race.svh"
   `include "tb_top_enable.svh"
+  `include "tb_top_margin.svh"
 
   function automatic int length_of(logic [7:0] kind);
     if (kind[7:4] == 4'hD && kind[3:2] == 2'b00) return DECISION_BYTES;
@@ -1033,6 +1034,10 @@ module tb_top;
                       words_received[carrier]));
     spi_read(REG_LATE, value, "at the end");
     check(value == 0, $sformatf("LATE_DECISIONS %0d", value));
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      spi_read(REG_CARRIER + 32'h10 * carrier + CARRIER_LATE, value, "at the end");
+      check(value == 0, $sformatf("carrier %0d LATE %0d", carrier, value));
+    end
 `ifndef NETLIST_SIM
     check(race_verdicts > 0 && race_late == 0 && race_owed.size() == 0,
           $sformatf("%0d release verdicts, %0d late, %0d decision words still owed", race_verdicts, race_late,
@@ -1083,6 +1088,7 @@ module tb_top;
       note($sformatf("link resets: %0d packets cut, %0d repeated words discarded", cut_packets, repeats));
     if (test_enabled || test_bytes > 0)
       note($sformatf("link test: %0d bytes, %0d errors", test_bytes, test_errors));
+    report_release_margin();
     report_clock();
     report_link_load();
     $display("%0d passed, %0d failed", passed, failed);
