@@ -31,8 +31,16 @@ CHANNEL_RATE = {code: rate * params.SAMPLES_PER_SYMBOL for code, rate in params.
 
 # Targets of the requirements
 MODCOD_TARGET = 0.99
+MODCOD_FRAMES = 10_000
 FALSE_LOCK_TARGET = 1e-3
 REACQUISITION_LIMIT = 0.050
+
+# A first frame is scored like any other, so the MODCOD bar applies to it.
+COLD_TARGET = MODCOD_TARGET
+
+# Smallest groups that are judged, the sizes of the default plan
+COLD_FRAMES = 2_000
+REACQUISITION_CARRIERS = 1_600
 
 
 # -----------------------------------------------------------------------------
@@ -261,6 +269,7 @@ def summarize_frames(frames, windows, counters, settings):
             "window_rate": windowed / total if total else math.nan,
             "sof_passed": sum(1 for f in group if f["sof"] >= settings["sof_threshold"]),
         }
+    summary["codes"] = code_counts(frames)
     summary["sof_at_header"] = quantiles([f["sof"] for f in frames])
     summary["true_code"] = quantiles([f["true_code"] for f in frames])
     summary["best_wrong"] = quantiles([f["wrong"] for f in frames])
@@ -392,21 +401,96 @@ def percent(value):
     return "%.2f %%" % (100.0 * value) if value == value else "n/a"
 
 
+def code_counts(frames):
+    """Frames and correct frames of each code word."""
+    counts = [[0, 0] for _ in range(params.CODE_WORDS_MAX)]
+    for f in frames:
+        counts[f["code"]][0] += 1
+        counts[f["code"]][1] += f["outcome"] == "correct"
+    return counts
+
+
+def header_codewords(settings):
+    """NUM_CODEWORDS that the campaign's register writes leave in the model."""
+    registers = system.apply_writes(register_writes([0, 0, 0, 0], settings))
+    return system.header_config(registers).num_codewords
+
+
+def judged(met, figure, bar):
+    return {"met": bool(met), "figure": figure, "bar": bar}
+
+
 def verdicts(summary):
-    """Each target met (True), missed (False) or not run (None)."""
+    """Pass or fail of every target; a target that cannot be judged fails."""
     out = {}
-    frames = summary.get("frames")
-    if frames and summary["esn0_db"] <= stimulus.ESN0_DB:
-        out["modcod"] = frames["all"]["frames"] >= 10_000 and frames["all"]["rate"] >= MODCOD_TARGET
+
+    # MODCOD decisions, judged on the measured rate
+    bar = "measured rate >= %s over >= %d frames at %.1f dB" % (
+        percent(MODCOD_TARGET), MODCOD_FRAMES, stimulus.ESN0_DB)
+    group = summary.get("frames", {}).get("all")
+    if not group or summary.get("esn0_db") != stimulus.ESN0_DB:
+        out["modcod"] = judged(False, "no frames at %.1f dB" % stimulus.ESN0_DB, bar)
+    else:
+        out["modcod"] = judged(group["frames"] >= MODCOD_FRAMES and group["rate"] >= MODCOD_TARGET,
+                               "%d of %d correct, %s, 95 %% lower bound %s" % (
+                                   group["correct"], group["frames"], percent(group["rate"]),
+                                   percent(group["lower_95"])), bar)
+
+    # Every code word drawn and tested
+    bar = "all %d code words drawn, NUM_CODEWORDS %d" % (params.CODE_WORDS, params.CODE_WORDS)
+    counts = summary.get("frames", {}).get("codes")
+    tested = summary.get("num_codewords")
+    if counts is None or tested is None:
+        out["code_words"] = judged(False, "code words not counted", bar)
+    else:
+        missing = [code for code in range(params.CODE_WORDS) if counts[code][0] == 0]
+        beyond = sum(pair[0] for pair in counts[params.CODE_WORDS:])
+        out["code_words"] = judged(not missing and not beyond and tested == params.CODE_WORDS,
+                                   "%d drawn, %d missing, %d beyond the table, NUM_CODEWORDS %d" % (
+                                       params.CODE_WORDS - len(missing), len(missing), beyond, tested),
+                                   bar)
+
+    # Noise-only and payload windows, judged on the upper bound
+    bar = "95 %% upper bound < %.0e per window" % FALSE_LOCK_TARGET
     noise = summary.get("noise")
-    if noise:
-        out["false_lock"] = noise["upper_95"] < FALSE_LOCK_TARGET
+    if not noise:
+        out["false_lock"] = judged(False, "no noise-only windows", bar)
+    else:
+        out["false_lock"] = judged(noise["upper_95"] < FALSE_LOCK_TARGET,
+                                   "%d locks in %d windows, 95 %% upper bound %.2e" % (
+                                       noise["false_locks"], noise["windows"], noise["upper_95"]), bar)
     high = summary.get("high")
-    if high:
-        out["payload_lock"] = high["payload_upper_95"] < FALSE_LOCK_TARGET
+    if not high or summary.get("high_esn0_db") != stimulus.HIGH_ESN0_DB:
+        out["payload_lock"] = judged(False, "no payload windows at %.1f dB" % stimulus.HIGH_ESN0_DB, bar)
+    else:
+        out["payload_lock"] = judged(high["payload_upper_95"] < FALSE_LOCK_TARGET,
+                                     "%d locks in %d windows, 95 %% upper bound %.2e" % (
+                                         high["stray_locks"], high["stray_windows"],
+                                         high["payload_upper_95"]), bar)
+
+    # Reacquisition of every carrier
+    bar = "no carrier over %.0f ms, >= %d carriers" % (REACQUISITION_LIMIT * 1e3, REACQUISITION_CARRIERS)
     reacquisition = summary.get("reacquisition")
-    if reacquisition:
-        out["reacquisition"] = reacquisition["over_50ms"] == 0
+    if not reacquisition:
+        out["reacquisition"] = judged(False, "no clock returns", bar)
+    else:
+        slowest = reacquisition["seconds"].get("max", math.nan) * 1e3
+        out["reacquisition"] = judged(reacquisition["carriers"] >= REACQUISITION_CARRIERS
+                                      and reacquisition["over_50ms"] == 0,
+                                      "%d of %d carriers over the limit, slowest %.1f ms" % (
+                                          reacquisition["over_50ms"], reacquisition["carriers"], slowest),
+                                      bar)
+
+    # First frame after a cold start
+    bar = "measured rate >= %s over >= %d first frames" % (percent(COLD_TARGET), COLD_FRAMES)
+    group = summary.get("cold", {}).get("first")
+    if not group:
+        out["cold_start"] = judged(False, "no cold starts", bar)
+    else:
+        out["cold_start"] = judged(group["frames"] >= COLD_FRAMES and group["rate"] >= COLD_TARGET,
+                                   "%d of %d correct, %s, 95 %% lower bound %s" % (
+                                       group["correct"], group["frames"], percent(group["rate"]),
+                                       percent(group["lower_95"])), bar)
     return out
 
 
@@ -426,6 +510,10 @@ def report(summary):
                 name, group["frames"], group["correct"], percent(group["rate"]),
                 percent(group["lower_95"]),
                 " ".join("%s=%d" % (k, v) for k, v in group["outcomes"].items() if v and k != "correct")))
+        if "codes" in frames:
+            lines.append("  by modulation: %s" % ", ".join(
+                "%s %d of %d" % (name, correct, total)
+                for name, (total, correct) in modulation_counts(frames["codes"]).items()))
         lines.append("  window at the true position: %d of %d first frames, %d of %d in all" % (
             frames["first"]["window_at_header"], frames["first"]["frames"],
             frames["all"]["window_at_header"], frames["all"]["frames"]))
@@ -486,11 +574,31 @@ def report(summary):
         lines.append("  per carrier, s: %s" % compact(reacquisition["seconds"]))
         lines.append("  slowest carrier per event, s: %s" % compact(reacquisition["worst_event"]))
         lines.append("  false locks before the first correct lock: %d" % reacquisition["false_before_first"])
+    cold = summary.get("cold")
+    if cold:
+        lines.append("")
+        lines.append("Cold start: %d of %d first frames correct (%s, >= %s), window at the header %d" % (
+            cold["first"]["correct"], cold["first"]["frames"], percent(cold["first"]["rate"]),
+            percent(cold["first"]["lower_95"]), cold["first"]["window_at_header"]))
     lines.append("")
-    for key, met in summary["verdicts"].items():
-        lines.append("Target %-14s %s" % (key, "met" if met else "MISSED"))
+    for key, verdict in summary["verdicts"].items():
+        lines.append("Target %-14s %-6s %s (bar: %s)" % (
+            key, "met" if verdict["met"] else "MISSED", verdict["figure"], verdict["bar"]))
     lines.append("Run time %.0f s on %d workers" % (summary["wall_seconds"], summary["jobs"]))
     return "\n".join(lines) + "\n"
+
+
+def modulation_counts(counts):
+    """Frames and correct frames of each modulation, keyed with its entries."""
+    groups = {}
+    for code, (total, correct) in enumerate(counts):
+        if total:
+            group = groups.setdefault(signal.modulation_of(code), [0, 0, code, code])
+            group[0] += total
+            group[1] += correct
+            group[3] = code
+    return {"%s %d-%d" % (name, first, last): (total, correct)
+            for name, (total, correct, first, last) in groups.items()}
 
 
 def compact(stats):
@@ -587,8 +695,12 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--smoke", action="store_true", help="harness checks and a short run, under a minute")
+    parser.add_argument("--rescore", action="store_true",
+                        help="verdicts again from the summary.json and records.json in --out")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
+    if args.rescore:
+        return rescore(args.out)
 
     settings = settings_of(args)
     started = time.time()
@@ -673,6 +785,7 @@ def main(argv=None):
         raw["reacquisition"] = carriers
     if "noise" in summary and raw.get("frames"):
         summary["pool"] = pool_table(summary["noise"], raw["frames"] + raw.get("cold_frames", []))
+    summary["num_codewords"] = header_codewords(settings)
     summary["verdicts"] = verdicts(summary) if not args.smoke else {}
     summary["wall_seconds"] = time.time() - started
     summary["cpu_seconds"] = sum(r["seconds"] for group in collected.values() for r in group)
@@ -687,16 +800,6 @@ def main(argv=None):
             failures.append("%s false locks on noise at the register defaults" % (
                 summary.get("noise", {}).get("false_locks")))
     text = report(summary)
-    if collected["cold"]:
-        cold = summary["cold"]["first"]
-        text += "Cold start: %d of %d first frames correct (%s, >= %s), window at the header %d\n" % (
-            cold["correct"], cold["frames"], percent(cold["rate"]), percent(cold["lower_95"]),
-            cold["window_at_header"])
-    # A target whose part of the campaign did not run is a failure, not a pass.
-    if not args.smoke:
-        for key in ("modcod", "false_lock", "payload_lock", "reacquisition"):
-            if key not in summary["verdicts"]:
-                failures.append("target %s not run" % key)
     for failure in failures:
         text += ("SMOKE FAILURE: %s\n" if args.smoke else "FAILURE: %s\n") % failure
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
@@ -706,8 +809,33 @@ def main(argv=None):
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write(text)
     sys.stdout.write(text)
-    missed = [key for key, met in summary["verdicts"].items() if not met]
+    missed = [key for key, verdict in summary["verdicts"].items() if not verdict["met"]]
     return 1 if failures or missed else 0
+
+
+def rescore(folder):
+    """Verdicts of a finished run, from its summary.json and records.json."""
+    with open(os.path.join(folder, "summary.json")) as handle:
+        summary = json.load(handle)
+    with open(os.path.join(folder, "records.json")) as handle:
+        raw = json.load(handle)
+
+    # Runs made before the code word count was kept get it from their records.
+    if "frames" in summary and "codes" not in summary["frames"]:
+        summary["frames"]["codes"] = code_counts(raw.get("frames", []))
+    summary.setdefault("num_codewords", header_codewords(summary["settings"]))
+    summary["verdicts"] = verdicts(summary)
+    summary["rescored"] = provenance()
+
+    text = report(summary)
+    text += "Verdicts computed again at commit %s (dirty %s) from %s\n" % (
+        summary["rescored"]["commit"], summary["rescored"]["dirty"], os.path.basename(folder.rstrip("/")))
+    with open(os.path.join(folder, "rescored-summary.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+    with open(os.path.join(folder, "rescored-summary.txt"), "w") as handle:
+        handle.write(text)
+    sys.stdout.write(text)
+    return 0 if all(verdict["met"] for verdict in summary["verdicts"].values()) else 1
 
 
 if __name__ == "__main__":

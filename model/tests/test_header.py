@@ -5,7 +5,7 @@
 
 import numpy as np
 
-from acq import header, params, search, signal
+from acq import header, params, search, signal, system
 
 
 def rnd(value, shift):
@@ -88,6 +88,20 @@ def test_decision_finds_code_and_bin():
         omega0 = (-params.bin_offset(index, config.bin_spacing)) % (1 << 24)
         decision = header.header_test(words, omega0, energy, config)
         assert (decision.lock, decision.code, decision.bin, decision.omega) == (1, 21, index, 0)
+
+
+def test_default_covers_the_whole_table():
+    registers = system.apply_writes([])
+    assert system.header_config(registers).num_codewords == params.CODE_WORDS == 35
+    assert system.apply_writes([(system.NUM_CODEWORDS, 0)])[system.NUM_CODEWORDS] == params.CODE_WORDS_MIN
+    words, energy = noisy_header(34, 0.0, noise=5)
+    decision = header.header_test(words, 0, energy, header.HeaderConfig(hdr_threshold=12000))
+    assert decision.metrics.shape == (35, params.BINS)
+    assert (decision.lock, decision.code) == (1, 34)
+
+    # At 32 code words the 32APSK entries are never tested.
+    short = header.HeaderConfig(num_codewords=32, hdr_threshold=12000)
+    assert header.header_test(words, 0, energy, short).code != 34
 
 
 def test_ties_and_empty_window():
