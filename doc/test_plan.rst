@@ -1523,3 +1523,58 @@ with the run otherwise as in Table 1. The faults are listed below.
    SDRAM peak over 1 ms             sdram-seam with                 ``+sdram_usable_mbps=60``: replay and capture
                                     ``+watermarks``                 together reach 80.5 MB/s
    ===============================  ==============================  ===============================================
+
+Acquisition campaign verdicts
+=============================
+
+``make model-perf`` fails unless the campaign meets every target below. The
+campaign (``model/perf/campaign.py``) computes each verdict from the counts of
+its own run. A target whose part of the campaign is missing, ran at another
+Es/N0 or holds fewer trials than its bar needs counts as missed.
+``--rescore`` computes the verdicts again from the files of a finished run.
+
+.. table:: Table 24. Verdicts of the acquisition campaign
+
+   ==============  ===========================================================
+   Target          Bar
+   ==============  ===========================================================
+   modcod          measured rate of correct decisions >= 99 % over at least
+                   10,000 frames at -10 dB (95 % lower bound printed)
+   code_words      every one of the 35 code words drawn at -10 dB, none
+                   beyond the table, NUM_CODEWORDS 35 in the model
+   false_lock      95 % upper bound of locks per noise-only window < 1e-3
+   payload_lock    95 % upper bound of locks per payload window at +20 dB
+                   < 1e-3
+   reacquisition   no carrier later than 50 ms, at least 1,600 carriers
+   cold_start      measured rate of correct first frames >= 99 % over at
+                   least 2,800 first frames
+   ==============  ===========================================================
+
+The performance document (Running the Campaign) gives the reasons for the
+bars. Each verdict was seen to fail on the bad inputs below, planted in a
+passing summary by ``test_campaign_verdicts.py`` (model-test). Each bad input
+fails its own target and no other, except the missing frames, which also
+leave the code words uncounted.
+
+.. table:: Table 25. Bad inputs that failed the campaign verdicts
+
+   ==============  ===========================================================
+   Target          Bad input
+   ==============  ===========================================================
+   modcod          9,979 of 10,080 correct (98.998 %, one frame short),
+                   9,999 frames all correct, frames at -9 dB, no frames
+   code_words      code word 34 never drawn, 3 frames of code word 35,
+                   NUM_CODEWORDS 32, no code word counts
+   false_lock      40 locks in 32,744 windows, no lock in 2,000 windows
+                   (bound 1.5e-3), no noise-only part
+   payload_lock    6 locks in 5,543 windows, no payload windows, the high
+                   point at +15 dB
+   reacquisition   one carrier at 50.1 ms, 1,599 carriers, no clock returns
+   cold_start      2,771 of 2,800 first frames (98.96 %), 2,799 first frames
+                   all correct, no cold starts
+   ==============  ===========================================================
+
+The same file checks that 9,900 correct of 10,000 meets the MODCOD target
+although its lower bound is 98.8 %. The header test's default of 35 code
+words is checked in ``test_header.py``, which failed with the model's
+NUM_CODEWORDS default set to 32 in a copy of the model.

@@ -38,8 +38,8 @@ REACQUISITION_LIMIT = 0.050
 # A first frame is scored like any other, so the MODCOD bar applies to it.
 COLD_TARGET = MODCOD_TARGET
 
-# Smallest groups that are judged, the sizes of the default plan
-COLD_FRAMES = 2_000
+# Smallest groups that are judged, as the default plan makes them
+COLD_FRAMES = 2_800
 REACQUISITION_CARRIERS = 1_600
 
 

@@ -77,7 +77,7 @@ def codes_not_counted(summary):
 
 
 def false_lock(summary):
-    summary["noise"] = {"windows": 32_744, "false_locks": 1, "upper_95": score.binomial_upper(40, 32_744)}
+    summary["noise"] = {"windows": 32_744, "false_locks": 40, "upper_95": score.binomial_upper(40, 32_744)}
 
 
 def few_noise_windows(summary):
@@ -120,7 +120,7 @@ def cold_misses(summary):
 
 
 def few_cold_starts(summary):
-    summary["cold"]["first"] = group(1_999, 1_999)
+    summary["cold"]["first"] = group(2_799, 2_799)
 
 
 def no_cold_starts(summary):
