@@ -55,13 +55,14 @@ by less than -140 dB of the signal and runs about 15 times faster.
    Item                           Value
    =============================  ==============================================
    Es/N0                          -10 dB on every carrier
-   MODCOD                         uniform over the 32 entries, new draw per frame
+   MODCOD                         uniform over the 35 entries, new draw per frame
    Carrier frequency error        uniform over +-0.2 % of the symbol rate
    Symbol timing                  uniform over +-0.5 symbol
    Symbol clock offset            uniform over +-5 ppm
    Carrier phase                  uniform
-   Payload                        random symbols of the MODCOD's modulation,
-                                  without pilots
+   Payload                        random symbols of the MODCOD's modulation
+                                  (32APSK for entries 32 to 34), pilot blocks
+                                  of +1 where the MODCOD has them
    ADC level                      12 dB below full scale, rms per rail
    =============================  ==============================================
 
@@ -77,39 +78,45 @@ Clopper-Pearson bounds at 95 %.
 Results
 =======
 
-The campaign ran at the defaults of Table 1, with the SOF threshold applied
-as ``rnd(A^2 * eta, 20)``, and gave the counts below.
+The campaign ran at the defaults of Table 1 with the 35-entry table, and gave
+the counts below (run 12, ``runs/model-perf/12-modcod-35.md``, model of
+69b00d5). Each target's verdict is computed by the campaign (Section 10).
 
 .. table:: Table 3. Acquisition targets
 
-   ====================================  ==============  ===================  ===========
-   Figure                                Result          Count                95 % bound
-   ====================================  ==============  ===================  ===========
-   Correct MODCOD decisions, -10 dB      99.95 %         10,075 of 10,080     >= 99.90 %
-   Same, 5 Msym/s                        99.95 %         8,060 of 8,064       >= 99.89 %
-   Same, 2.5 Msym/s                      100 %           1,008 of 1,008       >= 99.70 %
-   Same, 1.25 Msym/s                     99.90 %         1,007 of 1,008       >= 99.53 %
-   False locks per noise-only window     0               0 of 32,744          <= 9.2e-5
-   Locks per payload window, +20 dB      0               0 of 5,543           <= 5.4e-4
-   True position among the candidates    100 %           2,800 of 2,800       >= 99.89 %
-   Cold-start first frame correct        99.89 %         2,797 of 2,800       >= 99.72 %
-   Carriers reacquired within 50 ms      100 %           1,600 of 1,600       >= 99.81 %
+   ====================================  ==============  ===================  ===========  =======
+   Figure                                Result          Count                95 % bound   Verdict
+   ====================================  ==============  ===================  ===========  =======
+   Correct MODCOD decisions, -10 dB      99.94 %         10,074 of 10,080     >= 99.88 %   met
+   Same, 5 Msym/s                        99.94 %         8,059 of 8,064       >= 99.87 %
+   Same, 2.5 Msym/s                      99.90 %         1,007 of 1,008       >= 99.53 %
+   Same, 1.25 Msym/s                     100 %           1,008 of 1,008       >= 99.70 %
+   Same, 32APSK (entries 32 to 34)       99.88 %         841 of 842           >= 99.44 %
+   False locks per noise-only window     0               0 of 32,744          <= 9.2e-5    met
+   Locks per payload window, +20 dB      0               0 of 5,155           <= 5.8e-4    met
+   True position among the candidates    99.96 %         2,799 of 2,800       >= 99.83 %
+   Cold-start first frame correct        99.86 %         2,796 of 2,800       >= 99.67 %   met
+   Carriers reacquired within 50 ms      100 %           1,600 of 1,600       >= 99.81 %   met
    False candidates on noise, 5 Msym/s   0.30 per ms     105,200 carrier-ms
-   ====================================  ==============  ===================  ===========
+   ====================================  ==============  ===================  ===========  =======
 
 The frame counts include the first frame of every stream (588 cold starts).
-The candidate figure is the rate of SOF peaks at the threshold on one
-carrier, and Section 6 gives the limit that it must meet.
+Every one of the 35 code words was drawn at -10 dB, from 236 to 324 frames
+each. The candidate figure is the rate of SOF peaks at the threshold on one
+carrier, and Section 6 gives the limit that it must meet. With 32 entries
+(run 11, model of 4e58d31) the same campaign decided 10,075 of 10,080 frames
+and 2,797 of 2,800 first frames correctly.
 
-The eight failures among all 12,880 scored headers have two causes. Four
-were second locks of an SOF sidelobe window one segment (32 symbols) from
-the header, whose SOF metric was 0.26 to 0.31 of the header's, so the
-overlap rule kept it. Four headers fell below HDR_THRESHOLD (19,834 to
-21,196), one of them at 1.25 Msym/s with a frequency residual of 6.3 bin
-spacings. One of these has an SOF level of 1,028, which opened no window
-under the earlier arithmetic and now opens one whose metric is 20,056. No
-window at a header chose a wrong code word, and the smallest margin of the
-true code word over the best wrong one was 1,926.
+The ten failures among the 12,880 scored headers (the frames and the first
+frames of the cold starts) have two causes. Nine were second locks. The six
+among the frames came from SOF sidelobe windows one to four segments (32 to
+128 symbols) from the header, whose SOF level was 0.25 to 0.35 of the
+header's, so the overlap rule kept them, and whose metric passed
+HDR_THRESHOLD by at most 7 %. The campaign keeps no window records of the
+cold starts, so the position of their three second locks was not seen. One
+cold start found an SOF level of 973 at its header, so no window opened. No
+header was rejected, no window at a header chose a wrong code word, and the
+smallest margin of the true code word over the best wrong one was 3,268.
 
 SOF Threshold
 =============
@@ -242,9 +249,10 @@ hold time grows. A higher noise floor within the ADC band does not change r,
 because the SOF metric is normalized by the input power.
 
 The runs confirm the model. On noise, four buffers were busy 0.09 % of the
-time and five never. In the -10 dB streams, five were busy 0.02 % of the
-time and six never, 51 of 10,080 headers met the doubled threshold, and no
-header was lost to the pool.
+time and five never. In the -10 dB streams of run 12, five were busy 0.04 %
+of the time and six never, and every header had a window at its true
+position, so none was lost to the pool. An earlier run counted 51 of 10,080
+headers that met the doubled threshold, and that count was not repeated.
 
 Reacquisition
 =============
@@ -260,23 +268,24 @@ the effect count of its first correct lock, the window's last sample plus
    ==========================  =======  =======  =======  =======
    Carriers                    Median   90 %     99 %     Largest
    ==========================  =======  =======  =======  =======
-   Each of 1,600               6.2 ms   10.5 ms  16.8 ms  17.1 ms
-   Slowest of 4, 400 events    9.6 ms   16.2 ms  17.0 ms  17.1 ms
+   Each of 1,600               6.0 ms   10.3 ms  16.8 ms  17.1 ms
+   Slowest of 4, 400 events    9.3 ms   16.0 ms  17.0 ms  17.1 ms
    ==========================  =======  =======  =======  =======
 
 A carrier that misses a header waits at most one longest frame (13.9 ms) for
 the next, so the first attempt ends by 17.1 ms and the third by 44.9 ms. The
-50 ms bound fails only after three missed headers in a row, about 2e-10 at
-the measured header loss of 6e-4 (8 of 12,880).
+50 ms bound fails only after three missed headers in a row, about 5e-10 at
+the measured header loss of 8e-4 (10 of 12,880, run 12).
 
 Above the Lowest Operating Point
 ================================
 
-The highest operating point is Es/N0 = +20 dB, 7 dB above what 16APSK 8/9
-frames need. The campaign runs 2,400 frames there with the rates and
-MODCODs of the -10 dB frames, and every window that is not within one
-symbol of a header counts as a payload window. That includes the SOF
-sidelobe windows of headers and the windows at the end of a carrier, where
+The highest operating point is Es/N0 = +20 dB, 6.4 dB above what 32APSK 5/6
+frames, the highest entry of the table, need. The campaign runs 2,400 frames
+there with the rates and MODCODs of the -10 dB frames, and every window that
+is not within one symbol of a header counts as a payload window. That
+includes the SOF sidelobe windows of headers and the windows at the end of a
+carrier, where
 the generated stream stops 96 symbols after the last frame. The bar is the
 one for noise windows: a 95 % upper bound under one lock per 1,000 windows.
 
@@ -288,7 +297,9 @@ chance. Payload in pi/2-BPSK at high Es/N0 lies on a line once the pi/2
 rotation is removed, and the SOF search's coarse frequency (from the
 differential product, which any pi/2-BPSK signal yields) aligns the bins
 with it. Its metric then has half the degrees of freedom of noise and a
-heavier tail. QPSK, 8PSK and 16APSK payload stayed below 17,300.
+heavier tail. QPSK, 8PSK and 16APSK payload stayed below 17,300. 32APSK
+payload was not part of those trace runs, and in run 12 no payload window
+locked.
 
 .. table:: Table 9. Payload windows and locks at +20 dB, 2,400 frames
 
@@ -329,10 +340,30 @@ Running the Campaign
 
 ``make model-perf`` runs the campaign from ``model/`` on eight processes and
 exits with an error when a target is missed, the payload lock bar at +20 dB
-included. It takes about 36 min on a loaded 15-core machine (17,000 CPU-s),
-of which the +20 dB frames take about 800 CPU-s. ``--smoke`` runs checks of
-the harness itself and a short run at the register defaults in under a
-minute.
+included. The campaign computes each verdict from its own counts (Test Plan,
+Acquisition campaign verdicts). A target whose part did not run, ran at
+another Es/N0 or holds fewer trials than its bar needs counts as missed.
+Run 12 took 54 min on six processes of a loaded 15-core machine (19,500
+CPU-s). ``--smoke`` runs checks of the harness itself and a short run at the
+register defaults in under a minute, and ``--rescore`` judges a finished run
+again from its ``summary.json`` and ``records.json``.
+
+The requirements ask the model to show at least 99 % correct MODCOD
+decisions over 10,000 frames. That names a sample and a share of it to
+reach, so the verdict takes the measured rate of a run of at least 10,000
+frames, and the 95 % lower bound is printed beside it. Judged on the lower
+bound, 10,080 frames would need 9,996 correct (99.17 %) instead of 9,980, a
+stricter bar than the one written. The lock bars name no sample, so they are
+judged on the 95 % upper bound, which needs at least 2,995 windows when none
+locks.
+
+No document gives a figure of its own for the first frame after a cold
+start. Every frame of a stream is scored, the first one included (Section 2),
+and the MODCOD bar holds for all of them, so the first frames of the
+cold-start streams are judged against 99 % on their own, by the measured
+rate, over at least the 2,800 first frames of the default plan. Every
+carrier must be reacquired within 50 ms, so a single carrier over it is a
+miss, with at least the 1,600 carriers of the default plan.
 
 Phase-Tracking Loop
 ===================
@@ -448,6 +479,19 @@ came from one carrier, in the frame after an acquisition whose frequency
 error was large. The hang-up run shows that the feed-forward start removes
 the hang-up at pi: the 7 headers still off at symbol 1,023 started far off
 by noise.
+
+Tables 11 to 13 come from run 10, at 32 entries. Run 12 repeated the loop
+runs with MODCODs drawn from 35 entries, which gives other frames on the same
+carriers. At +15 and +20 dB its steady-state figures, worst frames included,
+stayed within 0.7 degrees of Table 11 and its first-frame figures within 3.5
+degrees, without a slip. At -10 dB one plain carrier
+of 24 (frequency error -0.168 % of the symbol rate, no frame of the new
+entries) lost the phase in every frame, at 98 to 123 degrees RMS with all 39
+tracking slips, which raised the steady-state error of plain frames to 32.4
+degrees. The other plain carriers gave 7.1 degrees. The model of release 1.0
+gives the same result on those frames, so this is a weakness of the loop at
+-10 dB that the earlier draw did not meet. Its cause has not been analysed
+(``runs/model-perf/12-modcod-35.md``).
 
 The shifts are fixed, so every loop gain scales with the detector gain,
 3.3 times from -10 dB to +15 dB, 1 % more from +15 to +20 dB, and 2 times

@@ -1575,6 +1575,8 @@ leave the code words uncounted.
    ==============  ===========================================================
 
 The same file checks that 9,900 correct of 10,000 meets the MODCOD target
-although its lower bound is 98.8 %. The header test's default of 35 code
+although its lower bound is 98.8 %. A short campaign of 96 frames per part,
+every frame correct, missed every target except the code words for too few
+trials and exited with an error (``runs/model-perf/12-modcod-35.md``). The header test's default of 35 code
 words is checked in ``test_header.py``, which failed with the model's
 NUM_CODEWORDS default set to 32 in a copy of the model.

@@ -130,7 +130,7 @@ No target of release 1.0 is open.
 | Link reset and cut packet order | after a link reset, waiting words leave before a symbol packet that the reset cut; the interface document states this order, each carrier's packets stay in order and nothing is lost |
 | Side-peak locks at -10 dB | 2 extra locks in 10,080 frames in the campaign: an SOF side peak one segment from the header survives the overlap rule's quarter test |
 | Block RAM read-write collisions | the header test's tables and the channelizer's filter lines have no read-during-write guarantee and rest on simulation assertions that such a read is never used. The symbol path's lock store now forwards a write to a read of the same entry in the same cycle; the unit case sym_collide reaches that case (4 claimed collisions) with 12,000 false locks in one frame, about 3,000 times the header test's highest lock rate, and no image run reaches it. At that rate the unit bench also showed an assertion that a sample left the delay while the previous one waited at the head (with the default ready_max of 200), and up to 39 locks reaching a carrier during one estimate against the 8 that its 4-bit claim and head counts resolve; both are outside the specification's lock rate and were not analysed further |
-| Acquisition campaign verdicts | the campaign has no pass or fail verdict for cold start, whose figure was read by hand, and its MODCOD verdict tests the measured rate, not its lower bound. With the new threshold arithmetic the candidate rate at +20 dB fell from 14.8 to 12.7 per ms, which is not explained; the SOF levels of two +20 dB streams rule out the levels themselves |
+| Acquisition campaign verdicts | the campaign judges every target in code, the cold-start first frames against the MODCOD bar of 99 %, which no document states for them separately. The MODCOD and cold-start verdicts test the measured rate, and the 95 % lower bound is printed beside it. With the new threshold arithmetic the candidate rate at +20 dB fell from 14.8 to 12.7 per ms, which is not explained; the SOF levels of two +20 dB streams rule out the levels themselves |
 | Full-length runs, what they leave out | the four-carrier rate run is at 3 dB, not -10 dB; the mixed run enables capture 4,594 samples after count 0, because the testbench waits for the SDRAM's initialisation; the SDRAM lap replays 90 pages around the seam and the wrap and reads 12 captured words per run through the host port; its bandwidth counts data words at the pins, not ACTIVE, PRECHARGE or refresh cycles, and refresh is checked by its largest interval and by the run's average, not in every 64 ms window; link occupancy is reported, and checked against a floor only in the rate run (`runs/full-length/`) |
 | Header test out-of-context margin | seed 1 meets 107 MHz by 6.0 MHz at 1c6cc93, with its worst paths in the planner's pick and assign logic |
 | Floorplan after a netlist change | the floorplan resolves a renamed block RAM or multiplier by instance and rank (2 of 274 at 1c6cc93), so only a change of a unit's count needs `make floorplan` (about 75 minutes). Two renamed blocks of one instance can swap sites; the timing effect of such a swap is not measured |
