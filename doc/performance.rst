@@ -488,9 +488,9 @@ degrees, without a slip. At -10 dB one plain carrier
 of 24 (frequency error -0.168 % of the symbol rate, no frame of the new
 entries) lost the phase in every frame, at 98 to 123 degrees RMS with all 39
 tracking slips, which raised the steady-state error of plain frames to 32.4
-degrees. The other plain carriers gave 7.1 degrees. The model of release 1.0
-gives the same result on those frames, so this is a weakness of the loop at
--10 dB that the earlier draw did not meet. Its cause has not been analysed
+degrees. The other plain carriers gave 7.1 degrees. The 32-entry model of
+d08016d gives the same result on those frames, so this is a weakness of the
+loop at -10 dB that the earlier draw did not meet. Its cause has not been analysed
 (``runs/model-perf/12-modcod-35.md``).
 
 The shifts are fixed, so every loop gain scales with the detector gain,
