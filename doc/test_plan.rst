@@ -1815,7 +1815,7 @@ its own run. A target whose part of the campaign is missing, ran at another
 Es/N0 or holds fewer trials than its bar needs counts as missed.
 ``--rescore`` computes the verdicts again from the files of a finished run.
 
-.. table:: Table 24. Verdicts of the acquisition campaign
+.. table:: Table 27. Verdicts of the acquisition campaign
 
    ==============  ===========================================================
    Target          Bar
@@ -1838,7 +1838,7 @@ passing summary by ``test_campaign_verdicts.py`` (model-test). Each bad input
 fails its own target and no other, except the missing frames, which also
 leave the code words uncounted.
 
-.. table:: Table 25. Bad inputs that failed the campaign verdicts
+.. table:: Table 28. Bad inputs that failed the campaign verdicts
 
    ==============  ===========================================================
    Target          Bad input
