@@ -76,7 +76,10 @@ def test_pilot_layout_matches_frozen_lengths():
         if blocks:
             last = signal.pilot_start(blocks - 1) + params.PILOT_SYMBOLS
             assert last <= length and not mask[:2500].any() and mask[2500:2536].all()
-    assert [signal.pilot_blocks(code) for code in (4, 6, 0, 18, 32)] == [10, 10, 2, 3, 0]
+    assert [signal.pilot_blocks(code) for code in (4, 6, 0, 18, 32, 33)] == [10, 10, 2, 3, 2, 0]
+
+    # Code word 35 lies past the table and takes the last entry's layout
+    assert signal.frame_lengths()[35] == 5192 and signal.pilot_blocks(35) == 2
 
 
 def test_generator_inserts_pilots():

@@ -490,7 +490,8 @@
     hold_pll(PLL_A_KHZ, 1'b1);
     lock_time        = $realtime + 75.0 * REF_PERIOD;
     pll_a_release_at = lock_time - REF_PERIOD + 1000.0;
-    target           = 33 + index % 3;
+    // Targets differ from the default, so a dropped write never reads back as executed.
+    target           = 32 + index % 3;
     spi_start_at     = lock_time + offset - SPI_LEAD - (write ? 47.0 : 15.0) * 2.0 * SPI_HALF;
     if (write)
       write_bytes(tx, REG_NUM_CODEWORDS, target, 6);
