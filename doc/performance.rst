@@ -65,6 +65,10 @@ by less than -140 dB of the signal and runs about 15 times faster.
    ADC level                      12 dB below full scale, rms per rail
    =============================  ==============================================
 
+The runs quoted here drew from the 32 entries of release 1.0 and tested
+K = 32 code words. The 35-entry table at its default of K = 35 has not been
+run through them.
+
 A frame is decided correctly when exactly one lock falls nearest to its
 header, and that lock names the header's code word and a first symbol
 within one symbol period of the true one. A header without a lock, a lock
