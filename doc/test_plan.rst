@@ -123,7 +123,8 @@ start of a short vector share the edge-fault case.
                                    two decoys each, words within 1 ms
    latency       top_latency       a 1.25 Msym/s carrier behind three loaded             R1, R12
                                    5 Msym/s carriers at K = 32, measured at the pins
-   latency-k35   top_latency_k35   the same at K = 35                                    R1
+   latency-k35   top_latency_k35   the same at K = 35, which is the reset default of     R1
+                                   the 35-entry table, written explicitly
    low-snr       top_low_snr       four carriers at -10 dB                               Specification
    high-snr      top_high_snr      four carriers at +10 dB with S = 32, one word per     R16
                                    header although side peaks pass the threshold
@@ -202,23 +203,46 @@ before the 1.25 Msym/s header ends at count 66,079, so at that count all 18
 buffers of the fast carriers hold complete windows. The first three decoys
 of each carrier complete 110 us earlier, which the three filling slots
 force, and one of them has been decided by then. Fifteen complete windows
-are therefore queued ahead of the slow one at K = 35 (``slow_header_load``
-in ``meta.json``, by the model's lane schedule estimate). The six buffers of
-the slow carrier hold only its header, because its own decoys would complete
-at least 410 us earlier and be decided before it.
+were therefore queued ahead of the slow one at K = 35 in the case of
+release 1.0 (``slow_header_load`` in ``meta.json``, by the model's lane
+schedule estimate). The six buffers of the slow carrier hold only its
+header, because its own decoys would complete at least 410 us earlier and
+be decided before it.
 
-The table below gives the worst latency at the pins.
+The case regenerated for the 35-entry table sends the slow carrier a
+32APSK 5/6 frame with pilots, which changes the ADC stream. Carrier 1's
+last decoy then opens no window, and two of its six complete windows are
+decided by count 66,079. All 18 buffers of the fast carriers still hold
+complete windows, but 14 are queued ahead of the slow one. The bound for
+every buffer complete is 793 us (Specification, Header test, Load).
+
+The table below gives the worst latency at the pins at K = 35, from make tb
+at f2fe83d. Release 1.0 measured 162 us in the full-load run and 502.0 us
+in the queue-load run, with 15 windows queued ahead of the slow one.
 
 .. table:: Table 2. Latency under the header load
 
    ===========  ====================================================  ============
    Run          Load when the slow header ends                        Worst
    ===========  ====================================================  ============
-   full-load    16 of 24 buffers busy, 9 windows filling or queued    162 us
-   queue-load   19 of 24 buffers busy with complete windows, 15       502.0 us
+   coincide     headers of four carriers end within a few symbols,    162.7 us
+                each behind two decoys, 12 windows (bound 403 us)
+   full-load    16 of 24 buffers busy, 9 windows filling or queued    161.2 us
+                (model estimate 173 us)
+   queue-load   19 of 24 buffers busy with complete windows, 14       463.6 us
                 queued ahead of the slow window (model estimate
-                517 us)
+                478 us)
    ===========  ====================================================  ============
+
+The same run failed the clock-stop run at K = 35. Its LOCKS matched the
+model, but REJECTS read 1, 3, 2 and 0 against the model's 4, 5, 3 and 1.
+The counter check takes DECISIONS as settled when two reads about 10 us
+apart agree, which is shorter than the 2.5 passes (32.5 us) of one window
+at K = 35, so windows of the second epoch can still be queued when the
+counters are read. The run passed at K = 32 with the same image and case,
+and at K = 35 with a 1 ms wait before the counters are read, both in copies
+of the tree. The check stays as it is and the run is a listed miss until the
+settling interval exceeds a window's decision time.
 
 Symbol packets and the link
 ---------------------------
@@ -329,7 +353,9 @@ testbench sweeps the request's issue point from 150 ns before to 300 ns
 after PLL A's lock in 15 ns steps, for writes and for reads. Every trial
 must either execute and not be reported, or not execute and be reported.
 The sweep must contain both outcomes, which shows that it straddles the
-release. On the link side the first cycle after a clk_link reset is the
+release. The write trials set NUM_CODEWORDS to 32, 33 or 34 and never to its
+reset default of 35, because a dropped write of the default would read back
+as executed. On the link side the first cycle after a clk_link reset is the
 resent word, and on the SPI side it is the first SCLK edge after chip select
 falls.
 
@@ -886,6 +912,9 @@ fail.
    first symbol packet after a     new-epoch word count one high at the reset
    clk_dp reset                    (reset-dp)
    access after that packet        LINK_DROPS read one high (reset-dp)
+   write trial executed or         write target equal to the reset default of 35, two
+   reported, never both            trials read back as executed and reported dropped
+                                   (reset-dp)
    planted link errors             flips not stopped after N, 6 errors for 4
                                    (link-errors)
    ==============================  ======================================================
@@ -893,7 +922,8 @@ fail.
 The rows from the packet grid on were shown on the whole design, each with
 the bad input planted in a copy of the testbench, except the cut-first row,
 which fails on the unaltered RTL, and the PLL_LOSS row, planted in a copy of
-the RTL.
+the RTL. The write-trial row failed on the testbench whose targets were 33
+to 35, run against the image with the 35-word default.
 
 The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the

@@ -25,6 +25,7 @@ module tb_acq_spi_regs;
 
   logic                         link_test;
   logic [CARRIERS-1:0]          carrier_enable;
+  logic [CARRIERS-1:0]          carrier_enable_next;
   logic [CARRIERS-1:0][1:0]     carrier_rate;
   logic [CARRIERS-1:0][31:0]    carrier_ftw;
   logic [CARRIERS-1:0][15:0]    agc_target, agc_gain, sof_threshold;

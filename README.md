@@ -136,6 +136,7 @@ No target of release 1.0 is open.
 | Floorplan after a netlist change | the floorplan resolves a renamed block RAM or multiplier by instance and rank (2 of 274 at 1c6cc93), so only a change of a unit's count needs `make floorplan` (about 75 minutes). Two renamed blocks of one instance can swap sites; the timing effect of such a swap is not measured |
 | Area against the customer's estimates | 61,205 COMB cells (73.2 %), 59,042 FF (70.6 %), 182 DP16KD (87.5 %) and 92 MULT18X18D in run 17 (1c6cc93), against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The carrier searches and the header test are over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols |
 | Full-image routing time | with the committed floorplan of block RAM and multiplier sites every seed of runs 12 to 17 routed. In run 17 router1 took 4,414 to 4,827 s and the flow 5,709 to 6,369 s against the limit of 9,000 s (`runs/pnr/11-floorplan/record.md`, `runs/pnr/17-release-1.0/record.md`) |
+| Top-level clock-stop run at K = 35 | fails at f2fe83d: REJECTS 1, 3, 2 and 0 against the model's 4, 5, 3 and 1, LOCKS equal. The testbench reads the counters once two DECISIONS reads about 10 us apart agree, shorter than one window's 32.5 us at K = 35. It passed at K = 32 and with a 1 ms wait before the read, in copies of the tree (Test Plan, Load of the latency cases) |
 | Test benches that repeat code | the race unit bench and the threshold bench repeat the carrier-search bench's case loading and instantiation |
 
 #### Fixed for release 1.0
