@@ -1012,9 +1012,15 @@ module tb_top;
     logic [31:0] decided;
 
     // Windows still queued when the vector ends can be decided while the
-    // counters are read, so they are read until DECISIONS holds still.
+    // counters are read, so they are read only after DECISIONS has held
+    // still for 200 us, longer than one window's test at K = 36, and until
+    // it holds still across the reads.
     for (int attempt = 0; attempt < 8; attempt++) begin
+      spi_read(REG_DECISIONS, value, "at the end");
+      #(200.0e6);
       spi_read(REG_DECISIONS, settled, "at the end");
+      if (value != settled)
+        continue;
       decided = '0;
       for (int carrier = 0; carrier < 4; carrier++) begin
         spi_read(REG_CARRIER + 32'h10 * carrier + CARRIER_LOCKS, locks[carrier], "at the end");
@@ -1024,7 +1030,6 @@ module tb_top;
       spi_read(REG_DECISIONS, value, "at the end");
       if (value == settled)
         break;
-      #(200.0e6);
     end
     check(value == settled, "DECISIONS still changing at the end");
     check(value == decided, $sformatf("DECISIONS %0d, LOCKS and REJECTS add to %0d", value, decided));
