@@ -248,13 +248,13 @@ in the queue-load run, with 15 windows queued ahead of the slow one.
 
 The same run failed the clock-stop run at K = 35. Its LOCKS matched the
 model, but REJECTS read 1, 3, 2 and 0 against the model's 4, 5, 3 and 1.
-The counter check takes DECISIONS as settled when two reads about 10 us
-apart agree, which is shorter than the 2.5 passes (32.5 us) of one window
-at K = 35, so windows of the second epoch can still be queued when the
-counters are read. The run passed at K = 32 with the same image and case,
+The counter check took DECISIONS as settled when two reads about 10 us
+apart agreed, which is shorter than the 2.5 passes (32.5 us) of one window
+at K = 35, so windows of the second epoch could still be queued when the
+counters were read. The run passed at K = 32 with the same image and case,
 and at K = 35 with a 1 ms wait before the counters are read, both in copies
-of the tree. The check stays as it is and the run is a listed miss until the
-settling interval exceeds a window's decision time.
+of the tree. The check now reads the counters only after DECISIONS has held
+still for 200 us, and the clock-stop run passes at ec898e1 (294 checks).
 
 Symbol packets and the link
 ---------------------------

@@ -556,6 +556,23 @@ HEADER_SOUND = [(system.HDR_THRESHOLD, 12000), (system.DUMP_LOG2, 6)]
 HEADER_DEFAULT = []
 
 
+def queue_load_carriers():
+    """Three fast carriers whose buffers all hold complete windows when the slow header ends."""
+    length = signal.frame_lengths()[19]
+    carriers = []
+    for index in range(3):
+        second = 7200 + 2 * index
+        carriers.append(signal.Carrier(rate=0, centre=CENTRES[index], esn0_db=10.0, codes=[19, 31],
+                                       lead_symbols=second - length, timing=0.05 * index,
+                                       frequency_error=0.0005 * index, clock_ppm=1.0, phase=index,
+                                       decoys=[second - 552, second - 542, second - 532,
+                                               second - 20, second - 10]))
+    carriers.append(signal.Carrier(rate=2, centre=CENTRES[3], esn0_db=0.0, codes=[34],
+                                   lead_symbols=1030, timing=0.3, frequency_error=-0.001,
+                                   clock_ppm=-1.0))
+    return carriers
+
+
 def top_cases(out):
     # Four carriers at 5 Msym/s and 0 dB, three frames each
     carriers = []
@@ -683,18 +700,7 @@ def top_cases(out):
 
     # Every buffer of three fast carriers holds a complete window when the slow header ends
     count = 35
-    length = signal.frame_lengths()[19]
-    carriers = []
-    for index in range(3):
-        second = 7200 + 2 * index
-        carriers.append(signal.Carrier(rate=0, centre=CENTRES[index], esn0_db=10.0, codes=[19, 31],
-                                       lead_symbols=second - length, timing=0.05 * index,
-                                       frequency_error=0.0005 * index, clock_ppm=1.0, phase=index,
-                                       decoys=[second - 552, second - 542, second - 532,
-                                               second - 20, second - 10]))
-    carriers.append(signal.Carrier(rate=2, centre=CENTRES[3], esn0_db=0.0, codes=[34],
-                                   lead_symbols=1030, timing=0.3, frequency_error=-0.001,
-                                   clock_ppm=-1.0))
+    carriers = queue_load_carriers()
     top_case(out, "queue_load", carriers, 110000, 508, [1000, 1000, 1000, 1000],
              [(system.NUM_CODEWORDS, count)],
              "slow carrier's header ends while every buffer of the three fast carriers holds a "
@@ -1567,18 +1573,7 @@ def release_margin(results, truth, windows):
 def race_cases(out):
     # The queue-load construction at K = 36, the largest job count per window
     count = 36
-    length = signal.frame_lengths()[19]
-    carriers = []
-    for index in range(3):
-        second = 7200 + 2 * index
-        carriers.append(signal.Carrier(rate=0, centre=CENTRES[index], esn0_db=10.0, codes=[19, 31],
-                                       lead_symbols=second - length, timing=0.05 * index,
-                                       frequency_error=0.0005 * index, clock_ppm=1.0, phase=index,
-                                       decoys=[second - 552, second - 542, second - 532,
-                                               second - 20, second - 10]))
-    carriers.append(signal.Carrier(rate=2, centre=CENTRES[3], esn0_db=0.0, codes=[34],
-                                   lead_symbols=1030, timing=0.3, frequency_error=-0.001,
-                                   clock_ppm=-1.0))
+    carriers = queue_load_carriers()
     top_case(out, "race_margin", carriers, 110000, 508, [1000, 1000, 1000, 1000],
              [(system.NUM_CODEWORDS, count)],
              "queue-load construction at K = %d, 20 jobs per window: the slow carrier's header "
