@@ -255,7 +255,7 @@ TOP_OK   := $(foreach run,$(TOP_RUNS),$(call top_ok,$(run)))
 
 tb-build: $(TB_SIM)
 
-tb: $(TOP_OK) $(PLL_FAULT_OK)
+tb: $(TOP_OK)
 
 $(foreach run,$(TOP_RUNS),$(eval tb-$(run): $(call top_ok,$(run))))
 
@@ -314,6 +314,10 @@ PLL_FAULT_OK   := $(PLL_FAULT_DIR)/pll-fault.ok
 
 .PHONY: tb-pll-fault
 tb-pll-fault: $(PLL_FAULT_OK)
+
+# Set here, below the variable, because make expands a prerequisite list as
+# it reads the line.
+tb: $(PLL_FAULT_OK)
 
 $(PLL_FAULT_OK): $(call top_ok,pll-repeat)
 	@mkdir -p $(@D)
