@@ -110,3 +110,28 @@ Every high-water mark is the same as at ccad5b0. The header test's decision
 queue, the lock stores and carrier 0's symbol packet buffer reach theirs up
 to 0.1 us later, because the matched filter's input register delays each
 channel sample by one clk_dp cycle.
+
+## Release 1.1
+
+`make tb-full-rate` on the release 1.1 candidate ec898e1, as a stage of
+`make release` from a clean clone with an empty build folder, at the new
+NUM_CODEWORDS default of 35. The case and its frames (MODCODs 4 to 7) are
+those of release 1.0, so only the header test's load per window changed,
+from 16 to 20 jobs. The run took 585 s, the case written.
+
+    link at the pins from 1658.9 to 35629.4 us: 500.3 Mb/s (83.38 % of 600 Mb/s), peak 515.8 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 35629.4 us: writes 0.00 MB/s, reads 0.00 MB/s, together 0.00 MB/s, peak 0.00 MB/s over 1 ms, of 140 MB/s usable
+    symbol grid: 10616 packets on their frame's grid, 4 frames whose symbol 1024 leaves after the vector
+    SDRAM: 4569 refreshes, interval 7910.0 ns at most, lag 27.5 ns at most
+    worst decision latency 131.5 us
+    link load from 1658.9 to 35629.4 us: 83.38 % of the clk_link cycles, 10655 packets (40 decision words), 8001 of them back to back
+    22006 passed, 0 failed
+
+Every decision word and symbol packet was bit-exact, none was dropped, and
+the link carried the same 83.38 % of its 600 Mb/s. The worst decision
+latency rose from 105.9 us to 131.5 us with the 25 % more jobs per window,
+against the bound of 1 ms. Every buffer's high-water mark is that of
+release 1.0, and the decision queue and the lock stores reached theirs
+about 13 us later (decision queue 1 of 32 at 650.8 us instead of 638.1
+us). The peak link load over 100 us fell from 518.1 to 515.8 Mb/s. The count of checks rose from 21,997 to
+22,006 with the checks added to the testbench for this release.

@@ -125,3 +125,22 @@ simulation took 661 s, 733 s with the case written.
 The four times and the count of checks are those of ccad5b0, so the one
 clk_dp cycle that the matched filter's input register adds to each channel
 sample moves no decision across a sample.
+
+## Release 1.1
+
+`make tb-reacq-full` on the release 1.1 candidate ec898e1, as a stage of
+`make release` in its clean clone and build folder, at the new
+NUM_CODEWORDS default of 35, beside the whole image's synthesis, the SDRAM
+lap and the out-of-context runs. It took 827 s with the case written.
+
+    clock event stop: irq_n 0.943 us after its start, release 1008.5 us after the clock's return
+    carrier 0: first decision word of the new epoch 15.665 ms after the clock's return
+    carrier 1: first decision word of the new epoch 15.805 ms after the clock's return
+    carrier 2: first decision word of the new epoch 16.005 ms after the clock's return
+    carrier 3: first decision word of the new epoch 16.192 ms after the clock's return
+    2705 passed, 0 failed
+
+Every carrier locked its first whole header of the new epoch, 16.19 ms at
+worst after the clock's return, against the bound of 50 ms. Each first word
+leaves 13 us later than at 1c6cc93, the longer test of a window at 35 code
+words.
