@@ -21,11 +21,11 @@ in the README.
    ====  ============================================  ========  ============================================  ========================================  ==================================
    ID    Failing case                                  Severity  Fix                                           Test or run                               Status
    ====  ============================================  ========  ============================================  ========================================  ==================================
-   R1    A window filled from the SOF delay line       serious   Header samples already received are copied    Top-level latency, latency-k35,           Passes: worst 502 us at the pins
-         completed 512 symbols after its header, so a            from a 2,048-sample ring, the rest is         full-load and queue-load runs, measured   (queue-load, 19 of 24 buffers
-         1.25 Msym/s carrier behind 24 windows at K =            written live, and the queue is ordered by     at the pins; header-test unit drain of    holding complete windows, 15
-         35 was decided after 1,223 us.                          the header's last sample.                     24 windows.                               queued ahead of the slow one); 24
-                                                                                                                                                         windows drain in 769 us at K = 35.
+   R1    A window filled from the SOF delay line       serious   Header samples already received are copied    Top-level latency, latency-k35,           Passes: worst 463.6 us at the pins
+         completed 512 symbols after its header, so a            from a 2,048-sample ring, the rest is         full-load and queue-load runs, measured   at ec898e1 (queue-load, 19 of 24
+         1.25 Msym/s carrier behind 24 windows at K =            written live, and the queue is ordered by     at the pins; header-test unit drain of    buffers busy, 14 queued ahead of
+         35 was decided after 1,223 us.                          the header's last sample.                     24 windows.                               the slow one); 24 windows drain in
+                                                                                                                                                         769 us at K = 35.
    R2    Fifteen complex products per position need    serious   p(t) is formed once per position and stored,  Carrier-search unit cases at rate 0 with  Passes: bit-exact; 121 MHz against
          45 to 60 real multiplies in 8 cycles at 5               and the 15 stored products are summed under   samples 8 cycles apart, bit-exact; out-   107 MHz.
          Msym/s.                                                 the cover signs.                              of-context timing.
