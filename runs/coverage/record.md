@@ -203,3 +203,22 @@ channelizer (1), the AGC (1) and the window control (7). The window
 control rose from 89.7 to 90.6 % and the AGC from 89.7 to 90.0 %. The PLL
 interrupt on every fall adds no line point, and the register block stays
 at 90.0 % (36 of 40). Every other file has the figures of ccad5b0.
+
+## Release 1.1
+
+`make coverage` on the release 1.1 candidate ec898e1, as a stage of
+`make release` from a clean clone, the 33 runs of `make test` with line
+coverage, beside the whole image's place and route, the SDRAM lap, the
+netlist smoke build and the mixed full-length run. Every run passed, and
+the stage took 387 s.
+
+    RTL total: 874 of 942 line points, 92.8 %   (target 90 %)
+
+The files under 90 % are those of 1c6cc93 with the same figures: the
+channelizer (84.2 %), the header-test lane (81.6 %), the SDRAM presenter
+(79.5 %), the SOF correlator (37.5 %) and the symbol engine (85.7 %). The
+register block gained two line points, the next-value output of the
+carrier enables, and both are hit (38 of 42, 90.5 %). The RTL as a whole
+gained three line points and three hits. Which run first hits each point
+was not recorded, so the share of the three new runs (enable, pll-repeat,
+race-margin) is not known.
