@@ -128,3 +128,28 @@ of 11457.1 us), and the largest refresh lag is 4807.5 ns instead of
 4897.5 ns. Every other summary figure and every high-water level is that
 of ccad5b0, the decision queue's and carrier 0's packet buffer's reached
 0.1 us later.
+
+## Release 1.1
+
+`make tb-full-mixed` on the release 1.1 candidate ec898e1, as a stage of
+`make release` from a clean clone with an empty build folder, at the new
+NUM_CODEWORDS default of 35, 683 s. Every word and packet was bit-exact.
+The summary lines follow.
+
+    capture of carrier 0 enabled at sample 4594
+    link at the pins from 19328.8 to 51103.8 us: 344.0 Mb/s (57.34 % of 600 Mb/s), peak 354.6 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 51103.8 us: writes 39.81 MB/s, reads 0.00 MB/s, together 39.81 MB/s, peak 40.26 MB/s over 1 ms, of 140 MB/s usable
+    capture writes 40.016 MB/s from 244.2 to 51090.9 us, 1017344 words, 0.0 us of it with the ADC path held
+    capture segment from channel sample 1142, pages 0 to 1988
+    SDRAM: 6573 refreshes, interval 12970.0 ns at most, lag 4807.5 ns at most
+    worst decision latency 66.4 us
+    link load from 19328.8 to 51103.8 us: 57.34 % of the clk_link cycles, 6864 packets (38 decision words), 1887 of them back to back
+    10968 passed, 0 failed
+
+The worst decision latency rose from 55.9 us to 66.4 us with 20 jobs per
+window instead of 16, against the bound of 1 ms. The capture, its rate and
+its start, the link's load and the count of words and packets are those of
+1c6cc93. The SDRAM made 6,573 refreshes instead of 6,546 because the run
+lasted longer while the last windows were decided, and 1,887 packets went
+back to back instead of 1,895. The checks rose from 10,959 to 10,968 with
+those added to the testbench for this release.
