@@ -149,7 +149,8 @@ The summary lines follow.
 The worst decision latency rose from 55.9 us to 66.4 us with 20 jobs per
 window instead of 16, against the bound of 1 ms. The capture, its rate and
 its start, the link's load and the count of words and packets are those of
-1c6cc93. The SDRAM made 6,573 refreshes instead of 6,546 because the run
-lasted longer while the last windows were decided, and 1,887 packets went
+1c6cc93. The SDRAM made 6,573 refreshes instead of 6,546, 27 refreshes or
+about 210 us more, which matches the 200 us that the end-of-run counter
+check now waits for DECISIONS to hold still. 1,887 packets went
 back to back instead of 1,895. The checks rose from 10,959 to 10,968 with
 those added to the testbench for this release.
