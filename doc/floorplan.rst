@@ -32,6 +32,15 @@ edge, and the SDRAM and host pins on the top edge.
 
    Figure 1. Placement of run 17, seed 2
 
+The tables of this document are those of run 17. The netlist of the 35-entry
+table (ec898e1, synthesis key 944f7fe8f945aa78) adds the kept enable copies
+and changes the table constants, with the same block RAMs and multipliers
+on the same sites, two of them by rank. Its trial place and route (run 18)
+routed seed 3 only, at 84.08 MHz for clk_dp, with the worst path inside
+carrier 3's window control, and stopped seeds 2, 1 and 4 at the flow's limit
+of 9,000 s while router1 still had wires overused. The placement of each
+unit on seed 3 was not tabulated.
+
 The colours of Figure 1 are assigned by ``flow/placement_png.py`` as
 follows.
 
