@@ -110,7 +110,7 @@ generator whose cases regenerate byte for byte, documents and run records.
 
 | Target | State |
 |---|---|
-| Every clock and hold met on the committed seed and one other, crossings bounded, bitstream packed (`make pnr`) | not shown at ec898e1. The release run's `make pnr` was still routing when this README landed: at 20:26 UTC router1 had run about 4,950 s on every seed, and seed 3 stood at the same iteration and overuse counts as in the trial. The trial of the same netlist (run 18, identical flow key, and nextpnr repeats exactly for one netlist and seed) routed seed 3 in 8,752 s with every clock met (clk_dp 84.08 MHz, clk_sdram 120.76 MHz), no hold violation, all 16 crossings bounded, and its bitstream packed by hand; it stopped the committed seed 2 and seeds 1 and 4 at the flow's limit of 9,000 s with 11,301 to 20,682 wires still overused, on a machine with a load average of up to 27. Router1 needs more iterations on this netlist than in run 17; the cause was not isolated (`runs/pnr/18-release-1.1/record.md`) |
+| Every clock and hold met on the committed seed and one other, crossings bounded, bitstream packed (`make pnr`) | not shown at ec898e1. The release run's `make pnr` was still routing when this README landed: at 20:26 UTC router1 had run about 4,950 s on every seed, and seed 3 had finished with the trial's figures (clk_dp 84.08 MHz, clk_sdram 120.76 MHz, no hold violation, router1 5,308 s), as nextpnr repeats for one netlist and seed. The trial of the same netlist (run 18, identical flow key, and nextpnr repeats exactly for one netlist and seed) routed seed 3 in 8,752 s with every clock met (clk_dp 84.08 MHz, clk_sdram 120.76 MHz), no hold violation, all 16 crossings bounded, and its bitstream packed by hand; it stopped the committed seed 2 and seeds 1 and 4 at the flow's limit of 9,000 s with 11,301 to 20,682 wires still overused, on a machine with a load average of up to 27. Router1 needs more iterations on this netlist than in run 17; the cause was not isolated (`runs/pnr/18-release-1.1/record.md`) |
 | CI within 20 minutes | not shown for release 1.1: 1,402 s in the release run at ec898e1 (which also failed its check, below) and 1,499 s at 8b96345 (48 passed, 0 failed), both on a loaded machine; no idle measurement |
 | CI passes at the release commit | the release run's CI at ec898e1 gave 47 passed, 1 failed: stage tb-pll-fault, the planted R30 fault at the pins, was not run, because the `tb` target named it on a line above its variable's definition and make expands a prerequisite list as it reads it. Fixed at 8b96345 (Makefile only), whose CI passed with the fault caught (46 checks failed on it) |
 | SDRAM capture for more than one lap of 32 MB, then replay across the wrap and a seam, at 35 entries | not shown at ec898e1: the release run's SDRAM lap (about 2.5 hours) was still running when this README landed. Release 1.0's lap at 1c6cc93 passed (`runs/full-length/sdram.md`); the capture and replay RTL is unchanged since, and the short SDRAM runs of CI passed at ec898e1 |

@@ -15,7 +15,7 @@ finished then.
 | Check | Result | Time |
 |---|---|---|
 | CI (`.ci/run`, `make test`, empty HOME) | FAILED: 47 passed, 1 failed. Every stage that ran passed; stage tb-pll-fault did not run (see below). Synthesis 1,303 s | 1,402 s |
-| `make pnr`, four seeds | still routing at 20:26 UTC, when this record was written: router1 at about 4,950 s on every seed, seed 3 at the iteration and overuse counts of the trial (run 18, `runs/pnr/18-release-1.1/record.md`), where seed 3 met every clock and seeds 2, 1 and 4 were stopped at the 9,000 s limit | not finished |
+| `make pnr`, four seeds | still routing at 20:34 UTC on seeds 2, 1 and 4 (router1 about 5,400 s); seed 3 finished with the trial's figures, clk_dp 84.08 MHz, clk_sdram 120.76 MHz, no hold violation line, router1 5,308 s (run 18, `runs/pnr/18-release-1.1/record.md`), where seed 3 met every clock and seeds 2, 1 and 4 were stopped at the 9,000 s limit | not finished |
 | `make ooc`, eight units on two seeds | every unit meets its target on both seeds (`runs/ooc/record.md`) | 1,022 s |
 | `make coverage` | 92.8 % of the RTL's line points, 874 of 942, 33 runs (`runs/coverage/record.md`) | 387 s |
 | `make four-state` | 75 passed, 0 failed, no control output unknown after reset | 2,370 s |
