@@ -359,6 +359,7 @@ YOSYS_LIB  := $(shell yosys-config --datdir 2>/dev/null)/lattice
 # test's copy of each carrier's release.
 SYNTH_KEEP := w:core.rst_channelizer %ci1 w:core.rst_search %ci1 w:core.rst_header_test %ci1 \
               w:core.rst_symbol_path %ci1 w:core.header_test.g_lane*.rst_lane %ci1 \
+              w:core.header_test.decision.rst_counters %ci1 \
               w:core.carriers*.search.control.release_copy_* %ci1 w:core.restart_* %ci1 \
               w:core.enable_channelizer %ci1 w:core.enable_search %ci1 \
               w:core.header_test.g_lane*.lane_unit.stage_valid %ci1 \

@@ -277,6 +277,22 @@ checks this at every commit.
 Counters per carrier, LOCKS and REJECTS, are kept here and read by
 ``acq_regs``.
 
+Each lane sums the eight words' squared dumps of a pass in a ring of eight
+43-bit registers. The first dump of a pass (symbol ``2^dump_log2 - 1``) adds
+to zero in place of the ring, so the ring has no reset and a pass never sees
+what an earlier or an interrupted pass left. Every pass runs from symbol 0 to
+1,023, and the earlier design cleared the ring by reset and by pushing zeros
+after the last dump, so the ring entered every first dump at zero and the
+metrics are the same. The decision's counters (LOCKS, REJECTS and the
+sequence numbers) take their own registered reset copy, kept apart by the
+flow. The copy clears them one cycle after ``rst``, which changes no value
+after the first cycle of a reset, because they only count the flags
+``counted_lock`` and ``counted_reject`` that ``rst`` clears. A simulation
+assertion checks that the counters are zero in the cycle the copy adds. The
+two changes take 2,700 synchronous-reset sinks off the lanes' and the header
+test's reset nets, whose trees router1 kept re-routing (record of place and
+route run 19).
+
 Link
 ====
 

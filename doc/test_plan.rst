@@ -1019,6 +1019,14 @@ fail.
    register                        instead of its next value, the assertion in acq_core
                                    stopped the run at 31 us, when the configuration
                                    enabled the carriers (enable)
+   lane metrics after a reset in   the lanes' first dump added to the ring, which pushed
+   mid-pass                        zeros after the last dump and had no reset. The reset
+                                   scenario of the header-test unit bench failed on five
+                                   of its six cases, and passed on the case of one dump
+                                   per pass, where no dump precedes the last
+   decision counters at the        a one-cycle reset planted in the header-test unit
+   reset copy's extra cycle        bench once a decision had been counted, the assertion
+                                   in acq_hdr_decision stopped every case
    ==============================  ======================================================
 
 The rows from the packet grid on were shown on the whole design, each with
@@ -1027,7 +1035,11 @@ which fails on the unaltered RTL, and the PLL_LOSS row, planted in a copy of
 the RTL. The write-trial row failed on the testbench whose targets were 33
 to 35, run against the image with the 35-word default. The three enable rows
 were shown on the whole design in the enable run, with the bad input in a
-copy of the case, of the testbench and of the RTL in that order.
+copy of the case, of the testbench and of the RTL in that order. The last two
+rows were shown on the header-test unit bench, with the bad input in a copy
+of the RTL and of the testbench. The same RTL copy passed the reset-dp and
+reset-link runs, so these runs do not show a reset in mid-pass, and that case
+is checked by the unit bench alone.
 
 The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the

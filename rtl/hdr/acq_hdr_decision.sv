@@ -269,12 +269,9 @@ module acq_hdr_decision
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_valid      <= 1'b0;
-      counted_lock    <= 1'b0;
-      counted_reject  <= 1'b0;
-      sequence_number <= '0;
-      locks           <= '0;
-      rejects         <= '0;
+      word_valid     <= 1'b0;
+      counted_lock   <= 1'b0;
+      counted_reject <= 1'b0;
     end else begin
       if (fire && lock)
         word_valid <= 1'b1;
@@ -283,7 +280,24 @@ module acq_hdr_decision
 
       counted_lock   <= fire && lock;
       counted_reject <= fire && !lock;
+    end
+  end
 
+  // The counters take a registered copy of the reset, which the flow keeps
+  // apart, so that the header test's reset stays a small net. The copy
+  // clears them one cycle late, which changes no value after the first cycle
+  // of a reset, because they only count the flags that the reset clears.
+  logic rst_counters;
+
+  always_ff @(posedge clk)
+    rst_counters <= rst;
+
+  always_ff @(posedge clk) begin
+    if (rst_counters) begin
+      sequence_number <= '0;
+      locks           <= '0;
+      rejects         <= '0;
+    end else begin
       if (counted_lock) begin
         sequence_number[counted_carrier] <= sequence_number[counted_carrier] + 8'd1;
         locks[counted_carrier]           <= locks[counted_carrier] + 32'd1;
@@ -292,5 +306,12 @@ module acq_hdr_decision
         rejects[counted_carrier] <= rejects[counted_carrier] + 32'd1;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_counters && !rst)
+      assert (!counted_lock && !counted_reject && sequence_number == '0 && locks == '0 && rejects == '0)
+        else $error("counters changed in the cycle their reset copy adds");
+`endif
 
 endmodule

@@ -241,6 +241,7 @@ module acq_hdr_lane
 
   logic               dump;
   logic               dump_last;
+  logic               dump_first;
   logic signed [23:0] acc_i [8];
   logic signed [23:0] acc_q [8];
   logic signed [23:0] sum_i [8];
@@ -252,8 +253,9 @@ module acq_hdr_lane
   // accumulator flip-flops of the lane.
 
   always_ff @(posedge clk) begin
-    dump      <= stage_valid[8] && ((stage_symbol[8] & dump_mask) == dump_mask) && !rst;
-    dump_last <= stage_valid[8] && stage_end[8] && !rst;
+    dump       <= stage_valid[8] && ((stage_symbol[8] & dump_mask) == dump_mask) && !rst;
+    dump_last  <= stage_valid[8] && stage_end[8] && !rst;
+    dump_first <= stage_symbol[8] == dump_mask;
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_acc
@@ -311,6 +313,7 @@ module acq_hdr_lane
   logic               serial_run;
   logic [2:0]         serial_word;
   logic               serial_last;
+  logic               serial_first;
   logic [2:0]         serial_shift;
   logic [23:0]        serial_bias;
 
@@ -325,7 +328,8 @@ module acq_hdr_lane
     end else if (dump) begin
       serial_run  <= 1'b1;
       serial_word <= 3'd0;
-      serial_last <= dump_last;
+      serial_last  <= dump_last;
+      serial_first <= dump_first;
     end else if (serial_run) begin
       serial_word <= serial_word + 3'd1;
       if (serial_word == 3'd7)
@@ -335,6 +339,7 @@ module acq_hdr_lane
 
   logic               read_valid, round_valid, square_valid, total_valid;
   logic               read_last, round_last, square_last, total_last;
+  logic               read_first, round_first, square_first, total_first;
   logic [2:0]         read_word, round_word, square_word, total_word;
   logic [2:0]         read_shift;
   logic [23:0]        read_bias;
@@ -353,6 +358,7 @@ module acq_hdr_lane
   always_ff @(posedge clk) begin
     read_valid <= serial_run && !rst;
     read_last  <= serial_last;
+    read_first <= serial_first;
     read_word  <= serial_word;
     read_shift <= serial_shift;
     read_bias  <= serial_bias;
@@ -361,18 +367,21 @@ module acq_hdr_lane
 
     round_valid <= read_valid && !rst;
     round_last  <= read_last;
+    round_first <= read_first;
     round_word  <= read_word;
     round_i     <= 18'(biased_i >>> read_shift);
     round_q     <= 18'(biased_q >>> read_shift);
 
     square_valid <= round_valid && !rst;
     square_last  <= round_last;
+    square_first <= round_first;
     square_word  <= round_word;
     square_i     <= product_i;
     square_q     <= product_q;
 
     total_valid <= square_valid && !rst;
     total_last  <= square_last;
+    total_first <= square_first;
     total_word  <= square_word;
     total       <= square_i + square_q;
   end
@@ -382,25 +391,25 @@ module acq_hdr_lane
   // --------------------------------------------------------------------------
 
   // Word k of the job is at the head of the ring when its square arrives. The
-  // job's last dump pushes zeros, so the next job starts from a clear ring.
+  // job's first dump adds to zero instead of the ring, so the ring needs no
+  // reset and the lane's reset stays a small net.
 
   logic [METRIC_BITS-1:0] ring [8];
+  logic [METRIC_BITS-1:0] metric_base;
   logic [METRIC_BITS-1:0] metric_next;
   logic [METRIC_BITS-1:0] word_value;
   logic [METRIC_BITS-1:0] best_value;
 
-  assign metric_next = ring[0] + METRIC_BITS'(total);
+  assign metric_base = total_first ? '0 : ring[0];
+  assign metric_next = metric_base + METRIC_BITS'(total);
   assign word_metric = 48'(word_value);
   assign best_metric = 48'(best_value);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 0; k < 8; k++)
-        ring[k] <= '0;
-    end else if (total_valid) begin
+    if (total_valid) begin
       for (int k = 0; k < 7; k++)
         ring[k] <= ring[k+1];
-      ring[7] <= total_last ? '0 : metric_next;
+      ring[7] <= metric_next;
     end
 
     word_valid  <= total_valid && total_last && !rst;
@@ -440,7 +449,7 @@ module acq_hdr_lane
         else $error("symbol flags disagree with symbol %0d", stage_symbol[1]);
     end
     if (!rst && total_valid) begin
-      assert (metric_next >= ring[0])
+      assert (metric_next >= metric_base)
         else $error("word metric overflows %0d bits", METRIC_BITS);
     end
     if (!rst && dump && serial_run) begin
