@@ -39,6 +39,15 @@ VERILATOR   := verilator --timing --timescale 1ns/1ps
 SIM_FLAGS   := --binary --x-assign unique --x-initial unique --x-initial-edge -O2
 SIM_RUN     := +verilator+rand+reset+0 +verilator+quiet
 
+# Verilator's C++ goes through ccache where it is on PATH, with the cache in
+# the build folder. A fresh folder starts empty, and within it the runtime
+# library, which every testbench build compiles alike, and the unchanged files
+# of a planted-bug copy are compiled once.
+ifneq ($(shell command -v ccache 2>/dev/null),)
+export OBJCACHE   := ccache
+export CCACHE_DIR ?= $(abspath $(BUILD))/ccache
+endif
+
 # Fails unless flow/sources.f exists, lists only files that exist, lists
 # every file under rtl/ and defines the top level.
 define check_sources
@@ -446,9 +455,10 @@ MUTATION_INPUTS := Makefile tests/mutations.csv scripts/mutate.py
 MUTATION_KEY    := $(TB_KEY) $(SYNTH_KEY) $(PACK_KEY)
 
 # The RTL rows need no netlist, so they run beside synthesis at a lower
-# priority once their checks have passed. The constraint rows start with the
-# netlist, beside the unmutated packing, and the stage is stamped only after
-# that packing has passed too.
+# priority once their checks have passed. They also wait for the testbench
+# build, so that the build of each copy finds the unchanged files in ccache.
+# The constraint rows start with the netlist, beside the unmutated packing,
+# and the stage is stamped only after that packing has passed too.
 MUTATION_RTL_CHECKS        := $(foreach check,$(shell python3 scripts/mutate.py checks --kind rtl 2>/dev/null),$(call check_ok,$(check)))
 MUTATION_RTL_OK            := $(BUILD)/mutants/rtl.$(call digest,$(MUTATION_INPUTS),rtl $(MUTATION_KEY) $(MUTATION_RTL_CHECKS:$(BUILD)/%=%)).ok
 MUTATION_CONSTRAINT_CHECKS := $(foreach check,$(shell python3 scripts/mutate.py checks --kind constraint 2>/dev/null),$(call check_ok,$(check)))
@@ -459,7 +469,7 @@ mutation: $(MUTATION_OK)
 mutation-rtl: $(MUTATION_RTL_OK)
 mutation-constraint: $(MUTATION_CONSTRAINT_OK)
 
-$(MUTATION_RTL_OK): $(MUTATION_RTL_CHECKS)
+$(MUTATION_RTL_OK): $(MUTATION_RTL_CHECKS) | $(TB_SIM)
 	@test -f tests/mutations.csv || { echo "mutation: tests/mutations.csv is missing"; exit 1; }
 	@mkdir -p $(@D)
 	nice -n 10 python3 scripts/mutate.py run --kind rtl --table tests/mutations.csv --work $(abspath $(BUILD))/mutants --jobs 4
@@ -660,4 +670,5 @@ status:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/doc $(BUILD)/model $(BUILD)/unit $(BUILD)/tb $(BUILD)/synth $(BUILD)/pack $(BUILD)/mutants
+	rm -rf $(BUILD)/lint $(BUILD)/doc $(BUILD)/model $(BUILD)/unit $(BUILD)/tb $(BUILD)/synth $(BUILD)/pack $(BUILD)/mutants \
+	  $(BUILD)/ccache
