@@ -187,11 +187,13 @@ $(BUILD)/unit/%.ok:
 # Each run names its case under tests/cases and its plusargs. Every model
 # case runs whole, the latency cases included, and the variants reuse the
 # coinciding-header case, which is the shortest with every carrier busy. The
-# clock events near the start of the edge-fault case share that case.
-TOP_RUNS := smoke coincide latency latency-k35 low-snr high-snr tracking full-load drift stall spi-length reset-dp reset-link reset-spi link-test \
-            clock-stop clock-slow clock-fast reset-adc reacq \
-            sdram-replay sdram-seam sdram-page sdram-host sdram-resets \
-            short-frames link-load queue-load link-resets link-errors enable pll-repeat race-margin
+# clock events near the start of the edge-fault case share that case. The
+# runs are listed by their CPU time in CI, longest first, because make -j
+# starts them in this order. pll-repeat comes third because the planted-fault
+# stage waits for it and adds a build and a run.
+TOP_RUNS := tracking clock-slow pll-repeat high-snr clock-fast reset-dp short-frames sdram-seam reacq link-load enable \
+            link-resets sdram-resets queue-load smoke sdram-page clock-stop sdram-replay latency latency-k35 full-load \
+            reset-adc race-margin reset-link stall sdram-host reset-spi link-test spi-length link-errors drift coincide low-snr
 
 TOP_CASE_smoke        := top_smoke
 TOP_CASE_coincide     := top_coincide
