@@ -86,19 +86,21 @@ mask@DQM in the burst@full@dp_reset@sdram/acq_sdram_scheduler.sv@assign write_ma
 order@data in the burst cut@full@dp_reset@sdram/acq_sdram_scheduler.sv@WRITE_CAPTURE: write_data = word_odd ? sample_data[15:0] : sample_data[31:16];@WRITE_CAPTURE: write_data = word_odd ? sample_data[31:16] : sample_data[15:0];
 '
 
-run_mutants() {
-  echo "planted faults"
-  rm -f "$BUILD/mutants_failed"
-  index=0
-  printf '%s\n' "$MUTANTS" | while IFS='@' read -r name message size test file original replacement; do
-    [ -z "$name" ] && continue
-    [ -n "${FAULTS:-}" ] && ! echo " $FAULTS " | grep -q " $name " && continue
-    index=$((index + 1))
-    dir=$BUILD/mutant_$index
-    rm -rf "$dir"
-    mkdir -p "$dir"
-    cp -r "$ROOT/rtl" "$dir/rtl"
-    if ! python3 - "$dir/rtl/$file" "$original" "$replacement" <<'PYTHON'
+# Plants one fault, builds and runs its test, and prints one line
+run_mutant() {
+  index=$1
+  name=$2
+  message=$3
+  size=$4
+  test=$5
+  file=$6
+  original=$7
+  replacement=$8
+  dir=$BUILD/mutant_$index
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp -r "$ROOT/rtl" "$dir/rtl"
+  if ! python3 - "$dir/rtl/$file" "$original" "$replacement" <<'PYTHON'
 import sys
 path, original, replacement = sys.argv[1], sys.argv[2], sys.argv[3]
 original = original.replace("\\n", "\n").replace("\\&", "&")
@@ -108,27 +110,57 @@ if text.count(original) != 1:
     sys.exit("planted fault text found %d times in %s" % (text.count(original), path))
 open(path, "w").write(text.replace(original, replacement))
 PYTHON
-    then
-      echo "  fault $name could not be planted"
-      echo "$name" >> "$BUILD/mutants_failed"
-      continue
-    fi
-    pages=32768
-    [ "$size" = short ] && pages=8
-    if ! build "$dir/rtl" "$dir" $pages; then
-      echo "  fault $name: build failed, see $dir/build.log"
-      echo "$name" >> "$BUILD/mutants_failed"
-      continue
-    fi
-    run "$dir" "$test" > /dev/null
-    log=$dir/$test.log
-    if ! grep -q "^PASS" "$log" && grep -Eq "(ERROR|Error).*($message)" "$log"; then
-      echo "  fault $name in $file, run $test: caught, $(grep -Em 1 "(ERROR|Error).*($message)" "$log" | cut -c1-110)"
-    else
-      echo "  fault $name in $file, run $test: NOT caught"
-      echo "$name" >> "$BUILD/mutants_failed"
-    fi
-  done
+  then
+    echo "  fault $name could not be planted"
+    echo "$name" >> "$BUILD/mutants_failed"
+    return
+  fi
+  pages=32768
+  [ "$size" = short ] && pages=8
+  if ! build "$dir/rtl" "$dir" $pages; then
+    echo "  fault $name: build failed, see $dir/build.log"
+    echo "$name" >> "$BUILD/mutants_failed"
+    return
+  fi
+  run "$dir" "$test" > /dev/null
+  log=$dir/$test.log
+  if ! grep -q "^PASS" "$log" && grep -Eq "(ERROR|Error).*($message)" "$log"; then
+    echo "  fault $name in $file, run $test: caught, $(grep -Em 1 "(ERROR|Error).*($message)" "$log" | cut -c1-110)"
+  else
+    echo "  fault $name in $file, run $test: NOT caught"
+    echo "$name" >> "$BUILD/mutants_failed"
+  fi
+}
+
+# Four faults run at a time, since one after another they took most of this
+# unit's time. Their reports are printed in order.
+run_mutants() {
+  echo "planted faults"
+  rm -f "$BUILD/mutants_failed"
+  index=0
+  running=""
+  printf '%s\n' "$MUTANTS" | {
+    while IFS='@' read -r name message size test file original replacement; do
+      [ -z "$name" ] && continue
+      [ -n "${FAULTS:-}" ] && ! echo " $FAULTS " | grep -q " $name " && continue
+      index=$((index + 1))
+      run_mutant $index "$name" "$message" "$size" "$test" "$file" "$original" "$replacement" \
+        > "$BUILD/mutant_$index.report" 2>&1 &
+      running="$running $!"
+      set -- $running
+      if [ $# -ge 4 ]; then
+        wait "$1"
+        shift
+        running="$*"
+      fi
+    done
+    wait
+    number=1
+    while [ $number -le $index ]; do
+      cat "$BUILD/mutant_$number.report"
+      number=$((number + 1))
+    done
+  }
   if [ -s "$BUILD/mutants_failed" ]; then
     FAILED="$FAILED $(tr '\n' ' ' < "$BUILD/mutants_failed")"
   fi
