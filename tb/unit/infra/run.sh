@@ -210,15 +210,23 @@ PYTHON
 }
 
 # Four faults run at a time, each build on JOBS threads, to keep this unit
-# off the critical path of make test.
+# off the critical path of make test. A fault starts as soon as the oldest
+# one running ends, not when a group of four has ended.
 run_mutants() {
   echo "planted faults"
   printf '%s\n' "$MUTANTS" | grep -v '^$' > "$BUILD/mutants.txt"
   index=0
+  running=""
   while IFS='@' read -r name file original replacement; do
     index=$((index + 1))
     run_mutant "$index" "$name" "$file" "$original" "$replacement" > "$BUILD/mutant_$index.report" 2>&1 &
-    [ $((index % 4)) -eq 0 ] && wait
+    running="$running $!"
+    set -- $running
+    if [ $# -ge 4 ]; then
+      wait "$1"
+      shift
+      running="$*"
+    fi
   done < "$BUILD/mutants.txt"
   wait
   number=1
