@@ -97,6 +97,7 @@ run_test() {
     FAILED="$FAILED test"
     return
   fi
+  TEST_BUILD=$dir
   for corner in $CORNERS; do
     echo " corner $corner ns"
     if run "$dir" "$corner"; then
@@ -176,6 +177,12 @@ PYTHON
     key=$(printf '%s@%s@%s' "$file" "$original" "$replacement" | sha256sum | cut -c1-16)
     [ "$file" = "-" ] && key=none
     binary=$BUILD/build_$key
+    # A fault that plants nothing takes the binary of the test above, when
+    # this run has built it, since the build would be the same.
+    if [ "$key" = none ] && [ -n "${TEST_BUILD:-}" ] && [ ! -x "$binary/obj/sim" ]; then
+      mkdir -p "$binary/obj"
+      ln "$TEST_BUILD/obj/sim" "$binary/obj/sim"
+    fi
     if [ ! -x "$binary/obj/sim" ] && ! build "$dir/rtl" "$binary"; then
       echo "  build failed, see $binary/build.log"
       echo "fault_$index" >> "$BUILD/mutants_failed"
