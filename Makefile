@@ -42,10 +42,14 @@ SIM_RUN     := +verilator+rand+reset+0 +verilator+quiet
 # Verilator's C++ goes through ccache where it is on PATH, with the cache in
 # the build folder. A fresh folder starts empty, and within it the runtime
 # library, which every testbench build compiles alike, and the unchanged files
-# of a planted-bug copy are compiled once.
+# of a planted-bug copy are compiled once. A large model is compiled with a
+# precompiled header, which ccache reuses only with the sloppiness below. It
+# fails sources that use __TIME__ or define a macro ahead of that header, and
+# Verilator's output does neither.
 ifneq ($(shell command -v ccache 2>/dev/null),)
-export OBJCACHE   := ccache
-export CCACHE_DIR ?= $(abspath $(BUILD))/ccache
+export OBJCACHE          := ccache
+export CCACHE_DIR        ?= $(abspath $(BUILD))/ccache
+export CCACHE_SLOPPINESS := pch_defines,time_macros
 endif
 
 # Fails unless flow/sources.f exists, lists only files that exist, lists
