@@ -460,9 +460,9 @@ check_ok        = $(if $(filter pack,$(1)),$(PACK_DIR)/pack.ok,$(if $(filter uni
 MUTATION_INPUTS := Makefile tests/mutations.csv scripts/mutate.py
 MUTATION_KEY    := $(TB_KEY) $(SYNTH_KEY) $(PACK_KEY)
 
-# The RTL rows need no netlist, so they run beside synthesis at a lower
-# priority once their checks have passed. They also wait for the testbench
-# build, so that the build of each copy finds the unchanged files in ccache.
+# The RTL rows need no netlist, so they run beside synthesis once their
+# checks have passed. They also wait for the testbench build, so that the
+# build of each copy finds the unchanged files in ccache.
 # The constraint rows start with the netlist, beside the unmutated packing,
 # and the stage is stamped only after that packing has passed too.
 MUTATION_RTL_CHECKS        := $(foreach check,$(shell python3 scripts/mutate.py checks --kind rtl 2>/dev/null),$(call check_ok,$(check)))
@@ -478,7 +478,7 @@ mutation-constraint: $(MUTATION_CONSTRAINT_OK)
 $(MUTATION_RTL_OK): $(MUTATION_RTL_CHECKS) | $(TB_SIM)
 	@test -f tests/mutations.csv || { echo "mutation: tests/mutations.csv is missing"; exit 1; }
 	@mkdir -p $(@D)
-	nice -n 10 python3 scripts/mutate.py run --kind rtl --table tests/mutations.csv --work $(abspath $(BUILD))/mutants --jobs 4
+	python3 scripts/mutate.py run --kind rtl --table tests/mutations.csv --work $(abspath $(BUILD))/mutants --jobs 4
 	@touch $@
 
 $(MUTATION_CONSTRAINT_OK): $(SYNTH_JSON) $(filter-out $(PACK_DIR)/pack.ok,$(MUTATION_CONSTRAINT_CHECKS))
