@@ -42,14 +42,17 @@ SIM_RUN     := +verilator+rand+reset+0 +verilator+quiet
 # Verilator's C++ goes through ccache where it is on PATH, with the cache in
 # the build folder. A fresh folder starts empty, and within it the runtime
 # library, which every testbench build compiles alike, and the unchanged files
-# of a planted-bug copy are compiled once. A large model is compiled with a
-# precompiled header, which ccache reuses only with the sloppiness below. It
-# fails sources that use __TIME__ or define a macro ahead of that header, and
-# Verilator's output does neither.
+# of a planted-bug copy are compiled once. The sloppiness settings are needed
+# for hits. A large model is compiled with a precompiled header, which ccache
+# reuses only if told that no source uses __TIME__ or defines a macro ahead of
+# that header, as holds for Verilator's output. Python sets LC_CTYPE for the
+# programs that it starts, so without locale the copies that
+# scripts/mutate.py builds would never hit. The locale changes only the
+# language of compiler messages.
 ifneq ($(shell command -v ccache 2>/dev/null),)
 export OBJCACHE          := ccache
 export CCACHE_DIR        ?= $(abspath $(BUILD))/ccache
-export CCACHE_SLOPPINESS := pch_defines,time_macros
+export CCACHE_SLOPPINESS := pch_defines,time_macros,locale
 endif
 
 # Fails unless flow/sources.f exists, lists only files that exist, lists
