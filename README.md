@@ -19,7 +19,7 @@ and the RTL matches it bit for bit.
 bash .ci/run
 ```
 
-This is what CI runs. It checks the tools, installs pytest and numpy, and runs
+This is what CI runs. It checks the tools, installs pytest, numpy and ccache, and runs
 `make test`: Verilator lint of the whole RTL, the model's pytest suite, the unit
 testbenches (with their own planted faults), the self-checking top-level
 testbench (33 runs), the check of the hand-off documents against the LPF,
@@ -111,7 +111,7 @@ generator whose cases regenerate byte for byte, documents and run records.
 | Target | State |
 |---|---|
 | Every clock and hold met on the committed seed and one other, crossings bounded, bitstream packed (`make pnr`) | not shown at ec898e1. The release run's `make pnr` was still routing when this README landed: at 20:26 UTC router1 had run about 4,950 s on every seed, and seed 3 had finished with the trial's figures (clk_dp 84.08 MHz, clk_sdram 120.76 MHz, no hold violation, router1 5,308 s), as nextpnr repeats for one netlist and seed. The trial of the same netlist (run 18, identical flow key, and nextpnr repeats exactly for one netlist and seed) routed seed 3 in 8,752 s with every clock met (clk_dp 84.08 MHz, clk_sdram 120.76 MHz), no hold violation, all 16 crossings bounded, and its bitstream packed by hand; it stopped the committed seed 2 and seeds 1 and 4 at the flow's limit of 9,000 s with 11,301 to 20,682 wires still overused, on a machine with a load average of up to 27. Router1 needs more iterations on this netlist than in run 17; the cause was not isolated (`runs/pnr/18-release-1.1/record.md`) |
-| CI within 20 minutes | not shown for release 1.1: 1,402 s in the release run at ec898e1 (which also failed its check, below) and 1,499 s at 8b96345 (48 passed, 0 failed), both on a loaded machine; no idle measurement |
+| CI within 20 minutes | not shown for release 1.1: 1,402 s in the release run at ec898e1 (which also failed its check, below) and 1,499 s at 8b96345 (48 passed, 0 failed), both on a loaded machine; no idle measurement. After the release, CI took 492 s at 1ab7461 (48 passed, 0 failed) at a median load average of 11.2, against 828 s at 35e80f0 at 25.7 (`runs/ci-time/record.md`) |
 | CI passes at the release commit | the release run's CI at ec898e1 gave 47 passed, 1 failed: stage tb-pll-fault, the planted R30 fault at the pins, was not run, because the `tb` target named it on a line above its variable's definition and make expands a prerequisite list as it reads it. Fixed at 8b96345 (Makefile only), whose CI passed with the fault caught (46 checks failed on it) |
 | SDRAM capture for more than one lap of 32 MB, then replay across the wrap and a seam, at 35 entries | not shown at ec898e1: the release run's SDRAM lap (about 2.5 hours) was still running when this README landed. Release 1.0's lap at 1c6cc93 passed (`runs/full-length/sdram.md`); the capture and replay RTL is unchanged since, and the short SDRAM runs of CI passed at ec898e1 |
 | Smoke test on the synthesized netlist | not shown at ec898e1: the release run's netlist build was still running when this README landed (617 passed, 0 failed on the netlist of 1c6cc93) |
@@ -120,7 +120,7 @@ generator whose cases regenerate byte for byte, documents and run records.
 
 | Item | State and reason |
 |---|---|
-| CI time | CI (`.ci/run`) took 1,402 s on the candidate ec898e1 in the release run, beside the SDRAM lap and a four-seed trial place and route, and 1,499 s at 8b96345 beside the release run's synthesis, place and route, four-state build and SDRAM lap; both are above the 20-minute aim, and no idle machine was measured for release 1.1 (Open). Synthesis, the longest chain, took 1,303 and 1,421 s there against 859 s idle at release 1.0, and its first pass spends about a third of its time in yosys's memory_libmap and a fifth in opt_merge. Release 1.1 added three top-level runs and a second testbench build with the planted R30 fault (about 250 s on four threads beside synthesis) |
+| CI time | CI (`.ci/run`) took 1,402 s on the candidate ec898e1 in the release run, beside the SDRAM lap and a four-seed trial place and route, and 1,499 s at 8b96345 beside the release run's synthesis, place and route, four-state build and SDRAM lap; both are above the 20-minute aim, and no idle machine was measured for release 1.1 (Open). Synthesis, the longest chain, took 1,303 and 1,421 s there against 859 s idle at release 1.0, and its first pass spends about a third of its time in yosys's memory_libmap and a fifth in opt_merge. Since 1ab7461, Verilator's C++ goes through ccache, the planted-bug copies of the testbench build at normal priority and reuse the testbench's objects, and the replay unit runs four faults at a time. CI then took 492 s at a load of 11.2, of which synthesis and packing took 484 s, and every other chain ended by 326 s (Test Plan, Flow and CI). CI is now as long as synthesis, which these changes do not shorten |
 | Release race reached only in its unit bench | the verdict rule (Specification, Buffer release and prediction) is checked at every commit cycle from R - 3 to R + 1 by the race unit bench, for carrier 0 and one buffer, and a restart in R + 1 to R + 3 with the four prediction slots full by its restart passes. No top-level run can commit a decision near its release: with every register within the specification's ranges, the worst header-test load (24 windows of 20 jobs) commits at least about 16,400 clk_dp cycles before R (Test Plan, Release margin at the top level), and the whole-chip model counts no late window, so LATE_DECISIONS is 0 in every run and the top-level check that a word leaves exactly when its decision was not late never meets the boundary. The race-margin run measures the closest approach at the pins, R - 43,096 cycles at the queue load with K = 36, and fails below R - 16,000 or above R - 46,000. A restart in R and an orphan's verdict were checked by probe benches only, and the counter latencies of the specification by reading the RTL |
 | Tests of the repeated PLL loss and the DROPS gate | the restart passes write the four prediction slots into the window control's internals instead of filling them with real predictions, and both these passes and the unit bench's repeated-loss sweep reach internal signal names of the RTL. The top-level pll-repeat run checks irq_n at the pins for repeated losses of both PLLs, but it reads no RTL signal, so the cycle in which a PLL_LOSS clear next to a loss is executed is inferred from the outcome and from the planted fault, not read. Only its PLL B losses catch the R30 fault, because every PLL A loss resets clk_dp. Both fixes now have a planted fault in CI (review R35). The DROPS count for a restart in R + 3 is taken from the specification, and the model was not run on a restart case |
 | Enable run alignment | the enable run needs a clock without wander, jitter or stall and no other SPI traffic between its two writes, so that the testbench can time the enable write to land at count 76,000; it fails, not passes, if that does not hold. It reads the channelizer's enable copy and the sample count to check the landing, and does not check carrier 1's DROPS, MERGES, OVERLAPS and LOCKS_IGNORED against the model |
