@@ -39,6 +39,22 @@ VERILATOR   := verilator --timing --timescale 1ns/1ps
 SIM_FLAGS   := --binary --x-assign unique --x-initial unique --x-initial-edge -O2
 SIM_RUN     := +verilator+rand+reset+0 +verilator+quiet
 
+# Verilator's C++ goes through ccache where it is on PATH, with the cache in
+# the build folder. A fresh folder starts empty, and within it the runtime
+# library, which every testbench build compiles alike, and the unchanged files
+# of a planted-bug copy are compiled once. The sloppiness settings are needed
+# for hits. A large model is compiled with a precompiled header, which ccache
+# reuses only if told that no source uses __TIME__ or defines a macro ahead of
+# that header, as holds for Verilator's output. Python sets LC_CTYPE for the
+# programs that it starts, so without locale the copies that
+# scripts/mutate.py builds would never hit. The locale changes only the
+# language of compiler messages.
+ifneq ($(shell command -v ccache 2>/dev/null),)
+export OBJCACHE          := ccache
+export CCACHE_DIR        ?= $(abspath $(BUILD))/ccache
+export CCACHE_SLOPPINESS := pch_defines,time_macros,locale
+endif
+
 # Fails unless flow/sources.f exists, lists only files that exist, lists
 # every file under rtl/ and defines the top level.
 define check_sources
@@ -178,11 +194,13 @@ $(BUILD)/unit/%.ok:
 # Each run names its case under tests/cases and its plusargs. Every model
 # case runs whole, the latency cases included, and the variants reuse the
 # coinciding-header case, which is the shortest with every carrier busy. The
-# clock events near the start of the edge-fault case share that case.
-TOP_RUNS := smoke coincide latency latency-k35 low-snr high-snr tracking full-load drift stall spi-length reset-dp reset-link reset-spi link-test \
-            clock-stop clock-slow clock-fast reset-adc reacq \
-            sdram-replay sdram-seam sdram-page sdram-host sdram-resets \
-            short-frames link-load queue-load link-resets link-errors enable pll-repeat race-margin
+# clock events near the start of the edge-fault case share that case. The
+# runs are listed by their CPU time in CI, longest first, because make -j
+# starts them in this order. pll-repeat comes third because the planted-fault
+# stage waits for it and adds a build and a run.
+TOP_RUNS := tracking clock-slow pll-repeat high-snr clock-fast reset-dp short-frames sdram-seam reacq link-load enable \
+            link-resets sdram-resets queue-load smoke sdram-page clock-stop sdram-replay latency latency-k35 full-load \
+            reset-adc race-margin reset-link stall sdram-host reset-spi link-test spi-length link-errors drift coincide low-snr
 
 TOP_CASE_smoke        := top_smoke
 TOP_CASE_coincide     := top_coincide
@@ -446,10 +464,11 @@ check_ok        = $(if $(filter pack,$(1)),$(PACK_DIR)/pack.ok,$(if $(filter uni
 MUTATION_INPUTS := Makefile tests/mutations.csv scripts/mutate.py
 MUTATION_KEY    := $(TB_KEY) $(SYNTH_KEY) $(PACK_KEY)
 
-# The RTL rows need no netlist, so they run beside synthesis at a lower
-# priority once their checks have passed. The constraint rows start with the
-# netlist, beside the unmutated packing, and the stage is stamped only after
-# that packing has passed too.
+# The RTL rows need no netlist, so they run beside synthesis once their
+# checks have passed. They also wait for the testbench build, so that the
+# build of each copy finds the unchanged files in ccache.
+# The constraint rows start with the netlist, beside the unmutated packing,
+# and the stage is stamped only after that packing has passed too.
 MUTATION_RTL_CHECKS        := $(foreach check,$(shell python3 scripts/mutate.py checks --kind rtl 2>/dev/null),$(call check_ok,$(check)))
 MUTATION_RTL_OK            := $(BUILD)/mutants/rtl.$(call digest,$(MUTATION_INPUTS),rtl $(MUTATION_KEY) $(MUTATION_RTL_CHECKS:$(BUILD)/%=%)).ok
 MUTATION_CONSTRAINT_CHECKS := $(foreach check,$(shell python3 scripts/mutate.py checks --kind constraint 2>/dev/null),$(call check_ok,$(check)))
@@ -460,10 +479,10 @@ mutation: $(MUTATION_OK)
 mutation-rtl: $(MUTATION_RTL_OK)
 mutation-constraint: $(MUTATION_CONSTRAINT_OK)
 
-$(MUTATION_RTL_OK): $(MUTATION_RTL_CHECKS)
+$(MUTATION_RTL_OK): $(MUTATION_RTL_CHECKS) | $(TB_SIM)
 	@test -f tests/mutations.csv || { echo "mutation: tests/mutations.csv is missing"; exit 1; }
 	@mkdir -p $(@D)
-	nice -n 10 python3 scripts/mutate.py run --kind rtl --table tests/mutations.csv --work $(abspath $(BUILD))/mutants --jobs 4
+	python3 scripts/mutate.py run --kind rtl --table tests/mutations.csv --work $(abspath $(BUILD))/mutants --jobs 4
 	@touch $@
 
 $(MUTATION_CONSTRAINT_OK): $(SYNTH_JSON) $(filter-out $(PACK_DIR)/pack.ok,$(MUTATION_CONSTRAINT_CHECKS))
@@ -661,4 +680,5 @@ status:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/doc $(BUILD)/model $(BUILD)/unit $(BUILD)/tb $(BUILD)/synth $(BUILD)/pack $(BUILD)/mutants
+	rm -rf $(BUILD)/lint $(BUILD)/doc $(BUILD)/model $(BUILD)/unit $(BUILD)/tb $(BUILD)/synth $(BUILD)/pack $(BUILD)/mutants \
+	  $(BUILD)/ccache
