@@ -191,6 +191,12 @@ in the README.
          register block's irq, not irq_n at the pins.            irq_n, STATUS and PLL_LOSS at the pins, with  the interrupt only where PLL_LOSS rises;  checks. Both planted faults
          A return of either fault, or a fault between            PLL_LOSS cleared next to a loss. Each fix     fault drops of the race unit.             caught. The PLL A losses alone do
          irq and the pin, would pass CI.                         gets a planted fault that runs in CI.                                                   not catch the R30 fault.
+   R36   Router1 stopped converging on three of four   minor     The ring takes no reset, the first dump of a  Header-test unit bench with its reset     Passes: make test 48/0, both bad
+         seeds of the release 1.1 netlist (run 18).              pass adding to zero in place of the ring,     scenario, every top-level run, and place  inputs caught in the unit bench.
+         It kept re-routing the lanes' and the header            and the counters take a kept reset copy.      and route on four seeds.                  Run 19: every seed routed, clk_dp
+         test's reset trees, 323 and 439 sinks,                  2,700 LSR sinks leave those nets.                                                       82.01 to 87.76 MHz, router1 1,873
+         mostly LSR pins of the lanes' metric rings                                                                                                      to 2,192 s.
+         and of the decision's counters.
    ====  ============================================  ========  ============================================  ========================================  ==================================
 
 The review of four later changes to the architecture added R30 and R31. The
@@ -220,3 +226,9 @@ R35 concerns the tests of R30 and R31, not the design. Both fixes were in
 the RTL and their tests had failed on the RTL before them, but neither
 failure was repeated in CI, and the repeated-loss test stopped at the
 register block's irq.
+
+R36 was found in the routing of run 18, not by a review of the plan. The
+seeds that R33's place and route left open routed in run 19. The ring's
+change keeps every metric, because each pass runs from symbol 0 to 1,023 and
+the ring entered every first dump at zero before it, and the counters' reset
+copy changes no value after the first cycle of a reset.

@@ -38,8 +38,12 @@ and changes the table constants, with the same block RAMs and multipliers
 on the same sites, two of them by rank. Its trial place and route (run 18)
 routed seed 3 only, at 84.08 MHz for clk_dp, with the worst path inside
 carrier 3's window control, and stopped seeds 2, 1 and 4 at the flow's limit
-of 9,000 s while router1 still had wires overused. The placement of each
-unit on seed 3 was not tabulated.
+of 9,000 s while router1 still had arcs to route. The netlist of e1fb7d5
+(synthesis key d03a3cec40cb40c4) takes the reset off the lanes' metric rings
+and gives the decision's counters a reset copy, again with the same block
+RAMs and multipliers on the same sites. Its place and route (run 19) routed
+all four seeds, clk_dp 82.01 to 87.76 MHz. The placement of each unit in
+runs 18 and 19 was not tabulated.
 
 The colours of Figure 1 are assigned by ``flow/placement_png.py`` as
 follows.

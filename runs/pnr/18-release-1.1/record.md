@@ -36,10 +36,10 @@ figures for a seed that routes are these; its times are its own.
 
 | Seed | Trial flow | Router1 | clk_dp (80 MHz) | clk_sdram (100 MHz) | Hold | Run 17 clk_dp |
 |---|---|---|---|---|---|---|
-| 2 | 9,001 s, stopped at the limit | 6,496 s at 695,000 iterations, 17,101 wires overused | no report | no report | no report | 87.28 |
-| 1 | 9,001 s, stopped at the limit | 6,638 s at 678,000 iterations, 20,682 overused | no report | no report | no report | 89.09 |
+| 2 | 9,001 s, stopped at the limit | 6,496 s at 695,000 iterations, 17,101 arcs left to route | no report | no report | no report | 87.28 |
+| 1 | 9,001 s, stopped at the limit | 6,638 s at 678,000 iterations, 20,682 arcs left | no report | no report | no report | 89.09 |
 | 3 | 8,752 s | 6,202 s | 84.08 | 120.76 | no violation | 86.85 |
-| 4 | 9,001 s, stopped at the limit | 6,414 s at 706,000 iterations, 11,301 overused | no report | no report | no report | 83.40 |
+| 4 | 9,001 s, stopped at the limit | 6,414 s at 706,000 iterations, 11,301 arcs left | no report | no report | no report | 83.40 |
 
 On seed 3 every other clock is met (clk_link 155.06, adc_clk 161.47 and
 spi_sclk 70.27 MHz), the log has no "Hold/min time violations" line, all 16
@@ -47,7 +47,7 @@ clock crossings are within one period of the receiving clock (clk_sdram to
 clk_dp 7.25 ns of 12.50 ns, clk_dp to clk_sdram 5.74 ns of 10.00 ns), and
 the flow reported "seeds passing: 3 of 2 1 3 4" and exited 1. The other
 three seeds were stopped by the flow's limit of 9,000 s while router1 still
-had 11,301 to 20,682 wires overused, at iteration counts where every seed of
+had 11,301 to 20,682 arcs left to route, at iteration counts where every seed of
 run 17 had finished (685,000 to 697,000).
 
 @@RELEASE_PNR@@
