@@ -678,7 +678,10 @@ place-and-route runs of other work, at a median load average of 25.7 and
 492 s after, and its CPU time fell from 5,190 s to 3,141 s. Before, the
 planted-bug copies rebuilt the whole testbench at ``nice -n 10`` and held
 job slots while they did, so top-level runs and the packing waited for
-slots. The record of both runs is ``runs/ci-time/record.md``.
+slots. Two later runs at f2b9837, which adds only documents, took 543 s at a
+median load of 8.0 and 681 s at 14.3, with synthesis at 500 and 640 s, so
+CI now follows the time of synthesis on the machine of the day. The record
+of these runs is ``runs/ci-time/record.md``.
 
 .. table:: Table 9. Stage times, span from the start of make and CPU time
 

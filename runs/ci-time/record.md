@@ -89,6 +89,15 @@ from the first start to the last end.
 After the fix the run is synthesis and packing (5 to 489 s). The next
 chains end at 326 s (tb-pll-fault) and 253 s (unit infra).
 
+Two further runs of `.ci/run` at f2b9837, which adds only documents to
+1ab7461, were made without the timing shell. They passed every stage and
+show how closely CI now follows synthesis:
+
+| Run | Load average, median (range) | Whole run | Synthesis |
+|---|---|---|---|
+| f2b9837, first | 8.0 (2.0 to 17.4), mostly CI's own jobs | 543 s | 500 s |
+| f2b9837, second | 14.3 (1.8 to 31.7), beside another CI run | 681 s | 640 s |
+
 ## Same checks
 
 Every unit log of the after run equals the before run's once times and
