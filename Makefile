@@ -40,15 +40,12 @@ SIM_FLAGS   := --binary --x-assign unique --x-initial unique --x-initial-edge -O
 SIM_RUN     := +verilator+rand+reset+0 +verilator+quiet
 
 # Verilator's C++ goes through ccache where it is on PATH, with the cache in
-# the build folder. A fresh folder starts empty, and within it the runtime
-# library, which every testbench build compiles alike, and the unchanged files
-# of a planted-bug copy are compiled once. The sloppiness settings are needed
-# for hits. A large model is compiled with a precompiled header, which ccache
-# reuses only if told that no source uses __TIME__ or defines a macro ahead of
-# that header, as holds for Verilator's output. Python sets LC_CTYPE for the
-# programs that it starts, so without locale the copies that
-# scripts/mutate.py builds would never hit. The locale changes only the
-# language of compiler messages.
+# the build folder, so the runtime library and the files that a planted-bug
+# copy leaves unchanged are compiled once per folder. Without the sloppiness
+# below nothing hits, because the top-level testbench uses a precompiled
+# header and Python sets LC_CTYPE for the copies that scripts/mutate.py
+# builds. Verilator's output uses no __TIME__ and defines no macro ahead of
+# that header, and the locale changes only the language of compiler messages.
 ifneq ($(shell command -v ccache 2>/dev/null),)
 export OBJCACHE          := ccache
 export CCACHE_DIR        ?= $(abspath $(BUILD))/ccache
