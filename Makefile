@@ -149,7 +149,7 @@ UNIT_RUNS_chan := \
 
 UNIT_CASES := $(filter-out tests/cases/top_%,$(wildcard tests/cases/*/*))
 unit_top    = $(basename $(notdir $(firstword $(wildcard tb/unit/$(1)/tb_*.sv))))
-unit_key    = $(call digest,flow/sources.f $(RTL) $(MODELS) $(wildcard tb/unit/$(1)/*) $(UNIT_CASES),$(SIM_FLAGS) $(SIM_RUN) $(UNIT_RUNS_$(1)))
+unit_key    = $(call digest,flow/sources.f $(RTL) $(MODELS) $(wildcard tb/unit/$(1)/*) scripts/plant_fault.py $(UNIT_CASES),$(SIM_FLAGS) $(SIM_RUN) $(UNIT_RUNS_$(1)))
 unit_ok     = $(BUILD)/unit/$(1)/$(call unit_key,$(1)).ok
 UNIT_OK    := $(foreach unit,$(UNITS),$(call unit_ok,$(unit)))
 

@@ -182,17 +182,7 @@ run_mutant() {
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
   cp "$RTL"/infra/*.sv "$dir/rtl/"
-  if ! python3 - "$dir/rtl/$file" "$4" "$5" <<'PYTHON'
-import sys
-path, original, replacement = sys.argv[1], sys.argv[2], sys.argv[3]
-original = original.replace("\\n", "\n")
-replacement = replacement.replace("\\n", "\n")
-text = open(path).read()
-if text.count(original) != 1:
-    sys.exit("planted fault text found %d times in %s" % (text.count(original), path))
-open(path, "w").write(text.replace(original, replacement))
-PYTHON
-  then
+  if ! python3 "$ROOT/scripts/plant_fault.py" "$dir/rtl/$file" "$4" "$5"; then
     echo "  fault $index in $file could not be planted"
     echo "fault_$index" >> "$BUILD/mutants_failed"
     return

@@ -100,17 +100,7 @@ run_mutant() {
   rm -rf "$dir"
   mkdir -p "$dir"
   cp -r "$ROOT/rtl" "$dir/rtl"
-  if ! python3 - "$dir/rtl/$file" "$original" "$replacement" <<'PYTHON'
-import sys
-path, original, replacement = sys.argv[1], sys.argv[2], sys.argv[3]
-original = original.replace("\\n", "\n").replace("\\&", "&")
-replacement = replacement.replace("\\n", "\n").replace("\\&", "&")
-text = open(path).read()
-if text.count(original) != 1:
-    sys.exit("planted fault text found %d times in %s" % (text.count(original), path))
-open(path, "w").write(text.replace(original, replacement))
-PYTHON
-  then
+  if ! python3 "$ROOT/scripts/plant_fault.py" "$dir/rtl/$file" "$original" "$replacement"; then
     echo "  fault $name could not be planted"
     echo "$name" >> "$BUILD/mutants_failed"
     return

@@ -153,17 +153,7 @@ run_mutants() {
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
     cp "$CONTROLLER" "$RTL/io/acq_io.sv" "$dir/rtl/"
-    if [ "$file" != "-" ] && ! python3 - "$dir/rtl/$file" "$original" "$replacement" <<'PYTHON'
-import sys
-path, original, replacement = sys.argv[1], sys.argv[2], sys.argv[3]
-original = original.replace("\\n", "\n").replace("\\&", "&")
-replacement = replacement.replace("\\n", "\n").replace("\\&", "&")
-text = open(path).read()
-if text.count(original) != 1:
-    sys.exit("planted fault text found %d times in %s" % (text.count(original), path))
-open(path, "w").write(text.replace(original, replacement))
-PYTHON
-    then
+    if [ "$file" != "-" ] && ! python3 "$ROOT/scripts/plant_fault.py" "$dir/rtl/$file" "$original" "$replacement"; then
       echo "  fault $index in $file could not be planted"
       echo "fault_$index" >> "$BUILD/mutants_failed"
       continue
