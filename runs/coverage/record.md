@@ -222,3 +222,15 @@ carrier enables, and both are hit (38 of 42, 90.5 %). The RTL as a whole
 gained three line points and three hits. Which run first hits each point
 was not recorded, so the share of the three new runs (enable, pll-repeat,
 race-margin) is not known.
+
+## Release 1.1, second candidate
+
+`make coverage` on the candidate 23e9bb5, as a stage of `make release`
+from a clean clone, the 33 runs of `make test` with line coverage, 225 s.
+Every run passed.
+
+    RTL total: 876 of 944 line points, 92.8 %   (target 90 %)
+
+The header test's lane and decision changed: the ring lost its reset branch
+and the counters gained their own block with a reset copy. The RTL as a
+whole gained two line points and two hits.

@@ -154,3 +154,10 @@ about 210 us more, which matches the 200 us that the end-of-run counter
 check now waits for DECISIONS to hold still. 1,887 packets went
 back to back instead of 1,895. The checks rose from 10,959 to 10,968 with
 those added to the testbench for this release.
+
+## Release 1.1, second candidate
+
+`make tb-full-mixed` on the candidate 23e9bb5, as a stage of `make release`
+from a clean clone, 376 s. Every summary line quoted above for ec898e1 is in
+its log unchanged: 10,968 passed, 0 failed, worst decision latency 66.4 us,
+capture of carrier 0 at 40.016 MB/s with no overrun.

@@ -135,3 +135,10 @@ release 1.0, and the decision queue and the lock stores reached theirs
 about 13 us later (decision queue 1 of 32 at 650.8 us instead of 638.1
 us). The peak link load over 100 us fell from 518.1 to 515.8 Mb/s. The count of checks rose from 21,997 to
 22,006 with the checks added to the testbench for this release.
+
+## Release 1.1, second candidate
+
+`make tb-full-rate` on the candidate 23e9bb5, as a stage of `make release`
+from a clean clone, 242 s with the case written. Every summary line quoted
+above for ec898e1 is in its log unchanged: 22,006 passed, 0 failed, worst
+decision latency 131.5 us, link 83.38 % of 600 Mb/s.

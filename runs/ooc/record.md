@@ -292,3 +292,19 @@ log) and the symbol path (7,823 COMB cells, 6,549 flops) moved by 3 to 10
 MHz with their changed constants, within their spread between seeds; their
 worst paths were not examined. The header test, whose load grows with the
 table, has the same RTL and meets 107 MHz by 6.0 MHz on seed 1.
+
+## Release 1.1, second candidate
+
+`make ooc` on the candidate 23e9bb5, as a stage of `make release` from a
+clean clone with an empty build folder, beside the release run's other
+stages, 399 s. The header test's RTL changed (the lanes' metric ring
+without reset, the decision counters' reset copy), and so did its figures.
+Every other unit gave the figures of ec898e1 to the last digit.
+
+| Unit | Clock, target | Seed 1 | Seed 2 | ec898e1, seeds 1 / 2 |
+|---|---|---|---|---|
+| Header test | clk_dp 107 MHz | 117.69 | 112.63 | 113.03 / 124.56 |
+
+The header test has 20,775 COMB cells and 20,027 flops in its seed 1 log
+and meets 107 MHz on both seeds, by 5.6 MHz on seed 2. Its worst paths were
+not examined.

@@ -144,3 +144,10 @@ Every carrier locked its first whole header of the new epoch, 16.19 ms at
 worst after the clock's return, against the bound of 50 ms. Each first word
 leaves 13 us later than at 1c6cc93, the longer test of a window at 35 code
 words.
+
+## Release 1.1, second candidate
+
+`make tb-reacq-full` on the candidate 23e9bb5, as a stage of `make release`
+from a clean clone, 308 s with the case written. The summary lines are those
+quoted above for ec898e1, to the digit: 2,705 passed, 0 failed, carriers'
+first words 15.665 to 16.192 ms after the clock's return.

@@ -74,6 +74,15 @@ Run 18's record first read the last column of router1's progress lines as
 overused wires. It is the number of arcs still to route, and that record now
 says so.
 
+## Release run
+
+`make pnr` ran again as a stage of `make release` on the candidate 23e9bb5,
+from a clean clone with an empty build folder. Its synthesis and flow keys
+are those of this trial (d03a3cec40cb40c4, 6282f4edeb9b4c34), and every
+seed gave the figures above to the digit, with the same placement picture.
+Seeds 2, 1, 3 and 4 took 2,947, 3,383, 2,841 and 3,196 s (router1 2,130,
+2,383, 2,002 and 2,397 s), and the stage 3,862 s with synthesis.
+
 ## Not checked
 
 The trial shared the machine with a test suite and CI runs of other work
