@@ -177,7 +177,7 @@ in the README.
                                                                                                                                                          at 84.08 MHz, no enable net among
                                                                                                                                                          the 25 latest clk_dp arrivals;
                                                                                                                                                          seeds 2, 1 and 4 stopped at the
-                                                                                                                                                         9,000 s limit (Open).
+                                                                                                                                                         limit; all four routed in run 19.
    R34   No top-level run committed a decision near    minor     The race-margin run measures the distance     Top-level race-margin run, and the race   Passes: closest commit R - 43,096
          its buffer's release. LATE_DECISIONS was 0              from each commit to R at the queue load with  unit bench for R - 3 to R + 1.            cycles, LATE 0 as the model
          in every run, so the check of each verdict              K = 36. It fails when the closest commit is                                             counts, 44 s. The boundary stays a

@@ -98,6 +98,16 @@ show how closely CI now follows synthesis:
 | f2b9837, first | 8.0 (2.0 to 17.4), mostly CI's own jobs | 543 s | 500 s |
 | f2b9837, second | 14.3 (1.8 to 31.7), beside another CI run | 681 s | 640 s |
 
+## Later runs
+
+CI ran twice more after these changes, each from a clean clone. At the
+release candidate 23e9bb5, as the first stage of `make release`, beside the
+SDRAM lap and, for part of its time, another CI run, it took 696 s
+(48 passed, 0 failed). At c0520ae, whose RTL and test flow are those of
+23e9bb5 except for the unit scripts' shared fault planting, it took 490 s
+(48 passed, 0 failed, synthesis 455 s) with only the SDRAM lap of the release
+run beside it, at a load average of 1.5 when it started.
+
 ## Same checks
 
 Every unit log of the after run equals the before run's once times and
