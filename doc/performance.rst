@@ -494,8 +494,22 @@ entries) lost the phase in every frame, at 98 to 123 degrees RMS with all 39
 tracking slips, which raised the steady-state error of plain frames to 32.4
 degrees. The other plain carriers gave 7.1 degrees. The 32-entry model of
 d08016d gives the same result on those frames, so this is a weakness of the
-loop at -10 dB that the earlier draw did not meet. Its cause has not been analysed
+loop at -10 dB that the earlier draw did not meet
 (``runs/model-perf/12-modcod-35.md``).
+
+On a plain frame the loop corrects the frequency only at the next header,
+where it sees the phase modulo one turn. It therefore pulls in a frequency
+error only below 2^23 / (L - 1,024) omega units, which is 2,048, 1,536, 1,024
+and 512 for frames of 5,120, 6,485, 9,216 and 17,408 symbols. The
+acquisition header leaves 750 to 860 units RMS at -10 dB, so a first plain
+frame often starts outside that range. The loop then settles near a whole
+turn per frame, where the headers look locked while the payload turns
+through a cycle. The carrier above left -1,217 units after its first header
+ahead of a 9,216-symbol frame; its frequency error plays no part. Over the
+plain MODCODs of the draw, about one plain acquisition in six at -10 dB ends
+this way. Setting the frequency to the mean of the first four re-acquired
+headers removed it in a model experiment, which the loop of this release
+does not do (``runs/model-perf/13-loop-slip.md``).
 
 The shifts are fixed, so every loop gain scales with the detector gain,
 3.3 times from -10 dB to +15 dB, 1 % more from +15 to +20 dB, and 2 times

@@ -155,3 +155,30 @@ which carrier 0's window buffers and the capture FIFO reached their peaks
 same 257 samples). The matched filter's input register delays each live
 sample by one clk_dp cycle, which moves the capture writes against the
 refreshes.
+
+## Release 1.1
+
+`make tb-full-sdram` on the release 1.1 candidate 23e9bb5, as the first
+stage of `make release` from a clean clone with an empty build folder, at
+the new NUM_CODEWORDS default of 35, 5,405 s for the whole target (326 s to
+build, 240 s to write the case, 4,835 s of simulation). The run's own
+summary lines follow.
+
+    replay from page 32700 at sample 32005
+    replay stopped by the host at page 32790, 2310.4 us after its start
+    link at the pins from 3493.2 to 843185.8 us: 124.4 Mb/s (20.73 % of 600 Mb/s), peak 130.6 Mb/s over 100 us
+    SDRAM at the part's pins from 0.0 to 843185.8 us: writes 39.94 MB/s, reads 0.11 MB/s, together 40.05 MB/s, peak 79.87 MB/s over 1 ms, of 140 MB/s usable
+    capture writes 40.001 MB/s from 232.3 to 843173.2 us, 16838656 words, 1027.7 us of it with the ADC path held
+    SDRAM: 107971 refreshes, interval 12970.0 ns at most, lag 5025.0 ns at most
+    worst decision latency 42.6 us
+    link load from 3493.2 to 838657.3 us: 20.85 % of the clk_link cycles, 65487 packets (240 decision words), 240 of them back to back
+    70101 passed, 0 failed
+
+The run passed with every check, bit-exact through the wrap and the seam.
+The capture, the replay and the link figures are those of 1c6cc93. The
+worst decision latency rose from 29.8 to 42.6 us with 20 jobs per window
+instead of 16, against the bound of 1 ms. The SDRAM made 27 refreshes more,
+about 210 us, as in the mixed run, because the end-of-run counter check now
+waits 200 us for DECISIONS to hold still. The checks rose from 70,092 to
+70,101 with those added to the testbench for this release.
+

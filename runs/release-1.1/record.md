@@ -1,6 +1,56 @@
 # Release 1.1 checks
 
+## Candidate 23e9bb5
+
+`make release` (`flow/release.sh`) ran on a clean clone of the candidate
+23e9bb5 with an empty build folder, from 22:43 UTC on 2026-12-23, on the
+15-core machine of the project. It started the SDRAM lap and ran CI beside
+it, then started `make pnr` and ran the other checks beside those two in
+groups. CI runs of other work shared the machine until about 23:00, and
+every check passed (`make release` printed "passed" for all eleven). The
+candidate differs from ec898e1 by the header test's reset change (review
+R36), the CI time changes of `runs/ci-time/record.md`, the fix of the
+planted R30 stage in `make test` (8b96345), one refactor of the case
+generator whose cases regenerate byte for byte, documents and run records.
+
+| Check | Result | Time |
+|---|---|---|
+| CI (`.ci/run`, `make test`, empty HOME) | 48 passed, 0 failed, the planted R30 fault caught (46 checks failed on it) | 696 s |
+| `make pnr`, four seeds | every seed passed: clk_dp 85.00 (committed seed 2), 82.01, 87.76 and 83.98 MHz on seeds 2, 1, 3 and 4, no hold violation, all 16 crossings within budget, bitstream of seed 2 packed; the figures and picture of the trial of the same flow key, run 19 (`runs/pnr/19-reset-sinks/record.md`), to the digit; router1 2,002 to 2,397 s | 3,862 s |
+| `make ooc`, eight units on two seeds | every unit meets its target on both seeds; the header test 117.69 / 112.63 MHz (`runs/ooc/record.md`) | 399 s |
+| `make coverage` | 92.8 % of the RTL's line points, 876 of 944, 33 runs (`runs/coverage/record.md`) | 225 s |
+| `make four-state` | 75 passed, 0 failed, no control output unknown after reset | 555 s |
+| `make model` | three Murphi models clean, every negative edit caught | 124 s |
+| `make tb-full-rate` | 22,006 passed, 0 failed, worst decision 131.5 us, link 83.38 % of 600 Mb/s (`runs/full-length/rate.md`) | 242 s |
+| `make tb-full-mixed` | 10,968 passed, 0 failed, worst decision 66.4 us, capture at 40.016 MB/s with no overrun (`runs/full-length/mixed.md`) | 376 s |
+| `make tb-full-sdram` | 70,101 passed, 0 failed: more than one lap of the 32 MB buffer at 40.00 MB/s, replay across the wrap and the seam bit-exact, worst decision 42.6 us (`runs/full-length/sdram.md`) | 5,405 s |
+| `make tb-reacq-full` | 2,705 passed, 0 failed, worst carrier 16.19 ms (`runs/reacq/record.md`) | 308 s |
+| `make netlist-smoke` | 626 passed, 0 failed on the netlist of 23e9bb5 (synthesis d03a3cec40cb40c4) | 2,856 s, of which 2,544 s to build and 295 s to run |
+
+CI's top-level runs gave the figures of ec898e1 to the digit: 463.6 us
+worst decision latency in the queue-load run, 162.7 us for coinciding
+headers, 120.0 us in latency-k35, irq_n 0.941 us after a stopped clock,
+3.405 us after a 1 % slow clock and 6.530 us after a 0.5 % fast one, 4 of
+4 planted link errors counted, and the race-margin run's closest commit at
+R - 43,096 cycles.
+
+`git diff 1c6cc93 23e9bb5 -- constraints rtl/io flow/pnr.sh` prints
+nothing, so the LPF, the PLL settings and the place-and-route flow are
+those of release 1.0.
+
+The model's acquisition campaign is not a stage of `make release`. Its
+35-entry figures come from `runs/model-perf/12-modcod-35.md`, run on the
+model of 69b00d5. `model/acq` of 23e9bb5 differs from it by case writers,
+one new function for a carrier enabled over a span of counts and the
+refactor above, none of which the campaign calls.
+
 ## Candidate ec898e1
+
+The first candidate did not close, because `make pnr` routed one seed of
+four. Its record follows as it was written at its landing. The checks that
+were still running then (three seeds of `make pnr`, the SDRAM lap and the
+netlist smoke run) were stopped with the machine's session and have no
+result.
 
 `make release` (`flow/release.sh`) ran on a clean clone of the candidate
 ec898e1 with an empty build folder, from 17:47 UTC on 2026-12-23, on the
