@@ -106,7 +106,9 @@ SDRAM lap and, for part of its time, another CI run, it took 696 s
 (48 passed, 0 failed). At c0520ae, whose RTL and test flow are those of
 23e9bb5 except for the unit scripts' shared fault planting, it took 490 s
 (48 passed, 0 failed, synthesis 455 s) with only the SDRAM lap of the release
-run beside it, at a load average of 1.5 when it started.
+run beside it, at a load average of 1.5 when it started. At 2a0750e, whose
+test flow is that of c0520ae, it took 403 s (48 passed, 0 failed) on a
+machine that ran nothing else.
 
 ## Same checks
 
