@@ -145,7 +145,7 @@ Nothing of release 1.1 is open. The known issues below stand.
 | Area against the customer's estimates | 61,552 COMB cells (73.6 %), 59,099 FF (70.7 %), 182 DP16KD (87.5 %) and 92 MULT18X18D in run 19 (the netlist of 23e9bb5), against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The carrier searches and the header test are over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols |
 | Full-image routing time | every seed of run 19 routed within the flow's limit of 9,000 s (router1 1,873 to 2,192 s, flow 2,733 to 3,123 s, on a shared machine). Router1 stays sensitive to large control nets: on the ec898e1 netlist it kept re-routing the header test's reset trees and stopped converging on three seeds (run 18, review R36), and other nets of several hundred sinks remain, such as the register address bits (about 740 sinks) and the lanes' dump enables (403 CE pins each) (`runs/pnr/19-reset-sinks/record.md`) |
 | Test benches that repeat code | the race unit bench and the threshold bench repeat the carrier-search bench's case loading and instantiation |
-| Duplicates report | `duplicates --change` since 35e80f0 reports two pairs, both in the unit scripts of the infrastructure and replay units: the argument lists of their fault runners and the loop that keeps four planted faults running, six lines each, of the same shape. The text replacement that plants a fault is one script for the three units that repeated it |
+| Duplicates report | `duplicates --change` since 35e80f0 reports two pairs, both in the unit scripts of the infrastructure and replay units: the first lines of their fault runners and the loop that keeps four planted faults running, six identical lines each. The text replacement that plants a fault is one script for the three units that repeated it |
 | Timing margins | clk_dp meets 80 MHz on every seed, with 0.31 ns of slack at worst (seed 1, 82.01 MHz). The worst path differs by seed, each with over 9.6 ns of routing: the register read from the SPI request address (seed 2, 11.77 ns), the clock monitor's hold flag to the SDRAM presenter's copy register (seed 1, 12.19 ns), and carrier 3's window control (seeds 3 and 4, 11.39 and 11.91 ns) (`runs/pnr/19-reset-sinks/record.md`). The replay unit's planted fault S8 is held at the crossing until the overwrite report meets it, so it no longer depends on a race window |
 
 
