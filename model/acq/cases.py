@@ -1231,7 +1231,7 @@ def full_sdram_case(out):
 SYM_ARRIVAL = 20000                     # ADC counts from window sample 2047 to the lock
 OUTCOME_CODES = {derotator.APPLIED_RESTART: 0, derotator.APPLIED_TRACK: 1,
                  derotator.IGNORED_INSIDE: 2, derotator.IGNORED_STALE: 3,
-                 derotator.IGNORED_FULL: 4, derotator.IGNORED_EPOCH: 5}
+                 derotator.IGNORED_FULL: 4, derotator.IGNORED_EPOCH: 5, derotator.APPLIED_REACQUIRE: 6}
 
 
 def write_packets(path, packets):

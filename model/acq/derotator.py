@@ -24,9 +24,42 @@ ACQUISITION = [(0, 18, 8), (128, 17, 9), (384, 16, 7), (768, 15, 6)]
 ACQUISITION_PILOTS = (17, 3)
 TRACKING = (15, 1)
 
+# Loop start. After a re-initialising lock, every header is re-acquired in
+# gears 0 to 3 until START_HEADERS headers have entered the running mean of
+# their frequencies, or until a frame whose payload updates the loop has
+# ended. The mean replaces f at frame symbol MEAN_SYMBOL, and a re-acquired
+# header after the first starts from it. Payload symbols of plain pi/2-BPSK
+# frames from MEAN_SYMBOL on update the loop in PAYLOAD_GEAR with a
+# decision-directed error.
+START_HEADERS = 6
+MEAN_SYMBOL = params.HEADER_SYMBOLS + 8
+RECIPROCAL_BITS = 16
+PAYLOAD_GEAR = (14, 2)
+
+
+@dataclass(frozen=True)
+class LoopStart:
+    headers: int = START_HEADERS
+    payload_gear: tuple = PAYLOAD_GEAR
+    from_mean: bool = True
+    end_on_payload: bool = True
+    end_on_pilots: bool = False
+    payload_always: bool = False
+
+
+# loop of release 1.1, for comparison runs
+RELEASE_1_1 = LoopStart(headers=1, payload_gear=None)
+
+
+def reciprocal(count):
+    """rnd(2^16 / count), count >= 2."""
+    return ((1 << RECIPROCAL_BITS) + count // 2) // count
+
+
 # lock outcomes
 APPLIED_RESTART = "restart"
 APPLIED_TRACK = "track"
+APPLIED_REACQUIRE = "re-acquire"
 IGNORED_INSIDE = "inside frame"
 IGNORED_STALE = "stale"
 IGNORED_FULL = "queue full"
@@ -92,7 +125,8 @@ class Result:
 
     @property
     def applied(self):
-        return [item for item in self.outcomes if item.action in (APPLIED_RESTART, APPLIED_TRACK)]
+        return [item for item in self.outcomes
+                if item.action in (APPLIED_RESTART, APPLIED_TRACK, APPLIED_REACQUIRE)]
 
 
 # -----------------------------------------------------------------------------
@@ -197,7 +231,7 @@ class Derotator:
     """One carrier's lock queue, symbol grid, loop and packer."""
 
     def __init__(self, stream, rate, locks, carrier=0, epoch=0, acquisition=None, pilots=None,
-                 tracking=None):
+                 tracking=None, start=None):
         self.tag = np.asarray(stream.tag, dtype=np.int64)
         self.v_i = np.asarray(stream.v_i, dtype=np.int64)
         self.v_q = np.asarray(stream.v_q, dtype=np.int64)
@@ -210,6 +244,8 @@ class Derotator:
         self.shifts = [stage[1:] for stage in self.acquisition]
         self.shifts.append(ACQUISITION_PILOTS if pilots is None else pilots)
         self.shifts.append(TRACKING if tracking is None else tracking)
+        self.start = LoopStart() if start is None else start
+        self.shifts.append(self.start.payload_gear)
 
     # -------------------------------------------------------------------------
     # Lock queue
@@ -266,6 +302,11 @@ class Derotator:
         self.in_packet = 0
         self.phase = self.frequency = 0
         self.pending = (0, 0)
+        self.starting = False
+        self.start_count = 0        # headers whose frequency entered the mean
+        self.mean = 0
+        self.mean_due = False
+        self.start_log = []         # (count, f of the header, mean) per header averaged
         last = -1
         for sample, lock in self.queue(leave, result):
             if sample <= last:
@@ -280,16 +321,29 @@ class Derotator:
             if action == IGNORED_INSIDE:
                 result.locks_ignored += 1
                 continue
+            acquiring = action == APPLIED_RESTART
             if action == APPLIED_RESTART:
+                self.starting = self.start.headers > 1
+                self.start_count = 0
+            elif self.starting:
+                if self.start_count < self.start.headers and not self.frame_aided():
+                    acquiring = True
+                    outcome.action = APPLIED_REACQUIRE
+                else:
+                    self.starting = False
+            self.mean_due = acquiring and self.starting
+            if acquiring:
                 outcome.start_phase = start_phase(self.v_i, self.v_q, sample, lock)
                 if self.next_sample is None:
                     self.next_sample = sample
                 n_next = (self.next_sample - sample + 1) >> 1
                 omega = (lock.omega << params.PHASE_FRACTION) & PHASE_MASK
+                if action != APPLIED_RESTART and self.start_count and self.start.from_mean:
+                    omega = wrap(self.mean)
                 self.phase = wrap(outcome.start_phase + n_next * omega)
                 self.frequency = omega
                 self.pending = (0, 0)
-            self.frame = (sample, lock.code, action == APPLIED_RESTART)
+            self.frame = (sample, lock.code, acquiring)
         if self.frame is not None:
             self.advance(leave)
 
@@ -310,6 +364,33 @@ class Derotator:
             return IGNORED_INSIDE
         return APPLIED_RESTART
 
+    def payload_updates(self, code, acquiring):
+        """Plain pi/2-BPSK frames whose header was acquired update the loop on their payload."""
+        if self.start.payload_gear is None or signal.has_pilots(code):
+            return False
+        return signal.modulation_of(code) == "pi/2-BPSK" and (acquiring or self.start.payload_always)
+
+    def frame_aided(self):
+        """The frame that is ending updated the loop on its payload."""
+        if self.frame is None:
+            return False
+        _, code, acquiring = self.frame
+        if signal.has_pilots(code):
+            return self.start.end_on_pilots
+        return self.start.end_on_payload and self.payload_updates(code, acquiring)
+
+    def take_mean(self):
+        f = int(signed(self.frequency))
+        self.start_count += 1
+        k = self.start_count
+        if k == 1:
+            self.mean = f
+        else:
+            self.mean = self.mean + params.rnd((f - self.mean) * reciprocal(k), RECIPROCAL_BITS)
+        self.frequency = wrap(self.mean)
+        self.mean_due = False
+        self.start_log.append((self.start_count, f, self.mean))
+
     def advance(self, stop):
         """Output every grid symbol on samples below stop."""
         if self.frame is None:
@@ -317,6 +398,7 @@ class Derotator:
         start, code, acquiring = self.frame
         kind, bits, turn = known_symbols(code)
         length = len(kind)
+        payload = self.payload_updates(code, acquiring)
         rows = []
         single = []
         s = self.next_sample
@@ -328,7 +410,10 @@ class Derotator:
                     break
             n = (s - start + 1) >> 1
             on_grid = (s - start) % 2 == 0
-            update = on_grid and n < length and kind[n]
+            if self.mean_due and n >= MEAN_SYMBOL:
+                self.take_mean()
+            decided = payload and on_grid and MEAN_SYMBOL <= n < length
+            update = on_grid and n < length and (kind[n] or decided)
 
             # Payload in bulk once the grid and the pipeline allow it
             if not update and self.pending == (0, 0) and on_grid:
@@ -336,6 +421,8 @@ class Derotator:
                 limit = (stop - start + 1) >> 1
                 while upto < limit and not (upto < length and kind[upto]):
                     upto += 1
+                    if (self.mean_due or payload) and upto == MEAN_SYMBOL:
+                        break
                 if single:
                     rows.append(tuple(np.array(column, dtype=np.int64) for column in zip(*single)))
                     single = []
@@ -356,7 +443,13 @@ class Derotator:
             correction = (0, 0)
             error = 0
             gear = -1
-            if update:
+            if update and not kind[n]:
+                gear = len(self.acquisition) + 2
+                real, imag = correlate(a, b, n % 4, 1)
+                error = imag if real >= 0 else -imag
+                shift_p, shift_f = self.shifts[gear]
+                correction = (error << shift_p, error << shift_f)
+            elif update:
                 gear = gear_of(acquiring, n, kind[n], self.acquisition)
                 error = error_one(a, b, int(turn[n]), int(bits[n]))
                 shift_p, shift_f = self.shifts[gear]
@@ -366,7 +459,7 @@ class Derotator:
             self.frequency = wrap(self.frequency + self.pending[1])
             self.pending = correction
             frequency = self.frequency - (1 << params.PHASE_BITS) if self.frequency >> 31 else self.frequency
-            single.append((s, a, b, used, frequency, error, int(kind[n]) if update else 0, n, gear))
+            single.append((s, a, b, used, frequency, error, (int(kind[n]) or 3) if update else 0, n, gear))
             self.in_packet = (self.in_packet + 1) % params.PACKET_SYMBOLS
             s += 2
         self.next_sample = s

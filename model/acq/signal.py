@@ -160,7 +160,7 @@ def build_symbols(rng, carrier):
             header[:params.SOF_SYMBOLS] = payload_symbols(rng, "QPSK", params.SOF_SYMBOLS, 0)
         parts.append(header)
         count = lengths[code] - params.HEADER_SYMBOLS
-        payload = payload_symbols(rng, modulation_of(code), count, position + params.HEADER_SYMBOLS)
+        payload = payload_symbols(rng, modulation_of(code), count, params.HEADER_SYMBOLS)
 
         # Pilots overwrite payload drawn in full, so the later draws do not move
         payload[pilot_mask(code)[params.HEADER_SYMBOLS:]] = 1.0
