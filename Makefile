@@ -193,9 +193,9 @@ $(BUILD)/unit/%.ok:
 # coinciding-header case, which is the shortest with every carrier busy. The
 # clock events near the start of the edge-fault case share that case. The
 # runs are listed by their CPU time in CI, longest first, because make -j
-# starts them in this order. pll-repeat comes third because the planted-fault
-# stage waits for it and adds a build and a run.
-TOP_RUNS := tracking clock-slow pll-repeat high-snr clock-fast reset-dp short-frames sdram-seam reacq link-load enable \
+# starts them in this order. pll-repeat and reset-pass come third and fourth
+# because a planted-fault stage waits for each and adds a build and a run.
+TOP_RUNS := tracking clock-slow pll-repeat reset-pass high-snr clock-fast reset-dp short-frames sdram-seam reacq link-load enable \
             link-resets sdram-resets queue-load smoke sdram-page clock-stop sdram-replay latency latency-k35 full-load \
             reset-adc race-margin reset-link stall sdram-host reset-spi link-test spi-length link-errors drift coincide low-snr
 
@@ -215,6 +215,12 @@ TOP_CASE_spi-length   := top_coincide
 TOP_ARGS_spi-length   := +spi_bad_length +seed=13
 TOP_CASE_reset-dp     := top_coincide
 TOP_ARGS_reset-dp     := +reset_domain=dp +seed=14
+# The first window that reset-pass decides after its restart locks on code
+# word 1, which the first pass tests on the lanes whose rings the reset left
+# holding part of a pass. In top_coincide that window is rejected, and a ring
+# added at the first dump passed.
+TOP_CASE_reset-pass   := top_link_load
+TOP_ARGS_reset-pass   := +reset_domain=dp +reset_in_pass +seed=38
 TOP_CASE_reset-link   := top_coincide
 TOP_ARGS_reset-link   := +reset_domain=link +seed=15
 TOP_CASE_reset-spi    := top_coincide
@@ -350,6 +356,43 @@ $(PLL_FAULT_OK): $(call top_ok,pll-repeat)
 	grep -q 'FAIL irq_n still high .* after the fall of PLL B lock 2, PLL_LOSS still set' $(@D)/pll-repeat.log \
 	  || { tail -n 30 $(@D)/pll-repeat.log; echo "tb pll-fault: the run failed, but not on irq_n at the second PLL B loss"; exit 1; }; \
 	echo "tb pll-fault: caught, $$(grep -c ' FAIL ' $(@D)/pll-repeat.log) checks failed ($$(( $$(date +%s) - start )) s)"
+	@touch $@
+
+# A copy of the header-test lane adds the ring at the first dump of a pass
+# and clears it only by pushing zeros after the last dump, as before review
+# R36 but without the ring's reset. Only a clk_dp reset in a pass leaves the
+# ring unclear, so the reset-pass run must fail on it at a decision word,
+# and pass on the design first.
+RING_FAULT_FILE  := rtl/hdr/acq_hdr_lane.sv
+RING_FAULT_FROM  := assign metric_base = total_first ? '0 : ring[0];
+RING_FAULT_TO    := assign metric_base = ring[0];
+RING_CLEAR_FROM  := ring[7] <= metric_next;
+RING_CLEAR_TO    := ring[7] <= total_last ? '0 : metric_next;
+RING_FAULT_DIR   := $(BUILD)/tb-fault/$(call digest,$(wildcard tests/cases/$(TOP_CASE_reset-pass)/*) scripts/plant_fault.py,\
+                    $(TB_KEY) $(RING_FAULT_FROM) $(RING_FAULT_TO) $(RING_CLEAR_FROM) $(RING_CLEAR_TO) $(TOP_ARGS_reset-pass))
+RING_FAULT_OK    := $(RING_FAULT_DIR)/ring-fault.ok
+
+.PHONY: tb-ring-fault
+tb-ring-fault: $(RING_FAULT_OK)
+
+tb: $(RING_FAULT_OK)
+
+$(RING_FAULT_OK): $(call top_ok,reset-pass)
+	@mkdir -p $(@D)
+	@cp $(RING_FAULT_FILE) $(@D)/acq_hdr_lane.sv
+	@python3 scripts/plant_fault.py $(@D)/acq_hdr_lane.sv $(call quote,$(RING_FAULT_FROM)) $(call quote,$(RING_FAULT_TO)) \
+	  && python3 scripts/plant_fault.py $(@D)/acq_hdr_lane.sv $(call quote,$(RING_CLEAR_FROM)) $(call quote,$(RING_CLEAR_TO)) \
+	  || { echo "tb ring-fault: the fault text is not found once in $(RING_FAULT_FILE)"; exit 1; }
+	@start=$$(date +%s); \
+	$(subst $(RING_FAULT_FILE),$(@D)/acq_hdr_lane.sv,$(TB_CMD)) -j $(JOBS) -Mdir $(@D)/obj -o tb_top > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }; \
+	echo "tb ring-fault build: $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	if $(@D)/obj/tb_top $(SIM_RUN) +case=tests/cases/$(TOP_CASE_reset-pass) $(TOP_ARGS_reset-pass) > $(@D)/reset-pass.log 2>&1; then \
+	  echo "tb ring-fault: the reset-pass run passed with the ring added at the first dump"; exit 1; fi; \
+	grep -q 'FAIL carrier [0-3] decision word [0-9]' $(@D)/reset-pass.log \
+	  || { tail -n 30 $(@D)/reset-pass.log; echo "tb ring-fault: the run failed, but not on a decision word"; exit 1; }; \
+	echo "tb ring-fault: caught, $$(grep -c ' FAIL ' $(@D)/reset-pass.log) checks failed ($$(( $$(date +%s) - start )) s)"
 	@touch $@
 
 $(TB_DIR)/%.ok: $(TB_SIM)
@@ -666,7 +709,7 @@ release:
 
 STAGES := lint:$(LINT_OK) doc-check:$(DOC_OK) model-test:$(MODEL_OK) synth:$(SYNTH_JSON) pack:$(PACK_DIR)/pack.ok \
           mutation:$(MUTATION_OK) $(foreach unit,$(UNITS),unit-$(unit):$(call unit_ok,$(unit))) \
-          $(foreach run,$(TOP_RUNS),tb-$(run):$(call top_ok,$(run))) tb-pll-fault:$(PLL_FAULT_OK)
+          $(foreach run,$(TOP_RUNS),tb-$(run):$(call top_ok,$(run))) tb-pll-fault:$(PLL_FAULT_OK) tb-ring-fault:$(RING_FAULT_OK)
 
 status:
 	@passed=0; failed=0; \

@@ -559,6 +559,7 @@ module tb_top;
   `include "tb_top_race.svh"
   `include "tb_top_enable.svh"
   `include "tb_top_margin.svh"
+  `include "tb_top_pass_reset.svh"
 
   function automatic int length_of(logic [7:0] kind);
     if (kind[7:4] == 4'hD && kind[3:2] == 2'b00) return DECISION_BYTES;

@@ -549,7 +549,8 @@
     int          dropped;
     int          discarded;
 
-    // phase 1, the case's vector until a decision word is on the link
+    // phase 1, the case's vector until a decision word is on the link, or
+    // with +reset_in_pass until a pass of the header test has windows behind it
     midway_seen = 1'b0;
     fork
       send_vector(first_edge);
@@ -558,16 +559,21 @@
         midway_seen = 1'b1;
       end
     join_none
-    while (!(midway_seen && (!symbols_checked || symbols_received[0] + symbols_received[1]
-                                                  + symbols_received[2] + symbols_received[3] > 0))
-           && !traffic_over())
-      #(100000.0);
-    check(midway_seen, "a decision word was on the link at the clk_dp reset");
-    if (symbols_checked)
-      check(symbols_received[0] + symbols_received[1] + symbols_received[2] + symbols_received[3] > 0,
-            "symbol packets were flowing at the clk_dp reset");
+    if (reset_in_pass)
+      wait_pass_reset();
+    else begin
+      while (!(midway_seen && (!symbols_checked || symbols_received[0] + symbols_received[1]
+                                                    + symbols_received[2] + symbols_received[3] > 0))
+             && !traffic_over())
+        #(100000.0);
+      check(midway_seen, "a decision word was on the link at the clk_dp reset");
+      if (symbols_checked)
+        check(symbols_received[0] + symbols_received[1] + symbols_received[2] + symbols_received[3] > 0,
+              "symbol packets were flowing at the clk_dp reset");
+    end
 
-    note("clk_dp reset through PLL A in mid-traffic");
+    note(reset_in_pass ? "clk_dp reset through PLL A in a header-test pass"
+                       : "clk_dp reset through PLL A in mid-traffic");
     reset_time  = $realtime;
     words_close = reset_time + 250000.0;
     hold_pll(PLL_A_KHZ, 1'b1);
@@ -581,6 +587,8 @@
     check(dut.rst_dp && dut.rst_sdram && !dut.rst_link,
           $sformatf("PLL A loss resets clk_dp and clk_sdram: rst_dp %b, rst_sdram %b, rst_link %b", dut.rst_dp,
                     dut.rst_sdram, dut.rst_link));
+    if (reset_in_pass)
+      check_pass_reset();
     spi_read(REG_ID, value, "during the clk_dp reset");
     check(last_status[STATUS_DP_RESET], $sformatf("status 0x%02x shows DP_RESET", last_status));
     check(value == 0, $sformatf("read during the clk_dp reset returns 0x%08x", value));
