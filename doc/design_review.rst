@@ -192,11 +192,18 @@ in the README.
          A return of either fault, or a fault between            PLL_LOSS cleared next to a loss. Each fix     fault drops of the race unit.             caught. The PLL A losses alone do
          irq and the pin, would pass CI.                         gets a planted fault that runs in CI.                                                   not catch the R30 fault.
    R36   Router1 stopped converging on three of four   minor     The ring takes no reset, the first dump of a  Header-test unit bench with its reset     Passes: make test 48/0, both bad
-         seeds of the release 1.1 netlist (run 18).              pass adding to zero in place of the ring,     scenario, every top-level run, and place  inputs caught in the unit bench.
-         It kept re-routing the lanes' and the header            and the counters take a kept reset copy.      and route on four seeds.                  Run 19: every seed routed, clk_dp
-         test's reset trees, 323 and 439 sinks,                  2,700 LSR sinks leave those nets.                                                       82.01 to 87.76 MHz, router1 1,873
-         mostly LSR pins of the lanes' metric rings                                                                                                      to 2,192 s.
-         and of the decision's counters.
+         seeds of the release 1.1 netlist (run 18).              pass adding to zero in place of the ring,     scenario, top-level reset-pass run and    inputs caught in the unit bench,
+         It kept re-routing the lanes' and the header            and the counters take a kept reset copy.      stage tb-ring-fault (R38), every          and the ring fault in reset-pass
+         test's reset trees, 323 and 439 sinks,                  2,700 LSR sinks leave those nets.             top-level run, and place and route on     since R38. Run 19: every seed
+         mostly LSR pins of the lanes' metric rings                                                            four seeds.                               routed, clk_dp 82.01 to 87.76 MHz,
+         and of the decision's counters.                                                                                                                 router1 1,873 to 2,192 s.
+   R38   The planted ring fault of R36 failed only     minor     The reset-pass run resets clk_dp at symbol    Top-level reset-pass run; stage           Passes: reset at symbol 452 of a
+         the header-test unit bench, because no                  448 of the first header-test pass with two    tb-ring-fault.                            pass, all 8 rings partial, 4
+         top-level reset landed while a pass was                 windows queued behind it, checks that state                                             windows queued, 3 behind the pass,
+         under way. The reset-dp run resets clk_dp               at the reset, and runs the case again                                                   1,177 checks. The ring fault fails
+         with a word on the link, when the header                bit-exact. CI plants the ring fault in a                                                it on carrier 0's first word after
+         test is idle, and the faulty lane passed it             copy of the lane.                                                                       the restart (1 check). With
+         and reset-link.                                                                                                                                 top_coincide it passed.
    ====  ============================================  ========  ============================================  ========================================  ==================================
 
 The review of four later changes to the architecture added R30 and R31. The
@@ -232,3 +239,11 @@ seeds that R33's place and route left open routed in run 19. The ring's
 change keeps every metric, because each pass runs from symbol 0 to 1,023 and
 the ring entered every first dump at zero before it, and the counters' reset
 copy changes no value after the first cycle of a reset.
+
+R38 concerns the test of R36, not the design. The ring's fault had been
+planted in the header-test unit bench only, and the same copy of the lane
+passed the reset-dp and reset-link runs, because no top-level run reset
+clk_dp while a pass was under way. The reset-pass run also needs a case
+whose first window after the restart locks and is tested in the first pass,
+because only a locked window's metric reaches the link. With top_coincide,
+whose first window is a rejected decoy, the faulty lane passed it.

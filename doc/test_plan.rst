@@ -107,11 +107,11 @@ latency above 1 ms is a failed check, and the worst latency is printed.
 Runs
 ====
 
-Every run below is part of ``make test`` and so of CI, 27 runs in all. The
-Every run below is part of ``make test`` and so of CI, 26 runs in all. The
-model cases run whole, and the variants use the coinciding-header case,
-which is the shortest with every carrier busy. The clock events near the
-start of a short vector share the edge-fault case.
+Every run below is part of ``make test`` and so of CI, 29 runs in all, and
+the five runs of SDRAM capture and replay (Table 12) bring CI's top-level
+runs to 34. The model cases run whole, and the variants use the
+coinciding-header case, which is the shortest with every carrier busy. The
+clock events near the start of a short vector share the edge-fault case.
 
 .. table:: Table 1. Top-level runs
 
@@ -155,10 +155,16 @@ start of a short vector share the edge-fault case.
                                    the release, then the whole case again after a
                                    clk_dp reset, with its first symbol packet and the
                                    access after it checked
+   reset-pass    top_link_load     PLL A unlocked at symbol 448 of the first pass of     R36, R38
+                                   the header test with two or more windows queued
+                                   behind it, the pass and the lanes' partial rings
+                                   checked at the header test's reset, then the
+                                   reset-dp sequence and the whole case again,
+                                   bit-exact
    link-test     top_coincide      LINK_TEST set for 40 us, far-end counter check with   Interface (Test
                                    zero errors, STATUS.LINK_TEST, words still exact      mode)
    clock-stop    top_fault_stop    adc_clk stopped for 20 us while a header window       R3, R14
-                                   fills and others wait for the lanes (Table 5)
+                                   fills and others wait for the lanes (Table 6)
    clock-slow    top_fault_edge    adc_clk 1 % slow for 5 ms, then correct               R17
    clock-fast    top_fault_edge    adc_clk 0.5 % fast for 2 ms, then correct             R6
    reset-adc     top_fault_edge    clk_adc reset alone in mid-traffic, count 0 checked   R7, Interface
@@ -187,7 +193,7 @@ start of a short vector share the edge-fault case.
    pll-repeat    top_smoke         PLL B and PLL A each unlocked again and again         R30, R35
                                    before the first configuration, irq_n, STATUS and
                                    PLL_LOSS at the pins, PLL_LOSS cleared next to a
-                                   loss (Table 17), then the whole case
+                                   loss (Table 18), then the whole case
    race-margin   top_race_margin   the queue-load construction at K = 36, the closest    R34, Specification
                                    commit to its buffer's release measured and bounded   (Buffer release
                                                                                          and prediction)
@@ -441,6 +447,55 @@ as executed. On the link side the first cycle after a clk_link reset is the
 resent word, and on the SPI side it is the first SCLK edge after chip select
 falls.
 
+Reset in a header-test pass
+---------------------------
+
+The lanes' metric rings have no reset. The first dump of a pass adds to zero
+in place of the ring, so a ring left holding part of a pass by a clk_dp
+reset never reaches a metric (Units, Header test). The reset-dp run resets
+clk_dp while a decision word is on the link, when the header test is idle,
+so it cannot show this. The reset-pass run runs the reset-dp sequence with
+``+reset_in_pass``, which times the first PLL A loss from the design's state
+instead. The testbench watches the header test in clk_dp and holds PLL A's
+lock low in the cycle in which a pass reaches symbol 448 with at least two
+windows queued that have no job in it, and the first such pass is taken. PLL
+A's lock falls at the next reference edge, and the header test's reset
+follows after the reset synchronizer and the kept reset copy.
+
+At the falling edge of the first clk_dp cycle in which the header test's
+reset reads high, its state is still that of the cycle before the reset. The
+testbench reads it there, and the run fails unless a pass is running, all
+eight lanes' rings hold part of the pass and at least two windows are queued
+behind it. A ring holds part of a pass from any dump of the pass but the
+last until the last dump's metrics reach it, which the testbench follows at
+the input of each lane's ring. The reset-dp sequence then continues with the
+discarded words, the sweeps across the release and the second clk_dp reset
+with adc_clk stopped. No pass runs between the two resets, so the second run
+of the whole case starts with the rings as the first reset left them, and
+every decision word and symbol packet of that run must be bit-exact. The
+testbench reads the header test's sequencer, window states and jobs and each
+lane's ring input, and forces nothing. The netlist keeps none of these, so a
+netlist run with ``+reset_in_pass`` stops with an error.
+
+The case is top_link_load. The first window of its second run is carrier 0's
+header, which locks on code word 1, and the first pass tests code words 0 to
+15 of that window on the same lanes as before the reset. A ring added at its
+first dump therefore changes that word's m_best. In top_coincide the first
+window is a decoy that is rejected, and the same fault passed there. The
+table below gives the run in ``make test`` at fd1fa26.
+
+.. table:: Table 5. The reset-pass run
+
+   ==================================  ============================================
+   Figure                              Value
+   ==================================  ============================================
+   header test at the reset            pass running at symbol 452, rings 0xff
+   windows at the reset                4 queued, 3 with no job in the pass
+   decision words of the first run     12 queued or not yet made, discarded
+   checks                              1,177 passed, 0 failed
+   simulation time                     31 s
+   ==================================  ============================================
+
 Clock faults
 ------------
 
@@ -501,7 +556,7 @@ error ends, and the lower bound is 8 us less for those runs. LOCKS and
 REJECTS of every carrier must equal the model's decisions over both epochs.
 The runs are listed below.
 
-.. table:: Table 5. Clock-fault runs
+.. table:: Table 6. Clock-fault runs
 
    ==========  =============================  ====================================================
    Run         Event                          Shows
@@ -540,7 +595,7 @@ the last rising edge of adc_clk (stop), the first changed edge (frequency
 error, stall) or the start of the reset to the fall of irq_n. Every stop at
 the end of a vector gave irq_n 0.948 to 0.998 us after the last edge.
 
-.. table:: Table 6. Clock-fault figures at the pins
+.. table:: Table 7. Clock-fault figures at the pins
 
    ===========  ========  ======  ===========  ============================
    Run          irq_n     F       Release      First decision word, carrier
@@ -577,6 +632,7 @@ Plusarg                    Effect
 ``+clock_error=E``         frequency error of ``+clock_event=error``, -0.01 for 1 % slow
 ``+spi_bad_length``        transactions of the wrong length
 ``+reset_domain=D``        dp, link, link_packets, spi or adc (adc is ``+clock_event=adc_reset``)
+``+reset_in_pass``         with ``+reset_domain=dp``, the first clk_dp reset in a header-test pass
 ``+link_test``             link test mode with the far-end check
 ``+latency_limit_us=L``    latency limit, 1,000 by default
 ``+corrupt_byte=N``        flips bit 4 of the N-th non-idle link byte as received
@@ -598,7 +654,7 @@ constraint relaxes them, and each is compared with its direct form by a
 simulation assertion in the RTL, active in every unit case and top-level
 run that builds the unit. The table below lists them.
 
-.. table:: Table 7. Registered tests and their assertions
+.. table:: Table 8. Registered tests and their assertions
 
    =================================  ==========================================================
    Registered value                   Assertion
@@ -625,7 +681,7 @@ PATH, and runs the stages in a build folder of its own with ``make -k -j
 digest of its inputs, so it runs again only when the content of an input
 changes. The stages are listed below.
 
-.. table:: Table 8. Stages of make test
+.. table:: Table 9. Stages of make test
 
    ============  ==================================================================
    Stage         Commands
@@ -640,7 +696,9 @@ changes. The stages are listed below.
    model-test    pytest of ``model/tests``
    unit          each ``tb/unit/NAME`` through its own ``run.sh`` or
                  ``Makefile``, or built here with its run list
-   tb            the runs of Table 1
+   tb            the runs of Table 1 and Table 12, and the planted faults of
+                 R30 and R36 at the top level (``tb-pll-fault``,
+                 ``tb-ring-fault``)
    synth         yosys ``read_slang`` and ``synth_ecp5`` of the whole design
    pack          ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only``
                  with the LPF, then ``flow/check_io.py``, then
@@ -653,7 +711,7 @@ changes. The stages are listed below.
 
 Synthesis heads the longest chain, so ``make test`` names it first and it
 takes the first job slot. Synthesis and then the packing set the time of CI,
-and every other chain ends well before them (Table 9). The RTL rows of the
+and every other chain ends well before them (Table 10). The RTL rows of the
 planted-bug stage start once their unit checks and the testbench build have
 passed. The constraint row packs beside the unmutated packing as soon as the
 netlist exists.
@@ -670,7 +728,7 @@ first. The replay and infrastructure units run four of their planted faults
 at a time, and the SDRAM unit runs the faults that plant nothing on its test
 binary.
 
-Table 9 gives each stage's span from the start of make and its CPU time,
+Table 10 gives each stage's span from the start of make and its CPU time,
 from ``.ci/run`` on clean clones of commit 35e80f0, before the changes above,
 and of commit 1ab7461, after them. Both ran on the 15-core machine beside
 place-and-route runs of other work, at a median load average of 25.7 and
@@ -683,7 +741,7 @@ median load of 8.0 and 681 s at 14.3, with synthesis at 500 and 640 s, so
 CI now follows the time of synthesis on the machine of the day. The record
 of these runs is ``runs/ci-time/record.md``.
 
-.. table:: Table 9. Stage times, span from the start of make and CPU time
+.. table:: Table 10. Stage times, span from the start of make and CPU time
 
    =========================  ===============  =======  ===============  =======
    Stage                      35e80f0 span     CPU      1ab7461 span     CPU
@@ -715,6 +773,16 @@ in 275 s, the pll-repeat run took 43 s, the copy with the fault built in
 so its chain is about 690 s there, beside synthesis. The R31 fault adds a
 build of the race testbench and its three restart passes to the race unit,
 which took 104 s in all on the same machine.
+
+The ring fault of R36 (``tb-ring-fault``) is planted the same way. A copy of
+``acq_hdr_lane.sv`` adds the ring at the first dump of a pass and pushes
+zeros after the last dump, the ring of the design before R36 without its
+reset, and the top-level testbench is built again with that copy. The
+reset-pass run must fail on it at a decision word, and the stage waits for
+the run to pass on the design first. In ``make -k -j3 JOBS=3 test`` at
+fd1fa26 on the shared machine, at a load average of 10 to 20, the copy built
+in 159 s after reset-pass had passed and its run failed after 34 s. The
+whole run took 1,154 s with 50 stages passed, against CI's ``-j 10``.
 
 A stage whose input is missing fails with a message that names it, for
 example a file under ``rtl/`` that is not listed in ``flow/sources.f``, a
@@ -969,7 +1037,7 @@ whole design, each with one fault planted in a copy of the RTL or of the
 expectations. The table below lists the bad input that made each check
 fail.
 
-.. table:: Table 10. Bad inputs that failed the checks
+.. table:: Table 11. Bad inputs that failed the checks
 
    ==============================  ======================================================
    Check                           Bad input
@@ -1043,10 +1111,20 @@ fail.
    mid-pass                        zeros after the last dump and had no reset. The reset
                                    scenario of the header-test unit bench failed on five
                                    of its six cases, and passed on the case of one dump
-                                   per pass, where no dump precedes the last
+                                   per pass, where no dump precedes the last. The
+                                   reset-pass run failed on carrier 0's first word of
+                                   the second run, m_best 0x00006f6fdf55 for
+                                   0x0000512d4aa3 (1 check), and passed with the case
+                                   top_coincide (783 checks)
    decision counters at the        a one-cycle reset planted in the header-test unit
    reset copy's extra cycle        bench once a decision had been counted, the assertion
                                    in acq_hdr_decision stopped every case
+   clk_dp reset in a header-test   the trigger moved to a cycle with no pass running:
+   pass                            running 0, symbol 0, rings 0x00, no window behind the
+                                   pass (reset-pass). ``+reset_in_pass`` with the case
+                                   top_smoke, whose headers never queue two windows
+                                   behind a pass: no trigger, and the reset after the
+                                   vector found the header test idle
    ==============================  ======================================================
 
 The rows from the packet grid on were shown on the whole design, each with
@@ -1055,11 +1133,17 @@ which fails on the unaltered RTL, and the PLL_LOSS row, planted in a copy of
 the RTL. The write-trial row failed on the testbench whose targets were 33
 to 35, run against the image with the 35-word default. The three enable rows
 were shown on the whole design in the enable run, with the bad input in a
-copy of the case, of the testbench and of the RTL in that order. The last two
-rows were shown on the header-test unit bench, with the bad input in a copy
-of the RTL and of the testbench. The same RTL copy passed the reset-dp and
-reset-link runs, so these runs do not show a reset in mid-pass, and that case
-is checked by the unit bench alone.
+copy of the case, of the testbench and of the RTL in that order. The
+lane-metric and decision-counter rows were shown on the header-test unit
+bench, with the bad input in a copy of the RTL and of the testbench. The
+same copy of the lane passed the reset-dp and reset-link runs, because
+neither resets clk_dp in a pass, and it fails the reset-pass run, on which
+CI plants it as stage ``tb-ring-fault`` (Flow and CI). Removing the
+first-dump select alone leaves a ring that is never cleared, so every pass
+after the first adds the metrics of the one before. That copy failed 218
+checks of the coincide run and 608 of reset-pass. The last row was shown on
+the whole design, with the trigger in a copy of the testbench and with the
+other case given on the command line.
 
 The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the
@@ -1108,7 +1192,7 @@ SDRAM_STATUS.INIT_DONE before it starts adc_clk. The case's ``sdram.txt``
 gives the sample at which the host starts the replay, the start page, the
 page at which the host stops it and the outcome the model expects.
 
-.. table:: Table 11. SDRAM top-level runs
+.. table:: Table 12. SDRAM top-level runs
 
    ============  ================  ===================================================  ==========
    Run           Case              Shows                                                Covers
@@ -1215,7 +1299,7 @@ has DQM high.
 The figures below were measured in one run of each, with the refresh
 interval at the part.
 
-.. table:: Table 12. SDRAM run figures
+.. table:: Table 13. SDRAM run figures
 
    ============  ===============  =================  ====================
    Run           Replayed words   Refresh interval   Run time, 4 in
@@ -1239,7 +1323,7 @@ the rule of the case, and S1, S2 and S8 run there with the buffer shortened
 to 8 pages. No top-level run laps the 32,768-page buffer, which would take
 0.84 s of capture.
 
-.. table:: Table 13. SDRAM capture and replay tests
+.. table:: Table 14. SDRAM capture and replay tests
 
    ====  ===============================================================  =====================  ==========================
    Case  Run                                                              Where                  Shows
@@ -1301,7 +1385,7 @@ Checks of the SDRAM runs
 Each new check was seen to fail once on a bad input, in a copy of the case
 or of the RTL in a build folder. The table lists the bad inputs.
 
-.. table:: Table 14. Bad inputs that failed the SDRAM checks
+.. table:: Table 15. Bad inputs that failed the SDRAM checks
 
    ================================  ===========================================================
    Check                             Bad input
@@ -1351,7 +1435,7 @@ The tests below are derived from the Specification's formula
 ``Thr = rnd(A^2 eta, 20)``, written out in the test itself, not from the
 model's code.
 
-.. table:: Table 15. SOF threshold step tests
+.. table:: Table 16. SOF threshold step tests
 
    ==========================  ==================  ====================================================
    Test                        Where               Shows
@@ -1384,7 +1468,7 @@ cycle, and the estimator claims that head in that cycle. The estimate read
 there must then be dropped, which an assertion in the symbol path checks.
 The run below reaches the case in the symbol path unit testbench.
 
-.. table:: Table 16. Lock store collision run
+.. table:: Table 17. Lock store collision run
 
    ===========  ============================  =============================================
    Case         Run                           Shows
@@ -1430,7 +1514,7 @@ pins). The extra reads lengthen a run by 7 us of simulated
 time (27 us in reset-dp), under 1 %. The table below lists what each of
 those runs checks.
 
-.. table:: Table 17. PLL lock checks
+.. table:: Table 18. PLL lock checks
 
    ============  ===========================  ====================================================
    Run           Lock held low                Checks
@@ -1528,7 +1612,7 @@ branch that added it are listed below. The losses take 790 us of simulated
 time. The run took 43 s, and the smoke run of the same case 36 s and 42 s
 in two runs, on a machine at a load average of about 27.
 
-.. table:: Table 18. Repeated losses at the pins
+.. table:: Table 19. Repeated losses at the pins
 
    ===================================  ==============================================
    Check                                Result
@@ -1549,7 +1633,7 @@ that cycle or the one before. The run reads no RTL signal to tell which. The
 planted fault of R30 (Checks of the checks) tells it: on the register block
 before the fix the clear at 30 ns before the fall of LOCK failed and the one
 at 40 ns passed, and that block fails only for a clear in the cycle of the
-loss or after it (Table 22, unit case). The clear at 30 ns before the fall
+loss or after it (Table 23, unit case). The clear at 30 ns before the fall
 is therefore executed in the cycle in which the loss reaches PLL_LOSS, and
 the sweep spans from 5 clk_dp cycles before that cycle to 10 after it.
 
@@ -1578,7 +1662,7 @@ machine at a load average of about 27.
 
 The outcome required at each offset and for each restart is given below.
 
-.. table:: Table 19. Release race unit case
+.. table:: Table 20. Release race unit case
 
    ==========  ===================================================================
    Offset      Outcome
@@ -1625,7 +1709,7 @@ its pauses change no tag, and an ADC clock fast enough to matter is a clock
 fault, during which no decision is late. The worst load is therefore as
 follows.
 
-.. table:: Table 20. Worst header-test load against the release
+.. table:: Table 21. Worst header-test load against the release
 
    ===========================================================  ==============
    Item                                                         clk_dp cycles
@@ -1665,7 +1749,7 @@ That is the measured 43,096 plus about one window of 20 jobs, so the run
 fails once two of the windows queued ahead of the slow one are lost. The
 figures below come from the run of the committed case.
 
-.. table:: Table 21. Release margin run
+.. table:: Table 22. Release margin run
 
    ==========================================  ==================================
    Item                                        Figure
@@ -1689,7 +1773,7 @@ Checks of the checks
 
 Each check above was seen to fail on a bad input. The table lists them.
 
-.. table:: Table 22. Bad inputs that failed the PLL and race checks
+.. table:: Table 23. Bad inputs that failed the PLL and race checks
 
    ================================  ===========================================================
    Check                             Bad input
@@ -1749,7 +1833,7 @@ the latency of every decision word against 1 ms as in Normal operation,
 Latency, and LINK_DROPS, LOCKS, REJECTS and the slip flag by the counter
 checks at the end of the run. The runs are listed below.
 
-.. table:: Table 23. Full-length runs
+.. table:: Table 24. Full-length runs
 
    =================  =====================================================  =============================================
    Target             Case                                                   Checked in addition
@@ -1792,7 +1876,7 @@ failed check, because a buffer at its limit loses data or holds its writer.
 The window buffers and the replay FIFO are full in normal use, so their marks
 are only reported. The high-water marks are printed at the end of the run.
 
-.. table:: Table 24. Buffers watched by the full-length runs
+.. table:: Table 25. Buffers watched by the full-length runs
 
    =====================================  ======  =====  ==========================================
    Buffer                                 Depth   Limit  At the limit
@@ -1818,7 +1902,7 @@ capture word to the last before the end of the vector.
 
 The plusargs of these runs are given below.
 
-.. table:: Table 25. Plusargs of the full-length runs
+.. table:: Table 26. Plusargs of the full-length runs
 
    ==========================  ===========================================================
    Plusarg                     Effect
@@ -1846,7 +1930,7 @@ Checks of the full-length monitors
 The checks below were each seen to fail on a planted fault in a short case,
 with the run otherwise as in Table 1. The faults are listed below.
 
-.. table:: Table 26. Planted faults of the full-length monitors
+.. table:: Table 27. Planted faults of the full-length monitors
 
    ===============================  ==============================  ===============================================
    Check                            Run                             Planted fault and failure
@@ -1876,7 +1960,7 @@ its own run. A target whose part of the campaign is missing, ran at another
 Es/N0 or holds fewer trials than its bar needs counts as missed.
 ``--rescore`` computes the verdicts again from the files of a finished run.
 
-.. table:: Table 27. Verdicts of the acquisition campaign
+.. table:: Table 28. Verdicts of the acquisition campaign
 
    ==============  ===========================================================
    Target          Bar
@@ -1899,7 +1983,7 @@ passing summary by ``test_campaign_verdicts.py`` (model-test). Each bad input
 fails its own target and no other, except the missing frames, which also
 leave the code words uncounted.
 
-.. table:: Table 28. Bad inputs that failed the campaign verdicts
+.. table:: Table 29. Bad inputs that failed the campaign verdicts
 
    ==============  ===========================================================
    Target          Bad input

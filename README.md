@@ -22,7 +22,7 @@ bash .ci/run
 This is what CI runs. It checks the tools, installs pytest, numpy and ccache, and runs
 `make test`: Verilator lint of the whole RTL, the model's pytest suite, the unit
 testbenches (with their own planted faults), the self-checking top-level
-testbench (33 runs), the check of the hand-off documents against the LPF,
+testbench (34 runs), the check of the hand-off documents against the LPF,
 the device database and the RTL, yosys synthesis of the whole design (flops whose synchronous reset drives no other flop get that reset as logic), nextpnr-ecp5 packing
 for the device with the I/O check and the floorplan check, and the planted-bug
 check. It closes with a
@@ -77,7 +77,10 @@ figures below come from that run unless the row names another run and says
 why. The commits after 23e9bb5 change documents and run records, one
 Makefile comment, and the unit scripts' fault planting, which is now one
 script (`scripts/plant_fault.py`) with which the infrastructure, replay and
-SDRAM units pass.
+SDRAM units pass. They also add the top-level run reset-pass, a clk_dp reset
+in a header-test pass, and stage tb-ring-fault, which plants the ring fault
+of review R36 and must fail that run (review R38, `runs/reset-pass/record.md`).
+No RTL changes.
 
 The first candidate, ec898e1, did not close: its place and route routed one
 seed of four (run 18), because router1 kept re-routing the header test's
