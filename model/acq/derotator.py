@@ -34,7 +34,7 @@ TRACKING = (15, 1)
 START_HEADERS = 6
 MEAN_SYMBOL = params.HEADER_SYMBOLS + 8
 RECIPROCAL_BITS = 16
-PAYLOAD_GEAR = (14, 2)
+PAYLOAD_GEAR = (14, 1)
 
 
 @dataclass(frozen=True)
@@ -42,9 +42,9 @@ class LoopStart:
     headers: int = START_HEADERS
     payload_gear: tuple = PAYLOAD_GEAR
     from_mean: bool = True
-    end_on_payload: bool = True
+    end_on_payload: bool = False
     end_on_pilots: bool = False
-    payload_always: bool = False
+    payload_always: tuple = (17408,)    # frame lengths whose payload updates the loop when tracked too
 
 
 # loop of release 1.1, for comparison runs
@@ -368,7 +368,9 @@ class Derotator:
         """Plain pi/2-BPSK frames whose header was acquired update the loop on their payload."""
         if self.start.payload_gear is None or signal.has_pilots(code):
             return False
-        return signal.modulation_of(code) == "pi/2-BPSK" and (acquiring or self.start.payload_always)
+        if signal.modulation_of(code) != "pi/2-BPSK":
+            return False
+        return acquiring or FRAME_LENGTHS[code] in self.start.payload_always
 
     def frame_aided(self):
         """The frame that is ending updated the loop on its payload."""

@@ -32,14 +32,12 @@ STREAMS = (["uniform-%d" % length for length in LENGTHS] + ["first-%d" % length 
            + ["pilots", "mixed"])
 
 # Loop variants by name. "release" is the loop of release 1.1, "mean" the
-# header mean alone and "mean-bpsk" the header mean with the payload gear on
-# plain pi/2-BPSK frames.
+# header mean alone and "mean-bpsk" the loop of the specification, the
+# header mean with gear 6 on plain pi/2-BPSK payload.
 METHODS = {
     "release": derotator.RELEASE_1_1,
     "mean": derotator.LoopStart(payload_gear=None),
     "mean-bpsk": derotator.LoopStart(),
-    "mean-bpsk-141": derotator.LoopStart(payload_gear=(14, 1)),
-    "mean-bpsk-always": derotator.LoopStart(payload_always=True),
 }
 
 
@@ -192,43 +190,52 @@ def upper_bound(lost, trials):
     return high
 
 
+def figures_of(items):
+    lost = sum(item["lost"] for item in items)
+    frames = sum(item["steady_frames"] for item in items)
+    kept = [item for item in items if not item["lost"]]
+    held = sorted(item["held_ms"] for item in items if item["held_ms"] is not None)
+    firsts = [item["first_ms"] for item in items if item["first_ms"] is not None]
+    fours = [item["four_ms"] for item in items if item["four_ms"] is not None]
+    return {
+        "acquisitions": len(items),
+        "lost": lost,
+        "lost_upper_95": upper_bound(lost, len(items)),
+        "steady_deg": symbol_loop.degrees(sum(i["steady_sum"] for i in items) / frames) if frames else None,
+        "steady_kept_deg": symbol_loop.degrees(sum(i["steady_sum"] for i in kept)
+                                               / max(1, sum(i["steady_frames"] for i in kept))),
+        "tracking_slips": sum(i["tracking_slips"] for i in items),
+        "slips_per_msym": 1e6 * sum(i["tracking_slips"] for i in items)
+                          / max(1, sum(i["tracking_symbols"] for i in items)),
+        "first_deg": symbol_loop.degrees(np.mean(firsts)) if firsts else None,
+        "four_deg": symbol_loop.degrees(np.mean(fours)) if fours else None,
+        "held_median_ms": float(np.median(held)) if held else None,
+        "held_p95_ms": float(np.percentile(held, 95)) if held else None,
+        "held_max_ms": held[-1] if held else None,
+        "not_held": len(items) - len(held),
+    }
+
+
 def summarise(runs, methods):
+    """Figures per method and stream type, and per stream type and rate."""
     table = {}
     for name in methods:
         by_type = {}
+        by_rate = {}
         for run in runs:
-            key = "%s @ %s" % (run["stream"], params.RATE_CODES[run["rate"]] / 1e6)
-            by_type.setdefault(key, []).append(run["methods"][name])
-        rows = {}
-        for key, items in sorted(by_type.items()):
-            lost = sum(item["lost"] for item in items)
-            frames = sum(item["steady_frames"] for item in items)
-            kept = [item for item in items if not item["lost"]]
-            held = sorted(item["held_ms"] for item in items if item["held_ms"] is not None)
-            rows[key] = {
-                "acquisitions": len(items),
-                "lost": lost,
-                "lost_upper_95": upper_bound(lost, len(items)),
-                "steady_deg": symbol_loop.degrees(sum(i["steady_sum"] for i in items) / frames) if frames else None,
-                "steady_kept_deg": symbol_loop.degrees(sum(i["steady_sum"] for i in kept)
-                                                       / max(1, sum(i["steady_frames"] for i in kept))),
-                "slips_per_msym": 1e6 * sum(i["tracking_slips"] for i in items)
-                                  / max(1, sum(i["tracking_symbols"] for i in items)),
-                "first_deg": symbol_loop.degrees(np.mean([i["first_ms"] for i in items if i["first_ms"] is not None])),
-                "four_deg": symbol_loop.degrees(np.mean([i["four_ms"] for i in items if i["four_ms"] is not None])),
-                "held_median_ms": float(np.median(held)) if held else None,
-                "held_p95_ms": float(np.percentile(held, 95)) if held else None,
-                "held_max_ms": held[-1] if held else None,
-                "not_held": len(items) - len(held),
-            }
-        table[name] = rows
+            by_type.setdefault(run["stream"], []).append(run["methods"][name])
+            key = "%s @ %g" % (run["stream"], params.RATE_CODES[run["rate"]] / 1e6)
+            by_rate.setdefault(key, []).append(run["methods"][name])
+        table[name] = {"types": {key: figures_of(items) for key, items in sorted(by_type.items())},
+                       "rates": {key: figures_of(items) for key, items in sorted(by_rate.items())},
+                       "all": figures_of([run["methods"][name] for run in runs])}
     return table
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Loop start campaign")
     parser.add_argument("--jobs", type=int, default=8)
-    parser.add_argument("--runs", type=int, default=500)
+    parser.add_argument("--runs", type=int, default=500, help="acquisitions per stream type, rates in turn")
     parser.add_argument("--rates", type=int, nargs="+", default=[0, 1, 2])
     parser.add_argument("--streams", nargs="+", default=STREAMS)
     parser.add_argument("--methods", nargs="+", default=list(METHODS))
@@ -236,8 +243,8 @@ def main(argv=None):
     parser.add_argument("--out", default=None)
     args = parser.parse_args(argv)
     started = time.time()
-    work = [(stream, rate, index, args.esn0, args.methods)
-            for index in range(args.runs) for rate in args.rates for stream in args.streams]
+    work = [(stream, args.rates[index % len(args.rates)], index, args.esn0, args.methods)
+            for index in range(args.runs) for stream in args.streams]
     with multiprocessing.Pool(args.jobs) as pool:
         runs = pool.map(job, work, chunksize=1)
     table = summarise(runs, args.methods)
