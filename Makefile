@@ -195,7 +195,7 @@ $(BUILD)/unit/%.ok:
 # runs are listed by their CPU time in CI, longest first, because make -j
 # starts them in this order. pll-repeat and reset-pass come third and fourth
 # because a planted-fault stage waits for each and adds a build and a run.
-TOP_RUNS := tracking clock-slow pll-repeat reset-pass high-snr clock-fast reset-dp short-frames sdram-seam reacq link-load enable \
+TOP_RUNS := tracking capture clock-slow pll-repeat reset-pass high-snr clock-fast reset-dp short-frames sdram-seam reacq link-load enable \
             link-resets sdram-resets queue-load smoke sdram-page clock-stop sdram-replay latency latency-k35 full-load \
             reset-adc race-margin reset-link stall sdram-host reset-spi link-test spi-length link-errors drift coincide low-snr
 
@@ -206,6 +206,7 @@ TOP_CASE_latency-k35  := top_latency_k35
 TOP_CASE_low-snr      := top_low_snr
 TOP_CASE_high-snr     := top_high_snr
 TOP_CASE_tracking     := top_tracking
+TOP_CASE_capture      := top_low_snr_capture
 TOP_CASE_full-load    := top_full_load
 TOP_CASE_drift        := top_coincide
 TOP_ARGS_drift        := +adc_wander_ps=25000 +adc_wander_us=300 +adc_jitter_ps=400 +seed=11

@@ -551,6 +551,39 @@ def slow_header_load(results, truth, windows):
         "queued_or_filling": sum(c["queued"] + c["filling"] for c in present)}}
 
 
+def loop_capture(results, carrier):
+    """Payload phase error per frame of the carrier on this loop and on that of release 1.1."""
+    result = next(r for r in results if r.symbols is not None)
+    locks = derotator.locks_of(result)
+    delay = channelizer.CHANNEL_DELAY[carrier.rate]
+    true_omega = carrier.frequency_error * (1 << params.FREQ_BITS)
+    figures = {"definition": "payload phase error RMS per complete frame in degrees, true carrier "
+                             "phase less phi; frequency error after the first header in omega units"}
+    for name, start in (("loop", derotator.LoopStart()), ("release_1_1", derotator.RELEASE_1_1)):
+        symbols = derotator.Derotator(result.stream, carrier.rate, locks, start=start).run().symbols
+        time = result.stream.tag[symbols.sample] - delay
+        offset = (carrier.centre + carrier.frequency_error * params.RATE_CODES[carrier.rate]
+                  - signal.ftw_of(carrier.centre) * params.ADC_RATE / 2 ** 32)
+        theta = offset * time / params.ADC_RATE + carrier.phase / (2 * np.pi)
+        error = (theta - symbols.phase / 2.0 ** params.PHASE_BITS + 0.5) % 1.0 - 0.5
+        frames = []
+        first_frequency = None
+        starts = [0] + list(np.flatnonzero(np.diff(symbols.frame_symbol) < 0) + 1)
+        ends = starts[1:] + [len(symbols.frame_symbol)]
+        for begin, end in zip(starts, ends):
+            n = symbols.frame_symbol[begin:end]
+            payload = (n >= params.HEADER_SYMBOLS) & (n < signal.frame_lengths()[9])
+            if n[-1] < signal.frame_lengths()[9] - 1:
+                continue
+            frames.append(round(float(360.0 * np.sqrt(np.mean(error[begin:end][payload] ** 2))), 1))
+            if first_frequency is None:
+                after = begin + int(np.searchsorted(n, params.HEADER_SYMBOLS + 2))
+                first_frequency = round(float(symbols.frequency[after] / 2.0 ** params.PHASE_FRACTION
+                                              - true_omega))
+        figures[name] = {"payload_error_deg": frames, "first_header_frequency_error": first_frequency}
+    return {"loop_capture": figures}
+
+
 # the constructed cases keep S = 64, where their decoys and loads were tuned
 HEADER_SOUND = [(system.HDR_THRESHOLD, 12000), (system.DUMP_LOG2, 6)]
 HEADER_DEFAULT = []
@@ -628,6 +661,18 @@ def top_cases(out):
                                        clock_ppm=[5.0, -5.0, 2.0, 0.0][index], phase=3 * index))
     top_case(out, "low_snr", carriers, 80000, 504, [1000] * 4, HEADER_DEFAULT,
              "four carriers at 5 Msym/s and -10 dB")
+
+    # A plain carrier at the lowest operating point whose first header leaves
+    # more frequency error than a 9,216-symbol frame captures
+    capture = signal.Carrier(rate=0, centre=CENTRES[2], esn0_db=-10.0,
+                             codes=[9, 11, 13, 9, 15, 11, 9, 13, 11, 9], lead_symbols=1300,
+                             timing=0.2, frequency_error=-0.00095, clock_ppm=3.0, phase=2.0)
+    top_case(out, "low_snr_capture", [None, None, capture, None],
+             (1300 + 10 * 9216 + 2000) * 8, 912, [1000] * 4, HEADER_DEFAULT,
+             "one QPSK carrier at 5 Msym/s and -10 dB, ten plain 9,216-symbol frames. Its first "
+             "header leaves more frequency error than the 1,024 units that a 9,216-symbol frame "
+             "captures, so the loop of release 1.1 loses the phase and the loop start holds it",
+             annotate=lambda results, truth, windows: loop_capture(results, capture))
 
     # High SNR with S = 32, where SOF sidelobes pass the threshold
     carriers = []

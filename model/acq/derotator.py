@@ -24,17 +24,19 @@ ACQUISITION = [(0, 18, 8), (128, 17, 9), (384, 16, 7), (768, 15, 6)]
 ACQUISITION_PILOTS = (17, 3)
 TRACKING = (15, 1)
 
-# Loop start. After a re-initialising lock, every header is re-acquired in
-# gears 0 to 3 until START_HEADERS headers have entered the running mean of
-# their frequencies, or until a frame whose payload updates the loop has
-# ended. The mean replaces f at frame symbol MEAN_SYMBOL, and a re-acquired
-# header after the first starts from it. Payload symbols of plain pi/2-BPSK
-# frames from MEAN_SYMBOL on update the loop in PAYLOAD_GEAR with a
-# decision-directed error.
+# Loop start. A re-initialising lock whose feed-forward sum is below
+# START_LEVEL opens it, and every header is then re-acquired in gears 0 to 3
+# until START_HEADERS headers have entered the running mean of their
+# frequencies. The mean replaces f at frame symbol MEAN_SYMBOL, and each
+# re-acquired header after the first starts from it. Payload symbols of plain
+# pi/2-BPSK frames from MEAN_SYMBOL on update the loop in PAYLOAD_GEAR with a
+# decision-directed error, in an acquired frame and on every frame whose
+# length is in LoopStart.payload_always.
 START_HEADERS = 6
 MEAN_SYMBOL = params.HEADER_SYMBOLS + 8
 RECIPROCAL_BITS = 16
 PAYLOAD_GEAR = (14, 1)
+START_LEVEL = 12500                     # |S| of 64 header symbols near +1 dB at AGC_TARGET 4,096
 
 
 @dataclass(frozen=True)
@@ -45,6 +47,7 @@ class LoopStart:
     end_on_payload: bool = False
     end_on_pilots: bool = False
     payload_always: tuple = (17408,)    # frame lengths whose payload updates the loop when tracked too
+    level: int = START_LEVEL            # 0 opens a start at every re-initialisation
 
 
 # loop of release 1.1, for comparison runs
@@ -201,17 +204,29 @@ def correlate(y_i, y_q, turn, bit):
     return bit * real, bit * imag
 
 
-def start_phase(v_i, v_q, s0, lock):
-    """Feed-forward phi of symbol 0 from header symbols 0 .. 63."""
+def start_sum(v_i, v_q, s0, lock):
+    """Correlation S of header symbols 0 .. 63 with the known symbols."""
     n = np.arange(params.START_SYMBOLS, dtype=np.int64)
     samples = s0 + 2 * n
     phase = ((n * lock.omega) & FREQ_MASK) << params.PHASE_FRACTION
     y_i, y_q = derotate(v_i[samples], v_q[samples], phase)
     bits = header.code_bits()[lock.code][:params.START_SYMBOLS]
     real, imag = correlate(y_i, y_q, n, bits)
-    angle = sof.cordic(int(real.sum()), int(imag.sum()))
+    return int(real.sum()), int(imag.sum())
+
+
+def start_phase(v_i, v_q, s0, lock):
+    """Feed-forward phi of symbol 0 from header symbols 0 .. 63."""
+    angle = sof.cordic(*start_sum(v_i, v_q, s0, lock))
     theta = ((angle + (1 << 3)) >> 4) & 0xFFFF
     return theta << (params.PHASE_BITS - params.ANGLE_BITS)
+
+
+def weak_start(v_i, v_q, s0, lock, level=None):
+    """|S| below the start level, so that the headers are averaged."""
+    level = START_LEVEL if level is None else level
+    s_i, s_q = start_sum(v_i, v_q, s0, lock)
+    return s_i * s_i + s_q * s_q < level * level
 
 
 def wrap(value):
@@ -323,7 +338,8 @@ class Derotator:
                 continue
             acquiring = action == APPLIED_RESTART
             if action == APPLIED_RESTART:
-                self.starting = self.start.headers > 1
+                self.starting = self.start.headers > 1 and (
+                    not self.start.level or weak_start(self.v_i, self.v_q, sample, lock, self.start.level))
                 self.start_count = 0
             elif self.starting:
                 if self.start_count < self.start.headers and not self.frame_aided():

@@ -31,6 +31,8 @@ BINS = 16
 PLAIN_CODES = [code for code in range(params.CODE_WORDS) if not signal.has_pilots(code)]
 RMS_MARGIN = 1.10                       # rise allowed to an RMS figure at a higher Es/N0
 INJECTED_TRACKING = (18, 4)             # --inject gain, tracking gear above +15 dB
+LOOPS = {"spec": derotator.LoopStart(), "release-1.1": derotator.RELEASE_1_1}
+LOOP = LOOPS["spec"]                    # set by --loop before the workers start
 
 
 def ppm_omega(rate, ppm=CLOCK_PPM, edge=EDGE_HZ):
@@ -86,7 +88,7 @@ def run_carrier(seed, codes, esn0_db, omega_error, rate=0, skip=(), acquisition=
     stream = channelizer.channelize(x_i, x_q, config)
     locks = truth_locks(carrier, truth, stream, omega_error, skip)
     unit = derotator.Derotator(stream, rate, locks, acquisition=acquisition, pilots=pilots,
-                               tracking=tracking)
+                               tracking=tracking, start=LOOP)
     result = unit.run()
     symbols = result.symbols
     delay = channelizer.CHANNEL_DELAY[rate]
@@ -207,7 +209,7 @@ def hang_job(args):
         zero = np.zeros(samples, dtype=np.int64)
         stream = channelizer.ChannelStream(tag=tag, v_i=v_i, v_q=v_q, r_i=zero, r_q=zero, gain=zero)
         lock = derotator.Lock(tag_first=3, omega=(omega + handover) & 0xFFFFFF, code=code)
-        result = derotator.Derotator(stream, 0, [lock]).run()
+        result = derotator.Derotator(stream, 0, [lock], start=LOOP).run()
         used = result.symbols.phase[params.HEADER_SYMBOLS - 1] / 2.0 ** params.PHASE_BITS
         truth = phase + (params.HEADER_SYMBOLS - 1) * omega / 2.0 ** params.FREQ_BITS
         error = (truth - used + 0.5) % 1.0 - 0.5
@@ -287,9 +289,13 @@ def main(argv=None):
     parser.add_argument("--pull-runs", type=int, default=120)
     parser.add_argument("--headers", type=int, default=10000)
     parser.add_argument("--out", default=None)
+    parser.add_argument("--loop", choices=sorted(LOOPS), default="spec",
+                        help="loop start of the specification or of release 1.1")
     parser.add_argument("--inject", choices=["gain"], default=None,
                         help="planted fault that the degradation check must catch")
     args = parser.parse_args(argv)
+    global LOOP
+    LOOP = LOOPS[args.loop]
     started = time.time()
     rng = np.random.default_rng(7)
     figures = {"handover": {rate: worst_handover(rate) for rate in params.RATE_CODES},
@@ -325,6 +331,7 @@ def main(argv=None):
                               "definition": "phase error above 0.5 rad at header symbol 1023, "
                                             "carrier phase pi - 0.01, handover error 2,384"}
     figures["inject"] = args.inject
+    figures["loop"] = args.loop
     figures["degradations"] = degradations(figures, args.esn0)
     figures["seconds"] = round(time.time() - started, 1)
     text = json.dumps(figures, indent=1)
