@@ -32,7 +32,7 @@ TRACKING = (15, 1)
 # pi/2-BPSK frames from MEAN_SYMBOL on update the loop in PAYLOAD_GEAR with a
 # decision-directed error, in an acquired frame and on every frame whose
 # length is in LoopStart.payload_always.
-START_HEADERS = 6
+START_HEADERS = 8
 MEAN_SYMBOL = params.HEADER_SYMBOLS + 8
 RECIPROCAL_BITS = 16
 PAYLOAD_GEAR = (14, 1)

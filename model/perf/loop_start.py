@@ -36,7 +36,8 @@ STREAMS = (["uniform-%d" % length for length in LENGTHS] + ["first-%d" % length 
 # header mean with gear 6 on plain pi/2-BPSK payload.
 METHODS = {
     "release": derotator.RELEASE_1_1,
-    "mean": derotator.LoopStart(payload_gear=None),
+    "mean": derotator.LoopStart(headers=6, payload_gear=None),
+    "mean-bpsk-6": derotator.LoopStart(headers=6),
     "mean-bpsk": derotator.LoopStart(),
 }
 
