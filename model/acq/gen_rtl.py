@@ -4,6 +4,7 @@
 
 import os
 import sys
+from types import SimpleNamespace
 
 from . import derotator, params, signal, tables
 
@@ -119,11 +120,42 @@ def mixer_rom_values():
     return [((params.MIX_COS[k] & 0xFFFF) << 16) | (params.MIX_SIN[k] & 0xFFFF) for k in range(1024)]
 
 
+# The RTL implements the loop start of the model's default LoopStart only:
+# the mean is used from the second re-acquired header, the start closes after
+# a frame that was decided on its payload, and pilots never close it.
+RTL_LOOP_START = dict(from_mean=True, end_on_payload=True, end_on_pilots=False, payload_always=False)
+
+
+def check_loop_start():
+    start = derotator.LoopStart()
+    for name, value in RTL_LOOP_START.items():
+        if getattr(start, name) != value:
+            raise SystemExit("gen_rtl: LoopStart.%s is %r, the RTL implements %r" % (name, getattr(start, name), value))
+    if start.payload_gear is None or start.headers < 2:
+        raise SystemExit("gen_rtl: the RTL needs a payload gear and at least two start headers")
+    if start.headers != derotator.START_HEADERS or start.payload_gear != derotator.PAYLOAD_GEAR:
+        raise SystemExit("gen_rtl: LoopStart defaults differ from START_HEADERS and PAYLOAD_GEAR")
+    # The RTL takes F as f(1,025) and forms the mean over the symbols up to MEAN_SYMBOL.
+    if not params.HEADER_SYMBOLS + 4 <= derotator.MEAN_SYMBOL <= signal.pilot_start(0):
+        raise SystemExit("gen_rtl: the RTL needs MEAN_SYMBOL from %d to %d, not %d"
+                         % (params.HEADER_SYMBOLS + 4, signal.pilot_start(0), derotator.MEAN_SYMBOL))
+    return start
+
+
+def payload_decided(code, start):
+    """The model's own rule for a frame whose payload updates the loop after an acquired header."""
+    return int(derotator.Derotator.payload_updates(SimpleNamespace(start=start), code, True))
+
+
 def sym_package_text():
+    start = check_loop_start()
     stages = derotator.ACQUISITION
-    shifts = [stage[1:] for stage in stages] + [derotator.ACQUISITION_PILOTS, derotator.TRACKING]
+    shifts = [stage[1:] for stage in stages] + [derotator.ACQUISITION_PILOTS, derotator.TRACKING,
+                                                 start.payload_gear]
     blocks = [signal.pilot_blocks(k) for k in range(params.CODE_WORDS_MAX)]
-    text = banner("acq_sym_pkg.sv", "Symbol path sizes, gears and pilot blocks")
+    decided = [payload_decided(k, start) for k in range(params.CODE_WORDS_MAX)]
+    reciprocals = [derotator.reciprocal(k) if k >= 2 else 0 for k in range(start.headers + 1)]
+    text = banner("acq_sym_pkg.sv", "Symbol path sizes, gears, pilots and loop start")
     text += "package acq_sym_pkg;\n\n"
     scalars = [
         ("SYMBOL_DELAY", params.SYMBOL_DELAY), ("PENDING_LOCKS", params.PENDING_LOCKS),
@@ -131,7 +163,8 @@ def sym_package_text():
         ("PILOT_SPACING", params.PILOT_SPACING), ("PILOT_SYMBOLS", params.PILOT_SYMBOLS),
         ("PILOT_PERIOD", params.PILOT_PERIOD), ("PHASE_FRACTION", params.PHASE_FRACTION),
         ("SYMBOL_BITS", params.SYMBOL_BITS), ("ANGLE_BITS", params.ANGLE_BITS),
-        ("GEARS", len(shifts)),
+        ("GEARS", len(shifts)), ("START_HEADERS", start.headers),
+        ("MEAN_SYMBOL", derotator.MEAN_SYMBOL), ("RECIPROCAL_BITS", derotator.RECIPROCAL_BITS),
     ]
     for name, value in scalars:
         text += "  localparam int %-26s = %d;\n" % (name, value)
@@ -143,6 +176,10 @@ def sym_package_text():
         len(shifts), ", ".join(str(shift[1]) for shift in shifts))
     text += "  localparam int PILOT_BLOCKS [%d] = '{%s};\n" % (
         len(blocks), ", ".join(str(value) for value in blocks))
+    text += "  localparam bit PAYLOAD_DECIDED [%d] = '{%s};\n" % (
+        len(decided), ", ".join(str(value) for value in decided))
+    text += "  localparam int MEAN_RECIPROCAL [%d] = '{%s};\n" % (
+        len(reciprocals), ", ".join(str(value) for value in reciprocals))
     text += "\nendpackage\n"
     return text
 
