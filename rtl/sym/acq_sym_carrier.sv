@@ -49,6 +49,7 @@ module acq_sym_carrier
   output logic [5:0]             request_code,
   output logic                   request_update,
   output logic                   request_pilot,
+  output logic                   request_decided,
   output logic [2:0]             request_gear,
   input  logic                   result_valid,
   input  logic [2:0]             result_tag,
@@ -227,27 +228,45 @@ module acq_sym_carrier
   logic [14:0]            frame_length;
   logic [15:0]            frame_end;
   logic [3:0]             frame_blocks;
+  logic                   frame_decided;
   logic                   acquiring;
 
   logic                   track;
   logic                   restart;
+  logic                   reacquire;
+  logic                   from_mean;
   logic                   before_end;
   logic [31:0]            start_frequency;
   logic [31:0]            start_phase;
+  logic [31:0]            start_phase_mean;
+
+  // loop start
+  localparam int HEADER_COUNT_BITS = $clog2(START_HEADERS + 1);
+
+  logic                          starting;
+  logic [HEADER_COUNT_BITS-1:0]  start_count;
+  logic                          mean_due;
+  logic signed [31:0]            mean;
 
   // n1 is 1 when the applied sample is not the next symbol of the grid
   logic                   near_end;
   assign near_end = 17'(offset) + 17'd2 >= 17'(frame_end);
 
   always_ff @(posedge clk) begin
-    track           <= grid_active && (head_lock.protected_lock ||
-                       (near_end && 17'(offset) <= 17'(frame_end) + 17'd2));
-    before_end      <= !near_end;
-    start_frequency <= {head_lock.omega, 8'd0};
-    start_phase     <= {thetas[head[2:0]], 16'd0} - (grid_active && !due ? 32'd0 : {head_lock.omega, 8'd0});
+    track            <= grid_active && (head_lock.protected_lock ||
+                        (near_end && 17'(offset) <= 17'(frame_end) + 17'd2));
+    before_end       <= !near_end;
+    start_frequency  <= {head_lock.omega, 8'd0};
+    start_phase      <= {thetas[head[2:0]], 16'd0} - (grid_active && !due ? 32'd0 : {head_lock.omega, 8'd0});
+    start_phase_mean <= {thetas[head[2:0]], 16'd0} - (grid_active && !due ? 32'd0 : mean);
   end
 
+  // In the loop start a lock that would track re-acquires instead, unless
+  // enough headers are in the mean or the ending frame was decided on its
+  // payload.
   assign restart     = !grid_active || (!track && !before_end);
+  assign reacquire   = track && starting && start_count < HEADER_COUNT_BITS'(START_HEADERS) && !frame_decided;
+  assign from_mean   = reacquire && start_count != '0;
   assign inside_drop = apply && grid_active && !track && before_end;
 
   // ==========================================================================
@@ -266,6 +285,7 @@ module acq_sym_carrier
   logic [10:0]            period_position, period_next;
   logic [3:0]             block, block_next;
   logic                   pilot;
+  logic                   decided;
   logic                   update;
   logic [2:0]             gear;
 
@@ -287,11 +307,15 @@ module acq_sym_carrier
     end
   end
 
-  assign pilot  = !header && period_next >= 11'(PILOT_SPACING) && block_next < frame_blocks;
-  assign update = !offset_odd && frame_index < 16'(frame_length) && (header || pilot);
+  assign pilot   = !header && period_next >= 11'(PILOT_SPACING) && block_next < frame_blocks;
+  assign decided = frame_decided && frame_index >= 16'(MEAN_SYMBOL);
+  assign update  = !offset_odd && frame_index < 16'(frame_length) && (header || pilot || decided);
 
+  // A decided frame has no pilots, so its payload needs no pilot test.
   always_comb begin
-    if (!acquiring)
+    if (frame_decided && !header)
+      gear = 3'd6;
+    else if (!acquiring)
       gear = 3'd5;
     else if (!header)
       gear = 3'd4;
@@ -317,6 +341,13 @@ module acq_sym_carrier
       if (code == 6'(k))
         return 4'(PILOT_BLOCKS[k]);
     return '0;
+  endfunction
+
+  function automatic logic decided_of(input logic [5:0] code);
+    for (int k = 0; k < CODE_WORDS_MAX; k++)
+      if (code == 6'(k))
+        return PAYLOAD_DECIDED[k];
+    return 1'b0;
   endfunction
 
   logic [COUNT_BITS-1:0] decimation;
@@ -354,6 +385,9 @@ module acq_sym_carrier
   logic [5:0]             loop_code;
   logic                   loop_update;
   logic                   loop_pilot;
+  logic                   loop_decided;
+  logic                   loop_mean_start;
+  logic                   loop_mean_take;
   logic [2:0]             loop_gear;
   logic [5:0]             loop_due;
   logic [31:0]            loop_phase_sum;
@@ -373,6 +407,23 @@ module acq_sym_carrier
   logic                   out_packet_start;
   logic [5:0]             out_due;
 
+  // mean of the loop start, formed serially from frame symbol 1,026
+  localparam int STEP_BITS = $clog2(RECIPROCAL_BITS + 1);
+
+  logic                          mean_start;
+  logic                          mean_busy;
+  logic                          mean_last;
+  logic                          mean_ready;
+  logic [STEP_BITS-1:0]          mean_step;
+  logic signed [32:0]            mean_difference;
+  logic [RECIPROCAL_BITS-1:0]    mean_reciprocal;
+  logic signed [33:0]            mean_partial;
+  logic signed [33:0]            mean_sum;
+  logic                          mean_round;
+  logic                          mean_first;
+  logic [31:0]                   mean_frequency;
+  logic signed [31:0]            mean_next;
+
   logic                   result_current;
   logic                   result_symbol;
   assign result_current = result_valid && result_tag[2:1] == generation;
@@ -390,6 +441,8 @@ module acq_sym_carrier
       slot_busy     <= '0;
       next_known    <= 1'b0;
       parity        <= 1'b0;
+      starting      <= 1'b0;
+      mean_due      <= 1'b0;
       generation    <= rst ? 2'd0 : generation + 2'd1;
     end else begin
 
@@ -402,9 +455,9 @@ module acq_sym_carrier
       end
 
       if (apply && !inside_drop) begin
-        if (restart) begin
-          phase_last     <= start_phase;
-          frequency_last <= start_frequency;
+        if (restart || reacquire) begin
+          phase_last     <= from_mean ? start_phase_mean : start_phase;
+          frequency_last <= from_mean ? mean : start_frequency;
           slot_phase     <= '0;
           slot_frequency <= '0;
           slot_busy      <= '0;
@@ -415,13 +468,24 @@ module acq_sym_carrier
             in_packet   <= '0;
           end
         end
-        frame_code   <= head_lock.code;
-        frame_length <= length_of(head_lock.code);
-        frame_end    <= {length_of(head_lock.code), 1'b0};
-        frame_blocks <= blocks_of(head_lock.code);
-        acquiring    <= restart;
-        offset       <= '0;
-        offset_odd   <= 1'b0;
+
+        // loop start
+        if (restart) begin
+          starting    <= 1'b1;
+          start_count <= '0;
+        end else if (!reacquire) begin
+          starting    <= 1'b0;
+        end
+        mean_due      <= restart || reacquire;
+
+        frame_code    <= head_lock.code;
+        frame_length  <= length_of(head_lock.code);
+        frame_end     <= {length_of(head_lock.code), 1'b0};
+        frame_blocks  <= blocks_of(head_lock.code);
+        frame_decided <= (restart || reacquire) && decided_of(head_lock.code);
+        acquiring     <= restart || reacquire;
+        offset        <= '0;
+        offset_odd    <= 1'b0;
       end
 
       // grid
@@ -444,7 +508,10 @@ module acq_sym_carrier
             loop_index        <= frame_index[9:0];
             loop_code         <= frame_code;
             loop_update       <= update;
-            loop_pilot        <= !header;
+            loop_pilot        <= !header && !frame_decided;
+            loop_decided      <= !header && frame_decided;
+            loop_mean_start   <= mean_due && frame_index == 16'(HEADER_SYMBOLS + 2);
+            loop_mean_take    <= mean_due && frame_index == 16'(MEAN_SYMBOL);
             loop_gear         <= gear;
             loop_due          <= grid_due;
           end
@@ -462,7 +529,7 @@ module acq_sym_carrier
       // loop, second cycle and the engine request
       if (loop_second) begin
         phase_last             <= loop_phase_sum + loop_correction;
-        frequency_last         <= loop_frequency_sum;
+        frequency_last         <= loop_mean_take ? mean_next : loop_frequency_sum;
         slot_phase[parity]     <= '0;
         slot_frequency[parity] <= '0;
         slot_busy[parity]      <= 1'b1;
@@ -475,6 +542,7 @@ module acq_sym_carrier
         request_code           <= loop_code;
         request_update         <= loop_update;
         request_pilot          <= loop_pilot;
+        request_decided        <= loop_decided;
         request_gear           <= loop_gear;
         flight                 <= 1'b1;
         flight_count           <= loop_count;
@@ -504,6 +572,61 @@ module acq_sym_carrier
 
       if (out_ready && now == out_due && !result_symbol)
         out_ready <= 1'b0;
+
+      // mean taken at frame symbol 1,032
+      if (loop_second && loop_mean_take) begin
+        mean        <= mean_next;
+        start_count <= start_count + 1'b1;
+        mean_due    <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Mean of the loop start
+  // ==========================================================================
+
+  // F is f(1,025), which frequency_last holds when symbol 1,026 enters the
+  // loop, and nothing updates f again before symbol 1,032. The product
+  // (F - M) R(k) is formed a bit of R per cycle, least significant first,
+  // with the partial sum shifted right so that it stays 34 bits wide. The
+  // last bit shifted out is bit 15 of the product, which rounds the quotient.
+
+  assign mean_start = loop_first && loop_mean_start;
+  assign mean_last  = mean_busy && mean_step == STEP_BITS'(RECIPROCAL_BITS);
+  assign mean_sum   = mean_partial + (mean_reciprocal[0] ? 34'(mean_difference) : 34'sd0);
+
+  always_ff @(posedge clk) begin
+    if (rst || clear || (apply && !inside_drop)) begin
+      mean_busy  <= 1'b0;
+      mean_ready <= 1'b0;
+    end else if (mean_start) begin
+      mean_busy  <= 1'b1;
+      mean_ready <= 1'b0;
+    end else if (mean_last) begin
+      mean_busy  <= 1'b0;
+      mean_ready <= 1'b1;
+    end
+
+    if (mean_start) begin
+      mean_frequency  <= frequency_last;
+      mean_difference <= 33'(signed'(frequency_last)) - 33'(mean);
+      mean_reciprocal <= RECIPROCAL_BITS'(MEAN_RECIPROCAL[0]);
+      for (int k = 1; k <= START_HEADERS; k++)
+        if (start_count == HEADER_COUNT_BITS'(k - 1))
+          mean_reciprocal <= RECIPROCAL_BITS'(MEAN_RECIPROCAL[k]);
+      mean_first      <= start_count == '0;
+      mean_partial    <= '0;
+      mean_step       <= '0;
+    end else if (mean_busy) begin
+      mean_step <= mean_step + 1'b1;
+      if (mean_last)
+        mean_next <= mean_first ? signed'(mean_frequency) : 32'(34'(mean) + mean_partial + {33'd0, mean_round});
+      else begin
+        mean_partial    <= mean_sum >>> 1;
+        mean_round      <= mean_sum[0];
+        mean_reciprocal <= mean_reciprocal >> 1;
+      end
     end
   end
 
@@ -546,7 +669,7 @@ module acq_sym_carrier
       if (apply && restart && head_estimated)
         assert (head_usable)
           else $error("feed-forward estimate was formed while symbols 0 to 63 were not all in the delay");
-      if (apply && restart)
+      if (apply && (restart || reacquire))
         assert (!loop_first && !loop_second)
           else $error("lock restarts the loop during a symbol update");
       if (loop_first)
@@ -560,6 +683,15 @@ module acq_sym_carrier
           else $error("symbol result before the previous symbol left");
       if (flight && now == flight_due)
         $error("symbol result not back within the output delay");
+      if (loop_second && loop_mean_take)
+        assert (mean_ready)
+          else $error("mean of the loop start not formed by frame symbol %0d", MEAN_SYMBOL);
+      if (loop_second && loop_mean_take && mean_ready)
+        assert (loop_frequency_sum == mean_frequency)
+          else $error("f changed between frame symbols %0d and %0d", HEADER_SYMBOLS + 1, MEAN_SYMBOL);
+      if (apply && reacquire)
+        assert (head_estimated && head_usable)
+          else $error("lock re-acquires without a usable feed-forward estimate");
     end
   end
 `endif

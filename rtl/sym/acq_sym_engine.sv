@@ -18,6 +18,7 @@ module acq_sym_engine
   input  logic [5:0]          request_code,
   input  logic                request_update,
   input  logic                request_pilot,
+  input  logic                request_decided,
   input  logic [2:0]          request_gear,
 
   output logic                result_valid,
@@ -46,6 +47,7 @@ module acq_sym_engine
     logic [5:0] code;
     logic       update;
     logic       pilot;
+    logic       decided;
     logic [2:0] gear;
   } info_t;
 
@@ -56,7 +58,7 @@ module acq_sym_engine
     valid   <= {valid[LATENCY-2:0], request_valid};
     info[0] <= '{estimate: request_estimate, carrier: request_carrier, tag: request_tag,
                  turn: request_index[1:0], code: request_code, update: request_update,
-                 pilot: request_pilot, gear: request_gear};
+                 pilot: request_pilot, decided: request_decided, gear: request_gear};
     for (int s = 1; s < LATENCY; s++)
       info[s] <= info[s-1];
   end
@@ -145,12 +147,24 @@ module acq_sym_engine
   // --------------------------------------------------------------------------
 
   logic        negative_d, negative_e;
+  logic        decision_negative;
   logic [12:0] c_real, c_imag;
   logic [11:0] hold_i, hold_q;
 
+  // Decided payload symbol: b is -1 when Re(y conj(j^turn)) < 0, taken from
+  // the signs of the sums beside the saturation, so that the correlation
+  // stage below sees it as a code bit. A zero real part decides +1.
+  always_comb
+    case (info[4].turn)
+      2'd0:    decision_negative = sum_i[25];
+      2'd1:    decision_negative = sum_q[25];
+      2'd2:    decision_negative = !sum_i[25] && |sum_i[24:MIX_SHIFT];
+      default: decision_negative = !sum_q[25] && |sum_q[24:MIX_SHIFT];
+    endcase
+
   always_ff @(posedge clk) begin
     negative_d <= negative;
-    negative_e <= negative_d;
+    negative_e <= info[4].decided ? decision_negative : negative_d;
   end
 
   // The rotation by j^turn and the code sign share one negation per part,
@@ -179,14 +193,13 @@ module acq_sym_engine
   assign error = info[6].update ? 32'(signed'(c_imag)) : '0;
 
   always_ff @(posedge clk) begin
-    case (info[6].gear)
-      3'd0:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[0]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[0]; end
-      3'd1:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[1]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[1]; end
-      3'd2:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[2]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[2]; end
-      3'd3:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[3]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[3]; end
-      3'd4:    begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[4]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[4]; end
-      default: begin result_phase_step <= error <<< GEAR_PHASE_SHIFT[5]; result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[5]; end
-    endcase
+    result_phase_step     <= '0;
+    result_frequency_step <= '0;
+    for (int g = 0; g < GEARS; g++)
+      if (info[6].gear == 3'(g)) begin
+        result_phase_step     <= error <<< GEAR_PHASE_SHIFT[g];
+        result_frequency_step <= error <<< GEAR_FREQUENCY_SHIFT[g];
+      end
     result_real <= c_real;
     result_imag <= c_imag;
     result_y_i  <= hold_i;

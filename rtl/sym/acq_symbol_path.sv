@@ -131,6 +131,7 @@ module acq_symbol_path
   logic [3:0][5:0]             symbol_code;
   logic [3:0]                  symbol_update;
   logic [3:0]                  symbol_pilot;
+  logic [3:0]                  symbol_decided;
   logic [3:0][2:0]             symbol_gear;
 
   logic                        result_valid;
@@ -199,6 +200,7 @@ module acq_symbol_path
       .request_code          (symbol_code[c]),
       .request_update        (symbol_update[c]),
       .request_pilot         (symbol_pilot[c]),
+      .request_decided       (symbol_decided[c]),
       .request_gear          (symbol_gear[c]),
       .result_valid          (result_valid && !result_estimate && result_carrier == 2'(c)),
       .result_tag            (result_tag),
@@ -381,6 +383,7 @@ module acq_symbol_path
     .request_code          (|symbol_request ? symbol_code[chosen] : 6'd0),
     .request_update        (symbol_update[chosen]),
     .request_pilot         (|symbol_request && symbol_pilot[chosen]),
+    .request_decided       (|symbol_request && symbol_decided[chosen]),
     .request_gear          (symbol_gear[chosen]),
     .result_valid          (result_valid),
     .result_estimate       (result_estimate),
