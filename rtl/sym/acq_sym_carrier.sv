@@ -237,8 +237,7 @@ module acq_sym_carrier
   logic                   from_mean;
   logic                   before_end;
   logic [31:0]            start_frequency;
-  logic [31:0]            start_phase;
-  logic [31:0]            start_phase_mean;
+  logic [15:0]            start_theta;
 
   // loop start
   localparam int HEADER_COUNT_BITS = $clog2(START_HEADERS + 1);
@@ -248,7 +247,6 @@ module acq_sym_carrier
   logic                          mean_due;
   logic signed [31:0]            mean;
 
-  // n1 is 1 when the applied sample is not the next symbol of the grid
   logic                   near_end;
   assign near_end = 17'(offset) + 17'd2 >= 17'(frame_end);
 
@@ -257,8 +255,7 @@ module acq_sym_carrier
                         (near_end && 17'(offset) <= 17'(frame_end) + 17'd2));
     before_end       <= !near_end;
     start_frequency  <= {head_lock.omega, 8'd0};
-    start_phase      <= {thetas[head[2:0]], 16'd0} - (grid_active && !due ? 32'd0 : {head_lock.omega, 8'd0});
-    start_phase_mean <= {thetas[head[2:0]], 16'd0} - (grid_active && !due ? 32'd0 : mean);
+    start_theta      <= thetas[head[2:0]];
   end
 
   // In the loop start a lock that would track re-acquires instead, unless
@@ -368,6 +365,7 @@ module acq_sym_carrier
   // spacings to come back. Corrections sit in two slots by symbol parity.
 
   logic [31:0]            phase_last;
+  logic                   phase_hold;
   logic [31:0]            frequency_last;
   logic [1:0][31:0]       slot_phase;
   logic [1:0][31:0]       slot_frequency;
@@ -421,8 +419,6 @@ module acq_sym_carrier
   logic signed [33:0]            mean_sum;
   logic                          mean_round;
   logic                          mean_first;
-  logic [31:0]                   mean_frequency;
-  logic signed [31:0]            mean_next;
 
   logic                   result_current;
   logic                   result_symbol;
@@ -441,6 +437,7 @@ module acq_sym_carrier
       slot_busy     <= '0;
       next_known    <= 1'b0;
       parity        <= 1'b0;
+      phase_hold    <= 1'b0;
       starting      <= 1'b0;
       mean_due      <= 1'b0;
       generation    <= rst ? 2'd0 : generation + 2'd1;
@@ -456,7 +453,10 @@ module acq_sym_carrier
 
       if (apply && !inside_drop) begin
         if (restart || reacquire) begin
-          phase_last     <= from_mean ? start_phase_mean : start_phase;
+          // The first symbol after the lock takes phi = theta, or
+          // theta + f when the applied sample is off the grid (n1 = 1).
+          phase_last     <= {start_theta, 16'd0};
+          phase_hold     <= !grid_active || due;
           frequency_last <= from_mean ? mean : start_frequency;
           slot_phase     <= '0;
           slot_frequency <= '0;
@@ -521,7 +521,8 @@ module acq_sym_carrier
       // loop, first cycle
       loop_second <= loop_first;
       if (loop_first) begin
-        loop_phase_sum     <= phase_last + frequency_last;
+        loop_phase_sum     <= phase_last + (phase_hold ? 32'd0 : frequency_last);
+        phase_hold         <= 1'b0;
         loop_frequency_sum <= frequency_last + slot_frequency[parity];
         loop_correction    <= slot_phase[parity];
       end
@@ -529,7 +530,7 @@ module acq_sym_carrier
       // loop, second cycle and the engine request
       if (loop_second) begin
         phase_last             <= loop_phase_sum + loop_correction;
-        frequency_last         <= loop_mean_take ? mean_next : loop_frequency_sum;
+        frequency_last         <= loop_mean_take ? 32'(mean_partial) : loop_frequency_sum;
         slot_phase[parity]     <= '0;
         slot_frequency[parity] <= '0;
         slot_busy[parity]      <= 1'b1;
@@ -575,7 +576,7 @@ module acq_sym_carrier
 
       // mean taken at frame symbol 1,032
       if (loop_second && loop_mean_take) begin
-        mean        <= mean_next;
+        mean        <= 32'(mean_partial);
         start_count <= start_count + 1'b1;
         mean_due    <= 1'b0;
       end
@@ -591,6 +592,7 @@ module acq_sym_carrier
   // (F - M) R(k) is formed a bit of R per cycle, least significant first,
   // with the partial sum shifted right so that it stays 34 bits wide. The
   // last bit shifted out is bit 15 of the product, which rounds the quotient.
+  // The final cycle adds M and leaves the new mean in the partial sum.
 
   assign mean_start = loop_first && loop_mean_start;
   assign mean_last  = mean_busy && mean_step == STEP_BITS'(RECIPROCAL_BITS);
@@ -609,7 +611,6 @@ module acq_sym_carrier
     end
 
     if (mean_start) begin
-      mean_frequency  <= frequency_last;
       mean_difference <= 33'(signed'(frequency_last)) - 33'(mean);
       mean_reciprocal <= RECIPROCAL_BITS'(MEAN_RECIPROCAL[0]);
       for (int k = 1; k <= START_HEADERS; k++)
@@ -621,7 +622,7 @@ module acq_sym_carrier
     end else if (mean_busy) begin
       mean_step <= mean_step + 1'b1;
       if (mean_last)
-        mean_next <= mean_first ? signed'(mean_frequency) : 32'(34'(mean) + mean_partial + {33'd0, mean_round});
+        mean_partial <= 34'(mean) + (mean_first ? 34'(mean_difference) : mean_partial) + {33'd0, mean_round};
       else begin
         mean_partial    <= mean_sum >>> 1;
         mean_round      <= mean_sum[0];
@@ -687,7 +688,7 @@ module acq_sym_carrier
         assert (mean_ready)
           else $error("mean of the loop start not formed by frame symbol %0d", MEAN_SYMBOL);
       if (loop_second && loop_mean_take && mean_ready)
-        assert (loop_frequency_sum == mean_frequency)
+        assert (loop_frequency_sum == 32'(33'(mean) + mean_difference))
           else $error("f changed between frame symbols %0d and %0d", HEADER_SYMBOLS + 1, MEAN_SYMBOL);
       if (apply && reacquire)
         assert (head_estimated && head_usable)
