@@ -581,10 +581,15 @@ f(n) = f(n-1) + I(n-2), which gives the same phases as the Specification's
 recursion. The corrections of a carrier sit in two slots chosen by the
 parity of the carrier's symbol number. A symbol reads and clears its slot
 four cycles after its sample leaves the delay, and its own correction is
-written to the same slot when the engine returns it. A re-initialising lock
-sets phi(n-1) = theta << 16 - (1 - n1) f and f(n-1) = omega << 8, clears
-both slots and advances a two-bit generation, and corrections of the older
-generation still in the engine are dropped while their symbols are output.
+written to the same slot when the engine returns it. A lock that
+re-initialises or re-acquires loads theta << 16 into the phase register and
+f into the frequency register, where f is omega << 8, or M(k) for a lock
+that re-acquires once k is at least 1. The first symbol after the lock adds
+f to that phase only when it is frame symbol 1 (n1 = 1). Otherwise a hold
+flag keeps f out of its sum, so frame symbol 0 is derotated by theta << 16.
+The lock also clears both slots and advances a two-bit generation, and
+corrections of the older generation still in the engine are dropped while
+their symbols are output.
 
 .. table:: Table 14. Symbol timing of one carrier (clk_dp cycles)
 
@@ -606,9 +611,62 @@ engine was shared. The estimator takes about 5 cycles per header symbol and
 about 350 cycles per lock, and the header test decides at most two windows
 per 1,024-cycle pass, so estimates never queue behind each other for long.
 
+Loop start
+----------
+
+Each carrier holds the state of the Specification's loop start in the
+registers of Table 15. They change only when a lock is applied and at frame
+symbol 1,032. A lock that tracks by rule 2 re-acquires when ``starting`` is
+set, ``start_count`` is below START_HEADERS and ``frame_decided`` is clear.
+Otherwise a tracking lock clears ``starting``, and a re-initialising lock
+sets it and clears ``start_count``.
+
+.. table:: Table 15. Loop start registers of one carrier
+
+   ====================  ======  ===================================================
+   Register              Width   Meaning
+   ====================  ======  ===================================================
+   starting              1       the loop start is open
+   start_count           3       k, headers in the mean
+   mean_due              1       the current frame's header enters the mean
+   frame_decided         1       the current frame's payload updates the loop in gear 6
+   mean                  32      M(k), signed
+   mean_difference       33      F - M(k), signed
+   mean_reciprocal       16      R(k + 1), shifted right once per cycle
+   mean_partial          34      partial product, then M(k + 1)
+   ====================  ======  ===================================================
+
+The mean is formed by a serial multiplier in each carrier, which uses no
+multiplier block. When symbol 1,026 of a frame with ``mean_due`` enters the
+loop, ``frequency_last`` holds f(1,025), which is F. In 16 cycles the
+difference is added into the partial sum once per bit of R, least
+significant bit first, and the sum is shifted right by one after each bit.
+The partial sum is then floor((F - M) R / 2^16), and the last bit shifted
+out is bit 15 of the product, which rounds it. A 17th cycle adds M, or
+takes F itself when k is 0. In the second loop cycle of symbol 1,032 the
+result replaces f(1,032) and is written to ``mean``, and ``start_count``
+is incremented. The mean is ready 17 cycles after symbol 1,026 enters the
+loop, at least 84 cycles before symbol 1,032 does. An applied lock abandons
+a mean in progress, because a frame that ends before symbol 1,032 adds
+nothing to the mean.
+
+The decided error of gear 6 is formed in the engine without another stage.
+A decided symbol is requested with turn n mod 4, no pilot flag and a
+decided flag. In the cycle that saturates y, the sign of Re(y conj(j^turn))
+is read from the sums before the saturation. y < 0 is the sum's sign bit
+and y > 0 is a nonzero value above the rounding shift, so a zero real part
+decides +1 as the Specification requires. The decision replaces the code
+bit, and the correlation stage negates the rotated parts together as for a
+header symbol with b = -1, so Im c carries the decision's sign.
+
+Assertions
+----------
+
 Simulation assertions check, on the actual sample spacing, that a symbol's
 slot holds no correction still in the engine when the symbol reads it, that
 every result returns before its output cycle, that a sample never leaves
-while the previous one is still at the head, that a re-initialising lock
-finds its estimate ready and formed while its header symbols 0 to 63 were
-all in the delay, and that the feed-forward sums fit 18 bits.
+while the previous one is still at the head, that a re-initialising or
+re-acquiring lock finds its estimate ready and formed while its header
+symbols 0 to 63 were all in the delay, that the feed-forward sums fit 18
+bits, and that at symbol 1,032 the mean is ready and f has not changed since
+symbol 1,025.

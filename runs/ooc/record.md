@@ -308,3 +308,39 @@ Every other unit gave the figures of ec898e1 to the last digit.
 The header test has 20,775 COMB cells and 20,027 flops in its seed 1 log
 and meets 107 MHz on both seeds, by 5.6 MHz on seed 2. Its worst paths were
 not examined.
+
+## Loop start and gear 6
+
+The symbol path gained the loop start (re-acquisition, the running mean of
+the header frequencies formed serially in each carrier) and the decided
+payload error of gear 6. `make BUILD=<folder> ooc-symbol-path` placed and
+routed it on seeds 1 and 2 at 107 MHz, before the change (42cde9b, run from
+an export of that commit), with the first version (afe8bda) and after a
+rework (ac9c7d4). The machine was shared, with a load of 11 to 18. Every
+version passed `tb/unit/sym/run.sh` bit-exact on the regenerated sym cases
+before its run.
+
+| RTL | LUT4 | COMB | FF | DP16KD | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| 42cde9b, before | 7,385 | 7,823 | 6,549 | 54 | 4 | 126.89 MHz | 133.55 MHz |
+| afe8bda, first version | 8,780 | 9,314 | 7,465 | 54 | 4 | 119.72 MHz | 117.74 MHz |
+| ac9c7d4, rework | 8,405 | 8,907 | 7,045 | 54 | 4 | 125.31 MHz | 124.05 MHz |
+
+The first version added about 350 LUT4 and 230 flops per carrier. Of these,
+a second 32-bit subtractor and register formed theta << 16 - M beside the
+existing theta << 16 - omega << 8, so that a re-acquiring lock could choose
+either when applied, and the new mean had a register of its own. The rework
+loads theta << 16 and lets the first symbol's phase sum leave out f when
+that symbol is the lock's own sample, which removes both subtractors and
+64 flops per carrier, and it leaves the new mean in the partial sum of the
+multiplier. The mean uses no multiplier block.
+
+Worst paths of the rework:
+
+    seed 1  7.98 ns (routing 4.84, 3.13 logic)  grid offset -> frame index -> pilot test -> loop_update
+    seed 2  8.06 ns (routing 5.05, 3.01 logic)  grid offset -> frame index -> loop_update
+
+Both are the grid path that was worst before the area stage, now with the
+gear 6 test of the frame index (n >= 1,032) in the update term. The worst
+paths of the first version and of 42cde9b were not examined beyond their
+start points (tail count on seed 1 of 42cde9b).
