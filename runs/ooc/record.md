@@ -316,9 +316,9 @@ the header frequencies formed serially in each carrier) and the decided
 payload error of gear 6. `make BUILD=<folder> ooc-symbol-path` placed and
 routed it on seeds 1 and 2 at 107 MHz, before the change (42cde9b, run from
 an export of that commit), with the first version (afe8bda) and after a
-rework (ac9c7d4). The machine was shared, with a load of 11 to 18. Every
-version passed `tb/unit/sym/run.sh` bit-exact on the regenerated sym cases
-before its run.
+rework (ac9c7d4). The machine was shared, with a load of 11 to 18. The
+first version and the rework passed `tb/unit/sym/run.sh` bit-exact on the
+regenerated sym cases before their runs.
 
 | RTL | LUT4 | COMB | FF | DP16KD | MULT18X18D | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|---|
@@ -340,7 +340,8 @@ Worst paths of the rework:
     seed 1  7.98 ns (routing 4.84, 3.13 logic)  grid offset -> frame index -> pilot test -> loop_update
     seed 2  8.06 ns (routing 5.05, 3.01 logic)  grid offset -> frame index -> loop_update
 
-Both are the grid path that was worst before the area stage, now with the
-gear 6 test of the frame index (n >= 1,032) in the update term. The worst
+Both are the grid path that was worst on seed 1 in the first symbol path
+runs above, now with the gear 6 test of the frame index (n >= 1,032) in the
+update term. The worst
 paths of the first version and of 42cde9b were not examined beyond their
 start points (tail count on seed 1 of 42cde9b).
