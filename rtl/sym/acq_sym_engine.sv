@@ -151,9 +151,9 @@ module acq_sym_engine
   logic [12:0] c_real, c_imag;
   logic [11:0] hold_i, hold_q;
 
-  // Decided payload symbol: b is -1 when Re(y conj(j^turn)) < 0, taken from
-  // the signs of the sums beside the saturation, so that the correlation
-  // stage below sees it as a code bit. A zero real part decides +1.
+  // Decided payload symbol: b is -1 when Re(y conj(j^turn)) < 0, read from
+  // the sums, whose sign the saturation keeps, and handed to the correlation
+  // stage below as a code bit. A zero real part decides +1.
   always_comb
     case (info[4].turn)
       2'd0:    decision_negative = sum_i[25];
