@@ -127,6 +127,7 @@ $(MODEL_OK):
 model-perf:
 	cd model && python3 -m perf.campaign --jobs 8 --out $(abspath $(BUILD))/model-perf
 	cd model && python3 -m perf.symbol_loop --jobs 6 --out $(abspath $(BUILD))/model-perf
+	cd model && python3 -m perf.loop_start --jobs 8 --out $(abspath $(BUILD))/model-perf
 
 # Murphi models of the link and SDRAM replay protocols, outside CI
 model:
@@ -300,6 +301,8 @@ tb-reacq-full: $(TB_SIM)
 	  > $(REACQ_DIR)/reacq-full.log 2>&1 || \
 	  { grep -v ' pass ' $(REACQ_DIR)/reacq-full.log | tail -n 40; echo "tb reacq-full FAILED, log $(REACQ_DIR)/reacq-full.log"; exit 1; }; \
 	grep -E 'clock event|first decision word|^[0-9]+ passed' $(REACQ_DIR)/reacq-full.log; \
+	python3 -c 'import json, sys; held = json.load(open(sys.argv[1]))["phase_held"]; print("phase held after the clock return, ms:", held["carriers_ms"])' \
+	  $(REACQ_DIR)/top_reacq_full/meta.json; \
 	echo "tb reacq-full: $$(( $$(date +%s) - start )) s, log $(REACQ_DIR)/reacq-full.log"
 
 # Full-length runs at the stated rates, outside CI. Each writes its case to

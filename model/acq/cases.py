@@ -890,10 +890,52 @@ def top_fault_case(out, name, carriers, seed, sof_thresholds, header_registers, 
             "sof_threshold": sof_thresholds[i]} for i, c in enumerate(carriers)],
         "epochs": epochs,
     }
+    if symbols:
+        meta["phase_held"] = phase_held(run.after, carriers, origin)
     with open(os.path.join(path, "meta.json"), "w") as handle:
         json.dump(meta, handle, indent=1)
         handle.write("\n")
     return run, truth, meta
+
+
+HELD_DEGREES = 20.0
+HELD_SYMBOLS = 64
+
+
+def phase_held(results, carriers, origin):
+    """Time from the clock's return to the symbol from which each carrier's phase is held.
+
+    The phase is held from the first output symbol after which the mean phase
+    error of every 64 consecutive symbols stays within 20 degrees to the end
+    of the case. Count 0 of the new epoch follows the clock's return by the
+    validation time and carries the case's signal sample origin.
+    """
+    out = {"definition": "ms from the clock's return (count 0 of the new epoch less the 1 ms "
+                         "validation) to the count at which the first output symbol from which the "
+                         "64-symbol mean phase error stays within 20 degrees to the end of the case "
+                         "leaves the symbol delay"}
+    carriers_ms = []
+    for result, carrier in zip(results, carriers):
+        if carrier is None or result.symbols is None or len(result.symbols.symbols.sample) < HELD_SYMBOLS:
+            carriers_ms.append(None)
+            continue
+        symbols = result.symbols.symbols
+        count = result.stream.tag[symbols.sample] - channelizer.CHANNEL_DELAY[carrier.rate]
+        time = count + origin
+        offset = (carrier.centre + carrier.frequency_error * params.RATE_CODES[carrier.rate]
+                  - signal.ftw_of(carrier.centre) * params.ADC_RATE / 2 ** 32)
+        theta = offset * time / params.ADC_RATE + carrier.phase / (2 * np.pi)
+        error = (theta - symbols.phase / 2.0 ** params.PHASE_BITS + 0.5) % 1.0 - 0.5
+        mean = np.convolve(error, np.ones(HELD_SYMBOLS) / HELD_SYMBOLS, mode="valid")
+        outside = np.flatnonzero(np.abs(mean) >= HELD_DEGREES / 360.0)
+        if len(outside) and outside[-1] == len(mean) - 1:
+            carriers_ms.append(None)
+            continue
+        first = 0 if len(outside) == 0 else int(outside[-1]) + 1
+        leave = int(count[first]) + params.SYMBOL_DELAY * params.DECIMATION[carrier.rate]
+        carriers_ms.append(round(1e3 * (leave + params.VALIDATION_COUNTS) / params.ADC_RATE, 3))
+    out["carriers_ms"] = carriers_ms
+    return out
 
 
 def top_fault_cases(out):

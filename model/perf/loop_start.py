@@ -233,6 +233,51 @@ def summarise(runs, methods):
     return table
 
 
+LOST_BOUND = 0.01                       # 95 % upper bound of carriers lost per stream type
+
+
+def verdicts(table, method):
+    """Target lines for one method; the loss bound needs at least 500 acquisitions per type."""
+    lines = []
+    for key, row in table[method]["types"].items():
+        met = row["acquisitions"] >= 500 and row["lost_upper_95"] < LOST_BOUND
+        lines.append("Target lost %-14s %s %d of %d lost, 95 %% upper bound %.2f %% (bar: < %.0f %% over >= 500)" % (
+            key, "met   " if met else "MISSED", row["lost"], row["acquisitions"], 100 * row["lost_upper_95"],
+            100 * LOST_BOUND))
+    if "release" in table and method != "release":
+        ours, theirs = table[method]["all"], table["release"]["all"]
+        met = ours["slips_per_msym"] <= theirs["slips_per_msym"]
+        lines.append("Target slips %s %.2f per million symbols against %.2f of release 1.1" % (
+            "met   " if met else "MISSED", ours["slips_per_msym"], theirs["slips_per_msym"]))
+    return lines
+
+
+def tables(table, methods):
+    """Markdown tables of a summary: loss and steady state per stream type, then hold time per rate."""
+    lines = ["| Stream type | " + " | ".join("%s lost (95 %% bound)" % m for m in methods)
+             + " | " + " | ".join("%s steady deg" % m for m in methods) + " | "
+             + " | ".join("%s slips/Msym" % m for m in methods) + " |",
+             "|---" * (1 + 3 * len(methods)) + "|"]
+    for key in table[methods[0]]["types"]:
+        rows = [table[m]["types"][key] for m in methods]
+        lines.append("| %s | " % key
+                     + " | ".join("%d (%.2f %%)" % (r["lost"], 100 * r["lost_upper_95"]) for r in rows) + " | "
+                     + " | ".join("%.1f / %.1f" % (r["steady_deg"], r["steady_kept_deg"]) for r in rows) + " | "
+                     + " | ".join("%.1f" % r["slips_per_msym"] for r in rows) + " |")
+    lines += ["", "| Stream type @ Msym/s | " + " | ".join(
+        "%s first / first four deg | %s held ms median / 95 %% / max (not held)" % (m, m) for m in methods) + " |",
+              "|---" * (1 + 2 * len(methods)) + "|"]
+    for key in table[methods[0]]["rates"]:
+        cells = []
+        for m in methods:
+            r = table[m]["rates"][key]
+            cells.append("%.1f / %.1f" % (r["first_deg"], r["four_deg"]))
+            cells.append("-" if r["held_median_ms"] is None else "%.1f / %.1f / %.1f (%d)" % (
+                r["held_median_ms"], r["held_p95_ms"], r["held_max_ms"], r["not_held"]))
+        lines.append("| %s | %s |" % (key, " | ".join(cells)))
+    return lines
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Loop start campaign")
     parser.add_argument("--jobs", type=int, default=8)
@@ -242,7 +287,22 @@ def main(argv=None):
     parser.add_argument("--methods", nargs="+", default=list(METHODS))
     parser.add_argument("--esn0", type=float, default=-10.0)
     parser.add_argument("--out", default=None)
+    parser.add_argument("--verdict", default="mean-bpsk", help="method whose targets are judged")
+    parser.add_argument("--tables", nargs="+", metavar="SUMMARY",
+                        help="print the tables and verdicts of summary files (loop_start.json) and stop")
     args = parser.parse_args(argv)
+    if args.tables:
+        merged = {}
+        for path in args.tables:
+            with open(path) as handle:
+                merged.update(json.load(handle)["table"])
+        methods = [m for m in args.methods if m in merged]
+        print("\n".join(tables(merged, methods)))
+        lines = verdicts(merged, args.verdict)
+        print("\n".join(lines))
+        if any("MISSED" in line for line in lines):
+            raise SystemExit("loop start: %d targets missed" % sum("MISSED" in line for line in lines))
+        return
     started = time.time()
     work = [(stream, args.rates[index % len(args.rates)], index, args.esn0, args.methods)
             for index in range(args.runs) for stream in args.streams]
@@ -258,6 +318,10 @@ def main(argv=None):
             handle.write(text + "\n")
         with open(os.path.join(args.out, "loop_start_runs.json"), "w") as handle:
             json.dump(runs, handle)
+    lines = verdicts(table, args.verdict)
+    print("\n".join(lines))
+    if any("MISSED" in line for line in lines):
+        raise SystemExit("loop start: %d targets missed" % sum("MISSED" in line for line in lines))
 
 
 if __name__ == "__main__":
