@@ -1,4 +1,4 @@
-| Stream type | release lost (95 % bound) | mean lost (95 % bound) | mean-bpsk lost (95 % bound) | release steady deg | mean steady deg | mean-bpsk steady deg | release slips/Msym | mean slips/Msym | mean-bpsk slips/Msym |
+| Stream type | release lost (95 % bound) | mean lost (95 % bound) | mean-bpsk-6 lost (95 % bound) | release steady deg | mean steady deg | mean-bpsk-6 steady deg | release slips/Msym | mean slips/Msym | mean-bpsk-6 slips/Msym |
 |---|---|---|---|---|---|---|---|---|---|
 | first-17408 | 26 (7.14 %) | 0 (0.60 %) | 0 (0.60 %) | 22.9 / 7.5 | 7.1 / 7.1 | 6.9 / 6.9 | 12.2 | 0.7 | 1.2 |
 | first-5120 | 12 (3.86 %) | 0 (0.60 %) | 0 (0.60 %) | 16.7 / 7.7 | 7.3 / 7.3 | 7.0 / 7.0 | 6.6 | 0.8 | 0.3 |
@@ -11,7 +11,7 @@
 | uniform-6485 | 25 (6.91 %) | 0 (0.60 %) | 0 (0.60 %) | 26.8 / 6.8 | 7.1 / 7.1 | 7.1 / 7.1 | 9.1 | 0.2 | 0.2 |
 | uniform-9216 | 109 (25.06 %) | 2 (1.25 %) | 2 (1.25 %) | 50.9 / 7.8 | 10.2 / 7.4 | 10.2 / 7.4 | 24.8 | 2.0 | 2.3 |
 
-| Stream type @ Msym/s | release first / first four deg | release held ms median / 95 % / max (not held) | mean first / first four deg | mean held ms median / 95 % / max (not held) | mean-bpsk first / first four deg | mean-bpsk held ms median / 95 % / max (not held) |
+| Stream type @ Msym/s | release first / first four deg | release held ms median / 95 % / max (not held) | mean first / first four deg | mean held ms median / 95 % / max (not held) | mean-bpsk-6 first / first four deg | mean-bpsk-6 held ms median / 95 % / max (not held) |
 |---|---|---|---|---|---|---|
 | first-17408 @ 1.25 | 85.4 / 61.0 | 33.0 / 147.6 / 180.2 (84) | 85.4 / 55.1 | 64.3 / 146.4 / 180.2 (92) | 34.7 / 33.7 | 79.5 / 165.5 / 183.5 (30) |
 | first-17408 @ 2.5 | 88.7 / 60.6 | 15.9 / 80.5 / 85.6 (84) | 88.7 / 55.1 | 30.2 / 78.6 / 89.6 (92) | 38.4 / 31.6 | 31.5 / 81.0 / 91.5 (30) |
