@@ -507,15 +507,89 @@ turn per frame, where the headers look locked while the payload turns
 through a cycle. The carrier above left -1,217 units after its first header
 ahead of a 9,216-symbol frame; its frequency error plays no part. Over the
 plain MODCODs of the draw, about one plain acquisition in six at -10 dB ends
-this way. Setting the frequency to the mean of the first four re-acquired
-headers removed it in a model experiment, which the loop of this release
-does not do (``runs/model-perf/13-loop-slip.md``).
+this way (``runs/model-perf/13-loop-slip.md``). Tables 11 to 13 describe
+the loop of releases 1.0 and 1.1. The loop start of release 1.2, which
+averages headers, follows below.
 
 The shifts are fixed, so every loop gain scales with the detector gain,
 3.3 times from -10 dB to +15 dB, 1 % more from +15 to +20 dB, and 2 times
 for a 4 times larger AGC_TARGET. The AGC holds the total power, so the
 signal amplitude goes as sqrt(rho / (1 + rho)) and hardly changes above
 +15 dB.
+
+Loop start
+----------
+
+The loop start (Specification, Start of the loop) re-acquires up to eight
+headers after a re-initialisation whose header is weak and replaces f by
+their running mean. Gear 6 follows the decided pi/2-BPSK payload of the
+frames acquired in the start and of every plain 17,408-symbol frame. Two
+other methods were compared with it on the same draws before it was chosen:
+the header mean alone, and the mean of six headers with gear 6
+(``runs/model-perf/14-loop-start.md``). The header mean alone lost 62 of 500
+carriers with plain 17,408-symbol frames, and six headers lost 2 of 500
+with 9,216-symbol QPSK frames.
+
+The loop runs of Table 10, at 35 entries, gave the following with the loop
+of this release and with that of release 1.1 on the same carriers and
+noise.
+
+.. table:: Table 15. Loop runs of release 1.2 beside release 1.1, degrees RMS
+
+   ===============================  =============  =============  =============  =============
+   Frames                           -10 dB pilots  -10 dB plain   +15 dB plain   +20 dB plain
+   ===============================  =============  =============  =============  =============
+   First frame, handover error 0    26.5 / 26.5    58.5 / 58.5    7.1 / 7.1      6.6 / 6.6
+   First frame, largest handover    38.3 / 38.3    55.6 / 64.1    19.4 / 30.2    19.2 / 28.6
+   Steady state                     7.0 / 6.6      7.4 / 32.4     1.4 / 1.4      1.3 / 1.3
+   Worst steady-state frame         20.5 / 16.7    23.8 / 123.0   6.2 / 6.1      5.9 / 5.9
+   Tracking slips (4.55 M symbols)  2 / 35 (all)                  0 / 0          0 / 0
+   ===============================  =============  =============  =============  =============
+
+Each cell gives release 1.2 first and release 1.1 second. The pilot frames
+at +15 and +20 dB match release 1.1 to 0.1 degree (0.8 and 0.6 steady, 1.8
+and 1.3 in the first frame). Release 1.1's plain steady state at -10 dB
+holds the carrier that lost the phase in every frame (run 12). Without it
+release 1.1 gave 7.1 degrees, and release 1.2's 7.4 degrees is 4 % above
+that and 6 % above Table 11's 7.0. Its pilot frames, at 7.0 degrees, are
+8 % above Table 11's 6.5. Both rises come from frames 8 and 9, which follow
+the eighth averaged header and carry the mean's residual error until the
+frame-to-frame loop removes it. At +15 and +20 dB no start opens and the
+first plain frame gains from gear 6 on its pi/2-BPSK payload. The
+acquisition frames at -10 dB slipped 30 times in 120 (14 in release 1.1),
+in gear 6 pulling in on pi/2-BPSK payload.
+
+The acquisition campaign of the loop runs 500 acquisitions of each stream
+type at -10 dB, the rates 5, 2.5 and 1.25 Msym/s in turn, with handover
+errors up to the largest of the rate and 1 % of headers missed, each
+followed by a rule 4 re-initialisation. A carrier is lost when its
+steady-state payload error is above 45 degrees RMS.
+
+.. table:: Table 16. Loop start campaign at -10 dB, 500 acquisitions per type
+
+   CAMPAIGN_TABLE
+
+The time from the first lock until the phase is held (the 64-symbol mean
+of the phase error within 20 degrees from there on) was as follows, median
+and 95 % point.
+
+.. table:: Table 17. Time to a held phase at -10 dB, ms
+
+   HOLD_TABLE
+
+After the eighth header a blind plain carrier holds its phase within one
+or two frames, so the time to a held phase at -10 dB is about ten frames
+from the first lock: 74 ms for 9,216-symbol frames at 1.25 Msym/s and
+140 ms for 17,408-symbol frames, whose pi/2-BPSK payload is followed by
+gear 6 from about the third header. The requirements' reacquisition bound
+of 50 ms from the clock's return is met by the decisions (Reacquisition),
+and by a held phase only where a start opens no more than about three
+frames, that is at 5 Msym/s or above 0 dB. The full-length reacquisition
+case (four carriers at 1.25 Msym/s and +3 dB, pilots, no start) held every
+carrier's phase 19.8 to 22.9 ms after the clock's return. The 64-symbol
+criterion also fails late in a steady state at -10 dB whenever the loop's
+error strays past 20 degrees for a moment, so the 95 % points above are
+set by the end of the 24 frames as often as by the start.
 
 Timing floor
 ------------
