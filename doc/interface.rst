@@ -342,7 +342,7 @@ global registers are listed first.
    Address  Name            Access  Default      Contents
    =======  ==============  ======  ===========  ============================================
    0x000    ID              RO      0x45414351   ASCII "EACQ"
-   0x001    VERSION         RO      0x00010002   [31:16] major, [15:0] minor
+   0x001    VERSION         RO      0x00010003   [31:16] major, [15:0] minor
    0x002    CONTROL         RW      0x00000000   [0] LINK_TEST, [1] IRQ_ENABLE
    0x003    STATUS          RO                   see Table 10
    0x004    IRQ_STATUS      W1C     0x00000000   see Table 11

@@ -101,7 +101,7 @@ module acq_regs
   // --------------------------------------------------------------------------
 
   localparam logic [31:0] ID_VALUE      = 32'h4541_4351;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0003;
 
   localparam logic [14:0] ADDR_ID               = 15'h000;
   localparam logic [14:0] ADDR_VERSION          = 15'h001;

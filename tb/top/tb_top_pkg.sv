@@ -48,7 +48,7 @@ package tb_top_pkg;
   localparam int unsigned CARRIER_LOCKS     = 32'h8;
   localparam int unsigned CARRIER_REJECTS   = 32'h9;
   localparam int unsigned CARRIER_LATE      = 32'hA;
-  localparam int unsigned VERSION_VALUE     = 32'h00010002;
+  localparam int unsigned VERSION_VALUE     = 32'h00010003;
   localparam int unsigned IRQ_CLOCK_FAULT   = 32'h1;
   localparam int unsigned IRQ_EPOCH_START   = 32'h2;
   localparam int unsigned IRQ_PLL_A_LOSS    = 32'h10;
