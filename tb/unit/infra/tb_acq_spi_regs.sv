@@ -274,7 +274,7 @@ module tb_acq_spi_regs;
   task automatic model_defaults;
     expected.delete();
     expected[15'h000] = 32'h4541_4351;
-    expected[15'h001] = 32'h0001_0002;
+    expected[15'h001] = 32'h0001_0003;
     expected[15'h002] = 0;
     expected[15'h004] = 0;
     expected[15'h005] = 32'(epoch);
