@@ -370,15 +370,22 @@ $(TB_DIR)/%.ok: $(TB_SIM)
 YOSYS_LIB  := $(shell yosys-config --datdir 2>/dev/null)/lattice
 # The reset copies and the lanes' control registers are kept apart, so that
 # no merged control net reaches thousands of flops across the die, and so are
-# the copies of the epoch restart and of the carrier enables, and the header
-# test's copy of each carrier's release.
+# the copies of the epoch restart and of the carrier enables, the header
+# test's copy of each carrier's release, and the copies of the large clk_dp
+# control nets (register read select, SDRAM replay's clock fault, the lanes'
+# dump, valid and ring shift, the header test's ingest and metric selects).
 SYNTH_KEEP := w:core.rst_channelizer %ci1 w:core.rst_search %ci1 w:core.rst_header_test %ci1 \
               w:core.rst_symbol_path %ci1 w:core.header_test.g_lane*.rst_lane %ci1 \
               w:core.header_test.decision.rst_counters %ci1 \
               w:core.carriers*.search.control.release_copy_* %ci1 w:core.restart_* %ci1 \
               w:core.enable_channelizer %ci1 w:core.enable_search %ci1 \
               w:core.header_test.g_lane*.lane_unit.stage_valid %ci1 \
-              w:core.header_test.g_lane*.lane_unit.dump %ci1
+              w:core.header_test.g_lane*.lane_unit.dump %ci1 \
+              w:core.header_test.g_lane*.lane_unit.dump_pair %ci1 \
+              w:core.header_test.g_lane*.lane_unit.valid_pair %ci1 \
+              w:core.header_test.g_lane*.lane_unit.shift_half %ci1 \
+              w:core.header_test.ingest_carrier %ci1 w:core.header_test.metric_lane %ci1 \
+              w:core.regs.read_carrier_copy %ci1 w:core.clock_fault_replay %ci1
 SYNTH_CMD  := read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
               read_slang -v $(YOSYS_LIB)/cells_bb_ecp5.v $(RTL) --top $(TOP); \
               setattr -set keep 1 $(SYNTH_KEEP); \

@@ -155,6 +155,8 @@ module acq_core
   // --------------------------------------------------------------------------
 
   logic                   clock_fault;
+  logic                   clock_fault_next;
+  logic                   clock_fault_replay;
   logic                   clock_fault_event;
   logic                   slip_seen;
   logic                   status_valid;
@@ -175,6 +177,7 @@ module acq_core
     .epoch_restart (epoch_restart),
     .buffers_free  (buffers_free),
     .hold          (adc_hold),
+    .hold_next     (clock_fault_next),
     .fault_event   (clock_fault_event),
     .fault_drain   (fault_drain),
     .slip_seen     (slip_seen),
@@ -186,6 +189,18 @@ module acq_core
   );
 
   assign clock_fault = adc_hold;
+
+  // The SDRAM replay lies across the die from the clock monitor and stops its
+  // session in the cycle of a fault, so it takes a kept copy of the hold,
+  // loaded from the monitor's next value and equal to the hold in every cycle.
+  always_ff @(posedge clk_dp)
+    clock_fault_replay <= clock_fault_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_dp)
+    assert (clock_fault_replay == clock_fault)
+      else $error("replay's copy of the clock fault apart from the hold");
+`endif
 
   // --------------------------------------------------------------------------
   // SDRAM data pins for board checks
@@ -235,6 +250,7 @@ module acq_core
   logic                          request_write;
   logic                          request_read;
   logic [14:0]                   request_address;
+  logic [14:0]                   request_address_next;
   logic [31:0]                   request_data;
   logic [31:0]                   read_data;
   logic                          irq_pending;
@@ -267,20 +283,21 @@ module acq_core
   logic                          link_test_active;
 
   acq_spi spi (
-    .spi_sclk        (spi_sclk),
-    .spi_cs_n        (spi_cs_n),
-    .spi_mosi        (spi_mosi),
-    .spi_miso        (spi_miso),
-    .rst_chip        (rst_chip),
-    .clk             (clk_dp),
-    .rst             (rst_dp),
-    .clock_fault     (clock_fault),
-    .irq_pending     (irq_pending),
-    .request_write   (request_write),
-    .request_read    (request_read),
-    .request_address (request_address),
-    .request_data    (request_data),
-    .read_data       (read_data)
+    .spi_sclk             (spi_sclk),
+    .spi_cs_n             (spi_cs_n),
+    .spi_mosi             (spi_mosi),
+    .spi_miso             (spi_miso),
+    .rst_chip             (rst_chip),
+    .clk                  (clk_dp),
+    .rst                  (rst_dp),
+    .clock_fault          (clock_fault),
+    .irq_pending          (irq_pending),
+    .request_write        (request_write),
+    .request_read         (request_read),
+    .request_address      (request_address),
+    .request_address_next (request_address_next),
+    .request_data         (request_data),
+    .read_data            (read_data)
   );
 
   acq_regs #(.CARRIERS(CARRIERS)) regs (
@@ -290,6 +307,7 @@ module acq_core
     .request_write        (request_write),
     .request_read         (request_read),
     .request_address      (request_address),
+    .request_address_next (request_address_next),
     .request_data         (request_data),
     .read_data            (read_data),
     .link_test            (link_test),
@@ -400,7 +418,7 @@ module acq_core
     .epoch             (epoch),
     .epoch_restart     (restart_replay),
     .fault_drain       (fault_drain),
-    .clock_fault       (clock_fault),
+    .clock_fault       (clock_fault_replay),
     .buffers_free      (buffers_free),
     .live_valid        (live_valid),
     .live_first        (live_first),

@@ -252,10 +252,31 @@ module acq_hdr_lane
   // The dump flags are registered a stage early because they reset all 384
   // accumulator flip-flops of the lane.
 
+  logic dump_next;
+
+  assign dump_next = stage_valid[8] && ((stage_symbol[8] & dump_mask) == dump_mask) && !rst;
+
   always_ff @(posedge clk) begin
-    dump       <= stage_valid[8] && ((stage_symbol[8] & dump_mask) == dump_mask) && !rst;
+    dump       <= dump_next;
     dump_last  <= stage_valid[8] && stage_end[8] && !rst;
     dump_first <= stage_symbol[8] == dump_mask;
+  end
+
+  // Each pair of code words takes kept copies of the dump and of the stage 9
+  // valid, loaded from the same next values, so that no enable of the lane
+  // reaches more than about 100 flip-flops. The copies equal their sources in
+  // every cycle, and each has a process of its own, because synthesis folds
+  // the equal bits of one register even when it is kept.
+  localparam int PAIRS = 4;
+
+  logic [PAIRS-1:0] dump_pair;
+  logic [PAIRS-1:0] valid_pair;
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    always_ff @(posedge clk) begin
+      dump_pair[pair]  <= dump_next;
+      valid_pair[pair] <= stage_valid[8] && !rst;
+    end
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_acc
@@ -270,12 +291,12 @@ module acq_hdr_lane
       if (rst) begin
         acc_i[k] <= '0;
         acc_q[k] <= '0;
-      end else if (stage_valid[9]) begin
-        acc_i[k] <= dump ? '0 : sum_i[k];
-        acc_q[k] <= dump ? '0 : sum_q[k];
+      end else if (valid_pair[k/2]) begin
+        acc_i[k] <= dump_pair[k/2] ? '0 : sum_i[k];
+        acc_q[k] <= dump_pair[k/2] ? '0 : sum_q[k];
       end
 
-      if (dump) begin
+      if (dump_pair[k/2]) begin
         held_i[k] <= sum_i[k];
         held_q[k] <= sum_q[k];
       end
@@ -405,9 +426,21 @@ module acq_hdr_lane
   assign word_metric = 48'(word_value);
   assign best_metric = 48'(best_value);
 
+  // The ring's two halves shift on kept copies of total_valid, loaded from
+  // its next value, which keeps its enable to 172 flip-flops each.
+  logic [1:0] shift_half;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    always_ff @(posedge clk)
+      shift_half[half] <= square_valid && !rst;
+  end
+
   always_ff @(posedge clk) begin
-    if (total_valid) begin
-      for (int k = 0; k < 7; k++)
+    if (shift_half[0])
+      for (int k = 0; k < 4; k++)
+        ring[k] <= ring[k+1];
+    if (shift_half[1]) begin
+      for (int k = 4; k < 7; k++)
         ring[k] <= ring[k+1];
       ring[7] <= metric_next;
     end
@@ -451,6 +484,11 @@ module acq_hdr_lane
     if (!rst && total_valid) begin
       assert (metric_next >= metric_base)
         else $error("word metric overflows %0d bits", METRIC_BITS);
+    end
+    if (!rst) begin
+      assert (dump_pair == {PAIRS{dump}} && valid_pair == {PAIRS{stage_valid[9]}}
+              && shift_half == {2{total_valid}})
+        else $error("dump, valid or ring shift copies apart from their sources");
     end
     if (!rst && dump && serial_run) begin
       assert (serial_word == 3'd7)

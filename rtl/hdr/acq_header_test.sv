@@ -111,7 +111,7 @@ module acq_header_test
 
   logic [1:0]        pick_carrier;
   logic              ingest;
-  logic [1:0]        ingest_carrier;
+  logic [3:0][1:0]   ingest_carrier;
   logic [4:0]        ingest_window;
 
   always_comb begin
@@ -119,6 +119,14 @@ module acq_header_test
     for (int c = 3; c >= 0; c--)
       if (held_valid[c])
         pick_carrier = 2'(c);
+  end
+
+  // The carrier select of the held fields reached 562 LUTs beside the table
+  // RAMs. Each group of fields takes its own kept copy of the carrier part of
+  // ingest_window, loaded from the same pick, so each equals it in every cycle.
+  for (genvar group = 0; group < 4; group++) begin : g_ingest
+    always_ff @(posedge clk)
+      ingest_carrier[group] <= pick_carrier;
   end
 
   always_ff @(posedge clk) begin
@@ -137,7 +145,6 @@ module acq_header_test
       end
     end
 
-    ingest_carrier <= pick_carrier;
     ingest_window  <= {pick_carrier, held_buffer[pick_carrier]};
 
     if (rst) begin
@@ -187,16 +194,16 @@ module acq_header_test
 
   always_ff @(posedge clk) begin
     if (ingest) begin
-      tag_table[ingest_window]    <= held_tag_last[ingest_carrier];
-      omega_table[ingest_window]  <= held_omega[ingest_carrier];
-      record_table[ingest_window] <= {held_first[ingest_carrier],
-                                      held_omega[ingest_carrier],
-                                      held_theta[ingest_carrier],
-                                      held_metric[ingest_carrier],
-                                      held_energy[ingest_carrier],
-                                      held_protected[ingest_carrier],
-                                      held_replayed[ingest_carrier],
-                                      held_epoch[ingest_carrier]};
+      tag_table[ingest_window]    <= held_tag_last[ingest_carrier[0]];
+      omega_table[ingest_window]  <= held_omega[ingest_carrier[1]];
+      record_table[ingest_window] <= {held_first[ingest_carrier[1]],
+                                      held_omega[ingest_carrier[1]],
+                                      held_theta[ingest_carrier[2]],
+                                      held_metric[ingest_carrier[2]],
+                                      held_energy[ingest_carrier[3]],
+                                      held_protected[ingest_carrier[3]],
+                                      held_replayed[ingest_carrier[3]],
+                                      held_epoch[ingest_carrier[3]]};
     end
     tag_early   <= tag_table[tag_address];
     omega_read  <= omega_table[found_window];
@@ -413,7 +420,7 @@ module acq_header_test
 
   always_ff @(posedge clk) begin
     tag_bypass      <= ingest && ingest_window == tag_address;
-    tag_bypass_data <= held_tag_last[ingest_carrier];
+    tag_bypass_data <= held_tag_last[ingest_carrier[0]];
     tag_read        <= tag_bypass ? tag_bypass_data : tag_early;
   end
 
@@ -957,6 +964,7 @@ module acq_header_test
 
   collect_state_t      collect_state;
   logic [2:0]          collect_lane;
+  logic [2:0]          metric_lane;
   logic [TAG_BITS-1:0] collect_tag;
 
   logic                candidate_live;
@@ -1003,7 +1011,7 @@ module acq_header_test
       candidate_bin        <= collect_tag[4:3];
       candidate_code       <= {collect_tag[2:0], lane_best_index[collect_lane]};
       candidate_found      <= lane_best_found[collect_lane];
-      candidate_metric     <= lane_best_metric[collect_lane][METRIC_BITS-1:0];
+      candidate_metric     <= lane_best_metric[metric_lane][METRIC_BITS-1:0];
     end
 
     candidate_current  <= candidate_live &&
@@ -1034,6 +1042,23 @@ module acq_header_test
       endcase
     end
   end
+
+  // The metric select takes a kept copy of collect_lane, stepped in its own
+  // process by the same states, because the lane index reached 304 LUTs.
+  always_ff @(posedge clk)
+    if (!rst)
+      case (collect_state)
+        COLLECT_IDLE:                metric_lane <= '0;
+        COLLECT_SELECT, COLLECT_READ: ;
+        default:                     metric_lane <= metric_lane + 3'd1;
+      endcase
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && collect_state != COLLECT_IDLE)
+      assert (metric_lane == collect_lane)
+        else $error("metric lane %0d apart from collect lane %0d", metric_lane, collect_lane);
+`endif
 
   // --------------------------------------------------------------------------
   // Decision queue
@@ -1265,12 +1290,14 @@ module acq_header_test
     if (!rst) begin
       for (int c = 0; c < 4; c++) begin
         if (done_valid[c]) begin
-          assert (!held_valid[c] && !(ingest && ingest_carrier == 2'(c)))
+          assert (!held_valid[c] && !(ingest && ingest_window[4:3] == 2'(c)))
             else $error("carrier %0d window event overruns the event register", c);
           assert (done_buffer[c] < 3'd6)
             else $error("carrier %0d window event for buffer %0d", c, done_buffer[c]);
         end
       end
+      assert (ingest_carrier == {4{ingest_window[4:3]}})
+        else $error("ingest carrier copies %h apart from window %0d", ingest_carrier, ingest_window);
       if (ingest) begin
         assert (window_state[ingest_window] == WINDOW_FREE)
           else $error("window %0d completed again before its release", ingest_window);

@@ -21,6 +21,7 @@ module acq_clock_monitor
   input  logic [CARRIERS-1:0]     buffers_free,
 
   output logic                    hold,
+  output logic                    hold_next,
   output logic                    fault_event,
   output logic                    fault_drain,
   output logic                    slip_seen,
@@ -217,6 +218,11 @@ module acq_clock_monitor
   logic       drain_pending;
   logic [6:0] drain_wait;
   logic [2:0] causes;
+  logic       hold_release;
+
+  // The next value of hold feeds the SDRAM replay's copy in the core.
+  assign hold_release = validated && !indication && !drain_pending && &buffers_free;
+  assign hold_next    = !rst && (hold ? !hold_release : indication);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -247,7 +253,7 @@ module acq_clock_monitor
         else if (window_pass)
           validated <= 1'b1;
 
-        if (validated && !indication && !drain_pending && &buffers_free) begin
+        if (hold_release) begin
           hold      <= 1'b0;
           validated <= 1'b0;
           releasing <= 1'b1;

@@ -18,6 +18,10 @@ module acq_regs
   input  logic                          request_write,
   input  logic                          request_read,
   input  logic [14:0]                   request_address,
+  // only the carrier select bits are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [14:0]                   request_address_next,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]                   request_data,
   output logic [31:0]                   read_data,
 
@@ -466,22 +470,50 @@ module acq_regs
     sdram_table[ADDR_SEAM_INFO[5:0]]         = seam_info;
   end
 
+  // The carrier select reached about 740 LUTs fed from every carrier. Each
+  // group of fields takes its own kept copy of it, loaded from the SPI's next
+  // address, so a copy is placed by its own loads and equals the select from
+  // the first request on. Both start at 0 in the device, and only reads use
+  // the copies, which the assertion below checks at every read.
+  localparam int SELECT_COPIES = 4;
+
+  logic [SELECT_COPIES-1:0][1:0] read_carrier_copy;
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : select_copies
+    always_ff @(posedge clk)
+      read_carrier_copy[copy] <= {request_address_next[6], request_address_next[4]};
+  end
+
+  logic [1:0] select_settings, select_search, select_late, select_decision;
+
+  assign select_settings = read_carrier_copy[0];
+  assign select_search   = read_carrier_copy[1];
+  assign select_late     = read_carrier_copy[2];
+  assign select_decision = read_carrier_copy[3];
+
   always_comb begin
     for (int i = 0; i < 16; i++)
       carrier_table[i] = '0;
-    carrier_table[OFFSET_CTRL]          = 32'({carrier_rate[read_carrier], carrier_enable[read_carrier]});
-    carrier_table[OFFSET_FTW]           = carrier_ftw[read_carrier];
-    carrier_table[OFFSET_AGC]           = {agc_gain[read_carrier], agc_target[read_carrier]};
-    carrier_table[OFFSET_SOF_THRESHOLD] = 32'(sof_threshold[read_carrier]);
-    carrier_table[OFFSET_CANDIDATES]    = count_candidates[read_carrier];
-    carrier_table[OFFSET_DROPS]         = count_drops[read_carrier];
-    carrier_table[OFFSET_MERGES]        = count_merges[read_carrier];
-    carrier_table[OFFSET_OVERLAPS]      = count_overlaps[read_carrier];
-    carrier_table[OFFSET_LOCKS]         = count_locks[read_carrier];
-    carrier_table[OFFSET_REJECTS]       = count_rejects[read_carrier];
-    carrier_table[OFFSET_LATE]          = count_late[read_carrier];
-    carrier_table[OFFSET_LOCKS_IGNORED] = count_locks_ignored[read_carrier];
+    carrier_table[OFFSET_CTRL]          = 32'({carrier_rate[select_settings], carrier_enable[select_settings]});
+    carrier_table[OFFSET_FTW]           = carrier_ftw[select_settings];
+    carrier_table[OFFSET_AGC]           = {agc_gain[select_settings], agc_target[select_settings]};
+    carrier_table[OFFSET_SOF_THRESHOLD] = 32'(sof_threshold[select_settings]);
+    carrier_table[OFFSET_CANDIDATES]    = count_candidates[select_search];
+    carrier_table[OFFSET_DROPS]         = count_drops[select_search];
+    carrier_table[OFFSET_MERGES]        = count_merges[select_search];
+    carrier_table[OFFSET_OVERLAPS]      = count_overlaps[select_late];
+    carrier_table[OFFSET_LATE]          = count_late[select_late];
+    carrier_table[OFFSET_LOCKS_IGNORED] = count_locks_ignored[select_late];
+    carrier_table[OFFSET_LOCKS]         = count_locks[select_decision];
+    carrier_table[OFFSET_REJECTS]       = count_rejects[select_decision];
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (request_read)
+      assert (read_carrier_copy == {SELECT_COPIES{read_carrier}})
+        else $error("carrier select copies %b apart from the address, carrier %0d", read_carrier_copy, read_carrier);
+`endif
 
   always_ff @(posedge clk)
     if (rst)

@@ -19,6 +19,7 @@ module acq_spi #(
   output logic          request_write,
   output logic          request_read,
   output logic [14:0]   request_address,
+  output logic [14:0]   request_address_next,
   output logic [31:0]   request_data,
   input  logic [31:0]   read_data
 );
@@ -197,6 +198,9 @@ module acq_spi #(
     toggle_meta <= request_toggle;
     toggle_sync <= toggle_meta;
   end
+
+  // Next request address, for the register file's copies
+  assign request_address_next = (!rst && toggle_sync != toggle_seen) ? held_address : request_address;
 
   always_ff @(posedge clk)
     if (rst) begin

@@ -89,7 +89,7 @@ module tb_acq_clock_monitor;
   );
 
   logic                           request_write = 1'b0, request_read = 1'b0;
-  logic [14:0]                    request_address = '0;
+  logic [14:0]                    request_address = '0, address_next = '0;
   logic [31:0]                    request_data = '0, read_data;
   logic                           irq, irq_pending;
   logic [CARRIERS-1:0][31:0]      zero_counts = '0;
@@ -102,6 +102,7 @@ module tb_acq_clock_monitor;
     .request_write        (request_write),
     .request_read         (request_read),
     .request_address      (request_address),
+    .request_address_next (address_next),
     .request_data         (request_data),
     .read_data            (read_data),
     .link_test            (),
@@ -342,11 +343,17 @@ module tb_acq_clock_monitor;
   // Register access
   // --------------------------------------------------------------------------
 
+  // The address is registered as in the SPI block, because the register
+  // file keeps copies loaded from its next value.
+  always_ff @(posedge clk)
+    request_address <= address_next;
+
   // Stimulus changes on the falling edge, away from the design's edge
   task automatic register_write(input logic [14:0] address, input logic [31:0] value);
     @(negedge clk);
+    address_next    = address;
+    @(negedge clk);
     request_write   = 1'b1;
-    request_address = address;
     request_data    = value;
     @(negedge clk);
     request_write   = 1'b0;
@@ -354,8 +361,9 @@ module tb_acq_clock_monitor;
 
   task automatic register_read(input logic [14:0] address, output logic [31:0] value);
     @(negedge clk);
+    address_next    = address;
+    @(negedge clk);
     request_read    = 1'b1;
-    request_address = address;
     @(negedge clk);
     request_read    = 1'b0;
     value           = read_data;

@@ -19,6 +19,7 @@ module tb_acq_spi_regs;
   logic          clk = 1'b0, rst = 1'b0;
   logic          request_write, request_read;
   logic [14:0]   request_address;
+  logic [14:0]   request_address_next;
   logic [31:0]   request_data, read_data;
   logic          irq, irq_pending;
   logic          clock_fault = 1'b0;
@@ -133,7 +134,7 @@ module tb_acq_spi_regs;
     .spi_miso        (core_spi_miso),
     .rst_chip,
     .clk, .rst, .clock_fault, .irq_pending,
-    .request_write, .request_read, .request_address, .request_data, .read_data
+    .request_write, .request_read, .request_address, .request_address_next, .request_data, .read_data
   );
 
   acq_regs regs (.*);

@@ -35,7 +35,7 @@ module tb_replay #(
   // --------------------------------------------------------------------------
 
   logic        request_write = 1'b0, request_read = 1'b0;
-  logic [14:0] request_address = '0;
+  logic [14:0] request_address = '0, address_next = '0;
   logic [31:0] request_data = '0;
   logic [31:0] read_data;
 
@@ -63,6 +63,7 @@ module tb_replay #(
     .request_write        (request_write),
     .request_read         (request_read),
     .request_address      (request_address),
+    .request_address_next (address_next),
     .request_data         (request_data),
     .read_data            (read_data),
     .link_test            (),
@@ -131,10 +132,16 @@ module tb_replay #(
   );
   /* verilator lint_on PINMISSING */
 
+  // The address is registered as in the SPI block, because the register
+  // file keeps copies loaded from its next value.
+  always_ff @(posedge clk_dp)
+    request_address <= address_next;
+
   task automatic write_register(input logic [14:0] address, input logic [31:0] data);
     @(negedge clk_dp);
+    address_next    = address;
+    @(negedge clk_dp);
     request_write   = 1'b1;
-    request_address = address;
     request_data    = data;
     @(negedge clk_dp);
     request_write   = 1'b0;
@@ -142,8 +149,9 @@ module tb_replay #(
 
   task automatic read_register(input logic [14:0] address, output logic [31:0] data);
     @(negedge clk_dp);
+    address_next    = address;
+    @(negedge clk_dp);
     request_read    = 1'b1;
-    request_address = address;
     @(negedge clk_dp);
     request_read    = 1'b0;
     data            = read_data;
