@@ -197,6 +197,15 @@ in the README.
          test's reset trees, 323 and 439 sinks,                  2,700 LSR sinks leave those nets.                                                       82.01 to 87.76 MHz, router1 1,873
          mostly LSR pins of the lanes' metric rings                                                                                                      to 2,192 s.
          and of the decision's counters.
+   R37   Each seed of run 19 had its worst clk_dp      minor     Kept copies loaded from each register's next  Equality assertion per copy in every      Passes: nets above 300 sinks 41 to
+         path from one flop to far loads over more               value: the read's carrier select (4), the     unit case and top-level run, each failed  4, make test 48/0. Run 20: both
+         than 9.6 ns of routing (11.39 to 12.19 ns),             replay's clock fault, each lane's dump and    by a copy one cycle late, make test, and  seeds routed, clk_dp 81.71 and
+         and 41 clk_dp nets had over 300 sinks, the              stage 9 valid (4) and ring shift (2), the     place and route of seeds 2 and 1 (run     89.55 MHz, no hold violation. The
+         largest the register read's carrier select              ingest carrier (4) and the metric lane.       20).                                      worst paths are now carrier 3's
+         (740) and the lanes' dumps (403 CE pins).               rst_dp and three nets driven by LUTs keep                                               window control (12.24 ns) and its
+                                                                 over 300 sinks. The carrier 3 paths of                                                  release return (11.17 ns). Seeds 3
+                                                                 seeds 3 and 4 are not large nets and are                                                and 4 not run.
+                                                                 left.
    ====  ============================================  ========  ============================================  ========================================  ==================================
 
 The review of four later changes to the architecture added R30 and R31. The
@@ -232,3 +241,7 @@ seeds that R33's place and route left open routed in run 19. The ring's
 change keeps every metric, because each pass runs from symbol 0 to 1,023 and
 the ring entered every first dump at zero before it, and the counters' reset
 copy changes no value after the first cycle of a reset.
+
+R37 was found in the routed timing of run 19, not by a review of the plan.
+Its fix changes nothing at the ports, because each copy equals its register
+in every cycle in which it is read.

@@ -42,8 +42,13 @@ of 9,000 s while router1 still had arcs to route. The netlist of e1fb7d5
 (synthesis key d03a3cec40cb40c4) takes the reset off the lanes' metric rings
 and gives the decision's counters a reset copy, again with the same block
 RAMs and multipliers on the same sites. Its place and route (run 19) routed
-all four seeds, clk_dp 82.01 to 87.76 MHz. The placement of each unit in
-runs 18 and 19 was not tabulated.
+all four seeds, clk_dp 82.01 to 87.76 MHz. The netlist of 191c46c
+(synthesis key 0749ea39f211f5bc) adds kept copies of the large clk_dp
+control registers, with the same block RAMs and multipliers on the same
+sites. Its trial place and route (run 20) routed seeds 2 and 1 at 81.71
+and 89.55 MHz for clk_dp, with the worst paths inside carrier 3's window
+control and its decision return. Seeds 3 and 4 were not run. The
+placement of each unit in runs 18 to 20 was not tabulated.
 
 The colours of Figure 1 are assigned by ``flow/placement_png.py`` as
 follows.

@@ -22,6 +22,15 @@ each carrier of the symbol path, the symbol path's lock queue and the SDRAM
 replay take one restart copy. Synthesis would merge the copies, so the flow
 marks them keep.
 
+Control registers with several hundred loads have kept copies as well, each
+loaded from the same next value as its register and so equal to it in every
+cycle it is read: the register file's carrier select (four, from the SPI
+block's ``request_address_next``), the SDRAM replay's clock fault (from the
+clock monitor's ``hold_next``), each lane's dump and stage 9 valid (one per
+pair of code words) and ring shift (one per half of the ring), and the
+header test's ingest carrier (four) and metric lane. The Test Plan
+(Copies of control nets) gives the argument and the assertion of each.
+
 .. table:: Table 1. Units and their owners' files
 
    ========================  ================================  ===========
@@ -307,7 +316,9 @@ Registers
 ``acq_spi`` turns SPI transactions into single-cycle requests in clk_dp:
 ``request_write``, ``request_read``, ``request_address[14:0]``,
 ``request_data[31:0]``, and returns ``read_data[31:0]`` within the one-byte
-turnaround. ``acq_regs`` decodes the register map of the interface document
+turnaround. It also gives ``request_address_next[14:0]``, the value that
+``request_address`` takes at the next edge, from which the register file
+loads its copies of the carrier select. ``acq_regs`` decodes the register map of the interface document
 and drives every configuration port.
 
 ``acq_regs`` also takes the two PLL lock outputs (``pll_a_locked``,

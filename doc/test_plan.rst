@@ -615,6 +615,52 @@ run that builds the unit. The table below lists them.
    core: symbol path enable           no channel sample in a cycle in which the enable rises
    =================================  ==========================================================
 
+Copies of control nets
+======================
+
+Several clk_dp registers that drive hundreds of sink pins across the die
+have kept copies, each driving part of the loads, so that no single net
+spans the loads of several units. A copy is loaded in the same clock edge
+as its source and from the same next value, so it holds the source's value
+in every cycle in which its loads read it. No copy is a cycle late, none
+needs compensation, and every register, decision word, symbol packet and
+pin is the same as with the source alone. An assertion in the RTL compares
+each copy with its source, active in every unit case and top-level run that
+builds the unit. The table below lists the copies.
+
+.. table:: Table 8. Copies of clk_dp control registers
+
+   ==============================  ================================  ================================  ==============================
+   Copy (unit, number)             Loaded from                       Loads                             Assertion
+   ==============================  ================================  ================================  ==============================
+   register file: carrier select   the SPI's next request address,   the carrier multiplexers of the   equal to bits 6 and 4 of the
+   of the read table, 4            bits 6 and 4                      read table, by group of fields    request address at every read
+   core: the SDRAM replay's clock  the clock monitor's next hold     the presenter's session and stop  equal to the hold in every
+   fault, 1                                                          logic                             cycle
+   lane: dump, 4 per lane          the dump's next value             accumulators and held sums of     equal to the dump in every
+                                                                     one pair of code words            cycle out of reset
+   lane: stage 9 valid, 4 per      stage 8 valid and the reset       accumulator enables of one pair   equal to stage 9 valid in
+   lane                                                              of code words                     every cycle out of reset
+   lane: ring shift, 2 per lane    square valid and the reset, as    one half of the metric ring       equal to total valid in every
+                                   total valid                                                         cycle out of reset
+   header test: ingest carrier, 4  the carrier pick, as the carrier  the carrier multiplexers of the   equal to the carrier bits of
+                                   bits of ingest_window             table writes, by group of fields  ingest_window out of reset
+   header test: metric lane, 1     the collect states, stepped as    the lane multiplexer of the best  equal to collect_lane outside
+                                   collect_lane                      metric                            the idle state
+   ==============================  ================================  ================================  ==============================
+
+The request address has no reset. The SPI block loads it together with
+request_read and request_write, and the copies in the same edge, so every
+read meets copies equal to the address whatever their values at start. In
+the device both start at 0. The metric lane is set to 0 with collect_lane in
+the idle state and steps with it, and the collector reads the lane only
+after it has left the idle state. The clock monitor gives the next hold as
+a signal beside the register, and the copy is loaded from it, so the copy
+acts in the same cycle as the hold. The unit testbenches that drive the
+register file without the SPI block (clock monitor, SDRAM replay) register
+their address and give the register file its next value, as the SPI block
+does.
+
 Flow and CI
 ===========
 
@@ -625,7 +671,7 @@ PATH, and runs the stages in a build folder of its own with ``make -k -j
 digest of its inputs, so it runs again only when the content of an input
 changes. The stages are listed below.
 
-.. table:: Table 8. Stages of make test
+.. table:: Table 9. Stages of make test
 
    ============  ==================================================================
    Stage         Commands
@@ -683,7 +729,7 @@ median load of 8.0 and 681 s at 14.3, with synthesis at 500 and 640 s, so
 CI now follows the time of synthesis on the machine of the day. The record
 of these runs is ``runs/ci-time/record.md``.
 
-.. table:: Table 9. Stage times, span from the start of make and CPU time
+.. table:: Table 10. Stage times, span from the start of make and CPU time
 
    =========================  ===============  =======  ===============  =======
    Stage                      35e80f0 span     CPU      1ab7461 span     CPU
@@ -969,7 +1015,7 @@ whole design, each with one fault planted in a copy of the RTL or of the
 expectations. The table below lists the bad input that made each check
 fail.
 
-.. table:: Table 10. Bad inputs that failed the checks
+.. table:: Table 11. Bad inputs that failed the checks
 
    ==============================  ======================================================
    Check                           Bad input
@@ -1047,6 +1093,21 @@ fail.
    decision counters at the        a one-cycle reset planted in the header-test unit
    reset copy's extra cycle        bench once a decision had been counted, the assertion
                                    in acq_hdr_decision stopped every case
+   carrier select copies equal     the copies loaded from the request address instead of
+   to the address at a read        its next value, the assertion in acq_regs stopped the
+                                   SPI register unit bench at its first carrier read
+   replay's clock fault copy       the copy loaded from the hold instead of its next
+   equal to the hold               value, the assertion in acq_core stopped the
+                                   clock-stop run at the first rise of the hold
+   lane copies equal to the dump,  the dump copies loaded from the dump, and in another
+   stage 9 valid and total valid   copy of the RTL the ring shift copies from total
+                                   valid, each a cycle late. The assertion in
+                                   acq_hdr_lane stopped all 66 header-test unit cases
+   ingest carrier copies equal to  the copies loaded from ingest_window, a cycle late,
+   the carrier bits of             the assertion in acq_header_test stopped all 66 cases
+   ingest_window
+   metric lane equal to            the copy set to 1 in the idle state, the assertion in
+   collect_lane                    acq_header_test stopped all 66 cases
    ==============================  ======================================================
 
 The rows from the packet grid on were shown on the whole design, each with
@@ -1059,7 +1120,9 @@ copy of the case, of the testbench and of the RTL in that order. The last two
 rows were shown on the header-test unit bench, with the bad input in a copy
 of the RTL and of the testbench. The same RTL copy passed the reset-dp and
 reset-link runs, so these runs do not show a reset in mid-pass, and that case
-is checked by the unit bench alone.
+is checked by the unit bench alone. The five rows of the copies were shown
+with the bad input in a copy of the RTL, the clock fault on the whole design
+and the others on the unit benches named.
 
 The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the
@@ -1108,7 +1171,7 @@ SDRAM_STATUS.INIT_DONE before it starts adc_clk. The case's ``sdram.txt``
 gives the sample at which the host starts the replay, the start page, the
 page at which the host stops it and the outcome the model expects.
 
-.. table:: Table 11. SDRAM top-level runs
+.. table:: Table 12. SDRAM top-level runs
 
    ============  ================  ===================================================  ==========
    Run           Case              Shows                                                Covers
@@ -1215,7 +1278,7 @@ has DQM high.
 The figures below were measured in one run of each, with the refresh
 interval at the part.
 
-.. table:: Table 12. SDRAM run figures
+.. table:: Table 13. SDRAM run figures
 
    ============  ===============  =================  ====================
    Run           Replayed words   Refresh interval   Run time, 4 in
@@ -1239,7 +1302,7 @@ the rule of the case, and S1, S2 and S8 run there with the buffer shortened
 to 8 pages. No top-level run laps the 32,768-page buffer, which would take
 0.84 s of capture.
 
-.. table:: Table 13. SDRAM capture and replay tests
+.. table:: Table 14. SDRAM capture and replay tests
 
    ====  ===============================================================  =====================  ==========================
    Case  Run                                                              Where                  Shows
@@ -1301,7 +1364,7 @@ Checks of the SDRAM runs
 Each new check was seen to fail once on a bad input, in a copy of the case
 or of the RTL in a build folder. The table lists the bad inputs.
 
-.. table:: Table 14. Bad inputs that failed the SDRAM checks
+.. table:: Table 15. Bad inputs that failed the SDRAM checks
 
    ================================  ===========================================================
    Check                             Bad input
@@ -1351,7 +1414,7 @@ The tests below are derived from the Specification's formula
 ``Thr = rnd(A^2 eta, 20)``, written out in the test itself, not from the
 model's code.
 
-.. table:: Table 15. SOF threshold step tests
+.. table:: Table 16. SOF threshold step tests
 
    ==========================  ==================  ====================================================
    Test                        Where               Shows
@@ -1384,7 +1447,7 @@ cycle, and the estimator claims that head in that cycle. The estimate read
 there must then be dropped, which an assertion in the symbol path checks.
 The run below reaches the case in the symbol path unit testbench.
 
-.. table:: Table 16. Lock store collision run
+.. table:: Table 17. Lock store collision run
 
    ===========  ============================  =============================================
    Case         Run                           Shows
@@ -1430,7 +1493,7 @@ pins). The extra reads lengthen a run by 7 us of simulated
 time (27 us in reset-dp), under 1 %. The table below lists what each of
 those runs checks.
 
-.. table:: Table 17. PLL lock checks
+.. table:: Table 18. PLL lock checks
 
    ============  ===========================  ====================================================
    Run           Lock held low                Checks
@@ -1528,7 +1591,7 @@ branch that added it are listed below. The losses take 790 us of simulated
 time. The run took 43 s, and the smoke run of the same case 36 s and 42 s
 in two runs, on a machine at a load average of about 27.
 
-.. table:: Table 18. Repeated losses at the pins
+.. table:: Table 19. Repeated losses at the pins
 
    ===================================  ==============================================
    Check                                Result
@@ -1578,7 +1641,7 @@ machine at a load average of about 27.
 
 The outcome required at each offset and for each restart is given below.
 
-.. table:: Table 19. Release race unit case
+.. table:: Table 20. Release race unit case
 
    ==========  ===================================================================
    Offset      Outcome
@@ -1625,7 +1688,7 @@ its pauses change no tag, and an ADC clock fast enough to matter is a clock
 fault, during which no decision is late. The worst load is therefore as
 follows.
 
-.. table:: Table 20. Worst header-test load against the release
+.. table:: Table 21. Worst header-test load against the release
 
    ===========================================================  ==============
    Item                                                         clk_dp cycles
@@ -1665,7 +1728,7 @@ That is the measured 43,096 plus about one window of 20 jobs, so the run
 fails once two of the windows queued ahead of the slow one are lost. The
 figures below come from the run of the committed case.
 
-.. table:: Table 21. Release margin run
+.. table:: Table 22. Release margin run
 
    ==========================================  ==================================
    Item                                        Figure
@@ -1689,7 +1752,7 @@ Checks of the checks
 
 Each check above was seen to fail on a bad input. The table lists them.
 
-.. table:: Table 22. Bad inputs that failed the PLL and race checks
+.. table:: Table 23. Bad inputs that failed the PLL and race checks
 
    ================================  ===========================================================
    Check                             Bad input
@@ -1749,7 +1812,7 @@ the latency of every decision word against 1 ms as in Normal operation,
 Latency, and LINK_DROPS, LOCKS, REJECTS and the slip flag by the counter
 checks at the end of the run. The runs are listed below.
 
-.. table:: Table 23. Full-length runs
+.. table:: Table 24. Full-length runs
 
    =================  =====================================================  =============================================
    Target             Case                                                   Checked in addition
@@ -1792,7 +1855,7 @@ failed check, because a buffer at its limit loses data or holds its writer.
 The window buffers and the replay FIFO are full in normal use, so their marks
 are only reported. The high-water marks are printed at the end of the run.
 
-.. table:: Table 24. Buffers watched by the full-length runs
+.. table:: Table 25. Buffers watched by the full-length runs
 
    =====================================  ======  =====  ==========================================
    Buffer                                 Depth   Limit  At the limit
@@ -1818,7 +1881,7 @@ capture word to the last before the end of the vector.
 
 The plusargs of these runs are given below.
 
-.. table:: Table 25. Plusargs of the full-length runs
+.. table:: Table 26. Plusargs of the full-length runs
 
    ==========================  ===========================================================
    Plusarg                     Effect
@@ -1846,7 +1909,7 @@ Checks of the full-length monitors
 The checks below were each seen to fail on a planted fault in a short case,
 with the run otherwise as in Table 1. The faults are listed below.
 
-.. table:: Table 26. Planted faults of the full-length monitors
+.. table:: Table 27. Planted faults of the full-length monitors
 
    ===============================  ==============================  ===============================================
    Check                            Run                             Planted fault and failure
@@ -1876,7 +1939,7 @@ its own run. A target whose part of the campaign is missing, ran at another
 Es/N0 or holds fewer trials than its bar needs counts as missed.
 ``--rescore`` computes the verdicts again from the files of a finished run.
 
-.. table:: Table 27. Verdicts of the acquisition campaign
+.. table:: Table 28. Verdicts of the acquisition campaign
 
    ==============  ===========================================================
    Target          Bar
@@ -1899,7 +1962,7 @@ passing summary by ``test_campaign_verdicts.py`` (model-test). Each bad input
 fails its own target and no other, except the missing frames, which also
 leave the code words uncounted.
 
-.. table:: Table 28. Bad inputs that failed the campaign verdicts
+.. table:: Table 29. Bad inputs that failed the campaign verdicts
 
    ==============  ===========================================================
    Target          Bad input

@@ -140,13 +140,13 @@ Nothing of release 1.1 is open. The known issues below stand.
 | Acquisition campaign verdicts | the campaign judges every target in code, the cold-start first frames against the MODCOD bar of 99 %, which no document states for them separately. The MODCOD and cold-start verdicts test the measured rate, and the 95 % lower bound is printed beside it. With the new threshold arithmetic the candidate rate at +20 dB fell from 14.8 to 12.7 per ms, which is not explained; the SOF levels of two +20 dB streams rule out the levels themselves |
 | Full-length runs, what they leave out | the four-carrier rate run is at 3 dB, not -10 dB; the mixed run enables capture 4,594 samples after count 0, because the testbench waits for the SDRAM's initialisation; the SDRAM lap replays 90 pages around the seam and the wrap and reads 12 captured words per run through the host port; its bandwidth counts data words at the pins, not ACTIVE, PRECHARGE or refresh cycles, and refresh is checked by its largest interval and by the run's average, not in every 64 ms window; link occupancy is reported, and checked against a floor only in the rate run (`runs/full-length/`) |
 | Queue-load case at 35 entries | the slow carrier's code word 34 is now 32APSK 5/6 with pilots, which changed the ADC stream, so 14 windows (15 at release 1.0) are queued ahead of the slow one and its worst latency fell from 502.0 to 463.6 us; the specification's worst case at 35 entries, every buffer complete, is 793 us by arithmetic and is not reached by a top-level run |
-| Header test out-of-context margin | seed 2 meets 107 MHz by 5.6 MHz at 23e9bb5 (112.63 MHz), seed 1 by 10.7 MHz; the worst paths of this RTL were not examined |
+| Header test out-of-context margin | seed 2 meets 107 MHz by 5.6 MHz at 23e9bb5 (112.63 MHz), seed 1 by 10.7 MHz; the worst paths of this RTL were not examined. `flow/ooc.sh` does not apply the image's keep list, so the unit's control copies are merged in its out-of-context netlist (112.01 and 114.47 MHz with the copies of review R37, `runs/ooc/record.md`) |
 | Floorplan after a netlist change | the floorplan resolves a renamed block RAM or multiplier by instance and rank (2 of 274 at 23e9bb5, as at 1c6cc93), so only a change of a unit's count needs `make floorplan` (about 75 minutes); release 1.1 did not need it. Two renamed blocks of one instance can swap sites; the timing effect of such a swap is not measured |
 | Area against the customer's estimates | 61,552 COMB cells (73.6 %), 59,099 FF (70.7 %), 182 DP16KD (87.5 %) and 92 MULT18X18D in run 19 (the netlist of 23e9bb5), against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The carrier searches and the header test are over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols |
-| Full-image routing time | every seed of run 19 routed within the flow's limit of 9,000 s (router1 1,873 to 2,192 s, flow 2,733 to 3,123 s, on a shared machine). Router1 stays sensitive to large control nets: on the ec898e1 netlist it kept re-routing the header test's reset trees and stopped converging on three seeds (run 18, review R36), and other nets of several hundred sinks remain, such as the register address bits (about 740 sinks) and the lanes' dump enables (403 CE pins each) (`runs/pnr/19-reset-sinks/record.md`) |
+| Full-image routing time | every seed of run 19 routed within the flow's limit of 9,000 s (router1 1,873 to 2,192 s, flow 2,733 to 3,123 s, on a shared machine). Router1 stays sensitive to large control nets: on the ec898e1 netlist it kept re-routing the header test's reset trees and stopped converging on three seeds (run 18, review R36). After release 1.1, kept copies of the register read's carrier select, the lanes' dumps and other control registers took the clk_dp nets above 300 sinks from 41 to 4, leaving rst_dp (1,164 sinks) and three nets driven by LUTs (review R37). Seeds 2 and 1 of that netlist routed with router1 in 3,590 and 3,349 s on a machine at a load of 16 to 21, so whether the copies change router1's time is not known, and seeds 3 and 4 were not run (`runs/pnr/19-reset-sinks/record.md`, `runs/pnr/20-control-copies/record.md`) |
 | Test benches that repeat code | the race unit bench and the threshold bench repeat the carrier-search bench's case loading and instantiation |
 | Duplicates report | `duplicates --change` since 35e80f0 reports two pairs, both in the unit scripts of the infrastructure and replay units: the first lines of their fault runners and the loop that keeps four planted faults running, six identical lines each. The text replacement that plants a fault is one script for the three units that repeated it |
-| Timing margins | clk_dp meets 80 MHz on every seed, with 0.31 ns of slack at worst (seed 1, 82.01 MHz). The worst path differs by seed, each with over 9.6 ns of routing: the register read from the SPI request address (seed 2, 11.77 ns), the clock monitor's hold flag to the SDRAM presenter's copy register (seed 1, 12.19 ns), and carrier 3's window control (seeds 3 and 4, 11.39 and 11.91 ns) (`runs/pnr/19-reset-sinks/record.md`). The replay unit's planted fault S8 is held at the crossing until the overwrite report meets it, so it no longer depends on a race window |
+| Timing margins | clk_dp meets 80 MHz on every seed, with 0.31 ns of slack at worst (seed 1, 82.01 MHz). The worst path differs by seed, each with over 9.6 ns of routing: the register read from the SPI request address (seed 2, 11.77 ns), the clock monitor's hold flag to the SDRAM presenter's copy register (seed 1, 12.19 ns), and carrier 3's window control (seeds 3 and 4, 11.39 and 11.91 ns) (`runs/pnr/19-reset-sinks/record.md`). With the control copies of review R37 (run 20, seeds 2 and 1 only) the register read and the presenter are gone from the top, and clk_dp is 81.71 and 89.55 MHz, set by carrier 3's window control (reject_any to the fill counters' enables, 12.24 ns, 233 of its pins above 10.5 ns on seed 2) and by the decision return's release check (carrier 3's release copy to its returned_valid, 11.17 ns), which the copies do not address (`runs/pnr/20-control-copies/record.md`). The replay unit's planted fault S8 is held at the crossing until the overwrite report meets it, so it no longer depends on a race window |
 
 
 #### Fixed for release 1.1

@@ -308,3 +308,28 @@ Every other unit gave the figures of ec898e1 to the last digit.
 The header test has 20,775 COMB cells and 20,027 flops in its seed 1 log
 and meets 107 MHz on both seeds, by 5.6 MHz on seed 2. Its worst paths were
 not examined.
+
+## Control net copies
+
+`make ooc-header-test` and `make ooc-clock-monitor` on the RTL of 191c46c,
+the two units with the copies of place and route run 20 that have an
+out-of-context target, beside that run's tests. The register file and the
+SPI block have none.
+
+| Unit | Clock, target | Seed 1 | Seed 2 | 23e9bb5, seeds 1 / 2 |
+|---|---|---|---|---|
+| Header test | clk_dp 107 MHz | 112.01 | 114.47 | 117.69 / 112.63 |
+| Clock monitor | clk_dp 107 MHz | 166.11 | 168.58 | 163.40 / 163.37 |
+| Clock monitor | clk_adc 53 MHz | 711.24 | 737.46 | 737.46 / 702.25 |
+
+Both units meet their targets on both seeds, the header test by 5.0 MHz on
+seed 1. These figures do not show the copies in the header test.
+`flow/ooc.sh` does not apply the image's keep list, so synthesis merged the
+lanes' dump, valid and ring shift copies and the ingest carrier copies back
+into their sources (20,797 COMB cells and 20,031 flops in the seed 1 log,
+against 20,775 and 20,027 at 23e9bb5), and each lane's dump still has 403
+CE pins there. In the same netlist one LUT output drives the accumulator
+enables of all eight lanes, 3,072 CE pins, which the image's keep list
+prevents. Earlier out-of-context netlists of the header test were not
+checked for this. The clock monitor's figures include its new next-hold
+output.
