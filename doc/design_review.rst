@@ -198,10 +198,10 @@ in the README.
          mostly LSR pins of the lanes' metric rings                                                                                                      to 2,192 s.
          and of the decision's counters.
    R37   Each seed of run 19 had its worst clk_dp      minor     Kept copies loaded from each register's next  Equality assertion per copy in every      Passes: nets above 300 sinks 41 to
-         path from one flop to far loads over more               value: the read's carrier select (4), the     unit case and top-level run, each failed  4, make test 48/0. Run 20: both
-         than 9.6 ns of routing (11.39 to 12.19 ns),             replay's clock fault, each lane's dump and    by a copy one cycle late, make test, and  seeds routed, clk_dp 81.71 and
-         and 41 clk_dp nets had over 300 sinks, the              stage 9 valid (4) and ring shift (2), the     place and route of seeds 2 and 1 (run     89.55 MHz, no hold violation. The
-         largest the register read's carrier select              ingest carrier (4) and the metric lane.       20).                                      worst paths are now carrier 3's
+         path from one flop to far loads over more               value: the read's carrier select (4), the     unit case and top-level run, each seen    4, make test 48/0. Run 20: both
+         than 9.6 ns of routing (11.39 to 12.19 ns),             replay's clock fault, each lane's dump and    to fail on a planted copy fault, make     seeds routed, clk_dp 81.71 and
+         and 41 clk_dp nets had over 300 sinks, the              stage 9 valid (4) and ring shift (2), the     test, and place and route of seeds 2      89.55 MHz, no hold violation. The
+         largest the register read's carrier select              ingest carrier (4) and the metric lane.       and 1 (run 20).                           worst paths are now carrier 3's
          (740) and the lanes' dumps (403 CE pins).               rst_dp and three nets driven by LUTs keep                                               window control (12.24 ns) and its
                                                                  over 300 sinks. The carrier 3 paths of                                                  release return (11.17 ns). Seeds 3
                                                                  seeds 3 and 4 are not large nets and are                                                and 4 not run.
