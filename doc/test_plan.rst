@@ -671,6 +671,52 @@ run that builds the unit. The table below lists them.
    core: symbol path enable           no channel sample in a cycle in which the enable rises
    =================================  ==========================================================
 
+Copies of control nets
+======================
+
+Several clk_dp registers that drive hundreds of sink pins across the die
+have kept copies, each driving part of the loads, so that no single net
+spans the loads of several units. A copy is loaded in the same clock edge
+as its source and from the same next value, so it holds the source's value
+in every cycle in which its loads read it. No copy is a cycle late, none
+needs compensation, and every register, decision word, symbol packet and
+pin is the same as with the source alone. An assertion in the RTL compares
+each copy with its source, active in every unit case and top-level run that
+builds the unit. The table below lists the copies.
+
+.. table:: Table 8. Copies of clk_dp control registers
+
+   ==============================  ================================  ================================  ==============================
+   Copy (unit, number)             Loaded from                       Loads                             Assertion
+   ==============================  ================================  ================================  ==============================
+   register file: carrier select   the SPI's next request address,   the carrier multiplexers of the   equal to bits 6 and 4 of the
+   of the read table, 4            bits 6 and 4                      read table, by group of fields    request address at every read
+   core: the SDRAM replay's clock  the clock monitor's next hold     the presenter's session and stop  equal to the hold in every
+   fault, 1                                                          logic                             cycle
+   lane: dump, 4 per lane          the dump's next value             accumulators and held sums of     equal to the dump in every
+                                                                     one pair of code words            cycle out of reset
+   lane: stage 9 valid, 4 per      stage 8 valid and the reset       accumulator enables of one pair   equal to stage 9 valid in
+   lane                                                              of code words                     every cycle out of reset
+   lane: ring shift, 2 per lane    square valid and the reset, as    one half of the metric ring       equal to total valid in every
+                                   total valid                                                         cycle out of reset
+   header test: ingest carrier, 4  the carrier pick, as the carrier  the carrier multiplexers of the   equal to the carrier bits of
+                                   bits of ingest_window             table writes, by group of fields  ingest_window out of reset
+   header test: metric lane, 1     the collect states, stepped as    the lane multiplexer of the best  equal to collect_lane outside
+                                   collect_lane                      metric                            the idle state
+   ==============================  ================================  ================================  ==============================
+
+The request address has no reset. The SPI block loads it together with
+request_read and request_write, and the copies in the same edge, so every
+read meets copies equal to the address whatever their values at start. In
+the device both start at 0. The metric lane is set to 0 with collect_lane in
+the idle state and steps with it, and the collector reads the lane only
+after it has left the idle state. The clock monitor gives the next hold as
+a signal beside the register, and the copy is loaded from it, so the copy
+acts in the same cycle as the hold. The unit testbenches that drive the
+register file without the SPI block (clock monitor, SDRAM replay) register
+their address and give the register file its next value, as the SPI block
+does.
+
 Flow and CI
 ===========
 
@@ -1125,6 +1171,21 @@ fail.
                                    top_smoke, whose headers never queue two windows
                                    behind a pass: no trigger, and the reset after the
                                    vector found the header test idle
+   carrier select copies equal     the copies loaded from the request address instead of
+   to the address at a read        its next value, the assertion in acq_regs stopped the
+                                   SPI register unit bench at its first carrier read
+   replay's clock fault copy       the copy loaded from the hold instead of its next
+   equal to the hold               value, the assertion in acq_core stopped the
+                                   clock-stop run at the first rise of the hold
+   lane copies equal to the dump,  the dump copies loaded from the dump, and in another
+   stage 9 valid and total valid   copy of the RTL the ring shift copies from total
+                                   valid, each a cycle late. The assertion in
+                                   acq_hdr_lane stopped all 66 header-test unit cases
+   ingest carrier copies equal to  the copies loaded from ingest_window, a cycle late,
+   the carrier bits of             the assertion in acq_header_test stopped all 66 cases
+   ingest_window
+   metric lane equal to            the copy set to 1 in the idle state, the assertion in
+   collect_lane                    acq_header_test stopped all 66 cases
    ==============================  ======================================================
 
 The rows from the packet grid on were shown on the whole design, each with
@@ -1141,9 +1202,11 @@ neither resets clk_dp in a pass, and it fails the reset-pass run, on which
 CI plants it as stage ``tb-ring-fault`` (Flow and CI). Removing the
 first-dump select alone leaves a ring that is never cleared, so every pass
 after the first adds the metrics of the one before. That copy failed 218
-checks of the coincide run and 608 of reset-pass. The last row was shown on
-the whole design, with the trigger in a copy of the testbench and with the
-other case given on the command line.
+checks of the coincide run and 608 of reset-pass. The header-test pass row
+was shown on the whole design, with the trigger in a copy of the testbench
+and with the other case given on the command line. The five rows of the copies were shown
+with the bad input in a copy of the RTL, the clock fault on the whole design
+and the others on the unit benches named.
 
 The mutation check's machinery was seen to catch an inverted condition in
 the link packer through the infrastructure unit testbench, in a copy of the
