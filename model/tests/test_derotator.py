@@ -138,21 +138,44 @@ def test_feed_forward_phase():
 # -----------------------------------------------------------------------------
 
 def test_update_latency_is_two_symbols():
-    stream, starts = clean_stream([0, 1], omega=1500, noise=20.0)
-    locks = [lock_at(stream, starts[0], 0, omega=0), lock_at(stream, starts[1], 1, protected=1)]
+    stream, starts = clean_stream([0, 1, 27], omega=1500, noise=20.0)
+    locks = [lock_at(stream, starts[0], 0, omega=0), lock_at(stream, starts[1], 1, protected=1),
+             lock_at(stream, starts[2], 27, protected=1)]
     result = derotator.Derotator(stream, 0, locks).run()
+    assert [item.action for item in result.outcomes] == [
+        derotator.APPLIED_RESTART, derotator.APPLIED_REACQUIRE, derotator.APPLIED_TRACK]
     s = result.symbols
-    shifts = [stage[1:] for stage in derotator.ACQUISITION] + [derotator.ACQUISITION_PILOTS,
-                                                             derotator.TRACKING]
-    correction_p = np.array([0 if g < 0 else e << shifts[g][0] for e, g in zip(s.error.tolist(),
-                                                                              s.gear.tolist())])
-    correction_f = np.array([0 if g < 0 else e << shifts[g][1] for e, g in zip(s.error.tolist(),
-                                                                              s.gear.tolist())])
-    assert (s.gear >= 0).sum() > 2000 and set(s.gear.tolist()) >= {-1, 0, 1, 2, 3, 4, 5}
-    # frequency holds f after each symbol's step, so f(m) is frequency[m - 1]
-    assert np.array_equal((s.frequency[:-1] + correction_f[:-1]) & 0xFFFFFFFF, s.frequency[1:] & 0xFFFFFFFF)
-    assert np.array_equal((s.phase[1:-1] + s.frequency[:-2] + correction_p[:-2]) & 0xFFFFFFFF,
-                          s.phase[2:])
+    gears = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1), 6: (14, 2)}
+    correction_p = np.array([0 if g < 0 else e << gears[g][0] for e, g in zip(s.error.tolist(),
+                                                                             s.gear.tolist())])
+    correction_f = np.array([0 if g < 0 else e << gears[g][1] for e, g in zip(s.error.tolist(),
+                                                                             s.gear.tolist())])
+    assert (s.gear >= 0).sum() > 2000 and set(s.gear.tolist()) == {-1, 0, 1, 2, 3, 4, 5, 6}
+
+    # f used by each symbol: the previous symbol's f after its step, the running mean at
+    # frame symbol 1,032 of both averaged frames (M(1) = F, then M(2)), and the start
+    # values at the re-acquired frame's symbol 0
+    f_used = np.concatenate([[0], s.frequency[:-1]])
+    header_f = []
+    for outcome in result.applied[:2]:
+        row = int(np.flatnonzero(s.sample == outcome.sample + 2 * 1032)[0])
+        header_f.append(int(s.frequency[row - 1]))
+        f_used[row] = header_f[0] + (0 if len(header_f) == 1 else
+                                     (header_f[1] - header_f[0] + 1) // 2)
+    first = int(np.flatnonzero(s.sample == result.applied[1].sample)[0])
+    f_used[first] = f_used[int(np.flatnonzero(s.sample == starts[0] + 2 * 1032)[0])]
+    assert s.frequency[first] == f_used[first]
+    assert s.phase[first] == result.applied[1].start_phase
+
+    # f(n+1) = f(n) + I(n-1) and phi(n+1) = phi(n) + f(n) + P(n-1), where the re-acquired
+    # frame sets phi and f of its symbol 0 and clears the pending P and I
+    correction_p[first - 1] = correction_f[first - 1] = 0
+    steps = np.arange(1, len(s.sample) - 1)
+    assert np.array_equal((f_used[steps] + correction_f[steps - 1]) & 0xFFFFFFFF,
+                          s.frequency[steps] & 0xFFFFFFFF)
+    steps = steps[steps + 1 != first]
+    assert np.array_equal((s.phase[steps] + f_used[steps] + correction_p[steps - 1]) & 0xFFFFFFFF,
+                          s.phase[steps + 1])
 
 
 def test_pull_in_of_the_largest_handover():
@@ -196,13 +219,13 @@ def test_lock_rules():
         lock_at(stream, end(0) + 1, 27),                        # at the frame end, other parity
         lock_at(stream, starts[2] + 5, 29, epoch=3),            # other epoch
         lock_at(stream, starts[3] + 7, 31),                     # after a frame without a lock
-        lock_at(stream, starts[3] + 2007, 1, protected=1),      # protected inside the frame
+        lock_at(stream, starts[3] + 2007, 1, protected=1),      # protected, re-acquires in the start
     ]
     result = derotator.Derotator(stream, 0, locks).run()
     actions = {item.lock.tag_first: item.action for item in result.outcomes}
     assert [actions[lock.tag_first] for lock in locks] == [
         derotator.APPLIED_RESTART, derotator.IGNORED_INSIDE, derotator.APPLIED_TRACK,
-        derotator.IGNORED_EPOCH, derotator.APPLIED_RESTART, derotator.APPLIED_TRACK]
+        derotator.IGNORED_EPOCH, derotator.APPLIED_RESTART, derotator.APPLIED_REACQUIRE]
     assert result.locks_ignored == 1
 
 

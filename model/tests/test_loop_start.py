@@ -1,0 +1,455 @@
+# =============================================================================
+# test_loop_start.py : Loop start, running mean and pi/2-BPSK payload gear
+# =============================================================================
+
+import numpy as np
+
+from acq import channelizer, derotator, header, params, signal, sof
+
+DECIMATION = params.DECIMATION[0]
+MASK = (1 << 32) - 1
+
+# Loop gears and start constants
+GEARS = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1), 6: (14, 2)}
+HEADER_STAGES = [(0, 0), (128, 1), (384, 2), (768, 3)]
+PLAIN_BPSK = (1, 3, 5, 7)
+START_HEADERS = 6
+MEAN_SYMBOL = 1032
+RECIPROCALS = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923}
+
+ACQUIRING = (derotator.APPLIED_RESTART, derotator.APPLIED_REACQUIRE)
+RESTART = derotator.APPLIED_RESTART
+REACQUIRE = derotator.APPLIED_REACQUIRE
+TRACK = derotator.APPLIED_TRACK
+INSIDE = derotator.IGNORED_INSIDE
+
+
+# -----------------------------------------------------------------------------
+# Arithmetic of the loop
+# -----------------------------------------------------------------------------
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def signed32(value):
+    value &= MASK
+    return value - (1 << 32) if value >> 31 else value
+
+
+def running_means(values):
+    means = []
+    for k, value in enumerate(values, 1):
+        if k == 1:
+            means.append(value)
+        else:
+            means.append(means[-1] + rnd((value - means[-1]) * RECIPROCALS[k], 16))
+    return means
+
+
+def derotate(v_i, v_q, phase):
+    index = rnd(phase, 22) % 1024
+    cos, sin = params.MIX_COS[index], params.MIX_SIN[index]
+    y_i = max(-2048, min(2047, rnd(v_i * cos + v_q * sin, 13)))
+    y_q = max(-2048, min(2047, rnd(v_q * cos - v_i * sin, 13)))
+    return y_i, y_q
+
+
+def rotate_back(y_i, y_q, turn):
+    """y conj(j^turn)."""
+    return [(y_i, y_q), (y_q, -y_i), (-y_i, -y_q), (-y_q, y_i)][turn % 4]
+
+
+def payload_error(y_i, y_q, n):
+    real, imag = rotate_back(y_i, y_q, n)
+    return imag if real >= 0 else -imag
+
+
+def feed_forward(stream, s0, code, omega):
+    bits = header.code_bits()[code]
+    total_i = total_q = 0
+    for n in range(64):
+        y_i, y_q = derotate(int(stream.v_i[s0 + 2 * n]), int(stream.v_q[s0 + 2 * n]),
+                            ((n * omega) % (1 << 24)) << 8)
+        real, imag = rotate_back(y_i, y_q, n)
+        total_i += int(bits[n]) * real
+        total_q += int(bits[n]) * imag
+    theta = rnd(sof.cordic(total_i, total_q), 4) & 0xFFFF
+    return theta << 16
+
+
+# -----------------------------------------------------------------------------
+# Streams and runs
+# -----------------------------------------------------------------------------
+
+def frame_stream(codes, lead=300, phase=0.3, omega=0, amplitude=60.0, noise=20.0, seed=1):
+    """Channel stream at rate 0, frames on the even samples from 2 lead, pi/2-BPSK payload rotated."""
+    rng = np.random.default_rng(seed)
+    lengths = signal.frame_lengths()
+    parts = [np.zeros(lead, dtype=complex)]
+    starts = []
+    position = lead
+    for code in codes:
+        length = lengths[code]
+        n = np.arange(length)
+        if signal.modulation_of(code) == "pi/2-BPSK":
+            frame = (2 * rng.integers(0, 2, length) - 1) * (1j ** (n % 4))
+        else:
+            frame = np.exp(1j * np.pi / 4 * (2 * rng.integers(0, 4, length) + 1))
+        frame[:params.HEADER_SYMBOLS] = signal.header_symbols(code)
+        frame[signal.pilot_mask(code)] = 1.0
+        parts.append(frame)
+        starts.append(2 * position)
+        position += length
+    parts.append(np.zeros(params.SYMBOL_DELAY // 2 + 200, dtype=complex))
+    symbols = np.concatenate(parts)
+    n = np.arange(len(symbols))
+    wave = amplitude * symbols * np.exp(2j * np.pi * (phase + n * omega / 2.0 ** params.FREQ_BITS))
+    wave += noise * (rng.standard_normal(len(n)) + 1j * rng.standard_normal(len(n)))
+    samples = np.zeros(2 * len(n), dtype=complex)
+    samples[0::2] = wave
+    samples[1::2] = 0.5 * wave
+    v_i = np.clip(np.round(samples.real), -256, 255).astype(np.int64)
+    v_q = np.clip(np.round(samples.imag), -256, 255).astype(np.int64)
+    tag = DECIMATION * (np.arange(len(samples), dtype=np.int64) + 1) - 1
+    zero = np.zeros(len(samples), dtype=np.int64)
+    return channelizer.ChannelStream(tag=tag, v_i=v_i, v_q=v_q, r_i=zero, r_q=zero, gain=zero), starts
+
+
+def lock(stream, sample, code, omega, protected=0):
+    return derotator.Lock(tag_first=int(stream.tag[sample]), omega=omega & 0xFFFFFF, code=code,
+                          protected=protected)
+
+
+def run(stream, locks):
+    return derotator.Derotator(stream, 0, locks).run()
+
+
+def frames(result):
+    """Applied outcomes with the output rows of their frames."""
+    sample = result.symbols.sample
+    applied = result.applied
+    out = []
+    for index, outcome in enumerate(applied):
+        stop = applied[index + 1].sample if index + 1 < len(applied) else sample.max() + 1
+        out.append((outcome, np.flatnonzero((sample >= outcome.sample) & (sample < stop))))
+    return out
+
+
+def row_of(result, rows, n):
+    found = rows[result.symbols.frame_symbol[rows] == n]
+    return int(found[0]) if len(found) else None
+
+
+def check_start(result, stream):
+    """Checks every frame against the loop start rules and returns (k, F, M) per averaged header."""
+    s = result.symbols
+    values = []
+    log = []
+    for outcome, rows in frames(result):
+        action = outcome.action
+        first = int(rows[0])
+        n1 = int(s.frame_symbol[first])
+        if action == RESTART:
+            values = []
+        if action in ACQUIRING:
+            omega = outcome.lock.omega << 8
+            start = omega if action == RESTART or not values else running_means(values)[-1] & MASK
+            assert outcome.start_phase == feed_forward(stream, outcome.sample, outcome.lock.code,
+                                                       outcome.lock.omega)
+            assert int(s.phase[first]) == (outcome.start_phase + n1 * start) & MASK
+            assert int(s.frequency[first]) == signed32(start)
+
+        # No update between frame symbols 1,024 and 1,031
+        middle = rows[(s.frame_symbol[rows] >= 1024) & (s.frame_symbol[rows] < MEAN_SYMBOL)]
+        assert np.all(s.gear[middle] == -1) and np.all(s.error[middle] == 0)
+
+        before = row_of(result, rows, 1024)
+        after = row_of(result, rows, MEAN_SYMBOL)
+        if after is None:
+            continue
+        header_f = int(s.frequency[before])
+        assert int(s.frequency[after - 1]) == header_f
+        if action in ACQUIRING:
+            values.append(header_f)
+            mean = running_means(values)[-1]
+            assert int(s.frequency[after]) == signed32(mean)
+            log.append((len(values), header_f, mean))
+        else:
+            assert int(s.frequency[after]) == header_f
+    return log
+
+
+def check_gears(result):
+    """Gear of every updating symbol by the frame's outcome, Table 8 rows."""
+    s = result.symbols
+    for outcome, rows in frames(result):
+        code = outcome.lock.code
+        length = signal.frame_lengths()[code]
+        pilots = signal.pilot_mask(code)
+        acquiring = outcome.action in ACQUIRING
+        s0 = outcome.sample
+        for row in rows.tolist():
+            n = int(s.frame_symbol[row])
+            on_grid = (int(s.sample[row]) - s0) % 2 == 0
+            gear = int(s.gear[row])
+            if not on_grid or n >= length:
+                expected = -1
+            elif n < params.HEADER_SYMBOLS:
+                expected = max(stage for start, stage in HEADER_STAGES if start <= n) if acquiring else 5
+            elif pilots[n]:
+                expected = 4 if acquiring else 5
+            elif acquiring and code in PLAIN_BPSK and n >= MEAN_SYMBOL:
+                expected = 6
+            else:
+                expected = -1
+            assert gear == expected, (outcome.action, code, n, gear)
+
+
+def actions(result):
+    return [item.action for item in result.outcomes]
+
+
+# -----------------------------------------------------------------------------
+# Running mean
+# -----------------------------------------------------------------------------
+
+def test_reciprocals():
+    assert [derotator.reciprocal(k) for k in range(2, 7)] == [32768, 21845, 16384, 13107, 10923]
+    assert [RECIPROCALS[k] for k in range(2, 7)] == [(65536 + k // 2) // k for k in range(2, 7)]
+
+
+def test_running_mean_arithmetic_on_chosen_frequencies():
+    # Ties at k = 2 and 4 round up, a large step at k = 6 shows rnd(2^16 / 6)
+    sequences = [
+        [-1000, -1003, -1000, -1003, -1000, -1000 + (1 << 20)],
+        [1000, 1003, 1000, 999, 1000, 1000 - (1 << 20)],
+        [-(1 << 31), (1 << 31) - 1, -(1 << 31), (1 << 31) - 1, 5, -7],
+        [7, 7, 7, 7, 7, 7],
+    ]
+    hand = [[-1000, -1001, -1001, -1001, -1001, 173767],
+            [1000, 1002, 1001, 1001, 1001, -173767]]
+    stream, _ = frame_stream([27], noise=0.0)
+    for number, values in enumerate(sequences):
+        loop = derotator.Derotator(stream, 0, [])
+        loop.start_count = 0
+        loop.mean = 0
+        loop.start_log = []
+        got = []
+        for value in values:
+            loop.frequency = value & MASK
+            loop.take_mean()
+            got.append(signed32(loop.frequency))
+        assert got == [signed32(mean) for mean in running_means(values)], number
+        if number < len(hand):
+            assert running_means(values) == hand[number]
+
+
+def test_mean_replaces_f_at_symbol_1032_and_closes_after_six_headers():
+    codes = [27, 29, 31, 27, 29, 31, 27, 29]
+    for omega, handover, seed in ((-1900, 1300, 3), (1700, -2100, 4)):
+        stream, starts = frame_stream(codes, omega=omega, seed=seed)
+        locks = [lock(stream, s0, code, omega + handover, protected=number % 2)
+                 for number, (s0, code) in enumerate(zip(starts, codes))]
+        result = run(stream, locks)
+        assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK] * 2
+        log = check_start(result, stream)
+        check_gears(result)
+        assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6]
+        assert all(np.sign(value) == np.sign(omega) for _, value, _ in log)
+
+        # Rounding acts in at least one step
+        means = [mean for _, _, mean in log]
+        assert any(((value - mean) * RECIPROCALS[k]) % 65536 for (k, value, _), mean
+                   in zip(log[1:], means))
+
+
+def test_plain_bpsk_frame_closes_the_start():
+    for codes, expected in (([27, 28, 1, 29, 27], [RESTART, REACQUIRE, REACQUIRE, TRACK, TRACK]),
+                            ([1, 27, 29], [RESTART, TRACK, TRACK])):
+        stream, starts = frame_stream(codes, omega=900, seed=5)
+        locks = [lock(stream, s0, code, 900 + 1500) for s0, code in zip(starts, codes)]
+        result = run(stream, locks)
+        assert actions(result) == expected
+        check_start(result, stream)
+        check_gears(result)
+        bpsk = codes.index(1)
+        _, rows = frames(result)[bpsk]
+        s = result.symbols
+        decided = rows[s.gear[rows] == 6]
+        assert len(decided) == 5120 - MEAN_SYMBOL
+        assert (s.gear == 6).sum() == len(decided)
+
+
+def test_pilot_frames_do_not_close_the_start():
+    codes = [0, 26, 0, 28, 0, 30, 27]
+    stream, starts = frame_stream(codes, omega=-600, seed=6)
+    locks = [lock(stream, s0, code, -600 - 1800, protected=1) for s0, code in zip(starts, codes)]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK]
+    check_start(result, stream)
+    check_gears(result)
+    assert not (result.symbols.gear == 6).any()
+    assert (result.symbols.gear == 4).sum() == 6 * 2 * params.PILOT_SYMBOLS
+
+
+# -----------------------------------------------------------------------------
+# Re-acquisition
+# -----------------------------------------------------------------------------
+
+def test_reacquired_header_starts_from_the_mean_off_the_grid():
+    codes = [27, 31, 29, 27]
+    stream, starts = frame_stream(codes, omega=1200, seed=7)
+    locks = [lock(stream, starts[0], 27, 1200 + 2000), lock(stream, starts[1] + 1, 31, 1200, protected=1),
+             lock(stream, starts[2], 29, 1200 - 3000, protected=1), lock(stream, starts[3], 27, 1200)]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, REACQUIRE]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert len(log) == 4
+
+    # Off the grid parity: coasts to the move at the next packet boundary, then frame index 1 .. 64
+    s = result.symbols
+    outcome, rows = frames(result)[1]
+    move = int(rows[np.flatnonzero(np.diff(s.sample[rows]) == 3)[0] + 1])
+    assert move % params.PACKET_SYMBOLS == 0 and 1 <= s.frame_symbol[move] <= 64
+    assert np.all(s.gear[rows[0]:move] == -1) and s.gear[move] == 0
+    assert int(s.frame_symbol[rows[0]]) == 1
+
+
+def test_frame_ending_before_symbol_1032_adds_nothing():
+    codes = [27, 29, 31, 27, 29, 31, 27, 29]
+    stream, starts = frame_stream(codes, omega=-1400, seed=8)
+    early = starts[1] + 2 * 700
+    locks = [lock(stream, s0, code, -1400 + 900, protected=1) for s0, code in zip(starts, codes)]
+    locks.insert(2, lock(stream, early, 27, -1400 + 900, protected=1))
+    result = run(stream, locks)
+
+    # Frame 1 ends at its symbol 700 and adds nothing, so the start closes at frame 6, not 5
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE] + [REACQUIRE] * 4 + [TRACK, TRACK]
+    log = check_start(result, stream)
+    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6]
+    _, rows = frames(result)[1]
+    assert result.symbols.frame_symbol[rows].max() < MEAN_SYMBOL
+
+
+def test_rule_4_in_mid_start_restarts_the_count():
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29]
+    stream, starts = frame_stream(codes, omega=800, seed=9)
+    locks = [lock(stream, s0, code, 800 + 1100, protected=int(number in (1, 2)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number != 3]
+    result = run(stream, locks)
+
+    # Frame 3 has no lock, so the unprotected lock of frame 4 re-initialises
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, RESTART] + [REACQUIRE] * 5 + [TRACK]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 3, 1, 2, 3, 4, 5, 6]
+    assert log[3][2] == log[3][1]
+
+
+def test_next_protected_lock_after_a_frame_without_a_lock_reacquires():
+    codes = [27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=800, seed=10)
+    locks = [lock(stream, starts[0], 27, 800), lock(stream, starts[2], 31, 800, protected=1),
+             lock(stream, starts[3], 27, 800)]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE]
+    check_start(result, stream)
+    check_gears(result)
+
+
+# -----------------------------------------------------------------------------
+# False locks
+# -----------------------------------------------------------------------------
+
+def test_unprotected_false_lock_inside_the_frame_changes_nothing():
+    codes = [27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=-900, seed=11)
+    locks = [lock(stream, s0, code, -900 - 700) for s0, code in zip(starts, codes)]
+    clean = run(stream, locks)
+    for frame, symbol in ((0, 500), (1, 1031), (1, 1033), (2, 3000)):
+        false = lock(stream, starts[frame] + 2 * symbol + 1, 29, -900 + 4000)
+        result = run(stream, sorted(locks + [false], key=lambda item: item.tag_first))
+        assert [item.action for item in result.outcomes if item.lock is false] == [INSIDE]
+        assert result.locks_ignored == clean.locks_ignored + 1
+        for name in ("sample", "y_i", "y_q", "phase", "frequency", "error", "gear", "frame_symbol"):
+            assert np.array_equal(getattr(result.symbols, name), getattr(clean.symbols, name)), name
+    assert actions(clean) == [RESTART, REACQUIRE, REACQUIRE, REACQUIRE]
+
+
+def test_protected_false_lock_reacquires_and_enters_the_mean():
+    codes = [27, 29, 31, 27, 29, 31]
+    stream, starts = frame_stream(codes, omega=-900, seed=12)
+    locks = [lock(stream, s0, code, -900 - 700) for s0, code in zip(starts, codes)]
+    false = lock(stream, starts[1] + 2 * 3000, 27, -900 + 2500, protected=1)
+    result = run(stream, sorted(locks + [false], key=lambda item: item.tag_first))
+
+    # The false frame covers the header of frame 2, whose lock is discarded, and ends
+    # before frame 3, whose lock re-initialises
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, INSIDE, RESTART, REACQUIRE, REACQUIRE]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 3, 1, 2, 3]
+
+
+def test_unprotected_lock_after_the_frame_end_reinitialises():
+    codes = [27, 29, 31]
+    stream, starts = frame_stream(codes, omega=500, seed=13)
+    locks = [lock(stream, starts[0], 27, 500), lock(stream, starts[1] + 3, 29, 500),
+             lock(stream, starts[2], 31, 500)]
+    result = run(stream, locks)
+
+    # s0 + 3 is past the frame end by more than 2 samples, and frame 2's lock is then inside
+    assert actions(result) == [RESTART, RESTART, INSIDE]
+    check_start(result, stream)
+
+
+# -----------------------------------------------------------------------------
+# Decided payload error
+# -----------------------------------------------------------------------------
+
+def test_payload_error_sign():
+    codes = [1, 27]
+    stream, starts = frame_stream(codes, omega=300, noise=30.0, seed=14)
+    locks = [lock(stream, starts[0], 1, 300 + 800), lock(stream, starts[1], 27, 300)]
+    result = run(stream, locks)
+    s = result.symbols
+    decided = np.flatnonzero(s.gear == 6)
+    assert len(decided) == 5120 - MEAN_SYMBOL
+    for row in decided.tolist():
+        assert s.error[row] == payload_error(int(s.y_i[row]), int(s.y_q[row]), int(s.frame_symbol[row]))
+    assert (s.error[decided] > 0).any() and (s.error[decided] < 0).any()
+
+    # Samples whose derotated symbol has Re c = 0, one per n mod 4 and both signs of Im c.
+    # Each sample leaves the phase of its own symbol unchanged, so they are set in order.
+    targets = [int(decided[index]) for index in (40, 101, 202, 303, 404, 505, 606, 707)]
+    v_i = stream.v_i.copy()
+    v_q = stream.v_q.copy()
+    for number, row in enumerate(targets):
+        patched = channelizer.ChannelStream(tag=stream.tag, v_i=v_i, v_q=v_q, r_i=stream.r_i,
+                                            r_q=stream.r_q, gain=stream.gain)
+        s = run(patched, locks).symbols
+        n = int(s.frame_symbol[row])
+        phase = int(s.phase[row])
+        sign = 1 if number % 2 == 0 else -1
+        best = None
+        for a in range(-60, 61):
+            for b in range(-60, 61):
+                y_i, y_q = derotate(a, b, phase)
+                real, imag = rotate_back(y_i, y_q, n)
+                if real == 0 and sign * imag > 0 and (best is None or abs(imag) > best[0]):
+                    best = (abs(imag), a, b)
+        assert best is not None and best[0] >= 40
+        sample = int(s.sample[row])
+        v_i[sample], v_q[sample] = best[1], best[2]
+    patched = channelizer.ChannelStream(tag=stream.tag, v_i=v_i, v_q=v_q, r_i=stream.r_i,
+                                        r_q=stream.r_q, gain=stream.gain)
+    s = run(patched, locks).symbols
+    turns = set()
+    for number, row in enumerate(targets):
+        real, imag = rotate_back(int(s.y_i[row]), int(s.y_q[row]), int(s.frame_symbol[row]))
+        assert real == 0 and imag != 0 and s.gear[row] == 6
+        assert s.error[row] == imag
+        turns.add(int(s.frame_symbol[row]) % 4)
+    assert turns == {0, 1, 2, 3}
