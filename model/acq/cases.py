@@ -1257,8 +1257,9 @@ def true_omega(carrier, error=0):
     return int(round(carrier.frequency_error * (1 << params.FREQ_BITS))) + error
 
 
-def write_sym_case(out, name, carriers, streams, locks, notes):
-    """carriers: rate per carrier or None; locks: (carrier, Lock) in arrival order."""
+def write_sym_case(out, name, carriers, streams, locks, notes, plan=None):
+    """carriers: rate per carrier or None; locks: (carrier, Lock) in arrival order; plan:
+    outcome codes per carrier in arrival order, which the model must reproduce."""
     path = case_dir(out, "sym_" + name)
     items = [("carriers", sum(1 << k for k, rate in enumerate(carriers) if rate is not None)),
              ("epoch", 0)]
@@ -1288,9 +1289,14 @@ def write_sym_case(out, name, carriers, streams, locks, notes):
                 symbols.phase.tolist(), (symbols.frequency & 0xFFFFFFFF).tolist(),
                 (symbols.error & 0xFFF).tolist(), gear.tolist())))
         write_packets(os.path.join(path, "expected_sym_c%d.txt" % k), result.packets)
-        for item in sorted(result.outcomes, key=lambda item: item.lock.arrival):
+        ordered = sorted(result.outcomes, key=lambda item: item.lock.arrival)
+        for item in ordered:
             outcomes.append("%x %012x %x %08x\n" % (k, item.lock.tag_first, OUTCOME_CODES[item.action],
                                                      item.start_phase))
+        if plan is not None:
+            got = [OUTCOME_CODES[item.action] for item in ordered]
+            if got != plan[k]:
+                raise ValueError("sym_%s carrier %d: outcomes %s, planned %s" % (name, k, got, plan[k]))
         counters.append(("LOCKS_IGNORED_c%d" % k, result.locks_ignored))
         moves = int(np.sum(np.diff(symbols.sample) == 3))
         meta["carriers"].append({"carrier": k, "rate": rate, "samples": len(stream.tag),
@@ -1445,6 +1451,90 @@ def sym_cases(out):
                    "12,000 false locks inside a 17,408-symbol frame, one per channel sample, "
                    "each group of four arriving as the lock eight places earlier leaves the "
                    "delay, so that lock store writes meet the estimator's claims")
+
+    # Loop start through six headers of mixed lengths, pilot and plain frames alternating
+    codes = [27, 26, 19, 28, 29, 0, 31, 27]
+    carrier = signal.Carrier(rate=0, centre=-10.0e6, esn0_db=3.0, codes=codes, lead_symbols=610,
+                             timing=0.12, frequency_error=-0.0014, clock_ppm=2.0, phase=1.5)
+    stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)), 621)
+    frames = [item for item in truth if not item.decoy]
+    omega = true_omega(carrier, handover + 336)
+    locks = [(0, sym_lock(stream, 0, header_sample(stream, 0, item), item.code, omega,
+                          protected=number % 2)) for number, item in enumerate(frames)]
+    write_sym_case(out, "start_mixed", [0], {0: stream}, locks,
+                   "loop start through six headers of 5,120 to 6,485 symbols, pilot and plain "
+                   "frames alternating (the pi/2-BPSK entry 0 has pilots), locks alternately "
+                   "protected, then two tracked frames",
+                   plan={0: [0, 6, 6, 6, 6, 6, 1, 1]})
+
+    # Plain pi/2-BPSK frames in the start: re-acquired on carrier 0, first frame on carrier 1
+    plans = [(0, 15.0e6, [27, 28, 1, 29, 27], 0.0011, 1.5, handover + 336),
+             (1, -2.0e6, [1, 27, 29], -0.0016, -2.0, -(handover + 900))]
+    streams = {}
+    locks = []
+    for k, (rate, centre, codes, error, ppm, offset) in enumerate(plans):
+        carrier = signal.Carrier(rate=rate, centre=centre, esn0_db=1.0 + 3 * k, codes=codes,
+                                 lead_symbols=540 + 61 * k, timing=0.2 - 0.3 * k,
+                                 frequency_error=error, clock_ppm=ppm, phase=2.5 + k)
+        stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)),
+                                   622 + k)
+        streams[k] = stream
+        frames = [item for item in truth if not item.decoy]
+        omega = true_omega(carrier, offset << rate)
+        for number, item in enumerate(frames):
+            locks.append((k, sym_lock(stream, rate, header_sample(stream, rate, item), item.code, omega,
+                                      protected=int(number == 1))))
+    write_sym_case(out, "start_bpsk", [0, 1], streams, locks,
+                   "a plain pi/2-BPSK frame closes the start: re-acquired third frame at 5 Msym/s, "
+                   "and the re-initialising first frame at 2.5 Msym/s, each updating the loop on "
+                   "its payload in gear 6",
+                   plan={0: [0, 6, 6, 1, 1], 1: [0, 1, 1]})
+
+    # False locks in the start and a re-initialisation after the frame end
+    codes = [27, 29, 31, 27, 29, 31]
+    carrier = signal.Carrier(rate=0, centre=5.0e6, esn0_db=2.0, codes=codes, lead_symbols=580,
+                             timing=-0.15, frequency_error=0.0017, clock_ppm=-3.0, phase=0.7)
+    stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)), 624)
+    frames = [item for item in truth if not item.decoy]
+    omega = true_omega(carrier, -handover)
+    starts = [header_sample(stream, 0, item) for item in frames]
+    locks = [
+        (0, sym_lock(stream, 0, starts[0], 27, omega)),
+        (0, sym_lock(stream, 0, starts[0] + 5001, 29, omega + 3000)),
+        (0, sym_lock(stream, 0, starts[1], 29, omega)),
+        (0, sym_lock(stream, 0, starts[1] + 6000, 27, omega - 2500, protected=1)),
+        (0, sym_lock(stream, 0, starts[2], 31, omega)),
+        (0, sym_lock(stream, 0, starts[3], 27, omega)),
+        (0, sym_lock(stream, 0, starts[4], 29, omega, protected=1)),
+        (0, sym_lock(stream, 0, starts[5], 31, omega)),
+    ]
+    write_sym_case(out, "start_false", [0], {0: stream}, locks,
+                   "in the start: an unprotected false lock inside the first frame, a protected "
+                   "false lock at symbol 3,000 of the second that re-acquires and enters the "
+                   "mean, the third frame's lock inside the false frame, and the fourth "
+                   "frame's lock past the false frame's end, which re-initialises",
+                   plan={0: [0, 2, 6, 6, 2, 0, 6, 6]})
+
+    # Frames without a lock, a re-acquisition off the grid and rule 4 in mid-start
+    codes = [29, 27, 31, 26, 27, 29, 31]
+    carrier = signal.Carrier(rate=1, centre=12.0e6, esn0_db=0.0, codes=codes, lead_symbols=530,
+                             timing=0.05, frequency_error=-0.0009, clock_ppm=4.0, phase=3.3)
+    stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)), 625)
+    frames = [item for item in truth if not item.decoy]
+    omega = true_omega(carrier, handover + 700)
+    locks = [
+        (0, sym_lock(stream, 1, header_sample(stream, 1, frames[0]), 29, omega)),
+        (0, sym_lock(stream, 1, header_sample(stream, 1, frames[1], 1), 27, omega, protected=1)),
+        (0, sym_lock(stream, 1, header_sample(stream, 1, frames[3]), 26, omega, protected=1)),
+        (0, sym_lock(stream, 1, header_sample(stream, 1, frames[5]), 29, omega)),
+        (0, sym_lock(stream, 1, header_sample(stream, 1, frames[6]), 31, omega)),
+    ]
+    write_sym_case(out, "start_gaps", [1], {0: stream}, locks,
+                   "at 2.5 Msym/s in the start: a protected lock one sample off the grid that "
+                   "re-acquires and moves the grid, a frame without a lock, a protected lock "
+                   "that re-acquires after it, another frame without a lock and an unprotected "
+                   "lock that re-initialises (rule 4) and opens a new start",
+                   plan={0: [0, 6, 6, 0, 6]})
 
 
 # -----------------------------------------------------------------------------
@@ -1670,12 +1760,13 @@ sym_<name>: derotator and symbol packets
   symbols_c<k>.txt  per output symbol: count (12), y_i, y_q (3 digits, 12 bits),
                 phi used (8), f after the symbol (8), phase error (3 digits,
                 12 bits, 0 when the symbol does not update the loop), gear
-                (7 when it does not update)
+                (0 to 6, 7 when it does not update)
   expected_sym_c<k>.txt  as for top_<name>
   outcomes.txt  per lock in order of arrival: carrier, tag of window sample 0,
                 outcome (0 re-initialised, 1 tracked, 2 inside the frame,
-                3 stale, 4 queue full, 5 other epoch), feed-forward phi (8,
-                0 unless re-initialised)
+                3 stale, 4 queue full, 5 other epoch, 6 re-acquired in the
+                loop start), feed-forward phi (8, 0 unless re-initialised
+                or re-acquired)
   counters.txt  key value at the end: LOCKS_IGNORED_c<k>
   meta.json     per carrier: samples, symbols, packets, grid moves, queue peak
 """

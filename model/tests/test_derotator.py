@@ -2,6 +2,7 @@
 # test_derotator.py : Symbol delay, derotator, loop, grid and packets
 # =============================================================================
 
+import json
 import math
 import os
 
@@ -296,7 +297,8 @@ def read_sym_case(name):
 
 
 def test_sym_case_files_agree_with_model():
-    for name in ("sym_short", "sym_rules", "sym_rates"):
+    for name in ("sym_short", "sym_rules", "sym_rates", "sym_start_mixed", "sym_start_bpsk",
+                 "sym_start_false", "sym_start_gaps"):
         path, config, locks = read_sym_case(name)
         for carrier in range(4):
             if not config["carriers"] >> carrier & 1:
@@ -313,6 +315,24 @@ def test_sym_case_files_agree_with_model():
                 expected = handle.read().split()
             assert expected == ["".join("%02x" % b for b in packet.bytes()) for packet in result.packets]
             assert len(expected) > 100
+
+
+def test_sym_start_cases_reach_every_special_case():
+    # Outcome codes (0 re-initialised, 1 tracked, 2 inside the frame, 6 re-acquired) and
+    # the gears of the symbols, 7 for none
+    plans = {("sym_start_mixed", 0): ([0, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 4, 5, 7}),
+             ("sym_start_bpsk", 0): ([0, 6, 6, 1, 1], {0, 1, 2, 3, 4, 5, 6, 7}),
+             ("sym_start_bpsk", 1): ([0, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
+             ("sym_start_false", 0): ([0, 2, 6, 6, 2, 0, 6, 6], {0, 1, 2, 3, 7}),
+             ("sym_start_gaps", 0): ([0, 6, 6, 0, 6], {0, 1, 2, 3, 4, 7})}
+    for (name, carrier), (outcomes, gears) in plans.items():
+        path = os.path.join(CASES, name)
+        rows = vectors.data_lines(os.path.join(path, "outcomes.txt"))
+        assert [int(row[2], 16) for row in rows if int(row[0], 16) == carrier] == outcomes, name
+        rows = vectors.data_lines(os.path.join(path, "symbols_c%d.txt" % carrier))
+        assert {int(row[6], 16) for row in rows} == gears, (name, carrier)
+    with open(os.path.join(CASES, "sym_start_gaps", "meta.json")) as handle:
+        assert json.load(handle)["carriers"][0]["grid_moves"] == 2
 
 
 def test_top_smoke_symbol_packets_agree_with_model():

@@ -56,6 +56,13 @@ runs=(
   "sym_four fault seed=10 cut=60"
   "sym_short reset seed=11"
   "sym_rates reset seed=12 cut=45"
+  "sym_start_mixed plain seed=21"
+  "sym_start_mixed disable seed=22 cut=40"
+  "sym_start_bpsk plain seed=23 gaps=1"
+  "sym_start_false plain seed=24"
+  "sym_start_false reset seed=25 cut=45"
+  "sym_start_gaps plain seed=26 jitter=0"
+  "sym_start_gaps fault seed=27 cut=50"
 )
 
 status=0
