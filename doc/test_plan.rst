@@ -2007,3 +2007,175 @@ every frame correct, missed every target except the code words for too few
 trials and exited with an error (``runs/model-perf/12-modcod-35.md``). The header test's default of 35 code
 words is checked in ``test_header.py``, which failed with the model's
 NUM_CODEWORDS default set to 32 in a copy of the model.
+
+Loop start
+==========
+
+Model tests
+-----------
+
+The loop start (Specification, Start of the loop) and the payload gear
+(Specification, Phase-tracking loop) are tested in the model by
+``test_loop_start.py``. Its checks are written from the Specification's
+rules, not from the model's code. The running mean, R(k), the loop gears
+and the feed-forward phase are computed in the test itself, and
+every frame of a run is checked against them. For each frame whose lock
+re-initialised or re-acquired, f at frame symbol 1,032 must equal M(k) of
+the header frequencies F read at symbol 1,024, and the frame's first symbol
+must carry the feed-forward phase plus n1 times M(k), or times omega << 8
+after a re-initialisation. A tracked frame keeps its f at symbol 1,032, and
+no symbol from 1,024 to 1,031 updates the loop. The tests are listed below
+by their function names without the prefix ``test_``.
+
+.. table:: Table 30. Model tests of the loop start
+
+   ==========================================  ==================================================
+   Test                                        Shows
+   ==========================================  ==================================================
+   reciprocals                                 R(2) to R(6) are 32,768, 21,845, 16,384,
+                                               13,107 and 10,923
+   running mean arithmetic on chosen           M(k) bit for bit on chosen F, with ties at k = 2
+   frequencies                                 and 4 (-1.5 gives -1, 1.5 gives 2, -0.5 gives 0),
+                                               a step of 2^20 at k = 6 that tells R(6) from
+                                               10,922, and F from -2^31 to 2^31 - 1
+   mean replaces f at symbol 1032 and closes   six averaged headers with k = 1 to 6, then two
+   after six headers                           tracked frames, at negative and positive
+                                               frequencies, with at least one rounded step
+   plain bpsk frame closes the start           the lock after a plain pi/2-BPSK frame tracks,
+                                               whether that frame re-acquired or re-initialised,
+                                               and gear 6 runs on exactly its symbols 1,032 to
+                                               5,119
+   pilot frames do not close the start         six pilot frames, three of them pi/2-BPSK entry
+                                               0, are averaged, with pilots in gear 4 and no
+                                               gear 6
+   reacquired header starts from the mean off  a protected lock one sample off the grid
+   the grid                                    re-acquires, coasts to the grid move at the next
+                                               packet boundary and starts from M(k) with n1 = 1
+   frame ending before symbol 1032 adds        a protected lock at symbol 700 of an averaged
+   nothing                                     frame leaves k unchanged, so the start closes one
+                                               frame later
+   rule 4 in mid start restarts the count      an unprotected lock after a frame without a lock
+                                               re-initialises at k = 3, and k runs from 1 to 6
+                                               again
+   next protected lock after a frame without   a protected lock after a frame without a lock
+   a lock reacquires                           re-acquires
+   unprotected false lock inside the frame     false locks at symbols 500, 1,031, 1,033 and
+   changes nothing                             3,000 leave every output symbol as without them
+                                               and add one to LOCKS_IGNORED
+   protected false lock reacquires and enters  a protected false lock at symbol 3,000 enters the
+   the mean                                    mean as k = 3, the next frame's lock is discarded
+                                               and the one after re-initialises
+   unprotected lock after the frame end        a lock 3 samples past the frame end
+   reinitialises                               re-initialises (rule 4)
+   payload error sign                          every gear 6 error follows the decided-symbol
+                                               formula, and eight symbols set to Re c = 0 with
+                                               Im c of both signs, two per n mod 4, give e = Im c
+   ==========================================  ==================================================
+
+Two tests of ``test_derotator.py`` changed with the loop start. The latency
+test now runs a re-initialised pilot frame, a re-acquired plain pi/2-BPSK
+frame and a tracked frame, so gears 0 to 6 all appear. It checks the update
+equations of every symbol with f replaced by M(1) and M(2) at symbol 1,032
+of the first two frames, and with phi, f and the pending corrections
+restarted at the re-acquired frame. In the lock-rules test, the protected
+lock that follows a rule 4 re-initialisation now re-acquires.
+
+Each check was seen to fail on a copy of ``model/acq/derotator.py`` with one
+fault planted. The faults were run at commit 105f195 with ``python3 -m pytest
+-q -p no:cacheprovider tests/test_loop_start.py tests/test_derotator.py -k
+"not case_files and not top_smoke"`` in the copy, and the tests that failed
+are listed below by the first words of their names.
+
+.. table:: Table 31. Bad models that failed the loop start tests
+
+   ==========================================  ==================================================
+   Fault in the model                          Tests that failed
+   ==========================================  ==================================================
+   R(k) truncated, 2^16 // k                   reciprocals, arithmetic, pilot frames, frame
+                                               ending before 1,032, rule 4
+   M(k) step floored, not rounded              arithmetic, six headers, pilot frames, frame
+                                               ending before 1,032, rule 4, protected lock after
+                                               a gap, protected false lock
+   start closes at k = 7                       six headers, pilot frames, frame ending before
+                                               1,032, rule 4
+   plain pi/2-BPSK frame does not close        plain pi/2-BPSK, latency, lock rules
+   pilot frame closes the start                pilot frames, plain pi/2-BPSK, latency
+   re-acquisition starts from omega << 8       nine tests, among them re-acquisition off the grid
+   a frame cut before 1,032 counts in k        frame ending before 1,032
+   Re c = 0 gives e = -Im c                    payload error
+   rule 4 in a start keeps k                   rule 4, protected false lock, lock after the frame
+                                               end
+   protected lock inside the frame tracks      protected false lock, frame ending before 1,032,
+                                               lock rules
+   discarded lock drops the pending mean       unprotected false lock
+   mean taken at symbol 1,028                  ten tests
+   gear 6 integral shift 3                     latency
+   re-acquisition keeps the pending P and I    frame ending before 1,032
+   protected lock after a gap re-initialises   protected lock after a gap
+   merge window of 3 samples                   lock after the frame end
+   gear 6 from symbol 1,024                    payload error, plain pi/2-BPSK
+   payload of pilot frames decided             pilot frames
+   ==========================================  ==================================================
+
+No disagreement between the model and the Specification was found. A disable,
+an epoch start and a clk_dp reset in the start are not tested in the model,
+because each only empties the carrier's state and the first lock after it
+re-initialises by rule 1. They are covered by the unit runs below.
+
+Unit cases
+----------
+
+Four cases of the symbol path unit testbench (``tb/unit/sym``) reach every
+special case that the Specification lists for the loop start (Start of the
+loop, Table 12). The generator checks each case's lock
+outcomes against its plan as it writes the case, and
+``test_sym_start_cases_reach_every_special_case`` (model-test) reads the
+outcomes and gears back from the committed files. The runs of
+``tb/unit/sym/run.sh`` and the special cases they cover are listed below.
+
+.. table:: Table 32. Loop start unit runs
+
+   ==============================  ===========================  ==========================================
+   Run (case, scenario, options)   Special case                 Shows
+   ==============================  ===========================  ==========================================
+   sym_start_mixed, plain          frame lengths mixed, pilot   codes 27, 26, 19, 28, 29, 0, 31 and 27 at
+                                   and plain frames             5 Msym/s, one re-initialisation, five
+                                   alternating                  re-acquisitions, two tracked frames
+   sym_start_bpsk, plain,          frame lengths mixed (a       a re-acquired code 1 frame at 5 Msym/s and
+   ``gaps=1``                      plain pi/2-BPSK frame        a re-initialising one at 2.5 Msym/s, each
+                                   closes the start)            in gear 6 and followed by tracked frames
+   sym_start_false, plain          false or side-peak lock,     an unprotected false lock discarded, a
+                                   rule 4 in mid-stream         protected one at symbol 3,000 averaged,
+                                                                the next lock inside its frame discarded,
+                                                                the lock after its end re-initialising
+   sym_start_gaps, plain,          frame without a lock, grid   at 2.5 Msym/s, a re-acquisition one sample
+   ``jitter=0``                    move, rule 4 in mid-stream   off the grid, a protected lock that
+                                                                re-acquires after a frame without a lock,
+                                                                an unprotected one that re-initialises
+                                                                after another, two grid moves
+   sym_start_mixed, disable,       carrier disabled and         cut in the third averaged frame (12,995
+   cut 40                          enabled                      symbols), new start after the enable
+   sym_start_gaps, fault, cut 50   epoch start after a clock    cut while the loop coasts through the
+                                   fault                        frame without a lock (14,658 symbols), two
+                                                                held locks queued, new start in the next
+                                                                epoch
+   sym_start_false, reset, cut 45  clk_dp reset                 cut in the protected false lock's frame
+                                                                (10,162 symbols), new start after the
+                                                                reset
+   ==============================  ===========================  ==========================================
+
+The generator's plan check stopped the generation when the protected lock
+after the first frame without a lock in sym_start_gaps was made
+unprotected, and the file test failed with one outcome code of
+sym_start_false changed and with gear 6 removed from the symbols of
+sym_start_bpsk's carrier 1.
+
+At commit 42cde9b the RTL has no loop start, so the unit runs were made
+there only to see that the cases load, with ``tb/unit/sym/run.sh`` and the
+case files of commit 12838ad. All seven failed at the first symbol of the
+first re-acquired frame, which that RTL tracks, and the planted faults of
+the unit were therefore not run. Each run simulated in 1.4 to 3.8 s, 15 s
+for the seven. The sym cases written before the
+loop start were regenerated with it and also fail on that RTL, except
+sym_collide, whose one frame is a pilot frame that the new rules leave
+unchanged.
