@@ -1507,13 +1507,16 @@ def sym_cases(out):
         (0, sym_lock(stream, 0, starts[3], 27, omega)),
         (0, sym_lock(stream, 0, starts[4], 29, omega, protected=1)),
         (0, sym_lock(stream, 0, starts[5], 31, omega)),
+        (0, sym_lock(stream, 0, starts[5] + 1400, 29, omega + 1800, protected=1)),
     ]
     write_sym_case(out, "start_false", [0], {0: stream}, locks,
                    "in the start: an unprotected false lock inside the first frame, a protected "
                    "false lock at symbol 3,000 of the second that re-acquires and enters the "
-                   "mean, the third frame's lock inside the false frame, and the fourth "
-                   "frame's lock past the false frame's end, which re-initialises",
-                   plan={0: [0, 2, 6, 6, 2, 0, 6, 6]})
+                   "mean, the third frame's lock inside the false frame, the fourth frame's "
+                   "lock past the false frame's end, which re-initialises, and a protected "
+                   "false lock at symbol 700 of the last frame, which ends that frame before "
+                   "its symbol 1,032 and re-acquires with corrections pending",
+                   plan={0: [0, 2, 6, 6, 2, 0, 6, 6, 6]})
 
     # Frames without a lock, a re-acquisition off the grid and rule 4 in mid-start
     codes = [29, 27, 31, 26, 27, 29, 31]

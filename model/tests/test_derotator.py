@@ -323,7 +323,7 @@ def test_sym_start_cases_reach_every_special_case():
     plans = {("sym_start_mixed", 0): ([0, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 4, 5, 7}),
              ("sym_start_bpsk", 0): ([0, 6, 6, 1, 1], {0, 1, 2, 3, 4, 5, 6, 7}),
              ("sym_start_bpsk", 1): ([0, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
-             ("sym_start_false", 0): ([0, 2, 6, 6, 2, 0, 6, 6], {0, 1, 2, 3, 7}),
+             ("sym_start_false", 0): ([0, 2, 6, 6, 2, 0, 6, 6, 6], {0, 1, 2, 3, 7}),
              ("sym_start_gaps", 0): ([0, 6, 6, 0, 6], {0, 1, 2, 3, 4, 7})}
     for (name, carrier), (outcomes, gears) in plans.items():
         path = os.path.join(CASES, name)
