@@ -2147,7 +2147,10 @@ outcomes and gears back from the committed files. The runs of
    sym_start_false, plain          false or side-peak lock,     an unprotected false lock discarded, a
                                    rule 4 in mid-stream         protected one at symbol 3,000 averaged,
                                                                 the next lock inside its frame discarded,
-                                                                the lock after its end re-initialising
+                                                                the lock after its end re-initialising,
+                                                                and a protected false lock at symbol 700
+                                                                that ends its frame before symbol 1,032
+                                                                and re-acquires with a correction pending
    sym_start_gaps, plain,          frame without a lock, grid   at 2.5 Msym/s, a re-acquisition one sample
    ``jitter=0``                    move, rule 4 in mid-stream   off the grid, a protected lock that
                                                                 re-acquires after a frame without a lock,
@@ -2172,9 +2175,9 @@ sym_start_bpsk's carrier 1.
 
 At commit 42cde9b the RTL has no loop start, so the unit runs were made
 there only to see that the cases load, with ``tb/unit/sym/run.sh`` and the
-case files of commit 12838ad. All seven failed at the first symbol of the
+case files of commit b00536e. All seven failed at the first symbol of the
 first re-acquired frame, which that RTL tracks, and the planted faults of
-the unit were therefore not run. Each run simulated in 1.4 to 3.8 s, 15 s
+the unit were therefore not run. Each run simulated in 1.0 to 3.5 s, 13 s
 for the seven. The sym cases written before the
 loop start were regenerated with it and also fail on that RTL, except
 sym_collide, whose one frame is a pilot frame that the new rules leave

@@ -65,7 +65,7 @@ claim cycle, with `+claims_min=1`.
 | `sym_collide` | 12,000 false locks, one per sample, that keep the queue full while the estimator claims its head | plain, with `ready_max=0` and `claims_min=1` |
 | `sym_start_mixed` | loop start through six headers of 5,120 to 6,485 symbols, pilot and plain frames alternating, then two tracked frames | plain, disable (cut 40) |
 | `sym_start_bpsk` | plain pi/2-BPSK frames that close the start, re-acquired at 5 Msym/s and re-initialising at 2.5 Msym/s | plain, with `gaps=1` |
-| `sym_start_false` | an unprotected and a protected false lock in the start, a lock inside the false frame and a re-initialisation after its end | plain, reset (cut 45) |
+| `sym_start_false` | an unprotected and a protected false lock in the start, a lock inside the false frame, a re-initialisation after its end, and a protected false lock that ends a frame before its symbol 1,032 | plain, reset (cut 45) |
 | `sym_start_gaps` | at 2.5 Msym/s, a re-acquisition off the grid, frames without a lock, a protected lock after one and rule 4 in mid-start | plain, with `jitter=0`, fault (cut 50) |
 
 The four `sym_start` cases cover the special cases of the loop start
