@@ -139,42 +139,50 @@ def test_feed_forward_phase():
 # -----------------------------------------------------------------------------
 
 def test_update_latency_is_two_symbols():
-    stream, starts = clean_stream([0, 1, 27], omega=1500, noise=20.0)
-    locks = [lock_at(stream, starts[0], 0, omega=0), lock_at(stream, starts[1], 1, protected=1),
-             lock_at(stream, starts[2], 27, protected=1)]
+    # Six averaged headers, the pilot frame first and a plain pi/2-BPSK frame in gear 6, then
+    # a tracked 17,408-symbol frame in gears 5 and 6
+    codes = [0, 1, 27, 29, 31, 27, 5]
+    stream, starts = clean_stream(codes, omega=1500, noise=20.0)
+    locks = [lock_at(stream, s0, code, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
     result = derotator.Derotator(stream, 0, locks).run()
-    assert [item.action for item in result.outcomes] == [
-        derotator.APPLIED_RESTART, derotator.APPLIED_REACQUIRE, derotator.APPLIED_TRACK]
+    assert [item.action for item in result.outcomes] == (
+        [derotator.APPLIED_RESTART] + [derotator.APPLIED_REACQUIRE] * 5 + [derotator.APPLIED_TRACK])
     s = result.symbols
-    gears = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1), 6: (14, 2)}
+    gears = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1), 6: (14, 1)}
     correction_p = np.array([0 if g < 0 else e << gears[g][0] for e, g in zip(s.error.tolist(),
                                                                              s.gear.tolist())])
     correction_f = np.array([0 if g < 0 else e << gears[g][1] for e, g in zip(s.error.tolist(),
                                                                              s.gear.tolist())])
-    assert (s.gear >= 0).sum() > 2000 and set(s.gear.tolist()) == {-1, 0, 1, 2, 3, 4, 5, 6}
+    assert set(s.gear.tolist()) == {-1, 0, 1, 2, 3, 4, 5, 6}
+    assert (s.gear == 6).sum() == (5120 - 1032) + (17408 - 1032)
 
-    # f used by each symbol: the previous symbol's f after its step, the running mean at
-    # frame symbol 1,032 of both averaged frames (M(1) = F, then M(2)), and the start
-    # values at the re-acquired frame's symbol 0
+    # f used by each symbol: the previous symbol's f after its step, the running mean M(k) at
+    # frame symbol 1,032 of each averaged frame, and the start values at each re-acquired
+    # frame's symbol 0
     f_used = np.concatenate([[0], s.frequency[:-1]])
-    header_f = []
-    for outcome in result.applied[:2]:
+    reciprocals = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923}
+    mean = None
+    firsts = []
+    for k, outcome in enumerate(result.applied[:6], 1):
+        first = int(np.flatnonzero(s.sample == outcome.sample)[0])
+        if k > 1:
+            f_used[first] = mean
+            assert s.frequency[first] == mean and s.phase[first] == outcome.start_phase
+            firsts.append(first)
         row = int(np.flatnonzero(s.sample == outcome.sample + 2 * 1032)[0])
-        header_f.append(int(s.frequency[row - 1]))
-        f_used[row] = header_f[0] + (0 if len(header_f) == 1 else
-                                     (header_f[1] - header_f[0] + 1) // 2)
-    first = int(np.flatnonzero(s.sample == result.applied[1].sample)[0])
-    f_used[first] = f_used[int(np.flatnonzero(s.sample == starts[0] + 2 * 1032)[0])]
-    assert s.frequency[first] == f_used[first]
-    assert s.phase[first] == result.applied[1].start_phase
+        header_f = int(s.frequency[row - 1])
+        mean = header_f if k == 1 else mean + ((header_f - mean) * reciprocals[k] + (1 << 15) >> 16)
+        f_used[row] = mean
 
-    # f(n+1) = f(n) + I(n-1) and phi(n+1) = phi(n) + f(n) + P(n-1), where the re-acquired
+    # f(n+1) = f(n) + I(n-1) and phi(n+1) = phi(n) + f(n) + P(n-1), where each re-acquired
     # frame sets phi and f of its symbol 0 and clears the pending P and I
-    correction_p[first - 1] = correction_f[first - 1] = 0
+    for first in firsts:
+        correction_p[first - 1] = correction_f[first - 1] = 0
     steps = np.arange(1, len(s.sample) - 1)
     assert np.array_equal((f_used[steps] + correction_f[steps - 1]) & 0xFFFFFFFF,
                           s.frequency[steps] & 0xFFFFFFFF)
-    steps = steps[steps + 1 != first]
+    steps = steps[~np.isin(steps + 1, firsts)]
     assert np.array_equal((s.phase[steps] + f_used[steps] + correction_p[steps - 1]) & 0xFFFFFFFF,
                           s.phase[steps + 1])
 
@@ -225,7 +233,7 @@ def test_lock_rules():
     result = derotator.Derotator(stream, 0, locks).run()
     actions = {item.lock.tag_first: item.action for item in result.outcomes}
     assert [actions[lock.tag_first] for lock in locks] == [
-        derotator.APPLIED_RESTART, derotator.IGNORED_INSIDE, derotator.APPLIED_TRACK,
+        derotator.APPLIED_RESTART, derotator.IGNORED_INSIDE, derotator.APPLIED_REACQUIRE,
         derotator.IGNORED_EPOCH, derotator.APPLIED_RESTART, derotator.APPLIED_REACQUIRE]
     assert result.locks_ignored == 1
 
@@ -321,8 +329,8 @@ def test_sym_start_cases_reach_every_special_case():
     # Outcome codes (0 re-initialised, 1 tracked, 2 inside the frame, 6 re-acquired) and
     # the gears of the symbols, 7 for none
     plans = {("sym_start_mixed", 0): ([0, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 4, 5, 7}),
-             ("sym_start_bpsk", 0): ([0, 6, 6, 1, 1], {0, 1, 2, 3, 4, 5, 6, 7}),
-             ("sym_start_bpsk", 1): ([0, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
+             ("sym_start_bpsk", 0): ([0, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
+             ("sym_start_bpsk", 1): ([0, 6, 6], {0, 1, 2, 3, 6, 7}),
              ("sym_start_false", 0): ([0, 2, 6, 6, 2, 0, 6, 6, 6], {0, 1, 2, 3, 7}),
              ("sym_start_gaps", 0): ([0, 6, 6, 0, 6], {0, 1, 2, 3, 4, 7})}
     for (name, carrier), (outcomes, gears) in plans.items():
@@ -333,6 +341,19 @@ def test_sym_start_cases_reach_every_special_case():
         assert {int(row[6], 16) for row in rows} == gears, (name, carrier)
     with open(os.path.join(CASES, "sym_start_gaps", "meta.json")) as handle:
         assert json.load(handle)["carriers"][0]["grid_moves"] == 2
+
+    # Gear 6 symbols per applied frame of sym_start_bpsk: codes 1 and 3 in the start, the
+    # tracked code 5 frame, and not the tracked code 1 frame
+    path, config, locks = read_sym_case("sym_start_bpsk")
+    decided = {0: [0, 5120 - 1032, 0, 9216 - 1032, 0, 0, 17408 - 1032, 0],
+               1: [9216 - 1032, 5120 - 1032, 0]}
+    for carrier, expected in decided.items():
+        delay = channelizer.CHANNEL_DELAY[config["rate_c%d" % carrier]]
+        rows = np.array([[int(row[0], 16), int(row[6], 16)]
+                         for row in vectors.data_lines(os.path.join(path, "symbols_c%d.txt" % carrier))])
+        firsts = [lock.tag_first - delay for lock in locks[carrier]] + [1 << 48]
+        assert [int(((rows[:, 0] >= first) & (rows[:, 0] < last) & (rows[:, 1] == 6)).sum())
+                for first, last in zip(firsts, firsts[1:])] == expected, carrier
 
 
 def test_top_smoke_symbol_packets_agree_with_model():

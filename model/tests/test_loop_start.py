@@ -10,9 +10,10 @@ DECIMATION = params.DECIMATION[0]
 MASK = (1 << 32) - 1
 
 # Loop gears and start constants
-GEARS = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1), 6: (14, 2)}
+GEARS = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1), 6: (14, 1)}
 HEADER_STAGES = [(0, 0), (128, 1), (384, 2), (768, 3)]
 PLAIN_BPSK = (1, 3, 5, 7)
+ALWAYS_DECIDED = (5, 7)
 START_HEADERS = 6
 MEAN_SYMBOL = 1032
 RECIPROCALS = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923}
@@ -199,11 +200,13 @@ def check_gears(result):
                 expected = max(stage for start, stage in HEADER_STAGES if start <= n) if acquiring else 5
             elif pilots[n]:
                 expected = 4 if acquiring else 5
-            elif acquiring and code in PLAIN_BPSK and n >= MEAN_SYMBOL:
+            elif code in PLAIN_BPSK and (acquiring or code in ALWAYS_DECIDED) and n >= MEAN_SYMBOL:
                 expected = 6
             else:
                 expected = -1
             assert gear == expected, (outcome.action, code, n, gear)
+            if gear == 6:
+                assert int(s.error[row]) == payload_error(int(s.y_i[row]), int(s.y_q[row]), n)
 
 
 def actions(result):
@@ -264,21 +267,58 @@ def test_mean_replaces_f_at_symbol_1032_and_closes_after_six_headers():
                    in zip(log[1:], means))
 
 
-def test_plain_bpsk_frame_closes_the_start():
-    for codes, expected in (([27, 28, 1, 29, 27], [RESTART, REACQUIRE, REACQUIRE, TRACK, TRACK]),
-                            ([1, 27, 29], [RESTART, TRACK, TRACK])):
-        stream, starts = frame_stream(codes, omega=900, seed=5)
-        locks = [lock(stream, s0, code, 900 + 1500) for s0, code in zip(starts, codes)]
-        result = run(stream, locks)
-        assert actions(result) == expected
-        check_start(result, stream)
-        check_gears(result)
-        bpsk = codes.index(1)
-        _, rows = frames(result)[bpsk]
-        s = result.symbols
-        decided = rows[s.gear[rows] == 6]
-        assert len(decided) == 5120 - MEAN_SYMBOL
-        assert (s.gear == 6).sum() == len(decided)
+def decided_per_frame(result):
+    s = result.symbols
+    return [(outcome.lock.code, outcome.action, int((s.gear[rows] == 6).sum()))
+            for outcome, rows in frames(result)]
+
+
+def test_plain_bpsk_frames_do_not_close_the_start():
+    # Codes 1 and 3 re-initialise and re-acquire in gear 6, the start closes on the count only,
+    # and tracked frames of codes 1 and 3 coast on their payload
+    codes = [1, 27, 3, 28, 1, 3, 1, 3, 27]
+    stream, starts = frame_stream(codes, omega=900, seed=5)
+    locks = [lock(stream, s0, code, 900 + 1500, protected=int(number % 3 == 1))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK] * 3
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6]
+    payload = {1: 5120 - MEAN_SYMBOL, 3: 9216 - MEAN_SYMBOL}
+    assert decided_per_frame(result) == [
+        (code, action, payload[code] if code in payload and action != TRACK else 0)
+        for code, action in zip(codes, actions(result))]
+
+
+def test_gear_6_on_every_17408_symbol_plain_frame():
+    # Code 7 in the start, then tracked frames of codes 5, 1, 7, 3 and the pilot entry 4
+    codes = [27, 29, 7, 31, 27, 29, 5, 1, 7, 3, 4]
+    stream, starts = frame_stream(codes, omega=-700, seed=15)
+    locks = [lock(stream, s0, code, -700 + 1200, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK] * 5
+    log = check_start(result, stream)
+    check_gears(result)
+    assert len(log) == 6
+    decided = [count for _, _, count in decided_per_frame(result)]
+    assert decided == [0, 0, 17408 - MEAN_SYMBOL, 0, 0, 0, 17408 - MEAN_SYMBOL, 0,
+                       17408 - MEAN_SYMBOL, 0, 0]
+
+    # The pilot entry runs its pilots in gear 5 and leaves its payload alone
+    _, rows = frames(result)[10]
+    s = result.symbols
+    assert (s.gear[rows] == 5).sum() == params.HEADER_SYMBOLS + signal.pilot_mask(4).sum()
+
+    # The tracked 17,408-symbol frames hold the phase through their payload
+    for index in (6, 8):
+        _, rows = frames(result)[index]
+        n = s.frame_symbol[rows]
+        payload = rows[(n >= MEAN_SYMBOL) & (n < 17408)]
+        c = (s.y_i[payload] + 1j * s.y_q[payload]) * (-1j) ** (s.frame_symbol[payload] % 4)
+        tail = c[len(c) // 2:]
+        assert abs(np.angle(np.sum(tail ** 2))) / 2 < np.radians(10)
 
 
 def test_pilot_frames_do_not_close_the_start():
