@@ -1467,9 +1467,11 @@ def sym_cases(out):
                    "protected, then two tracked frames",
                    plan={0: [0, 6, 6, 6, 6, 6, 1, 1]})
 
-    # Plain pi/2-BPSK frames in the start: re-acquired on carrier 0, first frame on carrier 1
-    plans = [(0, 15.0e6, [27, 28, 1, 29, 27], 0.0011, 1.5, handover + 336),
-             (1, -2.0e6, [1, 27, 29], -0.0016, -2.0, -(handover + 900))]
+    # Plain pi/2-BPSK frames in and after the start: codes 1 and 3 in gear 6 in the start on
+    # both carriers, then on carrier 0 a tracked code 5 frame in gear 6 and a tracked code 1
+    # frame without it
+    plans = [(0, 15.0e6, [27, 1, 29, 3, 31, 27, 5, 1], 0.0011, 1.5, handover + 336),
+             (1, -2.0e6, [3, 1, 27], -0.0016, -2.0, -(handover + 900))]
     streams = {}
     locks = []
     for k, (rate, centre, codes, error, ppm, offset) in enumerate(plans):
@@ -1483,12 +1485,13 @@ def sym_cases(out):
         omega = true_omega(carrier, offset << rate)
         for number, item in enumerate(frames):
             locks.append((k, sym_lock(stream, rate, header_sample(stream, rate, item), item.code, omega,
-                                      protected=int(number == 1))))
+                                      protected=int(number % 3 == 1))))
     write_sym_case(out, "start_bpsk", [0, 1], streams, locks,
-                   "a plain pi/2-BPSK frame closes the start: re-acquired third frame at 5 Msym/s, "
-                   "and the re-initialising first frame at 2.5 Msym/s, each updating the loop on "
-                   "its payload in gear 6",
-                   plan={0: [0, 6, 6, 1, 1], 1: [0, 1, 1]})
+                   "plain pi/2-BPSK frames do not close the start: at 5 Msym/s re-acquired code 1 "
+                   "and 3 frames in gear 6, then a tracked code 5 frame in gear 6 and a tracked "
+                   "code 1 frame without it, and at 2.5 Msym/s a re-initialising code 3 frame and "
+                   "a re-acquired code 1 frame in gear 6",
+                   plan={0: [0, 6, 6, 6, 6, 6, 1, 1], 1: [0, 6, 6]})
 
     # False locks in the start and a re-initialisation after the frame end
     codes = [27, 29, 31, 27, 29, 31]
