@@ -2024,8 +2024,12 @@ re-initialised or re-acquired, f at frame symbol 1,032 must equal M(k) of
 the header frequencies F read at symbol 1,024, and the frame's first symbol
 must carry the feed-forward phase plus n1 times M(k), or times omega << 8
 after a re-initialisation. A tracked frame keeps its f at symbol 1,032, and
-no symbol from 1,024 to 1,031 updates the loop. The tests are listed below
-by their function names without the prefix ``test_``.
+no symbol from 1,024 to 1,031 updates the loop. The gear of every symbol is
+checked against Table 8 of the Specification, with gear 6 on symbols 1,032
+to L(k) - 1 of a plain pi/2-BPSK frame whose lock re-initialised or
+re-acquired and of every code 5 and 7 frame, and every gear 6 error is
+checked against the decided-symbol formula. The tests are listed below by
+their function names without the prefix ``test_``.
 
 .. table:: Table 30. Model tests of the loop start
 
@@ -2041,10 +2045,17 @@ by their function names without the prefix ``test_``.
    mean replaces f at symbol 1032 and closes   six averaged headers with k = 1 to 6, then two
    after six headers                           tracked frames, at negative and positive
                                                frequencies, with at least one rounded step
-   plain bpsk frame closes the start           the lock after a plain pi/2-BPSK frame tracks,
-                                               whether that frame re-acquired or re-initialised,
-                                               and gear 6 runs on exactly its symbols 1,032 to
-                                               5,119
+   plain bpsk frames do not close the start    code 1 and 3 frames, the first re-initialising
+                                               and three re-acquired, run gear 6 on exactly
+                                               their symbols 1,032 to L(k) - 1, the start
+                                               closes after the sixth header, and the tracked
+                                               code 1 and 3 frames after it have no gear 6
+   gear 6 on every 17408 symbol plain frame    a re-acquired code 7 frame and tracked code 5
+                                               and 7 frames run gear 6 on symbols 1,032 to
+                                               17,407, tracked code 1 and 3 frames and the
+                                               tracked pilot entry 4 have none, and the
+                                               decided payload of the tracked code 5 and 7
+                                               frames ends within 10 degrees of the carrier
    pilot frames do not close the start         six pilot frames, three of them pi/2-BPSK entry
                                                0, are averaged, with pilots in gear 4 and no
                                                gear 6
@@ -2073,54 +2084,67 @@ by their function names without the prefix ``test_``.
    ==========================================  ==================================================
 
 Two tests of ``test_derotator.py`` changed with the loop start. The latency
-test now runs a re-initialised pilot frame, a re-acquired plain pi/2-BPSK
-frame and a tracked frame, so gears 0 to 6 all appear. It checks the update
-equations of every symbol with f replaced by M(1) and M(2) at symbol 1,032
-of the first two frames, and with phi, f and the pending corrections
-restarted at the re-acquired frame. In the lock-rules test, the protected
-lock that follows a rule 4 re-initialisation now re-acquires.
+test now runs a re-initialised pilot frame, five re-acquired frames, the
+first of them a plain pi/2-BPSK frame, and a tracked code 5 frame, so gears
+0 to 6 all appear and gear 6 runs both in the start and after it. It checks
+the update equations of every symbol with the shifts of Table 8, f replaced
+by M(1) to M(6) at symbol 1,032 of the averaged frames, and phi, f and the
+pending corrections restarted at each re-acquired frame. In the lock-rules
+test, the lock at the end of the first plain pi/2-BPSK frame and the
+protected lock that follows a rule 4 re-initialisation both re-acquire.
 
 Each check was seen to fail on a copy of ``model/acq/derotator.py`` with one
-fault planted. The faults were run at commit 105f195 with ``python3 -m pytest
--q -p no:cacheprovider tests/test_loop_start.py tests/test_derotator.py -k
-"not case_files and not top_smoke"`` in the copy, and the tests that failed
-are listed below by the first words of their names.
+fault planted. The faults were run at commit 5848725 with ``python3 -m
+pytest -q -p no:cacheprovider tests/test_loop_start.py tests/test_derotator.py
+-k "not case_files and not top_smoke and not reach_every"`` in the copy,
+which passes 27 tests on the model itself. The tests that failed are listed
+below by the first words of their names.
 
 .. table:: Table 31. Bad models that failed the loop start tests
 
    ==========================================  ==================================================
    Fault in the model                          Tests that failed
    ==========================================  ==================================================
-   R(k) truncated, 2^16 // k                   reciprocals, arithmetic, pilot frames, frame
-                                               ending before 1,032, rule 4
-   M(k) step floored, not rounded              arithmetic, six headers, pilot frames, frame
-                                               ending before 1,032, rule 4, protected lock after
-                                               a gap, protected false lock
-   start closes at k = 7                       six headers, pilot frames, frame ending before
-                                               1,032, rule 4
-   plain pi/2-BPSK frame does not close        plain pi/2-BPSK, latency, lock rules
+   R(k) truncated, 2^16 // k                   reciprocals, arithmetic, pilot frames, plain
+                                               pi/2-BPSK, frame ending before 1,032, rule 4
+   M(k) step floored, not rounded              ten tests, among them arithmetic and six headers
+   start closes at k = 7                       seven tests, among them six headers and latency
+   plain pi/2-BPSK frame closes the start      plain pi/2-BPSK, gear 6 on 17,408, latency, lock
+                                               rules
    pilot frame closes the start                pilot frames, plain pi/2-BPSK, latency
-   re-acquisition starts from omega << 8       nine tests, among them re-acquisition off the grid
+   re-acquisition starts from omega << 8       ten tests, among them re-acquisition off the grid
    a frame cut before 1,032 counts in k        frame ending before 1,032
-   Re c = 0 gives e = -Im c                    payload error
+   Re c = 0 gives e = -Im c                    payload error, plain pi/2-BPSK, gear 6 on 17,408
    rule 4 in a start keeps k                   rule 4, protected false lock, lock after the frame
                                                end
    protected lock inside the frame tracks      protected false lock, frame ending before 1,032,
                                                lock rules
    discarded lock drops the pending mean       unprotected false lock
-   mean taken at symbol 1,028                  ten tests
-   gear 6 integral shift 3                     latency
-   re-acquisition keeps the pending P and I    frame ending before 1,032
+   mean taken at symbol 1,028                  eleven tests
+   gear 6 integral shift 2, not 1              latency
+   gear 6 phase shift 15, not 14               latency
+   re-acquisition keeps the pending P and I    frame ending before 1,032, plain pi/2-BPSK, gear 6
+                                               on 17,408, latency
    protected lock after a gap re-initialises   protected lock after a gap
    merge window of 3 samples                   lock after the frame end
-   gear 6 from symbol 1,024                    payload error, plain pi/2-BPSK
-   payload of pilot frames decided             pilot frames
+   gear 6 from symbol 1,024                    payload error, plain pi/2-BPSK, gear 6 on 17,408,
+                                               latency
+   payload of pilot frames decided             pilot frames, gear 6 on 17,408, latency
+   tracked code 1 and 3 frames decided         plain pi/2-BPSK, gear 6 on 17,408
+   tracked code 5 and 7 frames not decided     gear 6 on 17,408, latency
+   tracked pilot entries 4 and 6 decided       gear 6 on 17,408
+   tracked code 5 and 7 payload in gear 5      gear 6 on 17,408, latency
    ==========================================  ==================================================
 
-No disagreement between the model and the Specification was found. A disable,
-an epoch start and a clk_dp reset in the start are not tested in the model,
-because each only empties the carrier's state and the first lock after it
-re-initialises by rule 1. They are covered by the unit runs below.
+The model agrees with the Specification on every rule tested. One sentence
+of the Specification's Start of the loop section reads more widely than its
+rules. It says that the 17,408-symbol entries are all pi/2-BPSK and rely on
+gear 6, but the pilot entries 4 and 6 are also 17,408 symbols long and, by
+the Phase-tracking loop section, never run gear 6. The model and the tests
+follow the Phase-tracking loop section. A disable, an epoch start and a
+clk_dp reset in the start are not tested in the model, because each only
+empties the carrier's state and the first lock after it re-initialises by
+rule 1. They are covered by the unit runs below.
 
 Unit cases
 ----------
@@ -2130,7 +2154,8 @@ special case that the Specification lists for the loop start (Start of the
 loop, Table 12). The generator checks each case's lock
 outcomes against its plan as it writes the case, and
 ``test_sym_start_cases_reach_every_special_case`` (model-test) reads the
-outcomes and gears back from the committed files. The runs of
+outcomes and gears back from the committed files and counts the gear 6
+symbols of every frame of sym_start_bpsk. The runs of
 ``tb/unit/sym/run.sh`` and the special cases they cover are listed below.
 
 .. table:: Table 32. Loop start unit runs
@@ -2141,9 +2166,13 @@ outcomes and gears back from the committed files. The runs of
    sym_start_mixed, plain          frame lengths mixed, pilot   codes 27, 26, 19, 28, 29, 0, 31 and 27 at
                                    and plain frames             5 Msym/s, one re-initialisation, five
                                    alternating                  re-acquisitions, two tracked frames
-   sym_start_bpsk, plain,          frame lengths mixed (a       a re-acquired code 1 frame at 5 Msym/s and
-   ``gaps=1``                      plain pi/2-BPSK frame        a re-initialising one at 2.5 Msym/s, each
-                                   closes the start)            in gear 6 and followed by tracked frames
+   sym_start_bpsk, plain,          frame lengths mixed (only    at 5 Msym/s codes 27, 1, 29, 3, 31, 27, 5
+   ``gaps=1``                      the count closes the         and 1, with gear 6 on the re-acquired code
+                                   start)                       1 and 3 frames and the tracked code 5
+                                                                frame, which also moves the grid, and none
+                                                                on the tracked code 1 frame. At 2.5 Msym/s
+                                                                a re-initialising code 3 frame and a
+                                                                re-acquired code 1 frame in gear 6
    sym_start_false, plain          false or side-peak lock,     an unprotected false lock discarded, a
                                    rule 4 in mid-stream         protected one at symbol 3,000 averaged,
                                                                 the next lock inside its frame discarded,
@@ -2171,14 +2200,31 @@ The generator's plan check stopped the generation when the protected lock
 after the first frame without a lock in sym_start_gaps was made
 unprotected, and the file test failed with one outcome code of
 sym_start_false changed and with gear 6 removed from the symbols of
-sym_start_bpsk's carrier 1.
+sym_start_bpsk's carrier 1 (both at commit 12838ad). At commit 5848725 the
+plan check stopped the generation of sym_start_bpsk on a copy of the model
+whose plain pi/2-BPSK frames close the start (outcomes 0, 6, 1, 1, 1, 1, 1
+and 1 on carrier 0), and the file test failed with gear 6 taken off the
+first decided symbol of the tracked code 5 frame.
 
-At commit 42cde9b the RTL has no loop start, so the unit runs were made
-there only to see that the cases load, with ``tb/unit/sym/run.sh`` and the
-case files of commit b00536e. All seven failed at the first symbol of the
-first re-acquired frame, which that RTL tracks, and the planted faults of
-the unit were therefore not run. Each run simulated in 1.0 to 3.5 s, 13 s
-for the seven. The sym cases written before the
-loop start were regenerated with it and also fail on that RTL, except
-sym_collide, whose one frame is a pilot frame that the new rules leave
-unchanged.
+This branch's own RTL has no loop start, and at commit 5848725 every run of
+``tb/unit/sym/run.sh`` but sym_collide's fails on it. The seven runs above were made at commit 5848725 with the case files of that
+commit and the symbol path of commit 6140c3c, which implements the loop
+start as the Specification stood before its revision (gear 6 at (14, 2),
+and a plain pi/2-BPSK frame closes the start). The six runs without a plain
+pi/2-BPSK frame passed. sym_start_bpsk failed in the payload of its first
+code 1 frame (frame symbol 1,070 of carrier 0), where the gear 6 shifts
+differ, and the planted faults of the unit were therefore not run. Each run
+simulated in 1.1 to 3.3 s, 14.6 s for the seven, on the shared machine at a
+load average of 21. These 15 s are not in the sym unit's span of Table 10,
+which was measured before the runs were added. The other sym cases were
+regenerated with gear 6 at (14, 1). Their code 1 frames no longer close the
+start, so the locks after them in sym_short, sym_four, sym_rates and
+sym_queue now re-acquire, and these cases and sym_rules also fail on the
+symbol path of commit 6140c3c.
+
+Two model tests fail on this branch, because the top-level cases were not
+regenerated with the loop start. The symbol packets of top_smoke differ from
+the model (``test_top_smoke_symbol_packets_agree_with_model``), and
+``test_cases_regenerate_identically`` fails on the 14 top cases whose ADC
+streams or symbol packets change with the loop start. Every other case
+regenerates identically.
