@@ -140,9 +140,10 @@ def test_feed_forward_phase():
 
 def test_update_latency_is_two_symbols():
     # Six averaged headers, the pilot frame first and a plain pi/2-BPSK frame in gear 6, then
-    # a tracked 17,408-symbol frame in gears 5 and 6
+    # a tracked 17,408-symbol frame in gears 5 and 6. Amplitude 40 keeps |S| near 10,240,
+    # below the start level.
     codes = [0, 1, 27, 29, 31, 27, 5]
-    stream, starts = clean_stream(codes, omega=1500, noise=20.0)
+    stream, starts = clean_stream(codes, omega=1500, amplitude=40.0, noise=13.0)
     locks = [lock_at(stream, s0, code, protected=int(number > 0))
              for number, (s0, code) in enumerate(zip(starts, codes))]
     result = derotator.Derotator(stream, 0, locks).run()
@@ -220,7 +221,7 @@ def test_pilots_hold_phase_in_tracking():
 
 def test_lock_rules():
     codes = [1, 27, 29, 31, 1]
-    stream, starts = clean_stream(codes)
+    stream, starts = clean_stream(codes, amplitude=40.0)       # weak headers open the start
     end = lambda k: starts[k] + 2 * 5120
     locks = [
         lock_at(stream, starts[0], 1),

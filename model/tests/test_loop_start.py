@@ -2,6 +2,8 @@
 # test_loop_start.py : Loop start, running mean and pi/2-BPSK payload gear
 # =============================================================================
 
+import math
+
 import numpy as np
 
 from acq import channelizer, derotator, header, params, signal, sof
@@ -15,8 +17,13 @@ HEADER_STAGES = [(0, 0), (128, 1), (384, 2), (768, 3)]
 PLAIN_BPSK = (1, 3, 5, 7)
 ALWAYS_DECIDED = (5, 7)
 START_HEADERS = 6
+START_LEVEL = 12500
 MEAN_SYMBOL = 1032
 RECIPROCALS = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923}
+
+# Stream amplitudes whose headers give |S| near 10,240 and 15,360 (y is 4 v)
+WEAK = 40.0
+STRONG = 60.0
 
 ACQUIRING = (derotator.APPLIED_RESTART, derotator.APPLIED_REACQUIRE)
 RESTART = derotator.APPLIED_RESTART
@@ -66,7 +73,7 @@ def payload_error(y_i, y_q, n):
     return imag if real >= 0 else -imag
 
 
-def feed_forward(stream, s0, code, omega):
+def start_sum(stream, s0, code, omega):
     bits = header.code_bits()[code]
     total_i = total_q = 0
     for n in range(64):
@@ -75,7 +82,16 @@ def feed_forward(stream, s0, code, omega):
         real, imag = rotate_back(y_i, y_q, n)
         total_i += int(bits[n]) * real
         total_q += int(bits[n]) * imag
-    theta = rnd(sof.cordic(total_i, total_q), 4) & 0xFFFF
+    return total_i, total_q
+
+
+def weak(stream, outcome):
+    total_i, total_q = start_sum(stream, outcome.sample, outcome.lock.code, outcome.lock.omega)
+    return total_i ** 2 + total_q ** 2 < START_LEVEL ** 2
+
+
+def feed_forward(stream, s0, code, omega):
+    theta = rnd(sof.cordic(*start_sum(stream, s0, code, omega)), 4) & 0xFFFF
     return theta << 16
 
 
@@ -83,14 +99,17 @@ def feed_forward(stream, s0, code, omega):
 # Streams and runs
 # -----------------------------------------------------------------------------
 
-def frame_stream(codes, lead=300, phase=0.3, omega=0, amplitude=60.0, noise=20.0, seed=1):
-    """Channel stream at rate 0, frames on the even samples from 2 lead, pi/2-BPSK payload rotated."""
+def frame_stream(codes, lead=300, phase=0.3, omega=0, amplitude=WEAK, noise=13.0, seed=1):
+    """Channel stream at rate 0, frames on the even samples from 2 lead, pi/2-BPSK payload rotated.
+    amplitude is one value or one per frame."""
     rng = np.random.default_rng(seed)
     lengths = signal.frame_lengths()
+    amplitudes = list(np.broadcast_to(amplitude, len(codes)))
     parts = [np.zeros(lead, dtype=complex)]
+    scale = [np.full(lead, amplitudes[0])]
     starts = []
     position = lead
-    for code in codes:
+    for code, gain in zip(codes, amplitudes):
         length = lengths[code]
         n = np.arange(length)
         if signal.modulation_of(code) == "pi/2-BPSK":
@@ -100,12 +119,15 @@ def frame_stream(codes, lead=300, phase=0.3, omega=0, amplitude=60.0, noise=20.0
         frame[:params.HEADER_SYMBOLS] = signal.header_symbols(code)
         frame[signal.pilot_mask(code)] = 1.0
         parts.append(frame)
+        scale.append(np.full(length, gain))
         starts.append(2 * position)
         position += length
     parts.append(np.zeros(params.SYMBOL_DELAY // 2 + 200, dtype=complex))
+    scale.append(np.full(len(parts[-1]), amplitudes[-1]))
     symbols = np.concatenate(parts)
     n = np.arange(len(symbols))
-    wave = amplitude * symbols * np.exp(2j * np.pi * (phase + n * omega / 2.0 ** params.FREQ_BITS))
+    turns = phase + n * omega / 2.0 ** params.FREQ_BITS
+    wave = np.concatenate(scale) * symbols * np.exp(2j * np.pi * turns)
     wave += noise * (rng.standard_normal(len(n)) + 1j * rng.standard_normal(len(n)))
     samples = np.zeros(2 * len(n), dtype=complex)
     samples[0::2] = wave
@@ -147,12 +169,21 @@ def check_start(result, stream):
     s = result.symbols
     values = []
     log = []
+    opened = False
     for outcome, rows in frames(result):
         action = outcome.action
         first = int(rows[0])
         n1 = int(s.frame_symbol[first])
+
+        # Gate at a re-initialisation, rule 2 locks re-acquire while k < 6
         if action == RESTART:
             values = []
+            opened = weak(stream, outcome)
+        else:
+            reacquires = opened and len(values) < START_HEADERS
+            assert action == (REACQUIRE if reacquires else TRACK), (action, opened, len(values))
+            opened = reacquires
+
         if action in ACQUIRING:
             omega = outcome.lock.omega << 8
             start = omega if action == RESTART or not values else running_means(values)[-1] & MASK
@@ -171,7 +202,7 @@ def check_start(result, stream):
             continue
         header_f = int(s.frequency[before])
         assert int(s.frequency[after - 1]) == header_f
-        if action in ACQUIRING:
+        if action in ACQUIRING and opened:
             values.append(header_f)
             mean = running_means(values)[-1]
             assert int(s.frequency[after]) == signed32(mean)
@@ -331,6 +362,144 @@ def test_pilot_frames_do_not_close_the_start():
     check_gears(result)
     assert not (result.symbols.gear == 6).any()
     assert (result.symbols.gear == 4).sum() == 6 * 2 * params.PILOT_SYMBOLS
+
+
+# -----------------------------------------------------------------------------
+# Start gate
+# -----------------------------------------------------------------------------
+
+def steer_start_sum(stream, s0, code, omega, target):
+    """Stream with header samples 0 .. 63 moved by a few units so that S equals target."""
+    bits = header.code_bits()[code]
+    v_i = stream.v_i.copy()
+    v_q = stream.v_q.copy()
+
+    def contribution(n, a, b):
+        y_i, y_q = derotate(a, b, ((n * omega) % (1 << 24)) << 8)
+        real, imag = rotate_back(y_i, y_q, n)
+        return int(bits[n]) * real, int(bits[n]) * imag
+
+    def changes(n):
+        """Change of c(n) per move of sample n by up to 4 units on each rail."""
+        sample = s0 + 2 * n
+        a, b = int(v_i[sample]), int(v_q[sample])
+        old_i, old_q = contribution(n, a, b)
+        out = {}
+        for d_i in range(-4, 5):
+            for d_q in range(-4, 5):
+                new_i, new_q = contribution(n, a + d_i, b + d_q)
+                out.setdefault((new_i - old_i, new_q - old_q), (d_i, d_q))
+        return out
+
+    def move(n, delta):
+        v_i[s0 + 2 * n] += delta[0]
+        v_q[s0 + 2 * n] += delta[1]
+
+    # Nearest move sample by sample, then one exact pair of moves
+    total_i, total_q = start_sum(stream, s0, code, omega)
+    for n in list(range(64)) * 2:
+        gap_i, gap_q = target[0] - total_i, target[1] - total_q
+        change = min(changes(n), key=lambda c: (gap_i - c[0]) ** 2 + (gap_q - c[1]) ** 2)
+        move(n, changes(n)[change])
+        total_i += change[0]
+        total_q += change[1]
+    gap = (target[0] - total_i, target[1] - total_q)
+    tables = [changes(n) for n in range(64)]
+    pair = next(((first, change, second) for first in range(64) for change in tables[first]
+                 for second in range(first + 1, 64)
+                 if (gap[0] - change[0], gap[1] - change[1]) in tables[second]), None)
+    if gap != (0, 0):
+        assert pair is not None, gap
+        first, change, second = pair
+        move(first, tables[first][change])
+        move(second, tables[second][(gap[0] - change[0], gap[1] - change[1])])
+    steered = channelizer.ChannelStream(tag=stream.tag, v_i=v_i, v_q=v_q, r_i=stream.r_i,
+                                        r_q=stream.r_q, gain=stream.gain)
+    assert start_sum(steered, s0, code, omega) == tuple(target)
+    return steered
+
+
+def circle_point(square, angle):
+    """Integer (S_I, S_Q) with S_I^2 + S_Q^2 = square nearest to the angle."""
+    points = []
+    for s_i in range(1, math.isqrt(square) + 1):
+        s_q = math.isqrt(square - s_i * s_i)
+        if s_i * s_i + s_q * s_q == square:
+            points.append((abs(math.atan2(s_q, s_i) - angle), s_i, s_q))
+    return min(points)[1:]
+
+
+def test_start_level_boundary():
+    # 12,500^2 - 1 and - 2 are no sum of two squares, so 12,500^2 - 3 is the largest
+    # value of S_I^2 + S_Q^2 below the level
+    level = START_LEVEL ** 2
+    below = max(value for value in range(level - 8, level)
+                if any(math.isqrt(value - s * s) ** 2 == value - s * s
+                       for s in range(math.isqrt(value) + 1)))
+    assert below == level - 3
+
+    # omega of 2^14 gives table index n to header symbol n, so S moves in steps finer than 4
+    omega = 1 << 14
+    angle = 0.37
+    lead = 300
+    codes = [27, 29]
+    phase = angle / (2 * math.pi) - lead * omega / 2.0 ** 24
+    stream, starts = frame_stream(codes, lead=lead, phase=phase, omega=omega,
+                                  amplitude=START_LEVEL / 256, noise=2.0, seed=16)
+    for square, expected in ((below, [RESTART, REACQUIRE]), (level, [RESTART, TRACK]),
+                             (level + 1, [RESTART, TRACK])):
+        target = circle_point(square, angle)
+        steered = steer_start_sum(stream, starts[0], codes[0], omega, target)
+        locks = [lock(steered, starts[0], codes[0], omega),
+                 lock(steered, starts[1], codes[1], omega, protected=1)]
+        result = run(steered, locks)
+        assert actions(result) == expected, (square - level, target)
+        log = check_start(result, steered)
+        assert len(log) == (2 if expected[1] == REACQUIRE else 0)
+
+
+def test_strong_reinitialisation_runs_the_release_1_1_loop():
+    # Frames without gear 6 give exactly the symbols of the loop of release 1.1
+    codes = [27, 26, 29, 0, 31, 28, 27]
+    stream, starts = frame_stream(codes, omega=-1100, amplitude=STRONG, seed=17)
+    locks = [lock(stream, s0, code, -1100 + 1600, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [TRACK] * 6
+    assert check_start(result, stream) == []
+    check_gears(result)
+    old = derotator.Derotator(stream, 0, locks, start=derotator.RELEASE_1_1).run()
+    for name in derotator.Symbols.__dataclass_fields__:
+        assert np.array_equal(getattr(result.symbols, name), getattr(old.symbols, name)), name
+
+    # Gear 6 on the re-initialising code 1 frame and the tracked code 5 and 7 frames only
+    codes = [1, 27, 3, 5, 1, 7]
+    stream, starts = frame_stream(codes, omega=1300, amplitude=STRONG, seed=18)
+    locks = [lock(stream, s0, code, 1300 - 1400, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [TRACK] * 5
+    assert check_start(result, stream) == []
+    check_gears(result)
+    assert [count for _, _, count in decided_per_frame(result)] == [
+        5120 - MEAN_SYMBOL, 0, 0, 17408 - MEAN_SYMBOL, 0, 17408 - MEAN_SYMBOL]
+
+
+def test_weak_rule_4_reinitialisation_opens_a_start_after_a_strong_one():
+    # A weak start, a strong rule 4 re-initialisation in it, then a weak one after a frame
+    # without a lock; frames 2 and 5 have no lock
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31, 27]
+    amplitudes = [WEAK, WEAK, WEAK, STRONG, STRONG, STRONG] + [WEAK] * 7
+    stream, starts = frame_stream(codes, omega=700, amplitude=amplitudes, seed=19)
+    locks = [lock(stream, s0, code, 700 + 1300, protected=int(number in (4, 8, 10)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number not in (2, 5)]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART, REACQUIRE, RESTART, TRACK, RESTART] + [REACQUIRE] * 5 + [TRACK]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 1, 2, 3, 4, 5, 6]
+    assert [weak(stream, outcome) for outcome in result.outcomes if outcome.action == RESTART] == [
+        True, False, True]
 
 
 # -----------------------------------------------------------------------------
