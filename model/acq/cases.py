@@ -1302,9 +1302,10 @@ def true_omega(carrier, error=0):
     return int(round(carrier.frequency_error * (1 << params.FREQ_BITS))) + error
 
 
-def write_sym_case(out, name, carriers, streams, locks, notes, plan=None):
+def write_sym_case(out, name, carriers, streams, locks, notes, plan=None, opens=None):
     """carriers: rate per carrier or None; locks: (carrier, Lock) in arrival order; plan:
-    outcome codes per carrier in arrival order, which the model must reproduce."""
+    outcome codes per carrier in arrival order, which the model must reproduce; opens: per
+    carrier, whether each re-initialising lock's header sum S opens the loop start."""
     path = case_dir(out, "sym_" + name)
     items = [("carriers", sum(1 << k for k, rate in enumerate(carriers) if rate is not None)),
              ("epoch", 0)]
@@ -1342,12 +1343,25 @@ def write_sym_case(out, name, carriers, streams, locks, notes, plan=None):
             got = [OUTCOME_CODES[item.action] for item in ordered]
             if got != plan[k]:
                 raise ValueError("sym_%s carrier %d: outcomes %s, planned %s" % (name, k, got, plan[k]))
+
+        # Start gate of every re-initialisation
+        sums = []
+        for item in ordered:
+            if item.action == derotator.APPLIED_RESTART:
+                s_i, s_q = derotator.start_sum(stream.v_i, stream.v_q, item.sample, item.lock)
+                sums.append({"tag": item.lock.tag_first, "sum": [s_i, s_q],
+                             "opens": s_i * s_i + s_q * s_q < derotator.START_LEVEL ** 2})
+        if opens is not None and [item["opens"] for item in sums] != opens[k]:
+            raise ValueError("sym_%s carrier %d: start opened %s, planned %s, |S| %s" % (
+                name, k, [item["opens"] for item in sums], opens[k],
+                [round(float(np.hypot(*item["sum"]))) for item in sums]))
         counters.append(("LOCKS_IGNORED_c%d" % k, result.locks_ignored))
         moves = int(np.sum(np.diff(symbols.sample) == 3))
         meta["carriers"].append({"carrier": k, "rate": rate, "samples": len(stream.tag),
                                  "symbols": len(symbols.sample), "packets": len(result.packets),
                                  "grid_moves": moves, "queue_peak": result.queue_peak,
-                                 "outcomes": [item.action for item in result.outcomes]})
+                                 "outcomes": [item.action for item in result.outcomes],
+                                 "start_sums": sums})
     with open(os.path.join(path, "outcomes.txt"), "w") as handle:
         handle.write("".join(outcomes))
     vectors.write_config(os.path.join(path, "counters.txt"), counters)
@@ -1499,7 +1513,7 @@ def sym_cases(out):
 
     # Loop start through six headers of mixed lengths, pilot and plain frames alternating
     codes = [27, 26, 19, 28, 29, 0, 31, 27]
-    carrier = signal.Carrier(rate=0, centre=-10.0e6, esn0_db=3.0, codes=codes, lead_symbols=610,
+    carrier = signal.Carrier(rate=0, centre=-10.0e6, esn0_db=-4.0, codes=codes, lead_symbols=610,
                              timing=0.12, frequency_error=-0.0014, clock_ppm=2.0, phase=1.5)
     stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)), 621)
     frames = [item for item in truth if not item.decoy]
@@ -1510,17 +1524,19 @@ def sym_cases(out):
                    "loop start through six headers of 5,120 to 6,485 symbols, pilot and plain "
                    "frames alternating (the pi/2-BPSK entry 0 has pilots), locks alternately "
                    "protected, then two tracked frames",
-                   plan={0: [0, 6, 6, 6, 6, 6, 1, 1]})
+                   plan={0: [0, 6, 6, 6, 6, 6, 1, 1]}, opens={0: [True]})
 
     # Plain pi/2-BPSK frames in and after the start: codes 1 and 3 in gear 6 in the start on
-    # both carriers, then on carrier 0 a tracked code 5 frame in gear 6 and a tracked code 1
-    # frame without it
-    plans = [(0, 15.0e6, [27, 1, 29, 3, 31, 27, 5, 1], 0.0011, 1.5, handover + 336),
-             (1, -2.0e6, [3, 1, 27], -0.0016, -2.0, -(handover + 900))]
+    # carriers 0 and 1, then on carrier 0 a tracked code 5 frame in gear 6 and a tracked code 1
+    # frame without it. Carrier 2's header is strong, so it opens no start and only its
+    # re-initialising code 1 frame runs gear 6.
+    plans = [(0, 15.0e6, [27, 1, 29, 3, 31, 27, 5, 1], 0.0011, 1.5, handover + 336, -4.0),
+             (1, -2.0e6, [3, 1, 27], -0.0016, -2.0, -(handover + 900), -3.0),
+             (0, -12.0e6, [1, 29, 1], 0.0008, -1.0, handover + 500, 10.0)]
     streams = {}
     locks = []
-    for k, (rate, centre, codes, error, ppm, offset) in enumerate(plans):
-        carrier = signal.Carrier(rate=rate, centre=centre, esn0_db=1.0 + 3 * k, codes=codes,
+    for k, (rate, centre, codes, error, ppm, offset, esn0) in enumerate(plans):
+        carrier = signal.Carrier(rate=rate, centre=centre, esn0_db=esn0, codes=codes,
                                  lead_symbols=540 + 61 * k, timing=0.2 - 0.3 * k,
                                  frequency_error=error, clock_ppm=ppm, phase=2.5 + k)
         stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)),
@@ -1531,16 +1547,19 @@ def sym_cases(out):
         for number, item in enumerate(frames):
             locks.append((k, sym_lock(stream, rate, header_sample(stream, rate, item), item.code, omega,
                                       protected=int(number % 3 == 1))))
-    write_sym_case(out, "start_bpsk", [0, 1], streams, locks,
+    write_sym_case(out, "start_bpsk", [0, 1, 0], streams, locks,
                    "plain pi/2-BPSK frames do not close the start: at 5 Msym/s re-acquired code 1 "
                    "and 3 frames in gear 6, then a tracked code 5 frame in gear 6 and a tracked "
-                   "code 1 frame without it, and at 2.5 Msym/s a re-initialising code 3 frame and "
-                   "a re-acquired code 1 frame in gear 6",
-                   plan={0: [0, 6, 6, 6, 6, 6, 1, 1], 1: [0, 6, 6]})
+                   "code 1 frame without it, at 2.5 Msym/s a re-initialising code 3 frame and "
+                   "a re-acquired code 1 frame in gear 6, and at +10 dB a strong header that "
+                   "opens no start, with gear 6 on its own code 1 frame and none on the tracked "
+                   "code 1 frame",
+                   plan={0: [0, 6, 6, 6, 6, 6, 1, 1], 1: [0, 6, 6], 2: [0, 1, 1]},
+                   opens={0: [True], 1: [True], 2: [False]})
 
     # False locks in the start and a re-initialisation after the frame end
     codes = [27, 29, 31, 27, 29, 31]
-    carrier = signal.Carrier(rate=0, centre=5.0e6, esn0_db=2.0, codes=codes, lead_symbols=580,
+    carrier = signal.Carrier(rate=0, centre=5.0e6, esn0_db=-4.0, codes=codes, lead_symbols=580,
                              timing=-0.15, frequency_error=0.0017, clock_ppm=-3.0, phase=0.7)
     stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)), 624)
     frames = [item for item in truth if not item.decoy]
@@ -1564,11 +1583,11 @@ def sym_cases(out):
                    "lock past the false frame's end, which re-initialises, and a protected "
                    "false lock at symbol 700 of the last frame, which ends that frame before "
                    "its symbol 1,032 and re-acquires with corrections pending",
-                   plan={0: [0, 2, 6, 6, 2, 0, 6, 6, 6]})
+                   plan={0: [0, 2, 6, 6, 2, 0, 6, 6, 6]}, opens={0: [True, True]})
 
     # Frames without a lock, a re-acquisition off the grid and rule 4 in mid-start
     codes = [29, 27, 31, 26, 27, 29, 31]
-    carrier = signal.Carrier(rate=1, centre=12.0e6, esn0_db=0.0, codes=codes, lead_symbols=530,
+    carrier = signal.Carrier(rate=1, centre=12.0e6, esn0_db=-4.0, codes=codes, lead_symbols=530,
                              timing=0.05, frequency_error=-0.0009, clock_ppm=4.0, phase=3.3)
     stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)), 625)
     frames = [item for item in truth if not item.decoy]
@@ -1585,7 +1604,7 @@ def sym_cases(out):
                    "re-acquires and moves the grid, a frame without a lock, a protected lock "
                    "that re-acquires after it, another frame without a lock and an unprotected "
                    "lock that re-initialises (rule 4) and opens a new start",
-                   plan={0: [0, 6, 6, 0, 6]})
+                   plan={0: [0, 6, 6, 0, 6]}, opens={0: [True, True]})
 
 
 # -----------------------------------------------------------------------------
@@ -1819,7 +1838,9 @@ sym_<name>: derotator and symbol packets
                 loop start), feed-forward phi (8, 0 unless re-initialised
                 or re-acquired)
   counters.txt  key value at the end: LOCKS_IGNORED_c<k>
-  meta.json     per carrier: samples, symbols, packets, grid moves, queue peak
+  meta.json     per carrier: samples, symbols, packets, grid moves, queue peak,
+                outcomes, and per re-initialisation the header sum S (S_I, S_Q)
+                and whether it opens the loop start (S_I^2 + S_Q^2 < 12,500^2)
 """
 
 

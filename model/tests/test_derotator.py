@@ -332,6 +332,7 @@ def test_sym_start_cases_reach_every_special_case():
     plans = {("sym_start_mixed", 0): ([0, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 4, 5, 7}),
              ("sym_start_bpsk", 0): ([0, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
              ("sym_start_bpsk", 1): ([0, 6, 6], {0, 1, 2, 3, 6, 7}),
+             ("sym_start_bpsk", 2): ([0, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
              ("sym_start_false", 0): ([0, 2, 6, 6, 2, 0, 6, 6, 6], {0, 1, 2, 3, 7}),
              ("sym_start_gaps", 0): ([0, 6, 6, 0, 6], {0, 1, 2, 3, 4, 7})}
     for (name, carrier), (outcomes, gears) in plans.items():
@@ -343,11 +344,40 @@ def test_sym_start_cases_reach_every_special_case():
     with open(os.path.join(CASES, "sym_start_gaps", "meta.json")) as handle:
         assert json.load(handle)["carriers"][0]["grid_moves"] == 2
 
+    # Header sum S of every re-initialisation, read back from the channel stream: each opens
+    # the start but carrier 2's of sym_start_bpsk
+    opens = {("sym_start_mixed", 0): [True], ("sym_start_bpsk", 0): [True],
+             ("sym_start_bpsk", 1): [True], ("sym_start_bpsk", 2): [False],
+             ("sym_start_false", 0): [True, True], ("sym_start_gaps", 0): [True, True]}
+    for (name, carrier), expected in opens.items():
+        path, config, locks = read_sym_case(name)
+        rows = np.array([[int(field, 16) for field in row]
+                         for row in vectors.data_lines(os.path.join(path, "chan_in_c%d.txt" % carrier))])
+        index = {tag: position for position, tag in enumerate(rows[:, 0].tolist())}
+        v_i, v_q = [np.where(column >= 256, column - 512, column) for column in (rows[:, 1], rows[:, 2])]
+        codes = {lock.tag_first: lock for lock in locks[carrier]}
+        got = []
+        for row in vectors.data_lines(os.path.join(path, "outcomes.txt")):
+            if int(row[0], 16) != carrier or int(row[2], 16) != 0:
+                continue
+            lock = codes[int(row[1], 16)]
+            s0 = index[lock.tag_first]
+            total = 0j
+            for n in range(64):
+                phase = ((n * lock.omega) % (1 << 24)) << 8
+                table = ((phase + (1 << 21)) >> 22) % 1024
+                cos, sin = params.MIX_COS[table], params.MIX_SIN[table]
+                a, b = int(v_i[s0 + 2 * n]), int(v_q[s0 + 2 * n])
+                y = complex(params.rnd(a * cos + b * sin, 13), params.rnd(b * cos - a * sin, 13))
+                total += int(header.code_bits()[lock.code][n]) * y * (-1j) ** n
+            got.append(total.real ** 2 + total.imag ** 2 < 12500 ** 2)
+        assert got == expected, (name, carrier)
+
     # Gear 6 symbols per applied frame of sym_start_bpsk: codes 1 and 3 in the start, the
     # tracked code 5 frame, and not the tracked code 1 frame
     path, config, locks = read_sym_case("sym_start_bpsk")
     decided = {0: [0, 5120 - 1032, 0, 9216 - 1032, 0, 0, 17408 - 1032, 0],
-               1: [9216 - 1032, 5120 - 1032, 0]}
+               1: [9216 - 1032, 5120 - 1032, 0], 2: [5120 - 1032, 0, 0]}
     for carrier, expected in decided.items():
         delay = channelizer.CHANNEL_DELAY[config["rate_c%d" % carrier]]
         rows = np.array([[int(row[0], 16), int(row[6], 16)]

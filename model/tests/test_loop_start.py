@@ -502,6 +502,20 @@ def test_weak_rule_4_reinitialisation_opens_a_start_after_a_strong_one():
         True, False, True]
 
 
+def test_strong_headers_reacquire_in_an_open_start():
+    # Only the re-initialising header is gated
+    codes = [27, 29, 31, 27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=-1300, amplitude=[WEAK] + [STRONG] * 6, seed=20)
+    locks = [lock(stream, s0, code, -1300 + 900, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6]
+    assert not any(weak(stream, outcome) for outcome in result.outcomes[1:])
+
+
 # -----------------------------------------------------------------------------
 # Re-acquisition
 # -----------------------------------------------------------------------------
