@@ -1339,12 +1339,8 @@ def write_sym_case(out, name, carriers, streams, locks, notes, plan=None, opens=
         for item in ordered:
             outcomes.append("%x %012x %x %08x\n" % (k, item.lock.tag_first, OUTCOME_CODES[item.action],
                                                      item.start_phase))
-        if plan is not None:
-            got = [OUTCOME_CODES[item.action] for item in ordered]
-            if got != plan[k]:
-                raise ValueError("sym_%s carrier %d: outcomes %s, planned %s" % (name, k, got, plan[k]))
 
-        # Start gate of every re-initialisation
+        # Start gate of every re-initialisation, then the planned outcomes
         sums = []
         for item in ordered:
             if item.action == derotator.APPLIED_RESTART:
@@ -1355,6 +1351,10 @@ def write_sym_case(out, name, carriers, streams, locks, notes, plan=None, opens=
             raise ValueError("sym_%s carrier %d: start opened %s, planned %s, |S| %s" % (
                 name, k, [item["opens"] for item in sums], opens[k],
                 [round(float(np.hypot(*item["sum"]))) for item in sums]))
+        if plan is not None:
+            got = [OUTCOME_CODES[item.action] for item in ordered]
+            if got != plan[k]:
+                raise ValueError("sym_%s carrier %d: outcomes %s, planned %s" % (name, k, got, plan[k]))
         counters.append(("LOCKS_IGNORED_c%d" % k, result.locks_ignored))
         moves = int(np.sum(np.diff(symbols.sample) == 3))
         meta["carriers"].append({"carrier": k, "rate": rate, "samples": len(stream.tag),
