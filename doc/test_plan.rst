@@ -2019,12 +2019,19 @@ The loop start (Specification, Start of the loop) and the payload gear
 ``test_loop_start.py``. Its checks are written from the Specification's
 rules, not from the model's code. The running mean, R(k), the loop gears
 and the feed-forward phase are computed in the test itself, and
-every frame of a run is checked against them. For each frame whose lock
-re-initialised or re-acquired, f at frame symbol 1,032 must equal M(k) of
-the header frequencies F read at symbol 1,024, and the frame's first symbol
-must carry the feed-forward phase plus n1 times M(k), or times omega << 8
-after a re-initialisation. A tracked frame keeps its f at symbol 1,032, and
-no symbol from 1,024 to 1,031 updates the loop. The gear of every symbol is
+every frame of a run is checked against them. The header sum S of every
+re-initialising lock is formed in the test, and the start must open exactly
+when S_I^2 + S_Q^2 is below 12,500^2. While it is open, every lock that
+tracks by rule 2 must re-acquire until k reaches 6. For each frame whose
+lock opened the start or re-acquired, f at frame symbol 1,032 must equal
+M(k) of the header frequencies F read at symbol 1,024, and the frame's first
+symbol must carry the feed-forward phase plus n1 times M(k), or times
+omega << 8 after a re-initialisation. A tracked frame, and a frame whose
+lock re-initialised without opening a start, keeps its f at symbol 1,032,
+and no symbol from 1,024 to 1,031 updates the loop. The test streams carry
+their symbols at an amplitude of 40 with noise of 13 per rail, so ``|S|`` is
+about 10,240 and every re-initialisation opens a start, unless a test
+raises the amplitude to 60 (``|S|`` about 15,360). The gear of every symbol is
 checked against Table 8 of the Specification, with gear 6 on symbols 1,032
 to L(k) - 1 of a plain pi/2-BPSK frame whose lock re-initialised or
 re-acquired and of every code 5 and 7 frame, and every gear 6 error is
@@ -2081,6 +2088,23 @@ their function names without the prefix ``test_``.
    payload error sign                          every gear 6 error follows the decided-symbol
                                                formula, and eight symbols set to Re c = 0 with
                                                Im c of both signs, two per n mod 4, give e = Im c
+   start level boundary                        header samples steered so that S_I^2 + S_Q^2 is
+                                               12,500^2 - 3 open the start (the next protected
+                                               lock re-acquires), and 12,500^2 and 12,500^2 + 1
+                                               open none (it tracks)
+   strong reinitialisation runs the release    with ``|S|`` above the level every lock
+   1 1 loop                                    tracks and no mean is taken. Frames without
+                                               gear 6 give every symbol of the release 1.1
+                                               loop, and gear 6 runs on the re-initialising
+                                               code 1 frame and the tracked code 5 and 7
+                                               frames only
+   weak rule 4 reinitialisation opens a start  a strong rule 4 re-initialisation at k = 2 ends
+   after a strong one                          the start without opening one, and a weak one
+                                               after the next frame without a lock opens a
+                                               start that runs k from 1 to 6
+   strong headers reacquire in an open start   after a weak re-initialisation, five headers
+                                               with ``|S|`` above the level re-acquire and
+                                               enter the mean
    ==========================================  ==================================================
 
 Two tests of ``test_derotator.py`` changed with the loop start. The latency
@@ -2091,13 +2115,14 @@ the update equations of every symbol with the shifts of Table 8, f replaced
 by M(1) to M(6) at symbol 1,032 of the averaged frames, and phi, f and the
 pending corrections restarted at each re-acquired frame. In the lock-rules
 test, the lock at the end of the first plain pi/2-BPSK frame and the
-protected lock that follows a rule 4 re-initialisation both re-acquire.
+protected lock that follows a rule 4 re-initialisation both re-acquire. Both
+tests run at an amplitude of 40, so that their headers open the start.
 
 Each check was seen to fail on a copy of ``model/acq/derotator.py`` with one
-fault planted. The faults were run at commit 5848725 with ``python3 -m
+fault planted. The faults were run at commit d15fc89 with ``python3 -m
 pytest -q -p no:cacheprovider tests/test_loop_start.py tests/test_derotator.py
 -k "not case_files and not top_smoke and not reach_every"`` in the copy,
-which passes 27 tests on the model itself. The tests that failed are listed
+which passes 31 tests on the model itself. The tests that failed are listed
 below by the first words of their names.
 
 .. table:: Table 31. Bad models that failed the loop start tests
@@ -2105,14 +2130,15 @@ below by the first words of their names.
    ==========================================  ==================================================
    Fault in the model                          Tests that failed
    ==========================================  ==================================================
-   R(k) truncated, 2^16 // k                   reciprocals, arithmetic, pilot frames, plain
-                                               pi/2-BPSK, frame ending before 1,032, rule 4
-   M(k) step floored, not rounded              ten tests, among them arithmetic and six headers
-   start closes at k = 7                       seven tests, among them six headers and latency
+   R(k) truncated, 2^16 // k                   reciprocals, arithmetic, rule 4
+   M(k) step floored, not rounded              twelve tests, among them arithmetic and six
+                                               headers
+   start closes at k = 7                       nine tests, among them six headers and latency
    plain pi/2-BPSK frame closes the start      plain pi/2-BPSK, gear 6 on 17,408, latency, lock
                                                rules
    pilot frame closes the start                pilot frames, plain pi/2-BPSK, latency
-   re-acquisition starts from omega << 8       ten tests, among them re-acquisition off the grid
+   re-acquisition starts from omega << 8       thirteen tests, among them re-acquisition off the
+                                               grid and the level boundary
    a frame cut before 1,032 counts in k        frame ending before 1,032
    Re c = 0 gives e = -Im c                    payload error, plain pi/2-BPSK, gear 6 on 17,408
    rule 4 in a start keeps k                   rule 4, protected false lock, lock after the frame
@@ -2120,7 +2146,7 @@ below by the first words of their names.
    protected lock inside the frame tracks      protected false lock, frame ending before 1,032,
                                                lock rules
    discarded lock drops the pending mean       unprotected false lock
-   mean taken at symbol 1,028                  eleven tests
+   mean taken at symbol 1,028                  fifteen tests
    gear 6 integral shift 2, not 1              latency
    gear 6 phase shift 15, not 14               latency
    re-acquisition keeps the pending P and I    frame ending before 1,032, plain pi/2-BPSK, gear 6
@@ -2128,33 +2154,48 @@ below by the first words of their names.
    protected lock after a gap re-initialises   protected lock after a gap
    merge window of 3 samples                   lock after the frame end
    gear 6 from symbol 1,024                    payload error, plain pi/2-BPSK, gear 6 on 17,408,
-                                               latency
+                                               latency, strong re-initialisation
    payload of pilot frames decided             pilot frames, gear 6 on 17,408, latency
-   tracked code 1 and 3 frames decided         plain pi/2-BPSK, gear 6 on 17,408
-   tracked code 5 and 7 frames not decided     gear 6 on 17,408, latency
+   tracked code 1 and 3 frames decided         plain pi/2-BPSK, gear 6 on 17,408, strong
+                                               re-initialisation
+   tracked code 5 and 7 frames not decided     gear 6 on 17,408, latency, strong
+                                               re-initialisation
    tracked pilot entries 4 and 6 decided       gear 6 on 17,408
-   tracked code 5 and 7 payload in gear 5      gear 6 on 17,408, latency
+   tracked code 5 and 7 payload in gear 5      gear 6 on 17,408, latency, strong
+                                               re-initialisation
+   start level compared with <=                level boundary
+   start level ignored                         level boundary, strong re-initialisation, weak
+                                               rule 4
+   start level applied to re-acquiring locks   level boundary, strong headers in an open start
    ==========================================  ==================================================
 
-The model agrees with the Specification on every rule tested. One sentence
-of the Specification's Start of the loop section reads more widely than its
-rules. It says that the 17,408-symbol entries are all pi/2-BPSK and rely on
-gear 6, but the pilot entries 4 and 6 are also 17,408 symbols long and, by
-the Phase-tracking loop section, never run gear 6. The model and the tests
-follow the Phase-tracking loop section. A disable, an epoch start and a
-clk_dp reset in the start are not tested in the model, because each only
-empties the carrier's state and the first lock after it re-initialises by
-rule 1. They are covered by the unit runs below.
+The model agrees with the Specification on every rule tested. Two points
+of the text need a reading. The first row of Table 12 says that a rule 4
+re-initialisation opens a new start whatever the state of the previous one,
+but by the start level only a weak one does. The text does not say what a
+strong re-initialisation does to an open start. The model ends it, because
+every re-initialisation restarts the loop and sets k to 0, and the tests
+expect this. Also, 12,500^2 - 1 and 12,500^2 - 2 are not sums of two
+squares, so no header reaches them and the level is tested at 12,500^2 - 3.
+A disable, an epoch start and a clk_dp reset in the start are not tested in
+the model, because each only empties the carrier's state and the first lock
+after it re-initialises by rule 1. The unit runs below reach them.
 
 Unit cases
 ----------
 
 Four cases of the symbol path unit testbench (``tb/unit/sym``) reach every
 special case that the Specification lists for the loop start (Start of the
-loop, Table 12). The generator checks each case's lock
-outcomes against its plan as it writes the case, and
+loop, Table 12). Their carriers run at -4 dB, and carrier 1 of
+sym_start_bpsk at -3 dB, so that every re-initialising header has ``|S|``
+between 6,524 and 8,923 and opens the start. Carrier 2 of sym_start_bpsk
+runs at +10 dB, and its header (``|S|`` of 15,765) opens none. As the generator
+writes a case, it forms S of every re-initialisation, stops if the start
+would open where the plan says it does not or the reverse, then checks the
+lock outcomes against the plan, and writes each S into ``meta.json``.
 ``test_sym_start_cases_reach_every_special_case`` (model-test) reads the
-outcomes and gears back from the committed files and counts the gear 6
+outcomes and gears back from the committed files, forms S of every
+re-initialisation again from the channel stream and counts the gear 6
 symbols of every frame of sym_start_bpsk. The runs of
 ``tb/unit/sym/run.sh`` and the special cases they cover are listed below.
 
@@ -2173,6 +2214,9 @@ symbols of every frame of sym_start_bpsk. The runs of
                                                                 on the tracked code 1 frame. At 2.5 Msym/s
                                                                 a re-initialising code 3 frame and a
                                                                 re-acquired code 1 frame in gear 6
+   sym_start_bpsk (carrier 2)      strong header                at +10 dB codes 1, 29 and 1 at 5 Msym/s,
+                                                                no start, gear 6 on the re-initialising
+                                                                code 1 frame and none on the tracked one
    sym_start_false, plain          false or side-peak lock,     an unprotected false lock discarded, a
                                    rule 4 in mid-stream         protected one at symbol 3,000 averaged,
                                                                 the next lock inside its frame discarded,
@@ -2204,27 +2248,44 @@ sym_start_bpsk's carrier 1 (both at commit 12838ad). At commit 5848725 the
 plan check stopped the generation of sym_start_bpsk on a copy of the model
 whose plain pi/2-BPSK frames close the start (outcomes 0, 6, 1, 1, 1, 1, 1
 and 1 on carrier 0), and the file test failed with gear 6 taken off the
-first decided symbol of the tracked code 5 frame.
+first decided symbol of the tracked code 5 frame. At commit eb47974 the
+start check stopped the generation on a copy of the generator with
+sym_start_mixed at its earlier +3 dB (start not opened, ``|S|`` of 13,408) and
+on one with carrier 2 of sym_start_bpsk at -3 dB (start opened, ``|S|`` of
+9,576). The file test failed on a copy of sym_start_bpsk whose carrier 2
+header samples 0 to 63 were halved, where the start would open.
 
-This branch's own RTL has no loop start, and at commit 5848725 every run of
-``tb/unit/sym/run.sh`` but sym_collide's fails on it. The seven runs above were made at commit 5848725 with the case files of that
-commit and the symbol path of commit 6140c3c, which implements the loop
-start as the Specification stood before its revision (gear 6 at (14, 2),
-and a plain pi/2-BPSK frame closes the start). The six runs without a plain
-pi/2-BPSK frame passed. sym_start_bpsk failed in the payload of its first
-code 1 frame (frame symbol 1,070 of carrier 0), where the gear 6 shifts
-differ, and the planted faults of the unit were therefore not run. Each run
-simulated in 1.1 to 3.3 s, 14.6 s for the seven, on the shared machine at a
-load average of 21. These 15 s are not in the sym unit's span of Table 10,
-which was measured before the runs were added. The other sym cases were
-regenerated with gear 6 at (14, 1). Their code 1 frames no longer close the
-start, so the locks after them in sym_short, sym_four, sym_rates and
-sym_queue now re-acquire, and these cases and sym_rules also fail on the
-symbol path of commit 6140c3c.
+The other sym cases were regenerated with the start level. The
+re-initialisations of sym_four, sym_queue and carriers 0, 2 and 3 of
+sym_rates have ``|S|`` from 13,318 to 31,895 and open no start, so their locks
+after the first now track. Those of sym_short (7,571), sym_rules (11,711
+and 5,007) and carrier 1 of sym_rates (12,299) still open one.
+
+This branch's own RTL has no loop start. At commit eb47974 every run of
+``tb/unit/sym/run.sh`` but sym_collide's fails on it, at the first gear 6
+correction or the first re-acquired frame, which shows that every case
+loads. The run of all 21 took 46 s after the build on the shared machine.
+The runs were also made with the case files of commit eb47974 and the
+symbol path of commit 8d11a80, which implements the loop start as the
+Specification stood before its two revisions (gear 6 at (14, 2), a plain
+pi/2-BPSK frame closes the start, and every re-initialisation opens a
+start). The six loop start runs without a plain pi/2-BPSK frame passed,
+because every start in them opens. sym_start_bpsk failed first on carrier 2
+at its frame symbol 1,147, where the gear 6 shifts differ, and the planted
+faults of the unit were therefore not run. sym_four, sym_queue, sym_rates,
+sym_short and sym_rules fail there too. The seven runs of Table 32
+simulated in 1.2 to 3.4 s each, 14.6 s in all, on the shared machine at a
+load average of 16. These 15 s are not in the sym unit's span of Table 10,
+which was measured before the runs were added, and the time of a passing
+sym_start_bpsk run with its third carrier is not known yet.
 
 Two model tests fail on this branch, because the top-level cases were not
-regenerated with the loop start. The symbol packets of top_smoke differ from
-the model (``test_top_smoke_symbol_packets_agree_with_model``), and
-``test_cases_regenerate_identically`` fails on the 14 top cases whose ADC
-streams or symbol packets change with the loop start. Every other case
-regenerates identically.
+regenerated with the loop start and its level. The symbol packets of
+top_smoke differ from the model
+(``test_top_smoke_symbol_packets_agree_with_model``), and
+``test_cases_regenerate_identically`` fails first because the generator
+now also writes top_low_snr_capture, which is not among the committed
+cases. Before that case was added, it failed on the 14 top cases whose ADC
+streams or symbol packets change with the loop start (commit 5848725). The
+sym cases regenerate identically (``python3 -m acq.cases --only sym``
+compared file by file with the committed folders at commit eb47974).
