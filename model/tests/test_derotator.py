@@ -139,16 +139,16 @@ def test_feed_forward_phase():
 # -----------------------------------------------------------------------------
 
 def test_update_latency_is_two_symbols():
-    # Six averaged headers, the pilot frame first and a plain pi/2-BPSK frame in gear 6, then
+    # Eight averaged headers, the pilot frame first and a plain pi/2-BPSK frame in gear 6, then
     # a tracked 17,408-symbol frame in gears 5 and 6. Amplitude 40 keeps |S| near 10,240,
     # below the start level.
-    codes = [0, 1, 27, 29, 31, 27, 5]
+    codes = [0, 1, 27, 29, 31, 27, 29, 31, 5]
     stream, starts = clean_stream(codes, omega=1500, amplitude=40.0, noise=13.0)
     locks = [lock_at(stream, s0, code, protected=int(number > 0))
              for number, (s0, code) in enumerate(zip(starts, codes))]
     result = derotator.Derotator(stream, 0, locks).run()
     assert [item.action for item in result.outcomes] == (
-        [derotator.APPLIED_RESTART] + [derotator.APPLIED_REACQUIRE] * 5 + [derotator.APPLIED_TRACK])
+        [derotator.APPLIED_RESTART] + [derotator.APPLIED_REACQUIRE] * 7 + [derotator.APPLIED_TRACK])
     s = result.symbols
     gears = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1), 6: (14, 1)}
     correction_p = np.array([0 if g < 0 else e << gears[g][0] for e, g in zip(s.error.tolist(),
@@ -162,10 +162,10 @@ def test_update_latency_is_two_symbols():
     # frame symbol 1,032 of each averaged frame, and the start values at each re-acquired
     # frame's symbol 0
     f_used = np.concatenate([[0], s.frequency[:-1]])
-    reciprocals = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923}
+    reciprocals = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923, 7: 9362, 8: 8192}
     mean = None
     firsts = []
-    for k, outcome in enumerate(result.applied[:6], 1):
+    for k, outcome in enumerate(result.applied[:8], 1):
         first = int(np.flatnonzero(s.sample == outcome.sample)[0])
         if k > 1:
             f_used[first] = mean

@@ -16,10 +16,10 @@ GEARS = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1),
 HEADER_STAGES = [(0, 0), (128, 1), (384, 2), (768, 3)]
 PLAIN_BPSK = (1, 3, 5, 7)
 ALWAYS_DECIDED = (5, 7)
-START_HEADERS = 6
+START_HEADERS = 8
 START_LEVEL = 12500
 MEAN_SYMBOL = 1032
-RECIPROCALS = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923}
+RECIPROCALS = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923, 7: 9362, 8: 8192}
 
 # Stream amplitudes whose headers give |S| near 10,240 and 15,360 (y is 4 v)
 WEAK = 40.0
@@ -175,7 +175,7 @@ def check_start(result, stream):
         first = int(rows[0])
         n1 = int(s.frame_symbol[first])
 
-        # Gate at a re-initialisation, rule 2 locks re-acquire while k < 6
+        # Gate at a re-initialisation, rule 2 locks re-acquire while k < 8
         if action == RESTART:
             values = []
             opened = weak(stream, outcome)
@@ -249,20 +249,21 @@ def actions(result):
 # -----------------------------------------------------------------------------
 
 def test_reciprocals():
-    assert [derotator.reciprocal(k) for k in range(2, 7)] == [32768, 21845, 16384, 13107, 10923]
-    assert [RECIPROCALS[k] for k in range(2, 7)] == [(65536 + k // 2) // k for k in range(2, 7)]
+    assert [derotator.reciprocal(k) for k in range(2, 9)] == [32768, 21845, 16384, 13107, 10923,
+                                                              9362, 8192]
+    assert [RECIPROCALS[k] for k in range(2, 9)] == [(65536 + k // 2) // k for k in range(2, 9)]
 
 
 def test_running_mean_arithmetic_on_chosen_frequencies():
-    # Ties at k = 2 and 4 round up, a large step at k = 6 shows rnd(2^16 / 6)
+    # Ties at k = 2 and 4 round up, large steps at k = 6, 7 and 8 show rnd(2^16 / k)
     sequences = [
-        [-1000, -1003, -1000, -1003, -1000, -1000 + (1 << 20)],
-        [1000, 1003, 1000, 999, 1000, 1000 - (1 << 20)],
-        [-(1 << 31), (1 << 31) - 1, -(1 << 31), (1 << 31) - 1, 5, -7],
-        [7, 7, 7, 7, 7, 7],
+        [-1000, -1003, -1000, -1003, -1000, -1000 + (1 << 20), -1000 - (1 << 20), -1000 + (1 << 21)],
+        [1000, 1003, 1000, 999, 1000, 1000 - (1 << 20), 1000 + (1 << 20), 1000 - (1 << 21)],
+        [-(1 << 31), (1 << 31) - 1, -(1 << 31), (1 << 31) - 1, 5, -7, (1 << 31) - 1, -(1 << 31)],
+        [7, 7, 7, 7, 7, 7, 7, 7],
     ]
-    hand = [[-1000, -1001, -1001, -1001, -1001, 173767],
-            [1000, 1002, 1001, 1001, 1001, -173767]]
+    hand = [[-1000, -1001, -1001, -1001, -1001, 173767, -991, 261152],
+            [1000, 1002, 1001, 1001, 1001, -173767, 991, -261152]]
     stream, _ = frame_stream([27], noise=0.0)
     for number, values in enumerate(sequences):
         loop = derotator.Derotator(stream, 0, [])
@@ -279,17 +280,17 @@ def test_running_mean_arithmetic_on_chosen_frequencies():
             assert running_means(values) == hand[number]
 
 
-def test_mean_replaces_f_at_symbol_1032_and_closes_after_six_headers():
-    codes = [27, 29, 31, 27, 29, 31, 27, 29]
+def test_mean_replaces_f_at_symbol_1032_and_closes_after_eight_headers():
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27]
     for omega, handover, seed in ((-1900, 1300, 3), (1700, -2100, 4)):
         stream, starts = frame_stream(codes, omega=omega, seed=seed)
         locks = [lock(stream, s0, code, omega + handover, protected=number % 2)
                  for number, (s0, code) in enumerate(zip(starts, codes))]
         result = run(stream, locks)
-        assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK] * 2
+        assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 2
         log = check_start(result, stream)
         check_gears(result)
-        assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6]
+        assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6, 7, 8]
         assert all(np.sign(value) == np.sign(omega) for _, value, _ in log)
 
         # Rounding acts in at least one step
@@ -307,15 +308,15 @@ def decided_per_frame(result):
 def test_plain_bpsk_frames_do_not_close_the_start():
     # Codes 1 and 3 re-initialise and re-acquire in gear 6, the start closes on the count only,
     # and tracked frames of codes 1 and 3 coast on their payload
-    codes = [1, 27, 3, 28, 1, 3, 1, 3, 27]
+    codes = [1, 27, 3, 28, 1, 3, 29, 1, 1, 3, 27]
     stream, starts = frame_stream(codes, omega=900, seed=5)
     locks = [lock(stream, s0, code, 900 + 1500, protected=int(number % 3 == 1))
              for number, (s0, code) in enumerate(zip(starts, codes))]
     result = run(stream, locks)
-    assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK] * 3
+    assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 3
     log = check_start(result, stream)
     check_gears(result)
-    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6]
+    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6, 7, 8]
     payload = {1: 5120 - MEAN_SYMBOL, 3: 9216 - MEAN_SYMBOL}
     assert decided_per_frame(result) == [
         (code, action, payload[code] if code in payload and action != TRACK else 0)
@@ -324,26 +325,26 @@ def test_plain_bpsk_frames_do_not_close_the_start():
 
 def test_gear_6_on_every_17408_symbol_plain_frame():
     # Code 7 in the start, then tracked frames of codes 5, 1, 7, 3 and the pilot entry 4
-    codes = [27, 29, 7, 31, 27, 29, 5, 1, 7, 3, 4]
+    codes = [27, 29, 7, 31, 27, 29, 31, 27, 5, 1, 7, 3, 4]
     stream, starts = frame_stream(codes, omega=-700, seed=15)
     locks = [lock(stream, s0, code, -700 + 1200, protected=number % 2)
              for number, (s0, code) in enumerate(zip(starts, codes))]
     result = run(stream, locks)
-    assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK] * 5
+    assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 5
     log = check_start(result, stream)
     check_gears(result)
-    assert len(log) == 6
+    assert len(log) == 8
     decided = [count for _, _, count in decided_per_frame(result)]
-    assert decided == [0, 0, 17408 - MEAN_SYMBOL, 0, 0, 0, 17408 - MEAN_SYMBOL, 0,
+    assert decided == [0, 0, 17408 - MEAN_SYMBOL, 0, 0, 0, 0, 0, 17408 - MEAN_SYMBOL, 0,
                        17408 - MEAN_SYMBOL, 0, 0]
 
     # The pilot entry runs its pilots in gear 5 and leaves its payload alone
-    _, rows = frames(result)[10]
+    _, rows = frames(result)[12]
     s = result.symbols
     assert (s.gear[rows] == 5).sum() == params.HEADER_SYMBOLS + signal.pilot_mask(4).sum()
 
     # The tracked 17,408-symbol frames hold the phase through their payload
-    for index in (6, 8):
+    for index in (8, 10):
         _, rows = frames(result)[index]
         n = s.frame_symbol[rows]
         payload = rows[(n >= MEAN_SYMBOL) & (n < 17408)]
@@ -353,15 +354,15 @@ def test_gear_6_on_every_17408_symbol_plain_frame():
 
 
 def test_pilot_frames_do_not_close_the_start():
-    codes = [0, 26, 0, 28, 0, 30, 27]
+    codes = [0, 26, 0, 28, 0, 30, 0, 28, 27]
     stream, starts = frame_stream(codes, omega=-600, seed=6)
     locks = [lock(stream, s0, code, -600 - 1800, protected=1) for s0, code in zip(starts, codes)]
     result = run(stream, locks)
-    assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK]
+    assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK]
     check_start(result, stream)
     check_gears(result)
     assert not (result.symbols.gear == 6).any()
-    assert (result.symbols.gear == 4).sum() == 6 * 2 * params.PILOT_SYMBOLS
+    assert (result.symbols.gear == 4).sum() == 8 * 2 * params.PILOT_SYMBOLS
 
 
 # -----------------------------------------------------------------------------
@@ -488,31 +489,31 @@ def test_strong_reinitialisation_runs_the_release_1_1_loop():
 def test_weak_rule_4_reinitialisation_opens_a_start_after_a_strong_one():
     # A weak start, a strong rule 4 re-initialisation in it, then a weak one after a frame
     # without a lock; frames 2 and 5 have no lock
-    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31, 27]
-    amplitudes = [WEAK, WEAK, WEAK, STRONG, STRONG, STRONG] + [WEAK] * 7
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31]
+    amplitudes = [WEAK, WEAK, WEAK, STRONG, STRONG, STRONG] + [WEAK] * 9
     stream, starts = frame_stream(codes, omega=700, amplitude=amplitudes, seed=19)
     locks = [lock(stream, s0, code, 700 + 1300, protected=int(number in (4, 8, 10)))
              for number, (s0, code) in enumerate(zip(starts, codes)) if number not in (2, 5)]
     result = run(stream, locks)
-    assert actions(result) == [RESTART, REACQUIRE, RESTART, TRACK, RESTART] + [REACQUIRE] * 5 + [TRACK]
+    assert actions(result) == [RESTART, REACQUIRE, RESTART, TRACK, RESTART] + [REACQUIRE] * 7 + [TRACK]
     log = check_start(result, stream)
     check_gears(result)
-    assert [k for k, _, _ in log] == [1, 2, 1, 2, 3, 4, 5, 6]
+    assert [k for k, _, _ in log] == [1, 2, 1, 2, 3, 4, 5, 6, 7, 8]
     assert [weak(stream, outcome) for outcome in result.outcomes if outcome.action == RESTART] == [
         True, False, True]
 
 
 def test_strong_headers_reacquire_in_an_open_start():
     # Only the re-initialising header is gated
-    codes = [27, 29, 31, 27, 29, 31, 27]
-    stream, starts = frame_stream(codes, omega=-1300, amplitude=[WEAK] + [STRONG] * 6, seed=20)
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31]
+    stream, starts = frame_stream(codes, omega=-1300, amplitude=[WEAK] + [STRONG] * 8, seed=20)
     locks = [lock(stream, s0, code, -1300 + 900, protected=number % 2)
              for number, (s0, code) in enumerate(zip(starts, codes))]
     result = run(stream, locks)
-    assert actions(result) == [RESTART] + [REACQUIRE] * 5 + [TRACK]
+    assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK]
     log = check_start(result, stream)
     check_gears(result)
-    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6]
+    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6, 7, 8]
     assert not any(weak(stream, outcome) for outcome in result.outcomes[1:])
 
 
@@ -541,33 +542,33 @@ def test_reacquired_header_starts_from_the_mean_off_the_grid():
 
 
 def test_frame_ending_before_symbol_1032_adds_nothing():
-    codes = [27, 29, 31, 27, 29, 31, 27, 29]
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27]
     stream, starts = frame_stream(codes, omega=-1400, seed=8)
     early = starts[1] + 2 * 700
     locks = [lock(stream, s0, code, -1400 + 900, protected=1) for s0, code in zip(starts, codes)]
     locks.insert(2, lock(stream, early, 27, -1400 + 900, protected=1))
     result = run(stream, locks)
 
-    # Frame 1 ends at its symbol 700 and adds nothing, so the start closes at frame 6, not 5
-    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE] + [REACQUIRE] * 4 + [TRACK, TRACK]
+    # Frame 1 ends at its symbol 700 and adds nothing, so the start closes at frame 8, not 7
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE] + [REACQUIRE] * 6 + [TRACK, TRACK]
     log = check_start(result, stream)
-    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6]
+    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6, 7, 8]
     _, rows = frames(result)[1]
     assert result.symbols.frame_symbol[rows].max() < MEAN_SYMBOL
 
 
 def test_rule_4_in_mid_start_restarts_the_count():
-    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29]
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31, 27]
     stream, starts = frame_stream(codes, omega=800, seed=9)
     locks = [lock(stream, s0, code, 800 + 1100, protected=int(number in (1, 2)))
              for number, (s0, code) in enumerate(zip(starts, codes)) if number != 3]
     result = run(stream, locks)
 
     # Frame 3 has no lock, so the unprotected lock of frame 4 re-initialises
-    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, RESTART] + [REACQUIRE] * 5 + [TRACK]
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, RESTART] + [REACQUIRE] * 7 + [TRACK]
     log = check_start(result, stream)
     check_gears(result)
-    assert [k for k, _, _ in log] == [1, 2, 3, 1, 2, 3, 4, 5, 6]
+    assert [k for k, _, _ in log] == [1, 2, 3, 1, 2, 3, 4, 5, 6, 7, 8]
     assert log[3][2] == log[3][1]
 
 
