@@ -1553,7 +1553,7 @@ def sym_cases(out):
                    "each group of four arriving as the lock eight places earlier leaves the "
                    "delay, so that lock store writes meet the estimator's claims")
 
-    # Loop start through six headers of mixed lengths, pilot and plain frames alternating
+    # Loop start through eight headers of mixed lengths, pilot and plain frames alternating
     codes = [27, 26, 19, 28, 29, 0, 31, 27]
     carrier = signal.Carrier(rate=0, centre=-10.0e6, esn0_db=-4.0, codes=codes, lead_symbols=610,
                              timing=0.12, frequency_error=-0.0014, clock_ppm=2.0, phase=1.5)
@@ -1563,16 +1563,16 @@ def sym_cases(out):
     locks = [(0, sym_lock(stream, 0, header_sample(stream, 0, item), item.code, omega,
                           protected=number % 2)) for number, item in enumerate(frames)]
     write_sym_case(out, "start_mixed", [0], {0: stream}, locks,
-                   "loop start through six headers of 5,120 to 6,485 symbols, pilot and plain "
+                   "loop start through eight headers of 5,120 to 6,485 symbols, pilot and plain "
                    "frames alternating (the pi/2-BPSK entry 0 has pilots), locks alternately "
-                   "protected, then two tracked frames",
-                   plan={0: [0, 6, 6, 6, 6, 6, 1, 1]}, opens={0: [True]})
+                   "protected, ending with k = 8 before a lock could close the start",
+                   plan={0: [0, 6, 6, 6, 6, 6, 6, 6]}, opens={0: [True]})
 
     # Plain pi/2-BPSK frames in and after the start: codes 1 and 3 in gear 6 in the start on
     # carriers 0 and 1, then on carrier 0 a tracked code 5 frame in gear 6 and a tracked code 1
     # frame without it. Carrier 2's header is strong, so it opens no start and only its
     # re-initialising code 1 frame runs gear 6.
-    plans = [(0, 15.0e6, [27, 1, 29, 3, 31, 27, 5, 1], 0.0011, 1.5, handover + 336, -4.0),
+    plans = [(0, 15.0e6, [27, 1, 29, 3, 31, 27, 29, 31, 5, 1], 0.0011, 1.5, handover + 336, -4.0),
              (1, -2.0e6, [3, 1, 27], -0.0016, -2.0, -(handover + 900), -3.0),
              (0, -12.0e6, [1, 29, 1], 0.0008, -1.0, handover + 500, 10.0)]
     streams = {}
@@ -1596,7 +1596,7 @@ def sym_cases(out):
                    "a re-acquired code 1 frame in gear 6, and at +10 dB a strong header that "
                    "opens no start, with gear 6 on its own code 1 frame and none on the tracked "
                    "code 1 frame",
-                   plan={0: [0, 6, 6, 6, 6, 6, 1, 1], 1: [0, 6, 6], 2: [0, 1, 1]},
+                   plan={0: [0, 6, 6, 6, 6, 6, 6, 6, 1, 1], 1: [0, 6, 6], 2: [0, 1, 1]},
                    opens={0: [True], 1: [True], 2: [False]})
 
     # False locks in the start and a re-initialisation after the frame end

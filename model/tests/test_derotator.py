@@ -329,8 +329,8 @@ def test_sym_case_files_agree_with_model():
 def test_sym_start_cases_reach_every_special_case():
     # Outcome codes (0 re-initialised, 1 tracked, 2 inside the frame, 6 re-acquired) and
     # the gears of the symbols, 7 for none
-    plans = {("sym_start_mixed", 0): ([0, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 4, 5, 7}),
-             ("sym_start_bpsk", 0): ([0, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
+    plans = {("sym_start_mixed", 0): ([0, 6, 6, 6, 6, 6, 6, 6], {0, 1, 2, 3, 4, 7}),
+             ("sym_start_bpsk", 0): ([0, 6, 6, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
              ("sym_start_bpsk", 1): ([0, 6, 6], {0, 1, 2, 3, 6, 7}),
              ("sym_start_bpsk", 2): ([0, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
              ("sym_start_false", 0): ([0, 2, 6, 6, 2, 0, 6, 6, 6], {0, 1, 2, 3, 7}),
@@ -374,9 +374,9 @@ def test_sym_start_cases_reach_every_special_case():
         assert got == expected, (name, carrier)
 
     # Gear 6 symbols per applied frame of sym_start_bpsk: codes 1 and 3 in the start, the
-    # tracked code 5 frame, and not the tracked code 1 frame
+    # tracked code 5 frame after eight headers, and not the tracked code 1 frame
     path, config, locks = read_sym_case("sym_start_bpsk")
-    decided = {0: [0, 5120 - 1032, 0, 9216 - 1032, 0, 0, 17408 - 1032, 0],
+    decided = {0: [0, 5120 - 1032, 0, 9216 - 1032, 0, 0, 0, 0, 17408 - 1032, 0],
                1: [9216 - 1032, 5120 - 1032, 0], 2: [5120 - 1032, 0, 0]}
     for carrier, expected in decided.items():
         delay = channelizer.CHANNEL_DELAY[config["rate_c%d" % carrier]]
