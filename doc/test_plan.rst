@@ -2021,8 +2021,9 @@ rules, not from the model's code. The running mean, R(k), the loop gears
 and the feed-forward phase are computed in the test itself, and
 every frame of a run is checked against them. The header sum S of every
 re-initialising lock is formed in the test, and the start must open exactly
-when S_I^2 + S_Q^2 is below 12,500^2. While it is open, every lock that
-tracks by rule 2 must re-acquire until k reaches 6. For each frame whose
+when S_I^2 + S_Q^2 is below 12,500^2. Every re-initialising lock must end
+the start under way and clear k. While a start is open, every lock that
+tracks by rule 2 must re-acquire until k reaches 8. For each frame whose
 lock opened the start or re-acquired, f at frame symbol 1,032 must equal
 M(k) of the header frequencies F read at symbol 1,024, and the frame's first
 symbol must carry the feed-forward phase plus n1 times M(k), or times
@@ -2043,19 +2044,20 @@ their function names without the prefix ``test_``.
    ==========================================  ==================================================
    Test                                        Shows
    ==========================================  ==================================================
-   reciprocals                                 R(2) to R(6) are 32,768, 21,845, 16,384,
-                                               13,107 and 10,923
+   reciprocals                                 R(2) to R(8) are 32,768, 21,845, 16,384,
+                                               13,107, 10,923, 9,362 and 8,192
    running mean arithmetic on chosen           M(k) bit for bit on chosen F, with ties at k = 2
    frequencies                                 and 4 (-1.5 gives -1, 1.5 gives 2, -0.5 gives 0),
-                                               a step of 2^20 at k = 6 that tells R(6) from
-                                               10,922, and F from -2^31 to 2^31 - 1
-   mean replaces f at symbol 1032 and closes   six averaged headers with k = 1 to 6, then two
-   after six headers                           tracked frames, at negative and positive
+                                               steps of 2^20 and more at k = 6, 7 and 8 that
+                                               tell R(k) from R(k) - 1 and R(k) + 1, and F from
+                                               -2^31 to 2^31 - 1
+   mean replaces f at symbol 1032 and closes   eight averaged headers with k = 1 to 8, then two
+   after eight headers                         tracked frames, at negative and positive
                                                frequencies, with at least one rounded step
    plain bpsk frames do not close the start    code 1 and 3 frames, the first re-initialising
-                                               and three re-acquired, run gear 6 on exactly
+                                               and four re-acquired, run gear 6 on exactly
                                                their symbols 1,032 to L(k) - 1, the start
-                                               closes after the sixth header, and the tracked
+                                               closes after the eighth header, and the tracked
                                                code 1 and 3 frames after it have no gear 6
    gear 6 on every 17408 symbol plain frame    a re-acquired code 7 frame and tracked code 5
                                                and 7 frames run gear 6 on symbols 1,032 to
@@ -2063,7 +2065,7 @@ their function names without the prefix ``test_``.
                                                tracked pilot entry 4 have none, and the
                                                decided payload of the tracked code 5 and 7
                                                frames ends within 10 degrees of the carrier
-   pilot frames do not close the start         six pilot frames, three of them pi/2-BPSK entry
+   pilot frames do not close the start         eight pilot frames, four of them pi/2-BPSK entry
                                                0, are averaged, with pilots in gear 4 and no
                                                gear 6
    reacquired header starts from the mean off  a protected lock one sample off the grid
@@ -2073,7 +2075,7 @@ their function names without the prefix ``test_``.
    nothing                                     frame leaves k unchanged, so the start closes one
                                                frame later
    rule 4 in mid start restarts the count      an unprotected lock after a frame without a lock
-                                               re-initialises at k = 3, and k runs from 1 to 6
+                                               re-initialises at k = 3, and k runs from 1 to 8
                                                again
    next protected lock after a frame without   a protected lock after a frame without a lock
    a lock reacquires                           re-acquires
@@ -2101,25 +2103,25 @@ their function names without the prefix ``test_``.
    weak rule 4 reinitialisation opens a start  a strong rule 4 re-initialisation at k = 2 ends
    after a strong one                          the start without opening one, and a weak one
                                                after the next frame without a lock opens a
-                                               start that runs k from 1 to 6
-   strong headers reacquire in an open start   after a weak re-initialisation, five headers
+                                               start that runs k from 1 to 8
+   strong headers reacquire in an open start   after a weak re-initialisation, seven headers
                                                with ``|S|`` above the level re-acquire and
                                                enter the mean
    ==========================================  ==================================================
 
 Two tests of ``test_derotator.py`` changed with the loop start. The latency
-test now runs a re-initialised pilot frame, five re-acquired frames, the
+test now runs a re-initialised pilot frame, seven re-acquired frames, the
 first of them a plain pi/2-BPSK frame, and a tracked code 5 frame, so gears
 0 to 6 all appear and gear 6 runs both in the start and after it. It checks
 the update equations of every symbol with the shifts of Table 8, f replaced
-by M(1) to M(6) at symbol 1,032 of the averaged frames, and phi, f and the
+by M(1) to M(8) at symbol 1,032 of the averaged frames, and phi, f and the
 pending corrections restarted at each re-acquired frame. In the lock-rules
 test, the lock at the end of the first plain pi/2-BPSK frame and the
 protected lock that follows a rule 4 re-initialisation both re-acquire. Both
 tests run at an amplitude of 40, so that their headers open the start.
 
 Each check was seen to fail on a copy of ``model/acq/derotator.py`` with one
-fault planted. The faults were run at commit d15fc89 with ``python3 -m
+fault planted. The faults were run at commit db36ad7 with ``python3 -m
 pytest -q -p no:cacheprovider tests/test_loop_start.py tests/test_derotator.py
 -k "not case_files and not top_smoke and not reach_every"`` in the copy,
 which passes 31 tests on the model itself. The tests that failed are listed
@@ -2130,10 +2132,16 @@ below by the first words of their names.
    ==========================================  ==================================================
    Fault in the model                          Tests that failed
    ==========================================  ==================================================
-   R(k) truncated, 2^16 // k                   reciprocals, arithmetic, rule 4
-   M(k) step floored, not rounded              twelve tests, among them arithmetic and six
+   R(k) truncated, 2^16 // k                   nine tests, among them reciprocals, arithmetic
+                                               and eight headers
+   R(7) is 9,363                               seven tests, among them reciprocals, arithmetic
+                                               and eight headers
+   R(8) is 8,191                               reciprocals, arithmetic, eight headers, rule 4,
+                                               latency
+   M(k) step floored, not rounded              twelve tests, among them arithmetic and eight
                                                headers
-   start closes at k = 7                       nine tests, among them six headers and latency
+   start closes at k = 6                       nine tests, among them eight headers and latency
+   start closes at k = 9                       nine tests, among them eight headers and latency
    plain pi/2-BPSK frame closes the start      plain pi/2-BPSK, gear 6 on 17,408, latency, lock
                                                rules
    pilot frame closes the start                pilot frames, plain pi/2-BPSK, latency
@@ -2143,6 +2151,8 @@ below by the first words of their names.
    Re c = 0 gives e = -Im c                    payload error, plain pi/2-BPSK, gear 6 on 17,408
    rule 4 in a start keeps k                   rule 4, protected false lock, lock after the frame
                                                end
+   strong re-initialisation keeps the start    weak rule 4
+   under way
    protected lock inside the frame tracks      protected false lock, frame ending before 1,032,
                                                lock rules
    discarded lock drops the pending mean       unprotected false lock
@@ -2169,14 +2179,9 @@ below by the first words of their names.
    start level applied to re-acquiring locks   level boundary, strong headers in an open start
    ==========================================  ==================================================
 
-The model agrees with the Specification on every rule tested. Two points
-of the text need a reading. The first row of Table 12 says that a rule 4
-re-initialisation opens a new start whatever the state of the previous one,
-but by the start level only a weak one does. The text does not say what a
-strong re-initialisation does to an open start. The model ends it, because
-every re-initialisation restarts the loop and sets k to 0, and the tests
-expect this. Also, 12,500^2 - 1 and 12,500^2 - 2 are not sums of two
-squares, so no header reaches them and the level is tested at 12,500^2 - 3.
+The model agrees with the Specification on every rule tested. Note that
+12,500^2 - 1 and 12,500^2 - 2 are not sums of two squares, so no header
+reaches them and the level is tested at 12,500^2 - 3.
 A disable, an epoch start and a clk_dp reset in the start are not tested in
 the model, because each only empties the carrier's state and the first lock
 after it re-initialises by rule 1. The unit runs below reach them.
@@ -2205,13 +2210,16 @@ symbols of every frame of sym_start_bpsk. The runs of
    Run (case, scenario, options)   Special case                 Shows
    ==============================  ===========================  ==========================================
    sym_start_mixed, plain          frame lengths mixed, pilot   codes 27, 26, 19, 28, 29, 0, 31 and 27 at
-                                   and plain frames             5 Msym/s, one re-initialisation, five
-                                   alternating                  re-acquisitions, two tracked frames
-   sym_start_bpsk, plain,          frame lengths mixed (only    at 5 Msym/s codes 27, 1, 29, 3, 31, 27, 5
-   ``gaps=1``                      the count closes the         and 1, with gear 6 on the re-acquired code
-                                   start)                       1 and 3 frames and the tracked code 5
-                                                                frame, which also moves the grid, and none
-                                                                on the tracked code 1 frame. At 2.5 Msym/s
+                                   and plain frames             5 Msym/s, one re-initialisation and seven
+                                   alternating                  re-acquisitions, ending with k = 8 before
+                                                                a lock could close the start
+   sym_start_bpsk, plain,          frame lengths mixed (only    at 5 Msym/s codes 27, 1, 29, 3, 31, 27, 29,
+   ``gaps=1``                      the count closes the         31, 5 and 1, with gear 6 on the re-acquired
+                                   start)                       code 1 and 3 frames, a grid move in the
+                                                                seventh frame, the start closed by the
+                                                                count at the tracked code 5 frame, which
+                                                                runs gear 6, and none on the tracked code
+                                                                1 frame. At 2.5 Msym/s
                                                                 a re-initialising code 3 frame and a
                                                                 re-acquired code 1 frame in gear 6
    sym_start_bpsk (carrier 2)      strong header                at +10 dB codes 1, 29 and 1 at 5 Msym/s,
@@ -2253,7 +2261,11 @@ start check stopped the generation on a copy of the generator with
 sym_start_mixed at its earlier +3 dB (start not opened, ``|S|`` of 13,408) and
 on one with carrier 2 of sym_start_bpsk at -3 dB (start opened, ``|S|`` of
 9,576). The file test failed on a copy of sym_start_bpsk whose carrier 2
-header samples 0 to 63 were halved, where the start would open.
+header samples 0 to 63 were halved, where the start would open. At commit
+9b94f9b the plan check stopped the generation of sym_start_mixed on a copy
+of the model with START_HEADERS = 6 (outcomes 0, 6, 6, 6, 6, 6, 1 and 1),
+and the file test failed on a copy of sym_start_bpsk whose eighth outcome
+of carrier 0 was changed from 6 (re-acquired) to 1 (tracked).
 
 The other sym cases were regenerated with the start level. The
 re-initialisations of sym_four, sym_queue and carriers 0, 2 and 3 of
@@ -2261,31 +2273,35 @@ sym_rates have ``|S|`` from 13,318 to 31,895 and open no start, so their locks
 after the first now track. Those of sym_short (7,571), sym_rules (11,711
 and 5,007) and carrier 1 of sym_rates (12,299) still open one.
 
-This branch's own RTL has no loop start. At commit eb47974 every run of
-``tb/unit/sym/run.sh`` but sym_collide's fails on it, at the first gear 6
-correction or the first re-acquired frame, which shows that every case
-loads. The run of all 21 took 46 s after the build on the shared machine.
-The runs were also made with the case files of commit eb47974 and the
-symbol path of commit 8d11a80, which implements the loop start as the
-Specification stood before its two revisions (gear 6 at (14, 2), a plain
-pi/2-BPSK frame closes the start, and every re-initialisation opens a
-start). The six loop start runs without a plain pi/2-BPSK frame passed,
-because every start in them opens. sym_start_bpsk failed first on carrier 2
-at its frame symbol 1,147, where the gear 6 shifts differ, and the planted
-faults of the unit were therefore not run. sym_four, sym_queue, sym_rates,
-sym_short and sym_rules fail there too. The seven runs of Table 32
-simulated in 1.2 to 3.4 s each, 14.6 s in all, on the shared machine at a
-load average of 16. These 15 s are not in the sym unit's span of Table 10,
-which was measured before the runs were added, and the time of a passing
-sym_start_bpsk run with its third carrier is not known yet.
+The symbol path RTL of this branch is the one merged from main at commit
+3a56490. Its generated package has START_HEADERS = 6 and gear 6 at
+(14, 2), where the model now has 8 and (14, 1). At commit 9b94f9b
+``tb/unit/sym/run.sh`` passed sym_collide and the four runs of
+sym_start_false and sym_start_gaps, whose starts never reach k = 6 and which
+have no plain pi/2-BPSK frame. Both runs of sym_start_mixed fail first at
+symbol 32,301, the first symbol of the seventh frame, which the model
+re-acquires with k = 6 and the RTL tracks. sym_start_bpsk fails first on
+carrier 2 at symbol 1,147, in the gear 6 payload of its first frame, and
+the runs of sym_short, sym_rules, sym_rates, sym_four and sym_queue fail in
+the payload of their first frame in gear 6 too. The planted faults of the
+unit were therefore not run. The seven runs of Table 32 took 1.1 to 5.2 s
+of wall time each, 17.1 s in all, at a load average of about 14. The
+testbench runs every case to its end whatever its errors, so a passing run
+should take about as long. These 17 s are not in the sym unit's span of
+Table 10, which was measured before the runs were added.
 
 Two model tests fail on this branch, because the top-level cases were not
-regenerated with the loop start and its level. The symbol packets of
+regenerated with the loop start of eight headers. At commit 9b94f9b the full
+model test run (``python3 -m pytest -q -p no:cacheprovider tests`` in
+``model``) passed 130 tests and failed these two. The symbol packets of
 top_smoke differ from the model
 (``test_top_smoke_symbol_packets_agree_with_model``), and
 ``test_cases_regenerate_identically`` fails first because the generator
-now also writes top_low_snr_capture, which is not among the committed
-cases. Before that case was added, it failed on the 14 top cases whose ADC
-streams or symbol packets change with the loop start (commit 5848725). The
-sym cases regenerate identically (``python3 -m acq.cases --only sym``
-compared file by file with the committed folders at commit eb47974).
+also writes top_low_snr_capture, which is not among the committed cases.
+All cases written by ``python3 -m acq.cases`` into a scratch folder at the
+same commit were compared file by file with the committed ones. Every sym,
+search, header and channelizer case and README.txt are identical, and
+files differ in 14 top cases (top_enable, top_fault_edge, top_fault_stop,
+top_high_snr, top_latency, top_latency_k35, top_link_load, top_low_snr,
+top_queue_load, top_race_margin, top_reacq, top_short_frames, top_smoke and
+top_tracking).

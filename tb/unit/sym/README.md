@@ -63,8 +63,8 @@ claim cycle, with `+claims_min=1`.
 | `sym_four`  | four carriers at 5 Msym/s on the same tags                             | plain (twice), fault    |
 | `sym_queue` | a full queue that decides whether a protected lock is applied          | plain                   |
 | `sym_collide` | 12,000 false locks, one per sample, that keep the queue full while the estimator claims its head | plain, with `ready_max=0` and `claims_min=1` |
-| `sym_start_mixed` | loop start through six headers of 5,120 to 6,485 symbols, pilot and plain frames alternating, then two tracked frames | plain, disable (cut 40) |
-| `sym_start_bpsk` | plain pi/2-BPSK frames of codes 1 and 3 in gear 6 in the start at 5 and 2.5 Msym/s, then a tracked code 5 frame in gear 6 and a tracked code 1 frame without it; a third carrier at +10 dB whose strong header opens no start | plain, with `gaps=1` |
+| `sym_start_mixed` | loop start through eight headers of 5,120 to 6,485 symbols, pilot and plain frames alternating, ending with k = 8 | plain, disable (cut 40) |
+| `sym_start_bpsk` | plain pi/2-BPSK frames of codes 1 and 3 in gear 6 in the start at 5 and 2.5 Msym/s, then, after eight headers, a tracked code 5 frame in gear 6 and a tracked code 1 frame without it; a third carrier at +10 dB whose strong header opens no start | plain, with `gaps=1` |
 | `sym_start_false` | an unprotected and a protected false lock in the start, a lock inside the false frame, a re-initialisation after its end, and a protected false lock that ends a frame before its symbol 1,032 | plain, reset (cut 45) |
 | `sym_start_gaps` | at 2.5 Msym/s, a re-acquisition off the grid, frames without a lock, a protected lock after one and rule 4 in mid-start | plain, with `jitter=0`, fault (cut 50) |
 
