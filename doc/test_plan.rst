@@ -2070,3 +2070,301 @@ every frame correct, missed every target except the code words for too few
 trials and exited with an error (``runs/model-perf/12-modcod-35.md``). The header test's default of 35 code
 words is checked in ``test_header.py``, which failed with the model's
 NUM_CODEWORDS default set to 32 in a copy of the model.
+
+Loop start
+==========
+
+Model tests
+-----------
+
+The loop start (Specification, Start of the loop) and the payload gear
+(Specification, Phase-tracking loop) are tested in the model by
+``test_loop_start.py``. Its checks are written from the Specification's
+rules, not from the model's code. The running mean, R(k), the loop gears
+and the feed-forward phase are computed in the test itself, and
+every frame of a run is checked against them. The header sum S of every
+re-initialising lock is formed in the test, and the start must open exactly
+when S_I^2 + S_Q^2 is below 12,500^2. Every re-initialising lock must end
+the start under way and clear k. While a start is open, every lock that
+tracks by rule 2 must re-acquire until k reaches 8. For each frame whose
+lock opened the start or re-acquired, f at frame symbol 1,032 must equal
+M(k) of the header frequencies F read at symbol 1,024, and the frame's first
+symbol must carry the feed-forward phase plus n1 times M(k), or times
+omega << 8 after a re-initialisation. A tracked frame, and a frame whose
+lock re-initialised without opening a start, keeps its f at symbol 1,032,
+and no symbol from 1,024 to 1,031 updates the loop. The test streams carry
+their symbols at an amplitude of 40 with noise of 13 per rail, so ``|S|`` is
+about 10,240 and every re-initialisation opens a start, unless a test
+raises the amplitude to 60 (``|S|`` about 15,360). The gear of every symbol is
+checked against Table 8 of the Specification, with gear 6 on symbols 1,032
+to L(k) - 1 of a plain pi/2-BPSK frame whose lock re-initialised or
+re-acquired and of every code 5 and 7 frame, and every gear 6 error is
+checked against the decided-symbol formula. The tests are listed below by
+their function names without the prefix ``test_``.
+
+.. table:: Table 30. Model tests of the loop start
+
+   ==========================================  ==================================================
+   Test                                        Shows
+   ==========================================  ==================================================
+   reciprocals                                 R(2) to R(8) are 32,768, 21,845, 16,384,
+                                               13,107, 10,923, 9,362 and 8,192
+   running mean arithmetic on chosen           M(k) bit for bit on chosen F, with ties at k = 2
+   frequencies                                 and 4 (-1.5 gives -1, 1.5 gives 2, -0.5 gives 0),
+                                               steps of 2^20 and more at k = 6, 7 and 8 that
+                                               tell R(k) from R(k) - 1 and R(k) + 1, and F from
+                                               -2^31 to 2^31 - 1
+   mean replaces f at symbol 1032 and closes   eight averaged headers with k = 1 to 8, then two
+   after eight headers                         tracked frames, at negative and positive
+                                               frequencies, with at least one rounded step
+   plain bpsk frames do not close the start    code 1 and 3 frames, the first re-initialising
+                                               and four re-acquired, run gear 6 on exactly
+                                               their symbols 1,032 to L(k) - 1, the start
+                                               closes after the eighth header, and the tracked
+                                               code 1 and 3 frames after it have no gear 6
+   gear 6 on every 17408 symbol plain frame    a re-acquired code 7 frame and tracked code 5
+                                               and 7 frames run gear 6 on symbols 1,032 to
+                                               17,407, tracked code 1 and 3 frames and the
+                                               tracked pilot entry 4 have none, and the
+                                               decided payload of the tracked code 5 and 7
+                                               frames ends within 10 degrees of the carrier
+   pilot frames do not close the start         eight pilot frames, four of them pi/2-BPSK entry
+                                               0, are averaged, with pilots in gear 4 and no
+                                               gear 6
+   reacquired header starts from the mean off  a protected lock one sample off the grid
+   the grid                                    re-acquires, coasts to the grid move at the next
+                                               packet boundary and starts from M(k) with n1 = 1
+   frame ending before symbol 1032 adds        a protected lock at symbol 700 of an averaged
+   nothing                                     frame leaves k unchanged, so the start closes one
+                                               frame later
+   rule 4 in mid start restarts the count      an unprotected lock after a frame without a lock
+                                               re-initialises at k = 3, and k runs from 1 to 8
+                                               again
+   next protected lock after a frame without   a protected lock after a frame without a lock
+   a lock reacquires                           re-acquires
+   unprotected false lock inside the frame     false locks at symbols 500, 1,031, 1,033 and
+   changes nothing                             3,000 leave every output symbol as without them
+                                               and add one to LOCKS_IGNORED
+   protected false lock reacquires and enters  a protected false lock at symbol 3,000 enters the
+   the mean                                    mean as k = 3, the next frame's lock is discarded
+                                               and the one after re-initialises
+   unprotected lock after the frame end        a lock 3 samples past the frame end
+   reinitialises                               re-initialises (rule 4)
+   payload error sign                          every gear 6 error follows the decided-symbol
+                                               formula, and eight symbols set to Re c = 0 with
+                                               Im c of both signs, two per n mod 4, give e = Im c
+   start level boundary                        header samples steered so that S_I^2 + S_Q^2 is
+                                               12,500^2 - 3 open the start (the next protected
+                                               lock re-acquires), and 12,500^2 and 12,500^2 + 1
+                                               open none (it tracks)
+   strong reinitialisation runs the release    with ``|S|`` above the level every lock
+   1 1 loop                                    tracks and no mean is taken. Frames without
+                                               gear 6 give every symbol of the release 1.1
+                                               loop, and gear 6 runs on the re-initialising
+                                               code 1 frame and the tracked code 5 and 7
+                                               frames only
+   weak rule 4 reinitialisation opens a start  a strong rule 4 re-initialisation at k = 2 ends
+   after a strong one                          the start without opening one, and a weak one
+                                               after the next frame without a lock opens a
+                                               start that runs k from 1 to 8
+   strong headers reacquire in an open start   after a weak re-initialisation, seven headers
+                                               with ``|S|`` above the level re-acquire and
+                                               enter the mean
+   ==========================================  ==================================================
+
+Two tests of ``test_derotator.py`` changed with the loop start. The latency
+test now runs a re-initialised pilot frame, seven re-acquired frames, the
+first of them a plain pi/2-BPSK frame, and a tracked code 5 frame, so gears
+0 to 6 all appear and gear 6 runs both in the start and after it. It checks
+the update equations of every symbol with the shifts of Table 8, f replaced
+by M(1) to M(8) at symbol 1,032 of the averaged frames, and phi, f and the
+pending corrections restarted at each re-acquired frame. In the lock-rules
+test, the lock at the end of the first plain pi/2-BPSK frame and the
+protected lock that follows a rule 4 re-initialisation both re-acquire. Both
+tests run at an amplitude of 40, so that their headers open the start.
+
+Each check was seen to fail on a copy of ``model/acq/derotator.py`` with one
+fault planted. The faults were run at commit db36ad7 with ``python3 -m
+pytest -q -p no:cacheprovider tests/test_loop_start.py tests/test_derotator.py
+-k "not case_files and not top_smoke and not reach_every"`` in the copy,
+which passes 31 tests on the model itself. The tests that failed are listed
+below by the first words of their names.
+
+.. table:: Table 31. Bad models that failed the loop start tests
+
+   ==========================================  ==================================================
+   Fault in the model                          Tests that failed
+   ==========================================  ==================================================
+   R(k) truncated, 2^16 // k                   nine tests, among them reciprocals, arithmetic
+                                               and eight headers
+   R(7) is 9,363                               seven tests, among them reciprocals, arithmetic
+                                               and eight headers
+   R(8) is 8,191                               reciprocals, arithmetic, eight headers, rule 4,
+                                               latency
+   M(k) step floored, not rounded              twelve tests, among them arithmetic and eight
+                                               headers
+   start closes at k = 6                       nine tests, among them eight headers and latency
+   start closes at k = 9                       nine tests, among them eight headers and latency
+   plain pi/2-BPSK frame closes the start      plain pi/2-BPSK, gear 6 on 17,408, latency, lock
+                                               rules
+   pilot frame closes the start                pilot frames, plain pi/2-BPSK, latency
+   re-acquisition starts from omega << 8       thirteen tests, among them re-acquisition off the
+                                               grid and the level boundary
+   a frame cut before 1,032 counts in k        frame ending before 1,032
+   Re c = 0 gives e = -Im c                    payload error, plain pi/2-BPSK, gear 6 on 17,408
+   rule 4 in a start keeps k                   rule 4, protected false lock, lock after the frame
+                                               end
+   strong re-initialisation keeps the start    weak rule 4
+   under way
+   protected lock inside the frame tracks      protected false lock, frame ending before 1,032,
+                                               lock rules
+   discarded lock drops the pending mean       unprotected false lock
+   mean taken at symbol 1,028                  fifteen tests
+   gear 6 integral shift 2, not 1              latency
+   gear 6 phase shift 15, not 14               latency
+   re-acquisition keeps the pending P and I    frame ending before 1,032, plain pi/2-BPSK, gear 6
+                                               on 17,408, latency
+   protected lock after a gap re-initialises   protected lock after a gap
+   merge window of 3 samples                   lock after the frame end
+   gear 6 from symbol 1,024                    payload error, plain pi/2-BPSK, gear 6 on 17,408,
+                                               latency, strong re-initialisation
+   payload of pilot frames decided             pilot frames, gear 6 on 17,408, latency
+   tracked code 1 and 3 frames decided         plain pi/2-BPSK, gear 6 on 17,408, strong
+                                               re-initialisation
+   tracked code 5 and 7 frames not decided     gear 6 on 17,408, latency, strong
+                                               re-initialisation
+   tracked pilot entries 4 and 6 decided       gear 6 on 17,408
+   tracked code 5 and 7 payload in gear 5      gear 6 on 17,408, latency, strong
+                                               re-initialisation
+   start level compared with <=                level boundary
+   start level ignored                         level boundary, strong re-initialisation, weak
+                                               rule 4
+   start level applied to re-acquiring locks   level boundary, strong headers in an open start
+   ==========================================  ==================================================
+
+The model agrees with the Specification on every rule tested. Note that
+12,500^2 - 1 and 12,500^2 - 2 are not sums of two squares, so no header
+reaches them and the level is tested at 12,500^2 - 3.
+A disable, an epoch start and a clk_dp reset in the start are not tested in
+the model, because each only empties the carrier's state and the first lock
+after it re-initialises by rule 1. The unit runs below reach them.
+
+Unit cases
+----------
+
+Four cases of the symbol path unit testbench (``tb/unit/sym``) reach every
+special case that the Specification lists for the loop start (Start of the
+loop, Table 12). Their carriers run at -4 dB, and carrier 1 of
+sym_start_bpsk at -3 dB, so that every re-initialising header has ``|S|``
+between 6,524 and 8,923 and opens the start. Carrier 2 of sym_start_bpsk
+runs at +10 dB, and its header (``|S|`` of 15,765) opens none. As the generator
+writes a case, it forms S of every re-initialisation, stops if the start
+would open where the plan says it does not or the reverse, then checks the
+lock outcomes against the plan, and writes each S into ``meta.json``.
+``test_sym_start_cases_reach_every_special_case`` (model-test) reads the
+outcomes and gears back from the committed files, forms S of every
+re-initialisation again from the channel stream and counts the gear 6
+symbols of every frame of sym_start_bpsk. The runs of
+``tb/unit/sym/run.sh`` and the special cases they cover are listed below.
+
+.. table:: Table 32. Loop start unit runs
+
+   ==============================  ===========================  ==========================================
+   Run (case, scenario, options)   Special case                 Shows
+   ==============================  ===========================  ==========================================
+   sym_start_mixed, plain          frame lengths mixed, pilot   codes 27, 26, 19, 28, 29, 0, 31 and 27 at
+                                   and plain frames             5 Msym/s, one re-initialisation and seven
+                                   alternating                  re-acquisitions, ending with k = 8 before
+                                                                a lock could close the start
+   sym_start_bpsk, plain,          frame lengths mixed (only    at 5 Msym/s codes 27, 1, 29, 3, 31, 27, 29,
+   ``gaps=1``                      the count closes the         31, 5 and 1, with gear 6 on the re-acquired
+                                   start)                       code 1 and 3 frames, a grid move in the
+                                                                seventh frame, the start closed by the
+                                                                count at the tracked code 5 frame, which
+                                                                runs gear 6, and none on the tracked code
+                                                                1 frame. At 2.5 Msym/s
+                                                                a re-initialising code 3 frame and a
+                                                                re-acquired code 1 frame in gear 6
+   sym_start_bpsk (carrier 2)      strong header                at +10 dB codes 1, 29 and 1 at 5 Msym/s,
+                                                                no start, gear 6 on the re-initialising
+                                                                code 1 frame and none on the tracked one
+   sym_start_false, plain          false or side-peak lock,     an unprotected false lock discarded, a
+                                   rule 4 in mid-stream         protected one at symbol 3,000 averaged,
+                                                                the next lock inside its frame discarded,
+                                                                the lock after its end re-initialising,
+                                                                and a protected false lock at symbol 700
+                                                                that ends its frame before symbol 1,032
+                                                                and re-acquires with a correction pending
+   sym_start_gaps, plain,          frame without a lock, grid   at 2.5 Msym/s, a re-acquisition one sample
+   ``jitter=0``                    move, rule 4 in mid-stream   off the grid, a protected lock that
+                                                                re-acquires after a frame without a lock,
+                                                                an unprotected one that re-initialises
+                                                                after another, two grid moves
+   sym_start_mixed, disable,       carrier disabled and         cut in the third averaged frame (12,995
+   cut 40                          enabled                      symbols), new start after the enable
+   sym_start_gaps, fault, cut 50   epoch start after a clock    cut while the loop coasts through the
+                                   fault                        frame without a lock (14,658 symbols), two
+                                                                held locks queued, new start in the next
+                                                                epoch
+   sym_start_false, reset, cut 45  clk_dp reset                 cut in the protected false lock's frame
+                                                                (10,162 symbols), new start after the
+                                                                reset
+   ==============================  ===========================  ==========================================
+
+The generator's plan check stopped the generation when the protected lock
+after the first frame without a lock in sym_start_gaps was made
+unprotected, and the file test failed with one outcome code of
+sym_start_false changed and with gear 6 removed from the symbols of
+sym_start_bpsk's carrier 1 (both at commit 12838ad). At commit 5848725 the
+plan check stopped the generation of sym_start_bpsk on a copy of the model
+whose plain pi/2-BPSK frames close the start (outcomes 0, 6, 1, 1, 1, 1, 1
+and 1 on carrier 0), and the file test failed with gear 6 taken off the
+first decided symbol of the tracked code 5 frame. At commit eb47974 the
+start check stopped the generation on a copy of the generator with
+sym_start_mixed at its earlier +3 dB (start not opened, ``|S|`` of 13,408) and
+on one with carrier 2 of sym_start_bpsk at -3 dB (start opened, ``|S|`` of
+9,576). The file test failed on a copy of sym_start_bpsk whose carrier 2
+header samples 0 to 63 were halved, where the start would open. At commit
+9b94f9b the plan check stopped the generation of sym_start_mixed on a copy
+of the model with START_HEADERS = 6 (outcomes 0, 6, 6, 6, 6, 6, 1 and 1),
+and the file test failed on a copy of sym_start_bpsk whose eighth outcome
+of carrier 0 was changed from 6 (re-acquired) to 1 (tracked).
+
+The other sym cases were regenerated with the start level. The
+re-initialisations of sym_four, sym_queue and carriers 0, 2 and 3 of
+sym_rates have ``|S|`` from 13,318 to 31,895 and open no start, so their locks
+after the first now track. Those of sym_short (7,571), sym_rules (11,711
+and 5,007) and carrier 1 of sym_rates (12,299) still open one.
+
+The symbol path RTL of this branch is the one merged from main at commit
+3a56490. Its generated package has START_HEADERS = 6 and gear 6 at
+(14, 2), where the model now has 8 and (14, 1). At commit 9b94f9b
+``tb/unit/sym/run.sh`` passed sym_collide and the four runs of
+sym_start_false and sym_start_gaps, whose starts never reach k = 6 and which
+have no plain pi/2-BPSK frame. Both runs of sym_start_mixed fail first at
+symbol 32,301, the first symbol of the seventh frame, which the model
+re-acquires with k = 6 and the RTL tracks. sym_start_bpsk fails first on
+carrier 2 at symbol 1,147, in the gear 6 payload of its first frame, and
+the runs of sym_short, sym_rules, sym_rates, sym_four and sym_queue fail in
+the payload of their first frame in gear 6 too. The planted faults of the
+unit were therefore not run. The seven runs of Table 32 took 1.1 to 5.2 s
+of wall time each, 17.1 s in all, at a load average of about 14. The
+testbench runs every case to its end whatever its errors, so a passing run
+should take about as long. These 17 s are not in the sym unit's span of
+Table 10, which was measured before the runs were added.
+
+Two model tests fail on this branch, because the top-level cases were not
+regenerated with the loop start of eight headers. At commit 9b94f9b the full
+model test run (``python3 -m pytest -q -p no:cacheprovider tests`` in
+``model``) passed 130 tests and failed these two. The symbol packets of
+top_smoke differ from the model
+(``test_top_smoke_symbol_packets_agree_with_model``), and
+``test_cases_regenerate_identically`` fails first because the generator
+also writes top_low_snr_capture, which is not among the committed cases.
+All cases written by ``python3 -m acq.cases`` into a scratch folder at the
+same commit were compared file by file with the committed ones. Every sym,
+search, header and channelizer case and README.txt are identical, and
+files differ in 14 top cases (top_enable, top_fault_edge, top_fault_stop,
+top_high_snr, top_latency, top_latency_k35, top_link_load, top_low_snr,
+top_queue_load, top_race_margin, top_reacq, top_short_frames, top_smoke and
+top_tracking).

@@ -2,6 +2,7 @@
 # test_derotator.py : Symbol delay, derotator, loop, grid and packets
 # =============================================================================
 
+import json
 import math
 import os
 
@@ -138,21 +139,53 @@ def test_feed_forward_phase():
 # -----------------------------------------------------------------------------
 
 def test_update_latency_is_two_symbols():
-    stream, starts = clean_stream([0, 1], omega=1500, noise=20.0)
-    locks = [lock_at(stream, starts[0], 0, omega=0), lock_at(stream, starts[1], 1, protected=1)]
+    # Eight averaged headers, the pilot frame first and a plain pi/2-BPSK frame in gear 6, then
+    # a tracked 17,408-symbol frame in gears 5 and 6. Amplitude 40 keeps |S| near 10,240,
+    # below the start level.
+    codes = [0, 1, 27, 29, 31, 27, 29, 31, 5]
+    stream, starts = clean_stream(codes, omega=1500, amplitude=40.0, noise=13.0)
+    locks = [lock_at(stream, s0, code, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
     result = derotator.Derotator(stream, 0, locks).run()
+    assert [item.action for item in result.outcomes] == (
+        [derotator.APPLIED_RESTART] + [derotator.APPLIED_REACQUIRE] * 7 + [derotator.APPLIED_TRACK])
     s = result.symbols
-    shifts = [stage[1:] for stage in derotator.ACQUISITION] + [derotator.ACQUISITION_PILOTS,
-                                                             derotator.TRACKING]
-    correction_p = np.array([0 if g < 0 else e << shifts[g][0] for e, g in zip(s.error.tolist(),
-                                                                              s.gear.tolist())])
-    correction_f = np.array([0 if g < 0 else e << shifts[g][1] for e, g in zip(s.error.tolist(),
-                                                                              s.gear.tolist())])
-    assert (s.gear >= 0).sum() > 2000 and set(s.gear.tolist()) >= {-1, 0, 1, 2, 3, 4, 5}
-    # frequency holds f after each symbol's step, so f(m) is frequency[m - 1]
-    assert np.array_equal((s.frequency[:-1] + correction_f[:-1]) & 0xFFFFFFFF, s.frequency[1:] & 0xFFFFFFFF)
-    assert np.array_equal((s.phase[1:-1] + s.frequency[:-2] + correction_p[:-2]) & 0xFFFFFFFF,
-                          s.phase[2:])
+    gears = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1), 6: (14, 1)}
+    correction_p = np.array([0 if g < 0 else e << gears[g][0] for e, g in zip(s.error.tolist(),
+                                                                             s.gear.tolist())])
+    correction_f = np.array([0 if g < 0 else e << gears[g][1] for e, g in zip(s.error.tolist(),
+                                                                             s.gear.tolist())])
+    assert set(s.gear.tolist()) == {-1, 0, 1, 2, 3, 4, 5, 6}
+    assert (s.gear == 6).sum() == (5120 - 1032) + (17408 - 1032)
+
+    # f used by each symbol: the previous symbol's f after its step, the running mean M(k) at
+    # frame symbol 1,032 of each averaged frame, and the start values at each re-acquired
+    # frame's symbol 0
+    f_used = np.concatenate([[0], s.frequency[:-1]])
+    reciprocals = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923, 7: 9362, 8: 8192}
+    mean = None
+    firsts = []
+    for k, outcome in enumerate(result.applied[:8], 1):
+        first = int(np.flatnonzero(s.sample == outcome.sample)[0])
+        if k > 1:
+            f_used[first] = mean
+            assert s.frequency[first] == mean and s.phase[first] == outcome.start_phase
+            firsts.append(first)
+        row = int(np.flatnonzero(s.sample == outcome.sample + 2 * 1032)[0])
+        header_f = int(s.frequency[row - 1])
+        mean = header_f if k == 1 else mean + ((header_f - mean) * reciprocals[k] + (1 << 15) >> 16)
+        f_used[row] = mean
+
+    # f(n+1) = f(n) + I(n-1) and phi(n+1) = phi(n) + f(n) + P(n-1), where each re-acquired
+    # frame sets phi and f of its symbol 0 and clears the pending P and I
+    for first in firsts:
+        correction_p[first - 1] = correction_f[first - 1] = 0
+    steps = np.arange(1, len(s.sample) - 1)
+    assert np.array_equal((f_used[steps] + correction_f[steps - 1]) & 0xFFFFFFFF,
+                          s.frequency[steps] & 0xFFFFFFFF)
+    steps = steps[~np.isin(steps + 1, firsts)]
+    assert np.array_equal((s.phase[steps] + f_used[steps] + correction_p[steps - 1]) & 0xFFFFFFFF,
+                          s.phase[steps + 1])
 
 
 def test_pull_in_of_the_largest_handover():
@@ -188,7 +221,7 @@ def test_pilots_hold_phase_in_tracking():
 
 def test_lock_rules():
     codes = [1, 27, 29, 31, 1]
-    stream, starts = clean_stream(codes)
+    stream, starts = clean_stream(codes, amplitude=40.0)       # weak headers open the start
     end = lambda k: starts[k] + 2 * 5120
     locks = [
         lock_at(stream, starts[0], 1),
@@ -196,13 +229,13 @@ def test_lock_rules():
         lock_at(stream, end(0) + 1, 27),                        # at the frame end, other parity
         lock_at(stream, starts[2] + 5, 29, epoch=3),            # other epoch
         lock_at(stream, starts[3] + 7, 31),                     # after a frame without a lock
-        lock_at(stream, starts[3] + 2007, 1, protected=1),      # protected inside the frame
+        lock_at(stream, starts[3] + 2007, 1, protected=1),      # protected, re-acquires in the start
     ]
     result = derotator.Derotator(stream, 0, locks).run()
     actions = {item.lock.tag_first: item.action for item in result.outcomes}
     assert [actions[lock.tag_first] for lock in locks] == [
-        derotator.APPLIED_RESTART, derotator.IGNORED_INSIDE, derotator.APPLIED_TRACK,
-        derotator.IGNORED_EPOCH, derotator.APPLIED_RESTART, derotator.APPLIED_TRACK]
+        derotator.APPLIED_RESTART, derotator.IGNORED_INSIDE, derotator.APPLIED_REACQUIRE,
+        derotator.IGNORED_EPOCH, derotator.APPLIED_RESTART, derotator.APPLIED_REACQUIRE]
     assert result.locks_ignored == 1
 
 
@@ -273,7 +306,8 @@ def read_sym_case(name):
 
 
 def test_sym_case_files_agree_with_model():
-    for name in ("sym_short", "sym_rules", "sym_rates"):
+    for name in ("sym_short", "sym_rules", "sym_rates", "sym_start_mixed", "sym_start_bpsk",
+                 "sym_start_false", "sym_start_gaps"):
         path, config, locks = read_sym_case(name)
         for carrier in range(4):
             if not config["carriers"] >> carrier & 1:
@@ -290,6 +324,67 @@ def test_sym_case_files_agree_with_model():
                 expected = handle.read().split()
             assert expected == ["".join("%02x" % b for b in packet.bytes()) for packet in result.packets]
             assert len(expected) > 100
+
+
+def test_sym_start_cases_reach_every_special_case():
+    # Outcome codes (0 re-initialised, 1 tracked, 2 inside the frame, 6 re-acquired) and
+    # the gears of the symbols, 7 for none
+    plans = {("sym_start_mixed", 0): ([0, 6, 6, 6, 6, 6, 6, 6], {0, 1, 2, 3, 4, 7}),
+             ("sym_start_bpsk", 0): ([0, 6, 6, 6, 6, 6, 6, 6, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
+             ("sym_start_bpsk", 1): ([0, 6, 6], {0, 1, 2, 3, 6, 7}),
+             ("sym_start_bpsk", 2): ([0, 1, 1], {0, 1, 2, 3, 5, 6, 7}),
+             ("sym_start_false", 0): ([0, 2, 6, 6, 2, 0, 6, 6, 6], {0, 1, 2, 3, 7}),
+             ("sym_start_gaps", 0): ([0, 6, 6, 0, 6], {0, 1, 2, 3, 4, 7})}
+    for (name, carrier), (outcomes, gears) in plans.items():
+        path = os.path.join(CASES, name)
+        rows = vectors.data_lines(os.path.join(path, "outcomes.txt"))
+        assert [int(row[2], 16) for row in rows if int(row[0], 16) == carrier] == outcomes, name
+        rows = vectors.data_lines(os.path.join(path, "symbols_c%d.txt" % carrier))
+        assert {int(row[6], 16) for row in rows} == gears, (name, carrier)
+    with open(os.path.join(CASES, "sym_start_gaps", "meta.json")) as handle:
+        assert json.load(handle)["carriers"][0]["grid_moves"] == 2
+
+    # Header sum S of every re-initialisation, read back from the channel stream: each opens
+    # the start but carrier 2's of sym_start_bpsk
+    opens = {("sym_start_mixed", 0): [True], ("sym_start_bpsk", 0): [True],
+             ("sym_start_bpsk", 1): [True], ("sym_start_bpsk", 2): [False],
+             ("sym_start_false", 0): [True, True], ("sym_start_gaps", 0): [True, True]}
+    for (name, carrier), expected in opens.items():
+        path, config, locks = read_sym_case(name)
+        rows = np.array([[int(field, 16) for field in row]
+                         for row in vectors.data_lines(os.path.join(path, "chan_in_c%d.txt" % carrier))])
+        index = {tag: position for position, tag in enumerate(rows[:, 0].tolist())}
+        v_i, v_q = [np.where(column >= 256, column - 512, column) for column in (rows[:, 1], rows[:, 2])]
+        codes = {lock.tag_first: lock for lock in locks[carrier]}
+        got = []
+        for row in vectors.data_lines(os.path.join(path, "outcomes.txt")):
+            if int(row[0], 16) != carrier or int(row[2], 16) != 0:
+                continue
+            lock = codes[int(row[1], 16)]
+            s0 = index[lock.tag_first]
+            total = 0j
+            for n in range(64):
+                phase = ((n * lock.omega) % (1 << 24)) << 8
+                table = ((phase + (1 << 21)) >> 22) % 1024
+                cos, sin = params.MIX_COS[table], params.MIX_SIN[table]
+                a, b = int(v_i[s0 + 2 * n]), int(v_q[s0 + 2 * n])
+                y = complex(params.rnd(a * cos + b * sin, 13), params.rnd(b * cos - a * sin, 13))
+                total += int(header.code_bits()[lock.code][n]) * y * (-1j) ** n
+            got.append(total.real ** 2 + total.imag ** 2 < 12500 ** 2)
+        assert got == expected, (name, carrier)
+
+    # Gear 6 symbols per applied frame of sym_start_bpsk: codes 1 and 3 in the start, the
+    # tracked code 5 frame after eight headers, and not the tracked code 1 frame
+    path, config, locks = read_sym_case("sym_start_bpsk")
+    decided = {0: [0, 5120 - 1032, 0, 9216 - 1032, 0, 0, 0, 0, 17408 - 1032, 0],
+               1: [9216 - 1032, 5120 - 1032, 0], 2: [5120 - 1032, 0, 0]}
+    for carrier, expected in decided.items():
+        delay = channelizer.CHANNEL_DELAY[config["rate_c%d" % carrier]]
+        rows = np.array([[int(row[0], 16), int(row[6], 16)]
+                         for row in vectors.data_lines(os.path.join(path, "symbols_c%d.txt" % carrier))])
+        firsts = [lock.tag_first - delay for lock in locks[carrier]] + [1 << 48]
+        assert [int(((rows[:, 0] >= first) & (rows[:, 0] < last) & (rows[:, 1] == 6)).sum())
+                for first, last in zip(firsts, firsts[1:])] == expected, carrier
 
 
 def test_top_smoke_symbol_packets_agree_with_model():

@@ -1,0 +1,679 @@
+# =============================================================================
+# test_loop_start.py : Loop start, running mean and pi/2-BPSK payload gear
+# =============================================================================
+
+import math
+
+import numpy as np
+
+from acq import channelizer, derotator, header, params, signal, sof
+
+DECIMATION = params.DECIMATION[0]
+MASK = (1 << 32) - 1
+
+# Loop gears and start constants
+GEARS = {0: (18, 8), 1: (17, 9), 2: (16, 7), 3: (15, 6), 4: (17, 3), 5: (15, 1), 6: (14, 1)}
+HEADER_STAGES = [(0, 0), (128, 1), (384, 2), (768, 3)]
+PLAIN_BPSK = (1, 3, 5, 7)
+ALWAYS_DECIDED = (5, 7)
+START_HEADERS = 8
+START_LEVEL = 12500
+MEAN_SYMBOL = 1032
+RECIPROCALS = {2: 32768, 3: 21845, 4: 16384, 5: 13107, 6: 10923, 7: 9362, 8: 8192}
+
+# Stream amplitudes whose headers give |S| near 10,240 and 15,360 (y is 4 v)
+WEAK = 40.0
+STRONG = 60.0
+
+ACQUIRING = (derotator.APPLIED_RESTART, derotator.APPLIED_REACQUIRE)
+RESTART = derotator.APPLIED_RESTART
+REACQUIRE = derotator.APPLIED_REACQUIRE
+TRACK = derotator.APPLIED_TRACK
+INSIDE = derotator.IGNORED_INSIDE
+
+
+# -----------------------------------------------------------------------------
+# Arithmetic of the loop
+# -----------------------------------------------------------------------------
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def signed32(value):
+    value &= MASK
+    return value - (1 << 32) if value >> 31 else value
+
+
+def running_means(values):
+    means = []
+    for k, value in enumerate(values, 1):
+        if k == 1:
+            means.append(value)
+        else:
+            means.append(means[-1] + rnd((value - means[-1]) * RECIPROCALS[k], 16))
+    return means
+
+
+def derotate(v_i, v_q, phase):
+    index = rnd(phase, 22) % 1024
+    cos, sin = params.MIX_COS[index], params.MIX_SIN[index]
+    y_i = max(-2048, min(2047, rnd(v_i * cos + v_q * sin, 13)))
+    y_q = max(-2048, min(2047, rnd(v_q * cos - v_i * sin, 13)))
+    return y_i, y_q
+
+
+def rotate_back(y_i, y_q, turn):
+    """y conj(j^turn)."""
+    return [(y_i, y_q), (y_q, -y_i), (-y_i, -y_q), (-y_q, y_i)][turn % 4]
+
+
+def payload_error(y_i, y_q, n):
+    real, imag = rotate_back(y_i, y_q, n)
+    return imag if real >= 0 else -imag
+
+
+def start_sum(stream, s0, code, omega):
+    bits = header.code_bits()[code]
+    total_i = total_q = 0
+    for n in range(64):
+        y_i, y_q = derotate(int(stream.v_i[s0 + 2 * n]), int(stream.v_q[s0 + 2 * n]),
+                            ((n * omega) % (1 << 24)) << 8)
+        real, imag = rotate_back(y_i, y_q, n)
+        total_i += int(bits[n]) * real
+        total_q += int(bits[n]) * imag
+    return total_i, total_q
+
+
+def weak(stream, outcome):
+    total_i, total_q = start_sum(stream, outcome.sample, outcome.lock.code, outcome.lock.omega)
+    return total_i ** 2 + total_q ** 2 < START_LEVEL ** 2
+
+
+def feed_forward(stream, s0, code, omega):
+    theta = rnd(sof.cordic(*start_sum(stream, s0, code, omega)), 4) & 0xFFFF
+    return theta << 16
+
+
+# -----------------------------------------------------------------------------
+# Streams and runs
+# -----------------------------------------------------------------------------
+
+def frame_stream(codes, lead=300, phase=0.3, omega=0, amplitude=WEAK, noise=13.0, seed=1):
+    """Channel stream at rate 0, frames on the even samples from 2 lead, pi/2-BPSK payload rotated.
+    amplitude is one value or one per frame."""
+    rng = np.random.default_rng(seed)
+    lengths = signal.frame_lengths()
+    amplitudes = list(np.broadcast_to(amplitude, len(codes)))
+    parts = [np.zeros(lead, dtype=complex)]
+    scale = [np.full(lead, amplitudes[0])]
+    starts = []
+    position = lead
+    for code, gain in zip(codes, amplitudes):
+        length = lengths[code]
+        n = np.arange(length)
+        if signal.modulation_of(code) == "pi/2-BPSK":
+            frame = (2 * rng.integers(0, 2, length) - 1) * (1j ** (n % 4))
+        else:
+            frame = np.exp(1j * np.pi / 4 * (2 * rng.integers(0, 4, length) + 1))
+        frame[:params.HEADER_SYMBOLS] = signal.header_symbols(code)
+        frame[signal.pilot_mask(code)] = 1.0
+        parts.append(frame)
+        scale.append(np.full(length, gain))
+        starts.append(2 * position)
+        position += length
+    parts.append(np.zeros(params.SYMBOL_DELAY // 2 + 200, dtype=complex))
+    scale.append(np.full(len(parts[-1]), amplitudes[-1]))
+    symbols = np.concatenate(parts)
+    n = np.arange(len(symbols))
+    turns = phase + n * omega / 2.0 ** params.FREQ_BITS
+    wave = np.concatenate(scale) * symbols * np.exp(2j * np.pi * turns)
+    wave += noise * (rng.standard_normal(len(n)) + 1j * rng.standard_normal(len(n)))
+    samples = np.zeros(2 * len(n), dtype=complex)
+    samples[0::2] = wave
+    samples[1::2] = 0.5 * wave
+    v_i = np.clip(np.round(samples.real), -256, 255).astype(np.int64)
+    v_q = np.clip(np.round(samples.imag), -256, 255).astype(np.int64)
+    tag = DECIMATION * (np.arange(len(samples), dtype=np.int64) + 1) - 1
+    zero = np.zeros(len(samples), dtype=np.int64)
+    return channelizer.ChannelStream(tag=tag, v_i=v_i, v_q=v_q, r_i=zero, r_q=zero, gain=zero), starts
+
+
+def lock(stream, sample, code, omega, protected=0):
+    return derotator.Lock(tag_first=int(stream.tag[sample]), omega=omega & 0xFFFFFF, code=code,
+                          protected=protected)
+
+
+def run(stream, locks):
+    return derotator.Derotator(stream, 0, locks).run()
+
+
+def frames(result):
+    """Applied outcomes with the output rows of their frames."""
+    sample = result.symbols.sample
+    applied = result.applied
+    out = []
+    for index, outcome in enumerate(applied):
+        stop = applied[index + 1].sample if index + 1 < len(applied) else sample.max() + 1
+        out.append((outcome, np.flatnonzero((sample >= outcome.sample) & (sample < stop))))
+    return out
+
+
+def row_of(result, rows, n):
+    found = rows[result.symbols.frame_symbol[rows] == n]
+    return int(found[0]) if len(found) else None
+
+
+def check_start(result, stream):
+    """Checks every frame against the loop start rules and returns (k, F, M) per averaged header."""
+    s = result.symbols
+    values = []
+    log = []
+    opened = False
+    for outcome, rows in frames(result):
+        action = outcome.action
+        first = int(rows[0])
+        n1 = int(s.frame_symbol[first])
+
+        # Gate at a re-initialisation, rule 2 locks re-acquire while k < 8
+        if action == RESTART:
+            values = []
+            opened = weak(stream, outcome)
+        else:
+            reacquires = opened and len(values) < START_HEADERS
+            assert action == (REACQUIRE if reacquires else TRACK), (action, opened, len(values))
+            opened = reacquires
+
+        if action in ACQUIRING:
+            omega = outcome.lock.omega << 8
+            start = omega if action == RESTART or not values else running_means(values)[-1] & MASK
+            assert outcome.start_phase == feed_forward(stream, outcome.sample, outcome.lock.code,
+                                                       outcome.lock.omega)
+            assert int(s.phase[first]) == (outcome.start_phase + n1 * start) & MASK
+            assert int(s.frequency[first]) == signed32(start)
+
+        # No update between frame symbols 1,024 and 1,031
+        middle = rows[(s.frame_symbol[rows] >= 1024) & (s.frame_symbol[rows] < MEAN_SYMBOL)]
+        assert np.all(s.gear[middle] == -1) and np.all(s.error[middle] == 0)
+
+        before = row_of(result, rows, 1024)
+        after = row_of(result, rows, MEAN_SYMBOL)
+        if after is None:
+            continue
+        header_f = int(s.frequency[before])
+        assert int(s.frequency[after - 1]) == header_f
+        if action in ACQUIRING and opened:
+            values.append(header_f)
+            mean = running_means(values)[-1]
+            assert int(s.frequency[after]) == signed32(mean)
+            log.append((len(values), header_f, mean))
+        else:
+            assert int(s.frequency[after]) == header_f
+    return log
+
+
+def check_gears(result):
+    """Gear of every updating symbol by the frame's outcome, Table 8 rows."""
+    s = result.symbols
+    for outcome, rows in frames(result):
+        code = outcome.lock.code
+        length = signal.frame_lengths()[code]
+        pilots = signal.pilot_mask(code)
+        acquiring = outcome.action in ACQUIRING
+        s0 = outcome.sample
+        for row in rows.tolist():
+            n = int(s.frame_symbol[row])
+            on_grid = (int(s.sample[row]) - s0) % 2 == 0
+            gear = int(s.gear[row])
+            if not on_grid or n >= length:
+                expected = -1
+            elif n < params.HEADER_SYMBOLS:
+                expected = max(stage for start, stage in HEADER_STAGES if start <= n) if acquiring else 5
+            elif pilots[n]:
+                expected = 4 if acquiring else 5
+            elif code in PLAIN_BPSK and (acquiring or code in ALWAYS_DECIDED) and n >= MEAN_SYMBOL:
+                expected = 6
+            else:
+                expected = -1
+            assert gear == expected, (outcome.action, code, n, gear)
+            if gear == 6:
+                assert int(s.error[row]) == payload_error(int(s.y_i[row]), int(s.y_q[row]), n)
+
+
+def actions(result):
+    return [item.action for item in result.outcomes]
+
+
+# -----------------------------------------------------------------------------
+# Running mean
+# -----------------------------------------------------------------------------
+
+def test_reciprocals():
+    assert [derotator.reciprocal(k) for k in range(2, 9)] == [32768, 21845, 16384, 13107, 10923,
+                                                              9362, 8192]
+    assert [RECIPROCALS[k] for k in range(2, 9)] == [(65536 + k // 2) // k for k in range(2, 9)]
+
+
+def test_running_mean_arithmetic_on_chosen_frequencies():
+    # Ties at k = 2 and 4 round up, large steps at k = 6, 7 and 8 show rnd(2^16 / k)
+    sequences = [
+        [-1000, -1003, -1000, -1003, -1000, -1000 + (1 << 20), -1000 - (1 << 20), -1000 + (1 << 21)],
+        [1000, 1003, 1000, 999, 1000, 1000 - (1 << 20), 1000 + (1 << 20), 1000 - (1 << 21)],
+        [-(1 << 31), (1 << 31) - 1, -(1 << 31), (1 << 31) - 1, 5, -7, (1 << 31) - 1, -(1 << 31)],
+        [7, 7, 7, 7, 7, 7, 7, 7],
+    ]
+    hand = [[-1000, -1001, -1001, -1001, -1001, 173767, -991, 261152],
+            [1000, 1002, 1001, 1001, 1001, -173767, 991, -261152]]
+    stream, _ = frame_stream([27], noise=0.0)
+    for number, values in enumerate(sequences):
+        loop = derotator.Derotator(stream, 0, [])
+        loop.start_count = 0
+        loop.mean = 0
+        loop.start_log = []
+        got = []
+        for value in values:
+            loop.frequency = value & MASK
+            loop.take_mean()
+            got.append(signed32(loop.frequency))
+        assert got == [signed32(mean) for mean in running_means(values)], number
+        if number < len(hand):
+            assert running_means(values) == hand[number]
+
+
+def test_mean_replaces_f_at_symbol_1032_and_closes_after_eight_headers():
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27]
+    for omega, handover, seed in ((-1900, 1300, 3), (1700, -2100, 4)):
+        stream, starts = frame_stream(codes, omega=omega, seed=seed)
+        locks = [lock(stream, s0, code, omega + handover, protected=number % 2)
+                 for number, (s0, code) in enumerate(zip(starts, codes))]
+        result = run(stream, locks)
+        assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 2
+        log = check_start(result, stream)
+        check_gears(result)
+        assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6, 7, 8]
+        assert all(np.sign(value) == np.sign(omega) for _, value, _ in log)
+
+        # Rounding acts in at least one step
+        means = [mean for _, _, mean in log]
+        assert any(((value - mean) * RECIPROCALS[k]) % 65536 for (k, value, _), mean
+                   in zip(log[1:], means))
+
+
+def decided_per_frame(result):
+    s = result.symbols
+    return [(outcome.lock.code, outcome.action, int((s.gear[rows] == 6).sum()))
+            for outcome, rows in frames(result)]
+
+
+def test_plain_bpsk_frames_do_not_close_the_start():
+    # Codes 1 and 3 re-initialise and re-acquire in gear 6, the start closes on the count only,
+    # and tracked frames of codes 1 and 3 coast on their payload
+    codes = [1, 27, 3, 28, 1, 3, 29, 1, 1, 3, 27]
+    stream, starts = frame_stream(codes, omega=900, seed=5)
+    locks = [lock(stream, s0, code, 900 + 1500, protected=int(number % 3 == 1))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 3
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6, 7, 8]
+    payload = {1: 5120 - MEAN_SYMBOL, 3: 9216 - MEAN_SYMBOL}
+    assert decided_per_frame(result) == [
+        (code, action, payload[code] if code in payload and action != TRACK else 0)
+        for code, action in zip(codes, actions(result))]
+
+
+def test_gear_6_on_every_17408_symbol_plain_frame():
+    # Code 7 in the start, then tracked frames of codes 5, 1, 7, 3 and the pilot entry 4
+    codes = [27, 29, 7, 31, 27, 29, 31, 27, 5, 1, 7, 3, 4]
+    stream, starts = frame_stream(codes, omega=-700, seed=15)
+    locks = [lock(stream, s0, code, -700 + 1200, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 5
+    log = check_start(result, stream)
+    check_gears(result)
+    assert len(log) == 8
+    decided = [count for _, _, count in decided_per_frame(result)]
+    assert decided == [0, 0, 17408 - MEAN_SYMBOL, 0, 0, 0, 0, 0, 17408 - MEAN_SYMBOL, 0,
+                       17408 - MEAN_SYMBOL, 0, 0]
+
+    # The pilot entry runs its pilots in gear 5 and leaves its payload alone
+    _, rows = frames(result)[12]
+    s = result.symbols
+    assert (s.gear[rows] == 5).sum() == params.HEADER_SYMBOLS + signal.pilot_mask(4).sum()
+
+    # The tracked 17,408-symbol frames hold the phase through their payload
+    for index in (8, 10):
+        _, rows = frames(result)[index]
+        n = s.frame_symbol[rows]
+        payload = rows[(n >= MEAN_SYMBOL) & (n < 17408)]
+        c = (s.y_i[payload] + 1j * s.y_q[payload]) * (-1j) ** (s.frame_symbol[payload] % 4)
+        tail = c[len(c) // 2:]
+        assert abs(np.angle(np.sum(tail ** 2))) / 2 < np.radians(10)
+
+
+def test_pilot_frames_do_not_close_the_start():
+    codes = [0, 26, 0, 28, 0, 30, 0, 28, 27]
+    stream, starts = frame_stream(codes, omega=-600, seed=6)
+    locks = [lock(stream, s0, code, -600 - 1800, protected=1) for s0, code in zip(starts, codes)]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK]
+    check_start(result, stream)
+    check_gears(result)
+    assert not (result.symbols.gear == 6).any()
+    assert (result.symbols.gear == 4).sum() == 8 * 2 * params.PILOT_SYMBOLS
+
+
+# -----------------------------------------------------------------------------
+# Start gate
+# -----------------------------------------------------------------------------
+
+def steer_start_sum(stream, s0, code, omega, target):
+    """Stream with header samples 0 .. 63 moved by a few units so that S equals target."""
+    bits = header.code_bits()[code]
+    v_i = stream.v_i.copy()
+    v_q = stream.v_q.copy()
+
+    def contribution(n, a, b):
+        y_i, y_q = derotate(a, b, ((n * omega) % (1 << 24)) << 8)
+        real, imag = rotate_back(y_i, y_q, n)
+        return int(bits[n]) * real, int(bits[n]) * imag
+
+    def changes(n):
+        """Change of c(n) per move of sample n by up to 4 units on each rail."""
+        sample = s0 + 2 * n
+        a, b = int(v_i[sample]), int(v_q[sample])
+        old_i, old_q = contribution(n, a, b)
+        out = {}
+        for d_i in range(-4, 5):
+            for d_q in range(-4, 5):
+                new_i, new_q = contribution(n, a + d_i, b + d_q)
+                out.setdefault((new_i - old_i, new_q - old_q), (d_i, d_q))
+        return out
+
+    def move(n, delta):
+        v_i[s0 + 2 * n] += delta[0]
+        v_q[s0 + 2 * n] += delta[1]
+
+    # Nearest move sample by sample, then one exact pair of moves
+    total_i, total_q = start_sum(stream, s0, code, omega)
+    for n in list(range(64)) * 2:
+        gap_i, gap_q = target[0] - total_i, target[1] - total_q
+        change = min(changes(n), key=lambda c: (gap_i - c[0]) ** 2 + (gap_q - c[1]) ** 2)
+        move(n, changes(n)[change])
+        total_i += change[0]
+        total_q += change[1]
+    gap = (target[0] - total_i, target[1] - total_q)
+    tables = [changes(n) for n in range(64)]
+    pair = next(((first, change, second) for first in range(64) for change in tables[first]
+                 for second in range(first + 1, 64)
+                 if (gap[0] - change[0], gap[1] - change[1]) in tables[second]), None)
+    if gap != (0, 0):
+        assert pair is not None, gap
+        first, change, second = pair
+        move(first, tables[first][change])
+        move(second, tables[second][(gap[0] - change[0], gap[1] - change[1])])
+    steered = channelizer.ChannelStream(tag=stream.tag, v_i=v_i, v_q=v_q, r_i=stream.r_i,
+                                        r_q=stream.r_q, gain=stream.gain)
+    assert start_sum(steered, s0, code, omega) == tuple(target)
+    return steered
+
+
+def circle_point(square, angle):
+    """Integer (S_I, S_Q) with S_I^2 + S_Q^2 = square nearest to the angle."""
+    points = []
+    for s_i in range(1, math.isqrt(square) + 1):
+        s_q = math.isqrt(square - s_i * s_i)
+        if s_i * s_i + s_q * s_q == square:
+            points.append((abs(math.atan2(s_q, s_i) - angle), s_i, s_q))
+    return min(points)[1:]
+
+
+def test_start_level_boundary():
+    # 12,500^2 - 1 and - 2 are no sum of two squares, so 12,500^2 - 3 is the largest
+    # value of S_I^2 + S_Q^2 below the level
+    level = START_LEVEL ** 2
+    below = max(value for value in range(level - 8, level)
+                if any(math.isqrt(value - s * s) ** 2 == value - s * s
+                       for s in range(math.isqrt(value) + 1)))
+    assert below == level - 3
+
+    # omega of 2^14 gives table index n to header symbol n, so S moves in steps finer than 4
+    omega = 1 << 14
+    angle = 0.37
+    lead = 300
+    codes = [27, 29]
+    phase = angle / (2 * math.pi) - lead * omega / 2.0 ** 24
+    stream, starts = frame_stream(codes, lead=lead, phase=phase, omega=omega,
+                                  amplitude=START_LEVEL / 256, noise=2.0, seed=16)
+    for square, expected in ((below, [RESTART, REACQUIRE]), (level, [RESTART, TRACK]),
+                             (level + 1, [RESTART, TRACK])):
+        target = circle_point(square, angle)
+        steered = steer_start_sum(stream, starts[0], codes[0], omega, target)
+        locks = [lock(steered, starts[0], codes[0], omega),
+                 lock(steered, starts[1], codes[1], omega, protected=1)]
+        result = run(steered, locks)
+        assert actions(result) == expected, (square - level, target)
+        log = check_start(result, steered)
+        assert len(log) == (2 if expected[1] == REACQUIRE else 0)
+
+
+def test_strong_reinitialisation_runs_the_release_1_1_loop():
+    # Frames without gear 6 give exactly the symbols of the loop of release 1.1
+    codes = [27, 26, 29, 0, 31, 28, 27]
+    stream, starts = frame_stream(codes, omega=-1100, amplitude=STRONG, seed=17)
+    locks = [lock(stream, s0, code, -1100 + 1600, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [TRACK] * 6
+    assert check_start(result, stream) == []
+    check_gears(result)
+    old = derotator.Derotator(stream, 0, locks, start=derotator.RELEASE_1_1).run()
+    for name in derotator.Symbols.__dataclass_fields__:
+        assert np.array_equal(getattr(result.symbols, name), getattr(old.symbols, name)), name
+
+    # Gear 6 on the re-initialising code 1 frame and the tracked code 5 and 7 frames only
+    codes = [1, 27, 3, 5, 1, 7]
+    stream, starts = frame_stream(codes, omega=1300, amplitude=STRONG, seed=18)
+    locks = [lock(stream, s0, code, 1300 - 1400, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [TRACK] * 5
+    assert check_start(result, stream) == []
+    check_gears(result)
+    assert [count for _, _, count in decided_per_frame(result)] == [
+        5120 - MEAN_SYMBOL, 0, 0, 17408 - MEAN_SYMBOL, 0, 17408 - MEAN_SYMBOL]
+
+
+def test_weak_rule_4_reinitialisation_opens_a_start_after_a_strong_one():
+    # A weak start, a strong rule 4 re-initialisation in it, then a weak one after a frame
+    # without a lock; frames 2 and 5 have no lock
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31]
+    amplitudes = [WEAK, WEAK, WEAK, STRONG, STRONG, STRONG] + [WEAK] * 9
+    stream, starts = frame_stream(codes, omega=700, amplitude=amplitudes, seed=19)
+    locks = [lock(stream, s0, code, 700 + 1300, protected=int(number in (4, 8, 10)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number not in (2, 5)]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART, REACQUIRE, RESTART, TRACK, RESTART] + [REACQUIRE] * 7 + [TRACK]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 1, 2, 3, 4, 5, 6, 7, 8]
+    assert [weak(stream, outcome) for outcome in result.outcomes if outcome.action == RESTART] == [
+        True, False, True]
+
+
+def test_strong_headers_reacquire_in_an_open_start():
+    # Only the re-initialising header is gated
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31]
+    stream, starts = frame_stream(codes, omega=-1300, amplitude=[WEAK] + [STRONG] * 8, seed=20)
+    locks = [lock(stream, s0, code, -1300 + 900, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6, 7, 8]
+    assert not any(weak(stream, outcome) for outcome in result.outcomes[1:])
+
+
+# -----------------------------------------------------------------------------
+# Re-acquisition
+# -----------------------------------------------------------------------------
+
+def test_reacquired_header_starts_from_the_mean_off_the_grid():
+    codes = [27, 31, 29, 27]
+    stream, starts = frame_stream(codes, omega=1200, seed=7)
+    locks = [lock(stream, starts[0], 27, 1200 + 2000), lock(stream, starts[1] + 1, 31, 1200, protected=1),
+             lock(stream, starts[2], 29, 1200 - 3000, protected=1), lock(stream, starts[3], 27, 1200)]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, REACQUIRE]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert len(log) == 4
+
+    # Off the grid parity: coasts to the move at the next packet boundary, then frame index 1 .. 64
+    s = result.symbols
+    outcome, rows = frames(result)[1]
+    move = int(rows[np.flatnonzero(np.diff(s.sample[rows]) == 3)[0] + 1])
+    assert move % params.PACKET_SYMBOLS == 0 and 1 <= s.frame_symbol[move] <= 64
+    assert np.all(s.gear[rows[0]:move] == -1) and s.gear[move] == 0
+    assert int(s.frame_symbol[rows[0]]) == 1
+
+
+def test_frame_ending_before_symbol_1032_adds_nothing():
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=-1400, seed=8)
+    early = starts[1] + 2 * 700
+    locks = [lock(stream, s0, code, -1400 + 900, protected=1) for s0, code in zip(starts, codes)]
+    locks.insert(2, lock(stream, early, 27, -1400 + 900, protected=1))
+    result = run(stream, locks)
+
+    # Frame 1 ends at its symbol 700 and adds nothing, so the start closes at frame 8, not 7
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE] + [REACQUIRE] * 6 + [TRACK, TRACK]
+    log = check_start(result, stream)
+    assert [k for k, _, _ in log] == [1, 2, 3, 4, 5, 6, 7, 8]
+    _, rows = frames(result)[1]
+    assert result.symbols.frame_symbol[rows].max() < MEAN_SYMBOL
+
+
+def test_rule_4_in_mid_start_restarts_the_count():
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=800, seed=9)
+    locks = [lock(stream, s0, code, 800 + 1100, protected=int(number in (1, 2)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number != 3]
+    result = run(stream, locks)
+
+    # Frame 3 has no lock, so the unprotected lock of frame 4 re-initialises
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, RESTART] + [REACQUIRE] * 7 + [TRACK]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 3, 1, 2, 3, 4, 5, 6, 7, 8]
+    assert log[3][2] == log[3][1]
+
+
+def test_next_protected_lock_after_a_frame_without_a_lock_reacquires():
+    codes = [27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=800, seed=10)
+    locks = [lock(stream, starts[0], 27, 800), lock(stream, starts[2], 31, 800, protected=1),
+             lock(stream, starts[3], 27, 800)]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE]
+    check_start(result, stream)
+    check_gears(result)
+
+
+# -----------------------------------------------------------------------------
+# False locks
+# -----------------------------------------------------------------------------
+
+def test_unprotected_false_lock_inside_the_frame_changes_nothing():
+    codes = [27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=-900, seed=11)
+    locks = [lock(stream, s0, code, -900 - 700) for s0, code in zip(starts, codes)]
+    clean = run(stream, locks)
+    for frame, symbol in ((0, 500), (1, 1031), (1, 1033), (2, 3000)):
+        false = lock(stream, starts[frame] + 2 * symbol + 1, 29, -900 + 4000)
+        result = run(stream, sorted(locks + [false], key=lambda item: item.tag_first))
+        assert [item.action for item in result.outcomes if item.lock is false] == [INSIDE]
+        assert result.locks_ignored == clean.locks_ignored + 1
+        for name in ("sample", "y_i", "y_q", "phase", "frequency", "error", "gear", "frame_symbol"):
+            assert np.array_equal(getattr(result.symbols, name), getattr(clean.symbols, name)), name
+    assert actions(clean) == [RESTART, REACQUIRE, REACQUIRE, REACQUIRE]
+
+
+def test_protected_false_lock_reacquires_and_enters_the_mean():
+    codes = [27, 29, 31, 27, 29, 31]
+    stream, starts = frame_stream(codes, omega=-900, seed=12)
+    locks = [lock(stream, s0, code, -900 - 700) for s0, code in zip(starts, codes)]
+    false = lock(stream, starts[1] + 2 * 3000, 27, -900 + 2500, protected=1)
+    result = run(stream, sorted(locks + [false], key=lambda item: item.tag_first))
+
+    # The false frame covers the header of frame 2, whose lock is discarded, and ends
+    # before frame 3, whose lock re-initialises
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, INSIDE, RESTART, REACQUIRE, REACQUIRE]
+    log = check_start(result, stream)
+    check_gears(result)
+    assert [k for k, _, _ in log] == [1, 2, 3, 1, 2, 3]
+
+
+def test_unprotected_lock_after_the_frame_end_reinitialises():
+    codes = [27, 29, 31]
+    stream, starts = frame_stream(codes, omega=500, seed=13)
+    locks = [lock(stream, starts[0], 27, 500), lock(stream, starts[1] + 3, 29, 500),
+             lock(stream, starts[2], 31, 500)]
+    result = run(stream, locks)
+
+    # s0 + 3 is past the frame end by more than 2 samples, and frame 2's lock is then inside
+    assert actions(result) == [RESTART, RESTART, INSIDE]
+    check_start(result, stream)
+
+
+# -----------------------------------------------------------------------------
+# Decided payload error
+# -----------------------------------------------------------------------------
+
+def test_payload_error_sign():
+    codes = [1, 27]
+    stream, starts = frame_stream(codes, omega=300, noise=30.0, seed=14)
+    locks = [lock(stream, starts[0], 1, 300 + 800), lock(stream, starts[1], 27, 300)]
+    result = run(stream, locks)
+    s = result.symbols
+    decided = np.flatnonzero(s.gear == 6)
+    assert len(decided) == 5120 - MEAN_SYMBOL
+    for row in decided.tolist():
+        assert s.error[row] == payload_error(int(s.y_i[row]), int(s.y_q[row]), int(s.frame_symbol[row]))
+    assert (s.error[decided] > 0).any() and (s.error[decided] < 0).any()
+
+    # Samples whose derotated symbol has Re c = 0, one per n mod 4 and both signs of Im c.
+    # Each sample leaves the phase of its own symbol unchanged, so they are set in order.
+    targets = [int(decided[index]) for index in (40, 101, 202, 303, 404, 505, 606, 707)]
+    v_i = stream.v_i.copy()
+    v_q = stream.v_q.copy()
+    for number, row in enumerate(targets):
+        patched = channelizer.ChannelStream(tag=stream.tag, v_i=v_i, v_q=v_q, r_i=stream.r_i,
+                                            r_q=stream.r_q, gain=stream.gain)
+        s = run(patched, locks).symbols
+        n = int(s.frame_symbol[row])
+        phase = int(s.phase[row])
+        sign = 1 if number % 2 == 0 else -1
+        best = None
+        for a in range(-60, 61):
+            for b in range(-60, 61):
+                y_i, y_q = derotate(a, b, phase)
+                real, imag = rotate_back(y_i, y_q, n)
+                if real == 0 and sign * imag > 0 and (best is None or abs(imag) > best[0]):
+                    best = (abs(imag), a, b)
+        assert best is not None and best[0] >= 40
+        sample = int(s.sample[row])
+        v_i[sample], v_q[sample] = best[1], best[2]
+    patched = channelizer.ChannelStream(tag=stream.tag, v_i=v_i, v_q=v_q, r_i=stream.r_i,
+                                        r_q=stream.r_q, gain=stream.gain)
+    s = run(patched, locks).symbols
+    turns = set()
+    for number, row in enumerate(targets):
+        real, imag = rotate_back(int(s.y_i[row]), int(s.y_q[row]), int(s.frame_symbol[row]))
+        assert real == 0 and imag != 0 and s.gear[row] == 6
+        assert s.error[row] == imag
+        turns.add(int(s.frame_symbol[row]) % 4)
+    assert turns == {0, 1, 2, 3}
