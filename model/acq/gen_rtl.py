@@ -121,9 +121,10 @@ def mixer_rom_values():
 
 
 # The RTL implements the loop start of the model's default LoopStart only:
-# the mean is used from the second re-acquired header, the start closes after
-# a frame that was decided on its payload, and pilots never close it.
-RTL_LOOP_START = dict(from_mean=True, end_on_payload=True, end_on_pilots=False, payload_always=False)
+# the mean is used from the second re-acquired header, the start closes on
+# the count alone, it opens on a feed-forward sum below a nonzero level, and
+# the payload of a tracked frame updates the loop by frame length.
+RTL_LOOP_START = dict(from_mean=True, end_on_payload=False, end_on_pilots=False)
 
 
 def check_loop_start():
@@ -135,6 +136,14 @@ def check_loop_start():
         raise SystemExit("gen_rtl: the RTL needs a payload gear and at least two start headers")
     if start.headers != derotator.START_HEADERS or start.payload_gear != derotator.PAYLOAD_GEAR:
         raise SystemExit("gen_rtl: LoopStart defaults differ from START_HEADERS and PAYLOAD_GEAR")
+    if not isinstance(start.payload_always, tuple) or not all(
+            length in signal.frame_lengths() for length in start.payload_always):
+        raise SystemExit("gen_rtl: LoopStart.payload_always must be a tuple of frame lengths, not %r"
+                         % (start.payload_always,))
+    # The estimator squares |S| serially while the CORDIC turns, one bit a step.
+    if start.level != derotator.START_LEVEL or not 0 < start.level < 1 << params.CORDIC_ITERATIONS:
+        raise SystemExit("gen_rtl: the RTL needs START_LEVEL from 1 to %d as the default level, not %r"
+                         % ((1 << params.CORDIC_ITERATIONS) - 1, start.level))
     # The RTL takes F as f(1,025) and forms the mean over the symbols up to MEAN_SYMBOL.
     if not params.HEADER_SYMBOLS + 4 <= derotator.MEAN_SYMBOL <= signal.pilot_start(0):
         raise SystemExit("gen_rtl: the RTL needs MEAN_SYMBOL from %d to %d, not %d"
@@ -142,9 +151,9 @@ def check_loop_start():
     return start
 
 
-def payload_decided(code, start):
-    """The model's own rule for a frame whose payload updates the loop after an acquired header."""
-    return int(derotator.Derotator.payload_updates(SimpleNamespace(start=start), code, True))
+def payload_decided(code, start, acquiring):
+    """The model's own rule for a frame whose payload updates the loop."""
+    return int(derotator.Derotator.payload_updates(SimpleNamespace(start=start), code, acquiring))
 
 
 def sym_package_text():
@@ -153,7 +162,8 @@ def sym_package_text():
     shifts = [stage[1:] for stage in stages] + [derotator.ACQUISITION_PILOTS, derotator.TRACKING,
                                                  start.payload_gear]
     blocks = [signal.pilot_blocks(k) for k in range(params.CODE_WORDS_MAX)]
-    decided = [payload_decided(k, start) for k in range(params.CODE_WORDS_MAX)]
+    decided = [payload_decided(k, start, True) for k in range(params.CODE_WORDS_MAX)]
+    tracked = [payload_decided(k, start, False) for k in range(params.CODE_WORDS_MAX)]
     reciprocals = [derotator.reciprocal(k) if k >= 2 else 0 for k in range(start.headers + 1)]
     text = banner("acq_sym_pkg.sv", "Symbol path sizes, gears, pilots and loop start")
     text += "package acq_sym_pkg;\n\n"
@@ -165,6 +175,7 @@ def sym_package_text():
         ("SYMBOL_BITS", params.SYMBOL_BITS), ("ANGLE_BITS", params.ANGLE_BITS),
         ("GEARS", len(shifts)), ("START_HEADERS", start.headers),
         ("MEAN_SYMBOL", derotator.MEAN_SYMBOL), ("RECIPROCAL_BITS", derotator.RECIPROCAL_BITS),
+        ("START_LEVEL", start.level),
     ]
     for name, value in scalars:
         text += "  localparam int %-26s = %d;\n" % (name, value)
@@ -178,6 +189,8 @@ def sym_package_text():
         len(blocks), ", ".join(str(value) for value in blocks))
     text += "  localparam bit PAYLOAD_DECIDED [%d] = '{%s};\n" % (
         len(decided), ", ".join(str(value) for value in decided))
+    text += "  localparam bit PAYLOAD_TRACKED [%d] = '{%s};\n" % (
+        len(tracked), ", ".join(str(value) for value in tracked))
     text += "  localparam int MEAN_RECIPROCAL [%d] = '{%s};\n" % (
         len(reciprocals), ", ".join(str(value) for value in reciprocals))
     text += "\nendpackage\n"

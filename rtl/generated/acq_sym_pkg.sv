@@ -16,15 +16,17 @@ package acq_sym_pkg;
   localparam int SYMBOL_BITS                = 12;
   localparam int ANGLE_BITS                 = 16;
   localparam int GEARS                      = 7;
-  localparam int START_HEADERS              = 6;
+  localparam int START_HEADERS              = 8;
   localparam int MEAN_SYMBOL                = 1032;
   localparam int RECIPROCAL_BITS            = 16;
+  localparam int START_LEVEL                = 12500;
 
   localparam int GEAR_START [4] = '{0, 128, 384, 768};
   localparam int GEAR_PHASE_SHIFT [7] = '{18, 17, 16, 15, 17, 15, 14};
-  localparam int GEAR_FREQUENCY_SHIFT [7] = '{8, 9, 7, 6, 3, 1, 2};
+  localparam int GEAR_FREQUENCY_SHIFT [7] = '{8, 9, 7, 6, 3, 1, 1};
   localparam int PILOT_BLOCKS [36] = '{2, 0, 5, 0, 10, 0, 10, 0, 5, 0, 5, 0, 5, 0, 5, 0, 5, 0, 3, 0, 3, 0, 3, 0, 3, 0, 2, 0, 2, 0, 2, 0, 2, 0, 2, 2};
   localparam bit PAYLOAD_DECIDED [36] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-  localparam int MEAN_RECIPROCAL [7] = '{0, 0, 32768, 21845, 16384, 13107, 10923};
+  localparam bit PAYLOAD_TRACKED [36] = '{0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+  localparam int MEAN_RECIPROCAL [9] = '{0, 0, 32768, 21845, 16384, 13107, 10923, 9362, 8192};
 
 endpackage

@@ -38,6 +38,7 @@ module acq_sym_carrier
   input  logic [3:0]             estimate_number,
   input  logic [15:0]            estimate_theta,
   input  logic                   estimate_usable,
+  input  logic                   estimate_weak,
 
   // shared engine
   output logic                   request_valid,
@@ -83,6 +84,7 @@ module acq_sym_carrier
   logic [15:0] thetas  [PENDING_LOCKS];
   logic [PENDING_LOCKS-1:0] estimated;
   logic [PENDING_LOCKS-1:0] usable;
+  logic [PENDING_LOCKS-1:0] weak_sum;
 
   // Counts run modulo 16 and are never cleared by a flush, so an estimate
   // that finishes after its lock has left is recognised and dropped.
@@ -123,6 +125,7 @@ module acq_sym_carrier
       thetas[estimate_number[2:0]]    <= estimate_theta;
       estimated[estimate_number[2:0]] <= 1'b1;
       usable[estimate_number[2:0]]    <= estimate_usable;
+      weak_sum[estimate_number[2:0]]  <= estimate_weak;
     end
   end
 
@@ -179,6 +182,7 @@ module acq_sym_carrier
   logic                   idle_older;
   logic                   head_estimated;
   logic                   head_usable;
+  logic                   head_weak;
   logic                   apply;
   logic                   event_done;
 
@@ -192,6 +196,7 @@ module acq_sym_carrier
     idle_older     <= !empty && next_known && !idle_distance[COUNT_BITS-1] && idle_distance != '0;
     head_estimated <= estimated[head[2:0]];
     head_usable    <= usable[head[2:0]];
+    head_weak      <= weak_sum[head[2:0]];
   end
 
   assign event_done = event_act && fresh && !head_older;
@@ -258,11 +263,10 @@ module acq_sym_carrier
     start_theta      <= thetas[head[2:0]];
   end
 
-  // In the loop start a lock that would track re-acquires instead, unless
-  // enough headers are in the mean or the ending frame was decided on its
-  // payload.
+  // In the loop start a lock that would track re-acquires instead until
+  // START_HEADERS headers are in the mean.
   assign restart     = !grid_active || (!track && !before_end);
-  assign reacquire   = track && starting && start_count < HEADER_COUNT_BITS'(START_HEADERS) && !frame_decided;
+  assign reacquire   = track && starting && start_count < HEADER_COUNT_BITS'(START_HEADERS);
   assign from_mean   = reacquire && start_count != '0;
   assign inside_drop = apply && grid_active && !track && before_end;
 
@@ -340,10 +344,10 @@ module acq_sym_carrier
     return '0;
   endfunction
 
-  function automatic logic decided_of(input logic [5:0] code);
+  function automatic logic decided_of(input logic [5:0] code, input logic acquired);
     for (int k = 0; k < CODE_WORDS_MAX; k++)
       if (code == 6'(k))
-        return PAYLOAD_DECIDED[k];
+        return acquired ? PAYLOAD_DECIDED[k] : PAYLOAD_TRACKED[k];
     return 1'b0;
   endfunction
 
@@ -469,20 +473,20 @@ module acq_sym_carrier
           end
         end
 
-        // loop start
+        // loop start, opened by a weak header only
         if (restart) begin
-          starting    <= 1'b1;
+          starting    <= head_weak;
           start_count <= '0;
         end else if (!reacquire) begin
           starting    <= 1'b0;
         end
-        mean_due      <= restart || reacquire;
+        mean_due      <= restart ? head_weak : reacquire;
 
         frame_code    <= head_lock.code;
         frame_length  <= length_of(head_lock.code);
         frame_end     <= {length_of(head_lock.code), 1'b0};
         frame_blocks  <= blocks_of(head_lock.code);
-        frame_decided <= (restart || reacquire) && decided_of(head_lock.code);
+        frame_decided <= decided_of(head_lock.code, restart || reacquire);
         acquiring     <= restart || reacquire;
         offset        <= '0;
         offset_odd    <= 1'b0;

@@ -41,7 +41,8 @@ module acq_sym_estimate
   output logic [1:0]                       estimate_carrier,
   output logic [3:0]                       estimate_number,
   output logic [15:0]                      estimate_theta,
-  output logic                             estimate_usable
+  output logic                             estimate_usable,
+  output logic                             estimate_weak
 );
 
   typedef enum logic [3:0] {
@@ -67,6 +68,20 @@ module acq_sym_estimate
   logic                   angle_busy;
   logic                   angle_ready;
   logic [15:0]            angle_theta;
+
+  // start gate
+  localparam int LEVEL_BITS = $clog2(START_LEVEL + 1);
+  localparam logic [2*LEVEL_BITS:0] LEVEL_POWER = (2*LEVEL_BITS+1)'(START_LEVEL) * (2*LEVEL_BITS+1)'(START_LEVEL);
+
+  logic [19:0]             magnitude_i, magnitude_q;
+  logic                    above_level;
+  logic [LEVEL_BITS-1:0]   square_i, square_q;
+  logic [LEVEL_BITS-1:0]   multiplier_i, multiplier_q;
+  logic [2*LEVEL_BITS:0]   power;
+  logic [4:0]              square_step;
+
+  assign magnitude_i = sum_i[19] ? 20'(-sum_i) : 20'(sum_i);
+  assign magnitude_q = sum_q[19] ? 20'(-sum_q) : 20'(sum_q);
 
   logic [1:0]             pick;
   logic [13:0]            steps;
@@ -175,18 +190,35 @@ module acq_sym_estimate
 
         ESTIMATE_SUM: begin
           if (collected == 7'(START_SYMBOLS)) begin
-            angle_start <= 1'b1;
-            state       <= ESTIMATE_ANGLE;
+            angle_start  <= 1'b1;
+            above_level  <= magnitude_i >= 20'(START_LEVEL) || magnitude_q >= 20'(START_LEVEL);
+            square_i     <= LEVEL_BITS'(magnitude_i);
+            square_q     <= LEVEL_BITS'(magnitude_q);
+            multiplier_i <= LEVEL_BITS'(magnitude_i);
+            multiplier_q <= LEVEL_BITS'(magnitude_q);
+            power        <= '0;
+            square_step  <= '0;
+            state        <= ESTIMATE_ANGLE;
           end
         end
 
         default: begin
           if (!angle_start && angle_ready) begin
             estimate_valid <= 1'b1;
+            estimate_weak  <= !above_level && power < LEVEL_POWER;
             state          <= ESTIMATE_IDLE;
           end
         end
       endcase
+
+      // S_I^2 + S_Q^2, a multiplier bit of each per cycle, most significant first
+      if (state == ESTIMATE_ANGLE && square_step != 5'(LEVEL_BITS)) begin
+        power        <= (power << 1) + (multiplier_i[LEVEL_BITS-1] ? (2*LEVEL_BITS+1)'(square_i) : '0)
+                                     + (multiplier_q[LEVEL_BITS-1] ? (2*LEVEL_BITS+1)'(square_q) : '0);
+        multiplier_i <= multiplier_i << 1;
+        multiplier_q <= multiplier_q << 1;
+        square_step  <= square_step + 5'd1;
+      end
 
       if (result_valid) begin
         sum_i     <= sum_i + 20'(signed'(result_real));
@@ -219,6 +251,11 @@ module acq_sym_estimate
     if (!rst && angle_start)
       assert (sum_i <= 20'sd131071 && sum_i >= -20'sd131072 && sum_q <= 20'sd131071 && sum_q >= -20'sd131072)
         else $error("feed-forward sum beyond 18 bits");
+
+  always_ff @(posedge clk)
+    if (!rst && state == ESTIMATE_ANGLE && !angle_start && angle_ready)
+      assert (square_step == 5'(LEVEL_BITS))
+        else $error("start gate square not formed when the angle is ready");
 `endif
 
 endmodule

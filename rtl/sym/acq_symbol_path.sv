@@ -121,6 +121,7 @@ module acq_symbol_path
   logic [3:0]                  estimate_number;
   logic [15:0]                 estimate_theta;
   logic                        estimate_usable;
+  logic                        estimate_weak;
 
   logic [3:0]                  symbol_request;
   logic [3:0]                  symbol_grant;
@@ -191,6 +192,7 @@ module acq_symbol_path
       .estimate_number       (estimate_number),
       .estimate_theta        (estimate_theta),
       .estimate_usable       (estimate_usable),
+      .estimate_weak         (estimate_weak),
       .request_valid         (symbol_request[c]),
       .request_ready         (symbol_grant[c]),
       .request_tag           (symbol_tag[c]),
@@ -352,7 +354,8 @@ module acq_symbol_path
     .estimate_carrier (estimate_carrier),
     .estimate_number  (estimate_number),
     .estimate_theta   (estimate_theta),
-    .estimate_usable  (estimate_usable)
+    .estimate_usable  (estimate_usable),
+    .estimate_weak    (estimate_weak)
   );
 
   // ==========================================================================
