@@ -617,9 +617,22 @@ Loop start
 Each carrier holds the state of the Specification's loop start in the
 registers of Table 15. They change only when a lock is applied and at frame
 symbol 1,032. A lock that tracks by rule 2 re-acquires when ``starting`` is
-set, ``start_count`` is below START_HEADERS and ``frame_decided`` is clear.
-Otherwise a tracking lock clears ``starting``, and a re-initialising lock
-sets it and clears ``start_count``.
+set and ``start_count`` is below START_HEADERS. Otherwise a tracking lock
+clears ``starting``. A re-initialising lock clears ``start_count`` and loads
+``starting`` and ``mean_due`` from the weak bit of its estimate, so a strong
+header opens no start and its frame takes no mean. ``frame_decided`` is
+PAYLOAD_DECIDED of the lock's code word when the lock re-initialises or
+re-acquires and PAYLOAD_TRACKED when it tracks. Both tables are written by
+the generator from the model's own payload rule, and the second holds code
+words 5 and 7 only.
+
+The estimator forms the weak bit while the CORDIC turns. A sum with |S_I| or
+|S_Q| of START_LEVEL or more is strong. Otherwise both magnitudes fit 14
+bits, and S_I^2 + S_Q^2 is accumulated in a 29-bit register, one multiplier
+bit of each rail per cycle from the most significant, in 14 of the CORDIC's
+16 cycles. The sum is then compared with START_LEVEL^2, which gives the
+Specification's 36-bit compare without a multiplier block. The weak bit is
+stored in the lock queue beside ``usable``.
 
 .. table:: Table 15. Loop start registers of one carrier
 
@@ -627,9 +640,10 @@ sets it and clears ``start_count``.
    Register              Width   Meaning
    ====================  ======  ===================================================
    starting              1       the loop start is open
-   start_count           3       k, headers in the mean
+   start_count           4       k, headers in the mean
    mean_due              1       the current frame's header enters the mean
    frame_decided         1       the current frame's payload updates the loop in gear 6
+   weak_sum              8       S of the queue entry's header is below START_LEVEL
    mean                  32      M(k), signed
    mean_difference       33      F - M(k), signed
    mean_reciprocal       16      R(k + 1), shifted right once per cycle
@@ -668,5 +682,6 @@ every result returns before its output cycle, that a sample never leaves
 while the previous one is still at the head, that a re-initialising or
 re-acquiring lock finds its estimate ready and formed while its header
 symbols 0 to 63 were all in the delay, that the feed-forward sums fit 18
-bits, and that at symbol 1,032 the mean is ready and f has not changed since
-symbol 1,025.
+bits, that the start gate's sum of squares is complete when the angle is
+ready, and that at symbol 1,032 the mean is ready and f has not changed
+since symbol 1,025.
