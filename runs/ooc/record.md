@@ -345,3 +345,31 @@ runs above, now with the gear 6 test of the frame index (n >= 1,032) in the
 update term. The worst
 paths of the first version and of 42cde9b were not examined beyond their
 start points (tail count on seed 1 of 42cde9b).
+
+## Revised loop start
+
+The symbol path was brought to the revised loop start: eight averaged
+headers, the start closed on the count only, gear 6 at (14, 1) on tracked
+code 5 and 7 frames, and a start opened only by a weak feed-forward sum.
+The estimator squares |S_I| and |S_Q| serially while its CORDIC turns and
+sends a weak bit to each carrier's lock queue. `make BUILD=<folder>
+ooc-symbol-path` placed and routed the unit on seeds 1 and 2 at 107 MHz,
+before the change (64cb8cd, run from an export of that commit) and after it
+(30a0ab8). The machine was shared, with a load of 11 to 15.
+
+| RTL | LUT4 | COMB | FF | DP16KD | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| 64cb8cd, before | 8,405 | 8,907 | 7,045 | 54 | 4 | 125.31 MHz | 124.05 MHz |
+| 30a0ab8, after | 8,763 | 9,293 | 7,193 | 54 | 4 | 120.28 MHz | 127.67 MHz |
+
+The change adds 358 LUT4 and 148 flops. The gate uses no multiplier block,
+so the unit keeps the 4 MULT18X18D of the engine. The figures of 64cb8cd
+equal those of ac9c7d4 above to the last digit.
+
+Worst paths after the change:
+
+    seed 1  8.31 ns (routing 6.33, 1.99 logic)  carrier 1 queue tail -> lock store write forwarding
+    seed 2  7.83 ns (routing 5.99, 1.84 logic)  carrier 0 queue tail -> lock store address
+
+Neither path passes through the start gate or the loop start registers.
+Both start at a queue tail count that is routed across the unit.
