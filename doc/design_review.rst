@@ -213,6 +213,68 @@ in the README.
          with a word on the link, when the header                bit-exact. CI plants the ring fault in a                                                it on carrier 0's first word after
          test is idle, and the faulty lane passed it             copy of the lane.                                                                       the restart (1 check). With
          and reset-link.                                                                                                                                 top_coincide it passed.
+   R39   Loop start, first review. The first text      major     The start closes on its count only, and       Model tests of the start (pi/2-BPSK       Passes: campaign (run 14) lost
+         disagreed with itself on when gear 6 runs,              pi/2-BPSK frames are re-acquired and          frames do not close it), sym_start_bpsk   none of 500 on every type but
+         and gear 6 pulls in only about 1,000 to                 averaged like the others, with gear 6 from    unit case, loop start campaign.           uniform-9216 (1); sym_start_bpsk
+         1,250 units within one payload, so closing              the mean. One rule for gear 6 in the                                                    bit-exact.
+         the start after one plain pi/2-BPSK frame               specification.
+         lost 0.9 to 3.4 % of carriers opening with
+         code word 1, 3 or 5.
+   R40   Gear 6 at (14, 2) on every plain pi/2-BPSK    major     Gear 6 is (14, 1) and runs on tracked frames  Model test of gear 6 on 17,408-symbol     Passes: loop runs 7.4 degrees
+         payload raised the steady-state error of                of code words 5 and 7 only.                   frames, loop runs (Table 15 of the        plain steady state against 7.1 for
+         code words 1 and 3 by 15 to 17 %, above 1.1                                                           performance document), campaign.          release 1.1; uniform 17,408 frames
+         times the release 1.1 figure.                                                                                                                   7.9.
+   R41   Six averaged headers leave about 306 units    major     Eight headers. The campaign with six lost 2   Loop start campaign, uniform-9216 stream  Passes: eight headers lost 1 of
+         RMS, within 3.3 standard deviations of the              of 500 (bound 1.25 %).                        type.                                     500 (95 % bound 0.95 %).
+         9,216-symbol limit, and the header's own
+         noise lowers the limit. The review's model
+         lost 0.9 % of QPSK 9,216-symbol carriers.
+   R42   At +15 and +20 dB the mean kept the first     major     The start opens only when the feed-forward    Model tests of the gate at its boundary,  Passes: +15 and +20 dB loop runs
+         header's handover bias (315 of 3,391 units),            sum is weak, |S| below 12,500, so strong      strong-header unit case, loop runs at     equal release 1.1 within 0.1
+         so steady state rose 16 to 30 % where                   headers run as in release 1.1.                +15 and +20 dB.                           degree; gate boundary tests.
+         release 1.1 removes it within frames.
+   R43   Frame 8, where steady state begins, is among  major     None beyond the choice of eight headers. The  Loop runs (Table 15) and campaign steady  Listed miss: campaign steady state
+         the first tracked frames after the start, so            rise is measured and listed.                  state per stream type, beside release     7.7 to 8.4 degrees, 10 to 24 %
+         the mean's residual error raises the steady-                                                          1.1.                                      above release 1.1's kept carriers;
+         state error of 6,485-symbol and pilot frames                                                                                                    loop runs within 8 %.
+         by 10 to 15 % in the review's model.
+   R44   A protected false or side-peak lock in the    minor     None. Listed as a known issue with the rate   sym_start_false unit case checks the      Open: known issue.
+         start re-acquires, and its header frequency             of such locks (6 side-peak locks in 10,080    rule, not the loss.
+         (2,500 to 6,300 units RMS) enters the mean.             frames at -10 dB).
+         The review's model lost 38 to 44 % of such
+         starts.
+   R45   After an early close, a side-peak lock        minor     Gone with R39: only the count closes the      Model tests of the start.                 Passes: model tests.
+         before symbol 1,032 could close the start               start.
+         with k = 0 and track with the handover
+         error.
+   R46   A protected lock after a frame without a      minor     None. Listed. A decision is never late        Not tested.                               Open: known issue, not tested.
+         lock closes the start and tracks across two             within the specification's loads, so such a
+         frames, whose limit is 2^23 / (2L - 1,024),             frame needs a missed prediction.
+         482 units at 9,216 symbols.
+   R47   Eight frames at 1.25 Msym/s take 59 ms at     minor     The specification and the performance         tb-reacq-full reports the phase-held      Listed: held phase at 1.25 Msym/s
+         9,216 symbols and 111 ms at 17,408, beyond              document give the arithmetic, and the README  time, campaign hold times per rate.       and -10 dB, median 37 to 83 ms;
+         the 50 ms reacquisition bound if that bound             lists it.                                                                               reacquisition case 22.9 ms at +3
+         means a held phase.                                                                                                                             dB.
+   R48   Loop start, review of the revision. A strong  major     Every re-initialising lock ends the start     Model test of a strong re-initialisation  Passes: model test of a strong re-
+         re-initialisation left the start's state                under way and clears k, and only frames of    in mid-start, unit case.                  initialisation in a start;
+         undefined in the text, so a weak start                  an open start are averaged.                                                             sym_start_bpsk carrier 2.
+         followed by an epoch start or rule 4 with a
+         strong header could average headers from
+         before the step.
+   R49   The gate's level does not follow AGC_TARGET.  major     None. The specification states that the       Not tested at other AGC_TARGET values.    Open: known issue.
+         At 16,384 about one weak header in six skips            level holds for the default 4,096, and the
+         the start, and below about 2,400 every                  README lists it.
+         header opens one.
+   R50   The text placed the gate's upper end at +5    minor     Text corrected: none from +10 dB on, the      Document only.                            Text corrected.
+         dB and argued from a quarter of the smallest            timing dependence and the 9,216-symbol
+         limit. The start still opens up to about +8             limit.
+         dB when the on-time sample is a quarter
+         symbol off.
+   R51   The start section read as if gear 6 ran on    minor     Text corrected: plain entries (code words 5   Model test of gear 6 on 17,408-symbol     Passes: model test; text
+         the pilot 17,408-symbol entries too, and it             and 7) only, usable from about the third      frames (pilot entries 4 and 6 have        corrected.
+         said that a pi/2-BPSK payload is usable                 header.                                       none).
+         before the start closes, while gear 6 loses
+         up to 16 % of first-header payloads.
    ====  ============================================  ========  ============================================  ========================================  ==================================
 
 The review of four later changes to the architecture added R30 and R31. The
@@ -260,3 +322,13 @@ clk_dp while a pass was under way. The reset-pass run also needs a case
 whose first window after the restart locks and is tested in the first pass,
 because only a locked window's metric reaches the link. With top_coincide,
 whose first window is a rejected decoy, the faulty lane passed it.
+
+R39 to R47 come from the review of the loop start (Specification, Start of
+the loop) against the requirements and its first text, and R48 to R51 from
+the review of the revised text. Both reviews worked lock sequences through
+the rules and recomputed the figures with loop models of their own, whose
+loss rates are quoted in the rows. The fixes were then judged on the
+bit-exact model's campaign (``runs/model-perf/14-loop-start.md``), which
+drew no protected false locks, no frame without a lock before a protected
+one, and no AGC_TARGET other than the default, so R44, R46 and R49 stand as
+known issues.

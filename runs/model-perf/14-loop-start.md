@@ -49,14 +49,37 @@ all carriers and over the carriers kept:
 
 | Stream type | release | mean | mean-bpsk-6 | mean-bpsk |
 |---|---|---|---|---|
-CAMPAIGN_ROWS
+| first-17408 | 26 (7.14 %), 22.9 / 7.5 | 0 (0.60 %), 7.1 | 0 (0.60 %), 6.9 | 0 (0.60 %), 7.9 |
+| first-5120 | 12 (3.86 %), 16.7 / 7.7 | 0 (0.60 %), 7.3 | 0 (0.60 %), 7.0 | 0 (0.60 %), 8.2 |
+| first-6485 | 27 (7.37 %), 25.4 / 7.7 | 0 (0.60 %), 7.3 | 0 (0.60 %), 6.9 | 0 (0.60 %), 7.9 |
+| first-9216 | 42 (10.73 %), 29.9 / 8.6 | 0 (0.60 %), 7.1 | 0 (0.60 %), 6.9 | 0 (0.60 %), 8.1 |
+| mixed | 12 (3.86 %), 15.2 / 7.3 | 0 (0.60 %), 7.2 | 0 (0.60 %), 6.9 | 0 (0.60 %), 8.0 |
+| pilots | 5 (2.09 %), 9.8 / 6.5 | 0 (0.60 %), 6.7 | 0 (0.60 %), 6.7 | 0 (0.60 %), 7.7 |
+| uniform-17408 | 247 (53.17 %), 74.1 / 9.1 | 62 (15.09 %), 37.5 | 0 (0.60 %), 7.9 | 0 (0.60 %), 7.9 |
+| uniform-5120 | 13 (4.10 %), 20.0 / 6.7 | 0 (0.60 %), 6.9 | 0 (0.60 %), 6.9 | 0 (0.60 %), 7.7 |
+| uniform-6485 | 25 (6.91 %), 26.8 / 6.8 | 0 (0.60 %), 7.1 | 0 (0.60 %), 7.1 | 0 (0.60 %), 8.4 |
+| uniform-9216 | 109 (25.06 %), 50.9 / 7.8 | 2 (1.25 %), 10.2 | 2 (1.25 %), 10.2 | 1 (0.95 %), 10.0 |
 
 The header mean alone removes the loss on every type except the plain
 17,408-symbol frames, whose capture limit of 512 units lies within two
 standard deviations of a six-header mean. Gear 6 on their pi/2-BPSK payload
 removes it there. With six headers two QPSK carriers of 9,216-symbol frames
 at 5 Msym/s were lost (code word 13, handover errors -2,321 and 273), an
-upper bound of 1.25 %, so the specification takes eight.
+upper bound of 1.25 %, so the specification takes eight. Eight lost one
+(code word 13 at 5 Msym/s, bound 0.95 %), and every type meets the target.
+Tracking slips fell from 15.2 per million symbols to 0.9 with six headers
+and 0.9 with eight.
+
+Eight headers cost steady-state error. Steady state begins at the eighth
+frame after a re-initialisation, which is the first or second tracked frame
+after an eight-header start, and those frames carry the residual error of
+the mean until the frame-to-frame loop removes it. Over these draws, with
+handover errors of up to 3,391 units and a fifth of the carriers
+re-initialised in mid-stream, the steady-state error rose to 7.7 to 8.4
+degrees, 10 to 24 % above release 1.1's kept carriers, against 0 to 6 %
+with six headers. The loop runs of the performance document, with no
+handover error, give 7.0 and 7.4 degrees on pilot and plain frames against
+6.6 and 7.1 for release 1.1 on the same carriers (`perf.symbol_loop --loop`).
 
 ## Exploration before the run
 
