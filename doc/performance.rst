@@ -85,6 +85,11 @@ Results
 The campaign ran at the defaults of Table 1 with the 35-entry table, and gave
 the counts below (run 12, ``runs/model-perf/12-modcod-35.md``, model of
 69b00d5). Each target's verdict is computed by the campaign (Section 10).
+Run 15 repeated it on the stimulus of release 1.2, whose pi/2-BPSK payload is
+rotated from the frame's symbol 0, and met every target with 10,073 of
+10,080 frames correct at -10 dB, no false or payload lock, the slowest
+reacquisition at 17.1 ms and 2,796 of 2,800 cold starts
+(``runs/model-perf/15-campaign-1.2.md``).
 
 .. table:: Table 3. Acquisition targets
 
