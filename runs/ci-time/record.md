@@ -137,7 +137,7 @@ in the cache (179 CPU-s of C++); it is off the longest chain.
 ## Release 1.2
 
 CI took 530 s in the release run of b075a4c, 51 stages passed, beside the
-SDRAM lap and on an otherwise idle machine for its first minutes. It has
+SDRAM lap. It has
 three stages more than at release 1.1: the top-level runs capture (146 s)
 and reset-pass (42 s) and the planted ring-fault stage tb-ring-fault (a
 build of 64 s and a run of 31 s). The sym unit grew by seven runs of about
