@@ -107,9 +107,9 @@ latency above 1 ms is a failed check, and the worst latency is printed.
 Runs
 ====
 
-Every run below is part of ``make test`` and so of CI, 29 runs in all, and
+Every run below is part of ``make test`` and so of CI, 30 runs in all, and
 the five runs of SDRAM capture and replay (Table 12) bring CI's top-level
-runs to 34. The model cases run whole, and the variants use the
+runs to 35. The model cases run whole, and the variants use the
 coinciding-header case, which is the shortest with every carrier busy. The
 clock events near the start of a short vector share the edge-fault case.
 
@@ -131,6 +131,11 @@ clock events near the start of a short vector share the edge-fault case.
                                    header although side peaks pass the threshold
    tracking      top_tracking      two carriers, ten frames each at -4 dB and +-5 ppm,   R9
                                    predictions and merges, one word per frame
+   capture       top_low_snr_      one QPSK carrier at -10 dB, ten plain 9,216-symbol    R39, R41
+                 capture           frames, whose first header leaves -1,115 units,
+                                   beyond the frame's capture; locks from the image's
+                                   own search and header test, the loop start
+                                   bit-exact at the pins
    full-load     top_full_load     a 1.25 Msym/s header at K = 35 behind three noise     R1
                                    carriers holding every buffer the reserve allows
    drift         top_coincide      adc_clk phase wander of 25 ns peak over 300 us and    R5, R6
