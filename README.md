@@ -74,7 +74,9 @@ registered copies near their loads (review R37). VERSION reads 0x00010003.
 The pins, LPF, PLL settings and place-and-route flow are those of release
 1.0. The release candidate is commit b075a4c, and its `make release` run
 started at 03:39 UTC on 2026-12-24 from a clean clone with an empty build
-folder. Every check passed (`runs/release-1.2/record.md`), SDRAM_STATE The figures below come from that run unless the row names another.
+folder. Every check passed (`runs/release-1.2/record.md`), and the commits
+after it change only documents and run records. The figures below come from
+that run unless the row names another.
 
 After a re-initialisation whose header is weak (below about +1 dB), the
 loop re-acquires eight headers and replaces its frequency by their running
@@ -102,7 +104,7 @@ Two reviews of the loop start added R39 to R51 to the design review.
 | Same pins and clocks as release 1.0 | `git diff 1c6cc93 b075a4c -- constraints rtl/io flow/pnr.sh` is empty | `runs/release-1.2/record.md` |
 | Every clock and hold met on the committed seed and one other, crossings bounded, bitstream packed (`make pnr`) | all four seeds: clk_dp 80.54 MHz on the committed seed 2, 89.18, 81.57 and 81.74 MHz on seeds 1, 3 and 4; clk_sdram 129.28 to 133.92 MHz; clk_link, adc_clk and spi_sclk met; no hold violation; every crossing within its budget; bitstream of seed 2 packed | `runs/pnr/21-release-1.2/record.md` |
 | Out-of-context timing a third above each clock | every unit on both seeds; symbol path 120.28 / 127.67 MHz, header test 112.01 / 114.47 MHz | `runs/ooc/record.md`, release run |
-| Full-length runs | rate: 22,048 checks, link 83.38 % of 600 Mb/s; mixed rates at -10 dB with capture: 10,968 checks, 40.016 MB/s, worst decision 66.4 us; SDRAM lap: SDRAM_FIGURE | `runs/full-length/`, release run |
+| Full-length runs | rate: 22,048 checks, link 83.38 % of 600 Mb/s; mixed rates at -10 dB with capture: 10,968 checks, 40.016 MB/s, worst decision 66.4 us; SDRAM lap: 70,101 checks, 16,838,656 words at 40.00 MB/s, more than one lap, replay across the wrap and the seam bit-exact | `runs/full-length/`, release run |
 | Protocols model-checked | three Murphi models clean, every negative edit caught | release run |
 | Four-state run | 75 checks, no control output unknown after reset | release run |
 | Testbench line coverage at least 90 % | 93.0 % (903 of 971 line points) | release run |
