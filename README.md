@@ -94,9 +94,9 @@ Two reviews of the loop start added R39 to R51 to the design review.
 | Steady-state payload error at -10 dB no more than 10 % above release 1.1 (6.5 pilot, 7.0 plain) | loop runs of Table 10: 7.0 on pilot frames, 7.4 on plain frames (release 1.1 on the same carriers 6.6, and 7.1 without its lost carrier) | Performance, Table 15 (`perf.symbol_loop`) |
 | At +15 and +20 dB steady-state and first-frame figures within 10 % of release 1.1, no slip | equal to release 1.1 within 0.1 degree, first plain frame with the largest handover 19.4 and 19.2 against 30.2 and 28.6 degrees, no slip | same |
 | Top-level run at -10 dB with a first header beyond release 1.1's capture, bit-exact at the pins | first header -1,115 units; 1,540 checks passed; model: release 1.1 lost (110 degrees), this release 4.4 degrees in frame 8 | `runs/capture/record.md` |
-| Mid-pass clk_dp reset at the pins catches the planted ring fault (review R38) | reset at symbol 452 of a pass with 4 windows queued, 1,177 checks; stage tb-ring-fault catches the fault | `runs/reset-pass/record.md` |
+| Mid-pass clk_dp reset at the pins catches the planted ring fault (review R38) | reset at symbol 452 of a pass with 4 windows queued, 1,175 checks in the release run; stage tb-ring-fault catches the fault | `runs/reset-pass/record.md` |
 | Control nets of clk_dp above 300 sinks split (review R37) | 41 nets to 4 (rst_dp and three nets driven by LUTs) | `runs/pnr/20-control-copies/record.md` |
-| Symbol path out of context a third above 80 MHz | 120.28 and 127.67 MHz on seeds 1 and 2 at 30a0ab8 | `runs/ooc/record.md` |
+| Symbol path out of context a third above 80 MHz | 120.28 and 127.67 MHz on seeds 1 and 2 | `runs/ooc/record.md`, release run |
 | Acquisition targets at 35 entries, on the stimulus of this release | 10,073 of 10,080 correct at -10 dB (99.93 %, bound 99.87 %); 0 false locks in 32,744 noise windows; 0 locks in 5,177 payload windows at +20 dB; reacquisition slowest 17.1 ms of 1,600; cold start 2,796 of 2,800 | run 15, `runs/model-perf/15-campaign-1.2.md` |
 | RTL bit-exact to the model | every decision word and symbol packet of the 35 top-level runs, the full-length runs and every unit case | release run |
 | Decision within 1 ms at 35 entries | 463.6 us in queue-load, 162.7 us for coinciding headers, 131.5 us in the full-length rate run | release run (CI, `tb-full-rate`) |
