@@ -3,7 +3,9 @@
 # =============================================================================
 
 import argparse
+import dataclasses
 import json
+import math
 import os
 import shutil
 
@@ -1344,10 +1346,13 @@ def true_omega(carrier, error=0):
     return int(round(carrier.frequency_error * (1 << params.FREQ_BITS))) + error
 
 
-def write_sym_case(out, name, carriers, streams, locks, notes, plan=None, opens=None):
+def write_sym_case(out, name, carriers, streams, locks, notes, plan=None, opens=None,
+                   header_sums=None, decided=None):
     """carriers: rate per carrier or None; locks: (carrier, Lock) in arrival order; plan:
     outcome codes per carrier in arrival order, which the model must reproduce; opens: per
-    carrier, whether each re-initialising lock's header sum S opens the loop start."""
+    carrier, whether each re-initialising lock's header sum S opens the loop start; header_sums:
+    per carrier, S of each re-initialisation; decided: per carrier, gear 6 symbols of each
+    applied frame."""
     path = case_dir(out, "sym_" + name)
     items = [("carriers", sum(1 << k for k, rate in enumerate(carriers) if rate is not None)),
              ("epoch", 0)]
@@ -1393,10 +1398,17 @@ def write_sym_case(out, name, carriers, streams, locks, notes, plan=None, opens=
             raise ValueError("sym_%s carrier %d: start opened %s, planned %s, |S| %s" % (
                 name, k, [item["opens"] for item in sums], opens[k],
                 [round(float(np.hypot(*item["sum"]))) for item in sums]))
+        found = [tuple(item["sum"]) for item in sums]
+        if header_sums is not None and k in header_sums and found != header_sums[k]:
+            raise ValueError("sym_%s carrier %d: header sums %s, planned %s" % (
+                name, k, found, header_sums[k]))
         if plan is not None:
             got = [OUTCOME_CODES[item.action] for item in ordered]
             if got != plan[k]:
                 raise ValueError("sym_%s carrier %d: outcomes %s, planned %s" % (name, k, got, plan[k]))
+        if decided is not None and k in decided and decided_per_frame(result) != decided[k]:
+            raise ValueError("sym_%s carrier %d: gear 6 symbols per frame %s, planned %s" % (
+                name, k, decided_per_frame(result), decided[k]))
         counters.append(("LOCKS_IGNORED_c%d" % k, result.locks_ignored))
         moves = int(np.sum(np.diff(symbols.sample) == 3))
         meta["carriers"].append({"carrier": k, "rate": rate, "samples": len(stream.tag),
@@ -1422,6 +1434,98 @@ def sym_samples(carrier, frames_symbols):
     """ADC samples that carry the frames and push them out of the delay."""
     symbols = carrier.lead_symbols + frames_symbols + params.SYMBOL_DELAY // 2 + 100
     return int(signal.symbol_time(carrier, symbols)) + 1
+
+
+def decided_per_frame(result):
+    """Gear 6 symbols of each applied frame, in the order of the frames."""
+    applied = sorted(item.sample for item in result.applied)
+    bounds = applied[1:] + [int(result.symbols.sample.max()) + 1]
+    return [int(np.sum((result.symbols.gear == 6) & (result.symbols.sample >= first)
+                       & (result.symbols.sample < last))) for first, last in zip(applied, bounds)]
+
+
+def two_squares(value):
+    """Integer points (S_I, S_Q) with S_I^2 + S_Q^2 = value."""
+    points = []
+    for s_i in range(-math.isqrt(value), math.isqrt(value) + 1):
+        s_q = math.isqrt(value - s_i * s_i)
+        if s_q * s_q + s_i * s_i == value:
+            points += [(s_i, s_q), (s_i, -s_q)] if s_q else [(s_i, 0)]
+    return points
+
+
+def header_term(lock, n, v_i, v_q):
+    """c(n) of header symbol n for one channel sample, as the model's start sum forms it."""
+    phase = ((n * lock.omega) & derotator.FREQ_MASK) << params.PHASE_FRACTION
+    y_i, y_q = derotator.derotate_one(v_i, v_q, phase)
+    return derotator.correlate(y_i, y_q, n % 4, int(header.code_bits()[lock.code][n]))
+
+
+def scale_header(stream, s0, lock, magnitude, turn=0.0):
+    """Copy of the stream whose header samples 0 .. 63 are scaled so that |S| is near magnitude,
+    and rotated by turn radians."""
+    v_i = stream.v_i.copy()
+    v_q = stream.v_q.copy()
+    samples = s0 + 2 * np.arange(params.START_SYMBOLS)
+    factor = magnitude / math.hypot(*derotator.start_sum(v_i, v_q, s0, lock)) * np.exp(1j * turn)
+    moved = (v_i[samples] + 1j * v_q[samples]) * factor
+    v_i[samples] = np.clip(np.round(moved.real), -256, 255)
+    v_q[samples] = np.clip(np.round(moved.imag), -256, 255)
+    return dataclasses.replace(stream, v_i=v_i, v_q=v_q)
+
+
+def steer_start_sum(stream, s0, lock, square, usable=lambda point: True):
+    """Copy of the stream whose feed-forward sum S has S_I^2 + S_Q^2 = square exactly, at the
+    usable point of that circle nearest to the header's own angle, and that point."""
+    s_i, s_q = derotator.start_sum(stream.v_i, stream.v_q, s0, lock)
+    angle = math.atan2(s_q, s_i)
+    target = min((point for point in two_squares(square) if usable(point)), key=lambda point: abs(
+        math.remainder(math.atan2(point[1], point[0]) - angle, 2 * math.pi)))
+    turn = math.atan2(target[1], target[0]) - angle
+    stream = scale_header(stream, s0, lock, math.sqrt(square), turn)
+    v_i = stream.v_i.copy()
+    v_q = stream.v_q.copy()
+    total_i, total_q = derotator.start_sum(v_i, v_q, s0, lock)
+
+    def changes(n):
+        """Change of c(n) for each move of sample n by up to 4 units on each rail."""
+        a, b = int(v_i[s0 + 2 * n]), int(v_q[s0 + 2 * n])
+        old = header_term(lock, n, a, b)
+        out = {}
+        for d_i in range(-4, 5):
+            for d_q in range(-4, 5):
+                if -256 <= a + d_i <= 255 and -256 <= b + d_q <= 255:
+                    new = header_term(lock, n, a + d_i, b + d_q)
+                    out.setdefault((new[0] - old[0], new[1] - old[1]), (d_i, d_q))
+        return out
+
+    def move(n, delta):
+        v_i[s0 + 2 * n] += delta[0]
+        v_q[s0 + 2 * n] += delta[1]
+
+    # Nearest move sample by sample, then one pair of moves that lands exactly
+    for n in list(range(params.START_SYMBOLS)) * 2:
+        gap_i, gap_q = target[0] - total_i, target[1] - total_q
+        table = changes(n)
+        change = min(table, key=lambda c: (gap_i - c[0]) ** 2 + (gap_q - c[1]) ** 2)
+        move(n, table[change])
+        total_i += change[0]
+        total_q += change[1]
+    gap = (target[0] - total_i, target[1] - total_q)
+    if gap != (0, 0):
+        tables = [changes(n) for n in range(params.START_SYMBOLS)]
+        pair = next(((first, change, second) for first in range(params.START_SYMBOLS)
+                     for change in tables[first] for second in range(first + 1, params.START_SYMBOLS)
+                     if (gap[0] - change[0], gap[1] - change[1]) in tables[second]), None)
+        if pair is None:
+            raise ValueError("start sum %s not reached, %s left" % (target, gap))
+        first, change, second = pair
+        move(first, tables[first][change])
+        move(second, tables[second][(gap[0] - change[0], gap[1] - change[1])])
+    steered = dataclasses.replace(stream, v_i=v_i, v_q=v_q)
+    if derotator.start_sum(v_i, v_q, s0, lock) != target:
+        raise ValueError("start sum %s, steered to %s" % (derotator.start_sum(v_i, v_q, s0, lock), target))
+    return steered, target
 
 
 def sym_cases(out):
@@ -1647,6 +1751,78 @@ def sym_cases(out):
                    "that re-acquires after it, another frame without a lock and an unprotected "
                    "lock that re-initialises (rule 4) and opens a new start",
                    plan={0: [0, 6, 6, 0, 6]}, opens={0: [True, True]})
+
+    # Start gate at its boundary. The largest sum of two squares below the level squared opens
+    # the start, the level squared and the next sum above open none. Both rails stay below the
+    # level, so the sum of squares decides, not a single rail.
+    level = derotator.START_LEVEL ** 2
+    below = next(value for value in range(level - 1, 0, -1) if two_squares(value))
+    above = next(value for value in range(level + 1, 2 * level) if two_squares(value))
+    plans = [(15.0e6, [27, 29], level, 0.0012, 0.4), (5.0e6, [29, 31], below, -0.0015, 2.2),
+             (-5.0e6, [31, 27], above, 0.0007, 4.1)]
+    streams = {}
+    locks = []
+    targets = {}
+    for k, (centre, codes, square, error, phase) in enumerate(plans):
+        carrier = signal.Carrier(rate=0, centre=centre, esn0_db=1.0, codes=codes,
+                                 lead_symbols=560 + 3 * k, timing=0.1 * k - 0.1,
+                                 frequency_error=error, clock_ppm=2.0 - k, phase=phase)
+        stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)),
+                                   631 + k)
+        frames = [item for item in truth if not item.decoy]
+        omega = true_omega(carrier, (-1) ** k * (handover + 336))
+        starts = [header_sample(stream, 0, item) for item in frames]
+        first = sym_lock(stream, 0, starts[0], codes[0], omega)
+        stream, target = steer_start_sum(stream, starts[0], first, square, lambda point: max(
+            abs(point[0]), abs(point[1])) < derotator.START_LEVEL)
+        streams[k] = stream
+        targets[k] = [target]
+        locks += [(k, first), (k, sym_lock(stream, 0, starts[1], codes[1], omega, protected=k % 2))]
+    write_sym_case(out, "start_level", [0, 0, 0], streams, locks,
+                   "the start gate at its boundary: header samples steered so that S_I^2 + S_Q^2 "
+                   "of the first header is {:,} (the level squared) on carrier 0, {:,} (the largest "
+                   "sum of two squares below it) on carrier 1 and {:,} on carrier 2, so that only "
+                   "carrier 1 opens the start and re-acquires the next header".format(level, below, above),
+                   plan={0: [0, 1], 1: [0, 6], 2: [0, 1]},
+                   opens={0: [False], 1: [True], 2: [False]}, header_sums=targets)
+
+    # A strong rule 4 re-initialisation inside an open start ends it and opens none, so the
+    # locks that follow track. Frame 2 has no lock.
+    codes = [27, 29, 31, 1, 29, 3]
+    carrier = signal.Carrier(rate=0, centre=-8.0e6, esn0_db=-3.0, codes=codes, lead_symbols=590,
+                             timing=-0.05, frequency_error=0.0010, clock_ppm=-2.0, phase=5.1)
+    stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)), 634)
+    frames = [item for item in truth if not item.decoy]
+    omega = true_omega(carrier, handover + 336)
+    starts = [header_sample(stream, 0, item) for item in frames]
+    stream = scale_header(stream, starts[3], sym_lock(stream, 0, starts[3], codes[3], omega),
+                          1.25 * derotator.START_LEVEL)
+    locks = [(0, sym_lock(stream, 0, starts[number], codes[number], omega, protected=protected))
+             for number, protected in ((0, 0), (1, 1), (3, 0), (4, 0), (5, 1))]
+    write_sym_case(out, "start_strong", [0], {0: stream}, locks,
+                   "a weak first header opens the start and the next one re-acquires, a frame "
+                   "follows without a lock, then an unprotected code 1 lock whose header samples "
+                   "are scaled to |S| near 1.25 times the level re-initialises by rule 4, ends the "
+                   "start and opens none, with gear 6 on its own payload, and the next code 29 "
+                   "and code 3 frames track without gear 6",
+                   plan={0: [0, 6, 0, 1, 1]}, opens={0: [True, False]},
+                   decided={0: [0, 0, lengths[1] - derotator.MEAN_SYMBOL, 0, 0]})
+
+    # A tracked code 3 frame after a start closed by the count: no gear 6 on its payload
+    codes = [27, 1, 29, 31, 27, 29, 31, 27, 3, 29]
+    carrier = signal.Carrier(rate=0, centre=12.0e6, esn0_db=-4.0, codes=codes, lead_symbols=620,
+                             timing=0.15, frequency_error=-0.0012, clock_ppm=3.0, phase=0.9)
+    stream, truth = sym_stream(carrier, sym_samples(carrier, sum(lengths[c] for c in codes)), 635)
+    frames = [item for item in truth if not item.decoy]
+    omega = true_omega(carrier, -(handover + 336))
+    locks = [(0, sym_lock(stream, 0, header_sample(stream, 0, item), item.code, omega,
+                          protected=int(number % 3 == 2))) for number, item in enumerate(frames)]
+    write_sym_case(out, "start_code3", [0], {0: stream}, locks,
+                   "eight headers averaged, the second a code 1 frame with gear 6 on its payload, "
+                   "then a tracked code 3 frame that closes the start and runs no gear 6, and a "
+                   "tracked code 29 frame",
+                   plan={0: [0, 6, 6, 6, 6, 6, 6, 6, 1, 1]}, opens={0: [True]},
+                   decided={0: [0, lengths[1] - derotator.MEAN_SYMBOL] + [0] * 8})
 
 
 # -----------------------------------------------------------------------------

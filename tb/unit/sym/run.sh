@@ -21,20 +21,23 @@ for file in "$root"/tb/models/*.sv; do
   [ "$file" != "$root/tb/models/ecp5_sim_pkg.sv" ] && models+=("$file")
 done
 
-# The image's source list, with rtl/sym taken from the folder given
-sources=()
-while read -r file; do
-  case $file in
-    ''|'#'*) ;;
-    rtl/sym/*) sources+=("$sym_dir/${file#rtl/sym/}") ;;
-    *) sources+=("$root/$file") ;;
-  esac
-done < "$root/flow/sources.f"
+# Builds the testbench into folder $2 from the image's source list, with
+# rtl/sym taken from folder $1
+build_sim() {
+  local sources=()
+  while read -r file; do
+    case $file in
+      ''|'#'*) ;;
+      rtl/sym/*) sources+=("$1/${file#rtl/sym/}") ;;
+      *) sources+=("$root/$file") ;;
+    esac
+  done < "$root/flow/sources.f"
+  verilator --binary --timing --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_acq_symbol_path --Mdir "$2" -o tb_acq_symbol_path \
+    "${models[@]}" "${sources[@]}" "$root/tb/unit/sym/tb_acq_symbol_path.sv" > "$2.log" 2>&1
+}
 
-verilator --binary --timing --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_acq_symbol_path --Mdir "$build/obj" -o tb_acq_symbol_path \
-  "${models[@]}" "${sources[@]}" "$root/tb/unit/sym/tb_acq_symbol_path.sv" \
-  > "$build/verilator.log" 2>&1 || { tail -30 "$build/verilator.log"; echo "FAIL: build"; exit 1; }
+build_sim "$sym_dir" "$build/obj" || { tail -30 "$build/obj.log"; echo "FAIL: build"; exit 1; }
 sim=$build/obj/tb_acq_symbol_path
 
 # -----------------------------------------------------------------------------
@@ -63,6 +66,9 @@ runs=(
   "sym_start_false reset seed=25 cut=45"
   "sym_start_gaps plain seed=26 jitter=0"
   "sym_start_gaps fault seed=27 cut=50"
+  "sym_start_level plain seed=31"
+  "sym_start_strong plain seed=32 gaps=1"
+  "sym_start_code3 plain seed=33 jitter=0"
 )
 
 status=0
@@ -142,6 +148,47 @@ for fault in "${faults[@]}"; do
     status=1
   else
     echo "PASS planted fault '$name' caught: $(grep -m 1 "^ERROR" "$log" | cut -c1-110)"
+  fi
+done
+
+# -----------------------------------------------------------------------------
+# Planted RTL faults: each copy of the symbol path must fail its run
+# -----------------------------------------------------------------------------
+
+# name @ file @ text to replace @ replacement @ run (case and options)
+rtl_faults=(
+  "gate@acq_sym_estimate.sv@power < LEVEL_POWER;@power <= LEVEL_POWER;@sym_start_level seed=31"
+  "tracked_code3@acq_sym_carrier.sv@acquired ? PAYLOAD_DECIDED[k] : PAYLOAD_TRACKED[k];@acquired ? PAYLOAD_DECIDED[k] : PAYLOAD_TRACKED[k] || k == 3;@sym_start_code3 seed=33 jitter=0"
+  "strong_keeps_start@acq_sym_carrier.sv@          starting    <= head_weak;@          starting    <= head_weak || starting;@sym_start_strong seed=32 gaps=1"
+)
+for fault in "${rtl_faults[@]}"; do
+  IFS=@ read -r name file original replacement run <<< "$fault"
+  dir=$build/rtl_$name
+  rm -rf "$dir"
+  mkdir -p "$dir/sym"
+  cp "$sym_dir"/*.sv "$dir/sym/"
+  if ! python3 "$root/scripts/plant_fault.py" "$dir/sym/$file" "$original" "$replacement"; then
+    echo "FAIL planted RTL fault '$name' could not be planted in $file"
+    status=1
+    continue
+  fi
+  if ! build_sim "$dir/sym" "$dir/obj"; then
+    echo "FAIL planted RTL fault '$name' does not build, see $dir/obj.log"
+    status=1
+    continue
+  fi
+  set -- $run
+  case_name=$1
+  shift
+  options=()
+  for option in "$@"; do options+=("+$option"); done
+  log=$dir/run.log
+  "$dir/obj/tb_acq_symbol_path" +case="$cases/$case_name" +scenario=plain "${options[@]}" > "$log" 2>&1 || true
+  if grep -q "^PASS" "$log" || ! grep -q "^ERROR" "$log"; then
+    echo "FAIL planted RTL fault '$name' was not caught by $case_name, see $log"
+    status=1
+  else
+    echo "PASS planted RTL fault '$name' caught by $case_name: $(grep -m 1 "^ERROR" "$log" | cut -c1-110)"
   fi
 done
 

@@ -53,7 +53,8 @@ planted faults that must each fail: one symbol value and one counter of the
 vectors off by one, the latency limit one cycle below the longest latency
 measured, the spacing limit one cycle above the closest spacing measured,
 and `sym_collide` with seed 4, which reaches no lock store collision in a
-claim cycle, with `+claims_min=1`.
+claim cycle, with `+claims_min=1`. Three faults planted in the RTL follow
+(section 5).
 
 | Case        | Contents                                                               | Scenarios               |
 |-------------|------------------------------------------------------------------------|-------------------------|
@@ -67,13 +68,27 @@ claim cycle, with `+claims_min=1`.
 | `sym_start_bpsk` | plain pi/2-BPSK frames of codes 1 and 3 in gear 6 in the start at 5 and 2.5 Msym/s, then, after eight headers, a tracked code 5 frame in gear 6 and a tracked code 1 frame without it; a third carrier at +10 dB whose strong header opens no start | plain, with `gaps=1` |
 | `sym_start_false` | an unprotected and a protected false lock in the start, a lock inside the false frame, a re-initialisation after its end, and a protected false lock that ends a frame before its symbol 1,032 | plain, reset (cut 45) |
 | `sym_start_gaps` | at 2.5 Msym/s, a re-acquisition off the grid, frames without a lock, a protected lock after one and rule 4 in mid-start | plain, with `jitter=0`, fault (cut 50) |
+| `sym_start_level` | three carriers whose first header sum is steered to S_I^2 + S_Q^2 = 12,500^2, 12,500^2 - 3 and 12,500^2 + 1, each followed by a lock that tracks, or re-acquires where the start opened | plain |
+| `sym_start_strong` | a start opened and one header re-acquired, a frame without a lock, a strong rule 4 re-initialisation that ends the start, then tracked code 29 and code 3 frames | plain, with `gaps=1` |
+| `sym_start_code3` | eight averaged headers, one of them a code 1 frame in gear 6, then a tracked code 3 frame without gear 6 and a tracked code 29 frame | plain, with `jitter=0` |
 
-The four `sym_start` cases reach the special cases of the loop start
+The first four `sym_start` cases reach the special cases of the loop start
 (Specification, Start of the loop, Table 12). They run at -4 and -3 dB, so
 that each re-initialising header is below the start level and opens the
 start, except on the third carrier of `sym_start_bpsk`. Their cuts fall while
 the start is open, so the disable, fault and reset scenarios end a start
 midway and the second pass opens a new one with its first lock.
+
+`sym_start_level`, `sym_start_strong` and `sym_start_code3` reach the start
+gate's boundary, a strong re-initialisation inside an open start and a
+tracked code 3 frame. Because 12,500^2 - 1 and 12,500^2 - 2 are not sums of
+two squares, 12,500^2 - 3 is the nearest value below the level that a header
+can give. The generator moves header samples 0 to 63 of the first frame by a
+few units until the model's own sum S lands on the chosen point, with both
+rails below 12,500 so that the sum of squares decides and not one rail. The
+strong header of `sym_start_strong` is scaled to |S| of about 15,600. The
+generator stops unless each sum, each lock outcome and the number of gear 6
+symbols in each frame are those that the case is written for.
 
 `sym_collide` exists to reach the lock store's read-during-write case. A
 lock store read meets a write to the same entry only when a carrier's queue
@@ -89,3 +104,21 @@ the carrier during one estimate, against the 8 that the claim counts
 resolve. With the default `ready_max` of 200 the words fall behind the
 locks and the run stops on the assertion that a sample left the delay while
 the previous one waited at the head, so the case runs with `ready_max=0`.
+
+## 5. Planted symbol path faults
+
+After the planted faults of the vectors and limits, `run.sh` plants three
+faults in copies of the symbol path folder with `scripts/plant_fault.py`,
+builds each copy and runs it on one case, which must fail. The unit run
+fails when a fault text is not found, a copy does not build or a fault is
+not caught.
+
+| Fault                | Planted in                                                   | Run that must fail |
+|----------------------|--------------------------------------------------------------|--------------------|
+| `gate`               | `acq_sym_estimate.sv`, start gate compared with `<=`         | `sym_start_level`, seed 31 |
+| `tracked_code3`      | `acq_sym_carrier.sv`, gear 6 on the payload of a tracked code 3 frame | `sym_start_code3`, seed 33 |
+| `strong_keeps_start` | `acq_sym_carrier.sv`, a strong re-initialisation leaves the start open | `sym_start_strong`, seed 32 |
+
+No case older than these three fails with any of the three faults, so each
+is caught only by the case written for it, and `tracked_code3` also by
+`sym_start_strong`, whose last frame is a tracked code 3 frame.
