@@ -2314,6 +2314,26 @@ symbols of every frame of sym_start_bpsk. The runs of
    sym_start_false, reset, cut 45  clk_dp reset                 cut in the protected false lock's frame
                                                                 (10,162 symbols), new start after the
                                                                 reset
+   sym_start_level, plain          start gate at its boundary   three carriers at +1 dB and 5 Msym/s
+                                                                whose first header sum S is steered to
+                                                                (948, -12,464), 12,500^2 exactly, to
+                                                                (-11,646, -4,541), 12,500^2 - 3, and to
+                                                                (11,824, 4,055), 12,500^2 + 1. Only the
+                                                                second opens the start, so only its next
+                                                                lock re-acquires and the others track
+   sym_start_strong, plain,        rule 4 in mid-stream with a  at -3 dB, a start opened (``|S|`` of
+   ``gaps=1``                      strong header                10,109) and one header re-acquired, a
+                                                                frame without a lock, then a code 1 lock
+                                                                whose header is scaled to ``|S|`` of
+                                                                15,588. It re-initialises, ends the start
+                                                                and opens none, with gear 6 on its own
+                                                                payload, and code 29 and code 3 frames
+                                                                track without gear 6
+   sym_start_code3, plain,         tracked plain frame after    at -4 dB, eight averaged headers with
+   ``jitter=0``                    the start                    gear 6 on the re-acquired code 1 frame,
+                                                                then a tracked code 3 frame that closes
+                                                                the start and runs no gear 6, and a
+                                                                tracked code 29 frame
    ==============================  ===========================  ==========================================
 
 The generator's plan check stopped the generation when the protected lock
@@ -2334,6 +2354,41 @@ header samples 0 to 63 were halved, where the start would open. At commit
 of the model with START_HEADERS = 6 (outcomes 0, 6, 6, 6, 6, 6, 1 and 1),
 and the file test failed on a copy of sym_start_bpsk whose eighth outcome
 of carrier 0 was changed from 6 (re-acquired) to 1 (tracked).
+
+The last three runs of Table 32 reach the start gate's boundary, a strong
+re-initialisation inside an open start and a tracked code 3 frame, which no
+earlier unit run reached. 12,500^2 - 1 and 12,500^2 - 2 are not sums of
+two squares, so the case at 12,500^2 - 3 is the nearest below the level that
+a header can reach. The generator moves header samples 0 to 63 by a few
+units until the model's start sum lands on the chosen point, both rails
+below 12,500 so that the sum of squares decides, and stops unless every
+sum, lock outcome and count of gear 6 symbols per frame is the planned one.
+Each of these checks was seen to stop the generation at commit 66707e5, run
+with ``python3 -m acq.cases --only sym`` on a copy of the model or
+generator with one fault:
+
+.. table:: Table 33. Faults that stopped the generation of the new sym cases
+
+   ==========================================  ==================================================
+   Fault in the copy                           Check that stopped it
+   ==========================================  ==================================================
+   start gate compared with <=                 sym_start_level carrier 0, outcomes 0 and 6
+                                               against the planned 0 and 1
+   gear 6 on tracked 9,216-symbol frames       sym_start_strong, 8,184 gear 6 symbols in the
+                                               tracked code 3 frame against none planned
+   strong re-initialisation keeps the start    sym_start_strong, outcomes 0, 6, 0, 6 and 6
+   under way                                   against the planned 0, 6, 0, 1 and 1
+   planned sum of sym_start_level carrier 0    header sum (948, -12,464) against the planned
+   one unit off                                (949, -12,464)
+   ==========================================  ==================================================
+
+The cases depend on the rules of release 1.2 and are regenerated from the
+model. The level and the largest sum below its square follow
+START_LEVEL, and the gear 6 counts follow MEAN_SYMBOL and the frame lengths.
+The plans of sym_start_strong and sym_start_code3 follow from eight start
+headers, rule 4 ending the start, gear 6 on acquired plain pi/2-BPSK frames
+and none on tracked 9,216-symbol frames, so a change of any of these rules
+stops the generation until the plans are written again.
 
 The other sym cases were regenerated with the start level. The
 re-initialisations of sym_four, sym_queue and carriers 0, 2 and 3 of
@@ -2373,3 +2428,41 @@ files differ in 14 top cases (top_enable, top_fault_edge, top_fault_stop,
 top_high_snr, top_latency, top_latency_k35, top_link_load, top_low_snr,
 top_queue_load, top_race_margin, top_reacq, top_short_frames, top_smoke and
 top_tracking).
+
+Planted faults of the symbol path
+---------------------------------
+
+After its own runs and the planted faults of the vectors pass, the sym unit
+run plants three faults in copies of ``rtl/sym``, builds each copy and runs
+it on one case, and it fails unless that run fails (Table 34). The first two
+are the faults that a scratch copy of release 1.2's symbol path passed
+through every unit and top-level run. At commit 66707e5, whose symbol path
+is that of release 1.2, the 24 runs of ``tb/unit/sym/run.sh`` passed, and
+each faulty copy was run on all 24. Only the runs listed failed, so no
+earlier case reaches any of the three faults.
+
+.. table:: Table 34. Planted faults of the symbol path unit run
+
+   ====================  ================================  ================  ==================================
+   Fault                 Change                            Runs that failed  First difference
+   ====================  ================================  ================  ==================================
+   gate                  ``power < LEVEL_POWER`` made      sym_start_level   carrier 0 symbol 5,120, the first
+                         ``<=`` in the start gate                            of the second frame, re-acquired
+                         (``acq_sym_estimate.sv``)                           where the model tracks
+   tracked_code3         tracked code 3 frame decided,     sym_start_code3,  symbols 41,994 and 26,634, frame
+                         ``PAYLOAD_TRACKED[k] || k == 3``  sym_start_strong  symbol 1,034 of the tracked code 3
+                         (``acq_sym_carrier.sv``)                            frame, two after the first gear 6
+                                                                             update
+   strong_keeps_start    ``starting <= head_weak ||        sym_start_strong  symbol 20,480, the first of the
+                         starting`` at a re-initialisation                   frame after the strong
+                         (``acq_sym_carrier.sv``)                            re-initialisation, re-acquired
+                                                                             where the model tracks
+   ====================  ================================  ================  ==================================
+
+A copy of ``run.sh`` that ran the gate fault on sym_start_strong instead
+ended with "planted RTL fault 'gate' was not caught" and exit status 1.
+
+The three runs and the three faulty copies lengthen the sym unit run. From
+an empty build folder, ``tb/unit/sym/run.sh`` took 99 s against 78 s for
+that of commit 1a9bf3f, run one after the other at a load average of 9 to
+20.
