@@ -2454,9 +2454,9 @@ earlier case reaches any of the three faults.
                          (``acq_sym_carrier.sv``)                            frame, two after the first gear 6
                                                                              update
    strong_keeps_start    ``starting <= head_weak ||        sym_start_strong  symbol 20,480, the first of the
-                         starting`` at a re-initialisation                   frame after the strong
-                         (``acq_sym_carrier.sv``)                            re-initialisation, re-acquired
-                                                                             where the model tracks
+                         starting`` at a                                     frame after the strong
+                         re-initialisation                                   re-initialisation, re-acquired
+                         (``acq_sym_carrier.sv``)                            where the model tracks
    ====================  ================================  ================  ==================================
 
 A copy of ``run.sh`` that ran the gate fault on sym_start_strong instead
