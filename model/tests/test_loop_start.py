@@ -2,11 +2,14 @@
 # test_loop_start.py : Loop start, running mean and pi/2-BPSK payload gear
 # =============================================================================
 
+import json
 import math
 
 import numpy as np
+import pytest
 
 from acq import channelizer, derotator, header, params, signal, sof
+from perf import loop_start, stimulus
 
 DECIMATION = params.DECIMATION[0]
 MASK = (1 << 32) - 1
@@ -677,3 +680,184 @@ def test_payload_error_sign():
         assert s.error[row] == imag
         turns.add(int(s.frame_symbol[row]) % 4)
     assert turns == {0, 1, 2, 3}
+
+
+# -----------------------------------------------------------------------------
+# Campaign harness
+# -----------------------------------------------------------------------------
+
+def test_campaign_stream_types():
+    rng = np.random.default_rng(3)
+    spread = [code for _ in range(20) for code in loop_start.stream_codes(rng, "codes-0to3")]
+    assert set(spread) == {0, 1, 2, 3}
+    assert loop_start.stream_codes(rng, "uniform-cw1") == [1] * loop_start.FRAMES
+    assert loop_start.stream_codes(rng, "uniform-cw3") == [3] * loop_start.FRAMES
+    assert set(loop_start.HELD_TYPES) <= set(loop_start.STREAMS)
+    seeds = {loop_start.seed_of(stream, rate, index) for stream in loop_start.STREAMS
+             for rate in range(3) for index in range(500)}
+    assert len(seeds) == len(loop_start.STREAMS) * 3 * 500
+
+    # The draws of the earlier types are those of the campaign before the new types
+    seed, carrier, handover, missed = loop_start.draw("uniform-9216", 1, 4, -10.0)
+    assert (seed, carrier.codes[:3], handover, sorted(missed)) == (721004, [3, 3, 3], 1582, [17, 19])
+
+
+def measured_file(path, per_frame=0.5, drop=None, bases=(10000, 30000)):
+    """Handover file whose values name their own Es/N0 and rate."""
+    data = {"generator": "test", "model": "test", "units": "2^-24 turns per symbol",
+            "handover": {}, "false_locks": {}, "first_decision_ms": {}}
+    for point, base in zip(("-10", "-3"), bases):
+        data["handover"][point] = {str(rate): [base + 1000 * rate + k for k in range(7)] for rate in range(3)}
+        data["first_decision_ms"][point] = {str(rate): [base / 1000 + rate + k / 10 for k in range(5)]
+                                            for rate in range(3)}
+        data["false_locks"][point] = {"per_frame": per_frame, "locks": [
+            {"rate": 0, "offset_symbols": 32, "omega_error": base + 1, "protected": 1},
+            {"rate": 0, "offset_symbols": -32, "omega_error": base + 2, "protected": 0},
+            {"rate": 1, "offset_symbols": 64, "omega_error": base + 3, "protected": 1}]}
+    if drop:
+        table = data
+        for key in drop[:-1]:
+            table = table[key]
+        del table[drop[-1]]
+    path.write_text(json.dumps(data))
+    return str(path)
+
+
+@pytest.mark.parametrize("drop, stage", [
+    (None, "file"), (("handover",), "load"), (("handover", "-3"), "draw"), (("handover", "-10", "2"), "draw"),
+    (("first_decision_ms", "-3", "0"), "draw"), (("false_locks", "-10"), "draw")])
+def test_measured_file_missing_or_incomplete_stops_the_run(tmp_path, drop, stage):
+    path = tmp_path / "handover.json"
+    if stage != "file":
+        measured_file(path, drop=drop)
+    if stage in ("file", "load"):
+        with pytest.raises(loop_start.MeasuredError):
+            loop_start.load_measured(str(path))
+        return
+    data = loop_start.load_measured(str(path))
+    with pytest.raises(loop_start.MeasuredError):
+        for esn0_db in (-10.0, -3.0):
+            for rate in range(3):
+                loop_start.draw_extras(1, rate, esn0_db, 24, data)
+
+
+def test_measured_draws_come_from_their_rate_and_esn0(tmp_path):
+    data = loop_start.load_measured(measured_file(tmp_path / "handover.json"))
+    for esn0_db, base in ((-10.0, 10000), (-3.0, 30000)):
+        for rate in range(3):
+            extras = loop_start.draw_extras(725001, rate, esn0_db, 24, data)
+            assert extras == loop_start.draw_extras(725001, rate, esn0_db, 24, data)
+            assert all(0 <= value - base - 1000 * rate < 7 for value in extras.omega_errors)
+            assert len(set(extras.omega_errors)) > 1
+            assert extras.first_decision_ms in [base / 1000 + rate + k / 10 for k in range(5)]
+            assert 4 <= len(extras.false_locks) <= 20
+            offsets = {entry["offset_symbols"] for _, entry in extras.false_locks}
+            assert offsets <= [{32, -32}, {64}, {32, -32, 64}][rate] and extras.pooled_false == (rate == 2)
+    assert loop_start.draw_extras(1, 0, -10.0, 24, loop_start.load_measured(
+        measured_file(tmp_path / "none.json", per_frame=0.0))).false_locks == []
+    uniform = loop_start.draw_extras(1, 0, -10.0, 24, None, "uniform", "none", "none")
+    assert uniform == loop_start.Extras()
+
+
+def test_campaign_locks_with_false_and_missing_headers():
+    rate = 1
+    decimation = params.DECIMATION[rate]
+    delay = channelizer.CHANNEL_DELAY[rate]
+    tag = decimation * (np.arange(200000, dtype=np.int64) + 1) - 1
+    zero = np.zeros(len(tag), dtype=np.int64)
+    stream = channelizer.ChannelStream(tag=tag, v_i=zero, v_q=zero, r_i=zero, r_q=zero, gain=zero)
+    carrier = signal.Carrier(rate=rate, frequency_error=0.001, codes=[3, 1, 3, 1])
+    starts = [2000, 20432, 30672, 49104]
+    truth = [signal.Header(carrier=0, code=code, frame=frame, first_symbol=0,
+                           first_time=decimation * (start + 1) - 1 - delay, last_time=0.0, last_count=0)
+             for frame, (code, start) in enumerate(zip(carrier.codes, starts))]
+    truth.append(signal.Header(carrier=0, code=-1, frame=-1, first_symbol=0, first_time=5000.0, last_time=0.0,
+                               last_count=-1, decoy=True))
+    entry = {"rate": 1, "offset_symbols": -32, "omega_error": 7000, "protected": 1}
+    extras = loop_start.Extras(omega_errors=[100, -200, 300, -400], false_locks=[(1, entry), (3, entry)])
+    locks, false, missing = loop_start.locks_of(carrier, truth, stream, 555, {2}, extras)
+    true_omega = int(round(0.001 * (1 << 24)))
+    assert missing == [30672]
+    assert [(lock.tag_first, lock.protected, lock.omega - true_omega, lock.code) for lock in locks] == [
+        (int(tag[2000]), 0, 100, 3), (int(tag[20368]), 1, 7000, 1), (int(tag[20432]), 1, -200, 1),
+        (int(tag[49040]), 1, 7000, 1), (int(tag[49104]), 0, -400, 1)]
+    assert false == [locks[1], locks[3]]
+
+    # The uniform handover error goes on every lock
+    locks, false, _ = loop_start.locks_of(carrier, truth, stream, 555, set())
+    assert [lock.omega - true_omega for lock in locks] == [555] * 4 and false == []
+
+
+def test_held_frame_is_the_first_of_the_frames_below_20_degrees():
+    def rows(degrees):
+        return [{"payload_ms": (value / 360.0) ** 2, "frame": frame} for frame, value in enumerate(degrees)]
+
+    assert loop_start.held_frame(rows([40, 19, 25, 19.9, 5, 7])) == 3
+    assert loop_start.held_frame(rows([5, 6, 7])) == 0
+    assert loop_start.held_frame(rows([5, 6, 20.0])) is None
+    assert loop_start.held_frame(rows([])) is None
+
+
+def test_shared_shape_gives_the_stimulus_of_each_esn0():
+    carriers = [signal.Carrier(rate=2, centre=5.0e6, esn0_db=esn0_db, codes=[1, 3], lead_symbols=600,
+                               timing=timing, frequency_error=0.001, clock_ppm=3.0, phase=1.0)
+                for esn0_db, timing in ((-10.0, 0.2), (-3.0, 0.2), (-3.0, -0.3), (-10.0, 0.2))]
+    samples = stimulus.carrier_samples(carriers[0], tail=300)
+    expected = [stimulus.generate([carrier], 11, samples)[:2] for carrier in carriers]
+    with loop_start.shared_shape():
+        for carrier, (x_i, x_q) in zip(carriers, expected):
+            got = signal.generate([carrier], samples, 11)
+            assert np.array_equal(got[0], x_i) and np.array_equal(got[1], x_q)
+
+
+def campaign_job(tmp_path, index, per_frame, methods=("release", "mean-bpsk")):
+    path = measured_file(tmp_path / "handover.json", per_frame=per_frame, bases=(100, 300))
+    loop_start.set_measured(loop_start.load_measured(path))
+    try:
+        return loop_start.job(("codes-0to3", 0, index, [-10.0], list(methods), {"frames": 12}))[0]
+    finally:
+        loop_start.set_measured(None)
+
+
+def test_campaign_job_held_time(tmp_path):
+    run = campaign_job(tmp_path, 0, 0.0)
+    assert run == campaign_job(tmp_path, 0, 0.0, ("mean-bpsk", "release"))
+    assert run["false_locks"] == 0 and run["missed"] == [] and len(run["omega_errors"]) == 12
+    starts = np.concatenate([[0], np.cumsum([derotator.FRAME_LENGTHS[code] for code in run["codes"]])])
+    for item in run["methods"].values():
+        assert item["held_frame"] is not None
+        assert item["held_clock_ms"] == pytest.approx(run["first_decision_ms"] + item["held_decision_ms"])
+
+        # Decided at header symbol 1,023 of the first frame, out 6,144 symbols after the held frame's first
+        symbols = item["held_decision_ms"] * 1e-3 * params.RATE_CODES[0]
+        assert abs(symbols - (starts[item["held_frame"]] + 6144 - 1023.5)) <= 1.5
+
+
+def test_campaign_job_counts_a_protected_false_lock_in_a_start(tmp_path):
+    run = campaign_job(tmp_path, 6, 0.1)
+    release, ours = run["methods"]["release"], run["methods"]["mean-bpsk"]
+    assert (run["false_locks"], run["false_protected"]) == (1, 1)
+    assert (release["starts"], release["false_actions"]) == (0, {TRACK: 1})
+    assert (ours["starts"], ours["starts_false"], ours["starts_missing"]) == (1, 1, 0)
+    assert ours["false_actions"] == {REACQUIRE: 1}
+
+
+def test_start_cases_with_a_missing_and_a_false_lock():
+    # Frame 3 has no lock and the unprotected lock of frame 4 opens a second start
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=800, seed=9)
+    locks = [lock(stream, s0, code, 800 + 1100, protected=int(number in (1, 2)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number != 3]
+    result = run(stream, locks)
+    cases = loop_start.start_cases(result, stream, derotator.LoopStart(), [], [starts[3], starts[12] + 10])
+    assert cases == {"starts": 2, "starts_false": 0, "starts_missing": 1, "false_actions": {}}
+    assert loop_start.start_cases(result, stream, derotator.RELEASE_1_1, [], [starts[3]])["starts"] == 0
+
+    # A protected false lock in the start, whose frame covers the next header
+    codes = [27, 29, 31, 27, 29, 31]
+    stream, starts = frame_stream(codes, omega=-900, seed=12)
+    locks = [lock(stream, s0, code, -900 - 700) for s0, code in zip(starts, codes)]
+    false = lock(stream, starts[1] + 2 * 3000, 27, -900 + 2500, protected=1)
+    result = run(stream, sorted(locks + [false], key=lambda item: item.tag_first))
+    cases = loop_start.start_cases(result, stream, derotator.LoopStart(), [false], [])
+    assert cases == {"starts": 2, "starts_false": 1, "starts_missing": 0, "false_actions": {REACQUIRE: 1}}
