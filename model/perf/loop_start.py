@@ -181,6 +181,7 @@ class Extras:
     false_locks: list = dataclasses.field(default_factory=list)   # (frame, entry)
     first_decision_ms: float = None
     pooled_false: bool = False
+    code_offsets: dict = dataclasses.field(default_factory=dict)   # frame -> 1 .. 34
 
 
 def draw_extras(seed, rate, esn0_db, frames, measured, handover="measured", false_locks="measured",
@@ -195,7 +196,9 @@ def draw_extras(seed, rate, esn0_db, frames, measured, handover="measured", fals
         per_frame, pool, out.pooled_false = measured_false(measured, esn0_db, rate)
         hits = rng.random(frames) < per_frame
         picks = rng.integers(0, max(1, len(pool)), frames)
+        others = rng.integers(1, params.CODE_WORDS, frames)
         out.false_locks = [(frame, pool[int(picks[frame])]) for frame in range(frames) if hits[frame]]
+        out.code_offsets = {frame: int(others[frame]) for frame, _ in out.false_locks}
     if first_decision == "measured":
         values = measured_list(measured, "first_decision_ms", esn0_db, rate)
         out.first_decision_ms = float(values[int(rng.integers(0, len(values)))])
@@ -211,7 +214,8 @@ def header_sample(item, stream, rate):
 def locks_of(carrier, truth, stream, handover, missed, extras=None):
     """A lock on every header not missed, the lock after a missed header unprotected, and the
     drawn false locks. Returns the locks in first-symbol order, the false locks and the
-    first samples of the missed headers."""
+    first samples of the missed headers. A false lock without its decided code word takes
+    that of its frame, or for a wrong code one of the others at random."""
     extras = Extras() if extras is None else extras
     true_omega = int(round(carrier.frequency_error * (1 << params.FREQ_BITS)))
     locks = []
@@ -236,7 +240,8 @@ def locks_of(carrier, truth, stream, handover, missed, extras=None):
                                     code=item.code))
         previous_missed = False
 
-    # False and side-peak locks beside the header of their frame
+    # False and side-peak locks beside the header of their frame. A wrong-code lock is the
+    # decision of the header's own window, so it takes the place of the true lock.
     false = []
     for frame, entry in extras.false_locks:
         if frame not in headers:
@@ -245,9 +250,16 @@ def locks_of(carrier, truth, stream, handover, missed, extras=None):
         sample = base + int(round(2 * float(entry["offset_symbols"])))
         if not 0 <= sample < len(stream.tag):
             continue
+        wrong = entry.get("kind") == "wrong_code"
+        if wrong:
+            locks = [lock for lock in locks if lock.tag_first != int(stream.tag[base])]
+        if "code" in entry:
+            code = int(entry["code"])
+        elif wrong:
+            code = (code + extras.code_offsets[frame]) % params.CODE_WORDS
         false.append(derotator.Lock(tag_first=int(stream.tag[sample]), protected=int(entry["protected"]),
                                     omega=(true_omega + int(entry["omega_error"])) & ((1 << params.FREQ_BITS) - 1),
-                                    code=int(entry.get("code", code))))
+                                    code=code))
     return sorted(locks + false, key=lambda lock: lock.tag_first), false, missing
 
 
@@ -280,15 +292,23 @@ def held_frame(rows):
     return held
 
 
-def held_times(result, rows, unit, stream, rate, first_decision_ms):
-    """Held frame and its times. The first lock's decision is placed at the lock's arrival in
-    the derotator, the tag of header symbol 1,023, and a symbol leaves the derotator
-    SYMBOL_DELAY channel samples after its own sample."""
+def decision_tag(unit, locks, false):
+    """Tag at which the first true lock is decided: its arrival in the derotator, the tag of
+    window sample 2,047 (header symbol 1,023), plus the search's fixed decision delay, the
+    point at which the whole model's first-decision times are taken."""
+    false_ids = {id(lock) for lock in false}
+    first = min((lock for lock in locks if id(lock) not in false_ids), key=lambda lock: lock.tag_first,
+                default=None)
+    return None if first is None else unit.arrival(first) + params.DECISION_DELAY_COUNTS
+
+
+def held_times(result, rows, stream, rate, decided, first_decision_ms):
+    """Held frame, and the times at which its first symbol leaves the derotator, SYMBOL_DELAY
+    channel samples after its own sample, from the first decision and from the clock's return."""
     position = held_frame(rows)
-    if position is None or not result.applied:
+    if position is None or decided is None:
         return None, None, None
     decimation = params.DECIMATION[rate]
-    decided = unit.arrival(result.applied[0].lock)
     span = symbol_loop.frames_of(result)[rows[position]["frame"]][1]
     first = int(result.symbols.sample[span.start])
     leaves = int(stream.tag[first]) + params.SYMBOL_DELAY * decimation
@@ -321,7 +341,7 @@ def start_cases(result, channel, loop, false, missing):
     return out
 
 
-def figures(carrier, result, error, stream, unit=None, first_decision_ms=None):
+def figures(carrier, result, error, stream, decided=None, first_decision_ms=None):
     rows = symbol_loop.frame_figures(result, error)
     steady = [row for row in rows if row["since_restart"] >= symbol_loop.SETTLE_FRAMES]
     tracking = [row for row in rows if row["since_restart"] >= 1]
@@ -330,8 +350,8 @@ def figures(carrier, result, error, stream, unit=None, first_decision_ms=None):
     steady_ms = float(np.mean([row["payload_ms"] for row in steady])) if steady else None
     held = held_symbol(unwrap_error(error))
     rate = params.RATE_CODES[carrier.rate]
-    held_at, from_decision, from_clock = (None, None, None) if unit is None else held_times(
-        result, rows, unit, stream, carrier.rate, first_decision_ms)
+    held_at, from_decision, from_clock = held_times(result, rows, stream, carrier.rate, decided,
+                                                    first_decision_ms)
     return {
         "steady_frames": len(steady),
         "steady_ms": steady_ms,
@@ -411,8 +431,9 @@ def job(args):
                    "handover": handover if extras.omega_errors is None else extras.omega_errors[0],
                    "omega_errors": extras.omega_errors, "missed": sorted(missed), "codes": carrier.codes,
                    "false_locks": len(false), "false_protected": sum(lock.protected for lock in false),
-                   "false_pooled": extras.pooled_false, "first_decision_ms": extras.first_decision_ms,
-                   "methods": {}}
+                   "false_pooled": extras.pooled_false,
+                   "false_without_code": sum(1 for frame, entry in extras.false_locks if "code" not in entry),
+                   "first_decision_ms": extras.first_decision_ms, "methods": {}}
             for name in methods:
                 unit = derotator.Derotator(channel, rate, locks, start=known[name])
                 result = unit.run()
@@ -420,7 +441,8 @@ def job(args):
                 theta = symbol_loop.true_phase(carrier, channel.tag[symbols.sample], delay)
                 error = theta - symbols.phase / 2.0 ** params.PHASE_BITS
                 error = (error + 0.5) % 1.0 - 0.5
-                row = figures(carrier, result, error, channel, unit, extras.first_decision_ms)
+                row = figures(carrier, result, error, channel, decision_tag(unit, locks, false),
+                              extras.first_decision_ms)
                 row.update(start_cases(result, channel, known[name], false, missing))
                 run["methods"][name] = row
             out.append(run)
@@ -508,7 +530,7 @@ def draw_counts(runs):
     for run in runs:
         row = out.setdefault(esn0_key(run["esn0"]), {}).setdefault(run["stream"], {
             "acquisitions": 0, "missed_headers": 0, "false_locks": 0, "false_protected": 0,
-            "with_false": 0, "with_missed": 0, "false_pooled": 0})
+            "with_false": 0, "with_missed": 0, "false_pooled": 0, "false_without_code": 0})
         row["acquisitions"] += 1
         row["missed_headers"] += len(run["missed"])
         row["false_locks"] += run["false_locks"]
@@ -516,6 +538,7 @@ def draw_counts(runs):
         row["with_false"] += int(run["false_locks"] > 0)
         row["with_missed"] += int(bool(run["missed"]))
         row["false_pooled"] += int(run["false_pooled"])
+        row["false_without_code"] += run.get("false_without_code", 0)
     return out
 
 
@@ -684,11 +707,12 @@ def tables(table, methods, counts=None):
                     "%s %d" % item for item in sorted(actions.items()))))
         if counts and point in counts:
             lines += ["", "| Stream type | acquisitions | missed headers | false locks (protected) | "
-                      "acquisitions with false / missing | false locks from all rates |", "|---" * 6 + "|"]
+                      "acquisitions with false / missing | acquisitions drawing false locks of all rates | "
+                      "false locks drawn without a code word |", "|---" * 7 + "|"]
             for key, row in sorted(counts[point].items()):
-                lines.append("| %s | %d | %d | %d (%d) | %d / %d | %d |" % (
+                lines.append("| %s | %d | %d | %d (%d) | %d / %d | %d | %d |" % (
                     key, row["acquisitions"], row["missed_headers"], row["false_locks"], row["false_protected"],
-                    row["with_false"], row["with_missed"], row["false_pooled"]))
+                    row["with_false"], row["with_missed"], row["false_pooled"], row.get("false_without_code", 0)))
         lines.append("")
     return lines
 

@@ -783,6 +783,15 @@ def test_campaign_locks_with_false_and_missing_headers():
         (int(tag[49040]), 1, 7000, 1), (int(tag[49104]), 0, -400, 1)]
     assert false == [locks[1], locks[3]]
 
+    # A wrong-code lock takes the place of its frame's lock, with its own code word or another one
+    wrong = {"rate": 1, "offset_symbols": 0, "omega_error": 50, "protected": 0, "kind": "wrong_code"}
+    for entry, code in ((wrong, (1 + 9) % params.CODE_WORDS), (dict(wrong, code=20), 20)):
+        extras = loop_start.Extras(omega_errors=[0] * 4, false_locks=[(1, entry)], code_offsets={1: 9})
+        locks, false, _ = loop_start.locks_of(carrier, truth, stream, 0, set(), extras)
+        assert [(lock.tag_first, lock.code, lock.omega - true_omega) for lock in locks] == [
+            (int(tag[2000]), 3, 0), (int(tag[20432]), code, 50), (int(tag[30672]), 3, 0), (int(tag[49104]), 1, 0)]
+        assert false == [locks[1]]
+
     # The uniform handover error goes on every lock
     locks, false, _ = loop_start.locks_of(carrier, truth, stream, 555, set())
     assert [lock.omega - true_omega for lock in locks] == [555] * 4 and false == []
@@ -828,9 +837,10 @@ def test_campaign_job_held_time(tmp_path):
         assert item["held_frame"] is not None
         assert item["held_clock_ms"] == pytest.approx(run["first_decision_ms"] + item["held_decision_ms"])
 
-        # Decided at header symbol 1,023 of the first frame, out 6,144 symbols after the held frame's first
+        # Decided 1 ms (5,000 symbols) after header symbol 1,023 of the first frame, out 6,144
+        # symbols after the held frame's first symbol
         symbols = item["held_decision_ms"] * 1e-3 * params.RATE_CODES[0]
-        assert abs(symbols - (starts[item["held_frame"]] + 6144 - 1023.5)) <= 1.5
+        assert abs(symbols - (starts[item["held_frame"]] + 6144 - 1023.5 - 5000)) <= 1.5
 
 
 def test_campaign_job_counts_a_protected_false_lock_in_a_start(tmp_path):
