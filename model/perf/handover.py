@@ -28,7 +28,9 @@ SIDE_SPAN = params.HEADER_SYMBOLS                # symbols from a header that co
 UNITS = "turns x 2^24 per symbol (omega units); ms from the clock's return"
 KEYS = ("generator", "model", "units", "handover", "false_locks", "first_decision_ms")
 LOCK_FIELDS = ("rate", "offset_symbols", "omega_error", "protected")
-HEADER_RANGE = [-14000, -10000, -6000, -3000, -1500, 0, 1500, 3000, 6000, 10000, 14000]
+HEADER_RANGE = [-30000, -20000, -14000, -10000, -6000, -3000, -1500, 0, 1500, 3000, 6000, 10000, 14000,
+                20000, 30000]
+COARSE_BANDS = [0, 2048, 4096, 8192, 16384, 1 << 23]
 WHOLE_FRAMES = 3
 
 
@@ -174,7 +176,7 @@ def reacquisition_job(task):
         entry = {"seed": task["seed"], "carrier": number, "rate": task["rate"], "esn0": task["esn0_db"],
                  "lead": carrier.lead_symbols, "headers": len(mine), "false_before": 0,
                  "first_lock_ms": None, "first_decision_ms": None, "first_header_ms": None,
-                 "omega_error": None, "protected": None, "kind": None}
+                 "omega_error": None, "protected": None, "ahead": []}
 
         # The campaign's first correct decision, and every lock ahead of it
         for record in sorted(records, key=lambda r: r["first"]):
@@ -187,6 +189,8 @@ def reacquisition_job(task):
                 entry["protected"] = record["protected"]
                 break
             entry["false_before"] += 1
+            entry["ahead"].append({"kind": record["kind"], "offset_symbols": record["offset_symbols"],
+                                   "omega_error": record["omega_error"], "protected": record["protected"]})
         out.append(entry)
     return {"kind": "reacquisition", "carriers": out, "seconds": time.time() - start}
 
@@ -311,7 +315,18 @@ def summarize_locks(locks, frames, spacing):
             "causes": causes,
             "nearest_chosen": sum(1 for lock in good if lock["bin"] == lock["nearest_bin"]),
             "bin_spread": spread([lock["bin_spread"] for lock in good]),
-            "coarse_outside": sum(1 for lock in good if abs(lock["nearest_error"]) > spacing // 2)}
+            "coarse_outside": sum(1 for lock in good if abs(lock["nearest_error"]) > spacing // 2),
+            "chosen_bins": [sum(1 for lock in good if lock["bin"] == index) for index in range(params.BINS)]}
+    out["coarse_bands"] = {}
+    good = [lock for lock in locks if lock["kind"] == "correct"]
+    for low, high in zip(COARSE_BANDS, COARSE_BANDS[1:]):
+        band = [lock for lock in good if low <= abs(lock["coarse_error"]) < high]
+        if band:
+            out["coarse_bands"]["%d-%d" % (low, min(high, 99999))] = {
+                "locks": len(band),
+                "nearest_chosen": sum(1 for lock in band if lock["bin"] == lock["nearest_bin"]) / len(band),
+                "coarse_rms": float(np.sqrt(np.mean([lock["coarse_error"] ** 2 for lock in band]))),
+                "error_rms": float(np.sqrt(np.mean([lock["omega_error"] ** 2 for lock in band])))}
     false = [lock for lock in locks if lock["kind"] != "correct"]
     out["false"] = {"locks": len(false), "frames": len(frames),
                     "per_frame": len(false) / len(frames) if frames else math.nan,
@@ -338,6 +353,7 @@ def summarize_reacquisition(carriers):
             "first_header_ms": times([c["first_header_ms"] for c in mine]),
             "first_lock_ms": times([c["first_lock_ms"] for c in mine]),
             "false_before": sum(c["false_before"] for c in mine),
+            "ahead": ["%s %+d" % (item["kind"], item["offset_symbols"]) for c in mine for item in c["ahead"]],
             "first_lock_error": spread(errors),
             "first_lock_beyond": sum(1 for e in errors if abs(e) > bound)}
     return out
@@ -526,9 +542,13 @@ def report(summary):
             lines.append("    coarse    %s" % cells(row["coarse"]))
             lines.append("    nearest   %s" % cells(row["nearest"]))
             lines.append("    nearest bin chosen %d of %d, coarse beyond the outer bins %d, "
-                         "bin spread of the metric median %.4f 99 %% %.4f" % (
+                         "bin spread of the metric median %.4f 99 %% %.4f, bins chosen %s" % (
                              row["nearest_chosen"], row["locks"], row["coarse_outside"],
-                             row["bin_spread"]["50"], row["bin_spread"]["99"]))
+                             row["bin_spread"]["50"], row["bin_spread"]["99"], row["chosen_bins"]))
+        lines.append("  by |coarse error|, all rates: locks, nearest bin chosen, coarse RMS, lock RMS")
+        for band, row in block["coarse_bands"].items():
+            lines.append("    %-12s %6d  %.2f  %6.0f  %6.0f" % (band, row["locks"], row["nearest_chosen"],
+                                                            row["coarse_rms"], row["error_rms"]))
         false = block["false"]
         lines.append("  false locks %d in %d frames (%.2e per frame), %s, protected %d" % (
             false["locks"], false["frames"], false["per_frame"], false["kinds"], false["protected"]))
@@ -540,8 +560,8 @@ def report(summary):
         lines.append("")
         lines.append("Reacquisition at Es/N0 %s dB (ms from the clock's return)" % point)
         for rate, row in block.items():
-            lines.append("  rate %s: %d carriers, none %d, over 50 ms %d, false locks ahead %d" % (
-                rate, row["carriers"], row["none"], row["over_50ms"], row["false_before"]))
+            lines.append("  rate %s: %d carriers, none %d, over 50 ms %d, false locks ahead %d %s" % (
+                rate, row["carriers"], row["none"], row["over_50ms"], row["false_before"], row["ahead"]))
             for key in ("first_header_ms", "first_decision_ms", "first_lock_ms"):
                 lines.append("    %-18s %s" % (key, " ".join("%s=%.2f" % item for item in row[key].items()
                                                           if item[0] != "count")))
@@ -624,7 +644,7 @@ def main(argv=None):
     parser.add_argument("--reacquisition", type=int, default=400, help="clock returns per rate and Es/N0")
     parser.add_argument("--rates", type=int, nargs="+", default=RATES, help="rates of the clock returns")
     parser.add_argument("--span", type=float, default=0.049)
-    parser.add_argument("--header-runs", type=int, default=40, help="first headers per handover error")
+    parser.add_argument("--header-runs", type=int, default=100, help="first headers per handover error")
     parser.add_argument("--whole", type=int, default=600, help="single carriers through the whole model")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=6)
