@@ -16,7 +16,7 @@ import time
 
 import numpy as np
 
-from acq import channelizer, params, signal, system
+from acq import channelizer, derotator, params, signal, system
 
 from . import campaign, score, stimulus, symbol_loop
 
@@ -31,6 +31,7 @@ LOCK_FIELDS = ("rate", "offset_symbols", "omega_error", "protected")
 HEADER_RANGE = [-30000, -20000, -14000, -10000, -6000, -3000, -1500, 0, 1500, 3000, 6000, 10000, 14000,
                 20000, 30000]
 COARSE_BANDS = [0, 2048, 4096, 8192, 16384, 1 << 23]
+SIDE_SHIFTS = [-64, -32, 32, 64]                 # symbols, first lock on a side peak
 WHOLE_FRAMES = 3
 
 
@@ -196,19 +197,39 @@ def reacquisition_job(task):
 
 
 def header_job(args):
-    """Frequency that the acquisition gears leave after a first header with a given handover error."""
-    seed, esn0_db, handover, rate = args
+    """Frequency that the acquisition gears leave after a first header with a given handover error.
+
+    The carrier and its truth locks are those of symbol_loop.run_carrier. A shift moves the first
+    lock by whole symbols, as a side-peak lock lies.
+    """
+    seed, esn0_db, handover, rate, shift = args
     rng = np.random.default_rng(seed)
     codes = [int(rng.integers(0, params.CODE_WORDS)), int(rng.choice(symbol_loop.PLAIN_CODES))]
-    carrier, result, error = symbol_loop.run_carrier(seed, codes, esn0_db, handover, rate=rate)
+    rng = np.random.default_rng(seed)
+    carrier = signal.Carrier(rate=rate, centre=symbol_loop.CENTRE, esn0_db=esn0_db, codes=codes,
+                             lead_symbols=600, timing=float(rng.uniform(-0.5, 0.5)),
+                             frequency_error=float(rng.uniform(-0.002, 0.002)),
+                             clock_ppm=float(rng.uniform(-symbol_loop.CLOCK_PPM, symbol_loop.CLOCK_PPM)),
+                             phase=float(rng.uniform(0, 2 * math.pi)))
+    samples = stimulus.carrier_samples(carrier, tail=params.SYMBOL_DELAY // 2 + 200)
+    x_i, x_q, truth = stimulus.generate([carrier], seed, samples)
+    config = channelizer.CarrierConfig(rate=rate, ftw=signal.ftw_of(symbol_loop.CENTRE))
+    stream = channelizer.channelize(x_i, x_q, config)
+    locks = symbol_loop.truth_locks(carrier, truth, stream, handover)
+    locks[0].tag_first += 2 * shift * params.DECIMATION[rate]
+    result = derotator.Derotator(stream, rate, locks, start=symbol_loop.LOOP).run()
     symbols = result.symbols
+    delay = channelizer.CHANNEL_DELAY[rate]
+    theta = symbol_loop.true_phase(carrier, stream.tag[symbols.sample], delay)
+    error = (theta - symbols.phase / 2.0 ** params.PHASE_BITS + 0.5) % 1.0 - 0.5
+
     span = symbol_loop.frames_of(result)[0][1]
-    truth = carrier.frequency_error * (1 << params.FREQ_BITS)
-    frequency = symbols.frequency[span] / 2.0 ** params.PHASE_FRACTION - truth
+    truth_omega = carrier.frequency_error * (1 << params.FREQ_BITS)
+    frequency = symbols.frequency[span] / 2.0 ** params.PHASE_FRACTION - truth_omega
     unwrapped = np.unwrap(error[span] * 2 * math.pi) / (2 * math.pi)
     header = slice(0, params.HEADER_SYMBOLS + 1)
     return {"seed": seed, "esn0": esn0_db, "handover": handover, "rate": rate, "code": codes[0],
-            "after": float(frequency[params.HEADER_SYMBOLS]),
+            "shift": shift, "after": float(frequency[params.HEADER_SYMBOLS]),
             "track": [round(float(value)) for value in frequency[header][::64]],
             "phase_turns": [round(float(value), 3) for value in unwrapped[header][::64]],
             "slips": int(round(abs(unwrapped[params.HEADER_SYMBOLS] - unwrapped[0]))),
@@ -385,10 +406,13 @@ def summarize_whole(runs):
 
 def summarize_headers(runs):
     out = {}
-    for esn0_db in sorted({run["esn0"] for run in runs}):
+    for esn0_db, shift in sorted({(run["esn0"], run["shift"]) for run in runs}):
         table = {}
         for handover in sorted({run["handover"] for run in runs}):
-            mine = [run for run in runs if run["esn0"] == esn0_db and run["handover"] == handover]
+            mine = [run for run in runs if run["esn0"] == esn0_db and run["handover"] == handover
+                    and run["shift"] == shift]
+            if not mine:
+                continue
             after = np.array([run["after"] for run in mine])
             table[str(handover)] = {
                 "runs": len(mine), "mean": float(after.mean()), "rms": float(np.sqrt(np.mean(after ** 2))),
@@ -398,7 +422,7 @@ def summarize_headers(runs):
                 "slipped": sum(1 for run in mine if run["slips"]),
                 "slipped_above_handover": sum(1 for run in mine if run["slips"]
                                              and abs(run["after"]) > max(abs(handover), 1))}
-        out[esn0_key(esn0_db)] = table
+        out[esn0_key(esn0_db) + ("" if not shift else " shift %+d" % shift)] = table
     return out
 
 
@@ -624,7 +648,11 @@ def plan(args, settings):
         for handover in HEADER_RANGE:
             for run in range(args.header_runs):
                 tasks.append({"kind": "header", "label": "header",
-                              "args": (90_000 + run, esn0_db, handover, run % len(RATES))})
+                              "args": (90_000 + run, esn0_db, handover, run % len(RATES), 0)})
+    for shift in SIDE_SHIFTS:
+        for run in range(args.header_runs // 2):
+            tasks.append({"kind": "header", "label": "header",
+                          "args": (90_000 + run, ESN0_POINTS[0], 0, run % len(RATES), shift)})
     return tasks
 
 
