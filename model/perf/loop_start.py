@@ -20,6 +20,7 @@ import numpy as np
 
 from acq import channelizer, derotator, params, signal
 
+from . import handover as handover_file
 from . import stimulus, symbol_loop
 
 LOST_DEGREES = 45.0
@@ -35,7 +36,7 @@ ALL_CODES = list(range(params.CODE_WORDS))
 SPREAD_CODES = [0, 1, 2, 3]             # the spread entries run at -10 dB
 STREAMS = (["uniform-%d" % length for length in LENGTHS] + ["first-%d" % length for length in LENGTHS]
            + ["pilots", "mixed", "codes-0to3", "uniform-cw1", "uniform-cw3"])
-HANDOVER_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "data", "handover.json")
+HANDOVER_FILE = handover_file.DATA_FILE
 
 # Targets
 LOST_BOUND = 0.01                       # 95 % upper bound of carriers lost per stream type
@@ -78,14 +79,14 @@ class MeasuredError(SystemExit):
 
 
 def load_measured(path=HANDOVER_FILE):
-    """Measured lock errors, false locks and first-decision times, checked for shape."""
+    """Measured lock errors, false locks and first-decision times, checked by the file's own rules."""
     if not os.path.isfile(path):
         raise MeasuredError("loop start: measured handover file %s is missing" % path)
     with open(path) as handle:
         data = json.load(handle)
-    for name in ("handover", "false_locks", "first_decision_ms"):
-        if not isinstance(data.get(name), dict):
-            raise MeasuredError("loop start: %s has no section %r" % (path, name))
+    found = handover_file.problems(data)
+    if found:
+        raise MeasuredError("loop start: %s: %s" % (path, "; ".join(found)))
     return data
 
 

@@ -704,7 +704,7 @@ def test_campaign_stream_types():
 
 def measured_file(path, per_frame=0.5, drop=None, bases=(10000, 30000)):
     """Handover file whose values name their own Es/N0 and rate."""
-    data = {"generator": "test", "model": "test", "units": "2^-24 turns per symbol",
+    data = {"generator": "python3 -m perf.handover, test file", "model": "test", "units": "2^-24 turns per symbol",
             "handover": {}, "false_locks": {}, "first_decision_ms": {}}
     for point, base in zip(("-10", "-3"), bases):
         data["handover"][point] = {str(rate): [base + 1000 * rate + k for k in range(7)] for rate in range(3)}
@@ -723,19 +723,15 @@ def measured_file(path, per_frame=0.5, drop=None, bases=(10000, 30000)):
     return str(path)
 
 
-@pytest.mark.parametrize("drop, stage", [
-    (None, "file"), (("handover",), "load"), (("handover", "-3"), "draw"), (("handover", "-10", "2"), "draw"),
-    (("first_decision_ms", "-3", "0"), "draw"), (("false_locks", "-10"), "draw")])
-def test_measured_file_missing_or_incomplete_stops_the_run(tmp_path, drop, stage):
+@pytest.mark.parametrize("drop", [
+    None, ("handover",), ("handover", "-3"), ("handover", "-10", "2"), ("first_decision_ms", "-3", "0"),
+    ("false_locks", "-10")])
+def test_measured_file_missing_or_incomplete_stops_the_run(tmp_path, drop):
     path = tmp_path / "handover.json"
-    if stage != "file":
+    if drop is not None:
         measured_file(path, drop=drop)
-    if stage in ("file", "load"):
-        with pytest.raises(loop_start.MeasuredError):
-            loop_start.load_measured(str(path))
-        return
-    data = loop_start.load_measured(str(path))
     with pytest.raises(loop_start.MeasuredError):
+        data = loop_start.load_measured(str(path))
         for esn0_db in (-10.0, -3.0):
             for rate in range(3):
                 loop_start.draw_extras(1, rate, esn0_db, 24, data)
