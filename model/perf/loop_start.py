@@ -303,10 +303,16 @@ def decision_tag(unit, locks, false):
     return None if first is None else unit.arrival(first) + params.DECISION_DELAY_COUNTS
 
 
-def held_times(result, rows, stream, rate, decided, first_decision_ms):
+def first_acquisition(rows):
+    """Frames before the first re-initialisation that follows the first lock."""
+    again = next((position for position, row in enumerate(rows) if position and row["since_restart"] == 0),
+                 len(rows))
+    return rows[:again]
+
+
+def held_times(result, rows, stream, rate, decided, first_decision_ms, position):
     """Held frame, and the times at which its first symbol leaves the derotator, SYMBOL_DELAY
     channel samples after its own sample, from the first decision and from the clock's return."""
-    position = held_frame(rows)
     if position is None or decided is None:
         return None, None, None
     decimation = params.DECIMATION[rate]
@@ -352,7 +358,14 @@ def figures(carrier, result, error, stream, decided=None, first_decision_ms=None
     held = held_symbol(unwrap_error(error))
     rate = params.RATE_CODES[carrier.rate]
     held_at, from_decision, from_clock = held_times(result, rows, stream, carrier.rate, decided,
-                                                    first_decision_ms)
+                                                    first_decision_ms, held_frame(rows))
+
+    # Held before a later rule 4 re-initialisation, else as above
+    position = held_frame(first_acquisition(rows))
+    if position is None:
+        position = held_frame(rows)
+    first_at, _, first_clock = held_times(result, rows, stream, carrier.rate, decided, first_decision_ms,
+                                          position)
     return {
         "steady_frames": len(steady),
         "steady_ms": steady_ms,
@@ -367,6 +380,8 @@ def figures(carrier, result, error, stream, decided=None, first_decision_ms=None
         "held_frame": held_at,
         "held_decision_ms": from_decision,
         "held_clock_ms": from_clock,
+        "held_first_frame": first_at,
+        "held_first_clock_ms": first_clock,
         "frame_ms": [round(symbol_loop.degrees(row["payload_ms"]), 1) for row in rows],
     }
 
@@ -511,6 +526,11 @@ def figures_of(items):
         "held_p95_ms": rank_point(clock, 0.95) if drawn else None,
         "held_from_decision_median_ms": rank_point(decision, 0.5),
         "held_from_decision_p95_ms": rank_point(decision, 0.95),
+        "held_first_median_ms": rank_point([item.get("held_first_clock_ms") for item in items], 0.5)
+                                if drawn else None,
+        "held_first_p95_ms": rank_point([item.get("held_first_clock_ms") for item in items], 0.95)
+                             if drawn else None,
+        "never_held_first": sum(1 for item in items if item.get("held_first_frame") is None),
         "never_held": never,
         "never_held_share": never / len(items) if items else None,
         "kept_never_held": sum(1 for item in kept if item.get("held_frame") is None),
@@ -679,9 +699,9 @@ def tables(table, methods, counts=None):
                                       for r in rows) + " | "
                          + " | ".join("%.2f" % r["slips_per_msym"] for r in rows) + " |")
         lines += ["", "| Stream type @ Msym/s | " + " | ".join(
-            "%s held ms median / 95 %% (never) | %s from decision | %s 64-symbol median / 95 %% | "
-            "%s first / first four deg" % (m, m, m, m) for m in names) + " |",
-                  "|---" * (1 + 4 * len(names)) + "|"]
+            "%s held ms median / 95 %% (never) | %s from decision | %s first acquisition (never) | "
+            "%s 64-symbol median / 95 %% | %s first / first four deg" % (m, m, m, m, m) for m in names) + " |",
+                  "|---" * (1 + 5 * len(names)) + "|"]
         for key in by_method[names[0]]["rates"]:
             cells = []
             for m in names:
@@ -690,6 +710,8 @@ def tables(table, methods, counts=None):
                                                cell(r.get("never_held"), "%d")))
                 cells.append("%s / %s" % (cell(r.get("held_from_decision_median_ms")),
                                           cell(r.get("held_from_decision_p95_ms"))))
+                cells.append("%s / %s (%s)" % (cell(r.get("held_first_median_ms")), cell(r.get("held_first_p95_ms")),
+                                               cell(r.get("never_held_first"), "%d")))
                 cells.append("%s / %s" % (cell(r.get("held64_median_ms")), cell(r.get("held64_p95_ms"))))
                 cells.append("%s / %s" % (cell(r["first_deg"]), cell(r["four_deg"])))
             lines.append("| %s | %s |" % (key, " | ".join(cells)))

@@ -802,6 +802,14 @@ def test_held_frame_is_the_first_of_the_frames_below_20_degrees():
     assert loop_start.held_frame(rows([5, 6, 20.0])) is None
     assert loop_start.held_frame(rows([])) is None
 
+    # The first acquisition ends at the next re-initialisation
+    frames = rows([30, 10, 12, 50, 35, 8])
+    for row, since in zip(frames, [0, 1, 2, 0, 1, 2]):
+        row["since_restart"] = since
+    assert loop_start.first_acquisition(frames) == frames[:3]
+    assert loop_start.held_frame(loop_start.first_acquisition(frames)) == 1
+    assert loop_start.held_frame(frames) == 5
+
 
 def test_shared_shape_gives_the_stimulus_of_each_esn0():
     carriers = [signal.Carrier(rate=2, centre=5.0e6, esn0_db=esn0_db, codes=[1, 3], lead_symbols=600,
