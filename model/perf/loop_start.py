@@ -113,7 +113,7 @@ def measured_false(data, esn0_db, rate):
     pool = rate_pool or list(entry["locks"])
     if entry["per_frame"] > 0 and not pool:
         raise MeasuredError("loop start: false locks at %s dB have a rate but no locks" % point)
-    return float(entry["per_frame"]), pool, not rate_pool
+    return float(entry["per_frame"]), pool, entry["per_frame"] > 0 and not rate_pool
 
 
 # -----------------------------------------------------------------------------
@@ -460,6 +460,7 @@ def job(args):
                 row = figures(carrier, result, error, channel, decision_tag(unit, locks, false),
                               extras.first_decision_ms)
                 row.update(start_cases(result, channel, known[name], false, missing))
+                row["first_decision_ms"] = extras.first_decision_ms
                 run["methods"][name] = row
             out.append(run)
     return out

@@ -749,8 +749,9 @@ def test_measured_draws_come_from_their_rate_and_esn0(tmp_path):
             assert 4 <= len(extras.false_locks) <= 20
             offsets = {entry["offset_symbols"] for _, entry in extras.false_locks}
             assert offsets <= [{32, -32}, {64}, {32, -32, 64}][rate] and extras.pooled_false == (rate == 2)
-    assert loop_start.draw_extras(1, 0, -10.0, 24, loop_start.load_measured(
-        measured_file(tmp_path / "none.json", per_frame=0.0))).false_locks == []
+    extras = loop_start.draw_extras(1, 2, -10.0, 24, loop_start.load_measured(
+        measured_file(tmp_path / "none.json", per_frame=0.0)))
+    assert extras.false_locks == [] and not extras.pooled_false
     uniform = loop_start.draw_extras(1, 0, -10.0, 24, None, "uniform", "none", "none")
     assert uniform == loop_start.Extras()
 
@@ -836,6 +837,7 @@ def test_campaign_job_held_time(tmp_path):
     run = campaign_job(tmp_path, 0, 0.0)
     assert run == campaign_job(tmp_path, 0, 0.0, ("mean-bpsk", "release"))
     assert run["false_locks"] == 0 and run["missed"] == [] and len(run["omega_errors"]) == 12
+    assert loop_start.figures_of(list(run["methods"].values()))["first_decision_drawn"]
     starts = np.concatenate([[0], np.cumsum([derotator.FRAME_LENGTHS[code] for code in run["codes"]])])
     for item in run["methods"].values():
         assert item["held_frame"] is not None
