@@ -14,6 +14,7 @@ import hashlib
 import json
 import math
 import multiprocessing
+import sys
 import time
 
 import numpy as np
@@ -814,7 +815,9 @@ def main(argv=None):
     seconds = time.time() - started
     table = summarise(runs, methods)
     counts = draw_counts(runs)
-    text = json.dumps({"esn0": args.esn0, "runs": args.runs, "streams": args.streams, "rates": args.rates,
+    command = "cd model && python3 -m perf.loop_start " + " ".join(
+        "<build>" if args.out and item == args.out else item for item in (sys.argv[1:] if argv is None else argv))
+    text = json.dumps({"generator": command, "esn0": args.esn0, "runs": args.runs, "streams": args.streams, "rates": args.rates,
                        "methods": methods, "options": options,
                        "measured": None if measured is None else {
                            key: measured.get(key) for key in ("generator", "model", "units")},
