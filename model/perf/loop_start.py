@@ -325,6 +325,17 @@ def held_times(result, rows, stream, rate, decided, first_decision_ms, position)
     return rows[position]["frame"], from_decision, from_clock
 
 
+def opens_start(channel, outcome, loop):
+    """The start gate of a re-initialising lock, with the gate scaled to AGC_TARGET where the loop
+    asks for it."""
+    if not loop.level:
+        return True
+    if getattr(loop, "scaled", False):
+        return derotator.weak_start(channel.v_i, channel.v_q, outcome.sample, outcome.lock, loop.level,
+                                    params.AGC_TARGET_DEFAULT)
+    return derotator.weak_start(channel.v_i, channel.v_q, outcome.sample, outcome.lock, loop.level)
+
+
 def start_cases(result, channel, loop, false, missing):
     """Starts opened, and how many of them saw a false lock or a missing lock before they closed."""
     out = {"starts": 0, "starts_false": 0, "starts_missing": 0, "false_actions": {}}
@@ -334,10 +345,10 @@ def start_cases(result, channel, loop, false, missing):
             out["false_actions"][outcome.action] = out["false_actions"].get(outcome.action, 0) + 1
     applied = result.applied
     for position, outcome in enumerate(applied):
-        if outcome.action != derotator.APPLIED_RESTART or loop.headers <= 1:
+        if outcome.action != derotator.APPLIED_RESTART or loop.headers <= 1 or getattr(outcome, "kept", False):
             continue
-        if loop.level and not derotator.weak_start(channel.v_i, channel.v_q, outcome.sample, outcome.lock,
-                                                   loop.level):
+        following = applied[position + 1].action if position + 1 < len(applied) else None
+        if not (opens_start(channel, outcome, loop) or following == derotator.APPLIED_REACQUIRE):
             continue
         out["starts"] += 1
         close = next((item.sample for item in applied[position + 1:]
@@ -712,7 +723,8 @@ def tables(table, methods, counts=None):
                                                cell(r.get("never_held"), "%d")))
                 cells.append("%s / %s" % (cell(r.get("held_from_decision_median_ms")),
                                           cell(r.get("held_from_decision_p95_ms"))))
-                cells.append("%s / %s (%s)" % (cell(r.get("held_first_median_ms")), cell(r.get("held_first_p95_ms")),
+                cells.append("%s / %s (%s)" % (cell(r.get("held_first_median_ms")),
+                                               cell(r.get("held_first_p95_ms")),
                                                cell(r.get("never_held_first"), "%d")))
                 cells.append("%s / %s" % (cell(r.get("held64_median_ms")), cell(r.get("held64_p95_ms"))))
                 cells.append("%s / %s" % (cell(r["first_deg"]), cell(r["four_deg"])))
@@ -817,7 +829,8 @@ def main(argv=None):
     counts = draw_counts(runs)
     command = "cd model && python3 -m perf.loop_start " + " ".join(
         "<build>" if args.out and item == args.out else item for item in (sys.argv[1:] if argv is None else argv))
-    text = json.dumps({"generator": command, "esn0": args.esn0, "runs": args.runs, "streams": args.streams, "rates": args.rates,
+    text = json.dumps({"generator": command, "esn0": args.esn0, "runs": args.runs,
+                       "streams": args.streams, "rates": args.rates,
                        "methods": methods, "options": options,
                        "measured": None if measured is None else {
                            key: measured.get(key) for key in ("generator", "model", "units")},

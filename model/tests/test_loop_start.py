@@ -869,6 +869,22 @@ def test_start_cases_with_a_missing_and_a_false_lock():
     assert cases == {"starts": 2, "starts_false": 0, "starts_missing": 1, "false_actions": {}}
     assert loop_start.start_cases(result, stream, derotator.RELEASE_1_1, [], [starts[3]])["starts"] == 0
 
+    # Weak starts ended at once by rule 4 count, a strong re-initialisation opens none
+    codes = [27, 29, 31]
+    stream, starts = frame_stream(codes, omega=500, seed=13)
+    locks = [lock(stream, starts[0], 27, 500), lock(stream, starts[1] + 3, 29, 500),
+             lock(stream, starts[2], 31, 500)]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART, RESTART, INSIDE]
+    assert loop_start.start_cases(result, stream, derotator.LoopStart(), [], [])["starts"] == 2
+    codes = [27, 26, 29]
+    stream, starts = frame_stream(codes, omega=-1100, amplitude=STRONG, seed=17)
+    locks = [lock(stream, s0, code, -1100, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run(stream, locks)
+    assert actions(result) == [RESTART, TRACK, TRACK]
+    assert loop_start.start_cases(result, stream, derotator.LoopStart(), [], [])["starts"] == 0
+
     # A protected false lock in the start, whose frame covers the next header
     codes = [27, 29, 31, 27, 29, 31]
     stream, starts = frame_stream(codes, omega=-900, seed=12)
