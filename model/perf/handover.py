@@ -26,7 +26,8 @@ RATES = sorted(params.RATE_CODES)
 QUANTILES = (0.5, 0.9, 0.99, 0.999)
 SIDE_SPAN = params.HEADER_SYMBOLS                # symbols from a header that count as its side peaks
 UNITS = "turns x 2^24 per symbol (omega units); ms from the clock's return"
-KEYS = ("generator", "model", "units", "handover", "false_locks", "first_decision_ms")
+KEYS = ("generator", "model", "units", "handover", "false_locks", "first_decision_ms", "first_header_ms",
+        "reacquisition_false_locks")
 LOCK_FIELDS = ("rate", "offset_symbols", "omega_error", "protected")
 HEADER_RANGE = [-30000, -20000, -14000, -10000, -6000, -3000, -1500, 0, 1500, 3000, 6000, 10000, 14000,
                 20000, 30000]
@@ -432,7 +433,8 @@ def summarize_headers(runs):
 
 def data_of(locks, frames, carriers, command, model):
     data = {"generator": command, "model": model, "units": UNITS,
-            "handover": {}, "false_locks": {}, "first_decision_ms": {}}
+            "handover": {}, "false_locks": {}, "first_decision_ms": {}, "first_header_ms": {},
+            "reacquisition_false_locks": {}}
     for esn0_db in sorted({lock["esn0"] for lock in locks}):
         key = esn0_key(esn0_db)
         mine = [lock for lock in locks if lock["esn0"] == esn0_db]
@@ -447,10 +449,15 @@ def data_of(locks, frames, carriers, command, model):
                        "omega_error": lock["omega_error"], "protected": lock["protected"],
                        "kind": lock["kind"]} for lock in false]}
     for esn0_db in sorted({c["esn0"] for c in carriers}):
-        data["first_decision_ms"][esn0_key(esn0_db)] = {
-            str(rate): [round(c["first_decision_ms"], 4) for c in carriers
-                        if c["esn0"] == esn0_db and c["rate"] == rate and c["first_decision_ms"] is not None]
-            for rate in RATES}
+        key = esn0_key(esn0_db)
+        mine = [c for c in carriers if c["esn0"] == esn0_db]
+        for name in ("first_decision_ms", "first_header_ms"):
+            data[name][key] = {str(rate): [round(c[name], 3) for c in mine
+                                           if c["rate"] == rate and c[name] is not None]
+                               for rate in RATES}
+        data["reacquisition_false_locks"][key] = {
+            "per_carrier": sum(len(c["ahead"]) for c in mine) / len(mine),
+            "locks": [dict(item, rate=c["rate"]) for c in mine for item in c["ahead"]]}
     return data
 
 
@@ -469,22 +476,23 @@ def problems(data):
         found.append("generator does not name perf.handover")
     if not str(data.get("model", "")).strip():
         found.append("model commit empty")
-    for key in ("handover", "false_locks", "first_decision_ms"):
+    for key in ("handover", "false_locks", "first_decision_ms", "first_header_ms", "reacquisition_false_locks"):
         table = data.get(key, {})
         for point in ESN0_POINTS:
             entry = table.get(esn0_key(point)) if isinstance(table, dict) else None
             if entry is None:
                 found.append("%s has no Es/N0 %s" % (key, esn0_key(point)))
                 continue
-            if key == "false_locks":
-                if not isinstance(entry.get("per_frame"), (int, float)):
-                    found.append("false_locks %s per_frame missing" % esn0_key(point))
+            if key in ("false_locks", "reacquisition_false_locks"):
+                rate_name = "per_frame" if key == "false_locks" else "per_carrier"
+                if not isinstance(entry.get(rate_name), (int, float)):
+                    found.append("%s %s %s missing" % (key, esn0_key(point), rate_name))
                 for lock in entry.get("locks", None) or []:
                     if any(field not in lock for field in LOCK_FIELDS):
-                        found.append("false_locks %s lock %s lacks a field" % (esn0_key(point), lock))
+                        found.append("%s %s lock %s lacks a field" % (key, esn0_key(point), lock))
                         break
                 if "locks" not in entry:
-                    found.append("false_locks %s locks missing" % esn0_key(point))
+                    found.append("%s %s locks missing" % (key, esn0_key(point)))
                 continue
             for rate in RATES:
                 values = entry.get(str(rate))
@@ -493,9 +501,8 @@ def problems(data):
                 elif key == "handover" and not all(isinstance(v, int) for v in values):
                     found.append("handover %s rate %d holds a value that is not an integer"
                                  % (esn0_key(point), rate))
-                elif key == "first_decision_ms" and not all(isinstance(v, (int, float)) for v in values):
-                    found.append("first_decision_ms %s rate %d holds a value that is not a number"
-                                 % (esn0_key(point), rate))
+                elif key != "handover" and not all(isinstance(v, (int, float)) for v in values):
+                    found.append("%s %s rate %d holds a value that is not a number" % (key, esn0_key(point), rate))
     return found
 
 
@@ -522,9 +529,10 @@ def write_data(data, path):
         inner = list(value.items())
         for index, (point, entry) in enumerate(inner):
             comma = "," if index < len(inner) - 1 else ""
-            if key == "false_locks":
-                lines.append("  %s: {\"per_frame\": %s, \"locks\": [" % (json.dumps(point),
-                                                                       json.dumps(entry["per_frame"])))
+            if key in ("false_locks", "reacquisition_false_locks"):
+                rate_name = "per_frame" if key == "false_locks" else "per_carrier"
+                lines.append("  %s: {%s: %s, \"locks\": [" % (json.dumps(point), json.dumps(rate_name),
+                                                             json.dumps(entry[rate_name])))
                 lines += ["   %s%s" % (json.dumps(lock), "," if n < len(entry["locks"]) - 1 else "")
                           for n, lock in enumerate(entry["locks"])]
                 lines.append("  ]}%s" % comma)

@@ -21,7 +21,9 @@ def test_file_parses_and_is_whole():
         for rate in ("0", "1", "2"):
             assert data["handover"][point][rate]
             assert data["first_decision_ms"][point][rate]
+            assert data["first_header_ms"][point][rate]
         assert data["false_locks"][point]["per_frame"] >= 0
+        assert data["reacquisition_false_locks"][point]["per_carrier"] >= 0
 
 
 # Planted bad files, each of which load() must refuse
@@ -72,8 +74,21 @@ def no_per_frame(data):
     del data["false_locks"]["-3"]["per_frame"]
 
 
+def no_first_header(data):
+    del data["first_header_ms"]
+
+
+def time_not_number(data):
+    data["first_header_ms"]["-10"]["0"][0] = "3.1"
+
+
+def no_per_carrier(data):
+    del data["reacquisition_false_locks"]["-10"]["per_carrier"]
+
+
 BAD = [no_generator, generator_unnamed, model_first, no_model, no_minus_3, rate_missing, rate_empty,
-       not_integer, no_false_locks, lock_field_missing, no_per_frame]
+       not_integer, no_false_locks, lock_field_missing, no_per_frame, no_first_header, time_not_number,
+       no_per_carrier]
 
 
 @pytest.mark.parametrize("plant", BAD, ids=[plant.__name__ for plant in BAD])
