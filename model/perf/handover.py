@@ -32,6 +32,7 @@ LOCK_FIELDS = ("rate", "offset_symbols", "omega_error", "protected")
 HEADER_RANGE = [-30000, -20000, -14000, -10000, -6000, -3000, -1500, 0, 1500, 3000, 6000, 10000, 14000,
                 20000, 30000]
 COARSE_BANDS = [0, 2048, 4096, 8192, 16384, 1 << 23]
+SOF_BANDS = [0, 2000, 4000, 8000, 16000, 1 << 40]
 SIDE_SHIFTS = [-64, -32, 32, 64]                 # symbols, first lock on a side peak
 WHOLE_FRAMES = 3
 
@@ -116,6 +117,7 @@ def lock_records(result, mine, carrier, settings, esn0_db, stream, label):
             "bin": int(decision.bin), "nearest_bin": index, "nearest_error": nearest_error,
             "offset_symbols": None if offset is None else int(round(offset)),
             "offset": offset,
+            "header_symbol": None if header is None else int(round(header.first_time / period)),
             "metric": score.normalized(decision.metric, event.energy, settings["dump_log2"]),
             "bin_spread": float((row.max() - row.min()) / row.max()) if row.max() > 0 else 0.0,
             "sof": score.sof_ratio(result.search.sof, event.position),
@@ -142,8 +144,6 @@ def frames_job(task):
                               task["label"])
     return {"kind": "frames", "esn0": task["esn0_db"], "label": task["label"], "frames": frames,
             "locks": locks, "seconds": time.time() - start}
-
-
 
 
 def reacquisition_job(task):
@@ -192,7 +192,8 @@ def reacquisition_job(task):
                 break
             entry["false_before"] += 1
             entry["ahead"].append({"kind": record["kind"], "offset_symbols": record["offset_symbols"],
-                                   "omega_error": record["omega_error"], "protected": record["protected"]})
+                                   "omega_error": record["omega_error"], "protected": record["protected"],
+                                   "header_symbol": record["header_symbol"]})
         out.append(entry)
     return {"kind": "reacquisition", "carriers": out, "seconds": time.time() - start}
 
@@ -206,6 +207,8 @@ def header_job(args):
     seed, esn0_db, handover, rate, shift = args
     rng = np.random.default_rng(seed)
     codes = [int(rng.integers(0, params.CODE_WORDS)), int(rng.choice(symbol_loop.PLAIN_CODES))]
+
+    # run_carrier draws the carrier from the seed afresh, and so does this copy of it.
     rng = np.random.default_rng(seed)
     carrier = signal.Carrier(rate=rate, centre=symbol_loop.CENTRE, esn0_db=esn0_db, codes=codes,
                              lead_symbols=600, timing=float(rng.uniform(-0.5, 0.5)),
@@ -238,7 +241,7 @@ def header_job(args):
 
 
 def whole_job(args):
-    """One carrier through the whole model; the first applied lock and the frequency after its header."""
+    """One carrier through the whole model, with the frequency left after its first applied header."""
     seed, esn0_db, rate, settings = args
     rng = np.random.default_rng(seed)
     carrier = stimulus.draw_carrier(rng, rate, stimulus.CENTRES[0], WHOLE_FRAMES, esn0_db=esn0_db)
@@ -341,6 +344,25 @@ def summarize_locks(locks, frames, spacing):
             "chosen_bins": [sum(1 for lock in good if lock["bin"] == index) for index in range(params.BINS)]}
     out["coarse_bands"] = {}
     good = [lock for lock in locks if lock["kind"] == "correct"]
+    out["coarse_by_sof"] = {}
+    for low, high in zip(SOF_BANDS, SOF_BANDS[1:]):
+        band = [lock["coarse_error"] for lock in good if low <= lock["sof"] < high]
+        if band:
+            out["coarse_by_sof"]["%d-%d" % (low, min(high, 99999))] = {
+                "locks": len(band), "coarse_rms": float(np.sqrt(np.mean(np.square(band))))}
+
+    # A protected window opened by its prediction alone keeps the omega0 of the window before.
+    inherited, protected = 0, 0
+    streams = {}
+    for lock in good:
+        streams.setdefault(lock["stream"], []).append(lock)
+    for chain in streams.values():
+        chain.sort(key=lambda lock: lock["first"])
+        for before, after in zip(chain, chain[1:]):
+            if after["protected"]:
+                protected += 1
+                inherited += after["coarse_error"] == before["coarse_error"]
+    out["inherited"] = {"protected": protected, "same_omega0": inherited}
     for low, high in zip(COARSE_BANDS, COARSE_BANDS[1:]):
         band = [lock for lock in good if low <= abs(lock["coarse_error"]) < high]
         if band:
@@ -387,7 +409,8 @@ def summarize_whole(runs):
     edges = [0, 1500, 3000, 6000, 10000, 1 << 23]
     for esn0_db in sorted({run["esn0"] for run in runs}):
         mine = [run for run in runs if run["esn0"] == esn0_db and run["applied"] and run["after"] is not None]
-        table = {"carriers": sum(1 for run in runs if run["esn0"] == esn0_db),
+        table = {"fit": line_fit([run["handover"] for run in mine], [run["after"] for run in mine]),
+                 "carriers": sum(1 for run in runs if run["esn0"] == esn0_db),
                  "not_applied": sum(1 for run in runs if run["esn0"] == esn0_db and not run["applied"]),
                  "wrong": sum(1 for run in mine if run["code"] != run["true_code"] or abs(run["offset"]) > 1),
                  "bands": {}}
@@ -423,8 +446,20 @@ def summarize_headers(runs):
                 "slipped": sum(1 for run in mine if run["slips"]),
                 "slipped_above_handover": sum(1 for run in mine if run["slips"]
                                              and abs(run["after"]) > max(abs(handover), 1))}
+        if not shift:
+            table["fit"] = line_fit([run["handover"] for run in runs if run["esn0"] == esn0_db and not run["shift"]],
+                                    [run["after"] for run in runs if run["esn0"] == esn0_db and not run["shift"]])
         out[esn0_key(esn0_db) + ("" if not shift else " shift %+d" % shift)] = table
     return out
+
+
+def line_fit(handover, after):
+    """after = slope * handover + intercept, and the RMS about that line."""
+    handover, after = np.asarray(handover, dtype=float), np.asarray(after, dtype=float)
+    slope, intercept = np.polyfit(handover, after, 1)
+    rest = after - (slope * handover + intercept)
+    return {"slope": float(slope), "intercept": float(intercept), "rms": float(np.sqrt(np.mean(rest ** 2))),
+            "largest_handover": float(np.abs(handover).max())}
 
 
 # -----------------------------------------------------------------------------
@@ -577,6 +612,10 @@ def report(summary):
                          "bin spread of the metric median %.4f 99 %% %.4f, bins chosen %s" % (
                              row["nearest_chosen"], row["locks"], row["coarse_outside"],
                              row["bin_spread"]["50"], row["bin_spread"]["99"], row["chosen_bins"]))
+        lines.append("  coarse RMS by SOF level: %s" % " ".join(
+            "%s:%.0f (%d)" % (band, row["coarse_rms"], row["locks"]) for band, row in block["coarse_by_sof"].items()))
+        lines.append("  protected locks with the omega0 of the lock before: %d of %d" % (
+            block["inherited"]["same_omega0"], block["inherited"]["protected"]))
         lines.append("  by |coarse error|, all rates: locks, nearest bin chosen, coarse RMS, lock RMS")
         for band, row in block["coarse_bands"].items():
             lines.append("    %-12s %6d  %.2f  %6.0f  %6.0f" % (band, row["locks"], row["nearest_chosen"],
@@ -603,6 +642,9 @@ def report(summary):
         lines.append("")
         lines.append("First header in the derotator at Es/N0 %s dB: handover -> error after the header" % point)
         for handover, row in table.items():
+            if handover == "fit":
+                lines.append("  after = %(slope).4f handover %(intercept)+.0f, %(rms).0f RMS about the line" % row)
+                continue
             lines.append("  %6s: %3d runs, mean %7.0f rms %6.0f largest %7.0f, above the handover %d, "
                          "above 2048 %d, slipped %d (%d above the handover)" % (
                              handover, row["runs"], row["mean"], row["rms"], row["largest"],
@@ -613,6 +655,8 @@ def report(summary):
         lines.append("First headers of whole-model carriers at Es/N0 %s dB: %d carriers, %d without a lock "
                      "applied, %d first locks wrong" % (point, table["carriers"], table["not_applied"],
                                                        table["wrong"]))
+        lines.append("  after = %(slope).4f handover %(intercept)+.0f, %(rms).0f RMS about the line, "
+                     "largest handover %(largest_handover).0f" % table["fit"])
         for band, row in table["bands"].items():
             lines.append("  |handover| %-11s %4d runs, after the header rms %6.0f largest %7.0f, above the "
                          "handover %d, slipped %d" % (band, row["runs"], row["rms"], row["largest"],
