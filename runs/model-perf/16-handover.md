@@ -5,8 +5,8 @@ Command, from `model/` at commit 776e669 with the model clean:
     python3 -m perf.handover --jobs 6 --out <build>/handover
 
 The run took 3,303 s wall on 6 workers (17,935 s of processing in the
-jobs), on a machine shared with other builds (load average 13 to 30). It writes `model/perf/data/handover.json`, and
-`handover_summary.txt`, `handover_summary.json` and `handover_records.json`
+jobs), on a machine shared with other builds (load average 13 to 30). It
+writes `model/perf/data/handover.json`, and `handover_summary.txt`, `handover_summary.json` and `handover_records.json`
 (every lock, clock return and derotator run) in the output folder. The
 lines quoted below come from `handover_summary.txt`. An earlier run of the
 same frame streams with 25 clock returns per rate (model of b686939) gave
