@@ -705,11 +705,14 @@ def test_campaign_stream_types():
 def measured_file(path, per_frame=0.5, drop=None, bases=(10000, 30000)):
     """Handover file whose values name their own Es/N0 and rate."""
     data = {"generator": "python3 -m perf.handover, test file", "model": "test", "units": "2^-24 turns per symbol",
-            "handover": {}, "false_locks": {}, "first_decision_ms": {}}
+            "handover": {}, "false_locks": {}, "first_decision_ms": {}, "first_header_ms": {},
+            "reacquisition_false_locks": {}}
     for point, base in zip(("-10", "-3"), bases):
         data["handover"][point] = {str(rate): [base + 1000 * rate + k for k in range(7)] for rate in range(3)}
         data["first_decision_ms"][point] = {str(rate): [base / 1000 + rate + k / 10 for k in range(5)]
                                             for rate in range(3)}
+        data["first_header_ms"][point] = {str(rate): [base / 1000 + rate for k in range(5)] for rate in range(3)}
+        data["reacquisition_false_locks"][point] = {"per_carrier": 0.0, "locks": []}
         data["false_locks"][point] = {"per_frame": per_frame, "locks": [
             {"rate": 0, "offset_symbols": 32, "omega_error": base + 1, "protected": 1},
             {"rate": 0, "offset_symbols": -32, "omega_error": base + 2, "protected": 0},
