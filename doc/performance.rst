@@ -403,6 +403,17 @@ edge (20 MHz x 5e-6 = 100 Hz). In omega units that is 100 Hz / Rs x 2^24:
 336 at 5 Msym/s, 672 at 2.5 Msym/s and 1,343 at 1.25 Msym/s, so the
 handover errors are 2,384, 2,720 and 3,391.
 
+That bound assumes that the header test picks the bin nearest the carrier.
+Measured on the acquisition campaign's streams (run 16), it does so in only
+about 40 % of correct locks, because with 128-symbol dumps the right bin
+leads the other three by under 1 % of the metric while noise spreads them
+by a median of 3.0 % at -10 dB. The omega error of correct locks is
+therefore about 5,750 units RMS at -10 dB (99.9 % point 19,207 to 23,048,
+largest 35,932) and 3,640 at -3 dB, and 54 to 67 % of locks at -10 dB lie
+beyond the bound above. The acquisition gears of the first header remove
+about 91 % of it. The loop start campaign from run 17 on draws its
+handover errors from this measured distribution, not from the bound.
+
 The runs below are made at -10, +15 and +20 dB.
 
 .. table:: Table 10. Loop runs per Es/N0
