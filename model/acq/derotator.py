@@ -35,8 +35,14 @@ TRACKING = (15, 1)
 START_HEADERS = 8
 MEAN_SYMBOL = params.HEADER_SYMBOLS + 8
 RECIPROCAL_BITS = 16
+SQUARE_BLOCK = 1024                     # symbols per block sum of the squared payload
+SQUARE_ROUND = 16                       # block sums rounded to 18 bits
+SQUARE_BITS = 17                        # |D| normalised below 2^16 for the CORDIC
+PILOT_SCALE = 177536                    # rnd(2^28 / 1,512): f units per angle LSB x 2^12
 PAYLOAD_GEAR = (14, 1)
 START_LEVEL = 12500                     # |S| of 64 header symbols near +1 dB at AGC_TARGET 4,096
+START_GATE = 38147                      # rnd(START_LEVEL^2 / 4,096), |S|^2 per unit of AGC_TARGET
+START_REJECT = 3072                     # omega units between a header's F and the mean
 
 
 @dataclass(frozen=True)
@@ -48,10 +54,34 @@ class LoopStart:
     end_on_pilots: bool = False
     payload_always: tuple = (17408,)    # frame lengths whose payload updates the loop when tracked too
     level: int = START_LEVEL            # 0 opens a start at every re-initialisation
+    settle: tuple = ()                  # header gears of the first tracked frames after a re-initialisation
+    squared: tuple = ()                 # (frame length, weight) of the squared-payload estimate
+    pilot_blocks: tuple = ()            # (frame length, weight) of the pilot-block estimate
+    scaled: bool = False                # gate at START_GATE x AGC_TARGET instead of level^2
+    reject: int = 0                     # F this far from the mean (omega units) is not averaged
+    close_at_end: bool = False          # only a lock at the frame end closes the start
 
 
 # loop of release 1.1, for comparison runs
 RELEASE_1_1 = LoopStart(headers=1, payload_gear=None)
+
+# Weights of the block estimates against one header, and the settle gears
+SQUARED_WEIGHTS = ((5120, 1), (9216, 8), (17408, 16))
+PILOT_WEIGHTS = ((6593, 2), (9396, 8), (17408, 16))
+SETTLE_GEARS = ((15, 2), (15, 2))
+
+# Loops by name for the comparison runs
+CANDIDATES = {
+    "release-1.1": RELEASE_1_1,
+    "release-1.2": LoopStart(),
+    "pilots-close": LoopStart(end_on_pilots=True),
+    "settle": LoopStart(settle=SETTLE_GEARS),
+    "squared": LoopStart(squared=SQUARED_WEIGHTS),
+    "pilot-blocks": LoopStart(pilot_blocks=PILOT_WEIGHTS),
+    "blocks": LoopStart(squared=SQUARED_WEIGHTS, pilot_blocks=PILOT_WEIGHTS),
+    "blocks-settle": LoopStart(squared=SQUARED_WEIGHTS, pilot_blocks=PILOT_WEIGHTS, settle=SETTLE_GEARS,
+                               reject=START_REJECT, close_at_end=True, scaled=True),
+}
 
 
 def reciprocal(count):
@@ -222,10 +252,12 @@ def start_phase(v_i, v_q, s0, lock):
     return theta << (params.PHASE_BITS - params.ANGLE_BITS)
 
 
-def weak_start(v_i, v_q, s0, lock, level=None):
-    """|S| below the start level, so that the headers are averaged."""
+def weak_start(v_i, v_q, s0, lock, level=None, target=None):
+    """|S| below the start level, or with target below the gate scaled to AGC_TARGET."""
     level = START_LEVEL if level is None else level
     s_i, s_q = start_sum(v_i, v_q, s0, lock)
+    if target is not None:
+        return s_i * s_i + s_q * s_q < START_GATE * target
     return s_i * s_i + s_q * s_q < level * level
 
 
@@ -246,7 +278,7 @@ class Derotator:
     """One carrier's lock queue, symbol grid, loop and packer."""
 
     def __init__(self, stream, rate, locks, carrier=0, epoch=0, acquisition=None, pilots=None,
-                 tracking=None, start=None):
+                 tracking=None, start=None, agc_target=params.AGC_TARGET_DEFAULT):
         self.tag = np.asarray(stream.tag, dtype=np.int64)
         self.v_i = np.asarray(stream.v_i, dtype=np.int64)
         self.v_q = np.asarray(stream.v_q, dtype=np.int64)
@@ -260,7 +292,9 @@ class Derotator:
         self.shifts.append(ACQUISITION_PILOTS if pilots is None else pilots)
         self.shifts.append(TRACKING if tracking is None else tracking)
         self.start = LoopStart() if start is None else start
+        self.agc_target = agc_target
         self.shifts.append(self.start.payload_gear)
+        self.shifts.extend(self.start.settle)
 
     # -------------------------------------------------------------------------
     # Lock queue
@@ -322,6 +356,10 @@ class Derotator:
         self.mean = 0
         self.mean_due = False
         self.start_log = []         # (count, f of the header, mean) per header averaged
+        self.tracked = 0            # tracked frames since the last re-initialisation or re-acquisition
+        self.rejected = 0           # headers in a row dropped from the mean
+        self.coasted = False        # the frame before the current one coasted on its payload
+        self.blocks = None          # block estimate of the frame under way
         last = -1
         for sample, lock in self.queue(leave, result):
             if sample <= last:
@@ -337,17 +375,23 @@ class Derotator:
                 result.locks_ignored += 1
                 continue
             acquiring = action == APPLIED_RESTART
+            self.coasted = self.frame_coasted()
             if action == APPLIED_RESTART:
+                target = self.agc_target if self.start.scaled else None
                 self.starting = self.start.headers > 1 and (
-                    not self.start.level or weak_start(self.v_i, self.v_q, sample, lock, self.start.level))
+                    not self.start.level or weak_start(self.v_i, self.v_q, sample, lock, self.start.level, target))
                 self.start_count = 0
+                self.rejected = 0
             elif self.starting:
-                if self.start_count < self.start.headers and not self.frame_aided():
+                early = self.start.close_at_end and not self.at_frame_end(sample)
+                if (self.start_count < self.start.headers and not self.frame_aided()) or early:
                     acquiring = True
                     outcome.action = APPLIED_REACQUIRE
                 else:
                     self.starting = False
             self.mean_due = acquiring and self.starting
+            self.tracked = 0 if acquiring else self.tracked + 1
+            self.blocks = self.blocks_of(lock.code) if self.mean_due else None
             if acquiring:
                 outcome.start_phase = start_phase(self.v_i, self.v_q, sample, lock)
                 if self.next_sample is None:
@@ -380,13 +424,103 @@ class Derotator:
             return IGNORED_INSIDE
         return APPLIED_RESTART
 
+    def blocks_of(self, code):
+        """Block sums of the squared payload or of the pilots of a frame in the start, or None."""
+        length = FRAME_LENGTHS[code]
+        if signal.has_pilots(code):
+            weights = dict(self.start.pilot_blocks)
+            if length not in weights:
+                return None
+            blocks = signal.pilot_blocks(code)
+            return {"kind": "pilots", "weight": weights[length], "blocks": blocks, "due": True,
+                    "apply": signal.pilot_start(blocks - 1) + params.PILOT_SYMBOLS + 8,
+                    "sum_i": [0] * blocks, "sum_q": [0] * blocks}
+        weights = dict(self.start.squared)
+        if signal.modulation_of(code) != "pi/2-BPSK" or length not in weights:
+            return None
+        blocks = length // SQUARE_BLOCK - 2
+        return {"kind": "square", "weight": weights[length], "blocks": blocks, "due": True,
+                "apply": params.HEADER_SYMBOLS + blocks * SQUARE_BLOCK + 8,
+                "sum_i": [0] * blocks, "sum_q": [0] * blocks}
+
+    def blocks_add(self, n, y_i, y_q):
+        """Add pilot symbols, or squared payload symbols with the pi/2 rotation removed, to their blocks."""
+        blocks = self.blocks
+        count = blocks["blocks"]
+        n = np.asarray(n, dtype=np.int64)
+        if blocks["kind"] == "pilots":
+            offset = n - signal.pilot_start(0)
+            inside = (offset >= 0) & (offset % params.PILOT_PERIOD < params.PILOT_SYMBOLS) & (
+                offset < count * params.PILOT_PERIOD)
+            if not inside.any():
+                return
+            block = offset[inside] // params.PILOT_PERIOD
+            real = np.asarray(y_i, dtype=np.int64)[inside]
+            imag = np.asarray(y_q, dtype=np.int64)[inside]
+            for index in np.unique(block).tolist():
+                chosen = block == index
+                blocks["sum_i"][index] += int(np.sum(real[chosen]))
+                blocks["sum_q"][index] += int(np.sum(imag[chosen]))
+            return
+        inside = (n >= params.HEADER_SYMBOLS) & (n < params.HEADER_SYMBOLS + count * SQUARE_BLOCK)
+        if not inside.any():
+            return
+        n = n[inside]
+        real, imag = correlate(np.asarray(y_i, dtype=np.int64)[inside], np.asarray(y_q, dtype=np.int64)[inside],
+                               n % 4, 1)
+        real = np.atleast_1d(real)
+        imag = np.atleast_1d(imag)
+        block = (n - params.HEADER_SYMBOLS) // SQUARE_BLOCK
+        for index in np.unique(block).tolist():
+            chosen = block == index
+            blocks["sum_i"][index] += int(np.sum(real[chosen] ** 2 - imag[chosen] ** 2))
+            blocks["sum_q"][index] += int(np.sum(2 * real[chosen] * imag[chosen]))
+
+    def take_blocks(self, n):
+        """Block estimate into the weighted mean, and its share of the drift since symbol 1,024 removed."""
+        blocks = self.blocks
+        if blocks["kind"] == "pilots":
+            x_i, x_q = blocks["sum_i"], blocks["sum_q"]
+        else:
+            x_i = [params.rnd(value, SQUARE_ROUND) for value in blocks["sum_i"]]
+            x_q = [params.rnd(value, SQUARE_ROUND) for value in blocks["sum_q"]]
+        d_i = sum(x_i[j] * x_i[j - 1] + x_q[j] * x_q[j - 1] for j in range(1, len(x_i)))
+        d_q = sum(x_q[j] * x_i[j - 1] - x_i[j] * x_q[j - 1] for j in range(1, len(x_i)))
+        shift = max(0, max(abs(d_i), abs(d_q)).bit_length() - (SQUARE_BITS - 1))
+        angle = sof.cordic(params.rnd(d_i, shift), params.rnd(d_q, shift))
+        theta = sof.wrap((angle + (1 << 3)) >> 4, params.ANGLE_BITS)
+        if blocks["kind"] == "pilots":
+            step = params.rnd(theta * PILOT_SCALE, 12)      # theta / 2^16 turns over 1,512 symbols
+        else:
+            step = theta << 5           # f units: theta / 2^16 turns over 2 x 1,024 symbols
+        weight = blocks["weight"]
+        self.start_count += weight
+        move = params.rnd(step * weight * reciprocal(self.start_count), RECIPROCAL_BITS)
+        self.mean = self.mean + move
+        self.phase = wrap(self.phase + move * (n - params.HEADER_SYMBOLS))
+        self.frequency = wrap(self.mean)
+        blocks["due"] = False
+        self.start_log.append((self.start_count, step, self.mean))
+
     def payload_updates(self, code, acquiring):
         """Plain pi/2-BPSK frames whose header was acquired update the loop on their payload."""
         if self.start.payload_gear is None or signal.has_pilots(code):
             return False
+        if self.blocks is not None:
+            return False
         if signal.modulation_of(code) != "pi/2-BPSK":
             return False
         return acquiring or FRAME_LENGTHS[code] in self.start.payload_always
+
+    def settling(self):
+        """One of the first tracked frames, after a frame that coasted on its whole payload."""
+        return 1 <= self.tracked <= len(self.start.settle) and self.coasted
+
+    def frame_coasted(self):
+        if self.frame is None:
+            return False
+        _, code, acquiring = self.frame
+        return not signal.has_pilots(code) and not self.payload_updates(code, acquiring)
 
     def frame_aided(self):
         """The frame that is ending updated the loop on its payload."""
@@ -397,8 +531,23 @@ class Derotator:
             return self.start.end_on_pilots
         return self.start.end_on_payload and self.payload_updates(code, acquiring)
 
+    def at_frame_end(self, sample):
+        start, code, _ = self.frame
+        return abs(sample - (start + 2 * FRAME_LENGTHS[code])) <= params.MERGE_SAMPLES
+
     def take_mean(self):
         f = int(signed(self.frequency))
+        limit = self.start.reject << params.PHASE_FRACTION
+        if self.start.reject and self.start_count and abs(f - self.mean) >= limit:
+            # far from the mean: dropped once, a second in a row restarts the mean from it
+            self.rejected += 1
+            if self.rejected == 1:
+                self.frequency = wrap(self.mean)
+                self.mean_due = False
+                self.start_log.append((self.start_count, f, None))
+                return
+            self.start_count = 0
+        self.rejected = 0
         self.start_count += 1
         k = self.start_count
         if k == 1:
@@ -417,6 +566,7 @@ class Derotator:
         kind, bits, turn = known_symbols(code)
         length = len(kind)
         payload = self.payload_updates(code, acquiring)
+        coast = self.blocks is not None and self.blocks["kind"] == "pilots"
         rows = []
         single = []
         s = self.next_sample
@@ -430,16 +580,22 @@ class Derotator:
             on_grid = (s - start) % 2 == 0
             if self.mean_due and n >= MEAN_SYMBOL:
                 self.take_mean()
+            estimating = self.blocks is not None and self.blocks["due"]
+            if estimating and n >= self.blocks["apply"]:
+                self.take_blocks(n)
+                estimating = False
             decided = payload and on_grid and MEAN_SYMBOL <= n < length
-            update = on_grid and n < length and (kind[n] or decided)
+            update = on_grid and n < length and (kind[n] == 1 or (kind[n] == 2 and not coast) or decided)
 
             # Payload in bulk once the grid and the pipeline allow it
             if not update and self.pending == (0, 0) and on_grid:
                 upto = n + 1
                 limit = (stop - start + 1) >> 1
-                while upto < limit and not (upto < length and kind[upto]):
+                while upto < limit and not (upto < length and (kind[upto] == 1 or (kind[upto] == 2 and not coast))):
                     upto += 1
                     if (self.mean_due or payload) and upto == MEAN_SYMBOL:
+                        break
+                    if estimating and upto == self.blocks["apply"]:
                         break
                 if single:
                     rows.append(tuple(np.array(column, dtype=np.int64) for column in zip(*single)))
@@ -448,6 +604,8 @@ class Derotator:
                 samples = start + 2 * (n + steps)
                 run_phase = (self.phase + steps * self.frequency) & PHASE_MASK
                 y_i, y_q = derotate(self.v_i[samples], self.v_q[samples], run_phase)
+                if estimating:
+                    self.blocks_add(n + steps, y_i, y_q)
                 rows.append((samples, y_i, y_q, run_phase, np.full(len(steps), int(signed(self.frequency))),
                              np.zeros(len(steps), dtype=np.int64), np.zeros(len(steps), dtype=np.int64),
                              n + steps, np.full(len(steps), -1, dtype=np.int64)))
@@ -458,6 +616,8 @@ class Derotator:
 
             # One symbol
             a, b = derotate_one(int(self.v_i[s]), int(self.v_q[s]), self.phase)
+            if estimating and on_grid:
+                self.blocks_add([n], [a], [b])
             correction = (0, 0)
             error = 0
             gear = -1
@@ -469,6 +629,8 @@ class Derotator:
                 correction = (error << shift_p, error << shift_f)
             elif update:
                 gear = gear_of(acquiring, n, kind[n], self.acquisition)
+                if kind[n] == 1 and not acquiring and self.settling():
+                    gear = len(self.acquisition) + 2 + self.tracked
                 error = error_one(a, b, int(turn[n]), int(bits[n]))
                 shift_p, shift_f = self.shifts[gear]
                 correction = (error << shift_p, error << shift_f)

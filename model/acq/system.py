@@ -151,7 +151,7 @@ def symbol_path(results, epoch):
         if result.stream is None:
             continue
         unit = derotator.Derotator(result.stream, result.config.rate, derotator.locks_of(result),
-                                   carrier, epoch)
+                                   carrier, epoch, agc_target=result.config.agc_target)
         result.symbols = unit.run()
 
 
@@ -177,7 +177,8 @@ def run_span(x_i, x_q, config, test, carrier, start, stop=None, epoch=0, symbols
                                          decide=decide)
     result.search.run()
     if symbols:
-        unit = derotator.Derotator(stream, config.rate, derotator.locks_of(result), carrier, epoch)
+        unit = derotator.Derotator(stream, config.rate, derotator.locks_of(result), carrier, epoch,
+                                   agc_target=config.agc_target)
         result.symbols = unit.run()
     return result
 

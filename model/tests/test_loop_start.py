@@ -677,3 +677,284 @@ def test_payload_error_sign():
         assert s.error[row] == imag
         turns.add(int(s.frame_symbol[row]) % 4)
     assert turns == {0, 1, 2, 3}
+
+
+# -----------------------------------------------------------------------------
+# Frequency from blocks, settle gears and the scaled gate
+# -----------------------------------------------------------------------------
+
+START_GATE = 38147
+SQUARED_WEIGHTS = {5120: 1, 9216: 8, 17408: 16}
+PILOT_WEIGHTS = {6593: 2, 9396: 8, 17408: 16}
+PILOT_SCALE = 177536
+SETTLE = (15, 2)
+REJECT = 3072
+
+
+def candidate(name):
+    return derotator.CANDIDATES[name]
+
+
+def run_with(stream, locks, start, target=params.AGC_TARGET_DEFAULT):
+    return derotator.Derotator(stream, 0, locks, start=start, agc_target=target).run()
+
+
+def cordic_step(d_i, d_q):
+    """Angle of D in 16-bit turns after normalising |D| below 2^16."""
+    shift = max(0, max(abs(d_i), abs(d_q)).bit_length() - 16)
+    if shift:
+        d_i, d_q = rnd(d_i, shift), rnd(d_q, shift)
+    theta = rnd(sof.cordic(d_i, d_q), 4) & 0xFFFF
+    return theta - (1 << 16) if theta >> 15 else theta
+
+
+def block_estimate(result, rows, code):
+    """Step of f in 2^-32 turns per symbol and the symbol that applies it, from the output symbols."""
+    s = result.symbols
+    length = signal.frame_lengths()[code]
+    n = s.frame_symbol[rows]
+    if signal.has_pilots(code):
+        blocks = signal.pilot_blocks(code)
+        sums = []
+        for block in range(blocks):
+            first = 2500 + 1512 * block
+            chosen = rows[(n >= first) & (n < first + 36)]
+            assert len(chosen) == 36
+            sums.append((int(s.y_i[chosen].sum()), int(s.y_q[chosen].sum())))
+        apply = 2500 + 1512 * (blocks - 1) + 36 + 8
+    else:
+        blocks = length // 1024 - 2
+        sums = []
+        for block in range(blocks):
+            total_i = total_q = 0
+            for row in rows[(n >= 1024 * (block + 1)) & (n < 1024 * (block + 2))].tolist():
+                real, imag = rotate_back(int(s.y_i[row]), int(s.y_q[row]), int(s.frame_symbol[row]))
+                total_i += real * real - imag * imag
+                total_q += 2 * real * imag
+            sums.append((rnd(total_i, 16), rnd(total_q, 16)))
+        apply = 1024 * (blocks + 1) + 8
+    d_i = sum(a[0] * b[0] + a[1] * b[1] for a, b in zip(sums[1:], sums))
+    d_q = sum(a[1] * b[0] - a[0] * b[1] for a, b in zip(sums[1:], sums))
+    theta = cordic_step(d_i, d_q)
+    step = rnd(theta * PILOT_SCALE, 12) if signal.has_pilots(code) else theta * 32
+    return step, apply
+
+
+def check_blocks(result, stream):
+    """Every frame of an open start against the weighted mean; returns (W, value, M) per entry."""
+    s = result.symbols
+    log = []
+    weight = 0
+    mean = 0
+    opened = False
+    for outcome, rows in frames(result):
+        action = outcome.action
+        code = outcome.lock.code
+        length = signal.frame_lengths()[code]
+        if action == RESTART:
+            weight = 0
+            opened = weak(stream, outcome)
+        elif opened and action == TRACK:
+            opened = False
+        if action not in ACQUIRING or not opened:
+            continue
+
+        # Header into the mean at symbol 1,032
+        after = row_of(result, rows, MEAN_SYMBOL)
+        if after is None:
+            continue
+        header_f = int(s.frequency[after - 1])
+        weight += 1
+        reciprocal = RECIPROCALS.get(weight, (65536 + weight // 2) // weight)
+        mean = header_f if weight == 1 else mean + rnd((header_f - mean) * reciprocal, 16)
+        assert int(s.frequency[after]) == signed32(mean)
+        log.append((weight, header_f, mean))
+
+        # Block estimate of a frame in the weight tables, with its loop updates held off
+        table = PILOT_WEIGHTS if signal.has_pilots(code) else (
+            SQUARED_WEIGHTS if code in PLAIN_BPSK else {})
+        if length not in table:
+            continue
+        kind = derotator.known_symbols(code)[0]
+        payload = rows[(s.frame_symbol[rows] >= params.HEADER_SYMBOLS) & (s.frame_symbol[rows] < length)]
+        assert np.all(s.gear[payload] == -1) and np.all(s.error[payload] == 0)
+        if signal.has_pilots(code):
+            assert np.all(s.known[payload][kind[s.frame_symbol[payload]] == 2] == 0)
+        step, apply = block_estimate(result, rows, code)
+        row = row_of(result, rows, apply)
+        weight += table[length]
+        move = rnd(step * table[length] * ((65536 + weight // 2) // weight), 16)
+        mean += move
+        before = int(s.frequency[row - 1])
+        assert int(s.frequency[row]) == signed32(mean)
+        assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == (
+            before + move * (apply - params.HEADER_SYMBOLS)) & MASK
+        log.append((weight, step, mean))
+    return log
+
+
+def test_squared_payload_estimate_enters_the_mean_with_its_weight():
+    # A weak code 3 frame: header weight 1 and squared payload weight 8 close the start
+    codes = [3, 27, 29, 3]
+    truth = 2100
+    stream, starts = frame_stream(codes, omega=truth, seed=31)
+    locks = [lock(stream, s0, code, truth + 1700, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run_with(stream, locks, candidate("blocks"))
+    assert actions(result) == [RESTART, TRACK, TRACK, TRACK]
+    log = check_blocks(result, stream)
+    assert [entry[0] for entry in log] == [1, 9]
+    assert abs(log[-1][2] / 256 - truth) < 150
+
+    # Small block sums, where the rounding of each sum to 18 bits shows
+    stream, starts = frame_stream(codes, omega=truth, amplitude=7.0, noise=2.0, seed=38)
+    locks = [lock(stream, s0, code, truth + 1700, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    log = check_blocks(run_with(stream, locks, candidate("blocks")), stream)
+    assert [entry[0] for entry in log] == [1, 9]
+
+
+def test_pilot_block_estimate_holds_the_pilots_off_the_loop():
+    # 9,396-symbol pilot frames weigh 8, so one closes the start; 5,192-symbol ones are not estimated
+    codes = [0, 2, 26, 8, 27]
+    truth = -1800
+    stream, starts = frame_stream(codes, omega=truth, seed=32)
+    locks = [lock(stream, s0, code, truth - 1500, protected=1) for s0, code in zip(starts, codes)]
+    locks[0].protected = 0
+    result = run_with(stream, locks, candidate("blocks"))
+    assert actions(result) == [RESTART, REACQUIRE, TRACK, TRACK, TRACK]
+    log = check_blocks(result, stream)
+    assert [entry[0] for entry in log] == [1, 2, 10]
+    assert abs(log[-1][2] / 256 - truth) < 200
+
+    # The 5,192-symbol frame that opened the start keeps gear 4 on its pilots
+    s = result.symbols
+    _, rows = frames(result)[0]
+    kind = derotator.known_symbols(0)[0]
+    assert np.all(s.gear[rows][kind[s.frame_symbol[rows]] == 2] == 4)
+
+
+def test_code_1_frames_close_the_start_after_four():
+    codes = [1, 1, 1, 1, 1, 27]
+    stream, starts = frame_stream(codes, omega=600, seed=33)
+    locks = [lock(stream, s0, code, 600 - 900, protected=1) for s0, code in zip(starts, codes)]
+    locks[0].protected = 0
+    result = run_with(stream, locks, candidate("blocks"))
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, REACQUIRE, TRACK, TRACK]
+    log = check_blocks(result, stream)
+    assert [entry[0] for entry in log] == [1, 2, 3, 4, 5, 6, 7, 8]
+
+
+def test_settle_gears_follow_coasted_frames_only():
+    # Eight weak headers close the start. The first two tracked headers run (15, 2) after a
+    # frame that coasted on its payload, and gear 5 after a pilot frame or a gear 6 frame.
+    cases = [([9, 11, 13, 15, 17, 9, 11, 13, 15, 17, 13], {8: 7, 9: 8, 10: 5}),
+             ([9, 11, 13, 15, 17, 9, 11, 26, 13, 15, 13], {8: 5, 9: 8, 10: 5}),
+             ([9, 11, 13, 15, 17, 9, 11, 13, 5, 15, 13], {8: 7, 9: 5, 10: 5})]
+    for number, (codes, expected) in enumerate(cases):
+        stream, starts = frame_stream(codes, omega=-700, seed=34 + 10 * number)
+        locks = [lock(stream, s0, code, -700 + 600, protected=int(index > 0))
+                 for index, (s0, code) in enumerate(zip(starts, codes))]
+        result = run_with(stream, locks, candidate("blocks-settle"))
+        assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 3
+        s = result.symbols
+        for index, (outcome, rows) in enumerate(frames(result)):
+            header = rows[(s.frame_symbol[rows] < params.HEADER_SYMBOLS) & (s.gear[rows] >= 0)]
+            if index in expected:
+                assert set(s.gear[header].tolist()) == {expected[index]}, (codes, index)
+    assert derotator.Derotator(stream, 0, locks, start=candidate("blocks-settle")).shifts[7:9] == [SETTLE] * 2
+
+
+def steer_far(stream, s0, code, omega, target):
+    """steer_start_sum in steps of at most 1,500 units of S."""
+    while True:
+        total_i, total_q = start_sum(stream, s0, code, omega)
+        gap = math.hypot(target[0] - total_i, target[1] - total_q)
+        if gap <= 1500:
+            return steer_start_sum(stream, s0, code, omega, target)
+        step = (total_i + round((target[0] - total_i) * 1500 / gap),
+                total_q + round((target[1] - total_q) * 1500 / gap))
+        stream = steer_start_sum(stream, s0, code, omega, step)
+
+
+def test_scaled_gate_boundary_at_every_target():
+    omega = 1 << 14
+    angle = 0.37
+    lead = 300
+    codes = [27, 29]
+    phase = angle / (2 * math.pi) - lead * omega / 2.0 ** 24
+    # 38,147 = 37 x 1,031 is a sum of two squares only times 1,031, so the gate itself is
+    # reached at AGC_TARGET 1,031 (S = 1,031 (6, 1)) and not at the other targets
+    for target in (1024, 1031, 4096, 65535):
+        gate = START_GATE * target
+
+        def two_squares(value):
+            return any(math.isqrt(value - s * s) ** 2 == value - s * s for s in range(1, math.isqrt(value) + 1))
+
+        below = max(value for value in range(gate - 16, gate) if two_squares(value))
+        above = min(value for value in range(gate, gate + 16) if two_squares(value))
+        assert (above == gate) == (target == 1031)
+        stream, starts = frame_stream(codes, lead=lead, phase=phase, omega=omega,
+                                      amplitude=math.sqrt(gate) / 256, noise=2.0, seed=35)
+        for square, expected in ((below, [RESTART, REACQUIRE]), (above, [RESTART, TRACK])):
+            steered = steer_far(stream, starts[0], codes[0], omega, circle_point(square, angle))
+            locks = [lock(steered, starts[0], codes[0], omega), lock(steered, starts[1], codes[1], omega, protected=1)]
+            assert actions(run_with(steered, locks, candidate("blocks-settle"), target)) == expected, (target, square)
+
+        # The unscaled gate of release 1.2 ignores the target
+        steered = steer_far(stream, starts[0], codes[0], omega, circle_point(below, angle))
+        locks = [lock(steered, starts[0], codes[0], omega), lock(steered, starts[1], codes[1], omega, protected=1)]
+        weak_12 = below < START_LEVEL ** 2
+        assert actions(run_with(steered, locks, candidate("release-1.2"), target)) == [
+            RESTART, REACQUIRE if weak_12 else TRACK]
+
+
+def test_far_header_is_dropped_and_a_second_restarts_the_mean():
+    # Frames 2, 5 and 6 turn 6,000 units faster than the others, as a protected false lock
+    # would, so their headers end far from the mean
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29]
+    stream, starts = frame_stream(codes, omega=900, seed=36)
+    v = stream.v_i + 1j * stream.v_q
+    for number in (2, 5, 6):
+        first, last = starts[number], starts[number + 1]
+        offset = np.arange(last - first) / 2.0
+        v[first:last] *= np.exp(2j * np.pi * 6000 * offset / 2.0 ** 24)
+    stream = channelizer.ChannelStream(tag=stream.tag, v_i=np.round(v.real).astype(np.int64),
+                                       v_q=np.round(v.imag).astype(np.int64), r_i=stream.r_i,
+                                       r_q=stream.r_q, gain=stream.gain)
+    locks = [lock(stream, s0, code, 900 + 300, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    unit = derotator.Derotator(stream, 0, locks, start=candidate("blocks-settle"))
+    result = unit.run()
+    log = unit.start_log
+    s = result.symbols
+
+    # Frame 2 dropped, frame 5 dropped, frame 6 restarts the mean, frame 7 dropped, frame 8 restarts it
+    assert [entry[0] if entry[2] is not None else None for entry in log] == [
+        1, 2, None, 3, 4, None, 1, None, 1, 2, 3, 4, 5, 6]
+    for number, entry in enumerate(log):
+        if entry[2] is None:
+            previous = next(item[2] for item in reversed(log[:number]) if item[2] is not None)
+            assert abs(entry[1] - previous) >= REJECT << 8
+            outcome, rows = frames(result)[number]
+            after = row_of(result, rows, MEAN_SYMBOL)
+            assert int(s.frequency[after]) == signed32(previous)
+        elif entry[0] > 1:
+            previous = next(item[2] for item in reversed(log[:number]) if item[2] is not None)
+            assert abs(entry[1] - previous) < REJECT << 8
+
+
+def test_lock_after_a_frame_without_a_lock_does_not_close_the_start():
+    # Eight headers averaged by frame 7; frame 8 has no lock, so the protected lock of frame 9
+    # lies one frame past the end and re-acquires, and frame 10's lock closes the start
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31]
+    stream, starts = frame_stream(codes, omega=-600, seed=37)
+    locks = [lock(stream, s0, code, -600 + 700, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number != 8]
+    result = run_with(stream, locks, candidate("blocks-settle"))
+    assert actions(result) == [RESTART] + [REACQUIRE] * 8 + [TRACK] * 2
+    log = check_blocks(result, stream)
+    assert [entry[0] for entry in log] == [1, 2, 3, 4, 5, 6, 7, 8, 9]
+
+    # Release 1.2 closes the start there and tracks across the two frames
+    assert actions(run(stream, locks)) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 3
