@@ -686,7 +686,7 @@ def test_payload_error_sign():
 START_GATE = 38147
 SQUARED_WEIGHTS = {5120: 1, 9216: 8, 17408: 16}
 PILOT_WEIGHTS = {6593: 2, 9396: 8, 17408: 16}
-PILOT_SCALE = 177536
+PILOT_SCALE = 177537
 SETTLE = (15, 2)
 REJECT = 3072
 
@@ -826,6 +826,20 @@ def test_pilot_block_estimate_holds_the_pilots_off_the_loop():
     log = check_blocks(result, stream)
     assert [entry[0] for entry in log] == [1, 2, 10]
     assert abs(log[-1][2] / 256 - truth) < 200
+
+    # A frequency step of 2,500 units after the header, which only the pilot blocks see
+    codes = [2, 27, 29]
+    stream, starts = frame_stream(codes, omega=truth, seed=39)
+    v = stream.v_i + 1j * stream.v_q
+    first = starts[0] + 2 * 1100
+    v[first:] *= np.exp(2j * np.pi * 2500 * np.arange(len(v) - first) / 2.0 / 2.0 ** 24)
+    stepped = channelizer.ChannelStream(tag=stream.tag, v_i=np.round(v.real).astype(np.int64),
+                                        v_q=np.round(v.imag).astype(np.int64), r_i=stream.r_i,
+                                        r_q=stream.r_q, gain=stream.gain)
+    locks = [lock(stepped, s0, code, truth, protected=int(number > 0)) for number, (s0, code) in enumerate(zip(starts, codes))]
+    log = check_blocks(run_with(stepped, locks, candidate("blocks")), stepped)
+    assert [entry[0] for entry in log] == [1, 9]
+    assert abs(log[1][1] / 256 - 2500) < 300
 
     # The 5,192-symbol frame that opened the start keeps gear 4 on its pilots
     s = result.symbols
