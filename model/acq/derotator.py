@@ -39,6 +39,8 @@ SQUARE_BLOCK = 1024                     # symbols per block sum of the squared p
 SQUARE_ROUND = 16                       # block sums rounded to 18 bits
 SQUARE_BITS = 17                        # |D| normalised below 2^16 for the CORDIC
 PILOT_SCALE = 177537                    # rnd(2^28 / 1,512), f units per angle LSB x 2^12
+AHEAD_SYMBOL = 2496                     # frame symbol that takes the pilot blocks read ahead
+AHEAD_BLOCKS = 5                        # blocks in the delay by then, up to frame symbol 8,583
 PAYLOAD_GEAR = (14, 1)
 START_LEVEL = 12500                     # |S| of 64 header symbols near +1 dB at AGC_TARGET 4,096
 START_GATE = 38147                      # rnd(START_LEVEL^2 / 4,096), |S|^2 per unit of AGC_TARGET
@@ -57,6 +59,7 @@ class LoopStart:
     settle: tuple = ()                  # header gears of the first tracked frames after a re-initialisation
     squared: tuple = ()                 # (frame length, weight) of the squared-payload estimate
     pilot_blocks: tuple = ()            # (frame length, weight) of the pilot-block estimate
+    pilot_ahead: tuple = ()             # (frame length, weight) of the pilot blocks read ahead from the delay
     scaled: bool = False                # gate at START_GATE x AGC_TARGET instead of level^2
     reject: int = 0                     # F this far from the mean (omega units) is not averaged
     close_at_end: bool = False          # only a lock at the frame end closes the start
@@ -68,6 +71,7 @@ RELEASE_1_1 = LoopStart(headers=1, payload_gear=None)
 # Weights of the block estimates against one header, and the settle gears
 SQUARED_WEIGHTS = ((5120, 1), (9216, 8), (17408, 16))
 PILOT_WEIGHTS = ((6593, 2), (9396, 8), (17408, 16))
+AHEAD_WEIGHTS = ((6593, 2), (9396, 8), (17408, 8))
 SETTLE_GEARS = ((15, 2), (15, 2))
 
 # Loops by name for the comparison runs
@@ -81,6 +85,8 @@ CANDIDATES = {
     "blocks": LoopStart(squared=SQUARED_WEIGHTS, pilot_blocks=PILOT_WEIGHTS),
     "blocks-settle": LoopStart(squared=SQUARED_WEIGHTS, pilot_blocks=PILOT_WEIGHTS, settle=SETTLE_GEARS,
                                reject=START_REJECT, close_at_end=True, scaled=True),
+    "blocks-ahead": LoopStart(squared=SQUARED_WEIGHTS, pilot_ahead=AHEAD_WEIGHTS, settle=SETTLE_GEARS,
+                              reject=START_REJECT, close_at_end=True, scaled=True),
 }
 
 
@@ -391,7 +397,6 @@ class Derotator:
                     self.starting = False
             self.mean_due = acquiring and self.starting
             self.tracked = 0 if acquiring else self.tracked + 1
-            self.blocks = self.blocks_of(lock.code) if self.mean_due else None
             if acquiring:
                 outcome.start_phase = start_phase(self.v_i, self.v_q, sample, lock)
                 if self.next_sample is None:
@@ -403,6 +408,7 @@ class Derotator:
                 self.phase = wrap(outcome.start_phase + n_next * omega)
                 self.frequency = omega
                 self.pending = (0, 0)
+            self.blocks = self.blocks_of(lock.code, sample) if self.mean_due else None
             self.frame = (sample, lock.code, acquiring)
         if self.frame is not None:
             self.advance(leave)
@@ -424,9 +430,12 @@ class Derotator:
             return IGNORED_INSIDE
         return APPLIED_RESTART
 
-    def blocks_of(self, code):
+    def blocks_of(self, code, s0):
         """Block sums of the squared payload or of the pilots of a frame in the start, or None."""
         length = FRAME_LENGTHS[code]
+        ahead = dict(self.start.pilot_ahead)
+        if signal.has_pilots(code) and length in ahead:
+            return self.pilots_ahead(code, s0, ahead[length])
         if signal.has_pilots(code):
             weights = dict(self.start.pilot_blocks)
             if length not in weights:
@@ -442,6 +451,21 @@ class Derotator:
         return {"kind": "square", "weight": weights[length], "blocks": blocks, "due": True,
                 "apply": params.HEADER_SYMBOLS + blocks * SQUARE_BLOCK + 8,
                 "sum_i": [0] * blocks, "sum_q": [0] * blocks}
+
+    def pilots_ahead(self, code, s0, weight):
+        """Pilot block sums from the delay, derotated by n f from the frame's starting f."""
+        count = min(signal.pilot_blocks(code), AHEAD_BLOCKS)
+        sums_i, sums_q = [], []
+        for block in range(count):
+            n = signal.pilot_start(block) + np.arange(params.PILOT_SYMBOLS, dtype=np.int64)
+            samples = s0 + 2 * n
+            if samples[-1] >= len(self.v_i):
+                return None
+            y_i, y_q = derotate(self.v_i[samples], self.v_q[samples], (n * self.frequency) & PHASE_MASK)
+            sums_i.append(int(y_i.sum()))
+            sums_q.append(int(y_q.sum()))
+        return {"kind": "ahead", "weight": weight, "blocks": count, "due": True, "apply": AHEAD_SYMBOL,
+                "base": int(signed(self.frequency)), "sum_i": sums_i, "sum_q": sums_q}
 
     def blocks_add(self, n, y_i, y_q):
         """Add pilot symbols, or squared payload symbols with the pi/2 rotation removed, to their blocks."""
@@ -479,7 +503,7 @@ class Derotator:
     def take_blocks(self, n):
         """Block estimate into the weighted mean, and its share of the drift since symbol 1,024 removed."""
         blocks = self.blocks
-        if blocks["kind"] == "pilots":
+        if blocks["kind"] in ("pilots", "ahead"):
             x_i, x_q = blocks["sum_i"], blocks["sum_q"]
         else:
             x_i = [params.rnd(value, SQUARE_ROUND) for value in blocks["sum_i"]]
@@ -489,13 +513,16 @@ class Derotator:
         shift = max(0, max(abs(d_i), abs(d_q)).bit_length() - (SQUARE_BITS - 1))
         angle = sof.cordic(params.rnd(d_i, shift), params.rnd(d_q, shift))
         theta = sof.wrap((angle + (1 << 3)) >> 4, params.ANGLE_BITS)
-        if blocks["kind"] == "pilots":
+        if blocks["kind"] in ("pilots", "ahead"):
             step = params.rnd(theta * PILOT_SCALE, 12)      # theta / 2^16 turns over 1,512 symbols
         else:
             step = theta << 5           # f units: theta / 2^16 turns over 2 x 1,024 symbols
+
+        # Coasted blocks measure against the mean, blocks read ahead against the frame's starting f
+        error = step if blocks["kind"] != "ahead" else blocks["base"] + step - self.mean
         weight = blocks["weight"]
         self.start_count += weight
-        move = params.rnd(step * weight * reciprocal(self.start_count), RECIPROCAL_BITS)
+        move = params.rnd(error * weight * reciprocal(self.start_count), RECIPROCAL_BITS)
         self.mean = self.mean + move
         self.phase = wrap(self.phase + move * (n - params.HEADER_SYMBOLS))
         self.frequency = wrap(self.mean)
@@ -604,7 +631,7 @@ class Derotator:
                 samples = start + 2 * (n + steps)
                 run_phase = (self.phase + steps * self.frequency) & PHASE_MASK
                 y_i, y_q = derotate(self.v_i[samples], self.v_q[samples], run_phase)
-                if estimating:
+                if estimating and self.blocks["kind"] != "ahead":
                     self.blocks_add(n + steps, y_i, y_q)
                 rows.append((samples, y_i, y_q, run_phase, np.full(len(steps), int(signed(self.frequency))),
                              np.zeros(len(steps), dtype=np.int64), np.zeros(len(steps), dtype=np.int64),
@@ -616,7 +643,7 @@ class Derotator:
 
             # One symbol
             a, b = derotate_one(int(self.v_i[s]), int(self.v_q[s]), self.phase)
-            if estimating and on_grid:
+            if estimating and on_grid and self.blocks["kind"] != "ahead":
                 self.blocks_add([n], [a], [b])
             correction = (0, 0)
             error = 0

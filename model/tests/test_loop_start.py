@@ -972,3 +972,58 @@ def test_lock_after_a_frame_without_a_lock_does_not_close_the_start():
 
     # Release 1.2 closes the start there and tracks across the two frames
     assert actions(run(stream, locks)) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 3
+
+
+AHEAD_WEIGHTS = {6593: 2, 9396: 8, 17408: 8}
+AHEAD_SYMBOL = 2496
+
+
+def test_pilot_blocks_read_ahead_from_the_delay():
+    # A 9,396-symbol frame opens the start. Its first five pilot blocks, derotated by n f from
+    # the frame's starting f, enter the mean at symbol 2,496, and its pilots keep gear 4.
+    codes = [2, 27, 29]
+    truth = 1300
+    stream, starts = frame_stream(codes, omega=truth, seed=40)
+    v = stream.v_i + 1j * stream.v_q
+    first = starts[0] + 2 * 1100
+    v[first:] *= np.exp(2j * np.pi * -1900 * np.arange(len(v) - first) / 2.0 / 2.0 ** 24)
+    stream = channelizer.ChannelStream(tag=stream.tag, v_i=np.round(v.real).astype(np.int64),
+                                       v_q=np.round(v.imag).astype(np.int64), r_i=stream.r_i,
+                                       r_q=stream.r_q, gain=stream.gain)
+    locks = [lock(stream, s0, code, truth + 600, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run_with(stream, locks, candidate("blocks-ahead"))
+    assert actions(result) == [RESTART, TRACK, TRACK]
+    s = result.symbols
+    outcome, rows = frames(result)[0]
+    start_f = int(s.frequency[rows[0]])
+    assert start_f == signed32((truth + 600) << 8)
+
+    # Header into the mean at symbol 1,032
+    after = row_of(result, rows, MEAN_SYMBOL)
+    mean = int(s.frequency[after - 1])
+    assert int(s.frequency[after]) == mean
+
+    # Blocks from the stream, not from the output
+    sums = []
+    for block in range(5):
+        total_i = total_q = 0
+        for n in range(2500 + 1512 * block, 2536 + 1512 * block):
+            y_i, y_q = derotate(int(stream.v_i[outcome.sample + 2 * n]), int(stream.v_q[outcome.sample + 2 * n]),
+                                (n * start_f) & MASK)
+            total_i += y_i
+            total_q += y_q
+        sums.append((total_i, total_q))
+    d_i = sum(a[0] * b[0] + a[1] * b[1] for a, b in zip(sums[1:], sums))
+    d_q = sum(a[1] * b[0] - a[0] * b[1] for a, b in zip(sums[1:], sums))
+    step = rnd(cordic_step(d_i, d_q) * PILOT_SCALE, 12)
+    weight = 1 + AHEAD_WEIGHTS[9396]
+    move = rnd((start_f + step - mean) * AHEAD_WEIGHTS[9396] * ((65536 + weight // 2) // weight), 16)
+    row = row_of(result, rows, AHEAD_SYMBOL)
+    assert int(s.frequency[row]) == signed32(mean + move)
+    assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == (mean + move * (AHEAD_SYMBOL - 1024)) & MASK
+    assert abs((mean + move) / 256 - (truth - 1900)) < 250 < abs(mean / 256 - (truth - 1900))
+
+    # The pilots keep gear 4
+    kind = derotator.known_symbols(2)[0]
+    assert np.all(s.gear[rows][kind[s.frame_symbol[rows]] == 2] == 4)
