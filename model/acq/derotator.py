@@ -35,9 +35,14 @@ TRACKING = (15, 1)
 START_HEADERS = 8
 MEAN_SYMBOL = params.HEADER_SYMBOLS + 8
 RECIPROCAL_BITS = 16
+
+# Block estimates in the start. A frame whose lock opened the start or
+# re-acquired in it can add a frequency from its pi/2-BPSK payload squared, or
+# from its pilot blocks, into the mean with a weight against one header, and
+# the start closes at a weight of START_HEADERS.
 SQUARE_BLOCK = 1024                     # symbols per block sum of the squared payload
 SQUARE_ROUND = 16                       # block sums rounded to 18 bits
-SQUARE_BITS = 17                        # |D| normalised below 2^16 for the CORDIC
+SQUARE_BITS = 17                        # D normalised to 17 bits per rail for the CORDIC
 PILOT_SCALE = 177537                    # rnd(2^28 / 1,512), f units per angle LSB x 2^12
 AHEAD_SYMBOL = 2496                     # frame symbol that takes the pilot blocks read ahead
 AHEAD_BLOCKS = 5                        # blocks in the delay by then, up to frame symbol 8,583
