@@ -458,19 +458,25 @@ class Derotator:
                 "sum_i": [0] * blocks, "sum_q": [0] * blocks}
 
     def pilots_ahead(self, code, s0, weight):
-        """Pilot block sums from the delay, derotated by n f from the frame's starting f."""
+        """Pilot blocks to be read from the delay once the frame's header has set the mean."""
         count = min(signal.pilot_blocks(code), AHEAD_BLOCKS)
+        last = s0 + 2 * (signal.pilot_start(count - 1) + params.PILOT_SYMBOLS - 1)
+        if last >= len(self.v_i):
+            return None
+        return {"kind": "ahead", "weight": weight, "blocks": count, "due": True, "apply": AHEAD_SYMBOL,
+                "s0": s0}
+
+    def read_ahead(self):
+        """Pilot block sums from the delay, derotated by n M with the mean of frame symbol 1,032."""
+        blocks = self.blocks
         sums_i, sums_q = [], []
-        for block in range(count):
+        for block in range(blocks["blocks"]):
             n = signal.pilot_start(block) + np.arange(params.PILOT_SYMBOLS, dtype=np.int64)
-            samples = s0 + 2 * n
-            if samples[-1] >= len(self.v_i):
-                return None
-            y_i, y_q = derotate(self.v_i[samples], self.v_q[samples], (n * self.frequency) & PHASE_MASK)
+            samples = blocks["s0"] + 2 * n
+            y_i, y_q = derotate(self.v_i[samples], self.v_q[samples], (n * wrap(self.mean)) & PHASE_MASK)
             sums_i.append(int(y_i.sum()))
             sums_q.append(int(y_q.sum()))
-        return {"kind": "ahead", "weight": weight, "blocks": count, "due": True, "apply": AHEAD_SYMBOL,
-                "base": int(signed(self.frequency)), "sum_i": sums_i, "sum_q": sums_q}
+        return sums_i, sums_q
 
     def blocks_add(self, n, y_i, y_q):
         """Add pilot symbols, or squared payload symbols with the pi/2 rotation removed, to their blocks."""
@@ -508,7 +514,9 @@ class Derotator:
     def take_blocks(self, n):
         """Block estimate into the weighted mean, and its share of the drift since symbol 1,024 removed."""
         blocks = self.blocks
-        if blocks["kind"] in ("pilots", "ahead"):
+        if blocks["kind"] == "ahead":
+            x_i, x_q = self.read_ahead()
+        elif blocks["kind"] == "pilots":
             x_i, x_q = blocks["sum_i"], blocks["sum_q"]
         else:
             x_i = [params.rnd(value, SQUARE_ROUND) for value in blocks["sum_i"]]
@@ -522,12 +530,9 @@ class Derotator:
             step = params.rnd(theta * PILOT_SCALE, 12)      # theta / 2^16 turns over 1,512 symbols
         else:
             step = theta << 5           # f units: theta / 2^16 turns over 2 x 1,024 symbols
-
-        # Coasted blocks measure against the mean, blocks read ahead against the frame's starting f
-        error = step if blocks["kind"] != "ahead" else blocks["base"] + step - self.mean
         weight = blocks["weight"]
         self.start_count += weight
-        move = params.rnd(error * weight * reciprocal(self.start_count), RECIPROCAL_BITS)
+        move = params.rnd(step * weight * reciprocal(self.start_count), RECIPROCAL_BITS)
         self.mean = self.mean + move
         self.phase = wrap(self.phase + move * (n - params.HEADER_SYMBOLS))
         self.frequency = wrap(self.mean)

@@ -982,8 +982,8 @@ AHEAD_SYMBOL = 2496
 
 
 def test_pilot_blocks_read_ahead_from_the_delay():
-    # A 9,396-symbol frame opens the start. Its first five pilot blocks, derotated by n f from
-    # the frame's starting f, enter the mean at symbol 2,496, and its pilots keep gear 4.
+    # A 9,396-symbol frame opens the start. Its first five pilot blocks, derotated by n M with
+    # the mean of symbol 1,032, enter the mean at symbol 2,496, and its pilots keep gear 4.
     codes = [2, 27, 29]
     truth = 1300
     stream, starts = frame_stream(codes, omega=truth, seed=40)
@@ -999,8 +999,6 @@ def test_pilot_blocks_read_ahead_from_the_delay():
     assert actions(result) == [RESTART, TRACK, TRACK]
     s = result.symbols
     outcome, rows = frames(result)[0]
-    start_f = int(s.frequency[rows[0]])
-    assert start_f == signed32((truth + 600) << 8)
 
     # Header into the mean at symbol 1,032
     after = row_of(result, rows, MEAN_SYMBOL)
@@ -1013,7 +1011,7 @@ def test_pilot_blocks_read_ahead_from_the_delay():
         total_i = total_q = 0
         for n in range(2500 + 1512 * block, 2536 + 1512 * block):
             y_i, y_q = derotate(int(stream.v_i[outcome.sample + 2 * n]), int(stream.v_q[outcome.sample + 2 * n]),
-                                (n * start_f) & MASK)
+                                (n * mean) & MASK)
             total_i += y_i
             total_q += y_q
         sums.append((total_i, total_q))
@@ -1021,7 +1019,7 @@ def test_pilot_blocks_read_ahead_from_the_delay():
     d_q = sum(a[1] * b[0] - a[0] * b[1] for a, b in zip(sums[1:], sums))
     step = rnd(cordic_step(d_i, d_q) * PILOT_SCALE, 12)
     weight = 1 + AHEAD_WEIGHTS[9396]
-    move = rnd((start_f + step - mean) * AHEAD_WEIGHTS[9396] * ((65536 + weight // 2) // weight), 16)
+    move = rnd(step * AHEAD_WEIGHTS[9396] * ((65536 + weight // 2) // weight), 16)
     row = row_of(result, rows, AHEAD_SYMBOL)
     assert int(s.frequency[row]) == signed32(mean + move)
     assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == (mean + move * (AHEAD_SYMBOL - 1024)) & MASK
