@@ -51,6 +51,19 @@ START_LEVEL = 12500                     # |S| of 64 header symbols near +1 dB at
 START_GATE = 38147                      # rnd(START_LEVEL^2 / 4,096), |S|^2 per unit of AGC_TARGET
 START_REJECT = 3072                     # omega units between a header's F and the mean
 
+# Rule 4 inside an epoch. Once the loop has tracked a header with its start
+# closed, a re-initialising lock whose omega lies within KEEP_RANGE of f
+# takes only its feed-forward phase and keeps f. KEEP_RANGE covers the
+# measured lock omega error at -10 dB (99.9 % point 23,048 units at
+# 1.25 Msym/s, 21,585 at 5 Msym/s).
+KEEP_RANGE = 24576
+
+# Squared payload of tracked plain pi/2-BPSK frames. Each 1,024-symbol block
+# gives twice the phase error, and the share 1 / (b + s j) of it corrects phi
+# eight symbols after block j ends. (5, 1) is the running estimate of a
+# phase offset whose prior spread is half that of one block's estimate.
+TRIM_PRIOR = (5, 1)
+
 
 @dataclass(frozen=True)
 class LoopStart:
@@ -68,6 +81,9 @@ class LoopStart:
     scaled: bool = False                # gate at START_GATE x AGC_TARGET instead of level^2
     reject: int = 0                     # F this far from the mean (omega units) is not averaged
     close_at_end: bool = False          # only a lock at the frame end closes the start
+    keep: int = 0                       # rule 4 keeps f within this many omega units of the lock
+    trim: tuple = ()                    # (frame length, shift) of the block phase correction when tracked
+    trim_frequency: tuple = ()          # (frame length, shift) of a frequency-only correction when tracked
 
 
 # loop of release 1.1, for comparison runs
@@ -78,6 +94,8 @@ SQUARED_WEIGHTS = ((5120, 1), (9216, 8), (17408, 16))
 PILOT_WEIGHTS = ((6593, 2), (9396, 8), (17408, 16))
 AHEAD_WEIGHTS = ((6593, 2), (9396, 8), (17408, 8))
 SETTLE_GEARS = ((15, 2), (15, 2))
+TRIM_GAINS = ((5120, TRIM_PRIOR), (9216, TRIM_PRIOR))
+TRIM_FREQUENCY = ((5120, 5), (9216, 5))
 
 # Loops by name for the comparison runs
 CANDIDATES = {
@@ -92,6 +110,16 @@ CANDIDATES = {
                                reject=START_REJECT, close_at_end=True, scaled=True),
     "blocks-ahead": LoopStart(squared=SQUARED_WEIGHTS, pilot_ahead=AHEAD_WEIGHTS, settle=SETTLE_GEARS,
                               reject=START_REJECT, close_at_end=True, scaled=True),
+    "blocks-keep": LoopStart(squared=SQUARED_WEIGHTS, pilot_ahead=AHEAD_WEIGHTS, settle=SETTLE_GEARS,
+                             reject=START_REJECT, close_at_end=True, scaled=True, keep=KEEP_RANGE),
+    "keep-frequency": LoopStart(squared=SQUARED_WEIGHTS, pilot_ahead=AHEAD_WEIGHTS, settle=SETTLE_GEARS,
+                                reject=START_REJECT, close_at_end=True, scaled=True, keep=KEEP_RANGE,
+                                trim_frequency=TRIM_FREQUENCY),
+    "keep-trim": LoopStart(squared=SQUARED_WEIGHTS, pilot_ahead=AHEAD_WEIGHTS, settle=SETTLE_GEARS,
+                           reject=START_REJECT, close_at_end=True, scaled=True, keep=KEEP_RANGE, trim=TRIM_GAINS),
+    "keep-trim-settle": LoopStart(squared=SQUARED_WEIGHTS, pilot_ahead=AHEAD_WEIGHTS, settle=SETTLE_GEARS[:1],
+                                  reject=START_REJECT, close_at_end=True, scaled=True, keep=KEEP_RANGE,
+                                  trim=TRIM_GAINS),
 }
 
 
@@ -157,6 +185,7 @@ class Outcome:
     sample: int                 # channel sample of symbol 0, -1 if not found
     action: str
     start_phase: int = 0        # feed-forward phi of a re-initialising lock
+    kept: bool = False          # rule 4 re-initialisation that kept f
 
 
 @dataclass
@@ -371,6 +400,7 @@ class Derotator:
         self.rejected = 0           # headers in a row dropped from the mean
         self.coasted = False        # the frame before the current one coasted on its payload
         self.blocks = None          # block estimate of the frame under way
+        self.trusted = False        # a header has tracked with the start closed since the last re-initialisation
         last = -1
         for sample, lock in self.queue(leave, result):
             if sample <= last:
@@ -385,14 +415,18 @@ class Derotator:
             if action == IGNORED_INSIDE:
                 result.locks_ignored += 1
                 continue
-            acquiring = action == APPLIED_RESTART
+            kept = action == APPLIED_RESTART and self.keeps(lock)
+            acquiring = action == APPLIED_RESTART and not kept
             self.coasted = self.frame_coasted()
-            if action == APPLIED_RESTART:
+            if kept:
+                outcome.kept = True
+            elif action == APPLIED_RESTART:
                 target = self.agc_target if self.start.scaled else None
                 self.starting = self.start.headers > 1 and (
                     not self.start.level or weak_start(self.v_i, self.v_q, sample, lock, self.start.level, target))
                 self.start_count = 0
                 self.rejected = 0
+                self.trusted = False
             elif self.starting:
                 early = self.start.close_at_end and not self.at_frame_end(sample)
                 if (self.start_count < self.start.headers and not self.frame_aided()) or early:
@@ -402,6 +436,18 @@ class Derotator:
                     self.starting = False
             self.mean_due = acquiring and self.starting
             self.tracked = 0 if acquiring else self.tracked + 1
+            if kept:
+                # no residual of a mean to settle
+                self.tracked = len(self.start.settle) + 1
+            elif not acquiring and not self.starting:
+                self.trusted = True
+            if kept:
+                n_next = (self.next_sample - sample + 1) >> 1
+                probe = Lock(tag_first=lock.tag_first, omega=((self.frequency + (1 << 7)) >> 8) & FREQ_MASK,
+                             code=lock.code)
+                outcome.start_phase = start_phase(self.v_i, self.v_q, sample, probe)
+                self.phase = wrap(outcome.start_phase + n_next * self.frequency)
+                self.pending = (0, 0)
             if acquiring:
                 outcome.start_phase = start_phase(self.v_i, self.v_q, sample, lock)
                 if self.next_sample is None:
@@ -413,7 +459,11 @@ class Derotator:
                 self.phase = wrap(outcome.start_phase + n_next * omega)
                 self.frequency = omega
                 self.pending = (0, 0)
-            self.blocks = self.blocks_of(lock.code, sample) if self.mean_due else None
+            self.blocks = None
+            if self.mean_due:
+                self.blocks = self.blocks_of(lock.code, sample)
+            elif not acquiring and not self.starting:
+                self.blocks = self.trim_of(lock.code)
             self.frame = (sample, lock.code, acquiring)
         if self.frame is not None:
             self.advance(leave)
@@ -434,6 +484,50 @@ class Derotator:
         if sample < end:
             return IGNORED_INSIDE
         return APPLIED_RESTART
+
+    def keeps(self, lock):
+        """Rule 4 after a tracked header with the start closed, the lock's omega near f."""
+        if not self.start.keep or not self.trusted:
+            return False
+        offset = (lock.omega - ((self.frequency + (1 << 7)) >> 8)) & FREQ_MASK
+        offset = offset - (1 << params.FREQ_BITS) if offset >> (params.FREQ_BITS - 1) else offset
+        return abs(offset) <= self.start.keep
+
+    def trim_of(self, code):
+        """Squared-payload correction of a tracked plain pi/2-BPSK frame that coasts, or None."""
+        length = FRAME_LENGTHS[code]
+        if signal.has_pilots(code) or signal.modulation_of(code) != "pi/2-BPSK":
+            return None
+        if length in self.start.payload_always and self.start.payload_gear is not None:
+            return None
+        blocks = length // SQUARE_BLOCK - 2
+        if length in dict(self.start.trim):
+            return {"kind": "trim", "weight": dict(self.start.trim)[length], "blocks": blocks, "due": True,
+                    "index": 0, "apply": params.HEADER_SYMBOLS + SQUARE_BLOCK + 8,
+                    "sum_i": [0] * blocks, "sum_q": [0] * blocks}
+        if length in dict(self.start.trim_frequency):
+            return {"kind": "trim-frequency", "weight": dict(self.start.trim_frequency)[length], "blocks": blocks,
+                    "due": True, "apply": params.HEADER_SYMBOLS + blocks * SQUARE_BLOCK + 8,
+                    "sum_i": [0] * blocks, "sum_q": [0] * blocks}
+        return None
+
+    def take_trim(self):
+        """A share of the phase error of one squared block into phi."""
+        blocks = self.blocks
+        index = blocks["index"]
+        x_i = params.rnd(blocks["sum_i"][index], SQUARE_ROUND)
+        x_q = params.rnd(blocks["sum_q"][index], SQUARE_ROUND)
+        shift = max(0, max(abs(x_i), abs(x_q)).bit_length() - (SQUARE_BITS - 1))
+        angle = sof.cordic(params.rnd(x_i, shift), params.rnd(x_q, shift))
+        theta = sof.wrap((angle + (1 << 3)) >> 4, params.ANGLE_BITS)
+        # theta / 2^16 turns is twice the block's phase error
+        base, step = blocks["weight"]
+        share = reciprocal(base + step * index)
+        self.phase = wrap(self.phase + params.rnd(theta * share, RECIPROCAL_BITS - (
+            params.PHASE_BITS - params.ANGLE_BITS - 1)))
+        blocks["index"] = index + 1
+        blocks["apply"] += SQUARE_BLOCK
+        blocks["due"] = blocks["index"] < blocks["blocks"]
 
     def blocks_of(self, code, s0):
         """Block sums of the squared payload or of the pilots of a frame in the start, or None."""
@@ -514,6 +608,9 @@ class Derotator:
     def take_blocks(self, n):
         """Block estimate into the weighted mean, and its share of the drift since symbol 1,024 removed."""
         blocks = self.blocks
+        if blocks["kind"] == "trim":
+            self.take_trim()
+            return
         if blocks["kind"] == "ahead":
             x_i, x_q = self.read_ahead()
         elif blocks["kind"] == "pilots":
@@ -530,6 +627,10 @@ class Derotator:
             step = params.rnd(theta * PILOT_SCALE, 12)      # theta / 2^16 turns over 1,512 symbols
         else:
             step = theta << 5           # f units: theta / 2^16 turns over 2 x 1,024 symbols
+        if blocks["kind"] == "trim-frequency":
+            self.frequency = wrap(self.frequency + params.rnd(step, blocks["weight"]))
+            blocks["due"] = False
+            return
         weight = blocks["weight"]
         self.start_count += weight
         move = params.rnd(step * weight * reciprocal(self.start_count), RECIPROCAL_BITS)
@@ -620,7 +721,7 @@ class Derotator:
             estimating = self.blocks is not None and self.blocks["due"]
             if estimating and n >= self.blocks["apply"]:
                 self.take_blocks(n)
-                estimating = False
+                estimating = self.blocks["due"]
             decided = payload and on_grid and MEAN_SYMBOL <= n < length
             update = on_grid and n < length and (kind[n] == 1 or (kind[n] == 2 and not coast) or decided)
 

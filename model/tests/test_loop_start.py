@@ -1031,6 +1031,259 @@ def test_pilot_blocks_read_ahead_from_the_delay():
 
 
 # -----------------------------------------------------------------------------
+# Rule 4 inside an epoch and the squared payload of tracked frames
+# -----------------------------------------------------------------------------
+
+KEEP_RANGE = 24576
+TRIM_PRIOR = (5, 1)
+TRIM_SHIFT = 5                          # frequency-only correction, a 32nd of the estimate
+
+
+def kept_of(result):
+    return [item.kept for item in result.outcomes if item.action == RESTART]
+
+
+def frame_start(result, number):
+    """First output row of applied frame number, its outcome and the f that the loop held before it."""
+    outcome, rows = frames(result)[number]
+    first = int(rows[0])
+    return outcome, first, int(result.symbols.frequency[first - 1])
+
+
+def strong_stream_with_a_missing_lock(seed, missing=3, codes=(27, 29, 31, 27, 29, 31), omega=700):
+    """Strong frames, so that no start opens; frame missing has no lock, and the next one's is
+    unprotected, so that rule 4 re-initialises there."""
+    codes = list(codes)
+    stream, starts = frame_stream(codes, omega=omega, amplitude=STRONG, seed=seed)
+
+    def locks(rule_4_omega):
+        out = []
+        for number, (s0, code) in enumerate(zip(starts, codes)):
+            if number == missing:
+                continue
+            value = rule_4_omega if number == missing + 1 else omega + 300
+            out.append(lock(stream, s0, code, value, protected=int(number not in (0, missing + 1))))
+        return out
+    return stream, starts, codes, locks
+
+
+def test_rule_4_keeps_f_within_the_range():
+    stream, starts, codes, locks = strong_stream_with_a_missing_lock(seed=41)
+    loop = candidate("keep-trim-settle")
+    probe = run_with(stream, locks(700), loop)
+    _, first, f = frame_start(probe, 3)
+    base = rnd(f, 8)
+
+    for offset, kept in ((0, True), (KEEP_RANGE, True), (-KEEP_RANGE, True), (KEEP_RANGE + 1, False),
+                         (-KEEP_RANGE - 1, False)):
+        result = run_with(stream, locks(base + offset), loop)
+        assert actions(result) == [RESTART, TRACK, TRACK, RESTART, TRACK]
+        assert kept_of(result) == [False, kept], offset
+        outcome, first, before = frame_start(result, 3)
+        assert before == f
+        s = result.symbols
+        n1 = int(s.frame_symbol[first])
+        _, rows = frames(result)[3]
+        header = rows[(s.frame_symbol[rows] < params.HEADER_SYMBOLS) & (s.gear[rows] >= 0)]
+        if kept:
+            # Phase from S taken at rnd(f, 8), f kept, header in the tracking gear
+            assert outcome.start_phase == feed_forward(stream, outcome.sample, codes[4], base & 0xFFFFFF)
+            assert int(s.phase[first]) == (outcome.start_phase + n1 * f) & MASK
+            assert int(s.frequency[first]) == f
+            assert set(s.gear[header].tolist()) == {5}
+        else:
+            omega = (base + offset) & 0xFFFFFF
+            assert outcome.start_phase == feed_forward(stream, outcome.sample, codes[4], omega)
+            assert int(s.frequency[first]) == signed32(omega << 8)
+            assert set(s.gear[header].tolist()) == {0, 1, 2, 3}
+
+    # Release 1.2 and blocks-ahead re-initialise from the lock's omega
+    for name in ("release-1.2", "blocks-ahead"):
+        result = run_with(stream, locks(base), candidate(name))
+        assert kept_of(result) == [False, False]
+        _, first, _ = frame_start(result, 3)
+        assert int(result.symbols.frequency[first]) == signed32((base & 0xFFFFFF) << 8)
+
+
+def test_rule_4_keeps_f_only_after_a_tracked_header():
+    # The lock after the first frame is missing, so rule 4 comes before any tracked header
+    stream, starts, codes, locks = strong_stream_with_a_missing_lock(seed=42, missing=1)
+    result = run_with(stream, locks(1000), candidate("keep-trim-settle"))
+    assert actions(result) == [RESTART, RESTART, TRACK, TRACK, TRACK]
+    assert kept_of(result) == [False, False]
+
+    # After a kept re-initialisation the loop is still trusted, so a second one keeps f too
+    codes = [27, 29, 31, 27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=-900, amplitude=STRONG, seed=43)
+    locks = [lock(stream, s0, code, -900 + 200, protected=int(number not in (0, 3, 5)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number not in (2, 4)]
+    for name in ("keep-trim-settle", "keep-trim"):
+        result = run_with(stream, locks, candidate(name))
+        assert actions(result) == [RESTART, TRACK, RESTART, RESTART, TRACK]
+        assert kept_of(result) == [False, True, True]
+
+        # A kept frame has no mean to settle, so its header and the next run gear 5
+        s = result.symbols
+        for index, (outcome, rows) in enumerate(frames(result)[2:], 2):
+            header = rows[(s.frame_symbol[rows] < params.HEADER_SYMBOLS) & (s.gear[rows] >= 0)]
+            assert set(s.gear[header].tolist()) == {5}, (name, index)
+
+
+def test_rule_4_in_an_open_start_reinitialises():
+    # Weak frames: the start is open at frame 4, so rule 4 ends it and opens a new one
+    codes = [27, 29, 31, 27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=800, seed=44)
+    locks = [lock(stream, s0, code, 800 + 1100, protected=int(number in (1, 2, 5, 6)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number != 3]
+    result = run_with(stream, locks, candidate("keep-trim-settle"))
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, RESTART, REACQUIRE, REACQUIRE]
+    assert kept_of(result) == [False, False]
+    _, first, _ = frame_start(result, 3)
+    assert int(result.symbols.frequency[first]) == signed32((800 + 1100) << 8)
+
+
+def test_false_lock_after_a_missing_header():
+    # The true lock of frame 3 is missing and an unprotected side peak 64 symbols late takes its
+    # place. Within the range it keeps f, and the protected lock of frame 4 tracks from it.
+    codes = [27, 29, 31, 27, 29, 31]
+    truth = 700
+    stream, starts = frame_stream(codes, omega=truth, amplitude=STRONG, seed=45)
+    true_locks = [lock(stream, s0, code, truth + 300, protected=int(number > 0))
+                  for number, (s0, code) in enumerate(zip(starts, codes)) if number != 3]
+    for error, kept in ((11269, True), (42451, False)):
+        false = lock(stream, starts[3] + 128, 27, truth + error)
+        result = run_with(stream, sorted(true_locks + [false], key=lambda item: item.tag_first),
+                          candidate("keep-trim-settle"))
+        assert actions(result) == [RESTART, TRACK, TRACK, RESTART, TRACK, TRACK]
+        assert kept_of(result) == [False, kept]
+        _, first, f = frame_start(result, 3)
+        after = int(result.symbols.frequency[first])
+        assert after == (f if kept else signed32(((truth + error) & 0xFFFFFF) << 8))
+        assert (abs(after / 256 - truth) < 200) == kept
+
+
+def test_epoch_start_reinitialises_in_full():
+    stream, starts, codes, locks = strong_stream_with_a_missing_lock(seed=41)
+    probe = run_with(stream, locks(700), candidate("keep-trim-settle"))
+    _, _, f = frame_start(probe, 3)
+    second = locks(rnd(f, 8))
+    for item in second[3:]:
+        item.epoch = 1
+    unit = derotator.Derotator(stream, 0, second, epoch=1, start=candidate("keep-trim-settle"))
+    result = unit.run()
+    assert actions(result) == [derotator.IGNORED_EPOCH] * 3 + [RESTART, TRACK]
+    assert kept_of(result) == [False]
+
+
+def trim_check(result, number, code):
+    """Phase steps of the squared-payload correction in one tracked frame, from the output."""
+    s = result.symbols
+    _, rows = frames(result)[number]
+    n = s.frame_symbol[rows]
+    blocks = signal.frame_lengths()[code] // 1024 - 2
+    corrections = []
+    for block in range(blocks):
+        total_i = total_q = 0
+        chosen = rows[(n >= 1024 * (block + 1)) & (n < 1024 * (block + 2))]
+        for row in chosen.tolist():
+            real, imag = rotate_back(int(s.y_i[row]), int(s.y_q[row]), int(s.frame_symbol[row]))
+            total_i += real * real - imag * imag
+            total_q += 2 * real * imag
+        theta = cordic_step(rnd(total_i, 16), rnd(total_q, 16))
+        share = derotator.reciprocal(TRIM_PRIOR[0] + TRIM_PRIOR[1] * block)
+        correction = rnd(theta * share, 1)
+        row = row_of(result, rows, 1024 * (block + 2) + 8)
+        assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == (int(s.frequency[row - 1]) + correction) & MASK
+        corrections.append(correction)
+
+    # Elsewhere the payload coasts
+    payload = rows[(n > 1025) & (n < signal.frame_lengths()[code])]
+    steps = (s.phase[payload] - s.phase[payload - 1]) & MASK
+    plain = ~np.isin(s.frame_symbol[payload], [1024 * (block + 2) + 8 for block in range(blocks)])
+    assert np.all(steps[plain] == (s.frequency[payload - 1][plain] & MASK))
+    assert np.all(s.gear[payload] == -1)
+    return corrections
+
+
+def payload_turn(result, number):
+    """Phase error in degrees of the last 1,024 payload symbols of a frame, from the squared symbols."""
+    s = result.symbols
+    _, rows = frames(result)[number]
+    last = rows[(s.frame_symbol[rows] >= 8192) & (s.frame_symbol[rows] < 9216)]
+    c = (s.y_i[last] + 1j * s.y_q[last]) * (1j ** -(s.frame_symbol[last] % 4))
+    return np.degrees(np.angle(np.mean(c ** 2))) / 2
+
+
+def test_squared_payload_trims_the_phase_of_tracked_frames():
+    codes = [3, 3, 1, 5, 2, 3]
+    truth = -500
+    clean, starts = frame_stream(codes, omega=truth, amplitude=STRONG, seed=46)
+
+    def turned(degrees):
+        """The stream with the payload of frame 1 (code 3) turned after its header."""
+        v = clean.v_i + 1j * clean.v_q
+        v[starts[1] + 2 * 1024:starts[2]] *= np.exp(2j * np.pi * degrees / 360)
+        return channelizer.ChannelStream(tag=clean.tag, v_i=np.round(v.real).astype(np.int64),
+                                         v_q=np.round(v.imag).astype(np.int64), r_i=clean.r_i,
+                                         r_q=clean.r_q, gain=clean.gain)
+
+    left = {}
+    for degrees in (0, 25):
+        stream = turned(degrees)
+        locks = [lock(stream, s0, code, truth + 300, protected=int(number > 0))
+                 for number, (s0, code) in enumerate(zip(starts, codes))]
+        result = run_with(stream, locks, candidate("keep-trim-settle"))
+        assert actions(result) == [RESTART] + [TRACK] * 5
+        assert len(trim_check(result, 1, 3)) == 7
+        assert len(trim_check(result, 2, 1)) == 3
+        assert len(trim_check(result, 5, 3)) == 7
+
+        # The acquired frame and the 17,408-symbol frame run gear 6 instead
+        s = result.symbols
+        for number in (0, 3):
+            _, rows = frames(result)[number]
+            payload = rows[s.frame_symbol[rows] >= MEAN_SYMBOL]
+            assert np.all(s.gear[payload][s.frame_symbol[payload] < signal.frame_lengths()[codes[number]]] == 6)
+        left[degrees] = (payload_turn(result, 1), payload_turn(run_with(stream, locks, candidate("blocks-keep")), 1))
+
+    # After seven blocks 4/11 of the turn is left, and all of it without the correction
+    assert abs(left[25][0] - left[0][0] - 25 * 4 / 11) < 1
+    assert abs(left[25][1] - left[0][1] - 25) < 1
+
+
+def test_one_settle_header_in_the_recommended_loop():
+    codes = [9, 11, 13, 15, 17, 9, 11, 13, 15, 17, 13]
+    stream, starts = frame_stream(codes, omega=-700, seed=34)
+    locks = [lock(stream, s0, code, -700 + 600, protected=int(index > 0))
+             for index, (s0, code) in enumerate(zip(starts, codes))]
+    for name, expected in (("keep-trim-settle", {8: 7, 9: 5, 10: 5}), ("keep-trim", {8: 7, 9: 8, 10: 5})):
+        result = run_with(stream, locks, candidate(name))
+        assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 3
+        s = result.symbols
+        for index, (outcome, rows) in enumerate(frames(result)):
+            header = rows[(s.frame_symbol[rows] < params.HEADER_SYMBOLS) & (s.gear[rows] >= 0)]
+            if index in expected:
+                assert set(s.gear[header].tolist()) == {expected[index]}, (name, index)
+
+
+def test_frequency_only_correction_of_tracked_frames():
+    codes = [27, 3, 1, 29]
+    truth = 400
+    stream, starts = frame_stream(codes, omega=truth, amplitude=STRONG, seed=47)
+    locks = [lock(stream, s0, code, truth + 300, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run_with(stream, locks, candidate("keep-frequency"))
+    assert actions(result) == [RESTART] + [TRACK] * 3
+    s = result.symbols
+    for number, code in ((1, 3), (2, 1)):
+        _, rows = frames(result)[number]
+        step, apply = block_estimate(result, rows, code)
+        row = row_of(result, rows, apply)
+        assert int(s.frequency[row]) == signed32(int(s.frequency[row - 1]) + rnd(step, TRIM_SHIFT))
+        assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == int(s.frequency[row - 1]) & MASK
+
+
+# -----------------------------------------------------------------------------
 # Campaign harness
 # -----------------------------------------------------------------------------
 
