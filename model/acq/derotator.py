@@ -95,7 +95,7 @@ PILOT_WEIGHTS = ((6593, 2), (9396, 8), (17408, 16))
 AHEAD_WEIGHTS = ((6593, 2), (9396, 8), (17408, 8))
 SETTLE_GEARS = ((15, 2), (15, 2))
 TRIM_GAINS = ((5120, TRIM_PRIOR), (9216, TRIM_PRIOR))
-TRIM_FREQUENCY = ((5120, 5), (9216, 5))
+TRIM_FREQUENCY = ((5120, 10), (9216, 6))
 
 # Loops by name for the comparison runs
 CANDIDATES = {

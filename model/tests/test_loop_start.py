@@ -1036,7 +1036,7 @@ def test_pilot_blocks_read_ahead_from_the_delay():
 
 KEEP_RANGE = 24576
 TRIM_PRIOR = (5, 1)
-TRIM_SHIFT = 5                          # frequency-only correction, a 32nd of the estimate
+TRIM_SHIFTS = {5120: 10, 9216: 6}       # frequency-only correction
 
 
 def kept_of(result):
@@ -1279,7 +1279,8 @@ def test_frequency_only_correction_of_tracked_frames():
         _, rows = frames(result)[number]
         step, apply = block_estimate(result, rows, code)
         row = row_of(result, rows, apply)
-        assert int(s.frequency[row]) == signed32(int(s.frequency[row - 1]) + rnd(step, TRIM_SHIFT))
+        shift = TRIM_SHIFTS[signal.frame_lengths()[code]]
+        assert int(s.frequency[row]) == signed32(int(s.frequency[row - 1]) + rnd(step, shift))
         assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == int(s.frequency[row - 1]) & MASK
 
 
