@@ -371,6 +371,7 @@ def figures(carrier, result, error, stream, decided=None, first_decision_ms=None
         "steady_frames": len(steady),
         "steady_ms": steady_ms,
         "steady_sum": float(sum(row["payload_ms"] for row in steady)),
+        "steady_above": sum(1 for row in steady if row["payload_ms"] >= (HELD_DEGREES / 360.0) ** 2),
         "lost": bool(steady_ms is not None and symbol_loop.degrees(steady_ms) > LOST_DEGREES),
         "tracking_slips": int(sum(row["slips"] for row in tracking)),
         "tracking_symbols": int(sum(derotator.FRAME_LENGTHS[row["code"]] for row in tracking)),
@@ -518,6 +519,8 @@ def figures_of(items):
         "steady_deg": symbol_loop.degrees(sum(i["steady_sum"] for i in items) / frames) if frames else None,
         "steady_kept_deg": symbol_loop.degrees(sum(i["steady_sum"] for i in kept)
                                                / max(1, sum(i["steady_frames"] for i in kept))),
+        "steady_above_kept": None if any("steady_above" not in i for i in kept) else
+                             sum(i["steady_above"] for i in kept) / max(1, sum(i["steady_frames"] for i in kept)),
         "tracking_slips": sum(i["tracking_slips"] for i in items),
         "tracking_symbols": sum(i["tracking_symbols"] for i in items),
         "slips_per_msym": 1e6 * sum(i["tracking_slips"] for i in items)
@@ -691,15 +694,18 @@ def tables(table, methods, counts=None):
         lines += ["### %s" % point, "",
                   "| Stream type | " + " | ".join("%s lost (95 %% bound)" % m for m in names)
                   + " | " + " | ".join("%s steady deg all / kept" % m for m in names) + " | "
-                  + " | ".join("%s slips/Msym" % m for m in names) + " |",
-                  "|---" * (1 + 3 * len(names)) + "|"]
+                  + " | ".join("%s slips/Msym" % m for m in names) + " | "
+                  + " | ".join("%s kept steady frames above 20 deg %%" % m for m in names) + " |",
+                  "|---" * (1 + 4 * len(names)) + "|"]
         for key in by_method[names[0]]["types"]:
             rows = [by_method[m]["types"][key] for m in names]
             lines.append("| %s | " % key
                          + " | ".join("%d (%.2f %%)" % (r["lost"], 100 * r["lost_upper_95"]) for r in rows) + " | "
                          + " | ".join("%s / %s" % (cell(r["steady_deg"]), cell(r["steady_kept_deg"]))
                                       for r in rows) + " | "
-                         + " | ".join("%.2f" % r["slips_per_msym"] for r in rows) + " |")
+                         + " | ".join("%.2f" % r["slips_per_msym"] for r in rows) + " | "
+                         + " | ".join(cell(None if r.get("steady_above_kept") is None else 100 * r["steady_above_kept"],
+                                           "%.2f") for r in rows) + " |")
         lines += ["", "| Stream type @ Msym/s | " + " | ".join(
             "%s held ms median / 95 %% (never) | %s from decision | %s first acquisition (never) | "
             "%s 64-symbol median / 95 %% | %s first / first four deg" % (m, m, m, m, m) for m in names) + " |",

@@ -1450,6 +1450,16 @@ def test_campaign_job_held_time(tmp_path):
         symbols = item["held_decision_ms"] * 1e-3 * params.RATE_CODES[0]
         assert abs(symbols - (starts[item["held_frame"]] + 6144 - 1023.5 - 5000)) <= 1.5
 
+        # Steady-state frames from the eighth after the only re-initialisation
+        assert item["restarts"] == 1 and item["steady_frames"] == len(item["frame_ms"][8:])
+        assert item["steady_above"] == sum(1 for value in item["frame_ms"][8:] if value >= 20)
+    rows = list(run["methods"].values())
+    kept = [item for item in rows if not item["lost"]]
+    assert loop_start.figures_of(rows)["steady_above_kept"] == pytest.approx(
+        sum(item["steady_above"] for item in kept) / sum(item["steady_frames"] for item in kept))
+    older = [{key: value for key, value in item.items() if key != "steady_above"} for item in rows]
+    assert loop_start.figures_of(older)["steady_above_kept"] is None
+
 
 def test_campaign_job_counts_a_protected_false_lock_in_a_start(tmp_path):
     run = campaign_job(tmp_path, 6, 0.1)
