@@ -765,6 +765,24 @@ def read_summary(path):
     return table, data.get("draws", {})
 
 
+def merge_summaries(paths):
+    """Tables and draw counts of several summary files. Summaries of other stream types for the
+    same method join its rows, and a later file replaces a type that an earlier one holds."""
+    merged = {}
+    counts = {}
+    for path in paths:
+        table, draws = read_summary(path)
+        for point, by_method in table.items():
+            for name, figures in by_method.items():
+                into = merged.setdefault(point, {}).setdefault(name, {"types": {}, "rates": {}})
+                for group in ("types", "rates"):
+                    into[group].update(figures.get(group, {}))
+                into.update({key: value for key, value in figures.items() if key not in ("types", "rates")})
+        for point, by_type in draws.items():
+            counts.setdefault(point, {}).update(by_type)
+    return merged, counts
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Loop start campaign")
     parser.add_argument("--jobs", type=int, default=8)
@@ -790,13 +808,7 @@ def main(argv=None):
     if unknown:
         raise SystemExit("loop start: unknown methods %s" % ", ".join(unknown))
     if args.tables:
-        merged = {}
-        counts = {}
-        for path in args.tables:
-            table, draws = read_summary(path)
-            for point, by_method in table.items():
-                merged.setdefault(point, {}).update(by_method)
-            counts.update(draws)
+        merged, counts = merge_summaries(args.tables)
         print("\n".join(tables(merged, methods, counts)))
         lines = verdicts(merged, args.verdict)
         print("\n".join(lines))

@@ -1489,3 +1489,19 @@ def test_start_cases_with_a_missing_and_a_false_lock():
     result = run(stream, sorted(locks + [false], key=lambda item: item.tag_first))
     cases = loop_start.start_cases(result, stream, derotator.LoopStart(), [false], [])
     assert cases == {"starts": 2, "starts_false": 1, "starts_missing": 0, "false_actions": {REACQUIRE: 1}}
+
+
+def test_summaries_of_other_types_join_a_method(tmp_path):
+    def summary(path, streams):
+        table = {"-10 dB": {"keep": {"types": {stream: {"lost": index} for index, stream in enumerate(streams)},
+                                     "rates": {stream + " @ 5": {} for stream in streams}, "all": {}}}}
+        draws = {"-10 dB": {stream: {"acquisitions": 1} for stream in streams}}
+        path.write_text(json.dumps({"esn0": [-10.0], "table": table, "draws": draws}))
+        return str(path)
+
+    first = summary(tmp_path / "a.json", ["pilots", "mixed"])
+    second = summary(tmp_path / "b.json", ["uniform-5120"])
+    merged, counts = loop_start.merge_summaries([first, second])
+    assert sorted(merged["-10 dB"]["keep"]["types"]) == ["mixed", "pilots", "uniform-5120"]
+    assert sorted(merged["-10 dB"]["keep"]["rates"]) == ["mixed @ 5", "pilots @ 5", "uniform-5120 @ 5"]
+    assert sorted(counts["-10 dB"]) == ["mixed", "pilots", "uniform-5120"]
