@@ -61,7 +61,8 @@ KEEP_RANGE = 24576
 # Squared payload of tracked plain pi/2-BPSK frames. Each 1,024-symbol block
 # gives twice the phase error, and the share 1 / (b + s j) of it corrects phi
 # eight symbols after block j ends. (5, 1) is the running estimate of a
-# phase offset whose prior spread is half that of one block's estimate.
+# phase offset whose prior spread is half that of one block's estimate
+# (5.5 to 6.0 against 12.8 to 13.8 degrees RMS at -10 dB).
 TRIM_PRIOR = (5, 1)
 
 
@@ -82,7 +83,7 @@ class LoopStart:
     reject: int = 0                     # F this far from the mean (omega units) is not averaged
     close_at_end: bool = False          # only a lock at the frame end closes the start
     keep: int = 0                       # rule 4 keeps f within this many omega units of the lock
-    trim: tuple = ()                    # (frame length, shift) of the block phase correction when tracked
+    trim: tuple = ()                    # (frame length, (b, s)) of the block phase correction when tracked
     trim_frequency: tuple = ()          # (frame length, shift) of a frequency-only correction when tracked
 
 
