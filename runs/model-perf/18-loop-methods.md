@@ -31,9 +31,24 @@ draws: `codes500` (500 acquisitions of codes-0to3, release and
 keep-trim-settle, 814 s on 3 workers) and `iso9216` (uniform-9216 with
 `keep-trim`, 174 s on 3 workers).
 
-`18-loop-methods/*.json` are the six summaries, and `tables.md` is what
+`18-loop-methods/*.json` are the seven summaries, and `tables.md` is what
 `--tables` prints from the first four, with the verdict lines of
 `keep-trim-settle`.
+
+The final handover file (`model/perf/data/handover.json` of 57ecbf8,
+1,600 clock returns per rate) landed on main while these runs went. Its lock
+omega error lists are those of 3a8cbd8, so the loss, steady-state and slip
+figures hold, but its first-decision times differ. `final150` ran release
+1.1 and keep-trim-settle again on codes-0to3, uniform-cw1, uniform-cw3 and
+pilots with it (`--measured <build>/handover.json`, 631 s on 5 workers):
+
+    Target met    held   -10 dB  codes-0to3 @ 1.25    95 % point 30.7 ms, 0 of 50 never held (bar: <= 50 ms)
+    Target met    held   -10 dB  uniform-cw1 @ 1.25   95 % point 30.0 ms, 0 of 50 never held (bar: <= 50 ms)
+    Target met    held   -10 dB  uniform-cw3 @ 1.25   95 % point 26.4 ms, 0 of 50 never held (bar: <= 50 ms)
+    Target met    median -10 dB  pilots @ 1.25        held at 14.5 ms against 22.6 ms of release
+
+Every held line (9) and pilot median line (3) is met there too, and at 5
+and 2.5 Msym/s the 95th percentiles are 9.6 and 17.6 ms or less.
 
 ## Cause
 
@@ -275,8 +290,8 @@ code word 1 or 3 above 20 degrees.
   start alone can alias when the header leaves more than 4,096 units. A
   bound on the estimate's step (for example dropping a step beyond half
   its range) was not modelled or run.
-* The handover file is the partial one of 3a8cbd8; no final file had
-  landed. Draws were resampled from 25 clock returns per rate.
+* The comparison ran on the partial handover file of 3a8cbd8. Only
+  `final150` (four types, two loops) used the final file of 57ecbf8.
 * No whole-model run (search and header test) of the new loop, no RTL, no
   AGC_TARGET but 4,096 in the loop runs, no Doppler rate.
 * The scratch runs are not in the repository and have 12 to 36 draws per type.
