@@ -683,6 +683,608 @@ def test_payload_error_sign():
 
 
 # -----------------------------------------------------------------------------
+# Frequency from blocks, settle gears and the scaled gate
+# -----------------------------------------------------------------------------
+
+START_GATE = 38147
+SQUARED_WEIGHTS = {5120: 1, 9216: 8, 17408: 16}
+PILOT_WEIGHTS = {6593: 2, 9396: 8, 17408: 16}
+PILOT_SCALE = 177537
+SETTLE = (15, 2)
+REJECT = 3072
+
+
+def candidate(name):
+    return derotator.CANDIDATES[name]
+
+
+def run_with(stream, locks, start, target=params.AGC_TARGET_DEFAULT):
+    return derotator.Derotator(stream, 0, locks, start=start, agc_target=target).run()
+
+
+def cordic_step(d_i, d_q):
+    """Angle of D in 16-bit turns after normalising |D| below 2^16."""
+    shift = max(0, max(abs(d_i), abs(d_q)).bit_length() - 16)
+    if shift:
+        d_i, d_q = rnd(d_i, shift), rnd(d_q, shift)
+    theta = rnd(sof.cordic(d_i, d_q), 4) & 0xFFFF
+    return theta - (1 << 16) if theta >> 15 else theta
+
+
+def block_estimate(result, rows, code):
+    """Step of f in 2^-32 turns per symbol and the symbol that applies it, from the output symbols."""
+    s = result.symbols
+    length = signal.frame_lengths()[code]
+    n = s.frame_symbol[rows]
+    if signal.has_pilots(code):
+        blocks = signal.pilot_blocks(code)
+        sums = []
+        for block in range(blocks):
+            first = 2500 + 1512 * block
+            chosen = rows[(n >= first) & (n < first + 36)]
+            assert len(chosen) == 36
+            sums.append((int(s.y_i[chosen].sum()), int(s.y_q[chosen].sum())))
+        apply = 2500 + 1512 * (blocks - 1) + 36 + 8
+    else:
+        blocks = length // 1024 - 2
+        sums = []
+        for block in range(blocks):
+            total_i = total_q = 0
+            for row in rows[(n >= 1024 * (block + 1)) & (n < 1024 * (block + 2))].tolist():
+                real, imag = rotate_back(int(s.y_i[row]), int(s.y_q[row]), int(s.frame_symbol[row]))
+                total_i += real * real - imag * imag
+                total_q += 2 * real * imag
+            sums.append((rnd(total_i, 16), rnd(total_q, 16)))
+        apply = 1024 * (blocks + 1) + 8
+    d_i = sum(a[0] * b[0] + a[1] * b[1] for a, b in zip(sums[1:], sums))
+    d_q = sum(a[1] * b[0] - a[0] * b[1] for a, b in zip(sums[1:], sums))
+    theta = cordic_step(d_i, d_q)
+    step = rnd(theta * PILOT_SCALE, 12) if signal.has_pilots(code) else theta * 32
+    return step, apply
+
+
+def check_blocks(result, stream):
+    """Every frame of an open start against the weighted mean; returns (W, value, M) per entry."""
+    s = result.symbols
+    log = []
+    weight = 0
+    mean = 0
+    opened = False
+    for outcome, rows in frames(result):
+        action = outcome.action
+        code = outcome.lock.code
+        length = signal.frame_lengths()[code]
+        if action == RESTART:
+            weight = 0
+            opened = weak(stream, outcome)
+        elif opened and action == TRACK:
+            opened = False
+        if action not in ACQUIRING or not opened:
+            continue
+
+        # Header into the mean at symbol 1,032
+        after = row_of(result, rows, MEAN_SYMBOL)
+        if after is None:
+            continue
+        header_f = int(s.frequency[after - 1])
+        weight += 1
+        reciprocal = RECIPROCALS.get(weight, (65536 + weight // 2) // weight)
+        mean = header_f if weight == 1 else mean + rnd((header_f - mean) * reciprocal, 16)
+        assert int(s.frequency[after]) == signed32(mean)
+        log.append((weight, header_f, mean))
+
+        # Block estimate of a frame in the weight tables, with its loop updates held off
+        table = PILOT_WEIGHTS if signal.has_pilots(code) else (
+            SQUARED_WEIGHTS if code in PLAIN_BPSK else {})
+        if length not in table:
+            continue
+        kind = derotator.known_symbols(code)[0]
+        payload = rows[(s.frame_symbol[rows] >= params.HEADER_SYMBOLS) & (s.frame_symbol[rows] < length)]
+        assert np.all(s.gear[payload] == -1) and np.all(s.error[payload] == 0)
+        if signal.has_pilots(code):
+            assert np.all(s.known[payload][kind[s.frame_symbol[payload]] == 2] == 0)
+        step, apply = block_estimate(result, rows, code)
+        row = row_of(result, rows, apply)
+        weight += table[length]
+        move = rnd(step * table[length] * ((65536 + weight // 2) // weight), 16)
+        mean += move
+        before = int(s.frequency[row - 1])
+        assert int(s.frequency[row]) == signed32(mean)
+        assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == (
+            before + move * (apply - params.HEADER_SYMBOLS)) & MASK
+        log.append((weight, step, mean))
+    return log
+
+
+def test_squared_payload_estimate_enters_the_mean_with_its_weight():
+    # A weak code 3 frame: header weight 1 and squared payload weight 8 close the start
+    codes = [3, 27, 29, 3]
+    truth = 2100
+    stream, starts = frame_stream(codes, omega=truth, seed=31)
+    locks = [lock(stream, s0, code, truth + 1700, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run_with(stream, locks, candidate("blocks"))
+    assert actions(result) == [RESTART, TRACK, TRACK, TRACK]
+    log = check_blocks(result, stream)
+    assert [entry[0] for entry in log] == [1, 9]
+    assert abs(log[-1][2] / 256 - truth) < 150
+
+    # Small block sums, where the rounding of each sum to 18 bits shows
+    stream, starts = frame_stream(codes, omega=truth, amplitude=7.0, noise=2.0, seed=38)
+    locks = [lock(stream, s0, code, truth + 1700, protected=number % 2)
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    log = check_blocks(run_with(stream, locks, candidate("blocks")), stream)
+    assert [entry[0] for entry in log] == [1, 9]
+
+
+def test_pilot_block_estimate_holds_the_pilots_off_the_loop():
+    # 9,396-symbol pilot frames weigh 8, so one closes the start; 5,192-symbol ones are not estimated
+    codes = [0, 2, 26, 8, 27]
+    truth = -1800
+    stream, starts = frame_stream(codes, omega=truth, seed=32)
+    locks = [lock(stream, s0, code, truth - 1500, protected=1) for s0, code in zip(starts, codes)]
+    locks[0].protected = 0
+    result = run_with(stream, locks, candidate("blocks"))
+    assert actions(result) == [RESTART, REACQUIRE, TRACK, TRACK, TRACK]
+    log = check_blocks(result, stream)
+    assert [entry[0] for entry in log] == [1, 2, 10]
+    assert abs(log[-1][2] / 256 - truth) < 200
+
+    # A frequency step of 2,500 units after the header, which only the pilot blocks see
+    codes = [2, 27, 29]
+    stream, starts = frame_stream(codes, omega=truth, seed=39)
+    v = stream.v_i + 1j * stream.v_q
+    first = starts[0] + 2 * 1100
+    v[first:] *= np.exp(2j * np.pi * 2500 * np.arange(len(v) - first) / 2.0 / 2.0 ** 24)
+    stepped = channelizer.ChannelStream(tag=stream.tag, v_i=np.round(v.real).astype(np.int64),
+                                        v_q=np.round(v.imag).astype(np.int64), r_i=stream.r_i,
+                                        r_q=stream.r_q, gain=stream.gain)
+    locks = [lock(stepped, s0, code, truth, protected=int(number > 0)) for number, (s0, code) in enumerate(zip(starts, codes))]
+    log = check_blocks(run_with(stepped, locks, candidate("blocks")), stepped)
+    assert [entry[0] for entry in log] == [1, 9]
+    assert abs(log[1][1] / 256 - 2500) < 300
+
+    # The 5,192-symbol frame that opened the start keeps gear 4 on its pilots
+    s = result.symbols
+    _, rows = frames(result)[0]
+    kind = derotator.known_symbols(0)[0]
+    assert np.all(s.gear[rows][kind[s.frame_symbol[rows]] == 2] == 4)
+
+
+def test_code_1_frames_close_the_start_after_four():
+    codes = [1, 1, 1, 1, 1, 27]
+    stream, starts = frame_stream(codes, omega=600, seed=33)
+    locks = [lock(stream, s0, code, 600 - 900, protected=1) for s0, code in zip(starts, codes)]
+    locks[0].protected = 0
+    result = run_with(stream, locks, candidate("blocks"))
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, REACQUIRE, TRACK, TRACK]
+    log = check_blocks(result, stream)
+    assert [entry[0] for entry in log] == [1, 2, 3, 4, 5, 6, 7, 8]
+
+
+def test_settle_gears_follow_coasted_frames_only():
+    # Eight weak headers close the start. The first two tracked headers run (15, 2) after a
+    # frame that coasted on its payload, and gear 5 after a pilot frame or a gear 6 frame.
+    cases = [([9, 11, 13, 15, 17, 9, 11, 13, 15, 17, 13], {8: 7, 9: 8, 10: 5}),
+             ([9, 11, 13, 15, 17, 9, 11, 26, 13, 15, 13], {8: 5, 9: 8, 10: 5}),
+             ([9, 11, 13, 15, 17, 9, 11, 13, 5, 15, 13], {8: 7, 9: 5, 10: 5})]
+    for number, (codes, expected) in enumerate(cases):
+        stream, starts = frame_stream(codes, omega=-700, seed=34 + 10 * number)
+        locks = [lock(stream, s0, code, -700 + 600, protected=int(index > 0))
+                 for index, (s0, code) in enumerate(zip(starts, codes))]
+        result = run_with(stream, locks, candidate("blocks-settle"))
+        assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 3
+        s = result.symbols
+        for index, (outcome, rows) in enumerate(frames(result)):
+            header = rows[(s.frame_symbol[rows] < params.HEADER_SYMBOLS) & (s.gear[rows] >= 0)]
+            if index in expected:
+                assert set(s.gear[header].tolist()) == {expected[index]}, (codes, index)
+    assert derotator.Derotator(stream, 0, locks, start=candidate("blocks-settle")).shifts[7:9] == [SETTLE] * 2
+
+
+def steer_far(stream, s0, code, omega, target):
+    """steer_start_sum in steps of at most 1,500 units of S."""
+    while True:
+        total_i, total_q = start_sum(stream, s0, code, omega)
+        gap = math.hypot(target[0] - total_i, target[1] - total_q)
+        if gap <= 1500:
+            return steer_start_sum(stream, s0, code, omega, target)
+        step = (total_i + round((target[0] - total_i) * 1500 / gap),
+                total_q + round((target[1] - total_q) * 1500 / gap))
+        stream = steer_start_sum(stream, s0, code, omega, step)
+
+
+def test_scaled_gate_boundary_at_every_target():
+    omega = 1 << 14
+    angle = 0.37
+    lead = 300
+    codes = [27, 29]
+    phase = angle / (2 * math.pi) - lead * omega / 2.0 ** 24
+    # 38,147 = 37 x 1,031 is a sum of two squares only times 1,031, so the gate itself is
+    # reached at AGC_TARGET 1,031 (S = 1,031 (6, 1)) and not at the other targets
+    for target in (1024, 1031, 4096, 65535):
+        gate = START_GATE * target
+
+        def two_squares(value):
+            return any(math.isqrt(value - s * s) ** 2 == value - s * s for s in range(1, math.isqrt(value) + 1))
+
+        below = max(value for value in range(gate - 16, gate) if two_squares(value))
+        above = min(value for value in range(gate, gate + 16) if two_squares(value))
+        assert (above == gate) == (target == 1031)
+        stream, starts = frame_stream(codes, lead=lead, phase=phase, omega=omega,
+                                      amplitude=math.sqrt(gate) / 256, noise=2.0, seed=35)
+        for square, expected in ((below, [RESTART, REACQUIRE]), (above, [RESTART, TRACK])):
+            steered = steer_far(stream, starts[0], codes[0], omega, circle_point(square, angle))
+            locks = [lock(steered, starts[0], codes[0], omega), lock(steered, starts[1], codes[1], omega, protected=1)]
+            assert actions(run_with(steered, locks, candidate("blocks-settle"), target)) == expected, (target, square)
+
+        # The unscaled gate of release 1.2 ignores the target
+        steered = steer_far(stream, starts[0], codes[0], omega, circle_point(below, angle))
+        locks = [lock(steered, starts[0], codes[0], omega), lock(steered, starts[1], codes[1], omega, protected=1)]
+        weak_12 = below < START_LEVEL ** 2
+        assert actions(run_with(steered, locks, candidate("release-1.2"), target)) == [
+            RESTART, REACQUIRE if weak_12 else TRACK]
+
+
+def test_far_header_is_dropped_and_a_second_restarts_the_mean():
+    # Frames 2, 5 and 6 turn 6,000 units faster than the others, as a protected false lock
+    # would, so their headers end far from the mean
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29]
+    stream, starts = frame_stream(codes, omega=900, seed=36)
+    v = stream.v_i + 1j * stream.v_q
+    for number in (2, 5, 6):
+        first, last = starts[number], starts[number + 1]
+        offset = np.arange(last - first) / 2.0
+        v[first:last] *= np.exp(2j * np.pi * 6000 * offset / 2.0 ** 24)
+    stream = channelizer.ChannelStream(tag=stream.tag, v_i=np.round(v.real).astype(np.int64),
+                                       v_q=np.round(v.imag).astype(np.int64), r_i=stream.r_i,
+                                       r_q=stream.r_q, gain=stream.gain)
+    locks = [lock(stream, s0, code, 900 + 300, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    unit = derotator.Derotator(stream, 0, locks, start=candidate("blocks-settle"))
+    result = unit.run()
+    log = unit.start_log
+    s = result.symbols
+
+    # Frame 2 dropped, frame 5 dropped, frame 6 restarts the mean, frame 7 dropped, frame 8 restarts it
+    assert [entry[0] if entry[2] is not None else None for entry in log] == [
+        1, 2, None, 3, 4, None, 1, None, 1, 2, 3, 4, 5, 6]
+    for number, entry in enumerate(log):
+        if entry[2] is None:
+            previous = next(item[2] for item in reversed(log[:number]) if item[2] is not None)
+            assert abs(entry[1] - previous) >= REJECT << 8
+            outcome, rows = frames(result)[number]
+            after = row_of(result, rows, MEAN_SYMBOL)
+            assert int(s.frequency[after]) == signed32(previous)
+        elif entry[0] > 1:
+            previous = next(item[2] for item in reversed(log[:number]) if item[2] is not None)
+            assert abs(entry[1] - previous) < REJECT << 8
+
+
+def test_lock_after_a_frame_without_a_lock_does_not_close_the_start():
+    # Eight headers averaged by frame 7; frame 8 has no lock, so the protected lock of frame 9
+    # lies one frame past the end and re-acquires, and frame 10's lock closes the start
+    codes = [27, 29, 31, 27, 29, 31, 27, 29, 31, 27, 29, 31]
+    stream, starts = frame_stream(codes, omega=-600, seed=37)
+    locks = [lock(stream, s0, code, -600 + 700, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number != 8]
+    result = run_with(stream, locks, candidate("blocks-settle"))
+    assert actions(result) == [RESTART] + [REACQUIRE] * 8 + [TRACK] * 2
+    log = check_blocks(result, stream)
+    assert [entry[0] for entry in log] == [1, 2, 3, 4, 5, 6, 7, 8, 9]
+
+    # Release 1.2 closes the start there and tracks across the two frames
+    assert actions(run(stream, locks)) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 3
+
+
+AHEAD_WEIGHTS = {6593: 2, 9396: 8, 17408: 8}
+AHEAD_SYMBOL = 2496
+
+
+def test_pilot_blocks_read_ahead_from_the_delay():
+    # A 9,396-symbol frame opens the start. Its first five pilot blocks, derotated by n M with
+    # the mean of symbol 1,032, enter the mean at symbol 2,496, and its pilots keep gear 4.
+    codes = [2, 27, 29]
+    truth = 1300
+    stream, starts = frame_stream(codes, omega=truth, seed=40)
+    v = stream.v_i + 1j * stream.v_q
+    first = starts[0] + 2 * 1100
+    v[first:] *= np.exp(2j * np.pi * -1900 * np.arange(len(v) - first) / 2.0 / 2.0 ** 24)
+    stream = channelizer.ChannelStream(tag=stream.tag, v_i=np.round(v.real).astype(np.int64),
+                                       v_q=np.round(v.imag).astype(np.int64), r_i=stream.r_i,
+                                       r_q=stream.r_q, gain=stream.gain)
+    locks = [lock(stream, s0, code, truth + 600, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run_with(stream, locks, candidate("blocks-ahead"))
+    assert actions(result) == [RESTART, TRACK, TRACK]
+    s = result.symbols
+    outcome, rows = frames(result)[0]
+
+    # Header into the mean at symbol 1,032
+    after = row_of(result, rows, MEAN_SYMBOL)
+    mean = int(s.frequency[after - 1])
+    assert int(s.frequency[after]) == mean
+
+    # Blocks from the stream, not from the output
+    sums = []
+    for block in range(5):
+        total_i = total_q = 0
+        for n in range(2500 + 1512 * block, 2536 + 1512 * block):
+            y_i, y_q = derotate(int(stream.v_i[outcome.sample + 2 * n]), int(stream.v_q[outcome.sample + 2 * n]),
+                                (n * mean) & MASK)
+            total_i += y_i
+            total_q += y_q
+        sums.append((total_i, total_q))
+    d_i = sum(a[0] * b[0] + a[1] * b[1] for a, b in zip(sums[1:], sums))
+    d_q = sum(a[1] * b[0] - a[0] * b[1] for a, b in zip(sums[1:], sums))
+    step = rnd(cordic_step(d_i, d_q) * PILOT_SCALE, 12)
+    weight = 1 + AHEAD_WEIGHTS[9396]
+    move = rnd(step * AHEAD_WEIGHTS[9396] * ((65536 + weight // 2) // weight), 16)
+    row = row_of(result, rows, AHEAD_SYMBOL)
+    assert int(s.frequency[row]) == signed32(mean + move)
+    assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == (mean + move * (AHEAD_SYMBOL - 1024)) & MASK
+    assert abs((mean + move) / 256 - (truth - 1900)) < 250 < abs(mean / 256 - (truth - 1900))
+
+    # The pilots keep gear 4
+    kind = derotator.known_symbols(2)[0]
+    assert np.all(s.gear[rows][kind[s.frame_symbol[rows]] == 2] == 4)
+
+
+# -----------------------------------------------------------------------------
+# Rule 4 inside an epoch and the squared payload of tracked frames
+# -----------------------------------------------------------------------------
+
+KEEP_RANGE = 24576
+TRIM_PRIOR = (5, 1)
+TRIM_SHIFTS = {5120: 10, 9216: 6}       # frequency-only correction
+
+
+def kept_of(result):
+    return [item.kept for item in result.outcomes if item.action == RESTART]
+
+
+def frame_start(result, number):
+    """First output row of applied frame number, its outcome and the f that the loop held before it."""
+    outcome, rows = frames(result)[number]
+    first = int(rows[0])
+    return outcome, first, int(result.symbols.frequency[first - 1])
+
+
+def strong_stream_with_a_missing_lock(seed, missing=3, codes=(27, 29, 31, 27, 29, 31), omega=700):
+    """Strong frames, so that no start opens; frame missing has no lock, and the next one's is
+    unprotected, so that rule 4 re-initialises there."""
+    codes = list(codes)
+    stream, starts = frame_stream(codes, omega=omega, amplitude=STRONG, seed=seed)
+
+    def locks(rule_4_omega):
+        out = []
+        for number, (s0, code) in enumerate(zip(starts, codes)):
+            if number == missing:
+                continue
+            value = rule_4_omega if number == missing + 1 else omega + 300
+            out.append(lock(stream, s0, code, value, protected=int(number not in (0, missing + 1))))
+        return out
+    return stream, starts, codes, locks
+
+
+def test_rule_4_keeps_f_within_the_range():
+    stream, starts, codes, locks = strong_stream_with_a_missing_lock(seed=41)
+    loop = candidate("keep-trim-settle")
+    probe = run_with(stream, locks(700), loop)
+    _, first, f = frame_start(probe, 3)
+    base = rnd(f, 8)
+
+    for offset, kept in ((0, True), (KEEP_RANGE, True), (-KEEP_RANGE, True), (KEEP_RANGE + 1, False),
+                         (-KEEP_RANGE - 1, False)):
+        result = run_with(stream, locks(base + offset), loop)
+        assert actions(result) == [RESTART, TRACK, TRACK, RESTART, TRACK]
+        assert kept_of(result) == [False, kept], offset
+        outcome, first, before = frame_start(result, 3)
+        assert before == f
+        s = result.symbols
+        n1 = int(s.frame_symbol[first])
+        _, rows = frames(result)[3]
+        header = rows[(s.frame_symbol[rows] < params.HEADER_SYMBOLS) & (s.gear[rows] >= 0)]
+        if kept:
+            # Phase from S taken at rnd(f, 8), f kept, header in the tracking gear
+            assert outcome.start_phase == feed_forward(stream, outcome.sample, codes[4], base & 0xFFFFFF)
+            assert int(s.phase[first]) == (outcome.start_phase + n1 * f) & MASK
+            assert int(s.frequency[first]) == f
+            assert set(s.gear[header].tolist()) == {5}
+        else:
+            omega = (base + offset) & 0xFFFFFF
+            assert outcome.start_phase == feed_forward(stream, outcome.sample, codes[4], omega)
+            assert int(s.frequency[first]) == signed32(omega << 8)
+            assert set(s.gear[header].tolist()) == {0, 1, 2, 3}
+
+    # Release 1.2 and blocks-ahead re-initialise from the lock's omega
+    for name in ("release-1.2", "blocks-ahead"):
+        result = run_with(stream, locks(base), candidate(name))
+        assert kept_of(result) == [False, False]
+        _, first, _ = frame_start(result, 3)
+        assert int(result.symbols.frequency[first]) == signed32((base & 0xFFFFFF) << 8)
+
+
+def test_rule_4_keeps_f_only_after_a_tracked_header():
+    # The lock after the first frame is missing, so rule 4 comes before any tracked header
+    stream, starts, codes, locks = strong_stream_with_a_missing_lock(seed=42, missing=1)
+    result = run_with(stream, locks(1000), candidate("keep-trim-settle"))
+    assert actions(result) == [RESTART, RESTART, TRACK, TRACK, TRACK]
+    assert kept_of(result) == [False, False]
+
+    # After a kept re-initialisation the loop is still trusted, so a second one keeps f too
+    codes = [27, 29, 31, 27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=-900, amplitude=STRONG, seed=43)
+    locks = [lock(stream, s0, code, -900 + 200, protected=int(number not in (0, 3, 5)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number not in (2, 4)]
+    for name in ("keep-trim-settle", "keep-trim"):
+        result = run_with(stream, locks, candidate(name))
+        assert actions(result) == [RESTART, TRACK, RESTART, RESTART, TRACK]
+        assert kept_of(result) == [False, True, True]
+
+        # A kept frame has no mean to settle, so its header and the next run gear 5
+        s = result.symbols
+        for index, (outcome, rows) in enumerate(frames(result)[2:], 2):
+            header = rows[(s.frame_symbol[rows] < params.HEADER_SYMBOLS) & (s.gear[rows] >= 0)]
+            assert set(s.gear[header].tolist()) == {5}, (name, index)
+
+
+def test_rule_4_in_an_open_start_reinitialises():
+    # Weak frames: the start is open at frame 4, so rule 4 ends it and opens a new one
+    codes = [27, 29, 31, 27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=800, seed=44)
+    locks = [lock(stream, s0, code, 800 + 1100, protected=int(number in (1, 2, 5, 6)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number != 3]
+    result = run_with(stream, locks, candidate("keep-trim-settle"))
+    assert actions(result) == [RESTART, REACQUIRE, REACQUIRE, RESTART, REACQUIRE, REACQUIRE]
+    assert kept_of(result) == [False, False]
+    _, first, _ = frame_start(result, 3)
+    assert int(result.symbols.frequency[first]) == signed32((800 + 1100) << 8)
+
+
+def test_false_lock_after_a_missing_header():
+    # The true lock of frame 3 is missing and an unprotected side peak 64 symbols late takes its
+    # place. Within the range it keeps f, and the protected lock of frame 4 tracks from it.
+    codes = [27, 29, 31, 27, 29, 31]
+    truth = 700
+    stream, starts = frame_stream(codes, omega=truth, amplitude=STRONG, seed=45)
+    true_locks = [lock(stream, s0, code, truth + 300, protected=int(number > 0))
+                  for number, (s0, code) in enumerate(zip(starts, codes)) if number != 3]
+    for error, kept in ((11269, True), (42451, False)):
+        false = lock(stream, starts[3] + 128, 27, truth + error)
+        result = run_with(stream, sorted(true_locks + [false], key=lambda item: item.tag_first),
+                          candidate("keep-trim-settle"))
+        assert actions(result) == [RESTART, TRACK, TRACK, RESTART, TRACK, TRACK]
+        assert kept_of(result) == [False, kept]
+        _, first, f = frame_start(result, 3)
+        after = int(result.symbols.frequency[first])
+        assert after == (f if kept else signed32(((truth + error) & 0xFFFFFF) << 8))
+        assert (abs(after / 256 - truth) < 200) == kept
+
+
+def test_epoch_start_reinitialises_in_full():
+    stream, starts, codes, locks = strong_stream_with_a_missing_lock(seed=41)
+    probe = run_with(stream, locks(700), candidate("keep-trim-settle"))
+    _, _, f = frame_start(probe, 3)
+    second = locks(rnd(f, 8))
+    for item in second[3:]:
+        item.epoch = 1
+    unit = derotator.Derotator(stream, 0, second, epoch=1, start=candidate("keep-trim-settle"))
+    result = unit.run()
+    assert actions(result) == [derotator.IGNORED_EPOCH] * 3 + [RESTART, TRACK]
+    assert kept_of(result) == [False]
+
+
+def trim_check(result, number, code):
+    """Phase steps of the squared-payload correction in one tracked frame, from the output."""
+    s = result.symbols
+    _, rows = frames(result)[number]
+    n = s.frame_symbol[rows]
+    blocks = signal.frame_lengths()[code] // 1024 - 2
+    corrections = []
+    for block in range(blocks):
+        total_i = total_q = 0
+        chosen = rows[(n >= 1024 * (block + 1)) & (n < 1024 * (block + 2))]
+        for row in chosen.tolist():
+            real, imag = rotate_back(int(s.y_i[row]), int(s.y_q[row]), int(s.frame_symbol[row]))
+            total_i += real * real - imag * imag
+            total_q += 2 * real * imag
+        theta = cordic_step(rnd(total_i, 16), rnd(total_q, 16))
+        share = derotator.reciprocal(TRIM_PRIOR[0] + TRIM_PRIOR[1] * block)
+        correction = rnd(theta * share, 1)
+        row = row_of(result, rows, 1024 * (block + 2) + 8)
+        assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == (int(s.frequency[row - 1]) + correction) & MASK
+        corrections.append(correction)
+
+    # Elsewhere the payload coasts
+    payload = rows[(n > 1025) & (n < signal.frame_lengths()[code])]
+    steps = (s.phase[payload] - s.phase[payload - 1]) & MASK
+    plain = ~np.isin(s.frame_symbol[payload], [1024 * (block + 2) + 8 for block in range(blocks)])
+    assert np.all(steps[plain] == (s.frequency[payload - 1][plain] & MASK))
+    assert np.all(s.gear[payload] == -1)
+    return corrections
+
+
+def payload_turn(result, number):
+    """Phase error in degrees of the last 1,024 payload symbols of a frame, from the squared symbols."""
+    s = result.symbols
+    _, rows = frames(result)[number]
+    last = rows[(s.frame_symbol[rows] >= 8192) & (s.frame_symbol[rows] < 9216)]
+    c = (s.y_i[last] + 1j * s.y_q[last]) * (1j ** -(s.frame_symbol[last] % 4))
+    return np.degrees(np.angle(np.mean(c ** 2))) / 2
+
+
+def test_squared_payload_trims_the_phase_of_tracked_frames():
+    codes = [3, 3, 1, 5, 2, 3]
+    truth = -500
+    clean, starts = frame_stream(codes, omega=truth, amplitude=STRONG, seed=46)
+
+    def turned(degrees):
+        """The stream with the payload of frame 1 (code 3) turned after its header."""
+        v = clean.v_i + 1j * clean.v_q
+        v[starts[1] + 2 * 1024:starts[2]] *= np.exp(2j * np.pi * degrees / 360)
+        return channelizer.ChannelStream(tag=clean.tag, v_i=np.round(v.real).astype(np.int64),
+                                         v_q=np.round(v.imag).astype(np.int64), r_i=clean.r_i,
+                                         r_q=clean.r_q, gain=clean.gain)
+
+    left = {}
+    for degrees in (0, 25):
+        stream = turned(degrees)
+        locks = [lock(stream, s0, code, truth + 300, protected=int(number > 0))
+                 for number, (s0, code) in enumerate(zip(starts, codes))]
+        result = run_with(stream, locks, candidate("keep-trim-settle"))
+        assert actions(result) == [RESTART] + [TRACK] * 5
+        assert len(trim_check(result, 1, 3)) == 7
+        assert len(trim_check(result, 2, 1)) == 3
+        assert len(trim_check(result, 5, 3)) == 7
+
+        # The acquired frame and the 17,408-symbol frame run gear 6 instead
+        s = result.symbols
+        for number in (0, 3):
+            _, rows = frames(result)[number]
+            payload = rows[s.frame_symbol[rows] >= MEAN_SYMBOL]
+            assert np.all(s.gear[payload][s.frame_symbol[payload] < signal.frame_lengths()[codes[number]]] == 6)
+        left[degrees] = (payload_turn(result, 1), payload_turn(run_with(stream, locks, candidate("blocks-keep")), 1))
+
+    # After seven blocks 4/11 of the turn is left, and all of it without the correction
+    assert abs(left[25][0] - left[0][0] - 25 * 4 / 11) < 1
+    assert abs(left[25][1] - left[0][1] - 25) < 1
+
+
+def test_one_settle_header_in_the_recommended_loop():
+    codes = [9, 11, 13, 15, 17, 9, 11, 13, 15, 17, 13]
+    stream, starts = frame_stream(codes, omega=-700, seed=34)
+    locks = [lock(stream, s0, code, -700 + 600, protected=int(index > 0))
+             for index, (s0, code) in enumerate(zip(starts, codes))]
+    for name, expected in (("keep-trim-settle", {8: 7, 9: 5, 10: 5}), ("keep-trim", {8: 7, 9: 8, 10: 5})):
+        result = run_with(stream, locks, candidate(name))
+        assert actions(result) == [RESTART] + [REACQUIRE] * 7 + [TRACK] * 3
+        s = result.symbols
+        for index, (outcome, rows) in enumerate(frames(result)):
+            header = rows[(s.frame_symbol[rows] < params.HEADER_SYMBOLS) & (s.gear[rows] >= 0)]
+            if index in expected:
+                assert set(s.gear[header].tolist()) == {expected[index]}, (name, index)
+
+
+def test_frequency_only_correction_of_tracked_frames():
+    codes = [27, 3, 1, 29]
+    truth = 400
+    stream, starts = frame_stream(codes, omega=truth, amplitude=STRONG, seed=47)
+    locks = [lock(stream, s0, code, truth + 300, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    result = run_with(stream, locks, candidate("keep-frequency"))
+    assert actions(result) == [RESTART] + [TRACK] * 3
+    s = result.symbols
+    for number, code in ((1, 3), (2, 1)):
+        _, rows = frames(result)[number]
+        step, apply = block_estimate(result, rows, code)
+        row = row_of(result, rows, apply)
+        shift = TRIM_SHIFTS[signal.frame_lengths()[code]]
+        assert int(s.frequency[row]) == signed32(int(s.frequency[row - 1]) + rnd(step, shift))
+        assert (int(s.phase[row]) - int(s.phase[row - 1])) & MASK == int(s.frequency[row - 1]) & MASK
+
+
+# -----------------------------------------------------------------------------
 # Campaign harness
 # -----------------------------------------------------------------------------
 
@@ -851,6 +1453,16 @@ def test_campaign_job_held_time(tmp_path):
         symbols = item["held_decision_ms"] * 1e-3 * params.RATE_CODES[0]
         assert abs(symbols - (starts[item["held_frame"]] + 6144 - 1023.5 - 5000)) <= 1.5
 
+        # Steady-state frames from the eighth after the only re-initialisation
+        assert item["restarts"] == 1 and item["steady_frames"] == len(item["frame_ms"][8:])
+        assert item["steady_above"] == sum(1 for value in item["frame_ms"][8:] if value >= 20)
+    rows = list(run["methods"].values())
+    kept = [item for item in rows if not item["lost"]]
+    assert loop_start.figures_of(rows)["steady_above_kept"] == pytest.approx(
+        sum(item["steady_above"] for item in kept) / sum(item["steady_frames"] for item in kept))
+    older = [{key: value for key, value in item.items() if key != "steady_above"} for item in rows]
+    assert loop_start.figures_of(older)["steady_above_kept"] is None
+
 
 def test_campaign_job_counts_a_protected_false_lock_in_a_start(tmp_path):
     run = campaign_job(tmp_path, 6, 0.1)
@@ -896,3 +1508,19 @@ def test_start_cases_with_a_missing_and_a_false_lock():
     result = run(stream, sorted(locks + [false], key=lambda item: item.tag_first))
     cases = loop_start.start_cases(result, stream, derotator.LoopStart(), [false], [])
     assert cases == {"starts": 2, "starts_false": 1, "starts_missing": 0, "false_actions": {REACQUIRE: 1}}
+
+
+def test_summaries_of_other_types_join_a_method(tmp_path):
+    def summary(path, streams):
+        table = {"-10 dB": {"keep": {"types": {stream: {"lost": index} for index, stream in enumerate(streams)},
+                                     "rates": {stream + " @ 5": {} for stream in streams}, "all": {}}}}
+        draws = {"-10 dB": {stream: {"acquisitions": 1} for stream in streams}}
+        path.write_text(json.dumps({"esn0": [-10.0], "table": table, "draws": draws}))
+        return str(path)
+
+    first = summary(tmp_path / "a.json", ["pilots", "mixed"])
+    second = summary(tmp_path / "b.json", ["uniform-5120"])
+    merged, counts = loop_start.merge_summaries([first, second])
+    assert sorted(merged["-10 dB"]["keep"]["types"]) == ["mixed", "pilots", "uniform-5120"]
+    assert sorted(merged["-10 dB"]["keep"]["rates"]) == ["mixed @ 5", "pilots @ 5", "uniform-5120 @ 5"]
+    assert sorted(counts["-10 dB"]) == ["mixed", "pilots", "uniform-5120"]
