@@ -290,10 +290,8 @@ module acq_sym_carrier
   logic                   update;
   logic [2:0]             gear;
 
-  assign move        = due && in_packet == 6'd0 && offset_odd;
-  assign emit        = grid_active && due && !move;
-  assign frame_index = 16'((17'(offset) + 17'd1) >> 1);
-  assign header      = frame_index < 16'(HEADER_SYMBOLS);
+  assign move = due && in_packet == 6'd0 && offset_odd;
+  assign emit = grid_active && due && !move;
 
   always_comb begin
     if (frame_index == 16'(HEADER_SYMBOLS)) begin
@@ -308,9 +306,54 @@ module acq_sym_carrier
     end
   end
 
-  assign pilot   = !header && period_next >= 11'(PILOT_SPACING) && block_next < frame_blocks;
-  assign decided = frame_decided && frame_index >= 16'(MEAN_SYMBOL);
-  assign update  = !offset_odd && frame_index < 16'(frame_length) && (header || pilot || decided);
+  // tests of the frame index
+  typedef struct packed {
+    logic       header;
+    logic       in_frame;
+    logic       past_mean;
+    logic       mean_start;
+    logic       mean_take;
+    logic [1:0] band;
+    logic       pilot;
+  } index_tests_t;
+
+  function automatic index_tests_t index_tests(input logic [15:0] index, input logic [14:0] length,
+                                               input logic [3:0] blocks, input logic [10:0] position,
+                                               input logic [3:0] block_count);
+    index_tests_t tests;
+    tests.header     = index < 16'(HEADER_SYMBOLS);
+    tests.in_frame   = index < 16'(length);
+    tests.past_mean  = index >= 16'(MEAN_SYMBOL);
+    tests.mean_start = index == 16'(HEADER_SYMBOLS + 2);
+    tests.mean_take  = index == 16'(MEAN_SYMBOL);
+    if (index < 16'(GEAR_START[1]))
+      tests.band = 2'd0;
+    else if (index < 16'(GEAR_START[2]))
+      tests.band = 2'd1;
+    else if (index < 16'(GEAR_START[3]))
+      tests.band = 2'd2;
+    else
+      tests.band = 2'd3;
+    tests.pilot = !tests.header && position >= 11'(PILOT_SPACING) && block_count < blocks;
+    return tests;
+  endfunction
+
+  // The tests are registered a cycle ahead of the grid step that reads them.
+  // Their inputs change only at a grid step, at most every second cycle, and
+  // at an applied lock, which comes in the cycle before a grid step and
+  // loads the tests of frame index 0 with the new code word.
+  index_tests_t index_ahead;
+
+  always_ff @(posedge clk)
+    if (apply && !inside_drop)
+      index_ahead <= index_tests(16'd0, length_of(head_lock.code), '0, '0, '0);
+    else
+      index_ahead <= index_tests(frame_index, frame_length, frame_blocks, period_next, block_next);
+
+  assign header  = index_ahead.header;
+  assign pilot   = index_ahead.pilot;
+  assign decided = frame_decided && index_ahead.past_mean;
+  assign update  = !offset_odd && index_ahead.in_frame && (header || pilot || decided);
 
   // A decided frame has no pilots, so its payload needs no pilot test.
   always_comb begin
@@ -320,14 +363,8 @@ module acq_sym_carrier
       gear = 3'd5;
     else if (!header)
       gear = 3'd4;
-    else if (frame_index < 16'(GEAR_START[1]))
-      gear = 3'd0;
-    else if (frame_index < 16'(GEAR_START[2]))
-      gear = 3'd1;
-    else if (frame_index < 16'(GEAR_START[3]))
-      gear = 3'd2;
     else
-      gear = 3'd3;
+      gear = {1'b0, index_ahead.band};
   end
 
   function automatic logic [14:0] length_of(input logic [5:0] code);
@@ -490,6 +527,7 @@ module acq_sym_carrier
         acquiring     <= restart || reacquire;
         offset        <= '0;
         offset_odd    <= 1'b0;
+        frame_index   <= '0;
       end
 
       // grid
@@ -499,6 +537,10 @@ module acq_sym_carrier
         next_known <= 1'b1;
         offset     <= offset == 16'hffff ? offset : offset + 16'd1;
         offset_odd <= !offset_odd;
+        // The frame index (offset + 1) >> 1 is kept in a register of its
+        // own, so that no adder sits in front of its tests.
+        if (!offset[0])
+          frame_index <= frame_index + 16'd1;
         if (grid_active) begin
           due <= !due || move;
           if (emit) begin
@@ -514,8 +556,8 @@ module acq_sym_carrier
             loop_update       <= update;
             loop_pilot        <= !header && !frame_decided;
             loop_decided      <= !header && frame_decided;
-            loop_mean_start   <= mean_due && frame_index == 16'(HEADER_SYMBOLS + 2);
-            loop_mean_take    <= mean_due && frame_index == 16'(MEAN_SYMBOL);
+            loop_mean_start   <= mean_due && index_ahead.mean_start;
+            loop_mean_take    <= mean_due && index_ahead.mean_take;
             loop_gear         <= gear;
             loop_due          <= grid_due;
           end
@@ -697,6 +739,13 @@ module acq_sym_carrier
       if (apply && reacquire)
         assert (head_estimated && head_usable)
           else $error("lock re-acquires without a usable feed-forward estimate");
+      if (grid_pending && grid_active) begin
+        assert (frame_index == 16'((17'(offset) + 17'd1) >> 1))
+          else $error("frame index %0d apart from offset %0d", frame_index, offset);
+        assert (index_ahead == index_tests(16'((17'(offset) + 17'd1) >> 1), frame_length, frame_blocks,
+                                           period_next, block_next))
+          else $error("registered tests of frame index %0d apart from their direct form", frame_index);
+      end
     end
   end
 `endif
