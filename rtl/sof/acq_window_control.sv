@@ -336,7 +336,6 @@ module acq_window_control
 
   logic                   view_valid;
   logic [2:0]             view_buffer;
-  position_t              view_position;
   logic [METRIC_BITS-1:0] view_metric;
   logic                   view_comparable;
   logic                   view_weak;
@@ -344,11 +343,17 @@ module acq_window_control
   logic [1:0]             view_slot;
   position_t              view_slot_position;
   logic [1:0]             view_slot_rank;
+  position_t              view_offset;
+  position_t              view_slot_offset;
+  logic                   view_outranks;
+  logic                   view_yields;
 
+  // The key's offsets and metric tests are formed as the record is read.
+  // No key changes during the buffer scan, so they equal their direct form
+  // in the cycle after.
   always_ff @(posedge clk) begin
     view_valid         <= step == STEP_SCAN;
     view_buffer        <= look;
-    view_position      <= look_position;
     view_metric        <= look_metric;
     view_comparable    <= alive[look] && !orphan[look];
     view_weak          <= alive[look] && filling[look] && !protect[look];
@@ -356,17 +361,17 @@ module acq_window_control
     view_slot          <= look[1:0];
     view_slot_position <= slot_position;
     view_slot_rank     <= predict_rank[look[1:0]];
+    view_offset        <= key_position - look_position;
+    view_slot_offset   <= key_position - slot_position;
+    view_outranks      <= key_metric < (look_metric >> OVERLAP_SHIFT);
+    view_yields        <= look_metric < (key_metric >> OVERLAP_SHIFT);
   end
 
-  logic signed [POSITION_BITS-1:0] window_offset;
-  logic                            window_near;
-  logic                            window_rival;
-  logic signed [POSITION_BITS-1:0] slot_offset;
+  logic window_near;
+  logic window_rival;
 
-  assign window_offset = signed'(key_position - view_position);
-  assign window_near   = view_comparable && in_range(window_offset, MERGE_SAMPLES);
-  assign window_rival  = view_comparable && in_range(window_offset, OVERLAP_SAMPLES);
-  assign slot_offset   = signed'(key_position - view_slot_position);
+  assign window_near  = view_comparable && in_range(view_offset, MERGE_SAMPLES);
+  assign window_rival = view_comparable && in_range(view_offset, OVERLAP_SAMPLES);
 
   logic                   near_any;
   logic                   reject_any;
@@ -395,16 +400,16 @@ module acq_window_control
     if (view_valid) begin
       if (window_near)
         near_any <= 1'b1;
-      if (window_rival && key_metric < (view_metric >> OVERLAP_SHIFT))
+      if (window_rival && view_outranks)
         reject_any <= 1'b1;
-      if (window_rival && view_weak && view_metric < (key_metric >> OVERLAP_SHIFT))
+      if (window_rival && view_weak && view_yields)
         cancel_mask[view_buffer] <= 1'b1;
       if (view_weak && (!weakest_valid || view_metric < weakest_metric)) begin
         weakest_valid  <= 1'b1;
         weakest        <= view_buffer;
         weakest_metric <= view_metric;
       end
-      if (view_slot_valid && in_range(slot_offset, MERGE_SAMPLES) && slot_ahead) begin
+      if (view_slot_valid && in_range(view_slot_offset, MERGE_SAMPLES) && slot_ahead) begin
         chosen_valid    <= 1'b1;
         chosen_slot     <= view_slot;
         chosen_position <= view_slot_position;
@@ -496,33 +501,124 @@ module acq_window_control
   // Rules
   // --------------------------------------------------------------------------
 
-  // The cycle before the rules settles the buffer counts after the overlap
-  // cancels, the replace test and the samples already received.
+  // Each rule step yields at most one open, a set of cancels and counter
+  // steps, applied to the records below. The buffer counts are those after
+  // the overlap cancels of a candidate.
 
-  logic               vacant_any;
-  logic               vacant_spare;
-  logic [2:0]         vacant_lowest;
-  logic [2:0]         slots_taken;
-  logic               weakest_below;
-  position_t          received;
+  typedef struct packed {
+    logic               open;
+    logic [2:0]         buffer;
+    logic [BUFFERS-1:0] open_mask;
+    logic               protect;
+    logic               from_prediction;
+    logic               cordic;
+    logic [BUFFERS-1:0] cancel;
+    logic               drop;
+    logic               merge;
+    logic               reject;
+    logic               consume;
+    logic [2:0]         overlaps;
+  } rules_t;
+
+  function automatic rules_t rules_of(
+    input logic                   candidate,
+    input logic                   near,
+    input logic                   rejected,
+    input logic [BUFFERS-1:0]     cancels,
+    input logic                   merge_found,
+    input logic [BUFFERS-1:0]     alive_set,
+    input logic [BUFFERS-1:0]     filling_set,
+    input logic                   weakest_found,
+    input logic [2:0]             weakest_buffer,
+    input logic [METRIC_BITS-1:0] weakest_value,
+    input logic [METRIC_BITS-1:0] key_value
+  );
+    rules_t             rules;
+    logic [BUFFERS-1:0] open_set;
+    logic               vacant_any;
+    logic               vacant_spare;
+    logic [2:0]         vacant_lowest;
+    logic [2:0]         slots_taken;
+    logic               predicted_open;
+
+    open_set      = ~alive_set | (candidate ? cancels : '0);
+    vacant_any    = |open_set;
+    vacant_spare  = ones6(open_set) > 3'(RESERVED_BUFFERS);
+    vacant_lowest = lowest6(open_set);
+    slots_taken   = ones6(alive_set & filling_set) - (candidate ? ones6(cancels) : 3'd0);
+
+    rules          = '0;
+    predicted_open = !candidate && !near;
+    rules.from_prediction = predicted_open;
+
+    if (candidate) begin
+      rules.cordic = 1'b1;
+      if (rejected) begin
+        rules.reject   = 1'b1;
+        rules.overlaps = 3'd1;
+      end else begin
+        rules.cancel   = cancels;
+        rules.overlaps = ones6(cancels);
+        if (merge_found) begin
+          rules.consume  = 1'b1;
+          rules.merge    = 1'b1;
+          predicted_open = 1'b1;
+        end else if (slots_taken < 3'(FILLING_SLOTS) && vacant_spare) begin
+          rules.open   = 1'b1;
+          rules.buffer = vacant_lowest;
+        end else if (slots_taken == 3'(FILLING_SLOTS) && weakest_found && weakest_value < key_value) begin
+          rules.cancel[weakest_buffer] = 1'b1;
+          rules.drop                   = 1'b1;
+          rules.open                   = 1'b1;
+          rules.buffer                 = weakest_buffer;
+        end else begin
+          rules.drop = 1'b1;
+        end
+      end
+    end
+
+    // a free buffer while a slot is free, else the weakest unprotected
+    // filling window, else a drop
+    if (predicted_open) begin
+      rules.protect = 1'b1;
+      if (slots_taken < 3'(FILLING_SLOTS) && vacant_any) begin
+        rules.open   = 1'b1;
+        rules.buffer = vacant_lowest;
+      end else if (weakest_found) begin
+        rules.cancel[weakest_buffer] = 1'b1;
+        rules.drop                   = 1'b1;
+        rules.open                   = 1'b1;
+        rules.buffer                 = weakest_buffer;
+      end else begin
+        rules.drop = 1'b1;
+      end
+    end
+
+    if (rules.open)
+      rules.open_mask[rules.buffer] = 1'b1;
+    return rules;
+  endfunction
+
+  // The rules are decided a cycle ahead, in the prepare step, so that the
+  // rule step loads the records from registers. Nothing they read changes
+  // between the two steps: the scan has ended, and no buffer opens, closes
+  // or is released in the prepare step.
+  rules_t    rules_plan;
+  logic      rules_step;
+  position_t received;
 
   always_ff @(posedge clk) begin
     if (step == STEP_RULES_PREPARE) begin
-      logic [BUFFERS-1:0] open_set;
-      open_set       = ~alive | (scan_candidate ? cancel_mask : '0);
-      vacant_any    <= |open_set;
-      vacant_spare  <= ones6(open_set) > 3'(RESERVED_BUFFERS);
-      vacant_lowest <= lowest6(open_set);
-      slots_taken   <= ones6(alive & filling) - (scan_candidate ? ones6(cancel_mask) : 3'd0);
-      weakest_below <= weakest_metric < key_metric;
-      received      <= index - key_position + POSITION_BITS'(WINDOW_SAMPLES / 2 - 1);
+      rules_plan <= rules_of(scan_candidate, near_any, reject_any, cancel_mask, chosen_valid, alive, filling,
+                             weakest_valid, weakest, weakest_metric, key_metric);
+      received   <= index - key_position + POSITION_BITS'(WINDOW_SAMPLES / 2 - 1);
     end
   end
 
-  // Each rule step yields at most one open, a set of cancels and counter
-  // steps, applied to the records below.
+  assign rules_step = step == STEP_CANDIDATE_RULES || step == STEP_PREDICT_RULES;
 
   logic                   open_now;
+  logic [BUFFERS-1:0]     open_at;
   logic [2:0]             open_buffer;
   logic                   open_protect;
   logic [METRIC_BITS-1:0] open_metric;
@@ -533,67 +629,17 @@ module acq_window_control
   logic                   reject_now;
   logic                   consume_now;
 
-  always_comb begin
-    logic predicted_open;
-
-    open_now       = 1'b0;
-    open_buffer    = '0;
-    open_protect   = 1'b0;
-    open_metric    = key_metric;
-    open_cordic    = 1'b0;
-    cancel_now     = '0;
-    drop_now       = 1'b0;
-    merge_now      = 1'b0;
-    reject_now     = 1'b0;
-    consume_now    = 1'b0;
-    predicted_open = 1'b0;
-
-    if (step == STEP_PREDICT_RULES && !near_any) begin
-      predicted_open = 1'b1;
-      open_metric    = chosen_metric;
-    end
-
-    if (step == STEP_CANDIDATE_RULES) begin
-      open_cordic = 1'b1;
-      if (reject_any) begin
-        reject_now = 1'b1;
-      end else begin
-        cancel_now = cancel_mask;
-        if (chosen_valid) begin
-          consume_now    = 1'b1;
-          merge_now      = 1'b1;
-          predicted_open = 1'b1;
-        end else if (slots_taken < 3'(FILLING_SLOTS) && vacant_spare) begin
-          open_now    = 1'b1;
-          open_buffer = vacant_lowest;
-        end else if (slots_taken == 3'(FILLING_SLOTS) && weakest_valid && weakest_below) begin
-          cancel_now[weakest] = 1'b1;
-          drop_now            = 1'b1;
-          open_now            = 1'b1;
-          open_buffer         = weakest;
-        end else begin
-          drop_now = 1'b1;
-        end
-      end
-    end
-
-    // a free buffer while a slot is free, else the weakest unprotected
-    // filling window, else a drop
-    if (predicted_open) begin
-      open_protect = 1'b1;
-      if (slots_taken < 3'(FILLING_SLOTS) && vacant_any) begin
-        open_now    = 1'b1;
-        open_buffer = vacant_lowest;
-      end else if (weakest_valid) begin
-        cancel_now[weakest] = 1'b1;
-        drop_now            = 1'b1;
-        open_now            = 1'b1;
-        open_buffer         = weakest;
-      end else begin
-        drop_now = 1'b1;
-      end
-    end
-  end
+  assign open_now     = rules_step && rules_plan.open;
+  assign open_at      = rules_step ? rules_plan.open_mask : '0;
+  assign open_buffer  = rules_step ? rules_plan.buffer : '0;
+  assign open_protect = rules_step && rules_plan.protect;
+  assign open_metric  = rules_step && rules_plan.from_prediction ? chosen_metric : key_metric;
+  assign open_cordic  = rules_step && rules_plan.cordic;
+  assign cancel_now   = rules_step ? rules_plan.cancel : '0;
+  assign drop_now     = rules_step && rules_plan.drop;
+  assign merge_now    = rules_step && rules_plan.merge;
+  assign reject_now   = rules_step && rules_plan.reject;
+  assign consume_now  = rules_step && rules_plan.consume;
 
   // --------------------------------------------------------------------------
   // Sequencer
@@ -776,7 +822,7 @@ module acq_window_control
       if (cancel_now[b])
         alive[b] <= 1'b0;
 
-      if (open_now && open_buffer == 3'(b)) begin
+      if (open_at[b]) begin
         alive[b]   <= 1'b1;
         filling[b] <= 1'b1;
         protect[b] <= open_protect;
@@ -961,8 +1007,8 @@ module acq_window_control
       count_drops <= count_drops + 32'd1;
     if (merge_now)
       count_merges <= count_merges + 32'd1;
-    if (reject_now || step == STEP_CANDIDATE_RULES && !reject_any && |cancel_mask)
-      count_overlaps <= count_overlaps + (reject_now ? 32'd1 : 32'(ones6(cancel_mask)));
+    if (rules_step)
+      count_overlaps <= count_overlaps + 32'(rules_plan.overlaps);
     if (step == STEP_RELEASE_APPLY && !decided[look])
       count_late <= count_late + 32'd1;
 
@@ -991,6 +1037,12 @@ module acq_window_control
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // position of the buffer in view, for the check of its offset
+  position_t view_position;
+
+  always_ff @(posedge clk)
+    view_position <= look_position;
+
   // record in work as popped, for the checks of the split load
   sample_record_t popped;
   logic           popped_valid;
@@ -1022,6 +1074,15 @@ module acq_window_control
         for (int p = 0; p < PREDICTIONS; p++)
           assert (!predicted[p] || due_match[p] == (predict_due[p] == index))
             else $error("registered due test of slot %0d apart from its direct form", p);
+      if (view_valid)
+        assert (view_offset == key_position - view_position && view_slot_offset == key_position - view_slot_position
+                && view_outranks == (key_metric < (view_metric >> OVERLAP_SHIFT))
+                && view_yields == (view_metric < (key_metric >> OVERLAP_SHIFT)))
+          else $error("registered key tests of buffer %0d apart from their direct form", view_buffer);
+      if (rules_step)
+        assert (rules_plan == rules_of(step == STEP_CANDIDATE_RULES, near_any, reject_any, cancel_mask, chosen_valid,
+                                       alive, filling, weakest_valid, weakest, weakest_metric, key_metric))
+          else $error("rules decided in the prepare step apart from their direct form in step %s", step.name());
     end
   end
 
