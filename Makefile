@@ -579,22 +579,35 @@ hold-demo:
 # ----------------------------------------------------------------------------
 
 # Each unit names its top and its clocks, a third above their frequency in
-# the image: make ooc-link, or make ooc for every unit.
-OOC_channelizer    := acq_channelizer clk=107
-OOC_carrier-search := acq_carrier_search clk=107
-OOC_header-test    := acq_header_test_ooc clk=107
-OOC_symbol-path    := acq_symbol_path clk=107
-OOC_link           := acq_link clk=107 clk_link=100
-OOC_clock-monitor  := acq_clock_monitor clk=107 clk_adc=53
-OOC_sdram-ctrl     := acq_sdram_ctrl clk=133
-OOC_sdram-replay   := acq_sdram_replay clk_dp=107 clk_sdram=133
-OOC_UNITS          := channelizer carrier-search header-test symbol-path link clock-monitor sdram-ctrl sdram-replay
+# the image: make ooc-link, or make ooc for every unit. The unit's instance
+# in the image and in its top (none for the top itself) carry the entries
+# of the image's keep list over to the unit.
+OOC_channelizer         := acq_channelizer clk=107
+OOC_carrier-search      := acq_carrier_search clk=107
+OOC_header-test         := acq_header_test_ooc clk=107
+OOC_symbol-path         := acq_symbol_path clk=107
+OOC_link                := acq_link clk=107 clk_link=100
+OOC_clock-monitor       := acq_clock_monitor clk=107 clk_adc=53
+OOC_sdram-ctrl          := acq_sdram_ctrl clk=133
+OOC_sdram-replay        := acq_sdram_replay clk_dp=107 clk_sdram=133
+OOC_UNITS               := channelizer carrier-search header-test symbol-path link clock-monitor sdram-ctrl sdram-replay
+
+OOC_PATH_channelizer    := core.carriers*.channelizer channelizer
+OOC_PATH_carrier-search := core.carriers*.search
+OOC_PATH_header-test    := core.header_test header_test
+OOC_PATH_symbol-path    := core.symbol_path
+OOC_PATH_link           := core.link
+OOC_PATH_clock-monitor  := core.clock_monitor
+OOC_PATH_sdram-ctrl     := core.sdram_replay.controller
+OOC_PATH_sdram-replay   := core.sdram_replay
 
 ooc: $(addprefix ooc-,$(OOC_UNITS))
 
 ooc-%:
 	@test -n "$(OOC_$*)" || { echo "ooc: no unit $*, units: $(OOC_UNITS)"; exit 1; }
-	EXTRA_SOURCES="$(if $(filter header-test,$*),tb/unit/hdr/acq_header_test_ooc.sv)" \
+	@test -n "$(OOC_PATH_$*)" || { echo "ooc: no instance of unit $* in the image (OOC_PATH_$*)"; exit 1; }
+	KEEP=$(call quote,$(SYNTH_KEEP)) IMAGE_PATH='$(word 1,$(OOC_PATH_$*))' UNIT_PATH='$(word 2,$(OOC_PATH_$*))' \
+	  EXTRA_SOURCES="$(if $(filter header-test,$*),tb/unit/hdr/acq_header_test_ooc.sv)" \
 	  flow/ooc.sh $(firstword $(OOC_$*)) $(BUILD)/ooc/$* $(wordlist 2,9,$(OOC_$*))
 
 # ----------------------------------------------------------------------------
