@@ -220,6 +220,16 @@ direct form in the steps that read it, the head word with the popped record
 in the fill step, and the record in work with the popped record in every
 later step.
 
+The buffer scan forms the key's offsets to the window and to the prediction
+in view, and both overlap tests of their metrics, in the cycle that reads
+the records, so the next cycle only combines them. The rules are decided in
+the prepare step and applied from registers in the rule step. Nothing that
+they read changes in between, because the scan has ended and no buffer
+opens, closes or is released in the prepare step. Simulation assertions
+compare the registered key tests with their direct form in every compare
+cycle of the scan, and the registered rules with the rules applied to the
+records in every rule step.
+
 Clock fault
 -----------
 
@@ -618,7 +628,17 @@ their symbols are output.
 
 The output is held to the fixed delay of the table, so the symbols of a
 carrier keep the spacing of their samples (at least 14 cycles) however the
-engine was shared. The estimator takes about 5 cycles per header symbol and
+engine was shared.
+
+The grid keeps the frame index, (offset + 1) >> 1, in a register of its own
+beside the offset, and registers the tests of the frame index (header,
+frame length, pilot position, gear band and the mean's symbols) one cycle
+ahead of the grid step that reads them. Their inputs change only in a grid
+step, never in two cycles in a row, and at an applied lock, which always
+comes in the cycle before a grid step and loads the tests of frame index 0
+for the new code word. Simulation assertions compare the frame index with
+the offset and the registered tests with their direct form in every grid
+step of an active grid. The estimator takes about 5 cycles per header symbol and
 about 350 cycles per lock, and the header test decides at most two windows
 per 1,024-cycle pass, so estimates never queue behind each other for long.
 

@@ -671,6 +671,14 @@ run that builds the unit. The table below lists them.
                                       sample index, in the candidate, predict and due scan steps
    window control: record fields      the queue's head word equals the popped record in the fill
    loaded in the fill step            step, and the record in work equals it in every later step
+   window control: key offsets and    equal to their direct form from the key and the records in
+   overlap tests of the buffer scan   view, in every compare cycle of the scan
+   window control: rule outcome       equal to the rules applied to the records and the scan's
+                                      results, in every rule step
+   symbol path: frame index           equal to (offset + 1) >> 1, in every grid step of an active
+                                      grid
+   symbol path: frame index tests     equal to their direct form from the offset, in every grid
+                                      step of an active grid
    AGC: gain apply flag               equal to block_done and the block position at the apply
                                       lag, in every cycle
    core: symbol path enable           no channel sample in a cycle in which the enable rises
