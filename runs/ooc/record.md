@@ -398,3 +398,97 @@ Worst paths after the change:
 
 Neither path passes through the start gate or the loop start registers.
 Both start at a queue tail count that is routed across the unit.
+
+## Keep list, grid tests and window rules
+
+Out-of-context runs of 2026-12-24 on the RTL of c2282d0, with
+`make BUILD=<folder> ooc` (two units at a time, seeds 1 and 2) on a machine
+shared with other work (load average 17 to 29).
+
+`flow/ooc.sh` now applies the image's keep list. The Makefile gives it
+SYNTH_KEEP and the unit's instance in the image and in its top (for the
+header test, core.header_test and header_test in the wrapper), and every
+entry under that instance is moved to the unit's own path, checked with
+`select -assert-any` and marked keep after elaboration, as in the image.
+Entries of other units are left out. A misspelt entry of the header test
+(`g_lane*.lane_unit.dump_pairs`) stopped the run with "keep entry
+w:header_test.g_lane*.lane_unit.dump_pairs matches nothing in the unit".
+Nine entries apply to the header test, one to the carrier search (its
+release copy) and none to the other six units. The script also writes
+`flow/fanout.py`'s list of each clock's nets above 300 sinks.
+
+The header test's netlist before the keep list had 30 clk nets above 300
+sink pins, among them one LUT that drove the accumulator enables of all
+eight lanes (3,072 CE pins), the eight lanes' dumps (403 CE pins each),
+eight LUTs of 384 LSR pins and the two ingest carrier bits (637 and 421
+pins). With the keep list two are left, as in the image's netlist:
+
+| Net | Driver | Sink pins |
+|---|---|---|
+| header_test.commit | LUT4 | 399 (CE 381) |
+| header_test launch_alive LUT net | LUT4 | 307 (CE 306) |
+
+The symbol path's grid now keeps the frame index in a register and its
+tests a cycle ahead, and the window control decides its rules in the
+prepare step and forms the scan's key tests as it reads the records
+(record of place and route run 22). Structural logic depth, counting LUT4,
+PFUMX and each CCU2C once, was taken from the synthesized netlists of the
+unit before (1a9bf3f, with the new `flow/ooc.sh`) and after by a short
+script that is not part of the repository.
+
+| Registers | Before | After |
+|---|---|---|
+| symbol path loop_update | 16 levels from offset | 4 levels |
+| registered tests of the frame index | | 9 levels from frame_index |
+| window control cancel_mask, reject_any | 20 levels from key_metric | 5 levels from view_offset |
+| window control fill counters | 8 levels from slots_taken | 7 levels, their own increment |
+| window control rule plan | | 25 levels from weakest_metric |
+
+The table below gives every unit's figures after the change.
+
+| Unit | Clock, target | LUT4 | FF | Seed 1 | Seed 2 | Before, seeds 1 / 2 |
+|---|---|---|---|---|---|---|
+| Channelizer, one | clk_dp 107 MHz | 1,885 | 3,779 | 129.10 | 134.63 | 129.10 / 134.63 |
+| Carrier search, one | clk_dp 107 MHz | 4,401 | 3,426 | 126.68 | 132.07 | 137.40 / 129.03 |
+| Header test | clk_dp 107 MHz | 19,715 | 20,186 | 108.46 | 121.40 | 112.01 / 114.47 |
+| Symbol path | clk_dp 107 MHz | 8,927 | 7,285 | 126.52 | 121.74 | 120.28 / 127.67 |
+| Link | clk_dp 107 MHz | | | 162.39 | 157.33 | 162.39 / 157.33 |
+| Link | clk_link 100 MHz | | | 196.85 | 194.36 | 196.85 / 194.36 |
+| Clock monitor | clk_dp 107 MHz | | | 166.11 | 168.58 | 166.11 / 168.58 |
+| Clock monitor | clk_adc 53 MHz | | | 711.24 | 737.46 | 711.24 / 737.46 |
+| SDRAM controller | clk_sdram 133 MHz | | | 235.02 | 264.41 | 235.02 / 264.41 |
+| SDRAM capture and replay | clk_dp 107 MHz | | | 124.77 | 121.29 | 124.77 / 121.29 |
+| SDRAM capture and replay | clk_sdram 133 MHz | | | 139.78 | 138.58 | 139.78 / 138.58 |
+
+Every unit meets its target on both seeds, and `make ooc` exited 0 after
+680 s. The before column is the last figure of each unit in this record
+(the header test without the keep list at 191c46c, the symbol path at
+30a0ab8), and for the carrier search a run of 1a9bf3f with the new script,
+which gives the figures of release 1.1 to the last digit. The units with no
+keep entry and no change give their earlier figures to the last digit. The
+header test meets 107 MHz by 1.45 MHz on seed 1 with the image's copies in
+place. The carrier search lost 10.7 MHz on seed 1 and gained 3.0 MHz on
+seed 2, and its worst paths (look to chosen_theta on seed 1, 7.89 ns, and
+weakest_metric through the metric compare to the rule plan on seed 2, 7.57
+ns) are local. The symbol path's worst paths no longer pass through the
+grid: a queue tail to the lock store address (seed 1, 7.90 ns) and the
+head match to the reset of offset_odd (seed 2, 8.21 ns).
+
+Each new assertion was seen to fail on a planted fault in a copy of the
+RTL: the applied lock's load of the grid tests removed (every sym unit run
+failed with "registered tests of frame index 0 apart from their direct
+form"), the rules decided in every scan step instead of the prepare step
+(the search_fill runs failed with "rules decided in the prepare step apart
+from their direct form"), and the scan's offset taken from the previous
+buffer in view (the search_merge runs failed with "registered key tests of
+buffer 1 apart from their direct form"). A plan decided one step early, in
+the last scan step, passed all 30 search unit runs. Only the compare of the
+last buffer lands in that step, so presumably no rule of those cases
+depends on buffer 5, but this was not checked, and the fault was not run in
+the top-level testbench. The unit cases therefore do not show that the
+assertion catches a plan one cycle early.
+
+Not checked: the out-of-context flow still synthesizes in one pass and
+leaves out the image's marking of lone synchronous resets
+(`flow/srst_singletons.py`), so the netlists differ from the image's in
+that respect.
