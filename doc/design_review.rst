@@ -275,6 +275,59 @@ in the README.
          said that a pi/2-BPSK payload is usable                 header.                                       none).
          before the start closes, while gear 6 loses
          up to 16 % of first-header payloads.
+   R52   Kept frequency on rule 4. A start that        serious   Trust needs two tracked headers and a         Model tests of trust after the settle     Model candidate only; RTL not
+         closes 7,848 units off (an aliased block                tracked header within 45 degrees of its       header and of a poor tracked header; run  written.
+         estimate) leaves the carrier trusted, and               feed-forward phase; a tracked header beyond   19.
+         every later rule 4 lock within 24,576 units             that clears it.
+         keeps the wrong f, so it stays lost for the
+         epoch.
+   R53   The held verdict covered code words 0 to 3    serious   Every type's held figures are reported at     Loop campaign tables (runs 18 and 19).    Reported; other types not judged.
+         at -10 dB only (9 of 39 lines); 13 lines of             both Es/N0. The held target is that of code
+         other types have a 95th percentile above 50             words 0 to 3; the 50 ms reacquisition of the
+         ms or carriers never held.                              requirements is met by the decisions.
+   R54   The pilot block estimate of a residual of     serious   A block estimate beyond a quarter turn is     Model test of a step beyond a quarter     Model candidate only.
+         +4,500 units wraps in a 21-bit D_f and moves            dropped before the multiply, so D_f stays     turn; width assertion.
+         the mean the wrong way, so the start closes             within 21 bits.
+         about 7,300 units off.
+   R55   The start's weight W passes 23 (a 16-weight   serious   W saturates at 23 and an estimate enters      Model test of block sums and W            Model candidate only.
+         estimate at W = 7, late protected locks) and            with the weight that is left.                 saturating.
+         wraps in 5 bits, past the reciprocal table.
+   R56   A block sum of (131,071, 0) normalises to     serious   The normalised inputs saturate to 17 bits in  Model test of the CORDIC input after      Model candidate only.
+         65,536, past the 17-bit CORDIC input, and               every block estimate and in the payload       rounding.
+         reads as half a turn.                                   correction.
+   R57   The pilot estimate's spread at -10 dB is      major     Weights from the simulated estimator          Run 19, both weightings on the same       Open: choice between the
+         larger than the proposal's high-SNR figures             (review-fixed, 2); review-fixed-w8 keeps 8,   draws.                                    weightings.
+         (330 against 235 units RMS for five blocks),            because weight 2 misses the pilot medians at
+         so its weights were too large.                          1.25 and 5 Msym/s.
+   R58   A noise block estimate (wrong MODCOD, side    major     The quarter-turn step bound drops about half  Run 19.                                   Model candidate only.
+         peak) moves the mean anywhere in its range,             of them; the note states the share left.
+         about 1e-3 of acquisitions.
+   R59   The payload correction's reference angle was  major     Reference b(n) j^n from header symbol 0; no   Model tests of a kept frame and of a      Model candidate only.
+         unspecified, and a kept side-peak lock with             correction on a kept rule 4 frame or on a     block beyond the bound.
+         an odd offset drives the phase to 57                    block beyond 45 degrees.
+         degrees.
+   R60   A retune or a switch between the ADC and      major     Those events clear the grid, trust and start  Not tested: the model's derotator has no  Open: not tested.
+         replay changes the carrier frequency inside             state as a carrier disable does.              retune inside a run; an RTL unit case is
+         an epoch with trust kept.                                                                             needed.
+   R61   A true lock inside a kept false frame was     major     After a kept rule 4 lock, an unprotected      Model test of a lock inside a kept false  Model candidate only.
+         ignored, losing up to 17,408 symbols.                   lock before the frame's end is taken by rule  frame.
+                                                                 4.
+   R62   The payload correction's shares were derived  major     Text corrected; the shares 1/(5 + j) are      Document only.                            Open: derived shares not run.
+         without the +1 term (1/(7.30 + j) and                   kept, and the derived shares were not run.
+         1/(5.55 + j), not 1/(6.3 + j)).
+   R63   Widths at positive full scale: the squared    minor     X_j saturates to 18 bits; widths asserted in  Model test of block sums saturating.      Model candidate only.
+         product needs 25 bits, X_j reaches 131,072,             the model and restated.
+         the phase product needs two multiplier
+         passes, and D was given two widths.
+   R64   Near AGC_TARGET 65,535 the 9-bit rails clip   minor     The start is specified for AGC_TARGET 1,024   No loop run at another AGC_TARGET.        Open: not run.
+         and the scaled gate opens on most headers up            to 16,384; excess starts cost time, not
+         to +3 dB.                                               carriers.
+   R65   A reacquisition time was computed with a 5    minor     Text corrected.                               Document only.                            Text corrected.
+         Msym/s header at 1.25 Msym/s (15.4 ms, not
+         14.85 ms).
+   R66   The payload correction's worst case on a      minor     Text corrected: 42 and 23 degrees with the    Document only.                            Text corrected.
+         wrong MODCOD was understated (84 and 46                 block bound.
+         degrees, not 40).
    ====  ============================================  ========  ============================================  ========================================  ==================================
 
 The review of four later changes to the architecture added R30 and R31. The
@@ -332,3 +385,13 @@ bit-exact model's campaign (``runs/model-perf/14-loop-start.md``), which
 drew no protected false locks, no frame without a lock before a protected
 one, and no AGC_TARGET other than the default, so R44, R46 and R49 stand as
 known issues.
+
+R52 to R66 come from the review of the release 1.3 loop start proposal (block
+frequency estimates into a weighted mean, a kept frequency on rule 4 inside
+an epoch and a phase correction from the squared payload of tracked code
+words 1 and 3) against the requirements and its design note, before any RTL.
+The review worked lock sequences and the arithmetic's extremes through the
+rules with scripts of its own. Its fixes are in the model's candidate loops
+(review-fixed and review-fixed-w8) and were run on the same draws as the
+proposal (``runs/model-perf/19-review-fixes.md``). The image still runs the
+release 1.2 loop, so no row of R52 to R66 has an RTL test yet.
