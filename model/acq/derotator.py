@@ -65,6 +65,16 @@ KEEP_RANGE = 24576
 # (5.5 to 6.0 against 12.8 to 13.8 degrees RMS at -10 dB).
 TRIM_PRIOR = (5, 1)
 
+# Review fixes. A block estimate or block correction whose angle exceeds a
+# quarter turn (half the estimator's range) is dropped, because beyond it an
+# aliased step is as likely as a true one. W saturates at the end of the R
+# table. Trust needs a tracked header after the settle header, and a tracked
+# header that meets the loop more than QUALITY_PHASE from its feed-forward
+# phase clears it.
+STEP_LIMIT = 1 << 14                    # angle LSBs, a quarter turn of theta
+WEIGHT_LIMIT = 23                       # last entry of the R(W) table
+QUALITY_PHASE = 1 << 29                 # 45 degrees of phi
+
 
 @dataclass(frozen=True)
 class LoopStart:
@@ -85,6 +95,12 @@ class LoopStart:
     keep: int = 0                       # rule 4 keeps f within this many omega units of the lock
     trim: tuple = ()                    # (frame length, (b, s)) of the block phase correction when tracked
     trim_frequency: tuple = ()          # (frame length, shift) of a frequency-only correction when tracked
+    step_limit: int = 0                 # block estimates and corrections beyond this |theta| are dropped
+    saturate: bool = False              # CORDIC inputs, X_j and W saturate at their widths
+    trust_after: int = 1                # tracked headers since the last re-initialisation that grant trust
+    quality: int = 0                    # a tracked header this far (phi) from its feed-forward phase clears trust
+    trim_kept: bool = True              # 2.8 also on the frame of a kept rule 4 lock
+    retime: bool = False                # after a kept rule 4 lock, an unprotected lock inside the frame is rule 4
 
 
 # loop of release 1.1, for comparison runs
@@ -97,6 +113,8 @@ AHEAD_WEIGHTS = ((6593, 2), (9396, 8), (17408, 8))
 SETTLE_GEARS = ((15, 2), (15, 2))
 TRIM_GAINS = ((5120, TRIM_PRIOR), (9216, TRIM_PRIOR))
 TRIM_FREQUENCY = ((5120, 10), (9216, 6))
+# pilot weights from 20,000 trials of the read-ahead estimator at -11 dB (430 and 804 units RMS)
+AHEAD_WEIGHTS_FIXED = ((9396, 2), (17408, 2))
 
 # Loops by name for the comparison runs
 CANDIDATES = {
@@ -121,6 +139,10 @@ CANDIDATES = {
     "keep-trim-settle": LoopStart(squared=SQUARED_WEIGHTS, pilot_ahead=AHEAD_WEIGHTS, settle=SETTLE_GEARS[:1],
                                   reject=START_REJECT, close_at_end=True, scaled=True, keep=KEEP_RANGE,
                                   trim=TRIM_GAINS),
+    "review-fixed": LoopStart(squared=SQUARED_WEIGHTS, pilot_ahead=AHEAD_WEIGHTS_FIXED, settle=SETTLE_GEARS[:1],
+                              reject=START_REJECT, close_at_end=True, scaled=True, keep=KEEP_RANGE,
+                              trim=TRIM_GAINS, step_limit=STEP_LIMIT, saturate=True, trust_after=2,
+                              quality=QUALITY_PHASE, trim_kept=False, retime=True),
 }
 
 
@@ -402,6 +424,7 @@ class Derotator:
         self.coasted = False        # the frame before the current one coasted on its payload
         self.blocks = None          # block estimate of the frame under way
         self.trusted = False        # a header has tracked with the start closed since the last re-initialisation
+        self.frame_kept = False     # the frame under way began with a kept rule 4 lock
         last = -1
         for sample, lock in self.queue(leave, result):
             if sample <= last:
@@ -418,6 +441,8 @@ class Derotator:
                 continue
             kept = action == APPLIED_RESTART and self.keeps(lock)
             acquiring = action == APPLIED_RESTART and not kept
+            poor = (self.start.quality and action == APPLIED_TRACK and not self.starting
+                    and self.poor_header(sample, lock))
             self.coasted = self.frame_coasted()
             if kept:
                 outcome.kept = True
@@ -441,7 +466,7 @@ class Derotator:
                 # no residual of a mean to settle
                 self.tracked = len(self.start.settle) + 1
             elif not acquiring and not self.starting:
-                self.trusted = True
+                self.trusted = self.tracked >= self.start.trust_after and not poor
             if kept:
                 n_next = (self.next_sample - sample + 1) >> 1
                 probe = Lock(tag_first=lock.tag_first, omega=((self.frequency + (1 << 7)) >> 8) & FREQ_MASK,
@@ -463,9 +488,10 @@ class Derotator:
             self.blocks = None
             if self.mean_due:
                 self.blocks = self.blocks_of(lock.code, sample)
-            elif not acquiring and not self.starting:
+            elif not acquiring and not self.starting and (self.start.trim_kept or not kept):
                 self.blocks = self.trim_of(lock.code)
             self.frame = (sample, lock.code, acquiring)
+            self.frame_kept = kept
         if self.frame is not None:
             self.advance(leave)
 
@@ -482,9 +508,17 @@ class Derotator:
         end = start + 2 * FRAME_LENGTHS[code]
         if lock.protected or abs(sample - end) <= params.MERGE_SAMPLES:
             return APPLIED_TRACK
-        if sample < end:
+        if sample < end and not (self.start.retime and self.frame_kept):
             return IGNORED_INSIDE
         return APPLIED_RESTART
+
+    def poor_header(self, sample, lock):
+        """The loop's phase at symbol 0 of a tracked header beyond the quality limit from its feed-forward phase."""
+        n_next = (self.next_sample - sample + 1) >> 1
+        probe = Lock(tag_first=lock.tag_first, omega=((self.frequency + (1 << 7)) >> 8) & FREQ_MASK, code=lock.code)
+        loop = wrap(self.phase - n_next * self.frequency)
+        offset = int(signed(wrap(start_phase(self.v_i, self.v_q, sample, probe) - loop)))
+        return abs(offset) > self.start.quality
 
     def keeps(self, lock):
         """Rule 4 after a tracked header with the start closed, the lock's omega near f."""
@@ -516,19 +550,39 @@ class Derotator:
         """A share of the phase error of one squared block into phi."""
         blocks = self.blocks
         index = blocks["index"]
-        x_i = params.rnd(blocks["sum_i"][index], SQUARE_ROUND)
-        x_q = params.rnd(blocks["sum_q"][index], SQUARE_ROUND)
-        shift = max(0, max(abs(x_i), abs(x_q)).bit_length() - (SQUARE_BITS - 1))
-        angle = sof.cordic(params.rnd(x_i, shift), params.rnd(x_q, shift))
-        theta = sof.wrap((angle + (1 << 3)) >> 4, params.ANGLE_BITS)
+        x_i = self.block_sum(blocks["sum_i"][index])
+        x_q = self.block_sum(blocks["sum_q"][index])
+        theta = self.angle_of(x_i, x_q)
         # theta / 2^16 turns is twice the block's phase error
         base, step = blocks["weight"]
         share = reciprocal(base + step * index)
-        self.phase = wrap(self.phase + params.rnd(theta * share, RECIPROCAL_BITS - (
-            params.PHASE_BITS - params.ANGLE_BITS - 1)))
+        if not self.start.step_limit or abs(theta) <= self.start.step_limit:
+            self.phase = wrap(self.phase + params.rnd(theta * share, RECIPROCAL_BITS - (
+                params.PHASE_BITS - params.ANGLE_BITS - 1)))
         blocks["index"] = index + 1
         blocks["apply"] += SQUARE_BLOCK
         blocks["due"] = blocks["index"] < blocks["blocks"]
+
+    def block_sum(self, value):
+        """X_j of a squared-payload block sum, 18 bits when saturating."""
+        if not self.start.saturate:
+            return params.rnd(value, SQUARE_ROUND)
+        assert abs(value) < 1 << 34, value
+        return params.sat(params.rnd(value, SQUARE_ROUND), SQUARE_BITS + 1)
+
+    def cordic_input(self, d_i, d_q):
+        """(d_i, d_q) normalised to 17 bits per rail."""
+        shift = max(0, max(abs(d_i), abs(d_q)).bit_length() - (SQUARE_BITS - 1))
+        x, y = params.rnd(d_i, shift), params.rnd(d_q, shift)
+        if self.start.saturate:
+            # rounding can carry into the sign bit, (131,071, 0) would give 65,536
+            x, y = params.sat(x, SQUARE_BITS), params.sat(y, SQUARE_BITS)
+        return x, y
+
+    def angle_of(self, d_i, d_q):
+        """theta of (d_i, d_q), 16 bits."""
+        angle = sof.cordic(*self.cordic_input(d_i, d_q))
+        return sof.wrap((angle + (1 << 3)) >> 4, params.ANGLE_BITS)
 
     def blocks_of(self, code, s0):
         """Block sums of the squared payload or of the pilots of a frame in the start, or None."""
@@ -617,13 +671,18 @@ class Derotator:
         elif blocks["kind"] == "pilots":
             x_i, x_q = blocks["sum_i"], blocks["sum_q"]
         else:
-            x_i = [params.rnd(value, SQUARE_ROUND) for value in blocks["sum_i"]]
-            x_q = [params.rnd(value, SQUARE_ROUND) for value in blocks["sum_q"]]
+            x_i = [self.block_sum(value) for value in blocks["sum_i"]]
+            x_q = [self.block_sum(value) for value in blocks["sum_q"]]
         d_i = sum(x_i[j] * x_i[j - 1] + x_q[j] * x_q[j - 1] for j in range(1, len(x_i)))
         d_q = sum(x_q[j] * x_i[j - 1] - x_i[j] * x_q[j - 1] for j in range(1, len(x_i)))
-        shift = max(0, max(abs(d_i), abs(d_q)).bit_length() - (SQUARE_BITS - 1))
-        angle = sof.cordic(params.rnd(d_i, shift), params.rnd(d_q, shift))
-        theta = sof.wrap((angle + (1 << 3)) >> 4, params.ANGLE_BITS)
+        if self.start.saturate:
+            assert max(abs(d_i), abs(d_q)) < 1 << 39, (d_i, d_q)
+        theta = self.angle_of(d_i, d_q)
+        if self.start.step_limit and abs(theta) > self.start.step_limit and blocks["kind"] != "trim-frequency":
+            # beyond half the range: dropped, W unchanged
+            blocks["due"] = False
+            self.start_log.append((self.start_count, None, self.mean))
+            return
         if blocks["kind"] in ("pilots", "ahead"):
             step = params.rnd(theta * PILOT_SCALE, 12)      # theta / 2^16 turns over 1,512 symbols
         else:
@@ -633,8 +692,16 @@ class Derotator:
             blocks["due"] = False
             return
         weight = blocks["weight"]
+        if self.start.saturate:
+            assert abs(step) < 1 << 20, step
+            weight = min(self.start_count + weight, WEIGHT_LIMIT) - self.start_count
+            if weight <= 0:
+                blocks["due"] = False
+                return
         self.start_count += weight
         move = params.rnd(step * weight * reciprocal(self.start_count), RECIPROCAL_BITS)
+        if self.start.saturate:
+            assert abs(move) < 1 << 20, move
         self.mean = self.mean + move
         self.phase = wrap(self.phase + move * (n - params.HEADER_SYMBOLS))
         self.frequency = wrap(self.mean)
@@ -688,6 +755,8 @@ class Derotator:
             self.start_count = 0
         self.rejected = 0
         self.start_count += 1
+        if self.start.saturate:
+            self.start_count = min(self.start_count, WEIGHT_LIMIT)
         k = self.start_count
         if k == 1:
             self.mean = f

@@ -1285,6 +1285,184 @@ def test_frequency_only_correction_of_tracked_frames():
 
 
 # -----------------------------------------------------------------------------
+# Review fixes
+# -----------------------------------------------------------------------------
+
+STEP_LIMIT = 16384
+WEIGHT_LIMIT = 23
+QUALITY_PHASE = 1 << 29
+AHEAD_WEIGHTS_FIXED = {9396: 2, 17408: 2}
+
+
+def bare_unit(name, weight=0, mean=0):
+    """A derotator whose start state is set by hand, for the arithmetic of one block estimate."""
+    zero = np.zeros(16, dtype=np.int64)
+    stream = channelizer.ChannelStream(tag=np.arange(16, dtype=np.int64), v_i=zero, v_q=zero, r_i=zero,
+                                       r_q=zero, gain=zero)
+    unit = derotator.Derotator(stream, 0, [], start=candidate(name))
+    unit.start_count, unit.mean, unit.phase, unit.frequency, unit.start_log = weight, mean, 0, mean & MASK, []
+    return unit
+
+
+def squared_blocks(second, weight=8):
+    """Two squared-payload block sums, X_0 = (1, 0) and X_1 = second, so that D = X_1."""
+    return {"kind": "square", "weight": weight, "blocks": 2, "due": True, "apply": 3080,
+            "sum_i": [1 << 16, second[0] << 16], "sum_q": [0, second[1] << 16]}
+
+
+@pytest.mark.parametrize("d, taken", [((0, 65535), True), ((-5, 65535), False), ((0, -65535), True),
+                                      ((-7, -65535), False), ((-65535, 0), False)])
+def test_block_step_beyond_a_quarter_turn_is_dropped(d, taken):
+    theta = cordic_step(*d)
+    assert (abs(theta) <= STEP_LIMIT) == taken
+    for name in ("review-fixed", "keep-trim-settle"):
+        unit = bare_unit(name, weight=1, mean=300 << 8)
+        unit.blocks = squared_blocks(d)
+        unit.take_blocks(3080)
+        if taken or name == "keep-trim-settle":
+            weight = 9
+            move = rnd(theta * 32 * 8 * derotator.reciprocal(weight), 16)
+        else:
+            weight, move = 1, 0
+        assert (unit.start_count, unit.mean) == (weight, (300 << 8) + move), name
+        assert unit.phase == (move * (3080 - 1024)) & MASK
+
+
+def test_cordic_input_saturates_after_rounding():
+    # (131,071, 0) normalises to 65,536, one past the 17-bit input
+    fixed, before = bare_unit("review-fixed"), bare_unit("keep-trim-settle")
+    for d, expected in (((131071, 0), (65535, 0)), ((-131071, 0), (-65535, 0)), ((0, 131071), (0, 65535)),
+                        ((65535, 0), (65535, 0)), ((-262143, 131071), (-65536, 32768))):
+        assert fixed.cordic_input(*d) == expected
+    assert before.cordic_input(131071, 0) == (65536, 0)
+    for d, theta in (((131071, 0), 0), ((-131071, 0), -32768), ((0, 131071), 16384)):
+        assert fixed.angle_of(*d) == theta
+
+
+@pytest.mark.parametrize("d, taken", [((0, 65535), True), ((-5, 65535), False), ((40000, 3000), True)])
+def test_block_correction_beyond_a_quarter_turn_is_skipped(d, taken):
+    theta = cordic_step(*d)
+    for name in ("review-fixed", "keep-trim-settle"):
+        unit = bare_unit(name)
+        unit.blocks = {"kind": "trim", "weight": TRIM_PRIOR, "blocks": 3, "due": True, "index": 1,
+                       "apply": 3080, "sum_i": [0, d[0] << 16, 0], "sum_q": [0, d[1] << 16, 0]}
+        unit.take_blocks(3080)
+        step = rnd(theta * derotator.reciprocal(TRIM_PRIOR[0] + TRIM_PRIOR[1]), 1)
+        assert unit.phase == ((step if taken or name == "keep-trim-settle" else 0) & MASK), name
+        assert unit.blocks["index"] == 2 and unit.blocks["apply"] == 4104
+
+
+def test_block_sums_and_w_saturate():
+    unit = bare_unit("review-fixed")
+    assert unit.block_sum(1024 * (1 << 23) - 1) == 131071
+    assert unit.block_sum(-1024 * (1 << 23)) == -131072
+    assert bare_unit("keep-trim-settle").block_sum(1024 * (1 << 23) - 1) == 131072
+
+    # W = 20 and a weight of 16 take W to 23, with the estimate worth 3 headers
+    unit = bare_unit("review-fixed", weight=20, mean=0)
+    unit.blocks = squared_blocks((0, 40000), weight=16)
+    unit.take_blocks(3080)
+    theta = cordic_step(0, 40000)
+    assert unit.start_count == WEIGHT_LIMIT
+    assert unit.mean == rnd(theta * 32 * 3 * derotator.reciprocal(WEIGHT_LIMIT), 16)
+
+    # At 23 an estimate adds nothing and a header enters at R(23)
+    unit.blocks = squared_blocks((0, 40000), weight=16)
+    before = unit.mean
+    unit.take_blocks(3080)
+    assert (unit.start_count, unit.mean) == (WEIGHT_LIMIT, before)
+    unit.mean_due, unit.rejected, unit.frequency = True, 0, (before + 2300) & MASK
+    unit.take_mean()
+    assert (unit.start_count, unit.mean) == (WEIGHT_LIMIT, before + rnd(2300 * derotator.reciprocal(23), 16))
+
+
+def header_offset(result, stream, number, code):
+    """Feed-forward phase at rnd(f, 8) less the loop's phase at symbol 0 of applied frame number."""
+    outcome, first, f = frame_start(result, number)
+    s = result.symbols
+    assert int(s.frame_symbol[first]) == 0
+    ahead = feed_forward(stream, outcome.sample, code, rnd(f, 8) & 0xFFFFFF)
+    return signed32(ahead - int(s.phase[first]))
+
+
+def test_trust_after_the_settle_header():
+    # The lock of frame 2 is missing: rule 4 at frame 3 follows a single tracked header
+    stream, starts, codes, locks = strong_stream_with_a_missing_lock(seed=48, missing=2)
+    assert kept_of(run_with(stream, locks(1000), candidate("keep-trim-settle"))) == [False, True]
+    assert kept_of(run_with(stream, locks(1000), candidate("review-fixed"))) == [False, False]
+
+    # Two tracked headers before it: both keep f
+    stream, starts, codes, locks = strong_stream_with_a_missing_lock(seed=48, missing=3)
+    for name in ("keep-trim-settle", "review-fixed"):
+        assert kept_of(run_with(stream, locks(1000), candidate(name))) == [False, True], name
+
+
+@pytest.mark.parametrize("degrees, trusted", [(20, True), (100, False), (-100, False)])
+def test_poor_tracked_header_clears_trust(degrees, trusted):
+    # The stream turns ahead of frame 3's header, whose tracked lock meets the loop that far off
+    codes = [27, 29, 31, 27, 29, 31, 27]
+    stream, starts = frame_stream(codes, omega=700, amplitude=STRONG, seed=49)
+    v = stream.v_i + 1j * stream.v_q
+    v[starts[3]:] *= np.exp(2j * np.pi * degrees / 360)
+    stream = channelizer.ChannelStream(tag=stream.tag, v_i=np.round(v.real).astype(np.int64),
+                                       v_q=np.round(v.imag).astype(np.int64), r_i=stream.r_i, r_q=stream.r_q,
+                                       gain=stream.gain)
+    locks = [lock(stream, s0, code, 1000, protected=int(number not in (0, 5)))
+             for number, (s0, code) in enumerate(zip(starts, codes)) if number != 4]
+    result = run_with(stream, locks, candidate("review-fixed"))
+    assert actions(result)[:5] == [RESTART, TRACK, TRACK, TRACK, RESTART]
+    assert (abs(header_offset(result, stream, 3, codes[3])) <= QUALITY_PHASE) == trusted
+    assert kept_of(result) == [False, trusted]
+    assert kept_of(run_with(stream, locks, candidate("keep-trim-settle"))) == [False, True]
+
+
+def test_no_payload_correction_on_a_kept_frame():
+    codes = (27, 29, 31, 27, 3, 31)
+    stream, starts, codes, locks = strong_stream_with_a_missing_lock(seed=50, codes=codes)
+    for name, corrected in (("keep-trim-settle", True), ("review-fixed", False)):
+        result = run_with(stream, locks(1000), candidate(name))
+        assert kept_of(result) == [False, True]
+        if corrected:
+            assert len(trim_check(result, 3, 3)) == 7
+            continue
+        s = result.symbols
+        _, rows = frames(result)[3]
+        n = s.frame_symbol[rows]
+        payload = rows[(n > 1025) & (n < 9216)]
+        assert np.all((s.phase[payload] - s.phase[payload - 1]) & MASK == s.frequency[payload - 1] & MASK)
+
+
+def test_lock_inside_a_kept_false_frame_retimes_the_grid():
+    # An unprotected side peak in place of frame 3's lock names a 17,408-symbol frame, so the true
+    # unprotected lock of frame 4 falls inside it
+    codes = [27, 29, 31, 27, 29, 31]
+    truth = 700
+    stream, starts = frame_stream(codes, omega=truth, amplitude=STRONG, seed=51)
+    true_locks = [lock(stream, s0, code, truth + 300, protected=int(number not in (0, 4)))
+                  for number, (s0, code) in enumerate(zip(starts, codes)) if number != 3]
+    false = lock(stream, starts[3] + 128, 5, truth + 11269)
+    locks = sorted(true_locks + [false], key=lambda item: item.tag_first)
+    result = run_with(stream, locks, candidate("keep-trim-settle"))
+    assert actions(result) == [RESTART, TRACK, TRACK, RESTART, INSIDE, TRACK]
+    result = run_with(stream, locks, candidate("review-fixed"))
+    assert actions(result) == [RESTART, TRACK, TRACK, RESTART, RESTART, TRACK]
+    assert kept_of(result) == [False, True, True]
+    outcome, first, f = frame_start(result, 4)
+    assert outcome.sample == starts[4] and int(result.symbols.frequency[first]) == f
+
+
+def test_pilot_weights_of_the_review_fix():
+    assert dict(candidate("review-fixed").pilot_ahead) == AHEAD_WEIGHTS_FIXED
+    codes = [2, 27, 29]
+    stream, starts = frame_stream(codes, omega=1300, seed=40)
+    locks = [lock(stream, s0, code, 1900, protected=int(number > 0))
+             for number, (s0, code) in enumerate(zip(starts, codes))]
+    unit = derotator.Derotator(stream, 0, locks, start=candidate("review-fixed"))
+    unit.run()
+    assert [entry[0] for entry in unit.start_log][:2] == [1, 3]
+
+
+# -----------------------------------------------------------------------------
 # Campaign harness
 # -----------------------------------------------------------------------------
 
