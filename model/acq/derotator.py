@@ -143,6 +143,10 @@ CANDIDATES = {
                               reject=START_REJECT, close_at_end=True, scaled=True, keep=KEEP_RANGE,
                               trim=TRIM_GAINS, step_limit=STEP_LIMIT, saturate=True, trust_after=2,
                               quality=QUALITY_PHASE, trim_kept=False, retime=True),
+    "review-fixed-w8": LoopStart(squared=SQUARED_WEIGHTS, pilot_ahead=AHEAD_WEIGHTS, settle=SETTLE_GEARS[:1],
+                                 reject=START_REJECT, close_at_end=True, scaled=True, keep=KEEP_RANGE,
+                                 trim=TRIM_GAINS, step_limit=STEP_LIMIT, saturate=True, trust_after=2,
+                                 quality=QUALITY_PHASE, trim_kept=False, retime=True),
 }
 
 

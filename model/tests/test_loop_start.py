@@ -2,6 +2,7 @@
 # test_loop_start.py : Loop start, running mean and pi/2-BPSK payload gear
 # =============================================================================
 
+import dataclasses
 import json
 import math
 
@@ -1453,6 +1454,8 @@ def test_lock_inside_a_kept_false_frame_retimes_the_grid():
 
 def test_pilot_weights_of_the_review_fix():
     assert dict(candidate("review-fixed").pilot_ahead) == AHEAD_WEIGHTS_FIXED
+    assert candidate("review-fixed-w8") == dataclasses.replace(candidate("review-fixed"),
+                                                               pilot_ahead=candidate("keep-trim-settle").pilot_ahead)
     codes = [2, 27, 29]
     stream, starts = frame_stream(codes, omega=1300, seed=40)
     locks = [lock(stream, s0, code, 1900, protected=int(number > 0))
