@@ -106,9 +106,10 @@ Every finding of the review and what was done with it is given below.
 ## Result
 
 Seed 801,307 (codes-0to3, 2.5 Msym/s, -10 dB), run alone through the
-harness's job with every loop on the same draw: release 1.1 and
-`keep-trim-settle` lose it, release 1.2 and `review-fixed` keep it. At
--3 dB no loop loses it.
+harness's job with every loop on the same draw (a scratch driver that
+calls `perf.loop_start.job` for index 307 at rate code 1): release 1.1 and
+`keep-trim-settle` lose it, release 1.2, `review-fixed` and
+`review-fixed-w8` keep it. At -3 dB no loop loses it.
 
 Each cell of the next two tables gives carriers lost (95 % upper bound),
 steady-state error of the kept carriers in degrees, tracking slips per
@@ -245,3 +246,65 @@ where it ran on the same draws (`final150`).
 | uniform-cw3 @ 5 | 50 | 6.6 / never (7) | 4.7 / 5.9 (0) | 4.7 / 5.9 (0) |
 | uniform-cw3 @ 2.5 | 50 | 12.0 / never (4) | 8.5 / 13.5 (0) | 8.5 / 13.5 (0) |
 | uniform-cw3 @ 1.25 | 50 | 21.8 / 135.6 (1) | 15.1 / 24.2 (0) | 15.1 / 24.2 (0) |
+
+## Pilot weights
+
+`review-fixed-w8` ran codes-0to3 and pilots at 150 draws on the same draws
+(`w8.json`, 498 s on 3 workers):
+
+    python3 -m perf.loop_start --jobs 3 --runs 150 --rates 0 1 2 --streams codes-0to3 pilots \
+        --methods review-fixed-w8 --verdict review-fixed-w8 --out <build>/w8
+
+The held phase at -10 dB, median / 95th percentile in ms (never held), is
+compared below.
+
+| Stream type @ Msym/s | release 1.1 | keep-trim-settle | review-fixed | review-fixed-w8 |
+|---|---|---|---|---|
+| codes-0to3 @ 5 | 8.5 / 33.3 (0) | 4.5 / 9.6 (0) | 4.9 / 10.6 (0) | 4.6 / 10.6 (0) |
+| codes-0to3 @ 2.5 | 14.8 / 74.7 (2) | 8.3 / 17.6 (0) | 9.6 / 19.2 (0) | 8.3 / 17.6 (0) |
+| codes-0to3 @ 1.25 | 27.1 / never (3) | 17.1 / 30.7 (0) | 18.8 / 34.3 (0) | 17.8 / 32.2 (0) |
+| pilots @ 5 | 6.7 / 41.5 (0) | 4.1 / 10.8 (0) | 7.0 / 13.5 (0) | 4.1 / 10.9 (0) |
+| pilots @ 2.5 | 14.0 / 69.3 (1) | 7.9 / 19.7 (0) | 11.6 / 27.2 (0) | 7.9 / 22.8 (0) |
+| pilots @ 1.25 | 22.6 / 112.5 (2) | 14.5 / 30.8 (0) | 25.9 / 72.2 (0) | 14.5 / 30.8 (0) |
+
+It lost no carrier, and its steady states were 6.04 and 6.45 degrees at
+-10 dB and 3.52 and 3.88 at -3 dB on codes-0to3 and pilots, those of
+`keep-trim-settle` within 0.01 degree. On uniform-cw1, uniform-cw3 and
+uniform-9216 it is `review-fixed`, since those streams carry no pilot
+frame.
+
+## Verdicts
+
+From `tables.md` (`review-fixed`; 26 loss lines of the 13 types at both
+Es/N0 read MISSED by count only, none by a lost carrier):
+
+    Target MISSED slips  -10 dB  first-6485     0.90 per million symbols, 8 in 8864146 (bar: <= 0.9)
+    Target MISSED slips  -10 dB  first-9216     1.21 per million symbols, 11 in 9123103 (bar: <= 0.9)
+    Target met    held   -10 dB  codes-0to3 @ 1.25    95 % point 34.3 ms, 0 of 50 never held (bar: <= 50 ms)
+    Target MISSED median -10 dB  pilots @ 5           held at 7.0 ms against 6.7 ms of release
+    Target MISSED median -10 dB  pilots @ 1.25        held at 25.9 ms against 22.6 ms of release
+    loop start: 30 targets missed
+
+`keep-trim-settle` on the same tables misses 27 (the 26 loss lines and
+first-9216's slips). `review-fixed-w8` (its own summary):
+
+    Target met    held   -10 dB  codes-0to3 @ 1.25    95 % point 32.2 ms, 0 of 50 never held (bar: <= 50 ms)
+
+and its pilot medians are 14.5, 7.9 and 4.1 ms against 22.6, 14.0 and 6.7
+of release 1.1 on the same draws (met; the harness prints "not run with
+release" because release 1.1 is in another summary).
+
+Before and after on the points that decided:
+
+| Figure | keep-trim-settle | review-fixed | review-fixed-w8 |
+|---|---|---|---|
+| Seed 801,307 at -10 dB | lost | kept | kept |
+| Lost, 1,134 acquisitions per Es/N0 | 0 | 0 | 0 of the 300 run |
+| Largest steady-state change against keep-trim-settle | - | +0.08 degree (first-6485, -10 dB) | +0.00 |
+| Held p95, codes-0to3 @ 1.25, -10 dB | 30.7 ms | 34.3 ms | 32.2 ms |
+| Pilot median @ 1.25 / 2.5 / 5, -10 dB | 14.5 / 7.9 / 4.1 | 25.9 / 11.6 / 7.0 | 14.5 / 7.9 / 4.1 |
+| Slip lines missed | 1 | 2 | not judged (two types) |
+
+The recommendation is `review-fixed-w8`, with the pilot weight left as an
+open choice: 8 meets the pilot medians and lost nothing here, 2 is what the
+variance rule gives.
