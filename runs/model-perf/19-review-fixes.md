@@ -308,3 +308,40 @@ Before and after on the points that decided:
 The recommendation is `review-fixed-w8`, with the pilot weight left as an
 open choice: 8 meets the pilot medians and lost nothing here, 2 is what the
 variance rule gives.
+
+## Loss on code words 0 to 3 at 500
+
+`rf500.json` (826 s on 3 workers):
+
+    python3 -m perf.loop_start --jobs 3 --runs 500 --rates 0 1 2 --streams codes-0to3 \
+        --methods review-fixed --verdict review-fixed --out <build>/rf500
+
+    Target met    lost   -10 dB  codes-0to3     0 of 500 lost, 95 % upper bound 0.60 % (bar: < 1 % over >= 500)
+    Target met    slips  -10 dB  codes-0to3     0.33 per million symbols, 27 in 81559140 (bar: <= 0.9)
+    Target met    lost   -3 dB   codes-0to3     0 of 500 lost, 95 % upper bound 0.60 % (bar: < 1 % over >= 500)
+    Target met    held   -10 dB  codes-0to3 @ 1.25    95 % point 36.3 ms, 0 of 166 never held (bar: <= 50 ms)
+
+Steady state 6.04 degrees at -10 dB and 3.52 at -3 dB (no release 1.1
+column on these draws, so the steady-state line is not judged). Run 18's
+`codes500` of `keep-trim-settle` (1 lost, 1.01 slips per million) drew from
+the partial handover file, so the two are not the same draws.
+
+## Not checked or missed
+
+* Loss: 150 or 48 acquisitions per type, so every loss line but
+  codes-0to3 of `review-fixed` misses by count. `review-fixed-w8` was not
+  run at 500.
+* Slips: first-9216 (1.21) and first-6485 (0.90, over the bar by 8 in
+  8.86 million symbols) at -10 dB with `review-fixed`.
+* `review-fixed-w8` on the 48-draw types with pilot frames (mixed,
+  first-*) is given below only if it finished.
+* Release 1.1 on uniform-9216 and the 48-draw types, and release 1.2 on
+  every type, were not run again on the final handover file (see above).
+* The quality test's false-clear rate on good carriers was not counted
+  (estimated at about 1 % of tracked headers at -10 dB), and re-initialising
+  a carrier whose headers keep failing it was not modelled.
+* Finding 9 (retune, replay switch) has no model event; finding 11's
+  derived shares and finding 13's targets other than 4,096 were not run.
+* The pilot-estimator trials use Gaussian noise on ideal blocks, not the
+  channelizer.
+* No whole-model run (search and header test), no RTL.
