@@ -273,6 +273,15 @@ It lost no carrier, and its steady states were 6.04 and 6.45 degrees at
 uniform-9216 it is `review-fixed`, since those streams carry no pilot
 frame.
 
+`w8b.json` (546 s on 3 workers) ran it on the 48-draw types with pilot
+frames (`--runs 48 --streams mixed first-5120 first-6485 first-9216
+first-17408`). It lost no carrier, its steady states and slips equal those
+of `keep-trim-settle` to 0.01 degree (first-9216 at -10 dB keeps its 1.21
+slips per million, first-6485 is at 0.56), and its held times are those of
+`keep-trim-settle` but for mixed at 1.25 Msym/s and -10 dB (95th
+percentile 58.8 against 32.4 ms, 16 draws) and first-9216 at 2.5 (median
+13.4 against 12.4).
+
 ## Verdicts
 
 From `tables.md` (`review-fixed`; 26 loss lines of the 13 types at both
@@ -303,7 +312,7 @@ Before and after on the points that decided:
 | Largest steady-state change against keep-trim-settle | - | +0.08 degree (first-6485, -10 dB) | +0.00 |
 | Held p95, codes-0to3 @ 1.25, -10 dB | 30.7 ms | 34.3 ms | 32.2 ms |
 | Pilot median @ 1.25 / 2.5 / 5, -10 dB | 14.5 / 7.9 / 4.1 | 25.9 / 11.6 / 7.0 | 14.5 / 7.9 / 4.1 |
-| Slip lines missed | 1 | 2 | not judged (two types) |
+| Slip lines missed | 1 | 2 | 1 (first-9216) of the seven types run |
 
 The recommendation is `review-fixed-w8`, with the pilot weight left as an
 open choice: 8 meets the pilot medians and lost nothing here, 2 is what the
@@ -333,8 +342,6 @@ the partial handover file, so the two are not the same draws.
   run at 500.
 * Slips: first-9216 (1.21) and first-6485 (0.90, over the bar by 8 in
   8.86 million symbols) at -10 dB with `review-fixed`.
-* `review-fixed-w8` on the 48-draw types with pilot frames (mixed,
-  first-*) is given below only if it finished.
 * Release 1.1 on uniform-9216 and the 48-draw types, and release 1.2 on
   every type, were not run again on the final handover file (see above).
 * The quality test's false-clear rate on good carriers was not counted
