@@ -61,7 +61,7 @@ define check_sources
 	@grep -qs '^\s*module\s\+$(TOP)\b' $(RTL) || { echo "$(1): no module $(TOP) in flow/sources.f, so the top level is not built yet"; exit 1; }
 endef
 
-.PHONY: test lint doc-check model-test unit tb tb-build synth pack mutation mutation-rtl mutation-constraint pnr floorplan hold-demo ooc model-perf model coverage \
+.PHONY: test lint doc-check model-test unit tb tb-build synth pack mutation mutation-rtl mutation-constraint pnr floorplan hold-demo ooc model-perf model-handover model coverage \
         netlist-smoke four-state status clean tb-full-rate tb-full-mixed tb-full-sdram release
 
 # Synthesis comes first because it heads the longest chain, and make -j starts
@@ -123,11 +123,18 @@ $(MODEL_OK):
 	@touch $@
 
 # Acquisition figures of the model, about 36 minutes on 8 cores, and the
-# phase-tracking loop figures, outside CI
+# phase-tracking loop figures (the loop start campaign of four loops, about
+# 5 hours on 8 cores), outside CI
 model-perf:
 	cd model && python3 -m perf.campaign --jobs 8 --out $(abspath $(BUILD))/model-perf
 	cd model && python3 -m perf.symbol_loop --jobs 6 --out $(abspath $(BUILD))/model-perf
-	cd model && python3 -m perf.loop_start --jobs 8 --out $(abspath $(BUILD))/model-perf
+	cd model && python3 -m perf.loop_start --jobs 8 --methods release mean-bpsk review-fixed review-fixed-w8 \
+	  --verdict review-fixed-w8 --out $(abspath $(BUILD))/model-perf
+
+# Lock errors of the whole model against the truth, which rewrite the loop
+# start campaign's handover file (about an hour on 6 cores), outside CI
+model-handover:
+	cd model && python3 -m perf.handover --jobs 6 --out $(abspath $(BUILD))/handover
 
 # Murphi models of the link and SDRAM replay protocols, outside CI
 model:

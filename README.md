@@ -36,7 +36,8 @@ Full-size runs are make targets outside CI:
 | `make floorplan` | regenerates `constraints/hard_blocks.txt` from the synthesized netlist: eight free placements, then two rounds of four placements and a minimum-cost site assignment (about 75 minutes on 8 cores) |
 | `make ooc` | each unit placed and routed alone on two seeds at a third above its clocks (`make ooc-<unit>` for one) |
 | `make hold-demo` | a shift register with a skewed clock, on which the hold check of `make pnr` must fail |
-| `make model-perf` | the model's acquisition campaign, the symbol-loop runs and the loop start campaign of 500 acquisitions per stream type (about 2 hours on 8 cores) |
+| `make model-perf` | the model's acquisition campaign, the symbol-loop runs and the loop start campaign of 500 acquisitions per stream type at -10 and -3 dB for releases 1.1 and 1.2 and the two review-fixed loops (about 6 hours on 8 cores; one loop on every type took 65 minutes in run 20) |
+| `make model-handover` | the lock errors of the whole model against the truth at -10 and -3 dB, which rewrite `model/perf/data/handover.json` (run 16, 55 minutes on 6 cores) |
 | `make model` | the Murphi models of the link's word queue, the link's symbol packets and SDRAM capture and replay (needs the Debian package rumur) |
 | `make coverage` | the top-level runs with line coverage, 90 % of the RTL's line points required |
 | `make tb-reacq-full` | reacquisition of four 1.25 Msym/s carriers after a clock stop, full length |
