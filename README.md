@@ -66,6 +66,48 @@ Run records are in `runs/`.
 
 ## Status
 
+### Release 1.3, in progress
+
+Release 1.3 is to give the carrier phase loop a held phase within 50 ms of
+the clock's return at -10 dB on code words 0 to 3, judged with the header
+test's own lock errors instead of assumed ones, and to close the image again
+on the pins and clocks of release 1.0 with at least 0.5 ns of clk_dp slack on
+the committed seed. It is not complete. The image on main is still release
+1.2's loop (the model's default `LoopStart()`, VERSION 0x00010003), with the
+timing changes below. The release 1.2 figures further down stay those of its
+candidate b075a4c. The figures of this section come from the runs that each
+row names, on the commits those records give.
+
+#### Done so far
+
+| Item | Figure | Run |
+|---|---|---|
+| Handover measured in the whole model | correct locks carry 5,731 to 5,851 units RMS of omega error at -10 dB (99.9 % point 19,207 to 23,048, largest 35,932) and 3,595 to 3,702 at -3 dB; 54 to 67 % of -10 dB locks lie beyond the bound the loop runs assumed. Two causes only: a bin other than the nearest (the nearest is chosen in about 40 % of locks) and coarse estimates more than two bins off. No fault of the search or header test was found, so neither changed | run 16, `runs/model-perf/16-handover.md` |
+| Loop campaign harness | code words 0 to 3 types, -10 and -3 dB, lock errors, false locks and first-decision times drawn from the measured file, held phase by frame payload error from the clock's return, verdicts of every target | run 17, `runs/model-perf/17-loop-baseline.md` |
+| Methods compared on the same draws | releases 1.1 and 1.2 and four candidates; the first-round candidate (pilot and squared-payload block estimates into a weighted mean) missed the held target (p95 108 ms at 1.25 Msym/s); keep-trim-settle (kept frequency on rule 4 inside an epoch, payload phase correction on tracked code words 1 and 3) met the held, steady-state and pilot-median targets on 150 and 48 acquisitions per type | run 18, `runs/model-perf/18-loop-methods.md` |
+| Design review of the chosen loop | 15 findings, R52 to R66 of the design review, 5 of them serious; fixes in the model's candidate review-fixed | run 19, `runs/model-perf/19-review-fixes.md` |
+| Release 1.1 at 500 acquisitions per type on the final handover file | every type at both Es/N0, the reference of the steady-state bar | run 20, `runs/model-perf/20-campaign-500.md` |
+| Loop start unit cases (the gap of release 1.2's known issues) | sym_start_level (gate at 12,500^2, 12,500^2 - 3 and + 1), sym_start_strong (strong rule 4 in an open start, then tracked frames), sym_start_code3 (tracked code word 3 frame); the gate compared with <=, gear 6 on a tracked code word 3 frame and a strong re-initialisation keeping the start are planted in the unit run and each fails only its new case | stage unit-sym |
+| clk_dp margin (grid path and carrier 3's window control) | clk_dp 93.86, 96.49, 93.78 and 92.53 MHz on seeds 2, 1, 3 and 4 (80.54 to 89.18 in run 21), 1.85 ns of slack on the committed seed; loop_update arrivals 5.6 to 5.9 ns against 12.26 ns | run 22, `runs/pnr/22-grid-rules/record.md` |
+| Out-of-context flow with the image's keep list | every unit meets a third above its clocks on both seeds; symbol path 126.52 / 121.74 MHz, header test 108.46 / 121.40 MHz; the header test's clk nets above 300 sinks fall from 30 to 2 | `runs/ooc/record.md` |
+| Loop campaign at 500 acquisitions per type, first part | release 1.1 on every type; review-fixed on code words 0 to 3, uniform code words 1 and 3, pilots and uniform 9,216-symbol frames: held p95 at -10 dB 12.3 / 20.7 / 36.3 ms on code words 0 to 3 at 5 / 2.5 / 1.25 Msym/s, pilot medians 6.7 / 10.3 / 19.0 ms against 7.1 / 13.7 / 27.1 for release 1.1, no carrier lost of code words 0 to 3 (bound 0.60 %) | run 20, `runs/model-perf/20-campaign-500.md` |
+
+#### Open
+
+| Target | State |
+|---|---|
+| Loop of the specification | the model's candidates review-fixed and review-fixed-w8 carry the rules and the review's fixes, but the specification still states release 1.2's loop, the default `LoopStart()` is release 1.2's, and the choice between pilot weights 2 and 8 (R57) is open |
+| Loop campaign at 500 per type on every type and both Es/N0 | run only for release 1.1 (every type) and review-fixed (five types); at -10 dB review-fixed misses on uniform 9,216-symbol frames the steady-state bar over all carriers (8.89 against 8.48 degrees, kept carriers 7.3) and the slip bar (1.25 against 0.9 per million symbols), whose cause was not analysed (run 20) |
+| Whole-model run without truth locks on code words 0 to 3 at 1.25 Msym/s | not run |
+| Gate scaled with AGC_TARGET (R49) | in the model's candidates (S_I^2 + S_Q^2 against 38,147 x AGC_TARGET, specified for AGC_TARGET 1,024 to 16,384); no loop run at another target, not in the RTL |
+| RTL of the new loop, its unit cases and a top-level reacquisition run at -10 dB | not written |
+| Committed seed with every clock met and 0.5 ns of clk_dp slack | clk_dp has 1.85 ns on seed 2, but seed 2 missed clk_sdram (93.14 against 100 MHz) in the SDRAM notice crossing, whose synchronizer the placer put far from its loads (run 22); the SDRAM crossings now read a local copy of each synchronizer (`runs/ooc/record.md`, SDRAM replay 149.59 / 149.54 MHz out of context), not yet placed in the whole image |
+| make release | not run; release 1.2 stays the released image |
+
+The known issues under release 1.2 below are kept up to date for main, with
+the rows on the header test's lock errors, the out-of-context flow and the
+timing margins changed by this work.
+
 ### Release 1.2
 
 Release 1.2 adds a loop start to the derotator's phase-tracking loop
@@ -130,10 +172,9 @@ the first rows of the known issues below.
 | Phase held later after an acquisition at -10 dB | the loop start holds the phase only after eight frames, so at 1.25 Msym/s the median time from the first lock to a held phase (64-symbol mean within 20 degrees from there on) is 37 to 83 ms against 21 to 39 ms for release 1.1, above 50 ms on every stream type but the uniform 5,120- and 6,485-symbol frames. The requirements' 50 ms reacquisition bound is met by the decisions; a held phase within 50 ms of the clock's return is met at 5 and 2.5 Msym/s and above about 0 dB, where no start opens (the full-length reacquisition case at +3 dB held every carrier 19.8 to 22.9 ms after the clock's return). At -10 dB the criterion also fails late in a steady state, so 2 to 58 acquisitions per type and rate never count as held without being lost (Performance, Table 17; review R47) |
 | Steady state after the loop start | steady state begins at the eighth frame after a re-initialisation, the first or second tracked frame after an eight-header start, which still carries the mean's residual error. The loop runs give 7.0 and 7.4 degrees (pilot, plain) against 6.6 and 7.1 for release 1.1, within the 10 % target, but the campaign's draws, with handover errors up to 3,391 units and a fifth of the carriers re-initialised in mid-stream, give 7.7 to 8.4 degrees, 10 to 24 % above release 1.1's kept carriers; six headers gave 0 to 6 % but lost 2 of 500 carriers of 9,216-symbol frames. A faster frequency correction on the first tracked headers was proposed in review R43 and not tried |
 | Margin of the loss target on 9,216-symbol frames | eight headers lost 1 of 500 carriers of uniform 9,216-symbol frames (95 % bound 0.95 % against the 1 % target), a QPSK carrier at 5 Msym/s; the other nine stream types lost none (`runs/model-perf/14-loop-start.md`) |
-| Header test's lock omega at -10 dB | the loop start was judged with locks from the truth and handover errors up to the largest of the performance document (2,384 to 3,391 units). In twelve single-carrier runs of the whole model at -10 dB (scratch, not committed) the header test's locks carried omega errors up to 9,876 units, and two carriers whose first headers left -3,263 and -14,989 units were lost by both loops. How often the bins miss by more than the assumed error at -10 dB was not measured |
+| Header test's lock omega | measured in run 16: correct locks carry 5,731 to 5,851 units RMS at -10 dB and 3,595 to 3,702 at -3 dB, 54 to 67 % of them beyond the half bin plus clock offset that release 1.2's loop runs assumed. With 128-symbol dumps the right bin leads the other three by under 1 % of the metric while noise spreads them by a median of 3.0 % at -10 dB, so the nearest bin is chosen in about 40 % of locks, and at -3 dB the bins double the coarse estimate's error (1,790 units RMS). The bins follow the requirements, so the loop is made to take these errors (runs 17 to 20) and the header test is unchanged. Release 1.2's loss figure (run 14) rests on the assumed errors; on the measured ones at 150 per type it lost 1 of 1,950 carriers at -10 dB (run 17) |
 | Loop start gate and AGC_TARGET | the start opens when the 64-symbol feed-forward sum is below 12,500, which holds for the default AGC_TARGET of 4,096. S scales with sqrt(AGC_TARGET), so at 16,384 about one weak header in six would skip the start and below about 2,400 every header would open one (review R49); no run used another target |
 | False locks and missing locks in the start | a protected false or side-peak lock in the start re-acquires and its header frequency enters the mean, which a review's loop model showed losing 38 to 44 % of such starts (review R44, 6 side-peak locks in 10,080 frames at -10 dB in run 12). A protected lock after a frame without a lock can close the start and track over two frames, whose capture limit is 2^23 / (2L - 1,024), 482 units at 9,216 symbols (review R46). Neither case was drawn in the campaign |
-| Loop start tests in the RTL benches | the gate's boundary (sum of squares at 12,500^2) and a strong re-initialisation inside an open start followed by tracked locks are reached by the model tests only; in a scratch copy of the RTL the gate compared with <= and gear 6 on a tracked code word 3 frame passed every unit and top-level run (no case tracks a code word 3 frame), while a wrong R(7) failed the sym_start runs and the capture run |
 | First frame after acquisition at -10 dB | the first frame's payload error is 26.5 to 58.5 degrees RMS in the loop runs (34 to 72 in the campaign), as in release 1.1 except for pi/2-BPSK frames, which gear 6 follows (34 to 41 against 85 to 89 degrees on 17,408-symbol frames); the first four frames average 23 to 57 degrees. The decoder refines the phase and does fine timing, as the specification states |
 | Release race reached only in its unit bench | the verdict rule (Specification, Buffer release and prediction) is checked at every commit cycle from R - 3 to R + 1 by the race unit bench, for carrier 0 and one buffer, and a restart in R + 1 to R + 3 with the four prediction slots full by its restart passes. No top-level run can commit a decision near its release: with every register within the specification's ranges, the worst header-test load (24 windows of 20 jobs) commits at least about 16,400 clk_dp cycles before R (Test Plan, Release margin at the top level), and the whole-chip model counts no late window, so LATE_DECISIONS is 0 in every run and the top-level check that a word leaves exactly when its decision was not late never meets the boundary. The race-margin run measures the closest approach at the pins, R - 43,096 cycles at the queue load with K = 36, and fails below R - 16,000 or above R - 46,000. A restart in R and an orphan's verdict were checked by probe benches only, and the counter latencies of the specification by reading the RTL |
 | Tests of the repeated PLL loss and the DROPS gate | the restart passes write the four prediction slots into the window control's internals instead of filling them with real predictions, and both these passes and the unit bench's repeated-loss sweep reach internal signal names of the RTL. The top-level pll-repeat run checks irq_n at the pins for repeated losses of both PLLs, but it reads no RTL signal, so the cycle in which a PLL_LOSS clear next to a loss is executed is inferred from the outcome and from the planted fault, not read. Only its PLL B losses catch the R30 fault, because every PLL A loss resets clk_dp. Both fixes now have a planted fault in CI (review R35). The DROPS count for a restart in R + 3 is taken from the specification, and the model was not run on a restart case |
@@ -143,17 +184,18 @@ the first rows of the known issues below.
 | Fractional symbol timing | not corrected: the on-time sample can be a quarter symbol off, 0.99 dB of SINR at -10 dB. It also sets a floor under the loop's steady-state error above +15 dB, about 0.56 degrees on pilot frames and 1.6 on plain frames even at +60 dB, which grows with the timing offset (`runs/model-perf/10-symbol-loop-20db.md`); the cause given there, interference of neighbouring header symbols sampled off centre, is proposed, not isolated |
 | Link reset and cut packet order | after a link reset, waiting words leave before a symbol packet that the reset cut; the interface document states this order, each carrier's packets stay in order and nothing is lost |
 | Side-peak locks at -10 dB | 6 extra locks in 10,080 frames in the 35-entry campaign (2 at 32 entries), all from SOF side-lobe windows 32 to 128 symbols from the header that pass HDR_THRESHOLD by at most 7 %; the rise is within chance (one-sided p = 0.14). Where the 3 cold-start second locks fell is not recorded (`runs/model-perf/12-modcod-35.md`) |
+| Side-peak first locks after a clock return at -3 dB | in 51 of 4,800 carriers (1.06 %) the first lock after a clock return was on a side lobe, because the epoch began 58 to 496 symbols into the header, so its main peak fell before the first position that the search accepts and only its side lobes were seen. In one of five cases followed through the derotator the next correct lock was then dropped by rule 3, which delays the first acquisition by a frame. The campaign's streams always start 520 symbols or more before a header and never meet it (run 16) |
 | Block RAM read-write collisions | the header test's tables and the channelizer's filter lines have no read-during-write guarantee and rest on simulation assertions that such a read is never used. The symbol path's lock store now forwards a write to a read of the same entry in the same cycle; the unit case sym_collide reaches that case (4 claimed collisions) with 12,000 false locks in one frame, about 3,000 times the header test's highest lock rate, and no image run reaches it. At that rate the unit bench also showed an assertion that a sample left the delay while the previous one waited at the head (with the default ready_max of 200), and up to 39 locks reaching a carrier during one estimate against the 8 that its 4-bit claim and head counts resolve; both are outside the specification's lock rate and were not analysed further |
 | Acquisition campaign verdicts | the campaign judges every target in code, the cold-start first frames against the MODCOD bar of 99 %, which no document states for them separately. The MODCOD and cold-start verdicts test the measured rate, and the 95 % lower bound is printed beside it. With the new threshold arithmetic the candidate rate at +20 dB fell from 14.8 to 12.7 per ms, which is not explained; the SOF levels of two +20 dB streams rule out the levels themselves |
 | Full-length runs, what they leave out | the four-carrier rate run is at 3 dB, not -10 dB; the mixed run enables capture 4,594 samples after count 0, because the testbench waits for the SDRAM's initialisation; the SDRAM lap replays 90 pages around the seam and the wrap and reads 12 captured words per run through the host port; its bandwidth counts data words at the pins, not ACTIVE, PRECHARGE or refresh cycles, and refresh is checked by its largest interval and by the run's average, not in every 64 ms window; link occupancy is reported, and checked against a floor only in the rate run (`runs/full-length/`) |
 | Queue-load case at 35 entries | the slow carrier's code word 34 is now 32APSK 5/6 with pilots, which changed the ADC stream, so 14 windows (15 at release 1.0) are queued ahead of the slow one and its worst latency fell from 502.0 to 463.6 us; the specification's worst case at 35 entries, every buffer complete, is 793 us by arithmetic and is not reached by a top-level run |
 | Floorplan after a netlist change | the floorplan resolves a renamed block RAM or multiplier by instance and rank (2 of 274 at 23e9bb5, as at 1c6cc93), so only a change of a unit's count needs `make floorplan` (about 75 minutes); release 1.1 did not need it. Two renamed blocks of one instance can swap sites; the timing effect of such a swap is not measured |
 | Test benches that repeat code | the race unit bench and the threshold bench repeat the carrier-search bench's case loading and instantiation |
-| Header test out-of-context margin | the header test meets 107 MHz by 5.0 MHz on seed 1 at b075a4c (112.01 and 114.47 MHz). `flow/ooc.sh` does not apply the image's keep list, so the copies of review R37 are merged back there and these figures do not show them, and in that netlist one LUT drives the accumulator enables of all eight lanes (3,072 CE pins), which the image's keep list prevents; earlier out-of-context netlists were not checked for this |
+| Header test out-of-context margin | with the image's keep list applied by `flow/ooc.sh` (run 22's commit c2282d0), the header test meets 107 MHz at 108.46 and 121.40 MHz on seeds 1 and 2, and its clk nets above 300 sinks fall from 30 to 2 (the LUT that drove the eight lanes' 3,072 accumulator enables is gone). The out-of-context flow still skips the image's step that turns lone synchronous resets into logic, so its netlists differ from the image's there (`runs/ooc/record.md`) |
 | Area against the customer's estimates | 63,180 COMB cells (75.5 %), 59,827 FF (71.5 %), 182 DP16KD (87.5 %) and 92 MULT18X18D in run 21 (the netlist of b075a4c), against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The carrier searches and the header test are over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols; the loop start added about 1,400 LUT4 and 650 flops to the symbol path |
 | Full-image routing time | every seed of run 21 routed within the flow's limit of 9,000 s (router1 2,273 to 2,722 s, flow 3,224 to 3,590 s, beside other checks). Router1 stays sensitive to large control nets (run 18, review R36); four clk_dp nets keep over 300 sinks: rst_dp (1,164), which a registered copy would move against the pins, and three nets driven by LUTs (`runs/pnr/20-control-copies/record.md`) |
 | Duplicates report | `duplicates --change` since cbd6afa reports three pairs by shape only: the end of `perf.loop_start` and `perf.symbol_loop`, which write their summaries the same way, two tests of the loop start that build their streams alike, and two Makefile stages marked boilerplate. The two pairs of the infrastructure and replay unit scripts reported at release 1.1 stand |
-| Timing margins | clk_dp meets 80 MHz on every seed of run 21, by 0.08 ns on the committed seed 2 (80.54 MHz) and 0.23 to 1.29 ns on the others. Seeds 2 and 1 are limited by carrier 3's window control (12.42 and 11.21 ns, mostly routing), seeds 3 and 4 by the symbol path's grid offset to its loop update, over 21 to 23 levels of logic with the gear 6 range test (12.26 and 12.23 ns). The two window control paths were left in run 20 because they are not large nets; shortening the grid path was not tried (`runs/pnr/21-release-1.2/record.md`). The replay unit's planted fault S8 is held at the crossing until the overwrite report meets it, so it no longer depends on a race window |
+| Timing margins | run 22 (commit c2282d0) registers the grid's frame-index tests and the window control's rules a cycle ahead: clk_dp 93.86, 96.49, 93.78 and 92.53 MHz on seeds 2, 1, 3 and 4, 1.85 ns of slack on the committed seed, against 0.08 ns in run 21. The worst clk_dp paths are now the SPI address to the register read data (10.65 ns), the header test's window plan (10.81 ns) and carrier 3's rule plan (10.36 ns, whose 36-bit compare has since moved into the scan). Seed 2 missed clk_sdram at 93.14 MHz on the SDRAM notice crossing's synchronizer output, placed 41 rows from its loads; the crossings now read a local copy of each synchronizer, which no whole-image run has placed yet (`runs/pnr/22-grid-rules/record.md`). The replay unit's planted fault S8 is held at the crossing until the overwrite report meets it, so it no longer depends on a race window |
 
 #### Fixed for release 1.2
 
