@@ -61,6 +61,7 @@ Full-size runs are make targets outside CI:
 | `doc/performance.rst` | the model's acquisition and phase-tracking figures |
 | `doc/test_plan.rst` | what each test shows and where it runs |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `doc/proposals/loop-start-1.3.md` | the proposed release 1.3 loop start, as reviewed (R52 to R66) and revised, with its comparison figures; not yet in the specification |
 
 Run records are in `runs/`.
 
