@@ -893,9 +893,9 @@ core.link.word_ready                 ``filling && fill_index == 30 && !fill_stat
                                      && !rst`` of the link
 core.host_busy                       ``host_pending_dp`` of the SDRAM replay unit,
                                      or any of ``launch``, ``request``,
-                                     ``acknowledge_sync`` and ``acknowledge_last`` of
+                                     ``acknowledge_seen`` and ``acknowledge_last`` of
                                      its host crossing
-core.sdram_replay.sd_host_pending    ``request_sync && !acknowledge`` of the host
+core.sdram_replay.sd_host_pending    ``request_seen && !acknowledge_local`` of the host
                                      crossing
 ===================================  ==============================================
 

@@ -94,15 +94,18 @@ module acq_sdram_replay
   logic link_rst;
   logic sdram_hold;
   logic dp_link_rst, sd_link_rst;
-  logic dp_seen_meta, dp_seen_sync;
+  logic dp_seen_meta, dp_seen_sync, dp_seen;
 
   always_ff @(posedge clk_sdram or posedge rst_sdram)
-    if (rst_sdram)         sdram_hold <= 1'b1;
-    else if (dp_seen_sync) sdram_hold <= 1'b0;
+    if (rst_sdram)    sdram_hold <= 1'b1;
+    else if (dp_seen) sdram_hold <= 1'b0;
 
+  // Every synchronizer of the unit ends in a flop whose single load is
+  // another flop, so that no logic follows a long hop from it.
   always_ff @(posedge clk_sdram) begin
     dp_seen_meta <= dp_link_rst;
     dp_seen_sync <= dp_seen_meta;
+    dp_seen      <= dp_seen_sync;
   end
 
   assign link_rst = rst_dp || sdram_hold;
@@ -115,18 +118,19 @@ module acq_sdram_replay
   // --------------------------------------------------------------------------
 
   logic init_done;
-  logic init_meta, init_sync;
+  logic init_meta, init_sync, init_seen;
   logic sdram_in_reset;
   logic link_ready;
 
   always_ff @(posedge clk_dp) begin
     init_meta <= init_done;
     init_sync <= init_meta;
+    init_seen <= init_sync;
   end
 
   acq_reset_sync sdram_reset_seen (.clk(clk_dp), .arst(rst_sdram), .rst(sdram_in_reset));
 
-  assign link_ready = init_sync && !dp_link_rst;
+  assign link_ready = init_seen && !dp_link_rst;
 
   // --------------------------------------------------------------------------
   // Capture and seam table (clk_dp)
@@ -264,7 +268,7 @@ module acq_sdram_replay
   );
 
   assign replay_status = {stopping, replaying, cause};
-  assign sdram_status  = {stopping, replaying, capturing, sdram_in_reset, init_sync};
+  assign sdram_status  = {stopping, replaying, capturing, sdram_in_reset, init_seen};
 
   // --------------------------------------------------------------------------
   // Host word access (clk_dp)

@@ -20,10 +20,10 @@ DERIVED = {
         1, "{core.link.filling} && {core.link.fill_index} == 5'd30 && !{core.link.fill_status} && !{core.link.rst}"),
     "core.host_busy": (
         1, "{core.sdram_replay.host_pending_dp} || {core.sdram_replay.host_crossing.launch}"
-           " || {core.sdram_replay.host_crossing.request} || {core.sdram_replay.host_crossing.acknowledge_sync}"
+           " || {core.sdram_replay.host_crossing.request} || {core.sdram_replay.host_crossing.acknowledge_seen}"
            " || {core.sdram_replay.host_crossing.acknowledge_last}"),
     "core.sdram_replay.sd_host_pending": (
-        1, "{core.sdram_replay.host_crossing.request_sync} && !{core.sdram_replay.host_crossing.acknowledge}"),
+        1, "{core.sdram_replay.host_crossing.request_seen} && !{core.sdram_replay.host_crossing.acknowledge_local}"),
 }
 
 
