@@ -347,10 +347,12 @@ module acq_window_control
   position_t              view_slot_offset;
   logic                   view_outranks;
   logic                   view_yields;
+  logic                   view_below_key;
 
   // The key's offsets and metric tests are formed as the record is read.
   // No key changes during the buffer scan, so they equal their direct form
-  // in the cycle after.
+  // in the cycle after. view_below_key travels with the weakest window, so
+  // the rules need no metric compare of their own.
   always_ff @(posedge clk) begin
     view_valid         <= step == STEP_SCAN;
     view_buffer        <= look;
@@ -365,6 +367,7 @@ module acq_window_control
     view_slot_offset   <= key_position - slot_position;
     view_outranks      <= key_metric < (look_metric >> OVERLAP_SHIFT);
     view_yields        <= look_metric < (key_metric >> OVERLAP_SHIFT);
+    view_below_key     <= look_metric < key_metric;
   end
 
   logic window_near;
@@ -379,6 +382,7 @@ module acq_window_control
   logic                   weakest_valid;
   logic [2:0]             weakest;
   logic [METRIC_BITS-1:0] weakest_metric;
+  logic                   weakest_below_key;
   logic                   chosen_valid;
   logic [1:0]             chosen_slot;
   position_t              chosen_position;
@@ -407,7 +411,8 @@ module acq_window_control
       if (view_weak && (!weakest_valid || view_metric < weakest_metric)) begin
         weakest_valid  <= 1'b1;
         weakest        <= view_buffer;
-        weakest_metric <= view_metric;
+        weakest_metric    <= view_metric;
+        weakest_below_key <= view_below_key;
       end
       if (view_slot_valid && in_range(view_slot_offset, MERGE_SAMPLES) && slot_ahead) begin
         chosen_valid    <= 1'b1;
@@ -530,8 +535,7 @@ module acq_window_control
     input logic [BUFFERS-1:0]     filling_set,
     input logic                   weakest_found,
     input logic [2:0]             weakest_buffer,
-    input logic [METRIC_BITS-1:0] weakest_value,
-    input logic [METRIC_BITS-1:0] key_value
+    input logic                   weakest_below
   );
     rules_t             rules;
     logic [BUFFERS-1:0] open_set;
@@ -566,7 +570,7 @@ module acq_window_control
         end else if (slots_taken < 3'(FILLING_SLOTS) && vacant_spare) begin
           rules.open   = 1'b1;
           rules.buffer = vacant_lowest;
-        end else if (slots_taken == 3'(FILLING_SLOTS) && weakest_found && weakest_value < key_value) begin
+        end else if (slots_taken == 3'(FILLING_SLOTS) && weakest_found && weakest_below) begin
           rules.cancel[weakest_buffer] = 1'b1;
           rules.drop                   = 1'b1;
           rules.open                   = 1'b1;
@@ -610,7 +614,7 @@ module acq_window_control
   always_ff @(posedge clk) begin
     if (step == STEP_RULES_PREPARE) begin
       rules_plan <= rules_of(scan_candidate, near_any, reject_any, cancel_mask, chosen_valid, alive, filling,
-                             weakest_valid, weakest, weakest_metric, key_metric);
+                             weakest_valid, weakest, weakest_below_key);
       received   <= index - key_position + POSITION_BITS'(WINDOW_SAMPLES / 2 - 1);
     end
   end
@@ -1077,11 +1081,15 @@ module acq_window_control
       if (view_valid)
         assert (view_offset == key_position - view_position && view_slot_offset == key_position - view_slot_position
                 && view_outranks == (key_metric < (view_metric >> OVERLAP_SHIFT))
-                && view_yields == (view_metric < (key_metric >> OVERLAP_SHIFT)))
+                && view_yields == (view_metric < (key_metric >> OVERLAP_SHIFT))
+                && view_below_key == (view_metric < key_metric))
           else $error("registered key tests of buffer %0d apart from their direct form", view_buffer);
+      if (step == STEP_RULES_PREPARE && weakest_valid)
+        assert (weakest_below_key == (weakest_metric < key_metric))
+          else $error("weakest window's key test apart from its direct form, buffer %0d", weakest);
       if (rules_step)
         assert (rules_plan == rules_of(step == STEP_CANDIDATE_RULES, near_any, reject_any, cancel_mask, chosen_valid,
-                                       alive, filling, weakest_valid, weakest, weakest_metric, key_metric))
+                                       alive, filling, weakest_valid, weakest, weakest_metric < key_metric))
           else $error("rules decided in the prepare step apart from their direct form in step %s", step.name());
     end
   end
