@@ -222,6 +222,31 @@ def threshold_step_stream(eta, threshold, seed=8, amplitude=20, noise=60):
     return stream, position
 
 
+def last_buffer_rejects(unit, trace):
+    """Candidates whose overlap reject comes from buffer 5 alone.
+
+    A candidate step follows the complete and release steps of its sample
+    and comes ahead of its predict step, so the windows it meets are those
+    opened at an earlier sample and not yet closed. A window opened or
+    closed at the candidate's own sample leaves the count out.
+    """
+    found = 0
+    for before, line in zip(trace, trace[1:]):
+        if not line.endswith("overlap reject"):
+            continue
+        fields = before.split()
+        assert fields[1] == "candidate", before
+        sample = int(np.searchsorted(unit.tag, int(fields[0], 16)))
+        position, metric = int(fields[3]), int(fields[5], 16)
+        rivals = [w for w in unit.windows if abs(w.position - position) <= params.OVERLAP_SAMPLES
+                  and w.opened <= sample and (w.closed < 0 or w.closed >= sample)]
+        if any(w.opened == sample or w.closed == sample for w in rivals):
+            continue
+        rejecting = [w.buffer for w in rivals if metric < (w.metric >> params.OVERLAP_SHIFT)]
+        found += rejecting == [params.BUFFERS_PER_CARRIER - 1]
+    return found
+
+
 def search_cases(out):
     def write_fault_case(name, stream, rate, eta, sample, arrived=(), delays=None):
         """Clock fault at the tag of channel sample `sample`.
@@ -312,6 +337,15 @@ def search_cases(out):
     carrier = signal.Carrier(rate=0, centre=5.0e6, esn0_db=-60.0, codes=[], lead_symbols=100)
     stream, _ = carrier_stream(carrier, 120000, 304)
     write_search_case(out, "reserve", stream, 0, 300, withhold=(3,))
+
+    # Buffer 5 alone rejects candidates. It opens only for a prediction while
+    # buffers 0 to 4 hold windows, and the rule plan must wait for its
+    # compare, the last of the scan.
+    carrier = signal.Carrier(rate=1, centre=5.0e6, esn0_db=0.0, codes=[1, 27, 19], timing=0.1,
+                             frequency_error=0.0015, lead_symbols=3000)
+    stream, _ = carrier_stream(carrier, 3000 * 16 + 2 * 5200 * 16 + 30000, 321)
+    last, _, trace = write_search_case(out, "last_buffer", stream, 1, 250)
+    assert last_buffer_rejects(last, trace), "no candidate rejected by buffer 5 alone"
 
     # Header peak between the thresholds of SOF_THRESHOLD 1000 and 1001
     stream, position = threshold_step_stream(1000, sof.threshold)
