@@ -293,6 +293,67 @@ Each asynchronous FIFO is reset as one unit (Section 3). Multi-bit values
 that cross by handshake are held stable from the request until the
 acknowledge, so only the one-bit toggles are synchronized.
 
+Synchronizer outputs
+--------------------
+
+In the SDRAM replay unit and in ``acq_async_fifo`` the last flop of every
+synchronizer has a single load, a further flop of the same clock (the
+``_seen`` copy), and only that copy drives logic. The placer can put the
+synchronizer's last flop far from both its source and the loads, as it did
+with the notice crossing's ``acknowledge_sync`` in place and route run 22
+(a 3.26 ns hop followed by nine logic levels into the scheduler). After the
+copy such a hop is a plain flop-to-flop route inside one clock, which has
+more than 6 ns of slack even at that length, and the copy itself is placed
+by its loads. The crossing's own budget is unchanged: the routed delay into
+the first flop must stay within one period of the receiving clock
+(``flow/crossings.py``), and the new paths are timed as synchronous.
+
+Each copy delays the value by one cycle of the receiving clock. The changed
+crossings and their added latency are listed below.
+
+.. table:: Table 5. Synchronizer outputs with a local copy
+
+   =========================  ==========  ============================  ========================================================
+   Crossing                   Receiver    Copy                          Added latency
+   =========================  ==========  ============================  ========================================================
+   handshake request          target      ``request_seen``              one target cycle to ``pending``
+   handshake acknowledge      source      ``acknowledge_seen``          one source cycle to ``done``, the request's fall and idle
+   INIT_DONE                  clk_dp      ``init_seen``                 12.5 ns to SDRAM_STATUS and to the capture's link ready
+   clk_dp link reset seen     clk_sdram   ``dp_seen``                   10 ns to the release of the clk_sdram hold
+   FIFO read pointer          write side  ``rd_gray_seen``              one write cycle to full and the write level
+   FIFO write pointer         read side   ``wr_gray_seen``              one read cycle to valid and the read level
+   =========================  ==========  ============================  ========================================================
+
+The handshakes are four-phase: the request rises, the acknowledge rises, the
+request falls and the acknowledge falls, and each edge is acted on only once
+the other side has seen the previous one. The order of the edges does not
+depend on the synchronizer depth, so the extra flop lengthens a transfer by
+two source and two target cycles and changes nothing else. Between clk_dp
+and clk_sdram that is 45 ns per transfer. A host word access must clear
+BUSY within 6 us (Interface, SDRAM) and took at most 2 us in the top-level
+runs, and a start, a stop and a notice wait for their acknowledge with no
+time limit of their own. The held request data is loaded only while the
+source is idle, which now also needs ``acknowledge_seen`` low, so it is
+still stable from the request's rise until the target has let the request
+fall.
+
+In the FIFOs the copy is a whole Gray value of the other side's pointer,
+one cycle older, so each side still sees a pointer that the other side has
+held. The write side sees reads one cycle later, so full and the write
+level are pessimistic for one more cycle and never admit an overflow. The
+read side sees writes one cycle later, so a word becomes readable one read
+cycle later. This adds 12.5 ns to the ADC path, against the 1 ms decision
+bound, and reduces the SDRAM FIFOs' usable room by at most one entry per
+cycle of delay.
+
+The other crossings of Table 4 keep a synchronizer whose last flop feeds
+logic directly: the SPI request toggle and status bits, whose timing is
+counted in SCLK and clk_dp edges in the Interface document's SPI
+turnaround, the PLL lock bits in the register unit, the clock monitor's
+divided clock and rst_adc, the ADC slip flag, and the link's clear, test
+mode and Gray slot pointers. None of them was the latest path of its clock
+in place and route run 22.
+
 Clock-loss monitor
 ==================
 
