@@ -296,9 +296,9 @@ acknowledge, so only the one-bit toggles are synchronized.
 Synchronizer outputs
 --------------------
 
-In the SDRAM replay unit and in ``acq_async_fifo`` the last flop of every
-synchronizer has a single load, a further flop of the same clock (the
-``_seen`` copy), and only that copy drives logic. The placer can put the
+In the SDRAM replay unit the last flop of every single-bit synchronizer has
+a single load, a further flop of the same clock (the ``_seen`` copy), and
+only that copy drives logic. The placer can put the
 synchronizer's last flop far from both its source and the loads, as it did
 with the notice crossing's ``acknowledge_sync`` in place and route run 22
 (a 3.26 ns hop followed by nine logic levels into the scheduler). After the
@@ -320,8 +320,6 @@ crossings and their added latency are listed below.
    handshake acknowledge      source      ``acknowledge_seen``          one source cycle to ``done``, the request's fall and idle
    INIT_DONE                  clk_dp      ``init_seen``                 12.5 ns to SDRAM_STATUS and to the capture's link ready
    clk_dp link reset seen     clk_sdram   ``dp_seen``                   10 ns to the release of the clk_sdram hold
-   FIFO read pointer          write side  ``rd_gray_seen``              one write cycle to full and the write level
-   FIFO write pointer         read side   ``wr_gray_seen``              one read cycle to valid and the read level
    =========================  ==========  ============================  ========================================================
 
 The handshakes are four-phase: the request rises, the acknowledge rises, the
@@ -337,18 +335,17 @@ source is idle, which now also needs ``acknowledge_seen`` low, so it is
 still stable from the request's rise until the target has let the request
 fall.
 
-In the FIFOs the copy is a whole Gray value of the other side's pointer,
-one cycle older, so each side still sees a pointer that the other side has
-held. The write side sees reads one cycle later, so full and the write
-level are pessimistic for one more cycle and never admit an overflow. The
-read side sees writes one cycle later, so a word becomes readable one read
-cycle later. This adds 12.5 ns to the ADC path, against the 1 ms decision
-bound, and reduces the SDRAM FIFOs' usable room by at most one entry per
-cycle of delay.
+The Gray pointers of ``acq_async_fifo``, three of whose instances are in
+the SDRAM replay unit, still feed the full and valid tests and the levels
+directly. A copy of each pointer was tried and is not used, because the
+ADC input's unit testbench and two reset runs of the SDRAM replay unit
+testbench (a clk_sdram reset and a clk_dp reset during replay) then failed.
+Their logic depends on the pointer latency in a way that is not yet
+described here.
 
-The other crossings of Table 4 keep a synchronizer whose last flop feeds
-logic directly: the SPI request toggle and status bits, whose timing is
-counted in SCLK and clk_dp edges in the Interface document's SPI
+The other crossings of Table 4 also keep a synchronizer whose last flop
+feeds logic directly: the SPI request toggle and status bits, whose timing
+is counted in SCLK and clk_dp edges in the Interface document's SPI
 turnaround, the PLL lock bits in the register unit, the clock monitor's
 divided clock and rst_adc, the ADC slip flag, and the link's clear, test
 mode and Gray slot pointers. None of them was the latest path of its clock
@@ -380,7 +377,7 @@ Both clocks are locked to the same reference, so a correct ADC clock gives
 exact nominal counts, less the quantization of at most one clk_dp cycle in
 each measured interval. The monitor runs the checks below in clk_dp.
 
-.. table:: Table 5. Clock-monitor checks
+.. table:: Table 6. Clock-monitor checks
 
    ================  ==========================================  ===============================  ===============================
    Check             Measure                                     Fault when                       Flagged
@@ -478,7 +475,7 @@ Reacquisition
 The slowest case is a carrier at 1.25 Msym/s with the longest frame. Its
 reacquisition time from the clock's return is built up below.
 
-.. table:: Table 6. Reacquisition at 1.25 Msym/s
+.. table:: Table 7. Reacquisition at 1.25 Msym/s
 
    ===============================================================  ========  ==========
    Step                                                             Time      Cumulative
