@@ -221,13 +221,17 @@ in the fill step, and the record in work with the popped record in every
 later step.
 
 The buffer scan forms the key's offsets to the window and to the prediction
-in view, and both overlap tests of their metrics, in the cycle that reads
-the records, so the next cycle only combines them. The rules are decided in
+in view, both overlap tests of their metrics and the test of the window's
+metric against the key's, in the cycle that reads the records, so the next
+cycle only combines them. The last test is kept with the weakest window,
+and the replacement rule reads that bit instead of comparing the two
+36-bit metrics in the prepare step. The rules are decided in
 the prepare step and applied from registers in the rule step. Nothing that
 they read changes in between, because the scan has ended and no buffer
 opens, closes or is released in the prepare step. Simulation assertions
 compare the registered key tests with their direct form in every compare
-cycle of the scan, and the registered rules with the rules applied to the
+cycle of the scan, the weakest window's key test with its direct form in
+the prepare step, and the registered rules with the rules applied to the
 records in every rule step.
 
 Clock fault

@@ -673,6 +673,8 @@ run that builds the unit. The table below lists them.
    loaded in the fill step            step, and the record in work equals it in every later step
    window control: key offsets and    equal to their direct form from the key and the records in
    overlap tests of the buffer scan   view, in every compare cycle of the scan
+   window control: weakest window     equal to the compare of the weakest window's metric with the
+   below the key                      key's, in the prepare step while a weakest window is found
    window control: rule outcome       equal to the rules applied to the records and the scan's
                                       results, in every rule step
    symbol path: frame index           equal to (offset + 1) >> 1, in every grid step of an active
