@@ -327,13 +327,14 @@ request falls and the acknowledge falls, and each edge is acted on only once
 the other side has seen the previous one. The order of the edges does not
 depend on the synchronizer depth, so the extra flop lengthens a transfer by
 two source and two target cycles and changes nothing else. Between clk_dp
-and clk_sdram that is 45 ns per transfer. A host word access must clear
-BUSY within 6 us (Interface, SDRAM) and took at most 2 us in the top-level
-runs, and a start, a stop and a notice wait for their acknowledge with no
-time limit of their own. The held request data is loaded only while the
-source is idle, which now also needs ``acknowledge_seen`` low, so it is
-still stable from the request's rise until the target has let the request
-fall.
+and clk_sdram that is 45 ns per transfer. A host word access must clear BUSY
+within 6 us (Interface, Capture and replay registers), and with the copies
+BUSY lasted 3.46 us at most in the top-level sdram-host run (out-of-context
+record, SDRAM crossing copies and the weakest window's key test). A start, a
+stop and a notice wait for their acknowledge with no time limit of their
+own. The held request data is loaded only while the source is idle, which
+now also needs ``acknowledge_seen`` low, so it is still stable from the
+request's rise until the target has let the request fall.
 
 The Gray pointers of ``acq_async_fifo``, three of whose instances are in
 the SDRAM replay unit, still feed the full and valid tests and the levels
