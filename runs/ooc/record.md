@@ -492,3 +492,107 @@ Not checked: the out-of-context flow still synthesizes in one pass and
 leaves out the image's marking of lone synchronous resets
 (`flow/srst_singletons.py`), so the netlists differ from the image's in
 that respect.
+
+## SDRAM crossing copies and the weakest window's key test
+
+Out-of-context runs of 2026-12-24 on the RTL of c0ef53c, with
+`make BUILD=<folder> ooc-sdram-replay ooc-sdram-ctrl ooc-carrier-search`
+(one unit at a time, seeds 1 and 2) on a machine shared with other work.
+No full place and route was made.
+
+Place and route run 22 missed clk_sdram on the committed seed in the SDRAM
+notice crossing: the placer put `acknowledge_sync` 41 rows from its source
+and its loads, and the synchronizer's last flop drove nine logic levels into
+the scheduler's samples_left after that hop. Every single-bit synchronizer
+of the SDRAM replay unit now loads one flop of its own clock, and only that
+copy drives logic (Clock and Reset Plan, Synchronizer outputs). The changed
+crossings are listed below.
+
+| Crossing | Synchronizer's last flop | Copy read by logic | Added latency |
+|---|---|---|---|
+| control, notice and host handshakes, request | `request_sync` | `request_seen` | one target cycle |
+| control, notice and host handshakes, acknowledge | `acknowledge_sync` | `acknowledge_seen` | one source cycle |
+| INIT_DONE into clk_dp | `init_sync` | `init_seen` | 12.5 ns |
+| clk_dp link reset seen in clk_sdram | `dp_seen_sync` | `dp_seen` | 10 ns |
+
+In the synthesized unit every one of these `_sync` flops has exactly one
+load, the DI pin of its copy (fan-out listed from the unit's netlist by a
+short script that is not part of the repository). The Gray pointer
+synchronizers of the unit's three `acq_async_fifo` instances were not
+changed. A copy of both pointers was tried, and the infra unit testbench
+(ADC input: "ERROR epoch 8 expected 0") and the SDRAM replay unit runs s3
+and dp_reset ("replayed sample 212 of page 2 was never captured") failed
+with it, so it was withdrawn. Their dependence on the pointer latency was
+not traced. On seed 2 the unit's latest clk_sdram path now starts at the
+capture FIFO's synchronized write pointer and ends at the scheduler's
+capture_ready (6.68 ns at 133 MHz), the same kind of path as the one that
+failed in run 22. The crossings outside the SDRAM replay were not changed.
+
+The window control's rule plan compared the weakest window's 36-bit metric
+with the key's in the prepare step, 25 logic levels and 10.36 to 10.57 ns
+in run 22. That test is now formed as each record is read, beside the
+overlap tests, and kept with the weakest window, so the plan reads one bit.
+The deepest cone into the rule plan is 16 levels from cancel_mask (LUT4,
+PFUMX and each CCU2C counted once, by a short script that is not part of
+the repository and was not run on the netlist before the change). The
+compare into the weakest window's registers and into the new bit is 19
+levels, as the existing compare of view_metric with weakest_metric was.
+
+| Unit | Clock, target | Seed 1 | Seed 2 | Before, seeds 1 / 2 |
+|---|---|---|---|---|
+| Carrier search, one | clk_dp 107 MHz | 124.12 | 114.09 | 126.68 / 132.07 |
+| SDRAM controller | clk_sdram 133 MHz | 235.02 | 264.41 | 235.02 / 264.41 |
+| SDRAM capture and replay | clk_dp 107 MHz | 128.77 | 121.54 | 124.77 / 121.29 |
+| SDRAM capture and replay | clk_sdram 133 MHz | 149.59 | 149.54 | 139.78 / 138.58 |
+
+Every unit meets its target on both seeds. The carrier search has 4,341
+LUT4 and 3,428 flops. Its latest path on both seeds is now cancel_mask to
+the rule plan (8.06 ns on seed 1 and 8.77 ns on seed 2, of which 5.28 and
+5.99 ns are routing), and seed 2 lost 18 MHz against the run before the
+change. The SDRAM controller is unchanged and gives its earlier figures to
+the last digit.
+
+Assertions and unit cases, each seen to fail on a planted fault in a copy
+of the RTL:
+
+    early plan (rules_plan loaded in STEP_SCAN_LAST instead of STEP_RULES_PREPARE)
+      search_last_buffer  6 of 6 runs FAIL  "rules decided in the prepare step apart
+                                             from their direct form in step STEP_CANDIDATE_RULES"
+      other 10 cases      60 of 60 runs PASS
+    view_below_key formed from the previous buffer's metric
+      search_fill, search_last_buffer, search_reserve  18 of 18 FAIL
+                                            "registered key tests of buffer 1 apart from their direct form"
+    weakest_below_key never loaded
+      search_fill, search_last_buffer, search_reserve  18 of 18 FAIL
+                                            "weakest window's key test apart from its direct form, buffer 0"
+
+The new case, search_last_buffer (rate 1, 0 dB, SOF threshold 250), is
+written by the model's case generator, which checks that buffer 5 alone
+rejects at least one candidate (it rejects 15). Buffer 5 opens only for a
+prediction while buffers 0 to 4 hold windows, and as a predicted window it
+is protected, so it can decide a rule only by an overlap reject or by
+meeting a prediction. The early plan was caught by the rule assertion
+before any vector differed, so whether the vectors alone would catch it was
+not seen.
+
+The SDRAM unit, the SDRAM replay unit (15 runs and 16 planted faults) and
+the carrier search unit (66 case runs, 2 threshold runs and 8 planted
+faults) passed on the new RTL, and `make model` found no error in the three
+Murphi models, with every negative edit caught. The Murphi models treat a
+handshake as one message and hold no synchronizer depth, so they show only
+that the protocol is unchanged, not the added latency. In the top-level
+sdram-host run BUSY lasted 3.46 us at most (3.42 us in the Test Plan's run
+before the change), against the 6 us of the Interface document.
+
+`make -k -j8 JOBS=3 test` on the RTL of a11d375 passed lint, doc-check,
+the model tests (194), the eight unit stages, the 35 top-level runs, both
+planted testbench faults and the RTL rows of the planted bugs. Synthesis
+stopped at its statistics after 1,167 s because the machine's disk was full
+(the netlist was written short), so packing and the constraint rows of the
+planted bugs did not run in that pass.
+
+Not checked: place and route of the image, so the fix of the run 22 miss is
+argued and not measured, the netlist smoke run with the changed wrapper
+expressions, and the crossings outside the SDRAM replay whose
+synchronizers still drive logic (Clock and Reset Plan, Synchronizer
+outputs).
