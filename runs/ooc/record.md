@@ -584,12 +584,16 @@ that the protocol is unchanged, not the added latency. In the top-level
 sdram-host run BUSY lasted 3.46 us at most (3.42 us in the Test Plan's run
 before the change), against the 6 us of the Interface document.
 
-`make -k -j8 JOBS=3 test` on the RTL of a11d375 passed lint, doc-check,
-the model tests (194), the eight unit stages, the 35 top-level runs, both
+`make -k -j8 JOBS=3 test` on the RTL of a11d375 passed lint, doc-check, the
+model tests (194), the eight unit stages, the 35 top-level runs, both
 planted testbench faults and the RTL rows of the planted bugs. Synthesis
 stopped at its statistics after 1,167 s because the machine's disk was full
 (the netlist was written short), so packing and the constraint rows of the
-planted bugs did not run in that pass.
+planted bugs did not run in that pass. A second `make test` with space
+freed synthesized the image in 770 s (36,376 LUT4 and 60,165 flops against
+36,378 and 60,149 in run 22, 16 flops more for the copies and the two new
+test bits per carrier), packed it, caught the constraint row, and `make
+status` then gave 51 stages passed and none failed.
 
 Not checked: place and route of the image, so the fix of the run 22 miss is
 argued and not measured, the netlist smoke run with the changed wrapper
