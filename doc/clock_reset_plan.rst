@@ -293,6 +293,65 @@ Each asynchronous FIFO is reset as one unit (Section 3). Multi-bit values
 that cross by handshake are held stable from the request until the
 acknowledge, so only the one-bit toggles are synchronized.
 
+Synchronizer outputs
+--------------------
+
+In the SDRAM replay unit the last flop of every single-bit synchronizer has
+a single load, a further flop of the same clock (the ``_seen`` copy), and
+only that copy drives logic. The placer can put the
+synchronizer's last flop far from both its source and the loads, as it did
+with the notice crossing's ``acknowledge_sync`` in place and route run 22
+(a 3.26 ns hop followed by nine logic levels into the scheduler). After the
+copy such a hop is a plain flop-to-flop route inside one clock, which has
+more than 6 ns of slack even at that length, and the copy itself is placed
+by its loads. The crossing's own budget is unchanged: the routed delay into
+the first flop must stay within one period of the receiving clock
+(``flow/crossings.py``), and the new paths are timed as synchronous.
+
+Each copy delays the value by one cycle of the receiving clock. The changed
+crossings and their added latency are listed below.
+
+.. table:: Table 5. Synchronizer outputs with a local copy
+
+   =========================  ==========  ============================  ========================================================
+   Crossing                   Receiver    Copy                          Added latency
+   =========================  ==========  ============================  ========================================================
+   handshake request          target      ``request_seen``              one target cycle to ``pending``
+   handshake acknowledge      source      ``acknowledge_seen``          one source cycle to ``done``, the request's fall and idle
+   INIT_DONE                  clk_dp      ``init_seen``                 12.5 ns to SDRAM_STATUS and to the capture's link ready
+   clk_dp link reset seen     clk_sdram   ``dp_seen``                   10 ns to the release of the clk_sdram hold
+   =========================  ==========  ============================  ========================================================
+
+The handshakes are four-phase: the request rises, the acknowledge rises, the
+request falls and the acknowledge falls, and each edge is acted on only once
+the other side has seen the previous one. The order of the edges does not
+depend on the synchronizer depth, so the extra flop lengthens a transfer by
+two source and two target cycles and changes nothing else. Between clk_dp
+and clk_sdram that is 45 ns per transfer. A host word access must clear BUSY
+within 6 us (Interface, Capture and replay registers), and with the copies
+BUSY lasted 3.46 us at most in the top-level sdram-host run (out-of-context
+record, SDRAM crossing copies and the weakest window's key test). A start, a
+stop and a notice wait for their acknowledge with no time limit of their
+own. The held request data is loaded only while the source is idle, which
+now also needs ``acknowledge_seen`` low, so it is still stable from the
+request's rise until the target has let the request fall.
+
+The Gray pointers of ``acq_async_fifo``, three of whose instances are in
+the SDRAM replay unit, still feed the full and valid tests and the levels
+directly. A copy of each pointer was tried and is not used, because the
+ADC input's unit testbench and two reset runs of the SDRAM replay unit
+testbench (a clk_sdram reset and a clk_dp reset during replay) then failed.
+Their logic depends on the pointer latency in a way that is not yet
+described here.
+
+The other crossings of Table 4 also keep a synchronizer whose last flop
+feeds logic directly: the SPI request toggle and status bits, whose timing
+is counted in SCLK and clk_dp edges in the Interface document's SPI
+turnaround, the PLL lock bits in the register unit, the clock monitor's
+divided clock and rst_adc, the ADC slip flag, and the link's clear, test
+mode and Gray slot pointers. None of them was the latest path of its clock
+in place and route run 22.
+
 Clock-loss monitor
 ==================
 
@@ -319,7 +378,7 @@ Both clocks are locked to the same reference, so a correct ADC clock gives
 exact nominal counts, less the quantization of at most one clk_dp cycle in
 each measured interval. The monitor runs the checks below in clk_dp.
 
-.. table:: Table 5. Clock-monitor checks
+.. table:: Table 6. Clock-monitor checks
 
    ================  ==========================================  ===============================  ===============================
    Check             Measure                                     Fault when                       Flagged
@@ -417,7 +476,7 @@ Reacquisition
 The slowest case is a carrier at 1.25 Msym/s with the longest frame. Its
 reacquisition time from the clock's return is built up below.
 
-.. table:: Table 6. Reacquisition at 1.25 Msym/s
+.. table:: Table 7. Reacquisition at 1.25 Msym/s
 
    ===============================================================  ========  ==========
    Step                                                             Time      Cumulative
