@@ -61,12 +61,12 @@ define check_sources
 	@grep -qs '^\s*module\s\+$(TOP)\b' $(RTL) || { echo "$(1): no module $(TOP) in flow/sources.f, so the top level is not built yet"; exit 1; }
 endef
 
-.PHONY: test lint doc-check model-test unit tb tb-build synth pack mutation mutation-rtl mutation-constraint pnr floorplan hold-demo ooc model-perf model-handover model coverage \
+.PHONY: test cases case-digests lint doc-check model-test unit tb tb-build synth pack mutation mutation-rtl mutation-constraint pnr floorplan hold-demo ooc model-perf model-handover model coverage \
         netlist-smoke four-state status clean tb-full-rate tb-full-mixed tb-full-sdram release
 
 # Synthesis comes first because it heads the longest chain, and make -j starts
 # the prerequisites in the order given.
-test: synth lint doc-check model-test unit mutation tb pack
+test: synth lint doc-check cases model-test unit mutation tb pack
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -108,15 +108,75 @@ $(DOC_OK):
 	@touch $@
 
 # ----------------------------------------------------------------------------
+# Test vector cases
+# ----------------------------------------------------------------------------
+
+# The case folders under tests/cases are written by the model and are not
+# kept in the repository. The stamp beside them names the digest of the
+# model that wrote them, and the listing .made.sha256 of what it wrote makes
+# a folder changed or removed since then be written again. The committed
+# listing is what the vectors must be, so a change of the model's output
+# fails the cases stage, and every stage that reads the vectors waits for it,
+# until make case-digests rewrites the listing. Stages that read a case are
+# keyed on its lines of that listing.
+CASES         := tests/cases
+CASES_DIGESTS := $(CASES)/digests.sha256
+CASES_CMD     := python3 -m acq.cases --jobs 7 --out ../$(CASES)
+CASES_MADE    := $(CASES)/.made.$(call digest,$(MODEL_PY),$(CASES_CMD))
+CASES_CURRENT := $(shell python3 model/acq/digests.py check $(CASES) $(CASES)/.made.sha256 > /dev/null 2>&1 && echo current)
+CASES_OK      := $(BUILD)/cases/$(call digest,$(CASES_DIGESTS) model/acq/digests.py,$(notdir $(CASES_MADE))).ok
+case_key       = $(shell grep -F ' $(1)/' $(CASES_DIGESTS) 2>/dev/null | sha256sum | cut -c1-16)
+
+cases: $(CASES_OK)
+
+ifneq ($(CASES_CURRENT),current)
+$(CASES_MADE): FORCE
+endif
+
+.PHONY: FORCE
+FORCE:
+
+$(CASES_MADE):
+	@mkdir -p $(BUILD)/cases
+	@rm -f $(CASES)/.made.*
+	@start=$$(date +%s); \
+	cd model && $(CASES_CMD) > $(abspath $(BUILD))/cases/generate.log 2>&1 \
+	  || { tail -n 30 $(abspath $(BUILD))/cases/generate.log; echo "cases: the model failed to write the cases"; exit 1; }; \
+	echo "cases: written in $$(( $$(date +%s) - start )) s"
+	@python3 model/acq/digests.py write $(CASES) $(CASES)/.made.sha256 > /dev/null
+	@touch $@
+
+$(CASES_OK): $(CASES_MADE)
+	@mkdir -p $(@D)
+	@test -f $(CASES_DIGESTS) || { echo "cases: $(CASES_DIGESTS) is missing"; exit 1; }
+	python3 model/acq/digests.py compare $(CASES)/.made.sha256 $(CASES_DIGESTS) > $(@D)/compare.log 2>&1 \
+	  || { cat $(@D)/compare.log; echo "cases: the model's vectors differ from $(CASES_DIGESTS) (make case-digests rewrites it)"; exit 1; }
+	@# a changed digest and a dropped line must fail
+	@awk '!done && /^[0-9a-f]/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } 1' \
+	  $(CASES_DIGESTS) > $(@D)/changed.sha256
+	@grep -v '^#' $(CASES_DIGESTS) | tail -n +2 > $(@D)/dropped.sha256
+	@for planted in changed dropped; do \
+	  if python3 model/acq/digests.py compare $(CASES)/.made.sha256 $(@D)/$$planted.sha256 > $(@D)/$$planted.log 2>&1; then \
+	    echo "cases: the listing with a $$planted digest passed"; exit 1; fi; \
+	  grep -q 'FAILED' $(@D)/$$planted.log || { cat $(@D)/$$planted.log; exit 1; }; \
+	done
+	@echo "cases: $$(tail -n 1 $(@D)/compare.log | cut -c 10-); a changed and a dropped digest fail"
+	@touch $@
+
+# Rewrites the committed listing from the vectors that the model now writes.
+case-digests: $(CASES_MADE)
+	python3 model/acq/digests.py write $(CASES) $(CASES_DIGESTS) --header
+
+# ----------------------------------------------------------------------------
 # Model tests
 # ----------------------------------------------------------------------------
 
 MODEL_CMD := python3 -m pytest -q -p no:cacheprovider tests
-MODEL_OK  := $(BUILD)/model/$(call digest,$(MODEL_PY),$(MODEL_CMD)).ok
+MODEL_OK  := $(BUILD)/model/$(call digest,$(MODEL_PY),$(MODEL_CMD) $(notdir $(CASES_MADE))).ok
 
 model-test: $(MODEL_OK)
 
-$(MODEL_OK):
+$(MODEL_OK): | $(CASES_MADE)
 	@mkdir -p $(@D)
 	cd model && $(MODEL_CMD) > $(abspath $(@D))/pytest.log 2>&1 || { cat $(abspath $(@D))/pytest.log; exit 1; }
 	@echo "model-test: $$(tail -n 1 $(@D)/pytest.log)"
@@ -155,9 +215,9 @@ UNIT_RUNS_chan := \
   +case=tests/cases/chan_stress_sat,+gaps=2,+seed=6 \
   +case=tests/cases/chan_stress_min,+gaps=1,+seed=7
 
-UNIT_CASES := $(filter-out tests/cases/top_%,$(wildcard tests/cases/*/*))
+UNIT_CASES := $(shell grep -v -e '^\#' -e ' top_' $(CASES_DIGESTS) 2>/dev/null | sha256sum | cut -c1-16)
 unit_top    = $(basename $(notdir $(firstword $(wildcard tb/unit/$(1)/tb_*.sv))))
-unit_key    = $(call digest,flow/sources.f $(RTL) $(MODELS) $(wildcard tb/unit/$(1)/*) scripts/plant_fault.py $(UNIT_CASES),$(SIM_FLAGS) $(SIM_RUN) $(UNIT_RUNS_$(1)))
+unit_key    = $(call digest,flow/sources.f $(RTL) $(MODELS) $(wildcard tb/unit/$(1)/*) scripts/plant_fault.py,$(SIM_FLAGS) $(SIM_RUN) $(UNIT_RUNS_$(1)) $(UNIT_CASES))
 unit_ok     = $(BUILD)/unit/$(1)/$(call unit_key,$(1)).ok
 UNIT_OK    := $(foreach unit,$(UNITS),$(call unit_ok,$(unit)))
 
@@ -165,7 +225,7 @@ unit: $(UNIT_OK)
 
 $(foreach unit,$(UNITS),$(eval unit-$(unit): $(call unit_ok,$(unit))))
 
-$(BUILD)/unit/%.ok:
+$(BUILD)/unit/%.ok: | $(CASES_OK)
 	$(eval unit := $(firstword $(subst /, ,$*)))
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
@@ -279,7 +339,7 @@ TB_KEY   := $(call digest,flow/sources.f $(RTL) $(MODELS) $(TB_SRC),$(TB_CMD))
 TB_DIR   := $(BUILD)/tb/$(TB_KEY)
 TB_SIM   := $(TB_DIR)/obj/tb_top
 
-top_key   = $(call digest,$(wildcard tests/cases/$(TOP_CASE_$(1))/*),$(TB_KEY) $(SIM_RUN) $(1) $(TOP_ARGS_$(1)))
+top_key   = $(call digest,,$(call case_key,$(TOP_CASE_$(1))) $(TB_KEY) $(SIM_RUN) $(1) $(TOP_ARGS_$(1)))
 top_ok    = $(TB_DIR)/$(1).$(call top_key,$(1)).ok
 TOP_OK   := $(foreach run,$(TOP_RUNS),$(call top_ok,$(run)))
 
@@ -341,7 +401,7 @@ tb-full-rate tb-full-mixed tb-full-sdram: tb-full-%: $(TB_SIM)
 # fail on it at irq_n, and pass on the design first.
 PLL_FAULT_FROM := {pll_fall | pll_loss & ~pll_loss_seen,
 PLL_FAULT_TO   := {pll_loss & ~pll_loss_seen,
-PLL_FAULT_DIR  := $(BUILD)/tb-fault/$(call digest,$(wildcard tests/cases/$(TOP_CASE_pll-repeat)/*),$(TB_KEY) $(PLL_FAULT_FROM) $(PLL_FAULT_TO) $(TOP_ARGS_pll-repeat))
+PLL_FAULT_DIR  := $(BUILD)/tb-fault/$(call digest,,$(call case_key,$(TOP_CASE_pll-repeat)) $(TB_KEY) $(PLL_FAULT_FROM) $(PLL_FAULT_TO) $(TOP_ARGS_pll-repeat))
 PLL_FAULT_OK   := $(PLL_FAULT_DIR)/pll-fault.ok
 
 .PHONY: tb-pll-fault
@@ -379,7 +439,7 @@ RING_FAULT_FROM  := assign metric_base = total_first ? '0 : ring[0];
 RING_FAULT_TO    := assign metric_base = ring[0];
 RING_CLEAR_FROM  := ring[7] <= metric_next;
 RING_CLEAR_TO    := ring[7] <= total_last ? '0 : metric_next;
-RING_FAULT_DIR   := $(BUILD)/tb-fault/$(call digest,$(wildcard tests/cases/$(TOP_CASE_reset-pass)/*) scripts/plant_fault.py,\
+RING_FAULT_DIR   := $(BUILD)/tb-fault/$(call digest,scripts/plant_fault.py,$(call case_key,$(TOP_CASE_reset-pass)) \
                     $(TB_KEY) $(RING_FAULT_FROM) $(RING_FAULT_TO) $(RING_CLEAR_FROM) $(RING_CLEAR_TO) $(TOP_ARGS_reset-pass))
 RING_FAULT_OK    := $(RING_FAULT_DIR)/ring-fault.ok
 
@@ -406,7 +466,7 @@ $(RING_FAULT_OK): $(call top_ok,reset-pass)
 	echo "tb ring-fault: caught, $$(grep -c ' FAIL ' $(@D)/reset-pass.log) checks failed ($$(( $$(date +%s) - start )) s)"
 	@touch $@
 
-$(TB_DIR)/%.ok: $(TB_SIM)
+$(TB_DIR)/%.ok: $(TB_SIM) | $(CASES_OK)
 	$(eval run := $(firstword $(subst ., ,$*)))
 	@test -d tests/cases/$(TOP_CASE_$(run)) || { echo "tb $(run): case tests/cases/$(TOP_CASE_$(run)) is missing"; exit 1; }
 	@start=$$(date +%s); \
@@ -623,7 +683,7 @@ ooc-%:
 
 COV_DIR := $(BUILD)/coverage/$(TB_KEY)
 
-coverage:
+coverage: $(CASES_OK)
 	$(call check_sources,coverage)
 	@mkdir -p $(COV_DIR)
 	$(TB_CMD) --coverage-line -Wno-UNOPTFLAT -j $(JOBS) -Mdir $(COV_DIR)/obj -o tb_top > $(COV_DIR)/build.log 2>&1 || { cat $(COV_DIR)/build.log; exit 1; }
@@ -652,12 +712,12 @@ NETLIST_MODELS := tb/models/ecp5_sim_pkg.sv tb/models/EHXPLLL.sv tb/models/DCCA.
                   tb/models/ODDRX1F.sv tb/models/sdram_model.sv $(sort $(wildcard tb/netlist/*.sv))
 NETLIST_CMD    := $(VERILATOR) $(SIM_FLAGS) -Wno-fatal +define+NETLIST_SIM --top-module tb_top -Itb/top -I$(YOSYS_LIB) \
                   $(NETLIST_MODELS) $(YOSYS_LIB)/cells_sim_ecp5.v
-NETLIST_KEY    := $(call digest,$(NETLIST_MODELS) tb/netlist/wrapper.py $(TB_SRC) $(wildcard tests/cases/top_smoke/*),$(NETLIST_CMD) $(NETLIST_SYNTH) $(SIM_RUN) $(TOP_ARGS_smoke))
+NETLIST_KEY    := $(call digest,$(NETLIST_MODELS) tb/netlist/wrapper.py $(TB_SRC),$(call case_key,top_smoke) $(NETLIST_CMD) $(NETLIST_SYNTH) $(SIM_RUN) $(TOP_ARGS_smoke))
 NETLIST_DIR    := $(BUILD)/netlist/$(NETLIST_SYNTH)/$(NETLIST_KEY)
 
 netlist-smoke: $(NETLIST_DIR)/smoke.ok
 
-$(NETLIST_DIR)/smoke.ok: $(NETLIST_JSON)
+$(NETLIST_DIR)/smoke.ok: $(NETLIST_JSON) | $(CASES_OK)
 	@test -f $(NETLIST_JSON) || { echo "netlist-smoke: $(NETLIST_JSON) is missing"; exit 1; }
 	@mkdir -p $(@D)
 	python3 tb/netlist/wrapper.py --netlist $(NETLIST_JSON) --top $(TOP) --out $(@D)/$(TOP).sv $(TB_SRC)
@@ -699,12 +759,12 @@ FOURSTATE_ELAB    := read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
                      hierarchy -top $(TOP); proc; bwmuxmap; opt_clean
 FOURSTATE_INIT    := s/^(\s*reg (\[[0-9]+:[0-9]+\] )?)(\\[^ ]+ |[A-Za-z_][A-Za-z0-9_$$]*) = ([0-9]+.[hb][0-9a-fA-FxXzZ]+);$$/\1\3;\n  initial \#0 \3 = \4;/
 FOURSTATE_RUN     := +case=tests/cases/$(FOURSTATE_CASE) +samples=$(FOURSTATE_SAMPLES)
-FOURSTATE_KEY     := $(call digest,flow/sources.f $(RTL) $(FOURSTATE_MODELS) $(wildcard tests/cases/$(FOURSTATE_CASE)/*),$(FOURSTATE_ELAB) $(FOURSTATE_INIT) $(FOURSTATE_RUN))
+FOURSTATE_KEY     := $(call digest,flow/sources.f $(RTL) $(FOURSTATE_MODELS),$(call case_key,$(FOURSTATE_CASE)) $(FOURSTATE_ELAB) $(FOURSTATE_INIT) $(FOURSTATE_RUN))
 FOURSTATE_DIR     := $(BUILD)/fourstate/$(FOURSTATE_KEY)
 
 four-state: $(FOURSTATE_DIR)/four-state.ok
 
-$(FOURSTATE_DIR)/four-state.ok:
+$(FOURSTATE_DIR)/four-state.ok: | $(CASES_OK)
 	$(call check_sources,four-state)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
@@ -738,7 +798,7 @@ release:
 # Stage summary
 # ----------------------------------------------------------------------------
 
-STAGES := lint:$(LINT_OK) doc-check:$(DOC_OK) model-test:$(MODEL_OK) synth:$(SYNTH_JSON) pack:$(PACK_DIR)/pack.ok \
+STAGES := lint:$(LINT_OK) doc-check:$(DOC_OK) cases:$(CASES_OK) model-test:$(MODEL_OK) synth:$(SYNTH_JSON) pack:$(PACK_DIR)/pack.ok \
           mutation:$(MUTATION_OK) $(foreach unit,$(UNITS),unit-$(unit):$(call unit_ok,$(unit))) \
           $(foreach run,$(TOP_RUNS),tb-$(run):$(call top_ok,$(run))) tb-pll-fault:$(PLL_FAULT_OK) tb-ring-fault:$(RING_FAULT_OK)
 

@@ -37,6 +37,24 @@ Far-end checker        follows the test counter and counts every wrong byte
 PLL hook               holds the lock of one PLL low while its clocks run on
 =====================  ============================================================
 
+Case vectors
+------------
+
+Every vector file under ``tests/cases`` is written by the model's case
+generator (``model/acq/cases.py``) and is not kept in the repository. Only
+``README.txt``, which gives the formats, and the listing
+``tests/cases/digests.sha256``, the SHA-256 of every case file, are
+committed. make writes the case folders before any stage that reads them,
+and again whenever a file of the model changes or a folder no longer matches
+what was last written. The cases stage then compares the written files with
+the committed listing. A difference fails it, and no unit run, top-level run,
+coverage, four-state or netlist run starts, until ``make case-digests``
+rewrites the listing. That is done only when a change of the model is meant
+to change the vectors, and the listing's diff then shows which files
+changed. A run is keyed on its case's lines of the listing, so it repeats
+only when its own vectors change. The 54 case folders, 536 files and 90 MB,
+take about 40 s on seven cores.
+
 Normal operation
 ================
 
@@ -754,6 +772,10 @@ changes. The stages are listed below.
                  database, the LPF and the RTL ports, and the port and
                  register tables of the Interface against the RTL. A planted
                  wrong pin, default and address must each fail
+   cases         the model's case generator writes ``tests/cases``, and every
+                 file is compared with the committed listing
+                 ``tests/cases/digests.sha256``. A listing with one digest
+                 changed and one with a line dropped must each fail
    model-test    pytest of ``model/tests``
    unit          each ``tb/unit/NAME`` through its own ``run.sh`` or
                  ``Makefile``, or built here with its run list

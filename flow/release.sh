@@ -34,6 +34,12 @@ stage() {
 }
 
 # -----------------------------------------------------------------------------
+# Test vector cases, written once before the stages that read them run side by side
+# -----------------------------------------------------------------------------
+
+stage cases make --no-print-directory BUILD="$build" cases
+
+# -----------------------------------------------------------------------------
 # SDRAM lap, and CI beside it as on a clean checkout
 # -----------------------------------------------------------------------------
 

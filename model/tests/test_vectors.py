@@ -1,13 +1,13 @@
 # =============================================================================
-# test_vectors.py : Vector formats and regeneration of the cases
+# test_vectors.py : Vector formats and the listing of the cases
 # =============================================================================
 
-import filecmp
 import os
 
 import numpy as np
+import pytest
 
-from acq import cases, channelizer, vectors
+from acq import channelizer, digests, vectors
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 
@@ -36,23 +36,36 @@ def test_channel_round_trip(tmp_path):
         assert getattr(back, name).tolist() == getattr(stream, name).tolist()
 
 
-def test_cases_regenerate_identically(tmp_path):
-    cases.main(["--out", str(tmp_path)])
-    expected = sorted(os.listdir(CASES))
-    assert sorted(os.listdir(tmp_path)) == expected
-    assert filecmp.cmp(os.path.join(CASES, "README.txt"), os.path.join(tmp_path, "README.txt"),
-                       shallow=False)
-    for name in [entry for entry in expected if entry != "README.txt"]:
-        left = os.path.join(CASES, name)
-        right = os.path.join(tmp_path, name)
-        files = sorted(os.listdir(left))
-        assert sorted(os.listdir(right)) == files, name
-        match, mismatch, errors = filecmp.cmpfiles(left, right, files, shallow=False)
-        assert not mismatch and not errors, (name, mismatch, errors)
+def test_digest_listing_catches_changes(tmp_path):
+    for case, name, text in (("top_one", "adc.txt", "000001\n"), ("top_one", "config.txt", "001 00000002\n"),
+                             ("sym_two", "locks.txt", "0 1 2\n")):
+        (tmp_path / case).mkdir(exist_ok=True)
+        (tmp_path / case / name).write_text(text)
+    (tmp_path / "README.txt").write_text("formats\n")
+    listing = tmp_path / "listing.sha256"
+    assert digests.main(["write", str(tmp_path), str(listing), "--header"]) == 0
+    expected = digests.read(listing)
+    assert sorted(expected) == ["README.txt", "sym_two/locks.txt", "top_one/adc.txt", "top_one/config.txt"]
+    assert digests.main(["check", str(tmp_path), str(listing)]) == 0
+
+    (tmp_path / "top_one" / "adc.txt").write_text("000002\n")
+    assert digests.compare(digests.collect(tmp_path), expected) == ["differs    top_one/adc.txt"]
+    (tmp_path / "top_one" / "adc.txt").write_text("000001\n")
+    (tmp_path / "sym_two" / "locks.txt").unlink()
+    assert digests.compare(digests.collect(tmp_path), expected) == ["missing    sym_two/locks.txt"]
+    (tmp_path / "sym_two" / "extra.txt").write_text("1\n")
+    assert "not listed sym_two/extra.txt" in digests.compare(digests.collect(tmp_path), expected)
+    assert digests.main(["check", str(tmp_path), str(listing)]) == 1
+
+    listing.write_text(listing.read_text() + "abc  top_one/adc.txt\n")
+    with pytest.raises(ValueError):
+        digests.read(listing)
 
 
 def test_vector_files_have_no_comments():
-    for name in [entry for entry in os.listdir(CASES) if entry != "README.txt"]:
+    names = [entry for entry in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, entry))]
+    assert names
+    for name in names:
         for file_name in os.listdir(os.path.join(CASES, name)):
             if file_name.endswith(".txt") and file_name not in ("README.txt", "trace.txt"):
                 with open(os.path.join(CASES, name, file_name)) as handle:

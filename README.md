@@ -20,7 +20,8 @@ bash .ci/run
 ```
 
 This is what CI runs. It checks the tools, installs pytest, numpy and ccache, and runs
-`make test`: Verilator lint of the whole RTL, the model's pytest suite, the unit
+`make test`: Verilator lint of the whole RTL, the test vector cases written by
+the model and compared with their committed listing, the model's pytest suite, the unit
 testbenches (with their own planted faults), the self-checking top-level
 testbench (35 runs), the check of the hand-off documents against the LPF,
 the device database and the RTL, yosys synthesis of the whole design (flops whose synchronous reset drives no other flop get that reset as logic), nextpnr-ecp5 packing
@@ -46,6 +47,7 @@ Full-size runs are make targets outside CI:
 | `make tb-full-rate` | four carriers at 5 Msym/s with coinciding headers, longest frames, ten frames per carrier, with the buffer high-water marks and the link load at the pins |
 | `make tb-full-mixed` | carriers at 5, 2.5, 1.25 and 5 Msym/s at -10 dB for over 50 ms while the SDRAM captures carrier 0 |
 | `make tb-full-sdram` | SDRAM capture of one carrier at 40 MB/s for more than one lap of the 32 MB buffer, then a replay across the wrap and a seam |
+| `make case-digests` | rewrites `tests/cases/digests.sha256`, the listing that the vectors written by the model must match, when a change of the model is meant to change them |
 | `make release` | every release check on a clean checkout: CI, `make pnr`, `make ooc`, coverage, the netlist smoke run, the four-state run, the Murphi models, the three full-length runs and the full-length reacquisition run, with one line per check (`flow/release.sh`) |
 
 ## Documents
