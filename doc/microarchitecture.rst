@@ -225,13 +225,19 @@ in view, both overlap tests of their metrics and the test of the window's
 metric against the key's, in the cycle that reads the records, so the next
 cycle only combines them. The last test is kept with the weakest window,
 and the replacement rule reads that bit instead of comparing the two
-36-bit metrics in the prepare step. The rules are decided in
-the prepare step and applied from registers in the rule step. Nothing that
-they read changes in between, because the scan has ended and no buffer
-opens, closes or is released in the prepare step. Simulation assertions
-compare the registered key tests with their direct form in every compare
-cycle of the scan, the weakest window's key test with its direct form in
-the prepare step, and the registered rules with the rules applied to the
+36-bit metrics in the prepare step. The counts that the rules test (the
+free buffers after a candidate's cancels, the lowest of them, the filling
+buffers left and the number of cancels) are kept with the scan as well.
+They are loaded from the buffer states when the scan is cleared, and each
+new cancel of a candidate's scan steps them, so the prepare step reads them
+from flops instead of counting the cancel mask (run 23 missed clk_dp on
+that count). The rules are decided in the prepare step and applied from
+registers in the rule step. No buffer opens, closes or is released from the
+clear of the scan to the rule step, so nothing that the rules read changes
+before they are applied. Simulation assertions compare the registered key
+tests with their direct form in every compare cycle of the scan, the
+weakest window's key test and the counts with their direct form in the
+prepare step, and the registered rules with the rules applied to the
 records in every rule step.
 
 Clock fault

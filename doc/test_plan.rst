@@ -693,6 +693,8 @@ run that builds the unit. The table below lists them.
    overlap tests of the buffer scan   view, in every compare cycle of the scan
    window control: weakest window     equal to the compare of the weakest window's metric with the
    below the key                      key's, in the prepare step while a weakest window is found
+   window control: free and filling   equal to their direct form from the cancels of a candidate's
+   buffer counts of the rules         scan and the buffer states, in the prepare step
    window control: rule outcome       equal to the rules applied to the records and the scan's
                                       results, in every rule step
    symbol path: frame index           equal to (offset + 1) >> 1, in every grid step of an active

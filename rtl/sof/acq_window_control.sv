@@ -441,6 +441,52 @@ module acq_window_control
       chosen_valid <= 1'b0;
   end
 
+  // Buffer counts of the rules, kept with the scan. Each new cancel of a
+  // candidate's scan moves them here, so the prepare step reads them from
+  // flops instead of counting the cancels behind the last compare.
+  typedef struct packed {
+    logic       vacant_any;
+    logic [2:0] vacant_count;
+    logic [2:0] vacant_lowest;
+    logic [2:0] slots_taken;
+    logic [2:0] cancels;
+  } vacancy_t;
+
+  function automatic vacancy_t vacancy_of(
+    input logic [BUFFERS-1:0] cancels,
+    input logic [BUFFERS-1:0] alive_set,
+    input logic [BUFFERS-1:0] filling_set
+  );
+    vacancy_t vacancy;
+    vacancy.vacant_any    = |(~alive_set | cancels);
+    vacancy.vacant_count  = ones6(~alive_set | cancels);
+    vacancy.vacant_lowest = lowest6(~alive_set | cancels);
+    vacancy.slots_taken   = ones6(alive_set & filling_set) - ones6(cancels);
+    vacancy.cancels       = ones6(cancels);
+    return vacancy;
+  endfunction
+
+  vacancy_t vacancy;
+  logic     cancel_new;
+
+  assign cancel_new = view_valid && scan_candidate && window_rival && view_weak && view_yields
+                   && !cancel_mask[view_buffer];
+
+  always_ff @(posedge clk) begin
+    if (scan_clear) begin
+      vacancy <= vacancy_of('0, alive, filling);
+    end else if (cancel_new) begin
+      vacancy.slots_taken <= vacancy.slots_taken - 3'd1;
+      vacancy.cancels     <= vacancy.cancels + 3'd1;
+      if (alive[view_buffer]) begin
+        vacancy.vacant_any   <= 1'b1;
+        vacancy.vacant_count <= vacancy.vacant_count + 3'd1;
+        if (!vacancy.vacant_any || view_buffer < vacancy.vacant_lowest)
+          vacancy.vacant_lowest <= view_buffer;
+      end
+    end
+  end
+
   // The due compare is registered. Its readers, the candidate, predict and
   // due scan steps, come at least one cycle after any change of index or of
   // predict_due, which change only at a pop and in the release apply step.
@@ -531,25 +577,22 @@ module acq_window_control
     input logic                   rejected,
     input logic [BUFFERS-1:0]     cancels,
     input logic                   merge_found,
-    input logic [BUFFERS-1:0]     alive_set,
-    input logic [BUFFERS-1:0]     filling_set,
+    input vacancy_t               vacancy,
     input logic                   weakest_found,
     input logic [2:0]             weakest_buffer,
     input logic                   weakest_below
   );
-    rules_t             rules;
-    logic [BUFFERS-1:0] open_set;
-    logic               vacant_any;
-    logic               vacant_spare;
-    logic [2:0]         vacant_lowest;
-    logic [2:0]         slots_taken;
-    logic               predicted_open;
+    rules_t     rules;
+    logic       vacant_any;
+    logic       vacant_spare;
+    logic [2:0] vacant_lowest;
+    logic [2:0] slots_taken;
+    logic       predicted_open;
 
-    open_set      = ~alive_set | (candidate ? cancels : '0);
-    vacant_any    = |open_set;
-    vacant_spare  = ones6(open_set) > 3'(RESERVED_BUFFERS);
-    vacant_lowest = lowest6(open_set);
-    slots_taken   = ones6(alive_set & filling_set) - (candidate ? ones6(cancels) : 3'd0);
+    vacant_any    = vacancy.vacant_any;
+    vacant_spare  = vacancy.vacant_count > 3'(RESERVED_BUFFERS);
+    vacant_lowest = vacancy.vacant_lowest;
+    slots_taken   = vacancy.slots_taken;
 
     rules          = '0;
     predicted_open = !candidate && !near;
@@ -562,7 +605,7 @@ module acq_window_control
         rules.overlaps = 3'd1;
       end else begin
         rules.cancel   = cancels;
-        rules.overlaps = ones6(cancels);
+        rules.overlaps = vacancy.cancels;
         if (merge_found) begin
           rules.consume  = 1'b1;
           rules.merge    = 1'b1;
@@ -613,7 +656,7 @@ module acq_window_control
 
   always_ff @(posedge clk) begin
     if (step == STEP_RULES_PREPARE) begin
-      rules_plan <= rules_of(scan_candidate, near_any, reject_any, cancel_mask, chosen_valid, alive, filling,
+      rules_plan <= rules_of(scan_candidate, near_any, reject_any, cancel_mask, chosen_valid, vacancy,
                              weakest_valid, weakest, weakest_below_key);
       received   <= index - key_position + POSITION_BITS'(WINDOW_SAMPLES / 2 - 1);
     end
@@ -1087,9 +1130,13 @@ module acq_window_control
       if (step == STEP_RULES_PREPARE && weakest_valid)
         assert (weakest_below_key == (weakest_metric < key_metric))
           else $error("weakest window's key test apart from its direct form, buffer %0d", weakest);
+      if (step == STEP_RULES_PREPARE)
+        assert (vacancy == vacancy_of(scan_candidate ? cancel_mask : '0, alive, filling))
+          else $error("buffer counts kept with the scan apart from their direct form");
       if (rules_step)
         assert (rules_plan == rules_of(step == STEP_CANDIDATE_RULES, near_any, reject_any, cancel_mask, chosen_valid,
-                                       alive, filling, weakest_valid, weakest, weakest_metric < key_metric))
+                                       vacancy_of(step == STEP_CANDIDATE_RULES ? cancel_mask : '0, alive, filling),
+                                       weakest_valid, weakest, weakest_metric < key_metric))
           else $error("rules decided in the prepare step apart from their direct form in step %s", step.name());
     end
   end

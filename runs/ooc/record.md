@@ -600,3 +600,25 @@ argued and not measured, the netlist smoke run with the changed wrapper
 expressions, and the crossings outside the SDRAM replay whose
 synchronizers still drive logic (Clock and Reset Plan, Synchronizer
 outputs).
+
+## Buffer counts kept with the scan
+
+Out-of-context run of 2026-12-25 on the RTL that keeps the rules' buffer
+counts with the scan (Microarchitecture, Rule sequencer), with
+`make ooc-carrier-search` (seeds 1 and 2) beside the four seeds of place
+and route run 24. Run 23 had missed clk_dp on all four seeds on carrier 0's
+cancel_mask to rules_plan (`runs/pnr/23-window-counts/record.md`).
+
+| Unit | Seed 1 | Seed 2 | Before (c0ef53c) |
+|---|---|---|---|
+| carrier search, clk at 107 MHz | 139.61 MHz | 138.56 MHz | 124.12 / 114.09 MHz |
+
+The carrier search unit (every case run and its 8 planted faults), the race
+unit and the 35 top-level runs passed on this RTL with the new assertion
+built in. The assertion compares the kept counts with their direct form in
+every prepare step. Each of three planted faults in a copy of the window
+control failed the carrier search unit on it, first in search_fault_fill
+and in 47 assertion reports each: the filling count not stepped down at a
+cancel, the lowest free buffer taken with the compare reversed, and the
+free count not stepped up at a cancel. Synthesis of the image counts 36,246
+LUT4 and 60,217 flops against 36,376 and 60,165.
