@@ -100,6 +100,7 @@ row names, on the commits those records give.
 | clk_dp margin (grid path and carrier 3's window control) | clk_dp 93.86, 96.49, 93.78 and 92.53 MHz on seeds 2, 1, 3 and 4 (80.54 to 89.18 in run 21), 1.85 ns of slack on the committed seed; loop_update arrivals 5.6 to 5.9 ns against 12.26 ns | run 22, `runs/pnr/22-grid-rules/record.md` |
 | Out-of-context flow with the image's keep list | every unit meets a third above its clocks on both seeds; symbol path 126.52 / 121.74 MHz, header test 108.46 / 121.40 MHz; the header test's clk nets above 300 sinks fall from 30 to 2 | `runs/ooc/record.md` |
 | Carrier search rule plan and its test gap | the weakest window's test against the key is formed in the scan, so the rule plan reads one bit instead of a 36-bit compare; unit case search_last_buffer, in which buffer 5 alone rejects 15 candidates, fails on a rule plan decided a step early, which passed all 60 runs of the other search cases; carrier search out of context 124.12 / 114.09 MHz (126.68 / 132.07 before, cancel_mask to the rule plan now latest, mostly routing) | `runs/ooc/record.md`, stage unit-sof |
+| Whole image placed and routed again, with every clock met | run 23 placed main at 5abffa4: clk_sdram met on every seed (the SDRAM replay's local synchronizer copies), but clk_dp missed on all four seeds (73.05 to 78.99 MHz) on a window control's cancel_mask to rules_plan, which counted the cancels behind the scan's last compare. The rules' buffer counts are now kept with the scan (Microarchitecture, Rule sequencer), and run 24 passes all four seeds with every clock, hold and crossing met: clk_dp 88.48, 86.96, 90.00 and 85.51 MHz on seeds 2, 1, 3 and 4, 1.20 ns of slack on the committed seed; carrier search out of context 139.61 / 138.56 MHz. This is the image of release 1.2's loop; the new loop's image is not built | runs 23 and 24, `runs/pnr/24-window-counts-placed/record.md`, `runs/ooc/record.md` |
 | Loop campaign at 500 acquisitions per type, first part | release 1.1 on every type; review-fixed on code words 0 to 3, uniform code words 1 and 3, pilots and uniform 9,216-symbol frames: held p95 at -10 dB 12.3 / 20.7 / 36.3 ms on code words 0 to 3 at 5 / 2.5 / 1.25 Msym/s, pilot medians 6.7 / 10.3 / 19.0 ms against 7.1 / 13.7 / 27.1 for release 1.1, no carrier lost of code words 0 to 3 (bound 0.60 %) | run 20, `runs/model-perf/20-campaign-500.md` |
 
 #### Open
@@ -111,7 +112,7 @@ row names, on the commits those records give.
 | Whole-model run without truth locks on code words 0 to 3 at 1.25 Msym/s | not run |
 | Gate scaled with AGC_TARGET (R49) | in the model's candidates (S_I^2 + S_Q^2 against 38,147 x AGC_TARGET, specified for AGC_TARGET 1,024 to 16,384); no loop run at another target, not in the RTL |
 | RTL of the new loop, its unit cases and a top-level reacquisition run at -10 dB | not written |
-| Committed seed with every clock met and 0.5 ns of clk_dp slack | clk_dp has 1.85 ns on seed 2, but seed 2 missed clk_sdram (93.14 against 100 MHz) in the SDRAM notice crossing, whose synchronizer the placer put far from its loads (run 22); each single-bit synchronizer of the SDRAM replay now feeds a local flop (SDRAM replay clk_sdram 149.59 / 149.54 MHz out of context, `runs/ooc/record.md`), not yet placed in the whole image |
+| Committed seed with every clock met and 0.5 ns of clk_dp slack | met by the image on main (release 1.2's loop) in run 24 at 71d1464, 1.20 ns on seed 2 and every seed passing; to be shown again on the image of the new loop, which is not built |
 | make release | not run; release 1.2 stays the released image |
 
 The known issues under release 1.2 below are kept up to date for main, with
@@ -202,10 +203,10 @@ the first rows of the known issues below.
 | Floorplan after a netlist change | the floorplan resolves a renamed block RAM or multiplier by instance and rank (2 of 274 at 23e9bb5, as at 1c6cc93), so only a change of a unit's count needs `make floorplan` (about 75 minutes); release 1.1 did not need it. Two renamed blocks of one instance can swap sites; the timing effect of such a swap is not measured |
 | Test benches that repeat code | the race unit bench and the threshold bench repeat the carrier-search bench's case loading and instantiation |
 | Header test out-of-context margin | with the image's keep list applied by `flow/ooc.sh` (run 22's commit c2282d0), the header test meets 107 MHz at 108.46 and 121.40 MHz on seeds 1 and 2, and its clk nets above 300 sinks fall from 30 to 2 (the LUT that drove the eight lanes' 3,072 accumulator enables is gone). The out-of-context flow still skips the image's step that turns lone synchronous resets into logic, so its netlists differ from the image's there (`runs/ooc/record.md`) |
-| Area against the customer's estimates | 63,180 COMB cells (75.5 %), 59,827 FF (71.5 %), 182 DP16KD (87.5 %) and 92 MULT18X18D in run 21 (the netlist of b075a4c), against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The carrier searches and the header test are over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols; the loop start added about 1,400 LUT4 and 650 flops to the symbol path |
-| Full-image routing time | every seed of run 21 routed within the flow's limit of 9,000 s (router1 2,273 to 2,722 s, flow 3,224 to 3,590 s, beside other checks). Router1 stays sensitive to large control nets (run 18, review R36); four clk_dp nets keep over 300 sinks: rst_dp (1,164), which a registered copy would move against the pins, and three nets driven by LUTs (`runs/pnr/20-control-copies/record.md`) |
-| Duplicates report | `duplicates --change` since 1a9bf3f (release 1.2's last commit) reports four pairs: the window control's two rule branches, for a candidate and for a prediction, which both cancel the weakest window and open its buffer under different conditions; two loop start tests that build their streams alike; the window control's rule record beside a record type of the search package (shape only); and the symbol path unit script's two planted-fault loops, for the model faults and the RTL copies (shape only). Since cbd6afa it reported the end of `perf.loop_start` and `perf.symbol_loop` and two Makefile stages marked boilerplate, and the two pairs of the infrastructure and replay unit scripts reported at release 1.1 stand. Since 5abffa4 (the case vectors written at build time) it reports no pair |
-| Timing margins | run 22 (commit c2282d0) registers the grid's frame-index tests and the window control's rules a cycle ahead: clk_dp 93.86, 96.49, 93.78 and 92.53 MHz on seeds 2, 1, 3 and 4, 1.85 ns of slack on the committed seed, against 0.08 ns in run 21. The worst clk_dp paths are now the SPI address to the register read data (10.65 ns), the header test's window plan (10.81 ns) and carrier 3's rule plan (10.36 ns, whose 36-bit compare has since moved into the scan). Seed 2 missed clk_sdram at 93.14 MHz on the SDRAM notice crossing's synchronizer output, placed 41 rows from its loads; every single-bit synchronizer of the SDRAM replay now feeds one local flop that the logic reads, which no whole-image run has placed yet (`runs/pnr/22-grid-rules/record.md`, `runs/ooc/record.md`). The Gray pointers of the FIFOs still feed logic directly: a local copy there failed the ADC input bench and two SDRAM replay reset runs and was withdrawn without finding why those units depend on the pointer latency, and out of context the capture FIFO's synchronized write pointer to the scheduler's capture_ready is the replay's latest clk_sdram path (6.68 ns). The SPI, PLL lock, clock monitor, ADC slip and link synchronizers also feed logic directly (Clock and Reset Plan, Synchronizer outputs). The replay unit's planted fault S8 is held at the crossing until the overwrite report meets it, so it no longer depends on a race window |
+| Area against the customer's estimates | 63,180 COMB cells (75.5 %), 59,827 FF (71.5 %), 182 DP16KD (87.5 %) and 92 MULT18X18D in run 21 (the netlist of b075a4c), against the customer's estimate of 53,400 LUTs (64 %) and 138 RAMs. The carrier searches and the header test are over their estimates, and the symbol path needs 54 DP16KD against 16 estimated, because both samples of each symbol are delayed 6,144 symbols; the loop start added about 1,400 LUT4 and 650 flops to the symbol path. Run 24 (71d1464) places 63,534 COMB cells (76.0 %) |
+| Full-image routing time | every seed of run 21 routed within the flow's limit of 9,000 s (router1 2,273 to 2,722 s, flow 3,224 to 3,590 s, beside other checks). Router1 stays sensitive to large control nets (run 18, review R36); four clk_dp nets keep over 300 sinks: rst_dp (1,164), which a registered copy would move against the pins, and three nets driven by LUTs (`runs/pnr/20-control-copies/record.md`). Runs 23 and 24 on main routed every seed with router1 in 2,147 to 3,213 s (flow 2,728 to 4,018 s) |
+| Duplicates report | `duplicates --change` since 1a9bf3f (release 1.2's last commit) reports four pairs: the window control's two rule branches, for a candidate and for a prediction, which both cancel the weakest window and open its buffer under different conditions; two loop start tests that build their streams alike; the window control's rule record beside a record type of the search package (shape only); and the symbol path unit script's two planted-fault loops, for the model faults and the RTL copies (shape only). Since cbd6afa it reported the end of `perf.loop_start` and `perf.symbol_loop` and two Makefile stages marked boilerplate, and the two pairs of the infrastructure and replay unit scripts reported at release 1.1 stand. Since 5abffa4 it reports two pairs, both by shape alone: the window control's struct and local declarations of the rules' buffer counts beside a packet struct of the symbol path engine and declarations of the symbol path bench |
+| Timing margins | run 24 (commit 71d1464) meets clk_dp at 85.51 to 90.00 MHz on the four seeds, 1.20 ns of slack on the committed seed. Its worst clk_dp paths run between units and are mostly routing: carrier 1's release copy to carrier 3's returned_valid (11.30 and 11.50 ns, 8 logic levels, seeds 2 and 1), the SPI address to the register read data (11.11 ns, seed 3) and carrier 1's buffers_free to the SDRAM replay presenter (11.69 ns, seed 4). Run 23 (5abffa4), before the window control's counts were kept with the scan, missed clk_dp on all four seeds at 73.05 to 78.99 MHz, although run 22 (c2282d0) had met it at 92.53 to 96.49 MHz; why the placer spread that counting cone over the die in run 23 was not found (`runs/pnr/23-window-counts/record.md`). The Gray pointers of the FIFOs still feed logic directly: a local copy there failed the ADC input bench and two SDRAM replay reset runs and was withdrawn without finding why those units depend on the pointer latency. The SPI, PLL lock, clock monitor, ADC slip and link synchronizers also feed logic directly (Clock and Reset Plan, Synchronizer outputs). The replay unit's planted fault S8 is held at the crossing until the overwrite report meets it, so it no longer depends on a race window |
 
 #### Fixed for release 1.2
 
