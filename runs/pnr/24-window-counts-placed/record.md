@@ -47,6 +47,8 @@ Each is mostly routing between units, with no common register.
 
 ## Not run
 
-Only `make pnr` and CI ran on this RTL. Coverage, the netlist smoke run,
-the four-state run, the full-length runs and `make ooc` for the units other
-than the carrier search were not run, so this is not a release run.
+Beside `make pnr`, CI (52 stages passed), `make ooc-carrier-search` and
+`make coverage` ran on this RTL. Coverage gives 911 of 979 line points
+(93.1 %), and 81 of 89 (91.0 %) in the window control. The four-state run,
+the full-length runs and `make ooc` for the other units were not run, so
+this is not a release run.
