@@ -100,7 +100,7 @@ row names, on the commits those records give.
 | clk_dp margin (grid path and carrier 3's window control) | clk_dp 93.86, 96.49, 93.78 and 92.53 MHz on seeds 2, 1, 3 and 4 (80.54 to 89.18 in run 21), 1.85 ns of slack on the committed seed; loop_update arrivals 5.6 to 5.9 ns against 12.26 ns | run 22, `runs/pnr/22-grid-rules/record.md` |
 | Out-of-context flow with the image's keep list | every unit meets a third above its clocks on both seeds; symbol path 126.52 / 121.74 MHz, header test 108.46 / 121.40 MHz; the header test's clk nets above 300 sinks fall from 30 to 2 | `runs/ooc/record.md` |
 | Carrier search rule plan and its test gap | the weakest window's test against the key is formed in the scan, so the rule plan reads one bit instead of a 36-bit compare; unit case search_last_buffer, in which buffer 5 alone rejects 15 candidates, fails on a rule plan decided a step early, which passed all 60 runs of the other search cases; carrier search out of context 124.12 / 114.09 MHz (126.68 / 132.07 before, cancel_mask to the rule plan now latest, mostly routing) | `runs/ooc/record.md`, stage unit-sof |
-| Whole image placed and routed again, with every clock met | run 23 placed main at 5abffa4: clk_sdram met on every seed (the SDRAM replay's local synchronizer copies), but clk_dp missed on all four seeds (73.05 to 78.99 MHz) on a window control's cancel_mask to rules_plan, which counted the cancels behind the scan's last compare. The rules' buffer counts are now kept with the scan (Microarchitecture, Rule sequencer), and run 24 passes all four seeds with every clock, hold and crossing met: clk_dp 88.48, 86.96, 90.00 and 85.51 MHz on seeds 2, 1, 3 and 4, 1.20 ns of slack on the committed seed; carrier search out of context 139.61 / 138.56 MHz. This is the image of release 1.2's loop; the new loop's image is not built | runs 23 and 24, `runs/pnr/24-window-counts-placed/record.md`, `runs/ooc/record.md` |
+| Whole image placed and routed again, with every clock met | run 23 placed main at 5abffa4: clk_sdram met on every seed (the SDRAM replay's local synchronizer copies), but clk_dp missed on all four seeds (73.05 to 78.99 MHz) on a window control's cancel_mask to rules_plan, which counted the cancels behind the scan's last compare. The rules' buffer counts are now kept with the scan (Microarchitecture, Rule sequencer), and run 24 passes all four seeds with every clock, hold and crossing met: clk_dp 88.48, 86.96, 90.00 and 85.51 MHz on seeds 2, 1, 3 and 4, 1.20 ns of slack on the committed seed; carrier search out of context 139.61 / 138.56 MHz; coverage 93.1 % and the netlist smoke run (626 checks) passed on the same RTL. This is the image of release 1.2's loop; the new loop's image is not built | runs 23 and 24, `runs/pnr/24-window-counts-placed/record.md`, `runs/ooc/record.md` |
 | Loop campaign at 500 acquisitions per type, first part | release 1.1 on every type; review-fixed on code words 0 to 3, uniform code words 1 and 3, pilots and uniform 9,216-symbol frames: held p95 at -10 dB 12.3 / 20.7 / 36.3 ms on code words 0 to 3 at 5 / 2.5 / 1.25 Msym/s, pilot medians 6.7 / 10.3 / 19.0 ms against 7.1 / 13.7 / 27.1 for release 1.1, no carrier lost of code words 0 to 3 (bound 0.60 %) | run 20, `runs/model-perf/20-campaign-500.md` |
 
 #### Open
