@@ -47,8 +47,8 @@ Each is mostly routing between units, with no common register.
 
 ## Not run
 
-Beside `make pnr`, CI (52 stages passed), `make ooc-carrier-search` and
-`make coverage` and `make netlist-smoke` ran on this RTL. Coverage gives
+Beside `make pnr`, CI, `make ooc-carrier-search`, `make coverage` and
+`make netlist-smoke` ran on this RTL. Coverage gives
 911 of 979 line points (93.1 %), and 81 of 89 (91.0 %) in the window
 control. The smoke run on the synthesized netlist passed 626 checks with
 none failed. CI on a clean clone of f5660dc passed 52 stages in 458 s. The four-state run,
