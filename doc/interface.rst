@@ -455,8 +455,10 @@ Write rules
 A write to a field with a limited range is clipped to the range: a value above
 the maximum is stored as the maximum and a value below the minimum as the
 minimum (NUM_CODEWORDS 40 is stored as 36, DUMP_LOG2 0 as 3, RATE 3 as 2).
-Reads return the stored value. The table below gives the outcome wherever a
-write can meet the logic that uses the register, or another request.
+The whole 32-bit value written is compared with the range (0x41 written to
+NUM_CODEWORDS is stored as 36). Reads return the stored value. The table
+below gives the outcome wherever a write can meet the logic that uses the
+register, or another request.
 
 .. table:: Table 12. Outcome of concurrent requests
 
@@ -472,11 +474,14 @@ write can meet the logic that uses the register, or another request.
                                                already queued are still decided, count in LOCKS or
                                                REJECTS and send their decision words, and their buffers
                                                are freed with no prediction and no lock for the symbol
-                                               path
+                                               path, except that a decision made after the carrier is
+                                               enabled again passes its lock, which the symbol path
+                                               discards and counts in LOCKS_IGNORED
    FTW written while the carrier runs          the NCO adds the new word from the first ADC sample
                                                presented after the register changes
-   AGC written while the carrier runs          the target applies from the next AGC block, and the initial
-                                               gain at the next enable
+   AGC written while the carrier runs          the target is read at the end of each AGC block, so it sets
+                                               the gain computed from the block in which the write lands.
+                                               The initial gain applies at the next enable
    SOF_THRESHOLD written while running         applies to each channel sample whose threshold is formed
                                                after the register changes. The threshold is formed 10
                                                clk_dp cycles after the sample enters the search, so a
@@ -582,9 +587,11 @@ to 30. The status word reports clock events and is defined below.
 A fault word is queued one clk_dp cycle after the fault is flagged, and a
 fault flagged by two checks in the same cycle sets both flags. A clk_adc
 reset that the clock monitor did not cause is reported as a fault with flag
-[0] alone. A new-epoch word follows every decision word of the previous
-epoch. Two status words can wait for the queue, and a third event in that
-time sends no word, although its STATUS and IRQ_STATUS bits are set.
+[0] alone. A new-epoch word follows every live decision word of the
+previous epoch. Decision words of replayed samples carry their entry's epoch
+and can follow it. Two status words can wait for the queue, and a third
+event in that time sends no word, although its STATUS and IRQ_STATUS bits
+are set.
 
 A symbol packet carries 64 consecutive derotated symbols of one carrier, and
 the carrier's packets follow its symbol grid without gaps. The count is that
@@ -652,7 +659,9 @@ packets. The counter starts at 0x00 at a packet boundary, increments every
 clk_link cycle, and link_fs is high whenever it is 0x00. When LINK_TEST is
 cleared, the counter stops after a byte 0xFF and packets resume. The far end
 counts every byte that differs from the expected value. Queued words wait
-while the counter runs.
+while the counter runs. Symbol packets wait in their buffers, and a packet
+that completes while seven of its carrier wait is dropped and counted in
+LINK_DROPS.
 
 Link resets
 -----------
@@ -676,11 +685,11 @@ carrier in the same epoch.
 
 A symbol packet that completes while seven packets of its carrier wait is
 dropped whole and counted in LINK_DROPS, which raises IRQ_STATUS.LINK_DROP.
-The buffers fill only while the link is held in reset, for longer than 89.6
-us at 5 Msym/s, and a packet can still be dropped within one packet time
-after the release, until the link has sent one packet of that carrier. The
-link then drains the backlog with the 16.7 % of its rate that the nominal
-load leaves free.
+The buffers fill only while the link is held in reset or on the test
+counter, for longer than 89.6 us at 5 Msym/s, and a packet can still be
+dropped within one packet time after either ends, until the link has sent
+one packet of that carrier. The link then drains the backlog with the
+16.7 % of its rate that the nominal load leaves free.
 
 A clk_dp reset never cuts a packet short. It empties the queue and the
 buffers by a handshake with clk_link once the packet in progress has been
@@ -823,8 +832,6 @@ precharge, and the timing of a command never depends on the one before. The
 figures of the part are assumptions typical of 256 Mbit SDR SDRAM of the -7E
 and -6A speed bins, not taken from one vendor's data sheet, and each is marked
 (A). The controller and the testbench's SDRAM model use the same figures.
-The controller is built and tested on its own, and the image does not
-instantiate it yet, so the pins stay idle as described above.
 
 .. table:: Table 17. Assumed SDRAM figures and controller cycles at 100 MHz
 
@@ -995,7 +1002,9 @@ count of the specification, and word addresses are linear in the buffer
    =======  ================  ======  ===========  ============================================
    0x101    SDRAM_STATUS      RO      0x00000000   [0] INIT_DONE, [1] SDRAM_RESET (clk_sdram in
                                                    reset), [2] CAPTURING (a segment is open),
-                                                   [3] REPLAYING, [4] STOPPING
+                                                   [3] REPLAYING, [4] STOPPING, set until the
+                                                   stop is acknowledged and the carrier is back
+                                                   on live samples
    0x102    CAPTURE_CTRL      RW      0x00000000   [0] ENABLE, [2:1] CARRIER
    0x103    CAPTURE_FRONT     RO      0x00000000   page being filled, or the next page when none
                                                    is

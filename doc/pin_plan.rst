@@ -298,9 +298,9 @@ At 40 MHz and two bits per clock period each bit lasts 12.5 ns, which leaves
 6.25 ns on each side of a centred clock edge at the pins. The clock reaches
 the IDDRX1F cells through the PCLK pin and a primary clock, and its insertion
 delay moves the sampling point towards the end of the bit. No input delay
-(DELAYG) is used. The capture budget needs the ADC's data-to-clock skew and
-the routed insertion delay, and has not been computed yet. If it needs a
-delay on the data, a DELAYG fits in the same I/O cell.
+(DELAYG) is used. The capture budget is given in the Interface document
+(ADC Input, ADC timing). If it needs a delay on the data, a DELAYG fits in
+the same I/O cell.
 
 Decoder link
 ============
@@ -325,11 +325,12 @@ and PLL B divides its VCO by 8, an even ratio.
 The setup and hold left at the far end are reduced by the output skew
 between the ten bank 3 pins, the duty-cycle error of clk_link, the board
 trace mismatch (A) and the receiver's own setup and hold (A). The link
-timing budget with those figures is not written yet.
+timing budget with those figures is given in the Interface document (Decoder
+Link, Link timing).
 
-While rst_link is high the ODDRX1F registers of data and strobe are held
-low, so the link shows idle bytes (D = 0x00, FS low), and the forwarded clock
-keeps running as long as PLL B does.
+From the first clk_link edge after rst_link rises, link_data shows 0xFF with
+link_fs high, the abort marker, while the forwarded clock runs as long as
+PLL B does.
 
 SDRAM
 =====
