@@ -1076,6 +1076,14 @@ by content, and ``mutate.py check`` reports a row whose line no longer
 matches exactly once. Later draws only add rows. A fault shown to be
 equivalent stays listed with that status, and another row is drawn.
 
+Row m02 was drawn and removed before the table's first commit, and nothing
+records its line or its outcome. A redraw with the fixed seed on each
+committed tree of that day gives none of the rows m01, m03 and m05 either,
+because the draw ran on files that changed before they were committed, so
+the row cannot be recovered. It stays in the table as a lost row, with no
+line, fault or check, and ``mutate.py check`` accepts a lost row only in
+that form. Whether m02 built, and whether the checks caught it, is unknown.
+
 In CI, ``mutate.py run`` copies the tree for each active row, applies the
 fault in the copy, and runs the row's check there. An RTL row must still
 build, and a row that does not build is reported for removal. A constraint

@@ -239,6 +239,11 @@ def locate(row, root):
 def verify(rows):
     problems = []
     for row in rows:
+        # A lost row keeps its number with no line, fault or check.
+        if row["status"].startswith("lost"):
+            if any(row[field] for field in ("file", "line", "operator", "replacement", "check")):
+                problems.append("%s: a lost row holds no line, fault or check" % row["id"])
+            continue
         if row["operator"] not in OPERATORS:
             problems.append("%s: unknown operator %s" % (row["id"], row["operator"]))
             continue
@@ -297,6 +302,8 @@ def run_row(row, work, netlist, jobs, build_first=True):
 
 
 def row_kind(row):
+    if not row["file"]:
+        return ""
     return "rtl" if row["file"].startswith("rtl/") else "constraint"
 
 
@@ -335,7 +342,7 @@ def run(args):
         if outcome != "caught":
             failures += 1
     for row in rows:
-        if row["status"] != "active" and (not args.kind or row_kind(row) == args.kind):
+        if row["status"] != "active" and (not args.kind or row_kind(row) in (args.kind, "")):
             print("%-4s %-8s %-36s %s" % (row["id"], "listed", row["file"], row["status"]))
     print("%d passed, %d failed" % (len(results) - failures, failures))
     sys.exit(1 if failures else 0)
