@@ -261,9 +261,11 @@ $(BUILD)/unit/%.ok: | $(CASES_OK)
 # coinciding-header case, which is the shortest with every carrier busy. The
 # clock events near the start of the edge-fault case share that case. The
 # runs are listed by their CPU time in CI, longest first, because make -j
-# starts them in this order. pll-repeat and reset-pass come third and fourth
-# because a planted-fault stage waits for each and adds a build and a run.
-TOP_RUNS := tracking capture clock-slow pll-repeat reset-pass high-snr clock-fast reset-dp short-frames sdram-seam reacq link-load enable \
+# starts them in this order. pll-repeat, reset-pass and register-defaults
+# come third to fifth because a planted-fault stage waits for each and adds
+# a build and a run.
+TOP_RUNS := tracking capture clock-slow pll-repeat reset-pass register-defaults high-snr clock-fast reset-dp short-frames sdram-seam \
+            reacq link-load enable \
             link-resets sdram-resets queue-load smoke sdram-page clock-stop sdram-replay latency latency-k35 full-load \
             reset-adc race-margin reset-link stall sdram-host reset-spi link-test spi-length link-errors drift coincide low-snr
 
@@ -333,6 +335,10 @@ TOP_CASE_pll-repeat   := top_smoke
 TOP_ARGS_pll-repeat   := +pll_repeat +seed=37
 TOP_CASE_race-margin  := top_race_margin
 TOP_ARGS_race-margin  := +release_margin_min=16000 +release_margin_max=46000 +seed=37
+# Every register with a default is read after power-up, after rst_n and
+# after a late reference edge, each following a replay of carrier 0.
+TOP_CASE_register-defaults := top_sdram_replay
+TOP_ARGS_register-defaults := +register_defaults +reset_low_ns=200 +seed=39
 
 TB_CMD   := $(VERILATOR) $(SIM_FLAGS) --top-module tb_top -Itb/top $(MODELS) $(RTL) $(TB_TOP)
 TB_KEY   := $(call digest,flow/sources.f $(RTL) $(MODELS) $(TB_SRC),$(TB_CMD))
@@ -464,6 +470,43 @@ $(RING_FAULT_OK): $(call top_ok,reset-pass)
 	grep -q 'FAIL carrier [0-3] decision word [0-9]' $(@D)/reset-pass.log \
 	  || { tail -n 30 $(@D)/reset-pass.log; echo "tb ring-fault: the run failed, but not on a decision word"; exit 1; }; \
 	echo "tb ring-fault: caught, $$(grep -c ' FAIL ' $(@D)/reset-pass.log) checks failed ($$(( $$(date +%s) - start )) s)"
+	@touch $@
+
+# A copy of the replay presenter leaves the page being presented without a
+# reset, as before the fix of REPLAY_PAGE, so the register keeps the page
+# reached through a clk_dp reset. The register-defaults run must fail on
+# REPLAY_PAGE after rst_n and after the PLL A loss, and pass on the design
+# first.
+PAGE_FAULT_FILE := rtl/sdram/acq_sdram_presenter.sv
+PAGE_FAULT_FROM := if (rst) begin\n      next_page    <= '0;\n    end else if (session == SESSION_ACCEPT) begin
+PAGE_FAULT_TO   := if (session == SESSION_ACCEPT) begin
+PAGE_FAULT_DIR  := $(BUILD)/tb-fault/$(call digest,scripts/plant_fault.py,$(call case_key,$(TOP_CASE_register-defaults)) \
+                   $(TB_KEY) $(PAGE_FAULT_FROM) $(PAGE_FAULT_TO) $(TOP_ARGS_register-defaults))
+PAGE_FAULT_OK   := $(PAGE_FAULT_DIR)/page-fault.ok
+
+.PHONY: tb-page-fault
+tb-page-fault: $(PAGE_FAULT_OK)
+
+tb: $(PAGE_FAULT_OK)
+
+$(PAGE_FAULT_OK): $(call top_ok,register-defaults)
+	@mkdir -p $(@D)
+	@cp $(PAGE_FAULT_FILE) $(@D)/acq_sdram_presenter.sv
+	@python3 scripts/plant_fault.py $(@D)/acq_sdram_presenter.sv $(call quote,$(PAGE_FAULT_FROM)) $(call quote,$(PAGE_FAULT_TO)) \
+	  || { echo "tb page-fault: the fault text is not found once in $(PAGE_FAULT_FILE)"; exit 1; }
+	@start=$$(date +%s); \
+	$(subst $(PAGE_FAULT_FILE),$(@D)/acq_sdram_presenter.sv,$(TB_CMD)) -j $(JOBS) -Mdir $(@D)/obj -o tb_top > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }; \
+	echo "tb page-fault build: $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	if $(@D)/obj/tb_top $(SIM_RUN) +case=tests/cases/$(TOP_CASE_register-defaults) $(TOP_ARGS_register-defaults) \
+	  > $(@D)/register-defaults.log 2>&1; then \
+	  echo "tb page-fault: the register-defaults run passed with REPLAY_PAGE kept through the resets"; exit 1; fi; \
+	for reset in 'the chip reset' 'the PLL A loss'; do \
+	  grep -q "FAIL REPLAY_PAGE 0x[0-9a-f]* after $$reset," $(@D)/register-defaults.log \
+	    || { tail -n 30 $(@D)/register-defaults.log; echo "tb page-fault: the run failed, but not on REPLAY_PAGE after $$reset"; exit 1; }; \
+	done; \
+	echo "tb page-fault: caught, $$(grep -c ' FAIL ' $(@D)/register-defaults.log) checks failed ($$(( $$(date +%s) - start )) s)"
 	@touch $@
 
 $(TB_DIR)/%.ok: $(TB_SIM) | $(CASES_OK)
@@ -800,7 +843,8 @@ release:
 
 STAGES := lint:$(LINT_OK) doc-check:$(DOC_OK) cases:$(CASES_OK) model-test:$(MODEL_OK) synth:$(SYNTH_JSON) pack:$(PACK_DIR)/pack.ok \
           mutation:$(MUTATION_OK) $(foreach unit,$(UNITS),unit-$(unit):$(call unit_ok,$(unit))) \
-          $(foreach run,$(TOP_RUNS),tb-$(run):$(call top_ok,$(run))) tb-pll-fault:$(PLL_FAULT_OK) tb-ring-fault:$(RING_FAULT_OK)
+          $(foreach run,$(TOP_RUNS),tb-$(run):$(call top_ok,$(run))) tb-pll-fault:$(PLL_FAULT_OK) tb-ring-fault:$(RING_FAULT_OK) \
+          tb-page-fault:$(PAGE_FAULT_OK)
 
 status:
 	@passed=0; failed=0; \

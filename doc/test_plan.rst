@@ -220,6 +220,11 @@ clock events near the start of a short vector share the edge-fault case.
    race-margin   top_race_margin   the queue-load construction at K = 36, the closest    R34, Specification
                                    commit to its buffer's release measured and bounded   (Buffer release
                                                                                          and prediction)
+   register-     top_sdram_replay  every register with a default read after power-up,   Interface
+   defaults                        and after rst_n and a late reference edge that each   (Register map)
+                                   follow a capture and a replay of carrier 0 with
+                                   writable registers changed, PLL_LOSS and IRQ_STATUS
+                                   as the PLL loss leaves them
    ============  ================  ====================================================  ===================
 
 Load of the latency cases
@@ -781,9 +786,10 @@ changes. The stages are listed below.
    model-test    pytest of ``model/tests``
    unit          each ``tb/unit/NAME`` through its own ``run.sh`` or
                  ``Makefile``, or built here with its run list
-   tb            the runs of Table 1 and Table 12, and the planted faults of
+   tb            the runs of Table 1 and Table 12, the planted faults of
                  R30 and R36 at the top level (``tb-pll-fault``,
-                 ``tb-ring-fault``)
+                 ``tb-ring-fault``), and REPLAY_PAGE without its reset
+                 (``tb-page-fault``)
    synth         yosys ``read_slang`` and ``synth_ecp5`` of the whole design
    pack          ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only``
                  with the LPF, then ``flow/check_io.py``, then
@@ -868,6 +874,12 @@ the run to pass on the design first. In ``make -k -j3 JOBS=3 test`` at
 fd1fa26 on the shared machine, at a load average of 10 to 20, the copy built
 in 159 s after reset-pass had passed and its run failed after 34 s. The
 whole run took 1,154 s with 50 stages passed, against CI's ``-j 10``.
+
+A third copy (``tb-page-fault``) takes ``acq_sdram_presenter.sv`` with the
+reset of the page being presented removed, so that REPLAY_PAGE keeps the
+page reached through a clk_dp reset. The register-defaults run must fail on
+REPLAY_PAGE after rst_n and after the PLL A loss, and the stage waits for
+the run to pass on the design first.
 
 A stage whose input is missing fails with a message that names it, for
 example a file under ``rtl/`` that is not listed in ``flow/sources.f``, a

@@ -555,7 +555,9 @@ module acq_sdram_presenter
     if (pace != '0)
       pace <= pace - 1'b1;
 
-    if (session == SESSION_ACCEPT) begin
+    if (rst) begin
+      next_page    <= '0;
+    end else if (session == SESSION_ACCEPT) begin
       next_page    <= target_page;
       sample_index <= '0;
       pace         <= '0;

@@ -108,6 +108,7 @@ module tb_top;
   int          corrupt_byte;
   real         latency_limit;
   real         tail_us;
+  real         reset_low_ns;
 
   // --------------------------------------------------------------------------
   // Case files
@@ -215,9 +216,24 @@ module tb_top;
   // Reference clock and chip reset
   // --------------------------------------------------------------------------
 
+  // A value put in ref_late delays the next rising edge alone, and the edges
+  // after it keep the nominal grid.
+  realtime ref_late;
+
   initial begin
-    ref_clk = 1'b0;
-    forever #(REF_PERIOD / 2.0) ref_clk = !ref_clk;
+    ref_clk  = 1'b0;
+    ref_late = 0.0;
+    forever begin
+      realtime late;
+      #(REF_PERIOD / 2.0);
+      late     = ref_late;
+      ref_late = 0.0;
+      if (late > 0.0)
+        #(late);
+      ref_clk = 1'b1;
+      #(REF_PERIOD / 2.0 - late);
+      ref_clk = 1'b0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -876,6 +892,7 @@ module tb_top;
   `include "tb_top_scenarios.svh"
   `include "tb_top_pll.svh"
   `include "tb_top_watermarks.svh"
+  `include "tb_top_defaults.svh"
 
   // --------------------------------------------------------------------------
   // Main sequence
@@ -903,6 +920,7 @@ module tb_top;
     if (!$value$plusargs("corrupt_byte=%d", corrupt_byte))       corrupt_byte = 0;
     if (!$value$plusargs("latency_limit_us=%f", latency_limit))  latency_limit = LATENCY_MAX / 1.0e6;
     if (!$value$plusargs("tail_us=%f", tail_us))                 tail_us = 1200.0;
+    if (!$value$plusargs("reset_low_ns=%f", reset_low_ns))       reset_low_ns = 1000.0;
     latency_limit  = latency_limit * 1.0e6;
     if (reset_domain == "adc")
       clock_event = "adc_reset";
@@ -967,38 +985,42 @@ module tb_top;
     spi_cs_n = 1'b1;
     #(1000.0);
     rst_n = 1'b0;
-    #(1.0e6);
+    #(reset_low_ns * 1000.0);
     rst_n = 1'b1;
     #(20.0e6);
 
     if (pll_repeat)
       pll_repeat_checks();
-    configure("after chip reset");
-    arm_irq("after chip reset");
-    if (reset_domain == "dp") begin
-      scenario_dp_reset();
+    if (defaults_run) begin
+      register_defaults_checks();
     end else begin
-      sdram_prepare();
-      scenario_busy = 1'b1;
-      sdram_busy    = 1'b1;
-      fork
-        scenario_traffic();
-        sdram_traffic();
-      join_none
-      if (clock_event != "")
-        send_fault_vector();
-      else
-        send_vector(first_edge);
-      note($sformatf("vector sent, %0d samples", samples_sent));
-      wait_words(tail_us * 1.0e6);
-      wait (!scenario_busy && !sdram_busy);
+      configure("after chip reset");
+      arm_irq("after chip reset");
+      if (reset_domain == "dp") begin
+        scenario_dp_reset();
+      end else begin
+        sdram_prepare();
+        scenario_busy = 1'b1;
+        sdram_busy    = 1'b1;
+        fork
+          scenario_traffic();
+          sdram_traffic();
+        join_none
+        if (clock_event != "")
+          send_fault_vector();
+        else
+          send_vector(first_edge);
+        note($sformatf("vector sent, %0d samples", samples_sent));
+        wait_words(tail_us * 1.0e6);
+        wait (!scenario_busy && !sdram_busy);
+      end
+      wait_status(2.0e9);
+      report_missing("at the end");
+      report_missing_symbols("at the end");
+      check_payload_symbols();
+      check_counters();
+      sdram_final_checks();
     end
-    wait_status(2.0e9);
-    report_missing("at the end");
-    report_missing_symbols("at the end");
-    check_payload_symbols();
-    check_counters();
-    sdram_final_checks();
     finish_run();
   end
 
