@@ -684,6 +684,24 @@ floorplan: $(SYNTH_JSON)
 hold-demo:
 	flow/hold_demo/run.sh $(BUILD)/hold_demo
 
+# The routed checks of the PLL lock crossings and of the SCLK paths between
+# opposite edges on a small design, routed in a few seconds: both must pass,
+# and each planted fault must fail its check. It runs in CI.
+ROUTED_DEMO_INPUTS := $(wildcard flow/routed_demo/*) flow/routed_timing.py flow/sclk_edges.py \
+                      flow/lock_crossings.py flow/crossings.py
+ROUTED_DEMO_OK     := $(BUILD)/routed-demo/$(call digest,$(ROUTED_DEMO_INPUTS),routed demo).ok
+
+.PHONY: routed-demo
+routed-demo: $(ROUTED_DEMO_OK)
+
+test: $(ROUTED_DEMO_OK)
+
+$(ROUTED_DEMO_OK):
+	@mkdir -p $(@D)
+	flow/routed_demo/run.sh $(@D)/run > $(@D)/run.log 2>&1 || { cat $(@D)/run.log; exit 1; }
+	@tail -n 1 $(@D)/run.log
+	@touch $@
+
 # ----------------------------------------------------------------------------
 # Out-of-context timing of one unit, outside CI
 # ----------------------------------------------------------------------------
@@ -844,7 +862,7 @@ release:
 STAGES := lint:$(LINT_OK) doc-check:$(DOC_OK) cases:$(CASES_OK) model-test:$(MODEL_OK) synth:$(SYNTH_JSON) pack:$(PACK_DIR)/pack.ok \
           mutation:$(MUTATION_OK) $(foreach unit,$(UNITS),unit-$(unit):$(call unit_ok,$(unit))) \
           $(foreach run,$(TOP_RUNS),tb-$(run):$(call top_ok,$(run))) tb-pll-fault:$(PLL_FAULT_OK) tb-ring-fault:$(RING_FAULT_OK) \
-          tb-page-fault:$(PAGE_FAULT_OK)
+          tb-page-fault:$(PAGE_FAULT_OK) routed-demo:$(ROUTED_DEMO_OK)
 
 status:
 	@passed=0; failed=0; \

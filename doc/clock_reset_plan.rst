@@ -172,9 +172,7 @@ the pin is high. A reference that stops leaves the reset pin without effect,
 but it also unlocks both PLLs, which resets clk_dp, clk_sdram and clk_link.
 The ADC FIFO is then held through rst_dp.
 
-The sources and the effect of each reset alone are given below. Where the
-behaviour belongs to a unit that is not built yet, the table states what
-that unit must do.
+The sources and the effect of each reset alone are given below.
 
 .. table:: Table 3. Domain resets
 
@@ -192,8 +190,8 @@ that unit must do.
    rst_sdram  reset pin, PLL A lock           The SDRAM pins are held at the idle command by their I/O registers
                                               (CKE low, CS_N, RAS_N, CAS_N, WE_N and DQM high, DQ not driven).
                                               Capture and replay stop, and their FIFOs are held on both sides.
-   rst_link   reset pin, PLL B lock           Link data and frame strobe are held low by their ODDRX1F registers
-                                              while the forwarded clock runs. The packer drops whole symbol
+   rst_link   reset pin, PLL B lock           link_data shows 0xFF with link_fs high, the abort marker, while the
+                                              forwarded clock runs. The packer drops whole symbol
                                               packets and counts them, decision and status words wait in their
                                               queue, and the link restarts on a packet boundary.
    =========  ==============================  ====================================================================
@@ -253,6 +251,17 @@ OFS1P3DX on an inverted SCLK would put a LUT in the clock path. The packed
 design shows the input register of spi_mosi on the rising edge and the
 output register of spi_miso on the inverted clock (Pin and Bank Plan, Checks).
 
+Every path between opposite SCLK edges must arrive within 17.8 ns of its
+launching edge, including the setup time of the register that receives it.
+That is the 18 ns high or low time less the 0.2 ns duty-cycle error assumed
+for the primary clock network (Interface, SPI pin timing). nextpnr cannot
+check this. It allows such a path half the 40 ns period of the LPF's SCLK
+constraint, and it times every I/O cell register on the rising edge whatever
+the cell's clock inversion, so the path from the shift logic into the MISO
+register is reported as falling to rising. The paths are therefore measured
+in the routed design with the edge that each register uses in the device
+(``flow/sclk_edges.py``).
+
 Chip select is not registered. It must take effect while SCLK is stopped,
 and clk_dp has no use for it, because requests reach clk_dp by the toggle
 handshake of Section 5.
@@ -260,9 +269,8 @@ handshake of Section 5.
 Clock crossings
 ===============
 
-Every crossing of the image is listed below. Those marked built exist in the
-RTL. The one not built must be implemented as stated. At release each one is
-bounded in the routed delays.
+Every crossing of the image is listed below, and each one is built in the
+RTL. At release each one is bounded in the routed delays.
 
 .. table:: Table 4. Clock crossings
 
@@ -292,6 +300,20 @@ bounded in the routed delays.
 Each asynchronous FIFO is reset as one unit (Section 3). Multi-bit values
 that cross by handshake are held stable from the request until the
 acknowledge, so only the one-bit toggles are synchronized.
+
+The routed delay of a crossing, from its source to each flop that it
+reaches in the receiving clock and including that flop's setup time, must be
+within one period of the receiving clock, so that a synchronizer never
+samples a value that is still in flight. A falling-edge receiver in spi_sclk
+has 18 ns, the shortest SCLK high or low time. nextpnr reports the delay
+between each pair of clocks, and ``flow/crossings.py`` compares it with this
+budget. nextpnr does not time the ports of a PLL, so the lock crossings are
+measured in the routed design (``flow/lock_crossings.py``). Each LOCK output is
+followed through the OR gate in front of each reset synchronizer and
+straight into lock_meta in the register unit, to every flop that it reaches.
+The check fails unless each lock reaches a flop in every clock that Table 4
+lists for it and in no other clock. The clk_dp period also bounds the loss
+latency of Section 2.3, which counts clk_dp cycles from the fall of LOCK.
 
 Synchronizer outputs
 --------------------

@@ -798,6 +798,13 @@ changes. The stages are listed below.
                  a renamed multiplier keeps its own site, and a copy lacking
                  one site and a unit with one multiplier more must fail
    mutation      the planted bugs of Section 6
+   routed-demo   ``flow/routed_demo/run.sh``: a small design with a PLL lock
+                 and an SCLK-like clock is placed and routed, reloaded by
+                 ``flow/routed_timing.py``, and checked by
+                 ``flow/sclk_edges.py`` and ``flow/lock_crossings.py``. Both
+                 must pass, and planted faults (a path over budget, a missing
+                 lock net, a missing receiving clock, a missing report) must
+                 each fail
    ============  ==================================================================
 
 Synthesis heads the longest chain, so ``make test`` names it first and it

@@ -9,7 +9,12 @@ import sys
 
 # Each crossing must settle within one period of the receiving clock, so that
 # a two-flop synchronizer or a Gray pointer never sees a value in flight. A
-# falling-edge receiver in spi_sclk has half its period.
+# falling-edge receiver in spi_sclk gets the shortest SCLK high or low time
+# of the host rather than half the period.
+HIGH_TIMES_NS = [
+    (r"spi_sclk",   18.0),
+]
+
 PERIODS_NS = [
     (r"clk_dp",     12.5),
     (r"clk_link",   13.333),
@@ -26,10 +31,14 @@ def budget(endpoint):
     if endpoint == "<async>":
         return None
     edge, _, clock = endpoint.partition(" ")
+    if edge == "negedge":
+        for pattern, high in HIGH_TIMES_NS:
+            if re.search(pattern, clock):
+                return high
     for pattern, period in PERIODS_NS:
         if re.search(pattern, clock):
             return period / 2 if edge == "negedge" else period
-    sys.exit("no period known for clock %r" % endpoint)
+    raise ValueError("no period known for clock %r" % endpoint)
 
 
 def main():
@@ -57,7 +66,10 @@ def main():
     failed = 0
     print("%-44s %-44s %8s %8s" % ("from", "to", "delay", "budget"))
     for (source, target), delay in sorted(seen.items()):
-        limit = budget(target)
+        try:
+            limit = budget(target)
+        except ValueError as error:
+            sys.exit(str(error))
         verdict = "async" if limit is None else ("ok" if delay <= limit else "OVER")
         if verdict == "OVER":
             failed += 1

@@ -53,7 +53,8 @@ for seed in "${seeds[@]}"; do
   (
     dir="$out/seed$seed"
     mkdir -p "$dir"
-    rm -f "$dir/report.json" "$dir/routed.json" "$dir/ehime_acq.config" "$dir/exit" "$dir/seconds"
+    rm -f "$dir/report.json" "$dir/routed.json" "$dir/ehime_acq.config" "$dir/exit" "$dir/seconds" \
+      "$dir/routed_delays.json"
     begin=$(date +%s)
     timeout --kill-after=60 $time_limit \
       nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
@@ -64,6 +65,19 @@ for seed in "${seeds[@]}"; do
     echo $? > "$dir/exit"
     echo $(( $(date +%s) - begin )) > "$dir/seconds"
   ) &
+done
+wait
+
+# -----------------------------------------------------------------------------
+# Routed arc delays of every seed, side by side
+# -----------------------------------------------------------------------------
+
+# nextpnr times no path from a PLL's LOCK and times each I/O cell register on
+# the rising edge, so the lock and SCLK checks below reload the routed design
+# into another nextpnr and take the delay of every routed arc from it.
+for seed in "${seeds[@]}"; do
+  dir="$out/seed$seed"
+  python3 flow/routed_timing.py "$dir/routed.json" "$dir/routed_delays.json" > "$dir/routed_timing.txt" 2>&1 &
 done
 wait
 
@@ -94,6 +108,14 @@ for seed in "${seeds[@]}"; do
     python3 flow/arrivals.py "$dir/report.json" > "$dir/arrivals.txt" 2>&1 \
       || reasons+=("$(tail -n 1 "$dir/arrivals.txt")")
     tail -n 5 "$dir/arrivals.txt"
+    cat "$dir/routed_timing.txt"
+    [ -f "$dir/routed_delays.json" ] || reasons+=("$(tail -n 1 "$dir/routed_timing.txt")")
+    python3 flow/sclk_edges.py "$dir/routed_delays.json" "$dir/report.json" > "$dir/sclk_edges.txt" 2>&1 \
+      || reasons+=("$(tail -n 1 "$dir/sclk_edges.txt")")
+    cat "$dir/sclk_edges.txt"
+    python3 flow/lock_crossings.py "$dir/routed_delays.json" "$dir/report.json" > "$dir/lock_crossings.txt" 2>&1 \
+      || reasons+=("$(tail -n 1 "$dir/lock_crossings.txt")")
+    cat "$dir/lock_crossings.txt"
   else
     reasons+=("no timing report")
     echo "last lines of the log:"
