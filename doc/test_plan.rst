@@ -149,7 +149,7 @@ clock events near the start of a short vector share the edge-fault case.
                                    header although side peaks pass the threshold
    tracking      top_tracking      two carriers, ten frames each at -4 dB and +-5 ppm,   R9
                                    predictions and merges, one word per frame
-   capture       top_low_snr_      one QPSK carrier at -10 dB, ten plain 9,216-symbol    R39, R41
+   capture       top_low_snr\_     one QPSK carrier at -10 dB, ten plain 9,216-symbol    R39, R41
                  capture           frames, whose first header leaves -1,115 units,
                                    beyond the frame's capture; locks from the image's
                                    own search and header test, the loop start
@@ -220,7 +220,7 @@ clock events near the start of a short vector share the edge-fault case.
    race-margin   top_race_margin   the queue-load construction at K = 36, the closest    R34, Specification
                                    commit to its buffer's release measured and bounded   (Buffer release
                                                                                          and prediction)
-   register-     top_sdram_replay  every register with a default read after power-up,   Interface
+   register-     top_sdram_replay  every register with a default read after power-up,    Interface
    defaults                        and after rst_n and a late reference edge that each   (Register map)
                                    follow a capture and a replay of carrier 0 with
                                    writable registers changed, PLL_LOSS and IRQ_STATUS
