@@ -288,11 +288,11 @@ RTL. At release each one is bounded in the routed delays.
    clk_adc       clk_dp             rst_adc                   built       two flops, read by the clock monitor as a fault indication
    clk_dp        clk_adc            clock-loss hold           built       asynchronous assertion of rst_adc, synchronous release
    clk_ref       all but spi_sclk   sampled reset pin         built       asynchronous assertion of each domain reset, synchronous release
-   PLL A lock    clk_dp, clk_sdram  pll_a_locked              built       asynchronous assertion, synchronous release
-   PLL B lock    clk_link           pll_b_locked              built       asynchronous assertion, synchronous release
+   PLL A lock    clk_dp, clk_sdram  pll_a_locked              built       asynchronous assertion, synchronous release, LOCK routed within 12.5 ns (clk_dp) and 10 ns (clk_sdram)
+   PLL B lock    clk_link           pll_b_locked              built       asynchronous assertion, synchronous release, LOCK routed within 13.33 ns
    spi_cs_n pin  spi_sclk           chip select               built       asynchronous reset of the shift logic and set of the MISO register (SPI unit), MISO enable
    clk_dp        spi_sclk           reset and drop flags      built       two flops in spi_sclk, settled before the status bits are shifted out
-   PLL locks     clk_dp             lock status, PLL_LOSS     built       two flops and a previous-value flop per lock in the register unit, none of them reset by rst_dp (Section 2.3)
+   PLL locks     clk_dp             lock status, PLL_LOSS     built       two flops and a previous-value flop per lock in the register unit, none of them reset by rst_dp (Section 2.3), LOCK routed within 12.5 ns
    clk_ref       clk_dp             rst_chip                  built       asynchronous clear of the SPI acknowledge and of PLL_LOSS, released without a synchronizer (Section 2.3)
    clk_ref       spi_sclk           rst_chip                  built       asynchronous clear of the request toggle and the open-transaction flag, released while spi_sclk is stopped because spi_cs_n is held high
    ============  =================  ========================  ==========  ==========================================================================================================

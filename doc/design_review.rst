@@ -230,7 +230,7 @@ in the README.
          noise lowers the limit. The review's model
          lost 0.9 % of QPSK 9,216-symbol carriers.
    R42   At +15 and +20 dB the mean kept the first     major     The start opens only when the feed-forward    Model tests of the gate at its boundary,  Passes: +15 and +20 dB loop runs
-         header's handover bias (315 of 3,391 units),            sum is weak, |S| below 12,500, so strong      strong-header unit case, loop runs at     equal release 1.1 within 0.1
+         header's handover bias (315 of 3,391 units),            sum is weak, \|S| below 12,500, so strong     strong-header unit case, loop runs at     equal release 1.1 within 0.1
          so steady state rose 16 to 30 % where                   headers run as in release 1.1.                +15 and +20 dB.                           degree; gate boundary tests.
          release 1.1 removes it within frames.
    R43   Frame 8, where steady state begins, is among  major     None beyond the choice of eight headers. The  Loop runs (Table 15) and campaign steady  Listed miss: campaign steady state

@@ -667,8 +667,8 @@ re-acquires and PAYLOAD_TRACKED when it tracks. Both tables are written by
 the generator from the model's own payload rule, and the second holds code
 words 5 and 7 only.
 
-The estimator forms the weak bit while the CORDIC turns. A sum with |S_I| or
-|S_Q| of START_LEVEL or more is strong. Otherwise both magnitudes fit 14
+The estimator forms the weak bit while the CORDIC turns. A sum with \|S_I| or
+\|S_Q| of START_LEVEL or more is strong. Otherwise both magnitudes fit 14
 bits, and S_I^2 + S_Q^2 is accumulated in a 29-bit register, one multiplier
 bit of each rail per cycle from the most significant, in 14 of the CORDIC's
 16 cycles. The sum is then compared with START_LEVEL^2, which gives the
