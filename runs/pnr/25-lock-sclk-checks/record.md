@@ -29,8 +29,9 @@ This record applies the checks of commit 541dddd to the four routed seeds
 of `make pnr` at 6df30df, the RTL of run 24, run again in a clean clone
 (flow key 8b4657f7dd31b4ea, synthesis key 41b0ee14016cc3cd). That run gave
 the same clock figures as run 24 on every seed (clk_dp 88.48, 86.96, 90.00
-and 85.51 MHz on seeds 2, 1, 3 and 4), so it is the same layout.
-`excerpts.txt` holds the checks' output.
+and 85.51 MHz on seeds 2, 1, 3 and 4), and its placement picture of seed 2
+is byte for byte that of run 24 (`runs/pnr/24-window-counts-placed`), so it
+is the same layout. `excerpts.txt` holds the checks' output.
 
 ## Result
 
